@@ -32,7 +32,7 @@ define fingerprint
 endef
 
 .PHONY: all kit synth floorplan pdn global place scan cts route final gds views reports bench mutants early \
-	check-floorplan check-scan four-state ci clean FORCE
+	check-floorplan check-scan four-state clock-report ci clean FORCE
 all: reports
 
 kit: $(KIT_DIR)/kit.sha
@@ -94,6 +94,28 @@ check-scan: $(BLOCK_BUILD)/scan/$(DESIGN).odb
 		&& { echo "the scan shift check passed a bypassed flop"; exit 1; } || true
 	grep -E "^chain 5|^SCAN" $(BLOCK_BUILD)/scan/check_scan_bypass.log
 	grep -q "^chain 5: scan_out\[5\] differs" $(BLOCK_BUILD)/scan/check_scan_bypass.log
+
+# clock trees built by query on the stitched database, then timing repair at the slow and fast corners
+cts: $(BLOCK_BUILD)/cts/$(DESIGN).odb
+$(BLOCK_BUILD)/cts/inputs.sha: FORCE | $(BLOCK_BUILD)/scan/$(DESIGN).odb
+	$(call fingerprint,$| $(LIBRARY) $(BLOCK_DIR)/cts.tcl constraints/func.sdc)
+$(BLOCK_BUILD)/cts/$(DESIGN).odb: $(BLOCK_BUILD)/cts/inputs.sha
+	$(OPENROAD) $(BLOCK_DIR)/cts.tcl 2>&1 | tee $(@D)/cts.log | { grep -E "FAIL|ERROR|sinks|leaf:|tree:|^balance|^adc|^crossings|after|utilization" || true; }
+
+# global route with no overflow, antenna repair, detailed route and fill
+route: $(BLOCK_BUILD)/route/$(DESIGN).odb
+$(BLOCK_BUILD)/route/inputs.sha: FORCE | $(BLOCK_BUILD)/cts/$(DESIGN).odb
+	$(call fingerprint,$| $(LIBRARY) $(BLOCK_DIR)/route.tcl constraints/func.sdc)
+$(BLOCK_BUILD)/route/$(DESIGN).odb: $(BLOCK_BUILD)/route/inputs.sha
+	$(OPENROAD) $(BLOCK_DIR)/route.tcl 2>&1 | tee $(@D)/route.log | { grep -E "FAIL|ERROR|GRT-0096|ANT-|slack|detailed route|utilization" || true; }
+
+# clock targets and the converter-port report at every corner on the routed database, one session a corner, then
+# a copy with a dac lane flop moved to another leaf, which must fail
+clock-report: $(BLOCK_BUILD)/route/$(DESIGN).odb $(KIT_DIR)/kit.sha
+	tclsh scripts/clock_report.tcl | tee $(BLOCK_BUILD)/route/clock_report.log
+	CLOCK_REPORT_EDIT=tests/cases/clock_lane_fault.tcl tclsh scripts/clock_report.tcl > $(BLOCK_BUILD)/route/clock_report_fault.log 2>&1 \
+		&& { echo "the clock report passed a dac lane on another leaf"; exit 1; } || true
+	grep -E "^FAIL|dac_clock_to_lane" $(BLOCK_BUILD)/route/clock_report_fault.log
 
 # final database, def and netlist, with every supply pin checked
 final: $(BLOCK_BUILD)/final/$(DESIGN).odb

@@ -18,6 +18,24 @@ OpenROAD reports, with the SRAMs (2,357,793 um2) included.
      - DRC
      - area (um2)
      - record
+   * - trial, before bc4c074
+     - clock tree and detailed route on a placement without scan (setup after extraction; core_clk skew 0.826 ns at ss misses 0.6)
+     - +0.043
+     - 0
+     - +0.284
+     - 0
+     - 0
+     - not recorded
+     - ``clock_tree.rst``
+   * - trial, after bc4c074
+     - clock tree on the stitched database, after repair (fails on scan_en into the ADC domain)
+     - -0.427
+     - -70.1
+     - +0.297
+     - not routed
+     - not routed
+     - not recorded
+     - ``clock_tree.rst``
    * - 3ed982d
      - placement and scan stitching (shift: WNS +11.657, hold +0.326)
      - +0.316

@@ -1,0 +1,714 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] ../lib/common.tcl]
+
+set previous_stage scan
+
+# slow and fast corners, with the SRAMs' typical view in both; two corners must be defined before any
+# Liberty is read, which load_stage does not allow
+set fast_corner ff_n40C_1v95
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__$fast_corner.lib
+define_corners slow fast
+read_liberty -corner slow $slow_lib
+read_liberty -corner fast $fast_lib
+foreach lib $sram_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+}
+read_db [stage_file $previous_stage]
+read_constraints func
+set_dont_use $dont_use
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+set block [ord::get_db_block]
+set clock_gate_family [regsub {_[0-9]+$} $clock_gate_cell _]
+set clock_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set clock_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set wire_capacitance [expr {[est::wire_clk_capacitance [sta::cmd_scene]] * 1e6}]
+
+# loads in pF for each driver; a leaf's 0.10 pF keeps the registers' clock slew within 150 ps at the typical
+# corner
+set leaf_load 0.10
+set region_load 0.2
+set branch_load 0.3
+set trunk_load 0.3
+set gate_load 0.04
+set gate_buffer_load 0.07
+
+# balance
+set pad_cell sky130_fd_sc_hd__clkbuf_2
+set pad_delay 0.22
+set balance_quantile 0.95
+set sram_margin 0.02
+
+# converter ports
+set divider_inverter_cell sky130_fd_sc_hd__clkinv_2
+set adc_inverter sky130_fd_sc_hd__clkinv_4
+set adc_input_buffer sky130_fd_sc_hd__clkbuf_8
+set adc_data_lead 0.25
+set adc_pad_delay 0.17
+
+# repair
+set hold_margin 0.1
+
+proc is_buffer {inst} {
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+
+proc is_inverter {inst} {
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    return [expr {$cell ne "" && [get_property $cell is_inverter]}]
+}
+
+proc location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [list $x $y]
+}
+
+proc centroid {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [location $iterm] pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# the input pins that a net reaches through buffers only
+proc loads_through_buffers {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            lappend loads {*}[loads_through_buffers [[$inst getFirstOutput] getNet]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# the instance that drives a net through buffers only, and the buffers on the way
+proc driver_through_buffers {net} {
+    set buffers {}
+    set inst [[$net getFirstOutput] getInst]
+    while {[is_buffer $inst]} {
+        lappend buffers $inst
+        set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+    }
+    return [list $inst $buffers]
+}
+
+proc pin_capacitance {iterm} {
+    global pin_capacitances
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {![info exists pin_capacitances($key)]} {
+        set pin_capacitances($key) [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+    }
+    return $pin_capacitances($key)
+}
+
+# pin capacitance and the wire of a Steiner tree over the pins, from their bounding box, in pF
+proc load_estimate {iterms {driver {}}} {
+    global wire_capacitance
+    set xs {}
+    set ys {}
+    if {[llength $driver]} {
+        lappend xs [microns [lindex $driver 0]]
+        lappend ys [microns [lindex $driver 1]]
+    }
+    set pins 0.0
+    foreach iterm $iterms {
+        lassign [location $iterm] x y
+        lappend xs [microns $x]
+        lappend ys [microns $y]
+        set pins [expr {$pins + [pin_capacitance $iterm]}]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set wire [expr {max($width + $height, 0.75 * sqrt([llength $iterms] * $width * $height))}]
+    return [expr {$pins + $wire * $wire_capacitance}]
+}
+
+# recursive bisection across the longer side until each group's load, from the driver if it is placed apart, is
+# under the limit; groups of two or three are not split, so that every level at least halves the number of inputs
+proc split_by_load {iterms limit {driver {}}} {
+    if {[llength $iterms] <= 3 || [load_estimate $iterms $driver] <= $limit} {
+        return [list $iterms]
+    }
+    set points [lmap iterm $iterms { list {*}[location $iterm] $iterm }]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lmap point [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points] { lindex $point 2 }]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_load [lrange $sorted 0 $half-1] $limit $driver] [split_by_load [lrange $sorted $half end] $limit $driver]]
+}
+
+# a buffer driving the given loads from the given net, placed at their centroid unless told; the net's name
+# differs from the buffer's, which a SPEF reader would take for a pin of the buffer
+proc add_buffer {name driver_net loads position master} {
+    global block
+    if {$position eq ""} {
+        set position [centroid $loads]
+    }
+    lassign $position x y
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    [$inst findITerm A] connect $driver_net
+    [$inst getFirstOutput] connect $net
+    return [$inst findITerm A]
+}
+
+proc add_clock_buffer {name driver_net loads {position {}} {master {}}} {
+    global clock_buffer
+    set input [add_buffer $name $driver_net $loads $position [expr {$master eq "" ? $clock_buffer : $master}]]
+    [[[$input getInst] getFirstOutput] getNet] setSigType CLOCK
+    return $input
+}
+
+proc move_beside {inst target_x target_y} {
+    $inst setLocation [expr {$target_x - [[$inst getMaster] getWidth] / 2}] [expr {$target_y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+# core_clk sinks by kind
+set core_net [[$block findBTerm core_clk] getNet]
+set register_clock_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    dict set register_clock_pins [sta::sta_to_db_pin $pin] 1
+}
+set registers {}
+set srams {}
+set gates {}
+set others {}
+foreach iterm [$core_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams $iterm
+    } elseif {[dict exists $register_clock_pins $iterm]} {
+        lappend registers $iterm
+    } elseif {[string match ${clock_gate_family}* [[$inst getMaster] getName]]} {
+        lappend gates $iterm
+    } else {
+        lappend others $iterm
+    }
+}
+puts "core_clk sinks: [llength $registers] registers, [llength $srams] SRAM clock pins, [llength $gates] clock gates, [llength $others] others"
+
+# dac leaf: the divider with whatever shares its clock inverter, the kit buffer and the output buffer go beside
+# the lanes; the kit buffer takes the divider's output alone and one new buffer takes its data fanout, and each
+# lane gets a copy of the kit buffer and the same output buffer as dac_clk, so that both paths to the pins hold
+# the same cells and differ by the divider's clock inverter only
+set lanes {}
+set lane_outputs {}
+foreach bterm [$block getBTerms] {
+    if {[string match {dac_data*} [$bterm getName]]} {
+        lassign [driver_through_buffers [$bterm getNet]] lane lane_buffers
+        if {![llength $lane_buffers]} {
+            fail "[$bterm getName] has no output buffer"
+        }
+        lappend lanes $lane
+        lappend lane_outputs [lindex $lane_buffers end]
+        set lane_port_buffer [lindex $lane_buffers 0]
+    }
+}
+lassign [driver_through_buffers [[$block findBTerm dac_clk] getNet]] divider dac_clock_path
+set output_buffer [lindex $dac_clock_path 0]
+set kit_buffer [lindex $dac_clock_path 1]
+set divider_net [[$divider findITerm Q] getNet]
+set kit_input [$kit_buffer findITerm A]
+$kit_input disconnect
+$kit_input connect $divider_net
+set divider_loads [lmap iterm [$divider_net getITerms] { expr {[$iterm isInputSignal] && $iterm ne $kit_input ? $iterm : [continue]} }]
+set fanout_buffer [[add_buffer dac_divider_fanout $divider_net $divider_loads [location [$divider findITerm Q]] [[ord::get_db] findMaster $port_buffer]] getInst]
+$output_buffer swapMaster [$lane_port_buffer getMaster]
+set lane_count 0
+foreach lane $lanes lane_output $lane_outputs {
+    add_buffer dac_lane_buffer_[incr lane_count] [[$lane findITerm Q] getNet] [list [$lane_output findITerm A]] \
+        [location [$lane findITerm Q]] [$kit_buffer getMaster]
+}
+set divider_inverter [[[[$divider findITerm CLK] getNet] getFirstOutput] getInst]
+$divider_inverter swapMaster [[ord::get_db] findMaster $divider_inverter_cell]
+lassign [centroid [lmap lane $lanes { $lane findITerm CLK }]] lane_x lane_y
+set divider_clock_loads [lmap iterm [[[$divider_inverter getFirstOutput] getNet] getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+foreach inst [concat $divider_inverter $divider_clock_loads $kit_buffer $output_buffer $fanout_buffer] {
+    move_beside $inst $lane_x $lane_y
+}
+
+# the gate that feeds the divider its next state moves with it and reads its output directly, since that path
+# has half a period
+set next_state [[[[$divider findITerm D] getNet] getFirstOutput] getInst]
+if {[[[$divider findITerm D] getNet] getITermCount] == 2 && [$next_state findITerm CLK] eq "NULL"} {
+    foreach iterm [$next_state getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq [[$fanout_buffer getFirstOutput] getNet]} {
+            $iterm disconnect
+            $iterm connect $divider_net
+        }
+    }
+    move_beside $next_state $lane_x $lane_y
+}
+
+# the leaf
+set dac_loads [list [$divider_inverter findITerm A] {*}[lmap lane $lanes { $lane findITerm CLK }]]
+set level1 [list [add_clock_buffer clock_leaf_dac $core_net $dac_loads]]
+set registers [lmap iterm $registers { expr {$iterm in $dac_loads ? [continue] : $iterm} }]
+set others [lsearch -all -inline -not -exact $others [$divider_inverter findITerm A]]
+puts "dac leaf: divider [$divider getName], [llength $lanes] lanes"
+
+# SRAM leaves: each used clock pin with the registers that capture its macro's outputs; the leaf buffer sits at
+# the capture register farthest from the clock pin of the port that it reads, so that the wire reaches that pin
+# last and no register is clocked after it; a leaf that spans its macro is slow, and stands in for a region
+foreach clock_pin $srams {
+    set macro [$clock_pin getInst]
+    if {[info exists sram_leaf([$macro getName])]} continue
+    set sram_leaf([$macro getName]) 1
+    set captures {}
+    set farthest ""
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || ![regexp {^dout(\d+)} [[$iterm getMTerm] getName] -> port]} continue
+        lassign [location [$macro findITerm clk$port]] port_x port_y
+        foreach load [loads_through_buffers [$iterm getNet]] {
+            set capture [[$load getInst] findITerm CLK]
+            if {$capture eq "NULL" || [$capture getNet] ne $core_net} {
+                fail "[$macro getName] output reaches [[$load getInst] getName], which is not a core_clk register"
+            }
+            lappend captures $capture
+            lassign [location $capture] x y
+            set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+            if {$farthest eq "" || $distance > [lindex $farthest 0]} {
+                set farthest [list $distance $capture]
+            }
+        }
+    }
+    set captures [lsort -unique $captures]
+    set farthest [lindex $farthest 1]
+    set clock_pins [lmap iterm [$macro getITerms] { expr {[$iterm getNet] eq $core_net ? $iterm : [continue]} }]
+    set name clock_leaf_[string map {. _} [regsub {\.[^.]*$} [$macro getName] ""]]
+    set loads [concat $clock_pins $captures]
+    set leaf [add_clock_buffer $name $core_net $loads [location $farthest]]
+    if {[load_estimate $loads [location $farthest]] > 2 * $leaf_load} {
+        lappend joins(1) $leaf
+    } else {
+        lappend level1 $leaf
+    }
+    set registers [lmap iterm $registers { expr {$iterm in $captures ? [continue] : $iterm} }]
+    puts "$name: [llength $clock_pins] clock pins, [llength $captures] capture registers"
+}
+
+# a clock gate with a light load drives its registers and stands in for a leaf; others drive leaves of their own,
+# and regions too where the leaves are too many, and stand in for a node a level higher, up to a branch
+set leaf_count 0
+set region_count 0
+foreach gate $gates {
+    set gated_net [[[$gate getInst] findITerm GCLK] getNet]
+    set inputs [lmap iterm [$gated_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set depth 0
+    set limit $leaf_load
+    while {$depth < 2 && [llength $inputs] > 1 && [load_estimate $inputs] > ($depth ? $gate_buffer_load : $gate_load)} {
+        set next {}
+        foreach group [split_by_load $inputs $limit] {
+            lappend next [add_clock_buffer clock_[expr {$depth ? "region_[incr region_count]" : "leaf_[incr leaf_count]"}] $gated_net $group]
+        }
+        set inputs $next
+        set limit $region_load
+        incr depth
+    }
+    lappend joins($depth) $gate
+}
+
+# register leaves
+foreach group [split_by_load $registers $leaf_load] {
+    lappend level1 [add_clock_buffer clock_leaf_[incr leaf_count] $core_net $group]
+}
+
+# adc_dco: a buffer at the pin, the mux with one buffer beside it, and regions over the leaves and the gates of
+# its registers, because the mux is a weak cell; the mux's core_clk input is fed from the pin's net ahead of the
+# root by a pair of inverters of its own, one at each end of the long wire, and gets pads later
+set adc_net [[$block findBTerm adc_dco] getNet]
+set adc_pin [lindex [[$block findBTerm adc_dco] getBPins] 0]
+set adc_pin_box [$adc_pin getBBox]
+set adc_mux [[lindex [lmap iterm [$adc_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getInst]
+add_clock_buffer clock_adc_pin $adc_net [lmap iterm [$adc_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] \
+    [list [expr {[[$block getCoreArea] xMax] - [dbu 5]}] [expr {([$adc_pin_box yMin] + [$adc_pin_box yMax]) / 2}]]
+set adc_clock_net [[$adc_mux getFirstOutput] getNet]
+set adc_leaf_loads {}
+set adc_inverters {}
+foreach iterm [$adc_clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[dict exists $register_clock_pins $iterm]} {
+        lappend adc_leaf_loads $iterm
+    } elseif {[is_inverter [$iterm getInst]]} {
+        lappend adc_inverters [$iterm getInst]
+    }
+}
+set adc_leaf_count 0
+foreach group [split_by_load $adc_leaf_loads $leaf_load] {
+    add_clock_buffer clock_adc_leaf_[incr adc_leaf_count] $adc_clock_net $group
+}
+
+# the falling-edge capture registers sit behind an inverter, which gets a stronger cell, and leaves of its own
+# where its load is heavy, so that they stay close to the rising-edge ones, which share their data
+foreach inverter $adc_inverters {
+    $inverter swapMaster [[ord::get_db] findMaster $adc_inverter]
+    set inverted_net [[$inverter getFirstOutput] getNet]
+    set inverted_loads [lmap iterm [$inverted_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[load_estimate $inverted_loads] <= $gate_load} continue
+    foreach group [split_by_load $inverted_loads $leaf_load] {
+        add_clock_buffer clock_adc_leaf_[incr adc_leaf_count] $inverted_net $group
+    }
+}
+set adc_region_count 0
+foreach group [split_by_load [lmap iterm [$adc_clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] $region_load] {
+    add_clock_buffer clock_adc_region_[incr adc_region_count] $adc_clock_net $group
+}
+add_clock_buffer clock_adc_root $adc_clock_net [lmap iterm [$adc_clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] \
+    [location [$adc_mux getFirstOutput]]
+
+# adc lanes: each input buffer goes beside its pin, as a clock buffer, so that the pin drives a short wire and
+# both transitions of the data see one symmetric buffer on the long wire to the capture registers
+foreach bterm [$block getBTerms] {
+    if {![string match adc_data* [$bterm getName]]} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_buffer $inst]} {
+            $inst swapMaster [[ord::get_db] findMaster $adc_input_buffer]
+            move_beside $inst [expr {[[$block getCoreArea] xMax] - [dbu 5]}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        }
+    }
+}
+
+set mux_core_input [lindex [lmap iterm $others { expr {[$iterm getInst] eq $adc_mux ? $iterm : [continue]} }] 0]
+set others [lsearch -all -inline -not -exact $others $mux_core_input]
+if {[llength $others]} {
+    fail "core_clk reaches pins that the tree does not place: [lmap iterm $others { $iterm getName }]"
+}
+
+# regions over the leaves, branches over the regions; a gate stands in for a node of the level below what it
+# drives, because a gate's delay is close to a buffer's
+set regions {}
+foreach group [split_by_load [concat $level1 [expr {[info exists joins(0)] ? $joins(0) : {}}]] $region_load] {
+    lappend regions [add_clock_buffer clock_region_[incr region_count] $core_net $group]
+}
+set branches {}
+set branch_count 0
+foreach group [split_by_load [concat $regions [expr {[info exists joins(1)] ? $joins(1) : {}}]] $branch_load] {
+    lappend branches [add_clock_buffer clock_branch_[incr branch_count] $core_net $group]
+}
+lappend branches {*}[expr {[info exists joins(2)] ? $joins(2) : {}}]
+
+# trunks from the middle of the south channel on the band, each driving branches of about the same load, and the
+# root at the pin; both are inverters, which are faster than buffers on these long wires, and the pair keeps the
+# clock's polarity
+set core [$block getCoreArea]
+set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set channel_west [$core xMin]
+set channel_east [$core xMax]
+set north_bottom [$core yMax]
+set south_top [$core yMin]
+foreach macro [block_macros] {
+    set box [$macro getBBox]
+    if {[$box yMin] > $core_middle_y} {
+        set north_bottom [expr {min($north_bottom, [$box yMin])}]
+        continue
+    }
+    set south_top [expr {max($south_top, [$box yMax])}]
+    if {[$box xMax] <= $port_x} {
+        set channel_west [expr {max($channel_west, [$box xMax])}]
+    } elseif {[$box xMin] >= $port_x} {
+        set channel_east [expr {min($channel_east, [$box xMin])}]
+    }
+}
+set trunk_x [expr {($channel_west + $channel_east) / 2}]
+set band_y [expr {($north_bottom + $south_top) / 2}]
+set trunks {}
+set trunk_count 0
+foreach group [split_by_load $branches $trunk_load [list $trunk_x $band_y]] {
+    lappend trunks [add_clock_buffer clock_trunk_[incr trunk_count] $core_net $group [list $trunk_x $band_y] $clock_inverter]
+}
+add_clock_buffer clock_root $core_net $trunks [list $port_x [expr {[$core yMin] + [dbu 5]}]] $clock_inverter
+add_clock_buffer clock_mux_feed $core_net [list $mux_core_input] [list $port_x [expr {[$core yMin] + [dbu 5]}]] $clock_inverter
+add_clock_buffer clock_mux_feed_end [$mux_core_input getNet] [list $mux_core_input] [location $mux_core_input] \
+    [[ord::get_db] findMaster $adc_inverter]
+puts "core_clk tree: $leaf_count leaves, $region_count regions, $branch_count branches, $trunk_count trunks"
+
+global_connect
+detailed_placement
+
+# balance: every driver of registers that is early against the latest gets a chain of small clock buffers in
+# front of it, so that its registers end close to the latest at the slow corner; the chain drives one pin, so its
+# delay is close to the cells' own
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set pad_master [[ord::get_db] findMaster $pad_cell]
+
+# the transition at a clock pin that opens a latch or clocks a flop
+proc active_transition {name} {
+    set transition rise
+    set edges [[lindex [[get_pins $name] vertices] 0] out_edge_iterator]
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+            set transition [[lindex [$edge timing_arcs] 0] from_edge_name]
+        }
+    }
+    $edges finish
+    return $transition
+}
+
+proc register_arrivals {clock} {
+    global register_pins
+    sta::worst_slack_cmd max
+    set arrivals {}
+    dict for {iterm name} $register_pins {
+        set paths [[lindex [[get_pins $name] vertices] 0] path_iterator [active_transition $name] max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp "^\\S+ slow \\S+ $clock (\\^|v) \\(clock prop\\)" [$path tag] -> mark]} {
+                dict set arrivals $iterm [expr {([$path arrival] - [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]) * 1e9}]
+            }
+        }
+        $paths finish
+    }
+    return $arrivals
+}
+
+# the latest register arrival for each instance that drives registers of a clock; an SRAM's clock pin, at the
+# far end of its leaf, is left to the SRAM check below
+proc driver_arrivals {clock} {
+    set latest {}
+    dict for {iterm arrival} [register_arrivals $clock] {
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
+        if {![dict exists $latest $driver] || $arrival > [dict get $latest $driver]} {
+            dict set latest $driver $arrival
+        }
+    }
+    return $latest
+}
+
+proc clock_input {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    fail "no clock input on [$inst getName]"
+}
+
+set register_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        dict set register_pins $iterm [get_full_name $pin]
+    }
+}
+# pads in front of every early driver of a clock's registers, in two passes because a pad's delay depends on what
+# it drives
+proc pad_drivers {clock quantile} {
+    global pad_delay pad_master pad_count
+    set arrivals [driver_arrivals $clock]
+    set sorted [lsort -real [dict values $arrivals]]
+    set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+    for {set pass 0} {$pass < 2} {incr pass} {
+        dict for {driver arrival} $arrivals {
+            set count [expr {int(($target - $arrival) / $pad_delay + ($pass ? 0.5 : 0.3))}]
+            for {set i 0} {$i < $count} {incr i} {
+                set input [clock_input $driver]
+                add_clock_buffer clock_pad_[incr pad_count] [$input getNet] [list $input] [location $input] $pad_master
+            }
+        }
+        estimate_parasitics -placement
+        set arrivals [driver_arrivals $clock]
+        set sorted [lsort -real [dict values $arrivals]]
+        puts [format "balance %s pass %d: %d pads, register drivers from %.3f to %.3f ns against %.3f ns" $clock $pass $pad_count [lindex $sorted 0] [lindex $sorted end] $target]
+    }
+}
+
+set pad_count 0
+pad_drivers core_clk $balance_quantile
+
+# the adc tree is balanced too, because in shift its registers run on core_clk beside the others
+pad_drivers adc_dco $balance_quantile
+
+# arrivals at a pin in the slow corner, as {clock edge transition} -> {early late} in ns
+proc pin_arrivals {name} {
+    tee -quiet -variable text [list report_arrival -scene slow $name]
+    set found {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock edge rise_early rise_late fall_early fall_late]} continue
+        foreach transition {r f} early [list $rise_early $fall_early] late [list $rise_late $fall_late] {
+            if {$early ne "---"} {
+                dict set found [list $clock $edge $transition] [list $early $late]
+            }
+        }
+    }
+    return $found
+}
+
+# the latency of a clock at a register's clock pin, midway between early and late, and the edge it comes from
+proc clock_latency {name clock} {
+    dict for {key window} [pin_arrivals $name] {
+        lassign $key found_clock edge transition
+        if {$found_clock eq $clock && $transition eq "r"} {
+            set edge_time [expr {[[sta::find_clock $clock] time [expr {$edge eq "^" ? "rise" : "fall"}]] * 1e9}]
+            return [list [expr {([lindex $window 0] + [lindex $window 1]) / 2 - $edge_time}] $edge]
+        }
+    }
+    return {}
+}
+
+# adc lanes: each capture register's clock against its data, both from the pins; the data gets pads until it
+# leads the clock by the aim, in two passes because a pad's delay depends on what it drives
+proc adc_lead {bterm} {
+    set port_arrivals [pin_arrivals [$bterm getName]]
+    set leads {}
+    foreach data_pin [loads_through_buffers [$bterm getNet]] {
+        set register [$data_pin getInst]
+        lassign [clock_latency [$register getName]/CLK adc_dco] latency edge
+        set data_arrivals [pin_arrivals [$data_pin getName]]
+        foreach transition {r f} {
+            set key [list adc_dco $edge $transition]
+            lassign [dict get $data_arrivals $key] early late
+            lassign [dict get $port_arrivals $key] port_early port_late
+            lappend leads [expr {$latency - ($early - $port_early + $late - $port_late) / 2}]
+        }
+    }
+    return [expr {([tcl::mathfunc::min {*}$leads] + [tcl::mathfunc::max {*}$leads]) / 2}]
+}
+
+set adc_pad_count 0
+foreach pass {0 1} {
+    foreach bterm [$block getBTerms] {
+        if {![string match adc_data* [$bterm getName]]} continue
+        set lead [adc_lead $bterm]
+        set count [expr {$pass ? round(($lead - $adc_data_lead) / $adc_pad_delay) : int(($lead - $adc_data_lead) / $pad_delay)}]
+        for {set i 0} {$i < $count} {incr i} {
+            set net [[lindex [loads_through_buffers [$bterm getNet]] 0] getNet]
+            set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            add_buffer adc_data_delay_[incr adc_pad_count] $net $loads [centroid $loads] $pad_master
+        }
+    }
+    estimate_parasitics -placement
+    set leads [lmap bterm [$block getBTerms] { expr {[string match adc_data* [$bterm getName]] ? [adc_lead $bterm] : [continue]} }]
+    puts [format "adc pass %d: %d pads, data leads the clock by %.3f to %.3f ns, aim %.3f ns" $pass $adc_pad_count [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $adc_data_lead]
+}
+
+# SRAMs: where the capture registers spread wider than their distance to the port's clock pin, the wire cannot
+# reach that pin last, so the pin gets a pad on the same leaf; the margin covers the difference between this
+# estimate and the routed wires
+set sram_pads 0
+foreach inst [block_macros] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || ![regexp {^dout(\d+)} [[$iterm getMTerm] getName] -> port]} continue
+        set loads [loads_through_buffers [$iterm getNet]]
+        if {![llength $loads]} continue
+        set clock_pin [$inst findITerm clk$port]
+        set macro_latency [lindex [clock_latency [$clock_pin getName] core_clk] 0]
+        set latest [tcl::mathfunc::max {*}[lmap load $loads { lindex [clock_latency [[$load getInst] getName]/CLK core_clk] 0 }]]
+        if {$latest > $macro_latency - $sram_margin} {
+            add_clock_buffer clock_pad_[incr pad_count] [$clock_pin getNet] [list $clock_pin] [location $clock_pin] $pad_master
+            incr sram_pads
+            puts [format "%s: capture registers up to %.3f ns from the clock pin, which gets a pad" [$clock_pin getName] [expr {$latest - $macro_latency}]]
+            break
+        }
+    }
+}
+
+# in shift the adc domain runs on core_clk through the mux, so the mux's core_clk input gets pads until the
+# adc registers meet the mean of the core_clk registers
+set core_latencies {}
+set adc_latencies {}
+dict for {iterm name} $register_pins {
+    set core [clock_latency $name core_clk]
+    set adc [clock_latency $name adc_dco]
+    if {[llength $core]} {
+        lappend core_latencies [lindex $core 0]
+    } elseif {[llength $adc]} {
+        lappend adc_latencies [lindex $adc 0]
+    }
+}
+set core_mean [expr {[tcl::mathop::+ {*}$core_latencies] / [llength $core_latencies]}]
+set adc_mean [expr {[tcl::mathop::+ {*}$adc_latencies] / [llength $adc_latencies]}]
+set mux_select [$adc_mux findITerm A0]
+set adc_tree [expr {$adc_mean - [lindex [clock_latency [$mux_select getName] adc_dco] 0]}]
+set mux_input [lindex [clock_latency [$mux_core_input getName] core_clk] 0]
+set count [expr {int(round(($core_mean - $adc_tree - $mux_input) / $pad_delay))}]
+for {set i 0} {$i < $count} {incr i} {
+    add_clock_buffer clock_pad_[incr pad_count] [$mux_core_input getNet] [list $mux_core_input] [location $mux_core_input] $pad_master
+}
+puts [format "adc mux: core_clk mean %.3f ns, adc tree %.3f ns, mux input %.3f ns, %d pads" $core_mean $adc_tree $mux_input $count]
+
+# in shift the crossings between the two domains are timed as ordinary paths, and the mux scales differently
+# across corners from the core_clk tree, so each register that samples the other domain directly gets a pad on
+# its data; the crossings are bounded to a core period, so the pad costs nothing there
+set crossing_pads 0
+dict for {iterm name} $register_pins {
+    set domain [expr {[llength [clock_latency $name core_clk]] ? "core_clk" : [llength [clock_latency $name adc_dco]] ? "adc_dco" : ""}]
+    set data [[$iterm getInst] findITerm D]
+    if {$domain eq "" || $data eq "NULL" || [$data getNet] eq "NULL" || [[$data getNet] getFirstOutput] eq "NULL"} continue
+    set driver [[$data getNet] getFirstOutput]
+    while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL"} continue
+    set source_clock [[$driver getInst] findITerm CLK]
+    if {$source_clock eq "NULL" || ![dict exists $register_pins $source_clock]} continue
+    set source_name [dict get $register_pins $source_clock]
+    set other [expr {$domain eq "core_clk" ? "adc_dco" : "core_clk"}]
+    if {[llength [clock_latency $source_name $other]] && ![llength [clock_latency $source_name $domain]]} {
+        add_buffer crossing_delay_[incr crossing_pads] [$data getNet] [list $data] [location $data] $pad_master
+    }
+}
+puts "crossings: $crossing_pads registers sample the other domain directly, each with a pad"
+detailed_placement
+
+# timing with the tree: port budgets follow the tree, so the constraints are read again
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc report_corners {label} {
+    foreach scene {slow fast} {
+        puts [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label $scene \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] min]]]
+    }
+}
+report_corners "after the tree"
+
+# with two corners in one session the forwarded clock's latency mixes them, slow lanes against a fast dac_clk,
+# so the lanes are left out of repair here and judged one corner at a time by the clock report
+set_false_path -to [get_ports {dac_data[*]}]
+report_corners "without the dac lanes"
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corners "after repair, without the dac lanes"
+report_design_area
+save_stage cts

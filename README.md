@@ -17,9 +17,11 @@ two capture memories in the south-east, and the logic in the band between them.
 ## Status
 
 The design is placed and its eight scan chains are stitched. It is not routed
-and is **not signed off**. Clock trees, routing and the sign-off run at every
-corner come next. The open items are
-listed in `tb/pending` and below.
+and is **not signed off**. The clock tree and route stages and the clock report
+are written (`make cts`, `make route`, `make clock-report`) and have run only as
+trials in a scratch folder (`runs/clock_tree.rst`); they have not run on the
+stitched design of this commit. The sign-off run at every corner comes after
+them. The open items are listed in `tb/pending` and below.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -33,7 +35,8 @@ listed in `tb/pending` and below.
 | no control output unknown after reset in a four-state gate simulation | passes on the synthesized netlist | `make four-state`, commit 3ed982d |
 | closed-loop adaptation with a drifting ADC phase | **missed**: the residual falls 3.7 dB against 4 dB | bench test=adaptation +adc_ppm=43 (listed in `tb/pending`) |
 | mutants, 85% of 30 and 70% of 20 in control logic | 27 of 30, 17 of 20 | `make mutants` on the ten passing runs, commit 3ed982d |
-| setup and hold at every corner after routing, clock skew and insertion, converter-port skew, IR drop, DRC, LVS | not run yet | |
+| core_clk skew at most 0.6 ns at every corner | **missed** in the trial: 0.826 ns at ss (0.397 tt, 0.252 ff) | trial route on an earlier placement without scan, `runs/clock_tree.rst` |
+| setup and hold at every corner after routing, insertion, converter-port skew, IR drop, DRC, LVS | not run on the current design | trial figures in `runs/clock_tree.rst` |
 
 Logic cells after synthesis: 53,082 at `FIR_TAPS` 6 (the plan estimated 35,000;
 `runs/synthesis.rst`). Figures of the SRAMs' timing rest on their typical-only
@@ -59,6 +62,8 @@ stitched database and the floorplan check, which is also shown failing on a dama
 | `make early` | sign-off's constraint and tap checks on the placed database |
 | `make check-floorplan` | utilization, macro rows and orientation, keep-outs, pin sides, layers and scan chains |
 | `make check-scan` | a shift through every chain of the stitched netlist, and through a cut and a bypassed chain, which must fail |
+| `make cts`, `make route` | the clock trees built by query on the stitched database, timing repair at ss and ff, then global route (failing on overflow), antenna repair, detailed route and fill; written, run only as trials so far |
+| `make clock-report` | clock skew, insertion, DAC and ADC port figures at each corner on the routed database, one session a corner, and a copy with a DAC lane on another leaf, which must fail |
 | `tests/run_bench.sh [RUN ...]` | the bench runs locally with Verilator |
 | `tests/unit/*/run.sh` | unit tests against the Python model in `model/` |
 
