@@ -31,7 +31,7 @@ define fingerprint
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all kit synth floorplan pdn global place scan cts route final gds views reports bench mutants early \
+.PHONY: all kit synth floorplan pdn global place scan cts route final gds views reports bench mutants coverage early \
 	check-floorplan check-scan four-state clock-report ci clean FORCE
 all: reports
 
@@ -175,6 +175,10 @@ $(BUILD)/mutants/design.json: design.json tb/pending scripts/passing_runs.py
 mutants: $(BUILD)/mutants/design.json
 	signoff run $(CONFIG) -D runs=passing -D design=$< --only lock,design,mutants -j $(NUM_THREADS) --out $(BUILD)/signoff/mutants
 
+# line and branch coverage of the rtl, on the same runs as the mutants
+coverage: $(BUILD)/mutants/design.json
+	signoff run $(CONFIG) -D runs=passing -D design=$< --only lock,design,coverage --out $(BUILD)/signoff/coverage
+
 # sign-off before routing, on the placed database
 early: $(BLOCK_BUILD)/scan/$(DESIGN).odb kit
 	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early
@@ -193,6 +197,7 @@ ci: kit
 	@status=0; \
 	$(MAKE) bench || status=1; \
 	$(MAKE) mutants || status=1; \
+	$(MAKE) coverage || status=1; \
 	$(MAKE) reports || status=1; \
 	$(MAKE) early || status=1; \
 	$(MAKE) check-floorplan || status=1; \

@@ -34,6 +34,7 @@ them. The open items are listed in `tb/pending` and below.
 | full scan, eight chains | eight chains of 1,063 or 1,064 flops, shift simulation passes | `make check-scan`, commit bc4c074 |
 | no control output unknown after reset in a four-state gate simulation | passes on the synthesized netlist | `make four-state`, commit 3ed982d |
 | closed-loop adaptation with a drifting ADC phase | **missed**: the residual falls 3.7 dB against 4 dB | bench test=adaptation +adc_ppm=43 (listed in `tb/pending`) |
+| coverage, 90% of lines and of branches | 98.5% of lines, 97.4% of branches | `make coverage` on the ten passing runs, commit c8be9e7 |
 | mutants, 85% of 30 and 70% of 20 in control logic | 27 of 30, 17 of 20 | `make mutants` on the ten passing runs, commit 3ed982d |
 | core_clk skew at most 0.6 ns at every corner | **missed** in the trial: 0.826 ns at ss (0.397 tt, 0.252 ff) | trial route on an earlier placement without scan, `runs/clock_tree.rst` |
 | setup and hold at every corner after routing, insertion, converter-port skew, IR drop, DRC, LVS | not run on the current design | trial figures in `runs/clock_tree.rst` |
@@ -48,7 +49,7 @@ The test command, which `.ci/run` calls on a clean checkout:
 
     make ci NUM_THREADS=8
 
-It runs the bench and mutants through `signoff`, the flow through placement and scan stitching
+It runs the bench, mutants and line and branch coverage through `signoff`, the flow through placement and scan stitching
 (failing on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), `signoff run --early` on the placed and
 stitched database and the floorplan check, which is also shown failing on a damaged copy.
@@ -59,6 +60,7 @@ stitched database and the floorplan check, which is also shown failing on a dama
 | `make reports` | placed timing at ss_100C_1v60 in both modes, and the layout picture |
 | `make bench` | `signoff run signoff/corncrake_exc.toml --only lock,design,bench` |
 | `make mutants` | mutants on the runs that `tb/pending` does not list as misses |
+| `make coverage` | line and branch coverage of the RTL on the same runs as the mutants |
 | `make early` | sign-off's constraint and tap checks on the placed database |
 | `make check-floorplan` | utilization, macro rows and orientation, keep-outs, pin sides, layers and scan chains |
 | `make check-scan` | a shift through every chain of the stitched netlist, and through a cut and a bypassed chain, which must fail |
