@@ -32,7 +32,7 @@ define fingerprint
 endef
 
 .PHONY: all kit synth floorplan pdn global place scan cts route final gds views reports bench mutants coverage early \
-	check-floorplan check-scan four-state clock-report ci clean FORCE
+	check-floorplan check-scan four-state clock-report signoff ci clean FORCE
 all: reports
 
 kit: $(KIT_DIR)/kit.sha
@@ -98,20 +98,20 @@ check-scan: $(BLOCK_BUILD)/scan/$(DESIGN).odb
 # clock trees built by query on the stitched database, then timing repair at the slow and fast corners
 cts: $(BLOCK_BUILD)/cts/$(DESIGN).odb
 $(BLOCK_BUILD)/cts/inputs.sha: FORCE | $(BLOCK_BUILD)/scan/$(DESIGN).odb
-	$(call fingerprint,$| $(LIBRARY) $(BLOCK_DIR)/cts.tcl constraints/func.sdc)
+	$(call fingerprint,$| $(LIBRARY) flow/lib/clock_query.tcl flow/lib/routing.tcl $(BLOCK_DIR)/cts.tcl constraints/func.sdc)
 $(BLOCK_BUILD)/cts/$(DESIGN).odb: $(BLOCK_BUILD)/cts/inputs.sha
 	$(OPENROAD) $(BLOCK_DIR)/cts.tcl 2>&1 | tee $(@D)/cts.log | { grep -E "FAIL|ERROR|sinks|leaf:|tree:|^balance|^adc|^crossings|after|utilization" || true; }
 
 # global route with no overflow, antenna repair, detailed route and fill
 route: $(BLOCK_BUILD)/route/$(DESIGN).odb
 $(BLOCK_BUILD)/route/inputs.sha: FORCE | $(BLOCK_BUILD)/cts/$(DESIGN).odb
-	$(call fingerprint,$| $(LIBRARY) $(BLOCK_DIR)/route.tcl constraints/func.sdc)
+	$(call fingerprint,$| $(LIBRARY) flow/lib/routing.tcl $(BLOCK_DIR)/route.tcl constraints/func.sdc constraints/func_scan_held.sdc)
 $(BLOCK_BUILD)/route/$(DESIGN).odb: $(BLOCK_BUILD)/route/inputs.sha
-	$(OPENROAD) $(BLOCK_DIR)/route.tcl 2>&1 | tee $(@D)/route.log | { grep -E "FAIL|ERROR|GRT-0096|ANT-|slack|detailed route|utilization" || true; }
+	$(OPENROAD) $(BLOCK_DIR)/route.tcl 2>&1 | tee $(@D)/route.log | { grep -E "FAIL|ERROR|GRT-0096|ANT-|slack|detailed route|antenna repair|utilization" || true; }
 
 # clock targets and the converter-port report at every corner on the routed database, one session a corner, then
 # a copy with a dac lane flop moved to another leaf, which must fail
-clock-report: $(BLOCK_BUILD)/route/$(DESIGN).odb $(KIT_DIR)/kit.sha
+clock-report: $(BLOCK_BUILD)/route/$(DESIGN).odb $(KIT_DIR)/kit.sha flow/lib/clock_query.tcl
 	tclsh scripts/clock_report.tcl | tee $(BLOCK_BUILD)/route/clock_report.log
 	CLOCK_REPORT_EDIT=tests/cases/clock_lane_fault.tcl tclsh scripts/clock_report.tcl > $(BLOCK_BUILD)/route/clock_report_fault.log 2>&1 \
 		&& { echo "the clock report passed a dac lane on another leaf"; exit 1; } || true
@@ -136,11 +136,12 @@ views: $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_f
 $(VIEW_DIR)/$(DESIGN).lef: $(BLOCK_BUILD)/final/$(DESIGN).odb $(BLOCK_DIR)/views.tcl
 	@mkdir -p $(@D)
 	VIEW=abstract $(OPENROAD) $(BLOCK_DIR)/views.tcl > $(@D)/abstract.log 2>&1 || { tail -5 $(@D)/abstract.log; exit 1; }
-$(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(BLOCK_BUILD)/final/$(DESIGN).odb $(BLOCK_DIR)/views.tcl constraints/func.sdc $(KIT_DIR)/kit.sha
+$(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(BLOCK_BUILD)/final/$(DESIGN).odb $(BLOCK_DIR)/views.tcl constraints/func.sdc \
+	constraints/func_scan_held.sdc $(KIT_DIR)/kit.sha
 	@mkdir -p $(@D)
 	VIEW=$* $(OPENROAD) $(BLOCK_DIR)/views.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
 	grep "unannotated" $(@D)/$*.log
-$(VIEW_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(BLOCK_BUILD)/final/$(DESIGN).odb $(VIEW_DIR)/$(DESIGN)_ss_100C_1v60.spef $(BLOCK_DIR)/views.tcl
+$(VIEW_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/func_scan_held.sdc $(BLOCK_BUILD)/final/$(DESIGN).odb $(VIEW_DIR)/$(DESIGN)_ss_100C_1v60.spef $(BLOCK_DIR)/views.tcl
 	VIEW=$* $(OPENROAD) $(BLOCK_DIR)/views.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
 $(VIEW_DIR)/$(DESIGN).v: $(BLOCK_BUILD)/final/$(DESIGN).v
 	@mkdir -p $(@D)
@@ -191,6 +192,22 @@ check-floorplan: $(BLOCK_BUILD)/scan/$(DESIGN).odb
 	grep -E "^(FAIL|    )" $(BLOCK_BUILD)/scan/check_faults.log
 	grep -q "FAIL macros" $(BLOCK_BUILD)/scan/check_faults.log
 	grep -q "FAIL keepouts" $(BLOCK_BUILD)/scan/check_faults.log
+
+# sign-off of the routed design: every check of the sign-off command, then the project's own scripts on the final
+# database and netlist (scan shift, four-state simulation, clock and converter-port report, utilization); every
+# step runs, and any failure fails the whole
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+$(BLOCK_BUILD)/final/$(DESIGN).chains: $(BLOCK_BUILD)/scan/$(DESIGN).odb $(BLOCK_BUILD)/final/$(DESIGN).odb
+	cp $(BLOCK_BUILD)/scan/$(DESIGN).chains $@
+signoff: kit gds views $(BLOCK_BUILD)/final/$(DESIGN).chains
+	@status=0; \
+	signoff run $(CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	scripts/scan_shift.sh $(BLOCK_BUILD)/final/$(DESIGN).odb | tee $(BLOCK_BUILD)/final/check_scan.log || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) clock-report || status=1; \
+	CHECK_ODB=$(BLOCK_BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+		| tee $(BLOCK_BUILD)/final/check_floorplan.log | grep -E "^(PASS|FAIL|SKIP|floorplan)|^    " || status=1; \
+	exit $$status
 
 # every step runs, and any failure fails the whole
 ci: kit

@@ -104,6 +104,7 @@ if {![info exists env(CLOCK_REPORT_CORNER)]} {
 
 source $env(BLOCK_DIR)/setup.tcl
 source [file join [file dirname $script] .. flow lib common.tcl]
+source [file join [file dirname $script] .. flow lib clock_query.tcl]
 
 set corner $env(CLOCK_REPORT_CORNER)
 set mode $env(CLOCK_REPORT_MODE)
@@ -165,6 +166,9 @@ if {[info exists env(CLOCK_REPORT_ESTIMATE)]} {
 }
 set ::clock_tree_built 1
 read_constraints $mode
+if {$mode eq "func"} {
+    read_constraints func_scan_held
+}
 set_propagated_clock [all_clocks]
 puts [format "NOTE setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
@@ -193,66 +197,6 @@ proc loads_through_buffers {net} {
         }
     }
     return $loads
-}
-
-# arrivals at a pin or port as {clock edge transition} -> {early late}, in ns
-proc pin_arrivals {name} {
-    tee -quiet -variable text [list report_arrival -digits 4 $name]
-    set found {}
-    foreach line [split $text "\n"] {
-        if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock edge rise_early rise_late fall_early fall_late]} continue
-        foreach transition {r f} early [list $rise_early $fall_early] late [list $rise_late $fall_late] {
-            if {$early ne "---"} {
-                dict set found [list $clock $edge $transition] [list $early $late]
-            }
-        }
-    }
-    return $found
-}
-
-proc edge_time {clock edge} {
-    return [expr {[[sta::find_clock $clock] time [expr {$edge eq "^" ? "rise" : "fall"}]] * 1e9}]
-}
-
-# the transition at a clock pin that opens a latch or clocks a flop, as r or f
-proc active_transition {name} {
-    set transition r
-    set edges [[lindex [[get_pins $name] vertices] 0] out_edge_iterator]
-    while {[$edges has_next]} {
-        set edge [$edges next]
-        if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
-            set transition [string index [[lindex [$edge timing_arcs] 0] from_edge_name] 0]
-        }
-    }
-    $edges finish
-    return $transition
-}
-
-# a clock's latency at a register clock pin, midway between early and late, and the edge it comes from; the
-# transition is the one that clocks the register unless given
-proc clock_latency {name clock {transition ""}} {
-    if {$transition eq ""} {
-        set transition [active_transition $name]
-    }
-    dict for {key window} [pin_arrivals $name] {
-        lassign $key found_clock edge found_transition
-        if {$found_clock eq $clock && $found_transition eq $transition} {
-            return [list [expr {([lindex $window 0] + [lindex $window 1]) / 2 - [edge_time $clock $edge]}] $edge]
-        }
-    }
-    return {}
-}
-
-# every arrival of a clock's edges at a port, midway between early and late, as a list of latencies
-proc port_latencies {name clock} {
-    set latencies {}
-    dict for {key window} [pin_arrivals $name] {
-        lassign $key found_clock edge transition
-        if {$found_clock eq $clock} {
-            lappend latencies [expr {([lindex $window 0] + [lindex $window 1]) / 2 - [edge_time $clock $edge]}]
-        }
-    }
-    return $latencies
 }
 
 proc worst_slack {args} {

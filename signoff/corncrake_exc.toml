@@ -15,7 +15,7 @@ gds = "build/corncrake_exc/final/corncrake_exc.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/func_scan_held.sdc"]
 
 [[mode]]
 name = "shift"

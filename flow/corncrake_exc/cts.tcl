@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] ../lib/common.tcl]
+source [file join [file dirname [info script]] ../lib/clock_query.tcl]
+source [file join [file dirname [info script]] ../lib/routing.tcl]
 
 set previous_stage scan
 
@@ -32,12 +34,12 @@ set region_load 0.2
 set branch_load 0.3
 set trunk_load 0.3
 set gate_load 0.04
-set gate_buffer_load 0.07
+set gate_buffer_load 0.03
 
 # balance
 set pad_cell sky130_fd_sc_hd__clkbuf_2
 set pad_delay 0.22
-set balance_quantile 0.95
+set balance_quantile 1.0
 set sram_margin 0.02
 
 # converter ports
@@ -453,33 +455,30 @@ puts "core_clk tree: $leaf_count leaves, $region_count regions, $branch_count br
 global_connect
 detailed_placement
 
+# the balance reads parasitics of a global route, with the route stage's layers and adjustments, since placement
+# estimates left 0.5 ns more spread at the slow corner once routed; the pads that follow are routed incrementally
+setup_global_routing
+global_route -congestion_iterations 50 -allow_congestion
+global_route -start_incremental
+proc update_parasitics {} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+
 # balance: every driver of registers that is early against the latest gets a chain of small clock buffers in
 # front of it, so that its registers end close to the latest at the slow corner; the chain drives one pin, so its
 # delay is close to the cells' own
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+update_parasitics
 set pad_master [[ord::get_db] findMaster $pad_cell]
-
-# the transition at a clock pin that opens a latch or clocks a flop
-proc active_transition {name} {
-    set transition rise
-    set edges [[lindex [[get_pins $name] vertices] 0] out_edge_iterator]
-    while {[$edges has_next]} {
-        set edge [$edges next]
-        if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
-            set transition [[lindex [$edge timing_arcs] 0] from_edge_name]
-        }
-    }
-    $edges finish
-    return $transition
-}
 
 proc register_arrivals {clock} {
     global register_pins
     sta::worst_slack_cmd max
     set arrivals {}
     dict for {iterm name} $register_pins {
-        set paths [[lindex [[get_pins $name] vertices] 0] path_iterator [active_transition $name] max]
+        set paths [[lindex [[get_pins $name] vertices] 0] path_iterator [expr {[active_transition $name] eq "r" ? "rise" : "fall"}] max]
         while {[$paths has_next]} {
             set path [$paths next]
             if {[regexp "^\\S+ slow \\S+ $clock (\\^|v) \\(clock prop\\)" [$path tag] -> mark]} {
@@ -537,7 +536,7 @@ proc pad_drivers {clock quantile} {
                 add_clock_buffer clock_pad_[incr pad_count] [$input getNet] [list $input] [location $input] $pad_master
             }
         }
-        estimate_parasitics -placement
+        update_parasitics
         set arrivals [driver_arrivals $clock]
         set sorted [lsort -real [dict values $arrivals]]
         puts [format "balance %s pass %d: %d pads, register drivers from %.3f to %.3f ns against %.3f ns" $clock $pass $pad_count [lindex $sorted 0] [lindex $sorted end] $target]
@@ -550,32 +549,8 @@ pad_drivers core_clk $balance_quantile
 # the adc tree is balanced too, because in shift its registers run on core_clk beside the others
 pad_drivers adc_dco $balance_quantile
 
-# arrivals at a pin in the slow corner, as {clock edge transition} -> {early late} in ns
-proc pin_arrivals {name} {
-    tee -quiet -variable text [list report_arrival -scene slow $name]
-    set found {}
-    foreach line [split $text "\n"] {
-        if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock edge rise_early rise_late fall_early fall_late]} continue
-        foreach transition {r f} early [list $rise_early $fall_early] late [list $rise_late $fall_late] {
-            if {$early ne "---"} {
-                dict set found [list $clock $edge $transition] [list $early $late]
-            }
-        }
-    }
-    return $found
-}
-
-# the latency of a clock at a register's clock pin, midway between early and late, and the edge it comes from
-proc clock_latency {name clock} {
-    dict for {key window} [pin_arrivals $name] {
-        lassign $key found_clock edge transition
-        if {$found_clock eq $clock && $transition eq "r"} {
-            set edge_time [expr {[[sta::find_clock $clock] time [expr {$edge eq "^" ? "rise" : "fall"}]] * 1e9}]
-            return [list [expr {([lindex $window 0] + [lindex $window 1]) / 2 - $edge_time}] $edge]
-        }
-    }
-    return {}
-}
+# the queries read the slow corner
+set clock_query_scene slow
 
 # adc lanes: each capture register's clock against its data, both from the pins; the data gets pads until it
 # leads the clock by the aim, in two passes because a pad's delay depends on what it drives
@@ -608,7 +583,7 @@ foreach pass {0 1} {
             add_buffer adc_data_delay_[incr adc_pad_count] $net $loads [centroid $loads] $pad_master
         }
     }
-    estimate_parasitics -placement
+    update_parasitics
     set leads [lmap bterm [$block getBTerms] { expr {[string match adc_data* [$bterm getName]] ? [adc_lead $bterm] : [continue]} }]
     puts [format "adc pass %d: %d pads, data leads the clock by %.3f to %.3f ns, aim %.3f ns" $pass $adc_pad_count [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $adc_data_lead]
 }
@@ -681,12 +656,18 @@ dict for {iterm name} $register_pins {
 }
 puts "crossings: $crossing_pads registers sample the other domain directly, each with a pad"
 detailed_placement
+global_route -end_incremental
 
 # timing with the tree: port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# sign-off holds scan_en low in func (constraints/func_scan_held.sdc), while the flow leaves it free so that
+# hold is repaired on its paths; its setup into the adc domain is timed by shift mode at 50 ns, so repair here
+# leaves it out
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks adc_dco]
 
 proc report_corners {label} {
     foreach scene {slow fast} {

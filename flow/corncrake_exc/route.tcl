@@ -1,21 +1,19 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] ../lib/common.tcl]
+source [file join [file dirname [info script]] ../lib/routing.tcl]
 
 load_stage cts
 set ::clock_tree_built 1
 read_constraints func
+read_constraints func_scan_held
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_thread_count $threads
 set report_dir [file join $build_dir route reports]
 file mkdir $report_dir
 
-# global routing; the adjustments keep met1 and met2 for pin access around the SRAMs' dense channels
-lassign $routing_layers bottom_layer top_layer
-set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
+# global routing
+setup_global_routing
 set congestion_report [file join $report_dir congestion.rpt]
 file delete $congestion_report
 if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose} message] ||
@@ -37,9 +35,18 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 global_connect
 
-# detailed routing
+# detailed routing, then rounds of antenna repair on the routed wires, each with a detailed route of its own, until
+# no net breaks the rule; the kit's SRAM pins kept two such nets after the global-route repair in a trial
 set drc_report [file join $report_dir drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    incr antenna_rounds
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $drc_report -verbose 1
+}
+set antenna_nets [check_antennas -report_file [file join $report_dir antenna_routed.rpt]]
+puts "antenna repair after detailed route: $antenna_rounds rounds, $antenna_nets nets still break the rule"
 set violations 0
 if {[file exists $drc_report]} {
     set drc [open $drc_report]

@@ -28,6 +28,9 @@ if {$view in {func shift}} {
     load_stage $previous_stage
     read_spef [file join $view_dir ${design}_$slow_corner.spef]
     read_constraints $view
+    if {$view eq "func"} {
+        read_constraints func_scan_held
+    }
     write_sdc -digits 4 [file join $view_dir ${design}_$view.sdc]
     exit
 }
@@ -63,6 +66,7 @@ proc set_driving_cell {args} {
 }
 read_spef $spef
 read_constraints func
+read_constraints func_scan_held
 if {!$drivers_left_out} {
     fail "the SDC's set_driving_cell was not intercepted"
 }
