@@ -12,7 +12,7 @@ set_timing_derate -late 1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
-# shift mode: reset synchronizers bypassed, clock gates open, adc domain on core_clk
+# shift mode: reset synchronizers bypassed and the adc domain on core_clk; the clock gates open with scan_en
 set_case_analysis 1 [get_ports scan_mode]
 
 # drivers and loads

@@ -273,6 +273,37 @@ set registers [lmap iterm $registers { expr {$iterm in $dac_loads ? [continue] :
 set others [lsearch -all -inline -not -exact $others [$divider_inverter findITerm A]]
 puts "dac leaf: divider [$divider getName], [llength $lanes] lanes"
 
+# SRAM output registers, and the buffers between a macro's output and them, go beside the output pin that they
+# capture, just beyond the macro's halo, so that each SRAM leaf stays short; the placer had put some of them
+# 1,100 um from their macro, which left those leaves over the clock slew limit
+proc move_output_path {net x y} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        move_beside $inst $x $y
+        if {[is_buffer $inst]} {
+            move_output_path [[$inst getFirstOutput] getNet] $x $y
+        }
+    }
+}
+set moved_outputs 0
+foreach macro [block_macros] {
+    set box [$macro getBBox]
+    set gap [dbu [expr {$macro_halo + 3}]]
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || ![regexp {^dout\d+} [[$iterm getMTerm] getName]]} continue
+        lassign [location $iterm] x y
+        set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] distance target_x target_y
+        move_output_path [$iterm getNet] $target_x $target_y
+        incr moved_outputs
+    }
+}
+puts "SRAM outputs: $moved_outputs output paths moved beside their pins"
+
 # SRAM leaves: each used clock pin with the registers that capture its macro's outputs; the leaf buffer sits at
 # the capture register farthest from the clock pin of the port that it reads, so that the wire reaches that pin
 # last and no register is clocked after it; a leaf that spans its macro is slow, and stands in for a region
@@ -521,16 +552,16 @@ foreach pin [sta::all_registers -clock_pins] {
         dict set register_pins $iterm [get_full_name $pin]
     }
 }
-# pads in front of every early driver of a clock's registers, in two passes because a pad's delay depends on what
-# it drives
+# pads in front of every early driver of a clock's registers, in three passes because a pad's delay depends on
+# what it drives and a pad cannot be taken back: the first stops short of the target, the others round to it
 proc pad_drivers {clock quantile} {
     global pad_delay pad_master pad_count
     set arrivals [driver_arrivals $clock]
     set sorted [lsort -real [dict values $arrivals]]
     set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
-    for {set pass 0} {$pass < 2} {incr pass} {
+    for {set pass 0} {$pass < 3} {incr pass} {
         dict for {driver arrival} $arrivals {
-            set count [expr {int(($target - $arrival) / $pad_delay + ($pass ? 0.5 : 0.3))}]
+            set count [expr {int(($target - $arrival) / $pad_delay + ($pass ? 0.5 : 0.0))}]
             for {set i 0} {$i < $count} {incr i} {
                 set input [clock_input $driver]
                 add_clock_buffer clock_pad_[incr pad_count] [$input getNet] [list $input] [location $input] $pad_master
@@ -609,21 +640,53 @@ foreach inst [block_macros] {
     }
 }
 
-# in shift the adc domain runs on core_clk through the mux, so the mux's core_clk input gets pads until the
-# adc registers meet the mean of the core_clk registers
-set core_latencies {}
-set adc_latencies {}
-dict for {iterm name} $register_pins {
-    set core [clock_latency $name core_clk]
-    set adc [clock_latency $name adc_dco]
-    if {[llength $core]} {
-        lappend core_latencies [lindex $core 0]
-    } elseif {[llength $adc]} {
-        lappend adc_latencies [lindex $adc 0]
+# the mean latency of the registers of core_clk and of adc_dco
+proc mean_latencies {} {
+    global register_pins
+    set core_latencies {}
+    set adc_latencies {}
+    dict for {iterm name} $register_pins {
+        set core [clock_latency $name core_clk]
+        set adc [clock_latency $name adc_dco]
+        if {[llength $core]} {
+            lappend core_latencies [lindex $core 0]
+        } elseif {[llength $adc]} {
+            lappend adc_latencies [lindex $adc 0]
+        }
+    }
+    return [list [expr {[tcl::mathop::+ {*}$core_latencies] / [llength $core_latencies]}] \
+        [expr {[tcl::mathop::+ {*}$adc_latencies] / [llength $adc_latencies]}]]
+}
+
+# an SRAM clock pin counts in the skew like a register, and one at the near end of a leaf that spans its macro
+# came 0.35 ns before the mean on a global route; each pin that is early gets pads on its own leaf, one at a
+# time since a pad that drives a macro's clock pin is slower than the others, and these only delay the macro
+# against its capture registers, as the check above allows
+update_parasitics
+set core_mean [lindex [mean_latencies] 0]
+foreach inst [block_macros] {
+    foreach clock_pin [$inst getITerms] {
+        if {![regexp {^clk\d+$} [[$clock_pin getMTerm] getName]] || [$clock_pin getNet] eq "NULL"} continue
+        set latency [lindex [clock_latency [$clock_pin getName] core_clk] 0]
+        if {$latency eq ""} continue
+        set before $latency
+        set count 0
+        while {$latency < $core_mean - $pad_delay / 2 && $count < 3} {
+            add_clock_buffer clock_pad_[incr pad_count] [$clock_pin getNet] [list $clock_pin] [location $clock_pin] $pad_master
+            incr sram_pads
+            incr count
+            update_parasitics
+            set latency [lindex [clock_latency [$clock_pin getName] core_clk] 0]
+        }
+        if {$count > 0} {
+            puts [format "%s: %.3f ns against the mean of %.3f ns, %.3f ns after %d pads" [$clock_pin getName] $before $core_mean $latency $count]
+        }
     }
 }
-set core_mean [expr {[tcl::mathop::+ {*}$core_latencies] / [llength $core_latencies]}]
-set adc_mean [expr {[tcl::mathop::+ {*}$adc_latencies] / [llength $adc_latencies]}]
+
+# in shift the adc domain runs on core_clk through the mux, so the mux's core_clk input gets pads until the
+# adc registers meet the mean of the core_clk registers
+lassign [mean_latencies] core_mean adc_mean
 set mux_select [$adc_mux findITerm A0]
 set adc_tree [expr {$adc_mean - [lindex [clock_latency [$mux_select getName] adc_dco] 0]}]
 set mux_input [lindex [clock_latency [$mux_core_input getName] core_clk] 0]
@@ -685,6 +748,8 @@ report_corners "after the tree"
 set_false_path -to [get_ports {dac_data[*]}]
 report_corners "without the dac lanes"
 
+# the moved SRAM output registers drive longer wires to their loads, so slew and capacitance are repaired first
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -138,6 +138,25 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 }
 puts "idle tie cells removed: [scan_remove_idle_ties $released]"
 
+# the test enables of the clock gates that synthesis inserted, joined to scan_mode at the floorplan, move to
+# scan_en: the gates then stay open through every shift and keep their enables in capture and under scan_mode
+# alone, where the registers behind them, which lost their enable muxes to the gates, must hold as in the RTL
+# (with scan_mode on them, the scan_mode bench run failed on the routed netlist)
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SCE]
+    if {[scan_driving_port $test_enable] eq "scan_mode"} {
+        $test_enable disconnect
+        $test_enable connect $enable_net
+        incr gates_moved
+    }
+}
+if {!$gates_moved} {
+    fail "no clock gate has its test enable on scan_mode"
+}
+puts "scan clock gates: $gates_moved test enables moved from scan_mode to scan_en"
+
 # scan_en reaches every flop in the same cycle, so it gets a tree of its own rather than the chains of repeaters
 # that repair would give a net of this fanout
 puts "scan_en tree buffers: [scan_buffer_tree $enable_net sky130_fd_sc_hd__buf_8 32 8 scan_enable]"

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] ../lib/common.tcl]
+source [file join [file dirname [info script]] ../lib/routing.tcl]
 
 set previous_stage final
 set view $env(VIEW)
@@ -8,10 +9,6 @@ file mkdir $view_dir
 
 # corners of the timing views, with the extraction rules of each
 set view_corners {ss_100C_1v60 max ff_n40C_1v95 min}
-set rules_dir $env(PDK_ROOT)/sky130A/libs.tech/openlane
-
-# the extraction rules and the technology LEF give no cut resistance, so each cut gets the process's figure in ohms
-set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
 # port budgets in the SDC count from the built tree
 set ::clock_tree_built 1
@@ -46,17 +43,8 @@ foreach lib $sram_libs {
 }
 read_db [stage_file $previous_stage]
 
-foreach {layer ohms} $cut_resistances {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.[dict get $view_corners $view].calibre
 set spef [file join $view_dir ${design}_$view.spef]
-file delete $spef
-write_spef $spef
-if {![file exists $spef]} {
-    fail "no parasitics from the $previous_stage database, which has no routed net"
-}
+extract_corner [dict get $view_corners $view] $spef
 
 # the model leaves out the SDC's input drivers, because write_timing_model would count the clock port's driver into
 # every arc; the parasitics are read again after the SDC, since loads set after them are timed wrongly until then
