@@ -208,11 +208,15 @@ check-floorplan: $(BLOCK_BUILD)/scan/$(DESIGN).odb
 # database and netlist (scan shift, four-state simulation, clock and converter-port report, utilization); every
 # step runs, and any failure fails the whole
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
+SIGNOFF_ARGS ?=
 $(BLOCK_BUILD)/final/$(DESIGN).chains: $(BLOCK_BUILD)/scan/$(DESIGN).odb $(BLOCK_BUILD)/final/$(DESIGN).odb
 	cp $(BLOCK_BUILD)/scan/$(DESIGN).chains $@
-signoff: kit gds views $(BLOCK_BUILD)/final/$(DESIGN).chains
+$(BLOCK_BUILD)/final/reports/final.png: $(BLOCK_BUILD)/final/$(DESIGN).odb flow/lib/image.tcl
+	@mkdir -p $(@D)
+	STAGE=final $(GUI) flow/lib/image.tcl > $(@D)/image.log 2>&1 || { tail -5 $(@D)/image.log; exit 1; }
+signoff: kit gds views $(BLOCK_BUILD)/final/$(DESIGN).chains $(BLOCK_BUILD)/final/reports/final.png
 	@status=0; \
-	signoff run $(CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	scripts/scan_shift.sh $(BLOCK_BUILD)/final/$(DESIGN).odb | tee $(BLOCK_BUILD)/final/check_scan.log || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) clock-report || status=1; \

@@ -37,13 +37,23 @@ set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set core_middle [expr {($core_bottom + $core_top) / 2}]
 
 # utilization, as cells, taps and macros over the core
-set used 0.0
+set areas {cells 0.0 taps 0.0 macros 0.0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
-    set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set kind [expr {[$master isBlock] ? "macros" : [$master getName] eq $tap_cell ? "taps" : "cells"}]
+    dict set areas $kind [expr {[dict get $areas $kind] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
+set used [tcl::mathop::+ {*}[dict values $areas]]
 set utilization [expr {$used / $core_area}]
+
+# the core and die outline that the target utilization and aspect ratio give from these areas
+set sized_core [expr {$used / $core_utilization}]
+set sized_width [expr {sqrt($sized_core * $core_aspect)}]
+set sized_height [expr {$sized_width / $core_aspect}]
+puts [format "floorplan areas: cells %.0f um2, taps %.0f um2, macros %.0f um2; at %.0f%% and %.1f to 1 the core is %.0f x %.0f um and the die %.0f x %.0f um" \
+    [dict get $areas cells] [dict get $areas taps] [dict get $areas macros] [expr {100 * $core_utilization}] $core_aspect \
+    $sized_width $sized_height [expr {$sized_width + 2 * $core_left}] [expr {$sized_height + 2 * $core_bottom}]]
 set lowest [expr {$core_utilization - 0.05}]
 set highest [expr {$core_utilization + 0.10}]
 set faults {}

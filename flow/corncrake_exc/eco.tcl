@@ -67,43 +67,146 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
-check_placement -verbose
-
-# the wires of every net that touches a new, moved or resized instance go, so that the router draws them again
-set nets {}
+# cells that the repair left alone are locked while the new and resized ones are legalized, so that routed pins
+# stay where they are
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# the wires of every net that touches a new, moved or resized instance go, so that the router draws them again;
+# so do those of the instances beside them, since a pin next to a moved cell can lose its access point
+# (DRT-1231) on a net that nothing else touched
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        lappend changed $inst
+    }
+}
+set added [llength [lmap inst $changed { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]]
+set bucket [dbu 20]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend buckets [list [expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]] $inst
+}
+
+# the instances within a distance of a changed one, the changed ones included
+proc neighbours {changed distance} {
+    global buckets bucket
+    set found {}
+    set reach [dbu $distance]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        for {set bx [expr {$x0 / $bucket - 1}]} {$bx <= $x1 / $bucket} {incr bx} {
+            for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket} {incr by} {
+                if {![dict exists $buckets [list $bx $by]]} continue
+                foreach other [dict get $buckets [list $bx $by]] {
+                    set other_box [$other getBBox]
+                    if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+                        dict set found [$other getName] $other
+                    }
+                }
+            }
         }
     }
+    return [dict values $found]
 }
-set added [llength [lmap inst [$block getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]]
-set destroyed 0
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+
+# the wires of every signal net of the given instances go; returns how many
+proc clear_wires {insts} {
+    set cleared 0
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
     }
+    return $cleared
 }
-puts "eco: $added instances added, wires of $destroyed nets redrawn"
+set destroyed [clear_wires [neighbours $changed 3]]
+puts "eco: $added instances added, [llength $changed] changed, wires of $destroyed nets redrawn"
 global_route -end_incremental
 global_connect
+
+# should the router still stop on a pin that it finds no access point for, the instance of that pin moves by a
+# few sites, with every other instance locked, its nets and those beside it lose their wires, and the route runs
+# again
+proc nudge {inst step} {
+    set block [ord::get_db_block]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set locked {}
+    foreach other [$block getInsts] {
+        if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+            $other setPlacementStatus LOCKED
+            lappend locked $other
+        }
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $step * $site_width}] $y
+    detailed_placement
+    foreach other $locked {
+        $other setPlacementStatus PLACED
+    }
+}
+
+proc route_eco {drc_report} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 4} {incr round} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {![llength $pins]} {
+            fail "detailed route stopped: $message"
+        }
+        global_route -start_incremental
+        set moved {}
+        foreach {match pin} $pins {
+            set inst [$block findInst [regsub {/[^/]+$} $pin ""]]
+            if {$inst eq "NULL"} {
+                fail "detailed route names $pin, whose instance is not in the database"
+            }
+            nudge $inst [expr {$round % 2 ? 3 * $round : -3 * $round}]
+            lappend moved $inst
+        }
+        set cleared [clear_wires [neighbours $moved 3]]
+        global_route -end_incremental
+        puts "eco route round $round: [llength $moved] instances with a pin without access moved, wires of $cleared nets redrawn"
+    }
+    fail "detailed route still finds pins without access after four rounds"
+}
 
 set report_dir [file join $eco_dir reports]
 file mkdir $report_dir
 set drc_report [file join $report_dir drc.rpt]
-detailed_route -output_drc $drc_report -verbose 1
+route_eco $drc_report
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
     incr antenna_rounds
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-    detailed_route -output_drc $drc_report -verbose 1
+    route_eco $drc_report
 }
 set antenna_nets [check_antennas -report_file [file join $report_dir antenna.rpt]]
 set violations 0
