@@ -110,7 +110,8 @@ $(BLOCK_BUILD)/route/$(DESIGN).odb: $(BLOCK_BUILD)/route/inputs.sha
 	$(OPENROAD) $(BLOCK_DIR)/route.tcl 2>&1 | tee $(@D)/route.log | { grep -E "FAIL|ERROR|GRT-0096|ANT-|slack|detailed route|antenna repair|utilization" || true; }
 
 # the routed database's slew, capacitance and timing misses mended on its own extracted parasitics, each corner
-# extracted in a session of its own
+# extracted in a session of its own; not yet in the chain to the final database, since its detailed route stops
+# on a pin without access point (DRT-1231)
 eco: $(BLOCK_BUILD)/eco/$(DESIGN).odb
 $(BLOCK_BUILD)/eco/inputs.sha: FORCE | $(BLOCK_BUILD)/route/$(DESIGN).odb
 	$(call fingerprint,$| $(LIBRARY) flow/lib/routing.tcl $(BLOCK_DIR)/eco.tcl constraints/func.sdc constraints/func_scan_held.sdc)
@@ -122,7 +123,7 @@ $(BLOCK_BUILD)/eco/$(DESIGN).odb: $(BLOCK_BUILD)/eco/inputs.sha
 
 # clock targets and the converter-port report at every corner on the routed database, one session a corner, then
 # a copy with a dac lane flop moved to another leaf, which must fail
-clock-report: $(BLOCK_BUILD)/eco/$(DESIGN).odb $(KIT_DIR)/kit.sha flow/lib/clock_query.tcl
+clock-report: $(BLOCK_BUILD)/route/$(DESIGN).odb $(KIT_DIR)/kit.sha flow/lib/clock_query.tcl
 	tclsh scripts/clock_report.tcl | tee $(BLOCK_BUILD)/route/clock_report.log
 	CLOCK_REPORT_EDIT=tests/cases/clock_lane_fault.tcl tclsh scripts/clock_report.tcl > $(BLOCK_BUILD)/route/clock_report_fault.log 2>&1 \
 		&& { echo "the clock report passed a dac lane on another leaf"; exit 1; } || true
@@ -131,7 +132,7 @@ clock-report: $(BLOCK_BUILD)/eco/$(DESIGN).odb $(KIT_DIR)/kit.sha flow/lib/clock
 # final database, def and netlist, with every supply pin checked
 final: $(BLOCK_BUILD)/final/$(DESIGN).odb
 gds: $(BLOCK_BUILD)/final/$(DESIGN).gds
-$(BLOCK_BUILD)/final/inputs.sha: FORCE | $(BLOCK_BUILD)/eco/$(DESIGN).odb
+$(BLOCK_BUILD)/final/inputs.sha: FORCE | $(BLOCK_BUILD)/route/$(DESIGN).odb
 	$(call fingerprint,$| $(LIBRARY) $(BLOCK_DIR)/final.tcl)
 $(BLOCK_BUILD)/final/$(DESIGN).odb: $(BLOCK_BUILD)/final/inputs.sha
 	$(OPENROAD) $(BLOCK_DIR)/final.tcl 2>&1 | tee $(@D)/final.log | { grep -E "FAIL|ERROR|filler cells|supply pins|pins, such as|PSM-0040" || true; }

@@ -64,6 +64,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 setup_global_routing
 global_route -start_incremental
+# flops, latches and clock gates keep their cells, since none may be chosen: a resized flop's reset pin had no
+# access point for the router (DRT-1231) on run 1's ECO, and a second route in the same session after that error
+# did not converge; their outputs are buffered instead where they drive too far
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__df* */sky130_fd_sc_hd__edf* */sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__sedf* */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__dlclkp* */sky130_fd_sc_hd__sdlclkp*}]
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
@@ -147,55 +151,12 @@ puts "eco: $added instances added, [llength $changed] changed, wires of $destroy
 global_route -end_incremental
 global_connect
 
-# should the router still stop on a pin that it finds no access point for, the instance of that pin moves by a
-# few sites, with every other instance locked, its nets and those beside it lose their wires, and the route runs
-# again
-proc nudge {inst step} {
-    set block [ord::get_db_block]
-    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-    set locked {}
-    foreach other [$block getInsts] {
-        if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
-            $other setPlacementStatus LOCKED
-            lappend locked $other
-        }
-    }
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + $step * $site_width}] $y
-    detailed_placement
-    foreach other $locked {
-        $other setPlacementStatus PLACED
-    }
-}
-
+# one detailed route: a stop, such as on a pin without access point, fails the stage, because the router did not
+# converge when run again in the same session
 proc route_eco {drc_report} {
-    set block [ord::get_db_block]
-    for {set round 1} {$round <= 4} {incr round} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-        if {![llength $pins]} {
-            fail "detailed route stopped: $message"
-        }
-        global_route -start_incremental
-        set moved {}
-        foreach {match pin} $pins {
-            set inst [$block findInst [regsub {/[^/]+$} $pin ""]]
-            if {$inst eq "NULL"} {
-                fail "detailed route names $pin, whose instance is not in the database"
-            }
-            nudge $inst [expr {$round % 2 ? 3 * $round : -3 * $round}]
-            lappend moved $inst
-        }
-        set cleared [clear_wires [neighbours $moved 3]]
-        global_route -end_incremental
-        puts "eco route round $round: [llength $moved] instances with a pin without access moved, wires of $cleared nets redrawn"
+    if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+        fail "ECO detailed route stopped: $message"
     }
-    fail "detailed route still finds pins without access after four rounds"
 }
 
 set report_dir [file join $eco_dir reports]
