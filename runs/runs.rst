@@ -4,7 +4,8 @@ Runs
 
 Each run that decided something, newest first. WNS, TNS and hold are at
 ss_100C_1v60 in ``func`` unless stated, in ns. Area is the design area that
-OpenROAD reports, with the SRAMs (2,357,793 um2) included.
+OpenROAD reports, with the SRAMs (2,357,793 um2) included; for the routed runs it
+is sign-off's cell area plus the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +19,24 @@ OpenROAD reports, with the SRAMs (2,357,793 um2) included.
      - DRC
      - area (um2)
      - record
+   * - 9bfe5ad
+     - routed and signed off to a verdict (``SIGNOFF FAIL``: clock slew, slew once extracted, shift hold at ff); shift: setup +9.628, hold -0.033 at ff
+     - +0.167
+     - 0
+     - +0.294 (ff +0.060)
+     - 0
+     - 0
+     - 3,047,343
+     - ``routing.rst``, run 2
+   * - d99974e
+     - routed and signed off to a verdict (``SIGNOFF FAIL``: clock slew on SRAM leaves, slew, equivalence, scan_mode gate-level run, one antenna net)
+     - +0.213
+     - 0
+     - +0.282 (ff +0.068)
+     - 0
+     - 0
+     - 3,044,602
+     - ``routing.rst``, run 1
    * - trial, before bc4c074
      - clock tree and detailed route on a placement without scan (setup after extraction; core_clk skew 0.826 ns at ss misses 0.6)
      - +0.043

@@ -215,13 +215,12 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    foreach shape [$wire getShapes] {
-        set level [[$shape getTechLayer] getRoutingLevel]
-        if {$level > $highest_level} {
-            lappend faults "[$net getName] is routed on [[$shape getTechLayer] getName]"
+# a routed wire can lie above the highest routing layer only where the kit has more; the database's wires give
+# no shapes to this reader, so a kit with more layers fails the check rather than leaving wires unread
+if {$highest_level < [[ord::get_db_tech] getRoutingLayerCount]} {
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend faults "the wires of [$net getName] and the others cannot be read for their layers"
             break
         }
     }

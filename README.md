@@ -8,36 +8,60 @@ block computes from a feedback ADC, cancel the transmitter's distortion. The blo
 is one flat level, `corncrake_exc`, in sky130hd with ten kit SRAMs, and runs on
 `core_clk` at 86.097902 MHz.
 
-![placed design](runs/place.png)
+![routed design](runs/final.png)
 
-The placed design: interleaver banks 0 to 5 in the west halves of the north and
+The routed design: interleaver banks 0 to 5 in the west halves of the north and
 south macro rows, the predistorter table and solver matrix in the north-east, the
 two capture memories in the south-east, and the logic in the band between them.
+The placed design is in `runs/place.png`.
 
 ## Status
 
-The design is placed and its eight scan chains are stitched. It is not routed
-and is **not signed off**. The clock tree and route stages and the clock report
-are written (`make cts`, `make route`, `make clock-report`) and have run only as
-trials in a scratch folder (`runs/clock_tree.rst`); they have not run on the
-stitched design of this commit. The sign-off run at every corner comes after
-them. The open items are listed in `tb/pending` and below.
+The design is routed, and `make signoff` has run to a verdict on it: **SIGNOFF
+FAIL, not signed off**. Timing slack passes in both modes at every corner
+but two small shift-mode misses at ff; DRC, LVS, antennas, routing, IR drop,
+power, equivalence with the synthesized netlist and with the RTL all pass. The
+open items, each with its figure, are in `tb/pending` (the one list that sign-off reads):
+slew over 0.75 ns on 1,525 pins at ss once extracted, the clock-pin slew limit
+at tt on 335 pins, the shift-mode skew at ss, the shift-mode hold and removal
+misses at ff, and the drift run of the bench. The verdict is FAIL rather than
+OPEN because the rows for `slack`, `clocks` and `electrical` were written after
+that run had read the list; `signoff run --only slack,clocks,electrical` on the
+same database then reported all three OPEN, every failing item listed. The ECO stage that repairs slew (`make eco`) is
+written, but its detailed route stops on a pin without an access point
+(DRT-1231), so the final database is the route stage's. The runs are recorded
+in `runs/routing.rst`.
+
+**RTL freeze**: the RTL is frozen at commit 1244753, the last commit that
+changed `rtl/`; these runs called for no RTL change. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 | target (specification) | measured | run |
 |---|---|---|
-| throughput, at most 8 core cycles a symbol | 8.0000 | bench test=workload, commit 3ed982d |
-| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run, unchanged across the first FIR swap | bench, all eleven runs, commit 3ed982d |
-| setup at ss_100C_1v60, WNS no worse than -0.58 ns when placed (func) | +0.316 ns (+0.263 ns in CI's clean run of the same RTL and flow) | `make reports`, placed, ideal clocks, commit 3ed982d (`runs/placement.rst`) |
-| the same in shift | +11.657 ns | as above |
-| hold at ss_100C_1v60 when placed (func, shift) | +0.266 ns, +0.326 ns | as above |
-| utilization 45% | 45.9% of a 3,171 by 2,113 um core | `make check-floorplan`, commit 3ed982d |
-| full scan, eight chains | eight chains of 1,063 or 1,064 flops, shift simulation passes | `make check-scan`, commit bc4c074 |
-| no control output unknown after reset in a four-state gate simulation | passes on the synthesized netlist | `make four-state`, commit 3ed982d |
-| closed-loop adaptation with a drifting ADC phase | **missed**: the residual falls 3.7 dB against 4 dB | bench test=adaptation +adc_ppm=43 (listed in `tb/pending`) |
-| coverage, 90% of lines and of branches | 98.5% of lines, 97.4% of branches | `make coverage` on the ten passing runs, commit c8be9e7 |
+| throughput, at most 8 core cycles a symbol | 8.0000 | `make signoff`, commit 9bfe5ad (bench) |
+| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run | `make signoff`, commit 9bfe5ad (bench) |
+| setup after routing, func, ss / tt / ff | +0.167 / +1.206 / +1.306 ns | `make signoff`, commit 9bfe5ad (OpenRCX, one session a corner) |
+| hold after routing, func, ss / tt / ff | +0.294 / +0.137 / +0.060 ns | `make signoff`, commit 9bfe5ad |
+| setup and hold after routing, shift | setup +9.628 ns at ss; hold +0.000 ns at ss, **missed** at ff: -0.033 ns (4 endpoints), removal -0.007 ns (2 endpoints) | `make signoff`, commit 9bfe5ad |
+| core_clk skew at most 0.6 ns, ss / tt / ff | 0.463 / 0.288 / 0.195 ns | clock report in `make signoff`, commit 9bfe5ad |
+| the same in shift, the ADC domain included | **missed** at ss: 0.685 ns (0.470 tt, 0.371 ff) | clock report in `make signoff`, commit 9bfe5ad |
+| core_clk insertion at most 3.5 ns, ss / tt / ff | 3.388 / 1.971 / 1.339 ns | clock report in `make signoff`, commit 9bfe5ad |
+| adc_dco insertion at most 3.0 ns, ss | 2.339 ns | clock report in `make signoff`, commit 9bfe5ad |
+| dac_clk to any DAC lane at the pins at most 0.5 ns, ss | 0.346 ns; lane skew 0.301 ns, setup margin 0.964 ns, hold margin 2.075 ns | clock report in `make signoff`, commit 9bfe5ad |
+| adc_dco to data at the capture flops at most 0.5 ns, ss | 0.345 ns; lane skew 0.545 ns, setup margin 0.768 ns, hold margin 1.560 ns | clock report in `make signoff`, commit 9bfe5ad |
+| each SRAM output register clocked no later than its macro | 0.238 ns before it at worst (ss) | clock report in `make signoff`, commit 9bfe5ad |
+| clock-pin slew at most 150 ps at tt | **missed**: 354 ps at worst, 335 of 8,513 pins | `make signoff`, commit 9bfe5ad (clocks) |
+| slew at most 0.75 ns, capacitance within Liberty | **missed**: 1,525 pins over at ss (worst 2.07 ns on an SRAM data input), one pin over its capacitance | `make signoff`, commit 9bfe5ad (electrical) |
+| static IR drop at most 3%, fed at the met5 strap ends, 5 mW per SRAM | 0.33% (6.0 mV) | `make signoff`, commit 9bfe5ad (ir) |
+| power on the workload, tt | 125.4 mW, 74.1 mW of it in the SRAMs (estimate: typical-only SRAM Liberty) | `make signoff`, commit 9bfe5ad (power) |
+| DRC, LVS, antennas, routing | 0 DRC violations, LVS passes, no antenna violation, 0 router violations | `make signoff`, commit 9bfe5ad |
+| final netlist equal to the synthesized one and to the RTL | proved (equiv, rtl) | `make signoff`, commit 9bfe5ad |
+| full scan, eight chains, shift on the final netlist | eight chains of 1,063 or 1,064 flops, shift passes | `scripts/scan_shift.sh` in `make signoff`, commit 9bfe5ad |
+| no control output unknown after reset, four-state, final netlist | passes | `make four-state` in `make signoff`, commit 9bfe5ad |
+| utilization 45% | 46.5% of a 3,171 by 2,113 um core | `make signoff`, commit 9bfe5ad (placement) |
+| closed-loop adaptation with a drifting ADC phase | **missed**: the residual falls 3.7 dB against 4 dB (RTL and both netlists) | bench and gatesim in `make signoff`, commit 9bfe5ad |
+| coverage, 90% of lines and of branches | 98.5% of lines, 97.4% of branches on the ten passing runs | `make coverage`, commit c8be9e7 |
 | mutants, 85% of 30 and 70% of 20 in control logic | 27 of 30, 17 of 20 | `make mutants` on the ten passing runs, commit 3ed982d |
-| core_clk skew at most 0.6 ns at every corner | **missed** in the trial: 0.826 ns at ss (0.397 tt, 0.252 ff) | trial route on an earlier placement without scan, `runs/clock_tree.rst` |
-| setup and hold at every corner after routing, insertion, converter-port skew, IR drop, DRC, LVS | not run on the current design | trial figures in `runs/clock_tree.rst` |
 
 Logic cells after synthesis: 53,082 at `FIR_TAPS` 6 (the plan estimated 35,000;
 `runs/synthesis.rst`). Figures of the SRAMs' timing rest on their typical-only
@@ -64,8 +88,12 @@ stitched database and the floorplan check, which is also shown failing on a dama
 | `make early` | sign-off's constraint and tap checks on the placed database |
 | `make check-floorplan` | utilization, macro rows and orientation, keep-outs, pin sides, layers and scan chains |
 | `make check-scan` | a shift through every chain of the stitched netlist, and through a cut and a bypassed chain, which must fail |
-| `make cts`, `make route` | the clock trees built by query on the stitched database, timing repair at ss and ff, then global route (failing on overflow), antenna repair, detailed route and fill; written, run only as trials so far |
+| `make cts` | the clock trees built by query on the stitched database and balanced on a global route, SRAM output registers moved beside their macros, then design and timing repair at ss and ff |
+| `make route` | global route (failing on overflow), antenna repair, detailed route with rounds of antenna repair, and fill |
+| `make eco` | each corner extracted in a session of its own, then slew, capacitance and timing repaired on the routed database with an incremental route |
+| `make final`, `gds`, `views` | the final database with every supply pin checked, the GDS streamed from it, and the hand-off views (LEF, netlist, SDC by mode, Liberty and SPEF at ss and ff, one corner a session) |
 | `make clock-report` | clock skew, insertion, DAC and ADC port figures at each corner on the routed database, one session a corner, and a copy with a DAC lane on another leaf, which must fail |
+| `make signoff` | rebuilds every result, then `signoff run signoff/corncrake_exc.toml` (all checks), the scan shift on the final database, the four-state simulation of the final netlist, the clock report and the floorplan and utilization check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `tests/run_bench.sh [RUN ...]` | the bench runs locally with Verilator |
 | `tests/unit/*/run.sh` | unit tests against the Python model in `model/` |
 
@@ -89,9 +117,9 @@ and track and RC settings, read in place.
 | `model/` | bit-exact Python model; `make_vectors.py` writes the bench vectors in `tests/cases/` |
 | `tb/` | top-level bench, PA model, and `pending` (open misses) |
 | `tests/` | unit tests and test inputs |
-| `constraints/` | SDC by mode, `func.sdc` and `shift.sdc` |
+| `constraints/` | SDC by mode: `func.sdc` (with `func_scan_held.sdc` at sign-off, which holds `scan_en` low) and `shift.sdc` |
 | `flow/` | flow library (`lib/`) and the block's stage scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface specification, design review |
-| `runs/` | run table and records, layout picture |
+| `runs/` | run table and records, layout pictures, sign-off record `signoff.csv` |
