@@ -1,7 +1,6 @@
 DESIGN ?= corncrake_exc
 NUM_THREADS ?= 8
 FIR_TAPS ?= 6
-CORE_SIZE ?=
 RTL_FILES ?=
 BUILD ?= build
 PYTHON_EXE ?= python3
@@ -17,7 +16,7 @@ CONFIG := signoff/$(DESIGN).toml
 RTL := $(or $(RTL_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 LIBRARY := flow/lib/common.tcl $(BLOCK_DIR)/setup.tcl
 
-export BLOCK_DIR KIT_DIR NUM_THREADS FIR_TAPS CORE_SIZE RTL_FILES
+export BLOCK_DIR KIT_DIR NUM_THREADS FIR_TAPS RTL_FILES
 export BUILD_DIR := $(BLOCK_BUILD)
 export TMPDIR ?= /tmp
 
@@ -60,7 +59,7 @@ $(BLOCK_BUILD)/synth/$(DESIGN).v: $(BLOCK_BUILD)/synth/inputs.sha
 
 # floorplan: outline, macros, pins, taps and scan flops
 $(BLOCK_BUILD)/floorplan/inputs.sha: FORCE | $(BLOCK_BUILD)/synth/$(DESIGN).v
-	$(call fingerprint,$| $(LIBRARY) $(BLOCK_DIR)/floorplan.tcl flow/lib/scan_replace.tcl,CORE_SIZE=$(CORE_SIZE))
+	$(call fingerprint,$| $(LIBRARY) $(BLOCK_DIR)/floorplan.tcl flow/lib/scan_replace.tcl)
 $(BLOCK_BUILD)/floorplan/$(DESIGN).odb: $(BLOCK_BUILD)/floorplan/inputs.sha
 	$(OPENROAD) $(BLOCK_DIR)/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log | { grep -E "FAIL|ERROR|utilization|core " || true; }
 
@@ -98,9 +97,11 @@ check-scan: $(BLOCK_BUILD)/scan/$(DESIGN).odb
 # clock trees built by query on the stitched database, then timing repair at the slow and fast corners
 cts: $(BLOCK_BUILD)/cts/$(DESIGN).odb
 $(BLOCK_BUILD)/cts/inputs.sha: FORCE | $(BLOCK_BUILD)/scan/$(DESIGN).odb
-	$(call fingerprint,$| $(LIBRARY) flow/lib/clock_query.tcl flow/lib/routing.tcl $(BLOCK_DIR)/cts.tcl constraints/func.sdc)
+	$(call fingerprint,$| $(LIBRARY) flow/lib/clock_query.tcl flow/lib/routing.tcl $(BLOCK_DIR)/cts.tcl $(BLOCK_DIR)/shift_hold.tcl \
+		constraints/func.sdc constraints/shift.sdc)
 $(BLOCK_BUILD)/cts/$(DESIGN).odb: $(BLOCK_BUILD)/cts/inputs.sha
-	$(OPENROAD) $(BLOCK_DIR)/cts.tcl 2>&1 | tee $(@D)/cts.log | { grep -E "FAIL|ERROR|sinks|leaf:|tree:|^balance|^adc|^crossings|after|utilization" || true; }
+	$(OPENROAD) $(BLOCK_DIR)/cts.tcl 2>&1 | tee $(@D)/cts.log | { grep -E "FAIL|ERROR|sinks|leaf:|tree:|^balance|^adc|^crossings|^SRAM|after|utilization" || true; }
+	$(OPENROAD) $(BLOCK_DIR)/shift_hold.tcl 2>&1 | tee $(@D)/shift_hold.log | { grep -E "FAIL|ERROR|^shift|utilization" || true; }
 
 # global route with no overflow, antenna repair, detailed route and fill
 route: $(BLOCK_BUILD)/route/$(DESIGN).odb
@@ -110,8 +111,9 @@ $(BLOCK_BUILD)/route/$(DESIGN).odb: $(BLOCK_BUILD)/route/inputs.sha
 	$(OPENROAD) $(BLOCK_DIR)/route.tcl 2>&1 | tee $(@D)/route.log | { grep -E "FAIL|ERROR|GRT-0096|ANT-|slack|detailed route|antenna repair|utilization" || true; }
 
 # the routed database's slew, capacitance and timing misses mended on its own extracted parasitics, each corner
-# extracted in a session of its own; not yet in the chain to the final database, since its detailed route stops
-# on a pin without access point (DRT-1231)
+# extracted in a session of its own, then the repair and the detailed route; a route that stops on a pin without
+# access point clears the wires around it and runs again in a new session, at most four times
+ECO_ROUTE_ATTEMPTS := 4
 eco: $(BLOCK_BUILD)/eco/$(DESIGN).odb
 $(BLOCK_BUILD)/eco/inputs.sha: FORCE | $(BLOCK_BUILD)/route/$(DESIGN).odb
 	$(call fingerprint,$| $(LIBRARY) flow/lib/routing.tcl $(BLOCK_DIR)/eco.tcl constraints/func.sdc constraints/func_scan_held.sdc)
@@ -119,20 +121,30 @@ $(BLOCK_BUILD)/eco/$(DESIGN).odb: $(BLOCK_BUILD)/eco/inputs.sha
 	for rc in max min; do \
 		ECO_STEP=extract ECO_RC=$$rc $(OPENROAD) $(BLOCK_DIR)/eco.tcl > $(@D)/extract_$$rc.log 2>&1 || { tail -5 $(@D)/extract_$$rc.log; exit 1; }; \
 	done
-	$(OPENROAD) $(BLOCK_DIR)/eco.tcl 2>&1 | tee $(@D)/eco.log | { grep -E "FAIL|ERROR|^routed|^eco|utilization" || true; }
+	ECO_STEP=repair $(OPENROAD) $(BLOCK_DIR)/eco.tcl 2>&1 | tee $(@D)/eco.log | { grep -E "FAIL|ERROR|^routed|^eco|utilization" || true; }
+	@for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+		status=0; \
+		ECO_STEP=route $(OPENROAD) $(BLOCK_DIR)/eco.tcl > $(@D)/route_$$attempt.log 2>&1 || status=$$?; \
+		grep -E "FAIL|^eco route|^detailed route|utilization" $(@D)/route_$$attempt.log || true; \
+		if [ $$status -eq 0 ]; then exit 0; fi; \
+		if [ $$status -ne 3 ]; then tail -5 $(@D)/route_$$attempt.log; exit 1; fi; \
+		ECO_STEP=clear $(OPENROAD) $(BLOCK_DIR)/eco.tcl > $(@D)/clear_$$attempt.log 2>&1 || { tail -5 $(@D)/clear_$$attempt.log; exit 1; }; \
+		grep "^eco clear" $(@D)/clear_$$attempt.log; \
+	done; \
+	echo "FAIL: the ECO route stopped on a pin without access point in every one of $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 
 # clock targets and the converter-port report at every corner on the routed database, one session a corner, then
 # a copy with a dac lane flop moved to another leaf, which must fail
-clock-report: $(BLOCK_BUILD)/route/$(DESIGN).odb $(KIT_DIR)/kit.sha flow/lib/clock_query.tcl
-	tclsh scripts/clock_report.tcl | tee $(BLOCK_BUILD)/route/clock_report.log
-	CLOCK_REPORT_EDIT=tests/cases/clock_lane_fault.tcl tclsh scripts/clock_report.tcl > $(BLOCK_BUILD)/route/clock_report_fault.log 2>&1 \
+clock-report: $(BLOCK_BUILD)/final/$(DESIGN).odb $(KIT_DIR)/kit.sha flow/lib/clock_query.tcl
+	tclsh scripts/clock_report.tcl | tee $(BLOCK_BUILD)/final/clock_report.log
+	CLOCK_REPORT_EDIT=tests/cases/clock_lane_fault.tcl tclsh scripts/clock_report.tcl > $(BLOCK_BUILD)/final/clock_report_fault.log 2>&1 \
 		&& { echo "the clock report passed a dac lane on another leaf"; exit 1; } || true
-	grep -E "^FAIL|dac_clock_to_lane" $(BLOCK_BUILD)/route/clock_report_fault.log
+	grep -E "^FAIL|dac_clock_to_lane" $(BLOCK_BUILD)/final/clock_report_fault.log
 
 # final database, def and netlist, with every supply pin checked
 final: $(BLOCK_BUILD)/final/$(DESIGN).odb
 gds: $(BLOCK_BUILD)/final/$(DESIGN).gds
-$(BLOCK_BUILD)/final/inputs.sha: FORCE | $(BLOCK_BUILD)/route/$(DESIGN).odb
+$(BLOCK_BUILD)/final/inputs.sha: FORCE | $(BLOCK_BUILD)/eco/$(DESIGN).odb
 	$(call fingerprint,$| $(LIBRARY) $(BLOCK_DIR)/final.tcl)
 $(BLOCK_BUILD)/final/$(DESIGN).odb: $(BLOCK_BUILD)/final/inputs.sha
 	$(OPENROAD) $(BLOCK_DIR)/final.tcl 2>&1 | tee $(@D)/final.log | { grep -E "FAIL|ERROR|filler cells|supply pins|pins, such as|PSM-0040" || true; }
@@ -206,6 +218,7 @@ check-floorplan: $(BLOCK_BUILD)/scan/$(DESIGN).odb
 	grep -E "^(FAIL|    )" $(BLOCK_BUILD)/scan/check_faults.log
 	grep -q "FAIL macros" $(BLOCK_BUILD)/scan/check_faults.log
 	grep -q "FAIL keepouts" $(BLOCK_BUILD)/scan/check_faults.log
+	grep -q "FAIL utilization" $(BLOCK_BUILD)/scan/check_faults.log
 
 # sign-off of the routed design: every check of the sign-off command, then the project's own scripts on the final
 # database and netlist (scan shift, four-state simulation, clock and converter-port report, utilization); every
@@ -225,6 +238,9 @@ signoff: kit gds views $(BLOCK_BUILD)/final/$(DESIGN).chains $(BLOCK_BUILD)/fina
 	$(MAKE) clock-report || status=1; \
 	CHECK_ODB=$(BLOCK_BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 		| tee $(BLOCK_BUILD)/final/check_floorplan.log | grep -E "^(PASS|FAIL|SKIP|floorplan)|^    " || status=1; \
+	CHECK_ODB=$(BLOCK_BUILD)/final/$(DESIGN).odb CHECK_EDIT=tests/cases/sram_output_fault.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(BLOCK_BUILD)/final/check_sram_fault.log 2>&1 && { echo "the floorplan check passed a far SRAM output register"; status=1; }; \
+	grep -q "FAIL sram_outputs" $(BLOCK_BUILD)/final/check_sram_fault.log || status=1; \
 	exit $$status
 
 # every step runs, and any failure fails the whole

@@ -7,6 +7,7 @@ if {[info exists env(CHECK_EDIT)] && $env(CHECK_EDIT) ne ""} {
 }
 set block [ord::get_db_block]
 set failures 0
+set sram_output_length 100
 
 proc result {name faults summary} {
     global failures
@@ -54,8 +55,8 @@ set sized_height [expr {$sized_width / $core_aspect}]
 puts [format "floorplan areas: cells %.0f um2, taps %.0f um2, macros %.0f um2; at %.0f%% and %.1f to 1 the core is %.0f x %.0f um and the die %.0f x %.0f um" \
     [dict get $areas cells] [dict get $areas taps] [dict get $areas macros] [expr {100 * $core_utilization}] $core_aspect \
     $sized_width $sized_height [expr {$sized_width + 2 * $core_left}] [expr {$sized_height + 2 * $core_bottom}]]
-set lowest [expr {$core_utilization - 0.05}]
-set highest [expr {$core_utilization + 0.10}]
+set lowest [expr {$core_utilization - 0.01}]
+set highest [expr {$core_utilization + 0.01}]
 set faults {}
 if {$utilization < $lowest || $utilization > $highest} {
     lappend faults [format "utilization %.1f%% outside %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $highest}]]
@@ -247,6 +248,49 @@ foreach net_name [list $power_net $ground_net] {
     }
 }
 result layers $faults "pins and wires on $lowest_layer to $highest_layer, supply pins on met5 at both ends"
+
+# SRAM outputs: every used dout net short, since a macro output drives 27.6 fF at most; the length is the routed
+# wire or the span of the net's pins, whichever is longer, so it is judged on a routed database only
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {!$routed} {
+    puts "SKIP sram_outputs: the database is not routed, and SRAM output registers move beside their pins in the tree stage"
+} else {
+    set faults {}
+    set lengths {}
+    foreach macro [block_macros] {
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || ![regexp {^dout\d+} [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            set xs {}
+            set ys {}
+            foreach pin [$net getITerms] {
+                lassign [$pin getAvgXY] found x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+            set wire 0.0
+            if {[$net getWire] ne "NULL"} {
+                tee -quiet -variable text [list report_wire_length -net [$net getName] -detailed_route]
+                if {![regexp {detailed route wire length: ([0-9.]+)um} $text -> wire]} {
+                    fail "no routed length read for [$net getName]: $text"
+                }
+            }
+            set length [expr {max($span, $wire)}]
+            lappend lengths $length
+            if {$length > $sram_output_length} {
+                lappend faults [format "%s/%s drives %.0f um" [$macro getName] [[$iterm getMTerm] getName] $length]
+            }
+        }
+    }
+    result sram_outputs $faults [format "%d SRAM output nets, the longest %.0f um (at most %d)" [llength $lengths] [tcl::mathfunc::max {*}$lengths] $sram_output_length]
+}
 
 # scan chains, from each scan_in port through scan data pins and lockup latches to a scan_out port
 if {!$scan_chains} {

@@ -109,7 +109,7 @@ source [file join [file dirname $script] .. flow lib clock_query.tcl]
 set corner $env(CLOCK_REPORT_CORNER)
 set mode $env(CLOCK_REPORT_MODE)
 set rules $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$env(CLOCK_REPORT_RC).calibre
-set database [expr {[info exists env(CLOCK_REPORT_ODB)] ? $env(CLOCK_REPORT_ODB) : [stage_file route]}]
+set database [expr {[info exists env(CLOCK_REPORT_ODB)] ? $env(CLOCK_REPORT_ODB) : [stage_file final]}]
 set spef [expr {[info exists env(CLOCK_REPORT_SPEF)] ? $env(CLOCK_REPORT_SPEF) : ""}]
 
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib

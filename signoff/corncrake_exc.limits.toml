@@ -153,3 +153,16 @@ max = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 256
+
+# outline, frozen with the RTL: 1.5 wide by 1 high at 45% utilization of cells, taps and macros over the core
+# (routed areas 680,617 + 69,330 + 2,357,793 um2 give a core of 3,219 x 2,146 um and a die of 3,239 x 2,167 um)
+[[goal]]
+figure = "die_area_um2"
+min = 6950000
+max = 7090000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51

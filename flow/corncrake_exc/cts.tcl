@@ -5,17 +5,7 @@ source [file join [file dirname [info script]] ../lib/routing.tcl]
 
 set previous_stage scan
 
-# slow and fast corners, with the SRAMs' typical view in both; two corners must be defined before any
-# Liberty is read, which load_stage does not allow
-set fast_corner ff_n40C_1v95
-set fast_lib $cell_lib_dir/sky130_fd_sc_hd__$fast_corner.lib
-define_corners slow fast
-read_liberty -corner slow $slow_lib
-read_liberty -corner fast $fast_lib
-foreach lib $sram_libs {
-    read_liberty -corner slow $lib
-    read_liberty -corner fast $lib
-}
+read_corner_libraries
 read_db [stage_file $previous_stage]
 read_constraints func
 set_dont_use $dont_use
@@ -41,16 +31,16 @@ set pad_cell sky130_fd_sc_hd__clkbuf_2
 set pad_delay 0.22
 set balance_quantile 1.0
 set sram_margin 0.02
+set mux_pad_limit 16
 
 # converter ports
+set lane_pin_distance 20
 set divider_inverter_cell sky130_fd_sc_hd__clkinv_2
 set adc_inverter sky130_fd_sc_hd__clkinv_4
 set adc_input_buffer sky130_fd_sc_hd__clkbuf_8
 set adc_data_lead 0.25
 set adc_pad_delay 0.17
 
-# repair
-set hold_margin 0.1
 
 proc is_buffer {inst} {
     set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
@@ -228,6 +218,15 @@ foreach bterm [$block getBTerms] {
         lappend lanes $lane
         lappend lane_outputs [lindex $lane_buffers end]
         set lane_port_buffer [lindex $lane_buffers 0]
+
+        # the lane and its buffers go beside the pin, because the placer left three lanes 500 um west of the
+        # others, which spread the lanes' arrivals at the pins
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        move_beside $lane [expr {[[$block getCoreArea] xMax] - [dbu $lane_pin_distance]}] $pin_y
+        foreach buffer $lane_buffers {
+            move_beside $buffer [expr {[[$block getCoreArea] xMax] - [dbu 5]}] $pin_y
+        }
     }
 }
 lassign [driver_through_buffers [[$block findBTerm dac_clk] getNet]] divider dac_clock_path
@@ -304,19 +303,27 @@ foreach macro [block_macros] {
 }
 puts "SRAM outputs: $moved_outputs output paths moved beside their pins"
 
-# SRAM leaves: each used clock pin with the registers that capture its macro's outputs; the leaf buffer sits at
-# the capture register farthest from the clock pin of the port that it reads, so that the wire reaches that pin
-# last and no register is clocked after it; a leaf that spans its macro is slow, and stands in for a region
+# SRAM leaves: the clock pin of each port that is read, with the registers that capture that port's outputs; the
+# leaf buffer sits midway between the clock pin and the capture register farthest from it, so that the wire
+# reaches the pin about as late as that register and the pad check below makes the pin the last; a port that is
+# only written has nothing to capture, and its clock pin joins the register leaves, since on the same leaf the
+# table's write clock pin across its macro had taken the leaf to 260 ps of slew at the typical corner
+set sram_write_pins {}
 foreach clock_pin $srams {
     set macro [$clock_pin getInst]
     if {[info exists sram_leaf([$macro getName])]} continue
     set sram_leaf([$macro getName]) 1
     set captures {}
+    set read_pins {}
     set farthest ""
     foreach iterm [$macro getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || ![regexp {^dout(\d+)} [[$iterm getMTerm] getName] -> port]} continue
-        lassign [location [$macro findITerm clk$port]] port_x port_y
-        foreach load [loads_through_buffers [$iterm getNet]] {
+        set read_pin [$macro findITerm clk$port]
+        set loads [loads_through_buffers [$iterm getNet]]
+        if {![llength $loads]} continue
+        lappend read_pins $read_pin
+        lassign [location $read_pin] port_x port_y
+        foreach load $loads {
             set capture [[$load getInst] findITerm CLK]
             if {$capture eq "NULL" || [$capture getNet] ne $core_net} {
                 fail "[$macro getName] output reaches [[$load getInst] getName], which is not a core_clk register"
@@ -325,30 +332,42 @@ foreach clock_pin $srams {
             lassign [location $capture] x y
             set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
             if {$farthest eq "" || $distance > [lindex $farthest 0]} {
-                set farthest [list $distance $capture]
+                set farthest [list $distance $capture $read_pin]
             }
         }
     }
+    set read_pins [lsort -unique $read_pins]
     set captures [lsort -unique $captures]
-    set farthest [lindex $farthest 1]
-    set clock_pins [lmap iterm [$macro getITerms] { expr {[$iterm getNet] eq $core_net ? $iterm : [continue]} }]
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getNet] eq $core_net && $iterm ni $read_pins} {
+            lappend sram_write_pins $iterm
+        }
+    }
+    if {![llength $captures]} continue
+    lassign [location [lindex $farthest 1]] far_x far_y
+    lassign [location [lindex $farthest 2]] pin_x pin_y
+    set position [list [expr {($far_x + $pin_x) / 2}] [expr {($far_y + $pin_y) / 2}]]
     set name clock_leaf_[string map {. _} [regsub {\.[^.]*$} [$macro getName] ""]]
-    set loads [concat $clock_pins $captures]
-    set leaf [add_clock_buffer $name $core_net $loads [location $farthest]]
-    if {[load_estimate $loads [location $farthest]] > 2 * $leaf_load} {
+    set loads [concat $read_pins $captures]
+    set leaf [add_clock_buffer $name $core_net $loads $position]
+    if {[load_estimate $loads $position] > 2 * $leaf_load} {
         lappend joins(1) $leaf
     } else {
         lappend level1 $leaf
     }
     set registers [lmap iterm $registers { expr {$iterm in $captures ? [continue] : $iterm} }]
-    puts "$name: [llength $clock_pins] clock pins, [llength $captures] capture registers"
+    puts "$name: [llength $read_pins] read clock pins, [llength $captures] capture registers"
 }
+lappend registers {*}$sram_write_pins
+puts "SRAM write clock pins on register leaves: [llength $sram_write_pins]"
 
 # a clock gate with a light load drives its registers and stands in for a leaf; others drive leaves of their own,
-# and regions too where the leaves are too many, and stand in for a node a level higher, up to a branch
+# and regions too where the leaves are too many, and stand in for a node a level higher, up to a branch; returns
+# that level
 set leaf_count 0
 set region_count 0
-foreach gate $gates {
+proc gate_leaves {gate} {
+    global leaf_load region_load gate_load gate_buffer_load leaf_count region_count
     set gated_net [[[$gate getInst] findITerm GCLK] getNet]
     set inputs [lmap iterm [$gated_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     set depth 0
@@ -362,7 +381,10 @@ foreach gate $gates {
         set limit $region_load
         incr depth
     }
-    lappend joins($depth) $gate
+    return $depth
+}
+foreach gate $gates {
+    lappend joins([gate_leaves $gate]) $gate
 }
 
 # register leaves
@@ -382,12 +404,17 @@ add_clock_buffer clock_adc_pin $adc_net [lmap iterm [$adc_net getITerms] { expr 
 set adc_clock_net [[$adc_mux getFirstOutput] getNet]
 set adc_leaf_loads {}
 set adc_inverters {}
+set adc_gates 0
 foreach iterm [$adc_clock_net getITerms] {
     if {![$iterm isInputSignal]} continue
     if {[dict exists $register_clock_pins $iterm]} {
         lappend adc_leaf_loads $iterm
     } elseif {[is_inverter [$iterm getInst]]} {
         lappend adc_inverters [$iterm getInst]
+    } elseif {[string match ${clock_gate_family}* [[[$iterm getInst] getMaster] getName]]} {
+        # the fifo's write gates drive 24 registers each, 350 ps of slew at the typical corner without leaves
+        gate_leaves $iterm
+        incr adc_gates
     }
 }
 set adc_leaf_count 0
@@ -412,6 +439,7 @@ foreach group [split_by_load [lmap iterm [$adc_clock_net getITerms] { expr {[$it
 }
 add_clock_buffer clock_adc_root $adc_clock_net [lmap iterm [$adc_clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] \
     [location [$adc_mux getFirstOutput]]
+puts "adc_dco tree: $adc_leaf_count leaves, $adc_gates clock gates, $adc_region_count regions"
 
 # adc lanes: each input buffer goes beside its pin, as a clock buffer, so that the pin drives a short wire and
 # both transitions of the data see one symmetric buffer on the long wire to the capture registers
@@ -684,17 +712,36 @@ foreach inst [block_macros] {
     }
 }
 
-# in shift the adc domain runs on core_clk through the mux, so the mux's core_clk input gets pads until the
-# adc registers meet the mean of the core_clk registers
-lassign [mean_latencies] core_mean adc_mean
-set mux_select [$adc_mux findITerm A0]
-set adc_tree [expr {$adc_mean - [lindex [clock_latency [$mux_select getName] adc_dco] 0]}]
-set mux_input [lindex [clock_latency [$mux_core_input getName] core_clk] 0]
-set count [expr {int(round(($core_mean - $adc_tree - $mux_input) / $pad_delay))}]
-for {set i 0} {$i < $count} {incr i} {
-    add_clock_buffer clock_pad_[incr pad_count] [$mux_core_input getNet] [list $mux_core_input] [location $mux_core_input] $pad_master
+# in shift the adc domain runs on core_clk through the mux; with scan_mode held at 1 here, as in shift, the mux's
+# core_clk input gets pads one at a time until the adc registers' arrivals are centred on the core_clk registers'
+# range, which the first pass had missed by 0.2 ns at the slow corner with a pad count set from the func tree
+set adc_registers [register_arrivals adc_dco]
+set_case_analysis 1 [get_ports scan_mode]
+proc shift_ranges {} {
+    global adc_registers
+    set core {}
+    set adc {}
+    dict for {iterm arrival} [register_arrivals core_clk] {
+        if {[dict exists $adc_registers $iterm]} {
+            lappend adc $arrival
+        } else {
+            lappend core $arrival
+        }
+    }
+    return [list [tcl::mathfunc::min {*}$core] [tcl::mathfunc::max {*}$core] [tcl::mathfunc::min {*}$adc] [tcl::mathfunc::max {*}$adc]]
 }
-puts [format "adc mux: core_clk mean %.3f ns, adc tree %.3f ns, mux input %.3f ns, %d pads" $core_mean $adc_tree $mux_input $count]
+set mux_pads 0
+lassign [shift_ranges] core_low core_high adc_low adc_high
+puts [format "adc mux: core_clk registers %.3f to %.3f ns, adc registers %.3f to %.3f ns in shift" $core_low $core_high $adc_low $adc_high]
+while {$mux_pads < $mux_pad_limit && ($adc_low + $adc_high) / 2 + $pad_delay / 2 < ($core_low + $core_high) / 2} {
+    add_clock_buffer clock_pad_[incr pad_count] [$mux_core_input getNet] [list $mux_core_input] [location $mux_core_input] $pad_master
+    incr mux_pads
+    update_parasitics
+    lassign [shift_ranges] core_low core_high adc_low adc_high
+}
+puts [format "adc mux: %d pads, adc registers %.3f to %.3f ns, shift spread %.3f ns" $mux_pads $adc_low $adc_high \
+    [expr {max($core_high, $adc_high) - min($core_low, $adc_low)}]]
+set_case_analysis 0 [get_ports scan_mode]
 
 # in shift the crossings between the two domains are timed as ordinary paths, and the mux scales differently
 # across corners from the core_clk tree, so each register that samples the other domain directly gets a pad on
@@ -749,8 +796,8 @@ set_false_path -to [get_ports {dac_data[*]}]
 report_corners "without the dac lanes"
 
 # the moved SRAM output registers drive longer wires to their loads, so slew and capacitance are repaired first
-repair_design
-repair_timing -setup
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -2,31 +2,136 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] ../lib/common.tcl]
 source [file join [file dirname [info script]] ../lib/routing.tcl]
 
-# the routed database's last electrical and timing misses, mended on its extracted parasitics: each corner is
-# extracted in a session of its own (ECO_STEP=extract, ECO_RC=max or min), then one session repairs at both
+# the routed database's last electrical and timing misses, mended on its extracted parasitics, in sessions of
+# their own (ECO_STEP): each corner extracted (extract, with ECO_RC max or min), the repair at both corners with an
+# incremental global route (repair), then the detailed route (route); where the router stops on a pin without an
+# access point, the wires around that pin's instance go (clear) and the route runs again in a new session
 set previous_stage route
 set eco_dir [file join $build_dir eco]
 file mkdir $eco_dir
 set rc_corners {max slow min fast}
+set repaired_db [file join $eco_dir repaired.odb]
+set blocked_file [file join $eco_dir blocked_pins.txt]
+set changed_file [file join $eco_dir changed.txt]
+set eco_clear_distance 10
 set step [expr {[info exists env(ECO_STEP)] ? $env(ECO_STEP) : "repair"}]
+
+# the instances within a distance of the given ones, those included
+proc neighbours {insts distance} {
+    set block [ord::get_db_block]
+    set reach [dbu $distance]
+    set found {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        dict set boxes [$inst getName] [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set bucket [dbu 20]
+    set buckets {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend buckets [list [expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]] $inst
+    }
+    dict for {name window} $boxes {
+        lassign $window x0 y0 x1 y1
+        for {set bx [expr {$x0 / $bucket - 1}]} {$bx <= $x1 / $bucket} {incr bx} {
+            for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket} {incr by} {
+                if {![dict exists $buckets [list $bx $by]]} continue
+                foreach other [dict get $buckets [list $bx $by]] {
+                    set other_box [$other getBBox]
+                    if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+                        dict set found [$other getName] $other
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# the wires of every signal net of the given instances go; returns how many
+proc clear_wires {insts} {
+    set cleared 0
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+    }
+    return $cleared
+}
 
 if {$step eq "extract"} {
     read_db [stage_file $previous_stage]
     extract_corner $env(ECO_RC) [file join $eco_dir $env(ECO_RC).spef]
     exit
 }
-if {$step ne "repair"} {
-    fail "ECO_STEP is $step, not extract or repair"
+
+# the router stopped on a pin of an instance that the repair left alone, with its net's wire in place; that
+# instance's nets and those of its neighbours are cleared, so that the router draws them again
+if {$step eq "clear"} {
+    read_db $repaired_db
+    set block [ord::get_db_block]
+    set file [open $blocked_file]
+    set pins [split [string trim [read $file]] "\n"]
+    close $file
+    set insts {}
+    foreach pin $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            fail "the router's blocked pin $pin is not in the database"
+        }
+        lappend insts [$iterm getInst]
+    }
+    puts "eco clear: wires of [clear_wires [neighbours $insts $eco_clear_distance]] nets around [llength $insts] blocked pins cleared"
+    write_db $repaired_db
+    exit
 }
 
-set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
-define_corners slow fast
-read_liberty -corner slow $slow_lib
-read_liberty -corner fast $fast_lib
-foreach lib $sram_libs {
-    read_liberty -corner slow $lib
-    read_liberty -corner fast $lib
+if {$step eq "route"} {
+    read_db $repaired_db
+    read_libraries
+    set report_dir [file join $eco_dir reports]
+    file mkdir $report_dir
+    set file [open $changed_file]
+    set changed_count [string trim [read $file]]
+    close $file
+    if {$changed_count > 0} {
+        proc route_caught {report_dir} {
+            set ::route_stopped [catch {detailed_route_with_antennas $report_dir} ::route_message]
+        }
+        tee -variable text [list route_caught $report_dir]
+        set message $::route_message
+        if {$::route_stopped} {
+            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+                set file [open $blocked_file a]
+                puts $file $pin
+                close $file
+                puts "eco route: blocked pin $pin"
+                exit 3
+            }
+            fail "eco detailed route: $message"
+        }
+    } else {
+        puts "eco route: the repair changed nothing, so nothing is routed"
+    }
+    set_placement_padding -masters $tie_cell -left 0 -right 0
+    filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+    global_connect
+    check_placement
+    report_design_area
+    save_stage eco
+    exit
 }
+
+if {$step ne "repair"} {
+    fail "ECO_STEP is $step, not extract, repair, clear or route"
+}
+
+read_corner_libraries
 read_db [stage_file $previous_stage]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -70,7 +175,7 @@ global_route -start_incremental
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__df* */sky130_fd_sc_hd__edf* */sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__sedf* */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__dlclkp* */sky130_fd_sc_hd__sdlclkp*}]
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $eco_hold_margin
 # cells that the repair left alone are locked while the new and resized ones are legalized, so that routed pins
 # stay where they are
 set locked {}
@@ -100,87 +205,13 @@ foreach inst [$block getInsts] {
     }
 }
 set added [llength [lmap inst $changed { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]]
-set bucket [dbu 20]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend buckets [list [expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]] $inst
-}
-
-# the instances within a distance of a changed one, the changed ones included
-proc neighbours {changed distance} {
-    global buckets bucket
-    set found {}
-    set reach [dbu $distance]
-    foreach inst $changed {
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $reach}]
-        set y0 [expr {[$box yMin] - $reach}]
-        set x1 [expr {[$box xMax] + $reach}]
-        set y1 [expr {[$box yMax] + $reach}]
-        for {set bx [expr {$x0 / $bucket - 1}]} {$bx <= $x1 / $bucket} {incr bx} {
-            for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket} {incr by} {
-                if {![dict exists $buckets [list $bx $by]]} continue
-                foreach other [dict get $buckets [list $bx $by]] {
-                    set other_box [$other getBBox]
-                    if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
-                        dict set found [$other getName] $other
-                    }
-                }
-            }
-        }
-    }
-    return [dict values $found]
-}
-
-# the wires of every signal net of the given instances go; returns how many
-proc clear_wires {insts} {
-    set cleared 0
-    foreach inst $insts {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
-    }
-    return $cleared
-}
 set destroyed [clear_wires [neighbours $changed 3]]
 puts "eco: $added instances added, [llength $changed] changed, wires of $destroyed nets redrawn"
 global_route -end_incremental
 global_connect
 
-# one detailed route: a stop, such as on a pin without access point, fails the stage, because the router did not
-# converge when run again in the same session
-proc route_eco {drc_report} {
-    if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
-        fail "ECO detailed route stopped: $message"
-    }
-}
-
-set report_dir [file join $eco_dir reports]
-file mkdir $report_dir
-set drc_report [file join $report_dir drc.rpt]
-route_eco $drc_report
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-    incr antenna_rounds
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-    route_eco $drc_report
-}
-set antenna_nets [check_antennas -report_file [file join $report_dir antenna.rpt]]
-set violations 0
-if {[file exists $drc_report]} {
-    set drc [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type} [read $drc]]
-    close $drc
-}
-puts "eco detailed route: $violations violations, $antenna_rounds antenna rounds, $antenna_nets nets still break the antenna rule"
-
-set_placement_padding -masters $tie_cell -left 0 -right 0
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement
-report_design_area
-save_stage eco
+set file [open $changed_file w]
+puts $file [llength $changed]
+close $file
+file delete $blocked_file
+write_db $repaired_db

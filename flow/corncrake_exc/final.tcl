@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] ../lib/common.tcl]
 
-set previous_stage route
+set previous_stage eco
 load_stage $previous_stage
 set block [ord::get_db_block]
 

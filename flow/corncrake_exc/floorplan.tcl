@@ -14,8 +14,7 @@ set block [ord::get_db_block]
 # outputs are buffered now, so that the divided dac clock has a cell after its flop
 buffer_ports -outputs -buffer_cell $port_buffer
 
-# core from the cell area unless frozen, with flops at the area of their scan twins and taps at one cell
-# per two tap distances of row
+# the outline is frozen; the synthesized areas are printed against it, with flops at the area of their scan twins
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,21 +31,15 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.46
 set row_height 2.72
-if {$core_size eq ""} {
-    set tap_density [expr {$site_width / (2.0 * $tap_distance)}]
-    set core_area [expr {($cell_area + $macro_area * (1 - $tap_density)) / ($core_utilization - $tap_density)}]
-    set core_width [expr {sqrt($core_area * $core_aspect)}]
-    set core_height [expr {$core_width / $core_aspect}]
-} else {
-    lassign $core_size core_width core_height
-}
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [expr {$core_height + 2 * $core_y}]
-puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    fail "core $core_width x $core_height um is not a whole number of sites and rows"
+}
+puts [format "synthesized cell area %.0f um2, macro area %.0f um2, %.1f%% of the frozen core of %.2f x %.2f um in a die of %.2f x %.2f um" \
+    $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

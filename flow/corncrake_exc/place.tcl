@@ -17,7 +17,7 @@ global_placement -timing_driven -density $placement_density
 save_stage global
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 optimize_mirroring

@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] ../lib/common.tcl]
 source [file join [file dirname [info script]] ../lib/routing.tcl]
 
-load_stage cts
+set previous_stage cts
+read_corner_libraries
+read_db [stage_file $previous_stage]
 set ::clock_tree_built 1
 read_constraints func
 read_constraints func_scan_held
@@ -12,6 +14,17 @@ set_thread_count $threads
 set report_dir [file join $build_dir route reports]
 file mkdir $report_dir
 
+proc report_corners {label} {
+    foreach scene {slow fast} {
+        puts [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $label $scene \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]]
+    }
+    tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+    puts "$label: [regexp -all -line {\(VIOLATED\)} $text] slew and capacitance violations"
+}
+
 # global routing
 setup_global_routing
 set congestion_report [file join $report_dir congestion.rpt]
@@ -20,40 +33,37 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $cong
     [file exists $congestion_report] && [file size $congestion_report] > 0} {
     fail "global routing left overflow, see $congestion_report"
 }
-
 estimate_parasitics -global_routing
-foreach side {max min} {
-    puts [format "global route %s slack: %.3f ns" $side [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
-}
+
+# with two corners in one session the forwarded clock's latency mixes them, so the dac lanes are left out of
+# repair, as in the tree stage, and judged one corner at a time by the clock report
+set_false_path -to [get_ports {dac_data[*]}]
+report_corners "global route"
+
+# repair on the global route's parasitics, whose long wires placement estimates missed; the margins cover the
+# difference to the extracted wires, and the changed nets are routed again incrementally
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners "after repair on the global route"
 
 # antennas, with the margin that covered the SRAM pins on this kit
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_antennas -report_file [file join $report_dir antenna.rpt]
 
 # diodes
-set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 global_connect
 
-# detailed routing, then rounds of antenna repair on the routed wires, each with a detailed route of its own, until
-# no net breaks the rule; the kit's SRAM pins kept two such nets after the global-route repair in a trial
-set drc_report [file join $report_dir drc.rpt]
-detailed_route -output_drc $drc_report -verbose 1
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-    incr antenna_rounds
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-    detailed_route -output_drc $drc_report -verbose 1
-}
-set antenna_nets [check_antennas -report_file [file join $report_dir antenna_routed.rpt]]
-puts "antenna repair after detailed route: $antenna_rounds rounds, $antenna_nets nets still break the rule"
-set violations 0
-if {[file exists $drc_report]} {
-    set drc [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type} [read $drc]]
-    close $drc
-}
-puts "detailed route: $violations violations"
+# the kit's SRAM pins kept two nets over the antenna rule after the global-route repair in a trial, so detailed
+# routing is followed by rounds of repair on the routed wires
+detailed_route_with_antennas $report_dir
 
 # fill cells carry only their rails, so they go in after routing and may stand beside a tie cell; no decap goes
 # in, since its poly would meet the tie cells' nitride cut and the static drop limit does not call for it

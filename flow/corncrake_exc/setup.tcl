@@ -10,6 +10,8 @@ set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set cell_lib_dir $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set slow_corner ss_100C_1v60
 set slow_lib $cell_lib_dir/sky130_fd_sc_hd__$slow_corner.lib
+set fast_corner ff_n40C_1v95
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__$fast_corner.lib
 set sram_masters {sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 set sram_lefs [lmap master $sram_masters { file join $kit_dir $master.lef }]
 set sram_libs [lmap master $sram_masters { file join $kit_dir ${master}_TT_1p8V_25C.lib }]
@@ -32,7 +34,9 @@ set port_buffer sky130_fd_sc_hd__buf_4
 # floorplan
 set core_utilization 0.45
 set core_aspect 1.5
-set core_size $env(CORE_SIZE)
+# outline frozen with the RTL, from the routed areas of cells, taps and macros at 45% and 1.5 to 1
+set core_width 3219.08
+set core_height 2146.08
 set core_margin 10
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
@@ -77,3 +81,11 @@ set scan_chains 8
 
 # placement
 set placement_density 0.6
+
+# repair margins, for slew and capacitance in percent of their limits and for setup and hold in ns; they cover the
+# difference between the estimates of placement or global routing and the extracted wires
+set slew_margin 20
+set cap_margin 20
+set setup_margin 0.1
+set hold_margin 0.1
+set eco_hold_margin 0.05

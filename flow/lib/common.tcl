@@ -11,6 +11,19 @@ proc read_libraries {} {
     }
 }
 
+# slow and fast corners, with the SRAMs' typical view in both; two corners must be defined before any Liberty is
+# read, which load_stage does not allow
+proc read_corner_libraries {} {
+    global slow_lib fast_lib sram_libs
+    define_corners slow fast
+    read_liberty -corner slow $slow_lib
+    read_liberty -corner fast $fast_lib
+    foreach lib $sram_libs {
+        read_liberty -corner slow $lib
+        read_liberty -corner fast $lib
+    }
+}
+
 proc load_stage {stage} {
     read_db [stage_file $stage]
     read_libraries

@@ -24,3 +24,33 @@ proc extract_corner {rc spef} {
         fail "no parasitics written to $spef"
     }
 }
+
+# one detailed route; a stop, such as on a pin without access point, is an error for the caller, because a second
+# route in the same session did not converge
+proc detailed_route_once {drc_report} {
+    if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+        error "detailed route stopped: $message"
+    }
+}
+
+# detailed routing, then rounds of antenna repair on the routed wires, each with a detailed route of its own, until
+# no net breaks the rule; returns the router's violations, the rounds and the nets that still break the rule
+proc detailed_route_with_antennas {report_dir} {
+    set drc_report [file join $report_dir drc.rpt]
+    detailed_route_once $drc_report
+    set rounds 0
+    while {[check_antennas] && $rounds < 3} {
+        incr rounds
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+        detailed_route_once $drc_report
+    }
+    set antenna_nets [check_antennas -report_file [file join $report_dir antenna_routed.rpt]]
+    set violations 0
+    if {[file exists $drc_report]} {
+        set drc [open $drc_report]
+        set violations [regexp -all -line {^\s*violation type} [read $drc]]
+        close $drc
+    }
+    puts "detailed route: $violations violations, $rounds antenna rounds, $antenna_nets nets still break the antenna rule"
+    return [list $violations $rounds $antenna_nets]
+}

@@ -1,5 +1,5 @@
-# deliberate faults, each of which the floorplan check must report: a south-row macro turned back to R0
-# and a cell moved into the halo of the predistorter table
+# deliberate faults, each of which the floorplan check must report: a south-row macro turned back to R0, a cell
+# moved into the halo of the predistorter table, and 3% of the core's area in added buffers
 set block [ord::get_db_block]
 
 set transmit [find_macro u_capture/u_tx]
@@ -13,4 +13,12 @@ foreach inst [$block getInsts] {
         $inst setLocation [expr {[$table xMin] + [dbu 20]}] [expr {[$table yMin] - [dbu 4]}]
         break
     }
+}
+
+set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set buffer_area [expr {[microns [$buffer getWidth]] * [microns [$buffer getHeight]]}]
+set core [$block getCoreArea]
+set count [expr {int(0.03 * [microns [$core dx]] * [microns [$core dy]] / $buffer_area)}]
+for {set i 0} {$i < $count} {incr i} {
+    odb::dbInst_create $block $buffer utilization_fault_$i
 }
