@@ -13,6 +13,15 @@ synth = "build/corncrake_exc/synth/corncrake_exc.v"
 odb = "build/corncrake_exc/final/corncrake_exc.odb"
 gds = "build/corncrake_exc/final/corncrake_exc.gds"
 
+# hand-off views as committed under views/ (make handoff-views), against the ones that make views has just built
+[[rebuilt]]
+committed = "views/corncrake_exc.lef"
+built = "build/corncrake_exc/views/corncrake_exc.lef"
+
+[[rebuilt]]
+committed = "views/corncrake_exc_*.lib"
+built = "build/corncrake_exc/views/corncrake_exc_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc", "constraints/func_scan_held.sdc"]
