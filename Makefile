@@ -32,7 +32,7 @@ define fingerprint
 endef
 
 .PHONY: all kit synth floorplan pdn global place scan cts route final gds views reports bench mutants coverage early \
-	check-floorplan check-scan four-state eco clock-report signoff ci clean FORCE
+	check-floorplan check-scan four-state eco clock-report port-report signoff ci clean FORCE
 all: reports
 
 kit: $(KIT_DIR)/kit.sha
@@ -121,13 +121,32 @@ $(BLOCK_BUILD)/eco/$(DESIGN).odb: $(BLOCK_BUILD)/eco/inputs.sha
 	done
 	$(OPENROAD) $(BLOCK_DIR)/eco.tcl 2>&1 | tee $(@D)/eco.log | { grep -E "FAIL|ERROR|^routed|^eco|utilization" || true; }
 
-# clock targets and the converter-port report at every corner on the routed database, one session a corner, then
-# a copy with a dac lane flop moved to another leaf, which must fail
-clock-report: $(BLOCK_BUILD)/route/$(DESIGN).odb $(KIT_DIR)/kit.sha flow/lib/clock_query.tcl
+# clock targets at every corner on the routed database, one session a corner and mode, then a copy with a dac
+# lane flop moved to another leaf, which must fail
+clock-report: $(BLOCK_BUILD)/route/$(DESIGN).odb $(KIT_DIR)/kit.sha flow/lib/clock_query.tcl flow/lib/port_query.tcl
 	tclsh scripts/clock_report.tcl | tee $(BLOCK_BUILD)/route/clock_report.log
 	CLOCK_REPORT_EDIT=tests/cases/clock_lane_fault.tcl tclsh scripts/clock_report.tcl > $(BLOCK_BUILD)/route/clock_report_fault.log 2>&1 \
 		&& { echo "the clock report passed a dac lane on another leaf"; exit 1; } || true
 	grep -E "^FAIL|dac_clock_to_lane" $(BLOCK_BUILD)/route/clock_report_fault.log
+
+# converter-port timing by edge at every corner on the routed database, one session a corner, written to
+# doc/converter_ports.rst, then a copy with a dac lane port disconnected, which must fail; the database is checked
+# rather than made, so that the report can read a copy of a build, and PORT_SPEF_DIR can name the SPEF files of
+# a sign-off run in place of a fresh extraction
+DATABASE_COMMIT ?= $(shell git log -1 --format=%h)
+PORT_ODB ?= $(BLOCK_BUILD)/route/$(DESIGN).odb
+PORT_SPEF_DIR ?=
+PORT_WORK ?= $(BLOCK_BUILD)/ports
+PORT_REPORT := PORT_REPORT_ODB=$(PORT_ODB) PORT_REPORT_SPEF_DIR=$(PORT_SPEF_DIR) PORT_REPORT_DIR=$(PORT_WORK) \
+	PORT_REPORT_COMMIT=$(DATABASE_COMMIT) tclsh scripts/port_report.tcl
+port-report: scripts/port_report.tcl flow/lib/port_query.tcl flow/lib/clock_query.tcl tests/cases/port_lane_open.tcl
+	@test -f $(PORT_ODB) || { echo "FAIL: no routed database at $(PORT_ODB)"; exit 1; }
+	@mkdir -p $(PORT_WORK)
+	PORT_REPORT_DOC=doc/converter_ports.rst $(PORT_REPORT) | tee $(PORT_WORK)/port_report.log | grep -E "^(PASS|FAIL|    )|: parasitics"
+	PORT_REPORT_DOC=$(PORT_WORK)/port_lane_open.rst PORT_REPORT_EDIT=tests/cases/port_lane_open.tcl $(PORT_REPORT) \
+		> $(PORT_WORK)/port_lane_open.log 2>&1 && { echo "the port report passed a disconnected dac lane"; exit 1; } || true
+	grep -E "^    \S+: the session failed" $(PORT_WORK)/port_lane_open.log
+	grep -q "dac_data\[5\] has 0 core_clk arrivals" $(PORT_WORK)/port_lane_open.log
 
 # final database, def and netlist, with every supply pin checked
 final: $(BLOCK_BUILD)/final/$(DESIGN).odb
@@ -208,8 +227,8 @@ check-floorplan: $(BLOCK_BUILD)/scan/$(DESIGN).odb
 	grep -q "FAIL keepouts" $(BLOCK_BUILD)/scan/check_faults.log
 
 # sign-off of the routed design: every check of the sign-off command, then the project's own scripts on the final
-# database and netlist (scan shift, four-state simulation, clock and converter-port report, utilization); every
-# step runs, and any failure fails the whole
+# database and netlist (scan shift, four-state simulation, clock report, converter-port report on sign-off's own
+# extraction, utilization); every step runs, and any failure fails the whole
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_ARGS ?=
 $(BLOCK_BUILD)/final/$(DESIGN).chains: $(BLOCK_BUILD)/scan/$(DESIGN).odb $(BLOCK_BUILD)/final/$(DESIGN).odb
@@ -223,6 +242,7 @@ signoff: kit gds views $(BLOCK_BUILD)/final/$(DESIGN).chains $(BLOCK_BUILD)/fina
 	scripts/scan_shift.sh $(BLOCK_BUILD)/final/$(DESIGN).odb | tee $(BLOCK_BUILD)/final/check_scan.log || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) port-report PORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	CHECK_ODB=$(BLOCK_BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 		| tee $(BLOCK_BUILD)/final/check_floorplan.log | grep -E "^(PASS|FAIL|SKIP|floorplan)|^    " || status=1; \
 	exit $$status
