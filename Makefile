@@ -32,7 +32,7 @@ define fingerprint
 endef
 
 .PHONY: all kit synth floorplan pdn global place scan cts route final gds views reports bench mutants coverage early \
-	check-floorplan check-scan four-state eco clock-report port-report signoff ci clean FORCE
+	check-floorplan check-scan four-state eco clock-report port-report liberty-readback handoff-views signoff ci clean FORCE
 all: reports
 
 kit: $(KIT_DIR)/kit.sha
@@ -180,6 +180,27 @@ $(VIEW_DIR)/$(DESIGN).v: $(BLOCK_BUILD)/final/$(DESIGN).v
 	@mkdir -p $(@D)
 	cp $< $@
 
+# the abstract and the liberty models as committed under views/, which sign-off's rebuilt check holds to the ones
+# just built
+handoff-views: $(VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
+	@mkdir -p views
+	cp $^ views/
+
+# the ss and ff liberty models read back in opensta as a black box, each port group's worst slack against the
+# final database at the same corner, then a model with a slower dac lane, which must fail; the views are checked
+# rather than made, as for the port report
+READBACK_WORK ?= $(BLOCK_BUILD)/readback
+READBACK := READBACK_VIEWS=$(VIEW_DIR) READBACK_DIR=$(READBACK_WORK) READBACK_COMMIT=$(DATABASE_COMMIT) \
+	tclsh scripts/liberty_readback.tcl
+liberty-readback: scripts/liberty_readback.tcl flow/lib/port_query.tcl tests/cases/liberty_slow_lane.tcl
+	@for file in $(BLOCK_BUILD)/final/$(DESIGN).odb $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib \
+		$(VIEW_DIR)/$(DESIGN)_$(corner).spef); do test -f $$file || { echo "FAIL: no $$file"; exit 1; }; done
+	@mkdir -p $(READBACK_WORK)
+	READBACK_DOC=doc/liberty_readback.rst $(READBACK) | tee $(READBACK_WORK)/readback.log | grep -E "^(PASS|FAIL|    )"
+	READBACK_EDIT=tests/cases/liberty_slow_lane.tcl $(READBACK) > $(READBACK_WORK)/readback_slow_lane.log 2>&1 \
+		&& { echo "the liberty readback passed a slower dac lane"; exit 1; } || true
+	grep -E "^    \S+: dac setup differs" $(READBACK_WORK)/readback_slow_lane.log
+
 # four-state simulation of a netlist: no control output unknown after reset, and a copy with an open reset must fail
 FOUR_STATE_NETLIST ?= $(BLOCK_BUILD)/final/$(DESIGN).v
 four-state: $(FOUR_STATE_NETLIST)
@@ -228,7 +249,7 @@ check-floorplan: $(BLOCK_BUILD)/scan/$(DESIGN).odb
 
 # sign-off of the routed design: every check of the sign-off command, then the project's own scripts on the final
 # database and netlist (scan shift, four-state simulation, clock report, converter-port report on sign-off's own
-# extraction, utilization); every step runs, and any failure fails the whole
+# extraction, liberty read-back, utilization); every step runs, and any failure fails the whole
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_ARGS ?=
 $(BLOCK_BUILD)/final/$(DESIGN).chains: $(BLOCK_BUILD)/scan/$(DESIGN).odb $(BLOCK_BUILD)/final/$(DESIGN).odb
@@ -243,6 +264,7 @@ signoff: kit gds views $(BLOCK_BUILD)/final/$(DESIGN).chains $(BLOCK_BUILD)/fina
 	$(MAKE) four-state || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) port-report PORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) liberty-readback || status=1; \
 	CHECK_ODB=$(BLOCK_BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 		| tee $(BLOCK_BUILD)/final/check_floorplan.log | grep -E "^(PASS|FAIL|SKIP|floorplan)|^    " || status=1; \
 	exit $$status
