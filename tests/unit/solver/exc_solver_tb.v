@@ -255,6 +255,37 @@ module exc_solver_tb #(
         end
     end
 
+    // the built matrix, read from the macro once the last build write has landed and before equilibration
+    integer matrix_file;
+    integer matrix_unknowns;
+    integer matrix_row;
+    integer matrix_column;
+    integer matrix_word;
+    reg     matrix_pending;
+    reg [39:0] entry_real;
+    reg [39:0] entry_imag;
+
+    initial begin
+        matrix_pending = 1'b0;
+    end
+
+    always @(posedge clock) begin
+        if (dut.building) begin
+            matrix_pending <= 1'b1;
+        end else if (matrix_pending && dut.state == dut.S_DIAGONAL_CHECK) begin
+            matrix_pending <= 1'b0;
+            matrix_unknowns = dut.problem ? 16 : FIR_TAPS;
+            for (matrix_row = 0; matrix_row <= matrix_unknowns; matrix_row = matrix_row + 1) begin
+                for (matrix_column = matrix_row; matrix_column <= matrix_unknowns; matrix_column = matrix_column + 1) begin
+                    matrix_word = 3 * (matrix_row * (2 * matrix_unknowns + 1 - matrix_row) / 2 + matrix_column);
+                    entry_real = {dut.u_matrix.u_macro.mem[matrix_word + 2][23:16], dut.u_matrix.u_macro.mem[matrix_word]};
+                    entry_imag = {dut.u_matrix.u_macro.mem[matrix_word + 2][31:24], dut.u_matrix.u_macro.mem[matrix_word + 1]};
+                    $fdisplay(matrix_file, "matrix %0d %0d %0d %010x %010x", dut.problem, matrix_row, matrix_column, entry_real, entry_imag);
+                end
+            end
+        end
+    end
+
     // build duration
     integer build_cycles;
 
@@ -280,6 +311,7 @@ module exc_solver_tb #(
         $readmemh({case_directory, "/solves.hex"}, solves);
         $readmemh({case_directory, "/bad.hex"}, bad_captures);
         log_file = $fopen({case_directory, "/observed.txt"}, "w");
+        matrix_file = $fopen({case_directory, "/observed_matrix.txt"}, "w");
 
         capture_count = 0;
         continue_count = 0;
@@ -351,6 +383,7 @@ module exc_solver_tb #(
             solve_index = solve_index + 1;
         end
         $fclose(log_file);
+        $fclose(matrix_file);
         if (closest_touch < 1000000) begin
             $display("closest touches of one matrix address %0d cycles apart", closest_touch);
         end

@@ -9,14 +9,15 @@ import solver
 CAPTURE_STEP = 2048
 CAPTURE_START = 1024
 STREAM_LENGTH = 24 * 1024
+FULL_SCALE_LEVEL = 24000.0
 
 
-def transmitted_stream(seed):
+def transmitted_stream(seed, level=6000.0):
     generator = np.random.default_rng(seed)
     noise = generator.standard_normal(STREAM_LENGTH + 256) + 1j * generator.standard_normal(STREAM_LENGTH + 256)
     taps = np.sinc(0.6 * (np.arange(-40, 41))) * np.hamming(81)
     shaped = np.convolve(noise, taps, mode="same")[128:128 + STREAM_LENGTH]
-    shaped *= 6000.0 / np.sqrt(np.mean(np.abs(shaped) ** 2))
+    shaped *= level / np.sqrt(np.mean(np.abs(shaped) ** 2))
     real = np.clip(np.round(shaped.real), -32768, 32767).astype(int)
     imag = np.clip(np.round(shaped.imag), -32768, 32767).astype(int)
     return real + 1j * imag
@@ -57,6 +58,7 @@ class Captures:
         self.feedback = feedback
         self.count = 0
         self.bad_captures = set(bad_captures)
+        self.taken = []
 
     def __call__(self, select, offset):
         start = CAPTURE_START + CAPTURE_STEP * self.count
@@ -64,6 +66,7 @@ class Captures:
         self.count += 1
         transmitted = [(int(v.real), int(v.imag)) for v in self.transmitted[start:start + 512]]
         feedback = [(int(v.real), int(v.imag)) for v in self.feedback[start + offset:start + offset + 512]]
+        self.taken.append((select, transmitted, feedback, bad))
         return transmitted, feedback, bad
 
 
@@ -112,7 +115,39 @@ def aborted_solve(select, config, captures, events):
     captures(select, offset)
 
 
-def write_case(directory, transmitted, feedback, config, solves, bad_captures=()):
+# Every build is the second good capture of a solve. Its entries are summed here without wrapping, and a sum
+# outside 40 bits is an overflow of the matrix words, which fails the case.
+def write_matrices(directory, config, captures, events):
+    lines = []
+    largest = 0
+    second = False
+    for select, transmitted, feedback, bad in captures.taken:
+        if not second or bad:
+            second = not bad
+            continue
+        second = False
+        rows = solver.build_rows(select, config, transmitted, feedback)
+        real = rows[:, :, 0]
+        imag = rows[:, :, 1]
+        gram_i = real.T @ real + imag.T @ imag
+        gram_q = real.T @ imag - imag.T @ real
+        size = rows.shape[1]
+        for r in range(size):
+            for c in range(r, size):
+                value_i = int(gram_i[r, c])
+                value_q = int(gram_q[r, c])
+                if solver.wrap40(value_i) != value_i or solver.wrap40(value_q) != value_q:
+                    sys.exit("%s: matrix entry (%d, %d) of problem %d overflows 40 bits" % (directory, r, c, select))
+                largest = max(largest, abs(value_i), abs(value_q))
+                lines.append("matrix %d %d %d %010x %010x" % (select, r, c, value_i & (1 << 40) - 1, value_q & (1 << 40) - 1))
+    if any(event[0] == "flags" for event in events):
+        sys.exit("%s: a solve at full scale is refused" % directory)
+    with open(os.path.join(directory, "expected_matrix.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return largest
+
+
+def write_case(directory, transmitted, feedback, config, solves, bad_captures=(), matrices=False):
     os.makedirs(directory, exist_ok=True)
     write_stream(os.path.join(directory, "transmitted.hex"), transmitted)
     write_stream(os.path.join(directory, "feedback.hex"), feedback)
@@ -139,6 +174,9 @@ def write_case(directory, transmitted, feedback, config, solves, bad_captures=()
     with open(os.path.join(directory, "expected.txt"), "w") as handle:
         for event in events:
             handle.write(format_event(event) + "\n")
+    if matrices:
+        largest = write_matrices(directory, config, captures, events)
+        print("%s: largest matrix part %d, %0.1f bits" % (os.path.basename(directory), largest, np.log2(largest) + 1))
     return events
 
 
@@ -158,6 +196,11 @@ def main():
     write_case(os.path.join(root, "pivot"), transmitted, feedback, strict, [solver.LINEAR])
     narrow = solver.Config(loop_delay=12, reference_max=8192, energy_max=1 << 20)
     write_case(os.path.join(root, "checks"), transmitted, feedback, narrow, [solver.LINEAR, solver.NONLINEAR])
+
+    # transmitted peaks at 16-bit full scale and feedback codes clipped at the ADC's
+    loud = transmitted_stream(4, FULL_SCALE_LEVEL)
+    write_case(os.path.join(root, "full_scale"), loud, amplifier(loud, 14.4, 0.15, 5), config,
+               [solver.LINEAR, solver.NONLINEAR], matrices=True)
 
 
 if __name__ == "__main__":

@@ -37,8 +37,8 @@ case $simulator in
 esac
 
 status=0
-for name in loop noise bad restore adapt correlation pivot checks; do
-    rm -f "$work/$name/observed.txt" "$work/$name/simulation.log"
+for name in loop noise bad restore adapt correlation pivot checks full_scale; do
+    rm -f "$work/$name/observed.txt" "$work/$name/observed_matrix.txt" "$work/$name/simulation.log"
     $command +case="$work/$name" > "$work/$name/simulation.log" 2>&1 || true
     grep -E "^solve|^captures|^closest|^hazards|^HAZARD|^FAIL" "$work/$name/simulation.log" || true
     if grep -q "FAIL\|HAZARD" "$work/$name/simulation.log"; then
@@ -55,6 +55,15 @@ for name in loop noise bad restore adapt correlation pivot checks; do
         echo "FAIL $name: events differ from the model"
         diff "$work/$name/expected.txt" "$work/$name/observed.txt" | head -20 || true
         status=1
+    fi
+    if [ -f "$work/$name/expected_matrix.txt" ]; then
+        if [ -f "$work/$name/observed_matrix.txt" ] && cmp -s "$work/$name/expected_matrix.txt" "$work/$name/observed_matrix.txt"; then
+            echo "PASS $name: $(wc -l < "$work/$name/expected_matrix.txt") built matrix entries match the model bit for bit"
+        else
+            echo "FAIL $name: built matrix differs from the model"
+            diff "$work/$name/expected_matrix.txt" "$work/$name/observed_matrix.txt" | head -20 || true
+            status=1
+        fi
     fi
 done
 exit $status

@@ -24,6 +24,18 @@ else
     status=1
 fi
 
+# register counters past the carry into their high half
+if iverilog -g2012 -Wall -Wno-timescale -o "$work/counter_tb.vvp" \
+        "$here/counter_tb.v" \
+        "$root/rtl/exc_reg_access_counter.v" &&
+    (cd "$work" && vvp -n counter_tb.vvp) > "$work/counter_sim.txt"; then
+    cat "$work/counter_sim.txt"
+    grep -q ", 0 errors" "$work/counter_sim.txt" || status=1
+else
+    echo "counter: could not run"
+    status=1
+fi
+
 # feedback adc capture and fifo
 if iverilog -g2012 -Wall -Wno-timescale -o "$work/adc_tb.vvp" \
         "$here/adc_tb.v" \
