@@ -10,6 +10,8 @@ module corncrake_exc_tb;
     localparam integer SHIFT_RANGE = 32;
     localparam integer TAP_SHIFTS = 5;
     localparam integer RESPONSES = 4096;
+    localparam integer ALIGN_RANGE = 4;
+    localparam integer SWAPS_TRACKED = 8;
 
     localparam [15:0] REGISTER_ID = 16'h0000;
     localparam [15:0] REGISTER_CONTROL = 16'h0001;
@@ -31,6 +33,8 @@ module corncrake_exc_tb;
     localparam [7:0] FLAG_REFUSED_POWER = 8'h04;
     localparam [7:0] FLAG_REFUSED_CORRELATION = 8'h08;
     localparam [7:0] FLAG_REFUSED_PIVOT = 8'h10;
+    localparam [7:0] FLAG_CAPTURE_BAD = 8'h80;
+    localparam integer PAIR_RESET_CYCLES = 5000;
     localparam integer CAPTURE_LENGTH = 512;
 
     // clocks and resets
@@ -143,6 +147,18 @@ module corncrake_exc_tb;
     integer tap_samples;
     reg [13:0] previous_lane;
     integer measure_epoch_cycle;
+
+    // lane delay after a swap, against the uncorrected stream
+    integer align_window;
+    integer align_swap;
+    integer align_samples;
+    integer align_checked;
+    real align_cross_real [0:2*ALIGN_RANGE];
+    real align_cross_imag [0:2*ALIGN_RANGE];
+    real align_power_expected [0:2*ALIGN_RANGE];
+    real align_power_lane;
+    real align_delay [0:SWAPS_TRACKED];
+    reg  align_strict;
 
     // throughput count
     integer dac_rising_edges;
@@ -370,6 +386,95 @@ module corncrake_exc_tb;
         end
     endtask
 
+    // Each lane sample pair is correlated with the uncorrected stream shifted by an even number of cycles, and a
+    // parabola through the best shift and its neighbours gives the delay in cycles to a fraction.
+    task automatic align_cycle;
+        reg [15:0] word_i;
+        reg [15:0] word_q;
+        real lane_real;
+        real lane_imag;
+        real expected_real;
+        real expected_imag;
+        integer slot;
+        begin
+            word_i = lane_expected(ended - 1);
+            if (word_i[15] && word_i[14]) begin
+                lane_real = $itor(signed_lane(previous_lane));
+                lane_imag = $itor(signed_lane(dac_data));
+                align_power_lane = align_power_lane + lane_real * lane_real + lane_imag * lane_imag;
+                for (slot = 0; slot <= 2 * ALIGN_RANGE; slot = slot + 1) begin
+                    word_i = lane_expected(ended - 1 - 2 * (slot - ALIGN_RANGE));
+                    word_q = lane_expected(ended - 2 * (slot - ALIGN_RANGE));
+                    expected_real = $itor(signed_lane(word_i[13:0]));
+                    expected_imag = $itor(signed_lane(word_q[13:0]));
+                    align_cross_real[slot] = align_cross_real[slot] + lane_real * expected_real + lane_imag * expected_imag;
+                    align_cross_imag[slot] = align_cross_imag[slot] + lane_imag * expected_real - lane_real * expected_imag;
+                    align_power_expected[slot] = align_power_expected[slot] + expected_real * expected_real + expected_imag * expected_imag;
+                end
+                align_samples = align_samples + 1;
+            end
+        end
+    endtask
+
+    task automatic finish_align;
+        real fit [0:2*ALIGN_RANGE];
+        real curve;
+        real delay;
+        real previous;
+        integer slot;
+        integer best;
+        begin
+            best = ALIGN_RANGE;
+            for (slot = 0; slot <= 2 * ALIGN_RANGE; slot = slot + 1) begin
+                fit[slot] = 0.0;
+                if (align_power_expected[slot] > 0.0 && align_power_lane > 0.0) begin
+                    fit[slot] = (align_cross_real[slot] * align_cross_real[slot] + align_cross_imag[slot] * align_cross_imag[slot])
+                                / (align_power_expected[slot] * align_power_lane);
+                end
+                if (fit[slot] > fit[best]) begin
+                    best = slot;
+                end
+            end
+            delay = 2.0 * $itor(best - ALIGN_RANGE);
+            if (best > 0 && best < 2 * ALIGN_RANGE) begin
+                curve = fit[best - 1] - 2.0 * fit[best] + fit[best + 1];
+                if (curve < 0.0) begin
+                    delay = delay + (fit[best - 1] - fit[best + 1]) / curve;
+                end
+            end
+            previous = align_swap > 1 ? align_delay[align_swap - 1] : 0.0;
+            align_delay[align_swap] = delay;
+            align_checked = align_checked + 1;
+            $display("lanes after swap %0d: delay %0.2f cycles against the reset alignment, %0.2f across the swap, fit %0.4f over %0d samples",
+                     align_swap, delay, delay - previous, fit[best], align_samples);
+            if (align_samples < 1000) begin
+                fail($sformatf("only %0d lane samples after swap %0d", align_samples, align_swap));
+            end else if (delay - previous >= 2.0 || delay - previous <= -2.0) begin
+                fail($sformatf("swap %0d moved the lanes by %0.2f cycles, half a sample or more", align_swap, delay - previous));
+            end else if (align_strict && (delay >= 1.0 || delay <= -1.0)) begin
+                fail($sformatf("after swap %0d the lanes are %0.2f cycles from the latency of %0d", align_swap, delay, latency_measured));
+            end
+            align_window = -1;
+        end
+    endtask
+
+    task automatic arm_align(input integer swap_number);
+        integer slot;
+        begin
+            if (swap_number >= 1 && swap_number <= SWAPS_TRACKED) begin
+                for (slot = 0; slot <= 2 * ALIGN_RANGE; slot = slot + 1) begin
+                    align_cross_real[slot] = 0.0;
+                    align_cross_imag[slot] = 0.0;
+                    align_power_expected[slot] = 0.0;
+                end
+                align_power_lane = 0.0;
+                align_samples = 0;
+                align_swap = swap_number;
+                align_window = epoch_cycle / WINDOW_PERIOD + 1;
+            end
+        end
+    endtask
+
     // reads the active taps and checks the next whole window of lanes against them
     task automatic check_swap_latency;
         integer tap;
@@ -439,6 +544,13 @@ module corncrake_exc_tb;
         if (compare_ports && null_stream && tap_check && ended / WINDOW_PERIOD == tap_check_window
             && ended % WINDOW_PERIOD >= 64 && ended % WINDOW_PERIOD < WINDOW_LENGTH - 64) begin
             tap_check_cycle;
+        end
+        if (compare_ports && null_stream && ended / WINDOW_PERIOD == align_window
+            && ended % WINDOW_PERIOD >= 64 && ended % WINDOW_PERIOD < WINDOW_LENGTH - 64) begin
+            align_cycle;
+            if (ended % WINDOW_PERIOD == WINDOW_LENGTH - 65) begin
+                finish_align;
+            end
         end
         previous_lane = dac_data;
 
@@ -1231,6 +1343,48 @@ module corncrake_exc_tb;
                 expect_response(first, OPCODE_READ, REGISTER_DROPPED, 8'h00, 32'd4, 1'b1);
                 expect_response(first + 1, OPCODE_READ, REGISTER_LOOP_DELAY, 8'h00, settings_file[0] - 1, 1'b1);
 
+                // An adc reset between the two captures of a solve refuses it for its capture pair. The first capture
+                // ends LOOP_DELAY + 512 samples after the start, about 2,200 cycles, and the lag search that follows
+                // takes at least 9 x 504 cycles, so a pulse 5,000 cycles after the start falls between them.
+                read_coefficient_state;
+                status_before = status_seen;
+                add_command(OPCODE_WRITE, REGISTER_FLAGS, 32'h0000_00FF);
+                add_command(OPCODE_WRITE, REGISTER_CONTROL, 32'h0000_0006);
+                add_command(OPCODE_WRITE, REGISTER_COMMAND, 32'd1);
+                transact(3, first);
+                expect_response(first + 2, OPCODE_WRITE, REGISTER_COMMAND, 8'h00, 32'd1, 1'b1);
+                wait_epoch_cycle(response_cycle[first + 2] + PAIR_RESET_CYCLES);
+                #(3.3);
+                adc_rst_n = 1'b0;
+                wait_cycles(40);
+                #(2.1);
+                adc_rst_n = 1'b1;
+                wait_solver_result(600000, value, flags_seen);
+                $display("adc reset between the captures of a solve: FLAGS %h, STATUS %h", flags_seen, value);
+                if (flags_seen[7:2] != FLAG_CAPTURE_BAD[7:2]) begin
+                    fail($sformatf("a solve with an adc reset between its captures ended with FLAGS %h", flags_seen));
+                end
+                read_coefficient_state;
+                check_impulse_taps;
+                if (solve_count_seen != 0 || status_seen[4:2] != status_before[4:2]) begin
+                    fail($sformatf("a solve refused for its capture pair moved SOLVE_COUNT to %0d or STATUS to %h",
+                                   solve_count_seen, status_seen));
+                end
+
+                // adc_dco 2% fast overflows the fifo within about 1,000 cycles; back at the sample rate the next
+                // solve's captures must be good
+                set_adc_drift(-20000.0);
+                wait_cycles(4000);
+                set_adc_drift(0.0);
+                wait_cycles(200);
+                add_command(OPCODE_READ, REGISTER_FLAGS, 32'd0);
+                add_command(OPCODE_WRITE, REGISTER_FLAGS, 32'h0000_00FF);
+                transact(2, first);
+                value = response_data_of(first);
+                if (!value[0]) begin
+                    fail($sformatf("FLAGS %h after adc_dco ran 2%% fast shows no overflow", value));
+                end
+
                 // a start while the solver runs is refused, a threshold written meanwhile waits for the next solve
                 write_register(REGISTER_CONTROL, 32'h0000_0006, 8'h00);
                 add_command(OPCODE_WRITE, REGISTER_COMMAND, 32'd1);
@@ -1259,7 +1413,10 @@ module corncrake_exc_tb;
                 expect_response(first + 8, OPCODE_READ, 16'h0015, 8'h02, 32'd0, 1'b0);
                 expect_response(first + 9, OPCODE_READ, REGISTER_FIR_TAP + fir_taps, 8'h02, 32'd0, 1'b0);
                 expect_response(first + 10, OPCODE_READ, REGISTER_COMMAND, 8'h02, 32'd0, 1'b0);
-                wait_solver_idle(600000, lag_first);
+                wait_solver_result(600000, lag_first, value);
+                if (value[7:2] != 6'd0) begin
+                    fail($sformatf("the first solve after an overflow ended with FLAGS %h", value));
+                end
 
                 // The second solve uses a LOOP_DELAY two samples above the first, so its lag is two less. Its pivot
                 // floor lies just below the loaded unit diagonal, which only the first pivot reaches, so it is refused
@@ -1329,6 +1486,9 @@ module corncrake_exc_tb;
             end else if (test == "adaptation") begin
                 cycle_limit = 3000000;
                 u_amplifier.mode = 1;
+                // with adc_dco drifting, the whole-sample lag moves between solves, and every swap must then leave
+                // the lanes within a cycle of the latency measured after reset
+                align_strict = adc_ppm != 0.0;
                 start_null_stream;
                 program_solver_settings;
 
@@ -1346,6 +1506,7 @@ module corncrake_exc_tb;
                     read_register(REGISTER_SOLVE_COUNT, solve_count_seen);
                 end
                 before_db = residual_mean($itor(52 * 208 * 32) * period_ns, swap_ns);
+                arm_align(1);
                 check_swap_latency;
                 #(13.7);
                 adc_rst_n = 1'b0;
@@ -1366,11 +1527,18 @@ module corncrake_exc_tb;
                     if (value != solve_count_seen) begin
                         $display("swap %0d seen at cycle %0d, STATUS %h, FLAGS %h", value, epoch_cycle,
                                  response_data_of(first + 1), response_data_of(first + 2));
+                        arm_align(value);
                     end
                     solve_count_seen = value;
                     if (second_ns == 0.0 && solve_count_seen >= 3) begin
                         second_ns = $realtime;
                     end
+                end
+                if (align_window >= 0) begin
+                    wait_epoch_cycle((align_window + 1) * WINDOW_PERIOD);
+                end
+                if (align_checked < solve_count_seen) begin
+                    fail($sformatf("the lanes were measured after %0d of %0d swaps", align_checked, solve_count_seen));
                 end
                 read_coefficient_state;
                 $display("solves %0d, flags %h, status %h", solve_count_seen, flags_seen, status_seen);
@@ -1547,6 +1715,11 @@ module corncrake_exc_tb;
         latency_searches = 0;
         tap_check = 1'b0;
         tap_check_window = -1;
+        align_window = -1;
+        align_swap = 0;
+        align_samples = 0;
+        align_checked = 0;
+        align_strict = 1'b0;
         tap_samples = 0;
         previous_lane = 14'd0;
         measure_epoch_cycle = 1 << 30;
