@@ -149,8 +149,13 @@ clock tree, routing or sign-off at every corner are marked planned.
        The matrix is built with its target column, 153 entries or 459 words for
        16 unknowns, and the solution overwrites that column.
      - ``tests/unit/solver``, every coefficient word equal to the model's bit
-       for bit, with feedback well below full scale. A case at full-scale
-       feedback, with the built matrix compared bit for bit, is planned.
+       for bit, with feedback well below full scale. Its full_scale case has
+       transmitted peaks and ADC codes clipped at full scale, and the matrix
+       read from ``u_matrix`` before equilibration equals the model's bit for
+       bit in both problems (198 entries, the largest part 36.9 bits, beyond
+       one 32-bit word). No sum leaves 40 bits and no flag is set. The case
+       is a unit test because a top-level solve at full scale would take the
+       bench past its time budget.
    * - R11
      - The kit model makes ``dout`` unknown shortly after each rising edge, but
        the Liberty view has no such arc. A capture register clocked 0.6 ns after
@@ -187,8 +192,12 @@ clock tree, routing or sign-off at every corner are marked planned.
        9 and 12 taps) and x(n - 1) from the predistorter in bypass.
        test=registers and test=adaptation, the lanes after the first FIR swap
        following the taps read back at the same latency, and
-       ``latency_cycles`` 198 in every run. A latency check after the later
-       swaps is planned.
+       ``latency_cycles`` 198 in every run. test=adaptation, the delay of the
+       lanes against the uncorrected stream after every swap, which no swap
+       may move by half a sample (2 cycles) or more. The fraction of C3 moves
+       it by 1.82 cycles at the first FIR swap and again at the first
+       predistorter swap, so the lanes sit 3.64 cycles late after that swap
+       and 1.82 cycles late after the later ones.
    * - C3
      - The lag search removes only the whole-sample loop delay. A drifting
        fractional ADC phase is absorbed into the solved taps and moves the
@@ -197,8 +206,12 @@ clock tree, routing or sign-off at every corner are marked planned.
      - Open. A fractional-lag estimate and resampling of the feedback capture
        before the build would correct it. It is not built, and the
        specification states it as a known limitation.
-     - test=adaptation +adc_ppm=43, which fails with the residual 3.7 dB down
-       against 4 dB and is listed as open in ``tb/pending``
+     - test=adaptation +adc_ppm=43, in which the whole-sample lag moves
+       between solves. Every swap must leave the lanes within one cycle of
+       their delay after reset. The run fails and is listed as open in
+       ``tb/pending``: the first swap moves the lanes by 2.13 cycles, they sit
+       4.1 cycles late after the fourth, and the residual falls 3.7 dB
+       against 4 dB.
    * - C4
      - A start byte inside an open register packet was taken as packet data, so
        the bytes of the next packet could be executed as commands.
@@ -217,8 +230,9 @@ clock tree, routing or sign-off at every corner are marked planned.
      - ``tests/unit/transport``, ``exc_async_fifo`` with ``adc_dco`` fast and
        then slow, overflows and underflows seen and words read in order with a
        gap only after each. test=adc_fifo +adc_ppm=600, reading resumed from
-       about half full after an overflow. A good capture after an overflow at
-       the top level is planned.
+       about half full after an overflow. test=registers, ``adc_dco`` 2% fast
+       for 4,000 cycles until an overflow, then at the sample rate the next
+       solve ends with no flag and is swapped in.
    * - C6
      - An ADC reset, overflow or underflow between the two captures of a solve
        restarts the FIFO from half full, which can move the loop delay by a
@@ -234,6 +248,9 @@ clock tree, routing or sign-off at every corner are marked planned.
        stream stopped, overflow and underflow between the captures, stream
        stopped before the second window and before a new first capture), four
        of which failed on the RTL before the fix. ``tests/unit/transport``,
-       ``stream_running`` as the model's. The top-level bench does not
-       exercise it, because the ``adc_rst_n`` pulse of test=adaptation does
-       not fall between two captures, and such a run is planned.
+       ``stream_running`` as the model's. test=registers, an ``adc_rst_n``
+       pulse 5,000 cycles after a solve starts, after its first capture and
+       before its second. The solve is refused with ``capture_bad`` alone,
+       taps, page, bypass and ``SOLVE_COUNT`` are unchanged, and the next solve
+       is swapped in. Without the stream watch in ``exc_capture`` the solve
+       is swapped in and the run fails.
