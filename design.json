@@ -80,7 +80,7 @@
       "+test=registers",
       "+test=adaptation",
       "+test=dead_feedback",
-      "+test=adc_fifo +adc_ppm=600",
+      "+test=adc_fifo +adc_ppm=800",
       "+test=scan_mode",
       "+test=adaptation +adc_ppm=43"
     ]

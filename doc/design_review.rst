@@ -64,7 +64,8 @@ clock tree, routing or sign-off at every corner are marked planned.
        power or correlation peak register. A build diagonal below 2^14 or a
        pivot below 2^15 is refused whatever the registers hold. A result whose
        reference tap or total tap energy is out of range is not written.
-     - test=dead_feedback, four solves on 2 LSB of noise each refused with a
+     - test=dead_feedback, a linear and a nonlinear solve on 2 LSB of noise,
+       each refused with a
        flag, ``SOLVE_COUNT`` at 0, and taps, bank, page and bypass unchanged.
        ``tests/unit/solver``, noise and correlation cases, refusals equal to
        the model's.
@@ -229,7 +230,7 @@ clock tree, routing or sign-off at every corner are marked planned.
        to half full, then reads at every sample strobe again.
      - ``tests/unit/transport``, ``exc_async_fifo`` with ``adc_dco`` fast and
        then slow, overflows and underflows seen and words read in order with a
-       gap only after each. test=adc_fifo +adc_ppm=600, reading resumed from
+       gap only after each. test=adc_fifo +adc_ppm=800, reading resumed from
        about half full after an overflow. test=registers, ``adc_dco`` 2% fast
        for 4,000 cycles until an overflow, then at the sample rate the next
        solve ends with no flag and is swapped in.

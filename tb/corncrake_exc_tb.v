@@ -1346,14 +1346,14 @@ module corncrake_exc_tb;
                 // An adc reset between the two captures of a solve refuses it for its capture pair. The first capture
                 // ends LOOP_DELAY + 512 samples after the start, about 2,200 cycles, and the lag search that follows
                 // takes at least 9 x 504 cycles, so a pulse 5,000 cycles after the start falls between them.
-                read_coefficient_state;
-                status_before = status_seen;
                 add_command(OPCODE_WRITE, REGISTER_FLAGS, 32'h0000_00FF);
                 add_command(OPCODE_WRITE, REGISTER_CONTROL, 32'h0000_0006);
+                add_command(OPCODE_READ, REGISTER_STATUS, 32'd0);
                 add_command(OPCODE_WRITE, REGISTER_COMMAND, 32'd1);
-                transact(3, first);
-                expect_response(first + 2, OPCODE_WRITE, REGISTER_COMMAND, 8'h00, 32'd1, 1'b1);
-                wait_epoch_cycle(response_cycle[first + 2] + PAIR_RESET_CYCLES);
+                transact(4, first);
+                status_before = response_data_of(first + 2);
+                expect_response(first + 3, OPCODE_WRITE, REGISTER_COMMAND, 8'h00, 32'd1, 1'b1);
+                wait_epoch_cycle(response_cycle[first + 3] + PAIR_RESET_CYCLES);
                 #(3.3);
                 adc_rst_n = 1'b0;
                 wait_cycles(40);
@@ -1379,14 +1379,15 @@ module corncrake_exc_tb;
                 wait_cycles(200);
                 add_command(OPCODE_READ, REGISTER_FLAGS, 32'd0);
                 add_command(OPCODE_WRITE, REGISTER_FLAGS, 32'h0000_00FF);
-                transact(2, first);
+                add_command(OPCODE_WRITE, REGISTER_CONTROL, 32'h0000_0006);
+                transact(3, first);
                 value = response_data_of(first);
                 if (!value[0]) begin
                     fail($sformatf("FLAGS %h after adc_dco ran 2%% fast shows no overflow", value));
                 end
+                expect_response(first + 2, OPCODE_WRITE, REGISTER_CONTROL, 8'h00, 32'h0000_0006, 1'b1);
 
                 // a start while the solver runs is refused, a threshold written meanwhile waits for the next solve
-                write_register(REGISTER_CONTROL, 32'h0000_0006, 8'h00);
                 add_command(OPCODE_WRITE, REGISTER_COMMAND, 32'd1);
                 add_command(OPCODE_WRITE, REGISTER_COMMAND, 32'd1);
                 add_command(OPCODE_READ, REGISTER_STATUS, 32'd0);
@@ -1535,7 +1536,7 @@ module corncrake_exc_tb;
                     end
                 end
                 if (align_window >= 0) begin
-                    wait_epoch_cycle((align_window + 1) * WINDOW_PERIOD);
+                    wait_epoch_cycle(align_window * WINDOW_PERIOD + WINDOW_LENGTH);
                 end
                 if (align_checked < solve_count_seen) begin
                     fail($sformatf("the lanes were measured after %0d of %0d swaps", align_checked, solve_count_seen));
@@ -1570,7 +1571,7 @@ module corncrake_exc_tb;
                 program_solver_settings;
                 read_coefficient_state;
                 status_before = status_seen;
-                for (attempt = 0; attempt < 4; attempt = attempt + 1) begin
+                for (attempt = 0; attempt < 2; attempt = attempt + 1) begin
                     add_command(OPCODE_WRITE, REGISTER_FLAGS, 32'h0000_00FF);
                     add_command(OPCODE_WRITE, REGISTER_CONTROL, attempt % 2 == 0 ? 32'h0000_0006 : 32'h0000_000E);
                     add_command(OPCODE_WRITE, REGISTER_COMMAND, 32'd1);

@@ -33,7 +33,7 @@ fi
 
 plusargs_of() {
     case $1 in
-        adc_fifo) echo "+test=adc_fifo +adc_ppm=600" ;;
+        adc_fifo) echo "+test=adc_fifo +adc_ppm=800" ;;
         *) echo "+test=$1" ;;
     esac
 }
