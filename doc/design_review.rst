@@ -65,8 +65,8 @@ clock tree, routing or sign-off at every corner are marked planned.
        pivot below 2^15 is refused whatever the registers hold. A result whose
        reference tap or total tap energy is out of range is not written.
      - test=dead_feedback, a linear and a nonlinear solve on 2 LSB of noise,
-       each refused with a
-       flag, ``SOLVE_COUNT`` at 0, and taps, bank, page and bypass unchanged.
+       each refused with a flag, ``SOLVE_COUNT`` at 0, and taps, bank, page
+       and bypass unchanged.
        ``tests/unit/solver``, noise and correlation cases, refusals equal to
        the model's.
    * - R4
