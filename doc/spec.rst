@@ -1339,7 +1339,10 @@ specification.
      - pass
    * - test=registers
      - a stalled status stream that keeps four responses and counts the rest
-       as dropped, every result code, a start refused while the solver is
+       as dropped, every result code, an ``adc_rst_n`` pulse between the two
+       captures of a solve refusing it with ``capture_bad`` alone and the
+       coefficients unchanged, a solve after an ADC overflow ending with no
+       flag, a start refused while the solver is
        busy, a ``LOOP_DELAY`` written during a solve taking effect at the next
        one (the lag found moves by two samples), the first FIR swap at an
        unchanged latency, and a restore during a solve. Reset values of
@@ -1355,8 +1358,9 @@ specification.
      - closed loop through the amplifier model (168 ns of delay, a 10% echo
        and compression) under ``adapt_run`` with both swaps enabled, an
        ``adc_rst_n`` pulse after the first swap, the first FIR swap at an
-       unchanged latency, five solves swapped in, and the residual from the
-       third swap on at least 4 dB below its level before the first
+       unchanged latency, five solves swapped in, no swap moving the lanes by
+       half a sample or more against the uncorrected stream, and the residual
+       from the third swap on at least 4 dB below its level before the first
      - pass
    * - test=scan_mode
      - ``scan_mode`` held at 1 with ``core_clk`` at 20 MHz and ``adc_dco``
@@ -1367,26 +1371,31 @@ specification.
        answered with reset values.
      - pass
    * - test=dead_feedback
-     - feedback of 2 LSB of noise only. Four solves, linear and nonlinear in
-       turn, are each refused with a refusal flag, ``SOLVE_COUNT`` stays 0,
+     - feedback of 2 LSB of noise only. A linear and a nonlinear solve are
+       each refused with a refusal flag, ``SOLVE_COUNT`` stays 0,
        the taps stay the reset impulse, and bank, page and bypass are
        unchanged.
      - pass
-   * - test=adc_fifo +adc_ppm=600
-     - ``adc_dco`` 600 ppm slow, then fast until an overflow, then slow again.
+   * - test=adc_fifo +adc_ppm=800
+     - ``adc_dco`` 800 ppm slow, then fast until an overflow, then slow again.
        The FIFO starts to read at half full after reset and after each
        underflow, and resumes from about half full after the overflow.
      - pass
    * - test=adaptation +adc_ppm=43
      - as test=adaptation, with ``adc_dco`` 43 ppm slow against a quarter of
-       ``core_clk``
-     - fail, the residual falls by 3.7 dB against 4 dB (see Known limitation),
-       listed as open in ``tb/pending``
+       ``core_clk``, so that the whole-sample lag moves between solves, and
+       every swap leaving the lanes within one cycle of their delay after
+       reset
+     - fail, the first swap moves the lanes by 2.13 cycles and the residual
+       falls by 3.7 dB against 4 dB (see Known limitation), listed as open in
+       ``tb/pending``
 
 Every run prints ``FIGURE latency_cycles 198``, measured as described under
-Latency. The capture-pair rule is not exercised at the top level, because the
-``adc_rst_n`` pulse of test=adaptation does not fall between the two captures
-of a solve. It is covered in ``tests/unit/correction`` by six directed capture
+Latency. After every swap of test=adaptation the bench also correlates the
+lanes with the uncorrected stream at even shifts of up to 8 cycles, and a
+parabola through the best shift and its neighbours gives the delay of the
+lanes to a fraction of a cycle. The capture-pair rule is exercised at the top
+level by test=registers, and in ``tests/unit/correction`` by six directed capture
 pairs: no restart, the stream stopped between the captures, an overflow between
 them, an underflow between them, the stream stopped before the second window
 opens, and the stream stopped before a new first capture. Four of them failed
