@@ -285,16 +285,23 @@ signoff: kit gds views $(BLOCK_BUILD)/final/$(DESIGN).chains $(BLOCK_BUILD)/fina
 	grep -q "FAIL sram_outputs" $(BLOCK_BUILD)/final/check_sram_fault.log || status=1; \
 	exit $$status
 
-# every step runs, and any failure fails the whole
+# every step runs, and any failure fails the whole; the bench runs alone, since sign-off bounds its processor
+# time, and mutants and coverage then run beside the flow, each with its log printed when it ends
 ci: kit
 	@status=0; \
+	mkdir -p $(BUILD)/ci; \
 	$(MAKE) bench || status=1; \
-	$(MAKE) mutants || status=1; \
-	$(MAKE) coverage || status=1; \
+	{ $(MAKE) mutants > $(BUILD)/ci/mutants.log 2>&1; echo $$? > $(BUILD)/ci/mutants.status; \
+		$(MAKE) coverage > $(BUILD)/ci/coverage.log 2>&1; echo $$? > $(BUILD)/ci/coverage.status; } & \
 	$(MAKE) reports || status=1; \
 	$(MAKE) early || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) four-state FOUR_STATE_NETLIST=$(BLOCK_BUILD)/synth/$(DESIGN).v || status=1; \
+	wait; \
+	for step in mutants coverage; do \
+		cat $(BUILD)/ci/$$step.log; \
+		test "$$(cat $(BUILD)/ci/$$step.status 2>/dev/null)" = 0 || { echo "FAIL: make $$step"; status=1; }; \
+	done; \
 	exit $$status
 
 clean:

@@ -1139,7 +1139,34 @@ Utilization is counted as standard cells, taps and macros over the core, as
    * - core at 1.5 to 1
      - 3.14 mm by 2.09 mm
 
-The outline is fixed at RTL freeze from the measured cell area.
+The outline was frozen with the RTL from the areas of the first routed design,
+because the synthesized cell area misses the tree, the repair buffers and the
+hold buffers, and a core sized from it came out at 46.5%.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - value
+   * - standard cells, routed
+     - 680,617 um2
+   * - taps
+     - 69,330 um2
+   * - macros
+     - 2,357,793 um2
+   * - core at 45% utilization and 1.5 to 1
+     - 3,219 um by 2,146 um
+   * - core, whole sites (0.46 um) and rows (2.72 um)
+     - 3,219.08 um by 2,146.08 um
+   * - margin to the die edge, whole sites and rows
+     - 10.12 um and 10.88 um
+   * - die
+     - 3,239.32 um by 2,167.84 um, 7.022 mm2, 1.494 to 1
+
+The core and die sizes are fixed settings of the flow. The floorplan check
+holds utilization to 45% within one point on the placed and on the routed
+database.
 
 The macros stand in two rows, one along the north edge and one along the south
 edge, 40 um from the core edge. The pins of the port that each macro reads every
@@ -1271,22 +1298,68 @@ Clock trees
    * - ``adc_dco`` to data at the ADC capture flops
      - 0.5 ns
 
-The ``core_clk`` tree is built from the south channel as a trunk along the band,
-with a branch up and down to each macro pair. The same tree reaches the ten
-macros strung from the west input to the east pins, and leaves the core through
-the ``dac_clk`` divider. Each used SRAM clock pin shares one leaf buffer with
-the registers that capture its outputs. The divider flop and the 14 lane flops
-share one leaf at the east edge. ``dac_clk`` then leaves through the buffer after
-the divider, and the lanes through matched output buffers, so that ``dac_clk``
-stays within 0.5 ns of its lanes although it passes the divider.
+The trees are built by the project's own script on the placed and stitched
+database, and the tool's tree builder is not used. Both trees are made of
+sky130_fd_sc_hd__clkbuf_16 leaves, regions and branches, each driving a load
+below its limit, and the ``core_clk`` trunks and root are clkinv_16 pairs.
+
+.. list-table:: Tree levels and their loads
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - level
+     - load
+     - placed at
+   * - leaf
+     - 0.10 pF
+     - the centroid of its registers
+   * - region
+     - 0.2 pF
+     - the centroid of its leaves
+   * - branch
+     - 0.3 pF
+     - the centroid of its regions
+   * - trunk
+     - 0.3 pF
+     - the middle of the band above the south channel
+   * - root
+     - one trunk pair
+     - the ``core_clk`` pin
+
+A leaf's 0.10 pF keeps the clock pins' transition below 150 ps at the typical
+corner. A clock gate with at most 0.04 pF of load drives its registers directly
+and stands in for a leaf. A heavier gate drives leaves of its own, and regions
+where those are many, on the ``adc_dco`` tree as on ``core_clk``. The fifo's eight
+write gates drive 24 registers each and therefore have leaves.
+
+The clock pin of each SRAM port that is read shares one leaf with the registers
+that capture that port's outputs. Those registers are placed beside the output
+pins, just outside the macro's halo, and the leaf buffer sits midway between the
+clock pin and the farthest of them. The clock pin of a port that is only written
+(port 0 of the table and of the matrix) has nothing to capture and joins an
+ordinary register leaf. The divider flop and the 14 lane flops share one leaf at
+the east edge, and each lane flop is placed beside its pin. ``dac_clk`` then
+leaves through the buffer after the divider, and the lanes through matched
+output buffers, so that ``dac_clk`` stays within 0.5 ns of its lanes although it
+passes the divider.
+
+The trees are balanced on the parasitics of a global route with the route
+stage's settings, since placement estimates left 0.5 ns more spread at the slow
+corner once routed. Every driver of registers that is early against the latest
+gets a chain of clkbuf_2 pads at its input. SRAM clock pins that are early
+against the mean get pads of their own, one at a time, and a read clock pin that
+is not the last of its leaf gets one more, so that no capture register is clocked
+after its macro.
 
 The ``adc_dco`` tree is kept short and local to the capture flops at the east
-edge, and the data path is delayed to match it. In ``shift`` the ADC domain
-takes ``core_clk`` through ``exc_clock_mux``, from the tree point described under
-scan. Clock gates are ``exc_clock_gate`` cells with ``scan_mode`` as test enable.
-
-Clock tree synthesis is planned for the next stage. Until then timing uses
-ideal clocks, and the tree targets above are not yet measured.
+edge, and each lane's data gets delay pads until it leads the clock by 0.25 ns.
+In ``shift`` the ADC domain takes ``core_clk`` through ``exc_clock_mux``. The
+mux's ``core_clk`` input is fed from the root by an inverter pair of its own, and
+with ``scan_mode`` held at 1 it gets pads one at a time until the ADC registers'
+arrivals are centred on the range of the ``core_clk`` registers. Each register
+that samples the other domain directly gets one pad on its data, so that the
+crossings keep a hold margin in ``shift``. Clock gates are sky130_fd_sc_hd__sdlclkp
+cells behind ``exc_clock_gate``, whose test enable is ``scan_en``.
 
 
 Verification
