@@ -194,10 +194,13 @@ clock tree, routing or sign-off at every corner are marked planned.
        fractional ADC phase is absorbed into the solved taps and moves the
        solved filter's delay, by up to half a sample, between solves.
      - medium
-     - Open. A fractional-lag estimate and resampling of the feedback capture
-       before the build would correct it. It is not built, and the
-       specification states it as a known limitation.
-     - test=adaptation +adc_ppm=43, which fails with the residual 3.7 dB down
+     - Open in the RTL. The specification (Fractional loop delay) and the
+       reference model estimate the fraction from the lag-search metrics and
+       resample the feedback by it with a five-tap interpolator as the build
+       reads it, so that the solved filter's delay stays at the reference
+       tap.
+     - ``tests/unit/solver/drift.py`` on the model. test=adaptation
+       +adc_ppm=43, which fails on the RTL with the residual 3.7 dB down
        against 4 dB and is listed as open in ``tb/pending``
    * - C4
      - A start byte inside an open register packet was taken as packet data, so

@@ -557,6 +557,11 @@ nothing and answers 0x00.
      - lag
      - lag found by the lag search of the last solve that reached it,
        signed, in samples relative to ``LOOP_DELAY``
+   * - 31:16
+     - fraction
+     - fraction d of the loop delay beyond the lag, estimated by the same
+       solve, signed Q0.15 (16384 is half a sample), 0 when the lag is -4 or
+       +4
 
 .. list-table:: ``FLAGS``, each set by its event and cleared by writing 1
    :header-rows: 1

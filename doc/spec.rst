@@ -439,20 +439,25 @@ A solve runs in this order:
 4. A lag search on the MAC sums conj(t(i)) f(i + L) over transmitted samples
    4 to 507 for every lag L from -4 to +4. Its metric is the magnitude
    estimate of each sum, and the lag with the largest metric is taken, the
-   first one on a tie. A peak below ``CORRELATION_MIN`` ends the solve.
+   first one on a tie. A peak below ``CORRELATION_MIN`` ends the solve. The
+   fraction d of the loop delay beyond L is then estimated from the metrics
+   at L - 1, L and L + 1, and the five resampler taps are computed from d, as
+   described under Fractional loop delay.
 5. A second capture is taken with the feedback window at ``LOOP_DELAY`` plus
-   the lag found, so that its feedback is aligned, and it is checked as in
-   step 2. It is also bad if the ADC stream stopped at any time after the
-   first feedback sample of the first capture, as described under Capture
-   pairs. Only this capture feeds the build.
+   the lag found, so that its feedback is aligned to the whole sample, and it
+   is checked as in step 2. It is also bad if the ADC stream stopped at any
+   time after the first feedback sample of the first capture, as described
+   under Capture pairs. Only this capture feeds the build.
 6. The build forms the upper triangle of the normal matrix, augmented by the
-   target column, sample by sample in ``u_matrix`` by read-modify-write. It
-   looks ahead by the unit's reference tap ``r``. Sample x(n) is paired with
-   the aligned feedback y(n + r - m) for every tap m, so the solved filter has
-   its main tap at ``r``, like the reset impulse and the bypass. The linear
-   build looks ahead by 2 samples and the nonlinear build by 1. A build takes
-   one row for every capture sample that has a full history, which is 513
-   less the filter depth (4 memory taps, or ``FIR_TAPS``).
+   target column, sample by sample in ``u_matrix`` by read-modify-write. Each
+   row first forms the resampled feedback sample g(n) from f(n - 2) to
+   f(n + 2), which removes the fraction d. It looks ahead by the unit's
+   reference tap ``r``. Sample x(n) is paired with g(n + r - m) for every tap
+   m, so the solved filter has its main tap at ``r``, like the reset impulse
+   and the bypass. The linear build looks ahead by 2 samples and the
+   nonlinear build by 1. Because g exists only for capture samples 2 to 509,
+   a build takes one row for every such sample that has a full history, which
+   is 509 less the filter depth (4 memory taps, or ``FIR_TAPS``).
 7. The columns are scaled to a unit diagonal, diagonal loading from its
    register is added, and the matrix is factored in place as LDL^H, with
    reciprocals by Newton iteration on the same MAC. A pivot below its
@@ -536,27 +541,39 @@ matrix SRAM holds stale data.
 Solve cadence
 -------------
 
-The figures come from ``tests/unit/solver``, which runs the solver at 8 taps.
+The measured figures come from ``tests/unit/solver``, which runs the solver at
+8 taps, on the build without the resampler. The planned column adds the five
+resampler cycles to every row and drops four rows, and it is to be replaced by
+the measured figure once the RTL has the resampler.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - step
-     - linear, 8 taps
-     - nonlinear
+     - linear, 8 taps, measured
+     - nonlinear, measured
+     - nonlinear, planned
+   * - fraction and resampler taps
+     - none
+     - none
+     - about 150 cycles
    * - build rows
      - 505
      - 509
+     - 505 (linear 501)
    * - build, cycles a row
      - 143
      - 501
+     - 506 (linear 148)
    * - build
      - not measured
      - 255,135 cycles (2.96 ms)
+     - 255,530 cycles (2.97 ms)
    * - whole solve
      - not measured
      - about 325,000 cycles
+     - about 325,500 cycles
 
 Swaps and restore
 -----------------
@@ -586,25 +603,152 @@ again at the next fast write. Each recovery can change the whole-sample loop
 delay, which the lag search of the next solve absorbs. A recovery inside a
 capture pair ends its solve, as described under Capture pairs.
 
-Known limitation
-----------------
+Fractional loop delay
+---------------------
 
-The lag search finds the loop delay in whole samples only. The fractional part,
-set by the phase of ``adc_dco`` against ``core_clk``, is absorbed into the
-solved taps, so a solved filter has a delay of its reference tap plus that
-fraction. Because ``adc_dco`` is asynchronous, the fraction drifts, and the
-transmitted signal moves by up to half a sample (23 ns) from one swap to the
-next while the latency in cycles stays constant. It is not built. A correction
-would need a fractional estimate from \|C(L - 1)\|, \|C(L)\| and
-\|C(L + 1)\| with a Newton reciprocal, hysteresis on L, and a polyphase
-fractional-delay filter of about 8 taps by 32 phases on the feedback as each
-row is fetched, which would add about 3% to the build time.
+The loop delay from the transmitted capture to the feedback capture is L + d
+samples, with L whole and d a fraction set by the phase of ``adc_dco``
+against ``core_clk``. Because ``adc_dco`` is asynchronous, d drifts from one
+solve to the next (by 0.022 samples over a capture at 43 ppm, and by whole
+samples between solves). The second capture removes L, and the build
+resamples the feedback by d, so that the feedback seen by the build is
+aligned to the transmitted samples to a small part of a sample. A solved
+filter therefore holds no share of the loop delay, its delay stays at the
+reference tap, and a swap does not move the transmitted signal.
 
-The bench run test=adaptation +adc_ppm=43 shows the limitation. With
-``adc_dco`` 43 ppm slow against a quarter of ``core_clk``, the fraction drifts
-between solves, and the residual falls by 3.7 dB where the run requires 4 dB.
-The run fails and is listed as an open miss in ``tb/pending``.
+The fraction is the vertex of the parabola through the lag-search metrics at
+L - 1, L and L + 1. With M(L - 1), M(L) and M(L + 1) those metrics, each
+shifted right by 3 bits so that every quantity below fits a 40-bit word,
 
+   d = (M(L + 1) - M(L - 1)) / (2 (2 M(L) - M(L - 1) - M(L + 1))).
+
+The denominator D is normalized by operand extraction with the shift s that
+brings its leading one to bit 15 (s = 0 when D is below 2^16), which gives
+the mantissa A. The reciprocal R of A is taken as for a pivot (seed 98304
+less A, 3 Newton iterations, Q2.15). The numerator N is extracted with the
+same shift s, and d is the product of that operand and R extracted with a
+shift of 16 and clamped to -16384 and +16384. Every extraction rounds and
+saturates to 18 bits, as in the solver's number formats. Because M(L) is the
+largest metric, the exact quotient never exceeds half a sample, so the clamp
+only covers rounding. d is 0 when D is zero or negative, and when L is -4 or +4,
+since the search has no metric beyond its range. A peak at the edge means
+that ``LOOP_DELAY`` is wrong by four samples or more, and the solve then
+aligns to the whole sample only, as it did before the resampler. A tie keeps
+the first lag, so M(L - 1) is below M(L), and a tie of L with L + 1 gives d = +0.5
+exactly.
+
+When the loop delay crosses a half sample, the peak moves to the next lag
+and d changes sign, so L changes by one and d by about one. Only the total
+L + d reaches the build, through the window offset and the resampler, so the
+aligned feedback is continuous across the change. No hysteresis on L is
+needed, and none is built. A d of +0.5 from L and of -0.5 from L + 1 place
+the interpolated point in the middle of the node set either way, so the two
+resampled sequences differ by no more than the interpolator's error.
+
+The resampler is a quartic Lagrange interpolator on nodes -2 to +2 in Farrow
+form. Its tap k is a polynomial of degree 4 in d, evaluated once a solve by
+Horner's rule on the MAC and kept in five 18-bit registers. Starting from
+the coefficient of d^4, each step forms v d + 2^15 a for the next lower
+coefficient a and extracts it with a shift of 15, four steps a tap. The
+taps and d stay in their registers until the next lag search, and d is
+reported in ``STATUS`` bits 31:16.
+
+.. list-table:: Resampler polynomials, Q2.15, coefficients of d^0 to d^4
+   :header-rows: 1
+   :widths: 16 84
+
+   * - tap
+     - coefficients
+   * - f(n - 2)
+     - 0, 2731, -1365, -2731, 1365
+   * - f(n - 1)
+     - 0, -21845, 21845, 5461, -5461
+   * - f(n)
+     - 32768, 0, -40960, 0, 8192
+   * - f(n + 1)
+     - 0, 21845, 21845, -5461, -5461
+   * - f(n + 2)
+     - 0, -2731, -1365, 2731, 1365
+
+For d = 0 the taps are 32768 at f(n) and 0 elsewhere, so g(n) = f(n) exactly,
+and the taps sum to 32768 within 2 for every d. Each row of the build, for
+capture sample n from 2 to 509, reads f(n - 2) to f(n + 2) from ``u_feedback``, one
+word a cycle into the operand register, multiplies each by its real tap on
+the MAC and accumulates, in the order f(n - 2) first. g(n) is the sum extracted
+with a shift of 15, I and Q separately, and saturated to 13 bits (-4096 to 4095), so that 16 g still fits the magnitude
+level of the nonlinear basis. That takes five MAC cycles a row. The build
+uses g wherever it used f (the linear basis, and the magnitude level and b_0
+of the nonlinear basis). The power check and the lag search still use f.
+
+.. list-table:: Resampler accuracy
+   :header-rows: 1
+   :widths: 60 40
+
+   * - quantity
+     - value
+   * - error against an ideal fractional delay, worst d, at 3.0 MHz
+     - -45.1 dB
+   * - the same, averaged over -3.0 to +3.0 MHz
+     - -55.2 dB
+   * - error of L + d against the true delay, worst over -1 to +1 sample
+     - 0.0063 samples
+   * - the same, RMS
+     - 0.0037 samples
+   * - tap quantization, each tap
+     - 2^-16
+   * - rounding of g
+     - 1/12 LSB^2, as much again as the ADC's own quantization
+
+A fixed error of the resampler is learned into the solution like any other
+linear response of the loop, and it appears in the transmitted signal at its
+own level. The band-average error of -55.2 dB therefore lies 15 dB below the
+residual of about -40 dB that the closed loop reaches, and an estimate error
+of 0.0063 samples is a phase error of 0.0055 rad (-45 dB) at 3.0 MHz.
+
+The resampler adds five 18-bit tap registers, a 16-bit fraction register, the
+25 polynomial constants, three metric registers kept during the lag search
+(the metric before the current peak, the peak, and the one after it) and two
+inputs of the MAC operand selection, about 600 cells. The ``u_feedback`` read
+data still goes straight into its register. The tap and the sample enter the
+MAC through the existing operand registers, so no stage gains logic.
+
+The latency in core cycles does not change at a swap, since a swap flips a
+bank or page between two samples and the pipeline depth of every unit is
+fixed. The solved main tap stays at ``r`` after L has moved, because the
+build sees feedback aligned to within the estimate error whatever the split of
+the delay between L and d, and the move of the solved FIR delay between two
+swaps stays within that error.
+
+The model's closed loop (``tests/unit/solver/drift.py``) gives these
+figures. The residual is measured as the bench measures it, against the
+best-shifted copy of the uncorrected stream, and the fall is from the residual
+before the first swap to the worst residual from the third swap on.
+
+.. list-table:: Model closed loop, 7 alternating solves from sample 90,000
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - fall without the resampler
+     - fall with the resampler
+   * - ``adc_dco`` at four core periods
+     - 6.8 dB
+     - 5.9 dB
+   * - ``adc_dco`` 43 ppm slow
+     - 5.6 dB
+     - 5.8 dB
+   * - 100 ppm slow, 9 linear solves, L from 2 to 1: move of the solved FIR
+       delay between swaps
+     - 0.917 samples
+     - 0.021 samples
+   * - the same, spread of L + d plus the ADC phase
+     - 0.900 samples
+     - 0.018 samples
+
+The model's closed loop does not reproduce the bench's fall of 3.7 dB without
+the resampler, so the bench run test=adaptation +adc_ppm=43 stays the test
+of the 4 dB requirement, and it stays open in ``tb/pending`` until the RTL
+has the resampler.
 
 Latency
 =======
@@ -741,13 +885,13 @@ The reference model uses the same solver formats as the RTL.
    * - feedback capture sample f
      - 12-bit ADC code, sign-extended to 16 bits
    * - linear basis
-     - f, as an 18-bit operand
+     - g, as an 18-bit operand
    * - build target
      - floor(t / 2), as an 18-bit operand
    * - magnitude level r
-     - the predistorter's magnitude of 16 f, Q0.15, saturated at 32767
+     - the predistorter's magnitude of 16 g, Q0.15, saturated at 32767
    * - nonlinear basis
-     - b_0 = 8 f, and b_k = round(b_(k-1) r / 2^15), saturated to 18 bits
+     - b_0 = 8 g, and b_k = round(b_(k-1) r / 2^15), saturated to 18 bits
    * - MAC operand
      - 18-bit signed I and Q
    * - MAC product
@@ -775,6 +919,12 @@ The reference model uses the same solver formats as the RTL.
        for bin b
    * - table word
      - {G_I, G_Q}, 16-bit Q2.14 each, saturated
+   * - lag fraction d
+     - Q0.15 signed, -16384 to +16384 (half a sample)
+   * - resampler tap
+     - Q2.15, 18-bit signed
+   * - resampled feedback g
+     - integer, saturated to 13 bits (-4096 to 4095)
    * - feedback power
      - sum of \|f\|^2 over 512 samples, 40 bits
    * - correlation metric
@@ -1380,7 +1530,7 @@ specification.
    * - test=adaptation +adc_ppm=43
      - as test=adaptation, with ``adc_dco`` 43 ppm slow against a quarter of
        ``core_clk``
-     - fail, the residual falls by 3.7 dB against 4 dB (see Known limitation),
+     - fail, the residual falls by 3.7 dB against 4 dB (see Fractional loop delay),
        listed as open in ``tb/pending``
 
 Every run prints ``FIGURE latency_cycles 198``, measured as described under

@@ -25,6 +25,7 @@ NO_SOLVER = {
     "solver_problem": 0,
     "solver_flag_set": 0,
     "solver_lag": 0,
+    "solver_fraction": 0,
     "solver_count_increment": 0,
     "adc_overflow": 0,
     "adc_underflow": 0,

@@ -13,6 +13,17 @@ RECIPROCAL_ITERATIONS = 3
 NONLINEAR_TAPS = 4
 NONLINEAR_ORDERS = 4
 TABLE_BINS = 64
+RESAMPLE_REACH = 2
+FRACTION_ONE = 1 << 15
+
+# quartic lagrange interpolator, nodes -2..2, as farrow polynomials in the fraction, Q2.15, powers 0..4
+RESAMPLE_POLYNOMIALS = (
+    (0, 2731, -1365, -2731, 1365),
+    (0, -21845, 21845, 5461, -5461),
+    (32768, 0, -40960, 0, 8192),
+    (0, 21845, 21845, -5461, -5461),
+    (0, -2731, -1365, 2731, 1365),
+)
 
 FLAG_POWER = 1 << 0
 FLAG_CORRELATION = 1 << 1
@@ -134,9 +145,8 @@ def feedback_power(feedback):
     return wrap40(total)
 
 
-def lag_search(transmitted, feedback):
-    best_metric = -1
-    best_lag = 0
+def lag_metrics(transmitted, feedback):
+    metrics = []
     for lag in range(-LAG_RANGE, LAG_RANGE + 1):
         total_i = 0
         total_q = 0
@@ -144,11 +154,57 @@ def lag_search(transmitted, feedback):
             product = multiply(transmitted[index], feedback[index + lag], conjugate=True)
             total_i += product[0]
             total_q += product[1]
-        metric = magnitude_wide((wrap40(total_i), wrap40(total_q)))
-        if metric > best_metric:
-            best_metric = metric
-            best_lag = lag
-    return best_lag, best_metric
+        metrics.append(magnitude_wide((wrap40(total_i), wrap40(total_q))))
+    return metrics
+
+
+def lag_search(transmitted, feedback):
+    return peak_lag(lag_metrics(transmitted, feedback))
+
+
+def peak_lag(metrics):
+    best = 0
+    for index, metric in enumerate(metrics):
+        if metric > metrics[best]:
+            best = index
+    return best - LAG_RANGE, metrics[best]
+
+
+def fractional_lag(metrics, lag):
+    """Peak offset from the lag in Q0.15 samples, by a parabola through the metrics at lag - 1, lag, lag + 1."""
+    if abs(lag) == LAG_RANGE:
+        return 0
+    # the metrics reach 40 bits unsigned, so they are narrowed to keep the denominator within a 40-bit word
+    before = metrics[lag + LAG_RANGE - 1] >> 3
+    peak = metrics[lag + LAG_RANGE] >> 3
+    after = metrics[lag + LAG_RANGE + 1] >> 3
+    numerator = after - before
+    denominator = 2 * (2 * peak - before - after)
+    if denominator <= 0:
+        return 0
+    mantissa, shift = extract_normal((denominator, 0))
+    inverse = reciprocal(mantissa[0])
+    scaled = extract_fixed((numerator, 0), shift)
+    fraction = extract_fixed(mac(scaled, (inverse, 0)), 16)[0]
+    return max(-FRACTION_ONE // 2, min(FRACTION_ONE // 2, fraction))
+
+
+def resampler_taps(fraction):
+    taps = []
+    for polynomial in RESAMPLE_POLYNOMIALS:
+        value = (polynomial[4], 0)
+        for power in range(3, -1, -1):
+            value = extract_fixed(mac(value, (fraction, 0), base=(polynomial[power] << 15, 0)), 15)
+        taps.append(value[0])
+    return taps
+
+
+def resample(feedback, index, taps):
+    total = (0, 0)
+    for offset, tap in enumerate(taps):
+        total = mac(feedback[index + offset - RESAMPLE_REACH], (tap, 0), base=total)
+    value = extract_fixed(total, 15)
+    return (max(-4096, min(4095, value[0])), max(-4096, min(4095, value[1])))
 
 
 def nonlinear_basis(sample):
@@ -159,17 +215,18 @@ def nonlinear_basis(sample):
     return basis
 
 
-def build_rows(problem, config, transmitted, feedback):
+def build_rows(problem, config, transmitted, feedback, taps):
     _, depth, lookahead = problem_shape(problem, config)
     rows = []
     history = []
-    for row in range(CAPTURE_LENGTH):
+    for row in range(RESAMPLE_REACH, CAPTURE_LENGTH - RESAMPLE_REACH):
+        sample = resample(feedback, row, taps)
         if problem == LINEAR:
-            history.insert(0, [feedback[row]])
+            history.insert(0, [sample])
         else:
-            history.insert(0, nonlinear_basis(feedback[row]))
+            history.insert(0, nonlinear_basis(sample))
         del history[depth:]
-        if row < depth - 1:
+        if len(history) < depth:
             continue
         phi = [value for group in history for value in group]
         target = transmitted[row - lookahead]
@@ -178,8 +235,8 @@ def build_rows(problem, config, transmitted, feedback):
     return np.array(rows, dtype=np.int64)
 
 
-def build_matrix(problem, config, transmitted, feedback):
-    rows = build_rows(problem, config, transmitted, feedback)
+def build_matrix(problem, config, transmitted, feedback, taps):
+    rows = build_rows(problem, config, transmitted, feedback, taps)
     real = rows[:, :, 0]
     imag = rows[:, :, 1]
     gram_i = real.T @ real + imag.T @ imag
@@ -333,16 +390,20 @@ def solve(problem, config, capture, events, state=None):
             raise Refused(FLAG_CAPTURE)
         if feedback_power(feedback) < config.feedback_power_min:
             raise Refused(FLAG_POWER)
-        lag, metric = lag_search(transmitted, feedback)
+        metrics = lag_metrics(transmitted, feedback)
+        lag, metric = peak_lag(metrics)
         state["lag"] = lag
         if metric < (config.correlation_min << 8):
             raise Refused(FLAG_CORRELATION)
+        fraction = fractional_lag(metrics, lag)
+        state["fraction"] = fraction
+        taps = resampler_taps(fraction)
         offset = (config.loop_delay + lag) & 0x1ff
         events.append(("capture", problem, offset))
         transmitted, feedback, bad = capture(problem, offset)
         if bad:
             raise Refused(FLAG_CAPTURE)
-        matrix, size = build_matrix(problem, config, transmitted, feedback)
+        matrix, size = build_matrix(problem, config, transmitted, feedback, taps)
         scale, gain = equilibrate(matrix, size, config)
         pivot_min = config.pivot_min_linear if problem == LINEAR else config.pivot_min_nonlinear
         inverse = factor(matrix, size, pivot_min)

@@ -329,8 +329,8 @@ class RegAccess:
         if select == "control":
             return self.control
         if select == "status":
-            return ((status["solver_lag"] << 8) | (status["pd_bypass"] << 4)
-                    | (status["pd_active_page"] << 3) | (status["fir_active_bank"] << 2)
+            return (((status["solver_fraction"] & 0xFFFF) << 16) | (status["solver_lag"] << 8)
+                    | (status["pd_bypass"] << 4) | (status["pd_active_page"] << 3) | (status["fir_active_bank"] << 2)
                     | (status["solver_problem"] << 1) | status["solver_busy"])
         if select == "flags":
             return self.flags
@@ -453,7 +453,7 @@ class StatusOutput:
             self.write_pointer = (self.write_pointer + 1) % 8
 
 
-STATUS_INPUTS = ("solver_busy", "solver_problem", "solver_flag_set", "solver_lag",
+STATUS_INPUTS = ("solver_busy", "solver_problem", "solver_flag_set", "solver_lag", "solver_fraction",
                  "fir_active_bank", "pd_active_page", "pd_bypass",
                  "adc_overflow", "adc_underflow")
 

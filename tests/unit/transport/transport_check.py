@@ -153,6 +153,7 @@ def build_controls(rng):
             "solver_problem": problem,
             "solver_flag_set": (1 << rng.randrange(6)) if rng.random() < 0.0002 else 0,
             "solver_lag": lag,
+            "solver_fraction": 0,
             "solver_count_increment": int(rng.random() < 0.01),
             "fir_active_bank": banks[0],
             "pd_active_page": banks[1],
@@ -326,6 +327,8 @@ def compare(directory):
             fail("cycle %d: unknown value in the RTL log" % cycle)
             continue
         inputs = {name: row[name] for name in INPUT_NAMES}
+        # exc_reg_access has no fraction input yet, so STATUS bits 31:16 read 0
+        inputs["solver_fraction"] = 0
         if cycle + 1 == DEPOSIT_CYCLE:
             for name in model.reg_access.counters:
                 model.reg_access.counters[name] = 0xFFFFFFFE
