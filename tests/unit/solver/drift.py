@@ -92,14 +92,15 @@ def closed_loop(shaped, drift_ppm, solves, start, spacing, linear_only=False):
     return before, after, lines
 
 
-def report(name, before, after, lines):
+def report(name, before, after, lines, show_fall=True):
     print(name)
     print("  solve problem accepted lag fraction total adc_phase fir_main fir_delay residual_dB")
     for number, problem, accepted, lag, fraction, total, drift, main, delay, residual in lines:
         print(f"  {number} {problem} {accepted} {lag:+d} {fraction:+6d} {total:+.3f} {drift:.3f} {main} "
               f"{delay:+.3f} {residual:.1f}")
     fall = before - max(after)
-    print(f"  residual {before:.1f} dB before, {max(after):.1f} dB worst from the third solve on, fall {fall:.1f} dB")
+    if show_fall:
+        print(f"  residual {before:.1f} dB before, {max(after):.1f} dB worst from the third solve on, fall {fall:.1f} dB")
     return fall
 
 
@@ -135,7 +136,7 @@ def main():
     # linear solves only, with the adc phase stepping 0.1 sample from 0.05 to 0.85 and never wrapping inside a
     # capture, so the loop delay crosses a half sample and the lag moves by one
     before, after, lines = closed_loop(shaped, 100.0, 9, 99988, (1000, 1000), linear_only=True)
-    report("linear solves, adc 100 ppm slow, half-sample crossing", before, after, lines)
+    report("linear solves, adc 100 ppm slow, half-sample crossing", before, after, lines, show_fall=False)
     lags = [line[3] for line in lines]
     offsets = [line[5] + line[6] for line in lines]
     delays = [line[8] for line in lines]
