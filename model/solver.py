@@ -15,6 +15,7 @@ NONLINEAR_ORDERS = 4
 TABLE_BINS = 64
 RESAMPLE_REACH = 2
 FRACTION_ONE = 1 << 15
+FRACTION_DENOMINATOR_MIN = 1 << 15
 
 # quartic lagrange interpolator, nodes -2..2, as farrow polynomials in the fraction, Q2.15, powers 0..4
 RESAMPLE_POLYNOMIALS = (
@@ -170,23 +171,36 @@ def peak_lag(metrics):
     return best - LAG_RANGE, metrics[best]
 
 
-def fractional_lag(metrics, lag):
-    """Peak offset from the lag in Q0.15 samples, by a parabola through the metrics at lag - 1, lag, lag + 1."""
-    if abs(lag) == LAG_RANGE:
-        return 0
-    # the metrics reach 40 bits unsigned, so they are narrowed to keep the denominator within a 40-bit word
-    before = metrics[lag + LAG_RANGE - 1] >> 3
-    peak = metrics[lag + LAG_RANGE] >> 3
-    after = metrics[lag + LAG_RANGE + 1] >> 3
-    numerator = after - before
-    denominator = 2 * (2 * peak - before - after)
-    if denominator <= 0:
+def fraction_sums(transmitted, feedback):
+    sums = []
+    for lag in range(-1, 2):
+        total_i = 0
+        total_q = 0
+        for index in range(LAG_RANGE, CAPTURE_LENGTH - LAG_RANGE):
+            product = multiply(transmitted[index], feedback[index + lag], conjugate=True)
+            total_i += product[0]
+            total_q += product[1]
+        sums.append((wrap40(total_i), wrap40(total_q)))
+    return sums
+
+
+def fractional_lag(sums):
+    """Peak offset in Q0.15 samples, by a parabola through Re(S(k) conj S(0)) at k = -1, 0, +1."""
+    peak, shift = extract_normal(sums[1])
+    before = extract_fixed(sums[0], shift)
+    after = extract_fixed(sums[2], shift)
+    numerator = mac(after, peak, conjugate=True)
+    numerator = mac(before, peak, base=numerator, conjugate=True, subtract=True)[0]
+    denominator = mac(peak, peak, conjugate=True, shift=2)
+    denominator = mac(before, peak, base=denominator, conjugate=True, subtract=True, shift=1)
+    denominator = mac(after, peak, base=denominator, conjugate=True, subtract=True, shift=1)[0]
+    if denominator < FRACTION_DENOMINATOR_MIN:
         return 0
     mantissa, shift = extract_normal((denominator, 0))
     inverse = reciprocal(mantissa[0])
     scaled = extract_fixed((numerator, 0), shift)
     fraction = extract_fixed(mac(scaled, (inverse, 0)), 16)[0]
-    return max(-FRACTION_ONE // 2, min(FRACTION_ONE // 2, fraction))
+    return max(-FRACTION_ONE + 1, min(FRACTION_ONE - 1, fraction))
 
 
 def resampler_taps(fraction):
@@ -383,6 +397,7 @@ def result_flags(problem, words, config):
 def solve(problem, config, capture, events, state=None):
     if state is None:
         state = {}
+    state["fraction"] = 0
     try:
         events.append(("capture", problem, config.loop_delay & 0x1ff))
         transmitted, feedback, bad = capture(problem, config.loop_delay & 0x1ff)
@@ -390,19 +405,18 @@ def solve(problem, config, capture, events, state=None):
             raise Refused(FLAG_CAPTURE)
         if feedback_power(feedback) < config.feedback_power_min:
             raise Refused(FLAG_POWER)
-        metrics = lag_metrics(transmitted, feedback)
-        lag, metric = peak_lag(metrics)
+        lag, metric = lag_search(transmitted, feedback)
         state["lag"] = lag
         if metric < (config.correlation_min << 8):
             raise Refused(FLAG_CORRELATION)
-        fraction = fractional_lag(metrics, lag)
-        state["fraction"] = fraction
-        taps = resampler_taps(fraction)
         offset = (config.loop_delay + lag) & 0x1ff
         events.append(("capture", problem, offset))
         transmitted, feedback, bad = capture(problem, offset)
         if bad:
             raise Refused(FLAG_CAPTURE)
+        fraction = fractional_lag(fraction_sums(transmitted, feedback))
+        state["fraction"] = fraction
+        taps = resampler_taps(fraction)
         matrix, size = build_matrix(problem, config, transmitted, feedback, taps)
         scale, gain = equilibrate(matrix, size, config)
         pivot_min = config.pivot_min_linear if problem == LINEAR else config.pivot_min_nonlinear

@@ -42,20 +42,32 @@ def delayed(shaped, delay, count, gain=0.25 / 16 * 4):
     return [(int(round(v.real)), int(round(v.imag))) for v in output]
 
 
+def estimate(shaped, transmitted, delay, move, phase):
+    """Lag from the first capture, fraction from the second, which sees the delay moved by move samples."""
+    gain = 0.25 / 16 * 4 * np.exp(1j * np.radians(phase))
+    metrics = solver.lag_metrics(transmitted, delayed(shaped, delay, 512, gain))
+    lag, _ = solver.peak_lag(metrics)
+    aligned = delayed(shaped, delay + move - lag, 512, gain)
+    fraction = solver.fractional_lag(solver.fraction_sums(transmitted, aligned))
+    return lag, fraction, lag + fraction / 32768.0 - (delay + move)
+
+
 def estimator_error(shaped):
-    """Error of lag + fraction against the true delay, for delays swept over two samples."""
+    """Error of lag + fraction against the delay of the second capture, over delay, drift and loop phase."""
     transmitted = [tuple(sample) for sample in shaped[200:712]]
-    worst = 0.0
+    lines = []
     errors = []
-    for step in range(65):
-        delay = -1.0 + step / 32.0
-        feedback = delayed(shaped, delay, 512)
-        metrics = solver.lag_metrics(transmitted, feedback)
-        lag, _ = solver.peak_lag(metrics)
-        total = lag + solver.fractional_lag(metrics, lag) / 32768.0
-        errors.append(total - delay)
-        worst = max(worst, abs(total - delay))
-    return worst, float(np.sqrt(np.mean(np.square(errors))))
+    # 0.18 sample is the move between the two captures of a pair at 100 ppm
+    for phase in (0.0, 22.5, 43.25, 67.5):
+        worst = 0.0
+        for step in range(33):
+            for move in (-0.18, 0.0, 0.18):
+                _, _, error = estimate(shaped, transmitted, -1.0 + step / 16.0, move, phase)
+                errors.append(error)
+                worst = max(worst, abs(error))
+        lines.append((phase, worst))
+    edges = [estimate(shaped, transmitted, delay, 0.0, 0.0) for delay in (-3.6, 3.6)]
+    return lines, float(np.sqrt(np.mean(np.square(errors)))), edges
 
 
 def tap_delay(taps):
@@ -115,11 +127,19 @@ def main():
         status = 1
 
     shaped = chain.rrc_samples(chain.null_codes(560000))
-    worst, rms = estimator_error(shaped)
-    print(f"delay estimate over -1 to +1 sample in 1/32 steps: worst error {worst:.4f}, rms {rms:.4f} sample")
-    if worst > 0.05:
+    lines, rms, edges = estimator_error(shaped)
+    for phase, worst in lines:
+        print(f"delay estimate, loop phase {phase:5.2f} deg, delay -1 to +1 and move -0.18 to +0.18 sample: "
+              f"worst error {worst:.4f} sample")
+    print(f"delay estimate rms error {rms:.4f} sample")
+    if max(worst for _, worst in lines) > 0.05:
         print("FAIL estimator error")
         status = 1
+    for lag, fraction, error in edges:
+        print(f"delay at the search edge: lag {lag:+d}, fraction {fraction:+6d}, error {error:+.4f} sample")
+        if abs(error) > 0.05:
+            print("FAIL estimator error at the search edge")
+            status = 1
 
     spacing = (25000, 82000)
     for ppm in (0.0, make_vectors.ADC_DRIFT_PPM):
