@@ -158,6 +158,7 @@ module corncrake_exc #(
     wire        solver_problem;
     wire [5:0]  solver_flag_set;
     wire [7:0]  solver_lag;
+    wire [15:0] solver_fraction;
     wire        solver_count_increment;
     wire        fir_active_bank;
     wire        pd_active_page;
@@ -202,6 +203,7 @@ module corncrake_exc #(
         .solver_problem                    (solver_problem),
         .solver_flag_set                   (solver_flag_set),
         .solver_lag                        (solver_lag),
+        .solver_fraction                   (solver_fraction),
         .solver_count_increment            (solver_count_increment),
         .fir_active_bank                   (fir_active_bank),
         .pd_active_page                    (pd_active_page),
@@ -527,6 +529,7 @@ module corncrake_exc #(
         .solver_problem         (solver_problem),
         .solver_flag_set        (solver_flag_set),
         .solver_lag             (solver_lag),
+        .solver_fraction        (solver_fraction),
         .solver_count_increment (solver_count_increment),
         .capture_start          (capture_start),
         .capture_continue       (capture_continue),

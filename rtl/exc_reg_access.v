@@ -21,6 +21,7 @@ module exc_reg_access #(
     input  wire        solver_problem,
     input  wire [5:0]  solver_flag_set,
     input  wire [7:0]  solver_lag,
+    input  wire [15:0] solver_fraction,
     input  wire        solver_count_increment,
     input  wire        fir_active_bank,
     input  wire        pd_active_page,
@@ -389,7 +390,7 @@ module exc_reg_access #(
             SELECT_ECHO:                selected_value = request_data;
             SELECT_ID:                  selected_value = ID_VALUE;
             SELECT_CONTROL:             selected_value = {28'd0, control};
-            SELECT_STATUS:              selected_value = {16'd0, solver_lag, 3'd0, pd_bypass, pd_active_page, fir_active_bank, solver_problem, solver_busy};
+            SELECT_STATUS:              selected_value = {solver_fraction, solver_lag, 3'd0, pd_bypass, pd_active_page, fir_active_bank, solver_problem, solver_busy};
             SELECT_FLAGS:               selected_value = {24'd0, flags};
             SELECT_LOOP_DELAY:          selected_value = {23'd0, loop_delay};
             SELECT_FEEDBACK_POWER_MIN:  selected_value = feedback_power_min;

@@ -23,6 +23,7 @@ module exc_solver #(
     output reg         solver_problem,
     output reg  [5:0]  solver_flag_set,
     output reg  [7:0]  solver_lag,
+    output reg  [15:0] solver_fraction,
     output reg         solver_count_increment,
     output reg         capture_start,
     output reg         capture_continue,
@@ -75,6 +76,8 @@ module exc_solver #(
     localparam OPERAND_GAIN = 4'd11;
     localparam OPERAND_BASIS_WORD = 4'd12;
     localparam OPERAND_SCRATCH_WORD = 4'd13;
+    localparam OPERAND_POLYNOMIAL = 4'd14;
+    localparam OPERAND_RESAMPLE = 4'd15;
 
     localparam BASE_ZERO = 2'd0;
     localparam BASE_ACCUMULATOR = 2'd1;
@@ -88,6 +91,7 @@ module exc_solver #(
     localparam DEST_SCRATCH = 2'd0;
     localparam DEST_BASIS = 2'd1;
     localparam DEST_GAIN = 2'd2;
+    localparam DEST_SAMPLE = 2'd3;
 
     localparam RECORD_NONE = 3'd0;
     localparam RECORD_ROOT = 3'd1;
@@ -107,7 +111,7 @@ module exc_solver #(
     localparam CAPTURE_POWER = 3'd1;
     localparam CAPTURE_LAG_TRANSMITTED = 3'd2;
     localparam CAPTURE_LAG_FEEDBACK = 3'd3;
-    localparam CAPTURE_SAMPLE = 3'd4;
+    localparam CAPTURE_RESAMPLE = 3'd4;
     localparam CAPTURE_TARGET = 3'd5;
 
     localparam SOURCE_ACCUMULATOR = 2'd0;
@@ -207,11 +211,24 @@ module exc_solver #(
     localparam S_FINISH = 7'd91;
     localparam S_LAG_SUM = 7'd93;
     localparam S_LAG_ORDER = 7'd94;
+    localparam S_FRACTION_DENOMINATOR = 7'd95;
+    localparam S_FRACTION_CHECK = 7'd96;
+    localparam S_FRACTION_NUMERATOR = 7'd97;
+    localparam S_FRACTION_SCALE = 7'd98;
+    localparam S_FRACTION_PRODUCT = 7'd99;
+    localparam S_FRACTION_QUOTIENT = 7'd100;
+    localparam S_FRACTION_CLAMP = 7'd101;
+    localparam S_TAP_CONSTANT = 7'd102;
+    localparam S_TAP_STEP = 7'd103;
+    localparam S_TAP_EXTRACT = 7'd104;
+    localparam S_TAP_STORE = 7'd105;
+    localparam S_BUILD_EXTRACT = 7'd106;
 
     reg [6:0]  state;
     reg [3:0]  wait_count;
     reg        problem;
     reg        second_capture;
+    reg        fraction_pass;
     reg [5:0]  refuse_flags;
 
     // configuration copied at the start of a solve
@@ -268,6 +285,7 @@ module exc_solver #(
     reg [5:0]  derived_shift;
     reg [14:0] reference_level;
     reg [14:0] level;
+    reg [17:0] resample_tap [0:4];
 
     // mac instruction
     reg        mac_issue;
@@ -325,6 +343,7 @@ module exc_solver #(
     // capture read tokens
     reg [2:0]  capture_token [0:2];
     reg        capture_first [0:2];
+    reg [2:0]  capture_tap [0:2];
 
     integer index;
 
@@ -344,6 +363,20 @@ module exc_solver #(
         end
     endfunction
 
+    // resampled feedback, 13 bits sign-extended to 16
+    function automatic [15:0] saturate_sample;
+        input [17:0] value;
+        begin
+            if (value[17:12] == 6'b000000 || value[17:12] == 6'b111111) begin
+                saturate_sample = value[15:0];
+            end else if (value[17]) begin
+                saturate_sample = 16'hf000;
+            end else begin
+                saturate_sample = 16'h0fff;
+            end
+        end
+    endfunction
+
     function automatic [5:0] clamp_shift;
         input signed [8:0] value;
         begin
@@ -356,6 +389,66 @@ module exc_solver #(
             end
         end
     endfunction
+
+    // quartic lagrange taps as polynomials in the fraction, Q2.15, by tap and power 0 to 3
+    function automatic [17:0] farrow;
+        input [2:0] tap_index;
+        input [1:0] power;
+        begin
+            case ({tap_index, power})
+                5'b000_01: farrow = 18'd2731;
+                5'b000_10: farrow = -18'd1365;
+                5'b000_11: farrow = -18'd2731;
+                5'b001_01: farrow = -18'd21845;
+                5'b001_10: farrow = 18'd21845;
+                5'b001_11: farrow = 18'd5461;
+                5'b010_00: farrow = 18'd32768;
+                5'b010_10: farrow = -18'd40960;
+                5'b011_01: farrow = 18'd21845;
+                5'b011_10: farrow = 18'd21845;
+                5'b011_11: farrow = -18'd5461;
+                5'b100_01: farrow = -18'd2731;
+                5'b100_10: farrow = -18'd1365;
+                5'b100_11: farrow = 18'd2731;
+                default: farrow = 18'd0;
+            endcase
+        end
+    endfunction
+
+    function automatic [17:0] farrow_leading;
+        input [2:0] tap_index;
+        begin
+            case (tap_index)
+                3'd0: farrow_leading = 18'd1365;
+                3'd1: farrow_leading = -18'd5461;
+                3'd2: farrow_leading = 18'd8192;
+                3'd3: farrow_leading = -18'd5461;
+                3'd4: farrow_leading = 18'd1365;
+                default: farrow_leading = 18'd0;
+            endcase
+        end
+    endfunction
+
+    // a resampler tap, or the fraction at index 5
+    function automatic [17:0] resample_operand;
+        input [2:0]  operand_index;
+        input [15:0] fraction_value;
+        input [89:0] taps;
+        begin
+            case (operand_index)
+                3'd0: resample_operand = taps[17:0];
+                3'd1: resample_operand = taps[35:18];
+                3'd2: resample_operand = taps[53:36];
+                3'd3: resample_operand = taps[71:54];
+                3'd4: resample_operand = taps[89:72];
+                default: resample_operand = {{2{fraction_value[15]}}, fraction_value};
+            endcase
+        end
+    endfunction
+
+    wire [89:0] resample_taps;
+
+    assign resample_taps = {resample_tap[4], resample_tap[3], resample_tap[2], resample_tap[1], resample_tap[0]};
 
     reg  [4:0] entry_row;
     reg  [4:0] entry_column;
@@ -392,6 +485,8 @@ module exc_solver #(
             OPERAND_GAIN: operand_a = {gain, 18'd0};
             OPERAND_BASIS_WORD: operand_a = {saturate_word(basis[mac_a_index[3:0]][35:18]), saturate_word(basis[mac_a_index[3:0]][17:0])};
             OPERAND_SCRATCH_WORD: operand_a = {saturate_word(scratch[mac_a_index[1:0]][35:18]), saturate_word(scratch[mac_a_index[1:0]][17:0])};
+            OPERAND_POLYNOMIAL: operand_a = {farrow(mac_a_index[4:2], mac_a_index[1:0]), 18'd0};
+            OPERAND_RESAMPLE: operand_a = {farrow_leading(mac_a_index[2:0]), 18'd0};
             default: operand_a = 36'd0;
         endcase
     end
@@ -411,6 +506,7 @@ module exc_solver #(
             OPERAND_GAIN: operand_b = {gain, 18'd0};
             OPERAND_BASIS_WORD: operand_b = {saturate_word(basis[mac_b_index[3:0]][35:18]), saturate_word(basis[mac_b_index[3:0]][17:0])};
             OPERAND_SCRATCH_WORD: operand_b = {saturate_word(scratch[mac_b_index[1:0]][35:18]), saturate_word(scratch[mac_b_index[1:0]][17:0])};
+            OPERAND_RESAMPLE: operand_b = {resample_operand(mac_b_index[2:0], solver_fraction, resample_taps), 18'd0};
             default: operand_b = 36'd0;
         endcase
     end
@@ -438,7 +534,7 @@ module exc_solver #(
     reg  [17:0] magnitude_smaller;
     wire [18:0] magnitude_total;
 
-    assign building = (state >= S_BUILD_SAMPLE) && (state <= S_BUILD_NEXT);
+    assign building = ((state >= S_BUILD_SAMPLE) && (state <= S_BUILD_NEXT)) || (state == S_BUILD_EXTRACT);
 
     always @(*) begin
         if (building) begin
@@ -648,6 +744,7 @@ module exc_solver #(
             wait_count <= 4'd0;
             problem <= 1'b0;
             second_capture <= 1'b0;
+            fraction_pass <= 1'b0;
             refuse_flags <= 6'd0;
             held_loop_delay <= 9'd0;
             held_power_min <= 32'd0;
@@ -683,6 +780,9 @@ module exc_solver #(
             for (index = 0; index < 16; index = index + 1) begin
                 basis[index] <= 36'd0;
                 cache_shift[index] <= 5'd0;
+            end
+            for (index = 0; index < 5; index = index + 1) begin
+                resample_tap[index] <= 18'd0;
             end
             target <= 36'd0;
             sample_word <= 32'd0;
@@ -747,10 +847,12 @@ module exc_solver #(
             for (index = 0; index < 3; index = index + 1) begin
                 capture_token[index] <= CAPTURE_NONE;
                 capture_first[index] <= 1'b0;
+                capture_tap[index] <= 3'd0;
             end
             solver_problem <= 1'b0;
             solver_flag_set <= 6'd0;
             solver_lag <= 8'd0;
+            solver_fraction <= 16'd0;
             solver_count_increment <= 1'b0;
             capture_start <= 1'b0;
             capture_continue <= 1'b0;
@@ -843,6 +945,7 @@ module exc_solver #(
                 case (result_dest)
                     DEST_BASIS: basis[result_index] <= extract_result;
                     DEST_GAIN: gain <= extract_result[35:18];
+                    DEST_SAMPLE: sample_word <= {saturate_sample(extract_result[35:18]), saturate_sample(extract_result[17:0])};
                     default: scratch[result_index[1:0]] <= extract_result;
                 endcase
                 case (result_record)
@@ -864,14 +967,13 @@ module exc_solver #(
             // capture read tokens
             capture_token[1] <= capture_token[0];
             capture_first[1] <= capture_first[0];
+            capture_tap[1] <= capture_tap[0];
             capture_token[2] <= capture_token[1];
             capture_first[2] <= capture_first[1];
+            capture_tap[2] <= capture_tap[1];
             capture_token[0] <= CAPTURE_NONE;
             if (capture_token[2] == CAPTURE_LAG_TRANSMITTED) begin
                 held_transmitted <= capture_read_data;
-            end
-            if (capture_token[2] == CAPTURE_SAMPLE) begin
-                sample_word <= capture_read_data;
             end
             if (capture_token[2] == CAPTURE_TARGET) begin
                 target_word <= capture_read_data;
@@ -890,6 +992,7 @@ module exc_solver #(
                             problem <= adapt_run ? 1'b0 : single_select;
                             state <= S_CAPTURE;
                             second_capture <= 1'b0;
+                            solver_fraction <= 16'd0;
                             held_loop_delay <= loop_delay;
                             held_power_min <= feedback_power_min;
                             held_correlation_min <= correlation_min;
@@ -926,8 +1029,11 @@ module exc_solver #(
                                 refuse_flags <= FLAG_CAPTURE;
                                 state <= S_REFUSE;
                             end else if (second_capture) begin
-                                sample <= 10'd0;
-                                state <= S_BUILD_SAMPLE;
+                                fraction_pass <= 1'b1;
+                                lag <= 4'sd0;
+                                sample <= 10'd4;
+                                column <= 5'd0;
+                                state <= S_LAG;
                             end else begin
                                 sample <= 10'd0;
                                 state <= S_POWER;
@@ -981,8 +1087,203 @@ module exc_solver #(
                     end
 
                     S_LAG_METRIC: begin
-                        hold <= accumulator;
-                        state <= S_LAG_ORDER;
+                        if (fraction_pass) begin
+                            // the sums at lags -1 and +1 take the shift that normalizes the sum at lag 0
+                            extract_issue <= 1'b1;
+                            extract_from_hold <= 1'b0;
+                            extract_normalize <= (lag == 4'sd0);
+                            extract_even <= 1'b0;
+                            extract_real <= 1'b0;
+                            extract_fixed_shift <= column_exponent;
+                            extract_shift_min <= 5'd0;
+                            extract_dest <= DEST_BASIS;
+                            extract_index <= (lag == 4'sd0) ? 4'd0 : (lag == -4'sd1) ? 4'd1 : 4'd2;
+                            extract_record <= (lag == 4'sd0) ? RECORD_FULL : RECORD_NONE;
+                            lag <= (lag == 4'sd0) ? -4'sd1 : 4'sd1;
+                            sample <= 10'd4;
+                            if (lag == 4'sd1) begin
+                                order <= 2'd0;
+                                wait_count <= 4'd5;
+                                state <= S_FRACTION_DENOMINATOR;
+                            end else begin
+                                state <= S_LAG;
+                            end
+                        end else begin
+                            hold <= accumulator;
+                            state <= S_LAG_ORDER;
+                        end
+                    end
+
+                    // fraction from the second capture, d = N / D with D = 2 (2 P(0) - P(-1) - P(+1))
+                    S_FRACTION_DENOMINATOR: begin
+                        mac_issue <= 1'b1;
+                        mac_a_code <= OPERAND_BASIS;
+                        mac_a_index <= {3'd0, order};
+                        mac_b_code <= OPERAND_BASIS;
+                        mac_b_index <= 5'd0;
+                        mac_conjugate <= 1'b1;
+                        mac_subtract <= (order != 2'd0);
+                        mac_base <= (order == 2'd0) ? BASE_ZERO : BASE_ACCUMULATOR;
+                        mac_shift_select <= SHIFT_IMMEDIATE;
+                        mac_shift <= (order == 2'd0) ? 5'd2 : 5'd1;
+                        order <= order + 2'd1;
+                        if (order == 2'd2) begin
+                            wait_count <= 4'd6;
+                            state <= S_FRACTION_CHECK;
+                        end
+                    end
+
+                    S_FRACTION_CHECK: begin
+                        row <= 5'd0;
+                        order <= 2'd3;
+                        if (accumulator[79] || accumulator[79:40] < 40'd32768) begin
+                            state <= S_TAP_CONSTANT;
+                        end else begin
+                            extract_issue <= 1'b1;
+                            extract_from_hold <= 1'b0;
+                            extract_normalize <= 1'b1;
+                            extract_even <= 1'b0;
+                            extract_real <= 1'b1;
+                            extract_shift_min <= 5'd0;
+                            extract_dest <= DEST_SCRATCH;
+                            extract_index <= 4'd0;
+                            extract_record <= RECORD_FULL;
+                            wait_count <= 4'd5;
+                            state <= S_INVERSE_SEED;
+                        end
+                    end
+
+                    S_FRACTION_NUMERATOR: begin
+                        mac_issue <= 1'b1;
+                        mac_a_code <= OPERAND_BASIS;
+                        mac_a_index <= (order == 2'd0) ? 5'd2 : 5'd1;
+                        mac_b_code <= OPERAND_BASIS;
+                        mac_b_index <= 5'd0;
+                        mac_conjugate <= 1'b1;
+                        mac_subtract <= (order != 2'd0);
+                        mac_base <= (order == 2'd0) ? BASE_ZERO : BASE_ACCUMULATOR;
+                        mac_shift_select <= SHIFT_IMMEDIATE;
+                        mac_shift <= 5'd0;
+                        order <= order + 2'd1;
+                        if (order == 2'd1) begin
+                            wait_count <= 4'd6;
+                            state <= S_FRACTION_SCALE;
+                        end
+                    end
+
+                    S_FRACTION_SCALE: begin
+                        extract_issue <= 1'b1;
+                        extract_from_hold <= 1'b0;
+                        extract_normalize <= 1'b0;
+                        extract_real <= 1'b1;
+                        extract_fixed_shift <= column_exponent;
+                        extract_dest <= DEST_SCRATCH;
+                        extract_index <= 4'd0;
+                        extract_record <= RECORD_NONE;
+                        wait_count <= 4'd5;
+                        state <= S_FRACTION_PRODUCT;
+                    end
+
+                    S_FRACTION_PRODUCT: begin
+                        mac_issue <= 1'b1;
+                        mac_a_code <= OPERAND_SCRATCH;
+                        mac_a_index <= 5'd0;
+                        mac_b_code <= OPERAND_SCRATCH;
+                        mac_b_index <= 5'd1;
+                        mac_conjugate <= 1'b0;
+                        mac_subtract <= 1'b0;
+                        mac_base <= BASE_ZERO;
+                        mac_shift_select <= SHIFT_IMMEDIATE;
+                        mac_shift <= 5'd0;
+                        wait_count <= 4'd6;
+                        state <= S_FRACTION_QUOTIENT;
+                    end
+
+                    S_FRACTION_QUOTIENT: begin
+                        extract_issue <= 1'b1;
+                        extract_from_hold <= 1'b0;
+                        extract_normalize <= 1'b0;
+                        extract_real <= 1'b1;
+                        extract_fixed_shift <= 6'd16;
+                        extract_dest <= DEST_SCRATCH;
+                        extract_index <= 4'd0;
+                        extract_record <= RECORD_NONE;
+                        wait_count <= 4'd5;
+                        state <= S_FRACTION_CLAMP;
+                    end
+
+                    S_FRACTION_CLAMP: begin
+                        if ($signed(scratch[0][35:18]) > 18'sd32767) begin
+                            solver_fraction <= 16'h7fff;
+                        end else if ($signed(scratch[0][35:18]) < -18'sd32767) begin
+                            solver_fraction <= 16'h8001;
+                        end else begin
+                            solver_fraction <= scratch[0][33:18];
+                        end
+                        row <= 5'd0;
+                        order <= 2'd3;
+                        state <= S_TAP_CONSTANT;
+                    end
+
+                    // resampler taps by horner's rule, v d + 2^15 a for each lower coefficient a
+                    S_TAP_CONSTANT: begin
+                        mac_issue <= 1'b1;
+                        mac_a_code <= OPERAND_POLYNOMIAL;
+                        mac_a_index <= {row[2:0], order};
+                        mac_b_code <= OPERAND_HALF_SCALE;
+                        mac_conjugate <= 1'b0;
+                        mac_subtract <= 1'b0;
+                        mac_base <= BASE_ZERO;
+                        mac_shift_select <= SHIFT_IMMEDIATE;
+                        mac_shift <= 5'd0;
+                        state <= S_TAP_STEP;
+                    end
+
+                    S_TAP_STEP: begin
+                        mac_issue <= 1'b1;
+                        if (order == 2'd3) begin
+                            mac_a_code <= OPERAND_RESAMPLE;
+                            mac_a_index <= row;
+                        end else begin
+                            mac_a_code <= OPERAND_SCRATCH;
+                            mac_a_index <= 5'd0;
+                        end
+                        mac_b_code <= OPERAND_RESAMPLE;
+                        mac_b_index <= 5'd5;
+                        mac_conjugate <= 1'b0;
+                        mac_subtract <= 1'b0;
+                        mac_base <= BASE_ACCUMULATOR;
+                        mac_shift_select <= SHIFT_IMMEDIATE;
+                        mac_shift <= 5'd0;
+                        wait_count <= 4'd6;
+                        state <= S_TAP_EXTRACT;
+                    end
+
+                    S_TAP_EXTRACT: begin
+                        extract_issue <= 1'b1;
+                        extract_from_hold <= 1'b0;
+                        extract_normalize <= 1'b0;
+                        extract_real <= 1'b1;
+                        extract_fixed_shift <= 6'd15;
+                        extract_dest <= DEST_SCRATCH;
+                        extract_index <= 4'd0;
+                        extract_record <= RECORD_NONE;
+                        wait_count <= 4'd5;
+                        order <= order - 2'd1;
+                        state <= (order == 2'd0) ? S_TAP_STORE : S_TAP_CONSTANT;
+                    end
+
+                    S_TAP_STORE: begin
+                        resample_tap[row[2:0]] <= scratch[0][35:18];
+                        row <= row + 5'd1;
+                        order <= 2'd3;
+                        if (row == 5'd4) begin
+                            fraction_pass <= 1'b0;
+                            sample <= 10'd2;
+                            state <= S_BUILD_SAMPLE;
+                        end else begin
+                            state <= S_TAP_CONSTANT;
+                        end
                     end
 
                     S_LAG_ORDER: begin
@@ -1022,18 +1323,38 @@ module exc_solver #(
                     end
 
                     // normal matrix build, one capture row at a time
+                    // resampled feedback g(n) from f(n - 2) to f(n + 2)
                     S_BUILD_SAMPLE: begin
                         capture_read <= 1'b1;
-                        capture_read_addr <= {1'b1, sample[8:0]};
-                        capture_token[0] <= CAPTURE_SAMPLE;
-                        state <= S_BUILD_TARGET;
+                        capture_read_addr <= {1'b1, sample[8:0] - 9'd2 + {4'd0, inner}};
+                        capture_token[0] <= CAPTURE_RESAMPLE;
+                        capture_first[0] <= (inner == 5'd0);
+                        capture_tap[0] <= inner[2:0];
+                        inner <= inner + 5'd1;
+                        if (inner == 5'd4) begin
+                            inner <= 5'd0;
+                            state <= S_BUILD_TARGET;
+                        end
                     end
 
                     S_BUILD_TARGET: begin
                         capture_read <= 1'b1;
                         capture_read_addr <= {1'b0, sample[8:0] - {7'd0, lookahead}};
                         capture_token[0] <= CAPTURE_TARGET;
-                        wait_count <= 4'd3;
+                        wait_count <= 4'd7;
+                        state <= S_BUILD_EXTRACT;
+                    end
+
+                    S_BUILD_EXTRACT: begin
+                        extract_issue <= 1'b1;
+                        extract_from_hold <= 1'b0;
+                        extract_normalize <= 1'b0;
+                        extract_real <= 1'b0;
+                        extract_fixed_shift <= 6'd15;
+                        extract_dest <= DEST_SAMPLE;
+                        extract_index <= 4'd0;
+                        extract_record <= RECORD_NONE;
+                        wait_count <= 4'd6;
                         state <= S_BUILD_BASIS;
                     end
 
@@ -1091,11 +1412,11 @@ module exc_solver #(
                                 basis[index] <= scratch[index];
                             end
                         end
-                        first_row <= (sample == {5'd0, depth - 5'd1});
+                        first_row <= (sample == {5'd0, depth + 5'd1});
                         row <= 5'd0;
                         column <= 5'd0;
                         entry_address <= 9'd0;
-                        if (sample >= {5'd0, depth - 5'd1}) begin
+                        if (sample >= {5'd0, depth + 5'd1}) begin
                             state <= S_BUILD_STREAM;
                         end else begin
                             state <= S_BUILD_NEXT;
@@ -1133,7 +1454,7 @@ module exc_solver #(
 
                     S_BUILD_NEXT: begin
                         sample <= sample + 10'd1;
-                        if (sample == 10'd511) begin
+                        if (sample == 10'd509) begin
                             row <= 5'd0;
                             wait_count <= 4'd8;
                             state <= S_DIAGONAL_LOAD;
@@ -1660,7 +1981,14 @@ module exc_solver #(
                         extract_record <= RECORD_NONE;
                         wait_count <= 4'd5;
                         iteration <= iteration + 3'd1;
-                        state <= (iteration == 3'd2) ? S_INVERSE_STORE : S_INVERSE_CONSTANT;
+                        order <= 2'd0;
+                        if (iteration != 3'd2) begin
+                            state <= S_INVERSE_CONSTANT;
+                        end else if (fraction_pass) begin
+                            state <= S_FRACTION_NUMERATOR;
+                        end else begin
+                            state <= S_INVERSE_STORE;
+                        end
                     end
 
                     S_INVERSE_STORE: begin
@@ -2076,6 +2404,7 @@ module exc_solver #(
                             problem <= ~problem;
                             solver_problem <= ~problem;
                             second_capture <= 1'b0;
+                            solver_fraction <= 16'd0;
                             held_loop_delay <= loop_delay;
                             held_power_min <= feedback_power_min;
                             held_correlation_min <= correlation_min;
@@ -2110,6 +2439,17 @@ module exc_solver #(
                 mac_a_code <= OPERAND_CAPTURE_HELD;
                 mac_b_code <= OPERAND_CAPTURE_LIVE;
                 mac_conjugate <= 1'b1;
+                mac_subtract <= 1'b0;
+                mac_base <= capture_first[1] ? BASE_ZERO : BASE_ACCUMULATOR;
+                mac_shift_select <= SHIFT_IMMEDIATE;
+                mac_shift <= 5'd0;
+            end
+            if (capture_token[1] == CAPTURE_RESAMPLE) begin
+                mac_issue <= 1'b1;
+                mac_a_code <= OPERAND_CAPTURE_LIVE;
+                mac_b_code <= OPERAND_RESAMPLE;
+                mac_b_index <= {2'd0, capture_tap[1]};
+                mac_conjugate <= 1'b0;
                 mac_subtract <= 1'b0;
                 mac_base <= capture_first[1] ? BASE_ZERO : BASE_ACCUMULATOR;
                 mac_shift_select <= SHIFT_IMMEDIATE;

@@ -33,6 +33,7 @@ module exc_solver_tb #(
     wire       solver_problem;
     wire [5:0] solver_flag_set;
     wire [7:0] solver_lag;
+    wire [15:0] solver_fraction;
     wire       solver_count_increment;
     wire       capture_start;
     wire       capture_continue;
@@ -82,6 +83,7 @@ module exc_solver_tb #(
         .solver_problem         (solver_problem),
         .solver_flag_set        (solver_flag_set),
         .solver_lag             (solver_lag),
+        .solver_fraction        (solver_fraction),
         .solver_count_increment (solver_count_increment),
         .capture_start          (capture_start),
         .capture_continue       (capture_continue),
@@ -255,12 +257,28 @@ module exc_solver_tb #(
         end
     end
 
-    // build duration
+    // build and fraction durations
     integer build_cycles;
+    integer fraction_cycles;
 
     always @(posedge clock) begin
         if (dut.building) begin
             build_cycles = build_cycles + 1;
+        end
+        if (dut.fraction_pass) begin
+            fraction_cycles = fraction_cycles + 1;
+        end
+    end
+
+    // every change of the reported fraction
+    reg [15:0] fraction_seen;
+
+    always @(posedge clock) begin
+        if (!reset_n) begin
+            fraction_seen <= 16'd0;
+        end else if (solver_fraction != fraction_seen) begin
+            $fdisplay(log_file, "fraction %0d", $signed(solver_fraction));
+            fraction_seen <= solver_fraction;
         end
     end
 
@@ -325,6 +343,7 @@ module exc_solver_tb #(
             @(posedge clock);
             start_cycle = cycle;
             build_cycles = 0;
+            fraction_cycles = 0;
             wait_cycles = 0;
             while (solver_busy && wait_cycles < TIMEOUT_CYCLES) begin
                 @(posedge clock);
@@ -346,7 +365,7 @@ module exc_solver_tb #(
                 $fclose(log_file);
                 $finish;
             end
-            $display("solve %0d mode %02x took %0d cycles, %0d of them in the build, lag %0d", solve_index, solves[solve_index], cycle - start_cycle, build_cycles, $signed(solver_lag));
+            $display("solve %0d mode %02x took %0d cycles, %0d of them in the build, %0d in the fraction and taps, lag %0d fraction %0d", solve_index, solves[solve_index], cycle - start_cycle, build_cycles, fraction_cycles, $signed(solver_lag), $signed(solver_fraction));
             repeat (20) @(posedge clock);
             solve_index = solve_index + 1;
         end

@@ -95,6 +95,8 @@ def format_event(event):
         return "%s %d %08x" % (event[0], event[1], event[2])
     if event[0] == "flags":
         return "flags %02x" % event[1]
+    if event[0] == "fraction":
+        return "fraction %d" % event[1]
     return event[0]
 
 
@@ -102,14 +104,37 @@ ADAPT = 0x40
 ABORT = 0x80
 
 
-def aborted_solve(select, config, captures, events):
+def aborted_solve(select, config, captures, events, state):
     offset = config.loop_delay & 0x1ff
     events.append(("capture", select, offset))
     transmitted, feedback, bad = captures(select, offset)
     lag, metric = solver.lag_search(transmitted, feedback)
     offset = (config.loop_delay + lag) & 0x1ff
     events.append(("capture", select, offset))
-    captures(select, offset)
+    transmitted, feedback, bad = captures(select, offset)
+    state["lag"] = lag
+    state["fraction"] = solver.fractional_lag(solver.fraction_sums(transmitted, feedback))
+
+
+def traced_solve(run, events, reported, results):
+    """Runs one solve and adds the changes of the reported fraction, which STATUS shows, to its events."""
+    state = {}
+    start = len(events)
+    run(state)
+    solve_events = events[start:]
+    del events[start:]
+    if reported[0] != 0:
+        events.append(("fraction", 0))
+        reported[0] = 0
+    captures = 0
+    for event in solve_events:
+        events.append(event)
+        if event[0] == "capture":
+            captures += 1
+            if captures == 2 and state.get("fraction", 0) != 0:
+                events.append(("fraction", state["fraction"]))
+                reported[0] = state["fraction"]
+    results.append(state)
 
 
 def write_case(directory, transmitted, feedback, config, solves, bad_captures=()):
@@ -128,18 +153,64 @@ def write_case(directory, transmitted, feedback, config, solves, bad_captures=()
             handle.write("%x\n" % (1 if index in bad_captures else 0))
     captures = Captures(transmitted, feedback, bad_captures)
     events = []
+    reported = [0]
+    results = []
     for select in solves:
         if select & ABORT:
-            aborted_solve(select & 1, config, captures, events)
+            traced_solve(lambda state: aborted_solve(select & 1, config, captures, events, state), events, reported,
+                         results)
         elif select & ADAPT:
-            solver.solve(solver.LINEAR, config, captures, events)
-            solver.solve(solver.NONLINEAR, config, captures, events)
+            for problem in (solver.LINEAR, solver.NONLINEAR):
+                traced_solve(lambda state: solver.solve(problem, config, captures, events, state), events, reported,
+                             results)
         else:
-            solver.solve(select, config, captures, events)
+            traced_solve(lambda state: solver.solve(select, config, captures, events, state), events, reported,
+                         results)
     with open(os.path.join(directory, "expected.txt"), "w") as handle:
         for event in events:
             handle.write(format_event(event) + "\n")
-    return events
+    return results
+
+
+def crossing_feedback(transmitted, delays):
+    """Feedback whose delay steps from one capture to the next, as a drifting adc moves it."""
+    feedback = amplifier(transmitted, delays[-1], 0.15, 2)
+    for count, delay in enumerate(delays[:-1]):
+        start = CAPTURE_START + CAPTURE_STEP * count - CAPTURE_STEP // 4
+        stream = amplifier(transmitted, delay, 0.15, 2)
+        feedback[start:start + CAPTURE_STEP] = stream[start:start + CAPTURE_STEP]
+    return feedback
+
+
+def filter_delay(words):
+    """Delay of the solved filter at DC, in samples relative to its reference tap."""
+    values = np.array([complex(*word) for word in words])
+    return float((np.arange(len(values)) * values).sum().real / values.sum().real) - 2
+
+
+def check_crossing(results, delays):
+    """The lag changes by one between the solves, while the total delay and the solved filter stay continuous."""
+    status = 0
+    totals = []
+    filters = []
+    for number, state in enumerate(results):
+        words = state["words"]
+        main = max(range(len(words)), key=lambda index: abs(complex(*words[index])))
+        totals.append(state["lag"] + state["fraction"] / 32768.0)
+        filters.append(filter_delay(words))
+        print(f"crossing solve {number}: delay {delays[2 * number + 1]:.2f}, lag {state['lag']:+d}, "
+              f"fraction {state['fraction']:+6d}, total {totals[-1]:+.4f}, main tap {main}, "
+              f"filter delay {filters[-1]:+.4f} sample")
+        if main != 2:
+            status = 1
+    step = totals[1] - totals[0] - (delays[3] - delays[1])
+    move = filters[1] - filters[0]
+    print(f"crossing: lag {results[0]['lag']:+d} to {results[1]['lag']:+d}, total delay off the true step by "
+          f"{step:+.4f} sample, filter delay moved {move:+.4f} sample")
+    if results[1]["lag"] - results[0]["lag"] != 1 or abs(step) > 0.1 or abs(move) > 0.05:
+        status = 1
+    print("PASS crossing" if status == 0 else "FAIL crossing")
+    return status
 
 
 def main():
@@ -159,6 +230,12 @@ def main():
     narrow = solver.Config(loop_delay=12, reference_max=8192, energy_max=1 << 20)
     write_case(os.path.join(root, "checks"), transmitted, feedback, narrow, [solver.LINEAR, solver.NONLINEAR])
 
+    # the delay passes 14.5 samples between the two linear solves, so their lags differ by one
+    delays = (14.45, 14.5, 14.6, 14.65)
+    results = write_case(os.path.join(root, "crossing"), transmitted, crossing_feedback(transmitted, delays), config,
+                         [solver.LINEAR, solver.LINEAR])
+    return check_crossing(results, delays)
+
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
