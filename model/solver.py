@@ -397,7 +397,6 @@ def result_flags(problem, words, config):
 def solve(problem, config, capture, events, state=None):
     if state is None:
         state = {}
-    state["fraction"] = 0
     try:
         events.append(("capture", problem, config.loop_delay & 0x1ff))
         transmitted, feedback, bad = capture(problem, config.loop_delay & 0x1ff)
@@ -406,7 +405,9 @@ def solve(problem, config, capture, events, state=None):
         if feedback_power(feedback) < config.feedback_power_min:
             raise Refused(FLAG_POWER)
         lag, metric = lag_search(transmitted, feedback)
+        # the fraction is cleared with every new lag, so the two always come from one solve
         state["lag"] = lag
+        state["fraction"] = 0
         if metric < (config.correlation_min << 8):
             raise Refused(FLAG_CORRELATION)
         offset = (config.loop_delay + lag) & 0x1ff

@@ -983,6 +983,7 @@ module exc_solver #(
             if (restore_request) begin
                 state <= S_IDLE;
                 wait_count <= 4'd0;
+                fraction_pass <= 1'b0;
             end else if (wait_count != 4'd0) begin
                 wait_count <= wait_count - 4'd1;
             end else begin
@@ -992,7 +993,6 @@ module exc_solver #(
                             problem <= adapt_run ? 1'b0 : single_select;
                             state <= S_CAPTURE;
                             second_capture <= 1'b0;
-                            solver_fraction <= 16'd0;
                             held_loop_delay <= loop_delay;
                             held_power_min <= feedback_power_min;
                             held_correlation_min <= correlation_min;
@@ -1313,6 +1313,7 @@ module exc_solver #(
 
                     S_LAG_DONE: begin
                         solver_lag <= {{4{best_lag[3]}}, best_lag};
+                        solver_fraction <= 16'd0;
                         if (best_metric < {2'b00, held_correlation_min, 8'd0}) begin
                             refuse_flags <= FLAG_CORRELATION;
                             state <= S_REFUSE;
@@ -2404,7 +2405,6 @@ module exc_solver #(
                             problem <= ~problem;
                             solver_problem <= ~problem;
                             second_capture <= 1'b0;
-                            solver_fraction <= 16'd0;
                             held_loop_delay <= loop_delay;
                             held_power_min <= feedback_power_min;
                             held_correlation_min <= correlation_min;

@@ -9,6 +9,7 @@ module exc_solver_tb #(
     localparam SWAP_CYCLES = 6;
     localparam TIMEOUT_CYCLES = 2000000;
     localparam ABORT_CYCLES = 30000;
+    localparam EARLY_ABORT_CYCLES = 12000;
 
     reg clock;
     reg reset_n;
@@ -354,7 +355,7 @@ module exc_solver_tb #(
                     adapt_run <= 1'b0;
                 end
 
-                if (solves[solve_index][7] && wait_cycles == ABORT_CYCLES) begin
+                if (solves[solve_index][7] && wait_cycles == (solves[solve_index][5] ? EARLY_ABORT_CYCLES : ABORT_CYCLES)) begin
                     restore_request <= 1'b1;
                     @(posedge clock);
                     restore_request <= 1'b0;

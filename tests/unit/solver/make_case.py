@@ -100,11 +100,12 @@ def format_event(event):
     return event[0]
 
 
+EARLY = 0x20
 ADAPT = 0x40
 ABORT = 0x80
 
 
-def aborted_solve(select, config, captures, events, state):
+def aborted_solve(select, config, captures, events, state, early):
     offset = config.loop_delay & 0x1ff
     events.append(("capture", select, offset))
     transmitted, feedback, bad = captures(select, offset)
@@ -113,7 +114,8 @@ def aborted_solve(select, config, captures, events, state):
     events.append(("capture", select, offset))
     transmitted, feedback, bad = captures(select, offset)
     state["lag"] = lag
-    state["fraction"] = solver.fractional_lag(solver.fraction_sums(transmitted, feedback))
+    # an early abort lands while the fraction is being formed, so it is never reported
+    state["fraction"] = 0 if early else solver.fractional_lag(solver.fraction_sums(transmitted, feedback))
 
 
 def traced_solve(run, events, reported, results):
@@ -123,14 +125,14 @@ def traced_solve(run, events, reported, results):
     run(state)
     solve_events = events[start:]
     del events[start:]
-    if reported[0] != 0:
-        events.append(("fraction", 0))
-        reported[0] = 0
     captures = 0
     for event in solve_events:
         events.append(event)
         if event[0] == "capture":
             captures += 1
+            if captures == 1 and "lag" in state and reported[0] != 0:
+                events.append(("fraction", 0))
+                reported[0] = 0
             if captures == 2 and state.get("fraction", 0) != 0:
                 events.append(("fraction", state["fraction"]))
                 reported[0] = state["fraction"]
@@ -157,8 +159,8 @@ def write_case(directory, transmitted, feedback, config, solves, bad_captures=()
     results = []
     for select in solves:
         if select & ABORT:
-            traced_solve(lambda state: aborted_solve(select & 1, config, captures, events, state), events, reported,
-                         results)
+            traced_solve(lambda state: aborted_solve(select & 1, config, captures, events, state, select & EARLY),
+                         events, reported, results)
         elif select & ADAPT:
             for problem in (solver.LINEAR, solver.NONLINEAR):
                 traced_solve(lambda state: solver.solve(problem, config, captures, events, state), events, reported,
@@ -221,7 +223,8 @@ def main():
     write_case(os.path.join(root, "loop"), transmitted, feedback, config, [solver.LINEAR, solver.NONLINEAR])
     write_case(os.path.join(root, "noise"), transmitted, noise_feedback(3), config, [solver.NONLINEAR, solver.LINEAR])
     write_case(os.path.join(root, "bad"), transmitted, feedback, config, [solver.LINEAR], bad_captures=(1,))
-    write_case(os.path.join(root, "restore"), transmitted, feedback, config, [ABORT | solver.LINEAR, solver.LINEAR])
+    write_case(os.path.join(root, "restore"), transmitted, feedback, config,
+               [ABORT | solver.LINEAR, ABORT | EARLY | solver.LINEAR, solver.LINEAR])
     write_case(os.path.join(root, "adapt"), transmitted, feedback, config, [ADAPT])
     quiet = solver.Config(loop_delay=12, feedback_power_min=0)
     write_case(os.path.join(root, "correlation"), transmitted, noise_feedback(3), quiet, [solver.NONLINEAR])
