@@ -4,11 +4,15 @@ Corncrake-EXC design review findings
 
 The plan was reviewed before design work by working concrete cases through it.
 Findings R1 to R11 come from that review. C1 to C5 were found later by reading
-the plan, and C6 by reasoning through the capture pair of the solver. Every fix
-is in the specification, which states the one open case, C3, as a known
-limitation. A run named test=NAME is a run of the top-level bench, listed with
-what it checks under Verification in the specification. Ten of its eleven runs
-pass, and the drift run fails and is listed as open in ``tb/pending``. The unit
+the plan, and C6 by reasoning through the capture pair of the solver. D1 to D5
+were found by working cases through the first specification of the fractional
+loop delay, the fix of C3, and were fixed in the specification and the
+reference model before the RTL was written. Every fix is in the
+specification. A run named test=NAME is a run of the top-level bench, listed
+with what it checks under Verification in the specification. All eleven of its
+runs pass on the RTL. The drift run, which passes since the resampler was
+built, is still listed in ``tb/pending``, and so are its gate-level runs, which
+have not been repeated on netlists with the resampler. The unit
 tests under ``tests/unit`` are each started by their ``run.sh``, and the
 floorplan check runs in CI on the placed database. A row names a test only
 where that test checks the row's case. Checks that need scan stitching, the
@@ -194,14 +198,15 @@ clock tree, routing or sign-off at every corner are marked planned.
        fractional ADC phase is absorbed into the solved taps and moves the
        solved filter's delay, by up to half a sample, between solves.
      - medium
-     - Open in the RTL. The specification (Fractional loop delay) and the
-       reference model estimate the fraction from the lag-search metrics and
-       resample the feedback by it with a five-tap interpolator as the build
-       reads it, so that the solved filter's delay stays at the reference
-       tap.
-     - ``tests/unit/solver/drift.py`` on the model. test=adaptation
-       +adc_ppm=43, which fails on the RTL with the residual 3.7 dB down
-       against 4 dB and is listed as open in ``tb/pending``
+     - The solver estimates the fraction on the second capture (D1 to D5)
+       and resamples the feedback by it with a five-tap Lagrange interpolator
+       as the build reads it, so that the solved filter's delay stays at the
+       reference tap.
+     - test=adaptation +adc_ppm=43, the residual 4.9 dB down against 4 dB
+       (3.7 dB without the resampler). ``tests/unit/solver`` case crossing,
+       the lag moving from 2 to 3 between two solves with the main tap at 2
+       and the solved filter's delay moving 0.009 sample (0.80 with the
+       fraction held at 0). ``tests/unit/solver/drift.py`` on the model
    * - C4
      - A start byte inside an open register packet was taken as packet data, so
        the bytes of the next packet could be executed as commands.
@@ -240,3 +245,55 @@ clock tree, routing or sign-off at every corner are marked planned.
        ``stream_running`` as the model's. The top-level bench does not
        exercise it, because the ``adc_rst_n`` pulse of test=adaptation does
        not fall between two captures, and such a run is planned.
+   * - D1
+     - The fraction was measured on the first capture and applied to the
+       second, about 1,800 samples later. At 43 ppm the delay moves 0.079
+       samples in that time (0.18 at 100 ppm), an error of one sign carried
+       into every solved filter.
+     - high
+     - The fraction is measured on the second capture, which the build
+       resamples, from the sums at lags -1, 0 and +1 (3,472 cycles with the
+       taps).
+     - ``tests/unit/solver/drift.py``, delays moved by -0.18 to +0.18 sample
+       between the captures, worst error of L + d 0.025 sample.
+       ``tests/unit/solver``, every case with the fraction as the model's
+   * - D2
+     - The magnitude estimate (max + min/4 + min/8) depends on the loop phase.
+       With the pilot tone, at a loop phase of 43.25 degrees the fraction was
+       off by up to 0.128 sample (0.078 peak to peak).
+     - high
+     - The magnitude estimate only picks the lag. The fraction comes from the
+       real metrics Re(S(k) conj S(0)) at k = -1, 0 and +1, which do not
+       depend on the phase.
+     - ``tests/unit/solver/drift.py``, loop phases of 0, 22.5, 43.25 and 67.5
+       degrees, worst error 0.025 sample at 43.25 degrees (0.014 at 0)
+   * - D3
+     - At the edge of the search range d was forced to 0, so a delay of +3.6
+       samples gave L = 4 and d = 0, 0.4 sample off. Nothing said where
+       ``LOOP_DELAY`` must sit while the FIFO fill moves the whole-sample
+       delay.
+     - medium
+     - Taken on the realigned second capture, the sums at -1 and +1 always
+       exist, and the edge needs no special case. ``LOOP_DELAY`` is set to
+       the delay with the FIFO at half full, so that the drift of the fill
+       (at most four samples before a restart) stays within the search.
+     - ``tests/unit/solver/drift.py``, delays of -3.6 and +3.6 samples, lags
+       -4 and +4, errors 0.007 and 0.010 sample
+   * - D4
+     - A denominator D below 2^14 was extracted without normalization, so the
+       reciprocal left its Q2.15 range and halved d.
+     - low
+     - d is 0 when D is below 2^15. With S(0) normalized, P(0) is at least
+       2^30, so such a D can only come from a flat or missing peak, and any D
+       above it is normalized into the reciprocal's range.
+     - not covered, no case of ``tests/unit/solver`` or of the model check
+       reaches the floor
+   * - D5
+     - After a correlation refusal ``STATUS`` could show the lag of one solve
+       with the fraction of an earlier one.
+     - low
+     - The fraction is cleared whenever a lag search writes a new lag, and a
+       restore ends the fraction passes.
+     - ``tests/unit/solver``, every change of the fraction logged and equal to
+       the model's, in case correlation and in case restore, with a restore
+       inside the fraction passes

@@ -483,6 +483,9 @@ zero-extended.
 capture of a solve opens its feedback window at ``LOOP_DELAY`` plus the lag
 found, taken modulo 512, so a value outside that range gives a second window
 that does not follow the first.
+It is set to the whole-sample loop delay with the ADC FIFO at half full,
+which is ``LOOP_DELAY`` plus the lag of a solve taken soon after a restart of
+the FIFO, so that the drift of the FIFO fill keeps the lag within -4 to +4.
 
 .. list-table:: ``CONTROL``
    :header-rows: 1
@@ -559,9 +562,9 @@ nothing and answers 0x00.
        signed, in samples relative to ``LOOP_DELAY``
    * - 31:16
      - fraction
-     - fraction d of the loop delay beyond the lag, estimated by the same
-       solve, signed Q0.15 (16384 is half a sample), 0 when the lag is -4 or
-       +4
+     - fraction d of the loop delay beyond the lag, measured on the second
+       capture of the same solve, signed Q0.15 (16384 is half a sample),
+       cleared to 0 when the lag is written and set once measured
 
 .. list-table:: ``FLAGS``, each set by its event and cleared by writing 1
    :header-rows: 1

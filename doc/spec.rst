@@ -439,15 +439,15 @@ A solve runs in this order:
 4. A lag search on the MAC sums conj(t(i)) f(i + L) over transmitted samples
    4 to 507 for every lag L from -4 to +4. Its metric is the magnitude
    estimate of each sum, and the lag with the largest metric is taken, the
-   first one on a tie. A peak below ``CORRELATION_MIN`` ends the solve. The
-   fraction d of the loop delay beyond L is then estimated from the metrics
-   at L - 1, L and L + 1, and the five resampler taps are computed from d, as
-   described under Fractional loop delay.
+   first one on a tie. A peak below ``CORRELATION_MIN`` ends the solve.
 5. A second capture is taken with the feedback window at ``LOOP_DELAY`` plus
    the lag found, so that its feedback is aligned to the whole sample, and it
    is checked as in step 2. It is also bad if the ADC stream stopped at any
    time after the first feedback sample of the first capture, as described
-   under Capture pairs. Only this capture feeds the build.
+   under Capture pairs. Only this capture feeds the build. The same sums are
+   formed on it at lags -1, 0 and +1, the fraction d of the loop delay is
+   estimated from them, and the five resampler taps are computed from d, as
+   described under Fractional loop delay.
 6. The build forms the upper triangle of the normal matrix, augmented by the
    target column, sample by sample in ``u_matrix`` by read-modify-write. Each
    row first forms the resampled feedback sample g(n) from f(n - 2) to
@@ -541,39 +541,31 @@ matrix SRAM holds stale data.
 Solve cadence
 -------------
 
-The measured figures come from ``tests/unit/solver``, which runs the solver at
-8 taps, on the build without the resampler. The planned column adds the five
-resampler cycles to every row and drops four rows, and it is to be replaced by
-the measured figure once the RTL has the resampler.
+The figures are measured by ``tests/unit/solver``, which runs the solver at 8
+taps (case loop), at 86.1 MHz.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
    * - step
-     - linear, 8 taps, measured
-     - nonlinear, measured
-     - nonlinear, planned
-   * - fraction and resampler taps
-     - none
-     - none
-     - about 150 cycles
+     - linear, 8 taps
+     - nonlinear
+   * - fraction sums, fraction and resampler taps
+     - 3,472 cycles
+     - 3,472 cycles
    * - build rows
-     - 505
-     - 509
-     - 505 (linear 501)
-   * - build, cycles a row
-     - 143
      - 501
-     - 506 (linear 148)
+     - 505
+   * - build, cycles a row
+     - 158
+     - 516
    * - build
-     - not measured
-     - 255,135 cycles (2.96 ms)
-     - 255,530 cycles (2.97 ms)
-   * - whole solve
-     - not measured
-     - about 325,000 cycles
-     - about 325,500 cycles
+     - 79,319 cycles (0.92 ms)
+     - 260,776 cycles (3.03 ms)
+   * - whole solve, swap included
+     - 102,106 cycles (1.19 ms)
+     - 334,303 cycles (3.88 ms)
 
 Swaps and restore
 -----------------
@@ -616,26 +608,47 @@ aligned to the transmitted samples to a small part of a sample. A solved
 filter therefore holds no share of the loop delay, its delay stays at the
 reference tap, and a swap does not move the transmitted signal.
 
-The fraction is the vertex of the parabola through the lag-search metrics at
-L - 1, L and L + 1. With M(L - 1), M(L) and M(L + 1) those metrics, each
-shifted right by 3 bits so that every quantity below fits a 40-bit word,
+The fraction is measured on the second capture, the one that the build
+resamples, so that the drift of the delay between the two captures (0.079
+samples in the 1,800 samples between them at 43 ppm) does not enter it. After
+the second capture the lag loop runs again on it at lags 0, -1 and +1 and
+keeps the three complex sums S(0), S(-1) and S(+1). S(0) is normalized by
+operand extraction, and S(-1) and S(+1) are extracted with the same shift. The
+fraction is the vertex of the parabola through the real metrics
+P(k) = Re(S(k) conj S(0)) at k = -1, 0 and +1,
 
-   d = (M(L + 1) - M(L - 1)) / (2 (2 M(L) - M(L - 1) - M(L + 1))).
+   d = N / D, with N = P(+1) - P(-1) and D = 2 (2 P(0) - P(-1) - P(+1)).
 
-The denominator D is normalized by operand extraction with the shift s that
-brings its leading one to bit 15 (s = 0 when D is below 2^16), which gives
-the mantissa A. The reciprocal R of A is taken as for a pivot (seed 98304
-less A, 3 Newton iterations, Q2.15). The numerator N is extracted with the
-same shift s, and d is the product of that operand and R extracted with a
-shift of 16 and clamped to -16384 and +16384. Every extraction rounds and
-saturates to 18 bits, as in the solver's number formats. Because M(L) is the
-largest metric, the exact quotient never exceeds half a sample, so the clamp
-only covers rounding. d is 0 when D is zero or negative, and when L is -4 or +4,
-since the search has no metric beyond its range. A peak at the edge means
-that ``LOOP_DELAY`` is wrong by four samples or more, and the solve then
-aligns to the whole sample only, as it did before the resampler. A tie keeps
-the first lag, so M(L - 1) is below M(L), and a tie of L with L + 1 gives d = +0.5
-exactly.
+Unlike the magnitude estimate that picks the lag, P(k) does not depend on the
+phase of the loop. D takes three MAC cycles (products shifted by 2, 1 and 1)
+and N two, each accumulated in the 40-bit word. D is normalized with the shift
+s that brings its leading one to bit 15, which gives the mantissa A in 2^15 to
+2^16 - 1. The reciprocal R of A is taken as for a pivot (seed 98304 less A, 3
+Newton iterations, Q2.15). N is extracted with the same shift s, and d is the
+product of that operand and R extracted with a shift of 16 and clamped to
+-32767 and +32767. Every extraction rounds and saturates to 18 bits, as in the
+solver's number formats. d is 0 when D is below 2^15, which covers a zero or
+negative D. With S(0) normalized, P(0) is at least 2^30, so such a D can only
+come from a flat or missing peak.
+
+Because capture 2 is aligned by L, its sums at -1, 0 and +1 always exist, and
+a peak at the edge of the search (L = -4 or +4) gets its fraction like any
+other. A delay of +3.6 samples gives L = +4 and d = -0.39 (error 0.010
+sample). The true delay of the second capture can lie up to about 0.7 sample
+from L, because it has moved since the first capture, and the clamp leaves
+that range to the estimate.
+
+``LOOP_DELAY`` must be set to the whole-sample loop delay with the FIFO at
+half full, that is to ``LOOP_DELAY`` plus the lag of a solve taken soon after
+a restart of the FIFO read side. The fill of the FIFO then moves the delay by
+at most four samples before the next overflow or underflow restarts it at half
+full, earlier with a slow ``adc_dco`` and later with a fast one, so the lag
+stays within the search range of -4 to +4.
+
+The fraction is cleared to 0 whenever a lag search writes a new lag, and set
+once it has been measured on the second capture. ``STATUS`` therefore never
+shows the lag of one solve with the fraction of another, also after a
+correlation refusal or a restore.
 
 When the loop delay crosses a half sample, the peak moves to the next lag
 and d changes sign, so L changes by one and d by about one. Only the total
@@ -675,12 +688,13 @@ and the taps sum to 32768 within 2 for every d. Each row of the build, for
 capture sample n from 2 to 509, reads f(n - 2) to f(n + 2) from ``u_feedback``, one
 word a cycle into the operand register, multiplies each by its real tap on
 the MAC and accumulates, in the order f(n - 2) first. g(n) is the sum extracted
-with a shift of 15, I and Q separately, and saturated to 13 bits (-4096 to 4095), so that 16 g still fits the magnitude
-level of the nonlinear basis. That takes five MAC cycles a row. The build
+with a shift of 15, I and Q separately, and saturated to 13 bits (-4096 to
+4095), so that 16 g still fits the magnitude level of the nonlinear basis.
+The five reads, the MAC and the extraction add 15 cycles to every row. The build
 uses g wherever it used f (the linear basis, and the magnitude level and b_0
 of the nonlinear basis). The power check and the lag search still use f.
 
-.. list-table:: Resampler accuracy
+.. list-table:: Resampler accuracy, from ``tests/unit/solver/drift.py`` on the model
    :header-rows: 1
    :widths: 60 40
 
@@ -690,10 +704,14 @@ of the nonlinear basis). The power check and the lag search still use f.
      - -45.1 dB
    * - the same, averaged over -3.0 to +3.0 MHz
      - -55.2 dB
-   * - error of L + d against the true delay, worst over -1 to +1 sample
-     - 0.0063 samples
+   * - error of L + d against the delay of the second capture, worst over
+       delays of -1 to +1 sample, moves of -0.18 to +0.18 sample between the
+       captures and loop phases of 0, 22.5, 43.25 and 67.5 degrees
+     - 0.025 samples (at 43.25 degrees)
    * - the same, RMS
-     - 0.0037 samples
+     - 0.0074 samples
+   * - the same at the search edge, delays of -3.6 and +3.6 samples
+     - 0.010 samples
    * - tap quantization, each tap
      - 2^-16
    * - rounding of g
@@ -702,22 +720,37 @@ of the nonlinear basis). The power check and the lag search still use f.
 A fixed error of the resampler is learned into the solution like any other
 linear response of the loop, and it appears in the transmitted signal at its
 own level. The band-average error of -55.2 dB therefore lies 15 dB below the
-residual of about -40 dB that the closed loop reaches, and an estimate error
-of 0.0063 samples is a phase error of 0.0055 rad (-45 dB) at 3.0 MHz.
+residual of about -40 dB that the closed loop reaches. An error of the
+estimate is also learned into the solved filter, as a delay, so it sets how
+far the solved filter's delay moves between two swaps. The worst error of
+0.025 samples is a phase step of 0.022 rad (-33 dB) at 3.0 MHz, and the RMS
+error of 0.0074 samples one of 0.0065 rad (-44 dB).
 
 The resampler adds five 18-bit tap registers, a 16-bit fraction register, the
-25 polynomial constants, three metric registers kept during the lag search
-(the metric before the current peak, the peak, and the one after it) and two
-inputs of the MAC operand selection, about 600 cells. The ``u_feedback`` read
-data still goes straight into its register. The tap and the sample enter the
-MAC through the existing operand registers, so no stage gains logic.
+25 polynomial constants, a flag for the fraction passes, a tap index for the
+capture reads and two inputs of each MAC operand selection. The three sums
+are kept in basis registers, which the build has not yet filled, and the
+mantissa, reciprocal and quotient in the scratch registers. The capture read
+data still goes straight into the MAC operand register, and the taps enter
+through the same selection as the other operands, so no stage gains logic.
+``make synth`` gives 52,978 logic cells (57,414 cells in all) against 52,916
+(57,252) for the same flow on the RTL without the resampler, and 118 more
+flip-flops. A zero-wire timing check of that netlist at the slow corner puts
+the latest solver register inputs at 8.75 ns (MAC operand, 8.43 ns before)
+and 8.32 ns (resampled sample, from the extraction), within the 11.614 ns
+period. Wire delay is not included.
 
 The latency in core cycles does not change at a swap, since a swap flips a
 bank or page between two samples and the pipeline depth of every unit is
 fixed. The solved main tap stays at ``r`` after L has moved, because the
 build sees feedback aligned to within the estimate error whatever the split of
 the delay between L and d, and the move of the solved FIR delay between two
-swaps stays within that error.
+swaps stays within that error. ``tests/unit/solver`` checks this on the RTL
+in its case crossing, where the delay passes from 14.50 to 14.65 samples
+between two linear solves and the lag moves from 2 to 3. The main tap stays
+at 2, L + d follows the step of the delay to within 0.054 sample, and the
+solved filter's delay moves by 0.009 sample (0.80 sample with the fraction
+held at 0).
 
 The model's closed loop (``tests/unit/solver/drift.py``) gives these
 figures. The residual is measured as the bench measures it, against the
@@ -733,22 +766,23 @@ before the first swap to the worst residual from the third swap on.
      - fall with the resampler
    * - ``adc_dco`` at four core periods
      - 6.8 dB
-     - 5.9 dB
+     - 5.5 dB
    * - ``adc_dco`` 43 ppm slow
      - 5.6 dB
-     - 5.8 dB
+     - 6.5 dB
    * - 100 ppm slow, 9 linear solves, L from 2 to 1: move of the solved FIR
        delay between swaps
      - 0.917 samples
-     - 0.021 samples
+     - 0.045 samples
    * - the same, spread of L + d plus the ADC phase
      - 0.900 samples
-     - 0.018 samples
+     - 0.048 samples
 
 The model's closed loop does not reproduce the bench's fall of 3.7 dB without
-the resampler, so the bench run test=adaptation +adc_ppm=43 stays the test
-of the 4 dB requirement, and it stays open in ``tb/pending`` until the RTL
-has the resampler.
+the resampler, so the bench run test=adaptation +adc_ppm=43 is the test of
+the 4 dB requirement. With the resampler in the RTL the residual falls there
+by 4.9 dB (-33.4 dB before the first swap, -38.3 dB in the worst window from
+the third swap on).
 
 Latency
 =======
@@ -920,7 +954,7 @@ The reference model uses the same solver formats as the RTL.
    * - table word
      - {G_I, G_Q}, 16-bit Q2.14 each, saturated
    * - lag fraction d
-     - Q0.15 signed, -16384 to +16384 (half a sample)
+     - Q0.15 signed, -32767 to +32767 (16384 is half a sample)
    * - resampler tap
      - Q2.15, 18-bit signed
    * - resampled feedback g
@@ -1530,8 +1564,8 @@ specification.
    * - test=adaptation +adc_ppm=43
      - as test=adaptation, with ``adc_dco`` 43 ppm slow against a quarter of
        ``core_clk``
-     - fail, the residual falls by 3.7 dB against 4 dB (see Fractional loop delay),
-       listed as open in ``tb/pending``
+     - pass, the residual falls by 4.9 dB against 4 dB (see Fractional loop
+       delay)
 
 Every run prints ``FIGURE latency_cycles 198``, measured as described under
 Latency. The capture-pair rule is not exercised at the top level, because the

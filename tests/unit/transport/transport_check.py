@@ -327,8 +327,8 @@ def compare(directory):
             fail("cycle %d: unknown value in the RTL log" % cycle)
             continue
         inputs = {name: row[name] for name in INPUT_NAMES}
-        # exc_reg_access has no fraction input yet, so STATUS bits 31:16 read 0
-        inputs["solver_fraction"] = 0
+        # the testbench drives the fraction from the lag
+        inputs["solver_fraction"] = (row["solver_lag"] << 8) | (~row["solver_lag"] & 0xFF)
         if cycle + 1 == DEPOSIT_CYCLE:
             for name in model.reg_access.counters:
                 model.reg_access.counters[name] = 0xFFFFFFFE

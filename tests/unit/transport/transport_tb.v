@@ -57,6 +57,7 @@ module transport_tb;
     reg        solver_problem;
     reg [5:0]  solver_flag_set;
     reg [7:0]  solver_lag;
+    reg [15:0] solver_fraction;
     reg        solver_count_increment;
     reg        fir_active_bank;
     reg        pd_active_page;
@@ -185,6 +186,7 @@ module transport_tb;
         .solver_problem                    (solver_problem),
         .solver_flag_set                   (solver_flag_set),
         .solver_lag                        (solver_lag),
+        .solver_fraction                   (solver_fraction),
         .solver_count_increment            (solver_count_increment),
         .fir_active_bank                   (fir_active_bank),
         .pd_active_page                    (pd_active_page),
@@ -232,6 +234,8 @@ module transport_tb;
             solver_problem <= word[3];
             solver_flag_set <= word[9:4];
             solver_lag <= word[17:10];
+            // the control word has no room for the fraction, so it follows the lag
+            solver_fraction <= {word[17:10], ~word[17:10]};
             solver_count_increment <= word[18];
             fir_active_bank <= word[19];
             pd_active_page <= word[20];
