@@ -286,8 +286,9 @@ clock tree, routing or sign-off at every corner are marked planned.
      - d is 0 when D is below 2^15. With S(0) normalized, P(0) is at least
        2^30, so such a D can only come from a flat or missing peak, and any D
        above it is normalized into the reciprocal's range.
-     - not covered, no case of ``tests/unit/solver`` or of the model check
-       reaches the floor
+     - ``tests/unit/solver`` case floor, two echoes 1.5 samples either side
+       of the delay in the second capture, which leave a dip at its lag 0 and
+       a negative D, d = 0 and the solved taps equal to the model's
    * - D5
      - After a correlation refusal ``STATUS`` could show the lag of one solve
        with the fraction of an earlier one.

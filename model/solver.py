@@ -184,8 +184,8 @@ def fraction_sums(transmitted, feedback):
     return sums
 
 
-def fractional_lag(sums):
-    """Peak offset in Q0.15 samples, by a parabola through Re(S(k) conj S(0)) at k = -1, 0, +1."""
+def fraction_terms(sums):
+    """Numerator and denominator of the parabola's vertex through Re(S(k) conj S(0)) at k = -1, 0, +1."""
     peak, shift = extract_normal(sums[1])
     before = extract_fixed(sums[0], shift)
     after = extract_fixed(sums[2], shift)
@@ -194,6 +194,12 @@ def fractional_lag(sums):
     denominator = mac(peak, peak, conjugate=True, shift=2)
     denominator = mac(before, peak, base=denominator, conjugate=True, subtract=True, shift=1)
     denominator = mac(after, peak, base=denominator, conjugate=True, subtract=True, shift=1)[0]
+    return numerator, denominator
+
+
+def fractional_lag(sums):
+    """Peak offset in Q0.15 samples."""
+    numerator, denominator = fraction_terms(sums)
     if denominator < FRACTION_DENOMINATOR_MIN:
         return 0
     mantissa, shift = extract_normal((denominator, 0))

@@ -184,6 +184,28 @@ def crossing_feedback(transmitted, delays):
     return feedback
 
 
+def echo_feedback(transmitted):
+    """Feedback whose second capture holds two echoes 1.5 samples either side of the first capture's delay."""
+    feedback = amplifier(transmitted, 14.0, 0.15, 2)
+    echoes = amplifier(transmitted, 12.5, 0.15, 2) + amplifier(transmitted, 15.5, 0.15, 4)
+    start = CAPTURE_START + CAPTURE_STEP - CAPTURE_STEP // 4
+    feedback[start:start + CAPTURE_STEP] = echoes[start:start + CAPTURE_STEP]
+    return feedback
+
+
+def check_floor(transmitted, feedback, config):
+    """The echoes leave a dip at lag 0 of the second capture, so D is below its floor and d is 0."""
+    captures = Captures(transmitted, feedback)
+    sent, received, _ = captures(solver.LINEAR, config.loop_delay)
+    lag, _ = solver.lag_search(sent, received)
+    sent, received, _ = captures(solver.LINEAR, config.loop_delay + lag)
+    _, denominator = solver.fraction_terms(solver.fraction_sums(sent, received))
+    print(f"floor: lag {lag:+d}, denominator {denominator}, floor {solver.FRACTION_DENOMINATOR_MIN}")
+    status = 0 if denominator < solver.FRACTION_DENOMINATOR_MIN else 1
+    print("PASS floor" if status == 0 else "FAIL floor")
+    return status
+
+
 def filter_delay(words):
     """Delay of the solved filter at DC, in samples relative to its reference tap."""
     values = np.array([complex(*word) for word in words])
@@ -237,7 +259,11 @@ def main():
     delays = (14.45, 14.5, 14.6, 14.65)
     results = write_case(os.path.join(root, "crossing"), transmitted, crossing_feedback(transmitted, delays), config,
                          [solver.LINEAR, solver.LINEAR])
-    return check_crossing(results, delays)
+    status = check_crossing(results, delays)
+
+    echoes = echo_feedback(transmitted)
+    write_case(os.path.join(root, "floor"), transmitted, echoes, config, [solver.LINEAR])
+    return status | check_floor(transmitted, echoes, config)
 
 
 if __name__ == "__main__":

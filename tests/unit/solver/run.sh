@@ -41,7 +41,7 @@ status=0
 # fractional loop delay, on the model alone
 python3 "$here/drift.py" || status=1
 
-for name in loop noise bad restore adapt correlation pivot checks crossing; do
+for name in loop noise bad restore adapt correlation pivot checks crossing floor; do
     rm -f "$work/$name/observed.txt" "$work/$name/simulation.log"
     $command +case="$work/$name" > "$work/$name/simulation.log" 2>&1 || true
     grep -E "^solve|^captures|^closest|^hazards|^HAZARD|^FAIL" "$work/$name/simulation.log" || true
