@@ -730,9 +730,11 @@ The resampler adds five 18-bit tap registers, a 16-bit fraction register, the
 25 polynomial constants, a flag for the fraction passes, a tap index for the
 capture reads and two inputs of each MAC operand selection. The three sums
 are kept in basis registers, which the build has not yet filled, and the
-mantissa, reciprocal and quotient in the scratch registers. The capture read
-data still goes straight into the MAC operand register, and the taps enter
-through the same selection as the other operands, so no stage gains logic.
+mantissa, reciprocal and quotient in the scratch registers. The
+``u_feedback`` output still goes straight into its register, from which the
+capture read data reaches the MAC operand register through the operand
+selection, as in the lag search. The taps, the fraction and the polynomial
+constants are further inputs of that selection.
 ``make synth`` gives 52,978 logic cells (57,414 cells in all) against 52,916
 (57,252) for the same flow on the RTL without the resampler, and 118 more
 flip-flops. A zero-wire timing check of that netlist at the slow corner puts
