@@ -59,12 +59,13 @@ reason from a report, a review or a failing test.
 | full scan, eight chains, shift on the final netlist | eight chains of 1,063 or 1,064 flops, shift passes | `scripts/scan_shift.sh` in `make signoff`, commit 9bfe5ad |
 | no control output unknown after reset, four-state, final netlist | passes | `make four-state` in `make signoff`, commit 9bfe5ad |
 | utilization 45% | 46.5% of a 3,171 by 2,113 um core | `make signoff`, commit 9bfe5ad (placement) |
-| closed-loop adaptation with a drifting ADC phase | **missed**: the residual falls 3.7 dB against 4 dB (RTL and both netlists) | bench and gatesim in `make signoff`, commit 9bfe5ad |
+| closed-loop adaptation with a drifting ADC phase | RTL with the fractional-delay resampler: the residual falls 4.9 dB against 4 dB; both netlists not rerun (3.7 dB without the resampler, RTL and both netlists, commit 9bfe5ad) | test=adaptation +adc_ppm=43 on the bench of `tests/run_bench.sh`, commit 4c1312a |
 | coverage, 90% of lines and of branches | 98.5% of lines, 97.4% of branches on the ten passing runs | `make coverage`, commit c8be9e7 |
 | mutants, 85% of 30 and 70% of 20 in control logic | 27 of 30, 17 of 20 | `make mutants` on the ten passing runs, commit 3ed982d |
 
 Logic cells after synthesis: 53,082 at `FIR_TAPS` 6 (the plan estimated 35,000;
-`runs/synthesis.rst`). Figures of the SRAMs' timing rest on their typical-only
+`runs/synthesis.rst`). With the fractional-delay resampler `make synth` gives
+52,978 (commit 4c1312a), and the same run gives 52,916 on the RTL before it. Figures of the SRAMs' timing rest on their typical-only
 Liberty and are estimates.
 
 ## Building and testing
