@@ -283,9 +283,9 @@ clock tree, routing or sign-off at every corner are marked planned.
      - A denominator D below 2^14 was extracted without normalization, so the
        reciprocal left its Q2.15 range and halved d.
      - low
-     - d is 0 when D is below 2^15. With S(0) normalized, P(0) is at least
-       2^30, so such a D can only come from a flat or missing peak, and any D
-       above it is normalized into the reciprocal's range.
+     - d is 0 when D is below 2^15. With S(0) normalized to 2^15 or more,
+       P(0) is at least 2^30, so such a D can only come from a flat or missing
+       peak, and any D above it is normalized into the reciprocal's range.
      - ``tests/unit/solver`` case floor, two echoes 1.5 samples either side
        of the delay in the second capture, which leave a dip at its lag 0 and
        a negative D, d = 0 and the solved taps equal to the model's

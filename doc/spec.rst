@@ -628,8 +628,8 @@ Newton iterations, Q2.15). N is extracted with the same shift s, and d is the
 product of that operand and R extracted with a shift of 16 and clamped to
 -32767 and +32767. Every extraction rounds and saturates to 18 bits, as in the
 solver's number formats. d is 0 when D is below 2^15, which covers a zero or
-negative D. With S(0) normalized, P(0) is at least 2^30, so such a D can only
-come from a flat or missing peak.
+negative D. With S(0) normalized to 2^15 or more, P(0) is at least 2^30, so
+such a D can only come from a flat or missing peak.
 
 Because capture 2 is aligned by L, its sums at -1, 0 and +1 always exist, and
 a peak at the edge of the search (L = -4 or +4) gets its fraction like any
@@ -642,8 +642,8 @@ that range to the estimate.
 half full, that is to ``LOOP_DELAY`` plus the lag of a solve taken soon after
 a restart of the FIFO read side. The fill of the FIFO then moves the delay by
 at most four samples before the next overflow or underflow restarts it at half
-full, earlier with a slow ``adc_dco`` and later with a fast one, so the lag
-stays within the search range of -4 to +4.
+full, one way with a slow ``adc_dco`` and the other with a fast one, so the
+lag stays within the search range of -4 to +4.
 
 The fraction is cleared to 0 whenever a lag search writes a new lag, and set
 once it has been measured on the second capture. ``STATUS`` therefore never
