@@ -441,18 +441,23 @@ A solve runs in this order:
    estimate of each sum, and the lag with the largest metric is taken, the
    first one on a tie. A peak below ``CORRELATION_MIN`` ends the solve.
 5. A second capture is taken with the feedback window at ``LOOP_DELAY`` plus
-   the lag found, so that its feedback is aligned, and it is checked as in
-   step 2. It is also bad if the ADC stream stopped at any time after the
-   first feedback sample of the first capture, as described under Capture
-   pairs. Only this capture feeds the build.
+   the lag found, so that its feedback is aligned to the whole sample, and it
+   is checked as in step 2. It is also bad if the ADC stream stopped at any
+   time after the first feedback sample of the first capture, as described
+   under Capture pairs. Only this capture feeds the build. The same sums are
+   formed on it at lags -1, 0 and +1, the fraction d of the loop delay is
+   estimated from them, and the five resampler taps are computed from d, as
+   described under Fractional loop delay.
 6. The build forms the upper triangle of the normal matrix, augmented by the
-   target column, sample by sample in ``u_matrix`` by read-modify-write. It
-   looks ahead by the unit's reference tap ``r``. Sample x(n) is paired with
-   the aligned feedback y(n + r - m) for every tap m, so the solved filter has
-   its main tap at ``r``, like the reset impulse and the bypass. The linear
-   build looks ahead by 2 samples and the nonlinear build by 1. A build takes
-   one row for every capture sample that has a full history, which is 513
-   less the filter depth (4 memory taps, or ``FIR_TAPS``).
+   target column, sample by sample in ``u_matrix`` by read-modify-write. Each
+   row first forms the resampled feedback sample g(n) from f(n - 2) to
+   f(n + 2), which removes the fraction d. It looks ahead by the unit's
+   reference tap ``r``. Sample x(n) is paired with g(n + r - m) for every tap
+   m, so the solved filter has its main tap at ``r``, like the reset impulse
+   and the bypass. The linear build looks ahead by 2 samples and the
+   nonlinear build by 1. Because g exists only for capture samples 2 to 509,
+   a build takes one row for every such sample that has a full history, which
+   is 509 less the filter depth (4 memory taps, or ``FIR_TAPS``).
 7. The columns are scaled to a unit diagonal, diagonal loading from its
    register is added, and the matrix is factored in place as LDL^H, with
    reciprocals by Newton iteration on the same MAC. A pivot below its
@@ -536,7 +541,8 @@ matrix SRAM holds stale data.
 Solve cadence
 -------------
 
-The figures come from ``tests/unit/solver``, which runs the solver at 8 taps.
+The figures are measured by ``tests/unit/solver``, which runs the solver at 8
+taps (case loop), at 86.1 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -545,18 +551,21 @@ The figures come from ``tests/unit/solver``, which runs the solver at 8 taps.
    * - step
      - linear, 8 taps
      - nonlinear
+   * - fraction sums, fraction and resampler taps
+     - 3,472 cycles
+     - 3,472 cycles
    * - build rows
-     - 505
-     - 509
-   * - build, cycles a row
-     - 143
      - 501
+     - 505
+   * - build, cycles a row
+     - 158
+     - 516
    * - build
-     - not measured
-     - 255,135 cycles (2.96 ms)
-   * - whole solve
-     - not measured
-     - about 325,000 cycles
+     - 79,319 cycles (0.92 ms)
+     - 260,776 cycles (3.03 ms)
+   * - whole solve, swap included
+     - 102,106 cycles (1.19 ms)
+     - 334,303 cycles (3.88 ms)
 
 Swaps and restore
 -----------------
@@ -586,25 +595,196 @@ again at the next fast write. Each recovery can change the whole-sample loop
 delay, which the lag search of the next solve absorbs. A recovery inside a
 capture pair ends its solve, as described under Capture pairs.
 
-Known limitation
-----------------
+Fractional loop delay
+---------------------
 
-The lag search finds the loop delay in whole samples only. The fractional part,
-set by the phase of ``adc_dco`` against ``core_clk``, is absorbed into the
-solved taps, so a solved filter has a delay of its reference tap plus that
-fraction. Because ``adc_dco`` is asynchronous, the fraction drifts, and the
-transmitted signal moves by up to half a sample (23 ns) from one swap to the
-next while the latency in cycles stays constant. It is not built. A correction
-would need a fractional estimate from \|C(L - 1)\|, \|C(L)\| and
-\|C(L + 1)\| with a Newton reciprocal, hysteresis on L, and a polyphase
-fractional-delay filter of about 8 taps by 32 phases on the feedback as each
-row is fetched, which would add about 3% to the build time.
+The loop delay from the transmitted capture to the feedback capture is L + d
+samples, with L whole and d a fraction set by the phase of ``adc_dco``
+against ``core_clk``. Because ``adc_dco`` is asynchronous, d drifts from one
+solve to the next (by 0.022 samples over a capture at 43 ppm, and by whole
+samples between solves). The second capture removes L, and the build
+resamples the feedback by d, so that the feedback seen by the build is
+aligned to the transmitted samples to a small part of a sample. A solved
+filter therefore holds no share of the loop delay, its delay stays at the
+reference tap, and a swap does not move the transmitted signal.
 
-The bench run test=adaptation +adc_ppm=43 shows the limitation. With
-``adc_dco`` 43 ppm slow against a quarter of ``core_clk``, the fraction drifts
-between solves, and the residual falls by 3.7 dB where the run requires 4 dB.
-The run fails and is listed as an open miss in ``tb/pending``.
+The fraction is measured on the second capture, the one that the build
+resamples, so that the drift of the delay between the two captures (0.079
+samples in the 1,800 samples between them at 43 ppm) does not enter it. After
+the second capture the lag loop runs again on it at lags 0, -1 and +1 and
+keeps the three complex sums S(0), S(-1) and S(+1). S(0) is normalized by
+operand extraction, and S(-1) and S(+1) are extracted with the same shift. The
+fraction is the vertex of the parabola through the real metrics
+P(k) = Re(S(k) conj S(0)) at k = -1, 0 and +1,
 
+   d = N / D, with N = P(+1) - P(-1) and D = 2 (2 P(0) - P(-1) - P(+1)).
+
+Unlike the magnitude estimate that picks the lag, P(k) does not depend on the
+phase of the loop. D takes three MAC cycles (products shifted by 2, 1 and 1)
+and N two, each accumulated in the 40-bit word. D is normalized with the shift
+s that brings its leading one to bit 15, which gives the mantissa A in 2^15 to
+2^16 - 1. The reciprocal R of A is taken as for a pivot (seed 98304 less A, 3
+Newton iterations, Q2.15). N is extracted with the same shift s, and d is the
+product of that operand and R extracted with a shift of 16 and clamped to
+-32767 and +32767. Every extraction rounds and saturates to 18 bits, as in the
+solver's number formats. d is 0 when D is below 2^15, which covers a zero or
+negative D. With S(0) normalized to 2^15 or more, P(0) is at least 2^30, so
+such a D can only come from a flat or missing peak.
+
+Because capture 2 is aligned by L, its sums at -1, 0 and +1 always exist, and
+a peak at the edge of the search (L = -4 or +4) gets its fraction like any
+other. A delay of +3.6 samples gives L = +4 and d = -0.39 (error 0.010
+sample). The true delay of the second capture can lie up to about 0.7 sample
+from L, because it has moved since the first capture, and the clamp leaves
+that range to the estimate.
+
+``LOOP_DELAY`` must be set to the whole-sample loop delay with the FIFO at
+half full, that is to ``LOOP_DELAY`` plus the lag of a solve taken soon after
+a restart of the FIFO read side. The fill of the FIFO then moves the delay by
+at most four samples before the next overflow or underflow restarts it at half
+full, one way with a slow ``adc_dco`` and the other with a fast one, so the
+lag stays within the search range of -4 to +4.
+
+The fraction is cleared to 0 whenever a lag search writes a new lag, and set
+once it has been measured on the second capture. ``STATUS`` therefore never
+shows the lag of one solve with the fraction of another, also after a
+correlation refusal or a restore.
+
+When the loop delay crosses a half sample, the peak moves to the next lag
+and d changes sign, so L changes by one and d by about one. Only the total
+L + d reaches the build, through the window offset and the resampler, so the
+aligned feedback is continuous across the change. No hysteresis on L is
+needed, and none is built. A d of +0.5 from L and of -0.5 from L + 1 place
+the interpolated point in the middle of the node set either way, so the two
+resampled sequences differ by no more than the interpolator's error.
+
+The resampler is a quartic Lagrange interpolator on nodes -2 to +2 in Farrow
+form. Its tap k is a polynomial of degree 4 in d, evaluated once a solve by
+Horner's rule on the MAC and kept in five 18-bit registers. Starting from
+the coefficient of d^4, each step forms v d + 2^15 a for the next lower
+coefficient a and extracts it with a shift of 15, four steps a tap. The
+taps and d stay in their registers until the next lag search, and d is
+reported in ``STATUS`` bits 31:16.
+
+.. list-table:: Resampler polynomials, Q2.15, coefficients of d^0 to d^4
+   :header-rows: 1
+   :widths: 16 84
+
+   * - tap
+     - coefficients
+   * - f(n - 2)
+     - 0, 2731, -1365, -2731, 1365
+   * - f(n - 1)
+     - 0, -21845, 21845, 5461, -5461
+   * - f(n)
+     - 32768, 0, -40960, 0, 8192
+   * - f(n + 1)
+     - 0, 21845, 21845, -5461, -5461
+   * - f(n + 2)
+     - 0, -2731, -1365, 2731, 1365
+
+For d = 0 the taps are 32768 at f(n) and 0 elsewhere, so g(n) = f(n) exactly,
+and the taps sum to 32768 within 2 for every d. Each row of the build, for
+capture sample n from 2 to 509, reads f(n - 2) to f(n + 2) from ``u_feedback``, one
+word a cycle into the operand register, multiplies each by its real tap on
+the MAC and accumulates, in the order f(n - 2) first. g(n) is the sum extracted
+with a shift of 15, I and Q separately, and saturated to 13 bits (-4096 to
+4095), so that 16 g still fits the magnitude level of the nonlinear basis.
+The five reads, the MAC and the extraction add 15 cycles to every row. The build
+uses g wherever it used f (the linear basis, and the magnitude level and b_0
+of the nonlinear basis). The power check and the lag search still use f.
+
+.. list-table:: Resampler accuracy, from ``tests/unit/solver/drift.py`` on the model
+   :header-rows: 1
+   :widths: 60 40
+
+   * - quantity
+     - value
+   * - error against an ideal fractional delay, worst d, at 3.0 MHz
+     - -45.1 dB
+   * - the same, averaged over -3.0 to +3.0 MHz
+     - -55.2 dB
+   * - error of L + d against the delay of the second capture, worst over
+       delays of -1 to +1 sample, moves of -0.18 to +0.18 sample between the
+       captures and loop phases of 0, 22.5, 43.25 and 67.5 degrees
+     - 0.025 samples (at 43.25 degrees)
+   * - the same, RMS
+     - 0.0074 samples
+   * - the same at the search edge, delays of -3.6 and +3.6 samples
+     - 0.010 samples
+   * - tap quantization, each tap
+     - 2^-16
+   * - rounding of g
+     - 1/12 LSB^2, as much again as the ADC's own quantization
+
+A fixed error of the resampler is learned into the solution like any other
+linear response of the loop, and it appears in the transmitted signal at its
+own level. The band-average error of -55.2 dB therefore lies 15 dB below the
+residual of about -40 dB that the closed loop reaches. An error of the
+estimate is also learned into the solved filter, as a delay, so it sets how
+far the solved filter's delay moves between two swaps. The worst error of
+0.025 samples is a phase step of 0.022 rad (-33 dB) at 3.0 MHz, and the RMS
+error of 0.0074 samples one of 0.0065 rad (-44 dB).
+
+The resampler adds five 18-bit tap registers, a 16-bit fraction register, the
+25 polynomial constants, a flag for the fraction passes, a tap index for the
+capture reads and two inputs of each MAC operand selection. The three sums
+are kept in basis registers, which the build has not yet filled, and the
+mantissa, reciprocal and quotient in the scratch registers. The
+``u_feedback`` output still goes straight into its register, from which the
+capture read data reaches the MAC operand register through the operand
+selection, as in the lag search. The taps, the fraction and the polynomial
+constants are further inputs of that selection.
+``make synth`` gives 52,978 logic cells (57,414 cells in all) against 52,916
+(57,252) for the same flow on the RTL without the resampler, and 118 more
+flip-flops. A zero-wire timing check of that netlist at the slow corner puts
+the latest solver register inputs at 8.75 ns (MAC operand, 8.43 ns before)
+and 8.32 ns (resampled sample, from the extraction), within the 11.614 ns
+period. Wire delay is not included.
+
+The latency in core cycles does not change at a swap, since a swap flips a
+bank or page between two samples and the pipeline depth of every unit is
+fixed. The solved main tap stays at ``r`` after L has moved, because the
+build sees feedback aligned to within the estimate error whatever the split of
+the delay between L and d, and the move of the solved FIR delay between two
+swaps stays within that error. ``tests/unit/solver`` checks this on the RTL
+in its case crossing, where the delay passes from 14.50 to 14.65 samples
+between two linear solves and the lag moves from 2 to 3. The main tap stays
+at 2, L + d follows the step of the delay to within 0.054 sample, and the
+solved filter's delay moves by 0.009 sample (0.80 sample with the fraction
+held at 0).
+
+The model's closed loop (``tests/unit/solver/drift.py``) gives these
+figures. The residual is measured as the bench measures it, against the
+best-shifted copy of the uncorrected stream, and the fall is from the residual
+before the first swap to the worst residual from the third swap on.
+
+.. list-table:: Model closed loop, 7 alternating solves from sample 90,000
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - fall without the resampler
+     - fall with the resampler
+   * - ``adc_dco`` at four core periods
+     - 6.8 dB
+     - 5.5 dB
+   * - ``adc_dco`` 43 ppm slow
+     - 5.6 dB
+     - 6.5 dB
+   * - 100 ppm slow, 9 linear solves, L from 2 to 1: move of the solved FIR
+       delay between swaps
+     - 0.917 samples
+     - 0.045 samples
+   * - the same, spread of L + d plus the ADC phase
+     - 0.900 samples
+     - 0.048 samples
+
+The model's closed loop does not reproduce the bench's fall of 3.7 dB without
+the resampler, so the bench run test=adaptation +adc_ppm=43 is the test of
+the 4 dB requirement. With the resampler in the RTL the residual falls there
+by 4.9 dB (-33.4 dB before the first swap, -38.3 dB in the worst window from
+the third swap on).
 
 Latency
 =======
@@ -741,13 +921,13 @@ The reference model uses the same solver formats as the RTL.
    * - feedback capture sample f
      - 12-bit ADC code, sign-extended to 16 bits
    * - linear basis
-     - f, as an 18-bit operand
+     - g, as an 18-bit operand
    * - build target
      - floor(t / 2), as an 18-bit operand
    * - magnitude level r
-     - the predistorter's magnitude of 16 f, Q0.15, saturated at 32767
+     - the predistorter's magnitude of 16 g, Q0.15, saturated at 32767
    * - nonlinear basis
-     - b_0 = 8 f, and b_k = round(b_(k-1) r / 2^15), saturated to 18 bits
+     - b_0 = 8 g, and b_k = round(b_(k-1) r / 2^15), saturated to 18 bits
    * - MAC operand
      - 18-bit signed I and Q
    * - MAC product
@@ -775,6 +955,12 @@ The reference model uses the same solver formats as the RTL.
        for bin b
    * - table word
      - {G_I, G_Q}, 16-bit Q2.14 each, saturated
+   * - lag fraction d
+     - Q0.15 signed, -32767 to +32767 (16384 is half a sample)
+   * - resampler tap
+     - Q2.15, 18-bit signed
+   * - resampled feedback g
+     - integer, saturated to 13 bits (-4096 to 4095)
    * - feedback power
      - sum of \|f\|^2 over 512 samples, 40 bits
    * - correlation metric
@@ -1459,9 +1645,8 @@ specification.
        ``core_clk``, so that the whole-sample lag moves between solves, and
        every swap leaving the lanes within one cycle of their delay after
        reset
-     - fail, the first swap moves the lanes by 2.13 cycles and the residual
-       falls by 3.7 dB against 4 dB (see Known limitation), listed as open in
-       ``tb/pending``
+     - pass, the residual falls by 4.9 dB against 4 dB (see Fractional loop
+       delay)
 
 Every run prints ``FIGURE latency_cycles 198``, measured as described under
 Latency. After every swap of test=adaptation the bench also correlates the

@@ -37,7 +37,11 @@ case $simulator in
 esac
 
 status=0
-for name in loop noise bad restore adapt correlation pivot checks full_scale; do
+
+# fractional loop delay, on the model alone
+python3 "$here/drift.py" || status=1
+
+for name in loop noise bad restore adapt correlation pivot checks full_scale crossing floor; do
     rm -f "$work/$name/observed.txt" "$work/$name/observed_matrix.txt" "$work/$name/simulation.log"
     $command +case="$work/$name" > "$work/$name/simulation.log" 2>&1 || true
     grep -E "^solve|^captures|^closest|^hazards|^HAZARD|^FAIL" "$work/$name/simulation.log" || true

@@ -153,6 +153,7 @@ def build_controls(rng):
             "solver_problem": problem,
             "solver_flag_set": (1 << rng.randrange(6)) if rng.random() < 0.0002 else 0,
             "solver_lag": lag,
+            "solver_fraction": 0,
             "solver_count_increment": int(rng.random() < 0.01),
             "fir_active_bank": banks[0],
             "pd_active_page": banks[1],
@@ -326,6 +327,8 @@ def compare(directory):
             fail("cycle %d: unknown value in the RTL log" % cycle)
             continue
         inputs = {name: row[name] for name in INPUT_NAMES}
+        # the testbench drives the fraction from the lag
+        inputs["solver_fraction"] = (row["solver_lag"] << 8) | (~row["solver_lag"] & 0xFF)
         if cycle + 1 == DEPOSIT_CYCLE:
             for name in model.reg_access.counters:
                 model.reg_access.counters[name] = 0xFFFFFFFE
