@@ -112,8 +112,8 @@ $(BLOCK_BUILD)/route/$(DESIGN).odb: $(BLOCK_BUILD)/route/inputs.sha
 
 # the routed database's slew, capacitance and timing misses mended on its own extracted parasitics, each corner
 # extracted in a session of its own, then the repair and the detailed route; a route that stops on a pin without
-# access point clears the wires around it and runs again in a new session, at most four times
-ECO_ROUTE_ATTEMPTS := 4
+# access point clears every signal wire and runs once more in a new session
+ECO_ROUTE_ATTEMPTS := 2
 eco: $(BLOCK_BUILD)/eco/$(DESIGN).odb
 $(BLOCK_BUILD)/eco/inputs.sha: FORCE | $(BLOCK_BUILD)/route/$(DESIGN).odb
 	$(call fingerprint,$| $(LIBRARY) flow/lib/routing.tcl $(BLOCK_DIR)/eco.tcl constraints/func.sdc constraints/func_scan_held.sdc)

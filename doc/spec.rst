@@ -1425,7 +1425,7 @@ The grid has met1 rails on the cell rows, met4 vertical straps outside the
 macros and met5 horizontal straps over everything. The met5 straps drop to the
 met4 supply pins of the SRAMs and are fed at both ends, on the west and east
 edges. The straps are 1.6 um wide, at a pitch of 27.6 um (four times 6.9 um) on
-met5 and 55.2 um on met4. Signals route on met1 to met5.
+met5 and on met4. Signals route on met1 to met5.
 
 The static drop limit is 3% of 1.8 V on each rail, measured from the feed
 points at the block edge. This is the block's own share, and the chip grid's

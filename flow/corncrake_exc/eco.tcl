@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] ../lib/routing.tcl]
 # the routed database's last electrical and timing misses, mended on its extracted parasitics, in sessions of
 # their own (ECO_STEP): each corner extracted (extract, with ECO_RC max or min), the repair at both corners with an
 # incremental global route (repair), then the detailed route (route); where the router stops on a pin without an
-# access point, the wires around that pin's instance go (clear) and the route runs again in a new session
+# access point, every signal wire goes (clear) and the route runs again in a new session
 set previous_stage route
 set eco_dir [file join $build_dir eco]
 file mkdir $eco_dir
@@ -13,7 +13,6 @@ set rc_corners {max slow min fast}
 set repaired_db [file join $eco_dir repaired.odb]
 set blocked_file [file join $eco_dir blocked_pins.txt]
 set changed_file [file join $eco_dir changed.txt]
-set eco_clear_distance 10
 set step [expr {[info exists env(ECO_STEP)] ? $env(ECO_STEP) : "repair"}]
 
 # the instances within a distance of the given ones, those included
@@ -70,23 +69,20 @@ if {$step eq "extract"} {
     exit
 }
 
-# the router stopped on a pin of an instance that the repair left alone, with its net's wire in place; that
-# instance's nets and those of its neighbours are cleared, so that the router draws them again
+# the router stopped on a pin of an instance that the repair left alone, with its net's wire in place; clearing
+# the wires within 10 um of the first such pin only moved the stop to two other untouched flops, so every signal
+# net's wire goes and the router draws the whole design again on the guides of the global route
 if {$step eq "clear"} {
     read_db $repaired_db
     set block [ord::get_db_block]
-    set file [open $blocked_file]
-    set pins [split [string trim [read $file]] "\n"]
-    close $file
-    set insts {}
-    foreach pin $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-            fail "the router's blocked pin $pin is not in the database"
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
         }
-        lappend insts [$iterm getInst]
     }
-    puts "eco clear: wires of [clear_wires [neighbours $insts $eco_clear_distance]] nets around [llength $insts] blocked pins cleared"
+    puts "eco clear: wires of $cleared nets cleared, after the router stopped on [string trim [read [open $blocked_file]]]"
     write_db $repaired_db
     exit
 }
