@@ -83,8 +83,11 @@ clock tree, routing or sign-off at every corner are marked planned.
        macros that use port 0 only have ``clk1`` tied low and ``csb1`` high.
      - CI floorplan check, each macro's orientation on the placed database,
        failing on ``tests/cases/floorplan_faults.tcl``, which turns a
-       south-row macro to R0. A report of ``dout`` net lengths on the routed
-       design is planned.
+       south-row macro to R0. The floorplan check in ``make signoff`` holds
+       every used ``dout`` net of the routed design under 100 um (its routed
+       length or the span of its pins, whichever is longer), and fails on
+       ``tests/cases/sram_output_fault.tcl``, which moves one capture register
+       of the table 300 um away.
    * - R5
      - A register packet that ran dry after byte 100 had its 0xFF padding
        executed as commands. A late tail without ``ts_in_start`` had no rule and

@@ -779,15 +779,6 @@ estimate_parasitics -placement
 # leaves it out
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks adc_dco]
 
-proc report_corners {label} {
-    foreach scene {slow fast} {
-        puts [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label $scene \
-            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]] \
-            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] min]]]
-    }
-}
 report_corners "after the tree"
 
 # with two corners in one session the forwarded clock's latency mixes them, slow lanes against a fast dac_clk,

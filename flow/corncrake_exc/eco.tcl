@@ -144,17 +144,7 @@ set_thread_count $threads
 # repair here, as in the tree stage, and judged one corner at a time by the clock report
 set_false_path -to [get_ports {dac_data[*]}]
 
-proc report_state {label} {
-    foreach scene {slow fast} {
-        puts [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $label $scene \
-            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]] \
-            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]]
-    }
-    tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
-    puts "$label: [regexp -all -line {\(VIOLATED\)} $text] slew and capacitance violations"
-}
-report_state "routed"
+report_corners "routed"
 
 # every instance's place and cell before the repair, to find the nets whose pins it moves
 set before {}

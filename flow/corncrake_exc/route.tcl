@@ -14,17 +14,6 @@ set_thread_count $threads
 set report_dir [file join $build_dir route reports]
 file mkdir $report_dir
 
-proc report_corners {label} {
-    foreach scene {slow fast} {
-        puts [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $label $scene \
-            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]] \
-            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]]
-    }
-    tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
-    puts "$label: [regexp -all -line {\(VIOLATED\)} $text] slew and capacitance violations"
-}
-
 # global routing
 setup_global_routing
 set congestion_report [file join $report_dir congestion.rpt]

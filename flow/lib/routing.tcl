@@ -54,3 +54,16 @@ proc detailed_route_with_antennas {report_dir} {
     puts "detailed route: $violations violations, $rounds antenna rounds, $antenna_nets nets still break the antenna rule"
     return [list $violations $rounds $antenna_nets]
 }
+
+# setup and hold at both corners of a two-corner session, and the count of slew and capacitance violations
+proc report_corners {label} {
+    foreach scene {slow fast} {
+        puts [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label $scene \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] min]]]
+    }
+    tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+    puts "$label: [regexp -all -line {\(VIOLATED\)} $text] slew and capacitance violations"
+}
