@@ -133,13 +133,14 @@ $(BLOCK_BUILD)/eco/$(DESIGN).odb: $(BLOCK_BUILD)/eco/inputs.sha
 	done; \
 	echo "FAIL: the ECO route stopped on a pin without access point in every one of $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 
-# clock targets at every corner on the final database, one session a corner and mode, then a copy with a dac
-# lane flop moved to another leaf, which must fail
+# clock targets at every corner on the final database, one session a corner and mode, then a copy with the
+# weakest buffer on a dac lane, which must fail on that lane
 clock-report: $(BLOCK_BUILD)/final/$(DESIGN).odb $(KIT_DIR)/kit.sha flow/lib/clock_query.tcl flow/lib/port_query.tcl
 	tclsh scripts/clock_report.tcl | tee $(BLOCK_BUILD)/final/clock_report.log
 	CLOCK_REPORT_EDIT=tests/cases/clock_lane_fault.tcl tclsh scripts/clock_report.tcl > $(BLOCK_BUILD)/final/clock_report_fault.log 2>&1 \
 		&& { echo "the clock report passed a dac lane on another leaf"; exit 1; } || true
 	grep -E "^FAIL|dac_clock_to_lane" $(BLOCK_BUILD)/final/clock_report_fault.log
+	grep -q "dac_clock_to_lane_ns is" $(BLOCK_BUILD)/final/clock_report_fault.log
 
 # converter-port timing by edge at every corner on the routed database, one session a corner, written to
 # doc/converter_ports.rst, then a copy with a dac lane port disconnected, which must fail; the database is checked

@@ -17,8 +17,15 @@ proc run_session {script} {
 }
 
 # one corner of the routed database with its parasitics: read from the spef when it exists, otherwise extracted
-# into it; edit, when given, is sourced on the database before the parasitics, and estimate stands in for the
-# spef before routing
+# into it, and estimate stands in for the spef before routing; edit, when given, is sourced once the parasitics
+# are read and checked, so that a changed cell keeps the wires of the routed one
+proc apply_edit {edit} {
+    if {$edit ne ""} {
+        uplevel #0 [list source $edit]
+        puts "NOTE edited by $edit"
+    }
+}
+
 proc load_routed_corner {corner rc database spef {edit ""}} {
     global cell_lib_dir sram_libs platform_dir
     read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
@@ -26,15 +33,12 @@ proc load_routed_corner {corner rc database spef {edit ""}} {
         read_liberty $lib
     }
     read_db $database
-    if {$edit ne ""} {
-        uplevel #0 [list source $edit]
-        puts "NOTE edited by $edit"
-    }
 
     if {$spef eq "estimate"} {
         source $platform_dir/setRC.tcl
         estimate_parasitics -placement
         puts "NOTE parasitics estimated from placement, not extracted"
+        apply_edit $edit
         return
     }
     if {![file exists $spef]} {
@@ -71,6 +75,7 @@ proc load_routed_corner {corner rc database spef {edit ""}} {
     if {[llength $missing]} {
         fail "[llength $missing] routed drivers have no parasitics, such as [lrange $missing 0 4]"
     }
+    apply_edit $edit
 }
 
 proc is_buffer {inst} {

@@ -1,28 +1,6 @@
-# the clock pin of the flop behind dac_data[0] moves onto the leaf that clocks an adc capture register
+# the output buffer of dac_data[0] becomes the weakest buffer, so that the lane reaches its pin about half a
+# nanosecond later than dac_clk at the slow corner; the routed wires stay as they are
 set block [ord::get_db_block]
-
-proc register_behind {net} {
-    set driver [[$net getFirstOutput] getInst]
-    while {[$driver findITerm CLK] eq "NULL"} {
-        set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
-    }
-    return $driver
-}
-
-proc register_after {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {[[$iterm getMTerm] getName] eq "D"} {
-            return [$iterm getInst]
-        }
-        return [register_after [[[$iterm getInst] getFirstOutput] getNet]]
-    }
-    error "no register after [$net getName]"
-}
-
-set lane [register_behind [[$block findBTerm {dac_data[0]}] getNet]]
-set capture [register_after [[$block findBTerm {adc_data[0]}] getNet]]
-set lane_clock [$lane findITerm CLK]
-$lane_clock disconnect
-$lane_clock connect [[$capture findITerm CLK] getNet]
-puts "moved [$lane getName]/CLK onto [[[$capture findITerm CLK] getNet] getName]"
+set buffer [[[$block findBTerm {dac_data[0]}] getNet] getFirstOutput]
+[$buffer getInst] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_1]
+puts "[[$buffer getInst] getName] is now sky130_fd_sc_hd__buf_1"

@@ -74,7 +74,7 @@ The test command, which `.ci/run` calls on a clean checkout:
 
     make ci NUM_THREADS=8
 
-It runs the bench, mutants and line and branch coverage through `signoff`, the flow through placement and scan stitching
+It runs the bench through `signoff`, then mutants and line and branch coverage beside the flow through placement and scan stitching
 (failing on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), `signoff run --early` on the placed and
 stitched database and the floorplan check, which is also shown failing on a damaged copy.
@@ -87,14 +87,17 @@ stitched database and the floorplan check, which is also shown failing on a dama
 | `make mutants` | mutants on the runs that `tb/pending` does not list as misses |
 | `make coverage` | line and branch coverage of the RTL on the same runs as the mutants |
 | `make early` | sign-off's constraint and tap checks on the placed database |
-| `make check-floorplan` | utilization, macro rows and orientation, keep-outs, pin sides, layers and scan chains |
+| `make check-floorplan` | utilization (45% within one point), macro rows and orientation, keep-outs, pin sides, layers and scan chains, and a damaged copy, which must fail |
 | `make check-scan` | a shift through every chain of the stitched netlist, and through a cut and a bypassed chain, which must fail |
-| `make cts` | the clock trees built by query on the stitched database and balanced on a global route, SRAM output registers moved beside their macros, then design and timing repair at ss and ff |
-| `make route` | global route (failing on overflow), antenna repair, detailed route with rounds of antenna repair, and fill |
-| `make eco` | each corner extracted in a session of its own, then slew, capacitance and timing repaired on the routed database with an incremental route |
-| `make final`, `gds`, `views` | the final database with every supply pin checked, the GDS streamed from it, and the hand-off views (LEF, netlist, SDC by mode, Liberty and SPEF at ss and ff, one corner a session) |
-| `make clock-report` | clock skew, insertion, DAC and ADC port figures at each corner on the routed database, one session a corner, and a copy with a DAC lane on another leaf, which must fail |
-| `make signoff` | rebuilds every result, then `signoff run signoff/corncrake_exc.toml` (all checks), the scan shift on the final database, the four-state simulation of the final netlist, the clock report and the floorplan and utilization check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make cts` | the clock trees built by query on the stitched database and balanced on a global route, SRAM output registers moved beside their macros, design and timing repair at ss and ff with margins, then hold repaired in shift in a session of its own |
+| `make route` | global route (failing on overflow), slew, capacitance, setup and hold repaired on its parasitics with an incremental route, antenna repair, detailed route with rounds of antenna repair, and fill |
+| `make eco` | each corner extracted in a session of its own, then slew, capacitance and timing repaired on the routed database with an incremental route, and the detailed route in a session of its own; where the router stops on a pin without access point, every signal net is routed again on the guides |
+| `make final`, `gds`, `views` | the final database (from the ECO stage) with every supply pin checked, the GDS streamed from it, and the hand-off views (LEF, netlist, SDC by mode, Liberty and SPEF at ss and ff, one corner a session) |
+| `make handoff-views` | copies the LEF and the two Liberty models into `views/`, where sign-off's `rebuilt` check compares them with each new build |
+| `make clock-report` | clock skew, insertion, dac_clk to lane and adc_dco to data at each corner on the final database, one session a corner and mode, and a copy with the weakest buffer on a DAC lane, which must fail on that lane |
+| `make port-report` | lane skew and window margins of both converter ports at each corner and edge, written to `doc/converter_ports.rst`, and a copy with a lane disconnected, which must fail |
+| `make liberty-readback` | the ss and ff Liberty models timed as a black box against the port constraints and compared with the routed block (`doc/liberty_readback.rst`), and a model with a slower lane, which must fail |
+| `make signoff` | rebuilds every result, then `signoff run signoff/corncrake_exc.toml` (all checks), the scan shift on the final database, the four-state simulation of the final netlist, the clock report, the converter-port report, the Liberty read-back and the floorplan check (utilization, macros, keep-outs, pins, layers, SRAM output nets, chains), with the SRAM output check shown failing on a moved register; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `tests/run_bench.sh [RUN ...]` | the bench runs locally with Verilator |
 | `tests/unit/*/run.sh` | unit tests against the Python model in `model/` |
 
@@ -122,5 +125,6 @@ and track and RC settings, read in place.
 | `flow/` | flow library (`lib/`) and the block's stage scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the specification's locked limits |
-| `doc/` | specification, interface specification, design review |
+| `doc/` | specification, interface specification, design review, integration notes, converter-port report, Liberty read-back |
+| `views/` | the committed hand-off views: LEF and the ss and ff Liberty models, generated by `make handoff-views` |
 | `runs/` | run table and records, layout pictures, sign-off record `signoff.csv` |
