@@ -1256,6 +1256,56 @@ module corncrake_exc_tb;
         end
     endtask
 
+    // In shift the adc domain and the fifo read side take their edges from core_clk rising edges, so an adc_rst_n
+    // release 3 ns after a rising edge and one 3 ns after the falling edge that follows must start them at the same
+    // edge. Each trial clears FLAGS with the fifo held in reset, releases it at a cycle swept against the FLAGS read
+    // that follows, and needs the read to show an overflow exactly when the release in the other half cycle does.
+    localparam integer RELEASE_FIRST = 198;
+    localparam integer RELEASE_STEPS = 6;
+
+    task automatic check_release_phase;
+        integer first;
+        integer trial;
+        integer release_cycle;
+        reg [31:0] value;
+        reg seen [0:25];
+        begin
+            adc_rst_n = 1'b0;
+            for (trial = 0; trial < 2 * RELEASE_STEPS; trial = trial + 1) begin
+                add_command(OPCODE_WRITE, REGISTER_FLAGS, 32'h0000_00FF);
+                add_command(OPCODE_READ, REGISTER_FLAGS, 32'd0);
+            end
+            first = response_count;
+            send_register_packet;
+            for (trial = 0; trial < 2 * RELEASE_STEPS; trial = trial + 1) begin
+                while (response_count <= first + 2 * trial) begin
+                    @(cycle_done);
+                end
+                release_cycle = response_cycle[first + 2 * trial] + RELEASE_FIRST + trial / 2;
+                wait_epoch_cycle(release_cycle);
+                #(trial % 2 == 0 ? 3.0 : 0.5 * period_ns + 3.0);
+                adc_rst_n = 1'b1;
+                while (response_count <= first + 2 * trial + 1) begin
+                    @(cycle_done);
+                end
+                adc_rst_n = 1'b0;
+                value = response_data_of(first + 2 * trial + 1);
+                seen[trial] = value[0];
+                $display("adc_rst_n released %0.0f ns after the edge of cycle %0d, %0d cycles before the FLAGS response: FLAGS %h",
+                         trial % 2 == 0 ? 3.0 : 0.5 * period_ns + 3.0, release_cycle,
+                         response_cycle[first + 2 * trial + 1] - release_cycle, value);
+                if (trial % 2 == 1 && seen[trial] != seen[trial - 1]) begin
+                    fail($sformatf("in scan_mode an adc_rst_n release after the falling edge of cycle %0d shows overflow %0d, one before it %0d",
+                                   release_cycle, seen[trial], seen[trial - 1]));
+                end
+            end
+            adc_rst_n = 1'b1;
+            if (!seen[0] || seen[2 * RELEASE_STEPS - 1]) begin
+                fail("the adc_rst_n releases swept do not straddle the overflow of the FLAGS read");
+            end
+        end
+    endtask
+
     task automatic run_test;
         reg [31:0] value;
         reg [31:0] status_before;
@@ -1675,6 +1725,7 @@ module corncrake_exc_tb;
                     fail($sformatf("FLAGS %h in scan_mode after a core reset shows no adc overflow", value));
                 end
                 wait_epoch_cycle(SEARCH_START + SEARCH_LENGTH);
+                check_release_phase;
                 print_latency;
                 check_response_rules;
 
