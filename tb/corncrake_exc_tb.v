@@ -36,6 +36,7 @@ module corncrake_exc_tb;
     localparam [7:0] FLAG_CAPTURE_BAD = 8'h80;
     localparam integer PAIR_RESET_CYCLES = 5000;
     localparam integer CAPTURE_LENGTH = 512;
+    localparam real FIT_LIMIT = 1.0;
 
     // clocks and resets
     reg core_clk;
@@ -159,6 +160,16 @@ module corncrake_exc_tb;
     real align_power_lane;
     real align_delay [0:SWAPS_TRACKED];
     reg  align_strict;
+
+    // memory polynomial fit of the lanes after a predistorter swap
+    localparam integer FIT_PAIRS = WINDOW_LENGTH / 2;
+    localparam integer FIT_UNKNOWNS = 16;
+    integer fit_window;
+    integer fit_count;
+    real fit_input_real [0:FIT_PAIRS-1];
+    real fit_input_imag [0:FIT_PAIRS-1];
+    real fit_lane_real [0:FIT_PAIRS-1];
+    real fit_lane_imag [0:FIT_PAIRS-1];
 
     // throughput count
     integer dac_rising_edges;
@@ -475,6 +486,223 @@ module corncrake_exc_tb;
         end
     endtask
 
+    // FIR output for one lane pair, from the uncorrected stream through the taps last read back
+    task automatic fir_lane_pair(input integer i_cycle, output real value_real, output real value_imag);
+        reg [15:0] word_i;
+        reg [15:0] word_q;
+        integer tap;
+        begin
+            value_real = 0.0;
+            value_imag = 0.0;
+            for (tap = 0; tap < fir_taps; tap = tap + 1) begin
+                word_i = lane_expected(i_cycle - 4 * (tap - FIR_REFERENCE_TAP));
+                word_q = lane_expected(i_cycle + 1 - 4 * (tap - FIR_REFERENCE_TAP));
+                value_real = value_real + tap_real[tap] * $itor(signed_lane(word_i[13:0])) - tap_imag[tap] * $itor(signed_lane(word_q[13:0]));
+                value_imag = value_imag + tap_real[tap] * $itor(signed_lane(word_q[13:0])) + tap_imag[tap] * $itor(signed_lane(word_i[13:0]));
+            end
+        end
+    endtask
+
+    task automatic fit_cycle;
+        reg [15:0] word_i;
+        begin
+            word_i = lane_expected(ended - 1);
+            if (word_i[15] && word_i[14] && fit_count < FIT_PAIRS) begin
+                fir_lane_pair(ended - 1, fit_input_real[fit_count], fit_input_imag[fit_count]);
+                fit_lane_real[fit_count] = $itor(signed_lane(previous_lane));
+                fit_lane_imag[fit_count] = $itor(signed_lane(dac_data));
+                fit_count = fit_count + 1;
+            end
+        end
+    endtask
+
+    // predistorter bin centre of a lane-scale sample, as a fraction of full scale
+    function automatic real bin_centre(input real value_real, input real value_imag);
+        integer magnitude_i;
+        integer magnitude_q;
+        integer larger;
+        integer smaller;
+        integer magnitude;
+        integer bin;
+        begin
+            magnitude_i = $rtoi(4.0 * (value_real < 0.0 ? -value_real : value_real) + 0.5);
+            magnitude_q = $rtoi(4.0 * (value_imag < 0.0 ? -value_imag : value_imag) + 0.5);
+            larger = magnitude_i > magnitude_q ? magnitude_i : magnitude_q;
+            smaller = magnitude_i > magnitude_q ? magnitude_q : magnitude_i;
+            magnitude = larger + (smaller >> 2) + (smaller >> 3);
+            bin = magnitude >> 9;
+            if (bin > 63) begin
+                bin = 63;
+            end
+            bin_centre = $itor(512 * bin + 256) / 32768.0;
+        end
+    endfunction
+
+    // basis x(n - m) c^k for memory taps m = 0 to 3 and orders k = 0 to 3, at lane pair index, in one pass phase
+    task automatic fit_basis(input integer index, output real basis_real [0:FIT_UNKNOWNS-1], output real basis_imag [0:FIT_UNKNOWNS-1]);
+        integer tap;
+        integer order;
+        integer source;
+        real centre;
+        real power;
+        begin
+            for (tap = 0; tap < 4; tap = tap + 1) begin
+                source = index - 2 * (tap - 1);
+                centre = bin_centre(fit_input_real[source], fit_input_imag[source]);
+                power = 1.0;
+                for (order = 0; order < 4; order = order + 1) begin
+                    basis_real[4 * tap + order] = fit_input_real[source] * power;
+                    basis_imag[4 * tap + order] = fit_input_imag[source] * power;
+                    power = power * centre;
+                end
+            end
+        end
+    endtask
+
+    // least squares over one pass phase of the interpolator, then the rms deviation of the lanes from the fit
+    task automatic fit_phase(input integer phase, output real rms, output integer samples);
+        real matrix_real [0:FIT_UNKNOWNS*FIT_UNKNOWNS-1];
+        real matrix_imag [0:FIT_UNKNOWNS*FIT_UNKNOWNS-1];
+        real target_real [0:FIT_UNKNOWNS-1];
+        real target_imag [0:FIT_UNKNOWNS-1];
+        real basis_real [0:FIT_UNKNOWNS-1];
+        real basis_imag [0:FIT_UNKNOWNS-1];
+        real scale [0:FIT_UNKNOWNS-1];
+        real swap_value;
+        real factor_real;
+        real factor_imag;
+        real pivot;
+        real sum_real;
+        real sum_imag;
+        real error;
+        integer index;
+        integer row;
+        integer column;
+        integer best;
+        begin
+            for (row = 0; row < FIT_UNKNOWNS; row = row + 1) begin
+                target_real[row] = 0.0;
+                target_imag[row] = 0.0;
+                for (column = 0; column < FIT_UNKNOWNS; column = column + 1) begin
+                    matrix_real[FIT_UNKNOWNS * row + column] = 0.0;
+                    matrix_imag[FIT_UNKNOWNS * row + column] = 0.0;
+                end
+            end
+
+            // normal equations
+            for (index = 4 + phase; index + 2 < fit_count; index = index + 2) begin
+                fit_basis(index, basis_real, basis_imag);
+                for (row = 0; row < FIT_UNKNOWNS; row = row + 1) begin
+                    for (column = 0; column < FIT_UNKNOWNS; column = column + 1) begin
+                        matrix_real[FIT_UNKNOWNS * row + column] += basis_real[row] * basis_real[column] + basis_imag[row] * basis_imag[column];
+                        matrix_imag[FIT_UNKNOWNS * row + column] += basis_real[row] * basis_imag[column] - basis_imag[row] * basis_real[column];
+                    end
+                    target_real[row] += basis_real[row] * fit_lane_real[index] + basis_imag[row] * fit_lane_imag[index];
+                    target_imag[row] += basis_real[row] * fit_lane_imag[index] - basis_imag[row] * fit_lane_real[index];
+                end
+            end
+
+            // unit diagonal, then elimination with row pivoting
+            for (row = 0; row < FIT_UNKNOWNS; row = row + 1) begin
+                scale[row] = matrix_real[FIT_UNKNOWNS * row + row] > 0.0 ? 1.0 / $sqrt(matrix_real[FIT_UNKNOWNS * row + row]) : 1.0;
+            end
+            for (row = 0; row < FIT_UNKNOWNS; row = row + 1) begin
+                target_real[row] = target_real[row] * scale[row];
+                target_imag[row] = target_imag[row] * scale[row];
+                for (column = 0; column < FIT_UNKNOWNS; column = column + 1) begin
+                    matrix_real[FIT_UNKNOWNS * row + column] = matrix_real[FIT_UNKNOWNS * row + column] * scale[row] * scale[column];
+                    matrix_imag[FIT_UNKNOWNS * row + column] = matrix_imag[FIT_UNKNOWNS * row + column] * scale[row] * scale[column];
+                end
+            end
+            for (column = 0; column < FIT_UNKNOWNS; column = column + 1) begin
+                best = column;
+                for (row = column + 1; row < FIT_UNKNOWNS; row = row + 1) begin
+                    if (matrix_real[FIT_UNKNOWNS * row + column] ** 2 + matrix_imag[FIT_UNKNOWNS * row + column] ** 2
+                        > matrix_real[FIT_UNKNOWNS * best + column] ** 2 + matrix_imag[FIT_UNKNOWNS * best + column] ** 2) begin
+                        best = row;
+                    end
+                end
+                if (best != column) begin
+                    for (index = 0; index < FIT_UNKNOWNS; index = index + 1) begin
+                        swap_value = matrix_real[FIT_UNKNOWNS * best + index];
+                        matrix_real[FIT_UNKNOWNS * best + index] = matrix_real[FIT_UNKNOWNS * column + index];
+                        matrix_real[FIT_UNKNOWNS * column + index] = swap_value;
+                        swap_value = matrix_imag[FIT_UNKNOWNS * best + index];
+                        matrix_imag[FIT_UNKNOWNS * best + index] = matrix_imag[FIT_UNKNOWNS * column + index];
+                        matrix_imag[FIT_UNKNOWNS * column + index] = swap_value;
+                    end
+                    swap_value = target_real[best];
+                    target_real[best] = target_real[column];
+                    target_real[column] = swap_value;
+                    swap_value = target_imag[best];
+                    target_imag[best] = target_imag[column];
+                    target_imag[column] = swap_value;
+                end
+                pivot = matrix_real[FIT_UNKNOWNS * column + column] ** 2 + matrix_imag[FIT_UNKNOWNS * column + column] ** 2;
+                for (row = 0; row < FIT_UNKNOWNS; row = row + 1) begin
+                    if (row != column && pivot > 0.0) begin
+                        factor_real = (matrix_real[FIT_UNKNOWNS * row + column] * matrix_real[FIT_UNKNOWNS * column + column]
+                                       + matrix_imag[FIT_UNKNOWNS * row + column] * matrix_imag[FIT_UNKNOWNS * column + column]) / pivot;
+                        factor_imag = (matrix_imag[FIT_UNKNOWNS * row + column] * matrix_real[FIT_UNKNOWNS * column + column]
+                                       - matrix_real[FIT_UNKNOWNS * row + column] * matrix_imag[FIT_UNKNOWNS * column + column]) / pivot;
+                        for (index = 0; index < FIT_UNKNOWNS; index = index + 1) begin
+                            sum_real = matrix_real[FIT_UNKNOWNS * column + index];
+                            sum_imag = matrix_imag[FIT_UNKNOWNS * column + index];
+                            matrix_real[FIT_UNKNOWNS * row + index] -= factor_real * sum_real - factor_imag * sum_imag;
+                            matrix_imag[FIT_UNKNOWNS * row + index] -= factor_real * sum_imag + factor_imag * sum_real;
+                        end
+                        target_real[row] -= factor_real * target_real[column] - factor_imag * target_imag[column];
+                        target_imag[row] -= factor_real * target_imag[column] + factor_imag * target_real[column];
+                    end
+                end
+            end
+            for (row = 0; row < FIT_UNKNOWNS; row = row + 1) begin
+                pivot = matrix_real[FIT_UNKNOWNS * row + row] ** 2 + matrix_imag[FIT_UNKNOWNS * row + row] ** 2;
+                sum_real = pivot > 0.0 ? (target_real[row] * matrix_real[FIT_UNKNOWNS * row + row] + target_imag[row] * matrix_imag[FIT_UNKNOWNS * row + row]) / pivot : 0.0;
+                sum_imag = pivot > 0.0 ? (target_imag[row] * matrix_real[FIT_UNKNOWNS * row + row] - target_real[row] * matrix_imag[FIT_UNKNOWNS * row + row]) / pivot : 0.0;
+                target_real[row] = sum_real * scale[row];
+                target_imag[row] = sum_imag * scale[row];
+            end
+
+            // deviation of the lanes from the fitted polynomial
+            error = 0.0;
+            samples = 0;
+            for (index = 4 + phase; index + 2 < fit_count; index = index + 2) begin
+                fit_basis(index, basis_real, basis_imag);
+                sum_real = fit_lane_real[index];
+                sum_imag = fit_lane_imag[index];
+                for (row = 0; row < FIT_UNKNOWNS; row = row + 1) begin
+                    sum_real -= basis_real[row] * target_real[row] - basis_imag[row] * target_imag[row];
+                    sum_imag -= basis_real[row] * target_imag[row] + basis_imag[row] * target_real[row];
+                end
+                error = error + sum_real * sum_real + sum_imag * sum_imag;
+                samples = samples + 1;
+            end
+            rms = samples > 0 ? $sqrt(error / $itor(samples)) : 1.0e9;
+        end
+    endtask
+
+    // Each table holds a cubic in the bin centre, so in one phase of the interpolator the lanes must be a memory
+    // polynomial of the FIR output, with every sample taken at its own bin. The other phase is interpolated.
+    task automatic finish_fit;
+        real rms [0:1];
+        integer samples [0:1];
+        integer phase;
+        begin
+            for (phase = 0; phase < 2; phase = phase + 1) begin
+                fit_phase(phase, rms[phase], samples[phase]);
+            end
+            $display("lanes after the predistorter swap against a memory polynomial of the FIR output by bin: rms deviation %0.2f and %0.2f LSB over %0d samples",
+                     rms[0], rms[1], samples[0]);
+            if (samples[0] < 500) begin
+                fail("too few lane samples for the predistorter fit");
+            end else if ((rms[0] < rms[1] ? rms[0] : rms[1]) > FIT_LIMIT) begin
+                fail("the lanes after a predistorter swap are no memory polynomial of the FIR output by bin");
+            end
+            fit_window = -1;
+        end
+    endtask
+
     // reads the active taps and checks the next whole window of lanes against them
     task automatic check_swap_latency;
         integer tap;
@@ -550,6 +778,13 @@ module corncrake_exc_tb;
             align_cycle;
             if (ended % WINDOW_PERIOD == WINDOW_LENGTH - 65) begin
                 finish_align;
+            end
+        end
+        if (compare_ports && null_stream && ended / WINDOW_PERIOD == fit_window
+            && ended % WINDOW_PERIOD >= 64 && ended % WINDOW_PERIOD < WINDOW_LENGTH - 64) begin
+            fit_cycle;
+            if (ended % WINDOW_PERIOD == WINDOW_LENGTH - 65) begin
+                finish_fit;
             end
         end
         previous_lane = dac_data;
@@ -1579,6 +1814,10 @@ module corncrake_exc_tb;
                         $display("swap %0d seen at cycle %0d, STATUS %h, FLAGS %h", value, epoch_cycle,
                                  response_data_of(first + 1), response_data_of(first + 2));
                         arm_align(value);
+                        if (value == 2) begin
+                            fit_count = 0;
+                            fit_window = align_window;
+                        end
                     end
                     solve_count_seen = value;
                     if (second_ns == 0.0 && solve_count_seen >= 3) begin
@@ -1772,6 +2011,8 @@ module corncrake_exc_tb;
         align_samples = 0;
         align_checked = 0;
         align_strict = 1'b0;
+        fit_window = -1;
+        fit_count = 0;
         tap_samples = 0;
         previous_lane = 14'd0;
         measure_epoch_cycle = 1 << 30;
