@@ -960,7 +960,10 @@ bypassed, symbol timing starts two ``core_clk`` cycles earlier after a
 falling edge of ``core_clk``. The latency is unchanged. The ADC domain then
 writes the FIFO on every ``core_clk`` edge while the core reads one word a
 sample, so the FIFO overflows continuously, every capture is bad and no
-feedback sample reaches the solver.
+feedback sample reaches the solver. Both sides of the FIFO leave reset at the
+first rising edge of ``core_clk`` after the ``adc_rst_n`` release, wherever
+the release falls in the cycle, so the first overflow after a release comes at
+a cycle that depends only on the cycle of the release.
 
 Full scan uses eight chains of 1,063 or 1,064 flops, stitched by location after
 placement by the project's own script. The RTL ties ``scan_out`` to 0 and
@@ -1360,7 +1363,11 @@ specification.
        ``adc_rst_n`` pulse after the first swap, the first FIR swap at an
        unchanged latency, five solves swapped in, no swap moving the lanes by
        half a sample or more against the uncorrected stream, and the residual
-       from the third swap on at least 4 dB below its level before the first
+       from the third swap on at least 4 dB below its level before the first.
+       After the first predistorter swap, the lanes of one interpolator phase
+       fit a memory polynomial of the FIR output (the uncorrected stream
+       through the taps read back) within 1 LSB rms, with each gain a cubic
+       in the centre of its sample's own bin.
      - pass
    * - test=scan_mode
      - ``scan_mode`` held at 1 with ``core_clk`` at 20 MHz and ``adc_dco``
@@ -1368,7 +1375,11 @@ specification.
        at a latency of 198, register reads and writes work, ``FLAGS`` shows an
        ADC overflow (the ADC domain runs on ``core_clk``), and after a core
        reset in mid traffic a register packet offered in the first cycle is
-       answered with reset values.
+       answered with reset values. ``adc_rst_n`` is released at six
+       successive cycles before a ``FLAGS`` read, each time 3 ns after the
+       rising edge and again 3 ns after the falling edge, with ``FLAGS``
+       cleared before each release. Both releases of a cycle must give the
+       same overflow bit, and the sweep must go from set to clear.
      - pass
    * - test=dead_feedback
      - feedback of 2 LSB of noise only. A linear and a nonlinear solve are
