@@ -1130,7 +1130,7 @@ module corncrake_exc_tb;
             if (response_bytes != 0) begin
                 fail($sformatf("a response ended after %0d bytes", response_bytes));
             end
-            $display("responses %0d, errors %0d, shortest dac_clk phase %0.3f ns", response_count, errors, shortest_dac_phase);
+            $display("responses %0d, errors %0d, %0d core_clk cycles, shortest dac_clk phase %0.3f ns", response_count, errors, run_cycle, shortest_dac_phase);
             if (errors == 0) begin
                 $display("BENCH PASS");
             end else begin
