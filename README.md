@@ -61,7 +61,7 @@ reason from a report, a review or a failing test.
 | utilization 45% | 46.5% of a 3,171 by 2,113 um core | `make signoff`, commit 9bfe5ad (placement) |
 | closed-loop adaptation with a drifting ADC phase | **missed**: the residual falls 3.7 dB against 4 dB (RTL and both netlists) | bench and gatesim in `make signoff`, commit 9bfe5ad |
 | coverage, 90% of lines and of branches | 98.5% of lines, 97.4% of branches on the ten passing runs | `make coverage`, commit c8be9e7 |
-| mutants, 85% of 30 and 70% of 20 in control logic | 27 of 30, 17 of 20 | `make mutants` on the ten passing runs, commit 3ed982d |
+| mutants, 85% of 30 and 70% of 20 in control logic | 28 of 30, 17 of 20 | `make mutants` on the ten passing runs, commit 8582ec9 |
 
 Logic cells after synthesis: 53,082 at `FIR_TAPS` 6 (the plan estimated 35,000;
 `runs/synthesis.rst`). Figures of the SRAMs' timing rest on their typical-only
