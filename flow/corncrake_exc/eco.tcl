@@ -155,6 +155,43 @@ foreach inst [$block getInsts] {
 remove_fillers
 setup_global_routing
 global_route -start_incremental
+
+# SRAM inputs that the antenna repair loaded with diodes: the kit's SRAM pins carry a small gate area, so a long
+# net into one gathered up to 102 diodes and 1.05 ns of slew at ss; the diodes go, and a buffer beside the pin,
+# just outside the macro's halo, takes the long wire, so that only a short stub reaches the macro
+set sram_diode_limit 4
+set input_buffer [[ord::get_db] findMaster $port_buffer]
+set buffered_inputs 0
+set removed_diodes 0
+foreach macro [block_macros] {
+    set box [$macro getBBox]
+    set gap [dbu [expr {$macro_halo + 3}]]
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set diodes [lmap load [$net getITerms] { expr {[[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL" ? [$load getInst] : [continue]} }]
+        if {[llength $diodes] < $sram_diode_limit} continue
+        foreach diode $diodes {
+            odb::dbInst_destroy $diode
+        }
+        incr removed_diodes [llength $diodes]
+        lassign [$iterm getAvgXY] found x y
+        set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] distance target_x target_y
+        set buffer [odb::dbInst_create $block $input_buffer sram_input_[incr buffered_inputs]]
+        $buffer setLocation [expr {$target_x - [$input_buffer getWidth] / 2}] [expr {$target_y - [$input_buffer getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        set stub [odb::dbNet_create $block sram_input_${buffered_inputs}_net]
+        $iterm disconnect
+        $iterm connect $stub
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $stub
+    }
+}
+puts "eco: $removed_diodes diodes taken off $buffered_inputs SRAM inputs, each now driven by a buffer beside its pin"
 # flops, latches and clock gates keep their cells, since none may be chosen: a resized flop's reset pin had no
 # access point for the router (DRT-1231) on run 1's ECO, and a second route in the same session after that error
 # did not converge; their outputs are buffered instead where they drive too far
@@ -191,7 +228,19 @@ foreach inst [$block getInsts] {
     }
 }
 set added [llength [lmap inst $changed { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]]
-set destroyed [clear_wires [neighbours $changed 3]]
+# every pin on a net that loses its wire is routed to again, and the router found no access point on the reset pin
+# of untouched flops whose neighbours kept their wires, so the wires around every such pin go as well
+set reconnected {}
+foreach inst [neighbours $changed 3] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        foreach pin [$net getITerms] {
+            dict set reconnected [[$pin getInst] getName] [$pin getInst]
+        }
+    }
+}
+set destroyed [clear_wires [neighbours [dict values $reconnected] 3]]
 puts "eco: $added instances added, [llength $changed] changed, wires of $destroyed nets redrawn"
 global_route -end_incremental
 global_connect
