@@ -156,6 +156,39 @@ remove_fillers
 setup_global_routing
 global_route -start_incremental
 
+# a buffer of the given cell at a point, taking the given loads off their net onto a net of its own
+set eco_touched_nets {}
+proc add_eco_buffer {name master loads x y} {
+    global block eco_touched_nets
+    set driver_net [[lindex $loads 0] getNet]
+    lappend eco_touched_nets $driver_net
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType [$driver_net getSigType]
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm X] connect $net
+    return $buffer
+}
+
+# the point just outside a macro's halo nearest to one of its pins
+proc beside_macro {macro iterm} {
+    global macro_halo
+    set box [$macro getBBox]
+    set gap [dbu [expr {$macro_halo + 3}]]
+    lassign [$iterm getAvgXY] found x y
+    set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+    return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
+
 # SRAM inputs that the antenna repair loaded with diodes: the kit's SRAM pins carry a small gate area, so a long
 # net into one gathered up to 102 diodes and 1.05 ns of slew at ss; the diodes go, and a buffer beside the pin,
 # just outside the macro's halo, takes the long wire, so that only a short stub reaches the macro
@@ -164,34 +197,60 @@ set input_buffer [[ord::get_db] findMaster $port_buffer]
 set buffered_inputs 0
 set removed_diodes 0
 foreach macro [block_macros] {
-    set box [$macro getBBox]
-    set gap [dbu [expr {$macro_halo + 3}]]
     foreach iterm [$macro getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        set diodes [lmap load [$net getITerms] { expr {[[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL" ? [$load getInst] : [continue]} }]
+        set diodes [lmap load [[$iterm getNet] getITerms] { expr {[[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL" ? [$load getInst] : [continue]} }]
         if {[llength $diodes] < $sram_diode_limit} continue
         foreach diode $diodes {
             odb::dbInst_destroy $diode
         }
         incr removed_diodes [llength $diodes]
-        lassign [$iterm getAvgXY] found x y
-        set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
-            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
-            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
-            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
-        lassign [lindex [lsort -integer -index 0 $edges] 0] distance target_x target_y
-        set buffer [odb::dbInst_create $block $input_buffer sram_input_[incr buffered_inputs]]
-        $buffer setLocation [expr {$target_x - [$input_buffer getWidth] / 2}] [expr {$target_y - [$input_buffer getHeight] / 2}]
-        $buffer setPlacementStatus PLACED
-        set stub [odb::dbNet_create $block sram_input_${buffered_inputs}_net]
-        $iterm disconnect
-        $iterm connect $stub
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $stub
+        add_eco_buffer sram_input_[incr buffered_inputs] $input_buffer [list $iterm] {*}[beside_macro $macro $iterm]
     }
 }
 puts "eco: $removed_diodes diodes taken off $buffered_inputs SRAM inputs, each now driven by a buffer beside its pin"
+
+# clock pins over 150 ps at the typical corner on the 10fe05c route: the write clock pins of the table and the
+# matrix, which hang on a register leaf and reach across to the macro (266 ps), and the SRAM capture leaves of
+# 32 registers (158 to 174 ps); each write clock pin gets a buffer beside it, and each capture leaf of more than
+# 16 registers a second leaf buffer on the same input, for the half of the registers farther from the clock pin
+set clock_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set write_pin_buffers 0
+set split_leaves 0
+foreach macro [block_macros] {
+    set leaf_name clock_leaf_[string map {. _} [regsub {\.[^.]*$} [$macro getName] ""]]
+    set leaf [$block findInst $leaf_name]
+    if {$leaf eq "NULL"} {
+        fail "no capture leaf $leaf_name for [$macro getName]"
+    }
+    set leaf_net [[$leaf findITerm X] getNet]
+    foreach iterm [$macro getITerms] {
+        if {![regexp {^clk\d$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+        if {[$iterm getNet] ne $leaf_net} {
+            add_eco_buffer clock_sram_write_[incr write_pin_buffers] $clock_buffer [list $iterm] {*}[beside_macro $macro $iterm]
+        }
+    }
+    set read_pins [lmap load [$leaf_net getITerms] { expr {[$load isInputSignal] && [[$load getInst] getMaster] isBlock] ? $load : [continue]} }]
+    set registers [lmap load [$leaf_net getITerms] { expr {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] ? $load : [continue]} }]
+    if {[llength $registers] <= 16 || [llength $read_pins] != 1} continue
+    lassign [[lindex $read_pins 0] getAvgXY] found pin_x pin_y
+    set by_distance [lsort -integer -index 0 [lmap load $registers { lassign [$load getAvgXY] found x y; list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $load }]]
+    set far [lmap pair [lrange $by_distance [expr {[llength $by_distance] / 2}] end] { lindex $pair 1 }]
+    set x 0
+    set y 0
+    foreach load $far {
+        lassign [$load getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    set second [add_eco_buffer ${leaf_name}_far $clock_buffer $far [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
+    # the second leaf takes its input from the first leaf's input, not from the first leaf's output
+    set leaf_input_net [[$leaf findITerm A] getNet]
+    [$second findITerm A] disconnect
+    [$second findITerm A] connect $leaf_input_net
+    incr split_leaves
+}
+puts "eco: $write_pin_buffers SRAM write clock pins buffered beside their macro, $split_leaves capture leaves split"
 # flops, latches and clock gates keep their cells, since none may be chosen: a resized flop's reset pin had no
 # access point for the router (DRT-1231) on run 1's ECO, and a second route in the same session after that error
 # did not converge; their outputs are buffered instead where they drive too far
@@ -231,6 +290,14 @@ set added [llength [lmap inst $changed { expr {[dict exists $before [$inst getNa
 # every pin on a net that loses its wire is routed to again, and the router found no access point on the reset pin
 # of untouched flops whose neighbours kept their wires, so the wires around every such pin go as well
 set reconnected {}
+foreach net [lsort -unique $eco_touched_nets] {
+    foreach pin [$net getITerms] {
+        dict set reconnected [[$pin getInst] getName] [$pin getInst]
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 foreach inst [neighbours $changed 3] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
