@@ -230,7 +230,7 @@ foreach macro [block_macros] {
             add_eco_buffer clock_sram_write_[incr write_pin_buffers] $clock_buffer [list $iterm] {*}[beside_macro $macro $iterm]
         }
     }
-    set read_pins [lmap load [$leaf_net getITerms] { expr {[$load isInputSignal] && [[$load getInst] getMaster] isBlock] ? $load : [continue]} }]
+    set read_pins [lmap load [$leaf_net getITerms] { expr {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock] ? $load : [continue]} }]
     set registers [lmap load [$leaf_net getITerms] { expr {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] ? $load : [continue]} }]
     if {[llength $registers] <= 16 || [llength $read_pins] != 1} continue
     lassign [[lindex $read_pins 0] getAvgXY] found pin_x pin_y
