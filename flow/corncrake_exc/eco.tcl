@@ -223,15 +223,25 @@ foreach macro [block_macros] {
     if {$leaf eq "NULL"} {
         fail "no capture leaf $leaf_name for [$macro getName]"
     }
-    set leaf_net [[$leaf findITerm X] getNet]
+
+    # a port is read where its outputs are used; the clock pins of the other ports are only written
+    set read_pins {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [regexp {^dout(\d+)} [[$iterm getMTerm] getName] -> port]} {
+            lappend read_pins [$macro findITerm clk$port]
+        }
+    }
+    set read_pins [lsort -unique $read_pins]
     foreach iterm [$macro getITerms] {
         if {![regexp {^clk\d$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
-        if {[$iterm getNet] ne $leaf_net} {
+        if {$iterm ni $read_pins} {
             add_eco_buffer clock_sram_write_[incr write_pin_buffers] $clock_buffer [list $iterm] {*}[beside_macro $macro $iterm]
         }
     }
-    set read_pins [lmap load [$leaf_net getITerms] { expr {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock] ? $load : [continue]} }]
-    set registers [lmap load [$leaf_net getITerms] { expr {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] ? $load : [continue]} }]
+
+    # the registers on the capture leaf, which reaches the read clock pin through its pads
+    set leaf_net [[$leaf findITerm X] getNet]
+    set registers [lmap load [$leaf_net getITerms] { expr {[$load isInputSignal] && [[$load getInst] findITerm CLK] ne "NULL" && ![[[$load getInst] getMaster] isBlock] ? $load : [continue]} }]
     if {[llength $registers] <= 16 || [llength $read_pins] != 1} continue
     lassign [[lindex $read_pins 0] getAvgXY] found pin_x pin_y
     set by_distance [lsort -integer -index 0 [lmap load $registers { lassign [$load getAvgXY] found x y; list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $load }]]
