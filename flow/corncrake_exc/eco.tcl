@@ -227,7 +227,8 @@ foreach macro [block_macros] {
     # a port is read where its outputs are used; the clock pins of the other ports are only written
     set read_pins {}
     foreach iterm [$macro getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [regexp {^dout(\d+)} [[$iterm getMTerm] getName] -> port]} {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getITermCount] > 1 &&
+            [regexp {^dout(\d+)} [[$iterm getMTerm] getName] -> port]} {
             lappend read_pins [$macro findITerm clk$port]
         }
     }
