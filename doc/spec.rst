@@ -1526,7 +1526,11 @@ that capture that port's outputs. Those registers are placed beside the output
 pins, just outside the macro's halo, and the leaf buffer sits midway between the
 clock pin and the farthest of them. The clock pin of a port that is only written
 (port 0 of the table and of the matrix) has nothing to capture and joins an
-ordinary register leaf. The divider flop and the 14 lane flops share one leaf at
+ordinary register leaf. On the routed design those two pins still reached
+266 ps of transition at the typical corner, and the leaves of 32 capture
+registers up to 174 ps, so the ECO stage gives each write clock pin a buffer
+beside it and each such capture leaf a second leaf buffer on the same input,
+for the half of the registers farther from the read clock pin. The divider flop and the 14 lane flops share one leaf at
 the east edge, and each lane flop is placed beside its pin. ``dac_clk`` then
 leaves through the buffer after the divider, and the lanes through matched
 output buffers, so that ``dac_clk`` stays within 0.5 ns of its lanes although it
