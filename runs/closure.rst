@@ -74,6 +74,13 @@ the RTL of 1244753, the first run on the frozen outline (3,219.08 by
   rounds, with 2 nets still over the antenna rule.
 - Extracted (the ECO stage's own extraction): setup +0.387 at ss, hold +0.067
   at ff, 230 pins over 0.75 ns at ss (1,525 in run 2).
+- Clock pins at tt (an OpenROAD session on the route database with its own
+  extraction at nom): 130 over 150 ps, against 335 in run 2. The fifo gates
+  and the DAC leaf now pass. What remains is the two SRAM write clock pins,
+  which hang on one register leaf that reaches across to both macros (266 ps),
+  and the four capture leaves of 32 registers (158 to 174 ps). The ECO stage
+  now buffers the write clock pins beside their macros and splits those
+  leaves; the tree stage does not yet build them so.
 
 The 163 diodes among those 230 pins sit on SRAM data inputs. Of the 3,728
 diodes that antenna repair placed on 714 nets, 102 went on one net into

@@ -19,6 +19,15 @@ is sign-off's cell area plus the SRAMs.
      - DRC
      - area (um2)
      - record
+   * - 10fe05c (RTL of 1244753)
+     - routed on the frozen outline with the closure flow, not signed off; 230 pins over 0.75 ns once extracted, 130 clock pins over 150 ps at tt; the ECO's first route stopped on a reset pin (DRT-1231)
+     - +0.387
+     - 0
+     - +0.445 (ff +0.067)
+     - 0
+     - 0
+     - 3,133,776
+     - ``closure.rst``, run 3
    * - 9bfe5ad
      - routed and signed off to a verdict (``SIGNOFF FAIL``: clock slew, slew once extracted, shift hold at ff); shift: setup +9.628, hold -0.033 at ff
      - +0.167
