@@ -10,13 +10,11 @@ loop delay, the fix of C3, and were fixed in the specification and the
 reference model before the RTL was written. Every fix is in the
 specification. A run named test=NAME is a run of the top-level bench, listed
 with what it checks under Verification in the specification. All eleven of its
-runs pass on the RTL. The drift run, which passes since the resampler was
-built, is still listed in ``tb/pending``, and so are its gate-level runs, which
-have not been repeated on netlists with the resampler. The unit
-tests under ``tests/unit`` are each started by their ``run.sh``, and the
-floorplan check runs in CI on the placed database. A row names a test only
-where that test checks the row's case. Checks that need scan stitching, the
-clock tree, routing or sign-off at every corner are marked planned.
+runs pass on the RTL, the drift run among them since the resampler was built.
+The unit tests under ``tests/unit`` are each started by their ``run.sh``, the
+floorplan check runs in CI on the placed database, and ``make signoff`` runs
+the project's scripts on the routed design. A row names a test only where that
+test checks the row's case.
 
 .. list-table::
    :header-rows: 1
@@ -125,8 +123,9 @@ clock tree, routing or sign-off at every corner are marked planned.
        target.
      - ``make check-scan``, a shift through every chain of the stitched
        netlist, including the chain that carries the ADC segment and its two
-       lockup latches. Sign-off timing in ``shift`` at every corner with the
-       skew report after clock tree synthesis is planned.
+       lockup latches. Sign-off timing in ``shift`` at every corner and the
+       clock report's shift skew on the routed design, in ``make signoff``
+       (``runs/closure.rst``).
    * - R8
      - Each macro row took 3,122 um of macros and channels against a 3,140 um
        core. With 0.46 mm2 of cells and 0.1 mm2 of taps the core would be
@@ -136,8 +135,10 @@ clock tree, routing or sign-off at every corner are marked planned.
      - The rows end 40 um from the edge and the pin channels take what the
        outline leaves, at least 100 um. Below 0.455 mm2 of cells and taps the
        matrix moves into the band.
-     - CI floorplan check on the placed database at 46% utilization, holding
-       the utilization and each macro's row, order, margins and spacing
+     - The floorplan stage on the frozen outline (3,219.08 by 2,146.08 um
+       core), and the floorplan check on the placed database in CI and on the
+       routed one in ``make signoff``, holding the utilization to 45% within
+       one point and each macro's row, order, margins and spacing
    * - R9
      - The setup budget of 10.5 ns left out clock-to-output, setup, skew and
        clock OCV, so a 9.5 ns stage would fail by about 1 ns at ss.
@@ -147,7 +148,8 @@ clock tree, routing or sign-off at every corner are marked planned.
      - the placed run in ``runs/placement.rst``, at ss_100C_1v60 with scan
        flops, clock gates, 5% derates and 0.35 ns of uncertainty on ideal
        clocks, with a ``func`` setup WNS of +0.412 ns. Sign-off timing with
-       the clock tree and extracted parasitics at every corner is planned.
+       the clock tree and extracted parasitics at every corner in ``make
+       signoff`` (``runs/routing.rst`` and ``runs/closure.rst``).
    * - R10
      - A real part of a 16-bit product reaches 2^31 and a sum of 509 needs 41
        bits, so 32-bit matrix words overflow or lose the accumulator's
@@ -169,10 +171,12 @@ clock tree, routing or sign-off at every corner are marked planned.
        the Liberty view has no such arc. A capture register clocked 0.6 ns after
        its macro shows 5.8 ns of hold margin and can take precharging data.
      - medium
-     - Each used SRAM clock pin and its output registers share one leaf
-       buffer, and the arrival difference is measured at every corner.
-     - planned, a project script on the routed design at every corner, each
-       capture register clocked no later than its macro
+     - Each used SRAM read clock pin and its output registers share one leaf
+       buffer (two for a leaf of 32 registers after the ECO stage), and the
+       arrival difference is measured at every corner.
+     - the clock report in ``make signoff`` (``scripts/clock_report.tcl``),
+       one session a corner on the routed design, each capture register
+       clocked no later than its macro (``sram_register_after_macro_ns``)
    * - C1
      - An open slot takes a byte every 32 cycles, while a steady 19.39 Mb/s
        stream brings one every 35.4 cycles. A slot needs about 19 bytes in
