@@ -90,6 +90,18 @@ if {$step eq "clear"} {
 if {$step eq "route"} {
     read_db $repaired_db
     read_libraries
+
+    # the antenna repair names each new diode ANTENNA_ and a number that the diodes the repair step removed can
+    # leave taken, and it crashed on such a name (a null instance in RepairAntennas::setDiodeLoc), so the diodes
+    # that stay take names of their own
+    set renamed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ANTENNA_* [$inst getName]]} {
+            $inst rename eco_kept_[$inst getName]
+            incr renamed
+        }
+    }
+    puts "eco route: $renamed diodes of the route stage renamed"
     set report_dir [file join $eco_dir reports]
     file mkdir $report_dir
     set file [open $changed_file]
