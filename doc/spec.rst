@@ -1704,5 +1704,11 @@ The placed run is recorded in ``runs/placement.rst``. At ss_100C_1v60, with
 ideal clocks, scan flops and clock gates in the netlist, 5% derates and
 0.35 ns of setup uncertainty, it meets setup and hold in ``func`` and
 ``shift``. Its worst ``func`` setup path runs from a DAC lane flop to its pin.
-Clock tree synthesis, routing, sign-off at every corner, the IR drop analysis
-and the converter-port report are planned for the next stage.
+
+The routed design is judged by ``make signoff``: the sign-off command with every
+check, the scan shift through every chain of the final database, the
+four-state simulation of the final netlist, the clock report, the
+converter-port report (``doc/converter_ports.rst``), the Liberty read-back
+(``doc/liberty_readback.rst``) and the floorplan check, each of whose own
+checks is shown failing on a damaged copy. The runs are recorded in
+``runs/routing.rst`` and ``runs/closure.rst``.
