@@ -119,3 +119,109 @@ therefore clears the wires around every pin of a net that is routed again, in
 case the kept wires of neighbouring nets block those pins, and when the router
 still stops, it routes every signal net again on the global route's guides in
 a new session.
+
+Run 4: the closure flow on the RTL with the resampler
+=====================================================
+
+``make scan`` at commit 463c402 (the RTL with the fractional-delay resampler,
+52,978 logic cells), then ``make views`` with the tree, route and ECO scripts
+of commit 41992ea, in a clean checkout with an empty build folder, at 8
+threads. The ECO's first runs of that chain stopped on script faults (a
+bracket, the read-pin query) and on the antenna repair's crash on a taken
+diode name (``Signal 11`` in ``RepairAntennas::setDiodeLoc``); each fix is a
+commit of its own, and the ECO's route then ran by hand, with the recipe's
+own steps, on the repaired database that the recipe had written. Sign-off
+then ran at commit 4536b20, whose scripts build the same database.
+
+- Placement and scan: 45% utilization on the stitched database.
+- Tree: 534 leaves, 100 regions, 13 branches, 11 trunks, 1,292 balance pads;
+  the ADC tree 5 leaves and its 8 gates with leaves of their own. With
+  ``scan_mode`` at 1 the mux needed no pad: the ADC registers arrive from
+  3.041 to 3.326 ns against 3.134 to 3.394 ns for the core_clk registers, a
+  spread of 0.353 ns on the global route. After repair setup -0.005, hold
+  +0.087 at ff; shift hold after its own repair +0.319 at ss and +0.100 at
+  ff (placement parasitics).
+- Route: global route without overflow (13.5% of the resources). Setup on its
+  parasitics -0.489 (TNS -12.8), +0.118 after the repair (923 slew repairs,
+  146 buffers, 16 hold buffers). Detailed route 0 violations after three
+  antenna rounds, with one net still over the antenna rule.
+- ECO on the extracted route database (setup +0.309 at ss, hold +0.064 at ff
+  before it): 1,023 diodes taken off 38 SRAM inputs, which got buffers
+  beside their pins; 2 SRAM write clock pins buffered; 4 capture leaves
+  split; 120 instances added and 128 changed. The incremental route stopped
+  on ``u_interpolator.line[225]``'s reset pin (DRT-1231) even with the wires
+  of 12,111 nets cleared, and the route of every net on the guides then ended
+  with 0 violations after two antenna rounds, with no net over the rule.
+- Sign-off: the steps of ``make signoff`` at commit 4536b20, run side by side
+  by a script (``signoff run --record`` at 8 jobs beside the project's
+  scripts), on that build. ``SIGNOFF FAIL``, 27 checks passed, among them
+  ``slack`` (48 of 48), ``equiv`` and ``rtl``, ``bench``, ``gatesim`` (22 of
+  22, the drift run on both netlists included), ``mutants`` (28 of 30, 17 of
+  20), ``coverage`` (98.4% of lines, 97.3% of branches), ``lvs``,
+  ``antenna``, ``routing``, ``ir``, ``power``, ``rebuilt`` and ``goals``.
+
+  ============================== =================================
+  figure                         value
+  ============================== =================================
+  setup slack, func, ss/tt/ff    +0.334 / +1.220 / +1.385
+  hold slack, func, ss/tt/ff     +0.114 / +0.037 / +0.030
+  setup slack, shift, ss/tt/ff   +10.022 / +12.114 / +13.015
+  hold slack, shift, ss/tt/ff    +0.114 / +0.037 / +0.030
+  power (workload, tt)           125.4 mW, 74.1 of it in the SRAMs
+  static IR drop                 0.33% (5.9 mV), limit 3%
+  cell area / macro area         707,032 / 2,357,793 um2
+  utilization                    45.4% of the 3,219 by 2,146 um core
+  die                            7.022 mm2 at 1.494 to 1
+  wire length                    2,998,060 um, 544,830 vias
+  ============================== =================================
+
+  It failed on:
+
+  ::
+
+     fail slew/func/ss_100C_1v60: 13 pins over; worst place20603/A 0.8942 ns (at most 0.75)
+     fail slew/func/tt_025C_1v80: 151.1 ps (at most 150), u_solver.hold[18]$_DFF_PN0_/CLK; 1 of 8631 pins over
+     rule/npc.2 fail 2 of 'npc.2 : min. npc spacing ...' at (1991.42, 1505.37), (2007.52, 1459.43)
+
+  The slew faults are the load of one repair buffer that the ECO added
+  (0.894 ns), four matrix data inputs with fewer than four diodes, which kept
+  no buffer (0.76 to 0.79 ns), and the long feed of the clock mux (0.760 ns):
+  the ECO repairs with no margin on the estimated parasitics of the nets it
+  routes again. The npc.2 faults are two pairs of an a21boi_0 beside an
+  and2_0, which the flow does not pad. At 9bfe5ad 1,525 pins were over
+  the slew limit and 335 clock pins over 150 ps.
+
+- Clock report:
+
+  ========================= ======= ======= ======= ======
+  figure                    ss      tt      ff      target
+  ========================= ======= ======= ======= ======
+  core_clk skew             0.637   0.387   0.266   0.6
+  core_clk insertion        3.479   1.974   1.341   3.5
+  adc_dco insertion         2.761   1.506   0.982   3.0
+  dac_clk to lane           0.191   0.101   0.070   0.5
+  adc_dco to data           0.345   0.207   0.127   0.5
+  SRAM register after macro -0.237  -0.130  -0.084  0.0
+  shift skew                0.637   0.387   0.276   0.6
+  ========================= ======= ======= ======= ======
+
+  The core_clk spread runs from ``u_interleaver.plan_base_next`` at 2.842 ns
+  to the matrix's write clock pin at 3.479 ns, 0.11 ns after the next latest
+  pin, behind the buffer that the ECO gave it. In shift the ADC registers lie
+  inside the core_clk range, so the shift skew equals the func skew (0.685 ns
+  at 9bfe5ad, with the ADC domain 0.22 ns outside it).
+
+- Converter ports at ss (``doc/converter_ports.rst``): DAC lane skew 0.216,
+  setup margin 1.172, hold margin 1.932; ADC lane skew 0.594, setup margin
+  0.696, hold margin 1.506. The Liberty read-back agrees with the routed block
+  within 0.15 ns on every compared port group, and fails on a model with a
+  slower lane (``doc/liberty_readback.rst``).
+- Scan shift through the eight chains (1,078 to 1,081 elements), the
+  four-state simulation of the final netlist and the floorplan check (45.4%,
+  SRAM output nets at most 37 um) pass, and each check's damaged copy fails.
+
+What is next: build the write clock buffers and the split capture leaves in
+the tree stage, where the balance sees them, and the SRAM input buffers before
+the route stage's antenna repair, so that the ECO has little to do; repair in
+the ECO with the same margins as before routing; pad the a21boi_0 and and2_0
+pair as the tie cell is padded.

@@ -19,6 +19,15 @@ is sign-off's cell area plus the SRAMs.
      - DRC
      - area (um2)
      - record
+   * - 4536b20 (RTL of 463c402)
+     - routed on the frozen outline with the ECO in the chain, signed off to a verdict (``SIGNOFF FAIL``, 27 passed: 13 pins over the slew limit, one clock pin at 151 ps, two npc.2 faults; core_clk skew 0.637 ns at ss in the clock report); shift: setup +10.022, hold +0.114 (ff +0.030)
+     - +0.334
+     - 0
+     - +0.114 (ff +0.030)
+     - 0
+     - 2 (npc.2)
+     - 3,064,825
+     - ``closure.rst``, run 4
    * - 10fe05c (RTL of 1244753)
      - routed on the frozen outline with the closure flow, not signed off; 230 pins over 0.75 ns once extracted, 130 clock pins over 150 ps at tt; the ECO's first route stopped on a reset pin (DRT-1231)
      - +0.387

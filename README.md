@@ -10,63 +10,85 @@ is one flat level, `corncrake_exc`, in sky130hd with ten kit SRAMs, and runs on
 
 ![routed design](runs/final.png)
 
-The routed design: interleaver banks 0 to 5 in the west halves of the north and
-south macro rows, the predistorter table and solver matrix in the north-east, the
-two capture memories in the south-east, and the logic in the band between them.
-The placed design is in `runs/place.png`.
+The routed design on its frozen outline: interleaver banks 0 to 5 in the west
+halves of the north and south macro rows, the predistorter table and solver
+matrix in the north-east, the two capture memories in the south-east, and the
+logic in the band between them. The placed design is in `runs/place.png`.
 
 ## Status
 
-The design is routed, and `make signoff` has run to a verdict on it: **SIGNOFF
-FAIL, not signed off**. Timing slack passes in both modes at every corner
-but two small shift-mode misses at ff; DRC, LVS, antennas, routing, IR drop,
-power, equivalence with the synthesized netlist and with the RTL all pass. The
-open items, each with its figure, are in `tb/pending` (the one list that sign-off reads):
-slew over 0.75 ns on 1,525 pins at ss once extracted, the clock-pin slew limit
-at tt on 335 pins, the shift-mode skew at ss, the shift-mode hold and removal
-misses at ff, and the drift run of the bench. The verdict is FAIL rather than
-OPEN because the rows for `slack`, `clocks` and `electrical` were written after
-that run had read the list; `signoff run --only slack,clocks,electrical` on the
-same database then reported all three OPEN, every failing item listed. The ECO stage that repairs slew (`make eco`) is
-written, but its detailed route stops on a pin without an access point
-(DRT-1231), so the final database is the route stage's. The runs are recorded
-in `runs/routing.rst`.
+**Not signed off.** The routed design on the frozen outline (core 3,219.08 by
+2,146.08 um, die 3,239.32 by 2,167.84 um) went through every step of `make
+signoff` at commit 4536b20, and the sign-off command's verdict is **SIGNOFF
+FAIL**: 27 checks passed, among them `slack` (48 of 48 items), `equiv`, `rtl`, `bench`, `gatesim` (22 of 22), `mutants`, `coverage`, `lvs`, `antenna`, `routing`, `ir`, `power`, `constrained`, `crossings` and `goals`, and `drc`, `clocks` and `electrical` failed. What failed is listed in
+`tb/pending` with its figure and cause; the rows were written after the run
+had read the list, which was empty:
 
-**RTL freeze**: the RTL is frozen at commit 1244753, the last commit that
-changed `rtl/`; these runs called for no RTL change. A later RTL change needs a
-reason from a report, a review or a failing test.
+- `electrical`: 13 pins over the 0.75 ns slew limit at ss, worst 0.894 ns on
+  the load of one ECO repair buffer, and four data inputs of the solver matrix
+  at 0.76 to 0.79 ns. The ECO repairs slew without a margin on estimated
+  parasitics.
+- `clocks`: one clock pin at 151.1 ps against 150 ps at tt.
+- `drc`: two npc.2 faults, each where an a21boi_0 abuts an and2_0 beside a
+  clock gate.
+- The project's clock report: core_clk skew 0.637 ns at ss against 0.6 (0.387
+  at tt, 0.266 at ff), the same figure in shift. The ECO's buffer on the
+  matrix's write clock pin puts that pin 0.11 ns after the latest register,
+  and the route of every net after the ECO left the interleaver's planning
+  registers earliest at 2.842 ns.
+
+Setup and hold pass in both modes at every corner, with the 0.35 ns
+uncertainty and 5% OCV, though hold at ff keeps only 0.030 ns; so do equivalence with the synthesized netlist and
+with the RTL, the bench on the RTL and on both netlists (eleven runs each, the
+drift run among them), LVS, antennas, routing, IR drop and power. The
+project's scan shift, four-state simulation, converter-port report, Liberty
+read-back and floorplan check pass. The runs are recorded in
+`runs/closure.rst` (run 4) and `runs/runs.rst`.
+
+**RTL freeze**: the RTL changed once after its freeze at 1244753, for the
+fractional loop-delay estimate and the feedback resampler (the drift run
+failed by 0.3 dB); the review of that change is rows D1 to D5 of
+`doc/design_review.rst`. The RTL is frozen again at 463c402.
 
 | target (specification) | measured | run |
 |---|---|---|
-| throughput, at most 8 core cycles a symbol | 8.0000 | `make signoff`, commit 9bfe5ad (bench) |
-| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run | `make signoff`, commit 9bfe5ad (bench) |
-| setup after routing, func, ss / tt / ff | +0.167 / +1.206 / +1.306 ns | `make signoff`, commit 9bfe5ad (OpenRCX, one session a corner) |
-| hold after routing, func, ss / tt / ff | +0.294 / +0.137 / +0.060 ns | `make signoff`, commit 9bfe5ad |
-| setup and hold after routing, shift | setup +9.628 ns at ss; hold +0.000 ns at ss, **missed** at ff: -0.033 ns (4 endpoints), removal -0.007 ns (2 endpoints) | `make signoff`, commit 9bfe5ad |
-| core_clk skew at most 0.6 ns, ss / tt / ff | 0.463 / 0.288 / 0.195 ns | clock report in `make signoff`, commit 9bfe5ad |
-| the same in shift, the ADC domain included | **missed** at ss: 0.685 ns (0.470 tt, 0.371 ff) | clock report in `make signoff`, commit 9bfe5ad |
-| core_clk insertion at most 3.5 ns, ss / tt / ff | 3.388 / 1.971 / 1.339 ns | clock report in `make signoff`, commit 9bfe5ad |
-| adc_dco insertion at most 3.0 ns, ss | 2.339 ns | clock report in `make signoff`, commit 9bfe5ad |
-| dac_clk to any DAC lane at the pins at most 0.5 ns, ss | 0.346 ns; lane skew 0.301 ns, setup margin 0.964 ns, hold margin 2.075 ns | clock report in `make signoff`, commit 9bfe5ad |
-| adc_dco to data at the capture flops at most 0.5 ns, ss | 0.345 ns; lane skew 0.545 ns, setup margin 0.768 ns, hold margin 1.560 ns | clock report in `make signoff`, commit 9bfe5ad |
-| each SRAM output register clocked no later than its macro | 0.238 ns before it at worst (ss) | clock report in `make signoff`, commit 9bfe5ad |
-| clock-pin slew at most 150 ps at tt | **missed**: 354 ps at worst, 335 of 8,513 pins | `make signoff`, commit 9bfe5ad (clocks) |
-| slew at most 0.75 ns, capacitance within Liberty | **missed**: 1,525 pins over at ss (worst 2.07 ns on an SRAM data input), one pin over its capacitance | `make signoff`, commit 9bfe5ad (electrical) |
-| static IR drop at most 3%, fed at the met5 strap ends, 5 mW per SRAM | 0.33% (6.0 mV) | `make signoff`, commit 9bfe5ad (ir) |
-| power on the workload, tt | 125.4 mW, 74.1 mW of it in the SRAMs (estimate: typical-only SRAM Liberty) | `make signoff`, commit 9bfe5ad (power) |
-| DRC, LVS, antennas, routing | 0 DRC violations, LVS passes, no antenna violation, 0 router violations | `make signoff`, commit 9bfe5ad |
-| final netlist equal to the synthesized one and to the RTL | proved (equiv, rtl) | `make signoff`, commit 9bfe5ad |
-| full scan, eight chains, shift on the final netlist | eight chains of 1,063 or 1,064 flops, shift passes | `scripts/scan_shift.sh` in `make signoff`, commit 9bfe5ad |
-| no control output unknown after reset, four-state, final netlist | passes | `make four-state` in `make signoff`, commit 9bfe5ad |
-| utilization 45% | 46.5% of a 3,171 by 2,113 um core | `make signoff`, commit 9bfe5ad (placement) |
-| closed-loop adaptation with a drifting ADC phase | RTL with the fractional-delay resampler: the residual falls 4.9 dB against 4 dB; both netlists not rerun (3.7 dB without the resampler, RTL and both netlists, commit 9bfe5ad) | test=adaptation +adc_ppm=43 on the bench of `tests/run_bench.sh`, commit 4c1312a |
-| coverage, 90% of lines and of branches | 98.5% of lines, 97.4% of branches on the ten passing runs | `make coverage`, commit c8be9e7 |
-| mutants, 85% of 30 and 70% of 20 in control logic | 28 of 30, 17 of 20 | `make mutants` on the ten passing runs, commit 8582ec9 |
+| throughput, at most 8 core cycles a symbol | 8.0000 | `make signoff`, commit 4536b20 (bench) |
+| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run | `make signoff`, commit 4536b20 (bench) |
+| setup after routing, func, ss / tt / ff | +0.334 / +1.220 / +1.385 ns | `make signoff`, commit 4536b20 (OpenRCX, one session a corner) |
+| hold after routing, func, ss / tt / ff | +0.114 / +0.037 / +0.030 ns | `make signoff`, commit 4536b20 |
+| setup and hold after routing, shift, ss / tt / ff | setup +10.022 / +12.114 / +13.015 ns; hold +0.114 / +0.037 / +0.030 ns (-0.033 ns at ff at 9bfe5ad) | `make signoff`, commit 4536b20 |
+| core_clk skew at most 0.6 ns, ss / tt / ff | **missed** at ss: 0.637 / 0.387 / 0.266 ns | clock report in `make signoff`, commit 4536b20 |
+| the same in shift, the ADC domain included | **missed** at ss: 0.637 / 0.387 / 0.276 ns (the ADC domain now within the core_clk range) | clock report in `make signoff`, commit 4536b20 |
+| core_clk insertion at most 3.5 ns, ss / tt / ff | 3.479 / 1.974 / 1.341 ns | clock report in `make signoff`, commit 4536b20 |
+| adc_dco insertion at most 3.0 ns, ss | 2.761 ns | clock report in `make signoff`, commit 4536b20 |
+| dac_clk to any DAC lane at the pins at most 0.5 ns, ss | 0.191 ns | clock and converter-port reports in `make signoff`, commit 4536b20 |
+| DAC lanes valid 4.0 ns before and 3.5 ns after each dac_clk edge, ss | lane skew 0.216 ns, setup margin 1.172 ns, hold margin 1.932 ns | `doc/converter_ports.rst`, commit 4536b20 |
+| adc_dco to data at the capture flops at most 0.5 ns, ss | 0.345 ns | clock and converter-port reports in `make signoff`, commit 4536b20 |
+| ADC lanes valid 2.0 ns either side of each adc_dco edge, ss | lane skew 0.594 ns, setup margin 0.696 ns, hold margin 1.506 ns | `doc/converter_ports.rst`, commit 4536b20 |
+| each SRAM output register clocked no later than its macro | 0.237 ns before it at worst (ss) | clock report in `make signoff`, commit 4536b20 |
+| clock-pin slew at most 150 ps at tt | **missed**: 151.1 ps on one of 8,631 pins (335 pins up to 354 ps at 9bfe5ad) | `make signoff`, commit 4536b20 (clocks) |
+| slew at most 0.75 ns, capacitance within Liberty | **missed**: 13 pins over at ss, worst 0.894 ns (1,525 pins up to 2.07 ns at 9bfe5ad); capacitance passes | `make signoff`, commit 4536b20 (electrical) |
+| static IR drop at most 3%, fed at the met5 strap ends, 5 mW per SRAM | 0.33% (5.9 mV) | `make signoff`, commit 4536b20 (ir) |
+| power on the workload, tt | 125.4 mW, 74.1 mW of it in the SRAMs (estimate: typical-only SRAM Liberty) | `make signoff`, commit 4536b20 (power) |
+| DRC, LVS, antennas, routing | **missed**: 2 DRC faults (npc.2 where an a21boi_0 abuts an and2_0); LVS passes, no antenna violation, 0 router violations | `make signoff`, commit 4536b20 |
+| final netlist equal to the synthesized one and to the RTL | proved (equiv, rtl) | `make signoff`, commit 4536b20 |
+| full scan, eight chains, shift on the final netlist | eight chains of 1,078 to 1,081 elements, shift passes | `scripts/scan_shift.sh` in `make signoff`, commit 4536b20 |
+| no control output unknown after reset, four-state, final netlist | passes | `make four-state` in `make signoff`, commit 4536b20 |
+| outline 1.5 to 1 at 45% utilization (frozen: die 6.95 to 7.09 mm2, aspect 1.49 to 1.51) | die 7.022 mm2 at 1.494 to 1; 45.4% of the core (cells 702,297, taps 72,916, macros 2,357,793 um2) | floorplan check and `goals` in `make signoff`, commit 4536b20 |
+| closed-loop adaptation with a drifting ADC phase, residual down 4 dB | 4.9 dB on the RTL; passes on both netlists | bench and gatesim in `make signoff`, commit 4536b20 |
+| coverage, 90% of lines and of branches | 98.4% of lines, 97.3% of branches on all eleven runs | `make signoff`, commit 4536b20 (coverage) |
+| mutants, 85% of 30 and 70% of 20 in control logic | 28 of 30, 17 of 20 | `make signoff`, commit 4536b20 (mutants) |
 
-Logic cells after synthesis: 53,082 at `FIR_TAPS` 6 (the plan estimated 35,000;
-`runs/synthesis.rst`). With the fractional-delay resampler `make synth` gives
-52,978 (commit 4c1312a), and the same run gives 52,916 on the RTL before it. Figures of the SRAMs' timing rest on their typical-only
-Liberty and are estimates.
+Logic cells after synthesis: 52,978 at `FIR_TAPS` 6 with the resampler (the
+plan estimated 35,000; `runs/synthesis.rst`). Figures of the SRAMs' timing rest
+on their typical-only Liberty and are estimates. `doc/integration.rst` gives
+the outline, pins, power, clocks, resets, port budgets and scan for chip
+integration, and `views/` holds the LEF and the ss and ff Liberty models.
+
+The steps of that `make signoff` ran side by side from a script rather than in
+the target's order, on a build whose flow stages make had already brought up
+to date from the same scripts; `make signoff` from a clean checkout of the
+commit has not been run.
 
 ## Building and testing
 
