@@ -191,6 +191,10 @@ then ran at commit 4536b20, whose scripts build the same database.
   and2_0, which the flow does not pad. At 9bfe5ad 1,525 pins were over
   the slew limit and 335 clock pins over 150 ps.
 
+  With the rows for these written to ``tb/pending``, ``signoff run --only
+  electrical,clocks`` on the same database reported both ``OPEN``; ``drc``
+  was not run again.
+
 - Clock report:
 
   ========================= ======= ======= ======= ======

@@ -22,7 +22,9 @@ logic in the band between them. The placed design is in `runs/place.png`.
 signoff` at commit 4536b20, and the sign-off command's verdict is **SIGNOFF
 FAIL**: 27 checks passed, among them `slack` (48 of 48 items), `equiv`, `rtl`, `bench`, `gatesim` (22 of 22), `mutants`, `coverage`, `lvs`, `antenna`, `routing`, `ir`, `power`, `constrained`, `crossings` and `goals`, and `drc`, `clocks` and `electrical` failed. What failed is listed in
 `tb/pending` with its figure and cause; the rows were written after the run
-had read the list, which was empty:
+had read the list, which was empty. `signoff run --only electrical,clocks` on
+the same database then reported both OPEN against the list; `drc` was not run
+again.
 
 - `electrical`: 13 pins over the 0.75 ns slew limit at ss, worst 0.894 ns on
   the load of one ECO repair buffer, and four data inputs of the solver matrix
