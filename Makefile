@@ -31,7 +31,7 @@ define fingerprint
 endef
 
 .PHONY: all kit synth floorplan pdn global place scan cts route final gds views reports bench mutants coverage early \
-	check-floorplan check-scan four-state eco clock-report port-report liberty-readback handoff-views signoff ci clean FORCE
+	check-floorplan check-scan four-state eco clock-report port-report liberty-readback handoff-views npc-pairs signoff ci clean FORCE
 all: reports
 
 kit: $(KIT_DIR)/kit.sha
@@ -261,6 +261,16 @@ check-floorplan: $(BLOCK_BUILD)/scan/$(DESIGN).odb
 	grep -q "FAIL keepouts" $(BLOCK_BUILD)/scan/check_faults.log
 	grep -q "FAIL utilization" $(BLOCK_BUILD)/scan/check_faults.log
 
+# the cells kept clear of their neighbours against every abutting pair of the kit's cells that breaks npc.2, then
+# the tie cell alone, which must fail on the pair that run 4 showed
+npc-pairs: scripts/npc_pairs.py $(BLOCK_DIR)/setup.tcl
+	@mkdir -p $(BUILD)
+	$(PYTHON_EXE) scripts/npc_pairs.py $(BLOCK_DIR)/setup.tcl
+	$(PYTHON_EXE) scripts/npc_pairs.py $(BLOCK_DIR)/setup.tcl sky130_fd_sc_hd__conb_1 > $(BUILD)/npc_pairs_fault.log 2>&1 \
+		&& { echo "the npc check passed the tie cell alone"; exit 1; } || true
+	grep "^FAIL" $(BUILD)/npc_pairs_fault.log
+	grep -q "sky130_fd_sc_hd__a21boi_0 (N) beside sky130_fd_sc_hd__and2_0 (N)" $(BUILD)/npc_pairs_fault.log
+
 # sign-off of the routed design: every check of the sign-off command, then the project's own scripts on the final
 # database and netlist (scan shift, four-state simulation, clock report, converter-port report on sign-off's own
 # extraction, liberty read-back, utilization); every step runs, and any failure fails the whole
@@ -275,6 +285,7 @@ signoff: kit gds views $(BLOCK_BUILD)/final/$(DESIGN).chains $(BLOCK_BUILD)/fina
 	@status=0; \
 	signoff run $(CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	scripts/scan_shift.sh $(BLOCK_BUILD)/final/$(DESIGN).odb | tee $(BLOCK_BUILD)/final/check_scan.log || status=1; \
+	$(MAKE) npc-pairs || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) port-report PORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \

@@ -9,7 +9,7 @@ read_corner_libraries
 read_db [stage_file $previous_stage]
 read_constraints func
 set_dont_use $dont_use
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 set block [ord::get_db_block]
 set clock_gate_family [regsub {_[0-9]+$} $clock_gate_cell _]
@@ -17,9 +17,9 @@ set clock_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set clock_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set wire_capacitance [expr {[est::wire_clk_capacitance [sta::cmd_scene]] * 1e6}]
 
-# loads in pF for each driver; a leaf's 0.10 pF keeps the registers' clock slew within 150 ps at the typical
-# corner
-set leaf_load 0.10
+# loads in pF for each driver; a leaf's 0.10 pF left one register at 151 ps of clock slew at the typical corner
+# once routed (run 4, against 150 ps), so leaves take 0.09 pF for a margin
+set leaf_load 0.09
 set region_load 0.2
 set branch_load 0.3
 set trunk_load 0.3
@@ -287,17 +287,9 @@ proc move_output_path {net x y} {
 }
 set moved_outputs 0
 foreach macro [block_macros] {
-    set box [$macro getBBox]
-    set gap [dbu [expr {$macro_halo + 3}]]
     foreach iterm [$macro getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || ![regexp {^dout\d+} [[$iterm getMTerm] getName]]} continue
-        lassign [location $iterm] x y
-        set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
-            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
-            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
-            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
-        lassign [lindex [lsort -integer -index 0 $edges] 0] distance target_x target_y
-        move_output_path [$iterm getNet] $target_x $target_y
+        move_output_path [$iterm getNet] {*}[beside_macro $macro $iterm]
         incr moved_outputs
     }
 }
@@ -305,61 +297,66 @@ puts "SRAM outputs: $moved_outputs output paths moved beside their pins"
 
 # SRAM leaves: the clock pin of each port that is read, with the registers that capture that port's outputs; the
 # leaf buffer sits midway between the clock pin and the capture register farthest from it, so that the wire
-# reaches the pin about as late as that register and the pad check below makes the pin the last; a port that is
-# only written has nothing to capture, and its clock pin joins the register leaves, since on the same leaf the
-# table's write clock pin across its macro had taken the leaf to 260 ps of slew at the typical corner
-set sram_write_pins {}
+# reaches the pin about as late as that register and the pad check below makes the pin the last; where a port's
+# outputs go to more than half a leaf of registers (32 on the 10fe05c route, 158 to 174 ps of clock slew at the
+# typical corner), the half farther from the clock pin gets a leaf of its own; a port that is only written has
+# nothing to capture, and its clock pin gets a leaf of its own beside the macro, since on a register leaf the
+# table's write clock pin across its macro had taken that leaf to 266 ps of slew at the typical corner
+set sram_capture_limit 16
+set sram_write_leaves 0
+set sram_far_leaves 0
 foreach clock_pin $srams {
     set macro [$clock_pin getInst]
     if {[info exists sram_leaf([$macro getName])]} continue
     set sram_leaf([$macro getName]) 1
     set captures {}
     set read_pins {}
-    set farthest ""
     foreach iterm [$macro getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || ![regexp {^dout(\d+)} [[$iterm getMTerm] getName] -> port]} continue
         set read_pin [$macro findITerm clk$port]
         set loads [loads_through_buffers [$iterm getNet]]
         if {![llength $loads]} continue
         lappend read_pins $read_pin
-        lassign [location $read_pin] port_x port_y
         foreach load $loads {
             set capture [[$load getInst] findITerm CLK]
             if {$capture eq "NULL" || [$capture getNet] ne $core_net} {
                 fail "[$macro getName] output reaches [[$load getInst] getName], which is not a core_clk register"
             }
             lappend captures $capture
-            lassign [location $capture] x y
-            set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-            if {$farthest eq "" || $distance > [lindex $farthest 0]} {
-                set farthest [list $distance $capture $read_pin]
-            }
         }
     }
     set read_pins [lsort -unique $read_pins]
     set captures [lsort -unique $captures]
+    set name clock_leaf_[string map {. _} [regsub {\.[^.]*$} [$macro getName] ""]]
     foreach iterm [$macro getITerms] {
         if {[$iterm getNet] eq $core_net && $iterm ni $read_pins} {
-            lappend sram_write_pins $iterm
+            lappend level1 [add_clock_buffer ${name}_write_[incr sram_write_leaves] $core_net [list $iterm] [beside_macro $macro $iterm]]
         }
     }
     if {![llength $captures]} continue
-    lassign [location [lindex $farthest 1]] far_x far_y
-    lassign [location [lindex $farthest 2]] pin_x pin_y
-    set position [list [expr {($far_x + $pin_x) / 2}] [expr {($far_y + $pin_y) / 2}]]
-    set name clock_leaf_[string map {. _} [regsub {\.[^.]*$} [$macro getName] ""]]
-    set loads [concat $read_pins $captures]
-    set leaf [add_clock_buffer $name $core_net $loads $position]
-    if {[load_estimate $loads $position] > 2 * $leaf_load} {
-        lappend joins(1) $leaf
-    } else {
-        lappend level1 $leaf
+    if {[llength $read_pins] != 1} {
+        fail "[$macro getName] is read on [llength $read_pins] ports, and its leaf is built for one"
     }
+    lassign [location [lindex $read_pins 0]] pin_x pin_y
+    set by_distance [lsort -integer -index 0 [lmap capture $captures { lassign [location $capture] x y; list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $capture }]]
+    set near [lmap pair $by_distance { lindex $pair 1 }]
+    if {[llength $captures] > $sram_capture_limit} {
+        set half [expr {[llength $captures] / 2}]
+        set far [lrange $near $half end]
+        set near [lrange $near 0 $half-1]
+        set leaf [add_clock_buffer ${name}_far $core_net $far [centroid $far]]
+        lappend [expr {[load_estimate $far] > 2 * $leaf_load ? "joins(1)" : "level1"}] $leaf
+        incr sram_far_leaves
+    }
+    lassign [location [lindex $near end]] far_x far_y
+    set position [list [expr {($far_x + $pin_x) / 2}] [expr {($far_y + $pin_y) / 2}]]
+    set loads [concat $read_pins $near]
+    set leaf [add_clock_buffer $name $core_net $loads $position]
+    lappend [expr {[load_estimate $loads $position] > 2 * $leaf_load ? "joins(1)" : "level1"}] $leaf
     set registers [lmap iterm $registers { expr {$iterm in $captures ? [continue] : $iterm} }]
-    puts "$name: [llength $read_pins] read clock pins, [llength $captures] capture registers"
+    puts "$name: [llength $read_pins] read clock pin, [llength $captures] capture registers, [expr {[llength $captures] > $sram_capture_limit ? 2 : 1}] leaves"
 }
-lappend registers {*}$sram_write_pins
-puts "SRAM write clock pins on register leaves: [llength $sram_write_pins]"
+puts "SRAM leaves: $sram_write_leaves write clock pins on leaves of their own, $sram_far_leaves capture leaves split"
 
 # a clock gate with a light load drives its registers and stands in for a leaf; others drive leaves of their own,
 # and regions too where the leaves are too many, and stand in for a node a level higher, up to a branch; returns

@@ -126,7 +126,7 @@ if {$step eq "route"} {
     } else {
         puts "eco route: the repair changed nothing, so nothing is routed"
     }
-    set_placement_padding -masters $tie_cell -left 0 -right 0
+    set_placement_padding -masters $padded_cells -left 0 -right 0
     filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
     global_connect
     check_placement
@@ -188,22 +188,10 @@ proc add_eco_buffer {name master loads x y} {
     return $buffer
 }
 
-# the point just outside a macro's halo nearest to one of its pins
-proc beside_macro {macro iterm} {
-    global macro_halo
-    set box [$macro getBBox]
-    set gap [dbu [expr {$macro_halo + 3}]]
-    lassign [$iterm getAvgXY] found x y
-    set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
-        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
-        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
-        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
-    return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
-}
-
-# SRAM inputs that the antenna repair loaded with diodes: the kit's SRAM pins carry a small gate area, so a long
-# net into one gathered up to 102 diodes and 1.05 ns of slew at ss; the diodes go, and a buffer beside the pin,
-# just outside the macro's halo, takes the long wire, so that only a short stub reaches the macro
+# SRAM inputs that the antenna repair still loaded with diodes, though the route stage buffers those on long nets:
+# the kit's SRAM pins carry a small gate area, so a long net into one gathered up to 102 diodes and 1.05 ns of
+# slew at ss on an earlier route; the diodes go, and a buffer beside the pin, just outside the macro's halo, takes
+# the long wire, so that only a short stub reaches the macro
 set sram_diode_limit 4
 set input_buffer [[ord::get_db] findMaster $port_buffer]
 set buffered_inputs 0
@@ -217,68 +205,16 @@ foreach macro [block_macros] {
             odb::dbInst_destroy $diode
         }
         incr removed_diodes [llength $diodes]
-        add_eco_buffer sram_input_[incr buffered_inputs] $input_buffer [list $iterm] {*}[beside_macro $macro $iterm]
+        add_eco_buffer eco_sram_input_[incr buffered_inputs] $input_buffer [list $iterm] {*}[beside_macro $macro $iterm]
     }
 }
 puts "eco: $removed_diodes diodes taken off $buffered_inputs SRAM inputs, each now driven by a buffer beside its pin"
 
-# clock pins over 150 ps at the typical corner on the 10fe05c route: the write clock pins of the table and the
-# matrix, which hang on a register leaf and reach across to the macro (266 ps), and the SRAM capture leaves of
-# 32 registers (158 to 174 ps); each write clock pin gets a buffer beside it, and each capture leaf of more than
-# 16 registers a second leaf buffer on the same input, for the half of the registers farther from the clock pin
-set clock_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set write_pin_buffers 0
-set split_leaves 0
-foreach macro [block_macros] {
-    set leaf_name clock_leaf_[string map {. _} [regsub {\.[^.]*$} [$macro getName] ""]]
-    set leaf [$block findInst $leaf_name]
-    if {$leaf eq "NULL"} {
-        fail "no capture leaf $leaf_name for [$macro getName]"
-    }
-
-    # a port is read where its outputs are used; the clock pins of the other ports are only written
-    set read_pins {}
-    foreach iterm [$macro getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getITermCount] > 1 &&
-            [regexp {^dout(\d+)} [[$iterm getMTerm] getName] -> port]} {
-            lappend read_pins [$macro findITerm clk$port]
-        }
-    }
-    set read_pins [lsort -unique $read_pins]
-    foreach iterm [$macro getITerms] {
-        if {![regexp {^clk\d$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
-        if {$iterm ni $read_pins} {
-            add_eco_buffer clock_sram_write_[incr write_pin_buffers] $clock_buffer [list $iterm] {*}[beside_macro $macro $iterm]
-        }
-    }
-
-    # the registers on the capture leaf, which reaches the read clock pin through its pads
-    set leaf_net [[$leaf findITerm X] getNet]
-    set registers [lmap load [$leaf_net getITerms] { expr {[$load isInputSignal] && [[$load getInst] findITerm CLK] ne "NULL" && ![[[$load getInst] getMaster] isBlock] ? $load : [continue]} }]
-    if {[llength $registers] <= 16 || [llength $read_pins] != 1} continue
-    lassign [[lindex $read_pins 0] getAvgXY] found pin_x pin_y
-    set by_distance [lsort -integer -index 0 [lmap load $registers { lassign [$load getAvgXY] found x y; list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $load }]]
-    set far [lmap pair [lrange $by_distance [expr {[llength $by_distance] / 2}] end] { lindex $pair 1 }]
-    set x 0
-    set y 0
-    foreach load $far {
-        lassign [$load getAvgXY] found load_x load_y
-        incr x $load_x
-        incr y $load_y
-    }
-    set second [add_eco_buffer ${leaf_name}_far $clock_buffer $far [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
-    # the second leaf takes its input from the first leaf's input, not from the first leaf's output
-    set leaf_input_net [[$leaf findITerm A] getNet]
-    [$second findITerm A] disconnect
-    [$second findITerm A] connect $leaf_input_net
-    incr split_leaves
-}
-puts "eco: $write_pin_buffers SRAM write clock pins buffered beside their macro, $split_leaves capture leaves split"
 # flops, latches and clock gates keep their cells, since none may be chosen: a resized flop's reset pin had no
 # access point for the router (DRT-1231) on run 1's ECO, and a second route in the same session after that error
 # did not converge; their outputs are buffered instead where they drive too far
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__df* */sky130_fd_sc_hd__edf* */sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__sedf* */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__dlclkp* */sky130_fd_sc_hd__sdlclkp*}]
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $eco_hold_margin
 # cells that the repair left alone are locked while the new and resized ones are legalized, so that routed pins
@@ -292,7 +228,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -11,7 +11,7 @@ unset_case_analysis [get_ports scan_mode]
 buffer_ports -inputs -buffer_cell $port_buffer
 
 # tie cells beside some cells break npc.2
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 global_placement -timing_driven -density $placement_density
 save_stage global

@@ -32,10 +32,11 @@ report_corners "global route"
 # repair on the global route's parasitics, whose long wires placement estimates missed; the margins cover the
 # difference to the extracted wires, and the changed nets are routed again incrementally
 global_route -start_incremental
+puts "SRAM inputs: [buffer_sram_inputs $sram_input_span $port_buffer sram_input_] pins on nets over $sram_input_span um buffered beside their macro"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -54,9 +55,9 @@ global_connect
 # routing is followed by rounds of repair on the routed wires
 detailed_route_with_antennas $report_dir
 
-# fill cells carry only their rails, so they go in after routing and may stand beside a tie cell; no decap goes
+# fill cells carry only their rails, so they go in after routing and may stand beside a padded cell; no decap goes
 # in, since its poly would meet the tie cells' nitride cut and the static drop limit does not call for it
-set_placement_padding -masters $tie_cell -left 0 -right 0
+set_placement_padding -masters $padded_cells -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement

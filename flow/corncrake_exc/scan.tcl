@@ -177,7 +177,7 @@ foreach name $scan_inputs {
 estimate_parasitics -placement
 repair_design
 
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 global_connect
 check_placement -verbose

@@ -81,6 +81,9 @@ set scan_chains 8
 
 # placement
 set placement_density 0.6
+# cells kept one site clear of their neighbours, because beside some cells their nitride poly cut leaves a gap
+# under the 0.27 um that npc.2 asks for; flow/lib/npc_pairs.py finds them in the kit's layouts and checks this list
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # repair margins, for slew and capacitance in percent of their limits and for setup and hold in ns; they cover the
 # difference between the estimates of placement or global routing and the extracted wires
@@ -89,3 +92,7 @@ set cap_margin 20
 set setup_margin 0.1
 set hold_margin 0.1
 set eco_hold_margin 0.05
+# SRAM inputs on nets longer than this get a buffer beside their pin before the antenna repair
+set sram_input_span 100
+set eco_slew_margin 10
+set eco_cap_margin 10

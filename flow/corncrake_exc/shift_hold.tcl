@@ -24,7 +24,7 @@ proc report_hold {label} {
 report_hold "after the tree"
 
 repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

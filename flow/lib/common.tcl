@@ -76,6 +76,22 @@ proc find_macro {path} {
     return [lindex $found 0]
 }
 
+# the point just outside a macro's halo nearest to one of its pins, in database units
+proc beside_macro {macro iterm} {
+    global macro_halo
+    set box [$macro getBBox]
+    set gap [dbu [expr {$macro_halo + 3}]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        fail "[$macro getName]/[[$iterm getMTerm] getName] has no pin shape"
+    }
+    set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+    return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
+
 proc microns {dbu} {
     return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

@@ -67,3 +67,50 @@ proc report_corners {label} {
     tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
     puts "$label: [regexp -all -line {\(VIOLATED\)} $text] slew and capacitance violations"
 }
+
+# a buffer beside each SRAM data, address or control input whose net spans more than the given length, just
+# outside the macro's halo, so that the long wire ends on the buffer and only a short stub reaches the macro; the
+# kit's SRAM pins carry a small gate area, and the antenna repair had loaded such nets with up to 102 diodes, which
+# took their slew at ss over the limit; returns how many pins were buffered
+proc buffer_sram_inputs {span master_name prefix} {
+    global tie_cell
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set count 0
+    foreach macro [block_macros] {
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $tie_cell} continue
+            set xs {}
+            set ys {}
+            foreach pin [$net getITerms] {
+                lassign [$pin getAvgXY] found x y
+                if {$found} {
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                foreach bpin [$bterm getBPins] {
+                    set box [$bpin getBBox]
+                    lappend xs [$box xMin]
+                    lappend ys [$box yMin]
+                }
+            }
+            if {[microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]] <= $span} continue
+            set name $prefix[incr count]
+            set buffer [odb::dbInst_create $block $master $name]
+            lassign [beside_macro $macro $iterm] x y
+            $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $buffer setPlacementStatus PLACED
+            set stub [odb::dbNet_create $block ${name}_net]
+            $iterm disconnect
+            $iterm connect $stub
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $stub
+        }
+    }
+    return $count
+}
