@@ -580,8 +580,11 @@ foreach pin [sta::all_registers -clock_pins] {
 # pads in front of every early driver of a clock's registers, in three passes because a pad's delay depends on
 # what it drives and a pad cannot be taken back: the first stops short of the target, the others round to it
 proc pad_drivers {clock quantile} {
-    global pad_delay pad_master pad_count
-    set arrivals [driver_arrivals $clock]
+    global pad_delay pad_master pad_count divider_inverter
+    # the dac divider's clock inverter takes no pads, since dac_clk and the lanes pass the same cells but for it;
+    # its registers move with the dac leaf's pads (two pads on it put the divider's lockup latch 0.4 ns after every
+    # other register in a trial of f86a054)
+    set arrivals [dict remove [driver_arrivals $clock] $divider_inverter]
     set sorted [lsort -real [dict values $arrivals]]
     set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
     for {set pass 0} {$pass < 3} {incr pass} {
@@ -593,7 +596,7 @@ proc pad_drivers {clock quantile} {
             }
         }
         update_parasitics
-        set arrivals [driver_arrivals $clock]
+        set arrivals [dict remove [driver_arrivals $clock] $divider_inverter]
         set sorted [lsort -real [dict values $arrivals]]
         puts [format "balance %s pass %d: %d pads, register drivers from %.3f to %.3f ns against %.3f ns" $clock $pass $pad_count [lindex $sorted 0] [lindex $sorted end] $target]
     }

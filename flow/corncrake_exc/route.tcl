@@ -14,6 +14,11 @@ set_thread_count $threads
 set report_dir [file join $build_dir route reports]
 file mkdir $report_dir
 
+# SRAM inputs on long nets get a buffer beside their pin, before the antenna repair can load them with diodes
+set_placement_padding -masters $padded_cells -left 1 -right 1
+puts "SRAM inputs: [buffer_sram_inputs $sram_input_span $port_buffer sram_input_] pins on nets over $sram_input_span um buffered beside their macro"
+detailed_placement
+
 # global routing
 setup_global_routing
 set congestion_report [file join $report_dir congestion.rpt]
@@ -32,11 +37,9 @@ report_corners "global route"
 # repair on the global route's parasitics, whose long wires placement estimates missed; the margins cover the
 # difference to the extracted wires, and the changed nets are routed again incrementally
 global_route -start_incremental
-puts "SRAM inputs: [buffer_sram_inputs $sram_input_span $port_buffer sram_input_] pins on nets over $sram_input_span um buffered beside their macro"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -71,7 +71,8 @@ proc report_corners {label} {
 # a buffer beside each SRAM data, address or control input whose net spans more than the given length, just
 # outside the macro's halo, so that the long wire ends on the buffer and only a short stub reaches the macro; the
 # kit's SRAM pins carry a small gate area, and the antenna repair had loaded such nets with up to 102 diodes, which
-# took their slew at ss over the limit; returns how many pins were buffered
+# took their slew at ss over the limit; the buffers are database edits, so this comes before any parasitics are
+# estimated (after, the repair stopped on EST-0104); returns how many pins were buffered
 proc buffer_sram_inputs {span master_name prefix} {
     global tie_cell
     set block [ord::get_db_block]
