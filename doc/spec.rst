@@ -1500,7 +1500,7 @@ below its limit, and the ``core_clk`` trunks and root are clkinv_16 pairs.
      - load
      - placed at
    * - leaf
-     - 0.10 pF
+     - 0.09 pF
      - the centroid of its registers
    * - region
      - 0.2 pF
@@ -1515,8 +1515,9 @@ below its limit, and the ``core_clk`` trunks and root are clkinv_16 pairs.
      - one trunk pair
      - the ``core_clk`` pin
 
-A leaf's 0.10 pF keeps the clock pins' transition below 150 ps at the typical
-corner. A clock gate with at most 0.04 pF of load drives its registers directly
+A leaf's load keeps the clock pins' transition below 150 ps at the typical
+corner; at 0.10 pF one pin of run 4 came to 151 ps once routed, so leaves take
+0.09 pF. A clock gate with at most 0.04 pF of load drives its registers directly
 and stands in for a leaf. A heavier gate drives leaves of its own, and regions
 where those are many, on the ``adc_dco`` tree as on ``core_clk``. The fifo's eight
 write gates drive 24 registers each and therefore have leaves.
@@ -1524,13 +1525,14 @@ write gates drive 24 registers each and therefore have leaves.
 The clock pin of each SRAM port that is read shares one leaf with the registers
 that capture that port's outputs. Those registers are placed beside the output
 pins, just outside the macro's halo, and the leaf buffer sits midway between the
-clock pin and the farthest of them. The clock pin of a port that is only written
-(port 0 of the table and of the matrix) has nothing to capture and joins an
-ordinary register leaf. On the routed design those two pins still reached
-266 ps of transition at the typical corner, and the leaves of 32 capture
-registers up to 174 ps, so the ECO stage gives each write clock pin a buffer
-beside it and each such capture leaf a second leaf buffer on the same input,
-for the half of the registers farther from the read clock pin. The divider flop and the 14 lane flops share one leaf at
+clock pin and the farthest of them. Where a port's outputs go to more than 16
+registers (the table, the matrix and both capture memories, 32 each), the half
+farther from the clock pin gets a leaf of its own at its centroid, since leaves
+of 32 reached 174 ps of transition once routed. The clock pin of a port that is
+only written (port 0 of the table and of the matrix) has nothing to capture and
+gets a leaf of its own beside the macro, just outside its halo; on an ordinary
+register leaf those pins reached 266 ps. These leaves are built with the tree
+and balanced with it. The divider flop and the 14 lane flops share one leaf at
 the east edge, and each lane flop is placed beside its pin. ``dac_clk`` then
 leaves through the buffer after the divider, and the lanes through matched
 output buffers, so that ``dac_clk`` stays within 0.5 ns of its lanes although it
@@ -1539,7 +1541,9 @@ passes the divider.
 The trees are balanced on the parasitics of a global route with the route
 stage's settings, since placement estimates left 0.5 ns more spread at the slow
 corner once routed. Every driver of registers that is early against the latest
-gets a chain of clkbuf_2 pads at its input. SRAM clock pins that are early
+gets a chain of clkbuf_2 pads at its input, except the divider's clock inverter,
+which would move ``dac_clk`` against its lanes; its two registers follow the DAC
+leaf. SRAM clock pins that are early
 against the mean get pads of their own, one at a time, and a read clock pin that
 is not the last of its leaf gets one more, so that no capture register is clocked
 after its macro.
@@ -1554,6 +1558,35 @@ that samples the other domain directly gets one pad on its data, so that the
 crossings keep a hold margin in ``shift``. Clock gates are sky130_fd_sc_hd__sdlclkp
 cells behind ``exc_clock_gate``, whose test enable is ``scan_en``.
 
+
+Routing and repair
+==================
+
+Slew, capacitance, setup and hold are repaired at both corners at placement,
+after the tree and again on the parasitics of the global route, with margins of
+20% of the slew and capacitance limits, 0.1 ns of setup and 0.1 ns of hold that
+cover the difference to the extracted wires; the changed nets are routed again
+incrementally before detailed routing.
+
+The SRAMs' input pins carry a small gate area, so a long net into one needs many
+antenna diodes, and run 4 had 1,023 on 38 such pins, which took their slew at
+ss over 0.75 ns. Before the global route, every SRAM data, address and control
+input on a net spanning more than 100 um therefore gets a buffer beside its pin,
+just outside the macro's halo, so that only a short stub reaches the macro.
+Antennas are repaired on the global route and then in rounds on the routed wires.
+
+The kit's tie cell and and2_0 leave a gap in the nitride poly cut under the
+0.27 um of rule npc.2 beside some cells; both are kept one site clear of their
+neighbours at every legalization. ``make npc-pairs`` places every pair of the
+kit's cells side by side in both mirror states and fails where a pair that breaks
+the rule holds neither cell.
+
+The ECO stage reads the routed database with its extracted parasitics at both
+corners, repairs slew and capacitance with a 10% margin and hold with 0.05 ns,
+and routes what it changed. Where the router stops on a pin without an access
+point (DRT-1231, seen on reset pins of flops that the ECO left alone), every
+signal wire goes and the whole design is routed again on the guides of the
+global route.
 
 Verification
 ============

@@ -23,6 +23,7 @@ set leaf_load 0.09
 set region_load 0.2
 set branch_load 0.3
 set trunk_load 0.3
+set root_load 0.45
 set gate_load 0.04
 set gate_buffer_load 0.03
 
@@ -502,11 +503,21 @@ set trunk_count 0
 foreach group [split_by_load $branches $trunk_load [list $trunk_x $band_y]] {
     lappend trunks [add_clock_buffer clock_trunk_[incr trunk_count] $core_net $group [list $trunk_x $band_y] $clock_inverter]
 }
-add_clock_buffer clock_root $core_net $trunks [list $port_x [expr {[$core yMin] + [dbu 5]}]] $clock_inverter
-add_clock_buffer clock_mux_feed $core_net [list $mux_core_input] [list $port_x [expr {[$core yMin] + [dbu 5]}]] $clock_inverter
-add_clock_buffer clock_mux_feed_end [$mux_core_input getNet] [list $mux_core_input] [location $mux_core_input] \
-    [[ord::get_db] findMaster $adc_inverter]
-puts "core_clk tree: $leaf_count leaves, $region_count regions, $branch_count branches, $trunk_count trunks"
+# one root drove 14 trunks over the 1,000 um from the pin to the band and left 0.96 ns of slew at their inputs
+# at ss once routed (f86a054), so the trunks share out among roots side by side at the pin, each with its own wire
+set root_y [expr {[$core yMin] + [dbu 5]}]
+set root_count 0
+foreach group [split_by_load $trunks $root_load [list $port_x $root_y]] {
+    add_clock_buffer clock_root_[incr root_count] $core_net $group [list $port_x $root_y] $clock_inverter
+}
+# the mux feed crosses from the pin to the east edge, and its far end reached 0.82 ns of slew at ss (f86a054), so a
+# buffer halfway splits the wire
+add_clock_buffer clock_mux_feed $core_net [list $mux_core_input] [list $port_x $root_y] $clock_inverter
+set feed_end [add_clock_buffer clock_mux_feed_end [$mux_core_input getNet] [list $mux_core_input] [location $mux_core_input] \
+    [[ord::get_db] findMaster $adc_inverter]]
+lassign [location $feed_end] feed_x feed_y
+add_clock_buffer clock_mux_feed_middle [$feed_end getNet] [list $feed_end] [list [expr {($port_x + $feed_x) / 2}] [expr {($root_y + $feed_y) / 2}]]
+puts "core_clk tree: $leaf_count leaves, $region_count regions, $branch_count branches, $trunk_count trunks, $root_count roots"
 
 global_connect
 detailed_placement
@@ -578,7 +589,8 @@ foreach pin [sta::all_registers -clock_pins] {
     }
 }
 # pads in front of every early driver of a clock's registers, in three passes because a pad's delay depends on
-# what it drives and a pad cannot be taken back: the first stops short of the target, the others round to it
+# what it drives and a pad cannot be taken back; every pass stops short of the target, since the latest driver
+# sets the insertion delay and pads rounded to the target had put drivers 0.08 ns after it (f86a054)
 proc pad_drivers {clock quantile} {
     global pad_delay pad_master pad_count divider_inverter
     # the dac divider's clock inverter takes no pads, since dac_clk and the lanes pass the same cells but for it;
@@ -589,7 +601,7 @@ proc pad_drivers {clock quantile} {
     set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
     for {set pass 0} {$pass < 3} {incr pass} {
         dict for {driver arrival} $arrivals {
-            set count [expr {int(($target - $arrival) / $pad_delay + ($pass ? 0.5 : 0.0))}]
+            set count [expr {int(($target - $arrival) / $pad_delay)}]
             for {set i 0} {$i < $count} {incr i} {
                 set input [clock_input $driver]
                 add_clock_buffer clock_pad_[incr pad_count] [$input getNet] [list $input] [location $input] $pad_master
