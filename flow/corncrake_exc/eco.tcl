@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] ../lib/common.tcl]
 source [file join [file dirname [info script]] ../lib/routing.tcl]
+source [file join [file dirname [info script]] ../lib/clock_query.tcl]
 
 # the routed database's last electrical and timing misses, mended on its extracted parasitics, in sessions of
 # their own (ECO_STEP): each corner extracted (extract, with ECO_RC max or min), the repair at both corners with an
@@ -48,13 +49,14 @@ proc neighbours {insts distance} {
     return [dict values $found]
 }
 
-# the wires of every signal net of the given instances go; returns how many
+# the wires of every signal net of the given instances go, clock nets' stay, since the clock balance below is
+# measured on them; returns how many
 proc clear_wires {insts} {
     set cleared 0
     foreach inst $insts {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
                 incr cleared
             }
@@ -71,15 +73,27 @@ if {$step eq "extract"} {
 
 # the router stopped on a pin of an instance that the repair left alone, with its net's wire in place; clearing
 # the wires within 10 um of the first such pin only moved the stop to two other untouched flops, so every signal
-# net's wire goes and the router draws the whole design again on the guides of the global route
+# net's wire goes and the router draws the whole design again on the guides of the global route; clock nets keep
+# their wires, on which the clock balance was measured, except a net with a blocked pin
 if {$step eq "clear"} {
     read_db $repaired_db
     set block [ord::get_db_block]
     set cleared 0
+    set blocked_nets {}
+    foreach pin [split [string trim [read [open $blocked_file]]] "\n"] {
+        set inst [$block findInst [regsub {/[^/]*$} $pin ""]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [regsub {^.*/} $pin ""]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            fail "blocked pin $pin is not in the database"
+        }
+        lappend blocked_nets [$iterm getNet]
+    }
     foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
+        if {[$net getSigType] ni {POWER GROUND CLOCK} || $net in $blocked_nets} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
         }
     }
     puts "eco clear: wires of $cleared nets cleared, after the router stopped on [string trim [read [open $blocked_file]]]"
@@ -168,6 +182,22 @@ remove_fillers
 setup_global_routing
 global_route -start_incremental
 
+proc is_clock_buffer {inst} {
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+
+# the clock input of a buffer, inverter or clock gate
+proc clock_input {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    fail "no clock input on [$inst getName]"
+}
+
 # a buffer of the given cell at a point, taking the given loads off their net onto a net of its own
 set eco_touched_nets {}
 proc add_eco_buffer {name master loads x y} {
@@ -187,6 +217,99 @@ proc add_eco_buffer {name master loads x y} {
     [$buffer findITerm X] connect $net
     return $buffer
 }
+
+# clock balance on the extracted wires: the tree stage balances on a global route, and once routed the spread had
+# grown from 0.19 to 0.90 ns at ss and the latest register to 3.865 ns (f86a054), so each driver of core_clk sinks
+# whose latest sink is after the insertion goal loses pads in front of it, and each whose earliest sink is before
+# the skew goal allows gets pads; the sinks and the latency are those of the clock report (scripts/clock_report.tcl):
+# every register and SRAM clock pin but the dac divider's, midway between early and late, at ss; pads in front of
+# an SRAM clock pin itself stay, since they keep the pin after its capture registers
+set clock_query_scene slow
+set pad_master [[ord::get_db] findMaster $eco_pad_cell]
+set divider_pins {}
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} continue
+    foreach source [get_property $clock sources] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $source]]
+        while {$inst ne "NULL" && [is_clock_buffer $inst]} {
+            set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+        }
+        if {$inst ne "NULL"} {
+            lappend divider_pins [$inst getName]/CLK
+        }
+    }
+}
+set groups {}
+foreach pin [sta::all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {$name in $divider_pins} continue
+    set latency [clock_latency $name core_clk]
+    if {![llength $latency]} continue
+    set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    set value [lindex $latency 0]
+    if {[dict exists $groups $driver]} {
+        lassign [dict get $groups $driver] low high
+        dict set groups $driver [list [expr {min($low, $value)}] [expr {max($high, $value)}]]
+    } else {
+        dict set groups $driver [list $value $value]
+    }
+}
+set latest [tcl::mathfunc::max {*}[lmap {driver range} $groups { lindex $range 1 }]]
+set earliest [tcl::mathfunc::min {*}[lmap {driver range} $groups { lindex $range 0 }]]
+set high_goal [expr {min($latest, $eco_insertion_goal)}]
+set low_goal [expr {$high_goal - $eco_skew_goal}]
+puts [format "eco clock: core_clk sinks from %.3f to %.3f ns at ss, goal %.3f to %.3f ns" $earliest $latest $low_goal $high_goal]
+
+# the pad in front of an instance's clock input, if one drives that input alone
+proc pad_before {inst} {
+    set input [clock_input $inst]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set pad [$driver getInst]
+    if {![string match clock_pad_* [$pad getName]] || [[$input getNet] getITermCount] != 2} {
+        return ""
+    }
+    return $pad
+}
+set pads_removed 0
+set pads_added 0
+set short_of_goal {}
+dict for {driver range} $groups {
+    lassign $range low high
+    if {[[$driver getMaster] isBlock] || [string match clock_pad_* [$driver getName]] &&
+        [llength [lmap iterm [[[$driver getFirstOutput] getNet] getITerms] { expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]} }]]} {
+        continue
+    }
+    if {$high > $high_goal} {
+        set count [expr {int(ceil(($high - $high_goal) / $eco_pad_delay))}]
+        for {set i 0} {$i < $count} {incr i} {
+            set pad [pad_before $driver]
+            if {$pad eq ""} {
+                lappend short_of_goal [format "%s %.3f ns" [$driver getName] $high]
+                break
+            }
+            set upstream [[$pad findITerm A] getNet]
+            set input [clock_input $driver]
+            set padded_net [$input getNet]
+            $input disconnect
+            $input connect $upstream
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $padded_net
+            lappend eco_touched_nets $upstream
+            incr pads_removed
+        }
+    } elseif {$low < $low_goal} {
+        set count [expr {min(int(ceil(($low_goal - $low) / $eco_pad_delay)), int(($high_goal - $high) / $eco_pad_delay))}]
+        for {set i 0} {$i < $count} {incr i} {
+            set input [clock_input $driver]
+            lassign [$input getAvgXY] found x y
+            add_eco_buffer eco_clock_pad_[incr pads_added] $pad_master [list $input] $x $y
+        }
+    }
+}
+puts "eco clock: $pads_removed pads removed, $pads_added added; no pad left to remove before: [join $short_of_goal {, }]"
 
 # SRAM inputs that the antenna repair still loaded with diodes, though the route stage buffers those on long nets:
 # the kit's SRAM pins carry a small gate area, so a long net into one gathered up to 102 diodes and 1.05 ns of
