@@ -510,13 +510,13 @@ set root_count 0
 foreach group [split_by_load $trunks $root_load [list $port_x $root_y]] {
     add_clock_buffer clock_root_[incr root_count] $core_net $group [list $port_x $root_y] $clock_inverter
 }
-# the mux feed crosses from the pin to the east edge, and its far end reached 0.82 ns of slew at ss (f86a054), so a
-# buffer halfway splits the wire
+# the mux feed crosses from the pin towards the east edge, and with its far inverter at the mux (clkinv_4) that
+# inverter's input reached 0.82 ns of slew at ss (f86a054); the far inverter is a clkinv_16 halfway along, which
+# splits the wire without a stage more (a buffer there put the adc registers 0.5 ns later in shift)
 add_clock_buffer clock_mux_feed $core_net [list $mux_core_input] [list $port_x $root_y] $clock_inverter
-set feed_end [add_clock_buffer clock_mux_feed_end [$mux_core_input getNet] [list $mux_core_input] [location $mux_core_input] \
-    [[ord::get_db] findMaster $adc_inverter]]
-lassign [location $feed_end] feed_x feed_y
-add_clock_buffer clock_mux_feed_middle [$feed_end getNet] [list $feed_end] [list [expr {($port_x + $feed_x) / 2}] [expr {($root_y + $feed_y) / 2}]]
+lassign [location $mux_core_input] mux_x mux_y
+add_clock_buffer clock_mux_feed_end [$mux_core_input getNet] [list $mux_core_input] \
+    [list [expr {($port_x + $mux_x) / 2}] [expr {($root_y + $mux_y) / 2}]] $clock_inverter
 puts "core_clk tree: $leaf_count leaves, $region_count regions, $branch_count branches, $trunk_count trunks, $root_count roots"
 
 global_connect
