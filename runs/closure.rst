@@ -229,3 +229,76 @@ the tree stage, where the balance sees them, and the SRAM input buffers before
 the route stage's antenna repair, so that the ECO has little to do; repair in
 the ECO with the same margins as before routing; pad the a21boi_0 and and2_0
 pair as the tie cell is padded.
+
+Changes after run 4
+===================
+
+Commits f86a054 and a644963 moved the ECO's clock and SRAM edits to their
+stages:
+
+- The tree stage gives each SRAM write clock pin a leaf of its own beside its
+  macro and splits the capture leaves of 32 registers, so that the balance sees
+  them; leaves take 0.09 pF for a clock-slew margin. The dac divider's clock
+  inverter takes no balance pads: a trial of the tree stage on run 4's scan
+  database had padded it twice, which put its lockup latch 0.4 ns after every
+  other register.
+- The route stage buffers every SRAM input on a net that spans more than
+  100 um beside its pin, before the global route (buffers made after the
+  global route's parasitics stopped the repair on EST-0104).
+- and2_0 is kept a site clear of its neighbours like the tie cell.
+  ``make npc-pairs`` places every pair of the kit's cells side by side in
+  both mirror states: 170 ordered pairs leave a nitride poly cut gap under
+  0.27 um, every one with and2_0 or conb_1 on one side, among them the
+  a21boi_0 beside and2_0 of run 4. The check fails on the tie cell alone.
+- The ECO repairs slew and capacitance with a 10% margin.
+
+Run 5: routed with those changes, commit a644963
+================================================
+
+``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of
+f86a054 with an empty build folder; the clone moved to a644963 before the
+tree stage, so every stage from the tree on ran at a644963.
+
+- Tree: 568 leaves, 109 regions, 15 branches, 14 trunks on one root; 1,717
+  balance pads, register drivers from 3.365 to 3.551 ns on the global route
+  against a target of 3.474 ns; shift spread 0.388 ns with one mux pad.
+- Route: 160 SRAM inputs buffered beside their macros; global route without
+  overflow; setup on its parasitics -0.680, +0.080 after the repair (774
+  resized, 125 buffers, 27 hold buffers); 2,069 diodes in all antenna rounds;
+  detailed route 0 violations after three rounds, no net over the rule.
+- On the route database extracted (the ECO's own SPEF), setup +0.262 at ss
+  and hold +0.062 at ff, and at ss:
+
+  ============================================ ======= =====================
+  pins over the limit                          count   worst
+  ============================================ ======= =====================
+  ``clock_trunk_*/A`` (one root, 14 trunks)    14      0.96 ns
+  ``clock_mux_feed_end/A``                     1       0.82 ns
+  antenna diodes on repaired nets              143     0.86 ns
+  other pins                                   72      0.86 ns
+  SRAM address pins over the flow's 0.2 ns     73      0.36 ns
+  ============================================ ======= =====================
+
+  ``report_clock_latency`` gave core_clk from 2.968 to 3.865 ns (late, rise),
+  where the balance had read 3.365 to 3.551 ns on the global route. The
+  latest register, ``u_status_output.entry[1][47]``, sits behind a clock gate
+  and five balance pads on a trunk whose input slew was 0.96 ns. By the clock
+  report's measure (midway between early and late) the sinks ran from 3.125
+  to 3.681 ns: skew 0.556 ns, and insertion over its 3.5 ns.
+
+Causes and changes for the next run (eb69f0b, 8247c01, 97c8073):
+
+- Roots side by side at the pin, each driving at most 0.45 pF of trunks and
+  wire (four on this tree), in place of one root for all trunks.
+- The mux feed's far inverter is a clkinv_16 halfway along the wire; a
+  buffer there instead had put the ADC registers 0.5 ns after the core_clk
+  registers in shift on the global route.
+- Balance pads stop short of the target in every pass; rounded to it, they
+  had put drivers 0.08 ns after the latest.
+- The ECO balances core_clk on the extracted wires by the clock report's
+  measure: pads come off drivers whose latest sink is after 3.40 ns, and go
+  before those whose earliest sink is more than 0.45 ns before that; on run
+  5's route database it takes off 150 pads. When the ECO's incremental route
+  stops on DRT-1231, the route of every signal net again keeps the clock
+  nets' wires, on which the balance was measured.
+

@@ -273,6 +273,21 @@ proc pad_before {inst} {
     }
     return $pad
 }
+# a pad goes, and what it drove takes the net in front of it
+proc remove_pad {pad} {
+    global eco_touched_nets
+    set upstream [[$pad findITerm A] getNet]
+    set padded_net [[$pad findITerm X] getNet]
+    foreach iterm [$padded_net getITerms] {
+        if {[$iterm getInst] ne $pad} {
+            $iterm disconnect
+            $iterm connect $upstream
+        }
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $padded_net
+    lappend eco_touched_nets $upstream
+}
 set pads_removed 0
 set pads_added 0
 set short_of_goal {}
@@ -290,14 +305,7 @@ dict for {driver range} $groups {
                 lappend short_of_goal [format "%s %.3f ns" [$driver getName] $high]
                 break
             }
-            set upstream [[$pad findITerm A] getNet]
-            set input [clock_input $driver]
-            set padded_net [$input getNet]
-            $input disconnect
-            $input connect $upstream
-            odb::dbInst_destroy $pad
-            odb::dbNet_destroy $padded_net
-            lappend eco_touched_nets $upstream
+            remove_pad $pad
             incr pads_removed
         }
     } elseif {$low < $low_goal} {
@@ -310,6 +318,43 @@ dict for {driver range} $groups {
     }
 }
 puts "eco clock: $pads_removed pads removed, $pads_added added; no pad left to remove before: [join $short_of_goal {, }]"
+
+# shift: the adc registers take core_clk through the clock mux, whose core_clk input the tree stage padded until
+# they were centred on the core_clk registers on the global route; the pads between the feed's far inverter and
+# the mux are set again on the extracted wires, so that the adc registers stay centred on the balanced range
+set adc_pins [lmap pin [sta::all_registers -clock_pins] { expr {[llength [clock_latency [get_full_name $pin] adc_dco]] ? [get_full_name $pin] : [continue]} }]
+set_case_analysis 1 [get_ports scan_mode]
+set adc_latencies [lmap name $adc_pins { lindex [clock_latency $name core_clk] 0 }]
+set_case_analysis 0 [get_ports scan_mode]
+if {![llength $adc_pins] || "" in $adc_latencies} {
+    fail "the adc registers have no core_clk latency with scan_mode at 1"
+}
+set mux_pads {}
+set feed_end [$block findInst clock_mux_feed_end]
+if {$feed_end eq "NULL"} {
+    fail "no clock_mux_feed_end"
+}
+set mux_input [lindex [lmap iterm [[[$feed_end getFirstOutput] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+while {[string match clock_pad_* [[$mux_input getInst] getName]]} {
+    lappend mux_pads [$mux_input getInst]
+    set mux_input [lindex [lmap iterm [[[[$mux_input getInst] getFirstOutput] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+}
+set core_middle [expr {(max($earliest, $low_goal) + $high_goal) / 2}]
+set adc_middle [expr {([tcl::mathfunc::min {*}$adc_latencies] + [tcl::mathfunc::max {*}$adc_latencies]) / 2}]
+set mux_change [expr {round(($core_middle - $adc_middle) / $eco_pad_delay)}]
+if {$mux_change < 0} {
+    set mux_change [expr {max($mux_change, -[llength $mux_pads])}]
+    foreach pad [lrange $mux_pads 0 [expr {-$mux_change - 1}]] {
+        remove_pad $pad
+    }
+} else {
+    for {set i 0} {$i < $mux_change} {incr i} {
+        lassign [$mux_input getAvgXY] found x y
+        add_eco_buffer eco_mux_pad_[expr {$i + 1}] $pad_master [list $mux_input] $x $y
+    }
+}
+puts [format "eco clock: in shift the adc registers from %.3f to %.3f ns against the core_clk middle %.3f ns; the mux had %d pads, changed by %d" \
+    [tcl::mathfunc::min {*}$adc_latencies] [tcl::mathfunc::max {*}$adc_latencies] $core_middle [llength $mux_pads] $mux_change]
 
 # SRAM inputs that the antenna repair still loaded with diodes, though the route stage buffers those on long nets:
 # the kit's SRAM pins carry a small gate area, so a long net into one gathered up to 102 diodes and 1.05 ns of
@@ -357,6 +402,10 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+# the global route takes up the nets whose pins changed before any wire goes, since a net whose wire is destroyed
+# counts as changed, and with 22,509 such nets the incremental global route ran single-threaded for over 40
+# minutes on run 5; the nets that only lose their wires keep the guides of the route stage
+global_route -end_incremental
 
 # the wires of every net that touches a new, moved or resized instance go, so that the router draws them again;
 # so do those of the instances beside them, since a pin next to a moved cell can lose its access point
@@ -391,7 +440,6 @@ foreach inst [neighbours $changed 3] {
 }
 set destroyed [clear_wires [neighbours [dict values $reconnected] 3]]
 puts "eco: $added instances added, [llength $changed] changed, wires of $destroyed nets redrawn"
-global_route -end_incremental
 global_connect
 
 set file [open $changed_file w]
