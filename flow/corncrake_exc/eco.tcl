@@ -223,7 +223,8 @@ proc add_eco_buffer {name master loads x y} {
 # whose latest sink is after the insertion goal loses pads in front of it, and each whose earliest sink is before
 # the skew goal allows gets pads; the sinks and the latency are those of the clock report (scripts/clock_report.tcl):
 # every register and SRAM clock pin but the dac divider's, midway between early and late, at ss; pads in front of
-# an SRAM clock pin itself stay, since they keep the pin after its capture registers
+# an SRAM clock pin itself stay, since they keep the pin after its capture registers, and pads added there only
+# move the macro further after them
 set clock_query_scene slow
 set pad_master [[ord::get_db] findMaster $eco_pad_cell]
 set divider_pins {}
@@ -239,6 +240,8 @@ foreach clock [all_clocks] {
         }
     }
 }
+# the divider's clock inverter also clocks a lockup latch, but a pad on it would move dac_clk against its lanes
+set divider_drivers [lmap name $divider_pins { [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput] getInst }]
 set groups {}
 foreach pin [sta::all_registers -clock_pins] {
     set name [get_full_name $pin]
@@ -293,11 +296,14 @@ set pads_added 0
 set short_of_goal {}
 dict for {driver range} $groups {
     lassign $range low high
-    if {[[$driver getMaster] isBlock] || [string match clock_pad_* [$driver getName]] &&
-        [llength [lmap iterm [[[$driver getFirstOutput] getNet] getITerms] { expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]} }]]} {
-        continue
-    }
+    if {[[$driver getMaster] isBlock] || $driver in $divider_drivers} continue
+    set at_macro [expr {[string match clock_pad_* [$driver getName]] &&
+        [llength [lmap iterm [[[$driver getFirstOutput] getNet] getITerms] { expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]} }]]}]
     if {$high > $high_goal} {
+        if {$at_macro} {
+            lappend short_of_goal [format "%s %.3f ns" [$driver getName] $high]
+            continue
+        }
         set count [expr {int(ceil(($high - $high_goal) / $eco_pad_delay))}]
         for {set i 0} {$i < $count} {incr i} {
             set pad [pad_before $driver]
