@@ -16,65 +16,18 @@ set blocked_file [file join $eco_dir blocked_pins.txt]
 set changed_file [file join $eco_dir changed.txt]
 set step [expr {[info exists env(ECO_STEP)] ? $env(ECO_STEP) : "repair"}]
 
-# the instances within a distance of the given ones, those included
-proc neighbours {insts distance} {
-    set block [ord::get_db_block]
-    set reach [dbu $distance]
-    set found {}
-    foreach inst $insts {
-        set box [$inst getBBox]
-        dict set boxes [$inst getName] [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-    set bucket [dbu 20]
-    set buckets {}
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        dict lappend buckets [list [expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]] $inst
-    }
-    dict for {name window} $boxes {
-        lassign $window x0 y0 x1 y1
-        for {set bx [expr {$x0 / $bucket - 1}]} {$bx <= $x1 / $bucket} {incr bx} {
-            for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket} {incr by} {
-                if {![dict exists $buckets [list $bx $by]]} continue
-                foreach other [dict get $buckets [list $bx $by]] {
-                    set other_box [$other getBBox]
-                    if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
-                        dict set found [$other getName] $other
-                    }
-                }
-            }
-        }
-    }
-    return [dict values $found]
-}
-
-# the wires of every signal net of the given instances go, clock nets' stay, since the clock balance below is
-# measured on them; returns how many
-proc clear_wires {insts} {
-    set cleared 0
-    foreach inst $insts {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
-    }
-    return $cleared
-}
-
 if {$step eq "extract"} {
     read_db [stage_file $previous_stage]
     extract_corner $env(ECO_RC) [file join $eco_dir $env(ECO_RC).spef]
     exit
 }
 
-# the router stopped on a pin of an instance that the repair left alone, with its net's wire in place; clearing
-# the wires within 10 um of the first such pin only moved the stop to two other untouched flops, so every signal
-# net's wire goes and the router draws the whole design again on the guides of the global route; clock nets keep
-# their wires, on which the clock balance was measured, except a net with a blocked pin
+# the router stopped on a pin of an instance that the repair left alone, with its neighbours, its net and that
+# net's wire unchanged (DRT-1231, on a flop's reset pin in every ECO so far); clearing the wires around such pins,
+# ending the incremental global route before any wire went, and clearing only the changed nets each left the stop
+# in place, so every signal net's wire goes and the router draws the whole design again on the guides of the
+# global route; clock nets keep their wires, on which the clock balance was measured, except a net with a blocked
+# pin
 if {$step eq "clear"} {
     read_db $repaired_db
     set block [ord::get_db_block]
@@ -413,9 +366,8 @@ check_placement -verbose
 # minutes on run 5; the nets that only lose their wires keep the guides of the route stage
 global_route -end_incremental
 
-# the wires of every net that touches a new, moved or resized instance go, so that the router draws them again;
-# so do those of the instances beside them, since a pin next to a moved cell can lose its access point
-# (DRT-1231) on a net that nothing else touched
+# the wires of the nets whose connections changed, and of every net of a new, moved or resized instance, go, so
+# that the router draws them again; the other nets keep theirs
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -424,28 +376,31 @@ foreach inst [$block getInsts] {
     }
 }
 set added [llength [lmap inst $changed { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]]
-# every pin on a net that loses its wire is routed to again, and the router found no access point on the reset pin
-# of untouched flops whose neighbours kept their wires, so the wires around every such pin go as well
-set reconnected {}
-foreach net [lsort -unique $eco_touched_nets] {
-    foreach pin [$net getITerms] {
-        dict set reconnected [[$pin getInst] getName] [$pin getInst]
+set redrawn {}
+foreach net $eco_touched_nets {
+    dict set redrawn $net 1
+}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set redrawn $net 1
+        }
     }
+}
+foreach net [dict keys $redrawn] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-foreach inst [neighbours $changed 3] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        foreach pin [$net getITerms] {
-            dict set reconnected [[$pin getInst] getName] [$pin getInst]
-        }
+# the incremental global route had already taken the wires of the nets that it routed again
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        incr unrouted
     }
 }
-set destroyed [clear_wires [neighbours [dict values $reconnected] 3]]
-puts "eco: $added instances added, [llength $changed] changed, wires of $destroyed nets redrawn"
+puts "eco: $added instances added, [llength $changed] changed, $unrouted nets to route"
 global_connect
 
 set file [open $changed_file w]

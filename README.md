@@ -113,15 +113,16 @@ stitched database and the floorplan check, which is also shown failing on a dama
 | `make early` | sign-off's constraint and tap checks on the placed database |
 | `make check-floorplan` | utilization (45% within one point), macro rows and orientation, keep-outs, pin sides, layers and scan chains, and a damaged copy, which must fail |
 | `make check-scan` | a shift through every chain of the stitched netlist, and through a cut and a bypassed chain, which must fail |
-| `make cts` | the clock trees built by query on the stitched database and balanced on a global route, SRAM output registers moved beside their macros, design and timing repair at ss and ff with margins, then hold repaired in shift in a session of its own |
-| `make route` | global route (failing on overflow), slew, capacitance, setup and hold repaired on its parasitics with an incremental route, antenna repair, detailed route with rounds of antenna repair, and fill |
-| `make eco` | each corner extracted in a session of its own, then slew, capacitance and timing repaired on the routed database with an incremental route, and the detailed route in a session of its own; where the router stops on a pin without access point, every signal net is routed again on the guides |
+| `make cts` | the clock trees built by query on the stitched database (roots side by side at the pin, SRAM write clock pins and split capture leaves on leaves of their own) and balanced on a global route, SRAM output registers moved beside their macros, design and timing repair at ss and ff with margins, then hold repaired in shift in a session of its own |
+| `make route` | SRAM inputs on long nets buffered beside their macros, global route (failing on overflow), slew, capacitance, setup and hold repaired on its parasitics with an incremental route, antenna repair, detailed route with rounds of antenna repair, and fill |
+| `make eco` | each corner extracted in a session of its own, then core_clk balanced again on the extracted wires (in func and, through the clock mux, in shift), slew, capacitance and timing repaired with margins and an incremental global route, and the detailed route in a session of its own; where the router stops on a pin without access point, every signal net is routed again on the guides, the clock nets keeping their wires |
+| `make npc-pairs` | every abutting pair of the kit's cells checked for the npc.2 gap against the cells the flow pads, and the tie cell alone, which must fail |
 | `make final`, `gds`, `views` | the final database (from the ECO stage) with every supply pin checked, the GDS streamed from it, and the hand-off views (LEF, netlist, SDC by mode, Liberty and SPEF at ss and ff, one corner a session) |
 | `make handoff-views` | copies the LEF and the two Liberty models into `views/`, where sign-off's `rebuilt` check compares them with each new build |
 | `make clock-report` | clock skew, insertion, dac_clk to lane and adc_dco to data at each corner on the final database, one session a corner and mode, and a copy with the weakest buffer on a DAC lane, which must fail on that lane |
 | `make port-report` | lane skew and window margins of both converter ports at each corner and edge, written to `doc/converter_ports.rst`, and a copy with a lane disconnected, which must fail |
 | `make liberty-readback` | the ss and ff Liberty models timed as a black box against the port constraints and compared with the routed block (`doc/liberty_readback.rst`), and a model with a slower lane, which must fail |
-| `make signoff` | rebuilds every result, then `signoff run signoff/corncrake_exc.toml` (all checks), the scan shift on the final database, the four-state simulation of the final netlist, the clock report, the converter-port report, the Liberty read-back and the floorplan check (utilization, macros, keep-outs, pins, layers, SRAM output nets, chains), with the SRAM output check shown failing on a moved register; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds every result, then `signoff run signoff/corncrake_exc.toml` (all checks), the scan shift on the final database, the four-state simulation of the final netlist, the clock report, the converter-port report, the Liberty read-back, the npc.2 pair check and the floorplan check (utilization, macros, keep-outs, pins, layers, SRAM output nets, chains), with the SRAM output check shown failing on a moved register; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `tests/run_bench.sh [RUN ...]` | the bench runs locally with Verilator |
 | `tests/unit/*/run.sh` | unit tests against the Python model in `model/` |
 
@@ -131,8 +132,9 @@ count) and `BUILD` (default `build/`) can be set on the command line.
 ## Tools
 
 `signoff` (the project's sign-off command), OpenROAD, Yosys with read_slang,
-Verilator, Icarus Verilog, Python 3, ImageMagick for the small picture, and xvfb
-for the layout picture (`.ci/run` installs it). The PDK is sky130A with
+Verilator, Icarus Verilog, Python 3, a Python with the klayout module
+(`PYTHON_EXE`) for the GDS and `make npc-pairs`, ImageMagick for the small
+picture, and xvfb for the layout picture (`.ci/run` installs it). The PDK is sky130A with
 sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`, and the sky130hd
 platform of OpenROAD-flow-scripts under `$FLOW_HOME` supplies the technology LEF
 and track and RC settings, read in place.
