@@ -9,19 +9,24 @@ the status stream on its north edge, clock, reset and test on its south edge,
 and the DAC and feedback-ADC pads on its east edge. These sides are those of the
 unrotated block, and the LEF gives no symmetry.
 
-Every coordinate below is read from ``views/corncrake_exc.lef``, which was
-written from the final database of the frozen outline built with the scripts of
-commit 41992ea. Every measured figure comes from the sign-off run at commit
-4536b20 (Closure on the frozen outline, run 4), which ran the sign-off command
-and the project's own checks of ``make signoff`` on that database.
+Every coordinate below is read from ``views/corncrake_exc.lef``, which is the
+same, byte for byte, when written from the final database of run 4 (scripts of
+commit 41992ea) and of run 6 (commit 976cce6) of Closure on the frozen outline.
+The Liberty models in ``views/`` are those of run 6. The measured figures below
+come from the sign-off run of run 4 at commit 4536b20, which ran the sign-off
+command and the project's own checks of ``make signoff`` on that database,
+except where a figure names run 6.
 
-The sign-off command gave SIGNOFF FAIL, so the block is not signed off. It found
-2 DRC errors (npc.2, NPC spacing under 0.27 um, at (1,991.42, 1,505.37) and
-(2,007.52, 1,459.43)), 13 pins over the 0.75 ns slew limit at ss once extracted
-(worst 0.894 ns, on ``place20603/A`` and ``place20604/A``), and one clock pin at
-151.1 ps against 150 ps at tt (``u_solver.hold[18]``). The project's clock
-report failed on the ``core_clk`` skew at ss (see Clocks). Every other check of
-the command and of the project passed.
+Neither run is signed off. Run 6 gave SIGNOFF FAIL on 15 pins over the 0.75 ns
+slew limit at ss once extracted (worst 0.988 ns, on ``_58594_/A1``), and on the
+rebuilt check, which compared its models with those of run 4. Its layout is DRC
+clean and its clock pins are within 150 ps at tt (148.4 ps at worst). Its clock
+report passes the ``core_clk`` skew (0.437 ns at ss), insertion (3.389 ns) and
+shift skew (0.568 ns), but misses ``dac_clk`` to lane (0.968 ns at ss on
+``dac_data[7]``) and ``adc_dco`` to data (-0.615 ns at ss on ``adc_data[10]``),
+and the Liberty read-back at ss differs from the routed block by up to 0.265 ns
+against 0.15 ns. The converter-port figures of run 6 are in the Converter port
+timing report, which is generated from run 6's database.
 
 Outline
 =======
@@ -237,10 +242,13 @@ inside. Inputs are timed as driven by sky130_fd_sc_hd__buf_4 (clocks as above),
 outputs into 20 fF, and ``dac_clk`` and ``dac_data`` into 50 fF.
 
 The converter margins below are the timer's slack against each window, worst of
-both edges, with uncertainty and 5% OCV, in the port report of the sign-off run
-(Converter port timing). That report extracts its own parasitics in each session
-with the flow's rules rather than reading the SPEF of the sign-off command, and
-it assumes a 50% duty cycle of ``core_clk``.
+both edges, with uncertainty and 5% OCV, in the port report of run 4's sign-off
+run, which extracted its own parasitics in each session with the flow's rules.
+The report in this folder (Converter port timing) now gives run 6's figures, on
+the SPEF of that run's sign-off command: there the DAC lane skew at ss is 0.759
+ns, with setup margin 0.318 ns and hold margin 2.256 ns, and the ADC lane skew
+0.804 ns, with margins of 0.367 and 1.687 ns. Both assume a 50% duty cycle of
+``core_clk``.
 
 ============  =====  =========  ========  =====  =========  ==========
 ns            DAC    DAC setup  DAC hold  ADC    ADC setup  ADC hold

@@ -302,3 +302,141 @@ Causes and changes for the next run (eb69f0b, 8247c01, 97c8073):
   stops on DRT-1231, the route of every signal net again keeps the clock
   nets' wires, on which the balance was measured.
 
+The route of run 5 was not taken further: its ECO was stopped in its
+incremental global route (single-threaded for over 40 minutes with the wires
+of 22,509 nets destroyed first), once run 6 had begun.
+
+DRT-1231 in the ECO
+===================
+
+The ECO's incremental route stopped on a flop's reset pin without an access
+point in runs 4, 5 and 6, each time on a flop that the ECO had not touched.
+On run 5's and run 6's ECO it was the same pin,
+``response_data[17]$_DFFE_PN0P_/RESET_B``; that flop, its neighbours, its net
+(14 pins, driven by ``place21304``) and the net's wire were the same in the
+routed and the repaired database. Three changes to what the ECO clears left
+the stop in place: clearing the wires around every reconnected pin (run 4),
+ending the incremental global route before any wire went, and clearing only
+the nets whose connections changed and the nets of new, moved or resized cells
+(trials on run 5's route database). The router's own pin-access summary gives
+six standard-cell pins without an access point in the route stage's full
+route as well, where it routes them. The cause inside the router was not
+found; after a stop the ECO routes every signal net again on the guides, and
+the clock nets keep their wires.
+
+Run 6: the chain to sign-off, commit 976cce6
+============================================
+
+``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` in a clone whose build
+folder held run 5's stages up to scan stitching; the clone moved from eb69f0b
+to 97c8073 before the tree stage and to 976cce6 before the ECO, and
+``flow/corncrake_exc/setup.tcl`` changed on the way, so every stage from
+synthesis on ran again, the tree stage on at 97c8073 and the ECO at 976cce6.
+The repository's scripts at 976cce6 build the same database.
+
+- Tree: 568 leaves, 109 regions, 15 branches, 14 trunks on 4 roots; 1,471
+  balance pads, register drivers from 3.151 to 3.371 ns on the global route
+  against a target of 3.371 ns. With ``scan_mode`` at 1 the ADC registers
+  arrived at 3.402 to 3.666 ns against 2.944 to 3.371 ns for the core_clk
+  registers, and the mux input takes no pad out. After repair setup +0.005,
+  hold +0.043 at ff; shift hold +0.265 at ss and +0.087 at ff.
+- Route: 156 SRAM inputs buffered; global route without overflow (13.6%);
+  setup on its parasitics -0.630, -0.114 after the repair (775 resized, 133
+  buffers, 44 hold buffers); 2,088 diodes in all antenna rounds; detailed route 0 violations after
+  three antenna rounds, two nets still over the rule.
+- ECO on the extracted route database (setup -0.316 at ss, hold +0.046 at
+  ff): core_clk sinks from 2.855 to 3.426 ns by the clock report's measure,
+  1 pad taken off and 14 added; in shift the ADC registers at 3.071 to 3.387
+  ns against a core_clk middle of 3.175 ns, mux pads unchanged; 94 cells
+  added and 137 changed, 315 nets to route. The incremental route stopped on
+  DRT-1231 (above); the route of the 64,265 signal nets then ended with 0
+  violations after one antenna round and no net over the rule.
+- Sign-off: ``SIGNOFF FAIL``, 26 checks passed, among them ``slack`` (48 of
+  48), ``equiv``, ``rtl``, ``bench``, ``gatesim`` (22 of 22), ``mutants`` (28
+  of 30, 17 of 20), ``coverage`` (98.4% of lines, 97.3% of branches), ``lvs``,
+  ``antenna``, ``routing``, ``ir``, ``power`` and ``goals``. ``drc`` and
+  ``clocks`` failed only on their rows in ``tb/pending``, which nothing fails
+  under any more (npc.2 clean; clock-pin slew at tt 148.4 ps at worst, against
+  150); ``rebuilt`` failed because ``views/`` still held run 4's models;
+  ``electrical`` stayed open on 15 pins.
+
+  ============================== =================================
+  figure                         value
+  ============================== =================================
+  setup slack, func, ss/tt/ff    +0.206 / +1.034 / +1.253
+  hold slack, func, ss/tt/ff     +0.375 / +0.143 / +0.058
+  setup slack, shift, ss/tt/ff   +10.029 / +11.951 / +12.929
+  hold slack, shift, ss/tt/ff    +0.375 / +0.143 / +0.058
+  removal, shift, ss/tt/ff       +0.089 / +0.059 / +0.036
+  clock-pin slew at tt           148.4 ps at worst (8,631 pins)
+  power (workload, tt)           126.5 mW
+  static IR drop                 0.33% (5.97 mV), limit 3%
+  cell area / macro area         712,037 / 2,357,793 um2
+  die                            7.022 mm2 at 1.494 to 1
+  wire length                    3,010,360 um
+  ============================== =================================
+
+  It failed on:
+
+  ::
+
+     fail slew/func/ss_100C_1v60: 15 pins over; worst _58594_/A1 0.9876 ns (at most 0.75), wire25652/X 0.9875 ns (at most 0.75)
+
+  Seven of the pins lie on the nets of three clkbuf_1 cells that the ECO's
+  repair added up to 167 um from their loads (``wire25652``,
+  ``load_slew25651``, ``load_slew25653``), on nets that had no extracted
+  parasitics in its session; the other eight, at 0.76 to 0.83 ns, are on nets
+  that the ECO did not change, drawn again when every signal net was routed.
+
+- The project's checks: scan shift through the eight chains, the npc.2 pair
+  check (and its failing copy), the four-state simulation of the final
+  netlist and the floorplan check (45.4%, SRAM output nets at most 25 um)
+  passed. The clock report, the converter-port report and the Liberty
+  read-back failed; the clock report's own failing copy did not run, since
+  the target stops at the first failure.
+
+  ========================= ======= ======= ======= ======
+  clock report              ss      tt      ff      target
+  ========================= ======= ======= ======= ======
+  core_clk skew             0.437   0.253   0.167   0.6
+  core_clk insertion        3.389   1.913   1.285   3.5
+  adc_dco insertion         2.607   1.434   0.947   3.0
+  dac_clk to lane           0.968   0.501   0.305   0.5
+  adc_dco to data           -0.615  -0.298  -0.195  0.5
+  SRAM register after macro -0.205  -0.109  -0.078  0.0
+  shift skew                0.568   0.292   0.181   0.6
+  ========================= ======= ======= ======= ======
+
+  ::
+
+     FAIL clock report:
+         ss_100C_1v60: dac_clock_to_lane_ns is 0.9681 ns against 0.5 ns
+         ss_100C_1v60: adc_clock_to_data_ns is -0.6146 ns against 0.5 ns
+         tt_025C_1v80: dac_clock_to_lane_ns is 0.5014 ns against 0.5 ns
+
+  The skew, insertion and shift targets that run 4 missed now pass. The DAC
+  miss is one lane: ``dac_data[7]``'s flop also drives the scan input of
+  ``u_solver.u_mac.a_q[12]``, 530 um west, because the tree stage moves the
+  lanes beside their pins after the chains were stitched by location; its Q
+  carries 0.139 pF and takes 1.19 ns from the clock, against 0.72 ns on
+  ``dac_data[6]``, whose scan successor is the lane beside it. The converter
+  report gives DAC lane skew 0.759 ns at ss (0.216 at 4536b20), setup margin
+  0.318 and hold margin 2.256; ADC lane skew 0.804, setup margin 0.367 and
+  hold margin 1.687. The ADC miss is ``adc_data[10]`` at the falling edge,
+  behind 13 delay pads that the tree stage set on the global route; why its
+  lead moved by 0.4 ns once routed was not found.
+
+  The read-back at ss differs by up to 0.265 ns on every port group against
+  its 0.15 ns (ff agrees within it). The ``core_clk`` port now drives four
+  root inverters and the mux feed: 0.207 pF, and 0.42 ns through the port's
+  buf_4 driver, against 0.083 pF and 0.19 ns at 4536b20. The model is written
+  without that driver, so the routed block carries about 0.24 ns at the port
+  that the model does not.
+
+What is next: buffer each DAC lane's scan output beside its flop when the tree
+stage moves the lanes; keep the ECO's repair off clkbuf_1 and estimate the
+parasitics of the nets it makes before it judges them; feed the four roots
+from one pin buffer or compare the read-back with the same clock-port driver on
+both sides; find the ADC lane's 0.4 ns; then the release run from a clean
+checkout.
+

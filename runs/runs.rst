@@ -19,6 +19,24 @@ is sign-off's cell area plus the SRAMs.
      - DRC
      - area (um2)
      - record
+   * - 976cce6 (RTL of 463c402)
+     - routed on the frozen outline, tree with four roots, clock balance in the ECO, signed off to a verdict (``SIGNOFF FAIL``, 26 passed: 15 pins over the slew limit; ``rebuilt`` on the views of run 4; ``drc`` and ``clocks`` only on stale pending rows); clock report: skew 0.437, insertion 3.389 and shift skew 0.568 pass, dac_clk to lane 0.968 and adc_dco to data -0.615 missed; shift: setup +10.029, hold +0.375 (ff +0.058)
+     - +0.206
+     - 0
+     - +0.375 (ff +0.058)
+     - 0
+     - 0
+     - 3,069,830
+     - ``closure.rst``, run 6
+   * - a644963 (RTL of 463c402)
+     - routed, not signed off: on the extracted route database one root left 0.96 ns of slew at 14 trunk inputs and core_clk ran from 2.968 to 3.865 ns; the ECO was stopped
+     - +0.262 (before the ECO)
+     - 0
+     - +0.192 (ff +0.062)
+     - 0
+     - not run
+     - 3,142,374 (design area)
+     - ``closure.rst``, run 5
    * - 4536b20 (RTL of 463c402)
      - routed on the frozen outline with the ECO in the chain, signed off to a verdict (``SIGNOFF FAIL``, 27 passed: 13 pins over the slew limit, one clock pin at 151 ps, two npc.2 faults; core_clk skew 0.637 ns at ss in the clock report); shift: setup +10.022, hold +0.114 (ff +0.030)
      - +0.334

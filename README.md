@@ -18,34 +18,40 @@ logic in the band between them. The placed design is in `runs/place.png`.
 ## Status
 
 **Not signed off.** The routed design on the frozen outline (core 3,219.08 by
-2,146.08 um, die 3,239.32 by 2,167.84 um) went through every step of `make
-signoff` at commit 4536b20, and the sign-off command's verdict is **SIGNOFF
-FAIL**: 27 checks passed, among them `slack` (48 of 48 items), `equiv`, `rtl`, `bench`, `gatesim` (22 of 22), `mutants`, `coverage`, `lvs`, `antenna`, `routing`, `ir`, `power`, `constrained`, `crossings` and `goals`, and `drc`, `clocks` and `electrical` failed. What failed is listed in
-`tb/pending` with its figure and cause; the rows were written after the run
-had read the list, which was empty. `signoff run --only electrical,clocks` on
-the same database then reported both OPEN against the list; `drc` was not run
-again.
+2,146.08 um, die 3,239.32 by 2,167.84 um) went through `make signoff` at commit
+976cce6 (run 6 of `runs/closure.rst`, in a clone whose build folder the run
+brought up to date stage by stage while the clone moved from eb69f0b to 976cce6;
+`make signoff` from a clean checkout has not been run). The sign-off command's
+verdict is **SIGNOFF FAIL**: 26 checks passed, among them `slack` (48 of 48),
+`equiv`, `rtl`, `bench`, `gatesim` (22 of 22), `mutants`, `coverage`, `lvs`,
+`antenna`, `routing`, `ir`, `power`, `crossings` and `goals`; `electrical` is
+open, and `drc`, `clocks` and `rebuilt` failed.
 
-- `electrical`: 13 pins over the 0.75 ns slew limit at ss, worst 0.894 ns on
-  the load of one ECO repair buffer, and four data inputs of the solver matrix
-  at 0.76 to 0.79 ns. The ECO repairs slew without a margin on estimated
-  parasitics.
-- `clocks`: one clock pin at 151.1 ps against 150 ps at tt.
-- `drc`: two npc.2 faults, each where an a21boi_0 abuts an and2_0 beside a
-  clock gate.
-- The project's clock report: core_clk skew 0.637 ns at ss against 0.6 (0.387
-  at tt, 0.266 at ff), the same figure in shift. The ECO's buffer on the
-  matrix's write clock pin puts that pin 0.11 ns after the latest register,
-  and the route of every net after the ECO left the interleaver's planning
-  registers earliest at 2.842 ns.
+- `electrical`: 15 pins over the 0.75 ns slew limit at ss, worst 0.988 ns.
+  Seven lie on the nets of three clkbuf_1 cells that the ECO's repair added up
+  to 167 um from their loads; eight, at 0.76 to 0.83 ns, on nets that were
+  routed again with every signal net after the ECO's router stopped on
+  DRT-1231.
+- `drc` and `clocks` failed only because their rows in `tb/pending` (run 4's
+  npc.2 pair and clock-pin slew) no longer match a fault: the layout is DRC
+  clean, and the worst clock pin is at 148.4 ps against 150 ps at tt. The rows
+  are gone.
+- `rebuilt` compared the new models with run 4's in `views/`; `views/` now
+  holds run 6's.
+- The project's clock report: core_clk skew 0.437 ns, insertion 3.389 ns and
+  shift skew 0.568 ns at ss pass (run 4 missed skew), but `dac_clk` to lane is
+  0.968 ns at ss and 0.501 ns at tt against 0.5 (`dac_data[7]`, whose flop
+  also drives a scan input 530 um away), and `adc_dco` to data is -0.615 ns at
+  ss (`adc_data[10]`). The converter-port report fails on the same lanes, and
+  the Liberty read-back at ss differs from the routed block by up to 0.265 ns
+  against 0.15, since the clock port's load grew with the tree's four roots.
 
 Setup and hold pass in both modes at every corner, with the 0.35 ns
-uncertainty and 5% OCV, though hold at ff keeps only 0.030 ns; so do equivalence with the synthesized netlist and
-with the RTL, the bench on the RTL and on both netlists (eleven runs each, the
-drift run among them), LVS, antennas, routing, IR drop and power. The
-project's scan shift, four-state simulation, converter-port report, Liberty
-read-back and floorplan check pass. The runs are recorded in
-`runs/closure.rst` (run 4) and `runs/runs.rst`.
+uncertainty and 5% OCV; hold at ff keeps 0.058 ns and shift removal at ff
+0.036 ns. The scan shift, four-state simulation, npc.2 pair check and
+floorplan check pass. Each miss is listed in `tb/pending` with its figure and
+cause, and `runs/closure.rst` (runs 5 and 6) and `runs/runs.rst` record the
+runs.
 
 **RTL freeze**: the RTL changed once after its freeze at 1244753, for the
 fractional loop-delay estimate and the feedback resampler (the drift run
@@ -54,43 +60,40 @@ failed by 0.3 dB); the review of that change is rows D1 to D5 of
 
 | target (specification) | measured | run |
 |---|---|---|
-| throughput, at most 8 core cycles a symbol | 8.0000 | `make signoff`, commit 4536b20 (bench) |
-| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run | `make signoff`, commit 4536b20 (bench) |
-| setup after routing, func, ss / tt / ff | +0.334 / +1.220 / +1.385 ns | `make signoff`, commit 4536b20 (OpenRCX, one session a corner) |
-| hold after routing, func, ss / tt / ff | +0.114 / +0.037 / +0.030 ns | `make signoff`, commit 4536b20 |
-| setup and hold after routing, shift, ss / tt / ff | setup +10.022 / +12.114 / +13.015 ns; hold +0.114 / +0.037 / +0.030 ns (-0.033 ns at ff at 9bfe5ad) | `make signoff`, commit 4536b20 |
-| core_clk skew at most 0.6 ns, ss / tt / ff | **missed** at ss: 0.637 / 0.387 / 0.266 ns | clock report in `make signoff`, commit 4536b20 |
-| the same in shift, the ADC domain included | **missed** at ss: 0.637 / 0.387 / 0.276 ns (the ADC domain now within the core_clk range) | clock report in `make signoff`, commit 4536b20 |
-| core_clk insertion at most 3.5 ns, ss / tt / ff | 3.479 / 1.974 / 1.341 ns | clock report in `make signoff`, commit 4536b20 |
-| adc_dco insertion at most 3.0 ns, ss | 2.761 ns | clock report in `make signoff`, commit 4536b20 |
-| dac_clk to any DAC lane at the pins at most 0.5 ns, ss | 0.191 ns | clock and converter-port reports in `make signoff`, commit 4536b20 |
-| DAC lanes valid 4.0 ns before and 3.5 ns after each dac_clk edge, ss | lane skew 0.216 ns, setup margin 1.172 ns, hold margin 1.932 ns | `doc/converter_ports.rst`, commit 4536b20 |
-| adc_dco to data at the capture flops at most 0.5 ns, ss | 0.345 ns | clock and converter-port reports in `make signoff`, commit 4536b20 |
-| ADC lanes valid 2.0 ns either side of each adc_dco edge, ss | lane skew 0.594 ns, setup margin 0.696 ns, hold margin 1.506 ns | `doc/converter_ports.rst`, commit 4536b20 |
-| each SRAM output register clocked no later than its macro | 0.237 ns before it at worst (ss) | clock report in `make signoff`, commit 4536b20 |
-| clock-pin slew at most 150 ps at tt | **missed**: 151.1 ps on one of 8,631 pins (335 pins up to 354 ps at 9bfe5ad) | `make signoff`, commit 4536b20 (clocks) |
-| slew at most 0.75 ns, capacitance within Liberty | **missed**: 13 pins over at ss, worst 0.894 ns (1,525 pins up to 2.07 ns at 9bfe5ad); capacitance passes | `make signoff`, commit 4536b20 (electrical) |
-| static IR drop at most 3%, fed at the met5 strap ends, 5 mW per SRAM | 0.33% (5.9 mV) | `make signoff`, commit 4536b20 (ir) |
-| power on the workload, tt | 125.4 mW, 74.1 mW of it in the SRAMs (estimate: typical-only SRAM Liberty) | `make signoff`, commit 4536b20 (power) |
-| DRC, LVS, antennas, routing | **missed**: 2 DRC faults (npc.2 where an a21boi_0 abuts an and2_0); LVS passes, no antenna violation, 0 router violations | `make signoff`, commit 4536b20 |
-| final netlist equal to the synthesized one and to the RTL | proved (equiv, rtl) | `make signoff`, commit 4536b20 |
-| full scan, eight chains, shift on the final netlist | eight chains of 1,078 to 1,081 elements, shift passes | `scripts/scan_shift.sh` in `make signoff`, commit 4536b20 |
-| no control output unknown after reset, four-state, final netlist | passes | `make four-state` in `make signoff`, commit 4536b20 |
-| outline 1.5 to 1 at 45% utilization (frozen: die 6.95 to 7.09 mm2, aspect 1.49 to 1.51) | die 7.022 mm2 at 1.494 to 1; 45.4% of the core (cells 702,297, taps 72,916, macros 2,357,793 um2) | floorplan check and `goals` in `make signoff`, commit 4536b20 |
-| closed-loop adaptation with a drifting ADC phase, residual down 4 dB | 4.9 dB on the RTL; passes on both netlists | bench and gatesim in `make signoff`, commit 4536b20 |
-| coverage, 90% of lines and of branches | 98.4% of lines, 97.3% of branches on all eleven runs | `make signoff`, commit 4536b20 (coverage) |
-| mutants, 85% of 30 and 70% of 20 in control logic | 28 of 30, 17 of 20 | `make signoff`, commit 4536b20 (mutants) |
+| throughput, at most 8 core cycles a symbol | 8.0000 | `make signoff`, commit 976cce6 (bench) |
+| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run | `make signoff`, commit 976cce6 (bench) |
+| setup after routing, func, ss / tt / ff | +0.206 / +1.034 / +1.253 ns | `make signoff`, commit 976cce6 (OpenRCX, one session a corner) |
+| hold after routing, func, ss / tt / ff | +0.375 / +0.143 / +0.058 ns | `make signoff`, commit 976cce6 |
+| setup and hold after routing, shift, ss / tt / ff | setup +10.029 / +11.951 / +12.929 ns; hold +0.375 / +0.143 / +0.058 ns; removal +0.089 / +0.059 / +0.036 ns | `make signoff`, commit 976cce6 |
+| core_clk skew at most 0.6 ns, ss / tt / ff | 0.437 / 0.253 / 0.167 ns (0.637 at ss at 4536b20) | clock report in `make signoff`, commit 976cce6 |
+| the same in shift, the ADC domain included | 0.568 / 0.292 / 0.181 ns | clock report in `make signoff`, commit 976cce6 |
+| core_clk insertion at most 3.5 ns, ss / tt / ff | 3.389 / 1.913 / 1.285 ns | clock report in `make signoff`, commit 976cce6 |
+| adc_dco insertion at most 3.0 ns, ss | 2.607 ns | clock report in `make signoff`, commit 976cce6 |
+| dac_clk to any DAC lane at the pins at most 0.5 ns, ss / tt / ff | **missed** at ss and tt: 0.968 / 0.501 / 0.305 ns on `dac_data[7]` (0.191 at ss at 4536b20) | clock and converter-port reports in `make signoff`, commit 976cce6 |
+| DAC lanes valid 4.0 ns before and 3.5 ns after each dac_clk edge, ss | lane skew 0.759 ns, setup margin 0.318 ns, hold margin 2.256 ns | `doc/converter_ports.rst`, commit 976cce6 |
+| adc_dco to data at the capture flops at most 0.5 ns, ss | **missed**: -0.615 ns on `adc_data[10]` at the falling edge (0.345 at 4536b20) | clock and converter-port reports in `make signoff`, commit 976cce6 |
+| ADC lanes valid 2.0 ns either side of each adc_dco edge, ss | lane skew 0.804 ns, setup margin 0.367 ns, hold margin 1.687 ns | `doc/converter_ports.rst`, commit 976cce6 |
+| each SRAM output register clocked no later than its macro | 0.205 ns before it at worst (ss) | clock report in `make signoff`, commit 976cce6 |
+| clock-pin slew at most 150 ps at tt | 148.4 ps at worst on 8,631 pins (335 pins up to 354 ps at 9bfe5ad) | `make signoff`, commit 976cce6 (clocks) |
+| slew at most 0.75 ns, capacitance within Liberty | **missed**: 15 pins over at ss, worst 0.988 ns (1,525 pins up to 2.07 ns at 9bfe5ad); capacitance passes | `make signoff`, commit 976cce6 (electrical) |
+| static IR drop at most 3%, fed at the met5 strap ends, 5 mW per SRAM | 0.33% (5.97 mV) | `make signoff`, commit 976cce6 (ir) |
+| power on the workload, tt | 126.5 mW (estimate: typical-only SRAM Liberty) | `make signoff`, commit 976cce6 (power) |
+| DRC, LVS, antennas, routing | 0 DRC faults (npc.2 cleared by padding and2_0), LVS passes, no antenna violation, 0 router violations | `make signoff`, commit 976cce6 |
+| final netlist equal to the synthesized one and to the RTL | proved (equiv, rtl) | `make signoff`, commit 976cce6 |
+| full scan, eight chains, shift on the final netlist | eight chains of 1,078 to 1,081 elements, shift passes | `scripts/scan_shift.sh` in `make signoff`, commit 976cce6 |
+| no control output unknown after reset, four-state, final netlist | passes | `make four-state` in `make signoff`, commit 976cce6 |
+| outline 1.5 to 1 at 45% utilization (frozen: die 6.95 to 7.09 mm2, aspect 1.49 to 1.51) | die 7.022 mm2 at 1.494 to 1; 45.4% of the core (cells 706,524, taps 72,916, macros 2,357,793 um2) | floorplan check and `goals` in `make signoff`, commit 976cce6 |
+| closed-loop adaptation with a drifting ADC phase, residual down 4 dB | passes on the RTL and on both netlists | bench and gatesim in `make signoff`, commit 976cce6 |
+| coverage, 90% of lines and of branches | 98.4% of lines, 97.3% of branches on all eleven runs | `make signoff`, commit 976cce6 (coverage) |
+| mutants, 85% of 30 and 70% of 20 in control logic | 28 of 30, 17 of 20 | `make signoff`, commit 976cce6 (mutants) |
+| Liberty models agree with the routed block within 0.15 ns | **missed** at ss: up to 0.265 ns on every port group; ff within 0.15 ns | `make liberty-readback` in `make signoff`, commit 976cce6 (`doc/liberty_readback.rst` is still that of 4536b20, since the script writes it only when it passes) |
 
 Logic cells after synthesis: 52,978 at `FIR_TAPS` 6 with the resampler (the
 plan estimated 35,000; `runs/synthesis.rst`). Figures of the SRAMs' timing rest
 on their typical-only Liberty and are estimates. `doc/integration.rst` gives
 the outline, pins, power, clocks, resets, port budgets and scan for chip
-integration, and `views/` holds the LEF and the ss and ff Liberty models.
-
-The steps of that `make signoff` ran side by side from a script rather than in
-the target's order, on a build whose flow stages make had already brought up
-to date from the same scripts; `make signoff` from a clean checkout of the
-commit has not been run.
+integration, with the figures of run 4 except where it names run 6, and
+`views/` holds the LEF and the ss and ff Liberty models of run 6.
 
 ## Building and testing
 
