@@ -433,10 +433,14 @@ The repository's scripts at 976cce6 build the same database.
   without that driver, so the routed block carries about 0.24 ns at the port
   that the model does not.
 
-What is next: buffer each DAC lane's scan output beside its flop when the tree
-stage moves the lanes; keep the ECO's repair off clkbuf_1 and estimate the
-parasitics of the nets it makes before it judges them; feed the four roots
-from one pin buffer or compare the read-back with the same clock-port driver on
-both sides; find the ADC lane's 0.4 ns; then the release run from a clean
-checkout.
+Changes after run 6, in the commit after the record of run 6, which no chain
+has yet run through: the tree stage moves every load of a DAC lane's output but
+its lane buffer to a buffer of its own beside the flop (a trial of the tree
+stage on run 6's scan database gave all 14 lanes such a buffer), and the ECO's
+repair leaves out clkbuf_1 and buf_1.
+
+What is next: run the chain with those changes; estimate the parasitics of the
+nets that the ECO makes before it judges them; feed the four roots from one pin
+buffer, or compare the read-back with the same clock-port driver on both sides;
+find the ADC lane's 0.4 ns; then the release run from a clean checkout.
 

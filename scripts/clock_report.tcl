@@ -129,19 +129,7 @@ if {$mode eq "shift"} {
 }
 
 # core_clk and adc_dco at their registers; a divider that drives a forwarded clock is no sink of the tree
-set dividers {}
-foreach clock [all_clocks] {
-    if {![get_property $clock is_generated]} continue
-    foreach source [get_property $clock sources] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $source]]
-        while {$inst ne "NULL" && [is_buffer $inst]} {
-            set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
-        }
-        if {$inst ne "NULL"} {
-            lappend dividers [$inst getName]/CLK
-        }
-    }
-}
+set dividers [divider_clock_pins]
 foreach clock {core_clk adc_dco} {
     set latencies($clock) {}
 }

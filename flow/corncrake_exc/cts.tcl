@@ -240,11 +240,24 @@ $kit_input connect $divider_net
 set divider_loads [lmap iterm [$divider_net getITerms] { expr {[$iterm isInputSignal] && $iterm ne $kit_input ? $iterm : [continue]} }]
 set fanout_buffer [[add_buffer dac_divider_fanout $divider_net $divider_loads [location [$divider findITerm Q]] [[ord::get_db] findMaster $port_buffer]] getInst]
 $output_buffer swapMaster [$lane_port_buffer getMaster]
+# the lane flops were stitched into the chains before they moved beside their pins, so a lane's scan successor can
+# lie far away (530 um for dac_data[7] on 976cce6, which took its clock-to-output to 1.19 ns against 0.72 ns on
+# the lane beside it); every load of a lane's output but its lane buffer therefore moves to a buffer of its own
+# beside the flop
 set lane_count 0
+set lane_fanouts 0
 foreach lane $lanes lane_output $lane_outputs {
-    add_buffer dac_lane_buffer_[incr lane_count] [[$lane findITerm Q] getNet] [list [$lane_output findITerm A]] \
+    set lane_net [[$lane findITerm Q] getNet]
+    add_buffer dac_lane_buffer_[incr lane_count] $lane_net [list [$lane_output findITerm A]] \
         [location [$lane findITerm Q]] [$kit_buffer getMaster]
+    set lane_buffer_input [[$block findInst dac_lane_buffer_$lane_count] findITerm A]
+    set other_loads [lmap iterm [$lane_net getITerms] { expr {[$iterm isInputSignal] && $iterm ne $lane_buffer_input ? $iterm : [continue]} }]
+    if {[llength $other_loads]} {
+        add_buffer dac_lane_fanout_$lane_count $lane_net $other_loads [location [$lane findITerm Q]] [[ord::get_db] findMaster $port_buffer]
+        incr lane_fanouts
+    }
 }
+puts "dac lanes: $lane_fanouts lane outputs with other loads, each given a buffer of its own"
 set divider_inverter [[[[$divider findITerm CLK] getNet] getFirstOutput] getInst]
 $divider_inverter swapMaster [[ord::get_db] findMaster $divider_inverter_cell]
 lassign [centroid [lmap lane $lanes { $lane findITerm CLK }]] lane_x lane_y
@@ -571,15 +584,6 @@ proc driver_arrivals {clock} {
     return $latest
 }
 
-proc clock_input {inst} {
-    foreach name {A CLK} {
-        set iterm [$inst findITerm $name]
-        if {$iterm ne "NULL"} {
-            return $iterm
-        }
-    }
-    fail "no clock input on [$inst getName]"
-}
 
 set register_pins {}
 foreach pin [sta::all_registers -clock_pins] {

@@ -135,22 +135,6 @@ remove_fillers
 setup_global_routing
 global_route -start_incremental
 
-proc is_clock_buffer {inst} {
-    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-    return [expr {$cell ne "" && [get_property $cell is_buffer]}]
-}
-
-# the clock input of a buffer, inverter or clock gate
-proc clock_input {inst} {
-    foreach name {A CLK} {
-        set iterm [$inst findITerm $name]
-        if {$iterm ne "NULL"} {
-            return $iterm
-        }
-    }
-    fail "no clock input on [$inst getName]"
-}
-
 # a buffer of the given cell at a point, taking the given loads off their net onto a net of its own
 set eco_touched_nets {}
 proc add_eco_buffer {name master loads x y} {
@@ -180,19 +164,7 @@ proc add_eco_buffer {name master loads x y} {
 # move the macro further after them
 set clock_query_scene slow
 set pad_master [[ord::get_db] findMaster $eco_pad_cell]
-set divider_pins {}
-foreach clock [all_clocks] {
-    if {![get_property $clock is_generated]} continue
-    foreach source [get_property $clock sources] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $source]]
-        while {$inst ne "NULL" && [is_clock_buffer $inst]} {
-            set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
-        }
-        if {$inst ne "NULL"} {
-            lappend divider_pins [$inst getName]/CLK
-        }
-    }
-}
+set divider_pins [divider_clock_pins]
 # the divider's clock inverter also clocks a lockup latch, but a pad on it would move dac_clk against its lanes
 set divider_drivers [lmap name $divider_pins { [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput] getInst }]
 set groups {}
@@ -341,6 +313,9 @@ puts "eco: $removed_diodes diodes taken off $buffered_inputs SRAM inputs, each n
 # access point for the router (DRT-1231) on run 1's ECO, and a second route in the same session after that error
 # did not converge; their outputs are buffered instead where they drive too far
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__df* */sky130_fd_sc_hd__edf* */sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__sedf* */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__dlclkp* */sky130_fd_sc_hd__sdlclkp*}]
+# the nets that the repair makes have no extracted parasitics in this session, and on 976cce6 it chose clkbuf_1
+# cells for them that drove up to 167 um with 0.99 ns of slew once routed, so the weakest buffers are left out
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__buf_1}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -63,3 +63,36 @@ proc port_latencies {name clock} {
     }
     return $latencies
 }
+
+# the clock input of a buffer, inverter or clock gate
+proc clock_input {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    fail "no clock input on [$inst getName]"
+}
+
+# the clock pins of the flops that drive a generated clock, through buffers; a divider that drives a forwarded
+# clock is no sink of the tree
+proc divider_clock_pins {} {
+    set pins {}
+    foreach clock [all_clocks] {
+        if {![get_property $clock is_generated]} continue
+        foreach source [get_property $clock sources] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $source]]
+            while {$inst ne "NULL"} {
+                set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+                if {$cell eq "" || ![get_property $cell is_buffer]} break
+                set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+            }
+            if {$inst ne "NULL"} {
+                lappend pins [$inst getName]/CLK
+            }
+        }
+    }
+    return $pins
+}
+

@@ -46,6 +46,10 @@ open, and `drc`, `clocks` and `rebuilt` failed.
   the Liberty read-back at ss differs from the routed block by up to 0.265 ns
   against 0.15, since the clock port's load grew with the tree's four roots.
 
+The tip adds two flow changes after run 6 that no run has gone through yet: a
+buffer of its own for each DAC lane's scan output, and no clkbuf_1 or buf_1 in
+the ECO's repair (`runs/closure.rst`).
+
 Setup and hold pass in both modes at every corner, with the 0.35 ns
 uncertainty and 5% OCV; hold at ff keeps 0.058 ns and shift removal at ff
 0.036 ns. The scan shift, four-state simulation, npc.2 pair check and
