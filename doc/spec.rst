@@ -1512,8 +1512,8 @@ below its limit, and the ``core_clk`` trunks and root are clkinv_16 pairs.
      - 0.3 pF
      - the middle of the band above the south channel
    * - root
-     - one trunk pair
-     - the ``core_clk`` pin
+     - 0.45 pF of trunk inputs and wire
+     - side by side at the ``core_clk`` pin
 
 A leaf's load keeps the clock pins' transition below 150 ps at the typical
 corner; at 0.10 pF one pin of run 4 came to 151 ps once routed, so leaves take
@@ -1551,7 +1551,8 @@ after its macro.
 The ``adc_dco`` tree is kept short and local to the capture flops at the east
 edge, and each lane's data gets delay pads until it leads the clock by 0.25 ns.
 In ``shift`` the ADC domain takes ``core_clk`` through ``exc_clock_mux``. The
-mux's ``core_clk`` input is fed from the root by an inverter pair of its own, and
+mux's ``core_clk`` input is fed from the pin by an inverter pair of its own, the
+far one a clkinv_16 halfway along the wire, and
 with ``scan_mode`` held at 1 it gets pads one at a time until the ADC registers'
 arrivals are centred on the range of the ``core_clk`` registers. Each register
 that samples the other domain directly gets one pad on its data, so that the
@@ -1582,11 +1583,20 @@ kit's cells side by side in both mirror states and fails where a pair that break
 the rule holds neither cell.
 
 The ECO stage reads the routed database with its extracted parasitics at both
-corners, repairs slew and capacitance with a 10% margin and hold with 0.05 ns,
-and routes what it changed. Where the router stops on a pin without an access
-point (DRT-1231, seen on reset pins of flops that the ECO left alone), every
-signal wire goes and the whole design is routed again on the guides of the
-global route.
+corners. It balances ``core_clk`` again on the extracted wires, by the clock
+report's measure: pads come off drivers whose latest sink is after 3.40 ns and go
+in front of those whose earliest sink is more than 0.45 ns before that, never off
+an SRAM clock pin or onto the divider's clock inverter, and the pads in front of
+the clock mux are set again so that the ADC registers stay centred in ``shift``.
+It then repairs slew and capacitance with a 10% margin, without clkbuf_1 or
+buf_1, and hold with 0.05 ns, and routes what it changed. Where the router stops
+on a pin without an access point (DRT-1231, seen on reset pins of flops that the
+ECO left alone), every signal wire goes and the signal nets are routed again on
+the guides of the global route, while the clock nets keep their wires.
+
+The DAC lane flops move beside their pins after the chains were stitched, so
+every load of a lane's output but its lane buffer, its scan successor among
+them, takes a buffer of its own beside the flop.
 
 Verification
 ============
