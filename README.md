@@ -44,7 +44,8 @@ open, and `drc`, `clocks` and `rebuilt` failed.
   also drives a scan input 530 um away), and `adc_dco` to data is -0.615 ns at
   ss (`adc_data[10]`). The converter-port report fails on the same lanes, and
   the Liberty read-back at ss differs from the routed block by up to 0.265 ns
-  against 0.15, since the clock port's load grew with the tree's four roots.
+  against 0.15; the clock port's load grew with the tree's four roots, which is
+  the likely cause but has not been isolated by a run.
 
 The tip adds two flow changes after run 6 that no run has gone through yet: a
 buffer of its own for each DAC lane's scan output, and no clkbuf_1 or buf_1 in
