@@ -1500,7 +1500,7 @@ below its limit, and the ``core_clk`` trunks and root are clkinv_16 pairs.
      - load
      - placed at
    * - leaf
-     - 0.09 pF
+     - 0.085 pF
      - the centroid of its registers
    * - region
      - 0.2 pF
@@ -1514,10 +1514,18 @@ below its limit, and the ``core_clk`` trunks and root are clkinv_16 pairs.
    * - root
      - 0.45 pF of trunk inputs and wire
      - side by side at the ``core_clk`` pin
+   * - pin buffer
+     - the roots and the mux feed
+     - at the ``core_clk`` pin
 
 A leaf's load keeps the clock pins' transition below 150 ps at the typical
-corner; at 0.10 pF one pin of run 4 came to 151 ps once routed, so leaves take
-0.09 pF. A clock gate with at most 0.04 pF of load drives its registers directly
+corner. At 0.10 pF one pin of run 4 came to 151 ps once routed, and at 0.09 pF
+the worst pin of run 6 reached 148.4 ps, so leaves take 0.085 pF. The ``core_clk``
+port drives one clkbuf_16 beside the pin, which drives the roots and the mux feed,
+so that the port presents a light load to the chip and the block's Liberty
+models, which are written from a sharp edge at the port, keep the delay of the
+tree. With the roots on the port, its 0.207 pF took the routed block 0.24 ns
+past its ss model in run 6. A clock gate with at most 0.04 pF of load drives its registers directly
 and stands in for a leaf. A heavier gate drives leaves of its own, and regions
 where those are many, on the ``adc_dco`` tree as on ``core_clk``. The fifo's eight
 write gates drive 24 registers each and therefore have leaves.
@@ -1543,7 +1551,13 @@ stage's settings, since placement estimates left 0.5 ns more spread at the slow
 corner once routed. Every driver of registers that is early against the latest
 gets a chain of clkbuf_2 pads at its input, except the divider's clock inverter,
 which would move ``dac_clk`` against its lanes; its two registers follow the DAC
-leaf. SRAM clock pins that are early
+leaf. The legalizer spreads the pads of one chain around the point where they
+were inserted, in no order, so after every legalization each chain of three or
+more pads takes its own sites again in the order of a walk from its driver,
+every pad on the free site nearest the one before. In run 6 the 13 pads of
+``adc_data[10]`` had zigzagged over 57 um, which the estimates never saw, and that
+lane came 0.5 ns behind the others once routed. The balance and the lane pads
+are measured after each legalization. SRAM clock pins that are early
 against the mean get pads of their own, one at a time, and a read clock pin that
 is not the last of its leaf gets one more, so that no capture register is clocked
 after its macro.
@@ -1588,8 +1602,11 @@ report's measure: pads come off drivers whose latest sink is after 3.40 ns and g
 in front of those whose earliest sink is more than 0.45 ns before that, never off
 an SRAM clock pin or onto the divider's clock inverter, and the pads in front of
 the clock mux are set again so that the ADC registers stay centred in ``shift``.
-It then repairs slew and capacitance with a 10% margin, without clkbuf_1 or
-buf_1, and hold with 0.05 ns, and routes what it changed. Where the router stops
+It then repairs slew and capacitance with a 20% margin, without clkbuf_1 or
+buf_1, and hold with 0.05 ns, and routes what it changed. The margin is that of
+the global route, because the signal nets may all be routed again (below), and
+in run 6 eight pins on nets that a 10% margin had left alone came out at 0.76 to
+0.83 ns. Where the router stops
 on a pin without an access point (DRT-1231, seen on reset pins of flops that the
 ECO left alone), every signal wire goes and the signal nets are routed again on
 the guides of the global route, while the clock nets keep their wires.

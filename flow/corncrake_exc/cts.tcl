@@ -18,8 +18,8 @@ set clock_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set wire_capacitance [expr {[est::wire_clk_capacitance [sta::cmd_scene]] * 1e6}]
 
 # loads in pF for each driver; a leaf's 0.10 pF left one register at 151 ps of clock slew at the typical corner
-# once routed (run 4, against 150 ps), so leaves take 0.09 pF for a margin
-set leaf_load 0.09
+# once routed (run 4, against 150 ps), and 0.09 pF left 148.4 ps (run 6), so leaves take 0.085 pF for a margin
+set leaf_load 0.085
 set region_load 0.2
 set branch_load 0.3
 set trunk_load 0.3
@@ -530,7 +530,70 @@ add_clock_buffer clock_mux_feed $core_net [list $mux_core_input] [list $port_x $
 lassign [location $mux_core_input] mux_x mux_y
 add_clock_buffer clock_mux_feed_end [$mux_core_input getNet] [list $mux_core_input] \
     [list [expr {($port_x + $mux_x) / 2}] [expr {($root_y + $mux_y) / 2}]] $clock_inverter
+
+# the port drives one buffer beside the pin, so that the chip sees a light clock input and the block's models,
+# which are written from a sharp edge at the port, keep the tree's delay; the roots and the mux feed had loaded the
+# port with 0.207 pF, and at ss the routed block then took 0.24 ns more from the port than its model (run 6)
+add_clock_buffer clock_core_pin $core_net [lmap iterm [$core_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] \
+    [list $port_x $root_y]
 puts "core_clk tree: $leaf_count leaves, $region_count regions, $branch_count branches, $trunk_count trunks, $root_count roots"
+
+# chains of pads: the legalizer scatters the pads of a chain around the point where they were all inserted, in
+# no order, and on run 6 one adc lane's 13 pads zigzagged over 57 um, which the estimates had never seen and which
+# put that lane 0.5 ns behind the others once routed; each chain of three or more therefore takes its own sites
+# again in the order of a walk from its driver, each pad on the free site nearest the last
+proc is_pad {inst} {
+    global pad_cell
+    return [expr {[[$inst getMaster] getName] eq $pad_cell && [regexp {^(clock_pad|adc_data_delay)_} [$inst getName]]}]
+}
+
+proc only_pad_load {inst} {
+    set loads [lmap iterm [[[$inst getFirstOutput] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] == 1 && [is_pad [[lindex $loads 0] getInst]]} {
+        return [[lindex $loads 0] getInst]
+    }
+    return ""
+}
+
+proc order_pad_chains {} {
+    global block
+    set ordered 0
+    foreach head [$block getInsts] {
+        if {![is_pad $head]} continue
+        set driver [[[$head findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL" || [is_pad [$driver getInst]] && [only_pad_load [$driver getInst]] eq $head} continue
+        set chain [list $head]
+        while {[set next [only_pad_load [lindex $chain end]]] ne ""} {
+            lappend chain $next
+        }
+        if {[llength $chain] < 3} continue
+        set sites [lmap inst $chain { list {*}[$inst getLocation] [$inst getOrient] }]
+        lassign [location $driver] x y
+        foreach inst $chain {
+            set nearest 0
+            set best ""
+            for {set i 0} {$i < [llength $sites]} {incr i} {
+                lassign [lindex $sites $i] site_x site_y
+                set distance [expr {abs($site_x - $x) + abs($site_y - $y)}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set nearest $i
+                }
+            }
+            lassign [lindex $sites $nearest] x y orient
+            set sites [lreplace $sites $nearest $nearest]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+        }
+        incr ordered
+    }
+    return $ordered
+}
+
+proc legalize {} {
+    detailed_placement
+    order_pad_chains
+}
 
 global_connect
 detailed_placement
@@ -541,6 +604,7 @@ setup_global_routing
 global_route -congestion_iterations 50 -allow_congestion
 global_route -start_incremental
 proc update_parasitics {} {
+    legalize
     global_route -end_incremental
     estimate_parasitics -global_routing
     global_route -start_incremental
@@ -781,7 +845,7 @@ dict for {iterm name} $register_pins {
     }
 }
 puts "crossings: $crossing_pads registers sample the other domain directly, each with a pad"
-detailed_placement
+puts "pads: [legalize] chains of three or more in order"
 global_route -end_incremental
 
 # timing with the tree: port budgets follow the tree, so the constraints are read again

@@ -16,6 +16,20 @@ set blocked_file [file join $eco_dir blocked_pins.txt]
 set changed_file [file join $eco_dir changed.txt]
 set step [expr {[info exists env(ECO_STEP)] ? $env(ECO_STEP) : "repair"}]
 
+# the clock balance on the extracted wires: pads of this cell and delay at ss, and goals inside the clock report's
+# insertion (3.5 ns) and skew (0.6 ns) targets
+set eco_pad_cell sky130_fd_sc_hd__clkbuf_2
+set eco_pad_delay 0.22
+set eco_insertion_goal 3.40
+set eco_skew_goal 0.45
+
+# repair margins; every signal net is drawn again when the incremental route stops, and on run 6 eight pins on
+# nets that a 10% margin had left alone came out at 0.76 to 0.83 ns, so slew and capacitance keep the global
+# route's 20%
+set eco_slew_margin 20
+set eco_cap_margin 20
+set eco_hold_margin 0.05
+
 if {$step eq "extract"} {
     read_db [stage_file $previous_stage]
     extract_corner $env(ECO_RC) [file join $eco_dir $env(ECO_RC).spef]

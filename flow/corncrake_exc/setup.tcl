@@ -91,14 +91,5 @@ set slew_margin 20
 set cap_margin 20
 set setup_margin 0.1
 set hold_margin 0.1
-set eco_hold_margin 0.05
 # SRAM inputs on nets longer than this get a buffer beside their pin before the antenna repair
 set sram_input_span 100
-# the ECO's clock balance on the extracted wires: pads of this cell and delay at ss, and goals inside the clock
-# report's insertion (3.5 ns) and skew (0.6 ns) targets
-set eco_pad_cell sky130_fd_sc_hd__clkbuf_2
-set eco_pad_delay 0.22
-set eco_insertion_goal 3.40
-set eco_skew_goal 0.45
-set eco_slew_margin 10
-set eco_cap_margin 10
