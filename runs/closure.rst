@@ -15,19 +15,19 @@ sign-off command's own parasitics of that run.
 
 Clock-pin slew at tt. Every clock pin over 150 ps hung on one of these drivers:
 
-==================================== ======= ======= ========================================
-driver                               pins    worst   cause
-==================================== ======= ======= ========================================
-eight ``u_adc_fifo`` write gates     24-25   354 ps  gates on the ``adc_dco`` tree drove their
-(sdlclkp_4)                          each            registers directly, 0.121 pF
-``clock_leaf_u_predistorter_u_table`` 32     261 ps  the write clock pin ``clk0`` across the
-                                                     macro shared the capture leaf
-``clock_leaf_u_solver_u_matrix``     32      237 ps  the same
-capture leaves of ``u_tx`` and       32      182 ps  leaf buffer at the far end of a 590 um
-``u_feedback``                                       register row
-``clock_leaf_dac``                   14      158 ps  three lanes placed 500 um west of the
-                                                     others
-==================================== ======= ======= ========================================
+====================================== ======= ======= ========================================
+driver                                 pins    worst   cause
+====================================== ======= ======= ========================================
+eight ``u_adc_fifo`` write gates       24-25   354 ps  gates on the ``adc_dco`` tree drove their
+(sdlclkp_4)                            each            registers directly, 0.121 pF
+``clock_leaf_u_predistorter_u_table``  32      261 ps  the write clock pin ``clk0`` across the
+                                                       macro shared the capture leaf
+``clock_leaf_u_solver_u_matrix``       32      237 ps  the same
+capture leaves of ``u_tx`` and         32      182 ps  leaf buffer at the far end of a 590 um
+``u_feedback``                                         register row
+``clock_leaf_dac``                     14      158 ps  three lanes placed 500 um west of the
+                                                       others
+====================================== ======= ======= ========================================
 
 The tree stage handled clock gates only on ``core_clk``. It now gives the
 fifo's gates leaves of their own, takes the SRAM write clock pins off the
@@ -433,14 +433,49 @@ The repository's scripts at 976cce6 build the same database.
   without that driver, so the routed block carries about 0.24 ns at the port
   that the model does not.
 
-Changes after run 6, in the commit after the record of run 6, which no chain
-has yet run through: the tree stage moves every load of a DAC lane's output but
-its lane buffer to a buffer of its own beside the flop (a trial of the tree
-stage on run 6's scan database gave all 14 lanes such a buffer), and the ECO's
-repair leaves out clkbuf_1 and buf_1.
+Changes after run 6, in the commit after the record of run 6: the tree stage
+moves every load of a DAC lane's output but its lane buffer to a buffer of its
+own beside the flop (a trial of the tree stage on run 6's scan database gave all
+14 lanes such a buffer), and the ECO's repair leaves out clkbuf_1 and buf_1.
 
-What is next: run the chain with those changes; estimate the parasitics of the
-nets that the ECO makes before it judges them; feed the four roots from one pin
-buffer, or compare the read-back with the same clock-port driver on both sides;
-find the ADC lane's 0.4 ns; then the release run from a clean checkout.
+Causes found on the run 6 database
+==================================
 
+The figures come from OpenROAD sessions on run 6's final database with the
+sign-off command's parasitics of that run.
+
+ADC lane 10. Its 13 delay pads and those of ``adc_data[9]`` have the same
+cells, but lane 10's data reaches its capture registers 0.52 ns later:
+
+================ ===== ================ ===================
+lane             pads  pads spread over load of each pad
+================ ===== ================ ===================
+``adc_data[9]``  13    11 um            3 to 10 fF
+``adc_data[10]`` 13    57 um, zigzag    3 to 15 fF
+================ ===== ================ ===================
+
+The tree stage inserted every pad of a lane at the centroid of its capture
+registers and measured the lane on a global route before legalization, so the
+estimate saw no wire between pads; the legalizer then put them around that
+point in no order. The tree stage now legalizes before each measurement, and
+after each legalization every chain of three or more pads takes its own sites
+again in the order of a walk from its driver. In a trial of the tree stage on
+run 6's scan database the lanes then led the clock by 0.095 to 0.341 ns on the
+global route (aim 0.25), and with ``scan_mode`` at 1 the shift spread was
+0.552 ns against 0.722.
+
+Read-back at ss. The SDC's clkbuf_8 at the ``core_clk`` port drove 0.207 pF
+(four roots and the mux feed) with 0.543 ns of transition at ss, and the first
+root took 0.452 ns from it. The model's arcs are scalar, written from a sharp
+edge at the port, so that transition exists in the routed run only. The port
+now drives one clkbuf_16 beside the pin, which drives the roots and the mux
+feed.
+
+Clock-pin slew. With 1.6 ps left under 150 ps at tt, leaves now take 0.085 pF
+(0.09 before); the trial built 595 leaves against 568.
+
+Electrical. The eight pins at 0.76 to 0.83 ns lie on nets that a 10% margin
+had left alone and that were routed again with every signal net, so the ECO's
+repair now keeps the global route's 20% margins. Its settings moved from the
+flow's common settings into the ECO's own script, so that they rerun the ECO
+alone.
