@@ -111,9 +111,11 @@ $(BLOCK_BUILD)/route/$(DESIGN).odb: $(BLOCK_BUILD)/route/inputs.sha
 	$(OPENROAD) $(BLOCK_DIR)/route.tcl 2>&1 | tee $(@D)/route.log | { grep -E "FAIL|ERROR|GRT-0096|ANT-|slack|detailed route|antenna repair|utilization" || true; }
 
 # the routed database's slew, capacitance and timing misses mended on its own extracted parasitics, each corner
-# extracted in a session of its own, then the repair and the detailed route; a route that stops on a pin without
-# access point clears every signal wire and runs once more in a new session
-ECO_ROUTE_ATTEMPTS := 2
+# extracted in a session of its own, then the repair and the detailed route; after a route that stops on a pin
+# without access point, the next attempts, each in a new session, route the nets of the stopped pins again, and
+# the last one every signal net
+ECO_ROUTE_ATTEMPTS := 6
+ECO_BLOCKED_ATTEMPTS := 4
 eco: $(BLOCK_BUILD)/eco/$(DESIGN).odb
 $(BLOCK_BUILD)/eco/inputs.sha: FORCE | $(BLOCK_BUILD)/route/$(DESIGN).odb
 	$(call fingerprint,$| $(LIBRARY) flow/lib/routing.tcl $(BLOCK_DIR)/eco.tcl constraints/func.sdc constraints/func_scan_held.sdc)
@@ -128,7 +130,8 @@ $(BLOCK_BUILD)/eco/$(DESIGN).odb: $(BLOCK_BUILD)/eco/inputs.sha
 		grep -E "FAIL|^eco route|^detailed route|utilization" $(@D)/route_$$attempt.log || true; \
 		if [ $$status -eq 0 ]; then exit 0; fi; \
 		if [ $$status -ne 3 ]; then tail -5 $(@D)/route_$$attempt.log; exit 1; fi; \
-		ECO_STEP=clear $(OPENROAD) $(BLOCK_DIR)/eco.tcl > $(@D)/clear_$$attempt.log 2>&1 || { tail -5 $(@D)/clear_$$attempt.log; exit 1; }; \
+		scope=blocked; [ $$attempt -le $(ECO_BLOCKED_ATTEMPTS) ] || scope=all; \
+		ECO_STEP=clear ECO_CLEAR=$$scope $(OPENROAD) $(BLOCK_DIR)/eco.tcl > $(@D)/clear_$$attempt.log 2>&1 || { tail -5 $(@D)/clear_$$attempt.log; exit 1; }; \
 		grep "^eco clear" $(@D)/clear_$$attempt.log; \
 	done; \
 	echo "FAIL: the ECO route stopped on a pin without access point in every one of $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1

@@ -36,15 +36,20 @@ if {$step eq "extract"} {
     exit
 }
 
-# the router stopped on a pin of an instance that the repair left alone, with its neighbours, its net and that
-# net's wire unchanged (DRT-1231, on a flop's reset pin in every ECO so far); clearing the wires around such pins,
-# ending the incremental global route before any wire went, and clearing only the changed nets each left the stop
-# in place, so every signal net's wire goes and the router draws the whole design again on the guides of the
-# global route; clock nets keep their wires, on which the clock balance was measured, except a net with a blocked
-# pin
+# the router stopped on a pin of an instance that the repair left alone (DRT-1231, RESET_B of an sdfrtp_1 in
+# every ECO so far); both such flops of run 6 sit exactly 10.12 um west of a boundary of the first pass's routing
+# windows (seven gcells, 48.3 um), where the pin's met1 crosses that boundary by 0.055 um while its li1 and
+# contacts lie west of it; a window takes in a routed pin that its wire ends on, but only the access points inside
+# it, so the east window holds that pin with none; the nets of the blocked pins therefore lose their wires and are
+# routed again from their guides (ECO_CLEAR blocked), and only after several such rounds does every signal net
+# lose its wire (ECO_CLEAR all), while clock nets keep theirs, on which the clock balance was measured
 if {$step eq "clear"} {
     read_db $repaired_db
     set block [ord::get_db_block]
+    set scope [expr {[info exists env(ECO_CLEAR)] ? $env(ECO_CLEAR) : "all"}]
+    if {$scope ni {blocked all}} {
+        fail "ECO_CLEAR is $scope, not blocked or all"
+    }
     set cleared 0
     set blocked_nets {}
     foreach pin [split [string trim [read [open $blocked_file]]] "\n"] {
@@ -56,14 +61,14 @@ if {$step eq "clear"} {
         lappend blocked_nets [$iterm getNet]
     }
     foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND CLOCK} || $net in $blocked_nets} {
+        if {$net in $blocked_nets || $scope eq "all" && [$net getSigType] ni {POWER GROUND CLOCK}} {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
                 incr cleared
             }
         }
     }
-    puts "eco clear: wires of $cleared nets cleared, after the router stopped on [string trim [read [open $blocked_file]]]"
+    puts "eco clear: wires of $cleared nets cleared ($scope), after the router stopped on [join [split [string trim [read [open $blocked_file]]] "\n"] {, }]"
     write_db $repaired_db
     exit
 }
@@ -95,11 +100,12 @@ if {$step eq "route"} {
         tee -variable text [list route_caught $report_dir]
         set message $::route_message
         if {$::route_stopped} {
-            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+            set pins [lsort -unique [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] { set pin }]]
+            if {[llength $pins]} {
                 set file [open $blocked_file a]
-                puts $file $pin
+                puts $file [join $pins "\n"]
                 close $file
-                puts "eco route: blocked pin $pin"
+                puts "eco route: blocked pins [join $pins {, }]"
                 exit 3
             }
             fail "eco detailed route: $message"
@@ -377,6 +383,61 @@ foreach inst $changed {
         }
     }
 }
+
+# pins that a boundary of the first pass's routing windows cuts between their contacts and the far edge of their
+# met1, which the router cannot reach from the window beyond (DRT-1231, see the clear step); their nets lose their
+# wires too, so that the router takes them from their guides
+set grid [$block getGCellGrid]
+set grid_lines [$grid getGridX]
+set window [expr {7 * ([lindex $grid_lines 1] - [lindex $grid_lines 0])}]
+set window_origin [lindex $grid_lines 0]
+set pin_spans {}
+set cut_pins 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {![dict exists $pin_spans [$master getName]]} {
+        set spans {}
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set contact {}
+            set metal {}
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL"} continue
+                    set edges [list [$box xMin] [$box xMax]]
+                    if {[$layer getName] in {li1 mcon}} {
+                        lappend contact {*}$edges
+                    } elseif {[$layer getName] eq "met1"} {
+                        lappend metal {*}$edges
+                    }
+                }
+            }
+            if {[llength $contact] && [llength $metal]} {
+                lappend spans [$mterm getName] [list [tcl::mathfunc::min {*}$contact] [tcl::mathfunc::max {*}$contact] \
+                    [tcl::mathfunc::min {*}$metal] [tcl::mathfunc::max {*}$metal]]
+            }
+        }
+        dict set pin_spans [$master getName] $spans
+    }
+    if {[$inst getOrient] ni {R0 MX}} continue
+    set x [lindex [$inst getLocation] 0]
+    dict for {name span} [dict get $pin_spans [$master getName]] {
+        lassign [lmap edge $span { expr {$x + $edge - $window_origin} }] contact_low contact_high metal_low metal_high
+        set east [expr {ceil(double($contact_high) / $window) * $window}]
+        set west [expr {floor(double($contact_low) / $window) * $window}]
+        if {($east > $contact_high && $east <= $metal_high) || ($west < $contact_low && $west >= $metal_low)} {
+            set net [[$inst findITerm $name] getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set redrawn $net 1
+                incr cut_pins
+            }
+        }
+    }
+}
+puts "eco: $cut_pins pins cut by a routing window's edge, whose nets are routed again"
+
 foreach net [dict keys $redrawn] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
