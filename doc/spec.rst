@@ -1606,10 +1606,20 @@ It then repairs slew and capacitance with a 20% margin, without clkbuf_1 or
 buf_1, and hold with 0.05 ns, and routes what it changed. The margin is that of
 the global route, because the signal nets may all be routed again (below), and
 in run 6 eight pins on nets that a 10% margin had left alone came out at 0.76 to
-0.83 ns. Where the router stops
-on a pin without an access point (DRT-1231, seen on reset pins of flops that the
-ECO left alone), every signal wire goes and the signal nets are routed again on
-the guides of the global route, while the clock nets keep their wires.
+0.83 ns.
+
+The router's first pass works in windows of seven gcells (48.3 um) from the
+origin. A window takes in every pin that a kept wire of its net ends on, but only
+the access points inside it, and it stops with DRT-1231 where it holds such a pin
+with none. This happens to the ``RESET_B`` pin of an sdfrtp_1 placed 10.12 um
+west of a window's edge, whose met1 crosses the edge by 0.055 um while its li1
+and contacts stay west of it. Every flop that stopped the ECO's route in runs 6
+and 7 was of this kind. Before routing, the ECO therefore finds every pin that a
+window's edge cuts between its contacts and the far end of its met1 and removes
+the wires of its net, which is then routed from its guides. Should the router
+still stop on such a pin, the nets of the stopped pins lose their wires and the
+route runs again, up to four times. Only then does every signal wire go, while
+the clock nets keep theirs.
 
 The DAC lane flops move beside their pins after the chains were stitched, so
 every load of a lane's output but its lane buffer, its scan successor among

@@ -320,9 +320,41 @@ ending the incremental global route before any wire went, and clearing only
 the nets whose connections changed and the nets of new, moved or resized cells
 (trials on run 5's route database). The router's own pin-access summary gives
 six standard-cell pins without an access point in the route stage's full
-route as well, where it routes them. The cause inside the router was not
-found; after a stop the ECO routes every signal net again on the guides, and
-the clock nets keep their wires.
+route as well, where it routes them.
+
+The cause was found on run 7's repaired database. Every pin that stopped the
+router there and in run 6 is ``RESET_B`` of an sdfrtp_1 whose origin lies
+exactly 10.12 um west of a multiple of 48.3 um, the edge of the first pass's
+routing windows of seven 6.9 um gcells:
+
+=============================================== ========== =================
+flop (sdfrtp_1)                                 x, um      next window edge
+=============================================== ========== =================
+``response_data[17]$_DFFE_PN0P_``               2,163.38   2,173.50
+``feedback_power_min[6]$_DFFE_PN0P_``           2,259.98   2,270.10
+``u_linear_fir.rounded_valid$_DFF_PN0_``        1,873.58   1,883.70
+=============================================== ========== =================
+
+The pin's met1 reaches 10.175 um into the cell, its li1 and contacts 10.115
+um, so the edge cuts off 0.055 um of met1 and nothing else. In the ECO's
+first pass the router keeps the routed wires, and a window takes in every pin
+that a kept wire of its net ends on inside the window, but only the access
+points that lie inside it; the east window then holds the pin with none and
+stops. The route stage's first pass keeps no wires, so no window takes in a pin
+that way there.
+
+A trial on run 7's repaired database (six threads) showed the way out. With
+only the stopped pins' nets cleared after each stop, the router got past
+every cleared pin and stopped on the next (``response_data[17]``, then
+``u_interpolator.digit_rows[789]``, then ``u_ts_input.filling``), about 4.5
+minutes an attempt, and the fifth attempt routed clean. The ECO now finds such
+pins before it routes: every pin whose contacts end short of a window edge that
+its met1 crosses. There were 165 of them on 109 nets in run 7, the four that
+had stopped the router among them. Their nets lose their wires and are routed
+from their guides. In run 7 the ECO's route then ran through on its first
+attempt in 17 minutes, against about 50 for the route of every signal net.
+A stop on another such pin now clears only the stopped pins' nets for up to
+four attempts before every signal net is routed again.
 
 Run 6: the chain to sign-off, commit 976cce6
 ============================================
