@@ -339,6 +339,34 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__buf_
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# the repair sizes and buffers a net on its own estimate of the wire, so it left two nets of run 7 whose routes
+# ran far beyond their pins (0.077 and 0.039 pF on a21oi_4 and a221oi_4 drivers, 0.93 and 0.81 ns at ss); every
+# net still over the slew limit on its extracted wire gets a strong buffer beside its driver for all its loads
+set strong_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+tee -quiet -variable slew_report {report_check_types -max_slew -violators -digits 3}
+set slow_nets {}
+foreach {line pin limit} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $slew_report] {
+    if {$limit < 0.5} continue
+    set sta_pin [get_pins -quiet $pin]
+    if {![llength $sta_pin]} {
+        fail "slew violator $pin is not a pin of the design"
+    }
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+    dict set slow_nets $net $driver
+}
+set strong_buffers 0
+dict for {net driver} $slow_nets {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set box [[$driver getInst] getBBox]
+    add_eco_buffer eco_slew_buffer_[incr strong_buffers] $strong_buffer $loads \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+puts "eco: $strong_buffers nets over the slew limit on their extracted wires, each now driven by a buffer beside its driver"
+
 # cells that the repair left alone are locked while the new and resized ones are legalized, so that routed pins
 # stay where they are
 set locked {}
