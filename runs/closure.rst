@@ -511,3 +511,80 @@ had left alone and that were routed again with every signal net, so the ECO's
 repair now keeps the global route's 20% margins. Its settings moved from the
 flow's common settings into the ECO's own script, so that they rerun the ECO
 alone.
+
+Run 7: a fresh clone, the tree at 430f7bc and the ECO at 09f998e
+=================================================================
+
+``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of
+430f7bc with an empty build folder. Every stage up to the route ran at
+430f7bc. The first ECO stopped on DRT-1231 and was stopped during its route of
+every signal net; the clone then moved to 09f998e, whose changes touch only the
+ECO's script and the Makefile, so the run took up again at the ECO with every
+earlier stage unchanged.
+
+- Tree: 595 leaves, 115 regions, 17 branches, 16 trunks on 4 roots behind the
+  pin buffer; 1,483 balance pads, register drivers from 3.080 to 3.300 ns on
+  the global route; 285 pad chains put in order; ADC lanes leading the clock
+  by 0.095 to 0.341 ns (aim 0.25), shift spread 0.552 ns. After repair setup
+  -0.023 on placement estimates.
+- Route: 157 SRAM inputs buffered; setup on the global route -0.579, +0.080
+  after the repair; detailed route 0 violations.
+- ECO (setup +0.174, hold +0.032 at ff on the extracted route): core_clk sinks
+  from 2.824 to 3.374 ns, 114 pads added; 165 pins cut by a window's edge on
+  109 nets; 252 cells added and 475 changed, 1,286 nets to route. The
+  incremental route ran through on its first attempt in 17 minutes with 0
+  violations and one antenna round.
+- Sign-off: ``SIGNOFF FAIL``, 28 checks passed, ``drc``, ``clocks`` (146.5 ps
+  at tt at worst), ``lvs``, ``antenna`` and ``routing`` among them;
+  ``rebuilt`` failed because ``views/`` held run 6's models, and
+  ``electrical`` stayed open on 6 pins:
+
+  ::
+
+     fail slew/func/ss_100C_1v60: 6 pins over; worst _67545_/C 0.9317 ns (at most 0.75), _68164_/C1 0.9317 ns (at most 0.75)
+
+  They lie on two nets that the ECO's repair left alone although it saw them
+  over the limit on their extracted wires: ``_19557_`` behind an a21oi_4
+  (0.077 pF, 0.93 ns) and ``_04186_`` behind an a221oi_4 (0.039 pF, 0.81 ns).
+  The repair judges a net by its own estimate of the wire, and both routes run
+  far beyond their pins' bounding boxes (86 by 16 um and 122 by 2 um).
+
+  ============================== =================================
+  figure                         value
+  ============================== =================================
+  setup slack, func, ss/tt/ff    +0.075 / +1.276 / +1.357
+  hold slack, func, ss/tt/ff     +0.336 / +0.102 / +0.047
+  setup slack, shift, ss/tt/ff   +10.426 / +12.209 / +13.155
+  hold slack, shift, ss/tt/ff    +0.141 / +0.099 / +0.047
+  power (workload, tt)           127.3 mW
+  static IR drop                 0.33% (5.98 mV)
+  cell area / macro area         712,964 / 2,357,793 um2
+  wire length                    3,014,665 um
+  ============================== =================================
+
+- The project's checks all passed: scan shift, npc.2 pairs, four-state, the
+  floorplan check, the clock report, the converter-port report and the
+  Liberty read-back (within 0.042 ns, against 0.15). Each one's failing copy
+  failed as it should.
+
+  ========================= ======= ======= ======= ======
+  clock report              ss      tt      ff      target
+  ========================= ======= ======= ======= ======
+  core_clk skew             0.450   0.269   0.181   0.6
+  core_clk insertion        3.373   1.908   1.286   3.5
+  adc_dco insertion         2.607   1.417   0.927   3.0
+  dac_clk to lane           0.218   0.110   0.054   0.5
+  adc_dco to data           0.298   0.194   0.130   0.5
+  SRAM register after macro -0.141  -0.080  -0.055  0.0
+  shift skew                0.450   0.269   0.181   0.6
+  ========================= ======= ======= ======= ======
+
+  The DAC lanes' own scan buffers took ``dac_clk`` to lane from 0.968 to
+  0.218 ns at ss, the ordered pad chains the ADC lanes from -0.615 to a worst
+  of +0.298 ns, and the pin buffer the read-back's difference from 0.265 to
+  0.042 ns.
+
+After run 7 the ECO gives every net that is still over the slew limit on its
+extracted wire after the repair a buf_8 beside its driver (ea612f5); on run 7's
+route database it buffers exactly those two nets.
+
