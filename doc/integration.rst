@@ -10,23 +10,17 @@ and the DAC and feedback-ADC pads on its east edge. These sides are those of the
 unrotated block, and the LEF gives no symmetry.
 
 Every coordinate below is read from ``views/corncrake_exc.lef``, which is the
-same, byte for byte, when written from the final database of run 4 (scripts of
-commit 41992ea) and of run 6 (commit 976cce6) of Closure on the frozen outline.
-The Liberty models in ``views/`` are those of run 6. The measured figures below
-come from the sign-off run of run 4 at commit 4536b20, which ran the sign-off
-command and the project's own checks of ``make signoff`` on that database,
-except where a figure names run 6.
+same, byte for byte, when written from the final databases of runs 4, 6 and 8
+of Closure on the frozen outline. The Liberty models in ``views/`` and every
+measured figure below come from run 8, whose stages up to the route ran at
+commit 430f7bc and from the ECO on at commit ea612f5, and from the
+``make signoff`` of that run, unless a figure names another run.
 
-Neither run is signed off. Run 6 gave SIGNOFF FAIL on 15 pins over the 0.75 ns
-slew limit at ss once extracted (worst 0.988 ns, on ``_58594_/A1``), and on the
-rebuilt check, which compared its models with those of run 4. Its layout is DRC
-clean and its clock pins are within 150 ps at tt (148.4 ps at worst). Its clock
-report passes the ``core_clk`` skew (0.437 ns at ss), insertion (3.389 ns) and
-shift skew (0.568 ns), but misses ``dac_clk`` to lane (0.968 ns at ss on
-``dac_data[7]``) and ``adc_dco`` to data (-0.615 ns at ss on ``adc_data[10]``),
-and the Liberty read-back at ss differs from the routed block by up to 0.265 ns
-against 0.15 ns. The converter-port figures of run 6 are in the Converter port
-timing report, which is generated from run 6's database.
+The block is signed off on that database: ``make signoff`` at commit c6e1022,
+which adds only the views and records of run 8 to ea612f5, gave SIGNOFF PASS on
+run 8's build folder, and the project's own checks passed in the same run. That
+build was not made from a clean checkout, and the release run has not yet been
+made.
 
 Outline
 =======
@@ -46,7 +40,7 @@ aspect, core and die  1.500 and 1.494
 ====================  ===========================================
 
 In the floorplan check of the sign-off run the utilization is 45.4% (cells
-702,297 um2, taps 72,916 um2, macros 2,357,793 um2), and the macros, keep-outs,
+707,646 um2, taps 72,916 um2, macros 2,357,793 um2), and the macros, keep-outs,
 pin sides, routing layers, SRAM output wires and chains pass.
 
 Pins
@@ -137,8 +131,8 @@ up to the feed points is budgeted at chip level, and the two add.
 =========================================  ==============
 figure, sign-off run                       value
 =========================================  ==============
-static IR drop, limit 3% (54 mV)           0.33% (5.9 mV)
-power on the workload, tt                  125.4 mW
+static IR drop, limit 3% (54 mV)           0.33% (6.0 mV)
+power on the workload, tt                  127.3 mW
 of which in the ten SRAMs                  74.1 mW
 =========================================  ==============
 
@@ -172,22 +166,24 @@ The chip must drive ``core_clk`` at least as strongly as a clkbuf_8 and
 its falling edge places ``dac_clk`` and any duty-cycle error comes off one side
 of the DAC window. The design's transition limit is 0.75 ns, and sign-off holds
 the block's clock pins to 150 ps at tt, but no input transition is given for
-either clock port. The Liberty models carry clock-tree-path arcs for both clock
-ports, written without the port drivers.
+either clock port. Each clock port drives one clkbuf_16 beside its pin, so it
+loads the chip's driver with 11.5 fF (``core_clk``) and 14.5 fF (``adc_dco``) at
+ss. The Liberty models carry clock-tree-path arcs for both clock ports, written
+without the port drivers.
 
 The ``dac_clk`` figures in the clock report below are signed, since a lane can
 reach its pin before or after ``dac_clk``, and their size is held to 0.5 ns.
 
-===================================================  ==============  ======  ======  ======
-clock report in the sign-off run, ns                 ss              tt      ff      target
-===================================================  ==============  ======  ======  ======
-``core_clk`` skew                                    0.637 (missed)  0.387   0.266   0.6
-``core_clk`` insertion delay                         3.479           1.974   1.341   3.5
-``core_clk`` skew in ``shift``, ADC domain included  0.637 (missed)  0.387   0.276   0.6
-``adc_dco`` insertion delay                          2.761           1.506   0.982   3.0
-``dac_clk`` to any DAC lane at the pins              -0.191          -0.101  -0.070  0.5
-``adc_dco`` to data at the capture flops             0.345           0.207   0.127   0.5
-===================================================  ==============  ======  ======  ======
+===================================================  ======  ======  ======  ======
+clock report in the sign-off run, ns                 ss      tt      ff      target
+===================================================  ======  ======  ======  ======
+``core_clk`` skew                                    0.451   0.263   0.181   0.6
+``core_clk`` insertion delay                         3.374   1.903   1.286   3.5
+``core_clk`` skew in ``shift``, ADC domain included  0.451   0.263   0.181   0.6
+``adc_dco`` insertion delay                          2.607   1.417   0.927   3.0
+``dac_clk`` to any DAC lane at the pins              0.219   0.110   0.054   0.5
+``adc_dco`` to data at the capture flops             0.298   0.194   0.130   0.5
+===================================================  ======  ======  ======  ======
 
 Resets
 ======
@@ -242,30 +238,26 @@ inside. Inputs are timed as driven by sky130_fd_sc_hd__buf_4 (clocks as above),
 outputs into 20 fF, and ``dac_clk`` and ``dac_data`` into 50 fF.
 
 The converter margins below are the timer's slack against each window, worst of
-both edges, with uncertainty and 5% OCV, in the port report of run 4's sign-off
-run, which extracted its own parasitics in each session with the flow's rules.
-The report in this folder (Converter port timing) now gives run 6's figures, on
-the SPEF of that run's sign-off command: there the DAC lane skew at ss is 0.759
-ns, with setup margin 0.318 ns and hold margin 2.256 ns, and the ADC lane skew
-0.804 ns, with margins of 0.367 and 1.687 ns. Both assume a 50% duty cycle of
-``core_clk``.
+both edges, with uncertainty and 5% OCV, from the Converter port timing report,
+which reads the SPEF of the sign-off command's extraction. Both assume a 50% duty
+cycle of ``core_clk``.
 
 ============  =====  =========  ========  =====  =========  ==========
 ns            DAC    DAC setup  DAC hold  ADC    ADC setup  ADC hold
 corner        skew   margin     margin    skew   margin     margin
 ============  =====  =========  ========  =====  =========  ==========
-ss_100C_1v60  0.216  1.172      1.932     0.594  0.696      1.506
-tt_025C_1v80  0.099  1.331      2.087     0.298  1.220      1.670
-ff_n40C_1v95  0.057  1.391      2.141     0.177  1.385      1.769
+ss_100C_1v60  0.224  1.105      2.054     0.338  0.908      1.583
+tt_025C_1v80  0.104  1.276      2.172     0.185  1.317      1.701
+ff_n40C_1v95  0.060  1.357      2.195     0.124  1.445      1.775
 ============  =====  =========  ========  =====  =========  ==========
 
-The ADC skew here is the spread over both edges. Within one edge it is at most
-0.497 ns, and no lane lies more than 0.345 ns from ``adc_dco`` at its capture
-register, against the specification's 0.5 ns.
+The ADC skew is the larger of the two edges' spreads, and no lane lies more than
+0.298 ns from ``adc_dco`` at its capture register, against the specification's
+0.5 ns.
 
 With nominal delays and no derates, every stream and test port keeps at least
-2.128 ns of setup slack at ss and 0.180 ns of hold slack at ff on the final
-database, and the Liberty models agree with it within 0.116 ns where the
+2.134 ns of setup slack at ss and 0.317 ns of hold slack at ff on the final
+database, and the Liberty models agree with it within 0.042 ns where the
 read-back compares them (Liberty model read-back, in the same run).
 
 Scan
@@ -284,9 +276,9 @@ high to shift. The ADC domain is then clocked from ``core_clk`` through the
 block's clock mux, so ``adc_dco`` does not clock it.
 
 In the sign-off run the shift simulation passed through all eight chains on the
-final netlist. ``shift`` has a setup slack of +10.022 ns at ss and a hold slack
-of +0.114 ns at ss and +0.030 ns at ff, and the slack check passed in both modes
-at every corner. The ``shift`` skew missed at ss (see Clocks).
+final netlist. ``shift`` has a setup slack of +10.427 ns at ss and a hold slack
+of +0.141 ns at ss and +0.047 ns at ff, and the slack check passed in both modes
+at every corner.
 
 SRAMs
 =====
@@ -314,7 +306,7 @@ power included. The constraints give them twice the derate of other cells. The
 kit model drives the SRAM outputs unknown shortly after each rising edge, which
 the Liberty view does not show. Each SRAM clock pin therefore shares a leaf with
 the registers that capture its outputs. In the clock report of the sign-off run
-those registers are clocked 0.237 ns (ss), 0.130 ns (tt) and 0.084 ns (ff)
+those registers are clocked 0.140 ns (ss), 0.080 ns (tt) and 0.055 ns (ff)
 before their macro at worst.
 
 Hand-off files
@@ -324,7 +316,7 @@ Hand-off files
 streams the GDS (``$(BUILD)`` is ``build/`` by default). ``make handoff-views``
 copies the LEF and both Liberty models into ``views/``, which sign-off's rebuilt
 check compares with a fresh build. The committed views come from the final
-database named above, which the final stage takes from the ECO.
+database of run 8, which the final stage takes from the ECO.
 
 =====================  ====================  ====================================================================  =============
 file                   target                path under ``$(BUILD)/corncrake_exc/``                                kept

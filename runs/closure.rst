@@ -588,3 +588,76 @@ After run 7 the ECO gives every net that is still over the slew limit on its
 extracted wire after the repair a buf_8 beside its driver (ea612f5); on run 7's
 route database it buffers exactly those two nets.
 
+
+Run 8: the ECO at ea612f5 on run 7's route
+==========================================
+
+``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of
+ea612f5 whose build folder held copies of run 7's stages up to the route.
+Those stages' inputs are the same at ea612f5, so the run began at the ECO.
+
+- ECO: the same clock balance as run 7 (114 pads), and the two nets of run 7
+  now behind a buf_8 each; 254 cells added and 477 changed, 1,290 nets to
+  route. The incremental route ran through on its first attempt in 17
+  minutes, 0 violations, one antenna round.
+- Sign-off: ``SIGNOFF FAIL`` with 28 checks passed. ``electrical`` failed only
+  because no pin fails under its two pending rows any more (0 pins over 0.75
+  ns at any corner), and ``rebuilt`` because ``views/`` still held run 6's
+  models. Every pending row was then removed, and ``views/`` and
+  ``runs/signoff.csv`` were taken from this run.
+- The project's checks all passed, each failing copy failed, and the figures
+  are those of run 7 within a few ps (clock report below; converter ports in
+  Converter port timing; read-back within 0.042 ns).
+
+  ============================== =================================
+  figure                         value
+  ============================== =================================
+  setup slack, func, ss/tt/ff    +0.074 / +1.276 / +1.357
+  hold slack, func, ss/tt/ff     +0.336 / +0.102 / +0.047
+  setup slack, shift, ss/tt/ff   +10.427 / +12.209 / +13.156
+  hold slack, shift, ss/tt/ff    +0.141 / +0.099 / +0.047
+  clock-pin slew at tt           146.3 ps at worst (8,631 pins)
+  slew at ss                     0 pins over 0.75 ns
+  power (workload, tt)           127.3 mW
+  static IR drop                 0.33% (5.98 mV), limit 3%
+  cell area / macro area         713,024 / 2,357,793 um2
+  die                            7.022 mm2 at 1.494 to 1
+  wire length                    3,014,599 um
+  ============================== =================================
+
+  ========================= ======= ======= ======= ======
+  clock report              ss      tt      ff      target
+  ========================= ======= ======= ======= ======
+  core_clk skew             0.451   0.263   0.181   0.6
+  core_clk insertion        3.374   1.903   1.286   3.5
+  adc_dco insertion         2.607   1.417   0.927   3.0
+  dac_clk to lane           0.219   0.110   0.054   0.5
+  adc_dco to data           0.298   0.194   0.130   0.5
+  SRAM register after macro -0.140  -0.080  -0.055  0.0
+  shift skew                0.451   0.263   0.181   0.6
+  ========================= ======= ======= ======= ======
+
+Weak points that stay: setup at ss keeps 0.074 ns (+0.174 on the extracted
+route before the ECO, whose clock balance added 114 pads; which change took
+the 0.1 ns was not traced), hold and shift hold at ff keep 0.047 ns, and the
+worst clock pin at tt is 3.7 ps under its limit.
+
+The sign-off of run 8 at c6e1022
+================================
+
+With ``views/``, ``runs/signoff.csv`` and the generated reports taken from run
+8 and ``tb/pending`` emptied (c6e1022), ``make signoff NUM_THREADS=8`` ran again
+in run 8's clone on its build folder, in which every stage was up to date.
+
+::
+
+   SIGNOFF PASS corncrake_exc-all: 31 passed; not applicable: frozen, levels, faults
+
+``rebuilt`` found the committed LEF and Liberty models equal to the built ones,
+and ``record`` found the run's figures within 2% of ``runs/signoff.csv``. The
+scan shift, npc.2 pair check, four-state simulation, clock report,
+converter-port report, Liberty read-back and floorplan check passed, and each
+failing copy failed. The generated reports differed from the committed ones
+only in the commit that they name. The build was not made from a clean
+checkout of c6e1022 (runs 7 and 8 above), and the release run is still to be
+made.

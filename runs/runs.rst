@@ -19,6 +19,33 @@ is sign-off's cell area plus the SRAMs.
      - DRC
      - area (um2)
      - record
+   * - c6e1022 on run 8's build (RTL of 463c402)
+     - ``make signoff`` again with run 8's views and records committed and ``tb/pending`` empty: ``SIGNOFF PASS``, 31 passed; every project check passes
+     - +0.074
+     - 0
+     - +0.336 (ff +0.047)
+     - 0
+     - 0
+     - 3,070,817
+     - ``closure.rst``, sign-off of run 8
+   * - ea612f5, tree at 430f7bc (RTL of 463c402)
+     - routed, ECO with the window-edge pins and the slew buffers, signed off to a verdict (``SIGNOFF FAIL``, 28 passed: ``rebuilt`` on the views of run 6, ``electrical`` only on its stale pending rows, 0 pins over the slew limit); every project check passes; clock report: skew 0.451, insertion 3.374, shift skew 0.451, dac_clk to lane 0.219, adc_dco to data 0.298; shift: setup +10.427, hold +0.141 (ff +0.047)
+     - +0.074
+     - 0
+     - +0.336 (ff +0.047)
+     - 0
+     - 0
+     - 3,070,817
+     - ``closure.rst``, run 8
+   * - 09f998e, tree at 430f7bc (RTL of 463c402)
+     - routed from a fresh clone, pin buffer and ordered pad chains, ECO routed incrementally at its first attempt (``SIGNOFF FAIL``, 28 passed: ``rebuilt``, and 6 pins over the slew limit on two nets); clock report, port report and read-back pass
+     - +0.075
+     - 0
+     - +0.336 (ff +0.047)
+     - 0
+     - 0
+     - 3,070,757
+     - ``closure.rst``, run 7
    * - 976cce6 (RTL of 463c402)
      - routed on the frozen outline, tree with four roots, clock balance in the ECO, signed off to a verdict (``SIGNOFF FAIL``, 26 passed: 15 pins over the slew limit; ``rebuilt`` on the views of run 4; ``drc`` and ``clocks`` only on stale pending rows); clock report: skew 0.437, insertion 3.389 and shift skew 0.568 pass, dac_clk to lane 0.968 and adc_dco to data -0.615 missed; shift: setup +10.029, hold +0.375 (ff +0.058)
      - +0.206
