@@ -20,8 +20,12 @@ export BLOCK_DIR KIT_DIR NUM_THREADS FIR_TAPS RTL_FILES
 export BUILD_DIR := $(BLOCK_BUILD)
 export TMPDIR ?= /tmp
 
-OPENROAD := openroad -threads $(NUM_THREADS) -no_init -exit
-GUI := xvfb-run -a openroad -threads $(NUM_THREADS) -no_init -exit
+# OpenROAD runs with address-space randomization off (setarch -R). With it on, two placements from the same
+# inputs at 8 threads parted after the placer's first timing-driven step; with it off, two at 3 threads gave the
+# same databases byte for byte, so that a build repeats at a fixed NUM_THREADS
+NO_ASLR := setarch $(shell uname -m) -R
+OPENROAD := $(NO_ASLR) openroad -threads $(NUM_THREADS) -no_init -exit
+GUI := xvfb-run -a $(NO_ASLR) openroad -threads $(NUM_THREADS) -no_init -exit
 
 # a stage reruns when the content of its inputs changes; each fingerprint is rewritten only when it differs
 define fingerprint

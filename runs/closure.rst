@@ -638,9 +638,28 @@ Those stages' inputs are the same at ea612f5, so the run began at the ECO.
   ========================= ======= ======= ======= ======
 
 Weak points that stay: setup at ss keeps 0.074 ns (+0.174 on the extracted
-route before the ECO, whose clock balance added 114 pads; which change took
-the 0.1 ns was not traced), hold and shift hold at ff keep 0.047 ns, and the
-worst clock pin at tt is 3.7 ps under its limit.
+route before the ECO), hold and shift hold at ff keep 0.047 ns, and the worst
+clock pin at tt is 3.7 ps under its limit.
+
+Where the ECO took setup. The worst path at ss after the ECO runs from
+``u_linear_fir.g_multiplier[1].sample_operand[9]`` to ``real_carry[20]`` of
+the same multiplier, 0.074 ns in sign-off's ss session. The same path on the
+route database, timed by hand in one OpenRoad session with only the ss
+Liberty loaded and the ECO stage's own extraction of that database (no script
+of the project does this), had +0.287 ns. Its data cells and loads are the
+same in both, and so are its delays within 2 ps (10.330 ns from clock pin to D
+before the ECO, 10.332 after), and so is the capture clock (2.825 ns). The difference is the
+launch: the ECO's clock balance put ``eco_clock_pad_48`` (clkbuf_2, 0.224 ns)
+in front of the launching leaf ``clock_leaf_324``, which moved the launch
+clock to 3.279 ns. The balance pads each leaf whose earliest sink it reads
+under its skew goal (2.924 ns at ss, read in the ECO's session with both
+corners loaded, midway between early and late), and it does not look at the
+setup slack of the paths that a padded leaf launches. The session at ss alone
+puts this leaf's sink at 3.067 ns, above the goal; why the ECO's reading was
+lower was not traced. The data path also carries
+``wire24178``, a clkdlybuf4s25_1 of 0.60 ns that the route stage's repair had
+already put there. Neither was changed for this build, because the release
+is built from the scripts as they stand.
 
 The sign-off of run 8 at c6e1022
 ================================
