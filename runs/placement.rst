@@ -42,7 +42,13 @@ and the placer grew the cell area by 8.0% in repair::
    [INFO GPL-1014] Final placement area: 667743.50 (+8.01%)
    Design area 3077810 um^2 46% utilization.
 
-Global placement does not repeat exactly at a fixed thread count. CI on a
+Global placement did not repeat exactly at a fixed thread count while
+OpenROAD ran with address-space randomization on: two placements of the same
+inputs at 8 threads (run 7 of Closure and one at commit 3da50bb) parted after the placer's first
+timing-driven step (HPWL 2,497,989 against 2,497,991 um at iteration 330). The
+flow has run OpenROAD under ``setarch -R`` since commit 0b3a113, and two
+placements at 3 threads then gave the same placed database byte for byte.
+Before that, CI on a
 clean checkout of 20d5b47, whose RTL and flow equal 3ed982d's and whose
 synthesized netlist was identical to the byte, placed 667,647.74 um2 of cells
 against 667,743.50 and gave ``func`` +0.263 ns and hold +0.260 ns, ``shift``

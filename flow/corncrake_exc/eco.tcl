@@ -383,6 +383,10 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+# the route stage's antenna repair puts its diodes beside their pins without the tie cells' padding, so a diode
+# may abut a tie cell (one did in the build of 0b3a113, whose ECO the padding check then stopped); legality is
+# checked here without the padding, and the npc.2 pair check and the kit's rule deck judge such pairs at sign-off
+set_placement_padding -masters $padded_cells -left 0 -right 0
 check_placement -verbose
 # the global route takes up the nets whose pins changed before any wire goes, since a net whose wire is destroyed
 # counts as changed, and with 22,509 such nets the incremental global route ran single-threaded for over 40

@@ -123,7 +123,9 @@ count) and `BUILD` (default `build/`) can be set on the command line.
 `signoff` (the project's sign-off command), OpenROAD, Yosys with read_slang,
 Verilator, Icarus Verilog, Python 3, a Python with the klayout module
 (`PYTHON_EXE`) for the GDS and `make npc-pairs`, ImageMagick for the small
-picture, and xvfb for the layout picture (`.ci/run` installs it). The PDK is sky130A with
+picture, xvfb for the layout picture and setarch (util-linux), with which the
+flow runs OpenROAD with address-space randomization off so that a build repeats
+at a fixed `NUM_THREADS` (`.ci/run` installs both). The PDK is sky130A with
 sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`, and the sky130hd
 platform of OpenROAD-flow-scripts under `$FLOW_HOME` supplies the technology LEF
 and track and RC settings, read in place.
