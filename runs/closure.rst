@@ -680,3 +680,92 @@ failing copy failed. The generated reports differed from the committed ones
 only in the commit that they name. The build was not made from a clean
 checkout of c6e1022 (runs 7 and 8 above), and the release run is still to be
 made.
+
+Run 9: the build from empty folders
+===================================
+
+A build at commit 3da50bb from an empty folder placed the design differently
+from run 7, from the same stage inputs and at the same thread count (Global
+placement repeats, in ``placement.rst``), so its views could never have
+equalled the committed ones. From commit 0b3a113 the flow runs OpenROAD with
+address-space randomization off. Two fresh clones of 0b3a113, each with an
+empty build folder, then ran ``make views NUM_THREADS=8`` side by side.
+
+- Both stopped at the same point of the ECO::
+
+     [WARNING DPL-0011] Padding check failed (1).
+      u_capture.u_feedback.u_macro_285
+     [ERROR DPL-0033] detailed placement checks failed.
+
+  The tie cell ``u_capture.u_feedback.u_macro_285`` (conb_1) abuts an antenna
+  diode of the route stage (ANTENNA_1967) on the route database already. The
+  antenna repair places its diodes beside their pins without the tie cells'
+  padding, and the ECO checked legality with the padding on. diode_2 has no
+  nitride poly cut, so the pair cannot break npc.2. From a9e5553 the ECO checks
+  legality with the padding off, and both clones ran again from the ECO at
+  a9e5553. The inputs of the earlier stages are the same at both commits.
+- Every stage database (place, scan, tree, route, ECO, final), the LEF, both
+  Liberty models, the netlist, both SPEF files and the SDC by mode came out the
+  same in both clones, byte for byte, but for the date lines of the SPEF and
+  SDC files.
+- On the extracted route database: setup +0.127 ns at ss, hold +0.084 ns at ff
+  (the ECO's session with both corners loaded); 199 slew and capacitance
+  violations. The ECO's clock balance added 113 pads, the repair resized 237
+  cells and added 142 buffers, and 181 pins cut by a window edge sent their
+  nets back to the router, which routed the ECO at its first attempt.
+- The LEF and Liberty models of one clone were committed (10b3581), and
+  ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` ran on its build::
+
+     SIGNOFF FAIL corncrake_exc-all (not signed off): 29 passed; failed: electrical; not applicable: frozen, levels, faults, record
+
+  ``rebuilt`` passed. ``electrical`` failed on 14 pins at ss in both modes::
+
+     fail slew/func/ss_100C_1v60: 14 pins over; worst place23796/A 0.9492 ns (at most 0.75), place23794/A 0.9492 ns (at most 0.75)
+
+  All 14 pins are on one net, ``net25414``, driven by ``wire25415``, a
+  clkbuf_2 that the ECO's ``repair_design`` added in front of
+  ``u_linear_fir.g_multiplier[0].coefficient_operand[14]``'s four buffers and
+  two of the route stage's diodes, whose pins spread over 331 by 95 um. The
+  repair judged the net that it created with no parasitics (EST-0027), and the
+  ECO's later check of extracted wires reads only nets that had been extracted,
+  which this one had not. Seven of run 6's 15 misses had the same cause. The
+  two rows stand in ``tb/pending``.
+- The project's checks all passed in the same run, and each failing copy
+  failed: scan shift through the eight chains, npc.2 pairs, four-state
+  simulation, clock report, converter-port report, Liberty read-back (within
+  0.041 ns) and floorplan check. ``doc/converter_ports.rst``,
+  ``doc/liberty_readback.rst``, ``runs/signoff.csv`` and ``final.png`` come
+  from this run.
+- ``signoff run signoff/corncrake_exc.toml --release`` was not run, since a
+  failed check bars the release.
+
+  ============================== =================================
+  figure                         value
+  ============================== =================================
+  setup slack, func, ss/tt/ff    +0.028 / +1.284 / +1.363
+  hold slack, func, ss/tt/ff     +0.331 / +0.150 / +0.066
+  setup slack, shift, ss/tt/ff   +10.187 / +12.093 / +13.099
+  hold slack, shift, ss/tt/ff    +0.171 / +0.104 / +0.064
+  clock-pin slew at tt           142.8 ps at worst (8,631 pins)
+  slew at ss                     14 pins over 0.75 ns, worst 0.949
+  power (workload, tt)           126.6 mW
+  static IR drop                 0.33% (5.96 mV), limit 3%
+  cell area / macro area         709,295 / 2,357,793 um2
+  die                            7.022 mm2 at 1.494 to 1
+  wire length                    3,005,677 um
+  ============================== =================================
+
+  ========================= ======= ======= ======= ======
+  clock report              ss      tt      ff      target
+  ========================= ======= ======= ======= ======
+  core_clk skew             0.455   0.294   0.205   0.6
+  core_clk insertion        3.304   1.900   1.289   3.5
+  adc_dco insertion         2.609   1.431   0.945   3.0
+  dac_clk to lane           0.199   0.099   -0.050  0.5
+  adc_dco to data           0.396   0.236   0.143   0.5
+  SRAM register after macro -0.222  -0.120  -0.075  0.0
+  shift skew                0.488   0.294   0.205   0.6
+  ========================= ======= ======= ======= ======
+
+The worst setup path at ss (+0.028 ns) was not traced in this run. Hold at ff
+is 0.066 ns, 0.019 ns more than in run 8.

@@ -17,69 +17,78 @@ logic in the band between them. The placed design is in `runs/place.png`.
 
 ## Status
 
-**Signed off on run 8's database; the release run is still to come.** The
-routed design on the frozen outline (core 3,219.08 by 2,146.08 um, die 3,239.32
-by 2,167.84 um) went through `make signoff NUM_THREADS=8` at commit c6e1022 on
-the build folder of run 8 of `runs/closure.rst`, and the sign-off command's
-verdict is **SIGNOFF PASS** (31 checks passed; `frozen`, `levels` and `faults`
-have nothing to judge). The project's own checks passed in the same run: scan
-shift, four-state simulation, npc.2 pairs, clock report, converter-port report,
-Liberty read-back and floorplan check, each with its failing copy failing.
-`tb/pending` is empty.
+**Not signed off, and release 1.0 not made: the build from empty folders
+misses one check.** Run 9 of `runs/closure.rst` built the routed design on the
+frozen outline (core 3,219.08 by 2,146.08 um, die 3,239.32 by 2,167.84 um) from
+empty build folders in two clean clones side by side, and every database and
+view came out the same in both, byte for byte. `make signoff NUM_THREADS=8
+SIGNOFF_ARGS=--record` at commit 10b3581 on one of those builds gave **SIGNOFF
+FAIL**: 29 checks passed, `frozen`, `levels` and `faults` have nothing to judge,
+`record` was written rather than compared, and `electrical` failed on 14 pins
+of one net at ss, worst 0.949 ns against 0.75 ns. That net was made by the ECO's
+repair (a clkbuf_2 in front of loads spread over 331 by 95 um, sized with no
+parasitics on the new net). The two rows stand in `tb/pending`. The project's
+own checks passed in the same run: scan shift, four-state simulation, npc.2
+pairs, clock report, converter-port report, Liberty read-back and floorplan
+check, each with its failing copy failing. `signoff run
+signoff/corncrake_exc.toml --release` was not run, since a failed check bars
+the release.
 
-That build was not made from a clean checkout: its stages up to the route ran
-at 430f7bc in a fresh clone (run 7), the ECO and later stages at ea612f5 (run
-8), and c6e1022 adds only the views and records taken from run 8, whose flow
-files are those of both commits. `make signoff` from a clean checkout of the
-release commit, and `signoff run signoff/corncrake_exc.toml --release`, have
-not been run, so release 1.0 is not yet made.
+Run 8, an earlier build whose stages came from two commits and not from a clean
+checkout, gave SIGNOFF PASS (31 passed) at commit c6e1022; its figures are in
+`runs/closure.rst`.
+
+Builds now repeat: the flow runs OpenROAD with address-space randomization off,
+and at a fixed `NUM_THREADS` two builds from the same commit give the same
+databases.
 
 **RTL freeze**: the RTL changed once after its freeze at 1244753, for the
 fractional loop-delay estimate and the feedback resampler (the drift run
 failed by 0.3 dB); the review of that change is rows D1 to D5 of
 `doc/design_review.rst`. The RTL is frozen again at 463c402.
 
-Every figure below is from run 8 of `runs/closure.rst`: the stages up to the
-route ran at commit 430f7bc and the ECO onward at ea612f5 (`make signoff
-NUM_THREADS=8`), and the sign-off command ran again on that build at commit
-c6e1022, which added only its views and records.
+Every figure below is from run 9 of `runs/closure.rst`: the stages up to the
+route ran at commit 0b3a113 and the ECO onward at a9e5553 (`make views
+NUM_THREADS=8`; the earlier stages' inputs are the same at both), and `make
+signoff NUM_THREADS=8` ran on that build at commit 10b3581, which adds only its
+views.
 
 | target (specification) | measured | run |
 |---|---|---|
-| throughput, at most 8 core cycles a symbol | 8.0000 | run 8 (bench) |
-| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run | run 8 (bench) |
-| setup after routing, func, ss / tt / ff | +0.074 / +1.276 / +1.357 ns | run 8 (OpenRCX, one session a corner) |
-| hold after routing, func, ss / tt / ff | +0.336 / +0.102 / +0.047 ns | run 8 |
-| setup and hold after routing, shift, ss / tt / ff | setup +10.427 / +12.209 / +13.156 ns; hold +0.141 / +0.099 / +0.047 ns | run 8 |
-| core_clk skew at most 0.6 ns, ss / tt / ff | 0.451 / 0.263 / 0.181 ns | clock report, run 8 |
-| the same in shift, the ADC domain included | 0.451 / 0.263 / 0.181 ns | clock report, run 8 |
-| core_clk insertion at most 3.5 ns, ss / tt / ff | 3.374 / 1.903 / 1.286 ns | clock report, run 8 |
-| adc_dco insertion at most 3.0 ns, ss | 2.607 ns | clock report, run 8 |
-| dac_clk to any DAC lane at the pins at most 0.5 ns, ss / tt / ff | 0.219 / 0.110 / 0.054 ns (0.968 at ss in run 6) | clock and converter-port reports, run 8 |
-| DAC lanes valid 4.0 ns before and 3.5 ns after each dac_clk edge, ss | lane skew 0.224 ns, setup margin 1.105 ns, hold margin 2.054 ns | `doc/converter_ports.rst`, run 8 |
-| adc_dco to data at the capture flops at most 0.5 ns, ss / tt / ff | 0.298 / 0.194 / 0.130 ns (-0.615 at ss in run 6) | clock and converter-port reports, run 8 |
-| ADC lanes valid 2.0 ns either side of each adc_dco edge, ss | lane skew 0.338 ns, setup margin 0.908 ns, hold margin 1.583 ns | `doc/converter_ports.rst`, run 8 |
-| each SRAM output register clocked no later than its macro | 0.140 ns before it at worst (ss) | clock report, run 8 |
-| clock-pin slew at most 150 ps at tt | 146.3 ps at worst on 8,631 pins | run 8 (clocks) |
-| slew at most 0.75 ns, capacitance within Liberty | 0 pins over at any corner (1,525 pins up to 2.07 ns at 9bfe5ad, 15 in run 6) | run 8 (electrical) |
-| static IR drop at most 3%, fed at the met5 strap ends, 5 mW per SRAM | 0.33% (5.98 mV, estimate) | run 8 (ir) |
-| power on the workload, tt | 127.3 mW (estimate: typical-only SRAM Liberty) | run 8 (power) |
-| DRC, LVS, antennas, routing | 0 DRC faults, LVS passes, no antenna violation, 0 router violations | run 8 |
-| final netlist equal to the synthesized one and to the RTL | proved (equiv, rtl) | run 8 |
-| full scan, eight chains, shift on the final netlist | eight chains of 1,078 to 1,081 elements, shift passes | `scripts/scan_shift.sh`, run 8 |
-| no control output unknown after reset, four-state, final netlist | passes | `make four-state`, run 8 |
-| outline 1.5 to 1 at 45% utilization (frozen: die 6.95 to 7.09 mm2, aspect 1.49 to 1.51) | die 7.022 mm2 at 1.494 to 1; 45.4% of the core (cells 707,646, taps 72,916, macros 2,357,793 um2) | floorplan check and `goals`, run 8 |
-| closed-loop adaptation with a drifting ADC phase, residual down 4 dB | passes on the RTL and on both netlists | bench and gatesim, run 8 |
-| coverage, 90% of lines and of branches | 98.4% of lines, 97.3% of branches on all eleven runs | run 8 (coverage) |
-| mutants, 85% of 30 and 70% of 20 in control logic | 28 of 30, 17 of 20 | run 8 (mutants) |
-| Liberty models agree with the routed block within 0.15 ns | within 0.042 ns at ss and ff (0.265 at ss in run 6) | `make liberty-readback`, run 8 (`doc/liberty_readback.rst`) |
+| throughput, at most 8 core cycles a symbol | 8.0000 | run 9 (bench) |
+| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run | run 9 (bench) |
+| setup after routing, func, ss / tt / ff | +0.028 / +1.284 / +1.363 ns | run 9 (OpenRCX, one session a corner) |
+| hold after routing, func, ss / tt / ff | +0.331 / +0.150 / +0.066 ns | run 9 |
+| setup and hold after routing, shift, ss / tt / ff | setup +10.187 / +12.093 / +13.099 ns; hold +0.171 / +0.104 / +0.064 ns | run 9 |
+| core_clk skew at most 0.6 ns, ss / tt / ff | 0.455 / 0.294 / 0.205 ns | clock report, run 9 |
+| the same in shift, the ADC domain included | 0.488 / 0.294 / 0.205 ns | clock report, run 9 |
+| core_clk insertion at most 3.5 ns, ss / tt / ff | 3.304 / 1.900 / 1.289 ns | clock report, run 9 |
+| adc_dco insertion at most 3.0 ns, ss | 2.609 ns | clock report, run 9 |
+| dac_clk to any DAC lane at the pins at most 0.5 ns, ss / tt / ff | 0.199 / 0.099 / -0.050 ns (signed; 0.968 at ss in run 6) | clock and converter-port reports, run 9 |
+| DAC lanes valid 4.0 ns before and 3.5 ns after each dac_clk edge, ss | lane skew 0.244 ns, setup margin 1.117 ns, hold margin 1.958 ns | `doc/converter_ports.rst`, run 9 |
+| adc_dco to data at the capture flops at most 0.5 ns, ss / tt / ff | 0.396 / 0.236 / 0.143 ns (-0.615 at ss in run 6) | clock and converter-port reports, run 9 |
+| ADC lanes valid 2.0 ns either side of each adc_dco edge, ss | lane skew 0.343 ns, setup margin 1.003 ns, hold margin 1.476 ns | `doc/converter_ports.rst`, run 9 |
+| each SRAM output register clocked no later than its macro | 0.222 ns before it at worst (ss) | clock report, run 9 |
+| clock-pin slew at most 150 ps at tt | 142.8 ps at worst on 8,631 pins | run 9 (clocks) |
+| slew at most 0.75 ns, capacitance within Liberty | **missed**: 14 pins of one net over at ss in func and shift, worst 0.949 ns (pending); 0 over at tt and ff; capacitance within Liberty everywhere | run 9 (electrical) |
+| static IR drop at most 3%, fed at the met5 strap ends, 5 mW per SRAM | 0.33% (5.96 mV, estimate) | run 9 (ir) |
+| power on the workload, tt | 126.6 mW (estimate: typical-only SRAM Liberty) | run 9 (power) |
+| DRC, LVS, antennas, routing | 0 DRC faults, LVS passes, no antenna violation, 0 router violations | run 9 |
+| final netlist equal to the synthesized one and to the RTL | proved (equiv, rtl) | run 9 |
+| full scan, eight chains, shift on the final netlist | eight chains of 1,078 to 1,081 elements, shift passes | `scripts/scan_shift.sh`, run 9 |
+| no control output unknown after reset, four-state, final netlist | passes | `make four-state`, run 9 |
+| outline 1.5 to 1 at 45% utilization (frozen: die 6.95 to 7.09 mm2, aspect 1.49 to 1.51) | die 7.022 mm2 at 1.494 to 1; 45.4% of the core (cells 704,225, taps 72,916, macros 2,357,793 um2) | floorplan check and `goals`, run 9 |
+| closed-loop adaptation with a drifting ADC phase, residual down 4 dB | passes on the RTL and on both netlists | bench and gatesim, run 9 |
+| coverage, 90% of lines and of branches | 98.4% of lines, 97.3% of branches on all eleven runs | run 9 (coverage) |
+| mutants, 85% of 30 and 70% of 20 in control logic | 28 of 30, 17 of 20 | run 9 (mutants) |
+| Liberty models agree with the routed block within 0.15 ns | within 0.041 ns at ss and ff (0.265 at ss in run 6) | `make liberty-readback`, run 9 (`doc/liberty_readback.rst`) |
 
 Logic cells after synthesis: 52,978 at `FIR_TAPS` 6 with the resampler (the
 plan estimated 35,000; `runs/synthesis.rst`). Figures of the SRAMs' timing rest
 on their typical-only Liberty and are estimates. `doc/integration.rst` gives
 the outline, pins, power, clocks, resets, port budgets and scan for chip
-integration with the figures of run 8, and `views/` holds the LEF and the ss and
-ff Liberty models of run 8.
+integration with the figures of run 9, and `views/` holds the LEF and the ss and
+ff Liberty models of run 9.
 
 ## Building and testing
 
