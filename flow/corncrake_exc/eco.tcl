@@ -344,6 +344,27 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # ran far beyond their pins (0.077 and 0.039 pF on a21oi_4 and a221oi_4 drivers, 0.93 and 0.81 ns at ss); every
 # net still over the slew limit on its extracted wire gets a strong buffer beside its driver for all its loads
 set strong_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+
+# the repair judges each net that it creates with no parasitics (EST-0027), so in the build of a9e5553 it put a
+# clkbuf_2 (wire25415) in front of 425 um of pins and wire and four buffers, which came out at 0.95 ns once routed;
+# each weak buffer that the repair added and that drives pins spread over more than eco_long_net_um becomes a buf_8
+# (hold buffers keep their cells, since their delay is their purpose)
+set eco_long_net_um 250
+set weak_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+set strengthened 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || [string match eco_* [$inst getName]] || [string match hold* [$inst getName]] ||
+        [[$inst getMaster] getName] ni $weak_buffers} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] > $eco_long_net_um * 1000} {
+        $inst swapMaster $strong_buffer
+        incr strengthened
+    }
+}
+puts "eco: $strengthened buffers that the repair added on nets over $eco_long_net_um um made buf_8"
 tee -quiet -variable slew_report {report_check_types -max_slew -violators -digits 3}
 set slow_nets {}
 foreach {line pin limit} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $slew_report] {
