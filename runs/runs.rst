@@ -19,6 +19,24 @@ is sign-off's cell area plus the SRAMs.
      - DRC
      - area (um2)
      - record
+   * - e3c2096, route of run 9 (RTL of 463c402)
+     - run 10, a trial: the ECO onward with the buffer rule on run 9's route database; ``electrical``, ``parasitics`` and ``slack`` passed (``--only``); the other checks not run
+     - +0.008
+     - 0
+     - ff +0.064
+     - 0
+     - not run
+     - not read
+     - ``closure.rst``, run 10
+   * - 10b3581, route at 0b3a113, ECO at a9e5553 (RTL of 463c402)
+     - run 9: built from empty folders in two clones, equal byte for byte; ``make signoff`` gave ``SIGNOFF FAIL``, 29 passed, ``electrical`` failed on 14 pins of one ECO-added net (0.949 ns at ss); every project check passes; clock report: skew 0.455, insertion 3.304, shift skew 0.488, dac_clk to lane 0.199, adc_dco to data 0.396; shift: setup +10.187, hold +0.171 (ff +0.064)
+     - +0.028
+     - 0
+     - +0.331 (ff +0.066)
+     - 0
+     - 0
+     - 3,067,088
+     - ``closure.rst``, run 9
    * - c6e1022 on run 8's build (RTL of 463c402)
      - ``make signoff`` again with run 8's views and records committed and ``tb/pending`` empty: ``SIGNOFF PASS``, 31 passed; every project check passes
      - +0.074

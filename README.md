@@ -38,6 +38,12 @@ Run 8, an earlier build whose stages came from two commits and not from a clean
 checkout, gave SIGNOFF PASS (31 passed) at commit c6e1022; its figures are in
 `runs/closure.rst`.
 
+The ECO has since (e3c2096) made each weak buffer that its repair adds before
+pins spread over more than 250 um a buf_8. A trial of that rule on run 9's
+route database (run 10) passed `electrical`, `parasitics` and `slack` with no
+pin over the slew limit, but left setup at +0.008 ns at ss; the other checks
+were not run on it, and `views/` and `tb/pending` are still run 9's.
+
 Builds now repeat: the flow runs OpenROAD with address-space randomization off,
 and at a fixed `NUM_THREADS` two builds from the same commit give the same
 databases.
