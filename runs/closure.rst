@@ -789,11 +789,15 @@ gave::
    figures: period_ns=11.614 setup_slack_ns=0.008479 hold_slack_ns=0.063661
 
 No pin is over the slew limit at any corner, but the worst setup slack fell
-from +0.028 to +0.008 ns; the path was not read. The other checks were not run
-on this database: a run of ``make signoff`` with both ``--release`` and
-``--record`` stopped at once (``SIGNOFF ERROR: CI and releases compare figures
+from +0.028 to +0.008 ns; the path was not read. The sign-off command's other
+checks were not run on this database: a run of ``make signoff`` with both
+``--release`` and ``--record`` stopped at once (``SIGNOFF ERROR: CI and releases compare figures
 with the record; write it in a run of your own``), and there was no time left
-for a full run. Its views were not kept, so ``views/`` and ``tb/pending`` stay
+for a full run. The project's checks that the same ``make signoff`` ran after it
+passed on this database (scan shift, npc.2 pairs, four-state simulation, clock
+report with core_clk skew 0.453 ns at ss, converter-port report, Liberty
+read-back), each failing copy failing; their reports were not kept. Its views
+were not kept, so ``views/`` and ``tb/pending`` stay
 those of run 9.
 
 In run 9 the worst setup path at ss runs from

@@ -41,8 +41,8 @@ checkout, gave SIGNOFF PASS (31 passed) at commit c6e1022; its figures are in
 The ECO has since (e3c2096) made each weak buffer that its repair adds before
 pins spread over more than 250 um a buf_8. A trial of that rule on run 9's
 route database (run 10) passed `electrical`, `parasitics` and `slack` with no
-pin over the slew limit, but left setup at +0.008 ns at ss; the other checks
-were not run on it, and `views/` and `tb/pending` are still run 9's.
+pin over the slew limit, but left setup at +0.008 ns at ss; the sign-off
+command's other checks were not run on it, and `views/` and `tb/pending` are still run 9's.
 
 Builds now repeat: the flow runs OpenROAD with address-space randomization off,
 and at a fixed `NUM_THREADS` two builds from the same commit give the same
