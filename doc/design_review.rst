@@ -10,7 +10,8 @@ loop delay, the fix of C3, and were fixed in the specification and the
 reference model before the RTL was written. Every fix is in the
 specification. A run named test=NAME is a run of the top-level bench, listed
 with what it checks under Verification in the specification. All eleven of its
-runs pass on the RTL, the drift run among them since the resampler was built.
+runs passed on the RTL and on both netlists in the sign-off of run 9 of
+Closure, the drift run among them.
 The unit tests under ``tests/unit`` are each started by their ``run.sh``, the
 floorplan check runs in CI on the placed database, and ``make signoff`` runs
 the project's scripts on the routed design. A row names a test only where that
@@ -147,7 +148,7 @@ test checks the row's case.
        ss_100C_1v60.
      - the placed run in ``runs/placement.rst``, at ss_100C_1v60 with scan
        flops, clock gates, 5% derates and 0.35 ns of uncertainty on ideal
-       clocks, with a ``func`` setup WNS of +0.412 ns. Sign-off timing with
+       clocks, with a ``func`` setup WNS of +0.316 ns at commit 3ed982d. Sign-off timing with
        the clock tree and extracted parasitics at every corner in ``make
        signoff`` (``runs/routing.rst`` and ``runs/closure.rst``).
    * - R10
@@ -172,7 +173,7 @@ test checks the row's case.
        its macro shows 5.8 ns of hold margin and can take precharging data.
      - medium
      - Each used SRAM read clock pin and its output registers share one leaf
-       buffer (two for a leaf of 32 registers after the ECO stage), and the
+       buffer (two where a port feeds 32 registers, both built in the tree stage), and the
        arrival difference is measured at every corner.
      - the clock report in ``make signoff`` (``scripts/clock_report.tcl``),
        one session a corner on the routed design, each capture register
@@ -206,10 +207,10 @@ test checks the row's case.
        following the taps read back at the same latency, and
        ``latency_cycles`` 198 in every run. test=adaptation, the delay of the
        lanes against the uncorrected stream after every swap, which no swap
-       may move by half a sample (2 cycles) or more. The fraction of C3 moves
-       it by 1.82 cycles at the first FIR swap and again at the first
-       predistorter swap, so the lanes sit 3.64 cycles late after that swap
-       and 1.82 cycles late after the later ones.
+       may move by half a sample (2 cycles) or more. With the resampler
+       (463c402, ``tests/run_bench.sh adaptation``) the lanes sit within
+       0.20 cycles of the reset alignment after each of the five swaps, and
+       no swap moves them by more than 0.13 cycles.
    * - C3
      - The lag search removes only the whole-sample loop delay. A drifting
        fractional ADC phase is absorbed into the solved taps and moves the

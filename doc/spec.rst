@@ -129,8 +129,9 @@ cells and SRAMs.
      - 59,948
 
 Every value lies above the planned 35,000, so 6, the smallest value of the
-accepted range, comes nearest. At 6 taps the netlist holds 57,626 cells with
-buffers included. The plan's estimate falls short mainly in the solver, which
+accepted range, comes nearest. At 6 taps the netlist of commit ac32217 held
+57,626 cells with buffers included, and the RTL with the feedback resampler
+(463c402) gives 52,978 logic cells, 57,414 in all. The plan's estimate falls short mainly in the solver, which
 holds 21,851 cells when synthesized alone, where the plan allowed 9,000 for the
 unit. The runs are recorded in ``runs/synthesis.rst``.
 
@@ -1151,8 +1152,8 @@ first rising edge of ``core_clk`` after the ``adc_rst_n`` release, wherever
 the release falls in the cycle, so the first overflow after a release comes at
 a cycle that depends only on the cycle of the release.
 
-Full scan uses eight chains of 1,063 or 1,064 flops, stitched by location after
-placement by the project's own script. The RTL ties ``scan_out`` to 0 and
+Full scan uses eight chains of 1,078 or 1,079 flops (run 9 of Closure),
+stitched by location after placement by the project's own script. The RTL ties ``scan_out`` to 0 and
 leaves ``scan_in`` unread. Scan flops replace plain ones at the floorplan
 stage, and the scan stage connects them. The negative-edge ``dac_clk``
 divider leads one chain, followed by the ADC-domain flops (falling-edge ones
@@ -1162,10 +1163,10 @@ holds its data for half a period after the launching edge whichever way the
 two trees are skewed. That chain therefore shifts in one cycle fewer than it
 has flops. No chain ends on a synchronizer stage or on a flop that feeds the
 ADC domain. ``scan_en`` reaches every flop through a buffer tree of its own.
-The mux's ``core_clk`` input is to be taken from a point of the tree that
-puts the ADC-domain flops within the ``core_clk`` skew target in ``shift``.
-Without that, the ADC domain would be clocked about 3 ns late, after the core
-tree and its own tree in series.
+The mux's ``core_clk`` input has an inverter pair of its own from the pin
+buffer, padded until the ADC-domain flops are centred on the ``core_clk`` range
+in ``shift`` (Clock trees). Without that, the ADC domain would be clocked about
+3 ns late, after the core tree and its own tree in series.
 
 
 Timing plan
@@ -1270,7 +1271,7 @@ margin on one side.
 
 At the ADC pins each lane is valid 2.0 ns either side of each ``adc_dco`` edge.
 The ``adc_dco`` insertion delay to the capture flops is matched by delay on the
-data path within 0.5 ns. The data is aimed 0.3 ns ahead of the clock, because
+data path within 0.5 ns. The data is aimed 0.25 ns ahead of the clock, because
 the flop's setup time makes the setup side the tighter one. The figures below
 take the setup of sdfrtp_1 and leave out the flop's hold time.
 
@@ -1291,11 +1292,11 @@ take the setup of sdfrtp_1 and leave out the flop's hold time.
      - -0.68
      - not counted
    * - data aimed ahead of the clock
-     - +0.3
-     - -0.3
+     - +0.25
+     - -0.25
    * - margin at the aim
-     - 1.27
-     - 1.65
+     - 1.22
+     - 1.70
    * - margin with the data 0.5 ns off in the worse direction
      - 0.47
      - 1.45
@@ -1385,8 +1386,8 @@ what the outline leaves, at least 100 um. A row therefore needs a core at least
 taps. At the planned size the channels are 178 um wide and the band is
 1,120 um high between the interleaver banks. If the measured cell area falls
 short of 0.455 mm2, the solver matrix moves into the band beside the solver and
-the north row closes up. The placed run keeps the matrix in the north row at
-46% utilization. Soft placement blockages cover the channels between macros.
+the north row closes up. In run 9 of Closure the matrix stays in the north row
+at 45.4% utilization of the frozen core. Soft placement blockages cover the channels between macros.
 The top edge of every macro is placed 0.8 um above a multiple of 6.9 um.
 
 The band is laid out from west to east as the transport stream input, the
@@ -1433,8 +1434,10 @@ met5 and on met4. Signals route on met1 to met5.
 The static drop limit is 3% of 1.8 V on each rail, measured from the feed
 points at the block edge. This is the block's own share, and the chip grid's
 drop up to those points is budgeted at chip level. Each SRAM is taken at 5 mW.
-Until the workload gives the logic's power, the straps are sized for an
-allowance of 100 mW of logic and clock in the band. A met5 strap fed at both
+The straps were sized for an allowance of 100 mW of logic and clock in the
+band. The workload gives 126.6 mW at tt in all, and the static drop is 0.33%
+(run 9 of Closure, estimates, since they rest on the SRAMs' typical-only
+view). A met5 strap fed at both
 ends and loaded evenly has its largest drop at its middle, equal to one eighth
 of its load current times its resistance.
 
@@ -1570,18 +1573,23 @@ far one a clkinv_16 halfway along the wire, and
 with ``scan_mode`` held at 1 it gets pads one at a time until the ADC registers'
 arrivals are centred on the range of the ``core_clk`` registers. Each register
 that samples the other domain directly gets one pad on its data, so that the
-crossings keep a hold margin in ``shift``. Clock gates are sky130_fd_sc_hd__sdlclkp
-cells behind ``exc_clock_gate``, whose test enable is ``scan_en``.
+crossings keep a hold margin in ``shift``. Clock gates are sky130_fd_sc_hd__sdlclkp_4
+cells that synthesis inserts where eight or more registers share an enable.
+Their test enables are tied to ``scan_mode`` at the floorplan and moved to
+``scan_en`` when the chains are stitched. The RTL instantiates no clock gate,
+so its wrapper ``exc_clock_gate`` is not used.
 
 
 Routing and repair
 ==================
 
-Slew, capacitance, setup and hold are repaired at both corners at placement,
-after the tree and again on the parasitics of the global route, with margins of
-20% of the slew and capacitance limits, 0.1 ns of setup and 0.1 ns of hold that
-cover the difference to the extracted wires; the changed nets are routed again
-incrementally before detailed routing.
+Slew and capacitance are repaired at ss after global placement. After the tree
+and again on the parasitics of the global route, slew, capacitance, setup and
+hold are repaired at both corners with margins of 20% of the slew and
+capacitance limits, 0.1 ns of setup and 0.1 ns of hold, which cover the
+difference to the extracted wires. The changed nets are routed again
+incrementally before detailed routing. Hold in ``shift`` is repaired at both
+corners in a session of its own after the tree.
 
 The SRAMs' input pins carry a small gate area, so a long net into one needs many
 antenna diodes, and run 4 had 1,023 on 38 such pins, which took their slew at
@@ -1603,7 +1611,12 @@ in front of those whose earliest sink is more than 0.45 ns before that, never of
 an SRAM clock pin or onto the divider's clock inverter, and the pads in front of
 the clock mux are set again so that the ADC registers stay centred in ``shift``.
 It then repairs slew and capacitance with a 20% margin, without clkbuf_1 or
-buf_1, and hold with 0.05 ns, and routes what it changed. The margin is that of
+buf_1, then setup, and hold with 0.05 ns, and routes what it changed. Each weak
+buffer that the repair adds becomes a buf_8 where the pins of its net spread
+over more than 250 um, because the repair sizes a new net without parasitics.
+Every net still over the slew limit on its extracted wire gets a buf_8 beside
+its driver, and an SRAM input that carries four or more antenna diodes loses
+them and gets a buffer beside its pin. The margin is that of
 the global route, because the signal nets may all be routed again (below), and
 in run 6 eight pins on nets that a 10% margin had left alone came out at 0.76 to
 0.83 ns.
@@ -1747,12 +1760,13 @@ on the RTL before the rule was added. Each directory under ``tests/unit``
 checks its units against the reference model.
 
 The floorplan check ``scripts/check_floorplan.tcl`` runs in CI on the placed
-database. It holds utilization, the macro rows with their order and
-orientation, keep-outs, pin sides and routing layers. CI also runs it on a
-damaged copy, in which ``tests/cases/floorplan_faults.tcl`` turns a south-row
-macro to R0 and moves a cell into a halo, and requires it to fail there.
+and stitched database. It holds utilization, the macro rows with their order
+and orientation, keep-outs, pin sides, routing layers and the scan chains. CI
+also runs it on a damaged copy, in which ``tests/cases/floorplan_faults.tcl``
+turns a south-row macro to R0, moves a cell into a halo and adds buffers of 3%
+of the core area, and requires it to fail there.
 
-The flow currently ends at scan stitching. ``make check-scan`` shifts a
+``make check-scan`` shifts a
 pattern through every chain of a netlist written from the stitched database
 (Icarus, kit cell models) and requires each ``scan_out`` to repeat its
 ``scan_in`` after the chain's length. It also runs on a copy with one chain
@@ -1779,6 +1793,8 @@ The routed design is judged by ``make signoff``: the sign-off command with every
 check, the scan shift through every chain of the final database, the
 four-state simulation of the final netlist, the clock report, the
 converter-port report (``doc/converter_ports.rst``), the Liberty read-back
-(``doc/liberty_readback.rst``) and the floorplan check, each of whose own
-checks is shown failing on a damaged copy. The runs are recorded in
+(``doc/liberty_readback.rst``), the npc.2 pair check and the floorplan check.
+Each of these but the scan shift is also shown failing on a damaged copy, and
+the scan shift is shown failing by ``make check-scan`` on the stitched
+database. The runs are recorded in
 ``runs/routing.rst`` and ``runs/closure.rst``.

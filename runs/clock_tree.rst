@@ -5,9 +5,9 @@ Clock tree and route trials
 The clock tree stage (``flow/corncrake_exc/cts.tcl``), the route stage
 (``flow/corncrake_exc/route.tcl``) and the clock report
 (``scripts/clock_report.tcl``) are committed with their make rules (``make cts``,
-``make route``, ``make clock-report``). They have not yet run through make on
-the stitched design of the current commit, and no figure below is a sign-off
-figure.
+``make route``, ``make clock-report``). The trials below ran before those
+stages ran through make on the stitched design, and no figure below is a
+sign-off figure.
 
 Trial through the tree and routing, on an earlier placement without scan stitching
 ===================================================================================
@@ -54,11 +54,12 @@ Trial tree on the stitched database
   scan-enable pins is left unbounded. The fix has to be physical: a scan-enable
   branch of its own for the ADC segment, driven near the port.
 
-Open
-====
+Taken up later
+==============
 
-- Balance the tree on global-route parasitics and pad to the latest driver, and
-  buffer clock gates that drive more than one leaf.
-- Repeat antenna repair and detailed routing until ``check_antennas`` is clean.
-- The arrival queries in ``cts.tcl`` and ``scripts/clock_report.tcl`` repeat
-  each other and belong in one library file.
+The trials left three items, each since built into the stages and recorded in
+``closure.rst``: the tree is balanced on global-route parasitics and padded to
+the latest driver, with clock gates that drive more than one leaf buffered;
+antenna repair and detailed routing run in rounds until ``check_antennas`` is
+clean; and the arrival queries of the tree stage, the ECO and the reports share
+``flow/lib/clock_query.tcl``.
