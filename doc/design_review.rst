@@ -10,7 +10,7 @@ loop delay, the fix of C3, and were fixed in the specification and the
 reference model before the RTL was written. Every fix is in the
 specification. A run named test=NAME is a run of the top-level bench, listed
 with what it checks under Verification in the specification. All eleven of its
-runs passed on the RTL and on both netlists in the sign-off of run 9 of
+runs passed on the RTL and on both netlists in the sign-off of run 11 of
 Closure, the drift run among them.
 The unit tests under ``tests/unit`` are each started by their ``run.sh``, the
 floorplan check runs in CI on the placed database, and ``make signoff`` runs

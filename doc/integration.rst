@@ -10,19 +10,16 @@ and the DAC and feedback-ADC pads on its east edge. These sides are those of the
 unrotated block, and the LEF gives no symmetry.
 
 Every coordinate below is read from ``views/corncrake_exc.lef``, which is the
-same, byte for byte, when written from the final databases of runs 4, 6, 8
-and 9 of Closure on the frozen outline. The Liberty models in ``views/`` and
-every measured figure below come from run 9, built from empty build folders
-(stages up to the route at commit 0b3a113, from the ECO on at commit a9e5553,
-whose inputs to the earlier stages are the same), and from its ``make signoff``
-at commit 10b3581, unless a figure names another run.
+same, byte for byte, when written from the final databases of runs 4, 6, 8,
+9 and 11 of Closure on the frozen outline. The Liberty models in ``views/`` and
+every measured figure below come from run 11, the build of release 1.0: a clean
+checkout of commit 080fd2c built from empty build folders at 8 threads, whose
+views were committed as f52ade1, and its ``make signoff`` at f52ade1, unless a
+figure names another run.
 
-The block is not signed off on that database: the sign-off command's verdict is
-SIGNOFF FAIL, with every check but ``electrical`` passed, because 14 pins of one
-net that the ECO added reach 0.949 ns of slew at ss against 0.75 ns. The
-project's own checks passed in the same run. Run 8's database, which is not
-the one that these views describe, gave SIGNOFF PASS on a build that was not
-made from a clean checkout. Release 1.0 has not been made.
+The block is signed off on that database as release 1.0 (commit 3d8a212): the
+sign-off command gave SIGNOFF PASS in ``make signoff`` and again with the
+release bars, and the project's own checks passed in the same run.
 
 Outline
 =======
@@ -134,7 +131,7 @@ up to the feed points is budgeted at chip level, and the two add.
 figure, sign-off run                       value
 =========================================  ==============
 static IR drop, limit 3% (54 mV)           0.33% (6.0 mV)
-power on the workload, tt                  126.6 mW
+power on the workload, tt                  127.3 mW
 of which in the ten SRAMs                  74.1 mW
 =========================================  ==============
 
@@ -179,12 +176,12 @@ reach its pin before or after ``dac_clk``, and their size is held to 0.5 ns.
 ===================================================  ======  ======  ======  ======
 clock report in the sign-off run, ns                 ss      tt      ff      target
 ===================================================  ======  ======  ======  ======
-``core_clk`` skew                                    0.455   0.294   0.205   0.6
-``core_clk`` insertion delay                         3.304   1.900   1.289   3.5
-``core_clk`` skew in ``shift``, ADC domain included  0.488   0.294   0.205   0.6
-``adc_dco`` insertion delay                          2.609   1.431   0.945   3.0
-``dac_clk`` to any DAC lane at the pins              0.199   0.099   -0.050  0.5
-``adc_dco`` to data at the capture flops             0.396   0.236   0.143   0.5
+``core_clk`` skew                                    0.418   0.263   0.174   0.6
+``core_clk`` insertion delay                         3.367   1.918   1.287   3.5
+``core_clk`` skew in ``shift``, ADC domain included  0.418   0.263   0.174   0.6
+``adc_dco`` insertion delay                          2.608   1.418   0.926   3.0
+``dac_clk`` to any DAC lane at the pins              0.216   0.110   0.054   0.5
+``adc_dco`` to data at the capture flops             0.306   0.198   0.133   0.5
 ===================================================  ======  ======  ======  ======
 
 Resets
@@ -248,17 +245,17 @@ cycle of ``core_clk``.
 ns            DAC    DAC setup  DAC hold  ADC    ADC setup  ADC hold
 corner        skew   margin     margin    skew   margin     margin
 ============  =====  =========  ========  =====  =========  ==========
-ss_100C_1v60  0.244  1.117      1.958     0.343  1.003      1.476
-tt_025C_1v80  0.114  1.284      2.118     0.176  1.369      1.653
-ff_n40C_1v95  0.065  1.363      2.160     0.103  1.480      1.760
+ss_100C_1v60  0.224  1.107      2.050     0.347  0.906      1.576
+tt_025C_1v80  0.104  1.276      2.170     0.190  1.315      1.697
+ff_n40C_1v95  0.060  1.358      2.194     0.127  1.445      1.772
 ============  =====  =========  ========  =====  =========  ==========
 
 The ADC skew is the larger of the two edges' spreads, and no lane lies more than
-0.396 ns from ``adc_dco`` at its capture register, against the specification's
+0.306 ns from ``adc_dco`` at its capture register, against the specification's
 0.5 ns.
 
 With nominal delays and no derates, every stream and test port keeps at least
-2.289 ns of setup slack at ss and 0.226 ns of hold slack at ff on the final
+2.089 ns of setup slack at ss and 0.305 ns of hold slack at ff on the final
 database, and the Liberty models agree with it within 0.041 ns where the
 read-back compares them (Liberty model read-back, in the same run).
 
@@ -278,9 +275,10 @@ high to shift. The ADC domain is then clocked from ``core_clk`` through the
 block's clock mux, so ``adc_dco`` does not clock it.
 
 In the sign-off run the shift simulation passed through all eight chains on the
-final netlist. ``shift`` has a setup slack of +10.187 ns at ss and a hold slack
-of +0.171 ns at ss and +0.064 ns at ff, and the slack check passed in both modes
-at every corner.
+final netlist. ``shift`` has a setup slack of +10.405 ns at ss and a hold and
+removal slack of +0.104 ns at ss and +0.040 ns at ff (the removal check of
+``core_rst_n`` at the first reset synchronizer stage, which ``shift`` bypasses
+to the pin), and the slack check passed in both modes at every corner.
 
 SRAMs
 =====
@@ -308,7 +306,7 @@ power included. The constraints give them twice the derate of other cells. The
 kit model drives the SRAM outputs unknown shortly after each rising edge, which
 the Liberty view does not show. Each SRAM clock pin therefore shares a leaf with
 the registers that capture its outputs. In the clock report of the sign-off run
-those registers are clocked 0.222 ns (ss), 0.120 ns (tt) and 0.075 ns (ff)
+those registers are clocked 0.140 ns (ss), 0.080 ns (tt) and 0.054 ns (ff)
 before their macro at worst.
 
 Hand-off files
@@ -318,7 +316,11 @@ Hand-off files
 streams the GDS (``$(BUILD)`` is ``build/`` by default). ``make handoff-views``
 copies the LEF and both Liberty models into ``views/``, which sign-off's rebuilt
 check compares with a fresh build. The committed views come from the final
-database of run 9, which the final stage takes from the ECO.
+database of run 11, which the final stage takes from the ECO. A build repeats
+them only when make is given the same command line, ``make signoff
+NUM_THREADS=8 SIGNOFF_ARGS=--record``. A second build of the same commit with
+another command line gave a different detailed route, and its Liberty models
+differed from these beyond the check's tolerance (Closure, run 11).
 
 =====================  ====================  ====================================================================  =============
 file                   target                path under ``$(BUILD)/corncrake_exc/``                                kept

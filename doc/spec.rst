@@ -1152,7 +1152,7 @@ first rising edge of ``core_clk`` after the ``adc_rst_n`` release, wherever
 the release falls in the cycle, so the first overflow after a release comes at
 a cycle that depends only on the cycle of the release.
 
-Full scan uses eight chains of 1,078 or 1,079 flops (run 9 of Closure),
+Full scan uses eight chains of 1,078 or 1,079 flops (run 11 of Closure),
 stitched by location after placement by the project's own script. The RTL ties ``scan_out`` to 0 and
 leaves ``scan_in`` unread. Scan flops replace plain ones at the floorplan
 stage, and the scan stage connects them. The negative-edge ``dac_clk``
@@ -1386,7 +1386,7 @@ what the outline leaves, at least 100 um. A row therefore needs a core at least
 taps. At the planned size the channels are 178 um wide and the band is
 1,120 um high between the interleaver banks. If the measured cell area falls
 short of 0.455 mm2, the solver matrix moves into the band beside the solver and
-the north row closes up. In run 9 of Closure the matrix stays in the north row
+the north row closes up. In run 11 of Closure the matrix stays in the north row
 at 45.4% utilization of the frozen core. Soft placement blockages cover the channels between macros.
 The top edge of every macro is placed 0.8 um above a multiple of 6.9 um.
 
@@ -1435,9 +1435,9 @@ The static drop limit is 3% of 1.8 V on each rail, measured from the feed
 points at the block edge. This is the block's own share, and the chip grid's
 drop up to those points is budgeted at chip level. Each SRAM is taken at 5 mW.
 The straps were sized for an allowance of 100 mW of logic and clock in the
-band. The workload gives 126.6 mW at tt in all, and the static drop is 0.33%
-(run 9 of Closure, estimates, since they rest on the SRAMs' typical-only
-view). A met5 strap fed at both
+band. The workload gives 127.3 mW at tt in all, 74.1 mW of it in the SRAMs,
+and the static drop is 0.33% (run 11 of Closure, estimates, since they rest on
+the SRAMs' typical-only view). A met5 strap fed at both
 ends and loaded evenly has its largest drop at its middle, equal to one eighth
 of its load current times its resistance.
 

@@ -19,6 +19,15 @@ is sign-off's cell area plus the SRAMs.
      - DRC
      - area (um2)
      - record
+   * - f52ade1, a clean checkout of 080fd2c (RTL of 463c402)
+     - run 11, release 1.0 (3d8a212): built from empty folders at 8 threads; ``make signoff`` gave ``SIGNOFF PASS``, 30 passed, and ``signoff run --release`` ``SIGNOFF PASS``, 31 passed; every project check passes; clock report: skew 0.418, insertion 3.367, dac_clk to lane 0.216, adc_dco to data 0.306; shift: setup +10.405, hold +0.104 (ff +0.040); a twin build of the same commit parted at detailed routing
+     - +0.104
+     - 0
+     - +0.367 (ff +0.056)
+     - 0
+     - 0
+     - 3,071,097
+     - ``closure.rst``, run 11
    * - e3c2096, route of run 9 (RTL of 463c402)
      - run 10, a trial: the ECO onward with the buffer rule on run 9's route database; ``electrical``, ``parasitics`` and ``slack`` passed (``--only``); the other checks not run
      - +0.008

@@ -17,84 +17,90 @@ logic in the band between them. The placed design is in `runs/place.png`.
 
 ## Status
 
-**Not signed off, and release 1.0 not made: the build from empty folders
-misses one check.** Run 9 of `runs/closure.rst` built the routed design on the
-frozen outline (core 3,219.08 by 2,146.08 um, die 3,239.32 by 2,167.84 um) from
-empty build folders in two clean clones side by side, and every database and
-view came out the same in both, byte for byte. `make signoff NUM_THREADS=8
-SIGNOFF_ARGS=--record` at commit 10b3581 on one of those builds gave **SIGNOFF
-FAIL**: 29 checks passed, `frozen`, `levels` and `faults` have nothing to judge,
-`record` was written rather than compared, and `electrical` failed on 14 pins
-of one net at ss, worst 0.949 ns against 0.75 ns. That net was made by the ECO's
-repair (a clkbuf_2 in front of loads spread over 331 by 95 um, sized with no
-parasitics on the new net). The two rows stand in `tb/pending`. The project's
-own checks passed in the same run: scan shift, four-state simulation, npc.2
-pairs, clock report, converter-port report, Liberty read-back and floorplan
-check, each with its failing copy failing. `signoff run
-signoff/corncrake_exc.toml --release` was not run, since a failed check bars
-the release.
+**Release 1.0, signed off.** Run 11 of `runs/closure.rst` built the routed
+design on the frozen outline (core 3,219.08 by 2,146.08 um, die 3,239.32 by
+2,167.84 um) from a clean checkout of commit 080fd2c with empty build folders
+at 8 threads. Its LEF and Liberty models were committed as f52ade1, whose
+stage inputs are those of 080fd2c, and `make signoff NUM_THREADS=8
+SIGNOFF_ARGS=--record` on that build at f52ade1 gave **SIGNOFF PASS**: 30
+checks passed, and `frozen`, `levels`, `faults` and `record` have nothing to
+judge. The project's own checks passed in the same run: scan shift, four-state
+simulation, npc.2 pairs, clock report, converter-port report, Liberty
+read-back and floorplan check, each with its failing copy failing.
+`signoff run signoff/corncrake_exc.toml --release` on the same build at
+3d8a212, which adds only the run's records, gave **SIGNOFF PASS** with the
+release bars: 31 passed, the sign-off record among them, and `frozen`,
+`levels` and `faults` have nothing to judge. Release 1.0 is commit 3d8a212,
+and its figures are those of run 11.
 
-Run 8, an earlier build whose stages came from two commits and not from a clean
-checkout, gave SIGNOFF PASS (31 passed) at commit c6e1022; its figures are in
-`runs/closure.rst`.
+Open:
 
-The ECO has since (e3c2096) made each weak buffer that its repair adds before
-pins spread over more than 250 um a buf_8. A trial of that rule on run 9's
-route database (run 10) passed `electrical`, `parasitics` and `slack` with no
-pin over the slew limit, but left setup at +0.008 ns at ss; the sign-off
-command's other checks were not run on it, and `views/` and `tb/pending` are still run 9's.
-
-Builds now repeat: the flow runs OpenROAD with address-space randomization off,
-and at a fixed `NUM_THREADS` two builds from the same commit give the same
-databases.
+- **A build repeats only for the same make command line.** Variables given
+  on make's command line reach OpenROAD in `MAKEFLAGS`, and a different
+  `MAKEFLAGS` changes the stitched database in bytes (not in its DEF); how
+  OpenROAD comes to depend on it was not traced. The tree stage then connects the
+  supply pins in another order, and the detailed router assigns other tracks.
+  Run 11 was built by `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`, and
+  its twin, `make views NUM_THREADS=8`, gave another routed design whose views
+  fail sign-off's `rebuilt` check against the committed ones. Rerun from the
+  placed database, the scan stage gave run 11's stitched database again with
+  `SIGNOFF_ARGS=--record` on the command line and the twin's without it; the
+  later stages were not rerun. Running OpenROAD without make's variables in its
+  environment is the fix, and it needs a new build and new views.
+- The thinnest margins are hold at ff (+0.040 ns in `shift`, the removal of
+  `core_rst_n` at the first reset synchronizer stage, and +0.056 ns in `func`)
+  and clock-pin slew at tt (145.5 ps against 150 ps).
+- Five mutants survive, within the limits (28 of 30, 17 of 20): the
+  predistorter's tap-1 bin bit and the high word of a 32-bit counter among
+  them, which still want tests that kill them.
+- Clock gates are sdlclkp_4 cells that synthesis inserts, not instances of the
+  RTL's clock-gate wrapper `exc_clock_gate`, which is unused.
+- Figures of the SRAMs' timing and power rest on their typical-only Liberty
+  and are estimates.
 
 **RTL freeze**: the RTL changed once after its freeze at 1244753, for the
 fractional loop-delay estimate and the feedback resampler (the drift run
 failed by 0.3 dB); the review of that change is rows D1 to D5 of
 `doc/design_review.rst`. The RTL is frozen again at 463c402.
 
-Every figure below is from run 9 of `runs/closure.rst`: the stages up to the
-route ran at commit 0b3a113 and the ECO onward at a9e5553 (`make views
-NUM_THREADS=8`; the earlier stages' inputs are the same at both), and `make
-signoff NUM_THREADS=8` ran on that build at commit 10b3581, which adds only its
-views.
+Every figure below is from run 11 of `runs/closure.rst` (`make signoff` at
+f52ade1, on the build of a clean checkout of 080fd2c).
 
 | target (specification) | measured | run |
 |---|---|---|
-| throughput, at most 8 core cycles a symbol | 8.0000 | run 9 (bench) |
-| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run | run 9 (bench) |
-| setup after routing, func, ss / tt / ff | +0.028 / +1.284 / +1.363 ns | run 9 (OpenRCX, one session a corner) |
-| hold after routing, func, ss / tt / ff | +0.331 / +0.150 / +0.066 ns | run 9 |
-| setup and hold after routing, shift, ss / tt / ff | setup +10.187 / +12.093 / +13.099 ns; hold +0.171 / +0.104 / +0.064 ns | run 9 |
-| core_clk skew at most 0.6 ns, ss / tt / ff | 0.455 / 0.294 / 0.205 ns | clock report, run 9 |
-| the same in shift, the ADC domain included | 0.488 / 0.294 / 0.205 ns | clock report, run 9 |
-| core_clk insertion at most 3.5 ns, ss / tt / ff | 3.304 / 1.900 / 1.289 ns | clock report, run 9 |
-| adc_dco insertion at most 3.0 ns, ss | 2.609 ns | clock report, run 9 |
-| dac_clk to any DAC lane at the pins at most 0.5 ns, ss / tt / ff | 0.199 / 0.099 / -0.050 ns (signed; 0.968 at ss in run 6) | clock and converter-port reports, run 9 |
-| DAC lanes valid 4.0 ns before and 3.5 ns after each dac_clk edge, ss | lane skew 0.244 ns, setup margin 1.117 ns, hold margin 1.958 ns | `doc/converter_ports.rst`, run 9 |
-| adc_dco to data at the capture flops at most 0.5 ns, ss / tt / ff | 0.396 / 0.236 / 0.143 ns (-0.615 at ss in run 6) | clock and converter-port reports, run 9 |
-| ADC lanes valid 2.0 ns either side of each adc_dco edge, ss | lane skew 0.343 ns, setup margin 1.003 ns, hold margin 1.476 ns | `doc/converter_ports.rst`, run 9 |
-| each SRAM output register clocked no later than its macro | 0.222 ns before it at worst (ss) | clock report, run 9 |
-| clock-pin slew at most 150 ps at tt | 142.8 ps at worst on 8,631 pins | run 9 (clocks) |
-| slew at most 0.75 ns, capacitance within Liberty | **missed**: 14 pins of one net over at ss in func and shift, worst 0.949 ns (pending); 0 over at tt and ff; capacitance within Liberty everywhere | run 9 (electrical) |
-| static IR drop at most 3%, fed at the met5 strap ends, 5 mW per SRAM | 0.33% (5.96 mV, estimate) | run 9 (ir) |
-| power on the workload, tt | 126.6 mW (estimate: typical-only SRAM Liberty) | run 9 (power) |
-| DRC, LVS, antennas, routing | 0 DRC faults, LVS passes, no antenna violation, 0 router violations | run 9 |
-| final netlist equal to the synthesized one and to the RTL | proved (equiv, rtl) | run 9 |
-| full scan, eight chains, shift on the final netlist | eight chains of 1,078 to 1,081 elements, shift passes | `scripts/scan_shift.sh`, run 9 |
-| no control output unknown after reset, four-state, final netlist | passes | `make four-state`, run 9 |
-| outline 1.5 to 1 at 45% utilization (frozen: die 6.95 to 7.09 mm2, aspect 1.49 to 1.51) | die 7.022 mm2 at 1.494 to 1; 45.4% of the core (cells 704,225, taps 72,916, macros 2,357,793 um2) | floorplan check and `goals`, run 9 |
-| closed-loop adaptation with a drifting ADC phase, residual down 4 dB | passes on the RTL and on both netlists | bench and gatesim, run 9 |
-| coverage, 90% of lines and of branches | 98.4% of lines, 97.3% of branches on all eleven runs | run 9 (coverage) |
-| mutants, 85% of 30 and 70% of 20 in control logic | 28 of 30, 17 of 20 | run 9 (mutants) |
-| Liberty models agree with the routed block within 0.15 ns | within 0.041 ns at ss and ff (0.265 at ss in run 6) | `make liberty-readback`, run 9 (`doc/liberty_readback.rst`) |
+| throughput, at most 8 core cycles a symbol | 8.0000 | run 11 (bench) |
+| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run | run 11 (bench) |
+| setup after routing, func, ss / tt / ff | +0.104 / +1.276 / +1.358 ns | run 11 (OpenRCX, one session a corner) |
+| hold after routing, func, ss / tt / ff | +0.367 / +0.117 / +0.056 ns | run 11 |
+| setup and hold after routing, shift, ss / tt / ff | setup +10.405 / +12.195 / +13.145 ns; hold +0.104 / +0.068 / +0.040 ns | run 11 |
+| core_clk skew at most 0.6 ns, ss / tt / ff | 0.418 / 0.263 / 0.174 ns | clock report, run 11 |
+| the same in shift, the ADC domain included | 0.418 / 0.263 / 0.174 ns | clock report, run 11 |
+| core_clk insertion at most 3.5 ns, ss / tt / ff | 3.367 / 1.918 / 1.287 ns | clock report, run 11 |
+| adc_dco insertion at most 3.0 ns, ss | 2.608 ns | clock report, run 11 |
+| dac_clk to any DAC lane at the pins at most 0.5 ns, ss / tt / ff | 0.216 / 0.110 / 0.054 ns | clock and converter-port reports, run 11 |
+| DAC lanes valid 4.0 ns before and 3.5 ns after each dac_clk edge, ss | lane skew 0.224 ns, setup margin 1.107 ns, hold margin 2.050 ns | `doc/converter_ports.rst`, run 11 |
+| adc_dco to data at the capture flops at most 0.5 ns, ss / tt / ff | 0.306 / 0.198 / 0.133 ns | clock and converter-port reports, run 11 |
+| ADC lanes valid 2.0 ns either side of each adc_dco edge, ss | lane skew 0.347 ns, setup margin 0.906 ns, hold margin 1.576 ns | `doc/converter_ports.rst`, run 11 |
+| each SRAM output register clocked no later than its macro | 0.140 ns before it at worst (ss) | clock report, run 11 |
+| clock-pin slew at most 150 ps at tt | 145.5 ps at worst on 8,631 pins | run 11 (clocks) |
+| slew at most 0.75 ns, capacitance within Liberty | 0 pins over at every corner in both modes | run 11 (electrical) |
+| static IR drop at most 3%, fed at the met5 strap ends, 5 mW per SRAM | 0.33% (5.98 mV, estimate) | run 11 (ir) |
+| power on the workload, tt | 127.3 mW (estimate: typical-only SRAM Liberty) | run 11 (power) |
+| DRC, LVS, antennas, routing | 0 DRC faults, LVS passes, no antenna violation, 0 router violations | run 11 |
+| final netlist equal to the synthesized one and to the RTL | proved (equiv, rtl) | run 11 |
+| full scan, eight chains, shift on the final netlist | eight chains of 1,078 to 1,081 elements, shift passes | `scripts/scan_shift.sh`, run 11 |
+| no control output unknown after reset, four-state, final netlist | passes | `make four-state`, run 11 |
+| outline 1.5 to 1 at 45% utilization (frozen: die 6.95 to 7.09 mm2, aspect 1.49 to 1.51) | die 7.022 mm2 at 1.494 to 1; 45.4% of the core (cells 707,901, taps 72,916, macros 2,357,793 um2) | floorplan check and `goals`, run 11 |
+| closed-loop adaptation with a drifting ADC phase, residual down 4 dB | passes on the RTL and on both netlists | bench and gatesim, run 11 |
+| coverage, 90% of lines and of branches | 98.4% of lines, 97.3% of branches on all eleven runs | run 11 (coverage) |
+| mutants, 85% of 30 and 70% of 20 in control logic | 28 of 30, 17 of 20 | run 11 (mutants) |
+| Liberty models agree with the routed block within 0.15 ns | within 0.041 ns at ss and ff | `make liberty-readback`, run 11 (`doc/liberty_readback.rst`) |
 
 Logic cells after synthesis: 52,978 at `FIR_TAPS` 6 with the resampler (the
-plan estimated 35,000; `runs/synthesis.rst`). Figures of the SRAMs' timing rest
-on their typical-only Liberty and are estimates. `doc/integration.rst` gives
-the outline, pins, power, clocks, resets, port budgets and scan for chip
-integration with the figures of run 9, and `views/` holds the LEF and the ss and
-ff Liberty models of run 9.
+plan estimated 35,000; `runs/synthesis.rst`). `doc/integration.rst` gives the
+outline, pins, power, clocks, resets, port budgets and scan for chip
+integration with the figures of run 11, and `views/` holds the LEF and the ss
+and ff Liberty models of run 11.
 
 ## Building and testing
 
@@ -130,7 +136,7 @@ stitched database and the floorplan check, which is also shown failing on a dama
 | `tests/run_bench.sh [RUN ...]` | the bench runs locally with Verilator |
 | `tests/unit/*/run.sh` | unit tests against the Python model in `model/` |
 
-`FIR_TAPS`, `NUM_THREADS` (pinned, since runs repeat exactly only at a fixed
+`FIR_TAPS`, `NUM_THREADS` (pinned, since runs can repeat only at a fixed
 count) and `BUILD` (default `build/`) can be set on the command line.
 
 ## Tools
@@ -139,8 +145,9 @@ count) and `BUILD` (default `build/`) can be set on the command line.
 Verilator, Icarus Verilog, Python 3, a Python with the klayout module
 (`PYTHON_EXE`) for the GDS and `make npc-pairs`, ImageMagick for the small
 picture, xvfb for the layout picture and setarch (util-linux), with which the
-flow runs OpenROAD with address-space randomization off so that a build repeats
-at a fixed `NUM_THREADS` (`.ci/run` installs both). The PDK is sky130A with
+flow runs OpenROAD with address-space randomization off, so that a build
+repeats at a fixed `NUM_THREADS` and make command line (`.ci/run` installs
+both). The PDK is sky130A with
 sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`, and the sky130hd
 platform of OpenROAD-flow-scripts under `$FLOW_HOME` supplies the technology LEF
 and track and RC settings, read in place.
