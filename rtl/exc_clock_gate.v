@@ -5,7 +5,7 @@ module exc_clock_gate (
     output wire gated_clock
 );
 
-    sky130_fd_sc_hd__sdlclkp_1 u_gate (
+    sky130_fd_sc_hd__sdlclkp_4 u_gate (
         .CLK  (clock),
         .GATE (enable),
         .SCE  (test_enable),

@@ -27,6 +27,8 @@ set dont_use {
 set clock_period 11.614
 set fir_taps $env(FIR_TAPS)
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_gate_wrapper exc_clock_gate
+set clock_gate_file rtl/exc_clock_gate.v
 set clock_gate_min_registers 8
 set tie_cell sky130_fd_sc_hd__conb_1
 set port_buffer sky130_fd_sc_hd__buf_4

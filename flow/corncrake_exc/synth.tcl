@@ -34,8 +34,13 @@ opt_clean -purge
 splitnets
 yosys rename -wire t:*DFF*
 
-# clock gates where at least eight registers share an enable; the test enable is joined to scan_mode at the floorplan
-clockgate -pos $clock_gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_gate_min_registers
+# clock gates where at least eight registers share an enable, each an instance of the rtl's wrapper, which the rtl
+# itself does not use; the test enable is joined to scan_mode at the floorplan
+read_verilog $clock_gate_file
+clockgate -pos $clock_gate_wrapper enable:clock:gated_clock -tie_lo test_enable -min_net_size $clock_gate_min_registers
+yosys rename -enumerate -pattern u_clock_gate_% t:$clock_gate_wrapper
+flatten
+hierarchy -top $design
 
 set dont_use_args {}
 foreach pattern $dont_use {
