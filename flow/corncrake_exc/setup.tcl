@@ -84,7 +84,7 @@ set scan_chains 8
 # placement
 set placement_density 0.6
 # cells kept one site clear of their neighbours, because beside some cells their nitride poly cut leaves a gap
-# under the 0.27 um that npc.2 asks for; flow/lib/npc_pairs.py finds them in the kit's layouts and checks this list
+# under the 0.27 um that npc.2 asks for; scripts/npc_pairs.py finds them in the kit's layouts and checks this list
 set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # repair margins, for slew and capacitance in percent of their limits and for setup and hold in ns; they cover the
