@@ -9,6 +9,7 @@ read_corner_libraries
 read_db [stage_file $previous_stage]
 read_constraints func
 set_dont_use $dont_use
+set_dont_use $delay_cells
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
 set block [ord::get_db_block]
@@ -869,6 +870,7 @@ report_corners "without the dac lanes"
 # the moved SRAM output registers drive longer wires to their loads, so slew and capacitance are repaired first
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -137,6 +137,7 @@ foreach {rc scene} $rc_corners {
     read_spef -corner $scene [file join $eco_dir $rc.spef]
 }
 set_dont_use $dont_use
+set_dont_use $delay_cells
 set_thread_count $threads
 
 # with two corners in one session the forwarded clock's latency mixes them, so the dac lanes are left out of
@@ -338,6 +339,7 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__df* */sky130_fd_sc_hd__edf* */sk
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__buf_1}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # the repair sizes and buffers a net on its own estimate of the wire, so it left two nets of run 7 whose routes

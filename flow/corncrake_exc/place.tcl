@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] ../lib/common.tcl]
 load_stage pdn
 read_constraints func
 set_dont_use $dont_use
+set_dont_use $delay_cells
 
 # inputs are buffered once the clocks are known, so that clock ports keep their drivers; scan_mode is lifted out
 # of case analysis meanwhile, since buffer_ports and repair_design skip a constant net and it reaches every clock gate

@@ -10,6 +10,7 @@ read_constraints func
 read_constraints func_scan_held
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
+set_dont_use $delay_cells
 set_thread_count $threads
 set report_dir [file join $build_dir route reports]
 file mkdir $report_dir
@@ -39,6 +40,7 @@ report_corners "global route"
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] ../lib/scan_stitch.tcl]
 load_stage place
 read_constraints func
 set_dont_use $dont_use
+set_dont_use $delay_cells
 set block [ord::get_db_block]
 
 # scan flops by shift clock

@@ -93,5 +93,8 @@ set slew_margin 20
 set cap_margin 20
 set setup_margin 0.1
 set hold_margin 0.1
+# delay cells are kept for hold repair, because as wire buffers in slew and setup repair they put 0.41 and 0.60 ns
+# on the worst path at ss of runs 9 and 11
+set delay_cells {sky130_fd_sc_hd__clkdlybuf4s*}
 # SRAM inputs on nets longer than this get a buffer beside their pin before the antenna repair
 set sram_input_span 100
