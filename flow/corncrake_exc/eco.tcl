@@ -189,6 +189,7 @@ set divider_pins [divider_clock_pins]
 # the divider's clock inverter also clocks a lockup latch, but a pad on it would move dac_clk against its lanes
 set divider_drivers [lmap name $divider_pins { [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput] getInst }]
 set groups {}
+set group_sinks {}
 foreach pin [sta::all_registers -clock_pins] {
     set name [get_full_name $pin]
     if {$name in $divider_pins} continue
@@ -196,6 +197,7 @@ foreach pin [sta::all_registers -clock_pins] {
     if {![llength $latency]} continue
     set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
     set value [lindex $latency 0]
+    dict lappend group_sinks $driver $pin
     if {[dict exists $groups $driver]} {
         lassign [dict get $groups $driver] low high
         dict set groups $driver [list [expr {min($low, $value)}] [expr {max($high, $value)}]]
@@ -237,8 +239,25 @@ proc remove_pad {pad} {
     odb::dbNet_destroy $padded_net
     lappend eco_touched_nets $upstream
 }
+# the worst setup slack of the paths that each early driver's registers launch, read before any pad changes
+set launch_slacks {}
+dict for {driver range} $groups {
+    if {[lindex $range 0] >= $low_goal} continue
+    set worst ""
+    foreach clock_pin [dict get $group_sinks $driver] {
+        foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == output"] {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+                set worst $slack
+            }
+        }
+    }
+    dict set launch_slacks $driver $worst
+}
+
 set pads_removed 0
 set pads_added 0
+set pads_withheld 0
 set short_of_goal {}
 dict for {driver range} $groups {
     lassign $range low high
@@ -262,6 +281,17 @@ dict for {driver range} $groups {
         }
     } elseif {$low < $low_goal} {
         set count [expr {min(int(ceil(($low_goal - $low) / $eco_pad_delay)), int(($high_goal - $high) / $eco_pad_delay))}]
+
+        # each pad delays every path that the driver's registers launch, so pads stop where those paths would
+        # fall under the setup margin; on run 8 one pad on the worst path's launching leaf cost 0.1 ns of setup
+        set slack [dict get $launch_slacks $driver]
+        if {$count > 0 && $slack ne ""} {
+            set allowed [expr {max(0, int(floor(($slack - $setup_margin) / $eco_pad_delay)))}]
+            if {$allowed < $count} {
+                incr pads_withheld [expr {$count - $allowed}]
+                set count $allowed
+            }
+        }
         for {set i 0} {$i < $count} {incr i} {
             set input [clock_input $driver]
             lassign [$input getAvgXY] found x y
@@ -269,7 +299,7 @@ dict for {driver range} $groups {
         }
     }
 }
-puts "eco clock: $pads_removed pads removed, $pads_added added; no pad left to remove before: [join $short_of_goal {, }]"
+puts "eco clock: $pads_removed pads removed, $pads_added added, $pads_withheld withheld for setup; no pad left to remove before: [join $short_of_goal {, }]"
 
 # shift: the adc registers take core_clk through the clock mux, whose core_clk input the tree stage padded until
 # they were centred on the core_clk registers on the global route; the pads between the feed's far inverter and
