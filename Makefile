@@ -190,7 +190,7 @@ $(VIEW_DIR)/$(DESIGN).lef: $(BLOCK_BUILD)/final/$(DESIGN).odb $(BLOCK_DIR)/views
 	@mkdir -p $(@D)
 	VIEW=abstract $(OPENROAD) $(BLOCK_DIR)/views.tcl > $(@D)/abstract.log 2>&1 || { tail -5 $(@D)/abstract.log; exit 1; }
 $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(BLOCK_BUILD)/final/$(DESIGN).odb $(BLOCK_DIR)/views.tcl constraints/func.sdc \
-	constraints/func_scan_held.sdc $(KIT_DIR)/kit.sha
+	constraints/func_scan_held.sdc $(KIT_DIR)/kit.sha flow/lib/liberty_order.tcl
 	@mkdir -p $(@D)
 	VIEW=$* $(OPENROAD) $(BLOCK_DIR)/views.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
 	grep "unannotated" $(@D)/$*.log

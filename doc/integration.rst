@@ -342,6 +342,12 @@ describe ``func`` only, leave out the input drivers (their arcs start from a
 sharp ``core_clk`` edge), and relate ``dac_clk`` to its own port. No tt model is
 written.
 
+Within each pin the timing groups are sorted by ``related_pin``,
+``timing_type`` and ``timing_sense``, then by their text, because
+write_timing_model lists them in an order that can change between builds of the
+same database. The models committed from run 11 were written before this sort
+and still hold the tool's order.
+
 Not measured
 ============
 
