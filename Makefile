@@ -14,7 +14,7 @@ BLOCK_BUILD := $(BUILD)/$(DESIGN)
 KIT_DIR := $(BUILD)/kit
 CONFIG := signoff/$(DESIGN).toml
 RTL := $(or $(RTL_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-LIBRARY := flow/lib/common.tcl $(BLOCK_DIR)/setup.tcl
+LIBRARY := flow/lib/session.sh flow/lib/common.tcl $(BLOCK_DIR)/setup.tcl
 
 export BLOCK_DIR KIT_DIR NUM_THREADS FIR_TAPS RTL_FILES
 export BUILD_DIR := $(BLOCK_BUILD)
@@ -22,10 +22,14 @@ export TMPDIR ?= /tmp
 
 # OpenROAD runs with address-space randomization off (setarch -R). With it on, two placements from the same
 # inputs at 8 threads parted after the placer's first timing-driven step; with it off, two at 3 threads gave the
-# same databases byte for byte, so that a build repeats at a fixed NUM_THREADS
+# same databases byte for byte, so that a build repeats at a fixed NUM_THREADS. Every tool session of the flow
+# also gets a fixed environment, since with randomization off a longer or shorter environment alone changed the
+# design (runs/reproducibility.rst)
+SESSION := flow/lib/session.sh
 NO_ASLR := setarch $(shell uname -m) -R
-OPENROAD := $(NO_ASLR) openroad -threads $(NUM_THREADS) -no_init -exit
-GUI := xvfb-run -a $(NO_ASLR) openroad -threads $(NUM_THREADS) -no_init -exit
+OPENROAD := $(SESSION) $(NO_ASLR) openroad -threads $(NUM_THREADS) -no_init -exit
+GUI := $(SESSION) xvfb-run -a $(NO_ASLR) openroad -threads $(NUM_THREADS) -no_init -exit
+PYTHON := $(SESSION) $(shell command -v $(PYTHON_EXE))
 
 # a stage reruns when the content of its inputs changes; each fingerprint is rewritten only when it differs
 define fingerprint
@@ -56,9 +60,9 @@ $(KIT_DIR)/kit.sha: $(KIT_DIR)/inputs.sha
 
 # synthesis
 $(BLOCK_BUILD)/synth/inputs.sha: FORCE | $(KIT_DIR)/kit.sha
-	$(call fingerprint,$(RTL) $(KIT_DIR)/kit.sha $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/synth.tcl flow/lib/abc_delay.script,FIR_TAPS=$(FIR_TAPS))
+	$(call fingerprint,$(RTL) $(KIT_DIR)/kit.sha $(SESSION) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/synth.tcl flow/lib/abc_delay.script,FIR_TAPS=$(FIR_TAPS))
 $(BLOCK_BUILD)/synth/$(DESIGN).v: $(BLOCK_BUILD)/synth/inputs.sha
-	yosys -c $(BLOCK_DIR)/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SESSION) yosys -c $(BLOCK_DIR)/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	tail -4 $(@D)/synth_stat.txt
 
 # floorplan: outline, macros, pins, taps and scan flops
@@ -178,8 +182,8 @@ $(BLOCK_BUILD)/final/$(DESIGN).odb: $(BLOCK_BUILD)/final/inputs.sha
 # written by the final stage; the empty recipe makes make read their new dates, so that the GDS follows them
 $(BLOCK_BUILD)/final/$(DESIGN).def $(BLOCK_BUILD)/final/$(DESIGN).v: $(BLOCK_BUILD)/final/$(DESIGN).odb
 	@true
-$(BLOCK_BUILD)/final/$(DESIGN).gds: $(BLOCK_BUILD)/final/$(DESIGN).def flow/lib/stream_gds.py $(KIT_DIR)/kit.sha
-	$(PYTHON_EXE) flow/lib/stream_gds.py $(DESIGN) $< $@ 2>&1 | tee $(@D)/gds.log | { grep "^GDS" || true; }
+$(BLOCK_BUILD)/final/$(DESIGN).gds: $(BLOCK_BUILD)/final/$(DESIGN).def flow/lib/stream_gds.py $(SESSION) $(KIT_DIR)/kit.sha
+	$(PYTHON) flow/lib/stream_gds.py $(DESIGN) $< $@ 2>&1 | tee $(@D)/gds.log | { grep "^GDS" || true; }
 
 # hand-off views: abstract, netlist, sdc by mode, and liberty and spef by corner, one corner a session
 VIEW_DIR := $(BLOCK_BUILD)/views
