@@ -25,7 +25,10 @@ set region_load 0.2
 set branch_load 0.3
 set trunk_load 0.3
 set root_load 0.45
-set gate_load 0.04
+# a clock gate drives its registers directly up to gate_load; the worst clock pins at tt were on such gates, at
+# 0.141 ns on the tree stage's estimate and 145.5 ps once routed (run 11) with 0.04 pF, and at 0.119 ns on the
+# estimate with 0.028 pF, for 0.07 ns more insertion on the gated branches that now drive leaves
+set gate_load 0.028
 set gate_buffer_load 0.03
 
 # balance

@@ -28,7 +28,8 @@ set eco_skew_goal 0.45
 # route's 20%
 set eco_slew_margin 20
 set eco_cap_margin 20
-set eco_hold_margin 0.05
+# hold keeps the flow's margin: with 0.05 ns here, run 11 ended at +0.056 ns at ff, the ECO being the last repair
+set eco_hold_margin $hold_margin
 
 if {$step eq "extract"} {
     read_db [stage_file $previous_stage]
