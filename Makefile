@@ -126,11 +126,13 @@ ECO_ROUTE_ATTEMPTS := 6
 ECO_BLOCKED_ATTEMPTS := 4
 eco: $(BLOCK_BUILD)/eco/$(DESIGN).odb
 $(BLOCK_BUILD)/eco/inputs.sha: FORCE | $(BLOCK_BUILD)/route/$(DESIGN).odb
-	$(call fingerprint,$| $(LIBRARY) flow/lib/routing.tcl $(BLOCK_DIR)/eco.tcl constraints/func.sdc constraints/func_scan_held.sdc)
+	$(call fingerprint,$| $(LIBRARY) flow/lib/routing.tcl $(BLOCK_DIR)/eco.tcl constraints/func.sdc constraints/func_scan_held.sdc \
+		constraints/shift.sdc)
 $(BLOCK_BUILD)/eco/$(DESIGN).odb: $(BLOCK_BUILD)/eco/inputs.sha
 	for rc in max min; do \
 		ECO_STEP=extract ECO_RC=$$rc $(OPENROAD) $(BLOCK_DIR)/eco.tcl > $(@D)/extract_$$rc.log 2>&1 || { tail -5 $(@D)/extract_$$rc.log; exit 1; }; \
 	done
+	ECO_STEP=shift $(OPENROAD) $(BLOCK_DIR)/eco.tcl 2>&1 | tee $(@D)/shift.log | { grep -E "FAIL|ERROR|^eco|utilization" || true; }
 	ECO_STEP=repair $(OPENROAD) $(BLOCK_DIR)/eco.tcl 2>&1 | tee $(@D)/eco.log | { grep -E "FAIL|ERROR|^routed|^eco|utilization" || true; }
 	@for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 		status=0; \

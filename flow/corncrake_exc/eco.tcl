@@ -123,16 +123,26 @@ if {$step eq "route"} {
     exit
 }
 
-if {$step ne "repair"} {
-    fail "ECO_STEP is $step, not extract, repair, clear or route"
+if {$step ni {shift repair}} {
+    fail "ECO_STEP is $step, not extract, shift, repair, clear or route"
 }
 
+# hold in shift is repaired first, in a session of its own, because shift and func cannot be loaded together; the
+# tree stage's shift repair works on placement estimates, and in run 11 the routed wires left the removal of
+# core_rst_n at the first synchronizer stage at +0.040 ns at ff; the func repair then starts from its database
+# and counts its cells as changed
+set shift_db [file join $eco_dir shift.odb]
+set shift_changed_file [file join $eco_dir shift_changed.txt]
 read_corner_libraries
-read_db [stage_file $previous_stage]
+read_db [expr {$step eq "shift" ? [stage_file $previous_stage] : $shift_db}]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints func
-read_constraints func_scan_held
+if {$step eq "shift"} {
+    read_constraints shift
+} else {
+    read_constraints func
+    read_constraints func_scan_held
+}
 set_propagated_clock [all_clocks]
 foreach {rc scene} $rc_corners {
     read_spef -corner $scene [file join $eco_dir $rc.spef]
@@ -156,6 +166,62 @@ foreach inst [$block getInsts] {
 remove_fillers
 setup_global_routing
 global_route -start_incremental
+
+# cells that a repair left alone are locked while the new and resized ones are legalized, so that routed pins
+# stay where they are
+proc legalize_changed {} {
+    global block before padded_cells
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] &&
+            [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters $padded_cells -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    # the route stage's antenna repair puts its diodes beside their pins without the tie cells' padding, so a
+    # diode may abut a tie cell (one did in the build of 0b3a113, whose ECO the padding check then stopped);
+    # legality is checked here without the padding, and the npc.2 pair check and the kit's rule deck judge such
+    # pairs at sign-off
+    set_placement_padding -masters $padded_cells -left 0 -right 0
+    check_placement -verbose
+}
+
+# the instances that a repair added, moved or resized
+proc changed_instances {} {
+    global block before
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+if {$step eq "shift"} {
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $eco_hold_margin
+    legalize_changed
+    global_route -end_incremental
+    set changed [changed_instances]
+    set file [open $shift_changed_file w]
+    foreach inst $changed {
+        puts $file [$inst getName]
+    }
+    close $file
+    puts "eco shift: [llength $changed] instances added or changed by the hold repair in shift"
+    report_corners "after the hold repair in shift"
+    write_db $shift_db
+    exit
+}
 
 # a buffer of the given cell at a point, taking the given loads off their net onto a net of its own
 set eco_touched_nets {}
@@ -421,27 +487,7 @@ dict for {net driver} $slow_nets {
 }
 puts "eco: $strong_buffers nets over the slew limit on their extracted wires, each now driven by a buffer beside its driver"
 
-# cells that the repair left alone are locked while the new and resized ones are legalized, so that routed pins
-# stay where they are
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_placement_padding -masters $padded_cells -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-# the route stage's antenna repair puts its diodes beside their pins without the tie cells' padding, so a diode
-# may abut a tie cell (one did in the build of 0b3a113, whose ECO the padding check then stopped); legality is
-# checked here without the padding, and the npc.2 pair check and the kit's rule deck judge such pairs at sign-off
-set_placement_padding -masters $padded_cells -left 0 -right 0
-check_placement -verbose
+legalize_changed
 # the global route takes up the nets whose pins changed before any wire goes, since a net whose wire is destroyed
 # counts as changed, and with 22,509 such nets the incremental global route ran single-threaded for over 40
 # minutes on run 5; the nets that only lose their wires keep the guides of the route stage
@@ -449,13 +495,15 @@ global_route -end_incremental
 
 # the wires of the nets whose connections changed, and of every net of a new, moved or resized instance, go, so
 # that the router draws them again; the other nets keep theirs
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+set changed [changed_instances]
+set file [open $shift_changed_file]
+foreach name [split [string trim [read $file]] "\n"] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && $inst ni $changed} {
         lappend changed $inst
     }
 }
+close $file
 set added [llength [lmap inst $changed { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]]
 set redrawn {}
 foreach net $eco_touched_nets {
