@@ -7,6 +7,19 @@
 # since some orderings inside the tools follow heap addresses (runs/reproducibility.rst)
 set -eu
 
+# the session runs in a mount namespace of its own with the checkout at a fixed path, because the length of the
+# working folder's path also moved the heap: two checkouts at paths of different length gave different stitched
+# databases under the same environment
+session_root=/mnt
+if [ "${SESSION_ROOT-}" != "$session_root" ]; then
+    namespace="unshare --mount"
+    if [ "$(id -u)" -ne 0 ]; then
+        namespace="$namespace --map-root-user"
+    fi
+    exec env SESSION_ROOT="$session_root" $namespace sh -c 'mount --bind "$1" "$2" && cd "$2" && shift 2 && exec "$@"' \
+        session "$PWD" "$session_root" "$0" "$@"
+fi
+
 # tools on the machine's own paths
 tool_path=/usr/bin:/bin
 for tool in yosys openroad sta; do
