@@ -1528,10 +1528,15 @@ port drives one clkbuf_16 beside the pin, which drives the roots and the mux fee
 so that the port presents a light load to the chip and the block's Liberty
 models, which are written from a sharp edge at the port, keep the delay of the
 tree. With the roots on the port, its 0.207 pF took the routed block 0.24 ns
-past its ss model in run 6. A clock gate with at most 0.04 pF of load drives its registers directly
+past its ss model in run 6. A clock gate with at most 0.028 pF of load drives its registers directly
 and stands in for a leaf. A heavier gate drives leaves of its own, and regions
 where those are many, on the ``adc_dco`` tree as on ``core_clk``. The fifo's eight
-write gates drive 24 registers each and therefore have leaves.
+write gates drive 24 registers each and therefore have leaves. The gate's limit
+is lower than a leaf's because sdlclkp_4 drives more weakly than clkbuf_16. At
+0.04 pF the worst clock pins of run 11 sat on gates that drove their registers
+directly (145.5 ps at tt once routed), and at 0.028 pF the tree stage's estimate
+of the worst such pin fell from 141 to 119 ps, for 0.07 ns more insertion on the
+gated branches that drive leaves instead.
 
 The clock pin of each SRAM port that is read shares one leaf with the registers
 that capture that port's outputs. Those registers are placed beside the output
@@ -1573,11 +1578,13 @@ far one a clkinv_16 halfway along the wire, and
 with ``scan_mode`` held at 1 it gets pads one at a time until the ADC registers'
 arrivals are centred on the range of the ``core_clk`` registers. Each register
 that samples the other domain directly gets one pad on its data, so that the
-crossings keep a hold margin in ``shift``. Clock gates are sky130_fd_sc_hd__sdlclkp_4
-cells that synthesis inserts where eight or more registers share an enable.
-Their test enables are tied to ``scan_mode`` at the floorplan and moved to
-``scan_en`` when the chains are stitched. The RTL instantiates no clock gate,
-so its wrapper ``exc_clock_gate`` is not used.
+crossings keep a hold margin in ``shift``. Synthesis inserts a clock gate
+where eight or more registers share an enable. Each gate is an instance of the
+wrapper ``exc_clock_gate`` (``u_clock_gate_N``), flattened into the netlist, and
+its cell ``u_clock_gate_N.u_gate`` is sky130_fd_sc_hd__sdlclkp_4, the drive that
+the tree is built for. The RTL itself instantiates no gate. The test enables are
+tied low by synthesis, tied to ``scan_mode`` at the floorplan and moved to
+``scan_en`` when the chains are stitched.
 
 
 Routing and repair
@@ -1589,7 +1596,9 @@ hold are repaired at both corners with margins of 20% of the slew and
 capacitance limits, 0.1 ns of setup and 0.1 ns of hold, which cover the
 difference to the extracted wires. The changed nets are routed again
 incrementally before detailed routing. Hold in ``shift`` is repaired at both
-corners in a session of its own after the tree.
+corners in a session of its own after the tree. The kit's delay cells
+(clkdlybuf4s) serve hold repair alone. As wire buffers in slew and setup repair
+they had put 0.41 and 0.60 ns on the worst path at ss of runs 9 and 11.
 
 The SRAMs' input pins carry a small gate area, so a long net into one needs many
 antenna diodes, and run 4 had 1,023 on 38 such pins, which took their slew at
@@ -1605,13 +1614,19 @@ kit's cells side by side in both mirror states and fails where a pair that break
 the rule holds neither cell.
 
 The ECO stage reads the routed database with its extracted parasitics at both
-corners. It balances ``core_clk`` again on the extracted wires, by the clock
-report's measure: pads come off drivers whose latest sink is after 3.40 ns and go
-in front of those whose earliest sink is more than 0.45 ns before that, never off
-an SRAM clock pin or onto the divider's clock inverter, and the pads in front of
-the clock mux are set again so that the ADC registers stay centred in ``shift``.
+corners. It first repairs hold in ``shift`` with 0.1 ns, in a session of its
+own, since the tree stage's shift repair works on placement estimates and the
+routed wires of run 11 had left the removal of ``core_rst_n`` at the first
+synchronizer stage at +0.040 ns at ff. In ``func`` it then balances ``core_clk``
+again on the extracted wires, by the clock report's measure: pads come off
+drivers whose latest sink is after 3.40 ns and go in front of those whose
+earliest sink is more than 0.45 ns before that, never off an SRAM clock pin or
+onto the divider's clock inverter, and the pads in front of the clock mux are
+set again so that the ADC registers stay centred in ``shift``. A driver gets no
+more pads than leave the paths that its registers launch 0.1 ns of setup slack,
+because in run 8 one pad on the worst path's launching leaf cost 0.1 ns.
 It then repairs slew and capacitance with a 20% margin, without clkbuf_1 or
-buf_1, then setup, and hold with 0.05 ns, and routes what it changed. Each weak
+buf_1, then setup, and hold with 0.1 ns, and routes what it changed. Each weak
 buffer that the repair adds becomes a buf_8 where the pins of its net spread
 over more than 250 um, because the repair sizes a new net without parasitics.
 Every net still over the slew limit on its extracted wire gets a buf_8 beside

@@ -1,0 +1,128 @@
+=====================
+Build reproducibility
+=====================
+
+Release 1.0 was signed off on the build of run 11. A fresh clone of it, built
+elsewhere by the same command, gave every figure of run 11 but failed
+sign-off's ``rebuilt`` check, with 152 entries of the ss model and 8 of the ff
+model different::
+
+   fail views/corncrake_exc_ss_100C_1v60.lib: 152 entries differ from build/corncrake_exc/views/corncrake_exc_ss_100C_1v60.lib:
+     corncrake_exc/adc_rst_n/timing/related_pin (adc_dco against core_clk), ...
+
+Sorted line by line the two models were equal. The timing groups of the pins
+constrained against both ``core_clk`` and ``adc_dco`` (the resets among them)
+came out in the other order. Run 11's own twin build, given another make
+command line, had parted earlier, at the stitched database, and then in
+detailed routing. Both faults come from orderings inside the tools that follow
+memory addresses, which the environment moves.
+
+The environment
+===============
+
+OpenROAD runs with address randomization off (``setarch -R``), so that a
+build repeats at a fixed thread count. The stack and heap then start at fixed
+addresses, but Tcl copies the environment into its heap at start, so a larger
+environment moves later allocations. Variables on make's command line reach
+every recipe in ``MAKEFLAGS``.
+
+The scan stage was run from one placed database (a clone of 7a4f6fb, built by
+``make scan NUM_THREADS=8``) in six sessions at 4 threads, each with the same
+environment except an unused variable ``UNUSED_PAD``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - ``UNUSED_PAD``
+     - stitched database (sha256, first 16)
+   * - p1
+     - 10 characters ``x``
+     - 9c3ab46f6c1ea6b7
+   * - p2
+     - 10 characters ``x``
+     - 9c3ab46f6c1ea6b7
+   * - p4
+     - 10 characters ``y``
+     - 9c3ab46f6c1ea6b7
+   * - p5
+     - 11 characters ``x``
+     - 9c3ab46f6c1ea6b7
+   * - p3
+     - 300 characters ``x``
+     - 8410a415ce3df036
+   * - s1, under ``flow/lib/session.sh``
+     - 300 characters ``x``
+     - 5dcfcf2e0532d260
+   * - s2, under ``flow/lib/session.sh``
+     - 10 characters ``x``
+     - 5dcfcf2e0532d260
+
+Content of the same length and one more byte (inside the allocator's 16-byte
+granule) left the database alone, while 290 more bytes changed it. The DEF
+written from p1 and p3 is the same, but the netlist written from them differs
+in 738 lines: the nets that the stitching's buffering created
+(``scan_enable_N``, ``netN``) come in another order in the database, which
+later stages walk. Under ``session.sh`` the variable does not reach the tool,
+and both sessions gave the same database. It differs from p1's because the
+session's environment differs from p1's.
+
+The checkout's path
+===================
+
+With the environment fixed, two fresh clones of 73c4652 at paths of different
+length (``/work/r101`` and a folder of 60 characters),
+built by ``make signoff`` and by ``make views NUM_THREADS=8
+SIGNOFF_ARGS=--record`` with an unrelated variable of 300 characters, gave the
+same netlist and the same floorplan, power grid and placed databases, and
+different stitched databases. In the DEF the one difference was the order of
+the pins on one net of the ``scan_enable`` tree::
+
+   <     - net23971 ( wire23971 A ) ( scan_enable_buffer_310 A ) ( wire23972 X ) + USE SIGNAL ;
+   >     - net23971 ( scan_enable_buffer_310 A ) ( wire23971 A ) ( wire23972 X ) + USE SIGNAL ;
+
+The scan stage, run again from one placed database at 4 threads under the same
+environment, gave two stitched databases from clones at paths of 32 and 67
+characters (``4d1ed51ef8a67fe5`` and ``9e06c9a2b7aecf71``), and the same
+database from both once each session bound its checkout at ``/mnt`` in a mount
+namespace of its own. Build folders reached through links to paths of 43 and 93
+characters gave the same database there. Both builds were stopped in the tree
+stage and started again from empty folders with the namespace in place.
+
+The Liberty writer
+===================
+
+``write_timing_model`` builds each pin's timing groups from a map keyed by the
+addresses of the clock edges, so their order in the model follows the heap as
+well. On a small netlist with two clocks and a reset constrained against both,
+swapping the order of the two ``create_clock`` lines changed 32 lines of the
+written model, and after sorting the two models were the same byte for byte.
+
+Fixes
+=====
+
+- Every OpenROAD, Yosys and GDS session of the flow runs under
+  ``flow/lib/session.sh``, which binds the checkout at ``/mnt`` in a mount
+  namespace of its own (``unshare``, with a user namespace where the user is
+  not root) and starts the tool there with ``env -i`` and only the
+  variables that the flow reads: ``PATH`` made of the tools' own folders,
+  ``HOME=/nonexistent``, ``LC_ALL=C``, ``TMPDIR=/tmp``, ``PDK_ROOT``,
+  ``FLOW_HOME``, the build folders relative to the checkout (``BUILD_DIR``,
+  ``KIT_DIR``, ``BLOCK_DIR``), ``NUM_THREADS``, ``FIR_TAPS``, ``RTL_FILES``,
+  and the one session's step (``STAGE``, ``MODE``, ``VIEW``, ``ECO_STEP``,
+  ``ECO_RC``, ``ECO_CLEAR``, ``CHECK_ODB``, ``CHECK_EDIT``) where set.
+- ``flow/lib/liberty_order.tcl`` sorts the timing groups of each pin in the
+  written models by ``related_pin``, ``timing_type``, ``timing_sense`` and then
+  by their text, and fails on text that it cannot parse. Pins keep the
+  netlist's port order.
+
+What a build repeats on
+=======================
+
+A build repeats at the same ``NUM_THREADS``, with the same tool versions
+(OpenROAD 26Q2, Yosys 0.69, KLayout's Python module 0.30.12) and kit files, on an x86-64 machine
+whose kernel honours ``setarch -R`` and allows mount namespaces. It does not
+depend on the checkout's path,
+the user, ``HOME``, the shell's environment or make's command line. Another
+thread count, another tool build or another kit gives another design, which
+must be signed off on its own.
