@@ -4,6 +4,29 @@ source [file join [file dirname [info script]] ../lib/routing.tcl]
 source [file join [file dirname [info script]] ../lib/liberty_order.tcl]
 
 set previous_stage final
+
+# the writers date their files; the date line gives way to a fixed one, so that a build repeats byte for byte
+proc undate {path pattern replacement} {
+    set in [open $path]
+    set out [open $path.undated w]
+    set found 0
+    for {set count 0} {!$found && $count < 10 && [gets $in line] >= 0} {incr count} {
+        if {[regexp $pattern $line]} {
+            set line $replacement
+            set found 1
+        }
+        puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    if {!$found} {
+        file delete $path.undated
+        fail "no date line in the head of $path"
+    }
+    file rename -force $path.undated $path
+}
+
 set view $env(VIEW)
 set view_dir [file join $build_dir views]
 file mkdir $view_dir
@@ -38,6 +61,7 @@ if {$view in {func shift}} {
         read_constraints func_scan_held
     }
     write_sdc -digits 4 [file join $view_dir ${design}_$view.sdc]
+    undate [file join $view_dir ${design}_$view.sdc] {^# \w{3} \w{3} .* \d{4}$} "# $design, $view mode"
     exit
 }
 
@@ -54,6 +78,8 @@ read_db [stage_file $previous_stage]
 
 set spef [file join $view_dir ${design}_$view.spef]
 extract_corner [dict get $view_corners $view] $spef
+
+undate $spef {^\*DATE\s} "*DATE \"$design\""
 
 # the model leaves out the SDC's input drivers, because write_timing_model would count the clock port's driver into
 # every arc; the parasitics are read again after the SDC, since loads set after them are timed wrongly until then

@@ -99,6 +99,8 @@ def stream(design, def_path, gds_path, lyt, lefs, gds_files):
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
     options.write_context_info = False
+    # no dates in the library header, so that a build repeats byte for byte
+    options.gds2_write_timestamps = False
     layout.write(gds_path, options)
 
 
