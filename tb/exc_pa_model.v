@@ -176,9 +176,9 @@ module exc_pa_model (
             value_q = 0.0;
             known = 1'b0;
             later = newest;
-            for (step = 0; step < HISTORY - 2; step = step + 1) begin
+            for (step = 0; step < HISTORY - 2 && !known; step = step + 1) begin
                 earlier = (later + HISTORY - 1) % HISTORY;
-                if (!known && sample_time[earlier] <= when && sample_time[later] > when) begin
+                if (sample_time[earlier] <= when && sample_time[later] > when) begin
                     share = (when - sample_time[earlier]) / (sample_time[later] - sample_time[earlier]);
                     value_i = sample_i[earlier] + share * (sample_i[later] - sample_i[earlier]);
                     value_q = sample_q[earlier] + share * (sample_q[later] - sample_q[earlier]);
