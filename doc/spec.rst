@@ -1774,6 +1774,78 @@ on the RTL before the rule was added. Each directory under ``tests/unit``
 (coding, shaping, correction, transport and solver) holds a ``run.sh`` that
 checks its units against the reference model.
 
+Mutants
+-------
+
+``make mutants`` judges sign-off's draw of mutants on the bench runs that
+``tb/pending`` does not list as misses, and the unit tests do not count there.
+With ``make mutants NUM_THREADS=3`` at 0f31fb5 (``runs/mutants.rst``) the draw
+catches 28 of 30 mutants over all modules and 17 of 20 in control logic, as
+in run 11. Four of the five survivors change no output under any input, which
+the sign-off proof could not settle within its minute on the whole block. The
+fifth needs more dropped responses than a bench run can give.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - number
+     - mutant
+     - reason it survives
+   * - 0
+     - ``rtl/exc_predistorter.v`` line 77, bit 1 of ``bin1`` inverted at the
+       register's output
+     - Equivalent. ``bin1`` holds the bin of memory tap 2 and is read in two
+       cycles of the four of a sample, by the tap 2 lookup and by the load of
+       ``bin2`` at the sample boundary. The inverted output also feeds the
+       path that holds the register between boundaries, so the stored bit
+       flips in each of the three cycles after a boundary and reads right in
+       exactly those two cycles. Samples arrive every four cycles from the
+       first one after reset. Before that one the bit flips an unknown number
+       of times, which can give only the first samples a wrong tap 3 bin, and
+       they pass in bypass, where no table word is read. A copy whose reads
+       alone take the bit inverted fails test=adaptation, the fit at 3.72 LSB
+       rms against its 1 LSB limit.
+   * - 14
+     - ``rtl/exc_reg_access_counter.v`` line 29, ``high == 16'hFFFE`` stuck
+       at 1, in ``u_reg_access.u_count_dropped_responses``
+     - Not equivalent. ``COUNT_DROPPED_RESPONSES`` then saturates at
+       0x0001_FFFF, so a test must drop 131,072 responses. At 26 commands a
+       data segment that takes 5,042 segments, or 33.6 million cycles, about
+       250 s of bench at the rate of test=adaptation (about 135,000 cycles a
+       second), six times the 40 s that sign-off allows the whole bench.
+       ``tests/unit/transport`` counts one counter through 158,086 increments
+       and fails on this mutant (0x0001_FFFF after 131,075 increments).
+   * - 91
+     - ``rtl/exc_capture.v`` line 147, ``!capture_start`` stuck at 1, in
+       ``u_capture.transmit_write``
+     - Equivalent. A start can meet a transmitted capture that is still
+       filling only after a restore has ended its solve and ``adapt_run``
+       starts the next one. The mutant then writes one word of the old
+       capture to ``u_tx``. The new capture writes all 512 words before it
+       reports done, and the solver reads ``u_tx`` only after that, so the
+       word is overwritten before any read.
+   * - 104
+     - ``rtl/exc_solver.v`` line 2404, ``adapt_run`` stuck at 1 as the
+       condition that copies ``REFERENCE_MAX`` to ``held_reference_max``
+     - Equivalent. A solve that ends with ``adapt_run`` clear also copies
+       ``REFERENCE_MAX`` on its way to idle. The copy is read only in the
+       check pass, and every solve copies the register again when it leaves
+       idle, so the extra copy is overwritten before use.
+   * - 105
+     - ``rtl/exc_solver.v`` line 983, bit 5 of the solver's ``bin``
+       inverted when a restore arrives
+     - Equivalent. ``bin`` is the magnitude bin of the solver's check and
+       write passes, read only within them, and each pass sets it to 0 at
+       its start. A restore sends the solver to idle, so the inverted bit is
+       never read. A multiply already issued with the bin operand when the
+       restore arrives registers that operand at the same edge as the
+       inversion, so it takes the old value, and its result belongs to the
+       abandoned solve.
+
+With each of the four equivalent mutants switched on in sign-off's mutant
+build, every bench run passes and prints the same log as without it.
+
 The floorplan check ``scripts/check_floorplan.tcl`` runs in CI on the placed
 and stitched database. It holds utilization, the macro rows with their order
 and orientation, keep-outs, pin sides, routing layers and the scan chains. CI
