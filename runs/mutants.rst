@@ -26,7 +26,13 @@ there. Each of the four equivalent mutants was switched on in sign-off's
 mutant build (``+signoff_mutant=N`` on the scripts in
 ``build/signoff/mutants/mutants/bench0``) for all eleven runs, and every log
 equalled the unmutated run's apart from the simulator's timing. The same
-comparison differs for mutant 1, which test=reset_phases catches. The counter
+comparison differs for mutant 1, which test=reset_phases catches. No bench
+run makes a start meet a filling capture, which mutant 91 needs, so a trial
+run outside the bench restored a running first capture of a linear and of a
+nonlinear single solve and of ``adapt_run``, each followed at once by a new
+start. The start never met a transmitted sample there, and the logs with and
+without the mutant (written into a copy of ``rtl/exc_capture.v``) were
+equal. The counter
 mutant, written into a copy of ``rtl/exc_reg_access_counter.v``, fails the
 counter test of ``tests/unit/transport``::
 
