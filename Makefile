@@ -48,8 +48,8 @@ floorplan: $(BLOCK_BUILD)/floorplan/$(DESIGN).odb
 pdn: $(BLOCK_BUILD)/pdn/$(DESIGN).odb
 place: $(BLOCK_BUILD)/place/$(DESIGN).odb
 scan: $(BLOCK_BUILD)/scan/$(DESIGN).odb
-reports: $(BLOCK_BUILD)/place/reports/func_summary.txt $(BLOCK_BUILD)/place/reports/shift_summary.txt \
-	$(BLOCK_BUILD)/place/reports/place.png
+PLACE_TIMING := $(BLOCK_BUILD)/place/reports/func_summary.txt $(BLOCK_BUILD)/place/reports/shift_summary.txt
+reports: $(PLACE_TIMING) $(BLOCK_BUILD)/place/reports/place.png
 
 # run-time copies of the SRAM views
 $(KIT_DIR)/inputs.sha: FORCE
@@ -247,7 +247,7 @@ $(BLOCK_BUILD)/place/reports/place.png: $(BLOCK_BUILD)/place/$(DESIGN).odb flow/
 
 # the bench on the rtl; the runs listed as misses in tb/pending stay in and are reported open
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench -j $(NUM_THREADS) --out $(BUILD)/signoff/bench
 
 # mutants need every run to pass, so they are judged on the runs that are not listed as misses
 $(BUILD)/mutants/design.json: design.json tb/pending scripts/passing_runs.py
@@ -258,11 +258,11 @@ mutants: $(BUILD)/mutants/design.json
 
 # line and branch coverage of the rtl, on the same runs as the mutants
 coverage: $(BUILD)/mutants/design.json
-	signoff run $(CONFIG) -D runs=passing -D design=$< --only lock,design,coverage --out $(BUILD)/signoff/coverage
+	signoff run $(CONFIG) -D runs=passing -D design=$< --only lock,design,coverage -j $(NUM_THREADS) --out $(BUILD)/signoff/coverage
 
 # sign-off before routing, on the placed database
 early: $(BLOCK_BUILD)/scan/$(DESIGN).odb kit
-	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early
+	signoff run $(CONFIG) --early $< -j $(NUM_THREADS) --out $(BUILD)/signoff/early
 
 # floorplan targets on the placed database, then on a damaged copy, which must fail
 check-floorplan: $(BLOCK_BUILD)/scan/$(DESIGN).odb
@@ -310,20 +310,21 @@ signoff: kit gds views $(BLOCK_BUILD)/final/$(DESIGN).chains $(BLOCK_BUILD)/fina
 	grep -q "FAIL sram_outputs" $(BLOCK_BUILD)/final/check_sram_fault.log || status=1; \
 	exit $$status
 
-# every step runs, and any failure fails the whole; the bench runs alone, since sign-off bounds its processor
-# time, and mutants and coverage then run beside the flow, each with its log printed when it ends
+# every step runs, and any failure fails the whole. The bench, mutants and coverage run one after another beside the
+# flow, each with its log printed at the end. The stages up to scan stitching are built by a plain sub-make, because
+# make's flags reach OpenROAD in MAKEFLAGS and change its databases; the checks on the stitched database then run
+# side by side in one make, so that each fingerprint is rewritten by one process only
+CI_CHECKS := early check-floorplan four-state $(PLACE_TIMING)
 ci: kit
 	@status=0; \
 	mkdir -p $(BUILD)/ci; \
-	$(MAKE) bench || status=1; \
-	{ $(MAKE) mutants > $(BUILD)/ci/mutants.log 2>&1; echo $$? > $(BUILD)/ci/mutants.status; \
-		$(MAKE) coverage > $(BUILD)/ci/coverage.log 2>&1; echo $$? > $(BUILD)/ci/coverage.status; } & \
-	$(MAKE) reports || status=1; \
-	$(MAKE) early || status=1; \
-	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) four-state FOUR_STATE_NETLIST=$(BLOCK_BUILD)/synth/$(DESIGN).v || status=1; \
+	for step in bench mutants coverage; do \
+		$(MAKE) $$step > $(BUILD)/ci/$$step.log 2>&1; echo $$? > $(BUILD)/ci/$$step.status; \
+	done & \
+	$(MAKE) scan || status=1; \
+	$(MAKE) -k -j 4 -Otarget FOUR_STATE_NETLIST=$(BLOCK_BUILD)/synth/$(DESIGN).v $(CI_CHECKS) || status=1; \
 	wait; \
-	for step in mutants coverage; do \
+	for step in bench mutants coverage; do \
 		cat $(BUILD)/ci/$$step.log; \
 		test "$$(cat $(BUILD)/ci/$$step.status 2>/dev/null)" = 0 || { echo "FAIL: make $$step"; status=1; }; \
 	done; \

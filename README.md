@@ -109,10 +109,14 @@ The test command, which `.ci/run` calls on a clean checkout:
 
     make ci NUM_THREADS=8
 
-It runs the bench through `signoff`, then mutants and line and branch coverage beside the flow through placement and scan stitching
-(failing on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply), `signoff run --early` on the placed and
-stitched database and the floorplan check, which is also shown failing on a damaged copy.
+It runs the bench through `signoff`, then mutants and line and branch
+coverage, beside the flow through placement and scan stitching (failing on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+an unconnected supply). `signoff run --early` on the placed and stitched
+database, the floorplan check, which is also shown failing on a damaged copy,
+the placed timing in both modes and the four-state simulation of the
+synthesized netlist then run side by side. The layout picture of `make reports`
+is not drawn in CI.
 
 | command | what it does |
 |---|---|
