@@ -311,9 +311,8 @@ signoff: kit gds views $(BLOCK_BUILD)/final/$(DESIGN).chains $(BLOCK_BUILD)/fina
 	exit $$status
 
 # every step runs, and any failure fails the whole. The bench, mutants and coverage run one after another beside the
-# flow, each with its log printed at the end. The stages up to scan stitching are built by a plain sub-make, because
-# make's flags reach OpenROAD in MAKEFLAGS and change its databases; the checks on the stitched database then run
-# side by side in one make, so that each fingerprint is rewritten by one process only
+# flow, each with its log printed at the end; the checks on the stitched database then run side by side in one
+# make, so that each fingerprint is rewritten by one process only
 CI_CHECKS := early check-floorplan four-state $(PLACE_TIMING)
 ci: kit
 	@status=0; \
