@@ -149,13 +149,24 @@ count) and `BUILD` (default `build/`) can be set on the command line.
 `signoff` (the project's sign-off command), OpenROAD, Yosys with read_slang,
 Verilator, Icarus Verilog, Python 3, a Python with the klayout module
 (`PYTHON_EXE`) for the GDS and `make npc-pairs`, ImageMagick for the small
-picture, xvfb for the layout picture and setarch (util-linux), with which the
-flow runs OpenROAD with address-space randomization off, so that a build
-repeats at a fixed `NUM_THREADS` and make command line (`.ci/run` installs
-both). The PDK is sky130A with
-sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`, and the sky130hd
-platform of OpenROAD-flow-scripts under `$FLOW_HOME` supplies the technology LEF
-and track and RC settings, read in place.
+picture, xvfb for the layout pictures, and setarch and unshare (util-linux),
+which `.ci/run` installs. The PDK is sky130A with sky130_fd_sc_hd and
+sky130_sram_macros under `$PDK_ROOT`, and the sky130hd platform of
+OpenROAD-flow-scripts under `$FLOW_HOME` supplies the technology LEF and track
+and RC settings, read in place.
+
+Every OpenROAD, Yosys and GDS session of the flow runs under
+`flow/lib/session.sh`: with address-space randomization off (`setarch -R`), in
+a mount namespace of its own with the checkout bound at `/mnt`, and with only
+the variables that the flow reads. A build therefore repeats byte for byte,
+every stage's database and every view, at the same `NUM_THREADS`, with the same
+tool versions (OpenROAD 26Q2, Yosys 0.69, the klayout module 0.30.12) and kit
+files, on an x86-64 Linux that allows mount namespaces (for a user other than
+root, user namespaces too). It does not depend on the checkout's path, the
+build folder's path, the user, `HOME`, the shell's environment or make's
+command line. Another thread count or another tool build gives another design,
+which must be signed off on its own. `runs/reproducibility.rst` has the
+experiments behind this.
 
 ## Layout of the repository
 
