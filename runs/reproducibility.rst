@@ -87,7 +87,8 @@ characters (``4d1ed51ef8a67fe5`` and ``9e06c9a2b7aecf71``), and the same
 database from both once each session bound its checkout at ``/mnt`` in a mount
 namespace of its own. Build folders reached through links to paths of 43 and 93
 characters gave the same database there. Both builds were stopped in the tree
-stage and started again from empty folders with the namespace in place.
+stage and started again from empty folders with the namespace in place
+(below).
 
 The Liberty writer
 ===================
@@ -97,6 +98,72 @@ addresses of the clock edges, so their order in the model follows the heap as
 well. On a small netlist with two clocks and a reset constrained against both,
 swapping the order of the two ``create_clock`` lines changed 32 lines of the
 written model, and after sorting the two models were the same byte for byte.
+
+Two builds, stage by stage
+==========================
+
+Run 12 of Closure is this comparison. Two fresh clones of 5ccd38a, one at
+``/work/r101`` and one at a path of 60 characters, each with an empty build
+folder, were built side by side at 8 threads: the first by plain ``make
+signoff``, the second by ``make views NUM_THREADS=8 SIGNOFF_ARGS=--record``
+with ``UNRELATED_SETTING`` of 300 characters in its environment, then ``make
+gds``. Both were brought to 01afdeb during synthesis, a commit that changes
+only the writers of the views and the GDS. Every file below is equal byte for
+byte (sha256, first 16 hexadecimal digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file under ``build/corncrake_exc/``
+     - sha256
+   * - ``synth/corncrake_exc.v``
+     - ``2fe22e1f1be6d58d``
+   * - ``floorplan/corncrake_exc.odb``
+     - ``41a18d0f20b42403``
+   * - ``pdn/corncrake_exc.odb``
+     - ``ed07b706863e9675``
+   * - ``global/corncrake_exc.odb``
+     - ``522a9e564bc6e1ab``
+   * - ``place/corncrake_exc.odb``
+     - ``dc7139b1e5563d06``
+   * - ``scan/corncrake_exc.odb``
+     - ``8199552c009b99ec``
+   * - ``scan/corncrake_exc.chains``
+     - ``ecfd60727954d964``
+   * - ``cts/corncrake_exc.odb``
+     - ``c876268ba66d3829``
+   * - ``route/corncrake_exc.odb``
+     - ``4225be1e9d0b06f6``
+   * - ``eco/shift.odb``
+     - ``da4e4f1af0fd0acc``
+   * - ``eco/repaired.odb``
+     - ``11cb683630ad69cb``
+   * - ``eco/corncrake_exc.odb``
+     - ``8cff0ff09da6cb71``
+   * - ``final/corncrake_exc.odb``
+     - ``8cff0ff09da6cb71``
+   * - ``final/corncrake_exc.def``
+     - ``e2f961abeb1bc084``
+   * - ``final/corncrake_exc.v``
+     - ``ecec406f3f3905c4``
+   * - ``final/corncrake_exc.gds``
+     - ``0352cb95df211cc5``
+   * - ``views/corncrake_exc.lef``
+     - ``bfc784f5322d59fe``
+   * - ``views/corncrake_exc.v``
+     - ``ecec406f3f3905c4``
+   * - ``views/corncrake_exc_func.sdc``
+     - ``6baed00bbc8da3c9``
+   * - ``views/corncrake_exc_shift.sdc``
+     - ``82f9f599ffa06b28``
+   * - ``views/corncrake_exc_ss_100C_1v60.lib``
+     - ``25bb4af1fad0493e``
+   * - ``views/corncrake_exc_ff_n40C_1v95.lib``
+     - ``987f3e19aa1f2fb2``
+   * - ``views/corncrake_exc_ss_100C_1v60.spef``
+     - ``2022aa82ef08f586``
+   * - ``views/corncrake_exc_ff_n40C_1v95.spef``
+     - ``321f23bf84f3784a``
 
 Fixes
 =====
