@@ -17,21 +17,17 @@ logic in the band between them. The placed design is in `runs/place.png`.
 
 ## Status
 
-**Release 1.0, signed off.** Run 11 of `runs/closure.rst` built the routed
-design on the frozen outline (core 3,219.08 by 2,146.08 um, die 3,239.32 by
-2,167.84 um) from a clean checkout of commit 080fd2c with empty build folders
-at 8 threads. Its LEF and Liberty models were committed as f52ade1, whose
-stage inputs are those of 080fd2c, and `make signoff NUM_THREADS=8
-SIGNOFF_ARGS=--record` on that build at f52ade1 gave **SIGNOFF PASS**: 30
-checks passed, and `frozen`, `levels`, `faults` and `record` have nothing to
-judge. The project's own checks passed in the same run: scan shift, four-state
-simulation, npc.2 pairs, clock report, converter-port report, Liberty
-read-back and floorplan check, each with its failing copy failing.
-`signoff run signoff/corncrake_exc.toml --release` on the same build at
-3d8a212, which adds only the run's records, gave **SIGNOFF PASS** with the
-release bars: 31 passed, the sign-off record among them, and `frozen`,
-`levels` and `faults` have nothing to judge. Release 1.0 is commit 3d8a212,
-and its figures are those of run 11.
+**Release 1.0.1 is not made.** Run 12 (`runs/reproducibility.rst`): two clean
+clones at different paths, built by plain `make signoff` and by `make views
+NUM_THREADS=8 SIGNOFF_ARGS=--record` with an extra variable, gave every stage's
+database and every view equal byte for byte. On that build `make signoff
+SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** (30 passed) and `signoff run
+--release` **SIGNOFF PASS** (31 passed, record 18 of 18), with setup +0.111 ns
+and hold +0.099 ns, but the project's clock report failed on shift skew at ss
+(0.794 ns against 0.6; `tb/pending`), so the block is not signed off at this
+commit. Release 1.0 (3d8a212) signed off on run 11's build, but does not
+sign off when rebuilt elsewhere (its `rebuilt` check fails on the order of
+the Liberty timing groups). The table below is still run 11's.
 
 Open:
 
