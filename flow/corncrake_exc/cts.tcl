@@ -45,6 +45,8 @@ set adc_inverter sky130_fd_sc_hd__clkinv_4
 set adc_input_buffer sky130_fd_sc_hd__clkbuf_8
 set adc_data_lead 0.25
 set adc_pad_delay 0.17
+# widest adc_dco region, in um of half perimeter; the fifo's eight write gates lie within 50 um of each other
+set adc_region_span 150
 
 
 proc is_buffer {inst} {
@@ -134,10 +136,24 @@ proc load_estimate {iterms {driver {}}} {
     return [expr {$pins + $wire * $wire_capacitance}]
 }
 
+# the half perimeter of the pins' bounding box, in um
+proc extent {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [location $iterm] x y
+        lappend xs [microns $x]
+        lappend ys [microns $y]
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 # recursive bisection across the longer side until each group's load, from the driver if it is placed apart, is
-# under the limit; groups of two or three are not split, so that every level at least halves the number of inputs
-proc split_by_load {iterms limit {driver {}}} {
-    if {[llength $iterms] <= 3 || [load_estimate $iterms $driver] <= $limit} {
+# under the limit; groups of two or three are not split, so that every level at least halves the number of inputs,
+# unless a span is given: a group wider than that, in half perimeter, is split down to single pins
+proc split_by_load {iterms limit {driver {}} {span {}}} {
+    set wide [expr {$span ne "" && [llength $iterms] > 1 && [extent $iterms] > $span}]
+    if {!$wide && ([llength $iterms] <= 3 || [load_estimate $iterms $driver] <= $limit)} {
         return [list $iterms]
     }
     set points [lmap iterm $iterms { list {*}[location $iterm] $iterm }]
@@ -147,7 +163,7 @@ proc split_by_load {iterms limit {driver {}}} {
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lmap point [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points] { lindex $point 2 }]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_by_load [lrange $sorted 0 $half-1] $limit $driver] [split_by_load [lrange $sorted $half end] $limit $driver]]
+    return [concat [split_by_load [lrange $sorted 0 $half-1] $limit $driver $span] [split_by_load [lrange $sorted $half end] $limit $driver $span]]
 }
 
 # a buffer driving the given loads from the given net, placed at their centroid unless told; the net's name
@@ -448,9 +464,15 @@ foreach inverter $adc_inverters {
         add_clock_buffer clock_adc_leaf_[incr adc_leaf_count] $inverted_net $group
     }
 }
+# the regions hold loads that lie close together: by load alone, in run 12, one region took the two leaves and the
+# inverter of the capture registers beside the pins with one fifo gate 500 um away, that gate's registers came two
+# pads (0.44 to 0.66 ns) after the other gates' at ss, the balance padded every other branch up to them, and in
+# shift the adc registers then arrived up to 0.37 ns after the latest core_clk register, which the mux feed cannot
+# take back
 set adc_region_count 0
-foreach group [split_by_load [lmap iterm [$adc_clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] $region_load] {
-    add_clock_buffer clock_adc_region_[incr adc_region_count] $adc_clock_net $group
+foreach group [split_by_load [lmap iterm [$adc_clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] $region_load {} $adc_region_span] {
+    set region [add_clock_buffer clock_adc_region_[incr adc_region_count] $adc_clock_net $group]
+    puts [format "adc_dco region %s: %d loads over %.0f um" [[$region getInst] getName] [llength $group] [extent $group]]
 }
 add_clock_buffer clock_adc_root $adc_clock_net [lmap iterm [$adc_clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] \
     [location [$adc_mux getFirstOutput]]
