@@ -30,6 +30,11 @@ set root_load 0.45
 # estimate with 0.028 pF, for 0.07 ns more insertion on the gated branches that now drive leaves
 set gate_load 0.028
 set gate_buffer_load 0.03
+# the adc_dco gates drive their leaves up to a heavier load, without a region between: the adc registers run on
+# core_clk in shift through the clock mux and its feed, three stages more than the core_clk registers have, and in
+# run 12 they came after the latest core_clk register at ss on the tree stage's estimate even with the mux feed
+# unpadded; each gate's two leaves lie within about 120 um of it
+set adc_gate_buffer_load 0.06
 
 # balance
 set pad_cell sky130_fd_sc_hd__clkbuf_2
@@ -397,13 +402,16 @@ puts "SRAM leaves: $sram_write_leaves write clock pins on leaves of their own, $
 # that level
 set leaf_count 0
 set region_count 0
-proc gate_leaves {gate} {
+proc gate_leaves {gate {buffer_load {}}} {
     global leaf_load region_load gate_load gate_buffer_load leaf_count region_count
+    if {$buffer_load eq ""} {
+        set buffer_load $gate_buffer_load
+    }
     set gated_net [[[$gate getInst] findITerm GCLK] getNet]
     set inputs [lmap iterm [$gated_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     set depth 0
     set limit $leaf_load
-    while {$depth < 2 && [llength $inputs] > 1 && [load_estimate $inputs] > ($depth ? $gate_buffer_load : $gate_load)} {
+    while {$depth < 2 && [llength $inputs] > 1 && [load_estimate $inputs] > ($depth ? $buffer_load : $gate_load)} {
         set next {}
         foreach group [split_by_load $inputs $limit] {
             lappend next [add_clock_buffer clock_[expr {$depth ? "region_[incr region_count]" : "leaf_[incr leaf_count]"}] $gated_net $group]
@@ -444,7 +452,8 @@ foreach iterm [$adc_clock_net getITerms] {
         lappend adc_inverters [$iterm getInst]
     } elseif {[string match ${clock_gate_family}* [[[$iterm getInst] getMaster] getName]]} {
         # the fifo's write gates drive 24 registers each, 350 ps of slew at the typical corner without leaves
-        gate_leaves $iterm
+        set depth [gate_leaves $iterm $adc_gate_buffer_load]
+        puts "adc_dco gate [[$iterm getInst] getName]: [expr {$depth ? "$depth levels" : "no leaves"}]"
         incr adc_gates
     }
 }
