@@ -1529,9 +1529,11 @@ so that the port presents a light load to the chip and the block's Liberty
 models, which are written from a sharp edge at the port, keep the delay of the
 tree. With the roots on the port, its 0.207 pF took the routed block 0.24 ns
 past its ss model in run 6. A clock gate with at most 0.028 pF of load drives its registers directly
-and stands in for a leaf. A heavier gate drives leaves of its own, and regions
-where those are many, on the ``adc_dco`` tree as on ``core_clk``. The fifo's eight
-write gates drive 24 registers each and therefore have leaves. The gate's limit
+and stands in for a leaf. A heavier gate drives leaves of its own, and on
+``core_clk`` a region over them where their load passes 0.03 pF. The fifo's
+eight write gates on ``adc_dco`` drive 24 registers each and therefore two
+leaves of 12, which they drive directly up to 0.06 pF, without a region
+between (see the ``adc_dco`` tree below). The gate's limit
 is lower than a leaf's because sdlclkp_4 drives more weakly than clkbuf_16. At
 0.04 pF the worst clock pins of run 11 sat on gates that drove their registers
 directly (145.5 ps at tt once routed), and at 0.028 pF the tree stage's estimate
@@ -1572,6 +1574,20 @@ after its macro.
 
 The ``adc_dco`` tree is kept short and local to the capture flops at the east
 edge, and each lane's data gets delay pads until it leads the clock by 0.25 ns.
+Its root, beside the mux, drives regions whose loads span at most 150 um of
+half perimeter as well as 0.2 pF, so that the capture leaves by the pins and
+the fifo gates never share a region. In run 12 one region by load alone took
+the two capture leaves and the falling-edge inverter by the pins with one fifo
+gate 500 um away. That gate's branch then set the balance target two pads
+after the other gates, and in ``shift`` the ADC registers came up to 0.37 ns
+after the latest ``core_clk`` register (a shift skew of 0.794 ns at ss). In
+``shift`` the ADC registers pass three stages that the ``core_clk`` registers
+do not (the mux feed's inverter pair and the mux), so the deepest ADC branch,
+through a fifo gate, is kept to four clock stages after the mux (root, region,
+gate, leaf). On the tree stage's estimate at ss, from one stitched database,
+the ADC registers in ``shift`` came at 3.641 to 3.831 ns in run 12 and at 3.205
+to 3.417 ns with both changes in run 13, against ``core_clk`` registers at
+3.058 to 3.323 ns.
 In ``shift`` the ADC domain takes ``core_clk`` through ``exc_clock_mux``. The
 mux's ``core_clk`` input is fed from the pin by an inverter pair of its own, the
 far one a clkinv_16 halfway along the wire, and
@@ -1760,6 +1776,11 @@ specification.
        reset
      - pass, the residual falls by 4.9 dB against 4 dB (see Fractional loop
        delay)
+
+``tests/run_bench.sh`` names the last run ``drift``. No run restores while
+``adapt_run`` is set, when the next solve starts at once after the restore:
+test=registers clears ``adapt_run`` before its restore. The trial for mutant 91
+under Mutants took that order outside the bench, and is no test.
 
 Every run prints ``FIGURE latency_cycles 198``, measured as described under
 Latency. After every swap of test=adaptation the bench also correlates the

@@ -26,7 +26,7 @@ verilator --binary --timing --timescale 1ns/1ps \
     exit 1
 }
 
-runs="workload core_reset reset_phases adc_reset transport_faults registers adaptation dead_feedback adc_fifo scan_mode"
+runs="workload core_reset reset_phases adc_reset transport_faults registers adaptation dead_feedback adc_fifo scan_mode drift"
 if [ $# -gt 0 ]; then
     runs="$*"
 fi
@@ -34,6 +34,7 @@ fi
 plusargs_of() {
     case $1 in
         adc_fifo) echo "+test=adc_fifo +adc_ppm=800" ;;
+        drift) echo "+test=adaptation +adc_ppm=43" ;;
         *) echo "+test=$1" ;;
     esac
 }
