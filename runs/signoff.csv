@@ -1,17 +1,17 @@
 name,figure,value
 corncrake_exc-all,bench_cycles_per_symbol,8
 corncrake_exc-all,bench_latency_cycles,198
-corncrake_exc-all,cell_area_um2,713543
+corncrake_exc-all,cell_area_um2,713036
 corncrake_exc-all,core_area_um2,6.9084e+06
 corncrake_exc-all,die_area_um2,7.02233e+06
 corncrake_exc-all,die_aspect,1.49426
 corncrake_exc-all,excepted_endpoints,89
 corncrake_exc-all,exceptions,10
-corncrake_exc-all,hold_slack_ns,0.099426
+corncrake_exc-all,hold_slack_ns,0.099853
 corncrake_exc-all,max_delays_ns,11.614
 corncrake_exc-all,period_ns,11.614
-corncrake_exc-all,power_mw,126.7
-corncrake_exc-all,setup_slack_ns,0.111259
+corncrake_exc-all,power_mw,126.668
+corncrake_exc-all,setup_slack_ns,0.149559
 corncrake_exc-all,synth_cells,57404
 corncrake_exc-all,timed_endpoints,57374
-corncrake_exc-all,wire_length_um,2.9974e+06
+corncrake_exc-all,wire_length_um,2.99555e+06
