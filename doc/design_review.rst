@@ -10,7 +10,7 @@ loop delay, the fix of C3, and were fixed in the specification and the
 reference model before the RTL was written. Every fix is in the
 specification. A run named test=NAME is a run of the top-level bench, listed
 with what it checks under Verification in the specification. All eleven of its
-runs passed on the RTL and on both netlists in the sign-off of run 11 of
+runs passed on the RTL and on both netlists in the sign-off of run 13 of
 Closure, the drift run among them.
 The unit tests under ``tests/unit`` are each started by their ``run.sh``, the
 floorplan check runs in CI on the placed database, and ``make signoff`` runs
@@ -126,7 +126,8 @@ test checks the row's case.
        netlist, including the chain that carries the ADC segment and its two
        lockup latches. Sign-off timing in ``shift`` at every corner and the
        clock report's shift skew on the routed design, in ``make signoff``
-       (``runs/closure.rst``).
+       (``runs/closure.rst``). Run 12 missed it at ss (0.794 ns), with one
+       ``adc_dco`` region spanning 500 um; run 13 gave 0.461 ns.
    * - R8
      - Each macro row took 3,122 um of macros and channels against a 3,140 um
        core. With 0.46 mm2 of cells and 0.1 mm2 of taps the core would be

@@ -11,15 +11,15 @@ unrotated block, and the LEF gives no symmetry.
 
 Every coordinate below is read from ``views/corncrake_exc.lef``, which is the
 same, byte for byte, when written from the final databases of runs 4, 6, 8,
-9 and 11 of Closure on the frozen outline. The Liberty models in ``views/`` and
-every measured figure below come from run 11, the build of release 1.0: a clean
-checkout of commit 080fd2c built from empty build folders at 8 threads, whose
-views were committed as f52ade1, and its ``make signoff`` at f52ade1, unless a
-figure names another run.
+9, 11, 12 and 13 of Closure on the frozen outline. The Liberty models in
+``views/`` and every measured figure below come from run 13, the build of
+release 1.0.1: a clone of commit add759f built at 8 threads from run 12's
+stitched database, whose views were committed as 14de3cb, and its ``make
+signoff`` at 14de3cb, unless a figure names another run.
 
-The block is signed off on that database as release 1.0 (commit 3d8a212): the
+The block is signed off on that database as release 1.0.1 (tag ``v1.0.1``): the
 sign-off command gave SIGNOFF PASS in ``make signoff`` and again with the
-release bars, and the project's own checks passed in the same run.
+release bars at 20026b6, and the project's own checks passed in the same run.
 
 Outline
 =======
@@ -166,7 +166,7 @@ its falling edge places ``dac_clk`` and any duty-cycle error comes off one side
 of the DAC window. The design's transition limit is 0.75 ns, and sign-off holds
 the block's clock pins to 150 ps at tt, but no input transition is given for
 either clock port. Each clock port drives one clkbuf_16 beside its pin, so it
-loads the chip's driver with 11.5 fF (``core_clk``) and 14.5 fF (``adc_dco``) at
+loads the chip's driver with 11.7 fF (``core_clk``) and 12.6 fF (``adc_dco``) at
 ss. The Liberty models carry clock-tree-path arcs for both clock ports, written
 without the port drivers.
 
@@ -176,12 +176,12 @@ reach its pin before or after ``dac_clk``, and their size is held to 0.5 ns.
 ===================================================  ======  ======  ======  ======
 clock report in the sign-off run, ns                 ss      tt      ff      target
 ===================================================  ======  ======  ======  ======
-``core_clk`` skew                                    0.418   0.263   0.174   0.6
-``core_clk`` insertion delay                         3.367   1.918   1.287   3.5
-``core_clk`` skew in ``shift``, ADC domain included  0.418   0.263   0.174   0.6
-``adc_dco`` insertion delay                          2.608   1.418   0.926   3.0
-``dac_clk`` to any DAC lane at the pins              0.216   0.110   0.054   0.5
-``adc_dco`` to data at the capture flops             0.306   0.198   0.133   0.5
+``core_clk`` skew                                    0.453   0.298   0.204   0.6
+``core_clk`` insertion delay                         3.361   1.937   1.313   3.5
+``core_clk`` skew in ``shift``, ADC domain included  0.461   0.298   0.204   0.6
+``adc_dco`` insertion delay                          2.473   1.347   0.890   3.0
+``dac_clk`` to any DAC lane at the pins              0.267   0.131   0.067   0.5
+``adc_dco`` to data at the capture flops             0.425   0.264   0.175   0.5
 ===================================================  ======  ======  ======  ======
 
 Resets
@@ -245,18 +245,18 @@ cycle of ``core_clk``.
 ns            DAC    DAC setup  DAC hold  ADC    ADC setup  ADC hold
 corner        skew   margin     margin    skew   margin     margin
 ============  =====  =========  ========  =====  =========  ==========
-ss_100C_1v60  0.224  1.107      2.050     0.347  0.906      1.576
-tt_025C_1v80  0.104  1.276      2.170     0.190  1.315      1.697
-ff_n40C_1v95  0.060  1.358      2.194     0.127  1.445      1.772
+ss_100C_1v60  0.262  1.048      2.065     0.254  1.147      1.488
+tt_025C_1v80  0.122  1.249      2.179     0.168  1.424      1.646
+ff_n40C_1v95  0.071  1.341      2.201     0.130  1.496      1.738
 ============  =====  =========  ========  =====  =========  ==========
 
 The ADC skew is the larger of the two edges' spreads, and no lane lies more than
-0.306 ns from ``adc_dco`` at its capture register, against the specification's
+0.425 ns from ``adc_dco`` at its capture register, against the specification's
 0.5 ns.
 
 With nominal delays and no derates, every stream and test port keeps at least
-2.089 ns of setup slack at ss and 0.305 ns of hold slack at ff on the final
-database, and the Liberty models agree with it within 0.041 ns where the
+1.741 ns of setup slack at ss and 0.266 ns of hold slack at ff on the final
+database, and the Liberty models agree with it within 0.036 ns where the
 read-back compares them (Liberty model read-back, in the same run).
 
 Scan
@@ -275,10 +275,11 @@ high to shift. The ADC domain is then clocked from ``core_clk`` through the
 block's clock mux, so ``adc_dco`` does not clock it.
 
 In the sign-off run the shift simulation passed through all eight chains on the
-final netlist. ``shift`` has a setup slack of +10.405 ns at ss and a hold and
-removal slack of +0.104 ns at ss and +0.040 ns at ff (the removal check of
-``core_rst_n`` at the first reset synchronizer stage, which ``shift`` bypasses
-to the pin), and the slack check passed in both modes at every corner.
+final netlist. ``shift`` has a setup slack of +9.949 ns at ss and a hold and
+removal slack of +0.418 ns at ss and +0.100 ns at ff (a hold check between two
+core registers; the worst removal, of ``adc_rst_n`` at the first stage of its
+synchronizer, has +0.361 ns), and
+the slack check passed in both modes at every corner.
 
 SRAMs
 =====
@@ -306,7 +307,7 @@ power included. The constraints give them twice the derate of other cells. The
 kit model drives the SRAM outputs unknown shortly after each rising edge, which
 the Liberty view does not show. Each SRAM clock pin therefore shares a leaf with
 the registers that capture its outputs. In the clock report of the sign-off run
-those registers are clocked 0.140 ns (ss), 0.080 ns (tt) and 0.054 ns (ff)
+those registers are clocked 0.133 ns (ss), 0.081 ns (tt) and 0.051 ns (ff)
 before their macro at worst.
 
 Hand-off files
@@ -316,11 +317,13 @@ Hand-off files
 streams the GDS (``$(BUILD)`` is ``build/`` by default). ``make handoff-views``
 copies the LEF and both Liberty models into ``views/``, which sign-off's rebuilt
 check compares with a fresh build. The committed views come from the final
-database of run 11, which the final stage takes from the ECO. A build repeats
-them only when make is given the same command line, ``make signoff
-NUM_THREADS=8 SIGNOFF_ARGS=--record``. A second build of the same commit with
-another command line gave a different detailed route, and its Liberty models
-differed from these beyond the check's tolerance (Closure, run 11).
+database of run 13, which the final stage takes from the ECO. A build at
+``NUM_THREADS=8`` repeats them byte for byte whatever the checkout's path or
+make's command line, with one exception seen: in run 13 a second build from
+empty folders gave every stage and view but one entry of the ss model, the
+``dac_clk`` fall arc related to ``dac_clk`` itself (-5.815 ns against -6.523
+ns), which fifteen later sessions did not repeat (Build reproducibility). The
+views' timing sessions now run on one thread.
 
 =====================  ====================  ====================================================================  =============
 file                   target                path under ``$(BUILD)/corncrake_exc/``                                kept
@@ -345,8 +348,7 @@ written.
 Within each pin the timing groups are sorted by ``related_pin``,
 ``timing_type`` and ``timing_sense``, then by their text, because
 write_timing_model lists them in an order that can change between builds of the
-same database. The models committed from run 11 were written before this sort
-and still hold the tool's order.
+same database. The committed models are sorted so.
 
 Not measured
 ============

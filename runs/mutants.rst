@@ -96,6 +96,12 @@ added to the bench.
      - 97.25% (1,097 of 1,128)
      - 97.25% (1,097 of 1,128)
 
+The bench time follows the machine's load. With the bench model of 0f31fb5,
+sign-off's ``rtl_simulation_s`` was 30.7 s in the ``make signoff`` of run 12,
+27.1 s in its release run, 35.9 s in the ``make signoff`` of run 13, which
+ran beside a second build, and 28.8 s in run 13's release run, against the 40 s
+that sign-off allows.
+
 Coverage was measured with the command of ``make coverage`` at three jobs
 (``signoff run signoff/corncrake_exc.toml -D runs=passing -D
 design=build/mutants/design.json --only lock,design,coverage -j 3``), and

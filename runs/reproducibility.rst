@@ -165,6 +165,35 @@ byte (sha256, first 16 hexadecimal digits):
    * - ``views/corncrake_exc_ff_n40C_1v95.spef``
      - ``321f23bf84f3784a``
 
+Run 13: one entry of one model
+==============================
+
+Run 13 of Closure built add759f twice at 8 threads: in a clone whose build
+folder held run 12's stages up to the stitched database, and in a fresh clone
+at a path of 60 characters from an empty build folder by plain ``make
+signoff``. The second build's stages up to the stitched database equal run
+12's above, and every later stage's database, the GDS, the LEF, the netlist,
+both SDC files, both SPEF files and the ff model equal the first build's
+(tree ``38854e01ce2a16be``, route ``6a64ac4f37eddd3b``, ECO and final
+``2e41859fae0bafcf``, GDS ``c2ad7a9f1aa3c92a``).
+
+The ss models differ in one entry, the ``cell_fall`` of the ``dac_clk`` arc
+related to ``dac_clk`` itself: -6.52337 ns in the first build and -5.81530 ns
+in the second, at every index. Their logs are equal but for times. The ss view
+session was then run again fifteen times on the same final database: six at
+8 threads side by side, three at one thread, three at 8 threads in the first
+clone and three in the second. All fifteen wrote the first build's model
+(``393d2e09e235a30b``), so the second value was not reproduced, and its cause
+was not found. With randomization off, the same inputs and the same
+environment, thread scheduling is the only input that can differ between two
+sessions, so the view sessions that time the design (Liberty, SPEF and SDC)
+now run on one thread. At one thread they wrote the same Liberty, SPEF and SDC
+files, byte for byte, as at 8, in about 80 s a corner, and the committed
+models stand. That one thread removes the fault is a conclusion from this
+reasoning, not a result: the fault came once in sixteen sessions. The second
+build's ss model, written again at one thread, equals the committed one, and
+its plain ``make signoff`` then gave ``SIGNOFF PASS`` (Closure, run 13).
+
 Fixes
 =====
 
@@ -186,7 +215,8 @@ Fixes
 What a build repeats on
 =======================
 
-A build repeats at the same ``NUM_THREADS``, with the same tool versions
+The views' timing sessions run on one thread whatever ``NUM_THREADS`` is, and
+the other stages at ``NUM_THREADS``. A build repeats at the same ``NUM_THREADS``, with the same tool versions
 (OpenROAD 26Q2, Yosys 0.69, KLayout's Python module 0.30.12) and kit files, on an x86-64 machine
 whose kernel honours ``setarch -R`` and allows mount namespaces. It does not
 depend on the checkout's path,

@@ -19,6 +19,24 @@ is sign-off's cell area plus the SRAMs.
      - DRC
      - area (um2)
      - record
+   * - add759f, from run 12's stitched database; a second clone built from empty folders (RTL of 463c402)
+     - run 13, release 1.0.1: ``make signoff SIGNOFF_ARGS=--record`` at 14de3cb gave ``SIGNOFF PASS``, 30 passed, and ``signoff run --release`` at 20026b6 on the same build; every project check passes; clock report: skew 0.453, insertion 3.361, shift skew 0.461, dac_clk to lane 0.267, adc_dco to data 0.425; clock-pin slew at tt 115.6 ps; shift: setup +9.949, hold +0.418 (ff +0.100); the two builds equal at every stage and view but one entry of the ss model
+     - +0.150
+     - 0
+     - +0.418 (ff +0.100)
+     - 0
+     - 0
+     - 3,070,829
+     - ``closure.rst``, run 13
+   * - 5ccd38a and 01afdeb, two clean clones (RTL of 463c402)
+     - run 12: both builds equal byte for byte at every stage and view; ``make signoff SIGNOFF_ARGS=--record`` and ``signoff run --release`` gave ``SIGNOFF PASS``; the clock report failed on shift skew at ss (0.794 against 0.6); skew 0.451, insertion 3.383, dac_clk to lane 0.278, adc_dco to data 0.424; clock-pin slew at tt 116.4 ps; shift: setup +9.922, hold +0.413 (ff +0.099)
+     - +0.111
+     - 0
+     - +0.199 (ff +0.099)
+     - 0
+     - 0
+     - 3,071,336
+     - ``closure.rst``, run 12
    * - f52ade1, a clean checkout of 080fd2c (RTL of 463c402)
      - run 11, release 1.0 (3d8a212): built from empty folders at 8 threads; ``make signoff`` gave ``SIGNOFF PASS``, 30 passed, and ``signoff run --release`` ``SIGNOFF PASS``, 31 passed; every project check passes; clock report: skew 0.418, insertion 3.367, dac_clk to lane 0.216, adc_dco to data 0.306; shift: setup +10.405, hold +0.104 (ff +0.040); a twin build of the same commit parted at detailed routing
      - +0.104

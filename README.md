@@ -17,41 +17,40 @@ logic in the band between them. The placed design is in `runs/place.png`.
 
 ## Status
 
-**Release 1.0.1 is not made.** Run 12 (`runs/reproducibility.rst`): two clean
-clones at different paths, built by plain `make signoff` and by `make views
-NUM_THREADS=8 SIGNOFF_ARGS=--record` with an extra variable, gave every stage's
-database and every view equal byte for byte. On that build `make signoff
-SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** (30 passed) and `signoff run
---release` **SIGNOFF PASS** (31 passed, record 18 of 18), with setup +0.111 ns
-and hold +0.099 ns, but the project's clock report failed on shift skew at ss
-(0.794 ns against 0.6; `tb/pending`), so the block is not signed off at this
-commit. Release 1.0 (3d8a212) signed off on run 11's build, but does not
-sign off when rebuilt elsewhere (its `rebuilt` check fails on the order of
-the Liberty timing groups). The table below is still run 11's.
+**Release 1.0.1 (tag `v1.0.1`) is signed off** on the build of run 13 in
+`runs/closure.rst`, at commit 20026b6, which the tagged commit follows with
+documents only: `make signoff SIGNOFF_ARGS=--record` gave
+**SIGNOFF PASS** (30 passed) with every project check passing and
+`tb/pending` empty, and `signoff run signoff/corncrake_exc.toml --release`
+gave **SIGNOFF PASS** (31 passed, record 18 of 18). It replaces release 1.0
+(3d8a212), whose views fail sign-off's `rebuilt` check when it is rebuilt
+elsewhere. Every flow session now runs in a fixed environment
+(`runs/reproducibility.rst`), clock gates are instances of `exc_clock_gate`,
+and delay cells are kept out of every repair but hold.
 
 Open:
 
-- **A build repeats only for the same make command line.** Variables given
-  on make's command line reach OpenROAD in `MAKEFLAGS`, and a different
-  `MAKEFLAGS` changes the stitched database in bytes (not in its DEF); how
-  OpenROAD comes to depend on it was not traced. The tree stage then connects the
-  supply pins in another order, and the detailed router assigns other tracks.
-  Run 11 was built by `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`, and
-  its twin, `make views NUM_THREADS=8`, gave another routed design whose views
-  fail sign-off's `rebuilt` check against the committed ones. Rerun from the
-  placed database, the scan stage gave run 11's stitched database again with
-  `SIGNOFF_ARGS=--record` on the command line and the twin's without it; the
-  later stages were not rerun. Running OpenROAD without make's variables in its
-  environment is the fix, and it needs a new build and new views.
-- The thinnest margins are hold at ff (+0.040 ns in `shift`, the removal of
-  `core_rst_n` at the first reset synchronizer stage, and +0.056 ns in `func`)
-  and clock-pin slew at tt (145.5 ps against 150 ps).
+- **One entry of one model did not repeat.** Run 13's second build, from an
+  empty folder in a clone at another path, equals the first at every stage's
+  database, the GDS and every view but one entry of the ss Liberty model: the
+  fall arc of `dac_clk` related to itself, -5.815 ns against the committed
+  -6.523 ns. Fifteen more sessions on the same database (one and eight
+  threads, both clones) all gave the committed value, and the cause was not
+  found. The view sessions that time the design now run on one thread, which
+  gives the same files; that this removes the fault is reasoned, not shown. A
+  rebuild whose ss model shows the other value fails `rebuilt` on that entry.
+  With its ss model written again at one thread (the committed value), the
+  second build's plain `make signoff` at 20026b6 gave SIGNOFF PASS (30 passed;
+  `lock` not applicable at that path), with every project check passing and
+  each failing copy failing.
+- The thinnest margins are hold at ff (+0.100 ns in both modes, the repair's
+  margin) and `adc_dco` to data at ss (0.425 ns against 0.5 ns).
 - Five mutants survive, within the limits (28 of 30, 17 of 20). Four are
-  equivalent. The fifth, in the high word of `COUNT_DROPPED_RESPONSES`, needs
+  equivalent by the reasoning in the specification, with logs equal to the
+  design's on every bench run; none was proved so by a tool. The fifth, in the high word of `COUNT_DROPPED_RESPONSES`, needs
   131,072 dropped responses, beyond any bench run, and the unit test of the
-  counter catches it. The specification gives the reasons under Mutants.
-- Clock gates are sdlclkp_4 cells that synthesis inserts, not instances of the
-  RTL's clock-gate wrapper `exc_clock_gate`, which is unused.
+  counter catches it. The specification gives the reasons under Mutants. No
+  bench run restores while `adapt_run` is set.
 - Figures of the SRAMs' timing and power rest on their typical-only Liberty
   and are estimates.
 
@@ -60,44 +59,45 @@ fractional loop-delay estimate and the feedback resampler (the drift run
 failed by 0.3 dB); the review of that change is rows D1 to D5 of
 `doc/design_review.rst`. The RTL is frozen again at 463c402.
 
-Every figure below is from run 11 of `runs/closure.rst` (`make signoff` at
-f52ade1, on the build of a clean checkout of 080fd2c).
+Every figure below is from run 13 of `runs/closure.rst` (`make signoff
+SIGNOFF_ARGS=--record` at 14de3cb on the build of add759f, recorded at
+20026b6).
 
 | target (specification) | measured | run |
 |---|---|---|
-| throughput, at most 8 core cycles a symbol | 8.0000 | run 11 (bench) |
-| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run | run 11 (bench) |
-| setup after routing, func, ss / tt / ff | +0.104 / +1.276 / +1.358 ns | run 11 (OpenRCX, one session a corner) |
-| hold after routing, func, ss / tt / ff | +0.367 / +0.117 / +0.056 ns | run 11 |
-| setup and hold after routing, shift, ss / tt / ff | setup +10.405 / +12.195 / +13.145 ns; hold +0.104 / +0.068 / +0.040 ns | run 11 |
-| core_clk skew at most 0.6 ns, ss / tt / ff | 0.418 / 0.263 / 0.174 ns | clock report, run 11 |
-| the same in shift, the ADC domain included | 0.418 / 0.263 / 0.174 ns | clock report, run 11 |
-| core_clk insertion at most 3.5 ns, ss / tt / ff | 3.367 / 1.918 / 1.287 ns | clock report, run 11 |
-| adc_dco insertion at most 3.0 ns, ss | 2.608 ns | clock report, run 11 |
-| dac_clk to any DAC lane at the pins at most 0.5 ns, ss / tt / ff | 0.216 / 0.110 / 0.054 ns | clock and converter-port reports, run 11 |
-| DAC lanes valid 4.0 ns before and 3.5 ns after each dac_clk edge, ss | lane skew 0.224 ns, setup margin 1.107 ns, hold margin 2.050 ns | `doc/converter_ports.rst`, run 11 |
-| adc_dco to data at the capture flops at most 0.5 ns, ss / tt / ff | 0.306 / 0.198 / 0.133 ns | clock and converter-port reports, run 11 |
-| ADC lanes valid 2.0 ns either side of each adc_dco edge, ss | lane skew 0.347 ns, setup margin 0.906 ns, hold margin 1.576 ns | `doc/converter_ports.rst`, run 11 |
-| each SRAM output register clocked no later than its macro | 0.140 ns before it at worst (ss) | clock report, run 11 |
-| clock-pin slew at most 150 ps at tt | 145.5 ps at worst on 8,631 pins | run 11 (clocks) |
-| slew at most 0.75 ns, capacitance within Liberty | 0 pins over at every corner in both modes | run 11 (electrical) |
-| static IR drop at most 3%, fed at the met5 strap ends, 5 mW per SRAM | 0.33% (5.98 mV, estimate) | run 11 (ir) |
-| power on the workload, tt | 127.3 mW (estimate: typical-only SRAM Liberty) | run 11 (power) |
-| DRC, LVS, antennas, routing | 0 DRC faults, LVS passes, no antenna violation, 0 router violations | run 11 |
-| final netlist equal to the synthesized one and to the RTL | proved (equiv, rtl) | run 11 |
-| full scan, eight chains, shift on the final netlist | eight chains of 1,078 to 1,081 elements, shift passes | `scripts/scan_shift.sh`, run 11 |
-| no control output unknown after reset, four-state, final netlist | passes | `make four-state`, run 11 |
-| outline 1.5 to 1 at 45% utilization (frozen: die 6.95 to 7.09 mm2, aspect 1.49 to 1.51) | die 7.022 mm2 at 1.494 to 1; 45.4% of the core (cells 707,901, taps 72,916, macros 2,357,793 um2) | floorplan check and `goals`, run 11 |
-| closed-loop adaptation with a drifting ADC phase, residual down 4 dB | passes on the RTL and on both netlists | bench and gatesim, run 11 |
-| coverage, 90% of lines and of branches | 98.4% of lines, 97.3% of branches on all eleven runs | run 11 (coverage) |
-| mutants, 85% of 30 and 70% of 20 in control logic | 28 of 30, 17 of 20 | run 11 (mutants) |
-| Liberty models agree with the routed block within 0.15 ns | within 0.041 ns at ss and ff | `make liberty-readback`, run 11 (`doc/liberty_readback.rst`) |
+| throughput, at most 8 core cycles a symbol | 8.0000 | run 13 (bench) |
+| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run | run 13 (bench) |
+| setup after routing, func, ss / tt / ff | +0.150 / +1.249 / +1.341 ns | run 13 (OpenRCX, one session a corner) |
+| hold and removal after routing, func, ss / tt / ff | +0.418 / +0.185 / +0.100 ns | run 13 |
+| setup and hold after routing, shift, ss / tt / ff | setup +9.949 / +12.014 / +12.993 ns; hold +0.418 / +0.185 / +0.100 ns | run 13 |
+| core_clk skew at most 0.6 ns, ss / tt / ff | 0.453 / 0.298 / 0.204 ns | clock report, run 13 |
+| the same in shift, the ADC domain included | 0.461 / 0.298 / 0.204 ns | clock report, run 13 |
+| core_clk insertion at most 3.5 ns, ss / tt / ff | 3.361 / 1.937 / 1.313 ns | clock report, run 13 |
+| adc_dco insertion at most 3.0 ns, ss | 2.473 ns | clock report, run 13 |
+| dac_clk to any DAC lane at the pins at most 0.5 ns, ss / tt / ff | 0.267 / 0.131 / 0.067 ns | clock and converter-port reports, run 13 |
+| DAC lanes valid 4.0 ns before and 3.5 ns after each dac_clk edge, ss | lane skew 0.262 ns, setup margin 1.048 ns, hold margin 2.065 ns | `doc/converter_ports.rst`, run 13 |
+| adc_dco to data at the capture flops at most 0.5 ns, ss / tt / ff | 0.425 / 0.264 / 0.175 ns | clock and converter-port reports, run 13 |
+| ADC lanes valid 2.0 ns either side of each adc_dco edge, ss | lane skew 0.254 ns, setup margin 1.147 ns, hold margin 1.488 ns | `doc/converter_ports.rst`, run 13 |
+| each SRAM output register clocked no later than its macro | 0.133 ns before it at worst (ss) | clock report, run 13 |
+| clock-pin slew at most 150 ps at tt | 115.6 ps at worst on 8,631 pins | run 13 (clocks) |
+| slew at most 0.75 ns, capacitance within Liberty | 0 pins over at every corner in both modes | run 13 (electrical) |
+| static IR drop at most 3%, fed at the met5 strap ends, 5 mW per SRAM | 0.33% (5.98 mV, estimate) | run 13 (ir) |
+| power on the workload, tt | 126.7 mW (estimate: typical-only SRAM Liberty) | run 13 (power) |
+| DRC, LVS, antennas, routing | 0 DRC faults, LVS passes, no antenna violation, 0 router violations | run 13 |
+| final netlist equal to the synthesized one and to the RTL | proved (equiv, rtl) | run 13 |
+| full scan, eight chains, shift on the final netlist | eight chains of 1,078 to 1,081 elements, shift passes | `scripts/scan_shift.sh`, run 13 |
+| no control output unknown after reset, four-state, final netlist | passes | `make four-state`, run 13 |
+| outline 1.5 to 1 at 45% utilization (frozen: die 6.95 to 7.09 mm2, aspect 1.49 to 1.51) | die 7.022 mm2 at 1.494 to 1; 45.4% of the core (cells 707,956, taps 72,916, macros 2,357,793 um2) | floorplan check and `goals`, run 13 |
+| closed-loop adaptation with a drifting ADC phase, residual down 4 dB | passes on the RTL and on both netlists | bench and gatesim, run 13 |
+| coverage, 90% of lines and of branches | 98.4% of lines, 97.3% of branches on all eleven runs | run 13 (coverage) |
+| mutants, 85% of 30 and 70% of 20 in control logic | 28 of 30, 17 of 20 | run 13 (mutants) |
+| Liberty models agree with the routed block within 0.15 ns | within 0.036 ns at ss and ff | `make liberty-readback`, run 13 (`doc/liberty_readback.rst`) |
 
 Logic cells after synthesis: 52,978 at `FIR_TAPS` 6 with the resampler (the
 plan estimated 35,000; `runs/synthesis.rst`). `doc/integration.rst` gives the
 outline, pins, power, clocks, resets, port budgets and scan for chip
-integration with the figures of run 11, and `views/` holds the LEF and the ss
-and ff Liberty models of run 11.
+integration with the figures of run 13, and `views/` holds the LEF and the ss
+and ff Liberty models of run 13.
 
 ## Building and testing
 
@@ -154,15 +154,17 @@ and RC settings, read in place.
 Every OpenROAD, Yosys and GDS session of the flow runs under
 `flow/lib/session.sh`: with address-space randomization off (`setarch -R`), in
 a mount namespace of its own with the checkout bound at `/mnt`, and with only
-the variables that the flow reads. A build therefore repeats byte for byte,
-every stage's database and every view, at the same `NUM_THREADS`, with the same
+the variables that the flow reads, and the views' timing sessions run on one
+thread. A build therefore repeats byte for byte, every stage's database and
+every view, at the same `NUM_THREADS`, with the same
 tool versions (OpenROAD 26Q2, Yosys 0.69, the klayout module 0.30.12) and kit
 files, on an x86-64 Linux that allows mount namespaces (for a user other than
 root, user namespaces too). It does not depend on the checkout's path, the
 build folder's path, the user, `HOME`, the shell's environment or make's
 command line. Another thread count or another tool build gives another design,
 which must be signed off on its own. `runs/reproducibility.rst` has the
-experiments behind this.
+experiments behind this, and the one exception seen: in run 13 one ss model in
+sixteen view sessions of one database gave another value for one arc.
 
 ## Layout of the repository
 
