@@ -455,6 +455,10 @@ ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco
 eco-signoff: kit eco-final eco-views $(ECO_BUILD)/final/reports/final.png
 	@status=0; \
 	$(call project_checks,$(ECO_BUILD),$(ECO_CONFIG),$(ECO_SIGNOFF_OUT),doc); \
+	ECO_STEP=leaves $(ECO_OPENROAD) $(ECO_SCRIPT) 2>&1 | tee $(ECO_BUILD)/final/check_leaves.log | grep -E "^(PASS|FAIL|leaf)" || status=1; \
+	ECO_STEP=leaves CHECK_EDIT=tests/cases/eco_gated_leaf.tcl $(ECO_OPENROAD) $(ECO_SCRIPT) > $(ECO_BUILD)/final/check_leaves_fault.log 2>&1 \
+		&& { echo "the leaf check passed a copy register on a gated leaf"; status=1; }; \
+	grep "is clocked from" $(ECO_BUILD)/final/check_leaves_fault.log || status=1; \
 	exit $$status
 
 # every step runs, and any failure fails the whole. The bench, mutants and coverage run one after another beside the

@@ -1078,4 +1078,37 @@ if {$step eq "check"} {
     exit
 }
 
-fail "ECO_STEP is $step, not registers, cone, patch, shift, clear, route, extract or check"
+# each new register of the final database on a free-running core_clk leaf, as its enable in the patched netlist
+# asks; a gated leaf of the filter or fir line would lose writes; CHECK_EDIT names a script that damages a copy
+if {$step eq "leaves"} {
+    source $cone_file
+    read_libraries
+    read_db [stage_file final]
+    classify_masters
+    set block [ord::get_db_block]
+    if {[info exists env(CHECK_EDIT)] && $env(CHECK_EDIT) ne ""} {
+        source $env(CHECK_EDIT)
+    }
+    set faults {}
+    foreach entry $cone_new_registers {
+        set name [lindex $entry 0]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend faults "$name is not in the database"
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL" || ![free_running $net]} {
+            lappend faults "$name is clocked from [expr {$net eq "NULL" ? "nothing" : [$net getName]}], which is not a free-running core_clk leaf"
+        } else {
+            puts "leaf: $name on [$net getName]"
+        }
+    }
+    if {[llength $faults]} {
+        fail "new registers off a free-running leaf:\n[join $faults \n]"
+    }
+    puts "PASS leaves: [llength $cone_new_registers] new registers on free-running core_clk leaves"
+    exit
+}
+
+fail "ECO_STEP is $step, not registers, cone, patch, shift, clear, route, extract, check or leaves"
