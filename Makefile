@@ -187,25 +187,28 @@ $(BLOCK_BUILD)/final/$(DESIGN).def $(BLOCK_BUILD)/final/$(DESIGN).v: $(BLOCK_BUI
 $(BLOCK_BUILD)/final/$(DESIGN).gds: $(BLOCK_BUILD)/final/$(DESIGN).def flow/lib/stream_gds.py $(SESSION) $(KIT_DIR)/kit.sha
 	$(PYTHON) flow/lib/stream_gds.py $(DESIGN) $< $@ 2>&1 | tee $(@D)/gds.log | { grep "^GDS" || true; }
 
-# hand-off views: abstract, netlist, sdc by mode, and liberty and spef by corner, one corner a session. The timing
-# sessions run on one thread: in run 13 one of 16 ss sessions on the same database, parasitics and environment, with
-# randomization off, wrote another dac_clk fall arc (-5.815 ns against -6.523 ns), which leaves thread scheduling
-# as the only input that can differ; one thread takes 80 s a corner and gave the same bytes as eight
+# hand-off views: abstract, netlist, sdc by mode and for the liberty models, and liberty and spef by corner, one
+# corner a session. The timing sessions run on one thread, so that the views of one database do not follow
+# NUM_THREADS; one thread takes 80 s a corner and gave the same bytes as eight
 VIEW_DIR := $(BLOCK_BUILD)/views
 VIEW_OPENROAD := NUM_THREADS=1 $(SESSION) $(NO_ASLR) openroad -threads 1 -no_init -exit
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
 views: $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc \
+	$(VIEW_DIR)/$(DESIGN)_model.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef)
 $(VIEW_DIR)/$(DESIGN).lef: $(BLOCK_BUILD)/final/$(DESIGN).odb $(BLOCK_DIR)/views.tcl
 	@mkdir -p $(@D)
 	VIEW=abstract $(OPENROAD) $(BLOCK_DIR)/views.tcl > $(@D)/abstract.log 2>&1 || { tail -5 $(@D)/abstract.log; exit 1; }
 $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(BLOCK_BUILD)/final/$(DESIGN).odb $(BLOCK_DIR)/views.tcl constraints/func.sdc \
-	constraints/func_scan_held.sdc $(KIT_DIR)/kit.sha flow/lib/liberty_order.tcl
+	constraints/func_scan_held.sdc $(KIT_DIR)/kit.sha flow/lib/liberty_order.tcl flow/lib/clock_query.tcl
 	@mkdir -p $(@D)
 	VIEW=$* $(VIEW_OPENROAD) $(BLOCK_DIR)/views.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
 	grep "unannotated" $(@D)/$*.log
 $(VIEW_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/func_scan_held.sdc $(BLOCK_BUILD)/final/$(DESIGN).odb $(VIEW_DIR)/$(DESIGN)_ss_100C_1v60.spef $(BLOCK_DIR)/views.tcl
 	VIEW=$* $(VIEW_OPENROAD) $(BLOCK_DIR)/views.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+$(VIEW_DIR)/$(DESIGN)_model.sdc: constraints/model.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 $(VIEW_DIR)/$(DESIGN).v: $(BLOCK_BUILD)/final/$(DESIGN).v
 	@mkdir -p $(@D)
 	cp $< $@
