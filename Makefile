@@ -219,20 +219,25 @@ handoff-views: $(VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW
 	@mkdir -p views
 	cp $^ views/
 
-# the ss and ff liberty models read back in opensta as a black box, each port group's worst slack against the
-# final database at the same corner, then a model with a slower dac lane, which must fail; the views are checked
-# rather than made, as for the port report
+# the ss and ff liberty models read back in opensta as a black box with the model sdc, each port group's worst slack
+# and the dac_clk latency against the final database at the same corner, then a model with a slower dac lane and
+# one with a later dac_clk, which must fail; the views are checked rather than made, as for the port report
 READBACK_WORK ?= $(BLOCK_BUILD)/readback
 READBACK := READBACK_VIEWS=$(VIEW_DIR) READBACK_DIR=$(READBACK_WORK) READBACK_COMMIT=$(DATABASE_COMMIT) \
 	tclsh scripts/liberty_readback.tcl
-liberty-readback: scripts/liberty_readback.tcl flow/lib/port_query.tcl tests/cases/liberty_slow_lane.tcl
-	@for file in $(BLOCK_BUILD)/final/$(DESIGN).odb $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib \
-		$(VIEW_DIR)/$(DESIGN)_$(corner).spef); do test -f $$file || { echo "FAIL: no $$file"; exit 1; }; done
+liberty-readback: scripts/liberty_readback.tcl flow/lib/port_query.tcl tests/cases/liberty_slow_lane.tcl \
+	tests/cases/liberty_late_dac_clock.tcl
+	@for file in $(BLOCK_BUILD)/final/$(DESIGN).odb $(VIEW_DIR)/$(DESIGN)_model.sdc \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef); do \
+		test -f $$file || { echo "FAIL: no $$file"; exit 1; }; done
 	@mkdir -p $(READBACK_WORK)
 	READBACK_DOC=doc/liberty_readback.rst $(READBACK) | tee $(READBACK_WORK)/readback.log | grep -E "^(PASS|FAIL|    )"
 	READBACK_EDIT=tests/cases/liberty_slow_lane.tcl $(READBACK) > $(READBACK_WORK)/readback_slow_lane.log 2>&1 \
 		&& { echo "the liberty readback passed a slower dac lane"; exit 1; } || true
 	grep -E "^    \S+: dac setup differs" $(READBACK_WORK)/readback_slow_lane.log
+	READBACK_EDIT=tests/cases/liberty_late_dac_clock.tcl $(READBACK) > $(READBACK_WORK)/readback_late_dac_clock.log 2>&1 \
+		&& { echo "the liberty readback passed a later dac_clk"; exit 1; } || true
+	grep -E "^    \S+: dac_clk rise differs" $(READBACK_WORK)/readback_late_dac_clock.log
 
 # four-state simulation of a netlist: no control output unknown after reset, and a copy with an open reset must fail
 FOUR_STATE_NETLIST ?= $(BLOCK_BUILD)/final/$(DESIGN).v

@@ -20,6 +20,9 @@ set port_groups {
 # takes about 0.1 ns off them at ss against the buf_4 and clkbuf_8 drivers of the SDC
 set tolerance 0.15
 
+# the forwarded clock, compared as the latency of each of its edges at the pin
+set clock_rows {dac_clk {rise fall}}
+
 # checks that the model cannot reproduce: it holds the longest path of each output arc alone, so hold at
 # ts_in_ready, whose shortest path is another, is not modelled; the resets are bounded with the clock latency
 # ignored, which a recovery arc of the model cannot express
@@ -38,6 +41,11 @@ if {![info exists env(READBACK_SIDE)]} {
     file mkdir $work
     set failures {}
     set rows {}
+    set model_sdc [file join $env(READBACK_VIEWS) corncrake_exc_model.sdc]
+    if {![file exists $model_sdc]} {
+        puts "FAIL: $model_sdc missing"
+        exit 1
+    }
 
     # the routed database in openroad, then its liberty model in opensta, at each corner of the views
     foreach {corner rc} $report_corners {
@@ -86,8 +94,8 @@ if {![info exists env(READBACK_SIDE)]} {
         }
         unset env(READBACK_SIDE)
 
-        foreach group [dict keys $port_groups] {
-            foreach check {setup hold} {
+        foreach {group checks} [concat [dict map {group selection} $port_groups { list setup hold }] $clock_rows] {
+            foreach check $checks {
                 set values {}
                 foreach side {block model} {
                     if {![dict exists $slacks $group $check $side]} {
@@ -148,10 +156,13 @@ Liberty model read-back
 =======================
 
 The ss and ff Liberty models (``views/corncrake_exc_ss_100C_1v60.lib`` and ``views/corncrake_exc_ff_n40C_1v95.lib``)
-are read back in OpenSTA as a black box in a wrapper of its own ports and timed against the port delays of
-``constraints/func.sdc`` and ``constraints/func_scan_held.sdc``. The final database of commit $commit is timed at
-the same corner in OpenROAD with the same constraints and the parasitics that its model was written from. Both
-runs give the worst setup and hold slack of each port group, and the two must agree within $tolerance ns.
+are read back in OpenSTA as a black box in a wrapper of its own ports, with the clocks of
+``views/corncrake_exc_model.sdc`` (``constraints/model.sdc``), and timed against the port delays of
+``constraints/func.sdc`` and ``constraints/func_scan_held.sdc``. The model SDC generates ``dac_clk`` on its pin from
+the falling edges of ``core_clk``, and the timer traces its latency through the model's ``core_clk`` arcs. The final
+database of commit $commit is timed at the same corner in OpenROAD with the flow's constraints and the parasitics
+that its model was written from. Both runs give the worst setup and hold slack of each port group and the latency
+of each ``dac_clk`` edge at its pin (group ``dac_clk``), and the two must agree within $tolerance ns.
 
 [set table]
 
@@ -163,8 +174,6 @@ register as in the routed run. It does not cover the following.
   compared on nominal delays.
 * The clock ports' drivers. The model is written without them, so its arcs start from a sharp ``core_clk``
   edge, which accounts for most of the difference at ss.
-* The forwarded ``dac_clk``. The model relates its arc to the port itself, so the timer cannot trace it from
-  ``core_clk``, and its latency is taken from that arc at the SDC's 50 fF load.
 * Hold at ``ts_in_ready``, whose shortest path the model does not keep, and the reset bounds, whose clock
   latency is ignored in the routed run but is part of the model's recovery arcs.
 * The typical corner, for which no model is written. Arcs through the SRAM macros rest on their typical view
@@ -197,6 +206,20 @@ proc report_groups {} {
             }
             puts [expr {$worst eq "none" ? "GROUP $group $check none" : [format "GROUP %s %s %.4f" $group $check $worst]}]
         }
+    }
+
+    # late arrival of each dac_clk edge at its pin, less the edge's time
+    set clock [sta::find_clock dac_clk]
+    with_output_to_variable text { report_arrival -digits 4 dac_clk }
+    foreach {check mark} {rise ^ fall v} {
+        set latency none
+        foreach line [split $text "\n"] {
+            if {[regexp {^\(dac_clk ([\^v])\) r \S+:(\S+) f \S+:(\S+)} $line -> edge late(rise) late(fall)] && $edge eq $mark
+                && $late($check) ne "---"} {
+                set latency [expr {$late($check) - [$clock time $check] * 1e9}]
+            }
+        }
+        puts [expr {$latency eq "none" ? "GROUP dac_clk $check none" : [format "GROUP dac_clk %s %.4f" $check $latency]}]
     }
 }
 
@@ -268,22 +291,9 @@ close $file
 read_verilog $wrapper
 link_design corncrake_exc_model
 
-# the func constraints, whose clock section names pins inside the block, so that the model gets clocks of its
-# own at its ports; the forwarded dac_clk has no arc from core_clk in the model, because the model writer relates
-# it to the port itself, so its latency is taken from that arc at the SDC's load
-proc table_value {text pin type table load} {
-    if {![regexp "pin\\(\"$pin\"\\) \\\{.*?timing_type : $type;.*?$table\\(\\w+\\) \\\{\\s*index_1\\(\"(\[^\"\]+)\"\\);\\s*values\\(\"(\[^\"\]+)\"\\)" $text -> index values]} {
-        error "no $type $table arc on $pin"
-    }
-    set index [split [string map {" " ""} $index] ,]
-    set values [split [string map {" " ""} $values] ,]
-    for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $load} {incr i} {}
-    set x0 [lindex $index [expr {$i - 1}]]
-    set x1 [lindex $index $i]
-    set y0 [lindex $values [expr {$i - 1}]]
-    set y1 [lindex $values $i]
-    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
-}
+# the clocks of the model sdc in place of the func constraints' clock section, which names pins inside the block
+source [file join $env(READBACK_VIEWS) corncrake_exc_model.sdc]
+set core_period [get_property [get_clocks core_clk] period]
 
 set file [open [file join $root constraints func.sdc]]
 set sdc [read $file]
@@ -293,15 +303,6 @@ set last [string first "\nset_clock_uncertainty" $sdc]
 if {$first < 0 || $last < $first} {
     error "constraints/func.sdc: no clock section"
 }
-if {![regexp {set core_period ([0-9.]+)} $sdc -> core_period] || ![regexp {adc_dco -period ([0-9.]+)} $sdc -> adc_period]} {
-    error "constraints/func.sdc: no core_clk or adc_dco period"
-}
-create_clock -name core_clk -period $core_period [get_ports core_clk]
-create_generated_clock -name dac_clk -source [get_ports core_clk] -edges {2 4 6} [get_ports dac_clk]
-create_clock -name adc_dco -period $adc_period [get_ports adc_dco]
-set dac_load 0.05
-set_clock_latency -source -rise [table_value $text dac_clk rising_edge cell_rise $dac_load] [get_clocks dac_clk]
-set_clock_latency -source -fall [table_value $text dac_clk falling_edge cell_fall $dac_load] [get_clocks dac_clk]
 
 # port budgets count from the reference register's core_clk arrival in the routed run, which a virtual clock
 # carries here, because the model has no register to measure
