@@ -11,11 +11,14 @@ unrotated block, and the LEF gives no symmetry.
 
 Every coordinate below is read from ``views/corncrake_exc.lef``, which is the
 same, byte for byte, when written from the final databases of runs 4, 6, 8,
-9, 11, 12 and 13 of Closure on the frozen outline. The Liberty models in
-``views/`` and every measured figure below come from run 13, the build of
-release 1.0.1: a clone of commit add759f built at 8 threads from run 12's
-stitched database, whose views were committed as 14de3cb, and its ``make
-signoff`` at 14de3cb, unless a figure names another run.
+9, 11, 12 and 13 of Closure on the frozen outline. Every measured figure below
+comes from run 13, the build of release 1.0.1: a clone of commit add759f built
+at 8 threads from run 12's stitched database, whose views were committed as
+14de3cb, and its ``make signoff`` at 14de3cb, unless a figure names another
+run. The Liberty models in ``views/`` were written again from run 13's final
+database by the views stage of 55196f7 and committed as 55766ad, and differ
+from those of 14de3cb only in the ``dac_clk`` arcs and one clock-tree arc of
+``core_clk`` (Clocks).
 
 The block is signed off on that database as release 1.0.1 (tag ``v1.0.1``): the
 sign-off command gave SIGNOFF PASS in ``make signoff`` and again with the
@@ -170,6 +173,15 @@ loads the chip's driver with 11.7 fF (``core_clk``) and 12.6 fF (``adc_dco``) at
 ss. The Liberty models carry clock-tree-path arcs for both clock ports, written
 without the port drivers.
 
+In the Liberty models ``dac_clk`` is an output timed from the falling edge of
+``core_clk``, which toggles its divider (``falling_edge`` arcs, 4.095 ns rise
+and 4.034 ns fall at ss into 50 fF, 1.542 ns and 1.538 ns at ff). At chip level
+it must be declared as a clock generated on the block's ``dac_clk`` pin from
+``core_clk`` with edges 2, 4 and 6, as ``constraints/model.sdc`` does, with
+``core_clk`` and ``dac_clk`` propagated, so that the timer traces its latency
+through those arcs. The DAC lanes' windows then count from that clock as they
+do in the block's own constraints.
+
 The ``dac_clk`` figures in the clock report below are signed, since a lane can
 reach its pin before or after ``dac_clk``, and their size is held to 0.5 ns.
 
@@ -256,8 +268,9 @@ The ADC skew is the larger of the two edges' spreads, and no lane lies more than
 
 With nominal delays and no derates, every stream and test port keeps at least
 1.741 ns of setup slack at ss and 0.266 ns of hold slack at ff on the final
-database, and the Liberty models agree with it within 0.036 ns where the
-read-back compares them (Liberty model read-back, in the same run).
+database. The Liberty models of 55766ad, timed with ``constraints/model.sdc``,
+agree with it within 0.036 ns where the read-back compares them, and the
+``dac_clk`` latency at its pin within 0.025 ns (Liberty model read-back).
 
 Scan
 ====
@@ -319,11 +332,9 @@ copies the LEF and both Liberty models into ``views/``, which sign-off's rebuilt
 check compares with a fresh build. The committed views come from the final
 database of run 13, which the final stage takes from the ECO. A build at
 ``NUM_THREADS=8`` repeats them byte for byte whatever the checkout's path or
-make's command line, with one exception seen: in run 13 a second build from
-empty folders gave every stage and view but one entry of the ss model, the
-``dac_clk`` fall arc related to ``dac_clk`` itself (-5.815 ns against -6.523
-ns), which fifteen later sessions did not repeat (Build reproducibility). The
-views' timing sessions now run on one thread.
+make's command line. The one entry that did not repeat in run 13, the
+``dac_clk`` arc related to ``dac_clk`` itself, had been set by no path, and the
+models no longer hold it (Build reproducibility, The dac_clk entry).
 
 =====================  ====================  ====================================================================  =============
 file                   target                path under ``$(BUILD)/corncrake_exc/``                                kept
@@ -334,16 +345,19 @@ Liberty, ss and ff     ``make views``        ``views/corncrake_exc_ss_100C_1v60.
 netlist                ``make views``        ``views/corncrake_exc.v``, copied from ``final/``                     built
 SPEF, ss and ff        ``make views``        ``views/corncrake_exc_ss_100C_1v60.spef``, ``..._ff_n40C_1v95.spef``  built
 SDC, func and shift    ``make views``        ``views/corncrake_exc_func.sdc``, ``..._shift.sdc``                   built
+SDC, Liberty models    ``make views``        ``views/corncrake_exc_model.sdc``, copied from ``constraints/``       ``constraints/``
 converter-port report  ``make port-report``  ``doc/converter_ports.rst`` in the repository                         committed
 =====================  ====================  ====================================================================  =============
 
 The ss SPEF is extracted with the maximum and the ff SPEF with the minimum
 rules. The ``func`` SDC combines ``constraints/func.sdc`` and
 ``constraints/func_scan_held.sdc`` as sign-off reads them, and is written by the
-timer with the port budgets counted from the built tree. The Liberty models
-describe ``func`` only, leave out the input drivers (their arcs start from a
-sharp ``core_clk`` edge), and relate ``dac_clk`` to its own port. No tt model is
-written.
+timer with the port budgets counted from the built tree. It names pins inside
+the block, so it goes with the netlist and SPEF. The Liberty models go with the
+model SDC, which holds the clocks at the block's pins (Clocks). They describe
+``func`` only, leave out the input drivers (their arcs start from a sharp
+``core_clk`` edge), and relate ``dac_clk`` to the falling edge of ``core_clk``.
+No tt model is written.
 
 Within each pin the timing groups are sorted by ``related_pin``,
 ``timing_type`` and ``timing_sense``, then by their text, because

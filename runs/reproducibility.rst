@@ -194,6 +194,89 @@ reasoning, not a result: the fault came once in sixteen sessions. The second
 build's ss model, written again at one thread, equals the committed one, and
 its plain ``make signoff`` then gave ``SIGNOFF PASS`` (Closure, run 13).
 
+The dac_clk entry
+=================
+
+The entry that parted in run 13 was set by no path. The view sessions read
+``constraints/func.sdc``, in which ``dac_clk`` is a generated clock on its own
+output port, and write_timing_model makes an arc from every clock edge that
+reaches an output to that output, so the model related ``dac_clk`` to itself.
+At its own source each edge of the clock has one transition only, as the ss
+session's arrivals at the port show::
+
+   (dac_clk ^) r 9.7057:10.1161 f ---:---
+   (dac_clk v) r ---:--- f 21.2595:21.6636
+
+The writer (``findClkedOutputPaths`` in OpenSTA's ``search/MakeTimingModel.cc``)
+still writes both transitions of each edge, and reads the missing one from a
+rise-fall pair whose value no path set, less the edge's time. The falling-edge
+entry came out near 0 less 17.421 ns in every session. The rising-edge entry
+held whatever the memory held: -6.523 ns in the committed ss model and -5.815
+ns (near 0 less 5.807 ns) in run 13's second build. A session at one thread on
+run 13's final database wrote -5.810 ns at ff against the committed -6.161 ns,
+so one thread does not remove it. The min clock-tree arc of ``core_clk`` to the
+divider, the one register on an inverted branch, also came out as its max less
+5.807 ns (-2.959 ns at ss, -4.683 ns at ff) while the two clocks were defined.
+Only the entries that a path did set were the forwarded clock's latency, and
+they equal the routed design's arrival at the port into 50 fF with nominal
+delays (4.095 ns rise and 4.034 ns fall at ss).
+
+The view sessions now delete ``dac_clk_div`` and ``dac_clk`` before the model
+is written, so the divider's path is timed as data from the falling
+``core_clk`` edge that toggles it, and the model relates ``dac_clk`` to
+``core_clk`` with both transitions set. ``constraints/model.sdc`` (delivered
+as ``corncrake_exc_model.sdc``) generates ``dac_clk`` on the model's pin from
+``core_clk`` edges 2, 4 and 6, and the timer traces its latency through those
+arcs. After the model is written the session fails where an output lacks a
+transition from a clock edge. With the deletion left out it stopped with::
+
+   FAIL: dac_clk has no fall from dac_clk ^, so its model arc holds an unset value
+
+The check queries the timer only after the model is written. A session that
+reported one arrival first wrote the clocked output arcs that were compared
+higher by about the delay of the SDC's load (0.065 ns on the ``dac`` arcs at
+ss, 0.023 ns on ``ts_in_ready``), as if that load were counted twice.
+
+================  ==========================================  ==================  ==================
+corner            entry, ns (at 50 fF where tabled)           before              after
+================  ==========================================  ==================  ==================
+ss_100C_1v60      ``dac_clk`` rise, and its related edge      4.095, ``dac_clk``  4.095, ``core_clk``
+ss_100C_1v60      ``dac_clk`` fall, and its related edge      4.034, ``dac_clk``  4.034, ``core_clk``
+ss_100C_1v60      unset entries, at the first index           -6.523, -17.431     none
+ss_100C_1v60      ``core_clk`` min clock-tree rise, inverted  -2.959              2.848
+ff_n40C_1v95      ``dac_clk`` rise, and its related edge      1.542, ``dac_clk``  1.542, ``core_clk``
+ff_n40C_1v95      ``dac_clk`` fall, and its related edge      1.538, ``dac_clk``  1.538, ``core_clk``
+ff_n40C_1v95      unset entries, at the first index           -6.161, -17.425     none
+ff_n40C_1v95      ``core_clk`` min clock-tree rise, inverted  -4.683              1.124
+================  ==========================================  ==================  ==================
+
+The Liberty read-back (``make liberty-readback``, nominal delays) now takes the
+clocks from the model SDC and compares the ``dac_clk`` latency as well. Before,
+it set that latency by hand from the self-related arcs' tables. In ns:
+
+==============  ==================  ======  ============  ===========
+corner          check               routed  model before  model after
+==============  ==================  ======  ============  ===========
+ss_100C_1v60    ``dac`` setup       1.1905  1.1628        1.1960
+ss_100C_1v60    ``dac`` hold        2.1979  2.2289        2.1927
+ss_100C_1v60    ``dac_clk`` rise    4.1552  not compared  4.1311
+ss_100C_1v60    ``dac_clk`` fall    4.0919  not compared  4.0673
+ff_n40C_1v95    ``dac`` setup       1.3904  1.3749        1.3891
+ff_n40C_1v95    ``dac`` hold        2.2474  2.2645        2.2489
+ff_n40C_1v95    ``dac_clk`` rise    1.5671  not compared  1.5574
+ff_n40C_1v95    ``dac_clk`` fall    1.5619  not compared  1.5520
+==============  ==================  ======  ============  ===========
+
+A copy of the new model with 0.3 ns added to the ``dac_clk`` arc fails the
+read-back at both corners (``dac_clk rise differs by +0.276 ns`` at ss and
+``+0.290 ns`` at ff, and the ``dac`` rows by about 0.3 ns).
+
+Every other entry of both models is unchanged, and so are the LEF, both SPEF
+files and both mode SDC files. Three sessions a corner at one thread, and one
+ss session at three threads, then wrote the same models byte for byte
+(ss ``f0bba1afe7ade019``, ff ``6b6a2589b75350b2``). Sixteen sessions were not
+run again, so the repeat rests on the check and on three sessions a corner.
+
 Fixes
 =====
 
@@ -211,6 +294,9 @@ Fixes
   written models by ``related_pin``, ``timing_type``, ``timing_sense`` and then
   by their text, and fails on text that it cannot parse. Pins keep the
   netlist's port order.
+- The view sessions that write the Liberty models delete the generated clocks
+  of the forwarded ``dac_clk`` first, and fail where an output lacks a
+  transition from a clock edge (The dac_clk entry).
 
 What a build repeats on
 =======================

@@ -28,21 +28,17 @@ elsewhere. Every flow session now runs in a fixed environment
 (`runs/reproducibility.rst`), clock gates are instances of `exc_clock_gate`,
 and delay cells are kept out of every repair but hold.
 
+The ss and ff Liberty models were then written again from run 13's final
+database (55766ad), with `dac_clk` an output of the falling edge of `core_clk`
+and a clock generated on its pin by `constraints/model.sdc`. The models of
+release 1.0.1 related `dac_clk` to itself, and two of those entries had been
+set by no path, among them the one that did not repeat in run 13's second
+build (-5.815 ns against -6.523 ns at ss). The cause and the fix are in
+`runs/reproducibility.rst`. The Liberty read-back passes on the new models,
+but `make signoff` has not been run with them.
+
 Open:
 
-- **One entry of one model did not repeat.** Run 13's second build, from an
-  empty folder in a clone at another path, equals the first at every stage's
-  database, the GDS and every view but one entry of the ss Liberty model: the
-  fall arc of `dac_clk` related to itself, -5.815 ns against the committed
-  -6.523 ns. Fifteen more sessions on the same database (one and eight
-  threads, both clones) all gave the committed value, and the cause was not
-  found. The view sessions that time the design now run on one thread, which
-  gives the same files; that this removes the fault is reasoned, not shown. A
-  rebuild whose ss model shows the other value fails `rebuilt` on that entry.
-  With its ss model written again at one thread (the committed value), the
-  second build's plain `make signoff` at 20026b6 gave SIGNOFF PASS (30 passed;
-  `lock` not applicable at that path), with every project check passing and
-  each failing copy failing.
 - The thinnest margins are hold at ff (+0.100 ns in both modes, the repair's
   margin) and `adc_dco` to data at ss (0.425 ns against 0.5 ns).
 - Five mutants survive, within the limits (28 of 30, 17 of 20). Four are
@@ -91,7 +87,7 @@ SIGNOFF_ARGS=--record` at 14de3cb on the build of add759f, recorded at
 | closed-loop adaptation with a drifting ADC phase, residual down 4 dB | passes on the RTL and on both netlists | bench and gatesim, run 13 |
 | coverage, 90% of lines and of branches | 98.4% of lines, 97.3% of branches on all eleven runs | run 13 (coverage) |
 | mutants, 85% of 30 and 70% of 20 in control logic | 28 of 30, 17 of 20 | run 13 (mutants) |
-| Liberty models agree with the routed block within 0.15 ns | within 0.036 ns at ss and ff | `make liberty-readback`, run 13 (`doc/liberty_readback.rst`) |
+| Liberty models agree with the routed block within 0.15 ns | within 0.036 ns at ss and ff, `dac_clk` within 0.025 ns | `make liberty-readback`, run 13's database and the models of 55766ad (`doc/liberty_readback.rst`) |
 
 Logic cells after synthesis: 52,978 at `FIR_TAPS` 6 with the resampler (the
 plan estimated 35,000; `runs/synthesis.rst`). `doc/integration.rst` gives the
@@ -128,11 +124,11 @@ is not drawn in CI.
 | `make route` | SRAM inputs on long nets buffered beside their macros, global route (failing on overflow), slew, capacitance, setup and hold repaired on its parasitics with an incremental route, antenna repair, detailed route with rounds of antenna repair, and fill |
 | `make eco` | each corner extracted in a session of its own, then core_clk balanced again on the extracted wires (in func and, through the clock mux, in shift), slew, capacitance and timing repaired with margins and an incremental global route, nets still over the slew limit on their extracted wires buffered beside their drivers, the nets of pins cut by an edge of the router's first windows cleared, and the detailed route in a session of its own; where the router still stops on a pin without access point, the stopped pins' nets are routed again for up to four attempts, and then every signal net, the clock nets keeping their wires |
 | `make npc-pairs` | every abutting pair of the kit's cells checked for the npc.2 gap against the cells the flow pads, and the tie cell alone, which must fail |
-| `make final`, `gds`, `views` | the final database (from the ECO stage) with every supply pin checked, the GDS streamed from it, and the hand-off views (LEF, netlist, SDC by mode, Liberty and SPEF at ss and ff, one corner a session) |
+| `make final`, `gds`, `views` | the final database (from the ECO stage) with every supply pin checked, the GDS streamed from it, and the hand-off views (LEF, netlist, SDC by mode and for the Liberty models, Liberty and SPEF at ss and ff, one corner a session) |
 | `make handoff-views` | copies the LEF and the two Liberty models into `views/`, where sign-off's `rebuilt` check compares them with each new build |
 | `make clock-report` | clock skew, insertion, dac_clk to lane and adc_dco to data at each corner on the final database, one session a corner and mode, and a copy with the weakest buffer on a DAC lane, which must fail on that lane |
 | `make port-report` | lane skew and window margins of both converter ports at each corner and edge, written to `doc/converter_ports.rst`, and a copy with a lane disconnected, which must fail |
-| `make liberty-readback` | the ss and ff Liberty models timed as a black box against the port constraints and compared with the routed block (`doc/liberty_readback.rst`), and a model with a slower lane, which must fail |
+| `make liberty-readback` | the ss and ff Liberty models timed as a black box against the port constraints and compared with the routed block (`doc/liberty_readback.rst`), and a model with a slower lane and one with a later `dac_clk`, which must fail |
 | `make signoff` | rebuilds every result, then `signoff run signoff/corncrake_exc.toml` (all checks), the scan shift on the final database, the four-state simulation of the final netlist, the clock report, the converter-port report, the Liberty read-back, the npc.2 pair check and the floorplan check (utilization, macros, keep-outs, pins, layers, SRAM output nets, chains), with the SRAM output check shown failing on a moved register; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `tests/run_bench.sh [RUN ...]` | the bench runs locally with Verilator |
 | `tests/unit/*/run.sh` | unit tests against the Python model in `model/` |
@@ -164,7 +160,8 @@ build folder's path, the user, `HOME`, the shell's environment or make's
 command line. Another thread count or another tool build gives another design,
 which must be signed off on its own. `runs/reproducibility.rst` has the
 experiments behind this, and the one exception seen: in run 13 one ss model in
-sixteen view sessions of one database gave another value for one arc.
+sixteen view sessions of one database gave another value for one arc, an entry
+that no path set and that the models no longer hold.
 
 ## Layout of the repository
 
@@ -174,7 +171,7 @@ sixteen view sessions of one database gave another value for one arc.
 | `model/` | bit-exact Python model; `make_vectors.py` writes the bench vectors in `tests/cases/` |
 | `tb/` | top-level bench, PA model, and `pending` (open misses) |
 | `tests/` | unit tests and test inputs |
-| `constraints/` | SDC by mode: `func.sdc` (with `func_scan_held.sdc` at sign-off, which holds `scan_en` low) and `shift.sdc` |
+| `constraints/` | SDC by mode: `func.sdc` (with `func_scan_held.sdc` at sign-off, which holds `scan_en` low) and `shift.sdc`, and `model.sdc`, the clocks at the pins of the Liberty models |
 | `flow/` | flow library (`lib/`) and the block's stage scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the specification's locked limits |
