@@ -276,25 +276,28 @@ $(BLOCK_BUILD)/final/$(DESIGN).def $(BLOCK_BUILD)/final/$(DESIGN).v: $(BLOCK_BUI
 $(BLOCK_BUILD)/final/$(DESIGN).gds: $(BLOCK_BUILD)/final/$(DESIGN).def flow/lib/stream_gds.py $(SESSION) $(KIT_DIR)/kit.sha
 	$(PYTHON) flow/lib/stream_gds.py $(DESIGN) $< $@ 2>&1 | tee $(@D)/gds.log | { grep "^GDS" || true; }
 
-# hand-off views: abstract, netlist, sdc by mode, and liberty and spef by corner, one corner a session. The timing
-# sessions run on one thread: in run 13 one of 16 ss sessions on the same database, parasitics and environment, with
-# randomization off, wrote another dac_clk fall arc (-5.815 ns against -6.523 ns), which leaves thread scheduling
-# as the only input that can differ; one thread takes 80 s a corner and gave the same bytes as eight
+# hand-off views: abstract, netlist, sdc by mode and for the liberty models, and liberty and spef by corner, one
+# corner a session. The timing sessions run on one thread, so that the views of one database do not follow
+# NUM_THREADS; one thread takes 80 s a corner and gave the same bytes as eight
 VIEW_DIR := $(BLOCK_BUILD)/views
 VIEW_OPENROAD := NUM_THREADS=1 $(SESSION) $(NO_ASLR) openroad -threads 1 -no_init -exit
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
 views: $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc \
+	$(VIEW_DIR)/$(DESIGN)_model.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef)
 $(VIEW_DIR)/$(DESIGN).lef: $(BLOCK_BUILD)/final/$(DESIGN).odb $(BLOCK_DIR)/views.tcl
 	@mkdir -p $(@D)
 	VIEW=abstract $(OPENROAD) $(BLOCK_DIR)/views.tcl > $(@D)/abstract.log 2>&1 || { tail -5 $(@D)/abstract.log; exit 1; }
 $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(BLOCK_BUILD)/final/$(DESIGN).odb $(BLOCK_DIR)/views.tcl constraints/func.sdc \
-	constraints/func_scan_held.sdc $(KIT_DIR)/kit.sha flow/lib/liberty_order.tcl
+	constraints/func_scan_held.sdc $(KIT_DIR)/kit.sha flow/lib/liberty_order.tcl flow/lib/clock_query.tcl
 	@mkdir -p $(@D)
 	VIEW=$* $(VIEW_OPENROAD) $(BLOCK_DIR)/views.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
 	grep "unannotated" $(@D)/$*.log
 $(VIEW_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/func_scan_held.sdc $(BLOCK_BUILD)/final/$(DESIGN).odb $(VIEW_DIR)/$(DESIGN)_ss_100C_1v60.spef $(BLOCK_DIR)/views.tcl
 	VIEW=$* $(VIEW_OPENROAD) $(BLOCK_DIR)/views.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+$(VIEW_DIR)/$(DESIGN)_model.sdc: constraints/model.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 $(VIEW_DIR)/$(DESIGN).v: $(BLOCK_BUILD)/final/$(DESIGN).v
 	@mkdir -p $(@D)
 	cp $< $@
@@ -303,18 +306,22 @@ $(VIEW_DIR)/$(DESIGN).v: $(BLOCK_BUILD)/final/$(DESIGN).v
 ECO_VIEW_DIR := $(ECO_BUILD)/views
 ECO_HANDOFF := views/$(ECO)
 eco-views: $(ECO_VIEW_DIR)/$(DESIGN).lef $(ECO_VIEW_DIR)/$(DESIGN).v $(ECO_VIEW_DIR)/$(DESIGN)_func.sdc $(ECO_VIEW_DIR)/$(DESIGN)_shift.sdc \
+	$(ECO_VIEW_DIR)/$(DESIGN)_model.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(DESIGN)_$(corner).lib $(ECO_VIEW_DIR)/$(DESIGN)_$(corner).spef)
 $(ECO_VIEW_DIR)/$(DESIGN).lef: $(ECO_BUILD)/final/$(DESIGN).odb $(BLOCK_DIR)/views.tcl
 	@mkdir -p $(@D)
 	BUILD_DIR=$(ECO_BUILD) VIEW=abstract $(OPENROAD) $(BLOCK_DIR)/views.tcl > $(@D)/abstract.log 2>&1 || { tail -5 $(@D)/abstract.log; exit 1; }
 $(ECO_VIEW_DIR)/$(DESIGN)_%.lib $(ECO_VIEW_DIR)/$(DESIGN)_%.spef: $(ECO_BUILD)/final/$(DESIGN).odb $(BLOCK_DIR)/views.tcl constraints/func.sdc \
-	constraints/func_scan_held.sdc $(KIT_DIR)/kit.sha flow/lib/liberty_order.tcl
+	constraints/func_scan_held.sdc $(KIT_DIR)/kit.sha flow/lib/liberty_order.tcl flow/lib/clock_query.tcl
 	@mkdir -p $(@D)
 	BUILD_DIR=$(ECO_BUILD) VIEW=$* $(VIEW_OPENROAD) $(BLOCK_DIR)/views.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
 	grep "unannotated" $(@D)/$*.log
 $(ECO_VIEW_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/func_scan_held.sdc $(ECO_BUILD)/final/$(DESIGN).odb \
 	$(ECO_VIEW_DIR)/$(DESIGN)_ss_100C_1v60.spef $(BLOCK_DIR)/views.tcl
 	BUILD_DIR=$(ECO_BUILD) VIEW=$* $(VIEW_OPENROAD) $(BLOCK_DIR)/views.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+$(ECO_VIEW_DIR)/$(DESIGN)_model.sdc: constraints/model.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 $(ECO_VIEW_DIR)/$(DESIGN).v: $(ECO_BUILD)/final/$(DESIGN).v
 	@mkdir -p $(@D)
 	cp $< $@
@@ -331,23 +338,28 @@ eco-handoff-views: $(ECO_VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS
 	@mkdir -p $(ECO_HANDOFF)
 	cp $^ $(ECO_HANDOFF)/
 
-# the ss and ff liberty models read back in opensta as a black box, each port group's worst slack against the
-# final database at the same corner, then a model with a slower dac lane, which must fail; the views are checked
-# rather than made, as for the port report
+# the ss and ff liberty models read back in opensta as a black box with the model sdc, each port group's worst slack
+# and the dac_clk latency against the final database at the same corner, then a model with a slower dac lane and
+# one with a later dac_clk, which must fail; the views are checked rather than made, as for the port report
 READBACK_BUILD ?= $(BLOCK_BUILD)
 READBACK_VIEW_DIR ?= $(READBACK_BUILD)/views
 READBACK_WORK ?= $(READBACK_BUILD)/readback
 READBACK_DOC ?= doc/liberty_readback.rst
 READBACK := BUILD_DIR=$(READBACK_BUILD) READBACK_VIEWS=$(READBACK_VIEW_DIR) READBACK_DIR=$(READBACK_WORK) \
 	READBACK_COMMIT=$(DATABASE_COMMIT) tclsh scripts/liberty_readback.tcl
-liberty-readback: scripts/liberty_readback.tcl flow/lib/port_query.tcl tests/cases/liberty_slow_lane.tcl
-	@for file in $(READBACK_BUILD)/final/$(DESIGN).odb $(foreach corner,$(VIEW_CORNERS),$(READBACK_VIEW_DIR)/$(DESIGN)_$(corner).lib \
-		$(READBACK_VIEW_DIR)/$(DESIGN)_$(corner).spef); do test -f $$file || { echo "FAIL: no $$file"; exit 1; }; done
+liberty-readback: scripts/liberty_readback.tcl flow/lib/port_query.tcl tests/cases/liberty_slow_lane.tcl \
+	tests/cases/liberty_late_dac_clock.tcl
+	@for file in $(READBACK_BUILD)/final/$(DESIGN).odb $(READBACK_VIEW_DIR)/$(DESIGN)_model.sdc \
+		$(foreach corner,$(VIEW_CORNERS),$(READBACK_VIEW_DIR)/$(DESIGN)_$(corner).lib $(READBACK_VIEW_DIR)/$(DESIGN)_$(corner).spef); do \
+		test -f $$file || { echo "FAIL: no $$file"; exit 1; }; done
 	@mkdir -p $(READBACK_WORK)
 	READBACK_DOC=$(READBACK_DOC) $(READBACK) | tee $(READBACK_WORK)/readback.log | grep -E "^(PASS|FAIL|    )"
 	READBACK_EDIT=tests/cases/liberty_slow_lane.tcl $(READBACK) > $(READBACK_WORK)/readback_slow_lane.log 2>&1 \
 		&& { echo "the liberty readback passed a slower dac lane"; exit 1; } || true
 	grep -E "^    \S+: dac setup differs" $(READBACK_WORK)/readback_slow_lane.log
+	READBACK_EDIT=tests/cases/liberty_late_dac_clock.tcl $(READBACK) > $(READBACK_WORK)/readback_late_dac_clock.log 2>&1 \
+		&& { echo "the liberty readback passed a later dac_clk"; exit 1; } || true
+	grep -E "^    \S+: dac_clk rise differs" $(READBACK_WORK)/readback_late_dac_clock.log
 
 # four-state simulation of a netlist: no control output unknown after reset, and a copy with an open reset must fail
 FOUR_STATE_NETLIST ?= $(BLOCK_BUILD)/final/$(DESIGN).v
