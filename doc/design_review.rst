@@ -17,6 +17,15 @@ floorplan check runs in CI on the placed database, and ``make signoff`` runs
 the project's scripts on the routed design. A row names a test only where that
 test checks the row's case.
 
+E1 to E5 come from a review of the plan for engineering change 1 (spectral
+inversion), in which cases were worked through the change with the
+requirements, the plan and the specification of release 1.0.1. The function
+held, and the five faults were fixed in the plan before the patch and the ECO
+script were written. That review did not check where the filter's output
+registers, the FIR's input registers and their leaves are placed, the slack of
+the existing paths from the filter into the FIR, or whether the frozen
+placement check counts the fill taken out under the new cells.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 32 20
@@ -324,3 +333,72 @@ test checks the row's case.
      - ``tests/unit/solver``, every change of the fraction logged and equal to
        the model's, in case correlation and in case restore, with a restore
        inside the fraction passes
+   * - E1
+     - The new ``CONTROL`` bit flop, joined to the nearest leaf between the
+       filter and the FIR, lands on a gated leaf of the FIR, enabled one cycle
+       in four. Its next state then differs from the patched netlist's in the
+       other three cycles, so equivalence fails, and a write in a cycle that
+       the leaf does not clock is lost.
+     - high
+     - Each new register joins a ``core_clk`` leaf that matches its enable in
+       the patched netlist, which is a free-running leaf for ``control[4]``
+       and for its copy ``invert_sample``. The ECO script checks that each new
+       register hangs on a free-running leaf.
+     - Equivalence of the ECO netlist with the patched synthesis, which covers
+       the next-state function of the new registers in every phase. A write
+       reaches the register from the ports only at phase 7 of a symbol, so a
+       bench run writing the bit in each of the four sample phases cannot be
+       made. The toggle run writes it at that phase on the ECO netlist.
+
+       .. FIGURE: equivalence result on the ECO netlist, and the toggle run's name and result
+   * - E2
+     - New nets have no extracted parasitics, so repair sees pin load only. The
+       net from the register file (x about 2,200 um) to the copy register by
+       the FIR input (x about 1,870 um) carries 0.04 to 0.06 pF, and an
+       sdfrtp_1 driving it reaches the 0.75 ns slew limit at about 0.057 pF at
+       ss. Run 9 of Closure failed sign-off in this way on a net that the ECO
+       stage had added (0.949 ns at ss).
+     - medium
+     - The ECO estimates or globally routes the new nets before repair. After
+       the route it extracts again and buffers every driver still over the
+       slew limit.
+     - The electrical check of ``signoff/corncrake_exc_eco.toml`` at every
+       corner in both modes.
+
+       .. FIGURE: electrical check result of the ECO sign-off, worst slew at ss
+   * - E3
+     - The incremental route stops on DRT-1231 at ``RESET_B`` pins that cross
+       the router's window edges while their nets keep their wires, as in the
+       ECO stage's routes of runs 4 to 7 of Closure and once in run 13, and
+       leaves no routed database.
+     - medium
+     - The ECO routes as the frozen ECO stage does. The nets of pins cut by a
+       window edge lose their wires first, and the nets of stopped pins are
+       cleared and routed again, up to four times.
+     - The ECO's run record, the route complete with no violation.
+
+       .. FIGURE: route attempts and violations in the ECO's run record
+   * - E4
+     - The scan shift check takes each chain's length from the chain record
+       beside the database. Once the ECO adds its two flops to a chain, the
+       record still gives 1,079, and about half of the compared bits differ,
+       or the record is missing.
+     - medium
+     - The ECO writes its own chain record after joining the flops.
+     - The scan shift simulation through every chain of the ECO netlist, in
+       ``make signoff``.
+
+       .. FIGURE: scan shift result on the ECO netlist
+   * - E5
+     - The plan gave 198 cycles from a write to the lanes. The negation follows
+       the filter, so only 63 cycles of the path remain after it, and a test
+       that waits 198 cycles fails.
+     - low
+     - The plan and the interface specification give 4 cycles from the
+       write's execution to the first inverted FIR input sample and 63 cycles
+       from there to the lanes. 198 cycles stays the latency from trellis
+       output to DAC pins.
+     - The toggle run, which sets and clears the bit in mid-traffic and checks
+       the switch sample by sample.
+
+       .. FIGURE: toggle run result on the patched RTL and on the ECO netlist

@@ -254,9 +254,11 @@ payload bytes 182 and 183 are ignored.
 
 The commands of a register packet are executed in order while the packet is
 read out in its slot. Command ``c`` (0 to 25) of a packet sent in data segment
-``s`` executes after its last byte has been read from the ring, in byte slot
-9 + 7c of that segment. Its effect is seen by every later command. A packet that
-is abandoned or lost to a reset executes none of its commands.
+``s`` executes after its last byte has been read from the ring, in the eighth
+cycle of byte slot 9 + 7c of that segment. That is cycle 6,656 s + 224 c - 57
+of the field, at phase 7 of a symbol, and every command executes at that phase.
+Its effect is seen by every later command. A packet that is abandoned or lost
+to a reset executes none of its commands.
 
 
 Responses and the status stream
@@ -333,7 +335,7 @@ writes. Counters saturate at all ones and are cleared only by a core reset.
      - ``CONTROL``
      - RW
      - 0x0000_0000
-     - adaptation controls, below
+     - adaptation controls and spectral inversion, below
    * - 0x0002
      - ``COMMAND``
      - WO
@@ -507,9 +509,16 @@ the FIFO, so that the drift of the FIFO fill keeps the lag within -4 to +4.
    * - 3
      - ``capture_select``
      - problem of a single solve, 0 linear and 1 nonlinear
-   * - 7:4
+   * - 4
+     - ``spectral_invert``
+     - send the conjugate baseband, with Q negated, from the sample given
+       under Spectral inversion
+   * - 7:5
      -
      - reserved, read 0
+
+A write of ``CONTROL`` sets bits 4:0 together, so a write meant to change one
+bit must carry the others at the values they are to keep.
 
 .. list-table:: ``COMMAND``
    :header-rows: 1
@@ -653,6 +662,40 @@ A restore and a swap that fall before the same boundary leave the restore's
 effect alone, and the swap is lost.
 
 
+Spectral inversion
+==================
+
+While ``spectral_invert`` is 1, the block sends the conjugate of its baseband,
+as an upconverter whose local oscillator lies above the channel needs. The Q
+part of every sample is negated between the root-raised-cosine filter and the
+linear FIR, ahead of the FIR, the predistorter and both capture points. With
+the reset coefficients (the FIR impulse and the predistorter in bypass) every I
+word on ``dac_data`` is the one sent with the bit at 0, and every Q word is its
+negation within 1 LSB, because the interpolator rounds ties upward and
+saturates at 8191. With solved coefficients the FIR and the predistorter work
+on the conjugate baseband. Their coefficients stay valid, since they are set
+for the analog chain behind the block, which is the same either way.
+Throughput and the latency of 198 cycles from trellis output to DAC pins do not
+change.
+
+The bit takes effect at a sample boundary of the FIR input, so every sample is
+inverted or not as a whole, at the FIR input and everywhere after it. A write
+of ``CONTROL`` executes at phase 7 of a symbol (Register packets), which is
+also a cycle in which the filter hands a sample to the FIR. That sample is not
+inverted, because the register changes at the end of the cycle. The bit is
+then copied beside the filter, and the next sample, which enters the FIR 4
+cycles after the write executes, is the first one inverted. Its main response,
+as the Corncrake-EXC specification defines it under Latency, is launched on the
+lanes 63 cycles later. Lane words whose interpolator window holds samples from
+both sides of the change carry a mix of the two. Clearing the bit takes effect
+in the same cycles, and a write that leaves the bit as it was changes nothing.
+
+A change in mid-traffic drops, repeats or delays no sample, and the frame
+timing goes on without a break. A core reset clears the bit together with the
+other registers, so transmission restarts at cycle 0 uninverted. An ADC reset
+leaves the bit and the inversion as they are.
+
+
 Converter ports
 ===============
 
@@ -743,6 +786,17 @@ Where requests meet
        is in bypass.
    * - a swap enable in ``CONTROL`` changed while a solve runs
      - the value when the result is ready to be swapped decides
+   * - ``spectral_invert`` changed while a solve runs, including all the time
+       ``adapt_run`` keeps the solver busy
+     - The solve goes on, and its result is checked and swapped in as usual,
+       also when its captures span the change. The inversion lies ahead of the
+       FIR, the predistorter and both capture points, so the active taps and
+       tables, and every captured pair, describe the same analog chain either
+       way. The solver does not copy bit 4.
+   * - a ``CONTROL`` write and other commands in one packet
+     - executed in order, each in its own byte slot, 224 cycles after the one
+       before, so a later command of the packet reads the new value and a
+       solve that it starts runs on the new setting
    * - register access to solver-owned state while a solve runs
      - The FIR shadow bank, the inactive table page, the captures and the
        matrix are not reachable from registers. ``FIR_TAP`` reads return the
@@ -782,8 +836,12 @@ Where requests meet
    * - ``core_rst_n`` during a solve
      - the solve is lost, the FIR returns to its impulse and the predistorter
        to bypass
+   * - ``core_rst_n`` while ``spectral_invert`` is 1
+     - the bit clears, and transmission restarts at cycle 0 uninverted
    * - ``adc_rst_n`` in the middle of a packet
      - no effect on the transport stream or on register commands
+   * - ``adc_rst_n`` while ``spectral_invert`` is 1
+     - the bit stays set, and transmission continues inverted without a break
    * - ``adc_rst_n`` during a solve
      - A reset that overlaps either feedback window, or falls anywhere
        between the first feedback sample of the first capture and the end of

@@ -9,8 +9,12 @@ east side. Between the shaping filter and the DAC the signal passes a linear
 correction filter and a predistorter, which cancel the transmitter's linear and
 nonlinear distortion. Their coefficients come from a least-squares solver in the
 block, which compares what was sent with what a feedback ADC, also on the east
-side, returns. The block is implemented flat as one level, ``corncrake_exc``, in
-sky130hd with ten kit SRAMs.
+side, returns. For an upconverter that mirrors the spectrum, the block can send
+the conjugate of its baseband instead. The block is implemented flat as one
+level, ``corncrake_exc``, in sky130hd with ten kit SRAMs.
+
+Release 1.1 adds the spectral inversion to release 1.0.1, as an engineering
+change on the frozen database (Engineering change 1).
 
 The ports, the registers and the formats of commands and responses are
 specified in the Corncrake-EXC interface specification.
@@ -75,6 +79,10 @@ the transport stream nor the status stream can hold it up.
      - ``exc_rrc_filter``
      - 1 complex sample per 4 cycles
      - 4,500
+   * - spectral inversion
+     - ``exc_spectral_invert``
+     - 1 complex sample per 4 cycles
+     - none, added by engineering change 1
    * - linear correction FIR, ``FIR_TAPS`` complex taps
      - ``exc_linear_fir``
      - 1 complex sample per 4 cycles
@@ -368,6 +376,35 @@ product is a selection among constant multiples and ``exc_rrc_filter`` needs no
 multiplier. Its coefficients are scaled integers written into the RTL and the
 reference model by a generator script, which is committed with them.
 
+``exc_spectral_invert`` (``u_spectral_invert``) stands between the filter's Q
+output and the FIR's Q input. While ``CONTROL`` bit 4 (``spectral_invert``) is
+1, it negates the Q part of every sample, so that the block sends the conjugate
+baseband. The negation and its select are combinational and add no cycle. The
+select is ``invert_sample``, a copy of the bit registered beside the filter,
+because the register file sits in the middle of the block. The copy is loaded
+in every cycle, with no enable, so it hangs on a free-running ``core_clk`` leaf.
+The FIR reads its input only in the cycle of its input valid, in which tap 0 is
+taken straight from the input and the delay line loads, so every sample is
+inverted or not as a whole, at the FIR input and everywhere after it. The
+inversion lies ahead of the FIR, the predistorter and both capture points, so
+their taps and tables stay valid across a change, and a solve needs no rule for
+it. The cycle at which a write takes effect is given in the interface
+specification under Spectral inversion.
+
+The negation cannot overflow, because the filter's output never reaches
+-32768. An output is (S + 4) >> 3, where S sums the taps H of one of the four
+tap phases, each times the value of its symbol after rotation. Symbol values
+run from -23 to +33 (8 code - 23). The rotation by (-j)^k gives the taps of one
+sum alternate signs and changes sign every two symbols, so every sum also
+occurs negated. Over all symbol sequences the largest \|S\| is 262,136, on
+the 16 taps 4 i + 2, which hold the centre tap H[32] = 4312. The output
+therefore lies within -32767 and +32767, since (262,136 + 4) >> 3 is 32767 and
+(-262,136 + 4) >> 3 is -32767. The bound does not rest on these particular
+taps. The generator scales H as far as an output of 32767 allows
+(``rrc_output_range`` in ``model/coefficients.py``), which means S of at most
+262,139, and the negated sum then gives (-262,139 + 4) >> 3, still -32767,
+because ties round upward.
+
 ``exc_linear_fir`` computes y(n) as the sum over t of h(t) x(n - t) for
 t = 0 to ``FIR_TAPS`` - 1, on ``ceil(FIR_TAPS/4)`` complex multipliers. Taps are
 numbered from 0, and so are the predistorter's memory taps. The FIR keeps
@@ -404,7 +441,7 @@ on the falling edge, and the generated clock is taken on the buffer after it,
    * - RRC
      - Integer taps H with H[32] = 4312, and output (sum of H b + 4) >> 3 for
        the rotated symbol values b. A lone symbol of value a peaks at 539 a,
-       and the worst case reaches exactly 32767 in magnitude, so no saturation
+       and the output lies within -32767 and +32767 (above), so no saturation
        is needed. Random data has an RMS of about 9,850 (-10.4 dBFS). The
        attenuation is about 40 dB at 4 MHz and 45.6 dB at 6 MHz.
    * - half-band interpolator
@@ -855,7 +892,9 @@ length and pipelining of any filter that is added. The predistorter needs four
 cycles more than the first plan gave it. Its magnitude bin takes two cycles and
 the table read two, and the product, the accumulation, the final
 carry-propagate add and the saturation follow, which makes eight cycles of
-pipeline where the plan allowed four.
+pipeline where the plan allowed four. The spectral inversion between the RRC
+and the FIR adds no cycle, so the latency is the same with ``spectral_invert``
+at 0 and at 1.
 
 The bench measures the latency at the ports, since it cannot see
 ``trellis_valid``. The reference model gives the lane word of every cycle from
@@ -1110,15 +1149,17 @@ reset by either, so the two FIFO pointers always restart together.
        zero at the next rising edge, because the divider and lane flops clear
        synchronously from the synchronized reset. The FIR returns to its impulse
        and the predistorter to bypass, the solver goes idle, and the counters
-       clear. The ADC domain and both FIFO sides are held in reset until the core
-       is out of reset. Transmission restarts at cycle 0.
+       and ``spectral_invert`` clear. The ADC domain and both FIFO sides are
+       held in reset until the core is out of reset. Transmission restarts at
+       cycle 0.
    * - ``adc_rst_n`` alone
      - The ADC capture flops and both FIFO sides reset. Transmission continues
-       without a break, and with coefficient swaps disabled it is bit for bit
-       the same as without the reset. A capture whose feedback window the reset
-       overlaps is bad, and so is the second capture of a pair when the reset
-       falls after the first feedback sample of the first (see Capture pairs).
-       Either way the solve ends with the capture flag set and the active
+       without a break, inverted or not as before, and with coefficient swaps
+       disabled it is bit for bit the same as without the reset. A capture
+       whose feedback window the reset overlaps is bad, and so is the second
+       capture of a pair when the reset falls after the first feedback sample
+       of the first (see Capture pairs). Either way the solve ends with the
+       capture flag set and the active
        coefficients unchanged. The next solve repeats the lag search, as every
        solve does, and absorbs any new whole-sample delay of the FIFO.
    * - both
@@ -1906,3 +1947,94 @@ Each of these but the scan shift is also shown failing on a damaged copy, and
 the scan shift is shown failing by ``make check-scan`` on the stitched
 database. The runs are recorded in
 ``runs/routing.rst`` and ``runs/closure.rst``.
+
+
+Engineering change 1: spectral inversion
+========================================
+
+Release 1.1 is release 1.0.1 (tag ``v1.0.1``) with the spectral inversion
+added as an engineering change named ``spectral_inversion``. The frozen
+design's ``rtl/``, ``tb/``, every flow script and the reference model's
+behaviour on the existing vectors stay as they are, so ``make`` still rebuilds
+the frozen database unchanged, and the change is made on that database.
+
+The RTL and testbench changes form one patch, ``eco/spectral_inversion.patch``,
+a unified diff over ``rtl/``, ``tb/`` and ``design.json`` that ``make`` applies
+to a copy under ``build/``. In ``exc_reg_access`` it widens ``control`` to five
+bits, written from command data bits 4:0 and read back as {27'd0, control}, and
+brings out ``spectral_invert`` (``control[4]``). It adds
+``rtl/exc_spectral_invert.v`` between ``u_rrc_filter.out_q`` and
+``u_linear_fir.in_q``. In the testbench, test=registers takes ``CONTROL`` bit 4
+as read-write, and a new run toggles the bit in mid-traffic. The patched copy
+is synthesized by the flow's synthesis script, and its netlist is the reference
+of the equivalence check.
+
+The change's ECO script starts from the frozen final database and locks every
+unchanged cell.
+
+1. It adds the fan-in cones of the changed registers, ``control[4]`` and
+   ``invert_sample``, with the negation and its select, and removes the cells
+   of the old cones that the patched netlist no longer holds.
+2. It places the new cells in free rows between the filter's output registers
+   and the FIR input, and takes out the fill under them.
+3. It joins each new register to a ``core_clk`` leaf that matches its enable in
+   the patched netlist. Synthesis gates a clock only where eight or more
+   registers share an enable, so the five ``control`` bits keep their write
+   enable as a mux and ``invert_sample`` has none. Both therefore go on
+   free-running leaves, never on a gated leaf of the filter or the FIR, and the
+   script fails when a new register hangs on any other leaf.
+4. It joins the new registers to the nearest scan chains and writes its own
+   chain record. Full scan stays.
+5. It estimates or globally routes the new nets before it repairs them, because
+   repair on pin load alone leaves a long new net over the slew limit.
+6. It routes as the ECO stage does (Routing and repair). The nets of pins cut
+   by a window edge lose their wires first, and after a stop the stopped pins'
+   nets are cleared and routed again, up to four times.
+7. It extracts again, buffers every driver still over the slew limit, repairs
+   antennas and fills.
+
+.. FIGURE: cells added, removed and moved by the ECO, and the cells of the patch's synthesized cone
+
+The change has its own sign-off configuration,
+``signoff/corncrake_exc_eco.toml``. It includes the same locked limits, and
+its ``[frozen]`` table holds the change to the frozen final database: ports,
+pins, pin order and outline kept, no start cell moved, and the clock tree
+unchanged but for the added registers. Each exception is listed there with its
+reason (the added registers, the removed cells of the old cones, and fill taken
+out under the new cells). Its own targets are goals on the change.
+
+.. list-table:: Targets of the change
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - target
+     - limit
+     - result
+   * - cells added
+     - at most twice the patch's synthesized cone
+     - .. FIGURE: cells added, against twice the cone
+   * - cells moved
+     - none
+     - .. FIGURE: cells moved
+   * - latency, trellis output to DAC pins
+     - 198 cycles
+     - .. FIGURE: latency_cycles printed by the bench on the ECO netlist
+
+``make signoff`` builds the frozen design and signs it off, then applies the
+patch, runs the ECO and signs its database off with
+``signoff/corncrake_exc_eco.toml``, together with the project's checks on that
+database, the scan shift through every chain of the ECO netlist among them.
+The hand-off views are written again from the ECO database.
+
+.. FIGURE: sign-off verdict of signoff/corncrake_exc_eco.toml and of the project's checks on the ECO database
+
+The toggle run sets and clears the bit in mid-traffic and checks the switch
+sample by sample: the sample handed to the FIR in the cycle of the write
+uninverted, the next one inverted, its main response on the lanes 63 cycles
+later, and ``latency_cycles`` 198 throughout. A write reaches the register only
+at phase 7 of a symbol, so the run can toggle the bit in only that phase of the
+sample. The next-state function of the new registers in the other phases is
+covered by the equivalence of the ECO netlist with the patched synthesis, and
+their leaves by the ECO's own check.
+
+.. FIGURE: name of the toggle run, and its result on the patched RTL and on the ECO netlist
