@@ -39,7 +39,7 @@ define fingerprint
 endef
 
 .PHONY: all kit synth floorplan pdn global place scan cts route final gds views reports bench mutants coverage early \
-	check-floorplan check-scan four-state eco eco-source eco-synth eco-bench eco-patch eco-final eco-views eco-handoff-views eco-signoff clock-report port-report liberty-readback handoff-views npc-pairs signoff ci clean FORCE
+	check-floorplan check-scan four-state eco eco-source eco-synth eco-bench eco-patch eco-final eco-views eco-handoff-views eco-signoff frozen-signoff clock-report port-report liberty-readback handoff-views npc-pairs signoff ci clean FORCE
 all: reports
 
 kit: $(KIT_DIR)/kit.sha
@@ -363,13 +363,14 @@ liberty-readback: scripts/liberty_readback.tcl flow/lib/port_query.tcl tests/cas
 
 # four-state simulation of a netlist: no control output unknown after reset, and a copy with an open reset must fail
 FOUR_STATE_NETLIST ?= $(BLOCK_BUILD)/final/$(DESIGN).v
+FOUR_STATE_DIR ?= $(BUILD)/four_state
 four-state: $(FOUR_STATE_NETLIST)
-	@mkdir -p $(BUILD)/four_state
-	python3 tests/cases/four_state_open_reset.py $< $(BUILD)/four_state/open_reset.v
-	scripts/four_state_sim.sh $(BUILD)/four_state/open_reset.v $(BUILD)/four_state/open_reset > $(BUILD)/four_state/open_reset.log 2>&1 \
+	@mkdir -p $(FOUR_STATE_DIR)
+	python3 tests/cases/four_state_open_reset.py $< $(FOUR_STATE_DIR)/open_reset.v
+	scripts/four_state_sim.sh $(FOUR_STATE_DIR)/open_reset.v $(FOUR_STATE_DIR)/open_reset > $(FOUR_STATE_DIR)/open_reset.log 2>&1 \
 		&& { echo "the four-state simulation passed an open reset"; exit 1; } || true
-	grep "^status_valid: unknown" $(BUILD)/four_state/open_reset.log
-	scripts/four_state_sim.sh $< $(BUILD)/four_state/netlist
+	grep "^status_valid: unknown" $(FOUR_STATE_DIR)/open_reset.log
+	scripts/four_state_sim.sh $< $(FOUR_STATE_DIR)/netlist
 
 # timing at the slow corner in each mode, and a picture
 $(BLOCK_BUILD)/place/reports/%_summary.txt: $(BLOCK_BUILD)/place/$(DESIGN).odb constraints/%.sdc flow/lib/report_timing.tcl
@@ -442,7 +443,7 @@ $(BLOCK_BUILD)/final/reports/final.png: $(BLOCK_BUILD)/final/$(DESIGN).odb flow/
 define project_checks
 	signoff run $(2) -j $(NUM_THREADS) $(SIGNOFF_ARGS) --out $(3) || status=1; \
 	scripts/scan_shift.sh $(1)/final/$(DESIGN).odb | tee $(1)/final/check_scan.log || status=1; \
-	$(MAKE) four-state FOUR_STATE_NETLIST=$(1)/final/$(DESIGN).v || status=1; \
+	$(MAKE) four-state FOUR_STATE_NETLIST=$(1)/final/$(DESIGN).v FOUR_STATE_DIR=$(1)/four_state || status=1; \
 	$(MAKE) clock-report CLOCK_BUILD=$(1) || status=1; \
 	$(MAKE) port-report PORT_ODB=$(1)/final/$(DESIGN).odb PORT_SPEF_DIR=$(3)/parasitics PORT_WORK=$(1)/ports \
 		PORT_DOC=$(4)/converter_ports.rst || status=1; \
@@ -454,13 +455,21 @@ define project_checks
 	grep -q "FAIL sram_outputs" $(1)/final/check_sram_fault.log || status=1
 endef
 
-# the frozen design, whose converter-port and read-back reports stay in its build folder, then the change, whose
-# reports are the documents' since its block is the one handed off
-signoff: kit gds views $(BLOCK_BUILD)/final/$(DESIGN).chains $(BLOCK_BUILD)/final/reports/final.png
+# the frozen design, whose converter-port and read-back reports stay in its build folder, and the change, whose
+# reports are the documents' since its block is the one handed off; the two run side by side once both are built,
+# unless they record their figures, which both write to runs/signoff.csv
+SIGNOFF_JOBS := $(if $(findstring --record,$(SIGNOFF_ARGS)),1,2)
+signoff: kit
+	$(MAKE) gds views $(BLOCK_BUILD)/final/$(DESIGN).chains $(BLOCK_BUILD)/final/reports/final.png
+	$(MAKE) eco-final eco-views $(ECO_BUILD)/final/reports/final.png
 	@status=0; \
 	$(MAKE) npc-pairs || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) -Otarget frozen-signoff eco-signoff || status=1; \
+	exit $$status
+
+frozen-signoff: kit gds views $(BLOCK_BUILD)/final/$(DESIGN).chains $(BLOCK_BUILD)/final/reports/final.png
+	@status=0; \
 	$(call project_checks,$(BLOCK_BUILD),$(CONFIG),$(SIGNOFF_OUT),$(BLOCK_BUILD)); \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco
