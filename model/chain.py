@@ -19,6 +19,10 @@ DAC_CLOCK_FIRST_HIGH = 0
 HALFBAND_CENTRE_INPUTS = 7
 FIR_TAPS = 6
 
+# CONTROL bit 4 of engineering change 1, which reaches the negation through one copy register beside the filter
+SPECTRAL_INVERSION = False
+INVERT_COPY_CYCLES = 1
+
 # the solver idle and the converters quiet, as in every run that compares ports cycle by cycle
 NO_SOLVER = {
     "solver_busy": 0,
@@ -58,13 +62,16 @@ def run_transport(epoch):
     """Ports of the transport side for every cycle of an epoch, and the slot payloads.
 
     Returns (ports, slots): ports is a dict of arrays, slots a list of
-    (field_start, payload bytes) per data segment slot opened.
+    (field_start, payload bytes) per data segment slot opened. Besides the
+    ports, spectral_invert holds the register bit and ts_taken the number of
+    the ts entry transferred in each cycle, or -1.
     """
-    model = transport.Transport(FIR_TAPS)
+    model = transport.Transport(FIR_TAPS, SPECTRAL_INVERSION)
     fir = correction.LinearFir(FIR_TAPS)
     ready = epoch.status_ready()
-    names = ("ts_in_ready", "status_valid", "status_start", "status_data")
+    names = ("ts_in_ready", "status_valid", "status_start", "status_data", "spectral_invert")
     ports = {name: np.zeros(epoch.cycles, dtype=np.int64) for name in names}
+    ports["ts_taken"] = np.full(epoch.cycles, -1, dtype=np.int64)
     slots = []
     position = 0
     inputs = dict(NO_SOLVER)
@@ -92,6 +99,7 @@ def run_transport(epoch):
         for name in names:
             ports[name][cycle] = out[name]
         if offered and out["ts_in_ready"]:
+            ports["ts_taken"][cycle] = position
             position += 1
         if out["out_valid"]:
             if out["out_index"] == 0:
@@ -148,10 +156,45 @@ def symbol_codes(segments, symbols):
     return codes
 
 
-def uncorrected_samples(codes):
-    """Predistorter output samples with the reset coefficients: FIR impulse at tap 2, predistorter bypass."""
+def inversion_schedule(register):
+    """Sample indices at which the Q negation turns on or off, from spectral_invert as seen in each cycle.
+
+    Sample n enters the FIR in cycle RRC_OUTPUT_CYCLE + 4n and is negated when
+    the copy register holds 1 in that cycle, which is the register's value
+    INVERT_COPY_CYCLES earlier.
+    """
+    schedule = []
+    state = 0
+    sample = 0
+    while RRC_OUTPUT_CYCLE + 4 * sample - INVERT_COPY_CYCLES < len(register):
+        cycle = RRC_OUTPUT_CYCLE + 4 * sample - INVERT_COPY_CYCLES
+        value = int(register[cycle]) if cycle >= 0 else 0
+        if value != state:
+            schedule.append(sample)
+            state = value
+        sample += 1
+    return schedule
+
+
+def spectral_invert(samples, schedule=()):
+    """Q negated from each even-numbered entry of schedule up to the entry after it (sample indices)."""
+    if any(later <= earlier for earlier, later in zip(schedule, schedule[1:])):
+        raise ValueError(f"inversion schedule not increasing: {schedule}")
+    inverted = list(samples)
+    edges = list(schedule) + [len(inverted)]
+    for first, last in zip(edges[0::2], edges[1::2]):
+        for n in range(first, min(last, len(inverted))):
+            inverted[n] = (inverted[n][0], -inverted[n][1])
+    return inverted
+
+
+def uncorrected_samples(codes, schedule=()):
+    """Predistorter output samples with the reset coefficients: FIR impulse at tap 2, predistorter bypass.
+
+    The Q negation of spectral_invert follows the filter by the schedule of inversion_schedule.
+    """
     values = [shaping.symbol_value(code) for code in codes]
-    shaped = shaping.rrc_filter(values)
+    shaped = spectral_invert(shaping.rrc_filter(values), schedule)
     delay = correction.FIR_REFERENCE_TAP + correction.PREDISTORTER_REFERENCE_TAP
     return [(0, 0)] * delay + shaped[:len(shaped) - delay]
 
@@ -172,27 +215,35 @@ def lane_words(samples, cycles):
     return data, clock
 
 
-def latency_cycles():
-    """trellis_valid of an even symbol (phase 0 of its slot) to the I word of its main response.
+def main_response_cycle(sample):
+    """Cycle of the I word in which rrc sample `sample` leaves with the reset coefficients.
 
-    Symbol 0 sits at rrc sample 0, so its main response is predistorter
-    sample `centre`, which the interpolator repeats as the second output of
-    input centre + 7.
+    It is predistorter sample `sample` + 3, which the interpolator repeats as
+    the second output of the input 7 samples later.
     """
-    centre = len(coefficients.RRC_COEFFICIENTS) // 2 + correction.FIR_REFERENCE_TAP + correction.PREDISTORTER_REFERENCE_TAP
-    output = 2 * (centre + HALFBAND_CENTRE_INPUTS) + 1
+    delay = correction.FIR_REFERENCE_TAP + correction.PREDISTORTER_REFERENCE_TAP
+    output = 2 * (sample + delay + HALFBAND_CENTRE_INPUTS) + 1
     return lane_cycle(FIRST_OUTPUT_CYCLE + 2 * output)
 
 
+def latency_cycles():
+    """trellis_valid of an even symbol (phase 0 of its slot) to the I word of its main response.
 
-def broadcast(epoch_slots, cycles):
+    Symbol 0 sits at rrc sample 0, so its main response is rrc sample `centre`.
+    """
+    centre = len(coefficients.RRC_COEFFICIENTS) // 2
+    return main_response_cycle(centre)
+
+
+
+def broadcast(epoch_slots, cycles, schedule=()):
     """dac_data and dac_clk of an epoch from the slot payloads that the transport read out."""
     symbols = cycles // SYMBOL_CYCLES + 64
     fields = symbols // (frame.SEGMENTS * frame.SYMBOLS) + 1
     payloads = field_payloads(epoch_slots, fields)
     segments = data_codes(payloads, fields)
     codes = symbol_codes(segments, symbols)
-    return lane_words(uncorrected_samples(codes), cycles)
+    return lane_words(uncorrected_samples(codes, schedule), cycles)
 
 
 # closed loop through the amplifier model of the testbench (sample level)

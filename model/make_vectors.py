@@ -31,6 +31,11 @@ ADC_DRIFT_PPM = (46.458 / (4 * 11.614) - 1.0) * 1.0e6
 
 READ = transport.OPCODE_READ
 WRITE = transport.OPCODE_WRITE
+CONTROL = 0x0001
+SPECTRAL_INVERT = 0x10
+
+# adc reset of the spectral_toggle run (bench: cycle 24000, 40 cycles), while slot 3 is read out
+TOGGLE_ADC_RESET = 24000
 
 
 def paced_time(byte_number, start):
@@ -74,11 +79,11 @@ def slot_cycle(segment):
 
 # register packets of the runs
 
-def identity_packet():
+def identity_packet(control=0x00000006):
     commands = [
         (READ, 0x0000, 0),
         (READ, 0x0001, 0),
-        (WRITE, 0x0001, 0x00000006),
+        (WRITE, 0x0001, control),
         (READ, 0x0001, 0),
         (READ, 0x0005, 0),
         (WRITE, 0x0005, 0x00000123),
@@ -138,8 +143,8 @@ def poisoned_packet():
 
 # runs
 
-def workload(rng, cycles):
-    packets = [identity_packet()]
+def workload(rng, cycles, control=0x00000006):
+    packets = [identity_packet(control)]
     counter = 0
     while len(packets) * SLOT_CYCLES < cycles + 2 * SLOT_CYCLES:
         number = len(packets)
@@ -191,6 +196,38 @@ def adc_reset_epochs(rng):
     return [chain.Epoch(36000, ts)]
 
 
+def control_packet(value):
+    return transport.register_packet([(WRITE, CONTROL, value), (READ, CONTROL, 0)])
+
+
+def spectral_toggle_epochs(rng):
+    """spectral_invert set and cleared in mid-traffic, with an adc reset and then a core reset while it is set.
+
+    One packet a slot: data, set, data (adc reset during its read-out), read, data,
+    clear, data, set, data cut short by the core reset; after the reset a
+    read, then data.
+    """
+    def burst(packet, slot):
+        return entries(packet, [slot_cycle(slot) - 1200] * len(packet))
+
+    ts = entries(data_packet(rng, 0), [-2] * 188)
+    ts += burst(control_packet(SPECTRAL_INVERT), 2)
+    ts += burst(data_packet(rng, 1), 3)
+    # the register packet is offered in the first cycle after the adc reset ends
+    ts += entries(transport.register_packet([(READ, CONTROL, 0)]), [TOGGLE_ADC_RESET + 41] * 188)
+    ts += burst(data_packet(rng, 2), 5)
+    ts += burst(control_packet(0), 6)
+    ts += burst(data_packet(rng, 3), 7)
+    ts += burst(control_packet(SPECTRAL_INVERT), 8)
+    ts += entries(data_packet(rng, 4), range(slot_cycle(9) - 1200, slot_cycle(9) - 1200 + 188 * 4, 4))
+    first = chain.Epoch(slot_cycle(9) + 1500, ts, reset=(3100, 20))
+
+    second_ts = entries(transport.register_packet([(READ, CONTROL, 0)]), [-2] * 188)
+    second_ts += stream([data_packet(rng, 5)], 6000)
+    second = chain.Epoch(14000, second_ts)
+    return [first, second]
+
+
 def transport_fault_epochs(rng):
     ts = entries(identity_packet(), [-2] * 188)
 
@@ -236,11 +273,33 @@ def ts_lines(epochs):
     return lines
 
 
+def inversion_changes(ports):
+    """Schedule of an epoch, each change checked against the one phase at which a write can execute.
+
+    A CONTROL write executes at phase 7, where the filter also hands a sample
+    to the FIR. That sample keeps its sign, and the next one, 4 cycles after
+    the write, is the first to change. Its main response reaches the lanes 63
+    cycles after it enters the FIR.
+    """
+    register = ports["spectral_invert"]
+    schedule = chain.inversion_schedule(register)
+    writes = [cycle - 1 for cycle in range(1, len(register)) if register[cycle] != register[cycle - 1]]
+    if register[0]:
+        raise ValueError("spectral_invert set in the first cycle of an epoch")
+    for write, sample in zip(writes, schedule):
+        fir_cycle = chain.RRC_OUTPUT_CYCLE + 4 * sample
+        if write % frame.PHASES != 7 or fir_cycle != write + 4:
+            raise ValueError(f"CONTROL write at cycle {write} takes effect at FIR input cycle {fir_cycle}")
+        if chain.main_response_cycle(sample) != fir_cycle + 63:
+            raise ValueError(f"sample {sample} reaches the lanes at {chain.main_response_cycle(sample)}")
+    return schedule[:len(writes)]
+
+
 def port_lines(epochs):
     lines = []
     for epoch in epochs:
         ports, slots = chain.run_transport(epoch)
-        data, clock = chain.broadcast(slots, epoch.cycles)
+        data, clock = chain.broadcast(slots, epoch.cycles, inversion_changes(ports))
         ready = epoch.status_ready()
         words = ((ready << 26) | (ports["ts_in_ready"] << 25) | (ports["status_valid"] << 24)
                  | (ports["status_start"] << 23) | (ports["status_data"] << 15) | (clock << 14) | data)
@@ -264,13 +323,37 @@ def write_run(name, epochs):
     write(f"{name}_ports.hex", port_lines(epochs))
 
 
-def null_lanes():
-    data, clock = chain.broadcast([], NULL_CYCLES)
+def null_lanes(schedule=()):
+    data, clock = chain.broadcast([], NULL_CYCLES, schedule)
     words = (1 << 15) | (clock << 14) | data
     lines = []
     for start in range(0, NULL_CYCLES, WINDOW_PERIOD):
         lines += [f"{word:04x}" for word in words[start:start + WINDOW_LENGTH]]
     return lines
+
+
+def null_inversion():
+    """Schedule of the null-stream runs that set spectral_invert with their first register packet.
+
+    That write lands between the first two lane windows, so the windows do not
+    depend on the exact sample at which it takes effect.
+    """
+    packet = transport.register_packet([(WRITE, CONTROL, SPECTRAL_INVERT)])
+    ports, _ = chain.run_transport(chain.Epoch(WINDOW_PERIOD, entries(packet, [0] * 188)))
+    schedule = inversion_changes(ports)
+    lanes = chain.main_response_cycle(schedule[0]) if len(schedule) == 1 else -1
+    if not WINDOW_LENGTH + 64 <= lanes <= WINDOW_PERIOD - 64:
+        raise ValueError(f"spectral_invert write of the null stream runs takes effect at samples {schedule}")
+    return schedule
+
+
+def check_first_access(name, epochs, cycles):
+    """The ts entry that starts each access must transfer in the cycle given for its epoch."""
+    for epoch, cycle in zip(epochs, cycles):
+        ports, _ = chain.run_transport(epoch)
+        starts = [number for number, (time, _, _) in enumerate(epoch.ts) if time == cycle]
+        if not starts or ports["ts_taken"][max(cycle, 0)] != starts[0]:
+            raise ValueError(f"{name}: the access offered at cycle {cycle} does not transfer in that cycle")
 
 
 def fir_taps():
@@ -293,6 +376,15 @@ def main():
     write_run("transport_faults", transport_fault_epochs(random.Random(4)))
     write("null_lanes.hex", null_lanes())
     write("solver_settings.hex", [f"{value:08x}" for _, value in chain.ADAPTATION_SETTINGS])
+
+    # engineering change 1, on the RTL with CONTROL bit 4
+    chain.SPECTRAL_INVERSION = True
+    ts, stalls = workload(random.Random(1), 130000, 0x00000006 | SPECTRAL_INVERT)
+    write_run("workload_inverted", [chain.Epoch(130000, ts, stalls)])
+    toggle = spectral_toggle_epochs(random.Random(6))
+    check_first_access("spectral_toggle", toggle, [TOGGLE_ADC_RESET + 41, -2])
+    write_run("spectral_toggle", toggle)
+    write("null_lanes_inverted.hex", null_lanes(null_inversion()))
 
     # closed-loop prediction for the adaptation runs, with solves as far apart as the RTL takes them
     shaped = chain.rrc_samples(chain.null_codes(560000))

@@ -278,9 +278,11 @@ def decode_register(register, fir_taps):
 
 
 class RegAccess:
+    """spectral_inversion gives CONTROL bit 4 (spectral_invert) of engineering change 1."""
 
-    def __init__(self, fir_taps=8):
+    def __init__(self, fir_taps=8, spectral_inversion=False):
         self.fir_taps = fir_taps
+        self.control_mask = 0x1F if spectral_inversion else 0xF
         self.reset()
 
     def reset(self):
@@ -312,6 +314,7 @@ class RegAccess:
             "fir_swap_enable": (self.control >> 1) & 1,
             "pd_swap_enable": (self.control >> 2) & 1,
             "single_select": (self.control >> 3) & 1,
+            "spectral_invert": (self.control >> 4) & 1,
             "solve_request": self.solve_request,
             "restore_request": self.restore_request,
         }
@@ -386,7 +389,7 @@ class RegAccess:
         self.solve_request = int(write_command and (command_data & 3) == 1)
         self.restore_request = int(write_command and bool(command_data & 2))
         if write_accept and command_register == 0x0001:
-            self.control = command_data & 0xF
+            self.control = command_data & self.control_mask
         if write_accept and command_register in CONFIG_NAMES:
             value = command_data & 0x1FF if command_register == 0x0005 else command_data
             self.config[CONFIG_NAMES[command_register]] = value
@@ -461,9 +464,9 @@ STATUS_INPUTS = ("solver_busy", "solver_problem", "solver_flag_set", "solver_lag
 class Transport:
     """ts input, register access and status output wired as at the top level."""
 
-    def __init__(self, fir_taps=8):
+    def __init__(self, fir_taps=8, spectral_inversion=False):
         self.ts_input = TsInput()
-        self.reg_access = RegAccess(fir_taps)
+        self.reg_access = RegAccess(fir_taps, spectral_inversion)
         self.status_output = StatusOutput()
 
     def reset(self):

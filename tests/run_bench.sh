@@ -26,18 +26,32 @@ verilator --binary --timing --timescale 1ns/1ps \
     exit 1
 }
 
-runs="workload core_reset reset_phases adc_reset transport_faults registers adaptation dead_feedback adc_fifo scan_mode drift"
-if [ $# -gt 0 ]; then
-    runs="$*"
-fi
-
 plusargs_of() {
     case $1 in
         adc_fifo) echo "+test=adc_fifo +adc_ppm=800" ;;
         drift) echo "+test=adaptation +adc_ppm=43" ;;
+        adaptation_inverted) echo "+test=adaptation +spectral_invert=1" ;;
         *) echo "+test=$1" ;;
     esac
 }
+
+# by default the runs that the tree's design.json lists, each under its name here
+names="workload core_reset reset_phases adc_reset transport_faults registers adaptation dead_feedback adc_fifo scan_mode drift
+    workload_inverted spectral_toggle adaptation_inverted"
+listed=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+runs=""
+for run in $names; do
+    if printf '%s\n' "$listed" | grep -qxF -- "$(plusargs_of "$run")"; then
+        runs="$runs $run"
+    fi
+done
+if [ "$(echo $runs | wc -w)" -ne "$(printf '%s\n' "$listed" | wc -l)" ]; then
+    echo "design.json lists a bench run that tests/run_bench.sh does not name"
+    exit 1
+fi
+if [ $# -gt 0 ]; then
+    runs="$*"
+fi
 
 # three runs at a time, with the period that signoff appends
 running=0

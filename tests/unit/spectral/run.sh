@@ -1,0 +1,3 @@
+#!/bin/sh
+cd "$(dirname "$0")/../../.."
+python3 tests/unit/spectral/check.py
