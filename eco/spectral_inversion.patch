@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 43fa27c..50cc1b4 100644
+index 43fa27c..5f9c7f7 100644
 --- a/design.json
 +++ b/design.json
 @@ -23,6 +23,7 @@
@@ -10,6 +10,22 @@ index 43fa27c..50cc1b4 100644
      "rtl/exc_sram_1024x8.v",
      "rtl/exc_sram_512x32.v",
      "rtl/exc_status_output.v",
+@@ -78,11 +79,13 @@
+       "+test=adc_reset",
+       "+test=transport_faults",
+       "+test=registers",
+-      "+test=adaptation",
++      "+test=adaptation +spectral_invert=1",
+       "+test=dead_feedback",
+       "+test=adc_fifo +adc_ppm=800",
+       "+test=scan_mode",
+-      "+test=adaptation +adc_ppm=43"
++      "+test=adaptation +adc_ppm=43",
++      "+test=workload_inverted",
++      "+test=spectral_toggle"
+     ]
+   },
+   "spec": null,
 diff --git a/rtl/corncrake_exc.v b/rtl/corncrake_exc.v
 index 2e66fde..9f5926e 100644
 --- a/rtl/corncrake_exc.v
@@ -148,3 +164,217 @@ index 0000000..08d0ffb
 +    assign out_q = invert_sample ? 16'd0 - in_q : in_q;
 +
 +endmodule
+diff --git a/tb/corncrake_exc_tb.v b/tb/corncrake_exc_tb.v
+index 1cc4638..12f75d4 100644
+--- a/tb/corncrake_exc_tb.v
++++ b/tb/corncrake_exc_tb.v
+@@ -25,6 +25,7 @@ module corncrake_exc_tb;
+     localparam [15:0] REGISTER_SOLVE_COUNT = 16'h000E;
+     localparam [15:0] REGISTER_DROPPED = 16'h0013;
+     localparam [15:0] REGISTER_FIR_TAP = 16'h0020;
++    localparam [31:0] SPECTRAL_INVERT = 32'h0000_0010;
+     localparam [7:0] OPCODE_WRITE = 8'h01;
+     localparam [7:0] OPCODE_READ = 8'h02;
+     localparam [7:0] OPCODE_NONE = 8'hFF;
+@@ -46,6 +47,7 @@ module corncrake_exc_tb;
+     real period_ns;
+     real adc_period_ns;
+     real adc_ppm;
++    integer spectral_invert;
+     string test;
+ 
+     // block ports
+@@ -1114,7 +1116,11 @@ module corncrake_exc_tb;
+     // a run whose stream is null packets only, so the lanes follow the windowed null stream file
+     task automatic start_null_stream;
+         begin
+-            $readmemh("tests/cases/null_lanes.hex", lane_file);
++            if (spectral_invert != 0) begin
++                $readmemh("tests/cases/null_lanes_inverted.hex", lane_file);
++            end else begin
++                $readmemh("tests/cases/null_lanes.hex", lane_file);
++            end
+             null_stream = 1'b1;
+             file_epochs = 1'b0;
+             status_ready_level = 1'b1;
+@@ -1398,7 +1404,7 @@ module corncrake_exc_tb;
+ 
+     function automatic reg [31:0] register_mask(input [15:0] register_number);
+         if (register_number == REGISTER_CONTROL) begin
+-            register_mask = 32'h0000_000F;
++            register_mask = 32'h0000_001F;
+         end else if (register_number == REGISTER_LOOP_DELAY) begin
+             register_mask = 32'h0000_01FF;
+         end else begin
+@@ -1477,7 +1483,7 @@ module corncrake_exc_tb;
+                     end
+                 end else begin
+                     expect_response(first + offset, OPCODE_WRITE, REGISTER_CONTROL, 8'h00, 32'hFFFF_FFF1, 1'b1);
+-                    expect_response(first + offset + 1, OPCODE_READ, REGISTER_CONTROL, 8'h00, 32'h0000_0001, 1'b1);
++                    expect_response(first + offset + 1, OPCODE_READ, REGISTER_CONTROL, 8'h00, 32'h0000_0011, 1'b1);
+                     expect_response(first + offset + 2, OPCODE_WRITE, REGISTER_CONTROL, 8'h00, 32'd0, 1'b1);
+                     expect_response(first + offset + 3, OPCODE_WRITE, REGISTER_COMMAND, 8'h00, 32'd2, 1'b1);
+                     expect_response(first + offset + 4, OPCODE_READ, REGISTER_STATUS, 8'h00, 32'd0, 1'b0);
+@@ -1541,6 +1547,75 @@ module corncrake_exc_tb;
+         end
+     endtask
+ 
++    // spectral inversion: cycle of the first response to a CONTROL write with spectral_invert set
++    task automatic wait_invert_write(output integer seen_cycle);
++        integer number;
++        reg [63:0] word;
++        begin
++            number = 0;
++            seen_cycle = -1;
++            while (seen_cycle < 0) begin
++                @(cycle_done);
++                while (seen_cycle < 0 && number < response_count) begin
++                    word = response_word[number];
++                    if (word[63:56] == OPCODE_WRITE && word[55:40] == REGISTER_CONTROL && word[39:32] == 8'h00
++                        && (word[31:0] & SPECTRAL_INVERT) != 0) begin
++                        seen_cycle = response_cycle[number];
++                    end
++                    number = number + 1;
++                end
++            end
++        end
++    endtask
++
++    // a second latency search once the bit is set, so that the figure comes from inverted lanes
++    task automatic measure_latency_inverted;
++        integer seen_cycle;
++        begin
++            wait_invert_write(seen_cycle);
++            measure_epoch_cycle = seen_cycle;
++            wait_epoch_cycle(seen_cycle + SEARCH_START + SEARCH_LENGTH);
++            measure_epoch_cycle = 1 << 30;
++        end
++    endtask
++
++    task automatic check_latency_inverted;
++        begin
++            if (latency_searches < 2) begin
++                fail($sformatf("the latency was measured %0d times, not again with spectral_invert set", latency_searches));
++            end
++        end
++    endtask
++
++    // values of the CONTROL reads in response order
++    task automatic check_control_reads(input [31:0] first_value, input [31:0] second_value, input [31:0] third_value,
++                                       input [31:0] fourth_value, input [31:0] fifth_value);
++        reg [31:0] wanted [0:4];
++        integer number;
++        integer reads;
++        begin
++            wanted[0] = first_value;
++            wanted[1] = second_value;
++            wanted[2] = third_value;
++            wanted[3] = fourth_value;
++            wanted[4] = fifth_value;
++            reads = 0;
++            for (number = 0; number < response_count && number < RESPONSES; number = number + 1) begin
++                if (response_word[number][63:56] == OPCODE_READ && response_word[number][55:40] == REGISTER_CONTROL) begin
++                    $display("CONTROL read at cycle %0d: %h", response_cycle[number], response_word[number][31:0]);
++                    if (reads < 5 && response_word[number][31:0] !== wanted[reads]) begin
++                        fail($sformatf("CONTROL read %0d at cycle %0d is %h, expected %h", reads, response_cycle[number],
++                                       response_word[number][31:0], wanted[reads]));
++                    end
++                    reads = reads + 1;
++                end
++            end
++            if (reads != 5) begin
++                fail($sformatf("%0d CONTROL reads answered, 5 expected", reads));
++            end
++        end
++    endtask
++
+     task automatic run_test;
+         reg [31:0] value;
+         reg [31:0] status_before;
+@@ -1589,6 +1664,42 @@ module corncrake_exc_tb;
+                 print_latency;
+                 check_response_rules;
+ 
++            end else if (test == "workload_inverted") begin
++                // the workload with spectral_invert set by its first register packet, ahead of the data packets
++                cycle_limit = 400000;
++                u_amplifier.mode = 1;
++                fork
++                    begin
++                        wait_epoch_cycle(0);
++                        start_throughput;
++                    end
++                    measure_latency_inverted;
++                join_none
++                run_file_epochs(test, 0);
++                print_throughput;
++                print_latency;
++                check_latency_inverted;
++                check_response_rules;
++
++            end else if (test == "spectral_toggle") begin
++                // Commands leave the packet ring at fixed byte slots, so a CONTROL write always executes at phase 7,
++                // the only phase of a sample that the ports can reach. The first negated sample enters the FIR 4
++                // cycles after the write, and its main response reaches the lanes 63 cycles later. Comparing every
++                // lane word with the model checks that boundary for the set and for the clear.
++                cycle_limit = 400000;
++                u_amplifier.mode = 1;
++                fork
++                    measure_latency_inverted;
++                join_none
++                // adc reset at the cycle of the stimulus file, with the bit set
++                run_file_epochs(test, 24000);
++                print_latency;
++                check_latency_inverted;
++
++                // set, after the adc reset, cleared, set, after the core reset
++                check_control_reads(SPECTRAL_INVERT, SPECTRAL_INVERT, 32'd0, SPECTRAL_INVERT, 32'd0);
++                check_response_rules;
++
+             end else if (test == "registers") begin
+                 cycle_limit = 1200000;
+                 u_amplifier.mode = 1;
+@@ -1776,11 +1887,22 @@ module corncrake_exc_tb;
+                 // the lanes within a cycle of the latency measured after reset
+                 align_strict = adc_ppm != 0.0;
+                 start_null_stream;
++                if (spectral_invert != 0) begin
++                    // the inverted lane file changes between its first two windows, so the write must land there
++                    add_command(OPCODE_WRITE, REGISTER_CONTROL, SPECTRAL_INVERT);
++                    transact(1, first);
++                    expect_response(first, OPCODE_WRITE, REGISTER_CONTROL, 8'h00, SPECTRAL_INVERT, 1'b1);
++                    if (response_cycle[first] < WINDOW_LENGTH || response_cycle[first] > WINDOW_PERIOD - 1024) begin
++                        fail($sformatf("spectral_invert written at cycle %0d, outside the gap after the first lane window",
++                                       response_cycle[first]));
++                    end
++                    measure_epoch_cycle = WINDOW_PERIOD;
++                end
+                 program_solver_settings;
+ 
+                 // adaptation starts once every interleaver branch carries data, so the residual before it is typical
+                 wait_epoch_cycle(52 * 208 * 32 + 2 * 6656);
+-                write_register(REGISTER_CONTROL, 32'h0000_0007, 8'h00);
++                write_register(REGISTER_CONTROL, 32'h0000_0007 | (spectral_invert != 0 ? SPECTRAL_INVERT : 32'd0), 8'h00);
+ 
+                 // first solve, then an adc reset before the next one
+                 solve_count_seen = 0;
+@@ -1851,6 +1973,9 @@ module corncrake_exc_tb;
+                     end
+                 end
+                 print_latency;
++                if (spectral_invert != 0) begin
++                    check_latency_inverted;
++                end
+                 check_response_rules;
+ 
+             end else if (test == "dead_feedback") begin
+@@ -2062,6 +2187,9 @@ module corncrake_exc_tb;
+             adc_ppm = 0.0;
+         end
+         adc_period_ns = 4.0 * period_ns * (1.0 + 1.0e-6 * adc_ppm);
++        if (!$value$plusargs("spectral_invert=%d", spectral_invert)) begin
++            spectral_invert = 0;
++        end
+         $readmemh("tests/cases/latency.hex", latency_file);
+         model_latency = latency_file[0];
+         $readmemh("tests/cases/fir_taps.hex", taps_file);
