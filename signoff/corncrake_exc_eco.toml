@@ -14,6 +14,14 @@ synth = "build/corncrake_exc_eco/synth/corncrake_exc.v"
 odb = "build/corncrake_exc_eco/final/corncrake_exc.odb"
 gds = "build/corncrake_exc_eco/final/corncrake_exc.gds"
 
+# the change starts from the frozen block's final database: its ports, pin shapes and order and outline stay, no cell
+# of it moves, and its clock tree keeps its cells, places and sinks
+[frozen]
+start = "build/corncrake_exc/final/corncrake_exc.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "none yet"
+
 # hand-off views of the changed block as committed under views/spectral_inversion (make eco-handoff-views)
 [[rebuilt]]
 committed = "views/spectral_inversion/corncrake_exc.lef"

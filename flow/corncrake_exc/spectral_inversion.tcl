@@ -972,11 +972,90 @@ if {$step eq "clear"} {
     exit
 }
 
+# detailed route, then rounds of antenna repair, as the frozen flow does them; the repair's diodes are legalized
+# with the fill taken out and every other cell locked, and each filler then returns to its own place unless a diode
+# now stands there
+proc route_with_antennas {report_dir} {
+    global block filler_pattern eco_dir
+    set drc_report [file join $report_dir drc.rpt]
+    detailed_route_once $drc_report
+    set rounds 0
+    set displaced {}
+    while {[check_antennas] && $rounds < 3} {
+        incr rounds
+        set fillers {}
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[string match $filler_pattern [[$inst getMaster] getName]]} {
+                lappend fillers [list [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+            } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        set before {}
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] 1
+        }
+        remove_fillers
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        set diodes {}
+        foreach inst [$block getInsts] {
+            if {![dict exists $before [$inst getName]]} {
+                set box [$inst getBBox]
+                lappend diodes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        foreach filler $fillers {
+            lassign $filler name master location orient
+            lassign $location x y
+            set x_high [expr {$x + [$master getWidth]}]
+            set y_high [expr {$y + [$master getHeight]}]
+            set covered 0
+            foreach box $diodes {
+                lassign $box low_x low_y high_x high_y
+                if {$low_x < $x_high && $high_x > $x && $low_y < $y_high && $high_y > $y} {
+                    set covered 1
+                    break
+                }
+            }
+            if {$covered} {
+                lappend displaced $name
+                continue
+            }
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+        puts "eco route: [llength $diodes] diodes, [llength $displaced] fillers under them so far"
+        detailed_route_once $drc_report
+    }
+    set file [open [file join $eco_dir displaced_fillers.txt] w]
+    puts $file [join $displaced "\n"]
+    close $file
+    set antenna_nets [check_antennas -report_file [file join $report_dir antenna_routed.rpt]]
+    set violations 0
+    if {[file exists $drc_report]} {
+        set drc [open $drc_report]
+        set violations [regexp -all -line {^\s*violation type} [read $drc]]
+        close $drc
+    }
+    puts "detailed route: $violations violations, $rounds antenna rounds, $antenna_nets nets still break the antenna rule"
+    if {$violations || $antenna_nets} {
+        fail "the route ends with $violations violations and $antenna_nets nets that break the antenna rule"
+    }
+}
+
 if {$step eq "route"} {
     read_db $shift_db
     read_libraries
+    set block [ord::get_db_block]
     proc route_caught {report_dir} {
-        set ::route_stopped [catch {detailed_route_with_antennas $report_dir} ::route_message]
+        set ::route_stopped [catch {route_with_antennas $report_dir} ::route_message]
     }
     tee -variable text [list route_caught $report_dir]
     if {$::route_stopped} {
@@ -1017,6 +1096,10 @@ if {$step eq "check"} {
     set added [lmap name [split [string trim [read [open [file join $eco_dir added.txt]]]] "\n"] {
         expr {[$block findInst $name] eq "NULL" ? [continue] : [$block findInst $name]} }]
     report_new_paths extracted $added
+    set file [file join $report_dir extracted_all.rpt]
+    report_checks -path_delay max -scene slow -group_path_count 5 -format end -digits 3 > $file
+    report_checks -path_delay min -scene fast -group_path_count 5 -format end -digits 3 >> $file
+    report_checks -path_delay min -scene fast -digits 3 >> $file
     tee -quiet -variable slew_report {report_check_types -max_slew -violators -digits 3}
     set slow_nets {}
     foreach {line pin limit} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $slew_report] {
