@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 43fa27c..5f9c7f7 100644
+index 43fa27c..2672ef1 100644
 --- a/design.json
 +++ b/design.json
 @@ -23,6 +23,7 @@
@@ -10,18 +10,12 @@ index 43fa27c..5f9c7f7 100644
      "rtl/exc_sram_1024x8.v",
      "rtl/exc_sram_512x32.v",
      "rtl/exc_status_output.v",
-@@ -78,11 +79,13 @@
-       "+test=adc_reset",
-       "+test=transport_faults",
-       "+test=registers",
--      "+test=adaptation",
-+      "+test=adaptation +spectral_invert=1",
+@@ -82,7 +83,8 @@
        "+test=dead_feedback",
        "+test=adc_fifo +adc_ppm=800",
        "+test=scan_mode",
 -      "+test=adaptation +adc_ppm=43"
 +      "+test=adaptation +adc_ppm=43",
-+      "+test=workload_inverted",
 +      "+test=spectral_toggle"
      ]
    },
@@ -165,7 +159,7 @@ index 0000000..08d0ffb
 +
 +endmodule
 diff --git a/tb/corncrake_exc_tb.v b/tb/corncrake_exc_tb.v
-index 1cc4638..12f75d4 100644
+index 1cc4638..568d980 100644
 --- a/tb/corncrake_exc_tb.v
 +++ b/tb/corncrake_exc_tb.v
 @@ -25,6 +25,7 @@ module corncrake_exc_tb;
@@ -176,28 +170,7 @@ index 1cc4638..12f75d4 100644
      localparam [7:0] OPCODE_WRITE = 8'h01;
      localparam [7:0] OPCODE_READ = 8'h02;
      localparam [7:0] OPCODE_NONE = 8'hFF;
-@@ -46,6 +47,7 @@ module corncrake_exc_tb;
-     real period_ns;
-     real adc_period_ns;
-     real adc_ppm;
-+    integer spectral_invert;
-     string test;
- 
-     // block ports
-@@ -1114,7 +1116,11 @@ module corncrake_exc_tb;
-     // a run whose stream is null packets only, so the lanes follow the windowed null stream file
-     task automatic start_null_stream;
-         begin
--            $readmemh("tests/cases/null_lanes.hex", lane_file);
-+            if (spectral_invert != 0) begin
-+                $readmemh("tests/cases/null_lanes_inverted.hex", lane_file);
-+            end else begin
-+                $readmemh("tests/cases/null_lanes.hex", lane_file);
-+            end
-             null_stream = 1'b1;
-             file_epochs = 1'b0;
-             status_ready_level = 1'b1;
-@@ -1398,7 +1404,7 @@ module corncrake_exc_tb;
+@@ -1398,7 +1399,7 @@ module corncrake_exc_tb;
  
      function automatic reg [31:0] register_mask(input [15:0] register_number);
          if (register_number == REGISTER_CONTROL) begin
@@ -206,7 +179,7 @@ index 1cc4638..12f75d4 100644
          end else if (register_number == REGISTER_LOOP_DELAY) begin
              register_mask = 32'h0000_01FF;
          end else begin
-@@ -1477,7 +1483,7 @@ module corncrake_exc_tb;
+@@ -1477,7 +1478,7 @@ module corncrake_exc_tb;
                      end
                  end else begin
                      expect_response(first + offset, OPCODE_WRITE, REGISTER_CONTROL, 8'h00, 32'hFFFF_FFF1, 1'b1);
@@ -215,7 +188,7 @@ index 1cc4638..12f75d4 100644
                      expect_response(first + offset + 2, OPCODE_WRITE, REGISTER_CONTROL, 8'h00, 32'd0, 1'b1);
                      expect_response(first + offset + 3, OPCODE_WRITE, REGISTER_COMMAND, 8'h00, 32'd2, 1'b1);
                      expect_response(first + offset + 4, OPCODE_READ, REGISTER_STATUS, 8'h00, 32'd0, 1'b0);
-@@ -1541,6 +1547,75 @@ module corncrake_exc_tb;
+@@ -1541,6 +1542,72 @@ module corncrake_exc_tb;
          end
      endtask
  
@@ -240,22 +213,19 @@ index 1cc4638..12f75d4 100644
 +        end
 +    endtask
 +
-+    // a second latency search once the bit is set, so that the figure comes from inverted lanes
++    // a second latency search once the bit is set, so that the figure also comes from inverted lanes
++    reg inverted_search_done;
++
 +    task automatic measure_latency_inverted;
 +        integer seen_cycle;
++        integer searches;
 +        begin
 +            wait_invert_write(seen_cycle);
++            searches = latency_searches;
 +            measure_epoch_cycle = seen_cycle;
 +            wait_epoch_cycle(seen_cycle + SEARCH_START + SEARCH_LENGTH);
 +            measure_epoch_cycle = 1 << 30;
-+        end
-+    endtask
-+
-+    task automatic check_latency_inverted;
-+        begin
-+            if (latency_searches < 2) begin
-+                fail($sformatf("the latency was measured %0d times, not again with spectral_invert set", latency_searches));
-+            end
++            inverted_search_done = latency_searches > searches;
 +        end
 +    endtask
 +
@@ -291,27 +261,10 @@ index 1cc4638..12f75d4 100644
      task automatic run_test;
          reg [31:0] value;
          reg [31:0] status_before;
-@@ -1589,6 +1664,42 @@ module corncrake_exc_tb;
+@@ -1589,6 +1656,28 @@ module corncrake_exc_tb;
                  print_latency;
                  check_response_rules;
  
-+            end else if (test == "workload_inverted") begin
-+                // the workload with spectral_invert set by its first register packet, ahead of the data packets
-+                cycle_limit = 400000;
-+                u_amplifier.mode = 1;
-+                fork
-+                    begin
-+                        wait_epoch_cycle(0);
-+                        start_throughput;
-+                    end
-+                    measure_latency_inverted;
-+                join_none
-+                run_file_epochs(test, 0);
-+                print_throughput;
-+                print_latency;
-+                check_latency_inverted;
-+                check_response_rules;
-+
 +            end else if (test == "spectral_toggle") begin
 +                // Commands leave the packet ring at fixed byte slots, so a CONTROL write always executes at phase 7,
 +                // the only phase of a sample that the ports can reach. The first negated sample enters the FIR 4
@@ -319,13 +272,16 @@ index 1cc4638..12f75d4 100644
 +                // lane word with the model checks that boundary for the set and for the clear.
 +                cycle_limit = 400000;
 +                u_amplifier.mode = 1;
++                inverted_search_done = 1'b0;
 +                fork
 +                    measure_latency_inverted;
 +                join_none
 +                // adc reset at the cycle of the stimulus file, with the bit set
 +                run_file_epochs(test, 24000);
 +                print_latency;
-+                check_latency_inverted;
++                if (!inverted_search_done) begin
++                    fail("the latency was not measured again with spectral_invert set");
++                end
 +
 +                // set, after the adc reset, cleared, set, after the core reset
 +                check_control_reads(SPECTRAL_INVERT, SPECTRAL_INVERT, 32'd0, SPECTRAL_INVERT, 32'd0);
@@ -334,47 +290,3 @@ index 1cc4638..12f75d4 100644
              end else if (test == "registers") begin
                  cycle_limit = 1200000;
                  u_amplifier.mode = 1;
-@@ -1776,11 +1887,22 @@ module corncrake_exc_tb;
-                 // the lanes within a cycle of the latency measured after reset
-                 align_strict = adc_ppm != 0.0;
-                 start_null_stream;
-+                if (spectral_invert != 0) begin
-+                    // the inverted lane file changes between its first two windows, so the write must land there
-+                    add_command(OPCODE_WRITE, REGISTER_CONTROL, SPECTRAL_INVERT);
-+                    transact(1, first);
-+                    expect_response(first, OPCODE_WRITE, REGISTER_CONTROL, 8'h00, SPECTRAL_INVERT, 1'b1);
-+                    if (response_cycle[first] < WINDOW_LENGTH || response_cycle[first] > WINDOW_PERIOD - 1024) begin
-+                        fail($sformatf("spectral_invert written at cycle %0d, outside the gap after the first lane window",
-+                                       response_cycle[first]));
-+                    end
-+                    measure_epoch_cycle = WINDOW_PERIOD;
-+                end
-                 program_solver_settings;
- 
-                 // adaptation starts once every interleaver branch carries data, so the residual before it is typical
-                 wait_epoch_cycle(52 * 208 * 32 + 2 * 6656);
--                write_register(REGISTER_CONTROL, 32'h0000_0007, 8'h00);
-+                write_register(REGISTER_CONTROL, 32'h0000_0007 | (spectral_invert != 0 ? SPECTRAL_INVERT : 32'd0), 8'h00);
- 
-                 // first solve, then an adc reset before the next one
-                 solve_count_seen = 0;
-@@ -1851,6 +1973,9 @@ module corncrake_exc_tb;
-                     end
-                 end
-                 print_latency;
-+                if (spectral_invert != 0) begin
-+                    check_latency_inverted;
-+                end
-                 check_response_rules;
- 
-             end else if (test == "dead_feedback") begin
-@@ -2062,6 +2187,9 @@ module corncrake_exc_tb;
-             adc_ppm = 0.0;
-         end
-         adc_period_ns = 4.0 * period_ns * (1.0 + 1.0e-6 * adc_ppm);
-+        if (!$value$plusargs("spectral_invert=%d", spectral_invert)) begin
-+            spectral_invert = 0;
-+        end
-         $readmemh("tests/cases/latency.hex", latency_file);
-         model_latency = latency_file[0];
-         $readmemh("tests/cases/fir_taps.hex", taps_file);

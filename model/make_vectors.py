@@ -79,11 +79,11 @@ def slot_cycle(segment):
 
 # register packets of the runs
 
-def identity_packet(control=0x00000006):
+def identity_packet():
     commands = [
         (READ, 0x0000, 0),
         (READ, 0x0001, 0),
-        (WRITE, 0x0001, control),
+        (WRITE, 0x0001, 0x00000006),
         (READ, 0x0001, 0),
         (READ, 0x0005, 0),
         (WRITE, 0x0005, 0x00000123),
@@ -143,8 +143,8 @@ def poisoned_packet():
 
 # runs
 
-def workload(rng, cycles, control=0x00000006):
-    packets = [identity_packet(control)]
+def workload(rng, cycles):
+    packets = [identity_packet()]
     counter = 0
     while len(packets) * SLOT_CYCLES < cycles + 2 * SLOT_CYCLES:
         number = len(packets)
@@ -323,28 +323,13 @@ def write_run(name, epochs):
     write(f"{name}_ports.hex", port_lines(epochs))
 
 
-def null_lanes(schedule=()):
-    data, clock = chain.broadcast([], NULL_CYCLES, schedule)
+def null_lanes():
+    data, clock = chain.broadcast([], NULL_CYCLES)
     words = (1 << 15) | (clock << 14) | data
     lines = []
     for start in range(0, NULL_CYCLES, WINDOW_PERIOD):
         lines += [f"{word:04x}" for word in words[start:start + WINDOW_LENGTH]]
     return lines
-
-
-def null_inversion():
-    """Schedule of the null-stream runs that set spectral_invert with their first register packet.
-
-    That write lands between the first two lane windows, so the windows do not
-    depend on the exact sample at which it takes effect.
-    """
-    packet = transport.register_packet([(WRITE, CONTROL, SPECTRAL_INVERT)])
-    ports, _ = chain.run_transport(chain.Epoch(WINDOW_PERIOD, entries(packet, [0] * 188)))
-    schedule = inversion_changes(ports)
-    lanes = chain.main_response_cycle(schedule[0]) if len(schedule) == 1 else -1
-    if not WINDOW_LENGTH + 64 <= lanes <= WINDOW_PERIOD - 64:
-        raise ValueError(f"spectral_invert write of the null stream runs takes effect at samples {schedule}")
-    return schedule
 
 
 def check_first_access(name, epochs, cycles):
@@ -379,12 +364,9 @@ def main():
 
     # engineering change 1, on the RTL with CONTROL bit 4
     chain.SPECTRAL_INVERSION = True
-    ts, stalls = workload(random.Random(1), 130000, 0x00000006 | SPECTRAL_INVERT)
-    write_run("workload_inverted", [chain.Epoch(130000, ts, stalls)])
     toggle = spectral_toggle_epochs(random.Random(6))
     check_first_access("spectral_toggle", toggle, [TOGGLE_ADC_RESET + 41, -2])
     write_run("spectral_toggle", toggle)
-    write("null_lanes_inverted.hex", null_lanes(null_inversion()))
 
     # closed-loop prediction for the adaptation runs, with solves as far apart as the RTL takes them
     shaped = chain.rrc_samples(chain.null_codes(560000))

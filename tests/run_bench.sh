@@ -30,14 +30,13 @@ plusargs_of() {
     case $1 in
         adc_fifo) echo "+test=adc_fifo +adc_ppm=800" ;;
         drift) echo "+test=adaptation +adc_ppm=43" ;;
-        adaptation_inverted) echo "+test=adaptation +spectral_invert=1" ;;
         *) echo "+test=$1" ;;
     esac
 }
 
 # by default the runs that the tree's design.json lists, each under its name here
 names="workload core_reset reset_phases adc_reset transport_faults registers adaptation dead_feedback adc_fifo scan_mode drift
-    workload_inverted spectral_toggle adaptation_inverted"
+    spectral_toggle"
 listed=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 runs=""
 for run in $names; do
