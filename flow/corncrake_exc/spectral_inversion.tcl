@@ -300,9 +300,11 @@ proc place_on_fill {inst x y} {
     foreach filler [dict get $row_runs $row_y] {
         lassign $filler low high filler_inst
         if {$low < $left + $width && $high > $left} {
-            lappend removed_fillers [$filler_inst getName]
-            $filler_inst setDoNotTouch 0
-            odb::dbInst_destroy $filler_inst
+            if {$filler_inst ne ""} {
+                lappend removed_fillers [$filler_inst getName]
+                $filler_inst setDoNotTouch 0
+                odb::dbInst_destroy $filler_inst
+            }
         } else {
             lappend kept $filler
         }
@@ -454,9 +456,19 @@ proc changed_since {state} {
     return $changed
 }
 
-# new and resized cells onto fill, every other cell locked while the placer checks them
-proc settle {insts} {
-    global block padded_cells
+# new and resized cells onto fill, every other cell locked while the placer checks them; a resized cell's former
+# sites count as fill, so that it can stay where it was when the fill beside it makes room
+proc settle {insts {state {}}} {
+    global block padded_cells row_runs
+    foreach inst $insts {
+        set name [$inst getName]
+        if {![dict exists $state $name]} continue
+        lassign [dict get $state $name] location master_name
+        lassign $location x y
+        set width [[[ord::get_db] findMaster $master_name] getWidth]
+        dict lappend row_runs $y [list $x [expr {$x + $width}] ""]
+        dict set row_runs $y [lsort -integer -index 0 [dict get $row_runs $y]]
+    }
     foreach inst $insts {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -546,7 +558,9 @@ if {$step eq "patch"} {
     proc new_net {name} {
         global block net_map new_nets
         if {![dict exists $net_map $name]} {
-            set net_name [expr {[$block findNet $name] eq "NULL" ? $name : "eco_[regsub -all {[^A-Za-z0-9_]} $name _]"}]
+            # a patched netlist's net may share its name with a frozen cell, which a netlist cannot hold
+            set taken [expr {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"}]
+            set net_name [expr {$taken ? "eco_spectral_net[regsub -all {[^A-Za-z0-9_]} $name _]" : $name}]
             set net [odb::dbNet_create $block $net_name]
             dict set net_map $name $net
             lappend new_nets $net
@@ -821,7 +835,7 @@ if {$step eq "patch"} {
     set repaired [changed_since $before]
     unset_dont_touch [get_cells *]
     unset_dont_touch [get_nets *]
-    settle $repaired
+    settle $repaired $before
     global_route -end_incremental
     read_parasitics
     report_new_paths repaired [concat $new_insts $repaired]
@@ -870,7 +884,7 @@ if {$step eq "shift"} {
     set repaired [changed_since $before]
     unset_dont_touch [get_cells *]
     unset_dont_touch [get_nets *]
-    settle $repaired
+    settle $repaired $before
     global_route -end_incremental
     report_corners "shift hold"
     set touched {}
