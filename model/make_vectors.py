@@ -34,8 +34,8 @@ WRITE = transport.OPCODE_WRITE
 CONTROL = 0x0001
 SPECTRAL_INVERT = 0x10
 
-# adc reset of the spectral_toggle run (bench: cycle 24000, 40 cycles), while slot 3 is read out
-TOGGLE_ADC_RESET = 24000
+# adc reset of the spectral_toggle run (bench: cycle 57280, 40 cycles), while slot 8 is read out
+TOGGLE_ADC_RESET = 57280
 
 
 def paced_time(byte_number, start):
@@ -201,29 +201,31 @@ def control_packet(value):
 
 
 def spectral_toggle_epochs(rng):
-    """spectral_invert set and cleared in mid-traffic, with an adc reset and then a core reset while it is set.
+    """spectral_invert set by the first register packet, cleared and set again in mid-traffic, then an adc reset
+    and a core reset while it is set.
 
-    One packet a slot: data, set, data (adc reset during its read-out), read, data,
-    clear, data, set, data cut short by the core reset; after the reset a
-    read, then data.
+    One packet a slot: set (with the reserved bits 7:5), data, data, clear,
+    data, set, data, data (adc reset during its read-out), read, data cut
+    short by the core reset; after the reset a read, then data.
     """
     def burst(packet, slot):
         return entries(packet, [slot_cycle(slot) - 1200] * len(packet))
 
-    ts = entries(data_packet(rng, 0), [-2] * 188)
-    ts += burst(control_packet(SPECTRAL_INVERT), 2)
+    ts = entries(control_packet(0xE0 | SPECTRAL_INVERT), [-2] * 188)
+    ts += burst(data_packet(rng, 0), 2)
     ts += burst(data_packet(rng, 1), 3)
+    ts += burst(control_packet(0), 4)
+    ts += burst(data_packet(rng, 2), 5)
+    ts += burst(control_packet(SPECTRAL_INVERT), 6)
+    ts += burst(data_packet(rng, 3), 7)
+    ts += burst(data_packet(rng, 4), 8)
     # the register packet is offered in the first cycle after the adc reset ends
     ts += entries(transport.register_packet([(READ, CONTROL, 0)]), [TOGGLE_ADC_RESET + 41] * 188)
-    ts += burst(data_packet(rng, 2), 5)
-    ts += burst(control_packet(0), 6)
-    ts += burst(data_packet(rng, 3), 7)
-    ts += burst(control_packet(SPECTRAL_INVERT), 8)
-    ts += entries(data_packet(rng, 4), range(slot_cycle(9) - 1200, slot_cycle(9) - 1200 + 188 * 4, 4))
-    first = chain.Epoch(slot_cycle(9) + 1500, ts, reset=(3100, 20))
+    ts += entries(data_packet(rng, 5), range(slot_cycle(10) - 1200, slot_cycle(10) - 1200 + 188 * 4, 4))
+    first = chain.Epoch(slot_cycle(10) + 1500, ts, reset=(3100, 20))
 
     second_ts = entries(transport.register_packet([(READ, CONTROL, 0)]), [-2] * 188)
-    second_ts += stream([data_packet(rng, 5)], 6000)
+    second_ts += stream([data_packet(rng, 6)], 6000)
     second = chain.Epoch(14000, second_ts)
     return [first, second]
 
@@ -323,13 +325,28 @@ def write_run(name, epochs):
     write(f"{name}_ports.hex", port_lines(epochs))
 
 
-def null_lanes():
-    data, clock = chain.broadcast([], NULL_CYCLES)
+def null_lanes(schedule=()):
+    data, clock = chain.broadcast([], NULL_CYCLES, schedule)
     words = (1 << 15) | (clock << 14) | data
     lines = []
     for start in range(0, NULL_CYCLES, WINDOW_PERIOD):
         lines += [f"{word:04x}" for word in words[start:start + WINDOW_LENGTH]]
     return lines
+
+
+def null_inversion():
+    """Schedule of the null stream after spectral_invert is set by the first register packet.
+
+    That write must take effect at the lanes in the gap after the first lane
+    window, so that no window depends on the exact sample of the change.
+    """
+    packet = transport.register_packet([(WRITE, CONTROL, SPECTRAL_INVERT)])
+    ports, _ = chain.run_transport(chain.Epoch(WINDOW_PERIOD, entries(packet, [0] * 188)))
+    schedule = inversion_changes(ports)
+    lanes = chain.main_response_cycle(schedule[0]) if len(schedule) == 1 else -1
+    if not WINDOW_LENGTH + 64 <= lanes <= WINDOW_PERIOD - 64:
+        raise ValueError(f"spectral_invert write of the null stream takes effect at samples {schedule}")
+    return schedule
 
 
 def check_first_access(name, epochs, cycles):
@@ -367,6 +384,7 @@ def main():
     toggle = spectral_toggle_epochs(random.Random(6))
     check_first_access("spectral_toggle", toggle, [TOGGLE_ADC_RESET + 41, -2])
     write_run("spectral_toggle", toggle)
+    write("null_lanes_inverted.hex", null_lanes(null_inversion()))
 
     # closed-loop prediction for the adaptation runs, with solves as far apart as the RTL takes them
     shaped = chain.rrc_samples(chain.null_codes(560000))
