@@ -1954,54 +1954,103 @@ Engineering change 1: spectral inversion
 
 Release 1.1 is release 1.0.1 (tag ``v1.0.1``) with the spectral inversion
 added as an engineering change named ``spectral_inversion``. The frozen
-design's ``rtl/``, ``tb/``, every flow script and the reference model's
-behaviour on the existing vectors stay as they are, so ``make`` still rebuilds
-the frozen database unchanged, and the change is made on that database.
+design's ``rtl/``, ``tb/``, the flow scripts of every stage up to the final
+database and the reference model's behaviour on the existing vectors stay as
+they are, so ``make`` still rebuilds the frozen database unchanged, and the
+change is made on that database. Only the writing of the hand-off views changed
+(Liberty models, in the integration notes).
 
 The RTL and testbench changes form one patch, ``eco/spectral_inversion.patch``,
-a unified diff over ``rtl/``, ``tb/`` and ``design.json`` that ``make`` applies
-to a copy under ``build/``. In ``exc_reg_access`` it widens ``control`` to five
-bits, written from command data bits 4:0 and read back as {27'd0, control}, and
-brings out ``spectral_invert`` (``control[4]``). It adds
-``rtl/exc_spectral_invert.v`` between ``u_rrc_filter.out_q`` and
-``u_linear_fir.in_q``. In the testbench, test=registers takes ``CONTROL`` bit 4
-as read-write, and a new run toggles the bit in mid-traffic. The patched copy
-is synthesized by the flow's synthesis script, and its netlist is the reference
-of the equivalence check.
+a unified diff over ``rtl/``, ``tb/`` and ``design.json`` that ``make
+eco-source`` applies to a copy under ``build/eco_source``, whose
+``design.json`` it then points at the copy. In ``exc_reg_access`` the patch
+widens ``control`` to five bits, written from command data bits 4:0 and read
+back as {27'd0, control}, and brings out ``spectral_invert`` (``control[4]``).
+It adds ``rtl/exc_spectral_invert.v`` between ``u_rrc_filter.out_q`` and
+``u_linear_fir.in_q``. The patched copy is synthesized by the frozen synthesis
+script into ``build/corncrake_exc_eco/synth``, and that netlist is the
+reference of the equivalence check.
 
-The change's ECO script starts from the frozen final database and locks every
-unchanged cell.
+Bench of the change
+-------------------
 
-1. It adds the fan-in cones of the changed registers, ``control[4]`` and
-   ``invert_sample``, with the negation and its select, and removes the cells
-   of the old cones that the patched netlist no longer holds.
-2. It places the new cells in free rows between the filter's output registers
-   and the FIR input, and takes out the fill under them.
-3. It joins each new register to a ``core_clk`` leaf that matches its enable in
-   the patched netlist. Synthesis gates a clock only where eight or more
-   registers share an enable, so the five ``control`` bits keep their write
-   enable as a mux and ``invert_sample`` has none. Both therefore go on
-   free-running leaves, never on a gated leaf of the filter or the FIR, and the
-   script fails when a new register hangs on any other leaf.
-4. It joins the new registers to the nearest scan chains and writes its own
-   chain record. Full scan stays.
-5. It estimates or globally routes the new nets before it repairs them, because
-   repair on pin load alone leaves a long new net over the slew limit.
-6. It routes as the ECO stage does (Routing and repair). The nets of pins cut
-   by a window edge lose their wires first, and after a stop the stopped pins'
-   nets are cleared and routed again, up to four times.
-7. It extracts again, buffers every driver still over the slew limit, repairs
-   antennas and fills.
+Sign-off runs at most twelve bench runs, and the eleven of the frozen bench all
+stay, so the change adds one run, test=spectral_toggle. In the patched bench
+test=registers takes ``CONTROL`` bits 4:0 as read-write and is otherwise
+unchanged. test=spectral_toggle checks, in this order:
 
-.. FIGURE: cells added, removed and moved by the ECO, and the cells of the patch's synthesized cone
+1. ``CONTROL`` written to 0xF0 by the first register packet, before any data,
+   with every port compared in every cycle with the model, which negates Q from
+   the first sample that the write reaches;
+2. 8 core cycles a symbol with the bit set, over 26,580 cycles of ``dac_clk``;
+3. the bit cleared and set again in mid-traffic, the lanes switching at one
+   sample boundary in every cycle compared with the model, and a latency of 198
+   after each of the three writes;
+4. an ``adc_rst_n`` pulse alone and then a ``core_rst_n`` pulse alone with the
+   bit set, each followed by a register packet in the first cycle after it;
+5. ``CONTROL`` reads of 0x10 (bits 7:5 read 0 after a write of ones), 0, 0x10,
+   0x10 and, after the core reset, 0;
+6. closed-loop adaptation with the bit set, as in test=adaptation, up to the
+   lane window after the third swap, whose residual must lie 4 dB below the
+   level before the first swap.
+
+A write reaches the register only at phase 7 of a symbol, so the run toggles
+the bit in only that phase of the sample. The next-state function of the new
+registers in the other phases is covered by the equivalence of the ECO netlist
+with the patched synthesis, and their clock leaves by the ECO's own check.
+
+The ECO
+-------
+
+``flow/corncrake_exc/spectral_inversion.tcl`` runs on the frozen final
+database in sessions of its own (``make eco-patch``).
+
+1. The cone step reads the patched netlist. Its registers without a namesake
+   in the frozen database are matched to a frozen register by cell, clock and
+   data or output net where synthesis named them otherwise (``rrc_q[0]`` is
+   named after ``fir_in_q[0]`` in the patched netlist, since negation keeps
+   bit 0). The two left, ``spectral_invert`` and
+   ``u_spectral_invert.invert_sample``, are new. The changed registers are
+   those that they reach through logic: the fifteen upper Q bits of the FIR's
+   newest delay-line entry, the fifteen upper Q bits of the first
+   multiplier's sample operand and ``response_data[4]``. Their fan-in cones
+   hold 185 logic cells (991 um2).
+2. The patch step copies the cones into the database under new names, joins
+   their inputs to the registers and ports of the frozen design (each at the
+   copy of its buffered net nearest to the new cell), connects the changed
+   registers' data inputs to them and removes the cells of the old cones that
+   then drive nothing.
+3. It places each new cell beside the pins that it connects, on the nearest
+   run of fill wide enough for it, preferring runs that it covers exactly. The
+   fill there is taken out and no other cell moves.
+4. Each new register goes on the nearest free-running ``core_clk`` leaf, since
+   neither has a clock enable in the patched netlist (synthesis gates a clock
+   only where eight or more registers share an enable). It joins the scan chain
+   of its nearest positive-edge ``core_clk`` scan flop, just ahead of that
+   flop, with ``scan_en`` from the nearest copy of its tree. Every chain is
+   traced again from its port.
+5. The new nets are globally routed, and timing reads the frozen database's own
+   extraction for every other net and global-route estimates for the new ones.
+   Slew, capacitance, setup and hold are then repaired with the flow's margins,
+   on the new cells and the nets that they drive only, and hold in ``shift``
+   in a session of its own.
+6. The route runs as the frozen ECO stage runs. The nets of pins that a
+   boundary of the router's first-pass windows cuts lose their wires first,
+   and after a stop the stopped pins' nets are cleared and routed again, up to
+   four times. Antenna diodes are legalized with the fill taken out and every
+   other cell locked, and each filler then returns to its place unless a diode
+   stands there.
+7. Both corners are extracted again, and every driver still over the slew
+   limit gets a buf_8 beside it for all its loads, after which the route runs
+   again. The final database, its chain record, the GDS and the views follow
+   as for the frozen design.
 
 The change has its own sign-off configuration,
 ``signoff/corncrake_exc_eco.toml``. It includes the same locked limits, and
-its ``[frozen]`` table holds the change to the frozen final database: ports,
-pins, pin order and outline kept, no start cell moved, and the clock tree
-unchanged but for the added registers. Each exception is listed there with its
-reason (the added registers, the removed cells of the old cones, and fill taken
-out under the new cells). Its own targets are goals on the change.
+its ``[frozen]`` table compares the ECO's final database with the frozen one:
+ports, pins, pin order and outline kept, no start cell moved, and the clock
+tree unchanged but for the added registers. Each exception is listed there with
+its reason. Its goals are the change's own targets.
 
 .. list-table:: Targets of the change
    :header-rows: 1
@@ -2011,30 +2060,17 @@ out under the new cells). Its own targets are goals on the change.
      - limit
      - result
    * - cells added
-     - at most twice the patch's synthesized cone
-     - .. FIGURE: cells added, against twice the cone
+     - at most twice the patch's synthesized cone, 374
+     - @@cells_added@@
    * - cells moved
      - none
-     - .. FIGURE: cells moved
+     - @@cells_moved@@
    * - latency, trellis output to DAC pins
      - 198 cycles
-     - .. FIGURE: latency_cycles printed by the bench on the ECO netlist
+     - 198 in every run, on the RTL and both netlists
 
-``make signoff`` builds the frozen design and signs it off, then applies the
-patch, runs the ECO and signs its database off with
-``signoff/corncrake_exc_eco.toml``, together with the project's checks on that
-database, the scan shift through every chain of the ECO netlist among them.
-The hand-off views are written again from the ECO database.
-
-.. FIGURE: sign-off verdict of signoff/corncrake_exc_eco.toml and of the project's checks on the ECO database
-
-The toggle run sets and clears the bit in mid-traffic and checks the switch
-sample by sample: the sample handed to the FIR in the cycle of the write
-uninverted, the next one inverted, its main response on the lanes 63 cycles
-later, and ``latency_cycles`` 198 throughout. A write reaches the register only
-at phase 7 of a symbol, so the run can toggle the bit in only that phase of the
-sample. The next-state function of the new registers in the other phases is
-covered by the equivalence of the ECO netlist with the patched synthesis, and
-their leaves by the ECO's own check.
-
-.. FIGURE: name of the toggle run, and its result on the patched RTL and on the ECO netlist
+``make signoff`` builds the frozen design and the change, then signs off both
+side by side with their project checks. The ECO's adds a check that each new
+register hangs on a free-running ``core_clk`` leaf, which fails on a copy with
+the copy register moved onto a gated leaf of the FIR's delay line
+(``tests/cases/eco_gated_leaf.tcl``).

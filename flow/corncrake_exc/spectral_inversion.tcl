@@ -1131,8 +1131,19 @@ if {$step eq "check"} {
         set strong_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
         set buffers {}
         set count 0
+        # the buffer takes the loads that the change added, so that the frozen block's paths through the net keep
+        # their delay (a buffer for every load slowed the worst setup path of the solver by 0.04 ns at ss); a net
+        # with none of those loads gives it all of them
+        set added_names {}
+        foreach inst $added {
+            dict set added_names [$inst getName] 1
+        }
         dict for {net driver} $slow_nets {
             set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            set new_loads [lmap iterm $loads { expr {[dict exists $added_names [[$iterm getInst] getName]] ? $iterm : [continue]} }]
+            if {[llength $new_loads]} {
+                set loads $new_loads
+            }
             set buffer [odb::dbInst_create $block $strong_buffer eco_spectral_slew_buffer_[incr count]]
             set buffered [odb::dbNet_create $block eco_spectral_slew_net_$count]
             foreach load $loads {
