@@ -15,12 +15,22 @@ odb = "build/corncrake_exc_eco/final/corncrake_exc.odb"
 gds = "build/corncrake_exc_eco/final/corncrake_exc.gds"
 
 # the change starts from the frozen block's final database: its ports, pin shapes and order and outline stay, no cell
-# of it moves, and its clock tree keeps its cells, places and sinks
+# of it moves, and its clock tree keeps its cells, places and sinks. The exceptions are the two new registers, which
+# the clock tree gains as sinks, and the 47 logic cells of the old cones that the change removes, as the patch
+# step lists them in build/corncrake_exc_eco/eco/removed.txt (the fill taken out under the new cells and two
+# antenna diodes on the old cones' nets are listed there too, and the placement check does not count them)
 [frozen]
 start = "build/corncrake_exc/final/corncrake_exc.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "none yet"
+except = [
+    "spectral_invert$_DFFE_PN0P_", "u_spectral_invert.invert_sample$_DFF_PN0_", "_48986_", "_48987_", "_48988_",
+    "_48989_", "_48990_", "_48991_", "_48992_", "_48993_", "_48994_", "_48995_", "_48996_", "_48997_", "_48998_",
+    "_52175_", "_52177_", "_52178_", "_52179_", "_52181_", "_52182_", "_52183_", "_52185_", "_52186_", "_52187_",
+    "_52188_", "_52189_", "_52190_", "_52191_", "_52192_", "_52193_", "_52194_", "_52195_", "_52196_", "_52197_",
+    "_52198_", "_52199_", "_52200_", "_52201_", "_52202_", "_52203_", "_52204_", "_52205_", "_52206_", "_52207_",
+    "place19122", "place19199", "place19200", "wire24558"
+]
+reason = "spectral_invert and invert_sample are the change's new registers, on free-running core_clk leaves; the other cells are the old fan-in cones of the FIR input and CONTROL read-back registers, which the patched netlist replaces"
 
 # hand-off views of the changed block as committed under views/spectral_inversion (make eco-handoff-views)
 [[rebuilt]]
