@@ -15,3 +15,19 @@ corncrake_exc-all,setup_slack_ns,0.149559
 corncrake_exc-all,synth_cells,57404
 corncrake_exc-all,timed_endpoints,57374
 corncrake_exc-all,wire_length_um,2.99555e+06
+corncrake_exc_eco-all,bench_cycles_per_symbol,8
+corncrake_exc_eco-all,bench_latency_cycles,198
+corncrake_exc_eco-all,cell_area_um2,714149
+corncrake_exc_eco-all,core_area_um2,6.9084e+06
+corncrake_exc_eco-all,die_area_um2,7.02233e+06
+corncrake_exc_eco-all,die_aspect,1.49426
+corncrake_exc_eco-all,excepted_endpoints,89
+corncrake_exc_eco-all,exceptions,10
+corncrake_exc_eco-all,hold_slack_ns,0.098947
+corncrake_exc_eco-all,max_delays_ns,11.614
+corncrake_exc_eco-all,period_ns,11.614
+corncrake_exc_eco-all,power_mw,126.806
+corncrake_exc_eco-all,setup_slack_ns,0.116659
+corncrake_exc_eco-all,synth_cells,58342
+corncrake_exc_eco-all,timed_endpoints,57388
+corncrake_exc_eco-all,wire_length_um,3.0103e+06
