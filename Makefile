@@ -235,13 +235,17 @@ $(ECO_BUILD)/final/$(DESIGN).chains: $(ECO_BUILD)/final/$(DESIGN).odb
 
 # clock targets at every corner on the final database, one session a corner and mode, then a copy with the
 # weakest buffer on a dac lane, which must fail on that lane
+# $(1) the build folder of the block; one shell command, as the four-state check
+define clock_report_check
+BUILD_DIR=$(1) tclsh scripts/clock_report.tcl | tee $(1)/final/clock_report.log && \
+	{ if BUILD_DIR=$(1) CLOCK_REPORT_EDIT=tests/cases/clock_lane_fault.tcl tclsh scripts/clock_report.tcl \
+		> $(1)/final/clock_report_fault.log 2>&1; then echo "the clock report passed a dac lane on another leaf"; false; fi; } && \
+	grep -E "^FAIL|dac_clock_to_lane" $(1)/final/clock_report_fault.log && \
+	grep -q "dac_clock_to_lane_ns is" $(1)/final/clock_report_fault.log
+endef
 CLOCK_BUILD ?= $(BLOCK_BUILD)
 clock-report: $(CLOCK_BUILD)/final/$(DESIGN).odb $(KIT_DIR)/kit.sha flow/lib/clock_query.tcl flow/lib/port_query.tcl
-	BUILD_DIR=$(CLOCK_BUILD) tclsh scripts/clock_report.tcl | tee $(CLOCK_BUILD)/final/clock_report.log
-	BUILD_DIR=$(CLOCK_BUILD) CLOCK_REPORT_EDIT=tests/cases/clock_lane_fault.tcl tclsh scripts/clock_report.tcl \
-		> $(CLOCK_BUILD)/final/clock_report_fault.log 2>&1 && { echo "the clock report passed a dac lane on another leaf"; exit 1; } || true
-	grep -E "^FAIL|dac_clock_to_lane" $(CLOCK_BUILD)/final/clock_report_fault.log
-	grep -q "dac_clock_to_lane_ns is" $(CLOCK_BUILD)/final/clock_report_fault.log
+	$(call clock_report_check,$(CLOCK_BUILD))
 
 # converter-port timing by edge at every corner on the routed database, one session a corner, written to
 # doc/converter_ports.rst, then a copy with a dac lane port disconnected, which must fail; the database is checked
@@ -362,15 +366,19 @@ liberty-readback: scripts/liberty_readback.tcl flow/lib/port_query.tcl tests/cas
 	grep -E "^    \S+: dac_clk rise differs" $(READBACK_WORK)/readback_late_dac_clock.log
 
 # four-state simulation of a netlist: no control output unknown after reset, and a copy with an open reset must fail
+# $(1) the netlist, $(2) the work folder; one shell command, so that sign-off can run it on a netlist already built
+# without a make of its own, whose stage fingerprints two side-by-side sign-offs would both rewrite
+define four_state_check
+mkdir -p $(2) && python3 tests/cases/four_state_open_reset.py $(1) $(2)/open_reset.v && \
+	{ if scripts/four_state_sim.sh $(2)/open_reset.v $(2)/open_reset > $(2)/open_reset.log 2>&1; then \
+		echo "the four-state simulation passed an open reset"; false; fi; } && \
+	grep "^status_valid: unknown" $(2)/open_reset.log && \
+	scripts/four_state_sim.sh $(1) $(2)/netlist
+endef
 FOUR_STATE_NETLIST ?= $(BLOCK_BUILD)/final/$(DESIGN).v
 FOUR_STATE_DIR ?= $(BUILD)/four_state
 four-state: $(FOUR_STATE_NETLIST)
-	@mkdir -p $(FOUR_STATE_DIR)
-	python3 tests/cases/four_state_open_reset.py $< $(FOUR_STATE_DIR)/open_reset.v
-	scripts/four_state_sim.sh $(FOUR_STATE_DIR)/open_reset.v $(FOUR_STATE_DIR)/open_reset > $(FOUR_STATE_DIR)/open_reset.log 2>&1 \
-		&& { echo "the four-state simulation passed an open reset"; exit 1; } || true
-	grep "^status_valid: unknown" $(FOUR_STATE_DIR)/open_reset.log
-	scripts/four_state_sim.sh $< $(FOUR_STATE_DIR)/netlist
+	$(call four_state_check,$<,$(FOUR_STATE_DIR))
 
 # timing at the slow corner in each mode, and a picture
 $(BLOCK_BUILD)/place/reports/%_summary.txt: $(BLOCK_BUILD)/place/$(DESIGN).odb constraints/%.sdc flow/lib/report_timing.tcl
@@ -443,8 +451,8 @@ $(BLOCK_BUILD)/final/reports/final.png: $(BLOCK_BUILD)/final/$(DESIGN).odb flow/
 define project_checks
 	signoff run $(2) -j $(NUM_THREADS) $(SIGNOFF_ARGS) --out $(3) || status=1; \
 	scripts/scan_shift.sh $(1)/final/$(DESIGN).odb | tee $(1)/final/check_scan.log || status=1; \
-	$(MAKE) four-state FOUR_STATE_NETLIST=$(1)/final/$(DESIGN).v FOUR_STATE_DIR=$(1)/four_state || status=1; \
-	$(MAKE) clock-report CLOCK_BUILD=$(1) || status=1; \
+	{ $(call four_state_check,$(1)/final/$(DESIGN).v,$(1)/four_state); } || status=1; \
+	{ $(call clock_report_check,$(1)); } || status=1; \
 	$(MAKE) port-report PORT_ODB=$(1)/final/$(DESIGN).odb PORT_SPEF_DIR=$(3)/parasitics PORT_WORK=$(1)/ports \
 		PORT_DOC=$(4)/converter_ports.rst || status=1; \
 	$(MAKE) liberty-readback READBACK_BUILD=$(1) READBACK_DOC=$(4)/liberty_readback.rst || status=1; \

@@ -350,7 +350,10 @@ placement check counts the fill taken out under the new cells.
        bench run writing the bit in each of the four sample phases cannot be
        made. The toggle run writes it at that phase on the ECO netlist.
 
-       .. FIGURE: equivalence result on the ECO netlist, and the toggle run's name and result
+       In run 14 (``runs/spectral_inversion.rst``) equivalence passed on the ECO
+       netlist, both new registers hang on free-running leaves, a copy with the
+       copy register on the delay line's gated leaf fails the leaf check, and
+       test=spectral_toggle passes on the RTL and on the ECO netlist.
    * - E2
      - New nets have no extracted parasitics, so repair sees pin load only. The
        net from the register file (x about 2,200 um) to the copy register by
@@ -365,7 +368,9 @@ placement check counts the fill taken out under the new cells.
      - The electrical check of ``signoff/corncrake_exc_eco.toml`` at every
        corner in both modes.
 
-       .. FIGURE: electrical check result of the ECO sign-off, worst slew at ss
+       In run 14 the check after the first route buffered four nets of the frozen
+       block that had gained far loads, and the electrical check passed with
+       no pin over the limit at any corner in either mode.
    * - E3
      - The incremental route stops on DRT-1231 at ``RESET_B`` pins that cross
        the router's window edges while their nets keep their wires, as in the
@@ -377,7 +382,9 @@ placement check counts the fill taken out under the new cells.
        cleared and routed again, up to four times.
      - The ECO's run record, the route complete with no violation.
 
-       .. FIGURE: route attempts and violations in the ECO's run record
+       In run 14 the second route stopped on ``u_linear_fir.history[115]``
+       (``RESET_B``); with that net cleared the third completed with 0
+       violations.
    * - E4
      - The scan shift check takes each chain's length from the chain record
        beside the database. Once the ECO adds its two flops to a chain, the
@@ -388,7 +395,8 @@ placement check counts the fill taken out under the new cells.
      - The scan shift simulation through every chain of the ECO netlist, in
        ``make signoff``.
 
-       .. FIGURE: scan shift result on the ECO netlist
+       In run 14 the ECO wrote its chain record, and the shift passed through all
+       eight chains of the ECO netlist.
    * - E5
      - The plan gave 198 cycles from a write to the lanes. The negation follows
        the filter, so only 63 cycles of the path remain after it, and a test
@@ -401,4 +409,5 @@ placement check counts the fill taken out under the new cells.
      - The toggle run, which sets and clears the bit in mid-traffic and checks
        the switch sample by sample.
 
-       .. FIGURE: toggle run result on the patched RTL and on the ECO netlist
+       test=spectral_toggle passes on the patched RTL and on the ECO netlist in
+       run 14.

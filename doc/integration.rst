@@ -9,20 +9,48 @@ the status stream on its north edge, clock, reset and test on its south edge,
 and the DAC and feedback-ADC pads on its east edge. These sides are those of the
 unrotated block, and the LEF gives no symmetry.
 
-Every coordinate below is read from ``views/corncrake_exc.lef``, which is the
-same, byte for byte, when written from the final databases of runs 4, 6, 8,
-9, 11, 12 and 13 of Closure on the frozen outline. Every measured figure below
-comes from run 13, the build of release 1.0.1: a clone of commit add759f built
-at 8 threads from run 12's stitched database, whose views were committed as
-14de3cb, and its ``make signoff`` at 14de3cb, unless a figure names another
-run. The Liberty models in ``views/`` were written again from run 13's final
-database by the views stage of 55196f7 and committed as 55766ad, and differ
-from those of 14de3cb only in the ``dac_clk`` arcs and one clock-tree arc of
-``core_clk`` (Clocks).
+Release 1.1 (tag ``v1.1.0``) is the block handed off. It is release 1.0.1
+with spectral inversion added as an engineering change on release 1.0.1's
+final database (run 14 of the runs, ``runs/spectral_inversion.rst``). The
+change keeps the outline, every pin and its order, and every cell of release
+1.0.1 in its place, so the LEF of release 1.1
+(``views/spectral_inversion/corncrake_exc.lef``) is byte for byte that of
+release 1.0.1 (``views/corncrake_exc.lef``), and every coordinate below holds
+for both. Every measured figure below comes from run 13, the build of release
+1.0.1, unless the section Release 1.1 gives the changed block's own.
 
-The block is signed off on that database as release 1.0.1 (tag ``v1.0.1``): the
-sign-off command gave SIGNOFF PASS in ``make signoff`` and again with the
-release bars at 20026b6, and the project's own checks passed in the same run.
+Release 1.1
+===========
+
+``CONTROL`` (register 0x0001) bit 4 is ``spectral_invert`` (read-write, reset
+0, cleared by a core reset, left by an ADC reset). While it is set, the Q part
+of every baseband sample is negated between the root-raised-cosine filter and
+the linear FIR, so the DAC lanes carry the conjugate baseband. The interface
+specification gives the sample at which a write takes effect (4 cycles after
+the write executes at the FIR input, and 63 cycles later at the lanes) and what
+the resets do. Nothing else at the ports changes, and the latency from trellis
+output to DAC pins stays 198 core cycles.
+
+Integration uses the views of ``views/spectral_inversion/`` and of
+``build/corncrake_exc_eco/`` (``make eco-views``, ``make eco-final``), which
+are written as release 1.0.1's are.
+
+The changed block's own figures, from run 14, against release 1.0.1's:
+
+===================================================  ===========================  ===========================
+figure, ns unless stated                             release 1.0.1 (run 13)       release 1.1 (run 14)
+===================================================  ===========================  ===========================
+setup, ``func``, ss / tt / ff                        +0.150 / +1.249 / +1.341     +0.117 / +1.249 / +1.341
+hold, ``func`` and ``shift``, ss / tt / ff           +0.418 / +0.185 / +0.100     +0.418 / +0.181 / +0.099
+``core_clk`` skew, ss / tt / ff                      0.453 / 0.298 / 0.204        0.453 / 0.299 / 0.205
+``core_clk`` insertion delay, ss                     3.361                        3.363
+``core_clk`` skew in ``shift``, ss                   0.461                        0.462
+``dac_clk`` to any DAC lane, ``adc_dco`` to data     0.267, 0.425                 0.267, 0.425
+power on the workload at tt, mW (estimate)           126.7                        126.8
+===================================================  ===========================  ===========================
+
+The converter-port report (``doc/converter_ports.rst``) and the Liberty
+read-back (``doc/liberty_readback.rst``) are those of the changed block.
 
 Outline
 =======
@@ -348,6 +376,12 @@ SDC, func and shift    ``make views``        ``views/corncrake_exc_func.sdc``, `
 SDC, Liberty models    ``make views``        ``views/corncrake_exc_model.sdc``, copied from ``constraints/``       ``constraints/``
 converter-port report  ``make port-report``  ``doc/converter_ports.rst`` in the repository                         committed
 =====================  ====================  ====================================================================  =============
+
+The changed block's views are written the same way from its own final database
+(``make eco-final eco-views``) under ``$(BUILD)/corncrake_exc_eco/``, and
+``make eco-handoff-views`` copies its LEF and both Liberty models into
+``views/spectral_inversion/``, which the change's sign-off compares with a
+fresh build.
 
 The ss SPEF is extracted with the maximum and the ff SPEF with the minimum
 rules. The ``func`` SDC combines ``constraints/func.sdc`` and

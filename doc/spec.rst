@@ -2061,10 +2061,10 @@ its reason. Its goals are the change's own targets.
      - result
    * - cells added
      - at most twice the patch's synthesized cone, 374
-     - @@cells_added@@
+     - 198 (run 14), with 47 cells of the old cones removed
    * - cells moved
      - none
-     - @@cells_moved@@
+     - none moved and none resized (run 14)
    * - latency, trellis output to DAC pins
      - 198 cycles
      - 198 in every run, on the RTL and both netlists

@@ -19,6 +19,15 @@ is sign-off's cell area plus the SRAMs.
      - DRC
      - area (um2)
      - record
+   * - 53c7550, the change ``spectral_inversion`` on run 13's final database (patched RTL of ``eco/spectral_inversion.patch``)
+     - run 14, release 1.1: ``make eco-final`` from the frozen final database, ``make signoff`` at 53c7550 on a copy of that build (both configurations), ``signoff run signoff/corncrake_exc_eco.toml --release`` at 657d44e; cone of 187 cells, 198 added, 47 removed, none moved or resized, 962 nets rerouted; three routes (a slew check, then a stop on a pin without access point)
+     - +0.117
+     - 0
+     - +0.395 (ff +0.099)
+     - 0
+     - 0
+     - 3,071,942
+     - ``spectral_inversion.rst``
    * - add759f, from run 12's stitched database; a second clone built from empty folders (RTL of 463c402)
      - run 13, release 1.0.1: ``make signoff SIGNOFF_ARGS=--record`` at 14de3cb gave ``SIGNOFF PASS``, 30 passed, and ``signoff run --release`` at 20026b6 on the same build; every project check passes; clock report: skew 0.453, insertion 3.361, shift skew 0.461, dac_clk to lane 0.267, adc_dco to data 0.425; clock-pin slew at tt 115.6 ps; shift: setup +9.949, hold +0.418 (ff +0.100); the two builds equal at every stage and view but one entry of the ss model
      - +0.150

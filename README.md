@@ -4,96 +4,105 @@ Corncrake-EXC is the 8-VSB modulator of an ATSC exciter chip. It takes an MPEG-2
 transport stream, codes it to ATSC A/53, shapes it into complex VSB baseband and
 drives a 14-bit DDR DAC port at 43.05 MS/s. A linear correction FIR and a
 memory-polynomial predistorter, whose coefficients a least-squares solver in the
-block computes from a feedback ADC, cancel the transmitter's distortion. The block
+block computes from a feedback ADC, cancel the transmitter's distortion. For
+transmitters whose upconverter mirrors the spectrum, `CONTROL` bit 4
+(`spectral_invert`) negates the Q part of the baseband ahead of both. The block
 is one flat level, `corncrake_exc`, in sky130hd with ten kit SRAMs, and runs on
 `core_clk` at 86.097902 MHz.
 
 ![routed design](runs/final.png)
 
-The routed design on its frozen outline: interleaver banks 0 to 5 in the west
-halves of the north and south macro rows, the predistorter table and solver
-matrix in the north-east, the two capture memories in the south-east, and the
-logic in the band between them. The placed design is in `runs/place.png`.
+The routed block of release 1.1: interleaver banks 0 to 5 in the west halves of
+the north and south macro rows, the predistorter table and solver matrix in the
+north-east, the two capture memories in the south-east, and the logic in the
+band between them. The placed design is in `runs/place.png`.
 
 ## Status
 
-**Release 1.0.1 (tag `v1.0.1`) is signed off** on the build of run 13 in
-`runs/closure.rst`, at commit 20026b6, which the tagged commit follows with
-documents only: `make signoff SIGNOFF_ARGS=--record` gave
-**SIGNOFF PASS** (30 passed) with every project check passing and
-`tb/pending` empty, and `signoff run signoff/corncrake_exc.toml --release`
-gave **SIGNOFF PASS** (31 passed, record 18 of 18). It replaces release 1.0
-(3d8a212), whose views fail sign-off's `rebuilt` check when it is rebuilt
-elsewhere. Every flow session now runs in a fixed environment
-(`runs/reproducibility.rst`), clock gates are instances of `exc_clock_gate`,
-and delay cells are kept out of every repair but hold.
+**Release 1.1 (tag `v1.1.0`) is the block handed off**: release 1.0.1 with
+spectral inversion added as an engineering change on its frozen final database
+(`eco/spectral_inversion.patch`, `flow/corncrake_exc/spectral_inversion.tcl`,
+`signoff/corncrake_exc_eco.toml`; Engineering change 1 in the specification).
+In run 14 (`runs/spectral_inversion.rst`) the change was made on the final
+database of run 13 by `make eco-final`, and plain `make signoff` at 53c7550 on
+a copy of that build gave, side by side, **SIGNOFF PASS** for the frozen
+design (31 passed) and, for the changed block, every check passing but
+`record`, which had no row for it yet; every project check passed on both
+databases, each failing copy failing. The record was then written by
+`signoff run signoff/corncrake_exc_eco.toml --record` on the figure-giving
+checks and committed (657d44e), and `signoff run
+signoff/corncrake_exc_eco.toml --release` at 657d44e gave @@RELEASE@@.
+`tb/pending` is empty and there is no `signoff/pending`.
 
-The ss and ff Liberty models were then written again from run 13's final
-database (55766ad), with `dac_clk` an output of the falling edge of `core_clk`
-and a clock generated on its pin by `constraints/model.sdc`. The models of
-release 1.0.1 related `dac_clk` to itself, and two of those entries had been
-set by no path, among them the one that did not repeat in run 13's second
-build (-5.815 ns against -6.523 ns at ss). The cause and the fix are in
-`runs/reproducibility.rst`. The Liberty read-back passes on the new models,
-but `make signoff` has not been run with them.
+The change added 198 cells (its cone is 187, the goal 374), removed the 47
+cells of the old cones, and moved and resized none of the frozen block's
+cells; 962 nets were routed again. The outline, pins and LEF are those of
+release 1.0.1.
 
 Open:
 
-- The thinnest margins are hold at ff (+0.100 ns in both modes, the repair's
-  margin) and `adc_dco` to data at ss (0.425 ns against 0.5 ns).
-- Five mutants survive, within the limits (28 of 30, 17 of 20). Four are
-  equivalent by the reasoning in the specification, with logs equal to the
-  design's on every bench run; none was proved so by a tool. The fifth, in the high word of `COUNT_DROPPED_RESPONSES`, needs
-  131,072 dropped responses, beyond any bench run, and the unit test of the
-  counter catches it. The specification gives the reasons under Mutants. No
-  bench run restores while `adapt_run` is set.
+- Setup at ss fell from +0.150 to +0.117 ns. The worst path now starts at
+  `u_solver.state[0]`, whose output net gained a load of the `CONTROL`
+  read-back cone that the repair, held off the frozen block's nets, left
+  unbuffered (0.053 against 0.032 pF, 0.2 ns more at the flop). A buffer for
+  the change's loads on such nets at the patch, rather than only above the slew
+  limit after the route, would restore it.
+- The thinnest margins are hold at ff (+0.099 ns in both modes, on a path of
+  the frozen block, 1 ps below release 1.0.1's worst; its cause was not
+  traced) and `adc_dco` to data at ss (0.425 ns against 0.5 ns).
+- From the ports a `CONTROL` write executes only at phase 7 of a symbol, so no
+  bench run writes the bit in another phase of the sample; equivalence of the
+  ECO netlist with the patched synthesis and the ECO's leaf check cover the new
+  registers' other phases (review row E1).
+- Sign-off runs at most twelve bench runs and the eleven frozen ones stay, so
+  the change's checks share one run, `test=spectral_toggle`, whose closed loop
+  ends after the third swap. The bench takes 32.8 s of the 40 s.
+- Five mutants survive, within the limits (28 of 30, 17 of 20), none in the
+  changed logic: four are equivalent by the reasoning in the specification
+  (one proved so by the tool), and the fifth, in the high word of
+  `COUNT_DROPPED_RESPONSES`, is caught only by the counter's unit test.
 - Figures of the SRAMs' timing and power rest on their typical-only Liberty
   and are estimates.
 
-**RTL freeze**: the RTL changed once after its freeze at 1244753, for the
-fractional loop-delay estimate and the feedback resampler (the drift run
-failed by 0.3 dB); the review of that change is rows D1 to D5 of
-`doc/design_review.rst`. The RTL is frozen again at 463c402.
-
-Every figure below is from run 13 of `runs/closure.rst` (`make signoff
-SIGNOFF_ARGS=--record` at 14de3cb on the build of add759f, recorded at
-20026b6).
+Every figure below is from run 14 (`runs/spectral_inversion.rst`): the sign-off
+of the changed block in `make signoff` at 53c7550 on the build of run 14, and
+the record at 657d44e.
 
 | target (specification) | measured | run |
 |---|---|---|
-| throughput, at most 8 core cycles a symbol | 8.0000 | run 13 (bench) |
-| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run | run 13 (bench) |
-| setup after routing, func, ss / tt / ff | +0.150 / +1.249 / +1.341 ns | run 13 (OpenRCX, one session a corner) |
-| hold and removal after routing, func, ss / tt / ff | +0.418 / +0.185 / +0.100 ns | run 13 |
-| setup and hold after routing, shift, ss / tt / ff | setup +9.949 / +12.014 / +12.993 ns; hold +0.418 / +0.185 / +0.100 ns | run 13 |
-| core_clk skew at most 0.6 ns, ss / tt / ff | 0.453 / 0.298 / 0.204 ns | clock report, run 13 |
-| the same in shift, the ADC domain included | 0.461 / 0.298 / 0.204 ns | clock report, run 13 |
-| core_clk insertion at most 3.5 ns, ss / tt / ff | 3.361 / 1.937 / 1.313 ns | clock report, run 13 |
-| adc_dco insertion at most 3.0 ns, ss | 2.473 ns | clock report, run 13 |
-| dac_clk to any DAC lane at the pins at most 0.5 ns, ss / tt / ff | 0.267 / 0.131 / 0.067 ns | clock and converter-port reports, run 13 |
-| DAC lanes valid 4.0 ns before and 3.5 ns after each dac_clk edge, ss | lane skew 0.262 ns, setup margin 1.048 ns, hold margin 2.065 ns | `doc/converter_ports.rst`, run 13 |
-| adc_dco to data at the capture flops at most 0.5 ns, ss / tt / ff | 0.425 / 0.264 / 0.175 ns | clock and converter-port reports, run 13 |
-| ADC lanes valid 2.0 ns either side of each adc_dco edge, ss | lane skew 0.254 ns, setup margin 1.147 ns, hold margin 1.488 ns | `doc/converter_ports.rst`, run 13 |
-| each SRAM output register clocked no later than its macro | 0.133 ns before it at worst (ss) | clock report, run 13 |
-| clock-pin slew at most 150 ps at tt | 115.6 ps at worst on 8,631 pins | run 13 (clocks) |
-| slew at most 0.75 ns, capacitance within Liberty | 0 pins over at every corner in both modes | run 13 (electrical) |
-| static IR drop at most 3%, fed at the met5 strap ends, 5 mW per SRAM | 0.33% (5.98 mV, estimate) | run 13 (ir) |
-| power on the workload, tt | 126.7 mW (estimate: typical-only SRAM Liberty) | run 13 (power) |
-| DRC, LVS, antennas, routing | 0 DRC faults, LVS passes, no antenna violation, 0 router violations | run 13 |
-| final netlist equal to the synthesized one and to the RTL | proved (equiv, rtl) | run 13 |
-| full scan, eight chains, shift on the final netlist | eight chains of 1,078 to 1,081 elements, shift passes | `scripts/scan_shift.sh`, run 13 |
-| no control output unknown after reset, four-state, final netlist | passes | `make four-state`, run 13 |
-| outline 1.5 to 1 at 45% utilization (frozen: die 6.95 to 7.09 mm2, aspect 1.49 to 1.51) | die 7.022 mm2 at 1.494 to 1; 45.4% of the core (cells 707,956, taps 72,916, macros 2,357,793 um2) | floorplan check and `goals`, run 13 |
-| closed-loop adaptation with a drifting ADC phase, residual down 4 dB | passes on the RTL and on both netlists | bench and gatesim, run 13 |
-| coverage, 90% of lines and of branches | 98.4% of lines, 97.3% of branches on all eleven runs | run 13 (coverage) |
-| mutants, 85% of 30 and 70% of 20 in control logic | 28 of 30, 17 of 20 | run 13 (mutants) |
-| Liberty models agree with the routed block within 0.15 ns | within 0.036 ns at ss and ff, `dac_clk` within 0.025 ns | `make liberty-readback`, run 13's database and the models of 55766ad (`doc/liberty_readback.rst`) |
+| throughput, at most 8 core cycles a symbol | 8.0000 | run 14 (bench) |
+| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run, the change's included | run 14 (bench, gatesim) |
+| cells added by the change, at most twice its cone of 187 cells | 198 added, 47 removed | run 14 (frozen, goals) |
+| no cell of the frozen block moved; ports, pins, pin order and outline kept | 0 moved, 0 resized; all kept | run 14 (frozen) |
+| setup after routing, func, ss / tt / ff | +0.117 / +1.249 / +1.341 ns | run 14 (OpenRCX, one session a corner) |
+| hold and removal after routing, func, ss / tt / ff | +0.418 / +0.181 / +0.099 ns | run 14 |
+| setup and hold after routing, shift, ss / tt / ff | setup +9.947 / +12.012 / +12.993 ns; hold +0.418 / +0.181 / +0.099 ns | run 14 |
+| core_clk skew at most 0.6 ns, ss / tt / ff | 0.453 / 0.299 / 0.205 ns | clock report, run 14 |
+| the same in shift, the ADC domain included | 0.462 / 0.299 / 0.205 ns | clock report, run 14 |
+| core_clk insertion at most 3.5 ns, ss / tt / ff | 3.363 / 1.938 / 1.314 ns | clock report, run 14 |
+| adc_dco insertion at most 3.0 ns, ss | 2.473 ns | clock report, run 14 |
+| dac_clk to any DAC lane at the pins at most 0.5 ns, ss / tt / ff | 0.267 / 0.132 / 0.067 ns | clock and converter-port reports, run 14 |
+| adc_dco to data at the capture flops at most 0.5 ns, ss / tt / ff | 0.425 / 0.264 / 0.175 ns | clock and converter-port reports, run 14 |
+| each SRAM output register clocked no later than its macro | 0.133 ns before it at worst (ss) | clock report, run 14 |
+| new registers on free-running core_clk leaves | both, and a copy on a gated leaf fails | ECO leaf check, run 14 |
+| clock-pin slew at most 150 ps at tt | 115.6 ps at worst on 8,633 pins | run 14 (clocks) |
+| slew at most 0.75 ns, capacitance within Liberty | 0 pins over at every corner in both modes | run 14 (electrical) |
+| static IR drop at most 3%, fed at the met5 strap ends, 5 mW per SRAM | 0.33% (5.99 mV, estimate) | run 14 (ir) |
+| power on the workload, tt | 126.8 mW (estimate: typical-only SRAM Liberty) | run 14 (power) |
+| DRC, LVS, antennas, routing | 0 DRC faults, LVS passes, no antenna violation, 0 router violations | run 14 |
+| final netlist equal to the patched synthesis and to the patched RTL | proved (equiv, rtl) | run 14 |
+| full scan, eight chains, shift on the final netlist | eight chains, the two new registers on them, shift passes | `scripts/scan_shift.sh`, run 14 |
+| no control output unknown after reset, four-state, final netlist | passes | `make four-state`, run 14 |
+| outline 1.5 to 1 at 45% utilization (frozen: die 6.95 to 7.09 mm2, aspect 1.49 to 1.51) | die 7.022 mm2 at 1.494 to 1; cells 714,149 um2 | floorplan check and `goals`, run 14 |
+| coverage, 90% of lines and of branches | 98.4% of lines, 97.3% of branches | run 14 (coverage) |
+| mutants, 85% of 30 and 70% of 20 in control logic | 28 of 30, 17 of 20 | run 14 (mutants) |
+| Liberty models agree with the routed block within 0.15 ns | within 0.036 ns at ss and ff, `dac_clk` within 0.024 ns | `make liberty-readback` in run 14 (`doc/liberty_readback.rst`) |
 
-Logic cells after synthesis: 52,978 at `FIR_TAPS` 6 with the resampler (the
-plan estimated 35,000; `runs/synthesis.rst`). `doc/integration.rst` gives the
+Logic cells after synthesis of the patched RTL: 53,899 at `FIR_TAPS` 6 (the
+frozen RTL: 52,978; `runs/synthesis.rst`). `doc/integration.rst` gives the
 outline, pins, power, clocks, resets, port budgets and scan for chip
-integration with the figures of run 13, and `views/` holds the LEF and the ss
-and ff Liberty models of run 13.
+integration, and `views/spectral_inversion/` holds the LEF and the ss and ff
+Liberty models of the changed block (`views/` those of release 1.0.1).
 
 ## Building and testing
 
@@ -101,14 +110,19 @@ The test command, which `.ci/run` calls on a clean checkout:
 
     make ci NUM_THREADS=8
 
-It runs the bench through `signoff`, then mutants and line and branch
-coverage, beside the flow through placement and scan stitching (failing on an
+It runs the bench of the frozen design and that of the changed block through
+`signoff`, then mutants and line and branch coverage of the changed block,
+beside the flow through placement and scan stitching (failing on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply). `signoff run --early` on the placed and stitched
 database, the floorplan check, which is also shown failing on a damaged copy,
 the placed timing in both modes and the four-state simulation of the
 synthesized netlist then run side by side. The layout picture of `make reports`
-is not drawn in CI.
+is not drawn in CI. Mutants and coverage run on the changed block, the one
+handed off, whose bench holds every run of the frozen bench and the change's
+own; those of the frozen design, whose RTL and bench no longer change, run in
+`make signoff` (`make mutants MUTANT_CONFIG=signoff/corncrake_exc.toml` runs
+them alone).
 
 | command | what it does |
 |---|---|
@@ -129,7 +143,11 @@ is not drawn in CI.
 | `make clock-report` | clock skew, insertion, dac_clk to lane and adc_dco to data at each corner on the final database, one session a corner and mode, and a copy with the weakest buffer on a DAC lane, which must fail on that lane |
 | `make port-report` | lane skew and window margins of both converter ports at each corner and edge, written to `doc/converter_ports.rst`, and a copy with a lane disconnected, which must fail |
 | `make liberty-readback` | the ss and ff Liberty models timed as a black box against the port constraints and compared with the routed block (`doc/liberty_readback.rst`), and a model with a slower lane and one with a later `dac_clk`, which must fail |
-| `make signoff` | rebuilds every result, then `signoff run signoff/corncrake_exc.toml` (all checks), the scan shift on the final database, the four-state simulation of the final netlist, the clock report, the converter-port report, the Liberty read-back, the npc.2 pair check and the floorplan check (utilization, macros, keep-outs, pins, layers, SRAM output nets, chains), with the SRAM output check shown failing on a moved register; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make eco-source`, `eco-synth` | the patch applied to a copy of `rtl/`, `tb/` and `design.json` under `build/eco_source`, and that copy synthesized by the frozen synthesis script |
+| `make eco-patch`, `eco-final` | the change on the frozen final database (`flow/corncrake_exc/spectral_inversion.tcl`): the changed registers' cones copied from the patched synthesis, placed on fill, joined to free-running clock leaves and the scan chains, repaired on a global route, routed as the frozen ECO stage routes, checked for slew on its extraction, then the final database, GDS and chain record |
+| `make eco-views`, `eco-handoff-views`, `eco-bench` | the changed block's hand-off views, their copy into `views/spectral_inversion/`, and its bench through `signoff` |
+| `make frozen-signoff`, `eco-signoff` | the sign-off and project checks of one configuration; `make signoff` runs both |
+| `make signoff` | rebuilds every result of both configurations, then, for each side by side, its `signoff run` (all checks), the scan shift on the final database, the four-state simulation of the final netlist, the clock report, the converter-port report, the Liberty read-back, the floorplan check (utilization, macros, keep-outs, pins, layers, SRAM output nets, chains), with the SRAM output check shown failing on a moved register, the npc.2 pair check once, and for the change the leaf check of its new registers, shown failing on a gated leaf; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `tests/run_bench.sh [RUN ...]` | the bench runs locally with Verilator |
 | `tests/unit/*/run.sh` | unit tests against the Python model in `model/` |
 
@@ -174,7 +192,8 @@ that no path set and that the models no longer hold.
 | `constraints/` | SDC by mode: `func.sdc` (with `func_scan_held.sdc` at sign-off, which holds `scan_en` low) and `shift.sdc`, and `model.sdc`, the clocks at the pins of the Liberty models |
 | `flow/` | flow library (`lib/`) and the block's stage scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configurations of the frozen design and of the changed block, and the specification's locked limits |
 | `doc/` | specification, interface specification, design review, integration notes, converter-port report, Liberty read-back |
-| `views/` | the committed hand-off views: LEF and the ss and ff Liberty models, generated by `make handoff-views` |
+| `eco/` | the patch of the engineering change `spectral_inversion` to the frozen RTL, bench and `design.json` |
+| `views/` | the committed hand-off views of release 1.0.1 (`make handoff-views`), and in `spectral_inversion/` those of the changed block (`make eco-handoff-views`): LEF and the ss and ff Liberty models |
 | `runs/` | run table and records, layout pictures, sign-off record `signoff.csv` |
