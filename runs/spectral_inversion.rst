@@ -127,7 +127,17 @@ A whole ``make signoff`` was not run again after that fix.
 The record was written by ``signoff run signoff/corncrake_exc_eco.toml
 --record`` on the checks that give its figures (bench, size, placement,
 routing, power, slack, constrained, exceptions, goals, frozen) in the first
-build, and committed as 657d44e. @@RELEASE_TEXT@@
+build, and committed as 657d44e. ``signoff run signoff/corncrake_exc_eco.toml
+--release -j 8`` in a clean clone of 657d44e on the second build gave::
+
+   PASS  frozen       7 of 7 items passed
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS corncrake_exc_eco-all: 32 passed; not applicable: levels, faults
+
+``.ci/run`` passed on a clean clone of 657d44e in 21 min 47 s, beside that
+release run. Release 1.1 is tagged ``v1.1.0`` on the commit that records this
+run and fixes the side-by-side checks, which changes no stage, configuration,
+RTL or test.
 
 A first release run beside the two sign-offs was stopped by the kernel for
 want of memory (a Python process of 10.7 GB, with three sign-off runs on the

@@ -31,7 +31,7 @@ design (31 passed) and, for the changed block, every check passing but
 databases, each failing copy failing. The record was then written by
 `signoff run signoff/corncrake_exc_eco.toml --record` on the figure-giving
 checks and committed (657d44e), and `signoff run
-signoff/corncrake_exc_eco.toml --release` at 657d44e gave @@RELEASE@@.
+signoff/corncrake_exc_eco.toml --release` at 657d44e gave **SIGNOFF PASS** (32 passed, record 18 of 18).
 `tb/pending` is empty and there is no `signoff/pending`.
 
 The change added 198 cells (its cone is 187, the goal 374), removed the 47
