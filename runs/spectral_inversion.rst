@@ -56,6 +56,30 @@ the repair, held to the change's cells and nets, does not touch; it reads 0.099
 ns on the extracted wires. Repair resized 74 cells of the cone and added 10
 buffers.
 
+That path was read on both sign-off databases, run 13's and run 14's, in an
+OpenROAD session with the sign-off extraction at ff and the ``func``
+constraints (``report_checks -path_delay min -format full_clock_expanded``).
+It runs from ``reference_max[0]`` straight to
+``u_solver.held_reference_max[0]``, with no cell between, and its capture clock
+comes through ``u_clock_gate_76``, 0.135 ns after the launch clock. The launch
+side and the data are unchanged within 0.4 ps. On the capture side the gate's
+output net went from 78.4 to 80.0 fF and the next one, at ``clock_region_11``,
+from 146.6 to 148.0 fF, so the capture clock arrives 4.4 ps later::
+
+   run 13, cap (pF), slew, delay, time:
+      0.0784    0.1745    0.2478    0.8417 ^ u_clock_gate_76.u_gate/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+      0.1466    0.1231    0.1959    1.0376 ^ clock_region_11/X (sky130_fd_sc_hd__clkbuf_16)
+                0.0489    0.0014    1.2529 ^ u_solver.held_reference_max[0]$_DFFE_PN0P_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                                    0.1035   slack (MET)
+   run 14:
+      0.0800    0.1778    0.2503    0.8444 ^ u_clock_gate_76.u_gate/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+      0.1480    0.1242    0.1971    1.0416 ^ clock_region_11/X (sky130_fd_sc_hd__clkbuf_16)
+                0.0492    0.0015    1.2573 ^ u_solver.held_reference_max[0]$_DFFE_PN0P_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                                    0.0989   slack (MET)
+
+Release 1.0.1's worst hold path at ff, ``rs_index[2]`` to
+``u_interleaver.hold_index[2]`` (+0.0999 ns), has +0.1021 ns after the change.
+
 The first route repaired antennas in one round (22 diodes, 23 fillers under
 them), and the check on its extraction found four nets over the slew limit.
 Each is a net of the frozen block that the change gave a far load; repair had
@@ -142,6 +166,86 @@ RTL or test.
 A first release run beside the two sign-offs was stopped by the kernel for
 want of memory (a Python process of 10.7 GB, with three sign-off runs on the
 machine) and ran again alone.
+
+Sign-off at the release commit
+==============================
+
+Run 15 signed off the tagged commit, dc623ba (``v1.1.0``), with plain ``make
+signoff`` in a clean clone. Its build folder held a copy of run 13's frozen
+stages and nothing of the change. ``make`` found the frozen stages up to date,
+wrote the frozen GDS and views again (equal byte for byte to run 14's), and
+made the change again from the frozen final database. Every line that the
+change's steps print was the same as in run 14, and the patched netlist, the
+ECO and final databases, GDS, netlist, chain record, LEF and both Liberty
+models came out equal byte for byte to run 14's.
+
+In that first ``make signoff`` the frozen design signed off::
+
+   SIGNOFF PASS corncrake_exc-all: 31 passed; not applicable: frozen, levels, faults
+
+with all of its project checks passing. The changed block's ``signoff run``
+passed every check up to ``slack`` and was then stopped by the kernel for want
+of memory (``Out of memory: Killed process 15815 (python3)``, 11.5 GiB resident)
+while a build of the frozen stages from empty folders (below) was running beside the
+two sign-offs. Its project checks all passed. ``make signoff`` then ran again
+in the same clone and build, alone on the machine, and gave::
+
+   SIGNOFF PASS corncrake_exc-all: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS corncrake_exc_eco-all: 32 passed; not applicable: levels, faults
+
+in 1 h 2 min 35 s, with every project check passing on both databases and
+each failing copy failing: scan shift, four-state simulation, clock report,
+converter-port report, Liberty read-back, floorplan check, npc.2 pairs, and
+the change's leaf check. Every figure of both reports equals run 14's but the
+bench's time. The changed block's bench took 43.6 s in sign-off's measure,
+against 31.4 s in the release run at 657d44e, which ran alone, and sign-off
+noted it::
+
+   note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+
+The two sign-offs ran side by side at ``-j 8`` each on 15 cores. ``make
+eco-bench`` at the same commit, alone on the machine straight after, gave
+29.1 s. The frozen design's bench took 30.4 s (25.8 s in run 14). The
+converter-port report and the Liberty read-back in ``doc/`` were written
+again from the change's database at dc623ba, with the same figures.
+
+A second clean clone of dc623ba built the frozen stages from empty folders,
+by the first step of ``make signoff`` (``make gds views
+build/corncrake_exc/final/corncrake_exc.chains``) at 8 threads. It was stopped
+after its route stage, to leave the memory to the sign-off. Each database it
+wrote was equal byte for byte to run 13's (sha256, first 16 digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - file
+     - sha256
+   * - synthesis
+     - ``synth/corncrake_exc.v``
+     - 2fe22e1f1be6d58d
+   * - floorplan, power grid
+     - ``floorplan``, ``pdn``
+     - 41a18d0f20b42403, ed07b706863e9675
+   * - global placement, placement
+     - ``global``, ``place``
+     - 522a9e564bc6e1ab, dc7139b1e5563d06
+   * - scan stitching, chain record
+     - ``scan``
+     - 8199552c009b99ec, ecfd60727954d964
+   * - clock tree
+     - ``cts``
+     - 38854e01ce2a16be
+   * - route
+     - ``route``
+     - 6a64ac4f37eddd3b
+
+Its ECO stage, final database and views were not built, so those stages were
+not repeated from empty folders in this run. In run 13 a clone with empty
+folders had built every stage of the frozen design equal byte for byte to the
+other build, and every view but one entry of the ss model, the ``dac_clk`` arc
+that the models no longer hold. ``.ci/run`` passed on a clean clone of
+dc623ba in 21 min 30 s, beside the end of the first ``make signoff``.
 
 .. list-table:: Before and after the change
    :header-rows: 1

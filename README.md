@@ -24,14 +24,19 @@ spectral inversion added as an engineering change on its frozen final database
 (`eco/spectral_inversion.patch`, `flow/corncrake_exc/spectral_inversion.tcl`,
 `signoff/corncrake_exc_eco.toml`; Engineering change 1 in the specification).
 In run 14 (`runs/spectral_inversion.rst`) the change was made on the final
-database of run 13 by `make eco-final`, and plain `make signoff` at 53c7550 on
-a copy of that build gave, side by side, **SIGNOFF PASS** for the frozen
-design (31 passed) and, for the changed block, every check passing but
-`record`, which had no row for it yet; every project check passed on both
-databases, each failing copy failing. The record was then written by
-`signoff run signoff/corncrake_exc_eco.toml --record` on the figure-giving
-checks and committed (657d44e), and `signoff run
-signoff/corncrake_exc_eco.toml --release` at 657d44e gave **SIGNOFF PASS** (32 passed, record 18 of 18).
+database of run 13 by `make eco-final`, its record was written at 657d44e,
+and `signoff run signoff/corncrake_exc_eco.toml --release` at 657d44e gave
+**SIGNOFF PASS** (32 passed, record 18 of 18). In run 15, plain `make
+signoff` in a clean clone of the tagged commit, whose build folder held run
+13's frozen stages and nothing of the change, made the change again, equal
+byte for byte to run 14's, and gave **SIGNOFF PASS** for both configurations
+(31 passed for the frozen design, 32 for the changed block), with every
+project check passing on both databases and each failing copy failing. That
+was its second run in that clone. In the first, the kernel stopped the
+changed block's `signoff run` for want of memory while a build from empty
+folders ran beside it, and the frozen design signed off. The build from empty
+folders, a second clone of the tag stopped after its route stage, gave run
+13's databases byte for byte at every stage up to the route.
 `tb/pending` is empty and there is no `signoff/pending`.
 
 The change added 198 cells (its cone is 187, the goal 374), removed the 47
@@ -47,16 +52,27 @@ Open:
   unbuffered (0.053 against 0.032 pF, 0.2 ns more at the flop). A buffer for
   the change's loads on such nets at the patch, rather than only above the slew
   limit after the route, would restore it.
-- The thinnest margins are hold at ff (+0.099 ns in both modes, on a path of
-  the frozen block, 1 ps below release 1.0.1's worst; its cause was not
-  traced) and `adc_dco` to data at ss (0.425 ns against 0.5 ns).
+- The thinnest margins are hold at ff (+0.099 ns in both modes) and `adc_dco`
+  to data at ss (0.425 ns against 0.5 ns). The hold path is one of the frozen
+  block, `reference_max[0]` to `u_solver.held_reference_max[0]`, a direct
+  flop-to-flop connection whose capture clock, behind another clock gate,
+  arrives 0.135 ns after its launch clock. It had +0.1035 ns in release 1.0.1
+  (`runs/spectral_inversion.rst`).
+  After the change's route the two clock nets behind `u_clock_gate_76` carry
+  1.6 and 1.4 fF more, which delays the capture clock by 4.4 ps, and the
+  repair, held to the change's cells, leaves frozen paths as they are. The
+  flow's hold margin is 0.1 ns.
 - From the ports a `CONTROL` write executes only at phase 7 of a symbol, so no
   bench run writes the bit in another phase of the sample; equivalence of the
   ECO netlist with the patched synthesis and the ECO's leaf check cover the new
   registers' other phases (review row E1).
 - Sign-off runs at most twelve bench runs and the eleven frozen ones stay, so
   the change's checks share one run, `test=spectral_toggle`, whose closed loop
-  ends after the third swap. The bench takes 32.8 s of the 40 s.
+  ends after the third swap. The bench takes 32.8 s of the 40 s (run 14's
+  record) and 29.1 s alone at `v1.1.0`, but 43.6 s in run 15's `make
+  signoff`, where the two sign-offs ran side by side at `-j 8` each on 15
+  cores. Sign-off passed it with a note that over 40 s makes gatesim and
+  mutants slow, so the margin depends on the load of the machine.
 - Five mutants survive, within the limits (28 of 30, 17 of 20), none in the
   changed logic: four are equivalent by the reasoning in the specification
   (one proved so by the tool), and the fifth, in the high word of
@@ -66,7 +82,8 @@ Open:
 
 Every figure below is from run 14 (`runs/spectral_inversion.rst`): the sign-off
 of the changed block in `make signoff` at 53c7550 on the build of run 14, and
-the record at 657d44e.
+the record at 657d44e. Run 15's `make signoff` at `v1.1.0` gave the same
+figures, all but the bench's time.
 
 | target (specification) | measured | run |
 |---|---|---|
