@@ -20,7 +20,7 @@ is sign-off's cell area plus the SRAMs.
      - area (um2)
      - record
    * - dc623ba (``v1.1.0``), a clean clone with run 13's frozen stages; a second clone from empty folders, stopped after the route stage
-     - run 15: plain ``make signoff``, the change made again equal byte for byte to run 14's; its first run signed off the frozen design (``SIGNOFF PASS``, 31 passed) and lost the change's sign-off to the kernel's memory limit, and the second, alone, gave ``SIGNOFF PASS`` for both (31 and 32 passed) with every project check passing and every figure equal to run 14's but the bench's time (43.6 s side by side, 29.1 s alone); the second clone's databases equal to run 13's through the route
+     - run 15: plain ``make signoff``, the change made again equal byte for byte to run 14's; its first run signed off the frozen design (``SIGNOFF PASS``, 31 passed) and lost the change's sign-off to the kernel's memory limit, and the second, alone, gave ``SIGNOFF PASS`` for both (31 and 32 passed) with every project check passing and every figure equal to run 14's but the bench's time (43.6 s side by side, 29.1 s alone); ``signoff run signoff/corncrake_exc_eco.toml --release`` at dc623ba gave ``SIGNOFF PASS``, 32 passed; the second clone's databases equal to run 13's through the route
      - +0.117
      - 0
      - +0.395 (ff +0.099)

@@ -154,7 +154,7 @@ routing, power, slack, constrained, exceptions, goals, frozen) in the first
 build, and committed as 657d44e. ``signoff run signoff/corncrake_exc_eco.toml
 --release -j 8`` in a clean clone of 657d44e on the second build gave::
 
-   PASS  frozen       7 of 7 items passed
+   PASS  frozen       7 of 7 items passed, 356 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS corncrake_exc_eco-all: 32 passed; not applicable: levels, faults
 
@@ -245,7 +245,19 @@ not repeated from empty folders in this run. In run 13 a clone with empty
 folders had built every stage of the frozen design equal byte for byte to the
 other build, and every view but one entry of the ss model, the ``dac_clk`` arc
 that the models no longer hold. ``.ci/run`` passed on a clean clone of
-dc623ba in 21 min 30 s, beside the end of the first ``make signoff``.
+dc623ba in 21 min 30 s, beside the end of the first ``make signoff``, and on
+one of 929f4b4, which records this run, in 18 min 30 s.
+
+``signoff run signoff/corncrake_exc_eco.toml --release -j 8`` then ran at
+dc623ba on the same build, beside the second of those CI runs, in 33 min
+25 s::
+
+   PASS  frozen       7 of 7 items passed, 356 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS corncrake_exc_eco-all: 32 passed; not applicable: levels, faults
+
+Its figures equal the release run's at 657d44e but the bench's time, 33.8 s
+against 31.4 s.
 
 .. list-table:: Before and after the change
    :header-rows: 1

@@ -36,7 +36,9 @@ was its second run in that clone. In the first, the kernel stopped the
 changed block's `signoff run` for want of memory while a build from empty
 folders ran beside it, and the frozen design signed off. The build from empty
 folders, a second clone of the tag stopped after its route stage, gave run
-13's databases byte for byte at every stage up to the route.
+13's databases byte for byte at every stage up to the route. `signoff run
+signoff/corncrake_exc_eco.toml --release` at the tag then gave **SIGNOFF
+PASS** (32 passed, record 18 of 18).
 `tb/pending` is empty and there is no `signoff/pending`.
 
 The change added 198 cells (its cone is 187, the goal 374), removed the 47
