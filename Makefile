@@ -39,7 +39,7 @@ define fingerprint
 endef
 
 .PHONY: all kit synth floorplan pdn global place scan cts route final gds views reports bench mutants coverage early \
-	check-floorplan check-scan four-state eco eco-source eco-synth eco-bench eco-patch eco-final eco-views eco-handoff-views eco-signoff frozen-signoff clock-report port-report liberty-readback handoff-views npc-pairs signoff ci clean FORCE
+	check-floorplan check-scan four-state eco clock-report port-report liberty-readback handoff-views npc-pairs signoff ci clean FORCE
 all: reports
 
 kit: $(KIT_DIR)/kit.sha
@@ -146,93 +146,6 @@ $(BLOCK_BUILD)/eco/$(DESIGN).odb: $(BLOCK_BUILD)/eco/inputs.sha
 	done; \
 	echo "FAIL: the ECO route stopped on a pin without access point in every one of $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 
-# engineering change: the patch applied to a copy of the frozen rtl, bench and design.json, whose file paths are
-# then made to name the copy; the patched rtl is synthesized by the frozen synthesis script into a build folder of
-# its own, and the change is made on the frozen final database by the change's own script
-ECO := spectral_inversion
-ECO_SOURCE := $(BUILD)/eco_source
-ECO_BUILD := $(BUILD)/$(DESIGN)_eco
-ECO_CONFIG := signoff/$(DESIGN)_eco.toml
-ECO_DESIGN := $(ECO_SOURCE)/design.json
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-
-$(ECO_DESIGN): eco/$(ECO).patch design.json $(RTL) $(wildcard tb/*.v)
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb design.json $(ECO_SOURCE)/
-	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --quiet < eco/$(ECO).patch
-	python3 -c 'import json, sys; folder = sys.argv[1]; design = json.load(open(folder + "/design.json")); \
-		moved = lambda path: folder + "/" + path if path.split("/")[0] in ("rtl", "tb") else path; \
-		design["files"] = [moved(path) for path in design["files"]]; design["inc"] = [moved(path) for path in design["inc"]]; \
-		design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
-		design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]; \
-		open(folder + "/design.json", "w").write(json.dumps(design, indent=2) + "\n")' $(ECO_SOURCE)
-eco-source: $(ECO_DESIGN)
-
-eco-synth: $(ECO_BUILD)/synth/$(DESIGN).v
-$(ECO_BUILD)/synth/inputs.sha: FORCE | $(ECO_DESIGN) $(KIT_DIR)/kit.sha
-	$(call fingerprint,$(ECO_RTL) $(KIT_DIR)/kit.sha $(SESSION) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/synth.tcl flow/lib/abc_delay.script,FIR_TAPS=$(FIR_TAPS))
-$(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/inputs.sha
-	BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" $(SESSION) yosys -c $(BLOCK_DIR)/synth.tcl > $(@D)/synth.log 2>&1 \
-		|| { tail -20 $(@D)/synth.log; exit 1; }
-	tail -4 $(@D)/synth_stat.txt
-
-# the change itself, each step a session of its own: the frozen registers' names, the cones read from the patched
-# synthesis, the patch with its placement, scan joins and repair on a global route, hold in shift, then the
-# detailed route; a route that stops on a pin without access point clears the stopped pins' nets and runs again,
-# up to four times, and a check on the extracted wires that buffers a driver over the slew limit routes again
-ECO_SCRIPT := $(BLOCK_DIR)/$(ECO).tcl
-ECO_OPENROAD := BUILD_DIR=$(ECO_BUILD) $(OPENROAD)
-ECO_CLEAR_ATTEMPTS := 4
-ECO_CHECK_ATTEMPTS := 3
-eco-patch: $(ECO_BUILD)/eco/$(DESIGN).odb
-$(ECO_BUILD)/eco/inputs.sha: FORCE | $(ECO_BUILD)/synth/$(DESIGN).v $(BLOCK_BUILD)/final/$(DESIGN).odb \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef)
-	$(call fingerprint,$| $(BLOCK_BUILD)/synth/$(DESIGN).v $(LIBRARY) flow/lib/routing.tcl flow/lib/scan_stitch.tcl $(ECO_SCRIPT) \
-		constraints/func.sdc constraints/func_scan_held.sdc constraints/shift.sdc)
-$(ECO_BUILD)/eco/$(DESIGN).odb: $(ECO_BUILD)/eco/inputs.sha
-	for step in registers cone patch shift; do \
-		ECO_STEP=$$step $(ECO_OPENROAD) $(ECO_SCRIPT) > $(@D)/$$step.log 2>&1 || { tail -5 $(@D)/$$step.log; exit 1; }; \
-		grep -E "^eco|FAIL| slow: | fast: " $(@D)/$$step.log || true; \
-	done
-	@clears=0; checks=0; attempt=0; \
-	while true; do \
-		attempt=$$((attempt + 1)); status=0; \
-		ECO_STEP=route $(ECO_OPENROAD) $(ECO_SCRIPT) > $(@D)/route_$$attempt.log 2>&1 || status=$$?; \
-		grep -E "FAIL|^eco route|^detailed route" $(@D)/route_$$attempt.log || true; \
-		if [ $$status -eq 3 ]; then \
-			clears=$$((clears + 1)); \
-			[ $$clears -le $(ECO_CLEAR_ATTEMPTS) ] || { echo "FAIL: the route stopped on a pin without access point after $(ECO_CLEAR_ATTEMPTS) clears"; exit 1; }; \
-			ECO_STEP=clear $(ECO_OPENROAD) $(ECO_SCRIPT) > $(@D)/clear_$$clears.log 2>&1 || { tail -5 $(@D)/clear_$$clears.log; exit 1; }; \
-			grep "^eco clear" $(@D)/clear_$$clears.log; \
-			continue; \
-		fi; \
-		[ $$status -eq 0 ] || { tail -5 $(@D)/route_$$attempt.log; exit 1; }; \
-		for rc in max min; do \
-			ECO_STEP=extract ECO_RC=$$rc $(ECO_OPENROAD) $(ECO_SCRIPT) > $(@D)/extract_$$rc.log 2>&1 || { tail -5 $(@D)/extract_$$rc.log; exit 1; }; \
-		done; \
-		status=0; \
-		ECO_STEP=check $(ECO_OPENROAD) $(ECO_SCRIPT) > $(@D)/check_$$attempt.log 2>&1 || status=$$?; \
-		grep -E "FAIL|^eco check| slow: | fast: " $(@D)/check_$$attempt.log || true; \
-		[ $$status -eq 0 ] && exit 0; \
-		[ $$status -eq 4 ] || { tail -5 $(@D)/check_$$attempt.log; exit 1; }; \
-		checks=$$((checks + 1)); \
-		[ $$checks -lt $(ECO_CHECK_ATTEMPTS) ] || { echo "FAIL: drivers still over the slew limit after $(ECO_CHECK_ATTEMPTS) routes"; exit 1; }; \
-	done
-
-# the change's final database, def, netlist and GDS by the frozen final stage, and its chain record
-eco-final: $(ECO_BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/final/$(DESIGN).chains
-$(ECO_BUILD)/final/inputs.sha: FORCE | $(ECO_BUILD)/eco/$(DESIGN).odb
-	$(call fingerprint,$| $(LIBRARY) $(BLOCK_DIR)/final.tcl)
-$(ECO_BUILD)/final/$(DESIGN).odb: $(ECO_BUILD)/final/inputs.sha
-	BUILD_DIR=$(ECO_BUILD) $(OPENROAD) $(BLOCK_DIR)/final.tcl 2>&1 | tee $(@D)/final.log | { grep -E "FAIL|ERROR|filler cells|supply pins|pins, such as|PSM-0040" || true; }
-$(ECO_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/final/$(DESIGN).v: $(ECO_BUILD)/final/$(DESIGN).odb
-	@true
-$(ECO_BUILD)/final/$(DESIGN).gds: $(ECO_BUILD)/final/$(DESIGN).def flow/lib/stream_gds.py $(SESSION) $(KIT_DIR)/kit.sha
-	$(PYTHON) flow/lib/stream_gds.py $(DESIGN) $< $@ 2>&1 | tee $(@D)/gds.log | { grep "^GDS" || true; }
-$(ECO_BUILD)/final/$(DESIGN).chains: $(ECO_BUILD)/final/$(DESIGN).odb
-	cp $(ECO_BUILD)/eco/$(DESIGN).chains $@
-
 # clock targets at every corner on the final database, one session a corner and mode, then a copy with the
 # weakest buffer on a dac lane, which must fail on that lane
 # $(1) the build folder of the block; one shell command, as the four-state check
@@ -306,41 +219,11 @@ $(VIEW_DIR)/$(DESIGN).v: $(BLOCK_BUILD)/final/$(DESIGN).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-# hand-off views of the changed block, written as the frozen block's are, from its final database
-ECO_VIEW_DIR := $(ECO_BUILD)/views
-ECO_HANDOFF := views/$(ECO)
-eco-views: $(ECO_VIEW_DIR)/$(DESIGN).lef $(ECO_VIEW_DIR)/$(DESIGN).v $(ECO_VIEW_DIR)/$(DESIGN)_func.sdc $(ECO_VIEW_DIR)/$(DESIGN)_shift.sdc \
-	$(ECO_VIEW_DIR)/$(DESIGN)_model.sdc \
-	$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(DESIGN)_$(corner).lib $(ECO_VIEW_DIR)/$(DESIGN)_$(corner).spef)
-$(ECO_VIEW_DIR)/$(DESIGN).lef: $(ECO_BUILD)/final/$(DESIGN).odb $(BLOCK_DIR)/views.tcl
-	@mkdir -p $(@D)
-	BUILD_DIR=$(ECO_BUILD) VIEW=abstract $(OPENROAD) $(BLOCK_DIR)/views.tcl > $(@D)/abstract.log 2>&1 || { tail -5 $(@D)/abstract.log; exit 1; }
-$(ECO_VIEW_DIR)/$(DESIGN)_%.lib $(ECO_VIEW_DIR)/$(DESIGN)_%.spef: $(ECO_BUILD)/final/$(DESIGN).odb $(BLOCK_DIR)/views.tcl constraints/func.sdc \
-	constraints/func_scan_held.sdc $(KIT_DIR)/kit.sha flow/lib/liberty_order.tcl flow/lib/clock_query.tcl
-	@mkdir -p $(@D)
-	BUILD_DIR=$(ECO_BUILD) VIEW=$* $(VIEW_OPENROAD) $(BLOCK_DIR)/views.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
-	grep "unannotated" $(@D)/$*.log
-$(ECO_VIEW_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/func_scan_held.sdc $(ECO_BUILD)/final/$(DESIGN).odb \
-	$(ECO_VIEW_DIR)/$(DESIGN)_ss_100C_1v60.spef $(BLOCK_DIR)/views.tcl
-	BUILD_DIR=$(ECO_BUILD) VIEW=$* $(VIEW_OPENROAD) $(BLOCK_DIR)/views.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
-$(ECO_VIEW_DIR)/$(DESIGN)_model.sdc: constraints/model.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-$(ECO_VIEW_DIR)/$(DESIGN).v: $(ECO_BUILD)/final/$(DESIGN).v
-	@mkdir -p $(@D)
-	cp $< $@
-$(ECO_BUILD)/final/reports/final.png: $(ECO_BUILD)/final/$(DESIGN).odb flow/lib/image.tcl
-	@mkdir -p $(@D)
-	BUILD_DIR=$(ECO_BUILD) STAGE=final $(GUI) flow/lib/image.tcl > $(@D)/image.log 2>&1 || { tail -5 $(@D)/image.log; exit 1; }
-
 # the abstract and the liberty models as committed under views/, which sign-off's rebuilt check holds to the ones
 # just built
 handoff-views: $(VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
 	@mkdir -p views
 	cp $^ views/
-eco-handoff-views: $(ECO_VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(DESIGN)_$(corner).lib)
-	@mkdir -p $(ECO_HANDOFF)
-	cp $^ $(ECO_HANDOFF)/
 
 # the ss and ff liberty models read back in opensta as a black box with the model sdc, each port group's worst slack
 # and the dac_clk latency against the final database at the same corner, then a model with a slower dac lane and
@@ -392,25 +275,16 @@ $(BLOCK_BUILD)/place/reports/place.png: $(BLOCK_BUILD)/place/$(DESIGN).odb flow/
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(NUM_THREADS) --out $(BUILD)/signoff/bench
 
-eco-bench: $(ECO_DESIGN)
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(NUM_THREADS) --out $(BUILD)/signoff/eco_bench
-
-# mutants need every run to pass, so they are judged on the runs that are not listed as misses; they and coverage
-# run on the changed block, the one handed off, unless MUTANT_CONFIG names the frozen one
-MUTANT_CONFIG ?= $(ECO_CONFIG)
-MUTANT_SOURCE = $(if $(filter $(CONFIG),$(MUTANT_CONFIG)),design.json,$(ECO_DESIGN))
-MUTANT_NAME = $(basename $(notdir $(MUTANT_CONFIG)))
-$(BUILD)/mutants/$(MUTANT_NAME)/design.json: $(MUTANT_SOURCE) tb/pending scripts/passing_runs.py
+# mutants need every run to pass, so they are judged on the runs that are not listed as misses
+$(BUILD)/mutants/design.json: design.json tb/pending scripts/passing_runs.py
 	@mkdir -p $(@D)
-	python3 scripts/passing_runs.py $(MUTANT_SOURCE) tb/pending $(MUTANT_NAME)-all > $@
-mutants: $(BUILD)/mutants/$(MUTANT_NAME)/design.json
-	signoff run $(MUTANT_CONFIG) -D runs=passing -D design=$< --only lock,design,mutants -j $(NUM_THREADS) \
-		--out $(BUILD)/signoff/mutants_$(MUTANT_NAME)
+	python3 scripts/passing_runs.py design.json tb/pending $(DESIGN)-all > $@
+mutants: $(BUILD)/mutants/design.json
+	signoff run $(CONFIG) -D runs=passing -D design=$< --only lock,design,mutants -j $(NUM_THREADS) --out $(BUILD)/signoff/mutants
 
 # line and branch coverage of the rtl, on the same runs as the mutants
-coverage: $(BUILD)/mutants/$(MUTANT_NAME)/design.json
-	signoff run $(MUTANT_CONFIG) -D runs=passing -D design=$< --only lock,design,coverage -j $(NUM_THREADS) \
-		--out $(BUILD)/signoff/coverage_$(MUTANT_NAME)
+coverage: $(BUILD)/mutants/design.json
+	signoff run $(CONFIG) -D runs=passing -D design=$< --only lock,design,coverage -j $(NUM_THREADS) --out $(BUILD)/signoff/coverage
 
 # sign-off before routing, on the placed database
 early: $(BLOCK_BUILD)/scan/$(DESIGN).odb kit
@@ -463,31 +337,11 @@ define project_checks
 	grep -q "FAIL sram_outputs" $(1)/final/check_sram_fault.log || status=1
 endef
 
-# the frozen design, whose converter-port and read-back reports stay in its build folder, and the change, whose
-# reports are the documents' since its block is the one handed off; the two run side by side once both are built,
-# unless they record their figures, which both write to runs/signoff.csv
-SIGNOFF_JOBS := $(if $(findstring --record,$(SIGNOFF_ARGS)),1,2)
 signoff: kit
 	$(MAKE) gds views $(BLOCK_BUILD)/final/$(DESIGN).chains $(BLOCK_BUILD)/final/reports/final.png
-	$(MAKE) eco-final eco-views $(ECO_BUILD)/final/reports/final.png
 	@status=0; \
 	$(MAKE) npc-pairs || status=1; \
-	$(MAKE) -k -j $(SIGNOFF_JOBS) -Otarget frozen-signoff eco-signoff || status=1; \
-	exit $$status
-
-frozen-signoff: kit gds views $(BLOCK_BUILD)/final/$(DESIGN).chains $(BLOCK_BUILD)/final/reports/final.png
-	@status=0; \
-	$(call project_checks,$(BLOCK_BUILD),$(CONFIG),$(SIGNOFF_OUT),$(BLOCK_BUILD)); \
-	exit $$status
-
-ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco
-eco-signoff: kit eco-final eco-views $(ECO_BUILD)/final/reports/final.png
-	@status=0; \
-	$(call project_checks,$(ECO_BUILD),$(ECO_CONFIG),$(ECO_SIGNOFF_OUT),doc); \
-	ECO_STEP=leaves $(ECO_OPENROAD) $(ECO_SCRIPT) 2>&1 | tee $(ECO_BUILD)/final/check_leaves.log | grep -E "^(PASS|FAIL|leaf)" || status=1; \
-	ECO_STEP=leaves CHECK_EDIT=tests/cases/eco_gated_leaf.tcl $(ECO_OPENROAD) $(ECO_SCRIPT) > $(ECO_BUILD)/final/check_leaves_fault.log 2>&1 \
-		&& { echo "the leaf check passed a copy register on a gated leaf"; status=1; }; \
-	grep "is clocked from" $(ECO_BUILD)/final/check_leaves_fault.log || status=1; \
+	$(call project_checks,$(BLOCK_BUILD),$(CONFIG),$(SIGNOFF_OUT),doc); \
 	exit $$status
 
 # every step runs, and any failure fails the whole. The bench, mutants and coverage run one after another beside the
@@ -497,13 +351,13 @@ CI_CHECKS := early check-floorplan four-state $(PLACE_TIMING)
 ci: kit
 	@status=0; \
 	mkdir -p $(BUILD)/ci; \
-	for step in bench eco-bench mutants coverage; do \
+	for step in bench mutants coverage; do \
 		$(MAKE) $$step > $(BUILD)/ci/$$step.log 2>&1; echo $$? > $(BUILD)/ci/$$step.status; \
 	done & \
 	$(MAKE) scan || status=1; \
 	$(MAKE) -k -j 4 -Otarget FOUR_STATE_NETLIST=$(BLOCK_BUILD)/synth/$(DESIGN).v $(CI_CHECKS) || status=1; \
 	wait; \
-	for step in bench eco-bench mutants coverage; do \
+	for step in bench mutants coverage; do \
 		cat $(BUILD)/ci/$$step.log; \
 		test "$$(cat $(BUILD)/ci/$$step.status 2>/dev/null)" = 0 || { echo "FAIL: make $$step"; status=1; }; \
 	done; \

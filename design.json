@@ -23,6 +23,7 @@
     "rtl/exc_solver.v",
     "rtl/exc_solver_extract.v",
     "rtl/exc_solver_mac.v",
+    "rtl/exc_spectral_invert.v",
     "rtl/exc_sram_1024x8.v",
     "rtl/exc_sram_512x32.v",
     "rtl/exc_status_output.v",
@@ -82,7 +83,8 @@
       "+test=dead_feedback",
       "+test=adc_fifo +adc_ppm=800",
       "+test=scan_mode",
-      "+test=adaptation +adc_ppm=43"
+      "+test=adaptation +adc_ppm=43",
+      "+test=spectral_toggle"
     ]
   },
   "spec": null,

@@ -278,11 +278,9 @@ def decode_register(register, fir_taps):
 
 
 class RegAccess:
-    """spectral_inversion gives CONTROL bit 4 (spectral_invert) of engineering change 1."""
-
-    def __init__(self, fir_taps=8, spectral_inversion=False):
+    def __init__(self, fir_taps=8):
         self.fir_taps = fir_taps
-        self.control_mask = 0x1F if spectral_inversion else 0xF
+        self.control_mask = 0x1F
         self.reset()
 
     def reset(self):
@@ -464,9 +462,9 @@ STATUS_INPUTS = ("solver_busy", "solver_problem", "solver_flag_set", "solver_lag
 class Transport:
     """ts input, register access and status output wired as at the top level."""
 
-    def __init__(self, fir_taps=8, spectral_inversion=False):
+    def __init__(self, fir_taps=8):
         self.ts_input = TsInput()
-        self.reg_access = RegAccess(fir_taps, spectral_inversion)
+        self.reg_access = RegAccess(fir_taps)
         self.status_output = StatusOutput()
 
     def reset(self):

@@ -171,6 +171,7 @@ module corncrake_exc #(
     wire        fir_swap_enable;
     wire        pd_swap_enable;
     wire        single_select;
+    wire        spectral_invert;
     wire        solve_request;
     wire        restore_request;
     wire [8:0]  loop_delay;
@@ -216,6 +217,7 @@ module corncrake_exc #(
         .fir_swap_enable                   (fir_swap_enable),
         .pd_swap_enable                    (pd_swap_enable),
         .single_select                     (single_select),
+        .spectral_invert                   (spectral_invert),
         .solve_request                     (solve_request),
         .restore_request                   (restore_request),
         .loop_delay                        (loop_delay),
@@ -340,6 +342,7 @@ module corncrake_exc #(
     wire        rrc_valid;
     wire [15:0] rrc_i;
     wire [15:0] rrc_q;
+    wire [15:0] fir_in_q;
     wire        fir_valid;
     wire [15:0] fir_i;
     wire [15:0] fir_q;
@@ -370,6 +373,14 @@ module corncrake_exc #(
         .out_q        (rrc_q)
     );
 
+    exc_spectral_invert u_spectral_invert (
+        .clock   (core_clk),
+        .reset_n (core_reset_n),
+        .invert  (spectral_invert),
+        .in_q    (rrc_q),
+        .out_q   (fir_in_q)
+    );
+
     exc_linear_fir #(
         .FIR_TAPS (FIR_TAPS)
     ) u_linear_fir (
@@ -377,7 +388,7 @@ module corncrake_exc #(
         .reset_n          (core_reset_n),
         .in_valid         (rrc_valid),
         .in_i             (rrc_i),
-        .in_q             (rrc_q),
+        .in_q             (fir_in_q),
         .out_valid        (fir_valid),
         .out_i            (fir_i),
         .out_q            (fir_q),

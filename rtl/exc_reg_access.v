@@ -35,6 +35,7 @@ module exc_reg_access #(
     output wire        fir_swap_enable,
     output wire        pd_swap_enable,
     output wire        single_select,
+    output wire        spectral_invert,
     output reg         solve_request,
     output reg         restore_request,
     output reg  [8:0]  loop_delay,
@@ -95,7 +96,7 @@ module exc_reg_access #(
     localparam SELECT_REGISTER_PACKETS = 5'd20;
     localparam SELECT_FIR_TAP = 5'd21;
 
-    reg  [3:0]  control;
+    reg  [4:0]  control;
     reg  [7:0]  flags;
 
     wire [31:0] solve_count;
@@ -254,7 +255,7 @@ module exc_reg_access #(
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            control <= 4'd0;
+            control <= 5'd0;
             loop_delay <= LOOP_DELAY_RESET;
             feedback_power_min <= FEEDBACK_POWER_MIN_RESET;
             correlation_min <= CORRELATION_MIN_RESET;
@@ -270,7 +271,7 @@ module exc_reg_access #(
             solve_request <= write_command & command_data[0] & ~command_data[1];
             restore_request <= write_command & command_data[1];
             if (write_control)
-                control <= command_data[3:0];
+                control <= command_data[4:0];
             if (write_loop_delay)
                 loop_delay <= command_data[8:0];
             if (write_feedback_power_min)
@@ -296,6 +297,7 @@ module exc_reg_access #(
     assign fir_swap_enable = control[1];
     assign pd_swap_enable = control[2];
     assign single_select = control[3];
+    assign spectral_invert = control[4];
 
     // flags, a set pulse wins over a clear in the same cycle
     assign flag_set = {solver_flag_set, adc_underflow, adc_overflow};
@@ -389,7 +391,7 @@ module exc_reg_access #(
         case (request_select)
             SELECT_ECHO:                selected_value = request_data;
             SELECT_ID:                  selected_value = ID_VALUE;
-            SELECT_CONTROL:             selected_value = {28'd0, control};
+            SELECT_CONTROL:             selected_value = {27'd0, control};
             SELECT_STATUS:              selected_value = {solver_fraction, solver_lag, 3'd0, pd_bypass, pd_active_page, fir_active_bank, solver_problem, solver_busy};
             SELECT_FLAGS:               selected_value = {24'd0, flags};
             SELECT_LOOP_DELAY:          selected_value = {23'd0, loop_delay};

@@ -122,7 +122,7 @@ def check_boundary():
 
 
 def check_register():
-    model = transport.RegAccess(6, spectral_inversion=True)
+    model = transport.RegAccess(6)
     status = {name: 0 for name in transport.STATUS_INPUTS}
     for data, wanted in ((0xFFFFFFF1, 0x11), (0x00000010, 0x10), (0x0000000F, 0x0F)):
         model.clock(1, transport.OPCODE_WRITE, 0x0001, data, {}, status, 0)
@@ -132,10 +132,6 @@ def check_register():
     model.clock(1, transport.OPCODE_WRITE, 0x0001, 0x10, {}, status, 0)
     model.reset()
     expect(model.outputs()["spectral_invert"] == 0, "a core reset leaves spectral_invert set")
-
-    frozen = transport.RegAccess(6)
-    frozen.clock(1, transport.OPCODE_WRITE, 0x0001, 0xFFFFFFFF, {}, status, 0)
-    expect(frozen.control == 0x0F, "the model of the frozen RTL keeps CONTROL bit 4")
 
 
 check_bound()

@@ -19,34 +19,29 @@ band between them. The placed design is in `runs/place.png`.
 
 ## Status
 
-**Release 1.1 (tag `v1.1.0`) is the block handed off**: release 1.0.1 with
-spectral inversion added as an engineering change on its frozen final database
-(`eco/spectral_inversion.patch`, `flow/corncrake_exc/spectral_inversion.tcl`,
-`signoff/corncrake_exc_eco.toml`; Engineering change 1 in the specification).
-In run 14 (`runs/spectral_inversion.rst`) the change was made on the final
-database of run 13 by `make eco-final`, its record was written at 657d44e,
-and `signoff run signoff/corncrake_exc_eco.toml --release` at 657d44e gave
-**SIGNOFF PASS** (32 passed, record 18 of 18). In run 15, plain `make
-signoff` in a clean clone of the tagged commit, whose build folder held run
-13's frozen stages and nothing of the change, made the change again, equal
-byte for byte to run 14's, and gave **SIGNOFF PASS** for both configurations
-(31 passed for the frozen design, 32 for the changed block), with every
-project check passing on both databases and each failing copy failing. That
-was its second run in that clone. In the first, the kernel stopped the
-changed block's `signoff run` for want of memory while a build from empty
-folders ran beside it, and the frozen design signed off. The build from empty
-folders, a second clone of the tag stopped after its route stage, gave run
-13's databases byte for byte at every stage up to the route. `signoff run
-signoff/corncrake_exc_eco.toml --release` at the tag then gave **SIGNOFF
-PASS** (32 passed, record 18 of 18).
-`tb/pending` is empty and there is no `signoff/pending`.
+**Release 1.1 (tag `v1.1.0`) is the block handed off.** It is release 1.0.1
+with spectral inversion made as an engineering change on its frozen final
+database, and it was signed off by plain `make signoff` in a clean clone of the
+tag (run 15, `runs/spectral_inversion.rst`: **SIGNOFF PASS**, 31 checks for
+the frozen design and 32 for the changed block, every project check passing)
+and by `signoff run signoff/corncrake_exc_eco.toml --release` at the tag
+(**SIGNOFF PASS**, record 18 of 18).
 
-The change added 198 cells (its cone is 187, the goal 374), removed the 47
-cells of the old cones, and moved and resized none of the frozen block's
-cells; 962 nets were routed again. The outline, pins and LEF are those of
-release 1.0.1.
+Release 1.1 is rebuilt from its tag, where the patch, the change's script and
+its configuration still stand:
 
-Open:
+    git checkout v1.1.0
+    make signoff NUM_THREADS=8
+
+Main now holds revision B, the next base-layer build of the same block (to be
+released as 2.0), in progress. Engineering change 1 is part of its sources:
+`rtl/exc_spectral_invert.v`, the `CONTROL` bit in `rtl/exc_reg_access.v` and
+the bench run `test=spectral_toggle` are no longer a patch, and the bench with
+its twelve runs and vectors is that of release 1.1. Revision B has no routed
+database yet, so every figure below is release 1.1's, and `views/` holds
+release 1.1's LEF and ss and ff Liberty models.
+
+Open in release 1.1:
 
 - Setup at ss fell from +0.150 to +0.117 ns. The worst path now starts at
   `u_solver.state[0]`, whose output net gained a load of the `CONTROL`
@@ -120,8 +115,7 @@ figures, all but the bench's time.
 Logic cells after synthesis of the patched RTL: 53,899 at `FIR_TAPS` 6 (the
 frozen RTL: 52,978; `runs/synthesis.rst`). `doc/integration.rst` gives the
 outline, pins, power, clocks, resets, port budgets and scan for chip
-integration, and `views/spectral_inversion/` holds the LEF and the ss and ff
-Liberty models of the changed block (`views/` those of release 1.0.1).
+integration.
 
 ## Building and testing
 
@@ -129,19 +123,14 @@ The test command, which `.ci/run` calls on a clean checkout:
 
     make ci NUM_THREADS=8
 
-It runs the bench of the frozen design and that of the changed block through
-`signoff`, then mutants and line and branch coverage of the changed block,
-beside the flow through placement and scan stitching (failing on an
+It runs the bench through `signoff`, then mutants and line and branch
+coverage, beside the flow through placement and scan stitching (failing on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply). `signoff run --early` on the placed and stitched
 database, the floorplan check, which is also shown failing on a damaged copy,
 the placed timing in both modes and the four-state simulation of the
 synthesized netlist then run side by side. The layout picture of `make reports`
-is not drawn in CI. Mutants and coverage run on the changed block, the one
-handed off, whose bench holds every run of the frozen bench and the change's
-own; those of the frozen design, whose RTL and bench no longer change, run in
-`make signoff` (`make mutants MUTANT_CONFIG=signoff/corncrake_exc.toml` runs
-them alone).
+is not drawn in CI.
 
 | command | what it does |
 |---|---|
@@ -162,11 +151,7 @@ them alone).
 | `make clock-report` | clock skew, insertion, dac_clk to lane and adc_dco to data at each corner on the final database, one session a corner and mode, and a copy with the weakest buffer on a DAC lane, which must fail on that lane |
 | `make port-report` | lane skew and window margins of both converter ports at each corner and edge, written to `doc/converter_ports.rst`, and a copy with a lane disconnected, which must fail |
 | `make liberty-readback` | the ss and ff Liberty models timed as a black box against the port constraints and compared with the routed block (`doc/liberty_readback.rst`), and a model with a slower lane and one with a later `dac_clk`, which must fail |
-| `make eco-source`, `eco-synth` | the patch applied to a copy of `rtl/`, `tb/` and `design.json` under `build/eco_source`, and that copy synthesized by the frozen synthesis script |
-| `make eco-patch`, `eco-final` | the change on the frozen final database (`flow/corncrake_exc/spectral_inversion.tcl`): the changed registers' cones copied from the patched synthesis, placed on fill, joined to free-running clock leaves and the scan chains, repaired on a global route, routed as the frozen ECO stage routes, checked for slew on its extraction, then the final database, GDS and chain record |
-| `make eco-views`, `eco-handoff-views`, `eco-bench` | the changed block's hand-off views, their copy into `views/spectral_inversion/`, and its bench through `signoff` |
-| `make frozen-signoff`, `eco-signoff` | the sign-off and project checks of one configuration; `make signoff` runs both |
-| `make signoff` | rebuilds every result of both configurations, then, for each side by side, its `signoff run` (all checks), the scan shift on the final database, the four-state simulation of the final netlist, the clock report, the converter-port report, the Liberty read-back, the floorplan check (utilization, macros, keep-outs, pins, layers, SRAM output nets, chains), with the SRAM output check shown failing on a moved register, the npc.2 pair check once, and for the change the leaf check of its new registers, shown failing on a gated leaf; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds every result, then runs `signoff run` (all checks), the scan shift on the final database, the four-state simulation of the final netlist, the clock report, the converter-port report, the Liberty read-back, the floorplan check (utilization, macros, keep-outs, pins, layers, SRAM output nets, chains), with the SRAM output check shown failing on a moved register, and the npc.2 pair check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `tests/run_bench.sh [RUN ...]` | the bench runs locally with Verilator |
 | `tests/unit/*/run.sh` | unit tests against the Python model in `model/` |
 
@@ -211,8 +196,7 @@ that no path set and that the models no longer hold.
 | `constraints/` | SDC by mode: `func.sdc` (with `func_scan_held.sdc` at sign-off, which holds `scan_en` low) and `shift.sdc`, and `model.sdc`, the clocks at the pins of the Liberty models |
 | `flow/` | flow library (`lib/`) and the block's stage scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of the frozen design and of the changed block, and the specification's locked limits |
+| `signoff/` | the block's sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface specification, design review, integration notes, converter-port report, Liberty read-back |
-| `eco/` | the patch of the engineering change `spectral_inversion` to the frozen RTL, bench and `design.json` |
-| `views/` | the committed hand-off views of release 1.0.1 (`make handoff-views`), and in `spectral_inversion/` those of the changed block (`make eco-handoff-views`): LEF and the ss and ff Liberty models |
+| `views/` | the committed hand-off views (`make handoff-views`): LEF and the ss and ff Liberty models, those of release 1.1 until revision B is routed |
 | `runs/` | run table and records, layout pictures, sign-off record `signoff.csv` |
