@@ -26,6 +26,14 @@ registers, the FIR's input registers and their leaves are placed, the slack of
 the existing paths from the filter into the FIR, or whether the frozen
 placement check counts the fill taken out under the new cells.
 
+P1 to P5 come from a review of the plan for revision B (power recovery and spare
+cells in the outline of release 1.1), in which cases were worked through the
+new clock gates and spare groups with the requirements and the plan. Each was
+fixed in the plan before the revision's RTL and flow changes were made. That
+review did not check the SRAM simulation model's behaviour with a port clock
+that stops for many cycles, or how the spare groups' tie cells count in the
+npc.2 pair check.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 32 20
@@ -411,3 +419,65 @@ placement check counts the fill taken out under the new cells.
 
        test=spectral_toggle passes on the patched RTL and on the ECO netlist in
        run 14.
+   * - P1
+     - Spare groups with plain D flops, tied low and on no chain, leave about
+       50 flops outside the eight chains. The chain check and full scan then
+       fail on the first placed run, and a later metal fix that uses one of
+       them puts a flop without scan into the function.
+     - high
+     - Each spare flop is a scan flop with reset (``sdfrtp``), clocked from a
+       free-running ``core_clk`` leaf, with its data input tied low, and it is
+       stitched into the nearest chain. The specification says what the spare
+       cells are for.
+     - The floorplan check (the number of spare groups and their spread), the
+       chain check, and the scan shift simulation through every chain with the
+       spare flops on it.
+   * - P2
+     - A port gate after the leaf that also clocks the port's read register
+       puts the macro pin behind that register by the gate's delay (0.32 to
+       0.37 ns at ss and about 0.12 ns at ff for an ``sdlclkp_1`` driving
+       10 fF). Twelve such pairs use more than half of the 0.6 ns of skew, and
+       balancing them away could only delay the read registers, which would
+       remove their margin against the SRAM model's early unknown output.
+     - medium
+     - The port gates are not balanced away. Their delay is budgeted inside the
+       0.6 ns of ``core_clk`` skew, counted over the macro clock pins and the
+       read registers, and the leaf that feeds a gate is tapped early, so that
+       the macro pin lands inside the tree's window.
+     - The clock report at every corner: skew over every ``core_clk`` sink with
+       the macro pins, and each read register clocked no later than its
+       macro.
+   * - P3
+     - A goal of 100 mW needs 26.8 mW of savings. Gating the ports recovers at
+       most 21.5 mW, since the table's read port stays open (2.38 mW), and
+       about 17 mW if the builds keep both matrix ports busy 93% of the time,
+       so 5.3 to 10 mW would have to come from logic that has no budget.
+     - medium
+     - The goal is 105 mW, or the lower figure that the budget gives. The
+       budget, written in the specification before any build, states the
+       solver's duty in the workload and a logic budget for each unit.
+     - Sign-off power on the workload at tt, with the table before and after by
+       unit, kind and macro port.
+   * - P4
+     - A mutant that widens a gate's enable (the matrix port 1 enable held at
+       1, for example) leaves every output bit for bit the same, so the fixed
+       bench cannot kill it.
+     - medium
+     - Each SRAM wrapper has a unit test that its port clock pulses in every
+       selected cycle and in no other, and each gated unit one that compares
+       its registers with an ungated copy cycle by cycle. The bench stays as it
+       is, so that no power figure rests on a weaker check, and such survivors
+       are listed with their reason.
+     - The unit tests, each shown failing on a widened and on a narrowed
+       enable, and the mutants on the bench.
+   * - P5
+     - A loop-delay write from 40 to 52 samples while the capture unit is
+       gated off leaves its configuration copy at 40. The next window then
+       opens 12 samples away from the written delay, beyond the lag search's 4
+       samples on either side, and the solve is refused or built at the wrong
+       lag.
+     - low
+     - Configuration copies and every field that a register write can change
+       stay on free-running leaves.
+     - The capture unit's unit test with a write while it is idle, and the
+       adaptation runs of the bench.
