@@ -22,6 +22,12 @@ built = "build/corncrake_exc/views/corncrake_exc.lef"
 committed = "views/corncrake_exc_*.lib"
 built = "build/corncrake_exc/views/corncrake_exc_*.lib"
 
+# revision B: power on the workload at tt, an estimate since the SRAMs' Liberty is typical only; the budget in
+# the specification's Power section sets the bound
+[[goal]]
+figure = "power_mw"
+max = 105.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc", "constraints/func_scan_held.sdc"]

@@ -214,6 +214,7 @@ set registers {}
 set srams {}
 set gates {}
 set others {}
+set port_gates {}
 foreach iterm [$core_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
@@ -222,12 +223,32 @@ foreach iterm [$core_net getITerms] {
     } elseif {[dict exists $register_clock_pins $iterm]} {
         lappend registers $iterm
     } elseif {[string match ${clock_gate_family}* [[$inst getMaster] getName]]} {
-        lappend gates $iterm
+        set macro_pins [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {
+            expr {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock] ? $load : [continue]} }]
+        if {[llength $macro_pins] == 1} {
+            lappend srams [lindex $macro_pins 0]
+            dict set port_gates [lindex $macro_pins 0] $iterm
+        } elseif {[llength $macro_pins]} {
+            fail "[$inst getName] drives [llength $macro_pins] macro clock pins, and a port gate drives one"
+        } else {
+            lappend gates $iterm
+        }
     } else {
         lappend others $iterm
     }
 }
-puts "core_clk sinks: [llength $registers] registers, [llength $srams] SRAM clock pins, [llength $gates] clock gates, [llength $others] others"
+puts "core_clk sinks: [llength $registers] registers, [llength $srams] SRAM clock pins ([dict size $port_gates] behind port gates), [llength $gates] clock gates, [llength $others] others"
+
+# a port gate goes beside the macro clock pin that it alone drives, so that its output wire stays short
+dict for {clock_pin gate_input} $port_gates {
+    move_beside [$gate_input getInst] {*}[beside_macro [$clock_pin getInst] $clock_pin]
+}
+
+# the pin that a macro clock pin takes its clock from on core_clk: its port gate's input, or the pin itself
+proc tree_pin {clock_pin} {
+    global port_gates
+    return [expr {[dict exists $port_gates $clock_pin] ? [dict get $port_gates $clock_pin] : $clock_pin}]
+}
 
 # dac leaf: the divider with whatever shares its clock inverter, the kit buffer and the output buffer go beside
 # the lanes; the kit buffer takes the divider's output alone and one new buffer takes its data fanout, and each
@@ -368,8 +389,8 @@ foreach clock_pin $srams {
     set captures [lsort -unique $captures]
     set name clock_leaf_[string map {. _} [regsub {\.[^.]*$} [$macro getName] ""]]
     foreach iterm [$macro getITerms] {
-        if {[$iterm getNet] eq $core_net && $iterm ni $read_pins} {
-            lappend level1 [add_clock_buffer ${name}_write_[incr sram_write_leaves] $core_net [list $iterm] [beside_macro $macro $iterm]]
+        if {$iterm in $srams && $iterm ni $read_pins} {
+            lappend level1 [add_clock_buffer ${name}_write_[incr sram_write_leaves] $core_net [list [tree_pin $iterm]] [beside_macro $macro $iterm]]
         }
     }
     if {![llength $captures]} continue
@@ -389,9 +410,12 @@ foreach clock_pin $srams {
     }
     lassign [location [lindex $near end]] far_x far_y
     set position [list [expr {($far_x + $pin_x) / 2}] [expr {($far_y + $pin_y) / 2}]]
-    set loads [concat $read_pins $near]
+    set loads [concat [lmap pin $read_pins { tree_pin $pin }] $near]
     set leaf [add_clock_buffer $name $core_net $loads $position]
-    lappend [expr {[load_estimate $loads $position] > 2 * $leaf_load ? "joins(1)" : "level1"}] $leaf
+    # behind a port gate the macro pin trails the leaf by the gate's delay, about a region buffer's, so such a
+    # leaf hangs one level higher and the balance below sets it by the macro pin
+    set gated [dict exists $port_gates [lindex $read_pins 0]]
+    lappend [expr {$gated || [load_estimate $loads $position] > 2 * $leaf_load ? "joins(1)" : "level1"}] $leaf
     set registers [lmap iterm $registers { expr {$iterm in $captures ? [continue] : $iterm} }]
     puts "$name: [llength $read_pins] read clock pin, [llength $captures] capture registers, [expr {[llength $captures] > $sram_capture_limit ? 2 : 1}] leaves"
 }
@@ -672,10 +696,16 @@ proc register_arrivals {clock} {
 # the latest register arrival for each instance that drives registers of a clock; an SRAM's clock pin, at the
 # far end of its leaf, is left to the SRAM check below
 proc driver_arrivals {clock} {
+    global port_gates
     set latest {}
     dict for {iterm arrival} [register_arrivals $clock] {
-        if {[[[$iterm getInst] getMaster] isBlock]} continue
-        set driver [[[$iterm getNet] getFirstOutput] getInst]
+        if {[dict exists $port_gates $iterm]} {
+            set driver [[[[dict get $port_gates $iterm] getNet] getFirstOutput] getInst]
+        } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        } else {
+            set driver [[[$iterm getNet] getFirstOutput] getInst]
+        }
         if {![dict exists $latest $driver] || $arrival > [dict get $latest $driver]} {
             dict set latest $driver $arrival
         }
