@@ -39,7 +39,8 @@ define fingerprint
 endef
 
 .PHONY: all kit synth floorplan pdn global place scan cts route final gds views reports bench mutants coverage early \
-	check-floorplan check-scan four-state eco clock-report port-report liberty-readback handoff-views npc-pairs signoff ci clean FORCE
+	check-floorplan check-scan four-state eco clock-report port-report liberty-readback power-breakdown handoff-views npc-pairs \
+	signoff ci clean FORCE
 all: reports
 
 kit: $(KIT_DIR)/kit.sha
@@ -247,6 +248,20 @@ liberty-readback: scripts/liberty_readback.tcl flow/lib/port_query.tcl tests/cas
 	READBACK_EDIT=tests/cases/liberty_late_dac_clock.tcl $(READBACK) > $(READBACK_WORK)/readback_late_dac_clock.log 2>&1 \
 		&& { echo "the liberty readback passed a later dac_clk"; exit 1; } || true
 	grep -E "^    \S+: dac_clk rise differs" $(READBACK_WORK)/readback_late_dac_clock.log
+
+# power of a sign-off run by SRAM port, unit and kind, and the budget of revision B, as rst tables from the run's
+# power table and activity and the netlist of its database; then the power table cut short, which must fail
+POWER_RUN ?= $(BUILD)/signoff/full
+POWER_NETLIST ?= $(BLOCK_BUILD)/final/$(DESIGN).v
+POWER_WORK ?= $(BUILD)/power
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --activity $(POWER_RUN)/activity/activity.tcl --netlist $(POWER_NETLIST)
+power-breakdown: scripts/power_breakdown.py
+	@mkdir -p $(POWER_WORK)
+	$(POWER_BREAKDOWN) --instances $(POWER_RUN)/power/instances.tsv > $(POWER_WORK)/power_breakdown.rst
+	head -n -1000 $(POWER_RUN)/power/instances.tsv > $(POWER_WORK)/instances_cut.tsv
+	$(POWER_BREAKDOWN) --instances $(POWER_WORK)/instances_cut.tsv > $(POWER_WORK)/cut.log 2>&1 \
+		&& { echo "the power breakdown passed a power table cut short"; exit 1; } || true
+	grep "missing from the power table" $(POWER_WORK)/cut.log
 
 # four-state simulation of a netlist: no control output unknown after reset, and a copy with an open reset must fail
 # $(1) the netlist, $(2) the work folder; one shell command, so that sign-off can run it on a netlist already built

@@ -151,6 +151,7 @@ is not drawn in CI.
 | `make clock-report` | clock skew, insertion, dac_clk to lane and adc_dco to data at each corner on the final database, one session a corner and mode, and a copy with the weakest buffer on a DAC lane, which must fail on that lane |
 | `make port-report` | lane skew and window margins of both converter ports at each corner and edge, written to `doc/converter_ports.rst`, and a copy with a lane disconnected, which must fail |
 | `make liberty-readback` | the ss and ff Liberty models timed as a black box against the port constraints and compared with the routed block (`doc/liberty_readback.rst`), and a model with a slower lane and one with a later `dac_clk`, which must fail |
+| `make power-breakdown` | the power of a sign-off run (`POWER_RUN`, with `POWER_NETLIST` of its database) by SRAM port, unit and kind, the workload's duties and the budget of revision B, as the tables of Power in the specification, and the run's power table cut short, which must fail |
 | `make signoff` | rebuilds every result, then runs `signoff run` (all checks), the scan shift on the final database, the four-state simulation of the final netlist, the clock report, the converter-port report, the Liberty read-back, the floorplan check (utilization, macros, keep-outs, pins, layers, SRAM output nets, chains), with the SRAM output check shown failing on a moved register, and the npc.2 pair check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `tests/run_bench.sh [RUN ...]` | the bench runs locally with Verilator |
 | `tests/unit/*/run.sh` | unit tests against the Python model in `model/` |
