@@ -1710,6 +1710,590 @@ The DAC lane flops move beside their pins after the chains were stitched, so
 every load of a lane's output but its lane buffer, its scan successor among
 them, takes a buffer of its own beside the flop.
 
+
+Power
+=====
+
+Power is judged on test=workload (130,023 ``core_clk`` cycles) at
+tt_025C_1v80 in ``func``, with the activity of the whole run. Release 1.1
+takes 126.8 mW there. Every figure in this section comes from the sign-off
+run of release 1.1 at its tag, ``signoff run signoff/corncrake_exc_eco.toml
+--release`` at v1.1.0. Its power by instance and its activity by pin are read
+with the final netlist of the same database. All of them are estimates,
+because the SRAMs have a typical Liberty view only and the power check charges
+them by that view.
+
+The tables are written by ``scripts/power_breakdown.py``, which also reads the
+kit's tt Liberty, for the cells' pins and the SRAMs' clock energy, and
+``rtl/corncrake_exc.v``, for the unit that drives each top-level net::
+
+   python3 scripts/power_breakdown.py --instances RUN/power/instances.tsv \
+       --activity RUN/activity/activity.tcl \
+       --netlist build/corncrake_exc_eco/final/corncrake_exc.v
+
+``RUN`` is the output folder of that sign-off run. ``make power-breakdown``
+runs the script on the run named by ``POWER_RUN`` and ``POWER_NETLIST``, then
+on a copy of the power table cut short, where it must fail. The script fails
+on a missing file, a line that it cannot read, an instance of the netlist
+missing from the power table, a cell that it cannot attribute to a unit and an
+SRAM whose power differs from its Liberty.
+
+SRAMs
+-----
+
+The SRAM Liberty charges a fixed energy on every edge of a connected port
+clock, whether the port is selected or not, 9.39 pJ on the 1 KB macros and
+13.81 pJ on the 2 KB ones. A connected port therefore takes 1.62 or 2.38 mW
+at 86.1 MHz, and port 1 of the eight port-0-only macros, whose clock is tied
+low, takes nothing. The power check adds the 5 mW of each SRAM that the power
+grid is sized for (Power grid). No change can recover that allowance.
+
+.. list-table:: SRAM ports on the workload, estimates
+   :header-rows: 1
+
+   * - instance
+     - port
+     - energy per edge, pJ
+     - Liberty power, mW
+     - selected, % of cycles
+     - revision B budget, mW
+   * - ``u_capture.u_feedback``
+     - 0
+     - 13.81
+     - 2.38
+     - 0.00
+     - 0.00
+   * - ``u_capture.u_tx``
+     - 0
+     - 13.81
+     - 2.38
+     - 0.00
+     - 0.00
+   * - ``u_interleaver.u_bank0``
+     - 0
+     - 9.39
+     - 1.62
+     - 2.52
+     - 0.04
+   * - ``u_interleaver.u_bank1``
+     - 0
+     - 9.39
+     - 1.62
+     - 1.10
+     - 0.02
+   * - ``u_interleaver.u_bank2``
+     - 0
+     - 9.39
+     - 1.62
+     - 0.81
+     - 0.01
+   * - ``u_interleaver.u_bank3``
+     - 0
+     - 9.39
+     - 1.62
+     - 0.68
+     - 0.01
+   * - ``u_interleaver.u_bank4``
+     - 0
+     - 9.39
+     - 1.62
+     - 0.60
+     - 0.01
+   * - ``u_interleaver.u_bank5``
+     - 0
+     - 9.39
+     - 1.62
+     - 11.40
+     - 0.18
+   * - ``u_predistorter.u_table``
+     - 0
+     - 13.81
+     - 2.38
+     - 0.00
+     - 0.00
+   * - ``u_predistorter.u_table``
+     - 1
+     - 13.81
+     - 2.38
+     - 0.00
+     - 0.00
+   * - ``u_solver.u_matrix``
+     - 0
+     - 13.81
+     - 2.38
+     - 0.00
+     - 0.00
+   * - ``u_solver.u_matrix``
+     - 1
+     - 13.81
+     - 2.38
+     - 0.00
+     - 0.00
+
+.. list-table:: SRAM totals, estimates
+   :header-rows: 1
+
+   * - item
+     - release, mW
+     - revision B budget, mW
+   * - port clocks, Liberty
+     - 23.97
+     - 0.28
+   * - leakage and output switching
+     - 0.13
+     - 0.13
+   * - allowance, 10 SRAMs at 5 mW
+     - 50.00
+     - 50.00
+   * - total
+     - 74.10
+     - 50.41
+
+Logic and clock
+---------------
+
+A register, macro or cell named inside a unit belongs to that unit, and a
+register named after a top-level net belongs to the unit that drives the net.
+A clock buffer or gate is shared among the units of the clock pins below it,
+and every other cell among the units of the registers and macros that its
+output reaches through logic, each load pin counting equally. Tree buffers and
+gates are the cells that carry a clock to a register, a macro or the
+``dac_clk`` port. A register's figure is its internal power and that of its
+output net, and most of it is charged at the clock pin.
+
+.. list-table:: Logic and clock by unit and kind, mW, estimates
+   :header-rows: 1
+
+   * - unit
+     - tree buffers and gates
+     - registers
+     - combinational
+     - leakage, uW
+     - total
+     - revision B budget
+   * - ``u_solver``
+     - 7.46
+     - 8.50
+     - 0.02
+     - 0.129
+     - 15.98
+     - 1.83
+   * - ``u_linear_fir``
+     - 2.23
+     - 2.82
+     - 7.89
+     - 0.053
+     - 12.94
+     - 12.94
+   * - ``u_interpolator``
+     - 1.93
+     - 3.29
+     - 1.70
+     - 0.020
+     - 6.92
+     - 6.92
+   * - ``u_predistorter``
+     - 2.00
+     - 2.10
+     - 0.77
+     - 0.025
+     - 4.87
+     - 4.88
+   * - ``u_rrc_filter``
+     - 0.66
+     - 0.92
+     - 2.76
+     - 0.011
+     - 4.34
+     - 4.34
+   * - ``u_capture``
+     - 0.86
+     - 0.56
+     - 0.16
+     - 0.005
+     - 1.57
+     - 0.76
+   * - ``u_interleaver``
+     - 0.78
+     - 0.44
+     - 0.12
+     - 0.009
+     - 1.34
+     - 1.36
+   * - ``u_dac_output``
+     - 0.26
+     - 0.26
+     - 0.54
+     - 0.002
+     - 1.06
+     - 1.06
+   * - ``u_trellis``
+     - 0.58
+     - 0.23
+     - 0.03
+     - 0.005
+     - 0.84
+     - 0.84
+   * - ``u_adc_fifo``
+     - 0.32
+     - 0.20
+     - 0.14
+     - 0.004
+     - 0.66
+     - 0.66
+   * - ``u_ts_input``
+     - 0.46
+     - 0.17
+     - 0.03
+     - 0.006
+     - 0.65
+     - 0.54
+   * - ``u_reg_access``
+     - 0.41
+     - 0.16
+     - 0.00
+     - 0.017
+     - 0.57
+     - 0.57
+   * - ``u_sync_insert``
+     - 0.15
+     - 0.08
+     - 0.01
+     - 0.001
+     - 0.23
+     - 0.23
+   * - ``u_adc_input``
+     - 0.05
+     - 0.07
+     - 0.09
+     - 0.001
+     - 0.22
+     - 0.22
+   * - ``u_frame_timing``
+     - 0.08
+     - 0.07
+     - 0.01
+     - 0.001
+     - 0.16
+     - 0.16
+   * - ``u_rs_encoder``
+     - 0.07
+     - 0.04
+     - 0.02
+     - 0.004
+     - 0.13
+     - 0.13
+   * - ``u_status_output``
+     - 0.08
+     - 0.03
+     - 0.00
+     - 0.004
+     - 0.12
+     - 0.12
+   * - ``u_randomizer``
+     - 0.03
+     - 0.01
+     - 0.00
+     - 0.001
+     - 0.04
+     - 0.04
+   * - ``u_fifo_read_reset_sync``
+     - 0.01
+     - 0.01
+     - 0.00
+     - 0.000
+     - 0.02
+     - 0.02
+   * - ``u_core_reset_sync``
+     - 0.01
+     - 0.01
+     - 0.00
+     - 0.000
+     - 0.02
+     - 0.02
+   * - ``u_spectral_invert``
+     - 0.01
+     - 0.00
+     - 0.00
+     - 0.000
+     - 0.01
+     - 0.01
+   * - ``u_adc_reset_sync``
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.000
+     - 0.01
+     - 0.01
+   * - ``u_adc_clock_mux``
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.000
+     - 0.00
+     - 0.00
+   * - spare flops
+     -
+     -
+     -
+     -
+     -
+     - 0.31
+   * - total
+     - 18.46
+     - 19.97
+     - 14.28
+     - 0.301
+     - 52.71
+     - 37.96
+
+The solver takes 16.0 mW although it never leaves idle in the workload. Of
+its 3,200 registers, 2,099 hang on free-running leaves, and 1,982 of those
+never change. In the strobe groups synthesis leaves 37 registers with an
+enable on free-running leaves, in 22 groups of one to four (0.28 mW with their
+share of the leaves), and 1,624 registers that load in every cycle. Most of
+the latter are the pipelines of the time-shared multipliers and adder trees of
+the FIR, the predistorter, the RRC and the interpolator, which work in every
+cycle and which a strobe cannot gate.
+
+Duties
+------
+
+The workload runs no solve. No bit of ``u_solver.state`` changes, so the
+solver stays in idle in every cycle. No capture window opens, neither the
+captures nor the matrix is ever selected, and the predistorter stays in
+bypass, so its table is never read. Only the interleaver banks are selected,
+bank 5 the most (11.4% of cycles), since it also holds the packet ring.
+
+.. list-table:: Duties in the workload
+   :header-rows: 1
+
+   * - item
+     - taken from
+     - % of cycles
+   * - solver, idle
+     - ``u_solver.state`` constant
+     - 100.00
+   * - solver, lag search
+     - ``u_solver.state`` constant
+     - 0.00
+   * - solver, build
+     - ``u_solver.state`` constant
+     - 0.00
+   * - solver, factorization
+     - ``u_solver.state`` constant
+     - 0.00
+   * - solver, substitution
+     - ``u_solver.state`` constant
+     - 0.00
+   * - solver, captures, fraction, output passes and swap
+     - ``u_solver.state`` constant
+     - 0.00
+   * - ``u_capture.u_feedback`` port 0 selected
+     - ``csb0``
+     - 0.00
+   * - ``u_capture.u_tx`` port 0 selected
+     - ``csb0``
+     - 0.00
+   * - ``u_predistorter.u_table`` port 0 selected
+     - ``csb0``
+     - 0.00
+   * - ``u_predistorter.u_table`` port 1 selected
+     - ``csb1``
+     - 0.00
+   * - ``u_solver.u_matrix`` port 0 selected
+     - ``csb0``
+     - 0.00
+   * - ``u_solver.u_matrix`` port 1 selected
+     - ``csb1``
+     - 0.00
+   * - capture window open
+     - ``u_capture.running``
+     - 0.00
+   * - captures read by the solver
+     - ``capture_read``
+     - 0.00
+   * - predistorter out of bypass
+     - ``pd_bypass``
+     - 0.00
+
+Budget of revision B
+--------------------
+
+Each change of revision B is costed on the workload from the figures above,
+before any build.
+
+- A port gate saves the port's Liberty power in the cycles in which it is
+  closed, and the load of the macro's clock pin on its leaf. The table's read
+  port is gated with the predistorter's bypass, so it stays open while the
+  predistorter is active.
+- The solver's gates cover its 2,060 registers on free-running leaves except
+  ``u_solver.state``, which opens them, and the 32 that take the matrix's read
+  data. The capture unit's gates cover 86 registers, all those on free-running
+  leaves but the 64 that take read data and the three that watch the ADC
+  stream across a capture pair (``paired``, ``watching``, ``stream_lost``).
+  While closed, a gate saves the power of its registers, of every leaf, pad
+  and region that drives only them, the share of a leaf that also drives
+  others, and that of the logic whose every input then stands still (0.05 mW,
+  in the capture unit only).
+- A strobe group is one register of the RTL with an enable on free-running
+  leaves. It is counted where it has two or more registers and saves more than
+  its gate costs, with the enable taken to be set at least as often as the
+  registers change. Only six groups of the transport stream input qualify.
+- Every gate is sky130_fd_sc_hd__sdlclkp_4. In every cycle it costs the
+  internal energy of its clock pin at tt (0.0273 pJ a cycle at 0.1 ns of
+  slew, 2.35 uW) and its 4.3 fF of input load on the tree (1.19 uW). While
+  open it adds its output's internal energy and its output net, taken as
+  0.03 pF, or the macro pin and 5 fF for a port gate. A unit is given one gate
+  for each region of release 1.1's tree above its covered leaves (27 for the
+  solver, 7 for the capture unit), which errs high against one gate a phase.
+- The 50 spare flops hang on free-running leaves and never change. Each is
+  costed as the median idle sdfrtp_1 of release 1.1 on a free-running leaf,
+  with its share of the leaf (6.3 uW).
+
+.. list-table:: Budget on the workload, estimates
+   :header-rows: 1
+
+   * - change
+     - gate open while
+     - gates
+     - saving, mW
+     - gate cost, mW
+     - net, mW
+   * - ``u_capture.u_feedback`` port 0
+     - port selected
+     - 1
+     - 2.380
+     - 0.004
+     - 2.376
+   * - ``u_capture.u_tx`` port 0
+     - port selected
+     - 1
+     - 2.380
+     - 0.004
+     - 2.376
+   * - ``u_interleaver.u_bank0`` to ``u_bank5`` port 0
+     - port selected
+     - 6
+     - 9.435
+     - 0.023
+     - 9.413
+   * - ``u_predistorter.u_table`` port 0
+     - port selected
+     - 1
+     - 2.380
+     - 0.004
+     - 2.376
+   * - ``u_predistorter.u_table`` port 1
+     - predistorter out of bypass
+     - 1
+     - 2.380
+     - 0.004
+     - 2.376
+   * - ``u_solver.u_matrix`` ports 0 and 1
+     - port selected
+     - 2
+     - 4.760
+     - 0.007
+     - 4.753
+   * - ``u_solver``, 2,060 registers
+     - lag search, build, factorization or substitution
+     - 27
+     - 14.254
+     - 0.096
+     - 14.158
+   * - ``u_capture``, 86 registers
+     - window open or read
+     - 7
+     - 0.840
+     - 0.025
+     - 0.815
+   * - strobe groups of two or more registers
+     - group's enable
+     - 6
+     - 0.130
+     - 0.022
+     - 0.108
+   * - 50 spare flops
+     - no gate
+     - 0
+     - 0.000
+     - 0.314
+     - -0.314
+   * - total
+     -
+     - 52
+     - 38.938
+     - 0.500
+     - 38.438
+
+.. list-table:: Saving of the unit gates by part, mW, estimates
+   :header-rows: 1
+
+   * - unit
+     - registers covered
+     - registers
+     - leaves
+     - pads and regions
+     - logic
+     - gates
+   * - ``u_solver``
+     - 2,060
+     - 8.37
+     - 4.73
+     - 1.16
+     - 0.00
+     - 27
+   * - ``u_capture``
+     - 86
+     - 0.32
+     - 0.35
+     - 0.12
+     - 0.05
+     - 7
+
+.. list-table:: Prediction, estimates
+   :header-rows: 1
+
+   * - item
+     - mW
+   * - this run, with the allowance
+     - 126.806
+   * - net saving of the budget
+     - 38.438
+   * - predicted total
+     - 88.368
+
+The SRAM ports and the solver give 37.8 of the 38.4 mW. All of the solver's,
+the captures' and the matrix's saving rests on the workload holding no solve,
+since a run that solves opens those gates for its phases. With the table's
+read port left open, the prediction would be 90.7 mW.
+
+Routed builds of the frozen RTL of release 1.0, whose flow changed only in the
+tree and the repair, gave 126.5 to 127.3 mW on the workload (runs 6 to 13 of
+Closure). A build of revision B, whose tree is built anew, can therefore come
+out 0.5 mW above the figure from which the budget starts. The least certain
+item of the budget is the tree behind the solver's gates, in particular the
+1.16 mW of pads and regions that drive only covered registers. The tree's
+structure places them behind the gate (Clock trees), so they are counted as
+stopped.
+
+.. list-table:: Power goal of revision B, on the workload at tt, estimates
+   :header-rows: 1
+
+   * - item
+     - mW
+   * - predicted total
+     - 88.4
+   * - margin, the spread of routed builds above release 1.1
+     - 0.5
+   * - goal
+     - 88.9
+
+The budget's figure is lower than the revision's bound of 105 mW, so the goal
+is 88.9 mW.
+
+
 Verification
 ============
 
