@@ -23,10 +23,10 @@ committed = "views/corncrake_exc_*.lib"
 built = "build/corncrake_exc/views/corncrake_exc_*.lib"
 
 # revision B: power on the workload at tt, an estimate since the SRAMs' Liberty is typical only; the budget in
-# the specification's Power section sets the bound
+# the specification's Power section predicts 88.4 mW, below the bound of 105 mW, and sets the goal
 [[goal]]
 figure = "power_mw"
-max = 105.0
+max = 88.9
 
 [[mode]]
 name = "func"
