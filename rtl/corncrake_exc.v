@@ -286,6 +286,7 @@ module corncrake_exc #(
     exc_interleaver u_interleaver (
         .clock             (core_clk),
         .reset_n           (core_reset_n),
+        .test_enable       (scan_en),
         .phase             (phase),
         .in_valid          (rs_valid),
         .in_data           (rs_data),
@@ -406,6 +407,7 @@ module corncrake_exc #(
     exc_predistorter u_predistorter (
         .clock               (core_clk),
         .reset_n             (core_reset_n),
+        .test_enable         (scan_en),
         .in_valid            (fir_valid),
         .in_i                (fir_i),
         .in_q                (fir_q),
@@ -492,6 +494,7 @@ module corncrake_exc #(
     exc_capture u_capture (
         .clock             (core_clk),
         .reset_n           (core_reset_n),
+        .test_enable       (scan_en),
         .fir_valid         (fir_valid),
         .fir_i             (fir_i),
         .fir_q             (fir_q),
@@ -520,6 +523,7 @@ module corncrake_exc #(
     ) u_solver (
         .clock                  (core_clk),
         .reset_n                (core_reset_n),
+        .test_enable            (scan_en),
         .scan_mode              (scan_mode),
         .adapt_run              (adapt_run),
         .fir_swap_enable        (fir_swap_enable),

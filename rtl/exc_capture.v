@@ -1,6 +1,7 @@
 module exc_capture (
     input  wire        clock,
     input  wire        reset_n,
+    input  wire        test_enable,
     input  wire        fir_valid,
     input  wire [15:0] fir_i,
     input  wire [15:0] fir_q,
@@ -167,6 +168,7 @@ module exc_capture (
 
     exc_sram_512x32 u_tx (
         .clock       (clock),
+        .test_enable (test_enable),
         .select0     (transmit_write || transmit_read),
         .write0      (transmit_write),
         .address0    (transmit_write ? transmit_address : capture_read_addr[8:0]),
@@ -179,6 +181,7 @@ module exc_capture (
 
     exc_sram_512x32 u_feedback (
         .clock       (clock),
+        .test_enable (test_enable),
         .select0     (feedback_write || feedback_read),
         .write0      (feedback_write),
         .address0    (feedback_write ? feedback_address : capture_read_addr[8:0]),

@@ -1,6 +1,7 @@
 module exc_interleaver (
     input  wire       clock,
     input  wire       reset_n,
+    input  wire       test_enable,
     input  wire [2:0] phase,
     input  wire       in_valid,
     input  wire [7:0] in_data,
@@ -207,48 +208,53 @@ module exc_interleaver (
     wire [2:0]  data_bank = hold_address[12:10];
 
     exc_sram_1024x8 u_bank0 (
-        .clock      (clock),
-        .select     (data_access && (data_bank == 3'd0)),
-        .write      (data_write_now),
-        .address    (hold_address[9:0]),
-        .write_data (hold_data),
-        .read_data  (bank_read_data[0])
+        .clock       (clock),
+        .test_enable (test_enable),
+        .select      (data_access && (data_bank == 3'd0)),
+        .write       (data_write_now),
+        .address     (hold_address[9:0]),
+        .write_data  (hold_data),
+        .read_data   (bank_read_data[0])
     );
 
     exc_sram_1024x8 u_bank1 (
-        .clock      (clock),
-        .select     (data_access && (data_bank == 3'd1)),
-        .write      (data_write_now),
-        .address    (hold_address[9:0]),
-        .write_data (hold_data),
-        .read_data  (bank_read_data[1])
+        .clock       (clock),
+        .test_enable (test_enable),
+        .select      (data_access && (data_bank == 3'd1)),
+        .write       (data_write_now),
+        .address     (hold_address[9:0]),
+        .write_data  (hold_data),
+        .read_data   (bank_read_data[1])
     );
 
     exc_sram_1024x8 u_bank2 (
-        .clock      (clock),
-        .select     (data_access && (data_bank == 3'd2)),
-        .write      (data_write_now),
-        .address    (hold_address[9:0]),
-        .write_data (hold_data),
-        .read_data  (bank_read_data[2])
+        .clock       (clock),
+        .test_enable (test_enable),
+        .select      (data_access && (data_bank == 3'd2)),
+        .write       (data_write_now),
+        .address     (hold_address[9:0]),
+        .write_data  (hold_data),
+        .read_data   (bank_read_data[2])
     );
 
     exc_sram_1024x8 u_bank3 (
-        .clock      (clock),
-        .select     (data_access && (data_bank == 3'd3)),
-        .write      (data_write_now),
-        .address    (hold_address[9:0]),
-        .write_data (hold_data),
-        .read_data  (bank_read_data[3])
+        .clock       (clock),
+        .test_enable (test_enable),
+        .select      (data_access && (data_bank == 3'd3)),
+        .write       (data_write_now),
+        .address     (hold_address[9:0]),
+        .write_data  (hold_data),
+        .read_data   (bank_read_data[3])
     );
 
     exc_sram_1024x8 u_bank4 (
-        .clock      (clock),
-        .select     (data_access && (data_bank == 3'd4)),
-        .write      (data_write_now),
-        .address    (hold_address[9:0]),
-        .write_data (hold_data),
-        .read_data  (bank_read_data[4])
+        .clock       (clock),
+        .test_enable (test_enable),
+        .select      (data_access && (data_bank == 3'd4)),
+        .write       (data_write_now),
+        .address     (hold_address[9:0]),
+        .write_data  (hold_data),
+        .read_data   (bank_read_data[4])
     );
 
     // bank 5, shared by phase with the packet ring
@@ -283,12 +289,13 @@ module exc_interleaver (
     end
 
     exc_sram_1024x8 u_bank5 (
-        .clock      (clock),
-        .select     (bank5_select),
-        .write      (bank5_write),
-        .address    (bank5_address),
-        .write_data (bank5_write_data),
-        .read_data  (bank_read_data[5])
+        .clock       (clock),
+        .test_enable (test_enable),
+        .select      (bank5_select),
+        .write       (bank5_write),
+        .address     (bank5_address),
+        .write_data  (bank5_write_data),
+        .read_data   (bank_read_data[5])
     );
 
     // packet ring read data, passed on at phase 6 and held until the next read

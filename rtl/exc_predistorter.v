@@ -1,6 +1,7 @@
 module exc_predistorter (
     input  wire        clock,
     input  wire        reset_n,
+    input  wire        test_enable,
     input  wire        in_valid,
     input  wire [15:0] in_i,
     input  wire [15:0] in_q,
@@ -166,6 +167,7 @@ module exc_predistorter (
         .USE_PORT1 (1)
     ) u_table (
         .clock       (clock),
+        .test_enable (test_enable),
         .select0     (write_select),
         .write0      (1'b1),
         .address0    (write_address),

@@ -3,6 +3,7 @@ module exc_solver #(
 ) (
     input  wire        clock,
     input  wire        reset_n,
+    input  wire        test_enable,
     input  wire        scan_mode,
     input  wire        adapt_run,
     input  wire        fir_swap_enable,
@@ -691,6 +692,7 @@ module exc_solver #(
         .USE_PORT1 (1)
     ) u_matrix (
         .clock       (clock),
+        .test_enable (test_enable),
         .select0     (port0_select),
         .write0      (port0_select),
         .address0    (port0_address),

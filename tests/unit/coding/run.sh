@@ -8,6 +8,10 @@ work=$root/build/unit_coding
 kit_sram=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v
 failed=0
 
+# the clock gates inside the SRAM wrappers simulate from the kit's own model
+cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+cell_models="-DFUNCTIONAL -DUNIT_DELAY= $cells/primitives.v $cells/sky130_fd_sc_hd.v"
+
 mkdir -p "$work"
 cd "$work" || exit 1
 python3 "$here/check.py" inputs || exit 1
@@ -69,7 +73,7 @@ icarus byte_units -s tb_byte_units "$here/tb_byte_units.v" "$rtl/exc_randomizer.
 
 for arrival in 0 2 7; do
     icarus interleaver -s tb_interleaver -Ptb_interleaver.ARRIVAL_PHASE=$arrival "$here/tb_interleaver.v" \
-        "$rtl/exc_interleaver.v" "$rtl/exc_sram_1024x8.v" sram_model.v
+        "$rtl/exc_interleaver.v" "$rtl/exc_sram_1024x8.v" "$rtl/exc_clock_gate.v" sram_model.v $cell_models
 done
 
 for delay in 4 79; do
@@ -82,7 +86,7 @@ icarus trellis_start -s tb_trellis -Ptb_trellis.CYCLES=93184 "$here/tb_trellis.v
     "$rtl/exc_frame_timing.v" "$rtl/exc_trellis.v" "$rtl/exc_trellis_encoder.v"
 
 verilated chain tb_chain "$here/tb_chain.v" "$rtl/exc_frame_timing.v" "$rtl/exc_randomizer.v" \
-    "$rtl/exc_rs_encoder.v" "$rtl/exc_interleaver.v" "$rtl/exc_sram_1024x8.v" sram_model.v \
+    "$rtl/exc_rs_encoder.v" "$rtl/exc_interleaver.v" "$rtl/exc_sram_1024x8.v" "$rtl/exc_clock_gate.v" sram_model.v $cell_models \
     "$rtl/exc_trellis.v" "$rtl/exc_trellis_encoder.v"
 
 if [ "$failed" -ne 0 ]; then

@@ -102,6 +102,7 @@ module tb_chain;
     exc_interleaver u_interleaver (
         .clock             (clock),
         .reset_n           (reset_n),
+        .test_enable       (1'b0),
         .phase             (phase),
         .in_valid          (rs_valid),
         .in_data           (rs_data),

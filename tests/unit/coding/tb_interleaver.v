@@ -26,6 +26,7 @@ module tb_interleaver;
     exc_interleaver dut (
         .clock             (clock),
         .reset_n           (reset_n),
+        .test_enable       (1'b0),
         .phase             (phase),
         .in_valid          (in_valid),
         .in_data           (in_data),

@@ -29,6 +29,7 @@ module capture_tb;
     exc_capture dut (
         .clock             (clock),
         .reset_n           (reset_n),
+        .test_enable       (1'b0),
         .fir_valid         (fir_valid),
         .fir_i             (fir_i),
         .fir_q             (fir_q),

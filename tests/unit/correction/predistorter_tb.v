@@ -22,6 +22,7 @@ module predistorter_tb;
     exc_predistorter dut (
         .clock               (clock),
         .reset_n             (reset_n),
+        .test_enable         (1'b0),
         .in_valid            (in_valid),
         .in_i                (in_i),
         .in_q                (in_q),

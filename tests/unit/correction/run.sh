@@ -6,6 +6,10 @@ work=$root/build/unit_correction
 sram_model=$work/sky130_sram_2kbyte_1rw1r_32x512_8.v
 status=0
 
+# the clock gates inside the SRAM wrappers and the capture unit simulate from the kit's own model
+cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+cell_models="-DFUNCTIONAL -DUNIT_DELAY= $cells/primitives.v $cells/sky130_fd_sc_hd.v"
+
 # icarus cannot elaborate the kit model's access messages, which index the memory, so a copy drops them
 mkdir -p "$work" || exit 1
 sed '/\$display.*mem\[/s/\$display(.*);/;/' \
@@ -37,13 +41,13 @@ taps=
 parameters=
 run_unit predistorter predistorter "$work/predistorter" \
     "$root/rtl/exc_predistorter.v" "$root/rtl/exc_complex_multiplier.v" \
-    "$root/rtl/exc_sram_512x32.v" "$sram_model" || {
+    "$root/rtl/exc_sram_512x32.v" "$root/rtl/exc_clock_gate.v" "$sram_model" $cell_models || {
     echo "predistorter: FAIL"
     status=1
 }
 
 run_unit capture capture "$work/capture" \
-    "$root/rtl/exc_capture.v" "$root/rtl/exc_sram_512x32.v" "$sram_model" || {
+    "$root/rtl/exc_capture.v" "$root/rtl/exc_sram_512x32.v" "$root/rtl/exc_clock_gate.v" "$sram_model" $cell_models || {
     echo "capture: FAIL"
     status=1
 }

@@ -64,6 +64,7 @@ module exc_solver_tb #(
     ) dut (
         .clock                  (clock),
         .reset_n                (reset_n),
+        .test_enable            (1'b0),
         .scan_mode              (1'b0),
         .adapt_run              (adapt_run),
         .fir_swap_enable        (fir_swap_enable),

@@ -14,7 +14,10 @@ sed -e '/\$display.*mem\[/s/\$display(.*);/;/' -e 's/parameter VERBOSE = 1\b/par
 
 python3 "$here/make_case.py" "$work"
 
-sources="$here/exc_solver_tb.v $root/rtl/exc_solver.v $root/rtl/exc_solver_mac.v $root/rtl/exc_solver_extract.v $root/rtl/exc_sram_512x32.v $macro"
+# the clock gates simulate from the kit's own model
+cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+sources="$here/exc_solver_tb.v $root/rtl/exc_solver.v $root/rtl/exc_solver_mac.v $root/rtl/exc_solver_extract.v $root/rtl/exc_sram_512x32.v
+    $root/rtl/exc_clock_gate.v $macro -DFUNCTIONAL -DUNIT_DELAY= $cells/primitives.v $cells/sky130_fd_sc_hd.v"
 
 case $simulator in
     verilator)
