@@ -63,7 +63,7 @@ $(BLOCK_BUILD)/synth/inputs.sha: FORCE | $(KIT_DIR)/kit.sha
 	$(call fingerprint,$(RTL) $(KIT_DIR)/kit.sha $(SESSION) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/synth.tcl flow/lib/abc_delay.script,FIR_TAPS=$(FIR_TAPS))
 $(BLOCK_BUILD)/synth/$(DESIGN).v: $(BLOCK_BUILD)/synth/inputs.sha
 	$(SESSION) yosys -c $(BLOCK_DIR)/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	tail -4 $(@D)/synth_stat.txt
+	tail -6 $(@D)/synth_stat.txt
 
 # floorplan: outline, macros, pins, taps and scan flops
 $(BLOCK_BUILD)/floorplan/inputs.sha: FORCE | $(BLOCK_BUILD)/synth/$(DESIGN).v

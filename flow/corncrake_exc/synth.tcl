@@ -34,13 +34,20 @@ opt_clean -purge
 splitnets
 yosys rename -wire t:*DFF*
 
-# clock gates where at least eight registers share an enable, each an instance of the rtl's wrapper, which the rtl
-# itself does not use; the test enable is joined to scan_mode at the floorplan
+# registers behind a gate of the rtl (SRAM ports, unit phases) keep their enables as multiplexers, so that clockgate
+# below finds no enable on them and no gate drives another; clockgate itself takes whole modules only
+select -set rtl_gated_clocks t:$clock_gate_cell %co:+\[GCLK\] w:* %i
+select -set rtl_gated @rtl_gated_clocks %co:+\[C\] @rtl_gated_clocks %d
+dffunmap -ce-only @rtl_gated
+
+# clock gates where at least eight registers on a free-running clock share an enable, each an instance of the rtl's
+# wrapper; the test enable is joined to scan_mode at the floorplan
 read_verilog $clock_gate_file
 clockgate -pos $clock_gate_wrapper enable:clock:gated_clock -tie_lo test_enable -min_net_size $clock_gate_min_registers
 yosys rename -enumerate -pattern u_clock_gate_% t:$clock_gate_wrapper
 flatten
 hierarchy -top $design
+select -assert-none t:$clock_gate_cell %co:+\[GCLK\] w:* %i %co:+\[CLK\] t:$clock_gate_cell %i
 
 set dont_use_args {}
 foreach pattern $dont_use {
@@ -88,8 +95,27 @@ foreach line [split [read $in] "\n"] {
     }
 }
 close $in
+
+# clock gates of the rtl and of synthesis, and those behind another gate, which must be none
+proc selected_cells {selection} {
+    global out_dir design
+    tee -q -o $out_dir/selection.txt select -list {*}$selection
+    set in [open $out_dir/selection.txt]
+    set names [lmap line [split [read $in] "\n"] { if {[regexp "^$design/(\\S+)\$" $line -> name]} { set name } else continue }]
+    close $in
+    file delete $out_dir/selection.txt
+    return $names
+}
+set gates [selected_cells [list t:$clock_gate_cell]]
+set synthesis_gates [llength [lsearch -all -glob $gates u_clock_gate_*]]
+set rtl_gates [expr {[llength $gates] - $synthesis_gates}]
+set gated_gates [llength [selected_cells [list t:$clock_gate_cell %co:+\[GCLK\] w:* %i %co:+\[CLK\] t:$clock_gate_cell %i]]]
+
 set file [open $stat_file a]
 puts $file "cells $all_cells"
 puts $file "logic_cells $logic_cells"
 puts $file "fir_taps $fir_taps"
+puts $file "clock_gates_rtl $rtl_gates"
+puts $file "clock_gates_synthesis $synthesis_gates"
+puts $file "clock_gates_behind_gates $gated_gates"
 close $file

@@ -42,7 +42,8 @@ foreach entry [lsort -dictionary -index 0 $flops] {
     incr scan_flops
 }
 
-# clock gates that synthesis inserted open in test from scan_mode, as the wrappers' gates do
+# clock gates that synthesis inserted, with their test enable tied low, open in test from scan_mode until the chains
+# move them to scan_en; the rtl's gates take scan_en from the rtl and are left as they are
 set scan_mode_net [[$block findBTerm scan_mode] getNet]
 set opened_gates 0
 foreach inst [$block getInsts] {
