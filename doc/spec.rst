@@ -602,8 +602,8 @@ taps (case loop), at 86.1 MHz.
      - 79,319 cycles (0.92 ms)
      - 260,776 cycles (3.03 ms)
    * - whole solve, swap included
-     - 102,106 cycles (1.19 ms)
-     - 334,303 cycles (3.88 ms)
+     - 102,107 cycles (1.19 ms)
+     - 334,304 cycles (3.88 ms)
 
 Swaps and restore
 -----------------

@@ -54,12 +54,32 @@ module exc_capture (
     wire stream_fault = watching && (!stream_running || adc_overflow || adc_underflow);
     wire pair_clear = capture_start && !capture_continue;
 
-    // capture control
+    // window clock, open from capture_start until capture_done has cleared, and in reset
+    wire window_enable = !reset_n || capture_start || running || capture_done;
+    wire window_clock;
+
+    exc_clock_gate u_phase_gate (
+        .clock       (clock),
+        .enable      (window_enable),
+        .test_enable (test_enable),
+        .gated_clock (window_clock)
+    );
+
+    // capture settings stay on the free-running clock, as every copy of a register field does
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            running <= 1'b0;
             select <= 1'b0;
             offset <= 9'd0;
+        end else if (capture_start) begin
+            select <= capture_select;
+            offset <= capture_offset;
+        end
+    end
+
+    // capture control
+    always @(posedge window_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            running <= 1'b0;
             transmit_count <= 10'd0;
             feedback_count <= 10'd0;
             feedback_open <= 1'b0;
@@ -70,8 +90,6 @@ module exc_capture (
             capture_bad <= 1'b0;
         end else if (capture_start) begin
             running <= 1'b1;
-            select <= capture_select;
-            offset <= capture_offset;
             transmit_count <= 10'd0;
             feedback_count <= 10'd0;
             feedback_open <= 1'b0;
@@ -140,7 +158,7 @@ module exc_capture (
     reg [8:0]  feedback_address;
     reg [31:0] feedback_data;
 
-    always @(posedge clock or negedge reset_n) begin
+    always @(posedge window_clock or negedge reset_n) begin
         if (!reset_n) begin
             transmit_write <= 1'b0;
             feedback_write <= 1'b0;

@@ -350,6 +350,37 @@ module exc_solver #(
 
     assign solver_busy = (state != S_IDLE);
 
+    // solve clock
+    // open in every cycle in which a register behind it can change: while the sequencer works and SETTLE_CYCLES
+    // cycles after, because a restore in the cycle after a build step leaves a matrix write-back that ends at the
+    // eighth edge after the restore; at a start, a restore and the end of a capture, which the sequencer waits for
+    // with the clock stopped; and in reset, since a two-state simulation that starts with the reset low sees no edge
+    localparam [3:0] SETTLE_CYCLES = 4'd8;
+
+    reg  [3:0] settle_count;
+    wire       working = (state != S_IDLE) && (state != S_CAPTURE_WAIT);
+    wire       solve_enable = !reset_n || working || (settle_count != 4'd0) || restore_request ||
+                              ((state == S_IDLE) && (adapt_run || solve_request)) ||
+                              ((state == S_CAPTURE_WAIT) && capture_done);
+    wire       solve_clock;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            settle_count <= 4'd0;
+        end else if (working) begin
+            settle_count <= SETTLE_CYCLES;
+        end else if (settle_count != 4'd0) begin
+            settle_count <= settle_count - 4'd1;
+        end
+    end
+
+    exc_clock_gate u_phase_gate (
+        .clock       (clock),
+        .enable      (solve_enable),
+        .test_enable (test_enable),
+        .gated_clock (solve_clock)
+    );
+
     // helpers
     function automatic [17:0] saturate_word;
         input [17:0] value;
@@ -554,7 +585,7 @@ module exc_solver #(
     assign magnitude_absolute_q = magnitude_q[17] ? (~magnitude_q + 18'd1) : magnitude_q;
     assign magnitude_total = {1'b0, magnitude_larger} + {3'b000, magnitude_smaller[17:2]} + {4'b0000, magnitude_smaller[17:3]};
 
-    always @(posedge clock or negedge reset_n) begin
+    always @(posedge solve_clock or negedge reset_n) begin
         if (!reset_n) begin
             magnitude_i <= 18'd0;
             magnitude_q <= 18'd0;
@@ -597,7 +628,7 @@ module exc_solver #(
     end
 
     exc_solver_mac u_mac (
-        .clock       (clock),
+        .clock       (solve_clock),
         .reset_n     (reset_n),
         .issue       (mac_issue),
         .operand_a   (operand_a),
@@ -614,7 +645,7 @@ module exc_solver #(
     assign extract_value = extract_from_hold ? hold : accumulator;
 
     exc_solver_extract u_extract (
-        .clock        (clock),
+        .clock        (solve_clock),
         .reset_n      (reset_n),
         .issue        (extract_issue),
         .value        (extract_value),
@@ -739,15 +770,18 @@ module exc_solver #(
         end
     end
 
-    // sequencer and datapath registers
+    // solve settings
+    // a register written while the solver waits is taken at the next start, so the copies stay on the free-running
+    // clock
+    wire sequencer_step = !restore_request && (wait_count == 4'd0);
+    wire solve_start = sequencer_step && (state == S_IDLE) && (adapt_run || solve_request);
+    wire solve_next = sequencer_step && (state == S_FINISH) && adapt_run;
+    wire next_problem = solve_next ? ~problem : (adapt_run ? 1'b0 : single_select);
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            state <= S_IDLE;
-            wait_count <= 4'd0;
             problem <= 1'b0;
-            second_capture <= 1'b0;
-            fraction_pass <= 1'b0;
-            refuse_flags <= 6'd0;
+            solver_problem <= 1'b0;
             held_loop_delay <= 9'd0;
             held_power_min <= 32'd0;
             held_correlation_min <= 32'd0;
@@ -756,6 +790,36 @@ module exc_solver #(
             held_reference_min <= 32'd0;
             held_reference_max <= 32'd0;
             held_energy_max <= 32'd0;
+            capture_select <= 1'b0;
+            capture_offset <= 9'd0;
+        end else begin
+            if (solve_start || solve_next) begin
+                problem <= next_problem;
+                solver_problem <= next_problem;
+                held_loop_delay <= loop_delay;
+                held_power_min <= feedback_power_min;
+                held_correlation_min <= correlation_min;
+                held_pivot_min <= next_problem ? pivot_min_nonlinear : pivot_min_linear;
+                held_diagonal_load <= diagonal_load;
+                held_reference_min <= reference_min;
+                held_reference_max <= reference_max;
+                held_energy_max <= energy_max;
+            end
+            if (sequencer_step && (state == S_CAPTURE)) begin
+                capture_select <= problem;
+                capture_offset <= second_capture ? (held_loop_delay + {{5{best_lag[3]}}, best_lag}) : held_loop_delay;
+            end
+        end
+    end
+
+    // sequencer and datapath registers
+    always @(posedge solve_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            state <= S_IDLE;
+            wait_count <= 4'd0;
+            second_capture <= 1'b0;
+            fraction_pass <= 1'b0;
+            refuse_flags <= 6'd0;
             unknowns <= 5'd0;
             depth <= 5'd0;
             lookahead <= 2'd0;
@@ -851,15 +915,12 @@ module exc_solver #(
                 capture_first[index] <= 1'b0;
                 capture_tap[index] <= 3'd0;
             end
-            solver_problem <= 1'b0;
             solver_flag_set <= 6'd0;
             solver_lag <= 8'd0;
             solver_fraction <= 16'd0;
             solver_count_increment <= 1'b0;
             capture_start <= 1'b0;
             capture_continue <= 1'b0;
-            capture_select <= 1'b0;
-            capture_offset <= 9'd0;
             capture_read <= 1'b0;
             capture_read_addr <= 10'd0;
             fir_coef_write <= 1'b0;
@@ -992,18 +1053,8 @@ module exc_solver #(
                 case (state)
                     S_IDLE: begin
                         if (adapt_run || solve_request) begin
-                            problem <= adapt_run ? 1'b0 : single_select;
                             state <= S_CAPTURE;
                             second_capture <= 1'b0;
-                            held_loop_delay <= loop_delay;
-                            held_power_min <= feedback_power_min;
-                            held_correlation_min <= correlation_min;
-                            held_pivot_min <= (adapt_run ? 1'b0 : single_select) ? pivot_min_nonlinear : pivot_min_linear;
-                            held_diagonal_load <= diagonal_load;
-                            held_reference_min <= reference_min;
-                            held_reference_max <= reference_max;
-                            held_energy_max <= energy_max;
-                            solver_problem <= adapt_run ? 1'b0 : single_select;
                         end
                     end
 
@@ -1020,8 +1071,6 @@ module exc_solver #(
                         end
                         capture_start <= 1'b1;
                         capture_continue <= second_capture;
-                        capture_select <= problem;
-                        capture_offset <= second_capture ? (held_loop_delay + {{5{best_lag[3]}}, best_lag}) : held_loop_delay;
                         state <= S_CAPTURE_WAIT;
                     end
 
@@ -2404,17 +2453,7 @@ module exc_solver #(
 
                     S_FINISH: begin
                         if (adapt_run) begin
-                            problem <= ~problem;
-                            solver_problem <= ~problem;
                             second_capture <= 1'b0;
-                            held_loop_delay <= loop_delay;
-                            held_power_min <= feedback_power_min;
-                            held_correlation_min <= correlation_min;
-                            held_pivot_min <= problem ? pivot_min_linear : pivot_min_nonlinear;
-                            held_diagonal_load <= diagonal_load;
-                            held_reference_min <= reference_min;
-                            held_reference_max <= reference_max;
-                            held_energy_max <= energy_max;
                             state <= S_CAPTURE;
                         end else begin
                             state <= S_IDLE;

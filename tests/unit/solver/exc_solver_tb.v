@@ -290,6 +290,18 @@ module exc_solver_tb #(
         end
     end
 
+    // the solver's state is sampled between edges: the sequencer sits behind a clock gate, so a read of solver_busy
+    // at the rising edge itself would depend on the simulator's order
+    reg     busy_before_edge;
+    integer busy_cycles;
+
+    always @(negedge clock) begin
+        busy_before_edge <= solver_busy;
+        if (solver_busy) begin
+            busy_cycles = busy_cycles + 1;
+        end
+    end
+
     // build and fraction durations
     integer build_cycles;
     integer fraction_cycles;
@@ -318,7 +330,6 @@ module exc_solver_tb #(
     // sequence of single solves
     integer solve_index;
     integer wait_cycles;
-    integer start_cycle;
 
     initial begin
         if (!$value$plusargs("case=%s", case_directory)) begin
@@ -364,42 +375,44 @@ module exc_solver_tb #(
         reset_n <= 1'b1;
         repeat (5) @(posedge clock);
 
+        // requests change just after the edge, as a register's output would, so that the solver's clock gate takes
+        // them at the next edge under every simulator
         solve_index = 0;
         while (solves[solve_index] != 8'hff) begin
-            single_select <= solves[solve_index][0];
+            busy_cycles = 0;
+            single_select <= #1 solves[solve_index][0];
             if (solves[solve_index][6]) begin
-                adapt_run <= 1'b1;
+                adapt_run <= #1 1'b1;
             end else begin
-                solve_request <= 1'b1;
+                solve_request <= #1 1'b1;
             end
             @(posedge clock);
-            solve_request <= 1'b0;
+            solve_request <= #1 1'b0;
             @(posedge clock);
-            start_cycle = cycle;
             build_cycles = 0;
             fraction_cycles = 0;
             wait_cycles = 0;
-            while (solver_busy && wait_cycles < TIMEOUT_CYCLES) begin
+            while (busy_before_edge && wait_cycles < TIMEOUT_CYCLES) begin
                 @(posedge clock);
                 wait_cycles = wait_cycles + 1;
 
                 // adaptation stops once the nonlinear solve has begun
                 if (adapt_run && solver_problem) begin
-                    adapt_run <= 1'b0;
+                    adapt_run <= #1 1'b0;
                 end
 
                 if (solves[solve_index][7] && wait_cycles == (solves[solve_index][5] ? EARLY_ABORT_CYCLES : ABORT_CYCLES)) begin
-                    restore_request <= 1'b1;
+                    restore_request <= #1 1'b1;
                     @(posedge clock);
-                    restore_request <= 1'b0;
+                    restore_request <= #1 1'b0;
                 end
             end
-            if (solver_busy) begin
+            if (busy_before_edge) begin
                 $display("FAIL solve %0d did not finish", solve_index);
                 $fclose(log_file);
                 $finish;
             end
-            $display("solve %0d mode %02x took %0d cycles, %0d of them in the build, %0d in the fraction and taps, lag %0d fraction %0d", solve_index, solves[solve_index], cycle - start_cycle, build_cycles, fraction_cycles, $signed(solver_lag), $signed(solver_fraction));
+            $display("solve %0d mode %02x took %0d cycles, %0d of them in the build, %0d in the fraction and taps, lag %0d fraction %0d", solve_index, solves[solve_index], busy_cycles, build_cycles, fraction_cycles, $signed(solver_lag), $signed(solver_fraction));
             repeat (20) @(posedge clock);
             solve_index = solve_index + 1;
         end
