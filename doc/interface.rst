@@ -135,6 +135,30 @@ arrival of ``core_clk`` at the block's registers. In ``shift`` every port has a
 Apart from the asynchronous resets, no input reaches an output in the same
 cycle.
 
+Revision B gates ``core_clk`` inside the block (Clock gating in the
+Corncrake-EXC specification). Gating changes nothing at the ports or in the
+registers, which behave in every cycle as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - gate
+     - why nothing changes
+   * - SRAM port gates
+     - a port clock misses only edges at which its port is deselected, where
+       the macro does nothing
+   * - solver phase gate
+     - it is open in every cycle in which a solver register can change, and the
+       copies of register fields stay on the free-running clock
+   * - capture window gate
+     - it is open from the start of a capture until the capture's done pulse
+       has ended, the only cycles in which the registers behind it change
+   * - gates inserted by synthesis
+     - each passes exactly the edges at which its registers' enable is 1
+   * - every gate in ``shift``
+     - ``scan_en`` holds it open, and ``scan_en`` is 0 in ``func``
+
 
 Valid/ready transfers
 =====================

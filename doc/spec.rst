@@ -14,7 +14,10 @@ the conjugate of its baseband instead. The block is implemented flat as one
 level, ``corncrake_exc``, in sky130hd with ten kit SRAMs.
 
 Release 1.1 adds the spectral inversion to release 1.0.1, as an engineering
-change on the frozen database (Engineering change 1).
+change on the frozen database (Engineering change 1). Revision B, the next
+base-layer build, keeps the function, ports and registers of release 1.1 and
+gates the clocks of the SRAM ports, the solver and the capture unit (Clock
+gating).
 
 The ports, the registers and the formats of commands and responses are
 specified in the Corncrake-EXC interface specification.
@@ -1127,6 +1130,193 @@ pointers (through ``exc_sync``) and the resets (through ``exc_reset_sync``)
 cross between them.
 
 
+Clock gating
+============
+
+Revision B gates ``core_clk`` in the RTL. Every connected SRAM port has a gate
+of its own inside its wrapper, and the solver and the capture unit each have
+one gate for the registers that hold their values while the unit waits.
+Synthesis adds gates where at least eight registers on a free-running clock
+share an enable (Clock trees), and it puts none behind a gate of the RTL, so no
+gate drives another. Every gate is an ``exc_clock_gate``
+(sky130_fd_sc_hd__sdlclkp_4). Its latch takes the enable while ``core_clk`` is
+low, so a gate whose enable is 1 in cycle t passes the rising edge that ends
+cycle t, as a register's enable would. Below, a gate is open in cycle t when it
+passes that edge.
+
+.. list-table:: Clock gates of the RTL
+   :header-rows: 1
+   :widths: 25 10 21 22 22
+
+   * - instance
+     - unit
+     - behind it
+     - open in cycle t when
+     - why that is every cycle that needs it
+   * - ``u_interleaver.u_bank0.u_port0_gate`` to ``u_bank5.u_port0_gate``
+     - interleaver
+     - ``clk0`` of the bank's macro
+     - the bank's ``select`` is 1
+     - the macro acts only at an edge that finds its ``csb`` low
+   * - ``u_predistorter.u_table.u_port0_gate``
+     - predistorter
+     - ``clk0`` of the table
+     - ``select0`` is 1 (a table write)
+     - as above
+   * - ``u_predistorter.u_table.g_port1.u_port1_gate``
+     - predistorter
+     - ``clk1`` of the table
+     - ``select1`` is 1, which it is in every cycle while the predistorter is
+       out of bypass
+     - as above
+   * - ``u_capture.u_tx.u_port0_gate`` and ``u_capture.u_feedback.u_port0_gate``
+     - capture
+     - ``clk0`` of the memory
+     - a capture write to that memory or a solver read of it
+     - as above
+   * - ``u_solver.u_matrix.u_port0_gate`` and
+       ``u_solver.u_matrix.g_port1.u_port1_gate``
+     - solver
+     - ``clk0`` (writes) and ``clk1`` (reads) of the matrix
+     - ``select0`` or ``select1`` is 1
+     - as above
+   * - ``u_capture.u_phase_gate``
+     - capture
+     - ``running``, the two sample counts, ``feedback_open``, ``aborted``,
+       ``gap_count``, ``bad``, ``capture_done``, ``capture_bad`` and the two
+       write strobes, 30 registers
+     - ``reset_n`` is 0, or ``capture_start``, ``running`` or ``capture_done``
+       is 1
+     - Capture window gate, below
+   * - ``u_solver.u_phase_gate``
+     - solver
+     - every register of ``exc_solver``, ``exc_solver_mac`` and
+       ``exc_solver_extract`` but the settings, ``settle_count`` and the
+       access-spacing checks, which synthesis removes, 2,804 registers after
+       synthesis
+     - Solver phase gate, below
+     - Solver phase gate, below
+
+A port's gate is enabled by the port's select, the inverse of the ``csb`` that
+the macro samples at the same edge, so the port clock pulses at the end of
+exactly the cycles in which the port is selected. The read-data registers stay
+on the wrapper's free-running ``clock``, ahead of the gate, and still capture the
+macro's output at the edge after the read (Memories). The gate's delay
+therefore lies between them and the macro pin by design. In simulation the kit
+model's outputs keep the last word read instead of turning unknown at an
+unselected edge, which changes no register that the design reads. Ports that
+are tied off stay tied off.
+
+Capture window gate
+-------------------
+
+The registers behind the gate change only at ``capture_start`` and through
+terms that need ``running``: a sample taken, the feedback window opening, a gap
+or ADC error, and the end of the capture. ``capture_done`` is 1 in the cycle
+after the end and falls at the edge that ends that cycle, and ``capture_bad``
+is 1 only together with it. A write strobe is 1 in the cycle after a sample was
+taken. The last sample of either window is taken before the capture can end, so
+the strobe falls while ``running`` is still 1.
+
+Solver phase gate
+-----------------
+
+The sequencer works in a cycle whose ``state`` is neither ``S_IDLE`` nor
+``S_CAPTURE_WAIT``. ``settle_count``, on the free-running clock, is loaded with
+8 at the end of every working cycle and otherwise counts down to 0. The gate is
+open in cycle t when any of the following holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - condition in cycle t
+     - registers that can change at the edge that ends cycle t
+   * - ``reset_n`` is 0
+     - none (see below)
+   * - the sequencer works in any of the cycles t - 8 to t
+     - the sequencer's own, and those of the pipelines that it started
+   * - ``restore_request`` is 1
+     - ``state``, ``wait_count`` and ``fraction_pass`` (the sequencer returns
+       to ``S_IDLE`` also from ``S_CAPTURE_WAIT``)
+   * - ``state`` is ``S_IDLE`` and ``adapt_run`` or ``solve_request`` is 1
+     - ``state`` and ``second_capture`` (a solve starts)
+   * - ``state`` is ``S_CAPTURE_WAIT`` and ``capture_done`` is 1
+     - ``state`` and the registers that the end of a capture loads
+
+``wait_count`` is 0 in both waiting states, so nothing else moves the
+sequencer there. Every other change of a register behind the gate comes from a
+pipeline that a working cycle started. The longest is a build step
+(``S_BUILD_STREAM``) in cycle s, whose matrix write-back ends at the edge that
+ends cycle s + 9. An extraction reaches ``level`` at the edge that ends cycle
+s + 8, and a MAC operation the accumulator at the one that ends s + 6. The
+sequencer leaves the working states from ``S_FINISH`` and ``S_CAPTURE``, which
+start no pipeline, so the last step that starts one is at least a cycle before
+the last working cycle f, and its effects end by the edge that ends f + 8. A
+restore in cycle r ends the working states at once. The sequencer takes no
+step in cycle r, because the restore takes precedence, so the same bound holds
+with f = r.
+
+Both unit gates are also open while their reset is asserted. The registers
+behind them are cleared by their asynchronous reset in any case, but a
+two-state simulation that starts with the reset already low sees no edge of it
+and clears them only at a clock edge.
+
+What is never gated
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - registers
+     - reason
+   * - configuration copies and every field that a register write can change:
+       the solver's copies of the thresholds, ``LOOP_DELAY`` and the problem
+       select, the capture offset and select in the solver (``capture_offset``,
+       ``capture_select``) and in ``exc_capture`` (``offset``, ``select``), and
+       the copy of ``spectral_invert``
+     - a write made while a unit's gate is closed must be seen when the unit
+       starts, and a copy behind the gate would keep the old value (review row
+       P5)
+   * - synchronizers (``exc_sync``, ``exc_reset_sync``)
+     - every stage must sample every edge of its clock
+   * - the ADC FIFO's read side
+     - it reads at every ``sample_strobe``, and its flags and
+       ``stream_running`` are seen by other units in any cycle
+   * - registers that capture SRAM read data across the half-cycle path
+     - they stay on the free-running leaf ahead of the port gate, so that they
+       are never clocked after their macro (Memories)
+   * - the capture unit's pair watch (``paired``, ``watching``,
+       ``stream_lost``)
+     - it watches the ADC stream between the two captures of a pair, while the
+       window gate is closed
+
+Registers that load in every cycle, such as the capture write data, stay on the
+free-running clock as well, since no enable holds them.
+
+In ``shift``, ``scan_en`` holds every gate open through its test enable. The
+RTL's gates take ``scan_en`` through the ``test_enable`` inputs of their units
+and wrappers, and the gates that synthesis inserts are moved to it when the
+chains are stitched (Clock trees). In ``func`` ``scan_en`` is 0, which a
+simulation assertion in the top level checks in every bench run, so every gate
+follows its enable, also with ``scan_mode`` at 1.
+
+A gate that opens in more cycles than it needs changes no register, so the bench
+cannot see it (Mutants). Each SRAM wrapper must therefore be tested for a port
+clock that pulses in every selected cycle and in no other, and each gated unit
+against a copy of itself whose phase gate enable is forced to 1, register by
+register in every cycle.
+
+``make synth`` gives 54,527 logic cells (59,089 in all) against 53,899 (58,352)
+for the RTL of release 1.1, with the 14 gates of the RTL and 126 from synthesis
+(156 before). With the port gates alone it gave 53,288, although they add no
+logic, so ABC's mapping moves the total by several hundred cells from one
+change to the next. The phase gates cost about 1,240 logic cells, mostly the
+multiplexers of the enables that synthesis had made into gates of its own for
+about 875 solver registers that now sit behind the phase gate.
+
+
 Resets
 ======
 
@@ -1636,12 +1826,15 @@ with ``scan_mode`` held at 1 it gets pads one at a time until the ADC registers'
 arrivals are centred on the range of the ``core_clk`` registers. Each register
 that samples the other domain directly gets one pad on its data, so that the
 crossings keep a hold margin in ``shift``. Synthesis inserts a clock gate
-where eight or more registers share an enable. Each gate is an instance of the
+where eight or more registers on a free-running clock share an enable. Each gate is an instance of the
 wrapper ``exc_clock_gate`` (``u_clock_gate_N``), flattened into the netlist, and
 its cell ``u_clock_gate_N.u_gate`` is sky130_fd_sc_hd__sdlclkp_4, the drive that
-the tree is built for. The RTL itself instantiates no gate. The test enables are
-tied low by synthesis, tied to ``scan_mode`` at the floorplan and moved to
-``scan_en`` when the chains are stitched.
+the tree is built for. The RTL's own gates (Clock gating) are instances of the
+same wrapper, named ``u_port0_gate``, ``u_port1_gate`` and ``u_phase_gate``, with
+the cell ``u_gate`` under each. Synthesis inserts no gate behind them. The test
+enables of the gates that synthesis inserts are tied low by synthesis, tied to
+``scan_mode`` at the floorplan and moved to ``scan_en`` when the chains are
+stitched, and those of the RTL's gates come from ``scan_en`` through the RTL.
 
 
 Routing and repair
