@@ -290,8 +290,9 @@ coverage: $(BUILD)/mutants/design.json
 early: $(BLOCK_BUILD)/scan/$(DESIGN).odb kit
 	signoff run $(CONFIG) --early $< -j $(NUM_THREADS) --out $(BUILD)/signoff/early
 
-# floorplan targets on the placed database, then on a damaged copy, which must fail
-check-floorplan: $(BLOCK_BUILD)/scan/$(DESIGN).odb
+# floorplan targets on the placed database, then on a damaged copy and on one with a pin moved off release 1.1's
+# place, which must fail
+check-floorplan: $(BLOCK_BUILD)/scan/$(DESIGN).odb tests/cases/release_pins.txt
 	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BLOCK_BUILD)/scan/check_floorplan.log | grep -E "^(PASS|FAIL|SKIP|floorplan)|^    "
 	CHECK_ODB=$< CHECK_EDIT=tests/cases/floorplan_faults.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 		> $(BLOCK_BUILD)/scan/check_faults.log 2>&1 && { echo "the floorplan check passed a damaged floorplan"; exit 1; } || true
@@ -299,6 +300,10 @@ check-floorplan: $(BLOCK_BUILD)/scan/$(DESIGN).odb
 	grep -q "FAIL macros" $(BLOCK_BUILD)/scan/check_faults.log
 	grep -q "FAIL keepouts" $(BLOCK_BUILD)/scan/check_faults.log
 	grep -q "FAIL utilization" $(BLOCK_BUILD)/scan/check_faults.log
+	CHECK_ODB=$< CHECK_EDIT=tests/cases/release_pin_moved.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(BLOCK_BUILD)/scan/check_pin_moved.log 2>&1 && { echo "the floorplan check passed a moved pin"; exit 1; } || true
+	grep -E "^(FAIL|    )" $(BLOCK_BUILD)/scan/check_pin_moved.log
+	grep -q "FAIL release_pins" $(BLOCK_BUILD)/scan/check_pin_moved.log
 
 # the cells kept clear of their neighbours against every abutting pair of the kit's cells that breaks npc.2, then
 # the tie cell alone, which must fail on the pair that run 4 showed
@@ -334,7 +339,10 @@ define project_checks
 		| tee $(1)/final/check_floorplan.log | grep -E "^(PASS|FAIL|SKIP|floorplan)|^    " || status=1; \
 	CHECK_ODB=$(1)/final/$(DESIGN).odb CHECK_EDIT=tests/cases/sram_output_fault.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 		> $(1)/final/check_sram_fault.log 2>&1 && { echo "the floorplan check passed a far SRAM output register"; status=1; }; \
-	grep -q "FAIL sram_outputs" $(1)/final/check_sram_fault.log || status=1
+	grep -q "FAIL sram_outputs" $(1)/final/check_sram_fault.log || status=1; \
+	CHECK_ODB=$(1)/final/$(DESIGN).odb CHECK_EDIT=tests/cases/release_pin_moved.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(1)/final/check_pin_moved.log 2>&1 && { echo "the floorplan check passed a moved pin"; status=1; }; \
+	grep -q "FAIL release_pins" $(1)/final/check_pin_moved.log || status=1
 endef
 
 signoff: kit

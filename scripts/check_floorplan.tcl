@@ -201,6 +201,75 @@ foreach bterm [$block getBTerms] {
 }
 result pins $faults "$checked pins on their sides"
 
+# release pins: the die and every pin of release 1.1's abstract, with its direction, use, layers and shapes, in the
+# abstract's order, which is the database's
+set wanted {}
+set channel [open tests/cases/release_pins.txt]
+foreach line [split [read $channel] \n] {
+    switch -- [lindex $line 0] {
+        die {
+            lassign [lmap value [lrange $line 1 end] { dbu $value }] origin_x origin_y width height
+            set wanted_die [list $origin_x $origin_y [expr {$origin_x + $width}] [expr {$origin_y + $height}]]
+        }
+        pin {
+            lappend wanted [concat [lrange $line 1 4] [lmap value [lrange $line 5 8] { dbu $value }]]
+        }
+    }
+}
+close $channel
+set found {}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+            lappend found [list [$bterm getName] [$bterm getIoType] [$bterm getSigType] [[$shape getTechLayer] getName] \
+                [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+}
+proc shape_text {shape} {
+    if {![llength $shape]} {
+        return none
+    }
+    return [format "%s %s on %s (%.3f %.3f %.3f %.3f)" {*}[lrange $shape 0 2] {*}[lmap value [lrange $shape 3 end] { microns $value }]]
+}
+set faults {}
+set die [$block getDieArea]
+if {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ne $wanted_die} {
+    lappend faults [format "die %s um, release 1.1 has %s um" [box_of $die] [lmap value $wanted_die { microns $value }]]
+}
+set wanted_shapes {}
+set found_shapes {}
+foreach shape $wanted {
+    dict lappend wanted_shapes [lindex $shape 0] [lrange $shape 1 end]
+}
+foreach shape $found {
+    dict lappend found_shapes [lindex $shape 0] [lrange $shape 1 end]
+}
+foreach name [dict keys $wanted_shapes] {
+    if {![dict exists $found_shapes $name]} {
+        lappend faults "$name is missing"
+    } elseif {[dict get $found_shapes $name] ne [dict get $wanted_shapes $name]} {
+        set shapes [dict get $found_shapes $name]
+        set others [dict get $wanted_shapes $name]
+        for {set index 0} {[lindex $shapes $index] eq [lindex $others $index]} {incr index} {}
+        lappend faults [format "%s shape %d of %d is %s, release 1.1 has %s of %d" $name [expr {$index + 1}] [llength $shapes] \
+            [shape_text [lindex $shapes $index]] [shape_text [lindex $others $index]] [llength $others]]
+    }
+}
+foreach name [dict keys $found_shapes] {
+    if {![dict exists $wanted_shapes $name]} {
+        lappend faults "$name is not a pin of release 1.1"
+    }
+}
+if {![llength $faults] && [dict keys $found_shapes] ne [dict keys $wanted_shapes]} {
+    foreach name [dict keys $found_shapes] other [dict keys $wanted_shapes] {
+        if {$name ne $other} break
+    }
+    lappend faults "pin order differs from release 1.1 at $name, where it has $other"
+}
+result release_pins $faults [format "%d pins in %d shapes and the die of %.2f x %.2f um, as release 1.1 has them" \
+    [dict size $found_shapes] [llength $found] [microns [$die dx]] [microns [$die dy]]]
+
 # routing layers: signal pins and wires between the lowest and highest routing layer, supply pins on met5 at both ends
 lassign $routing_layers lowest_layer highest_layer
 set lowest_level [[[ord::get_db_tech] findLayer $lowest_layer] getRoutingLevel]
