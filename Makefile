@@ -300,6 +300,7 @@ check-floorplan: $(BLOCK_BUILD)/scan/$(DESIGN).odb tests/cases/release_pins.txt
 	grep -q "FAIL macros" $(BLOCK_BUILD)/scan/check_faults.log
 	grep -q "FAIL keepouts" $(BLOCK_BUILD)/scan/check_faults.log
 	grep -q "FAIL utilization" $(BLOCK_BUILD)/scan/check_faults.log
+	grep -q "FAIL spare_cells" $(BLOCK_BUILD)/scan/check_faults.log
 	CHECK_ODB=$< CHECK_EDIT=tests/cases/release_pin_moved.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 		> $(BLOCK_BUILD)/scan/check_pin_moved.log 2>&1 && { echo "the floorplan check passed a moved pin"; exit 1; } || true
 	grep -E "^(FAIL|    )" $(BLOCK_BUILD)/scan/check_pin_moved.log

@@ -362,17 +362,21 @@ if {!$routed} {
 }
 
 # scan chains, from each scan_in port through scan data pins and lockup latches to a scan_out port
+source flow/lib/scan_stitch.tcl
+read_libraries
+set chain_of {}
 if {!$scan_chains} {
     puts "SKIP chains: the chains are not stitched yet (scan_chains 0 in setup.tcl)"
 } else {
-    source flow/lib/scan_stitch.tcl
-    read_libraries
     set faults {}
     set complete 0
     set lengths {}
     foreach bterm [$block getBTerms] {
         if {![string match scan_in* [$bterm getName]]} continue
         lassign [scan_trace_chain [$bterm getName] {sky130_fd_sc_hd__dlxtn_*} scan_out*] elements port fault
+        foreach element $elements {
+            dict set chain_of [$element getName] [list [$bterm getName] [scan_center $element]]
+        }
         if {$fault ne ""} {
             lappend faults $fault
         } else {
@@ -385,6 +389,169 @@ if {!$scan_chains} {
     }
     result chains $faults "$complete chains of [join [lsort -integer $lengths] {, }] elements"
 }
+
+# spare cells: every group of the grid whole, fixed and in its own grid cell, with no gap between neighbouring
+# groups over spare_gap um; inputs tied, outputs open, each flop clocked from core_clk through buffers alone and on
+# its nearest chain
+set spare_gap [expr {1.25 * $spare_pitch}]
+lassign [spare_grid] band columns rows
+lassign $band band_left band_bottom band_right band_top
+set column_pitch [expr {($band_right - $band_left) / $columns}]
+set row_pitch [expr {($band_top - $band_bottom) / $rows}]
+set wanted_kinds {}
+foreach line $spare_lines {
+    foreach kind $line {
+        dict incr wanted_kinds $kind
+    }
+}
+set faults {}
+set groups {}
+set flops {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_(\d+)_([a-z]+)\d+$} [$inst getName] -> column row kind]} continue
+    set name [$inst getName]
+    dict lappend groups [list $column $row] $inst
+    if {![dict exists $wanted_kinds $kind] || [[$inst getMaster] getName] ne [dict get $spare_masters $kind]} {
+        lappend faults "$name is a [[$inst getMaster] getName]"
+        continue
+    }
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        lappend faults "$name is [$inst getPlacementStatus], not FIRM"
+    }
+    lassign [box_of [$inst getBBox]] left bottom right top
+    set cell_left [expr {$band_left + $column * $column_pitch}]
+    set cell_bottom [expr {$band_bottom + $row * $row_pitch}]
+    if {$left < $cell_left || $right > $cell_left + $column_pitch || $bottom < $cell_bottom || $top > $cell_bottom + $row_pitch} {
+        lappend faults [format "%s at (%.1f, %.1f) um lies outside its grid cell" $name $left $bottom]
+    }
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm getSigType] in {POWER GROUND} || $kind eq "flop" && $pin in {CLK SCD SCE Q}} continue
+        set net [$iterm getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {[$iterm isOutputSignal]} {
+            if {$kind ne "tie" && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                lappend faults "$name/$pin drives [$net getName]"
+            }
+        } elseif {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $tie_cell ||
+            [[$driver getMTerm] getName] ne [expr {$pin eq "RESET_B" ? "HI" : "LO"}]} {
+            lappend faults "$name/$pin is not tied [expr {$pin eq "RESET_B" ? "high" : "low"}]"
+        }
+    }
+    if {$kind eq "flop"} {
+        lappend flops $inst
+    }
+}
+for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+        if {![dict exists $groups [list $column $row]]} {
+            lappend faults "spare group $column $row is missing"
+            continue
+        }
+        set kinds {}
+        foreach inst [dict get $groups [list $column $row]] {
+            regexp {_([a-z]+)\d+$} [$inst getName] -> kind
+            dict incr kinds $kind
+        }
+        if {[lsort -stride 2 $kinds] ne [lsort -stride 2 $wanted_kinds]} {
+            lappend faults "spare group $column $row holds [lsort -stride 2 $kinds], the plan has [lsort -stride 2 $wanted_kinds]"
+        }
+    }
+}
+foreach key [dict keys $groups] {
+    lassign $key column row
+    if {$column >= $columns || $row >= $rows} {
+        lappend faults "spare group $column $row lies outside the grid of $columns x $rows"
+    }
+}
+
+# gaps between neighbouring groups, and from the band's edges to the outer ones at half the limit
+set centres {}
+dict for {key insts} $groups {
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        lassign [box_of [$inst getBBox]] left bottom right top
+        lappend xs [expr {($left + $right) / 2}]
+        lappend ys [expr {($bottom + $top) / 2}]
+    }
+    dict set centres $key [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set widest {x 0.0 y 0.0}
+foreach {axis count other_count low high} [list x $columns $rows $band_left $band_right y $rows $columns $band_bottom $band_top] {
+    for {set line 0} {$line < $other_count} {incr line} {
+        set along {}
+        for {set index 0} {$index < $count} {incr index} {
+            set key [expr {$axis eq "x" ? [list $index $line] : [list $line $index]}]
+            if {[dict exists $centres $key]} {
+                lappend along [lindex [dict get $centres $key] [expr {$axis eq "x" ? 0 : 1}]]
+            }
+        }
+        set along [lsort -real $along]
+        if {![llength $along]} continue
+        set gaps [list [expr {2 * ([lindex $along 0] - $low)}] [expr {2 * ($high - [lindex $along end])}]]
+        for {set index 1} {$index < [llength $along]} {incr index} {
+            lappend gaps [expr {[lindex $along $index] - [lindex $along $index-1]}]
+        }
+        set gap [tcl::mathfunc::max {*}$gaps]
+        dict set widest $axis [expr {max([dict get $widest $axis], $gap)}]
+        if {$gap > $spare_gap} {
+            lappend faults [format "spare groups %s %d leave a gap of %.0f um in %s, over %.0f um" \
+                [expr {$axis eq "x" ? "in row" : "in column"}] $line $gap $axis $spare_gap]
+        }
+    }
+}
+
+# spare flops: clock, and a chain that passes no more than spare_pitch farther from the flop than the nearest chain
+set chain_points {}
+dict for {name entry} $chain_of {
+    if {![string match spare_* $name]} {
+        dict lappend chain_points {*}$entry
+    }
+}
+set worst_excess 0.0
+foreach flop $flops {
+    set name [$flop getName]
+    set net [[$flop findITerm CLK] getNet]
+    set inverted 0
+    set stages 0
+    while {$net ne "NULL" && ![llength [$net getBTerms]] && $stages < 32} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set kind [scan_master_kind [[$driver getInst] getMaster]]
+        if {$kind ni {buffer inverter}} {
+            lappend faults "$name is clocked through [[$driver getInst] getName], a [[[$driver getInst] getMaster] getName]"
+            break
+        }
+        set inverted [expr {$inverted ^ ($kind eq "inverter")}]
+        set net [[scan_signal_input [$driver getInst]] getNet]
+        incr stages
+    }
+    if {$net eq "NULL" || ![llength [$net getBTerms]] || [[lindex [$net getBTerms] 0] getName] ne "core_clk" || $inverted} {
+        lappend faults "$name is not clocked by the rising edge of core_clk through buffers"
+    }
+    if {!$scan_chains} continue
+    if {![dict exists $chain_of $name]} {
+        lappend faults "$name is on no chain"
+        continue
+    }
+    set own [lindex [dict get $chain_of $name] 0]
+    set centre [scan_center $flop]
+    set nearest {}
+    dict for {chain points} $chain_points {
+        dict set nearest $chain [microns [tcl::mathfunc::min {*}[lmap point $points { scan_distance $centre $point }]]]
+    }
+    set closest [tcl::mathfunc::min {*}[dict values $nearest]]
+    set excess [expr {[dict get $nearest $own] - $closest}]
+    set worst_excess [expr {max($worst_excess, $excess)}]
+    if {$excess > $spare_pitch} {
+        lappend faults [format "%s is on the chain from %s, whose nearest flop is %.0f um away, where another chain passes at %.0f um" \
+            $name $own [dict get $nearest $own] $closest]
+    }
+}
+result spare_cells $faults [format "%d groups in %d columns and %d rows, %d cells a group, all FIRM; widest gap %.0f um in x and %.0f um in y (at most %.0f); %d flops on core_clk through buffers, each on a chain at most %.0f um farther than the nearest" \
+    [dict size $groups] $columns $rows [tcl::mathop::+ {*}[dict values $wanted_kinds]] [dict get $widest x] [dict get $widest y] $spare_gap \
+    [llength $flops] $worst_excess]
 
 if {$failures} {
     puts "floorplan check: $failures checks failed"

@@ -177,5 +177,107 @@ if {[llength $loose]} {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
+# spare cells, fixed before the placer runs and named by their grid cell (spare_<column>_<row>_<kind><n>), so that
+# a fix in metal finds them by position; the pins are placed first, so that the spares cannot move them
+lassign [spare_grid] band spare_columns spare_rows
+lassign $band band_left band_bottom band_right band_top
+set column_pitch [expr {($band_right - $band_left) / $spare_columns}]
+set row_pitch [expr {($band_top - $band_bottom) / $spare_rows}]
+
+set occupied {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set band_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [dbu $band_bottom] && [$box yMax] <= [dbu $band_top]} {
+        lappend band_rows [list [$box yMin] $row]
+    }
+}
+set band_rows [lmap entry [lsort -integer -index 0 $band_rows] { lindex $entry 1 }]
+
+# the free stretch of a row nearest x that holds the cells with a site before each and after the last
+proc place_spare_line {row x insts} {
+    global occupied
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set width $site
+    foreach inst $insts {
+        incr width [expr {[[$inst getMaster] getWidth] + $site}]
+    }
+    set taken [expr {[dict exists $occupied [$box yMin]] ? [lsort -integer -index 0 [dict get $occupied [$box yMin]]] : {}}]
+    set free_from [$box xMin]
+    set best ""
+    foreach span [concat $taken [list [list [$box xMax] [$box xMax]]]] {
+        lassign $span span_left span_right
+        if {$span_left - $free_from >= $width} {
+            set start [expr {[$box xMin] + round(($x - $width / 2 - [$box xMin]) / double($site)) * $site}]
+            set start [expr {min(max($start, $free_from), $span_left - $width)}]
+            if {$best eq "" || abs($start + $width / 2 - $x) < abs($best + $width / 2 - $x)} {
+                set best $start
+            }
+        }
+        set free_from [expr {max($free_from, $span_right)}]
+    }
+    if {$best eq ""} {
+        fail "row [$row getName] has no free stretch of [microns $width] um for [[lindex $insts 0] getName]"
+    }
+    dict lappend occupied [$box yMin] [list $best [expr {$best + $width}]]
+    set at [expr {$best + $site}]
+    foreach inst $insts {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $at [$box yMin]
+        $inst setPlacementStatus FIRM
+        set at [expr {$at + [[$inst getMaster] getWidth] + $site}]
+    }
+}
+
+set db [ord::get_db]
+set core_clock_net [[$block findBTerm core_clk] getNet]
+set spare_count 0
+for {set column 0} {$column < $spare_columns} {incr column} {
+    for {set row 0} {$row < $spare_rows} {incr row} {
+        set prefix spare_${column}_$row
+        set x [dbu [expr {$band_left + ($column + 0.5) * $column_pitch}]]
+        set y [dbu [expr {$band_bottom + ($row + 0.5) * $row_pitch}]]
+        set rows_here [lmap band_row $band_rows {
+            expr {[[$band_row getBBox] xMin] < $x - [dbu 50] && [[$band_row getBBox] xMax] > $x + [dbu 50] ? $band_row : [continue]} }]
+        set nearest [lindex [lsort -integer -index 0 [lmap band_row [lrange $rows_here 0 end-1] {
+            list [expr {abs([[$band_row getBBox] yMin] - $y)}] $band_row }]] 0 1]
+        set first_row [lsearch -exact $rows_here $nearest]
+
+        # inputs low but the flop's reset, the flop on core_clk; scan data and enable wait for the chains
+        set low [odb::dbNet_create $block ${prefix}_low]
+        set high [odb::dbNet_create $block ${prefix}_high]
+        set counts {}
+        foreach line $spare_lines row_of_line [lrange $rows_here $first_row [expr {$first_row + 1}]] {
+            set insts {}
+            foreach kind $line {
+                set inst [odb::dbInst_create $block [$db findMaster [dict get $spare_masters $kind]] \
+                    ${prefix}_$kind[expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]]
+                dict incr counts $kind
+                foreach iterm [$inst getITerms] {
+                    set pin [[$iterm getMTerm] getName]
+                    if {[$iterm getSigType] in {POWER GROUND}} continue
+                    if {$kind eq "tie"} {
+                        $iterm connect [expr {$pin eq "HI" ? $high : $low}]
+                    } elseif {[$iterm getIoType] eq "INPUT"} {
+                        $iterm connect [expr {$pin eq "CLK" ? $core_clock_net : $pin eq "RESET_B" ? $high : $low}]
+                    }
+                }
+                lappend insts $inst
+                incr spare_count
+            }
+            place_spare_line $row_of_line $x $insts
+        }
+    }
+}
+puts [format "spare cells: %d in %d groups, %d columns %.0f um apart and %d rows %.0f um apart over the band from y %.0f to %.0f um" \
+    $spare_count [expr {$spare_columns * $spare_rows}] $spare_columns $column_pitch $spare_rows $row_pitch $band_bottom $band_top]
+
 report_design_area
 save_stage floorplan

@@ -139,6 +139,19 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 }
 puts "idle tie cells removed: [scan_remove_idle_ties $released]"
 
+# each spare flop drives its chain through a buffer beside it: a spare group can lie far from any other flop (740 um
+# at the west end of the band), and on that hop the repair below had sized the fixed spare_0_0_flop0 to sdfrtp_4,
+# over its neighbour
+set spare_buffers 0
+foreach flop $all_flops {
+    if {![string match spare_* [$flop getName]]} continue
+    lassign [$flop getLocation] x y
+    insert_buffer -net [[[$flop findITerm Q] getNet] getName] -buffer_cell $port_buffer -location [list [microns $x] [microns $y]] \
+        -buffer_name scan_[$flop getName]_buffer -net_name scan_[$flop getName]_buffered
+    incr spare_buffers
+}
+puts "spare flops: $spare_buffers, each with a buffer on its chain"
+
 # the test enables of the clock gates that synthesis inserted, joined to scan_mode at the floorplan, move to
 # scan_en: the gates then stay open through every shift and keep their enables in capture and under scan_mode
 # alone, where the registers behind them, which lost their enable muxes to the gates, must hold as in the RTL

@@ -48,6 +48,16 @@ set macro_channel_min 100
 set macro_halo 10
 set macro_top_grid 6.9
 set macro_top_offset 0.8
+# spare cells: one group in each cell of a grid of about spare_pitch um over the band between the macro rows, laid
+# west to east in two adjacent rows with a site between cells, so that the tie cell in the middle, which drives
+# every input of its group, keeps clear of its neighbours (npc.2)
+set spare_pitch 250
+set spare_masters [list inv sky130_fd_sc_hd__inv_2 nand sky130_fd_sc_hd__nand2_2 nor sky130_fd_sc_hd__nor2_2 \
+    mux sky130_fd_sc_hd__mux2_2 buf sky130_fd_sc_hd__buf_2 flop sky130_fd_sc_hd__sdfrtp_1 tie $tie_cell]
+set spare_lines {
+    {inv nand nand tie nor nor inv}
+    {flop mux buf}
+}
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set routing_layers {met1 met5}

@@ -92,6 +92,28 @@ proc beside_macro {macro iterm} {
     return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
 }
 
+# the band between the macro rows, from the core's west to its east edge, in um, and the columns and rows of
+# the spare cells' grid over it, each at least spare_pitch
+proc spare_grid {} {
+    global spare_pitch
+    set core [[ord::get_db_block] getCoreArea]
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set bottom [$core yMin]
+    set top [$core yMax]
+    foreach macro [block_macros] {
+        set box [$macro getBBox]
+        if {[$box yMin] > $middle} {
+            set top [expr {min($top, [$box yMin])}]
+        } else {
+            set bottom [expr {max($bottom, [$box yMax])}]
+        }
+    }
+    set band [list [microns [$core xMin]] [microns $bottom] [microns [$core xMax]] [microns $top]]
+    set columns [expr {max(1, int(([lindex $band 2] - [lindex $band 0]) / $spare_pitch))}]
+    set rows [expr {max(1, int(([lindex $band 3] - [lindex $band 1]) / $spare_pitch))}]
+    return [list $band $columns $rows]
+}
+
 proc microns {dbu} {
     return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
