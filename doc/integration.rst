@@ -124,6 +124,16 @@ ports, edge                                      region, um
 ``adc_*``, east, south row to core middle        498 to 1083
 ===============================================  ============
 
+Revision B keeps the outline and pins of release 1.1, so that it drops into the
+chip in its place. Its die and each pin's name, direction, use, layer and
+shapes, in the order of the LEF, are those of release 1.1's LEF, so the outline
+and coordinates above hold for it. The floorplan check compares the placed and
+the final database with a list written from release 1.1's LEF and fails on a pin
+moved by two tracks. The placed database of revision B passes it, and no routed
+database or LEF of revision B exists yet. Revision B also carries 48 groups of
+spare cells in the band for fixes in metal (Corncrake-EXC specification,
+Floorplan, Spare cells). They lie under the LEF's obstruction and add no pin.
+
 Blockages
 =========
 

@@ -1463,6 +1463,113 @@ and FIFO are at the east edge in the lower half.
      - east, lower half
      - ``adc_dco``, ``adc_rst_n``, ``adc_data[11:0]``
 
+Spare cells
+-----------
+
+Spare cells serve the fixes that the block may need after its base layers are
+made. Such a fix changes metal and vias only, so each cell that it uses must
+already stand in the rows, powered and tied off. Revision B carries a group of
+spare cells in each cell of a grid over the band between the macro rows.
+Release 1.1 has none.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 30 35 10 25
+
+   * - function
+     - cell
+     - count
+     - name
+   * - inverter
+     - sky130_fd_sc_hd__inv_2
+     - 2
+     - ``inv0``, ``inv1``
+   * - 2-input NAND
+     - sky130_fd_sc_hd__nand2_2
+     - 2
+     - ``nand0``, ``nand1``
+   * - 2-input NOR
+     - sky130_fd_sc_hd__nor2_2
+     - 2
+     - ``nor0``, ``nor1``
+   * - 2-input mux
+     - sky130_fd_sc_hd__mux2_2
+     - 1
+     - ``mux0``
+   * - buffer
+     - sky130_fd_sc_hd__buf_2
+     - 1
+     - ``buf0``
+   * - scan flop with reset
+     - sky130_fd_sc_hd__sdfrtp_1
+     - 1
+     - ``flop0``
+   * - tie cell
+     - sky130_fd_sc_hd__conb_1
+     - 1
+     - ``tie0``
+
+The grid has as many columns as whole 250 um fit into the width of the band and
+as many rows as fit into its height, and a group sits at the middle of each
+grid cell. The band is found from the placed macros, from the top of the south
+row to the bottom of the north row over the whole core width. At the frozen
+outline it runs from 497.60 to 1,665.74 um in y, which gives 12 columns
+268.3 um apart and 4 rows 292.0 um apart, so 48 groups of ten cells. They take
+4,024 um2, under 0.1% of the core and about 1% of the logic cells.
+
+A cell is named ``spare_<column>_<row>_<name>``, with columns counted from the
+west and rows from the south, both from 0, and the name from the table
+(``spare_3_1_nand1`` is the second NAND of the fourth column in the second row).
+Its tie nets are ``spare_<column>_<row>_low`` and ``spare_<column>_<row>_high``.
+A fix can therefore pick the nearest group from the names alone.
+
+A group fills the two adjacent cell rows nearest the middle of its grid cell,
+the inverters, NANDs, NORs and tie cell in the lower row and the flop, mux and
+buffer in the upper, each in the free stretch between taps nearest that middle.
+Each cell keeps one free site on either side. The tie cell stands between two
+spares, so it stays clear of its neighbours as npc.2 requires (Routing and
+repair). The floorplan stage places and fixes (FIRM) the groups after the pins
+and before global placement, so placement, legalization and the tree leave them
+where they are.
+
+Every input is tied low through the group's tie cell, except the flop's
+``RESET_B``, which is tied high, and every output is left open. The flop's
+``CLK`` is on ``core_clk``, so the tree puts it on the free-running leaf of the
+registers around it and never behind a clock gate. Its ``SCD`` and ``SCE`` are
+held low, as on all scan flops until the chains are stitched, and the scan
+stage then takes it into the chain of its region like any other scan flop. Full
+scan therefore holds while the spares are unused, and still holds after a fix
+uses the flop's ``D`` and ``Q``, because its scan pins stay on the chain.
+
+The spares carry no dont_touch. OpenROAD refuses any change to the connections
+of such a cell (ODB-0369), which the scan stage and the tree make on the flop,
+leaves its supply pins out of global connection (ODB-0383), and stops a repair
+whose net reaches one of its pins (RSZ-3006, on the ``scan_en`` tree). Repair
+sizes a cell for the net that it drives or for a path through it, and the only
+spare that drives a net is the flop, on its chain. Each spare flop therefore
+drives its chain through a buffer beside it (sky130_fd_sc_hd__buf_4,
+``scan_<flop>_buffer``), which takes the long hops. 13 of the 48 flops have no
+other flop within 250 um, most of them at the west end of the band, where the
+placer puts little logic. Without the buffer the scan stage's repair sized
+``spare_0_0_flop0`` to sdfrtp_4, over its neighbour. In the first placed build
+of revision B the scan stage stitched chains of 1,084 and 1,085 flops, with
+155,341 um of hops and the longest hop 1,965 um, against 138,702 um and
+1,504 um for the same RTL placed without spares.
+
+The floorplan check counts the spares on the placed and on the final database
+and fails on any of the following:
+
+* a group of the grid missing, or not holding exactly the cells of the table;
+* a spare that is not FIRM, or that lies outside its grid cell;
+* a gap between the centres of neighbouring groups in a row or column over
+  312.5 um (1.25 times 250 um), or from an edge of the band to the outer group
+  over half of that;
+* an input not tied as above, or an output with a load other than the flop's
+  ``Q`` on its chain;
+* a flop clocked other than by the rising edge of ``core_clk`` through buffers
+  and inverters, on no chain, or on a chain whose nearest flop lies more than
+  250 um farther from it than the nearest flop of another chain.
+
 Power grid
 ----------
 
