@@ -140,7 +140,7 @@ is not drawn in CI.
 | `make mutants` | mutants on the runs that `tb/pending` does not list as misses |
 | `make coverage` | line and branch coverage of the RTL on the same runs as the mutants |
 | `make early` | sign-off's constraint and tap checks on the placed database |
-| `make check-floorplan` | utilization (45% within one point), macro rows and orientation, keep-outs, pin sides, layers and scan chains, and a damaged copy, which must fail |
+| `make check-floorplan` | utilization (45% within one point), macro rows and orientation, keep-outs, pin sides, layers, scan chains, the spare groups (count, contents, ties, spread, fixed, on the nearest chain) and the die and pins against release 1.1's LEF (`tests/cases/release_pins.txt`), then a damaged copy and a copy with one pin moved, which must fail |
 | `make check-scan` | a shift through every chain of the stitched netlist, and through a cut and a bypassed chain, which must fail |
 | `make cts` | the clock trees built by query on the stitched database (a buffer at the core_clk pin, roots side by side behind it, SRAM write clock pins and split capture leaves on leaves of their own) and balanced on a global route, each pad chain legalized and put in order before it is measured, SRAM output registers moved beside their macros, design and timing repair at ss and ff with margins, then hold repaired in shift in a session of its own |
 | `make route` | SRAM inputs on long nets buffered beside their macros, global route (failing on overflow), slew, capacitance, setup and hold repaired on its parasitics with an incremental route, antenna repair, detailed route with rounds of antenna repair, and fill |
