@@ -2026,8 +2026,106 @@ pairs: no restart, the stream stopped between the captures, an overflow between
 them, an underflow between them, the stream stopped before the second window
 opens, and the stream stopped before a new first capture. Four of them failed
 on the RTL before the rule was added. Each directory under ``tests/unit``
-(coding, shaping, correction, transport and solver) holds a ``run.sh`` that
-checks its units against the reference model.
+(coding, shaping, correction, transport, solver and spectral) holds a
+``run.sh`` that checks its units against the reference model, and
+``tests/unit/gating`` checks the clock gates. ``make unit`` runs them all, and
+``make ci`` runs it after the mutants and coverage.
+
+Clock gate tests
+----------------
+
+The bench cannot see a gate that opens more often than it needs, so
+``tests/unit/gating`` tests each gate of Clock gating against the cycles in
+which it must be open. It simulates in Icarus Verilog with the kit's models of
+the SRAMs and of sky130_fd_sc_hd__sdlclkp_4 (``FUNCTIONAL``, no unit delay),
+and runs its longest case beside the others, on two threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - test
+     - stimulus
+     - checks
+   * - SRAM wrappers
+     - ``exc_sram_1024x8`` and ``exc_sram_512x32`` with ``USE_PORT1`` 0 and
+       1, side by side for 3,256 cycles: random selects, writes, addresses and
+       data, runs of up to 40 idle cycles and of up to 30 accesses in a row,
+       then 260 cycles with ``test_enable`` high, idle ones among them
+     - In each cycle, one rising edge at each connected macro clock pin when
+       its port is selected at that edge or ``test_enable`` is high, and none
+       otherwise, with the pin low in the low phase. The tied-off ``clk1``
+       never rises. Every read returns the word last written to its address,
+       in the cycle after the read register takes it.
+   * - solver
+     - beside an ungated copy, the streams of ``tests/unit/solver`` in four
+       cases: two solves ended by a restore and a linear solve through its
+       swap, a nonlinear and a linear solve refused for power, a linear solve
+       with a bad second capture, and a nonlinear solve through its swap.
+       The bad-capture case runs again with ``test_enable`` high. Between
+       solves ``LOOP_DELAY`` and three thresholds are written while the
+       solver is idle and written back before the next start.
+     - Every register and output of the two copies equal at every edge, the
+       events equal to the model's, and ``u_phase_gate`` passing exactly the
+       edges that Solver phase gate lists, judged from ``state`` of the gated
+       copy and its inputs
+   * - capture unit
+     - beside an ungated copy, the stimulus of ``tests/unit/correction``
+       (60,000 cycles, 18 captures, six directed pairs), then a loop-delay
+       case: a capture at 40 samples, a write of 52 while the unit is idle,
+       a capture at 52, and a capture at 7 with ``test_enable`` high, each
+       read back in full
+     - Registers and outputs as for the solver, and ``u_phase_gate`` against
+       Capture window gate. The outputs equal the model's, the window gate
+       stays closed for 300 cycles either side of the write, and each
+       feedback window opens at the delay in force at its start.
+
+The ungated copy is made at run time. The unit's files are copied, their
+modules are renamed with the prefix ``ungated_``, and ``exc_clock_gate`` becomes
+a module whose gated clock is its input clock. The registers compared are the
+flip-flops of the unit as Yosys elaborates it (``proc`` and ``flatten``), with
+arrays split into words, 234 in the solver and 25 in the capture unit. A bit
+that is unknown in the ungated copy is not compared, because an SRAM port
+whose clock does not pulse keeps its last word where the ungated model turns
+its output unknown. A solver run stops at its first difference or its tenth
+schedule fault, and ``+continue`` lets it run on.
+
+``run.sh`` then makes copies of the RTL with one gate's enable tied to 1
+(widened) or ANDed with bit 1 of a free-running cycle counter (narrowed), and
+requires the test of that gate to fail with the messages below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - gate
+     - widened, fails with
+     - narrowed, fails with
+   * - ``u_port0_gate`` of ``exc_sram_1024x8``, ``u_port0_gate`` and
+       ``u_port1_gate`` of ``exc_sram_512x32``
+     - a rising edge at the pin in a cycle that is not selected
+     - no rising edge in a selected cycle, and a read returning other data
+       than was written
+   * - ``u_capture.u_phase_gate``
+     - a window gate edge outside Capture window gate, in the random case,
+       and a pulse of the window gate near the loop-delay write
+     - a register difference in both cases
+   * - ``u_solver.u_phase_gate``
+     - a phase gate edge outside Solver phase gate
+     - a register difference and a missing phase gate edge
+
+On the RTL of 1333e2f the SRAM wrappers and the capture unit pass, and every
+widened and narrowed copy fails as the table requires. The solver fails in
+every case. ``u_mac.partial_ii``, ``partial_iq``, ``partial_qi`` and
+``partial_qq`` load the carry-save product of their operands at every edge, so
+the ungated copy takes the product of the reset operands at the first edge
+after reset (0x3fffe00000000100000), while the gated copy keeps the reset value
+0 behind the closed gate until the first start. Run on with ``+continue``, the
+four cases show these four registers apart in cycles 6 to 10 only, no schedule
+fault, and the events equal to the model's. The case with ``test_enable`` high
+passes. Until this is settled, the register difference with which the narrowed
+solver copy fails is this one, and only its missing edge shows the narrowing. The nonlinear case takes 227 s and the restore case 111 s, so a run in
+which every case reaches its end takes about four minutes.
 
 Mutants
 -------
