@@ -38,7 +38,7 @@ define fingerprint
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all kit synth floorplan pdn global place scan cts route final gds views reports bench mutants coverage early \
+.PHONY: all kit synth floorplan pdn global place scan cts route final gds views reports bench mutants coverage unit early \
 	check-floorplan check-scan four-state eco clock-report port-report liberty-readback handoff-views npc-pairs signoff ci clean FORCE
 all: reports
 
@@ -286,6 +286,15 @@ mutants: $(BUILD)/mutants/design.json
 coverage: $(BUILD)/mutants/design.json
 	signoff run $(CONFIG) -D runs=passing -D design=$< --only lock,design,coverage -j $(NUM_THREADS) --out $(BUILD)/signoff/coverage
 
+# every unit test, one folder after another; a folder's run.sh runs at most two simulations at a time
+unit:
+	@status=0; \
+	for script in tests/unit/*/run.sh; do \
+		echo "== $$script"; \
+		sh $$script || { echo "FAIL: $$script"; status=1; }; \
+	done; \
+	exit $$status
+
 # sign-off before routing, on the placed database
 early: $(BLOCK_BUILD)/scan/$(DESIGN).odb kit
 	signoff run $(CONFIG) --early $< -j $(NUM_THREADS) --out $(BUILD)/signoff/early
@@ -344,20 +353,20 @@ signoff: kit
 	$(call project_checks,$(BLOCK_BUILD),$(CONFIG),$(SIGNOFF_OUT),doc); \
 	exit $$status
 
-# every step runs, and any failure fails the whole. The bench, mutants and coverage run one after another beside the
-# flow, each with its log printed at the end; the checks on the stitched database then run side by side in one
-# make, so that each fingerprint is rewritten by one process only
+# every step runs, and any failure fails the whole. The bench, mutants, coverage and unit tests run one after another
+# beside the flow, each with its log printed at the end; the checks on the stitched database then run side by side in
+# one make, so that each fingerprint is rewritten by one process only
 CI_CHECKS := early check-floorplan four-state $(PLACE_TIMING)
 ci: kit
 	@status=0; \
 	mkdir -p $(BUILD)/ci; \
-	for step in bench mutants coverage; do \
+	for step in bench mutants coverage unit; do \
 		$(MAKE) $$step > $(BUILD)/ci/$$step.log 2>&1; echo $$? > $(BUILD)/ci/$$step.status; \
 	done & \
 	$(MAKE) scan || status=1; \
 	$(MAKE) -k -j 4 -Otarget FOUR_STATE_NETLIST=$(BLOCK_BUILD)/synth/$(DESIGN).v $(CI_CHECKS) || status=1; \
 	wait; \
-	for step in bench mutants coverage; do \
+	for step in bench mutants coverage unit; do \
 		cat $(BUILD)/ci/$$step.log; \
 		test "$$(cat $(BUILD)/ci/$$step.status 2>/dev/null)" = 0 || { echo "FAIL: make $$step"; status=1; }; \
 	done; \

@@ -123,13 +123,13 @@ The test command, which `.ci/run` calls on a clean checkout:
 
     make ci NUM_THREADS=8
 
-It runs the bench through `signoff`, then mutants and line and branch
-coverage, beside the flow through placement and scan stitching (failing on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or
-an unconnected supply). `signoff run --early` on the placed and stitched
-database, the floorplan check, which is also shown failing on a damaged copy,
-the placed timing in both modes and the four-state simulation of the
-synthesized netlist then run side by side. The layout picture of `make reports`
+It runs the bench through `signoff`, then mutants, line and branch coverage
+and the unit tests, beside the flow through placement and scan stitching
+(failing on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply). `signoff run --early` on the placed
+and stitched database, the floorplan check, which is also shown failing on a
+damaged copy, the placed timing in both modes and the four-state simulation of
+the synthesized netlist then run side by side. The layout picture of `make reports`
 is not drawn in CI.
 
 | command | what it does |
@@ -153,7 +153,8 @@ is not drawn in CI.
 | `make liberty-readback` | the ss and ff Liberty models timed as a black box against the port constraints and compared with the routed block (`doc/liberty_readback.rst`), and a model with a slower lane and one with a later `dac_clk`, which must fail |
 | `make signoff` | rebuilds every result, then runs `signoff run` (all checks), the scan shift on the final database, the four-state simulation of the final netlist, the clock report, the converter-port report, the Liberty read-back, the floorplan check (utilization, macros, keep-outs, pins, layers, SRAM output nets, chains), with the SRAM output check shown failing on a moved register, and the npc.2 pair check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `tests/run_bench.sh [RUN ...]` | the bench runs locally with Verilator |
-| `tests/unit/*/run.sh` | unit tests against the Python model in `model/` |
+| `make unit` | every `tests/unit/*/run.sh`, one after another |
+| `tests/unit/*/run.sh` | unit tests against the Python model in `model/`, and in `tests/unit/gating` the clock gates: each SRAM port clock against its select, the solver and the capture unit against ungated copies, and copies with one gate widened or narrowed, which must fail |
 
 `FIR_TAPS`, `NUM_THREADS` (pinned, since runs can repeat only at a fixed
 count) and `BUILD` (default `build/`) can be set on the command line.
