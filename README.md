@@ -41,6 +41,12 @@ its twelve runs and vectors is that of release 1.1. Revision B has no routed
 database yet, so every figure below is release 1.1's, and `views/` holds
 release 1.1's LEF and ss and ff Liberty models.
 
+Open in revision B: `make unit` fails in `tests/unit/gating`, because four
+registers of the solver's MAC (`u_mac.partial_*`) take a new value at the
+first edge after reset in the ungated copy and keep their reset value behind
+the closed phase gate until the first start. The SRAM wrappers and the capture
+unit pass (specification, Clock gate tests).
+
 Open in release 1.1:
 
 - Setup at ss fell from +0.150 to +0.117 ns. The worst path now starts at
