@@ -2114,6 +2114,10 @@ requires the test of that gate to fail with the messages below.
      - a phase gate edge outside Solver phase gate
      - a register difference and a missing phase gate edge
 
+A copy of the capture unit whose ``offset`` keeps 40 whatever is written, as a
+copy behind a closed gate would (review row P5), must fail the loop-delay case
+with the window of the capture at 52 samples opening at 40.
+
 On the RTL of 1333e2f the SRAM wrappers and the capture unit pass, and every
 widened and narrowed copy fails as the table requires. The solver fails in
 every case. ``u_mac.partial_ii``, ``partial_iq``, ``partial_qi`` and

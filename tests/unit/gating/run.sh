@@ -236,6 +236,27 @@ while IFS=';' read -r unit_test unit_file gate kind first second; do
     fi
 done < "$work/mutants.txt"
 
+# a capture unit whose delay copy ignores the write and keeps 40, as a copy behind a closed gate would, must fail
+# the loop-delay case
+stale=$work/mutants/stale-offset
+rm -rf "$stale"
+mkdir -p "$stale/rtl" && cp "$root"/rtl/*.v "$root"/rtl/*.vh "$stale/rtl/" || status=1
+if grep -q "offset <= capture_offset;" "$root/rtl/exc_capture.v" &&
+    sed "s/offset <= capture_offset;/offset <= 9'd40;/" "$root/rtl/exc_capture.v" > "$stale/rtl/exc_capture.v"; then
+    capture_test "$stale/rtl" "$stale/run" < /dev/null > "$stale/run.log" 2>&1
+    outcome=$?
+    seen=$(grep -m 1 "capture at 52 samples: the feedback window opened at 40 samples" "$stale/run.log")
+    if [ "$outcome" -ne 0 ] && [ -n "$seen" ]; then
+        echo "PASS capture delay copy kept at 40 in exc_capture.v: $seen"
+    else
+        echo "FAIL capture delay copy kept at 40 in exc_capture.v: the loop-delay case did not fail as expected"
+        status=1
+    fi
+else
+    echo "FAIL capture delay copy kept at 40: no copy made"
+    status=1
+fi
+
 if [ "$solver_built" -eq 0 ]; then
     wait "$background"
     cat "$work/solver_nonlinear.log"
