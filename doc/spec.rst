@@ -2119,17 +2119,18 @@ copy behind a closed gate would (review row P5), must fail the loop-delay case
 with the window of the capture at 52 samples opening at 40.
 
 On the RTL of 1333e2f the SRAM wrappers and the capture unit pass, and every
-widened and narrowed copy fails as the table requires. The solver fails in
-every case. ``u_mac.partial_ii``, ``partial_iq``, ``partial_qi`` and
-``partial_qq`` load the carry-save product of their operands at every edge, so
-the ungated copy takes the product of the reset operands at the first edge
-after reset (0x3fffe00000000100000), while the gated copy keeps the reset value
-0 behind the closed gate until the first start. Run on with ``+continue``, the
-four cases show these four registers apart in cycles 6 to 10 only, no schedule
-fault, and the events equal to the model's. The case with ``test_enable`` high
-passes. Until this is settled, the register difference with which the narrowed
-solver copy fails is this one, and only its missing edge shows the narrowing. The nonlinear case takes 227 s and the restore case 111 s, so a run in
-which every case reaches its end takes about four minutes.
+widened and narrowed copy fails as the table requires. The solver fails its
+four cases and passes the one with ``test_enable`` high. ``u_mac.partial_ii``,
+``partial_iq``, ``partial_qi`` and ``partial_qq`` load the carry-save product of
+their operands at every edge, so the ungated copy takes the product of the
+reset operands at the first edge after reset (0x3fffe00000000100000), while the
+gated copy keeps the reset value 0 behind the closed gate until the first
+start. Run on with ``+continue``, the four cases show these four registers apart
+in cycles 6 to 10 only, no schedule fault, and the events equal to the model's.
+Until this is settled, the register difference with which the narrowed solver
+copy fails is this one, and only its missing edge shows the narrowing. The
+nonlinear case takes 227 s and the restore case 111 s, so a run in which every
+case reaches its end takes about four minutes.
 
 Mutants
 -------
