@@ -41,6 +41,12 @@ its twelve runs and vectors is that of release 1.1. Revision B has no routed
 database yet, so every figure below is release 1.1's, and `views/` holds
 release 1.1's LEF and ss and ff Liberty models.
 
+Open in revision B: `make unit` fails in `tests/unit/gating`, because four
+registers of the solver's MAC (`u_mac.partial_*`) take a new value at the
+first edge after reset in the ungated copy and keep their reset value behind
+the closed phase gate until the first start. The SRAM wrappers and the capture
+unit pass (specification, Clock gate tests).
+
 Open in release 1.1:
 
 - Setup at ss fell from +0.150 to +0.117 ns. The worst path now starts at
@@ -123,13 +129,13 @@ The test command, which `.ci/run` calls on a clean checkout:
 
     make ci NUM_THREADS=8
 
-It runs the bench through `signoff`, then mutants and line and branch
-coverage, beside the flow through placement and scan stitching (failing on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or
-an unconnected supply). `signoff run --early` on the placed and stitched
-database, the floorplan check, which is also shown failing on a damaged copy,
-the placed timing in both modes and the four-state simulation of the
-synthesized netlist then run side by side. The layout picture of `make reports`
+It runs the bench through `signoff`, then mutants, line and branch coverage
+and the unit tests, beside the flow through placement and scan stitching
+(failing on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply). `signoff run --early` on the placed
+and stitched database, the floorplan check, which is also shown failing on a
+damaged copy, the placed timing in both modes and the four-state simulation of
+the synthesized netlist then run side by side. The layout picture of `make reports`
 is not drawn in CI.
 
 | command | what it does |
@@ -154,7 +160,8 @@ is not drawn in CI.
 | `make power-breakdown` | the power of a sign-off run (`POWER_RUN`, with `POWER_NETLIST` of its database) by SRAM port, unit and kind, the workload's duties and the budget of revision B, as the tables of Power in the specification, and the run's power table cut short, which must fail |
 | `make signoff` | rebuilds every result, then runs `signoff run` (all checks), the scan shift on the final database, the four-state simulation of the final netlist, the clock report, the converter-port report, the Liberty read-back, the floorplan check (utilization, macros, keep-outs, pins, layers, SRAM output nets, chains), with the SRAM output check shown failing on a moved register, and the npc.2 pair check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `tests/run_bench.sh [RUN ...]` | the bench runs locally with Verilator |
-| `tests/unit/*/run.sh` | unit tests against the Python model in `model/` |
+| `make unit` | every `tests/unit/*/run.sh`, one after another |
+| `tests/unit/*/run.sh` | unit tests against the Python model in `model/`, and in `tests/unit/gating` the clock gates: each SRAM port clock against its select, the solver and the capture unit against ungated copies, and copies with one gate widened or narrowed, which must fail |
 
 `FIR_TAPS`, `NUM_THREADS` (pinned, since runs can repeat only at a fixed
 count) and `BUILD` (default `build/`) can be set on the command line.
