@@ -2034,11 +2034,15 @@ Mutants
 
 ``make mutants`` judges sign-off's draw of mutants on the bench runs that
 ``tb/pending`` does not list as misses, and the unit tests do not count there.
-With ``make mutants NUM_THREADS=3`` at 0f31fb5 (``runs/mutants.rst``) the draw
-catches 28 of 30 mutants over all modules and 17 of 20 in control logic, as
-in run 11. Four of the five survivors change no output under any input, which
-the sign-off proof could not settle within its minute on the whole block. The
-fifth needs more dropped responses than a bench run can give.
+On the RTL of revision B, with its clock gates, ``make mutants
+NUM_THREADS=4`` catches 27 of 30 mutants over all modules and 18 of 20 in
+control logic, with one more proved equivalent. Release 1.1 gave 28 of 30 and
+17 of 20 at 0f31fb5 (``runs/mutants.rst``). Three of the five survivors change
+no output under any input, which the sign-off proof could not settle within its
+minute on the whole block. One needs more dropped responses than a bench run
+can give, and one is caught only by a unit test. A mutant that widens the
+enable of a clock gate would also survive, for the reason given under Clock
+gating, and this draw holds none.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -2048,7 +2052,7 @@ fifth needs more dropped responses than a bench run can give.
      - mutant
      - reason it survives
    * - 0
-     - ``rtl/exc_predistorter.v`` line 77, bit 1 of ``bin1`` inverted at the
+     - ``rtl/exc_predistorter.v`` line 78, bit 1 of ``bin1`` inverted at the
        register's output
      - Equivalent. ``bin1`` holds the bin of memory tap 2 and is read in two
        cycles of the four of a sample, by the tap 2 lookup and by the load of
@@ -2071,8 +2075,16 @@ fifth needs more dropped responses than a bench run can give.
        second), six times the 40 s that sign-off allows the whole bench.
        ``tests/unit/transport`` counts one counter through 158,086 increments
        and fails on this mutant (0x0001_FFFF after 131,075 increments).
+   * - 27
+     - ``rtl/exc_clock_gate.v`` line 8, the clock of ``u_capture.u_phase_gate``
+       inverted
+     - Not equivalent. The capture control registers then load at the falling
+       edge, half a cycle before the registers that they feed expect, so the
+       capture unit's strobes and done pulse come a cycle early. No bench run
+       fails on it. ``tests/unit/correction`` fails, with 5,207 of its 5,210
+       capture reads different.
    * - 91
-     - ``rtl/exc_capture.v`` line 147, ``!capture_start`` stuck at 1, in
+     - ``rtl/exc_capture.v`` line 166, ``!capture_start`` stuck at 1, in
        ``u_capture.transmit_write``
      - Equivalent. A start can meet a transmitted capture that is still
        filling only after a restore has ended its solve and ``adapt_run``
@@ -2080,15 +2092,8 @@ fifth needs more dropped responses than a bench run can give.
        capture to ``u_tx``. The new capture writes all 512 words before it
        reports done, and the solver reads ``u_tx`` only after that, so the
        word is overwritten before any read.
-   * - 104
-     - ``rtl/exc_solver.v`` line 2404, ``adapt_run`` stuck at 1 as the
-       condition that copies ``REFERENCE_MAX`` to ``held_reference_max``
-     - Equivalent. A solve that ends with ``adapt_run`` clear also copies
-       ``REFERENCE_MAX`` on its way to idle. The copy is read only in the
-       check pass, and every solve copies the register again when it leaves
-       idle, so the extra copy is overwritten before use.
-   * - 105
-     - ``rtl/exc_solver.v`` line 983, bit 5 of the solver's ``bin``
+   * - 103
+     - ``rtl/exc_solver.v`` line 1046, bit 5 of the solver's ``bin``
        inverted when a restore arrives
      - Equivalent. ``bin`` is the magnitude bin of the solver's check and
        write passes, read only within them, and each pass sets it to 0 at
@@ -2098,8 +2103,11 @@ fifth needs more dropped responses than a bench run can give.
        inversion, so it takes the old value, and its result belongs to the
        abandoned solve.
 
-With each of the four equivalent mutants switched on in sign-off's mutant
-build, every bench run passes and prints the same log as without it.
+Release 1.1's survivor 104, ``adapt_run`` stuck at 1 where a finished solve
+copies ``REFERENCE_MAX``, is gone, since the copies now load through
+``solve_next``, whose stuck-at-1 mutant the bench catches. At 0f31fb5, with
+each of the four equivalent mutants of that draw switched on in sign-off's
+mutant build, every bench run passed and printed the same log as without it.
 
 The floorplan check ``scripts/check_floorplan.tcl`` runs in CI on the placed
 and stitched database. It holds utilization, the macro rows with their order
