@@ -1262,6 +1262,17 @@ behind them are cleared by their asynchronous reset in any case, but a
 two-state simulation that starts with the reset already low sees no edge of it
 and clears them only at a clock edge.
 
+From the release of the reset to the first start the sequencer waits in
+``S_IDLE``, so no row of the table holds and the gate is closed. No register
+behind it may change in those cycles. The pipelines behind the gate load only
+from registers that still hold their reset values, and each of them resets to
+the value that it would load from those. This includes the MAC's four partial
+products (``u_mac.partial_ii``, ``partial_iq``, ``partial_qi`` and
+``partial_qq``), which load the carry-save form of their operands' product at
+every edge. Their reset value is that of 0 x 0 (sum 0x1ffff00000, carry
+0x0000100000 in 37 bits each), not zero, because a zero pair would take that
+value at the first edge after reset.
+
 What is never gated
 -------------------
 
@@ -2809,19 +2820,15 @@ A copy of the capture unit whose ``offset`` keeps 40 whatever is written, as a
 copy behind a closed gate would (review row P5), must fail the loop-delay case
 with the window of the capture at 52 samples opening at 40.
 
-On the RTL of 1333e2f the SRAM wrappers and the capture unit pass, and every
-widened and narrowed copy fails as the table requires. The solver fails its
-four cases and passes the one with ``test_enable`` high. ``u_mac.partial_ii``,
-``partial_iq``, ``partial_qi`` and ``partial_qq`` load the carry-save product of
-their operands at every edge, so the ungated copy takes the product of the
-reset operands at the first edge after reset (0x3fffe00000000100000), while the
-gated copy keeps the reset value 0 behind the closed gate until the first
-start. Run on with ``+continue``, the four cases show these four registers apart
-in cycles 6 to 10 only, no schedule fault, and the events equal to the model's.
-Until this is settled, the register difference with which the narrowed solver
-copy fails is this one, and only its missing edge shows the narrowing. The
-nonlinear case takes 227 s and the restore case 111 s, so a run in which every
-case reaches its end takes about four minutes.
+The SRAM wrappers, the capture unit and the solver pass, and every widened and
+narrowed copy fails as the table requires. The solver's four cases and the one
+with ``test_enable`` high show no register difference and no schedule fault,
+and the narrowed solver copy fails on ``capture_start`` in cycle 13 of the
+restore case. On the RTL of 1333e2f the solver failed its four cases on
+``u_mac.partial_ii``, ``partial_iq``, ``partial_qi`` and ``partial_qq`` in
+cycles 6 to 10, before the first start, since they then reset to zero
+(Solver phase gate). The nonlinear case takes about 220 s, so a whole run takes
+about four minutes.
 
 Mutants
 -------

@@ -154,6 +154,10 @@ module exc_solver_mac (
     end
 
     // four real products in carry-save form
+    // they reset to the pair that the reset operands give, 0 x 0 in carry-save form, so that the first edges after
+    // reset, which the solver's phase gate does not pass, leave them as a free-running clock would
+    localparam [73:0] ZERO_PRODUCT = {37'h1ffff00000, 37'h0000100000};
+
     reg        partial_valid;
     reg [73:0] partial_ii;
     reg [73:0] partial_qq;
@@ -167,10 +171,10 @@ module exc_solver_mac (
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             partial_valid <= 1'b0;
-            partial_ii <= 74'd0;
-            partial_qq <= 74'd0;
-            partial_iq <= 74'd0;
-            partial_qi <= 74'd0;
+            partial_ii <= ZERO_PRODUCT;
+            partial_qq <= ZERO_PRODUCT;
+            partial_iq <= ZERO_PRODUCT;
+            partial_qi <= ZERO_PRODUCT;
             partial_conjugate <= 1'b0;
             partial_subtract <= 1'b0;
             partial_base <= BASE_ZERO;
