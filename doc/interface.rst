@@ -149,8 +149,9 @@ registers, which behave in every cycle as in release 1.1.
      - a port clock misses only edges at which its port is deselected, where
        the macro does nothing
    * - solver phase gate
-     - it is open in every cycle in which a solver register can change, and the
-       copies of register fields stay on the free-running clock
+     - it is open in every cycle in which a register behind it can change,
+       and the copies of register fields and the registers with enables of
+       their own stay on the free-running clock
    * - capture window gate
      - it is open from the start of a capture until the capture's done pulse
        has ended, the only cycles in which the registers behind it change

@@ -1190,10 +1190,10 @@ passes that edge.
      - Capture window gate, below
    * - ``u_solver.u_phase_gate``
      - solver
-     - every register of ``exc_solver``, ``exc_solver_mac`` and
-       ``exc_solver_extract`` but the settings, ``settle_count`` and the
-       access-spacing checks, which synthesis removes, 2,804 registers after
-       synthesis
+     - the sequencer, the loop counters, the MAC and extraction
+       instructions, the matrix port and token registers and the pipelines of
+       the MAC, the extraction and the magnitude estimate, 1,360 registers
+       after synthesis (Solver working registers, below)
      - Solver phase gate, below
      - Solver phase gate, below
 
@@ -1273,6 +1273,96 @@ every edge. Their reset value is that of 0 x 0 (sum 0x1ffff00000, carry
 0x0000100000 in 37 bits each), not zero, because a zero pair would take that
 value at the first edge after reset.
 
+Solver working registers
+------------------------
+
+The solver's registers that load only on an enable of their own, and hold
+their value through most of a solve, are clocked from the free-running clock,
+where synthesis gates them by those enables. The phase gate keeps the
+pipelines that load in every working cycle, the counters, the sequencer and
+every register whose enable is shared by fewer than eight registers. Synthesis
+gates no smaller group, so such a register on the free-running clock would be
+clocked in every cycle.
+
+.. list-table:: Solver registers on the free-running clock
+   :header-rows: 1
+   :widths: 45 55
+
+   * - registers
+     - loaded when
+   * - ``u_mac`` operands (``a_i``, ``a_q``, ``b_i``, ``b_q``) and operation
+       fields
+     - a MAC operation is issued
+   * - ``u_extract`` held value and instruction
+     - an extraction is issued
+   * - ``basis``, ``scratch``, ``gain`` and ``sample_word``
+     - an extraction result is written to them, a build step shifts the
+       basis, or a root or reciprocal starts from its seed
+   * - ``hold``
+     - a matrix entry arrives, or a step loads an accumulator or a constant
+   * - ``root_a``, ``exponent_a``, ``root_b`` and ``exponent_b``
+     - a column scale or pivot reciprocal arrives from the matrix
+   * - ``held_transmitted``, ``target_word`` and ``target``
+     - a capture word arrives for the lag search or the build, or a build row
+       starts
+   * - ``metric``, ``metric_larger``, ``metric_smaller``, ``best_metric`` and
+       ``best_lag``
+     - the lag search forms or compares a metric
+   * - ``sample``, ``resample_tap``, ``solver_fraction``, ``reference_level``
+       and ``column_word``
+     - the step that computes them
+   * - ``capture_read_addr``, ``fir_coef_write_index``,
+       ``fir_coef_write_data``, ``pd_table_write_address`` and
+       ``pd_table_write_data``
+     - a capture read, a FIR tap write or a table write
+   * - the settings copies (below)
+     - a start
+
+``basis``, ``scratch`` and ``hold`` are each written by a chain of conditions
+in which a sequencer step takes precedence over a matrix read or an extraction
+result. Written instead in the sequencer's case statement under a further
+condition, after an assignment ahead of it, they leave Yosys a shared
+multiplexer on the hold path, and it then finds no enable. Release 1.1,
+written that way, clocked all three in every cycle.
+
+The flip-flops of the solver are counted by their clock net in the netlist of
+``make synth``, with the output registers that synthesis names after the
+top-level nets they drive.
+
+.. list-table:: Solver flip-flops by clock, synthesized netlist
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - clock
+     - release 1.1
+     - every register behind the phase gate
+     - working registers free-running
+   * - behind ``u_solver.u_phase_gate``
+     - 0
+     - 2,925
+     - 1,360
+   * - behind gates inserted by synthesis
+     - 1,101
+     - 244
+     - 1,809
+   * - free-running without a gate
+     - 2,098
+     - 36
+     - 36
+   * - gates inserted by synthesis on them
+     - 30
+     - 2
+     - 47
+
+The 36 registers without a gate are ``settle_count`` and the 32 that capture
+the matrix's read data (What is never gated). In the nonlinear case of the gate
+test the phase gate is open in 333,707 of 334,310 cycles, so in continuous
+adaptation the working registers are now clocked only in the cycles in which
+they load. On the workload, which holds no solve, they stand still behind
+their own gates as they did behind the phase gate, and the 45 further gates
+each cost about 3.5 uW (Budget of revision B), about 0.16 mW in all, an
+estimate.
+
 What is never gated
 -------------------
 
@@ -1319,13 +1409,15 @@ clock that pulses in every selected cycle and in no other, and each gated unit
 against a copy of itself whose phase gate enable is forced to 1, register by
 register in every cycle.
 
-``make synth`` gives 54,527 logic cells (59,089 in all) against 53,899 (58,352)
-for the RTL of release 1.1, with the 14 gates of the RTL and 126 from synthesis
-(156 before). With the port gates alone it gave 53,288, although they add no
-logic, so ABC's mapping moves the total by several hundred cells from one
-change to the next. The phase gates cost about 1,240 logic cells, mostly the
-multiplexers of the enables that synthesis had made into gates of its own for
-about 875 solver registers that now sit behind the phase gate.
+``make synth`` gives 50,866 logic cells (54,915 in all) against 53,899 (58,352)
+for the RTL of release 1.1, with the 14 gates of the RTL and 171 from synthesis
+(156 in release 1.1). With every solver register behind the phase gate it gave
+54,527 (59,089) and 126 gates from synthesis, because the enables of about 875
+solver registers had become multiplexers. The working registers keep their
+enables, and those of ``basis``, ``scratch`` and ``hold`` replace release
+1.1's multiplexers, so the count now lies below release 1.1's. With the port
+gates alone it gave 53,288, although they add no logic, so ABC's mapping moves
+the total by several hundred cells from one change to the next.
 
 
 Resets

@@ -609,10 +609,12 @@ module exc_solver #(
     assign absolute_q = {1'b0, hold[39:0] ^ {40{hold[39]}}};
 
     // result checks
+    wire        power_low;
     wire [39:0] energy;
     wire        reference_bad;
     wire        energy_bad;
 
+    assign power_low = accumulator[79] || (accumulator[79:40] < {8'd0, held_power_min});
     assign energy = problem ? {{6{hold[79]}}, hold[79:46]} : hold[79:40];
     assign reference_bad = ({17'd0, reference_level} < held_reference_min) || ({17'd0, reference_level} > held_reference_max);
     assign energy_bad = $signed(energy) > $signed({8'd0, held_energy_max});
@@ -628,7 +630,8 @@ module exc_solver #(
     end
 
     exc_solver_mac u_mac (
-        .clock       (solve_clock),
+        .clock       (clock),
+        .solve_clock (solve_clock),
         .reset_n     (reset_n),
         .issue       (mac_issue),
         .operand_a   (operand_a),
@@ -645,7 +648,8 @@ module exc_solver #(
     assign extract_value = extract_from_hold ? hold : accumulator;
 
     exc_solver_extract u_extract (
-        .clock        (solve_clock),
+        .clock        (clock),
+        .solve_clock  (solve_clock),
         .reset_n      (reset_n),
         .issue        (extract_issue),
         .value        (extract_value),
@@ -812,7 +816,7 @@ module exc_solver #(
         end
     end
 
-    // sequencer and datapath registers
+    // sequencer, counters and pipelines
     always @(posedge solve_clock or negedge reset_n) begin
         if (!reset_n) begin
             state <= S_IDLE;
@@ -823,7 +827,6 @@ module exc_solver #(
             unknowns <= 5'd0;
             depth <= 5'd0;
             lookahead <= 2'd0;
-            sample <= 10'd0;
             row <= 5'd0;
             column <= 5'd0;
             inner <= 5'd0;
@@ -832,39 +835,16 @@ module exc_solver #(
             first_row <= 1'b0;
             entry_address <= 9'd0;
             lag <= 4'sd0;
-            best_lag <= 4'sd0;
-            best_metric <= 42'd0;
-            metric <= 42'd0;
-            metric_larger <= 41'd0;
-            metric_smaller <= 41'd0;
             tap <= 2'd0;
             bin <= 6'd0;
             order <= 2'd0;
-            for (index = 0; index < 4; index = index + 1) begin
-                scratch[index] <= 36'd0;
-            end
             for (index = 0; index < 16; index = index + 1) begin
-                basis[index] <= 36'd0;
                 cache_shift[index] <= 5'd0;
             end
-            for (index = 0; index < 5; index = index + 1) begin
-                resample_tap[index] <= 18'd0;
-            end
-            target <= 36'd0;
-            sample_word <= 32'd0;
-            target_word <= 32'd0;
-            held_transmitted <= 32'd0;
-            gain <= 18'd0;
-            hold <= 80'd0;
-            root_a <= 18'd0;
-            exponent_a <= 6'd0;
-            root_b <= 18'd0;
-            exponent_b <= 6'd0;
             column_exponent <= 6'd0;
             target_exponent <= 6'd0;
             shift_sum <= 7'd0;
             derived_shift <= 6'd0;
-            reference_level <= 15'd0;
             mac_issue <= 1'b0;
             mac_a_code <= OPERAND_ZERO;
             mac_a_index <= 5'd0;
@@ -903,7 +883,6 @@ module exc_solver #(
             write_remaining <= 2'd0;
             write_word <= 2'd0;
             write_source <= SOURCE_ACCUMULATOR;
-            column_word <= 32'd0;
             for (index = 0; index < 6; index = index + 1) begin
                 token_kind[index] <= TOKEN_NONE;
                 token_address[index] <= 9'd0;
@@ -917,19 +896,13 @@ module exc_solver #(
             end
             solver_flag_set <= 6'd0;
             solver_lag <= 8'd0;
-            solver_fraction <= 16'd0;
             solver_count_increment <= 1'b0;
             capture_start <= 1'b0;
             capture_continue <= 1'b0;
             capture_read <= 1'b0;
-            capture_read_addr <= 10'd0;
             fir_coef_write <= 1'b0;
-            fir_coef_write_index <= 4'd0;
-            fir_coef_write_data <= 32'd0;
             fir_swap_request <= 1'b0;
             pd_table_write <= 1'b0;
-            pd_table_write_address <= 8'd0;
-            pd_table_write_data <= 32'd0;
             pd_swap_request <= 1'b0;
         end else begin
             mac_issue <= 1'b0;
@@ -970,17 +943,6 @@ module exc_solver #(
                 token_kind[index] <= token_kind[index - 1];
                 token_address[index] <= token_address[index - 1];
             end
-            if (token_kind[2] == TOKEN_COLUMN_A) begin
-                root_a <= read_data1[17:0];
-                exponent_a <= read_data1[31:26];
-            end
-            if (token_kind[2] == TOKEN_COLUMN_B) begin
-                root_b <= read_data1[17:0];
-                exponent_b <= read_data1[31:26];
-            end
-            if (token_kind[4] == TOKEN_LOAD) begin
-                hold <= entry_live;
-            end
             if (token_kind[5] == TOKEN_BUILD) begin
                 port0_select <= 1'b1;
                 port0_address <= token_address[5];
@@ -1005,12 +967,6 @@ module exc_solver #(
             result_index <= pending_index[2];
             result_record <= pending_record[2];
             if (result_valid) begin
-                case (result_dest)
-                    DEST_BASIS: basis[result_index] <= extract_result;
-                    DEST_GAIN: gain <= extract_result[35:18];
-                    DEST_SAMPLE: sample_word <= {saturate_sample(extract_result[35:18]), saturate_sample(extract_result[17:0])};
-                    default: scratch[result_index[1:0]] <= extract_result;
-                endcase
                 case (result_record)
                     RECORD_ROOT: begin
                         derived_shift <= extract_result_shift + 6'd1 - exponent_a;
@@ -1035,12 +991,6 @@ module exc_solver #(
             capture_first[2] <= capture_first[1];
             capture_tap[2] <= capture_tap[1];
             capture_token[0] <= CAPTURE_NONE;
-            if (capture_token[2] == CAPTURE_LAG_TRANSMITTED) begin
-                held_transmitted <= capture_read_data;
-            end
-            if (capture_token[2] == CAPTURE_TARGET) begin
-                target_word <= capture_read_data;
-            end
 
             // sequencer
             if (restore_request) begin
@@ -1082,11 +1032,9 @@ module exc_solver #(
                             end else if (second_capture) begin
                                 fraction_pass <= 1'b1;
                                 lag <= 4'sd0;
-                                sample <= 10'd4;
                                 column <= 5'd0;
                                 state <= S_LAG;
                             end else begin
-                                sample <= 10'd0;
                                 state <= S_POWER;
                             end
                         end
@@ -1095,10 +1043,8 @@ module exc_solver #(
                     // feedback power
                     S_POWER: begin
                         capture_read <= 1'b1;
-                        capture_read_addr <= {1'b1, sample[8:0]};
                         capture_token[0] <= CAPTURE_POWER;
                         capture_first[0] <= (sample == 10'd0);
-                        sample <= sample + 10'd1;
                         if (sample == 10'd511) begin
                             wait_count <= 4'd9;
                             state <= S_POWER_CHECK;
@@ -1106,12 +1052,11 @@ module exc_solver #(
                     end
 
                     S_POWER_CHECK: begin
-                        if (accumulator[79] || accumulator[79:40] < {8'd0, held_power_min}) begin
+                        if (power_low) begin
                             refuse_flags <= FLAG_POWER;
                             state <= S_REFUSE;
                         end else begin
                             lag <= -4'sd4;
-                            sample <= 10'd4;
                             column <= 5'd0;
                             state <= S_LAG;
                         end
@@ -1121,15 +1066,12 @@ module exc_solver #(
                     S_LAG: begin
                         capture_read <= 1'b1;
                         if (column[0] == 1'b0) begin
-                            capture_read_addr <= {1'b0, sample[8:0]};
                             capture_token[0] <= CAPTURE_LAG_TRANSMITTED;
                             column[0] <= 1'b1;
                         end else begin
-                            capture_read_addr <= {1'b1, sample[8:0] + {{5{lag[3]}}, lag}};
                             capture_token[0] <= CAPTURE_LAG_FEEDBACK;
                             capture_first[0] <= (sample == 10'd4);
                             column[0] <= 1'b0;
-                            sample <= sample + 10'd1;
                             if (sample == 10'd507) begin
                                 wait_count <= 4'd10;
                                 state <= S_LAG_METRIC;
@@ -1151,7 +1093,6 @@ module exc_solver #(
                             extract_index <= (lag == 4'sd0) ? 4'd0 : (lag == -4'sd1) ? 4'd1 : 4'd2;
                             extract_record <= (lag == 4'sd0) ? RECORD_FULL : RECORD_NONE;
                             lag <= (lag == 4'sd0) ? -4'sd1 : 4'sd1;
-                            sample <= 10'd4;
                             if (lag == 4'sd1) begin
                                 order <= 2'd0;
                                 wait_count <= 4'd5;
@@ -1160,7 +1101,6 @@ module exc_solver #(
                                 state <= S_LAG;
                             end
                         end else begin
-                            hold <= accumulator;
                             state <= S_LAG_ORDER;
                         end
                     end
@@ -1264,13 +1204,6 @@ module exc_solver #(
                     end
 
                     S_FRACTION_CLAMP: begin
-                        if ($signed(scratch[0][35:18]) > 18'sd32767) begin
-                            solver_fraction <= 16'h7fff;
-                        end else if ($signed(scratch[0][35:18]) < -18'sd32767) begin
-                            solver_fraction <= 16'h8001;
-                        end else begin
-                            solver_fraction <= scratch[0][33:18];
-                        end
                         row <= 5'd0;
                         order <= 2'd3;
                         state <= S_TAP_CONSTANT;
@@ -1325,12 +1258,10 @@ module exc_solver #(
                     end
 
                     S_TAP_STORE: begin
-                        resample_tap[row[2:0]] <= scratch[0][35:18];
                         row <= row + 5'd1;
                         order <= 2'd3;
                         if (row == 5'd4) begin
                             fraction_pass <= 1'b0;
-                            sample <= 10'd2;
                             state <= S_BUILD_SAMPLE;
                         end else begin
                             state <= S_TAP_CONSTANT;
@@ -1338,33 +1269,24 @@ module exc_solver #(
                     end
 
                     S_LAG_ORDER: begin
-                        metric_larger <= (absolute_i > absolute_q) ? absolute_i : absolute_q;
-                        metric_smaller <= (absolute_i > absolute_q) ? absolute_q : absolute_i;
                         state <= S_LAG_SUM;
                     end
 
                     S_LAG_SUM: begin
-                        metric <= {1'b0, metric_larger} + {3'b000, metric_smaller[40:2]} + {4'b0000, metric_smaller[40:3]};
                         state <= S_LAG_COMPARE;
                     end
 
                     S_LAG_COMPARE: begin
-                        if (lag == -4'sd4 || metric > best_metric) begin
-                            best_metric <= metric;
-                            best_lag <= lag;
-                        end
                         if (lag == 4'sd4) begin
                             state <= S_LAG_DONE;
                         end else begin
                             lag <= lag + 4'sd1;
-                            sample <= 10'd4;
                             state <= S_LAG;
                         end
                     end
 
                     S_LAG_DONE: begin
                         solver_lag <= {{4{best_lag[3]}}, best_lag};
-                        solver_fraction <= 16'd0;
                         if (best_metric < {2'b00, held_correlation_min, 8'd0}) begin
                             refuse_flags <= FLAG_CORRELATION;
                             state <= S_REFUSE;
@@ -1378,7 +1300,6 @@ module exc_solver #(
                     // resampled feedback g(n) from f(n - 2) to f(n + 2)
                     S_BUILD_SAMPLE: begin
                         capture_read <= 1'b1;
-                        capture_read_addr <= {1'b1, sample[8:0] - 9'd2 + {4'd0, inner}};
                         capture_token[0] <= CAPTURE_RESAMPLE;
                         capture_first[0] <= (inner == 5'd0);
                         capture_tap[0] <= inner[2:0];
@@ -1391,7 +1312,6 @@ module exc_solver #(
 
                     S_BUILD_TARGET: begin
                         capture_read <= 1'b1;
-                        capture_read_addr <= {1'b0, sample[8:0] - {7'd0, lookahead}};
                         capture_token[0] <= CAPTURE_TARGET;
                         wait_count <= 4'd7;
                         state <= S_BUILD_EXTRACT;
@@ -1411,17 +1331,10 @@ module exc_solver #(
                     end
 
                     S_BUILD_BASIS: begin
-                        target[35:18] <= {{3{target_word[31]}}, target_word[31:17]};
-                        target[17:0] <= {{3{target_word[15]}}, target_word[15:1]};
                         if (problem) begin
-                            scratch[0] <= {sample_word[30:16], 3'd0, sample_word[14:0], 3'd0};
                             order <= 2'd1;
                             state <= S_BUILD_ORDER;
                         end else begin
-                            for (index = 15; index > 0; index = index - 1) begin
-                                basis[index] <= basis[index - 1];
-                            end
-                            basis[0] <= {{2{sample_word[31]}}, sample_word[31:16], {2{sample_word[15]}}, sample_word[15:0]};
                             state <= S_BUILD_SHIFT;
                         end
                     end
@@ -1456,14 +1369,6 @@ module exc_solver #(
                     end
 
                     S_BUILD_SHIFT: begin
-                        if (problem) begin
-                            for (index = 15; index > 3; index = index - 1) begin
-                                basis[index] <= basis[index - 4];
-                            end
-                            for (index = 0; index < 4; index = index + 1) begin
-                                basis[index] <= scratch[index];
-                            end
-                        end
                         first_row <= (sample == {5'd0, depth + 5'd1});
                         row <= 5'd0;
                         column <= 5'd0;
@@ -1505,7 +1410,6 @@ module exc_solver #(
                     end
 
                     S_BUILD_NEXT: begin
-                        sample <= sample + 10'd1;
                         if (sample == 10'd509) begin
                             row <= 5'd0;
                             wait_count <= 4'd8;
@@ -1545,7 +1449,6 @@ module exc_solver #(
                     end
 
                     S_ROOT_SEED: begin
-                        scratch[1] <= {18'd81920 - ((scratch[0][35:18] + {scratch[0][34:18], 1'b0}) >> 2), 18'd0};
                         iteration <= 3'd0;
                         state <= S_ROOT_PRODUCT;
                     end
@@ -1579,7 +1482,6 @@ module exc_solver #(
                     end
 
                     S_ROOT_CONSTANT: begin
-                        hold <= {40'd6442450944, 40'd0};
                         state <= S_ROOT_ERROR;
                     end
 
@@ -1645,7 +1547,6 @@ module exc_solver #(
                         port0_address <= EQUILIBRATION_BASE + {4'd0, row};
                         write_remaining <= 2'd0;
                         write_source <= SOURCE_COLUMN;
-                        column_word <= {column_exponent, 8'd0, scratch[1][35:18]};
                         if (row == unknowns) begin
                             target_exponent <= column_exponent;
                             state <= S_GAIN_PRODUCT;
@@ -1696,7 +1597,6 @@ module exc_solver #(
 
                     S_SCALE_ENTRY: begin
                         if (column == row) begin
-                            hold <= {8'd1, held_diagonal_load, 40'd0};
                             state <= S_SCALE_DIAGONAL;
                         end else begin
                             port1_select <= 1'b1;
@@ -1969,13 +1869,11 @@ module exc_solver #(
                     end
 
                     S_INVERSE_SEED: begin
-                        scratch[1] <= {18'd98304 - scratch[0][35:18], 18'd0};
                         iteration <= 3'd0;
                         state <= S_INVERSE_CONSTANT;
                     end
 
                     S_INVERSE_CONSTANT: begin
-                        hold <= {40'd4294967296, 40'd0};
                         state <= S_INVERSE_ERROR;
                     end
 
@@ -2048,7 +1946,6 @@ module exc_solver #(
                         port0_address <= RECIPROCAL_BASE + {4'd0, row};
                         write_remaining <= 2'd0;
                         write_source <= SOURCE_COLUMN;
-                        column_word <= {column_exponent, 8'd0, scratch[1][35:18]};
                         column <= column + 5'd1;
                         state <= S_FACTOR_ENTRY;
                     end
@@ -2284,7 +2181,6 @@ module exc_solver #(
 
                     // result check pass, then write pass
                     S_PASS_START: begin
-                        hold <= 80'd0;
                         row <= 5'd0;
                         tap <= 2'd0;
                         bin <= 6'd0;
@@ -2312,10 +2208,6 @@ module exc_solver #(
                     end
 
                     S_ENERGY_HOLD: begin
-                        hold <= accumulator;
-                        if (problem ? (tap == 2'd1 && bin == 6'd0) : (row == 5'd2)) begin
-                            reference_level <= level;
-                        end
                         if (problem) begin
                             bin <= bin + 6'd1;
                             order <= 2'd2;
@@ -2331,8 +2223,6 @@ module exc_solver #(
 
                     S_LINEAR_WRITE: begin
                         fir_coef_write <= 1'b1;
-                        fir_coef_write_index <= row[3:0];
-                        fir_coef_write_data <= {coefficient_i[15:0], coefficient_q[15:0]};
                         row <= row + 5'd1;
                         if (row + 5'd1 == unknowns) begin
                             state <= S_SWAP;
@@ -2407,8 +2297,6 @@ module exc_solver #(
 
                     S_TABLE_WRITE: begin
                         pd_table_write <= 1'b1;
-                        pd_table_write_address <= {tap, bin};
-                        pd_table_write_data <= {table_i[15:0], table_q[15:0]};
                         bin <= bin + 6'd1;
                         order <= 2'd2;
                         if (bin == 6'd63) begin
@@ -2496,6 +2384,270 @@ module exc_solver #(
                 mac_shift_select <= SHIFT_IMMEDIATE;
                 mac_shift <= 5'd0;
             end
+        end
+    end
+
+    // working registers
+    // each of these loads only on an enable of its own and holds through most of a solve, so they stay on the
+    // free-running clock, where synthesis gates them by those enables
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            sample <= 10'd0;
+            best_lag <= 4'sd0;
+            best_metric <= 42'd0;
+            metric <= 42'd0;
+            metric_larger <= 41'd0;
+            metric_smaller <= 41'd0;
+            resample_tap[0] <= 18'd0;
+            resample_tap[1] <= 18'd0;
+            resample_tap[2] <= 18'd0;
+            resample_tap[3] <= 18'd0;
+            resample_tap[4] <= 18'd0;
+            target <= 36'd0;
+            sample_word <= 32'd0;
+            target_word <= 32'd0;
+            held_transmitted <= 32'd0;
+            gain <= 18'd0;
+            root_a <= 18'd0;
+            exponent_a <= 6'd0;
+            root_b <= 18'd0;
+            exponent_b <= 6'd0;
+            reference_level <= 15'd0;
+            column_word <= 32'd0;
+            solver_fraction <= 16'd0;
+            capture_read_addr <= 10'd0;
+            fir_coef_write_index <= 4'd0;
+            fir_coef_write_data <= 32'd0;
+            pd_table_write_address <= 8'd0;
+            pd_table_write_data <= 32'd0;
+        end else begin
+            // matrix reads
+            if (token_kind[2] == TOKEN_COLUMN_A) begin
+                root_a <= read_data1[17:0];
+                exponent_a <= read_data1[31:26];
+            end
+            if (token_kind[2] == TOKEN_COLUMN_B) begin
+                root_b <= read_data1[17:0];
+                exponent_b <= read_data1[31:26];
+            end
+
+            // extract results
+            if (result_valid) begin
+                case (result_dest)
+                    DEST_GAIN: gain <= extract_result[35:18];
+                    DEST_SAMPLE: sample_word <= {saturate_sample(extract_result[35:18]), saturate_sample(extract_result[17:0])};
+                    default: ;
+                endcase
+            end
+
+            // capture reads
+            if (capture_token[2] == CAPTURE_LAG_TRANSMITTED) begin
+                held_transmitted <= capture_read_data;
+            end
+            if (capture_token[2] == CAPTURE_TARGET) begin
+                target_word <= capture_read_data;
+            end
+
+            // sequencer steps
+            if (sequencer_step) begin
+                case (state)
+                    S_CAPTURE_WAIT: begin
+                        if (capture_done && !capture_bad) begin
+                            sample <= second_capture ? 10'd4 : 10'd0;
+                        end
+                    end
+
+                    S_POWER: begin
+                        capture_read_addr <= {1'b1, sample[8:0]};
+                        sample <= sample + 10'd1;
+                    end
+
+                    S_POWER_CHECK: begin
+                        if (!power_low) begin
+                            sample <= 10'd4;
+                        end
+                    end
+
+                    S_LAG: begin
+                        if (column[0] == 1'b0) begin
+                            capture_read_addr <= {1'b0, sample[8:0]};
+                        end else begin
+                            capture_read_addr <= {1'b1, sample[8:0] + {{5{lag[3]}}, lag}};
+                            sample <= sample + 10'd1;
+                        end
+                    end
+
+                    S_LAG_METRIC: begin
+                        if (fraction_pass) begin
+                            sample <= 10'd4;
+                        end
+                    end
+
+                    S_FRACTION_CLAMP: begin
+                        if ($signed(scratch[0][35:18]) > 18'sd32767) begin
+                            solver_fraction <= 16'h7fff;
+                        end else if ($signed(scratch[0][35:18]) < -18'sd32767) begin
+                            solver_fraction <= 16'h8001;
+                        end else begin
+                            solver_fraction <= scratch[0][33:18];
+                        end
+                    end
+
+                    S_TAP_STORE: begin
+                        resample_tap[row[2:0]] <= scratch[0][35:18];
+                        if (row == 5'd4) begin
+                            sample <= 10'd2;
+                        end
+                    end
+
+                    S_LAG_ORDER: begin
+                        metric_larger <= (absolute_i > absolute_q) ? absolute_i : absolute_q;
+                        metric_smaller <= (absolute_i > absolute_q) ? absolute_q : absolute_i;
+                    end
+
+                    S_LAG_SUM: begin
+                        metric <= {1'b0, metric_larger} + {3'b000, metric_smaller[40:2]} + {4'b0000, metric_smaller[40:3]};
+                    end
+
+                    S_LAG_COMPARE: begin
+                        if (lag == -4'sd4 || metric > best_metric) begin
+                            best_metric <= metric;
+                            best_lag <= lag;
+                        end
+                        if (lag != 4'sd4) begin
+                            sample <= 10'd4;
+                        end
+                    end
+
+                    S_LAG_DONE: begin
+                        solver_fraction <= 16'd0;
+                    end
+
+                    S_BUILD_SAMPLE: begin
+                        capture_read_addr <= {1'b1, sample[8:0] - 9'd2 + {4'd0, inner}};
+                    end
+
+                    S_BUILD_TARGET: begin
+                        capture_read_addr <= {1'b0, sample[8:0] - {7'd0, lookahead}};
+                    end
+
+                    S_BUILD_BASIS: begin
+                        target[35:18] <= {{3{target_word[31]}}, target_word[31:17]};
+                        target[17:0] <= {{3{target_word[15]}}, target_word[15:1]};
+                    end
+
+                    S_BUILD_NEXT: begin
+                        sample <= sample + 10'd1;
+                    end
+
+                    S_ROOT_STORE: begin
+                        column_word <= {column_exponent, 8'd0, scratch[1][35:18]};
+                    end
+
+                    S_INVERSE_STORE: begin
+                        column_word <= {column_exponent, 8'd0, scratch[1][35:18]};
+                    end
+
+                    S_ENERGY_HOLD: begin
+                        if (problem ? (tap == 2'd1 && bin == 6'd0) : (row == 5'd2)) begin
+                            reference_level <= level;
+                        end
+                    end
+
+                    S_LINEAR_WRITE: begin
+                        fir_coef_write_index <= row[3:0];
+                        fir_coef_write_data <= {coefficient_i[15:0], coefficient_q[15:0]};
+                    end
+
+                    S_TABLE_WRITE: begin
+                        pd_table_write_address <= {tap, bin};
+                        pd_table_write_data <= {table_i[15:0], table_q[15:0]};
+                    end
+
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    // basis and scratch words, and the held entry
+    // a case arm that writes one of these under a further condition leaves synthesis no enable to find, so each is
+    // written as a chain in which a sequencer step takes precedence over a matrix read or an extract result
+    wire step_build_linear = sequencer_step && (state == S_BUILD_BASIS) && !problem;
+    wire step_build_nonlinear = sequencer_step && (state == S_BUILD_SHIFT) && problem;
+    wire scratch_result = result_valid && (result_dest == DEST_SCRATCH);
+
+    integer word;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            for (word = 0; word < 16; word = word + 1) begin
+                basis[word] <= 36'd0;
+            end
+        end else if (step_build_linear) begin
+            for (word = 15; word > 0; word = word - 1) begin
+                basis[word] <= basis[word - 1];
+            end
+            basis[0] <= {{2{sample_word[31]}}, sample_word[31:16], {2{sample_word[15]}}, sample_word[15:0]};
+        end else if (step_build_nonlinear) begin
+            for (word = 15; word > 3; word = word - 1) begin
+                basis[word] <= basis[word - 4];
+            end
+            for (word = 0; word < 4; word = word + 1) begin
+                basis[word] <= scratch[word];
+            end
+        end else if (result_valid && (result_dest == DEST_BASIS)) begin
+            basis[result_index] <= extract_result;
+        end
+    end
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            scratch[0] <= 36'd0;
+            scratch[1] <= 36'd0;
+            scratch[2] <= 36'd0;
+            scratch[3] <= 36'd0;
+        end else begin
+            if (sequencer_step && (state == S_BUILD_BASIS) && problem) begin
+                scratch[0] <= {sample_word[30:16], 3'd0, sample_word[14:0], 3'd0};
+            end else if (scratch_result && (result_index[1:0] == 2'd0)) begin
+                scratch[0] <= extract_result;
+            end
+
+            if (sequencer_step && (state == S_ROOT_SEED)) begin
+                scratch[1] <= {18'd81920 - ((scratch[0][35:18] + {scratch[0][34:18], 1'b0}) >> 2), 18'd0};
+            end else if (sequencer_step && (state == S_INVERSE_SEED)) begin
+                scratch[1] <= {18'd98304 - scratch[0][35:18], 18'd0};
+            end else if (scratch_result && (result_index[1:0] == 2'd1)) begin
+                scratch[1] <= extract_result;
+            end
+
+            if (scratch_result && (result_index[1:0] == 2'd2)) begin
+                scratch[2] <= extract_result;
+            end
+            if (scratch_result && (result_index[1:0] == 2'd3)) begin
+                scratch[3] <= extract_result;
+            end
+        end
+    end
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            hold <= 80'd0;
+        end else if (sequencer_step && (state == S_LAG_METRIC) && !fraction_pass) begin
+            hold <= accumulator;
+        end else if (sequencer_step && (state == S_ENERGY_HOLD)) begin
+            hold <= accumulator;
+        end else if (sequencer_step && (state == S_ROOT_CONSTANT)) begin
+            hold <= {40'd6442450944, 40'd0};
+        end else if (sequencer_step && (state == S_INVERSE_CONSTANT)) begin
+            hold <= {40'd4294967296, 40'd0};
+        end else if (sequencer_step && (state == S_SCALE_ENTRY) && (column == row)) begin
+            hold <= {8'd1, held_diagonal_load, 40'd0};
+        end else if (sequencer_step && (state == S_PASS_START)) begin
+            hold <= 80'd0;
+        end else if (token_kind[4] == TOKEN_LOAD) begin
+            hold <= entry_live;
         end
     end
 

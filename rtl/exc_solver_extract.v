@@ -1,5 +1,6 @@
 module exc_solver_extract (
     input  wire        clock,
+    input  wire        solve_clock,
     input  wire        reset_n,
     input  wire        issue,
     input  wire [79:0] value,
@@ -12,7 +13,8 @@ module exc_solver_extract (
     output wire [5:0]  result_shift
 );
 
-    // value and instruction held for the whole extraction
+    // value and instruction held for the whole extraction, on the free-running clock, where synthesis gates them by
+    // the issue
     reg [39:0] held_i;
     reg [39:0] held_q;
     reg        held_normalize;
@@ -69,7 +71,7 @@ module exc_solver_extract (
 
     reg [5:0] leading;
 
-    always @(posedge clock or negedge reset_n) begin
+    always @(posedge solve_clock or negedge reset_n) begin
         if (!reset_n) begin
             leading <= 6'd0;
         end else begin
@@ -86,7 +88,7 @@ module exc_solver_extract (
 
     reg [5:0] chosen_shift;
 
-    always @(posedge clock or negedge reset_n) begin
+    always @(posedge solve_clock or negedge reset_n) begin
         if (!reset_n) begin
             chosen_shift <= 6'd0;
         end else if (held_normalize) begin
@@ -107,7 +109,7 @@ module exc_solver_extract (
     reg signed [40:0] shifted_q;
     reg [5:0]         shifted_shift;
 
-    always @(posedge clock or negedge reset_n) begin
+    always @(posedge solve_clock or negedge reset_n) begin
         if (!reset_n) begin
             shifted_i <= 41'sd0;
             shifted_q <= 41'sd0;

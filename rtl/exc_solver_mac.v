@@ -1,5 +1,6 @@
 module exc_solver_mac (
     input  wire        clock,
+    input  wire        solve_clock,
     input  wire        reset_n,
     input  wire        issue,
     input  wire [35:0] operand_a,
@@ -117,6 +118,7 @@ module exc_solver_mac (
     endfunction
 
     // operand registers
+    // loaded only at an issue, so they stay on the free-running clock, where synthesis gates them by it
     reg               operand_valid;
     reg [17:0]        a_i;
     reg [17:0]        a_q;
@@ -129,7 +131,6 @@ module exc_solver_mac (
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            operand_valid <= 1'b0;
             a_i <= 18'd0;
             a_q <= 18'd0;
             b_i <= 18'd0;
@@ -138,18 +139,23 @@ module exc_solver_mac (
             operand_subtract <= 1'b0;
             operand_base <= BASE_ZERO;
             operand_shift <= 5'd0;
+        end else if (issue) begin
+            a_i <= operand_a[35:18];
+            a_q <= operand_a[17:0];
+            b_i <= operand_b[35:18];
+            b_q <= operand_b[17:0];
+            operand_conjugate <= conjugate;
+            operand_subtract <= subtract;
+            operand_base <= base_select;
+            operand_shift <= shift;
+        end
+    end
+
+    always @(posedge solve_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            operand_valid <= 1'b0;
         end else begin
             operand_valid <= issue;
-            if (issue) begin
-                a_i <= operand_a[35:18];
-                a_q <= operand_a[17:0];
-                b_i <= operand_b[35:18];
-                b_q <= operand_b[17:0];
-                operand_conjugate <= conjugate;
-                operand_subtract <= subtract;
-                operand_base <= base_select;
-                operand_shift <= shift;
-            end
         end
     end
 
@@ -168,7 +174,7 @@ module exc_solver_mac (
     reg [1:0]  partial_base;
     reg [4:0]  partial_shift;
 
-    always @(posedge clock or negedge reset_n) begin
+    always @(posedge solve_clock or negedge reset_n) begin
         if (!reset_n) begin
             partial_valid <= 1'b0;
             partial_ii <= ZERO_PRODUCT;
@@ -230,7 +236,7 @@ module exc_solver_mac (
     reg [1:0]  product_base;
     reg [4:0]  product_shift;
 
-    always @(posedge clock or negedge reset_n) begin
+    always @(posedge solve_clock or negedge reset_n) begin
         if (!reset_n) begin
             product_valid <= 1'b0;
             product_i <= 37'd0;
@@ -261,7 +267,7 @@ module exc_solver_mac (
     reg        addend_negate;
     reg [1:0]  addend_base;
 
-    always @(posedge clock or negedge reset_n) begin
+    always @(posedge solve_clock or negedge reset_n) begin
         if (!reset_n) begin
             addend_valid <= 1'b0;
             addend_i <= 40'd0;
@@ -283,7 +289,7 @@ module exc_solver_mac (
     reg [39:0] sum_addend_i;
     reg [39:0] sum_addend_q;
 
-    always @(posedge clock or negedge reset_n) begin
+    always @(posedge solve_clock or negedge reset_n) begin
         if (!reset_n) begin
             sum_use_accumulator <= 1'b1;
             sum_base <= 80'd0;
@@ -306,7 +312,7 @@ module exc_solver_mac (
 
     assign base = sum_use_accumulator ? accumulator : sum_base;
 
-    always @(posedge clock or negedge reset_n) begin
+    always @(posedge solve_clock or negedge reset_n) begin
         if (!reset_n) begin
             accumulator <= 80'd0;
         end else begin

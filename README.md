@@ -41,11 +41,10 @@ its twelve runs and vectors is that of release 1.1. Revision B has no routed
 database yet, so every figure below is release 1.1's, and `views/` holds
 release 1.1's LEF and ss and ff Liberty models.
 
-Open in revision B: `make unit` fails in `tests/unit/gating`, because four
-registers of the solver's MAC (`u_mac.partial_*`) take a new value at the
-first edge after reset in the ungated copy and keep their reset value behind
-the closed phase gate until the first start. The SRAM wrappers and the capture
-unit pass (specification, Clock gate tests).
+In revision B the solver's registers with enables of their own are on the
+free-running clock under synthesis gates, and its phase gate clocks the
+sequencer, counters and pipelines (specification, Solver working registers).
+`make unit` passes, the clock gate tests included.
 
 Open in release 1.1:
 
