@@ -2927,15 +2927,16 @@ Mutants
 
 ``make mutants`` judges sign-off's draw of mutants on the bench runs that
 ``tb/pending`` does not list as misses, and the unit tests do not count there.
-On the RTL of revision B, with its clock gates, ``make mutants
-NUM_THREADS=4`` catches 27 of 30 mutants over all modules and 18 of 20 in
-control logic, with one more proved equivalent. Release 1.1 gave 28 of 30 and
-17 of 20 at 0f31fb5 (``runs/mutants.rst``). Three of the five survivors change
-no output under any input, which the sign-off proof could not settle within its
-minute on the whole block. One needs more dropped responses than a bench run
-can give, and one is caught only by a unit test. A mutant that widens the
-enable of a clock gate would also survive, for the reason given under Clock
-gating, and this draw holds none.
+On the RTL of revision B, with the solver's working registers on the
+free-running clock, ``make mutants NUM_THREADS=8`` catches 28 of 30 mutants
+over all modules and 17 of 20 in control logic, with one more proved
+equivalent. Release 1.1 gave 28 of 30 and 17 of 20 at 0f31fb5
+(``runs/mutants.rst``). Four of the five survivors change no output under any
+input, which the sign-off proof could not settle within its minute on the
+whole block, and one needs more dropped responses than a bench run can give.
+A mutant that widens the enable of a clock gate also survives, for the reason
+given under Clock gating. Survivor 105 widens the enable from which synthesis
+makes the gate of the MAC's operand registers.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -2968,14 +2969,6 @@ gating, and this draw holds none.
        second), six times the 40 s that sign-off allows the whole bench.
        ``tests/unit/transport`` counts one counter through 158,086 increments
        and fails on this mutant (0x0001_FFFF after 131,075 increments).
-   * - 27
-     - ``rtl/exc_clock_gate.v`` line 8, the clock of ``u_capture.u_phase_gate``
-       inverted
-     - Not equivalent. The capture control registers then load at the falling
-       edge, half a cycle before the registers that they feed expect, so the
-       capture unit's strobes and done pulse come a cycle early. No bench run
-       fails on it. ``tests/unit/correction`` fails, with 5,207 of its 5,210
-       capture reads different.
    * - 91
      - ``rtl/exc_capture.v`` line 166, ``!capture_start`` stuck at 1, in
        ``u_capture.transmit_write``
@@ -2986,7 +2979,7 @@ gating, and this draw holds none.
        reports done, and the solver reads ``u_tx`` only after that, so the
        word is overwritten before any read.
    * - 103
-     - ``rtl/exc_solver.v`` line 1046, bit 5 of the solver's ``bin``
+     - ``rtl/exc_solver.v`` line 996, bit 5 of the solver's ``bin``
        inverted when a restore arrives
      - Equivalent. ``bin`` is the magnitude bin of the solver's check and
        write passes, read only within them, and each pass sets it to 0 at
@@ -2995,6 +2988,14 @@ gating, and this draw holds none.
        restore arrives registers that operand at the same edge as the
        inversion, so it takes the old value, and its result belongs to the
        abandoned solve.
+   * - 105
+     - ``rtl/exc_solver_mac.v`` line 142, ``issue`` stuck at 1 as the
+       enable of the MAC's operand registers
+     - Equivalent. The operands then load in every cycle. An issued
+       operation's operands are still loaded at the edge that ends its issue
+       cycle and held through the next cycle, in which the partial products
+       take them. What the pipeline carries in other cycles reaches the
+       accumulator with its valid bit clear, so it adds nothing there.
 
 Release 1.1's survivor 104, ``adapt_run`` stuck at 1 where a finished solve
 copies ``REFERENCE_MAX``, is gone, since the copies now load through
