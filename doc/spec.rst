@@ -2878,7 +2878,7 @@ The ungated copy is made at run time. The unit's files are copied, their
 modules are renamed with the prefix ``ungated_``, and ``exc_clock_gate`` becomes
 a module whose gated clock is its input clock. The registers compared are the
 flip-flops of the unit as Yosys elaborates it (``proc`` and ``flatten``), with
-arrays split into words, 234 in the solver and 25 in the capture unit. A bit
+arrays split into words, 235 in the solver and 25 in the capture unit. A bit
 that is unknown in the ungated copy is not compared, because an SRAM port
 whose clock does not pulse keeps its last word where the ungated model turns
 its output unknown. A solver run stops at its first difference or its tenth
