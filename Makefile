@@ -82,7 +82,7 @@ $(BLOCK_BUILD)/pdn/$(DESIGN).odb: $(BLOCK_BUILD)/pdn/inputs.sha
 $(BLOCK_BUILD)/place/inputs.sha: FORCE | $(BLOCK_BUILD)/pdn/$(DESIGN).odb
 	$(call fingerprint,$| $(LIBRARY) $(BLOCK_DIR)/place.tcl constraints/func.sdc)
 $(BLOCK_BUILD)/place/$(DESIGN).odb: $(BLOCK_BUILD)/place/inputs.sha
-	$(OPENROAD) $(BLOCK_DIR)/place.tcl 2>&1 | tee $(@D)/place.log | { grep -E "FAIL|ERROR|utilization|macros legal|PSM-0040" || true; }
+	$(OPENROAD) $(BLOCK_DIR)/place.tcl 2>&1 | tee $(@D)/place.log | { grep -E "FAIL|ERROR|utilization|macros legal|PSM-0040|^spare" || true; }
 $(BLOCK_BUILD)/global/$(DESIGN).odb: $(BLOCK_BUILD)/place/$(DESIGN).odb
 
 # scan chains, stitched by location on the placed design

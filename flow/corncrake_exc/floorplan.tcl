@@ -237,7 +237,6 @@ proc place_spare_line {row x insts} {
 }
 
 set db [ord::get_db]
-set core_clock_net [[$block findBTerm core_clk] getNet]
 set spare_count 0
 for {set column 0} {$column < $spare_columns} {incr column} {
     for {set row 0} {$row < $spare_rows} {incr row} {
@@ -250,9 +249,7 @@ for {set column 0} {$column < $spare_columns} {incr column} {
             list [expr {abs([[$band_row getBBox] yMin] - $y)}] $band_row }]] 0 1]
         set first_row [lsearch -exact $rows_here $nearest]
 
-        # inputs low but the flop's reset, the flop on core_clk; scan data and enable wait for the chains
-        set low [odb::dbNet_create $block ${prefix}_low]
-        set high [odb::dbNet_create $block ${prefix}_high]
+        # the cells are tied after global placement (place.tcl)
         set counts {}
         foreach line $spare_lines row_of_line [lrange $rows_here $first_row [expr {$first_row + 1}]] {
             set insts {}
@@ -260,15 +257,6 @@ for {set column 0} {$column < $spare_columns} {incr column} {
                 set inst [odb::dbInst_create $block [$db findMaster [dict get $spare_masters $kind]] \
                     ${prefix}_$kind[expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]]
                 dict incr counts $kind
-                foreach iterm [$inst getITerms] {
-                    set pin [[$iterm getMTerm] getName]
-                    if {[$iterm getSigType] in {POWER GROUND}} continue
-                    if {$kind eq "tie"} {
-                        $iterm connect [expr {$pin eq "HI" ? $high : $low}]
-                    } elseif {[$iterm getIoType] eq "INPUT"} {
-                        $iterm connect [expr {$pin eq "CLK" ? $core_clock_net : $pin eq "RESET_B" ? $high : $low}]
-                    }
-                }
                 lappend insts $inst
                 incr spare_count
             }

@@ -15,6 +15,35 @@ buffer_ports -inputs -buffer_cell $port_buffer
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
 global_placement -timing_driven -density $placement_density
+
+# spare cells are tied only now: with their ties and clock connected, the timing-driven placer's second repair
+# aborted in OpenSTA's required-time update (an assertion in RequiredVisitor) at 4 and at 8 threads, and without
+# them it completed (runs/revision_b.rst); inputs go low but the flop's reset, the flop goes on core_clk, and scan
+# data and enable wait for the chains
+set block [ord::get_db_block]
+set core_clock_net [[$block findBTerm core_clk] getNet]
+set spare_groups {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_\d+_\d+)_} [$inst getName] -> prefix]} {
+        dict lappend spare_groups $prefix $inst
+    }
+}
+dict for {prefix insts} $spare_groups {
+    set low [odb::dbNet_create $block ${prefix}_low]
+    set high [odb::dbNet_create $block ${prefix}_high]
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$pin in {HI LO}} {
+                $iterm connect [expr {$pin eq "HI" ? $high : $low}]
+            } elseif {[$iterm getIoType] eq "INPUT"} {
+                $iterm connect [expr {$pin eq "CLK" ? $core_clock_net : $pin eq "RESET_B" ? $high : $low}]
+            }
+        }
+    }
+}
+puts "spare groups tied: [dict size $spare_groups]"
 save_stage global
 
 estimate_parasitics -placement
