@@ -1823,11 +1823,8 @@ Each cell keeps one free site on either side. The tie cell stands between two
 spares, so it stays clear of its neighbours as npc.2 requires (Routing and
 repair). The floorplan stage places and fixes (FIRM) the groups after the pins
 and before global placement, so placement, legalization and the tree leave them
-where they are. Their pins are connected right after global placement, because
-with the ties and the flop's clock connected, OpenROAD's timing-driven global
-placement aborted in its second repair (an assertion in OpenSTA's required-time
-update) at 4 and at 8 threads, and completed once they were left open until it
-ended.
+where they are. Their pins are connected right after global placement, as in
+the placements of revision B that completed (runs/revision_b.rst).
 
 Every input is tied low through the group's tie cell, except the flop's
 ``RESET_B``, which is tied high, and every output is left open. The flop's

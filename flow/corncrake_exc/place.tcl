@@ -14,12 +14,13 @@ buffer_ports -inputs -buffer_cell $port_buffer
 # tie cells beside some cells break npc.2
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
-global_placement -timing_driven -density $placement_density
+# the timing-driven iterations repair virtually and undo it: with their repairs kept, the second iteration's timing
+# update aborted in OpenSTA (an assertion in RequiredVisitor) on two of the four netlists of revision B tried, at 4 and
+# at 8 threads (runs/revision_b.rst), and repair_design below does the kept repair
+global_placement -timing_driven -density $placement_density -keep_resize_below_overflow 0
 
-# spare cells are tied only now: with their ties and clock connected, the timing-driven placer's second repair
-# aborted in OpenSTA's required-time update (an assertion in RequiredVisitor) at 4 and at 8 threads, and without
-# them it completed (runs/revision_b.rst); inputs go low but the flop's reset, the flop goes on core_clk, and scan
-# data and enable wait for the chains
+# spare cells are tied only now, as in the placements that completed; inputs go low but the flop's reset, the flop
+# goes on core_clk, and scan data and enable wait for the chains
 set block [ord::get_db_block]
 set core_clock_net [[$block findBTerm core_clk] getNet]
 set spare_groups {}
