@@ -377,16 +377,18 @@ signoff: kit
 	$(call project_checks,$(BLOCK_BUILD),$(CONFIG),$(SIGNOFF_OUT),doc); \
 	exit $$status
 
-# every step runs, and any failure fails the whole. The bench, mutants, coverage and unit tests run one after another
-# beside the flow, each with its log printed at the end; the checks on the stitched database then run side by side in
-# one make, so that each fingerprint is rewritten by one process only
+# every step runs, and any failure fails the whole. The bench, mutants and coverage run one after another beside the
+# flow, and the unit tests, which run two simulations at a time, beside both, each with its log printed at the end;
+# the checks on the stitched database then run side by side in one make, so that each fingerprint is rewritten by one
+# process only
 CI_CHECKS := early check-floorplan four-state $(PLACE_TIMING)
 ci: kit
 	@status=0; \
 	mkdir -p $(BUILD)/ci; \
-	for step in bench mutants coverage unit; do \
+	for step in bench mutants coverage; do \
 		$(MAKE) $$step > $(BUILD)/ci/$$step.log 2>&1; echo $$? > $(BUILD)/ci/$$step.status; \
 	done & \
+	{ $(MAKE) unit > $(BUILD)/ci/unit.log 2>&1; echo $$? > $(BUILD)/ci/unit.status; } & \
 	$(MAKE) scan || status=1; \
 	$(MAKE) -k -j 4 -Otarget FOUR_STATE_NETLIST=$(BLOCK_BUILD)/synth/$(DESIGN).v $(CI_CHECKS) || status=1; \
 	wait; \
