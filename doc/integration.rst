@@ -13,11 +13,13 @@ Release 1.1 (tag ``v1.1.0``) is the block handed off. It is release 1.0.1
 with spectral inversion added as an engineering change on release 1.0.1's
 final database (run 14 of the runs, ``runs/spectral_inversion.rst``). The
 change keeps the outline, every pin and its order, and every cell of release
-1.0.1 in its place, so the LEF of release 1.1
-(``views/spectral_inversion/corncrake_exc.lef``) is byte for byte that of
-release 1.0.1 (``views/corncrake_exc.lef``), and every coordinate below holds
-for both. Every measured figure below comes from run 13, the build of release
+1.0.1 in its place, so the LEF of release 1.1 (``views/corncrake_exc.lef``) is
+byte for byte that of release 1.0.1, and every coordinate below holds for
+both. Every measured figure below comes from run 13, the build of release
 1.0.1, unless the section Release 1.1 gives the changed block's own.
+
+Revision B, the next base-layer build, is in progress and is not handed off
+(section Revision B).
 
 Release 1.1
 ===========
@@ -31,9 +33,10 @@ the write executes at the FIR input, and 63 cycles later at the lanes) and what
 the resets do. Nothing else at the ports changes, and the latency from trellis
 output to DAC pins stays 198 core cycles.
 
-Integration uses the views of ``views/spectral_inversion/`` and of
-``build/corncrake_exc_eco/`` (``make eco-views``, ``make eco-final``), which
-are written as release 1.0.1's are.
+Integration uses the views of ``views/`` and those that ``make signoff``
+writes in a checkout of the tag ``v1.1.0`` under ``build/corncrake_exc_eco/``
+(``make eco-views``, ``make eco-final``), which are written as release 1.0.1's
+are.
 
 The changed block's own figures, from run 14, against release 1.0.1's:
 
@@ -51,6 +54,19 @@ power on the workload at tt, mW (estimate)           126.7                      
 
 The converter-port report (``doc/converter_ports.rst``) and the Liberty
 read-back (``doc/liberty_readback.rst``) are those of the changed block.
+
+Revision B
+==========
+
+Revision B keeps the function, the registers, the outline and the pins of
+release 1.1, so that it replaces release 1.1 without a change at chip level. It
+adds clock gates for the SRAM ports and for the solver's and capture unit's
+idle phases, which change nothing at the ports or registers (interface
+specification), and 48 groups of spare cells for later fixes in metal. Its
+power budget on the workload is 88.4 mW against release 1.1's 126.8 mW
+(specification, Power), an estimate resting on the SRAMs' typical-only
+Liberty. No routed database of revision B exists yet, so its own figures and
+views are not available. Until it is signed off, integrate release 1.1.
 
 Outline
 =======
@@ -387,11 +403,10 @@ SDC, Liberty models    ``make views``        ``views/corncrake_exc_model.sdc``, 
 converter-port report  ``make port-report``  ``doc/converter_ports.rst`` in the repository                         committed
 =====================  ====================  ====================================================================  =============
 
-The changed block's views are written the same way from its own final database
-(``make eco-final eco-views``) under ``$(BUILD)/corncrake_exc_eco/``, and
-``make eco-handoff-views`` copies its LEF and both Liberty models into
-``views/spectral_inversion/``, which the change's sign-off compares with a
-fresh build.
+At the tag ``v1.1.0`` the changed block's views are written the same way from
+its own final database (``make eco-final eco-views``) under
+``$(BUILD)/corncrake_exc_eco/``. The committed ``views/`` hold release 1.1's
+LEF and Liberty models until revision B is routed.
 
 The ss SPEF is extracted with the maximum and the ff SPEF with the minimum
 rules. The ``func`` SDC combines ``constraints/func.sdc`` and

@@ -30,21 +30,33 @@ and by `signoff run signoff/corncrake_exc_eco.toml --release` at the tag
 Release 1.1 is rebuilt from its tag, where the patch, the change's script and
 its configuration still stand:
 
-    git checkout v1.1.0
+    git checkout v1.1.0    # commit dc623ba
     make signoff NUM_THREADS=8
 
-Main now holds revision B, the next base-layer build of the same block (to be
-released as 2.0), in progress. Engineering change 1 is part of its sources:
-`rtl/exc_spectral_invert.v`, the `CONTROL` bit in `rtl/exc_reg_access.v` and
-the bench run `test=spectral_toggle` are no longer a patch, and the bench with
-its twelve runs and vectors is that of release 1.1. Revision B has no routed
-database yet, so every figure below is release 1.1's, and `views/` holds
-release 1.1's LEF and ss and ff Liberty models.
+Main now holds revision B, the next base-layer build of the same block, to be
+released as 2.0 in release 1.1's outline, pins and pin order. It is in
+progress and not signed off. Engineering change 1 is part of its sources
+(`rtl/exc_spectral_invert.v`, the `CONTROL` bit in `rtl/exc_reg_access.v`, the
+bench run `test=spectral_toggle`), and the bench with its twelve runs and
+vectors is that of release 1.1. Revision B adds:
 
-In revision B the solver's registers with enables of their own are on the
-free-running clock under synthesis gates, and its phase gate clocks the
-sequencer, counters and pipelines (specification, Solver working registers).
-`make unit` passes, the clock gate tests included.
+- a clock gate for each connected SRAM port inside its wrapper, and phase gates
+  for the solver and the capture unit (Clock gating in the specification);
+- 48 spare groups over the band, for fixes in metal, each flop on a scan chain
+  (Spare cells);
+- a power budget from release 1.1's sign-off run: 88.4 mW predicted on the
+  workload against 126.8 mW, most of the saving from the captures, the matrix
+  and the solver, which the workload never uses (Power); the goal in
+  `signoff/corncrake_exc.toml` is 88.9 mW, an estimate on the SRAMs'
+  typical-only Liberty;
+- the floorplan check's spare groups and pin list, which holds the die and pins
+  to release 1.1's LEF (`tests/cases/release_pins.txt`).
+
+On the RTL of revision B the bench, the unit tests with the clock gate tests,
+mutants (28 of 30, 17 of 20) and coverage (98.4% of lines, 97.4% of branches)
+pass. Run 16 (`runs/revision_b.rst`) took its first build through the tree
+stage. Revision B has no routed database yet, so every figure below is release
+1.1's, and `views/` holds release 1.1's LEF and ss and ff Liberty models.
 
 Open in release 1.1:
 
