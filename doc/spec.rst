@@ -2697,6 +2697,13 @@ stopped.
 The budget's figure is lower than the revision's bound of 105 mW, so the goal
 is 88.9 mW.
 
+The budget takes every covered solver register behind the phase gate. In the
+RTL of revision B the registers with enables of their own sit on the
+free-running clock under 47 synthesis gates instead (Solver working registers),
+whose clock inputs and the leaves that feed them toggle in every cycle. At
+about 3.5 uW a gate, the gates alone take about 0.16 mW of the 0.5 mW margin,
+and their leaves are not in the budget.
+
 
 Verification
 ============
