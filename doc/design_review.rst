@@ -432,6 +432,10 @@ npc.2 pair check.
      - The floorplan check (the number of spare groups and their spread), the
        chain check, and the scan shift simulation through every chain with the
        spare flops on it.
+
+       On the placed and stitched database of revision B the floorplan check
+       counts 48 groups on the chains, and the scan shift passes through all
+       eight chains (``make check-floorplan``, ``make check-scan``).
    * - P2
      - A port gate after the leaf that also clocks the port's read register
        puts the macro pin behind that register by the gate's delay (0.32 to
@@ -470,6 +474,11 @@ npc.2 pair check.
        are listed with their reason.
      - The unit tests, each shown failing on a widened and on a narrowed
        enable, and the mutants on the bench.
+
+       ``tests/unit/gating/run.sh`` passes on the RTL of revision B, and each
+       of its widened and narrowed copies fails. It also found the MAC's four
+       partial-product registers differing from the ungated copy in the
+       cycles after reset, which the RTL now resets to the value they load.
    * - P5
      - A loop-delay write from 40 to 52 samples while the capture unit is
        gated off leaves its configuration copy at 40. The next window then
@@ -481,3 +490,7 @@ npc.2 pair check.
        stay on free-running leaves.
      - The capture unit's unit test with a write while it is idle, and the
        adaptation runs of the bench.
+
+       The unit test writes the delay from 40 to 52 while the window gate is
+       shut, and the next window opens at 52. A copy whose offset stays at 40
+       fails. The adaptation runs pass on the RTL of revision B.
