@@ -68,7 +68,7 @@ $(BLOCK_BUILD)/synth/$(DESIGN).v: $(BLOCK_BUILD)/synth/inputs.sha
 
 # floorplan: outline, macros, pins, taps and scan flops
 $(BLOCK_BUILD)/floorplan/inputs.sha: FORCE | $(BLOCK_BUILD)/synth/$(DESIGN).v
-	$(call fingerprint,$| $(LIBRARY) $(BLOCK_DIR)/floorplan.tcl flow/lib/scan_replace.tcl)
+	$(call fingerprint,$| $(LIBRARY) $(BLOCK_DIR)/floorplan.tcl flow/lib/scan_replace.tcl tests/cases/release_pins.txt)
 $(BLOCK_BUILD)/floorplan/$(DESIGN).odb: $(BLOCK_BUILD)/floorplan/inputs.sha
 	$(OPENROAD) $(BLOCK_DIR)/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log | { grep -E "FAIL|ERROR|utilization|core " || true; }
 

@@ -66,7 +66,7 @@ proc macro_width {path} {
 # so that the channel takes what the outline leaves
 proc place_row {row edge} {
     global core_left core_right core_bottom core_top macro_row_margin macro_spacing macro_channel_min
-    global macro_top_grid macro_top_offset site_width macro_boxes channels
+    global macro_top_grid macro_top_offset site_width
     set channel_at [lsearch -exact $row channel]
     set west [lrange $row 0 [expr {$channel_at - 1}]]
     set east [lrange $row [expr {$channel_at + 2}] end]
@@ -90,7 +90,6 @@ proc place_row {row edge} {
         fail [format "%s row leaves a %.1f um channel, below %d um: widen the core or move the solver matrix into the band" \
             $edge [expr {$channel_right - $channel_left}] $macro_channel_min]
     }
-    lappend channels $edge [list $channel_left $channel_right]
 
     set previous ""
     foreach {path orientation} [concat $west $east] {
@@ -115,13 +114,10 @@ proc place_row {row edge} {
                 [dbu [expr {min([lindex $previous 1], $bottom)}]] [dbu $left] [dbu [expr {max([lindex $previous 3], $top)}]]]
             $blockage setSoft
         }
-        lappend macro_boxes $box
         set previous $box
     }
 }
 
-set channels {}
-set macro_boxes {}
 place_row $north_row north
 place_row $south_row south
 
@@ -129,53 +125,31 @@ place_row $south_row south
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell
 
-# pins by side, from the port names
-proc ports {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
-        }
-    }
-    return $names
-}
+# pins where release 1.1 has them, from the pin list written from its LEF, so that revision B replaces it without a
+# change at chip level; the pin placer, given each side's region, had moved 19 pins of the south edge on the gated
+# netlist (runs/revision_b.rst)
+set listed {}
+set pin_list [open tests/cases/release_pins.txt]
+foreach line [split [read $pin_list] "\n"] {
+    if {[lindex $line 0] ne "pin" || [lindex $line 3] ne "SIGNAL"} continue
+    lassign $line - name - - layer x_low y_low x_high y_high
 
-set core_middle [expr {($core_bottom + $core_top) / 2}]
-set north_row_bottom [tcl::mathfunc::min {*}[lmap box $macro_boxes { expr {[lindex $box 1] > $core_middle ? [lindex $box 1] : $core_top} }]]
-set south_row_top [tcl::mathfunc::max {*}[lmap box $macro_boxes { expr {[lindex $box 3] < $core_middle ? [lindex $box 3] : $core_bottom} }]]
-set north_channel [dict get $channels north]
-set south_channel [dict get $channels south]
-# regions take whole microns, so they are rounded inwards to keep every pin inside its span
-proc pin_region {edge low high} {
-    return [format "%s:%d-%d" $edge [expr {int(ceil($low))}] [expr {int(floor($high))}]]
-}
-
-set pin_groups [list \
-    {ts_*} [pin_region left [expr {$core_middle - 150}] [expr {$core_middle + 150}]] \
-    {status_*} [pin_region top {*}$north_channel] \
-    {core_clk core_rst_n scan_*} [pin_region bottom {*}$south_channel] \
-    {dac_*} [pin_region right $core_middle $north_row_bottom] \
-    {adc_*} [pin_region right $south_row_top $core_middle] \
-]
-set placed_ports {}
-foreach {patterns region} $pin_groups {
-    set names [ports $patterns]
-    set_io_pin_constraint -pin_names $names -region $region
-    lappend placed_ports {*}$names
-}
-set loose {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getName] ni $placed_ports} {
-        lappend loose [$bterm getName]
+    # the shape is drawn as listed, since place_pin rounds an odd-sized pin about its centre off release 1.1's edges
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        fail "release 1.1's pin $name is no port of the netlist"
     }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [dbu $x_low] [dbu $y_low] [dbu $x_high] [dbu $y_high]
+    $pin setPlacementStatus PLACED
+    lappend listed $name
 }
-if {[llength $loose]} {
-    fail "ports without a side: $loose"
+close $pin_list
+set unlisted [lmap bterm [$block getBTerms] {
+    expr {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $listed ? [continue] : [$bterm getName]} }]
+if {[llength $unlisted]} {
+    fail "ports without a position in release 1.1's pin list: $unlisted"
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
 # spare cells, fixed before the placer runs and named by their grid cell (spare_<column>_<row>_<kind><n>), so that
 # a fix in metal finds them by position; the pins are placed first, so that the spares cannot move them
