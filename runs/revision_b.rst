@@ -110,9 +110,19 @@ iteration's repair, whose changes it keeps::
      - completed
 
 The abort follows the netlist rather than the thread count or the spare cells,
-and it came only in the timing update after the second iteration's kept
-repair. Global placement now repairs virtually in both timing-driven
-iterations (``-keep_resize_below_overflow 0``) and ``repair_design`` after it
-keeps the repair, as before. The spare groups are placed and fixed at the
-floorplan and tied right after global placement, as in the placements that
-completed.
+and it came only in the timing update after the second iteration's repair, at
+20% overflow. With both iterations' repairs undone, the placement completed but
+``repair_design`` after it, left to do the whole repair on the final placement,
+chained the core reset net through 30 buf_16 (``load_slew*``, ``wire*``), and
+placed timing at ss fell to -9.68 ns (a CI run on that commit). Global
+placement now runs one timing-driven iteration, at 64% overflow
+(``-timing_driven_net_reweight_overflow {64}``), which gave -0.345 ns at ss on
+the placed database, against -0.048 ns for the folded RTL of release 1.1 in
+CI, with a reset recovery path the worst::
+
+   Startpoint: u_core_reset_sync.stage2$_DFF_PN0_
+   Endpoint: u_solver.inner[2]$_DFFE_PN0P_ (recovery check against rising-edge clock core_clk)
+   -0.345   slack (VIOLATED)
+
+The spare groups are placed and fixed at the floorplan and tied right after
+global placement, as in the placements that completed.

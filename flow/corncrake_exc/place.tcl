@@ -14,10 +14,11 @@ buffer_ports -inputs -buffer_cell $port_buffer
 # tie cells beside some cells break npc.2
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
-# the timing-driven iterations repair virtually and undo it: with their repairs kept, the second iteration's timing
-# update aborted in OpenSTA (an assertion in RequiredVisitor) on two of the four netlists of revision B tried, at 4 and
-# at 8 threads (runs/revision_b.rst), and repair_design below does the kept repair
-global_placement -timing_driven -density $placement_density -keep_resize_below_overflow 0
+# one timing-driven iteration, at 64% overflow: the second, at 20%, aborted in OpenSTA's timing update after its
+# repair (an assertion in RequiredVisitor) on two of the four netlists of revision B tried, at 4 and at 8 threads,
+# and with both iterations' repairs undone the repair below chained the reset net through 30 buffers, for -9.68 ns
+# at ss (runs/revision_b.rst)
+global_placement -timing_driven -density $placement_density -timing_driven_net_reweight_overflow {64}
 
 # spare cells are tied only now, as in the placements that completed; inputs go low but the flop's reset, the flop
 # goes on core_clk, and scan data and enable wait for the chains
