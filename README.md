@@ -54,9 +54,33 @@ vectors is that of release 1.1. Revision B adds:
 
 On the RTL of revision B the bench, the unit tests with the clock gate tests,
 mutants (28 of 30, 17 of 20) and coverage (98.4% of lines, 97.4% of branches)
-pass. Run 16 (`runs/revision_b.rst`) took its first build through the tree
-stage. Revision B has no routed database yet, so every figure below is release
-1.1's, and `views/` holds release 1.1's LEF and ss and ff Liberty models.
+pass. Run 16 (`runs/revision_b.rst`) placed and stitched revision B: -0.345 ns
+of setup at ss after placement, 48 spare groups on the chains, every signal pin
+where release 1.1 has it. Revision B has no routed database yet, so every
+figure below is release 1.1's, and `views/` holds release 1.1's LEF and ss and
+ff Liberty models.
+
+Open in revision B:
+
+- It is not routed, signed off or released; the power goal (88.9 mW) and every
+  target stand unmeasured on it.
+- OpenROAD's timing-driven global placement aborted in OpenSTA's timing update
+  after its second iteration's repair on two of the four netlists tried; the
+  flow now runs one timing-driven iteration (`runs/revision_b.rst`).
+- The tree stage, on a first placement whose repairs had been undone in global
+  placement, balanced `core_clk` at 4.7 ns at ss, against 3.3 ns in release
+  1.1, with 5,536 pads. Whether this follows that placement or the new gates
+  is not yet traced.
+- Equivalence of the gated RTL was proved only through a configuration kept
+  out of the repository, on the floorplan's netlist with `scan_mode` held at 0;
+  the configured check needs a final database.
+- The bench took 37.6 s on the first gated RTL on a quiet machine, and 56 s on
+  the current RTL beside other runs (40 s is the bench's guide), against 29.1 s
+  for release 1.1 alone.
+- A new mutant survives, the MAC operand registers' enable held at 1, which is
+  equivalent by reasoning only (specification, Mutants).
+- The power budget leaves out the leaves that feed the solver's 47 synthesis
+  gates (Power).
 
 Open in release 1.1:
 
