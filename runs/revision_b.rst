@@ -116,13 +116,67 @@ and it came only in the timing update after the second iteration's repair, at
 chained the core reset net through 30 buf_16 (``load_slew*``, ``wire*``), and
 placed timing at ss fell to -9.68 ns (a CI run on that commit). Global
 placement now runs one timing-driven iteration, at 64% overflow
-(``-timing_driven_net_reweight_overflow {64}``), which gave -0.345 ns at ss on
-the placed database, against -0.048 ns for the folded RTL of release 1.1 in
-CI, with a reset recovery path the worst::
+(``-timing_driven_net_reweight_overflow {64}``). On the floorplan that still
+let the pin placer choose, that gave -0.345 ns at ss, and at 6fbd543, with the
+pins of release 1.1, ``.ci/run`` passed in 19 min 21 s with placed timing at
+ss of -0.234 ns (TNS -0.520 ns, hold +0.204 ns; shift setup +11.712 ns),
+against -0.048 ns for the folded RTL of release 1.1 in CI. The worst path is
+a reset recovery path, which the tree stage's repair takes over::
 
    Startpoint: u_core_reset_sync.stage2$_DFF_PN0_
-   Endpoint: u_solver.inner[2]$_DFFE_PN0P_ (recovery check against rising-edge clock core_clk)
-   -0.345   slack (VIOLATED)
+   Endpoint: pd_table_write_data[0]$_DFFE_PN0P_ (recovery check against rising-edge clock core_clk)
 
 The spare groups are placed and fixed at the floorplan and tied right after
 global placement, as in the placements that completed.
+
+Pins
+====
+
+The floorplan at first placed the pins by side with the pin placer, as for
+release 1.1. On the gated netlist it put 19 pins of the south edge in another
+order, and the pin check failed in CI::
+
+   FAIL release_pins: 19 faults
+       core_clk shape 1 of 1 is INPUT SIGNAL on met2 (1614.300 0.000 1614.440 0.485), release 1.1 has INPUT SIGNAL on met2 (1517.700 0.000 1517.840 0.485) of 1
+
+The floorplan now draws every signal pin from the pin list written from release
+1.1's LEF. ``place_pin`` rounded the odd-sized south pins about their centres
+(0.002 um off the die edge), so the shapes are drawn as listed. At 6fbd543 the
+check passes on the stitched database (73 pins in 695 shapes and the die), and
+its copy with ``ts_in_data[0]`` moved by two tracks fails.
+
+Scan and spare cells
+====================
+
+The scan stage stitched eight chains of 1,085 or 1,086 flops (8,684 scan flops,
+48 of them spares) and the floorplan check passed on the stitched database:
+48 groups in 12 columns and 4 rows, all FIRM, the widest gap 275 um in x and
+298 um in y, each spare flop on a chain. Its damaged copy fails on the spare
+groups (a group removed, a spare moved) as on the other checks.
+
+Clock tree
+==========
+
+The tree stage found the twelve SRAM clock pins behind their port gates and
+built their leaves, but balanced ``core_clk`` far later than release 1.1::
+
+   core_clk sinks: 2092 registers, 12 SRAM clock pins (12 behind port gates), 165 clock gates, 2 others
+   core_clk tree: 691 leaves, 123 regions, 20 branches, 19 trunks, 7 roots
+   balance core_clk pass 0: 4761 pads, register drivers from 4.084 to 4.753 ns against 4.753 ns
+   balance core_clk pass 2: 5756 pads, register drivers from 4.531 to 4.887 ns against 4.753 ns
+
+Release 1.1's tree balanced at 3.313 ns with 1,567 pads, and the limit on
+insertion is 3.5 ns. The same happened on the placement whose repairs had been
+undone (4.811 ns), so it follows the gates rather than the placement. The late
+drivers were not traced before the run was stopped. The first suspect is the
+solver's phase gate, an sdlclkp_4 that drives the regions over its 1,360
+registers directly, since the tree stage hangs a gate with two levels below it
+at the branch level without a buffer behind it.
+
+Not run
+=======
+
+The route, the ECO stage, the final stage, the views and sign-off were not
+run on revision B, so no power, timing, IR or physical figure of it exists.
+Equivalence of the gated RTL was proved only through a configuration kept in a
+build folder, against the floorplan's netlist with ``scan_mode`` held at 0.

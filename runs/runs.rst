@@ -20,13 +20,13 @@ is sign-off's cell area plus the SRAMs.
      - area (um2)
      - record
    * - 6fbd543, revision B (gated RTL, 48 spare groups, pins from release 1.1's list)
-     - run 16: first build of revision B through placement and scan stitching; earlier placements of the gated RTL aborted in OpenSTA after the timing-driven placer's second repair, and one with both repairs undone chained the reset net (-9.68 ns at ss); one timing-driven iteration placed it at -0.345 ns; a tree stage on the undone placement balanced core_clk at 4.7 ns
-     - -0.345 (placed)
-     - -3.832 (placed)
-     - +0.237 (placed)
+     - run 16: first build of revision B through placement, scan stitching and the tree's balance; earlier placements of the gated RTL aborted in OpenSTA after the timing-driven placer's second repair, and one with both repairs undone chained the reset net (-9.68 ns at ss); with one timing-driven iteration ``.ci/run`` passed in 19 min 21 s; the tree stage balanced core_clk at 4.75 ns (limit 3.5) with 5,756 pads, and the run was stopped there
+     - -0.234 (placed)
+     - -0.520 (placed)
+     - +0.204 (placed)
      - n/a
      - n/a
-     - 3,096,984 (placed)
+     - 3,102,173 (stitched)
      - ``revision_b.rst``
    * - dc623ba (``v1.1.0``), a clean clone with run 13's frozen stages; a second clone from empty folders, stopped after the route stage
      - run 15: plain ``make signoff``, the change made again equal byte for byte to run 14's; its first run signed off the frozen design (``SIGNOFF PASS``, 31 passed) and lost the change's sign-off to the kernel's memory limit, and the second, alone, gave ``SIGNOFF PASS`` for both (31 and 32 passed) with every project check passing and every figure equal to run 14's but the bench's time (43.6 s side by side, 29.1 s alone); ``signoff run signoff/corncrake_exc_eco.toml --release`` at dc623ba gave ``SIGNOFF PASS``, 32 passed; the second clone's databases equal to run 13's through the route

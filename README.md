@@ -54,9 +54,9 @@ vectors is that of release 1.1. Revision B adds:
 
 On the RTL of revision B the bench, the unit tests with the clock gate tests,
 mutants (28 of 30, 17 of 20) and coverage (98.4% of lines, 97.4% of branches)
-pass. Run 16 (`runs/revision_b.rst`) placed and stitched revision B: -0.345 ns
-of setup at ss after placement, 48 spare groups on the chains, every signal pin
-where release 1.1 has it. Revision B has no routed database yet, so every
+pass. Run 16 (`runs/revision_b.rst`) placed and stitched revision B: -0.234 ns
+of setup at ss after placement (a reset recovery path), 48 spare groups on the
+chains, every signal pin where release 1.1 has it (`.ci/run` at 6fbd543). Revision B has no routed database yet, so every
 figure below is release 1.1's, and `views/` holds release 1.1's LEF and ss and
 ff Liberty models.
 
@@ -67,10 +67,11 @@ Open in revision B:
 - OpenROAD's timing-driven global placement aborted in OpenSTA's timing update
   after its second iteration's repair on two of the four netlists tried; the
   flow now runs one timing-driven iteration (`runs/revision_b.rst`).
-- The tree stage, on a first placement whose repairs had been undone in global
-  placement, balanced `core_clk` at 4.7 ns at ss, against 3.3 ns in release
-  1.1, with 5,536 pads. Whether this follows that placement or the new gates
-  is not yet traced.
+- The tree stage balances `core_clk` at 4.75 ns at ss on the global route,
+  against 3.31 ns in release 1.1 and the 3.5 ns limit, and pads every other
+  driver up to it (5,756 pads against 1,567). The late drivers are not yet
+  traced; the solver's phase gate, which drives its 1,360 registers' regions
+  directly from an sdlclkp_4, is the first suspect.
 - Equivalence of the gated RTL was proved only through a configuration kept
   out of the repository, on the floorplan's netlist with `scan_mode` held at 0;
   the configured check needs a final database.
