@@ -433,9 +433,9 @@ npc.2 pair check.
        chain check, and the scan shift simulation through every chain with the
        spare flops on it.
 
-       On the placed and stitched database of revision B the floorplan check
-       counts 48 groups on the chains, and the scan shift passes through all
-       eight chains (``make check-floorplan``, ``make check-scan``).
+       On the stitched database of revision B (run 16) the floorplan check
+       counts 48 groups on the chains (``make check-floorplan``), and the scan
+       shift passes through all eight chains (``scripts/scan_shift.sh``).
    * - P2
      - A port gate after the leaf that also clocks the port's read register
        puts the macro pin behind that register by the gate's delay (0.32 to
