@@ -109,7 +109,7 @@ $(BLOCK_BUILD)/cts/inputs.sha: FORCE | $(BLOCK_BUILD)/scan/$(DESIGN).odb
 	$(call fingerprint,$| $(LIBRARY) flow/lib/clock_query.tcl flow/lib/routing.tcl $(BLOCK_DIR)/cts.tcl $(BLOCK_DIR)/shift_hold.tcl \
 		constraints/func.sdc constraints/shift.sdc)
 $(BLOCK_BUILD)/cts/$(DESIGN).odb: $(BLOCK_BUILD)/cts/inputs.sha
-	$(OPENROAD) $(BLOCK_DIR)/cts.tcl 2>&1 | tee $(@D)/cts.log | { grep -E "FAIL|ERROR|sinks|leaf:|tree:|^balance|^adc|^crossings|^SRAM|after|utilization" || true; }
+	$(OPENROAD) $(BLOCK_DIR)/cts.tcl 2>&1 | tee $(@D)/cts.log | { grep -E "FAIL|ERROR|sinks|leaf:|tree:|gates:|^latest|^balance|^adc|^crossings|^SRAM|clk[01]:|after|utilization" || true; }
 	$(OPENROAD) $(BLOCK_DIR)/shift_hold.tcl 2>&1 | tee $(@D)/shift_hold.log | { grep -E "FAIL|ERROR|^shift|utilization" || true; }
 
 # global route with no overflow, antenna repair, detailed route and fill

@@ -41,6 +41,7 @@ set pad_cell sky130_fd_sc_hd__clkbuf_2
 set pad_delay 0.22
 set balance_quantile 1.0
 set sram_margin 0.02
+set sram_pad_delay 0.17
 set mux_pad_limit 16
 
 # converter ports
@@ -408,47 +409,80 @@ foreach clock_pin $srams {
         lappend [expr {[load_estimate $far] > 2 * $leaf_load ? "joins(1)" : "level1"}] $leaf
         incr sram_far_leaves
     }
-    lassign [location [lindex $near end]] far_x far_y
-    set position [list [expr {($far_x + $pin_x) / 2}] [expr {($far_y + $pin_y) / 2}]]
-    set loads [concat [lmap pin $read_pins { tree_pin $pin }] $near]
-    set leaf [add_clock_buffer $name $core_net $loads $position]
-    # behind a port gate the macro pin trails the leaf by the gate's delay, about a region buffer's, so such a
-    # leaf hangs one level higher and the balance below sets it by the macro pin
-    set gated [dict exists $port_gates [lindex $read_pins 0]]
-    lappend [expr {$gated || [load_estimate $loads $position] > 2 * $leaf_load ? "joins(1)" : "level1"}] $leaf
+    # a port gate takes its clock beside the leaves, since its delay is about a leaf buffer's, and its capture
+    # registers get a leaf like any other; on the gate's input leaf they had hung a level higher with it and come
+    # 0.5 ns before the other registers at ss, while the macro pin behind the gate set the leaf's balance
+    if {[dict exists $port_gates [lindex $read_pins 0]]} {
+        lappend joins(0) [tree_pin [lindex $read_pins 0]]
+        set leaf [add_clock_buffer $name $core_net $near]
+        lappend [expr {[load_estimate $near] > 2 * $leaf_load ? "joins(1)" : "level1"}] $leaf
+    } else {
+        lassign [location [lindex $near end]] far_x far_y
+        set position [list [expr {($far_x + $pin_x) / 2}] [expr {($far_y + $pin_y) / 2}]]
+        set loads [concat $read_pins $near]
+        set leaf [add_clock_buffer $name $core_net $loads $position]
+        lappend [expr {[load_estimate $loads $position] > 2 * $leaf_load ? "joins(1)" : "level1"}] $leaf
+    }
     set registers [lmap iterm $registers { expr {$iterm in $captures ? [continue] : $iterm} }]
     puts "$name: [llength $read_pins] read clock pin, [llength $captures] capture registers, [expr {[llength $captures] > $sram_capture_limit ? 2 : 1}] leaves"
 }
 puts "SRAM leaves: $sram_write_leaves write clock pins on leaves of their own, $sram_far_leaves capture leaves split"
 
-# a clock gate with a light load drives its registers and stands in for a leaf; others drive leaves of their own,
-# and regions too where the leaves are too many, and stand in for a node a level higher, up to a branch; returns
-# that level
+# a clock gate with a light load drives its registers and stands in for a leaf; others drive leaves of their own
+# and stand in for a region. A gate whose leaves are too many for it is copied, each copy with the same inputs,
+# beside a group of its leaves: behind the solver's phase gate, regions under the gate had put its registers
+# 4.75 ns after the clock pin at ss (one sdlclkp_4 drove 11 regions and 0.43 pF through 1.62 ns), and 4.14 ns
+# with a buffer between gate and regions, since either way those registers had one or two stages more than the
+# free-running ones. Returns the level and the clock inputs of the gate and its copies
 set leaf_count 0
-set region_count 0
+set gate_copies 0
 proc gate_leaves {gate {buffer_load {}}} {
-    global leaf_load region_load gate_load gate_buffer_load leaf_count region_count
+    global block leaf_load gate_load gate_buffer_load leaf_count gate_copies
     if {$buffer_load eq ""} {
         set buffer_load $gate_buffer_load
     }
-    set gated_net [[[$gate getInst] findITerm GCLK] getNet]
+    set original [$gate getInst]
+    set gated_net [[$original findITerm GCLK] getNet]
     set inputs [lmap iterm [$gated_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    set depth 0
-    set limit $leaf_load
-    while {$depth < 2 && [llength $inputs] > 1 && [load_estimate $inputs] > ($depth ? $buffer_load : $gate_load)} {
-        set next {}
-        foreach group [split_by_load $inputs $limit] {
-            lappend next [add_clock_buffer clock_[expr {$depth ? "region_[incr region_count]" : "leaf_[incr leaf_count]"}] $gated_net $group]
-        }
-        set inputs $next
-        set limit $region_load
-        incr depth
+    if {[llength $inputs] <= 1 || [load_estimate $inputs] <= $gate_load} {
+        return [list 0 [list $gate]]
     }
-    return $depth
+    set leaves [lmap group [split_by_load $inputs $leaf_load] { add_clock_buffer clock_leaf_[incr leaf_count] $gated_net $group }]
+    if {[llength $leaves] <= 1 || [load_estimate $leaves] <= $buffer_load} {
+        return [list 1 [list $gate]]
+    }
+
+    set groups [split_by_load $leaves $buffer_load]
+    move_beside $original {*}[centroid [lindex $groups 0]]
+    set clock_inputs [list $gate]
+    foreach group [lrange $groups 1 end] {
+        set copy [odb::dbInst_create $block [$original getMaster] [$original getName]_copy[incr gate_copies]]
+        foreach iterm [$original getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set copy_net [odb::dbNet_create $block [$copy getName]_net]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach leaf $group {
+            $leaf disconnect
+            $leaf connect $copy_net
+        }
+        move_beside $copy {*}[centroid $group]
+        lappend clock_inputs [$copy findITerm CLK]
+    }
+    return [list 1 $clock_inputs]
 }
+set gates_copied 0
 foreach gate $gates {
-    lappend joins([gate_leaves $gate]) $gate
+    lassign [gate_leaves $gate] depth clock_inputs
+    lappend joins($depth) {*}$clock_inputs
+    if {[llength $clock_inputs] > 1} {
+        incr gates_copied
+    }
 }
+puts "core_clk gates: $gates_copied of [llength $gates] copied beside their leaves, $gate_copies copies"
 
 # register leaves
 foreach group [split_by_load $registers $leaf_load] {
@@ -476,7 +510,10 @@ foreach iterm [$adc_clock_net getITerms] {
         lappend adc_inverters [$iterm getInst]
     } elseif {[string match ${clock_gate_family}* [[[$iterm getInst] getMaster] getName]]} {
         # the fifo's write gates drive 24 registers each, 350 ps of slew at the typical corner without leaves
-        set depth [gate_leaves $iterm $adc_gate_buffer_load]
+        lassign [gate_leaves $iterm $adc_gate_buffer_load] depth clock_inputs
+        if {[llength $clock_inputs] > 1} {
+            fail "adc_dco gate [[$iterm getInst] getName] needs copies, which its regions do not take"
+        }
         puts "adc_dco gate [[$iterm getInst] getName]: [expr {$depth ? "$depth levels" : "no leaves"}]"
         incr adc_gates
     }
@@ -534,6 +571,7 @@ if {[llength $others]} {
 # regions over the leaves, branches over the regions; a gate stands in for a node of the level below what it
 # drives, because a gate's delay is close to a buffer's
 set regions {}
+set region_count 0
 foreach group [split_by_load [concat $level1 [expr {[info exists joins(0)] ? $joins(0) : {}}]] $region_load] {
     lappend regions [add_clock_buffer clock_region_[incr region_count] $core_net $group]
 }
@@ -542,7 +580,6 @@ set branch_count 0
 foreach group [split_by_load [concat $regions [expr {[info exists joins(1)] ? $joins(1) : {}}]] $branch_load] {
     lappend branches [add_clock_buffer clock_branch_[incr branch_count] $core_net $group]
 }
-lappend branches {*}[expr {[info exists joins(2)] ? $joins(2) : {}}]
 
 # trunks from the middle of the south channel on the band, each driving branches of about the same load, and the
 # root at the pin; both are inverters, which are faster than buffers on these long wires, and the pair keeps the
@@ -696,16 +733,10 @@ proc register_arrivals {clock} {
 # the latest register arrival for each instance that drives registers of a clock; an SRAM's clock pin, at the
 # far end of its leaf, is left to the SRAM check below
 proc driver_arrivals {clock} {
-    global port_gates
     set latest {}
     dict for {iterm arrival} [register_arrivals $clock] {
-        if {[dict exists $port_gates $iterm]} {
-            set driver [[[[dict get $port_gates $iterm] getNet] getFirstOutput] getInst]
-        } elseif {[[[$iterm getInst] getMaster] isBlock]} {
-            continue
-        } else {
-            set driver [[[$iterm getNet] getFirstOutput] getInst]
-        }
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
         if {![dict exists $latest $driver] || $arrival > [dict get $latest $driver]} {
             dict set latest $driver $arrival
         }
@@ -732,6 +763,9 @@ proc pad_drivers {clock quantile} {
     set arrivals [dict remove [driver_arrivals $clock] $divider_inverter]
     set sorted [lsort -real [dict values $arrivals]]
     set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+    foreach {driver arrival} [lrange [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0 9] {
+        puts [format "latest %s drivers: %s %.3f ns" $clock [$driver getName] $arrival]
+    }
     for {set pass 0} {$pass < 3} {incr pass} {
         dict for {driver arrival} $arrivals {
             set count [expr {int(($target - $arrival) / $pad_delay)}]
@@ -792,26 +826,46 @@ foreach pass {0 1} {
     puts [format "adc pass %d: %d pads, data leads the clock by %.3f to %.3f ns, aim %.3f ns" $pass $adc_pad_count [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $adc_data_lead]
 }
 
-# SRAMs: where the capture registers spread wider than their distance to the port's clock pin, the wire cannot
-# reach that pin last, so the pin gets a pad on the same leaf; the margin covers the difference between this
-# estimate and the routed wires
-set sram_pads 0
-foreach inst [block_macros] {
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || ![regexp {^dout(\d+)} [[$iterm getMTerm] getName] -> port]} continue
-        set loads [loads_through_buffers [$iterm getNet]]
-        if {![llength $loads]} continue
-        set clock_pin [$inst findITerm clk$port]
-        set macro_latency [lindex [clock_latency [$clock_pin getName] core_clk] 0]
-        set latest [tcl::mathfunc::max {*}[lmap load $loads { lindex [clock_latency [[$load getInst] getName]/CLK core_clk] 0 }]]
-        if {$latest > $macro_latency - $sram_margin} {
-            add_clock_buffer clock_pad_[incr pad_count] [$clock_pin getNet] [list $clock_pin] [location $clock_pin] $pad_master
-            incr sram_pads
-            puts [format "%s: capture registers up to %.3f ns from the clock pin, which gets a pad" [$clock_pin getName] [expr {$latest - $macro_latency}]]
-            break
+# SRAMs: each read port's clock pin must come after every register that captures its outputs, by a margin for
+# the difference between this estimate and the routed wires, so the pin gets pads on its own net, behind its
+# port gate, in two passes because a pad's delay depends on what it drives
+proc sram_capture_gaps {} {
+    global sram_margin
+    set gaps {}
+    foreach inst [block_macros] {
+        set latest {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || ![regexp {^dout(\d+)} [[$iterm getMTerm] getName] -> port]} continue
+            foreach load [loads_through_buffers [$iterm getNet]] {
+                set arrival [lindex [clock_latency [[$load getInst] getName]/CLK core_clk] 0]
+                if {![dict exists $latest $port] || $arrival > [dict get $latest $port]} {
+                    dict set latest $port $arrival
+                }
+            }
+        }
+        dict for {port arrival} $latest {
+            set clock_pin [$inst findITerm clk$port]
+            set gap [expr {$arrival - [lindex [clock_latency [$clock_pin getName] core_clk] 0] + $sram_margin}]
+            if {$gap > 0} {
+                dict set gaps $clock_pin $gap
+            }
         }
     }
+    return $gaps
 }
+set sram_pads 0
+foreach pass {0 1} {
+    dict for {clock_pin gap} [sram_capture_gaps] {
+        set count [expr {$pass ? 1 : int(ceil($gap / $sram_pad_delay))}]
+        for {set i 0} {$i < $count} {incr i} {
+            add_clock_buffer clock_pad_[incr pad_count] [$clock_pin getNet] [list $clock_pin] [location $clock_pin] $pad_master
+        }
+        incr sram_pads $count
+        puts [format "SRAM pass %d: %s, capture registers up to %.3f ns after the clock pin, %d pads" $pass [$clock_pin getName] [expr {$gap - $sram_margin}] $count]
+    }
+    update_parasitics
+}
+puts "SRAM pads: $sram_pads, [dict size [sram_capture_gaps]] clock pins still before a capture register"
 
 # the mean latency of the registers of core_clk and of adc_dco
 proc mean_latencies {} {
@@ -920,9 +974,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # sign-off holds scan_en low in func (constraints/func_scan_held.sdc), while the flow leaves it free so that
-# hold is repaired on its paths; its setup into the adc domain is timed by shift mode at 50 ns, so repair here
-# leaves it out
-set_false_path -setup -from [get_ports scan_en] -to [get_clocks adc_dco]
+# hold is repaired on its paths; its setup is timed by shift mode at 50 ns, so repair here leaves it out. The
+# clock gates' test enables take their clock a level or two above the registers, and left in, they had set the
+# worst slack at ss after repair (-1.25 ns, scan_en to a copy of the solver's phase gate)
+set_false_path -setup -from [get_ports scan_en]
 
 report_corners "after the tree"
 
