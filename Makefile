@@ -28,7 +28,7 @@ export TMPDIR ?= /tmp
 SESSION := flow/lib/session.sh
 NO_ASLR := setarch $(shell uname -m) -R
 OPENROAD := $(SESSION) $(NO_ASLR) openroad -threads $(NUM_THREADS) -no_init -exit
-GUI := $(SESSION) xvfb-run -a $(NO_ASLR) openroad -threads $(NUM_THREADS) -no_init -exit
+GUI := $(SESSION) timeout 900 xvfb-run -a $(NO_ASLR) openroad -gui -threads $(NUM_THREADS) -no_init
 PYTHON := $(SESSION) $(shell command -v $(PYTHON_EXE))
 
 # a stage reruns when the content of its inputs changes; each fingerprint is rewritten only when it differs
@@ -284,7 +284,7 @@ $(BLOCK_BUILD)/place/reports/%_summary.txt: $(BLOCK_BUILD)/place/$(DESIGN).odb c
 	STAGE=place MODE=$* $(OPENROAD) flow/lib/report_timing.tcl 2>&1 | tee $(@D)/$*.log | { grep -E "FAIL|ERROR|_ns " || true; }
 $(BLOCK_BUILD)/place/reports/place.png: $(BLOCK_BUILD)/place/$(DESIGN).odb flow/lib/image.tcl
 	@mkdir -p $(@D)
-	STAGE=place $(GUI) flow/lib/image.tcl > $(@D)/image.log 2>&1 || { tail -5 $(@D)/image.log; exit 1; }
+	STAGE=place $(GUI) flow/lib/image.tcl > $(@D)/image.log 2>&1 && test -s $@ || { tail -5 $(@D)/image.log; exit 1; }
 
 # the bench on the rtl; the runs listed as misses in tb/pending stay in and are reported open
 bench:
@@ -349,7 +349,7 @@ $(BLOCK_BUILD)/final/$(DESIGN).chains: $(BLOCK_BUILD)/scan/$(DESIGN).odb $(BLOCK
 	cp $(BLOCK_BUILD)/scan/$(DESIGN).chains $@
 $(BLOCK_BUILD)/final/reports/final.png: $(BLOCK_BUILD)/final/$(DESIGN).odb flow/lib/image.tcl
 	@mkdir -p $(@D)
-	STAGE=final $(GUI) flow/lib/image.tcl > $(@D)/image.log 2>&1 || { tail -5 $(@D)/image.log; exit 1; }
+	STAGE=final $(GUI) flow/lib/image.tcl > $(@D)/image.log 2>&1 && test -s $@ || { tail -5 $(@D)/image.log; exit 1; }
 # the project's checks of one build: $(1) the block's build folder, $(2) the sign-off configuration, $(3) its output,
 # $(4) the folder of the converter-port and read-back reports
 define project_checks
