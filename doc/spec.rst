@@ -1486,8 +1486,9 @@ first rising edge of ``core_clk`` after the ``adc_rst_n`` release, wherever
 the release falls in the cycle, so the first overflow after a release comes at
 a cycle that depends only on the cycle of the release.
 
-Full scan uses eight chains of 1,078 or 1,079 flops (run 11 of Closure),
-stitched by location after placement by the project's own script. The RTL ties ``scan_out`` to 0 and
+Full scan uses eight chains of 1,085 or 1,086 flops in revision B (8,684 scan
+flops with the 48 spare flops; release 1.1 had 1,078 or 1,079), stitched by
+location after placement by the project's own script. The RTL ties ``scan_out`` to 0 and
 leaves ``scan_in`` unread. Scan flops replace plain ones at the floorplan
 stage, and the scan stage connects them. The negative-edge ``dac_clk``
 divider leads one chain, followed by the ADC-domain flops (falling-edge ones
@@ -1971,8 +1972,18 @@ so that the port presents a light load to the chip and the block's Liberty
 models, which are written from a sharp edge at the port, keep the delay of the
 tree. With the roots on the port, its 0.207 pF took the routed block 0.24 ns
 past its ss model in run 6. A clock gate with at most 0.028 pF of load drives its registers directly
-and stands in for a leaf. A heavier gate drives leaves of its own, and on
-``core_clk`` a region over them where their load passes 0.03 pF. The fifo's
+and stands in for a leaf. A heavier gate drives leaves of its own and stands in
+for a region. Where its leaves load it with more than 0.03 pF, the gate is
+copied: every copy takes the gate's clock, enable and test enable, drives a
+group of leaves within 0.03 pF and is placed at their centroid, so every copy
+opens in the same cycles as the gate. In the first build of revision B such a
+gate drove regions over its leaves instead. The solver's phase gate, an
+sdlclkp_4 with 1,360 registers behind it, then drove 11 regions and 0.43 pF in
+1.62 ns at ss, and the tree balanced at 4.75 ns with 5,756 pads. A clock
+buffer between the gate and its regions still left those registers a stage
+deeper than the free-running ones (4.14 ns). With copies, 32 of the 165
+``core_clk`` gates had 107 copies between them, and the tree balanced at
+3.00 ns with 753 pads. The fifo's
 eight write gates on ``adc_dco`` drive 24 registers each and therefore two
 leaves of 12, which they drive directly up to 0.06 pF, without a region
 between (see the ``adc_dco`` tree below). The gate's limit
@@ -1982,10 +1993,18 @@ directly (145.5 ps at tt once routed), and at 0.028 pF the tree stage's estimate
 of the worst such pin fell from 141 to 119 ps, for 0.07 ns more insertion on the
 gated branches that drive leaves instead.
 
-The clock pin of each SRAM port that is read shares one leaf with the registers
-that capture that port's outputs. Those registers are placed beside the output
-pins, just outside the macro's halo, and the leaf buffer sits midway between the
-clock pin and the farthest of them. Where a port's outputs go to more than 16
+Every SRAM clock pin of revision B is behind its port gate, which is placed
+beside the pin. The gate of a port that is read takes its clock from a region,
+like a leaf, since its delay is about a leaf buffer's, and the registers that
+capture that port's outputs get a leaf of their own. Those registers are placed
+beside the output pins, just outside the macro's halo. After the balance the
+clock pin gets clkbuf_2 pads behind its gate until it comes at least 0.02 ns
+after the latest of its capture registers (about 0.17 ns a pad at ss), so no
+capture register is clocked after its macro. In the first build the capture
+registers shared the gate's input leaf, which hung a level higher, and they
+came 0.5 ns before the other registers at ss. A port without a gate shares one
+leaf with its capture registers, placed midway between the clock pin and the
+farthest of them. Where a port's outputs go to more than 16
 registers (the table, the matrix and both capture memories, 32 each), the half
 farther from the clock pin gets a leaf of its own at its centroid, since leaves
 of 32 reached 174 ps of transition once routed. The clock pin of a port that is
@@ -2010,9 +2029,7 @@ every pad on the free site nearest the one before. In run 6 the 13 pads of
 ``adc_data[10]`` had zigzagged over 57 um, which the estimates never saw, and that
 lane came 0.5 ns behind the others once routed. The balance and the lane pads
 are measured after each legalization. SRAM clock pins that are early
-against the mean get pads of their own, one at a time, and a read clock pin that
-is not the last of its leaf gets one more, so that no capture register is clocked
-after its macro.
+against the mean get pads of their own, one at a time.
 
 The ``adc_dco`` tree is kept short and local to the capture flops at the east
 edge, and each lane's data gets delay pads until it leads the clock by 0.25 ns.

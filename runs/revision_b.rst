@@ -172,11 +172,47 @@ built their leaves, but balanced ``core_clk`` far later than release 1.1::
 
 Release 1.1's tree balanced at 3.313 ns with 1,567 pads, and the limit on
 insertion is 3.5 ns. The same happened on the placement whose repairs had been
-undone (4.811 ns), so it follows the gates rather than the placement. The late
-drivers were not traced before the run was stopped. The first suspect is the
-solver's phase gate, an sdlclkp_4 that drives the regions over its 1,360
-registers directly, since the tree stage hangs a gate with two levels below it
-at the branch level without a buffer behind it.
+undone (4.811 ns), so it followed the gates rather than the placement. A clock
+path to a register behind the solver's phase gate, read on that tree stage's
+database at ss, gave the cause. The tree stage hung a gate with two levels
+below it at the branch level, and the gate drove its regions itself::
+
+   Fanout     Cap    Slew   Delay    Time   Description
+        5    0.23    0.26    0.43   12.93 ^ clock_trunk_15/Y (sky130_fd_sc_hd__clkinv_16)
+       11    0.43    1.89    1.62   14.55 ^ u_solver.u_phase_gate.u_gate/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+        7    0.08    0.18    0.85   15.41 ^ clock_region_11/X (sky130_fd_sc_hd__clkbuf_16)
+
+(the capture clock of a path into ``u_solver.u_mac``, from the edge at
+11.61 ns). Three changes to the tree
+stage followed, each judged on the tree stage's own estimate at ss on the
+stitched database of run 16:
+
+- A clock buffer between such a gate and its regions took the gate's delay to
+  0.72 ns, but left its registers two stages deeper than the free-running ones,
+  and the latest drivers were then the solver's leaves at 4.14 ns (3,384 pads).
+- A gate whose leaves load it with more than 0.03 pF is now copied. Every copy
+  takes the gate's clock, enable and test enable and drives a group of its
+  leaves from their centroid, and the gate stands in for a region. 32 of the
+  165 gates got 107 copies, and the tree balanced at 3.144 ns with 1,097 pads.
+- The capture registers of a gated SRAM port had shared the gate's input leaf,
+  one level higher, and arrived at 2.70 ns, while the macro pin behind the gate
+  set that leaf's balance. The gate now takes its clock from a region like a
+  leaf, its capture registers get an ordinary leaf, and the macro pin gets pads
+  behind its gate until it comes 0.02 ns after the latest capture register.
+
+The worst setup path after the tree's repair at ss was then scan_en to the
+test enable of a copy of the solver's gate (-1.25 ns), a path that sign-off
+holds at 0 in ``func`` and times in ``shift`` at 50 ns. The flow's repair now
+leaves out every setup path from ``scan_en``, as it already did into the
+``adc_dco`` domain, and still repairs hold on them. The tree stage at 4c0349d::
+
+   core_clk gates: 32 of 165 copied beside their leaves, 107 copies
+   core_clk tree: 691 leaves, 43 regions, 28 branches, 9 trunks, 3 roots
+   balance core_clk pass 2: 753 pads, register drivers from 2.783 to 3.033 ns against 3.003 ns
+   SRAM pads: 18, 0 clock pins still before a capture register
+   adc mux: 0 pads, adc registers 3.156 to 3.351 ns, shift spread 0.568 ns
+   after repair, without the dac lanes slow: setup WNS 0.123 ns, TNS 0.000 ns, hold WNS 0.243 ns, TNS 0.000 ns
+   after repair, without the dac lanes fast: setup WNS 1.528 ns, TNS 0.000 ns, hold WNS 0.101 ns, TNS 0.000 ns
 
 Not run
 =======
