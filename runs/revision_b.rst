@@ -214,6 +214,75 @@ leaves out every setup path from ``scan_en``, as it already did into the
    after repair, without the dac lanes slow: setup WNS 0.123 ns, TNS 0.000 ns, hold WNS 0.243 ns, TNS 0.000 ns
    after repair, without the dac lanes fast: setup WNS 1.528 ns, TNS 0.000 ns, hold WNS 0.101 ns, TNS 0.000 ns
 
+Route
+=====
+
+Run 17 took the tree of 4c0349d through the route stage at 8 threads::
+
+   global route slow: setup WNS -0.646 ns, TNS -19.085 ns, hold WNS 0.237 ns, TNS 0.000 ns
+   after repair on the global route slow: setup WNS 0.005 ns, TNS 0.000 ns, hold WNS 0.257 ns, TNS 0.000 ns
+   after repair on the global route fast: setup WNS 1.496 ns, TNS 0.000 ns, hold WNS 0.098 ns, TNS 0.000 ns
+   detailed route: 0 violations, 3 antenna rounds, 0 nets still break the antenna rule
+
+The global route had no overflow (met1 18.5%, met2 19.2%, met3 12.5% of
+resources). Release 1.1's route stage had -0.411 ns before and +0.098 ns after
+the repair at ss.
+
+Power
+=====
+
+Before the ECO stage, ``signoff run --only power`` on a configuration that
+named the routed database (kept in the build folder) gave 90.678 mW on the
+workload, against the goal of 88.9 mW. ``scripts/power_breakdown.py`` on that
+run and a netlist written from the same database:
+
+.. list-table:: Logic and clock against release 1.1 and the budget, mW, estimates
+   :header-rows: 1
+
+   * - part
+     - release 1.1
+     - budget
+     - run 17, routed
+   * - ``u_solver``
+     - 15.98
+     - 1.83
+     - 1.62
+   * - ``u_capture``
+     - 1.57
+     - 0.76
+     - 1.37
+   * - spare flops and their tree
+     - 0
+     - 0.31
+     - 0.92
+   * - ``u_linear_fir``, ``u_interpolator``, ``u_rrc_filter``, ``u_interleaver``, ``u_dac_output``
+     - 26.60
+     - 26.62
+     - 28.01
+   * - every other unit
+     - 8.56
+     - 8.44
+     - 8.35
+   * - logic and clock
+     - 52.71
+     - 37.96
+     - 40.27
+
+By kind, the tree fell from 18.46 to 12.97 mW and the registers from 19.97 to
+11.91 mW, while combinational logic rose from 14.28 to 15.39 mW. Three
+shortfalls against the budget stand out:
+
+- The capture unit saves 0.20 mW of the 0.81 mW budgeted. Its phase gate
+  covers 30 registers, where the budget counted 86, and 143 of its registers
+  remain on free-running leaves.
+- The spare flops cost 0.92 mW, 0.61 mW over the budget, which had costed each
+  as an idle register sharing a leaf. Most sit where the placer put no other
+  flop, so pairs of them 250 um apart get leaves of their own (clkbuf_16, 25 to
+  42 uW a leaf with its wire).
+- The data-path units, whose RTL is unchanged, draw 1.41 mW more, most of it
+  combinational. Repair buffers on long nets (``wire*``) rose from 918 cells
+  and 0.21 mW in release 1.1 to 1,783 cells and 1.04 mW.
+
 Not run
 =======
 

@@ -492,6 +492,8 @@ class Design:
 
     def named_unit(self, instance):
         head = instance.split(".")[0]
+        if head.startswith("spare_"):
+            return "spares"
         if "." in instance and head.startswith("u_") and not re.fullmatch(r"u_clock_gate_\d+", head):
             return head
         if self.kind[instance] == "sequential":
