@@ -75,11 +75,6 @@ modes = ["shift"]
 reason = "in shift the reset synchronizers are bypassed, so the ports reach the flops directly and are timed as inputs"
 
 [[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells for fixes in metal after the base layers are made: their inputs are tied and their outputs open until a fix uses them"
-
-[[allow]]
 what = "latch"
 names = ["scan_lockup_adc_entry", "scan_lockup_adc_exit"]
 reason = "lockup latches at the two ends of the adc-domain segment of a scan chain"
