@@ -634,6 +634,26 @@ add_clock_buffer clock_core_pin $core_net [lmap iterm [$core_net getITerms] { ex
     [list $port_x $root_y]
 puts "core_clk tree: $leaf_count leaves, $region_count regions, $branch_count branches, $trunk_count trunks, $root_count roots"
 
+# leaves by load: a clkbuf_16 leaf spends about half its power inside the cell, and at a light load a smaller
+# buffer drives the same edge for less (a rise into 0.03 pF at tt takes 0.07 pJ in clkbuf_4 and 0.13 pJ in
+# clkbuf_16), while its input loads the region less; each limit keeps the leaf's output transition near 0.1 ns
+# at tt. The dac leaf keeps its cell, since the lanes and dac_clk are matched behind it
+set leaf_sizes {sky130_fd_sc_hd__clkbuf_4 0.03 sky130_fd_sc_hd__clkbuf_8 0.06}
+set resized_leaves {}
+foreach inst [$block getInsts] {
+    if {![regexp {^clock_leaf_} [$inst getName]] || [$inst getName] eq "clock_leaf_dac"} continue
+    set loads [lmap iterm [[[$inst getFirstOutput] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set load [load_estimate $loads [location [$inst getFirstOutput]]]
+    foreach {cell limit} $leaf_sizes {
+        if {$load <= $limit} {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+            dict incr resized_leaves $cell
+            break
+        }
+    }
+}
+puts "core_clk leaves resized by load: $resized_leaves"
+
 # chains of pads: the legalizer scatters the pads of a chain around the point where they were all inserted, in
 # no order, and on run 6 one adc lane's 13 pads zigzagged over 57 um, which the estimates had never seen and which
 # put that lane 0.5 ns behind the others once routed; each chain of three or more therefore takes its own sites
