@@ -462,6 +462,11 @@ npc.2 pair check.
        solver's duty in the workload and a logic budget for each unit.
      - Sign-off power on the workload at tt, with the table before and after by
        unit, kind and macro port.
+
+       On routed databases before the ECO stage the workload took 90.678 mW
+       (run 17) and 89.316 mW with the tree's leaves sized by load (run 18),
+       both over the goal of 88.9 mW (estimates). The breakdown by unit and
+       kind against the budget is in the run record of revision B.
    * - P4
      - A mutant that widens a gate's enable (the matrix port 1 enable held at
        1, for example) leaves every output bit for bit the same, so the fixed

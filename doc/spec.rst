@@ -1936,7 +1936,14 @@ Clock trees
 The trees are built by the project's own script on the placed and stitched
 database, and the tool's tree builder is not used. Both trees are made of
 sky130_fd_sc_hd__clkbuf_16 leaves, regions and branches, each driving a load
-below its limit, and the ``core_clk`` trunks and root are clkinv_16 pairs.
+below its limit, and the ``core_clk`` trunks and root are clkinv_16 pairs. A
+``core_clk`` leaf takes the smallest buffer for its estimated load: clkbuf_4
+up to 0.03 pF, clkbuf_8 up to 0.06 pF and clkbuf_16 above, which keeps its
+output transition near 0.1 ns at tt. The DAC leaf stays clkbuf_16, since
+``dac_clk`` and the lanes are matched behind it. On the workload a free-running
+clkbuf_16 leaf spent about half of its 23 uW inside the cell, and sizing by load
+took the tree from 12.97 to 11.63 mW on the routed databases of runs 17 and 18
+(estimates).
 
 .. list-table:: Tree levels and their loads
    :header-rows: 1

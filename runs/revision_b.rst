@@ -5,9 +5,11 @@ Revision B
 Revision B is a new base-layer build of release 1.1 in the same outline, pins
 and pin order, with SRAM port gates, phase gates for the solver and the capture
 unit, and 48 spare groups (Clock gating, Power and Spare cells in the
-specification). This record covers run 16, its first build, which was taken
-through the tree stage. No routed database of revision B exists yet, so every
-power and sign-off figure of the revision is still the budget's.
+specification). This record covers its first builds: run 16 through the tree
+stage, run 17 through the route with a new tree stage, and run 18, whose
+leaves are sized by load, through the route. No build has yet passed the ECO
+stage, so no final database, view or sign-off of revision B exists, and the
+power figures are those of routed databases.
 
 Sources
 =======
@@ -283,10 +285,98 @@ shortfalls against the budget stand out:
   combinational. Repair buffers on long nets (``wire*``) rose from 918 cells
   and 0.21 mW in release 1.1 to 1,783 cells and 1.04 mW.
 
+Leaves by load (run 18)
+-----------------------
+
+The tree's share offered the quickest recovery: 708 leaves took 6.50 mW, 281
+of them on free-running clocks at about 23 uW each, half of it inside their
+clkbuf_16 cells. At a light load a smaller buffer gives the same edge for less
+energy, and its input loads the region less. From b465f7b the tree stage gives
+each ``core_clk`` leaf the smallest of clkbuf_4 (up to 0.03 pF), clkbuf_8 (up to
+0.06 pF) and clkbuf_16 by its estimated load, the DAC leaf apart. Run 18 took
+the stitched database of run 17 through the tree and route stages with that
+change::
+
+   core_clk leaves resized by load: sky130_fd_sc_hd__clkbuf_8 434 sky130_fd_sc_hd__clkbuf_4 44
+   balance core_clk pass 2: 669 pads, register drivers from 2.747 to 2.970 ns against 2.966 ns
+   adc mux: 0 pads, adc registers 3.155 to 3.336 ns, shift spread 0.590 ns
+   after repair on the global route slow: setup WNS -0.015 ns, TNS -0.015 ns, hold WNS 0.258 ns, TNS 0.000 ns
+   detailed route: 0 violations, 2 antenna rounds, 0 nets still break the antenna rule
+
+.. list-table:: Power on the workload, routed databases before the ECO stage, mW, estimates
+   :header-rows: 1
+
+   * - part
+     - run 17
+     - run 18
+   * - tree buffers and gates
+     - 12.97
+     - 11.63
+   * - registers
+     - 11.91
+     - 11.90
+   * - combinational
+     - 15.39
+     - 15.38
+   * - logic and clock
+     - 40.27
+     - 38.91
+   * - SRAMs with their 50 mW allowance
+     - 50.41
+     - 50.41
+   * - ``power_mw``
+     - 90.678
+     - 89.316
+
+Run 18 is 0.42 mW over the goal before its ECO stage, whose own effect on
+power is not yet measured. The next candidates, each from the breakdown:
+
+- The chains' long hops and their tails to ``scan_out`` toggle in ``func``
+  behind repair buffers, 0.15 mW in all on run 17. Gating each long hop with
+  ``scan_en`` at its source would hold those wires still.
+- The capture unit's write-data and address registers (82) load every cycle
+  on the free-running clock whether or not a window is open. They must stay
+  on free-running leaves, since they lie behind the SRAMs' half-cycle input
+  paths, but an enable on the take would hold them and the SRAM inputs still.
+- The 107 gate copies take 0.34 mW. With the lighter leaves a copy can drive
+  more of them.
+
+Sign-off checks on the routed database
+======================================
+
+``signoff run`` with the same configuration took 13 checks on run 17's routed
+database before its ECO stage. ``equiv``, ``rtl``, ``crossings``,
+``placement``, ``macros``, ``constrained``, ``clocks``, ``sdc``,
+``exceptions`` and ``routing`` passed, ``equiv`` and ``rtl`` with the gate
+copies in the netlist. Three failed:
+
+- ``structure``: the configuration's entry for the spare cells' constant
+  outputs matched nothing, because their outputs drive nothing. The entry is
+  gone.
+- ``slack``: setup at ss -0.267 ns on two endpoints in the linear FIR's
+  compressor, which the ECO stage repairs.
+- ``electrical``: 247 pins over the 0.75 ns slew limit at ss, the worst on
+  nets loaded with antenna diodes (``ANTENNA_283/DIODE``, 1.214 ns), which the
+  ECO stage's repair on extracted wires is for.
+
+The ECO stage of run 17
+=======================
+
+Run 17's ECO stage balanced the tree again on the extracted wires (25 pads
+added, none removed) and repaired the database (203 cells added, 748 changed,
+1,914 nets to route). Its detailed route then ran two hours without
+converging, between 123 and 483 violations from the 11th to the 23rd
+optimization iteration, against 13 iterations and 49 minutes in release 1.1.
+It was stopped there, since run 18 supersedes its tree. Run 18's ECO stage was
+started on the same flow.
+
 Not run
 =======
 
-The route, the ECO stage, the final stage, the views and sign-off were not
-run on revision B, so no power, timing, IR or physical figure of it exists.
-Equivalence of the gated RTL was proved only through a configuration kept in a
-build folder, against the floorplan's netlist with ``scan_mode`` held at 0.
+No database of revision B has been through the final stage, so the views,
+``make signoff``, the release run and the project's checks on a final
+database (scan shift, four-state, clock report, converter-port report, Liberty
+read-back, floorplan check) have not run on it. ``views/`` still holds release
+1.1's LEF and Liberty models. Every power figure above comes from a routed
+database before the ECO stage and is an estimate, since the SRAMs' Liberty is
+typical only.

@@ -19,6 +19,24 @@ is sign-off's cell area plus the SRAMs.
      - DRC
      - area (um2)
      - record
+   * - b465f7b, revision B, core_clk leaves sized by load
+     - run 18: from run 17's stitched database through the route; tree balanced at 2.97 ns with 669 pads; power on the routed database 89.316 mW (goal 88.9, estimate); its ECO stage was started at the end of the session
+     - -0.015 (global route, after repair)
+     - -0.015
+     - +0.100 (ff)
+     - 0
+     - 0 (router)
+     - 3,145,409
+     - ``revision_b.rst``
+   * - 4c0349d, revision B, gate copies and port gates fed beside the leaves
+     - run 17: through the route; tree balanced at 3.00 ns with 753 pads (4.75 ns and 5,756 pads before); power on the routed database 90.678 mW; sign-off's checks on the routed database: setup -0.267 at ss, 247 slew pins over, equiv and rtl passed; its ECO route did not converge in two hours and was stopped
+     - -0.267 (sign-off, routed, before the ECO stage)
+     - -0.403
+     - +0.098 (ff, global route)
+     - 0
+     - 0 (router)
+     - 3,151,918
+     - ``revision_b.rst``
    * - 6fbd543, revision B (gated RTL, 48 spare groups, pins from release 1.1's list)
      - run 16: first build of revision B through placement, scan stitching and the tree's balance; earlier placements of the gated RTL aborted in OpenSTA after the timing-driven placer's second repair, and one with both repairs undone chained the reset net (-9.68 ns at ss); with one timing-driven iteration ``.ci/run`` passed in 19 min 21 s; the tree stage balanced core_clk at 4.75 ns (limit 3.5) with 5,756 pads, and the run was stopped there
      - -0.234 (placed)

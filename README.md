@@ -54,27 +54,32 @@ vectors is that of release 1.1. Revision B adds:
 
 On the RTL of revision B the bench, the unit tests with the clock gate tests,
 mutants (28 of 30, 17 of 20) and coverage (98.4% of lines, 97.4% of branches)
-pass. Run 16 (`runs/revision_b.rst`) placed and stitched revision B: -0.234 ns
-of setup at ss after placement (a reset recovery path), 48 spare groups on the
-chains, every signal pin where release 1.1 has it (`.ci/run` at 6fbd543). Revision B has no routed database yet, so every
-figure below is release 1.1's, and `views/` holds release 1.1's LEF and ss and
-ff Liberty models.
+pass. Runs 16 to 18 (`runs/revision_b.rst`) built revision B through the
+route: every signal pin where release 1.1 has it, 48 spare groups on the
+chains, the `core_clk` tree balanced at 2.97 ns at ss (release 1.1: 3.31 ns),
+no router violation. No build of revision B has passed the ECO stage yet, so
+revision B has no final database, views or sign-off, every figure in the table
+below is release 1.1's, and `views/` holds release 1.1's LEF and ss and ff
+Liberty models.
 
 Open in revision B:
 
-- It is not routed, signed off or released; the power goal (88.9 mW) and every
-  target stand unmeasured on it.
+- Power on the workload misses the goal of 88.9 mW on the routed databases:
+  90.678 mW in run 17 and 89.316 mW in run 18, whose tree leaves are sized by
+  load (estimates, before the ECO stage). Against the budget the capture unit
+  saves 0.61 mW less (its gate covers 30 registers, not 86), the spare flops
+  cost 0.61 mW more (most sit far from other flops and get leaves of their
+  own), and the unchanged data-path units draw 1.41 mW more, most of it in
+  repair buffers on long nets. The run record lists the next candidates.
+- Run 17's ECO stage did not converge in its detailed route within two hours
+  (123 to 483 violations from the 11th to the 23rd iteration) and was
+  stopped. Run 18's ECO stage was started on the current flow.
+- Before the ECO stage, sign-off's checks on run 17's routed database found
+  setup at ss -0.267 ns on two endpoints and 247 pins over the slew limit;
+  `equiv` and `rtl` passed with the tree's copies of the clock gates.
 - OpenROAD's timing-driven global placement aborted in OpenSTA's timing update
   after its second iteration's repair on two of the four netlists tried; the
-  flow now runs one timing-driven iteration (`runs/revision_b.rst`).
-- The tree stage balances `core_clk` at 4.75 ns at ss on the global route,
-  against 3.31 ns in release 1.1 and the 3.5 ns limit, and pads every other
-  driver up to it (5,756 pads against 1,567). The late drivers are not yet
-  traced; the solver's phase gate, which drives its 1,360 registers' regions
-  directly from an sdlclkp_4, is the first suspect.
-- Equivalence of the gated RTL was proved only through a configuration kept
-  out of the repository, on the floorplan's netlist with `scan_mode` held at 0;
-  the configured check needs a final database.
+  flow runs one timing-driven iteration (`runs/revision_b.rst`).
 - The bench took 37.6 s on the first gated RTL on a quiet machine, and 56 s on
   the current RTL beside other runs (40 s is the bench's guide), against 29.1 s
   for release 1.1 alone.
