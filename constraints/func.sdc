@@ -91,8 +91,9 @@ set_input_delay -clock adc_dco -clock_fall -min 2.0 -add_delay $adc_lanes
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n adc_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n adc_rst_n}]
 
-# only the fifo's gray pointers and words cross between adc_dco and core_clk; their skew is bounded to one core
-# period, and hold does not apply to unrelated clocks
+# the fifo's gray pointers and words and its overflow toggle, which has a synchronizer of its own, are the only
+# crossings between adc_dco and core_clk; their skew is bounded to one core period, and hold does not apply to
+# unrelated clocks
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks adc_dco] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks adc_dco] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_dco]
