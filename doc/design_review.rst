@@ -298,7 +298,9 @@ npc.2 pair check.
        resamples, from the sums at lags -1, 0 and +1 (3,472 cycles with the
        taps).
      - ``tests/unit/solver/drift.py``, delays moved by -0.18 to +0.18 sample
-       between the captures, worst error of L + d 0.025 sample.
+       between the captures, worst error of L + d 0.025 sample on a window
+       in the field sync segment, and 0.044 sample over 40 windows of data
+       (specification, Fractional loop delay).
        ``tests/unit/solver``, every case with the fraction as the model's
    * - D2
      - The magnitude estimate (max + min/4 + min/8) depends on the loop phase.
@@ -309,7 +311,9 @@ npc.2 pair check.
        real metrics Re(S(k) conj S(0)) at k = -1, 0 and +1, which do not
        depend on the phase.
      - ``tests/unit/solver/drift.py``, loop phases of 0, 22.5, 43.25 and 67.5
-       degrees, worst error 0.025 sample at 43.25 degrees (0.014 at 0)
+       degrees, worst error 0.025 sample at 43.25 degrees (0.014 at 0) on a
+       window in the field sync segment. Over 40 windows of data at random
+       loop phases the worst error is 0.044 sample.
    * - D3
      - At the edge of the search range d was forced to 0, so a delay of +3.6
        samples gave L = 4 and d = 0, 0.4 sample off. Nothing said where
@@ -321,7 +325,10 @@ npc.2 pair check.
        the delay with the FIFO at half full, so that the drift of the fill
        (at most four samples before a restart) stays within the search.
      - ``tests/unit/solver/drift.py``, delays of -3.6 and +3.6 samples, lags
-       -4 and +4, errors 0.007 and 0.010 sample
+       -4 and +4, errors 0.007 and 0.010 sample on a window in the field sync
+       segment. Over 40 windows of data a delay of +3.6 samples gives a lag
+       of +3 or +4, as the loop phase decides, with errors up to 0.044
+       sample.
    * - D4
      - A denominator D below 2^14 was extracted without normalization, so the
        reciprocal left its Q2.15 range and halved d.

@@ -291,7 +291,8 @@ Responses and the status stream
 
 Every command except a no-op produces one response of 8 bytes. The response
 enters the status buffer a fixed number of cycles, at most 16, after the byte
-slot of its command's last byte. Responses leave in command order, with
+slot of its command's last byte. On an idle status stream the first byte of the
+response is offered 12 cycles after that byte slot. Responses leave in command order, with
 ``status_start`` set on the first byte, and the bytes of one response are never
 mixed with another's. Within a response ``status_valid`` stays 1 until its last
 byte has transferred. The status stream carries nothing but responses.
@@ -341,6 +342,9 @@ Register map
 
 Registers are 32 bits wide. Bits that belong to no field read 0 and ignore
 writes. Counters saturate at all ones and are cleared only by a core reset.
+A counter shows its event two cycles after it. The event of a slot is its
+opening, and that of a discarded or truncating byte is the byte leaving the
+input FIFO, in order, at phase 1 or 5 of a symbol.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +455,8 @@ writes. Counters saturate at all ones and are cleared only by a core reset.
      - ``COUNT_REGISTER_PACKETS``
      - RO
      - 0x0000_0000
-     - register packets executed
+     - register packets executed, counted when the packet's slot opens, so
+       the packet's own reads include it
    * - 0x0020 + t
      - ``FIR_TAP[t]``
      - RO
@@ -463,7 +468,8 @@ Every other number answers 0x02, and so does ``FIR_TAP[t]`` for t of
 ``FIR_TAPS`` or more. A write to a read-only register and a read of
 ``COMMAND`` answer 0x02 and change nothing.
 
-Registers 0x0006 to 0x000D are compared with the solver's own quantities,
+Registers 0x0006 to 0x000D hold all 32 bits and read back as written. They are
+compared with the solver's own quantities,
 whose formats the Corncrake-EXC specification gives under Number formats. Here
 f is a feedback sample as the 12-bit ADC code and t a transmitted sample as the
 16-bit baseband value. A register compared with a 40-bit quantity is
@@ -665,7 +671,9 @@ of their own, which is a fixed cycle of every input sample. A request that
 arrives after the boundary of sample x(n - 1), up to and including the boundary
 of x(n), takes effect at the end of the boundary cycle of x(n). Output y(n) is
 then the last one from the old coefficients, and y(n + 1) the first from the
-new.
+new. A restore, whose command executes in a boundary cycle of the FIR, takes
+effect at the FIR's next boundary, 4 cycles later, and at the predistorter's
+first boundary after the command.
 
 .. list-table::
    :header-rows: 1

@@ -205,7 +205,8 @@ The start is deterministic. The interleaver counts rows since reset, and while
 fewer than 4 b rows have passed, branch ``b`` is on its first pass and gives
 0x00 in place of its cell, which has not been written yet. The 12 symbols at the end
 of the first field sync segment, which repeat the end of a data segment that
-does not exist yet, are sent as code 0 (level -7). The whole output is therefore
+does not exist yet, are sent as code 0 (level -7). Before cycle 0 the RRC
+holds code 0 (value -23) in every symbol slot. The whole output is therefore
 a function of the inputs from cycle 0 on.
 
 
@@ -285,7 +286,7 @@ interleaver of 52 branches with M = 4, in which branch ``b`` delays its bytes by
 is a multiple of 52, the branch counter runs on across fields without a jump.
 
 ``exc_trellis`` holds the twelve interleaved precoders and rate 2/3 trellis
-encoders. It gives a 3-bit code Z2Z1Z0 for every data symbol slot, with
+encoders, which start from state 0 after reset. It gives a 3-bit code Z2Z1Z0 for every data symbol slot, with
 ``trellis_valid`` in the ``symbol_strobe`` cycle (phase 0) of symbols 4 to 831
 of segments 1 to 312.
 
@@ -377,7 +378,11 @@ only even symbols and Q only odd symbols, with signs that alternate with ``k``
 mod 4. The input alphabet is small (data, sync and pilot levels), so every
 product is a selection among constant multiples and ``exc_rrc_filter`` needs no
 multiplier. Its coefficients are scaled integers written into the RTL and the
-reference model by a generator script, which is committed with them.
+reference model by a generator script, which is committed with them. The taps
+are H[k] = round(s h((k - 32) / 4)) for k = 0 to 64, where h is the unwindowed
+root-raised-cosine impulse response of roll-off 0.1152 at a symbol period of
+four taps (5.38 MHz), normalized to h(0) = 1, and s is the largest scale for
+which the output stays within -32767 and +32767.
 
 ``exc_spectral_invert`` (``u_spectral_invert``) stands between the filter's Q
 output and the FIR's Q input. While ``CONTROL`` bit 4 (``spectral_invert``) is
@@ -446,7 +451,8 @@ on the falling edge, and the generated clock is taken on the buffer after it,
        the rotated symbol values b. A lone symbol of value a peaks at 539 a,
        and the output lies within -32767 and +32767 (above), so no saturation
        is needed. Random data has an RMS of about 9,850 (-10.4 dBFS). The
-       attenuation is about 40 dB at 4 MHz and 45.6 dB at 6 MHz.
+       integer taps attenuate by 73.2 dB at 4 MHz and 54.8 dB at 6 MHz
+       against DC, at 21.52 MS/s.
    * - half-band interpolator
      - Side coefficients -1, 25, -130, 430, -1122, 2570, -5856 and 20471 in
        units of 2^-15, from the outermost pair to the innermost, while the
@@ -647,7 +653,8 @@ samples between solves). The second capture removes L, and the build
 resamples the feedback by d, so that the feedback seen by the build is
 aligned to the transmitted samples to a small part of a sample. A solved
 filter therefore holds no share of the loop delay, its delay stays at the
-reference tap, and a swap does not move the transmitted signal.
+reference tap, and a swap moves the transmitted signal by no more than the
+error of the estimate (accuracy table below).
 
 The fraction is measured on the second capture, the one that the build
 resamples, so that the drift of the delay between the two captures (0.079
@@ -674,10 +681,17 @@ such a D can only come from a flat or missing peak.
 
 Because capture 2 is aligned by L, its sums at -1, 0 and +1 always exist, and
 a peak at the edge of the search (L = -4 or +4) gets its fraction like any
-other. A delay of +3.6 samples gives L = +4 and d = -0.39 (error 0.010
-sample). The true delay of the second capture can lie up to about 0.7 sample
+other. A delay of +3.6 samples gives L = +4 with d near -0.4, or L = +3 with
+d near +0.6, as the loop phase decides. The true delay of the second capture can lie up to about 0.7 sample
 from L, because it has moved since the first capture, and the clamp leaves
 that range to the estimate.
+
+With an echo in the loop, d follows the centre of the correlation peak, not
+the main path, so the solved filter's delay moves with the echo. For a main
+path at 0.30 sample and a one-sample echo of 0.2, the model's estimator gives
+L + d from 0.07 (echo in antiphase) to 0.49 over the phase of the echo, and a
+floating-point solve of the build on such feedback leaves -41 to -46 dB
+against the best-shifted stream.
 
 ``LOOP_DELAY`` must be set to the whole-sample loop delay with the FIFO at
 half full, that is to ``LOOP_DELAY`` plus the lag of a solve taken soon after
@@ -735,37 +749,49 @@ The five reads, the MAC and the extraction add 15 cycles to every row. The build
 uses g wherever it used f (the linear basis, and the magnitude level and b_0
 of the nonlinear basis). The power check and the lag search still use f.
 
-.. list-table:: Resampler accuracy, from ``tests/unit/solver/drift.py`` on the model
+.. list-table:: Resampler and estimate accuracy on the model
    :header-rows: 1
    :widths: 60 40
 
    * - quantity
      - value
-   * - error against an ideal fractional delay, worst d, at 3.0 MHz
+   * - resampler error against an ideal fractional delay, worst d, at 3.0
+       MHz (``tests/unit/solver/drift.py``)
      - -45.1 dB
    * - the same, averaged over -3.0 to +3.0 MHz
      - -55.2 dB
-   * - error of L + d against the delay of the second capture, worst over
-       delays of -1 to +1 sample, moves of -0.18 to +0.18 sample between the
-       captures and loop phases of 0, 22.5, 43.25 and 67.5 degrees
-     - 0.025 samples (at 43.25 degrees)
+   * - error of L + d against the delay, worst over delays of -0.5 to +0.5
+       sample, on 40 windows of data (below)
+     - 0.044 samples (at -0.40)
    * - the same, RMS
-     - 0.0074 samples
-   * - the same at the search edge, delays of -3.6 and +3.6 samples
-     - 0.010 samples
+     - 0.014 samples
+   * - the same at delays of 0, +-0.30 and +-0.40 sample
+     - 0.009, 0.037 and 0.044 samples
+   * - mean error at delays of +-0.30 and +-0.40 sample
+     - about 0.012 samples, toward 0
+   * - the same at the search edge, a delay of +3.6 samples
+     - 0.044 samples
    * - tap quantization, each tap
      - 2^-16
    * - rounding of g
      - 1/12 LSB^2, as much again as the ADC's own quantization
+
+The errors of L + d are those of the model's estimator (``fraction_sums`` and
+``fractional_lag`` in ``model/solver.py``) on 40 windows of 512 samples of data,
+taken at random between samples 100,000 and 500,000 after reset, with the
+feedback at ADC scale, delayed by a 49-tap windowed sinc and turned by a random
+loop phase. A window inside a field sync segment gives smaller errors, 0.025
+sample at worst.
 
 A fixed error of the resampler is learned into the solution like any other
 linear response of the loop, and it appears in the transmitted signal at its
 own level. The band-average error of -55.2 dB therefore lies 15 dB below the
 residual of about -40 dB that the closed loop reaches. An error of the
 estimate is also learned into the solved filter, as a delay, so it sets how
-far the solved filter's delay moves between two swaps. The worst error of
-0.025 samples is a phase step of 0.022 rad (-33 dB) at 3.0 MHz, and the RMS
-error of 0.0074 samples one of 0.0065 rad (-44 dB).
+far the solved filter's delay moves between two swaps, up to twice the worst
+error, about 0.09 sample, when the errors of two solves have opposite signs.
+The worst error of 0.044 samples is a phase step of 0.039 rad (-28 dB) at
+3.0 MHz, and the RMS error of 0.014 samples one of 0.012 rad (-38 dB).
 
 The resampler adds five 18-bit tap registers, a 16-bit fraction register, the
 25 polynomial constants, a flag for the fraction passes, a tap index for the
@@ -885,6 +911,9 @@ that word. It must be constant and at most 256 cycles.
      - 28
      - 198
      - 194
+
+The 198 cycles are the latency of an even symbol, whose main response is an
+I word. An odd symbol's Q word leaves one cycle later, at 199.
 
 Each figure up to the interpolator is measured on the unit's RTL from its input
 valid to the output that carries the centre of its response. The lane stage
