@@ -380,18 +380,24 @@ def output_words(problem, coefficients):
     return table_words(coefficients)
 
 
-def result_flags(problem, words, config):
+def reference_level(problem, words):
+    """Small-signal gain of a result at band centre, as the magnitude estimate of the sum of the words that set it."""
+    if problem == LINEAR:
+        gain_words = words
+    else:
+        gain_words = words[::TABLE_BINS]
+    total_i = sum(word[0] for word in gain_words)
+    total_q = sum(word[1] for word in gain_words)
+    return magnitude(saturate16(total_i), saturate16(total_q))
+
+
+def result_flags(problem, words, level, config):
     energy = (0, 0)
     for word in words:
         energy = mac(word, word, base=energy, conjugate=True)
-    if problem == LINEAR:
-        reference = magnitude(*words[2])
-        total = energy[0]
-    else:
-        reference = magnitude(*words[TABLE_BINS])
-        total = energy[0] >> 6
+    total = energy[0] if problem == LINEAR else energy[0] >> 6
     flags = 0
-    if reference < config.reference_min or reference > config.reference_max:
+    if level < config.reference_min or level > config.reference_max:
         flags |= FLAG_REFERENCE
     if total > config.energy_max:
         flags |= FLAG_ENERGY
@@ -433,7 +439,9 @@ def solve(problem, config, capture, events, state=None):
         state["coefficients"] = coefficients
         words = output_words(problem, coefficients)
         state["words"] = words
-        flags = result_flags(problem, words, config)
+        level = reference_level(problem, words)
+        state["level"] = level
+        flags = result_flags(problem, words, level, config)
         if flags:
             raise Refused(flags)
     except Refused as refusal:

@@ -284,7 +284,8 @@ module exc_solver #(
     reg [5:0]  target_exponent;
     reg [6:0]  shift_sum;
     reg [5:0]  derived_shift;
-    reg [14:0] reference_level;
+    reg [19:0] reference_sum_i;
+    reg [19:0] reference_sum_q;
     reg [14:0] level;
     reg [17:0] resample_tap [0:4];
 
@@ -405,6 +406,20 @@ module exc_solver #(
                 saturate_sample = 16'hf000;
             end else begin
                 saturate_sample = 16'h0fff;
+            end
+        end
+    endfunction
+
+    // gain sum to the 16-bit word range, sign-extended to 18 bits
+    function automatic [17:0] saturate_sum;
+        input [19:0] value;
+        begin
+            if (value[19:15] == 5'b00000 || value[19:15] == 5'b11111) begin
+                saturate_sum = value[17:0];
+            end else if (value[19]) begin
+                saturate_sum = 18'h38000;
+            end else begin
+                saturate_sum = 18'h07fff;
             end
         end
     endfunction
@@ -554,7 +569,7 @@ module exc_solver #(
     assign table_i = saturate_word(scratch[0][35:18]);
     assign table_q = saturate_word(scratch[0][17:0]);
 
-    // magnitude of the new feedback sample or of an output word, three stages
+    // magnitude of the new feedback sample, of an output word or of the gain sum, three stages
     wire        building;
     reg  [17:0] magnitude_source_i;
     reg  [17:0] magnitude_source_q;
@@ -572,6 +587,9 @@ module exc_solver #(
         if (building) begin
             magnitude_source_i = {sample_word[29:16], 4'd0};
             magnitude_source_q = {sample_word[13:0], 4'd0};
+        end else if (state == S_PASS_CHECK) begin
+            magnitude_source_i = saturate_sum(reference_sum_i);
+            magnitude_source_q = saturate_sum(reference_sum_q);
         end else if (problem) begin
             magnitude_source_i = table_i;
             magnitude_source_q = table_q;
@@ -616,7 +634,7 @@ module exc_solver #(
 
     assign power_low = accumulator[79] || (accumulator[79:40] < {8'd0, held_power_min});
     assign energy = problem ? {{6{hold[79]}}, hold[79:46]} : hold[79:40];
-    assign reference_bad = ({17'd0, reference_level} < held_reference_min) || ({17'd0, reference_level} > held_reference_max);
+    assign reference_bad = ({17'd0, level} < held_reference_min) || ({17'd0, level} > held_reference_max);
     assign energy_bad = $signed(energy) > $signed({8'd0, held_energy_max});
 
     reg [4:0] mac_shift_value;
@@ -2207,6 +2225,8 @@ module exc_solver #(
                         state <= S_ENERGY_HOLD;
                     end
 
+                    // the magnitude stages take the gain sum once S_PASS_CHECK is entered, so its level is ready
+                    // three cycles later
                     S_ENERGY_HOLD: begin
                         if (problem) begin
                             bin <= bin + 6'd1;
@@ -2214,10 +2234,20 @@ module exc_solver #(
                             if (bin == 6'd63) begin
                                 tap <= tap + 2'd1;
                             end
-                            state <= (bin == 6'd63 && tap == 2'd3) ? S_PASS_CHECK : S_TABLE_CONSTANT;
+                            if (bin == 6'd63 && tap == 2'd3) begin
+                                wait_count <= 4'd3;
+                                state <= S_PASS_CHECK;
+                            end else begin
+                                state <= S_TABLE_CONSTANT;
+                            end
                         end else begin
                             row <= row + 5'd1;
-                            state <= (row + 5'd1 == unknowns) ? S_PASS_CHECK : S_LINEAR_ENERGY;
+                            if (row + 5'd1 == unknowns) begin
+                                wait_count <= 4'd3;
+                                state <= S_PASS_CHECK;
+                            end else begin
+                                state <= S_LINEAR_ENERGY;
+                            end
                         end
                     end
 
@@ -2412,7 +2442,8 @@ module exc_solver #(
             exponent_a <= 6'd0;
             root_b <= 18'd0;
             exponent_b <= 6'd0;
-            reference_level <= 15'd0;
+            reference_sum_i <= 20'd0;
+            reference_sum_q <= 20'd0;
             column_word <= 32'd0;
             solver_fraction <= 16'd0;
             capture_read_addr <= 10'd0;
@@ -2548,9 +2579,16 @@ module exc_solver #(
                         column_word <= {column_exponent, 8'd0, scratch[1][35:18]};
                     end
 
+                    // gain sum over every tap, or over bin 0 of every memory tap
+                    S_PASS_START: begin
+                        reference_sum_i <= 20'd0;
+                        reference_sum_q <= 20'd0;
+                    end
+
                     S_ENERGY_HOLD: begin
-                        if (problem ? (tap == 2'd1 && bin == 6'd0) : (row == 5'd2)) begin
-                            reference_level <= level;
+                        if (!problem || bin == 6'd0) begin
+                            reference_sum_i <= reference_sum_i + {{2{magnitude_i[17]}}, magnitude_i};
+                            reference_sum_q <= reference_sum_q + {{2{magnitude_q[17]}}, magnitude_q};
                         end
                     end
 
