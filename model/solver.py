@@ -16,6 +16,7 @@ TABLE_BINS = 64
 RESAMPLE_REACH = 2
 FRACTION_ONE = 1 << 15
 FRACTION_DENOMINATOR_MIN = 1 << 15
+REFERENCE_UNITY = 1 << 14
 
 # quartic lagrange interpolator, nodes -2..2, as farrow polynomials in the fraction, Q2.15, powers 0..4
 RESAMPLE_POLYNOMIALS = (
@@ -404,6 +405,12 @@ def result_flags(problem, words, level, config):
     return flags
 
 
+def headroom_scale(coefficients, level):
+    """Every coefficient times 2^14 / level, so that a result above 1.0 is written at a level of 1.0."""
+    inverse = reciprocal(level << 1)
+    return [extract_fixed(mac(value, (inverse, 0)), 16) for value in coefficients]
+
+
 # whole solve
 
 def solve(problem, config, capture, events, state=None):
@@ -444,6 +451,11 @@ def solve(problem, config, capture, events, state=None):
         flags = result_flags(problem, words, level, config)
         if flags:
             raise Refused(flags)
+        if level > REFERENCE_UNITY:
+            coefficients = headroom_scale(coefficients, level)
+            state["coefficients"] = coefficients
+            words = output_words(problem, coefficients)
+            state["words"] = words
     except Refused as refusal:
         events.append(("flags", refusal.flags))
         return False

@@ -224,12 +224,15 @@ module exc_solver #(
     localparam S_TAP_EXTRACT = 7'd104;
     localparam S_TAP_STORE = 7'd105;
     localparam S_BUILD_EXTRACT = 7'd106;
+    localparam S_HEADROOM_PRODUCT = 7'd107;
+    localparam S_HEADROOM_EXTRACT = 7'd108;
 
     reg [6:0]  state;
     reg [3:0]  wait_count;
     reg        problem;
     reg        second_capture;
     reg        fraction_pass;
+    reg        headroom_pass;
     reg [5:0]  refuse_flags;
 
     // configuration copied at the start of a solve
@@ -631,10 +634,12 @@ module exc_solver #(
     wire [39:0] energy;
     wire        reference_bad;
     wire        energy_bad;
+    wire        above_unity;
 
     assign power_low = accumulator[79] || (accumulator[79:40] < {8'd0, held_power_min});
     assign energy = problem ? {{6{hold[79]}}, hold[79:46]} : hold[79:40];
     assign reference_bad = ({17'd0, level} < held_reference_min) || ({17'd0, level} > held_reference_max);
+    assign above_unity = (level > 15'd16384);
     assign energy_bad = $signed(energy) > $signed({8'd0, held_energy_max});
 
     reg [4:0] mac_shift_value;
@@ -841,6 +846,7 @@ module exc_solver #(
             wait_count <= 4'd0;
             second_capture <= 1'b0;
             fraction_pass <= 1'b0;
+            headroom_pass <= 1'b0;
             refuse_flags <= 6'd0;
             unknowns <= 5'd0;
             depth <= 5'd0;
@@ -1015,6 +1021,7 @@ module exc_solver #(
                 state <= S_IDLE;
                 wait_count <= 4'd0;
                 fraction_pass <= 1'b0;
+                headroom_pass <= 1'b0;
             end else if (wait_count != 4'd0) begin
                 wait_count <= wait_count - 4'd1;
             end else begin
@@ -1954,6 +1961,8 @@ module exc_solver #(
                             state <= S_INVERSE_CONSTANT;
                         end else if (fraction_pass) begin
                             state <= S_FRACTION_NUMERATOR;
+                        end else if (headroom_pass) begin
+                            state <= S_HEADROOM_PRODUCT;
                         end else begin
                             state <= S_INVERSE_STORE;
                         end
@@ -2339,9 +2348,49 @@ module exc_solver #(
                         refuse_flags <= (energy_bad ? FLAG_ENERGY : 6'd0) | (reference_bad ? FLAG_REFERENCE : 6'd0);
                         if (reference_bad || energy_bad) begin
                             state <= S_REFUSE;
+                        end else if (above_unity) begin
+                            headroom_pass <= 1'b1;
+                            row <= 5'd0;
+                            state <= S_INVERSE_SEED;
                         end else begin
                             pass <= 1'b1;
                             state <= S_PASS_START;
+                        end
+                    end
+
+                    // headroom scale, every coefficient times 2^14 / level
+                    S_HEADROOM_PRODUCT: begin
+                        mac_issue <= 1'b1;
+                        mac_a_code <= OPERAND_BASIS;
+                        mac_a_index <= row;
+                        mac_b_code <= OPERAND_SCRATCH;
+                        mac_b_index <= 5'd1;
+                        mac_conjugate <= 1'b0;
+                        mac_subtract <= 1'b0;
+                        mac_base <= BASE_ZERO;
+                        mac_shift_select <= SHIFT_IMMEDIATE;
+                        mac_shift <= 5'd0;
+                        wait_count <= 4'd6;
+                        state <= S_HEADROOM_EXTRACT;
+                    end
+
+                    S_HEADROOM_EXTRACT: begin
+                        extract_issue <= 1'b1;
+                        extract_from_hold <= 1'b0;
+                        extract_normalize <= 1'b0;
+                        extract_real <= 1'b0;
+                        extract_fixed_shift <= 6'd16;
+                        extract_dest <= DEST_BASIS;
+                        extract_index <= row[3:0];
+                        extract_record <= RECORD_NONE;
+                        wait_count <= 4'd5;
+                        if (row + 5'd1 == unknowns) begin
+                            headroom_pass <= 1'b0;
+                            pass <= 1'b1;
+                            state <= S_PASS_START;
+                        end else begin
+                            row <= row + 5'd1;
+                            state <= S_HEADROOM_PRODUCT;
                         end
                     end
 
@@ -2648,6 +2697,8 @@ module exc_solver #(
         end else begin
             if (sequencer_step && (state == S_BUILD_BASIS) && problem) begin
                 scratch[0] <= {sample_word[30:16], 3'd0, sample_word[14:0], 3'd0};
+            end else if (sequencer_step && (state == S_PASS_CHECK)) begin
+                scratch[0] <= {2'b00, level, 1'b0, 18'd0};
             end else if (scratch_result && (result_index[1:0] == 2'd0)) begin
                 scratch[0] <= extract_result;
             end
