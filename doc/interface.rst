@@ -411,12 +411,12 @@ writes. Counters saturate at all ones and are cleared only by a core reset.
      - ``REFERENCE_MIN``
      - RW
      - 0x0000_2000
-     - lowest magnitude of a result's reference tap
+     - lowest reference level of a result
    * - 0x000C
      - ``REFERENCE_MAX``
      - RW
      - 0x0000_6000
-     - highest magnitude of a result's reference tap
+     - highest reference level of a result
    * - 0x000D
      - ``ENERGY_MAX``
      - RW
@@ -496,10 +496,12 @@ zero-extended.
        the unit diagonal
      - 2^-10, about 1e-3
    * - ``REFERENCE_MIN``, ``REFERENCE_MAX``
-     - magnitude of the result's reference tap in Q2.14, by the predistorter's
-       magnitude estimate. The reference tap is FIR tap 2 for the linear
-       problem and G_1 in bin 0 for the nonlinear problem.
-     - 0.5 and 1.5
+     - reference level of the result as solved, in Q2.14. It is the
+       predistorter's magnitude estimate of the sum of the output words that
+       set the small-signal gain, which are all ``FIR_TAPS`` taps for the
+       linear problem and the bin-0 words G_0(0) to G_3(0) for the nonlinear
+       problem.
+     - 0.5 and 1.5, a loop gain of about 2 and 0.67
    * - ``ENERGY_MAX``
      - sum of I^2 + Q^2 over the result's output words, with 2^28 as 1.0, and
        divided by 64 for the nonlinear problem, so that it is the mean over the
@@ -626,7 +628,7 @@ nothing and answers 0x00.
        its floor
    * - 5
      - ``rejected_reference_tap``
-     - a result's reference tap lay outside its registers
+     - a result's reference level lay outside its registers
    * - 6
      - ``rejected_energy``
      - a result's total tap energy exceeded its register
@@ -653,8 +655,13 @@ sample. The solve is then refused with ``capture_bad``, the active
 coefficients stay unchanged, and the next solve repeats the lag search.
 
 A result is checked in full before any of it is written, so a result that fails
-its checks is not written anywhere. ``SOLVE_COUNT`` counts a swap of a solved
-result when the unit reports it done, and never counts a restore.
+its checks is not written anywhere. A result that passes with a reference level
+above 1.0 (0x4000) is written with every coefficient scaled by 2^14 divided by
+that level, so that the taps that ``FIR_TAP[t]`` then reads, or the table,
+have a reference level of 1.0 within rounding. The rule and its rounding are
+given in the Corncrake-EXC specification under Feedback scaling.
+``SOLVE_COUNT`` counts a swap of a solved result when the unit reports it done,
+and never counts a restore.
 
 
 Coefficient swaps

@@ -507,13 +507,17 @@ A solve runs in this order:
    coefficients are brought to their output scale.
 9. A check pass computes every output word (the FIR taps, or the 256 table
    words by Horner's rule at the centres of the 64 magnitude bins) and checks
-   the result. It is discarded when the magnitude of its reference tap lies
-   outside ``REFERENCE_MIN`` and ``REFERENCE_MAX``, or its total tap energy
-   exceeds ``ENERGY_MAX``. Both flags can be set by one result.
-10. A write pass computes the words again and writes them to the FIR shadow
-    bank or the predistorter's inactive page. If the problem's swap enable is
-    set at that point, a swap is requested after the last write, and
-    ``SOLVE_COUNT`` counts it when the unit reports the swap done.
+   the result. It is discarded when its reference level lies outside
+   ``REFERENCE_MIN`` and ``REFERENCE_MAX``, or its total tap energy exceeds
+   ``ENERGY_MAX``. Both flags can be set by one result.
+10. A result that passes and whose reference level exceeds 1.0 has every
+    coefficient scaled by 2^14 divided by that level, as described under
+    Feedback scaling. The checks of step 9 apply to the result as solved.
+11. A write pass computes the words again, from the scaled coefficients where
+    step 10 scaled them, and writes them to the FIR shadow bank or the
+    predistorter's inactive page. If the problem's swap enable is set at that
+    point, a swap is requested after the last write, and ``SOLVE_COUNT``
+    counts it when the unit reports the swap done.
 
 A bad capture, a refusal or a discarded result sets its flag, writes nothing
 and leaves the active coefficients unchanged. The checks in steps 3, 4, 7 and 9
@@ -522,9 +526,12 @@ noise. Two refusal floors hold whatever the registers say: a diagonal entry of
 the built matrix below 2^14, or a pivot below 2^15 in the equilibrated scale,
 sets ``refused_pivot``.
 
-The reference tap of a result is FIR tap 2 for the linear problem and G_1 in
-bin 0 for the nonlinear problem. The registers, their reset values and their
-scaling are given in the interface specification.
+The reference level of a result is its small-signal gain at band centre. It
+is the predistorter's magnitude estimate of the complex sum of the output
+words that set that gain, which are all ``FIR_TAPS`` taps for the linear
+problem and the bin-0 words G_0(0) to G_3(0) for the nonlinear problem. The
+check pass forms the sum as it computes the words. The registers, their reset
+values and their scaling are given in the interface specification.
 
 Capture pairs
 -------------
@@ -551,8 +558,78 @@ Feedback scaling
 The solver takes every feedback sample at 16 times its ADC code f, so that ADC
 full scale equals transmit full scale. It divides out no measured gain. The feedback path must
 therefore be set for unity small-signal loop gain at that scale, so that a
-small transmitted signal returns at the same level. Any residual complex gain
-is learned into the solved coefficients, and the reference-tap check bounds it.
+small transmitted signal returns at the same level. A residual loop gain g is
+learned into the solved coefficients, whose reference level is then about
+1 / g, and the reference-level check bounds it. At the reset values of
+``REFERENCE_MIN`` and ``REFERENCE_MAX`` (0.5 and 1.5) a loop gain from about
+0.67 to 2 is accepted. The magnitude estimate reads from 2.8% below to 6.8%
+above the true magnitude, depending on the phase of the sum, so these limits
+move with the loop phase by that much.
+
+No single tap measures the gain. The excitation covers about +-3 MHz of the
++-10.76 MHz band, so with ``DIAGONAL_LOAD`` at its reset value a linear
+solution is a band-limited impulse spread over taps 0 to 3 (about -0.10,
+0.33, 0.5 and 0.28 at unity loop gain and 6 taps, on the clean loop below),
+and G_1(0) of a nonlinear solution is about 0.66 / g. The sum of the words
+gives the gain of the whole filter instead.
+
+The transmit path has no headroom above the RRC's full scale. The RRC output
+peaks at +-32767, and the FIR, the predistorter and the interpolator saturate,
+so a result whose small-signal gain exceeds 1.0 clips the largest samples,
+where the amplifier compresses most. A result whose reference level L exceeds
+1.0 (16384) is therefore scaled by 2^14 / L before its write pass, so that
+what is written has a small-signal gain of 1.0 to within the estimate's
+error. The reciprocal R of 2 L is taken as for a pivot (seed 98304 - 2 L, 3
+Newton iterations), which gives about 2^30 / L. Each solved coefficient (the
+``FIR_TAPS`` taps, or the 16 polynomial coefficients) is multiplied by R on
+the MAC and extracted with a shift of 16, rounded and saturated to 18 bits as
+every extraction is. The written words then have a reference level within 2
+of 16384 in the runs below. A level of 1.0 or below is written unchanged, so
+the gain of a loop above unity is still learned. A loop below unity keeps its
+own gain, which the feedback then shows, and the correction removes only the
+shape of its response. The scale acts on solved results alone, so the reset
+coefficients, and the lanes while they are in use, do not change.
+
+The reference model gives these figures on a clean loop, in which the feedback
+is the predistorter output times g e^(j phi), delayed by 20 whole samples and
+rounded to ADC codes, for one solve from the reset coefficients at 6 taps and
+eight loop phases phi spread over the circle.
+
+.. list-table:: Reference level on a clean loop, reference model, least and greatest over eight phases
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - loop gain g
+     - linear level
+     - nonlinear level
+     - outcome at the reset bounds
+   * - 0.70
+     - 1.42 to 1.52
+     - 1.36 to 1.45
+     - linear refused in 3 of 8 phases
+   * - 0.85
+     - 1.17 to 1.25
+     - 1.12 to 1.21
+     - accepted, written at 1.0
+   * - 1.00
+     - 1.00 to 1.06
+     - 0.95 to 1.03
+     - accepted, written at 1.0 or below
+   * - 1.10
+     - 0.91 to 0.97
+     - 0.87 to 0.93
+     - accepted unchanged
+   * - 1.40
+     - 0.71 to 0.76
+     - 0.68 to 0.74
+     - accepted unchanged
+
+On the same loop at g = 0.85 with an amplifier y = x (1 - 6e-8 \|x\|^2) in ADC
+codes, one nonlinear solve takes the residual at the ADC from -30.8 dB to
+-34.9 to -36.4 dB over the eight phases. Without the scale the same table
+clips at the predistorter, and the residual ends at -29.2 to -31.2 dB. The
+residual is measured against the best complex gain and fractional shift of
+the RRC output over 1,500 samples.
 
 Normal matrix
 -------------
@@ -604,9 +681,12 @@ taps (case loop), at 86.1 MHz.
    * - build
      - 79,319 cycles (0.92 ms)
      - 260,776 cycles (3.03 ms)
+   * - headroom scale, when the level exceeds 1.0
+     - 186 cycles
+     - 290 cycles
    * - whole solve, swap included
-     - 102,107 cycles (1.19 ms)
-     - 334,304 cycles (3.88 ms)
+     - 102,296 cycles (1.19 ms)
+     - 334,597 cycles (3.89 ms)
 
 Swaps and restore
 -----------------
@@ -1012,6 +1092,14 @@ The reference model uses the same solver formats as the RTL.
    * - energy
      - sum of I^2 + Q^2 over the output words (2^28 is 1.0), divided
        by 64 for the nonlinear problem
+   * - gain sum
+     - exact sum of the 16-bit output words that set the small-signal gain,
+       20 bits, saturated to 16 bits, I and Q separately
+   * - reference level L
+     - the predistorter's magnitude estimate of the gain sum, Q2.14,
+       saturated at 32767
+   * - headroom scale R
+     - 2^14 / L in Q0.16, taken as the pivot reciprocal of 2 L
 
 
 Memories
@@ -1308,8 +1396,8 @@ clocked in every cycle.
    * - ``metric``, ``metric_larger``, ``metric_smaller``, ``best_metric`` and
        ``best_lag``
      - the lag search forms or compares a metric
-   * - ``sample``, ``resample_tap``, ``solver_fraction``, ``reference_level``
-       and ``column_word``
+   * - ``sample``, ``resample_tap``, ``solver_fraction``, ``reference_sum_i``,
+       ``reference_sum_q`` and ``column_word``
      - the step that computes them
    * - ``capture_read_addr``, ``fir_coef_write_index``,
        ``fir_coef_write_data``, ``pd_table_write_address`` and
