@@ -224,12 +224,15 @@ module exc_solver #(
     localparam S_TAP_EXTRACT = 7'd104;
     localparam S_TAP_STORE = 7'd105;
     localparam S_BUILD_EXTRACT = 7'd106;
+    localparam S_HEADROOM_PRODUCT = 7'd107;
+    localparam S_HEADROOM_EXTRACT = 7'd108;
 
     reg [6:0]  state;
     reg [3:0]  wait_count;
     reg        problem;
     reg        second_capture;
     reg        fraction_pass;
+    reg        headroom_pass;
     reg [5:0]  refuse_flags;
 
     // configuration copied at the start of a solve
@@ -284,7 +287,8 @@ module exc_solver #(
     reg [5:0]  target_exponent;
     reg [6:0]  shift_sum;
     reg [5:0]  derived_shift;
-    reg [14:0] reference_level;
+    reg [19:0] reference_sum_i;
+    reg [19:0] reference_sum_q;
     reg [14:0] level;
     reg [17:0] resample_tap [0:4];
 
@@ -405,6 +409,20 @@ module exc_solver #(
                 saturate_sample = 16'hf000;
             end else begin
                 saturate_sample = 16'h0fff;
+            end
+        end
+    endfunction
+
+    // gain sum to the 16-bit word range, sign-extended to 18 bits
+    function automatic [17:0] saturate_sum;
+        input [19:0] value;
+        begin
+            if (value[19:15] == 5'b00000 || value[19:15] == 5'b11111) begin
+                saturate_sum = value[17:0];
+            end else if (value[19]) begin
+                saturate_sum = 18'h38000;
+            end else begin
+                saturate_sum = 18'h07fff;
             end
         end
     endfunction
@@ -554,7 +572,7 @@ module exc_solver #(
     assign table_i = saturate_word(scratch[0][35:18]);
     assign table_q = saturate_word(scratch[0][17:0]);
 
-    // magnitude of the new feedback sample or of an output word, three stages
+    // magnitude of the new feedback sample, of an output word or of the gain sum, three stages
     wire        building;
     reg  [17:0] magnitude_source_i;
     reg  [17:0] magnitude_source_q;
@@ -572,6 +590,9 @@ module exc_solver #(
         if (building) begin
             magnitude_source_i = {sample_word[29:16], 4'd0};
             magnitude_source_q = {sample_word[13:0], 4'd0};
+        end else if (state == S_PASS_CHECK) begin
+            magnitude_source_i = saturate_sum(reference_sum_i);
+            magnitude_source_q = saturate_sum(reference_sum_q);
         end else if (problem) begin
             magnitude_source_i = table_i;
             magnitude_source_q = table_q;
@@ -613,10 +634,12 @@ module exc_solver #(
     wire [39:0] energy;
     wire        reference_bad;
     wire        energy_bad;
+    wire        above_unity;
 
     assign power_low = accumulator[79] || (accumulator[79:40] < {8'd0, held_power_min});
     assign energy = problem ? {{6{hold[79]}}, hold[79:46]} : hold[79:40];
-    assign reference_bad = ({17'd0, reference_level} < held_reference_min) || ({17'd0, reference_level} > held_reference_max);
+    assign reference_bad = ({17'd0, level} < held_reference_min) || ({17'd0, level} > held_reference_max);
+    assign above_unity = (level > 15'd16384);
     assign energy_bad = $signed(energy) > $signed({8'd0, held_energy_max});
 
     reg [4:0] mac_shift_value;
@@ -823,6 +846,7 @@ module exc_solver #(
             wait_count <= 4'd0;
             second_capture <= 1'b0;
             fraction_pass <= 1'b0;
+            headroom_pass <= 1'b0;
             refuse_flags <= 6'd0;
             unknowns <= 5'd0;
             depth <= 5'd0;
@@ -997,6 +1021,7 @@ module exc_solver #(
                 state <= S_IDLE;
                 wait_count <= 4'd0;
                 fraction_pass <= 1'b0;
+                headroom_pass <= 1'b0;
             end else if (wait_count != 4'd0) begin
                 wait_count <= wait_count - 4'd1;
             end else begin
@@ -1936,6 +1961,8 @@ module exc_solver #(
                             state <= S_INVERSE_CONSTANT;
                         end else if (fraction_pass) begin
                             state <= S_FRACTION_NUMERATOR;
+                        end else if (headroom_pass) begin
+                            state <= S_HEADROOM_PRODUCT;
                         end else begin
                             state <= S_INVERSE_STORE;
                         end
@@ -2207,6 +2234,8 @@ module exc_solver #(
                         state <= S_ENERGY_HOLD;
                     end
 
+                    // the magnitude stages take the gain sum once S_PASS_CHECK is entered, so its level is ready
+                    // three cycles later
                     S_ENERGY_HOLD: begin
                         if (problem) begin
                             bin <= bin + 6'd1;
@@ -2214,10 +2243,20 @@ module exc_solver #(
                             if (bin == 6'd63) begin
                                 tap <= tap + 2'd1;
                             end
-                            state <= (bin == 6'd63 && tap == 2'd3) ? S_PASS_CHECK : S_TABLE_CONSTANT;
+                            if (bin == 6'd63 && tap == 2'd3) begin
+                                wait_count <= 4'd3;
+                                state <= S_PASS_CHECK;
+                            end else begin
+                                state <= S_TABLE_CONSTANT;
+                            end
                         end else begin
                             row <= row + 5'd1;
-                            state <= (row + 5'd1 == unknowns) ? S_PASS_CHECK : S_LINEAR_ENERGY;
+                            if (row + 5'd1 == unknowns) begin
+                                wait_count <= 4'd3;
+                                state <= S_PASS_CHECK;
+                            end else begin
+                                state <= S_LINEAR_ENERGY;
+                            end
                         end
                     end
 
@@ -2309,9 +2348,49 @@ module exc_solver #(
                         refuse_flags <= (energy_bad ? FLAG_ENERGY : 6'd0) | (reference_bad ? FLAG_REFERENCE : 6'd0);
                         if (reference_bad || energy_bad) begin
                             state <= S_REFUSE;
+                        end else if (above_unity) begin
+                            headroom_pass <= 1'b1;
+                            row <= 5'd0;
+                            state <= S_INVERSE_SEED;
                         end else begin
                             pass <= 1'b1;
                             state <= S_PASS_START;
+                        end
+                    end
+
+                    // headroom scale, every coefficient times 2^14 / level
+                    S_HEADROOM_PRODUCT: begin
+                        mac_issue <= 1'b1;
+                        mac_a_code <= OPERAND_BASIS;
+                        mac_a_index <= row;
+                        mac_b_code <= OPERAND_SCRATCH;
+                        mac_b_index <= 5'd1;
+                        mac_conjugate <= 1'b0;
+                        mac_subtract <= 1'b0;
+                        mac_base <= BASE_ZERO;
+                        mac_shift_select <= SHIFT_IMMEDIATE;
+                        mac_shift <= 5'd0;
+                        wait_count <= 4'd6;
+                        state <= S_HEADROOM_EXTRACT;
+                    end
+
+                    S_HEADROOM_EXTRACT: begin
+                        extract_issue <= 1'b1;
+                        extract_from_hold <= 1'b0;
+                        extract_normalize <= 1'b0;
+                        extract_real <= 1'b0;
+                        extract_fixed_shift <= 6'd16;
+                        extract_dest <= DEST_BASIS;
+                        extract_index <= row[3:0];
+                        extract_record <= RECORD_NONE;
+                        wait_count <= 4'd5;
+                        if (row + 5'd1 == unknowns) begin
+                            headroom_pass <= 1'b0;
+                            pass <= 1'b1;
+                            state <= S_PASS_START;
+                        end else begin
+                            row <= row + 5'd1;
+                            state <= S_HEADROOM_PRODUCT;
                         end
                     end
 
@@ -2412,7 +2491,8 @@ module exc_solver #(
             exponent_a <= 6'd0;
             root_b <= 18'd0;
             exponent_b <= 6'd0;
-            reference_level <= 15'd0;
+            reference_sum_i <= 20'd0;
+            reference_sum_q <= 20'd0;
             column_word <= 32'd0;
             solver_fraction <= 16'd0;
             capture_read_addr <= 10'd0;
@@ -2548,9 +2628,16 @@ module exc_solver #(
                         column_word <= {column_exponent, 8'd0, scratch[1][35:18]};
                     end
 
+                    // gain sum over every tap, or over bin 0 of every memory tap
+                    S_PASS_START: begin
+                        reference_sum_i <= 20'd0;
+                        reference_sum_q <= 20'd0;
+                    end
+
                     S_ENERGY_HOLD: begin
-                        if (problem ? (tap == 2'd1 && bin == 6'd0) : (row == 5'd2)) begin
-                            reference_level <= level;
+                        if (!problem || bin == 6'd0) begin
+                            reference_sum_i <= reference_sum_i + {{2{magnitude_i[17]}}, magnitude_i};
+                            reference_sum_q <= reference_sum_q + {{2{magnitude_q[17]}}, magnitude_q};
                         end
                     end
 
@@ -2610,6 +2697,8 @@ module exc_solver #(
         end else begin
             if (sequencer_step && (state == S_BUILD_BASIS) && problem) begin
                 scratch[0] <= {sample_word[30:16], 3'd0, sample_word[14:0], 3'd0};
+            end else if (sequencer_step && (state == S_PASS_CHECK)) begin
+                scratch[0] <= {2'b00, level, 1'b0, 18'd0};
             end else if (scratch_result && (result_index[1:0] == 2'd0)) begin
                 scratch[0] <= extract_result;
             end
