@@ -151,6 +151,8 @@ module exc_capture (
     end
 
     // write registers
+    wire       transmit_load = transmit_take && !capture_start;
+    wire       feedback_load = feedback_take && !capture_start;
     reg        transmit_write;
     reg [8:0]  transmit_address;
     reg [31:0] transmit_data;
@@ -163,16 +165,27 @@ module exc_capture (
             transmit_write <= 1'b0;
             feedback_write <= 1'b0;
         end else begin
-            transmit_write <= transmit_take && !capture_start;
-            feedback_write <= feedback_take && !capture_start;
+            transmit_write <= transmit_load;
+            feedback_write <= feedback_load;
+        end
+    end
+
+    // address and data load only for the word that the next edge writes, so that they and the macros' write pins
+    // stand still outside a window
+    // on the free-running clock synthesis gates each group by its load, while behind the window gate the load would
+    // stay a multiplexer and the group would be clocked in every cycle of the window
+    always @(posedge clock) begin
+        if (transmit_load) begin
+            transmit_address <= transmit_count[8:0];
+            transmit_data <= select ? {pd_i, pd_q} : {fir_i, fir_q};
         end
     end
 
     always @(posedge clock) begin
-        transmit_address <= transmit_count[8:0];
-        transmit_data <= select ? {pd_i, pd_q} : {fir_i, fir_q};
-        feedback_address <= feedback_count[8:0];
-        feedback_data <= {{4{adc_sample_i[11]}}, adc_sample_i, {4{adc_sample_q[11]}}, adc_sample_q};
+        if (feedback_load) begin
+            feedback_address <= feedback_count[8:0];
+            feedback_data <= {{4{adc_sample_i[11]}}, adc_sample_i, {4{adc_sample_q[11]}}, adc_sample_q};
+        end
     end
 
     // solver reads share port 0 and lose to a capture write in the same cycle
