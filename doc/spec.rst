@@ -1247,6 +1247,26 @@ is 1 only together with it. A write strobe is 1 in the cycle after a sample was
 taken. The last sample of either window is taken before the capture can end, so
 the strobe falls while ``running`` is still 1.
 
+The address and data that a strobe writes are not behind the gate.
+``transmit_address`` and ``transmit_data`` load only in a cycle in which
+``transmit_take`` is 1 and ``capture_start`` is 0, the condition that sets
+``transmit_write`` at the same edge, and hold otherwise. ``feedback_address``
+and ``feedback_data`` load in the same way with ``feedback_take``. Every write
+therefore carries the word and address that the take presented, and between
+windows these registers and the write-data pins of both memories stand still.
+They stay on the free-running clock, where synthesis gives each group a gate
+of its own enabled by its load condition. A synthesis of the unit alone by the
+steps of ``make synth`` puts 41 and 33 registers behind those gates, since the
+four sign bits above each 12-bit ADC half are copies of one register. Behind the
+window gate the load condition would remain a multiplexer, and the groups would
+be clocked in every cycle of a window. The load condition comes from
+registers through a few gates and drives only its write strobe and its gate's
+enable, so it has no registered copy. A load condition narrowed to fewer cycles
+writes stale words, which ``tests/unit/correction`` reports as read mismatches
+(1,306 on a copy that loaded the feedback words only at even counts).
+One widened to every cycle changes no write, so no test sees it, like a widened
+gate enable (Mutants).
+
 Solver phase gate
 -----------------
 
@@ -1422,8 +1442,8 @@ What is never gated
      - it watches the ADC stream between the two captures of a pair, while the
        window gate is closed
 
-Registers that load in every cycle, such as the capture write data, stay on the
-free-running clock as well, since no enable holds them.
+Registers that load in every cycle, such as the pipelines of the filters, stay
+on the free-running clock as well, since no enable holds them.
 
 In ``shift``, ``scan_en`` holds every gate open through its test enable. The
 RTL's gates take ``scan_en`` through the ``test_enable`` inputs of their units
@@ -2756,6 +2776,52 @@ free-running clock under 47 synthesis gates instead (Solver working registers),
 whose clock inputs and the leaves that feed them toggle in every cycle. At
 about 3.5 uW a gate, the gates alone take about 0.16 mW of the 0.5 mW margin,
 and their leaves are not in the budget.
+
+The budget also takes 86 capture registers behind the window gate, but the gate
+covers 30. Routed, run 17 of Revision B saved 0.20 mW of the 0.815 mW budgeted
+for the capture unit, because its write registers then loaded in every cycle on
+free-running leaves. They now load only for a word that is written and sit
+under two gates of their own from synthesis, 74 registers that stand still
+through the workload (Capture window gate). Their 64 data outputs, which are
+also the write-data pins of the two memories, were counted at every
+``core_clk`` edge by ``tests/run_bench.sh`` on copies of the tree before the
+change (87c7df4) and after it (4bba711), in which a counter added to
+``exc_capture`` for these runs alone summed the bits that changed.
+
+.. list-table:: Changes of the capture write data, before and after the hold
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - changes before
+     - per cycle
+     - changes after
+     - per cycle
+   * - test=workload
+     - 130,023
+     - 844,696
+     - 6.50
+     - 0
+     - 0.00
+   * - test=registers
+     - 319,691
+     - 1,987,135
+     - 6.22
+     - 120,447
+     - 0.38
+   * - test=adaptation
+     - 1,319,659
+     - 8,648,970
+     - 6.55
+     - 161,661
+     - 0.12
+
+At the budget's rate for a covered capture register (0.79 mW of registers,
+leaves, pads and regions for 86, or 9.2 uW each) the 74 save about 0.68 mW, of
+which their clock pins alone take 0.25 mW (0.0398 pJ a cycle for sdfxtp_1 at
+tt, 3.43 uW). Less about 7 uW for the two gates, the capture unit should now
+save about 0.87 mW against the 0.815 mW budgeted. That figure is an estimate
+until a routed build measures it.
 
 
 Verification
