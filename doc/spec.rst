@@ -2865,16 +2865,14 @@ whose clock inputs and the leaves that feed them toggle in every cycle. At
 about 3.5 uW a gate, the gates alone take about 0.16 mW of the 0.5 mW margin,
 and their leaves are not in the budget.
 
-The budget also takes 86 capture registers behind the window gate, but the gate
-covers 30. Routed, run 17 of Revision B saved 0.20 mW of the 0.815 mW budgeted
-for the capture unit, because its write registers then loaded in every cycle on
-free-running leaves. They now load only for a word that is written and sit
-under two gates of their own from synthesis, 74 registers that stand still
-through the workload (Capture window gate). Their 64 data outputs, which are
-also the write-data pins of the two memories, were counted at every
-``core_clk`` edge by ``tests/run_bench.sh`` on copies of the tree before the
-change (87c7df4) and after it (4bba711), in which a counter added to
-``exc_capture`` for these runs alone summed the bits that changed.
+The budget takes 86 capture registers behind the window gate, which covers 30.
+The write registers are held by their load condition instead and sit under two
+gates of their own from synthesis, 74 registers that stand still through the
+workload (Capture window gate). Their 64 data outputs, which are also the
+write-data pins of both memories, were counted at every ``core_clk`` edge by
+``tests/run_bench.sh`` on copies of the tree without the hold (87c7df4) and
+with it (4bba711), in which a counter added to ``exc_capture`` for these runs
+alone summed the bits that changed.
 
 .. list-table:: Changes of the capture write data, before and after the hold
    :header-rows: 1
