@@ -348,7 +348,10 @@ class ClosedLoop:
         return fir_out[len(self.fir_taps):], pd_out
 
     def run(self, first, count):
-        """(fir, pd, feedback, wanted): the feedback sample s is read with transmitted sample s."""
+        """(fir, pd, feedback, wanted), each sample s as the capture unit sees it in one cycle.
+
+        The predistorter gives y(n) 8 cycles after x(n) enters it, so pd sample s is y(first + s - 2).
+        """
         fir_out, pd_out = self.transmit(first - 64, count + 128)
         delay = correction.FIR_REFERENCE_TAP + correction.PREDISTORTER_REFERENCE_TAP
         ideal = self.shaped[first - 64 - delay:first - 64 - delay + count + 128]
@@ -362,7 +365,8 @@ class ClosedLoop:
         drift = (1.0e-6 * self.drift_ppm * (first + np.arange(count))) % 1.0
         adc_times -= (self.fifo_samples - drift) * ADC_PERIOD_NS
         words, wanted = self.amplifier.feedback(times, samples, adc_times, ideal_samples, SHIFTS_NS)
-        return fir_out[64:64 + count], pd_out[64:64 + count], words, wanted
+        pd_first = 64 - correction.PREDISTORTER_LATENCY // 4
+        return fir_out[64:64 + count], pd_out[pd_first:pd_first + count], words, wanted
 
     def capture(self, problem, offset):
         fir_out, pd_out, words, _ = self.run(self.position, 512 + offset + 16)

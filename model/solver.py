@@ -17,6 +17,9 @@ RESAMPLE_REACH = 2
 FRACTION_ONE = 1 << 15
 FRACTION_DENOMINATOR_MIN = 1 << 15
 
+# the predistorter output, which the nonlinear problem captures, follows the FIR output by 12 cycles
+NONLINEAR_CAPTURE_ADVANCE = 3
+
 # quartic lagrange interpolator, nodes -2..2, as farrow polynomials in the fraction, Q2.15, powers 0..4
 RESAMPLE_POLYNOMIALS = (
     (0, 2731, -1365, -2731, 1365),
@@ -135,6 +138,12 @@ def problem_shape(problem, config):
     if problem == LINEAR:
         return config.fir_taps, config.fir_taps, 2
     return NONLINEAR_TAPS * NONLINEAR_ORDERS, NONLINEAR_TAPS, 1
+
+
+def window_offset(problem, loop_delay):
+    if problem == NONLINEAR:
+        return (loop_delay - NONLINEAR_CAPTURE_ADVANCE) & 0x1ff
+    return loop_delay & 0x1ff
 
 
 # solve steps
@@ -404,8 +413,9 @@ def solve(problem, config, capture, events, state=None):
     if state is None:
         state = {}
     try:
-        events.append(("capture", problem, config.loop_delay & 0x1ff))
-        transmitted, feedback, bad = capture(problem, config.loop_delay & 0x1ff)
+        base = window_offset(problem, config.loop_delay)
+        events.append(("capture", problem, base))
+        transmitted, feedback, bad = capture(problem, base)
         if bad:
             raise Refused(FLAG_CAPTURE)
         if feedback_power(feedback) < config.feedback_power_min:
@@ -416,7 +426,7 @@ def solve(problem, config, capture, events, state=None):
         state["fraction"] = 0
         if metric < (config.correlation_min << 8):
             raise Refused(FLAG_CORRELATION)
-        offset = (config.loop_delay + lag) & 0x1ff
+        offset = (base + lag) & 0x1ff
         events.append(("capture", problem, offset))
         transmitted, feedback, bad = capture(problem, offset)
         if bad:

@@ -55,6 +55,9 @@ module exc_solver #(
     localparam [8:0] EQUILIBRATION_BASE = 9'd478;
     localparam [8:0] RECIPROCAL_BASE = 9'd495;
 
+    // the predistorter output follows the FIR output by 12 cycles, so the nonlinear windows open three samples earlier
+    localparam [8:0] NONLINEAR_CAPTURE_ADVANCE = 9'd3;
+
     localparam FLAG_POWER = 6'd1;
     localparam FLAG_CORRELATION = 6'd2;
     localparam FLAG_PIVOT = 6'd4;
@@ -781,6 +784,7 @@ module exc_solver #(
     wire solve_start = sequencer_step && (state == S_IDLE) && (adapt_run || solve_request);
     wire solve_next = sequencer_step && (state == S_FINISH) && adapt_run;
     wire next_problem = solve_next ? ~problem : (adapt_run ? 1'b0 : single_select);
+    wire [8:0] window_base = problem ? (held_loop_delay - NONLINEAR_CAPTURE_ADVANCE) : held_loop_delay;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -811,7 +815,7 @@ module exc_solver #(
             end
             if (sequencer_step && (state == S_CAPTURE)) begin
                 capture_select <= problem;
-                capture_offset <= second_capture ? (held_loop_delay + {{5{best_lag[3]}}, best_lag}) : held_loop_delay;
+                capture_offset <= second_capture ? (window_base + {{5{best_lag[3]}}, best_lag}) : window_base;
             end
         end
     end

@@ -53,8 +53,15 @@ def noise_feedback(seed):
 
 
 class Captures:
+    """Windows of the FIR output stream and its feedback.
+
+    A nonlinear capture takes the predistorter output, the FIR output three samples later, and captured holds the
+    stream as the testbench reads it, with each nonlinear window in place.
+    """
+
     def __init__(self, transmitted, feedback, bad_captures=()):
         self.transmitted = transmitted
+        self.captured = np.array(transmitted)
         self.feedback = feedback
         self.count = 0
         self.bad_captures = set(bad_captures)
@@ -64,7 +71,9 @@ class Captures:
         start = CAPTURE_START + CAPTURE_STEP * self.count
         bad = self.count in self.bad_captures
         self.count += 1
-        transmitted = [(int(v.real), int(v.imag)) for v in self.transmitted[start:start + 512]]
+        first = start - (solver.NONLINEAR_CAPTURE_ADVANCE if select == solver.NONLINEAR else 0)
+        self.captured[start:start + 512] = self.transmitted[first:first + 512]
+        transmitted = [(int(v.real), int(v.imag)) for v in self.transmitted[first:first + 512]]
         feedback = [(int(v.real), int(v.imag)) for v in self.feedback[start + offset:start + offset + 512]]
         self.taken.append((select, transmitted, feedback, bad))
         return transmitted, feedback, bad
@@ -109,11 +118,11 @@ ABORT = 0x80
 
 
 def aborted_solve(select, config, captures, events, state, early):
-    offset = config.loop_delay & 0x1ff
-    events.append(("capture", select, offset))
-    transmitted, feedback, bad = captures(select, offset)
+    base = solver.window_offset(select, config.loop_delay)
+    events.append(("capture", select, base))
+    transmitted, feedback, bad = captures(select, base)
     lag, metric = solver.lag_search(transmitted, feedback)
-    offset = (config.loop_delay + lag) & 0x1ff
+    offset = (base + lag) & 0x1ff
     events.append(("capture", select, offset))
     transmitted, feedback, bad = captures(select, offset)
     state["lag"] = lag
@@ -177,7 +186,6 @@ def write_matrices(directory, config, captures, events):
 
 def write_case(directory, transmitted, feedback, config, solves, bad_captures=(), matrices=False):
     os.makedirs(directory, exist_ok=True)
-    write_stream(os.path.join(directory, "transmitted.hex"), transmitted)
     write_stream(os.path.join(directory, "feedback.hex"), feedback)
     with open(os.path.join(directory, "config.hex"), "w") as handle:
         for name in CONFIG_FIELDS:
@@ -204,6 +212,7 @@ def write_case(directory, transmitted, feedback, config, solves, bad_captures=()
         else:
             traced_solve(lambda state: solver.solve(select, config, captures, events, state), events, reported,
                          results)
+    write_stream(os.path.join(directory, "transmitted.hex"), captures.captured)
     with open(os.path.join(directory, "expected.txt"), "w") as handle:
         for event in events:
             handle.write(format_event(event) + "\n")
