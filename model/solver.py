@@ -20,6 +20,9 @@ FRACTION_DENOMINATOR_MIN = 1 << 15
 # the predistorter output, which the nonlinear problem captures, follows the FIR output by 12 cycles
 NONLINEAR_CAPTURE_ADVANCE = 3
 
+# a nonlinear build whose feedback reaches fewer table bins than this is refused
+COVERAGE_BINS_MIN = 38
+
 # quartic lagrange interpolator, nodes -2..2, as farrow polynomials in the fraction, Q2.15, powers 0..4
 RESAMPLE_POLYNOMIALS = (
     (0, 2731, -1365, -2731, 1365),
@@ -35,6 +38,7 @@ FLAG_PIVOT = 1 << 2
 FLAG_REFERENCE = 1 << 3
 FLAG_ENERGY = 1 << 4
 FLAG_CAPTURE = 1 << 5
+FLAG_COVERAGE = 1 << 6
 
 
 class Config:
@@ -244,6 +248,15 @@ def nonlinear_basis(sample):
     return basis
 
 
+def magnitude_coverage(feedback, taps):
+    """Distinct table bins of the resampled feedback, by the level of the nonlinear basis."""
+    bins = set()
+    for row in range(RESAMPLE_REACH, CAPTURE_LENGTH - RESAMPLE_REACH):
+        sample = resample(feedback, row, taps)
+        bins.add(magnitude(sample[0] << 4, sample[1] << 4) >> 9)
+    return len(bins)
+
+
 def build_rows(problem, config, transmitted, feedback, taps):
     _, depth, lookahead = problem_shape(problem, config)
     rows = []
@@ -435,6 +448,10 @@ def solve(problem, config, capture, events, state=None):
         state["fraction"] = fraction
         taps = resampler_taps(fraction)
         matrix, size = build_matrix(problem, config, transmitted, feedback, taps)
+        if problem == NONLINEAR:
+            state["coverage"] = magnitude_coverage(feedback, taps)
+            if state["coverage"] < COVERAGE_BINS_MIN:
+                raise Refused(FLAG_COVERAGE)
         scale, gain = equilibrate(matrix, size, config)
         pivot_min = config.pivot_min_linear if problem == LINEAR else config.pivot_min_nonlinear
         inverse = factor(matrix, size, pivot_min)
