@@ -380,8 +380,8 @@ writes. Counters saturate at all ones and are cleared only by a core reset.
      - ``LOOP_DELAY``
      - RW
      - 0x0000_0010
-     - bits 8:0, start of the feedback window in samples after the
-       transmitted window, 4 to 507
+     - bits 8:0, whole-sample loop delay from the FIR output, which places
+       the feedback windows, 7 to 507
    * - 0x0006
      - ``FEEDBACK_POWER_MIN``
      - RW
@@ -506,13 +506,18 @@ zero-extended.
        bins
      - 4.0
 
-``LOOP_DELAY`` must stay within the range given in the table. The second
-capture of a solve opens its feedback window at ``LOOP_DELAY`` plus the lag
-found, taken modulo 512, so a value outside that range gives a second window
-that does not follow the first.
-It is set to the whole-sample loop delay with the ADC FIFO at half full,
-which is ``LOOP_DELAY`` plus the lag of a solve taken soon after a restart of
-the FIFO, so that the drift of the FIFO fill keeps the lag within -4 to +4.
+The first capture of a linear solve opens its feedback window at
+``LOOP_DELAY`` samples after the start of its transmitted window, and the
+first capture of a nonlinear solve at ``LOOP_DELAY`` - 3, because the
+predistorter output that it captures carries the FIR output of three samples
+earlier. The second capture of either opens at that offset plus the lag
+found. Both problems therefore find the same lag. Each offset is taken modulo
+512, and the range given in the table keeps every window of both problems
+within 0 to 511 for lags of -4 to +4. Outside that range a window can wrap
+round, and it then does not follow the loop delay. ``LOOP_DELAY`` is set to the whole-sample loop delay from the FIR
+output with the ADC FIFO at half full, which is ``LOOP_DELAY`` plus the lag of
+a solve taken soon after a restart of the FIFO, so that the drift of the FIFO
+fill keeps the lag within -4 to +4.
 
 .. list-table:: ``CONTROL``
    :header-rows: 1
@@ -636,14 +641,19 @@ nothing and answers 0x00.
        underflow, or went four cycles without a sample, or the ADC stream
        stopped between the first feedback sample of the first capture and the
        end of the second
+   * - 8
+     - ``refused_coverage``
+     - a nonlinear solve ended because the resampled feedback of its build
+       reached fewer than 38 of the 64 magnitude bins
 
 Under ``adapt_run`` the solver starts its next solve in the cycle its last one
 ends, so ``solver_busy`` stays 1. Clearing ``adapt_run`` lets the running solve
 finish, swap included, and starts no other. The solver copies ``CONTROL`` bit 3
 and registers 0x0005 to 0x000D when a solve starts, and reads the swap enable of
 its problem when its result is ready to be swapped. Every solve takes two
-captures. The first, at ``LOOP_DELAY``, feeds the power check and the lag
-search, and the second, at ``LOOP_DELAY`` plus the lag found, feeds the build.
+captures. The first, at ``LOOP_DELAY`` or ``LOOP_DELAY`` - 3 as given above,
+feeds the power check and the lag search, and the second, at that offset plus
+the lag found, feeds the build.
 The two must see one unbroken ADC stream. The stream stops whenever the FIFO
 read side leaves its running state, which happens at a reset of either domain,
 an overflow or an underflow. A stop after the first feedback sample of the

@@ -473,15 +473,17 @@ A solve runs in this order:
 2. ``exc_capture`` writes 512 transmitted samples to ``u_tx`` and 512 feedback
    samples to ``u_feedback``. The transmitted window starts with the first
    sample of the selected stream after the request, and the feedback window
-   opens at the transmitted sample whose index is ``LOOP_DELAY``. A capture
-   whose feedback window meets a FIFO overflow or underflow, or goes four
-   cycles without a feedback sample, is bad and ends the solve.
+   opens at the transmitted sample whose index is the problem's window base,
+   ``LOOP_DELAY`` for the linear problem and ``LOOP_DELAY`` - 3 for the
+   nonlinear problem, as described under Capture points. A capture whose
+   feedback window meets a FIFO overflow or underflow, or goes four cycles
+   without a feedback sample, is bad and ends the solve.
 3. The feedback power is checked against ``FEEDBACK_POWER_MIN``.
 4. A lag search on the MAC sums conj(t(i)) f(i + L) over transmitted samples
    4 to 507 for every lag L from -4 to +4. Its metric is the magnitude
    estimate of each sum, and the lag with the largest metric is taken, the
    first one on a tie. A peak below ``CORRELATION_MIN`` ends the solve.
-5. A second capture is taken with the feedback window at ``LOOP_DELAY`` plus
+5. A second capture is taken with the feedback window at the window base plus
    the lag found, so that its feedback is aligned to the whole sample, and it
    is checked as in step 2. It is also bad if the ADC stream stopped at any
    time after the first feedback sample of the first capture, as described
@@ -499,24 +501,27 @@ A solve runs in this order:
    nonlinear build by 1. Because g exists only for capture samples 2 to 509,
    a build takes one row for every such sample that has a full history, which
    is 509 less the filter depth (4 memory taps, or ``FIR_TAPS``).
-7. The columns are scaled to a unit diagonal, diagonal loading from its
+7. A nonlinear build whose feedback reaches fewer than 38 of the 64 magnitude
+   bins ends the solve with ``refused_coverage``, as described under Magnitude
+   coverage.
+8. The columns are scaled to a unit diagonal, diagonal loading from its
    register is added, and the matrix is factored in place as LDL^H, with
    reciprocals by Newton iteration on the same MAC. A pivot below its
    problem's relative threshold ends the solve.
-8. Back substitution leaves the solution in the target column, and the
+9. Back substitution leaves the solution in the target column, and the
    coefficients are brought to their output scale.
-9. A check pass computes every output word (the FIR taps, or the 256 table
-   words by Horner's rule at the centres of the 64 magnitude bins) and checks
-   the result. It is discarded when the magnitude of its reference tap lies
-   outside ``REFERENCE_MIN`` and ``REFERENCE_MAX``, or its total tap energy
-   exceeds ``ENERGY_MAX``. Both flags can be set by one result.
-10. A write pass computes the words again and writes them to the FIR shadow
+10. A check pass computes every output word (the FIR taps, or the 256 table
+    words by Horner's rule at the centres of the 64 magnitude bins) and checks
+    the result. It is discarded when the magnitude of its reference tap lies
+    outside ``REFERENCE_MIN`` and ``REFERENCE_MAX``, or its total tap energy
+    exceeds ``ENERGY_MAX``. Both flags can be set by one result.
+11. A write pass computes the words again and writes them to the FIR shadow
     bank or the predistorter's inactive page. If the problem's swap enable is
     set at that point, a swap is requested after the last write, and
     ``SOLVE_COUNT`` counts it when the unit reports the swap done.
 
 A bad capture, a refusal or a discarded result sets its flag, writes nothing
-and leaves the active coefficients unchanged. The checks in steps 3, 4, 7 and 9
+and leaves the active coefficients unchanged. The checks in steps 3, 4, 8 and 10
 together refuse a dead or unplugged feedback path, whose captures hold only
 noise. Two refusal floors hold whatever the registers say: a diagonal entry of
 the built matrix below 2^14, or a pivot below 2^15 in the equilibrated scale,
@@ -525,6 +530,24 @@ sets ``refused_pivot``.
 The reference tap of a result is FIR tap 2 for the linear problem and G_1 in
 bin 0 for the nonlinear problem. The registers, their reset values and their
 scaling are given in the interface specification.
+
+Capture points
+--------------
+
+``LOOP_DELAY`` is the whole-sample loop delay from the FIR output, the linear
+capture point. The predistorter output, which the nonlinear problem captures,
+carries the FIR output of 12 cycles, or exactly three samples, earlier
+(Latency), and ``exc_capture`` takes either stream in the same cycle of every
+sample. The first sample that a nonlinear window stores therefore carries the
+FIR sample three samples before the one that a linear window started in the
+same cycle would store, and a feedback window opened at the same index would
+see a loop three samples shorter. The solver therefore opens both feedback
+windows of a nonlinear solve three samples earlier
+(``NONLINEAR_CAPTURE_ADVANCE`` in ``exc_solver``), at ``LOOP_DELAY`` - 3 and at
+``LOOP_DELAY`` - 3 plus the lag found, so both problems find the same lag and
+one ``LOOP_DELAY`` centres both lag searches. The range of ``LOOP_DELAY`` in
+the interface specification keeps every window of both problems within 0 to
+511 for lags of -4 to +4.
 
 Capture pairs
 -------------
@@ -553,6 +576,130 @@ full scale equals transmit full scale. It divides out no measured gain. The feed
 therefore be set for unity small-signal loop gain at that scale, so that a
 small transmitted signal returns at the same level. Any residual complex gain
 is learned into the solved coefficients, and the reference-tap check bounds it.
+
+Magnitude coverage
+------------------
+
+The nonlinear build also records which of the predistorter's 64 magnitude bins
+its feedback reaches. For every resampled feedback sample g(n), n = 2 to 509,
+it takes the bin min(63, r >> 9) of the magnitude level r of the nonlinear
+basis and sets that bin's bit in ``bins_hit``, which the start of each capture
+clears. ``bins_counted`` counts the bits newly set, up to 38. After the build, a
+nonlinear solve that has reached fewer than 38 bins is refused with
+``refused_coverage`` before equilibration, so it writes nothing and leaves the
+active coefficients unchanged. The linear problem is not checked. The marking
+happens in the extraction step of a row's first order product, so an accepted
+solve takes no extra cycle. The check adds 70 flip-flops (64 bin flags on the
+free-running clock, which share one enable, and the 6-bit counter behind the
+phase gate), a one-hot decode and a 64-to-1 selection of the bin, and no
+multiplier. The solver's refusal flags, its flag output and ``FLAGS`` each
+gain one bit.
+
+The check guards the first pass of the interleaver after a core reset. Branch
+b first delivers data 4 b rows after reset, so for about 51 data segments
+(0.34 million cycles) most bytes that reach the trellis are cells that were
+never written, and the transmitted stream is largely a repeating pattern. A
+table fitted to it is still evaluated in every bin, and it can raise the
+distortion that it was solved for. With ``adapt_run`` set at reset, the first
+nonlinear solve falls in this period.
+
+The threshold was set from runs of the reference model's closed loop
+(``model/chain.py`` with ``solver.solve``, by a script that is not kept in the
+tree). The stream was the null-packet stream from reset, as
+``model/make_vectors.py`` builds it. The loop was the memoryless compression
+y = x (1 - 4e-8 \|x\|^2) in ADC codes at unity gain, followed by a complex
+gain g at phases of 0, 45, 100, 160, 230 and 300 degrees, with no echo and the
+adaptation settings of the bench (``LOOP_DELAY`` 20, ``REFERENCE_MIN``
+0x1000). One nonlinear solve, with the coverage check turned off, was run with
+both captures at the start of data segments 1 to 6, 8, 10, 15, 20, 30, 40 and
+50 after reset and of every eighth segment from 53 to 149, with the FIR at its
+impulse. Every solve passed its other checks. The residual was measured as the
+bench measures it, over 2,048 samples at the point of the swap (83,576 samples
+after the captures), without and with the solved table. It was -32.3 to
+-30.5 dB without.
+
+.. list-table:: Distinct bins reached by the build, lowest to highest over windows and phases
+   :header-rows: 1
+   :widths: 19 9 9 9 9 9 9 9 9 9
+
+   * - data segments
+     - g 0.67
+     - 0.75
+     - 0.8
+     - 0.85
+     - 0.9
+     - 1.0
+     - 1.03
+     - 1.2
+     - 1.5
+   * - 1 to 6
+     - 22-29
+     - 24-32
+     - 25-34
+     - 27-36
+     - 29-38
+     - 31-41
+     - 33-43
+     - 36-48
+     - 40-54
+   * - 8 to 50
+     - 27-33
+     - 29-37
+     - 31-39
+     - 32-42
+     - 34-43
+     - 38-48
+     - 38-49
+     - 44-57
+     - 50-61
+   * - 53 to 149
+     - 30-37
+     - 34-41
+     - 36-43
+     - 39-46
+     - 40-47
+     - 44-53
+     - 45-54
+     - 53-62
+     - 60-63
+
+.. list-table:: Residual change by the solved table, in dB, and the windows in which it rose
+   :header-rows: 1
+   :widths: 19 20 20 20 21
+
+   * - data segments
+     - g 0.85
+     - 0.9
+     - 1.0
+     - 1.03
+   * - 1 to 6
+     - +1.6 to +6.6, 36 of 36
+     - -0.3 to +4.7, 34 of 36
+     - -2.7 to +1.6, 14 of 36
+     - -3.2 to +1.5, 7 of 36
+   * - 8 to 50
+     - -1.3 to +2.6, 30 of 42
+     - -3.3 to +0.1, 2 of 42
+     - -6.3 to -2.9, none
+     - -7.1 to -3.8, none
+   * - 53 to 149
+     - -2.6 to +3.5, 54 of 78
+     - -5.0 to +1.1, 11 of 78
+     - -7.2 to -3.0, none
+     - -7.5 to -4.0, none
+
+The count grows with the loop gain as well as with the stream, so no
+threshold separates the first pass from data at every gain. At 38, every
+first-pass window whose table raised the residual at g = 1.03 is refused, and
+at g = 1.0 all but two windows of segment 6 (+0.4 and +0.1 dB, at 39 and 38
+bins). At g = 0.9, four windows of segments 3 and 10 pass with up to +1.1 dB.
+At g = 0.85, 19 windows of segments 10 to 50 pass with up to +2.6 dB, which
+is no worse than data at that gain, where the table raised the residual in 54
+of 78 windows by up to 3.5 dB. The check does not address that. Every data
+window at g = 0.85 or more reaches 39 bins or more and is accepted. Below that
+the check refuses data as well, 11 of 78 windows at 0.8, 48 of 78 at 0.75 and
+all of them at 0.67, so the nonlinear problem needs a loop gain of at least
+0.85.
 
 Normal matrix
 -------------
@@ -679,9 +826,10 @@ sample). The true delay of the second capture can lie up to about 0.7 sample
 from L, because it has moved since the first capture, and the clamp leaves
 that range to the estimate.
 
-``LOOP_DELAY`` must be set to the whole-sample loop delay with the FIFO at
-half full, that is to ``LOOP_DELAY`` plus the lag of a solve taken soon after
-a restart of the FIFO read side. The fill of the FIFO then moves the delay by
+``LOOP_DELAY`` must be set to the whole-sample loop delay from the FIR output
+with the FIFO at half full, that is to ``LOOP_DELAY`` plus the lag of a solve
+taken soon after a restart of the FIFO read side. Both problems find that lag,
+since the nonlinear windows open three samples earlier (Capture points). The fill of the FIFO then moves the delay by
 at most four samples before the next overflow or underflow restarts it at half
 full, one way with a slow ``adc_dco`` and the other with a fast one, so the
 lag stays within the search range of -4 to +4.
@@ -808,11 +956,11 @@ before the first swap to the worst residual from the third swap on.
      - fall without the resampler
      - fall with the resampler
    * - ``adc_dco`` at four core periods
-     - 6.8 dB
-     - 5.5 dB
+     - 6.9 dB
+     - 5.3 dB
    * - ``adc_dco`` 43 ppm slow
-     - 5.6 dB
-     - 6.5 dB
+     - 5.2 dB
+     - 6.2 dB
    * - 100 ppm slow, 9 linear solves, L from 2 to 1: move of the solved FIR
        delay between swaps
      - 0.917 samples
@@ -824,7 +972,7 @@ before the first swap to the worst residual from the third swap on.
 The model's closed loop does not reproduce the bench's fall of 3.7 dB without
 the resampler, so the bench run test=adaptation +adc_ppm=43 is the test of
 the 4 dB requirement. With the resampler in the RTL the residual falls there
-by 4.9 dB (-33.4 dB before the first swap, -38.3 dB in the worst window from
+by 5.7 dB (-33.4 dB before the first swap, -39.1 dB in the worst window from
 the third swap on).
 
 Latency
@@ -1311,6 +1459,8 @@ clocked in every cycle.
    * - ``sample``, ``resample_tap``, ``solver_fraction``, ``reference_level``
        and ``column_word``
      - the step that computes them
+   * - ``bins_hit``
+     - a nonlinear build reaches a new magnitude bin, or a capture starts
    * - ``capture_read_addr``, ``fir_coef_write_index``,
        ``fir_coef_write_data``, ``pd_table_write_address`` and
        ``pd_table_write_data``
@@ -2834,7 +2984,7 @@ specification.
        ``core_clk``, so that the whole-sample lag moves between solves, and
        every swap leaving the lanes within one cycle of their delay after
        reset
-     - pass, the residual falls by 4.9 dB against 4 dB (see Fractional loop
+     - pass, the residual falls by 5.7 dB against 4 dB (see Fractional loop
        delay)
 
 ``tests/run_bench.sh`` names the last run ``drift``. No run restores while
@@ -2910,7 +3060,7 @@ The ungated copy is made at run time. The unit's files are copied, their
 modules are renamed with the prefix ``ungated_``, and ``exc_clock_gate`` becomes
 a module whose gated clock is its input clock. The registers compared are the
 flip-flops of the unit as Yosys elaborates it (``proc`` and ``flatten``), with
-arrays split into words, 235 in the solver and 25 in the capture unit. A bit
+arrays split into words, 237 in the solver and 25 in the capture unit. A bit
 that is unknown in the ungated copy is not compared, because an SRAM port
 whose clock does not pulse keeps its last word where the ungated model turns
 its output unknown. A solver run stops at its first difference or its tenth
