@@ -20,8 +20,8 @@ FRACTION_DENOMINATOR_MIN = 1 << 15
 # the predistorter output, which the nonlinear problem captures, follows the FIR output by 12 cycles
 NONLINEAR_CAPTURE_ADVANCE = 3
 
-# a nonlinear build whose feedback reaches fewer table bins than this is refused
-COVERAGE_BINS_MIN = 38
+# a nonlinear build whose targets reach fewer table bins than this is refused
+COVERAGE_BINS_MIN = 48
 
 # quartic lagrange interpolator, nodes -2..2, as farrow polynomials in the fraction, Q2.15, powers 0..4
 RESAMPLE_POLYNOMIALS = (
@@ -248,13 +248,11 @@ def nonlinear_basis(sample):
     return basis
 
 
-def magnitude_coverage(feedback, taps):
-    """Distinct table bins of the resampled feedback, by the level of the nonlinear basis."""
-    bins = set()
-    for row in range(RESAMPLE_REACH, CAPTURE_LENGTH - RESAMPLE_REACH):
-        sample = resample(feedback, row, taps)
-        bins.add(magnitude(sample[0] << 4, sample[1] << 4) >> 9)
-    return len(bins)
+def magnitude_coverage(problem, config, transmitted):
+    """Distinct table bins of the targets of the build's rows, by the predistorter's magnitude estimate."""
+    _, depth, lookahead = problem_shape(problem, config)
+    rows = range(RESAMPLE_REACH + depth - 1, CAPTURE_LENGTH - RESAMPLE_REACH)
+    return len({magnitude(*transmitted[row - lookahead]) >> 9 for row in rows})
 
 
 def build_rows(problem, config, transmitted, feedback, taps):
@@ -449,7 +447,7 @@ def solve(problem, config, capture, events, state=None):
         taps = resampler_taps(fraction)
         matrix, size = build_matrix(problem, config, transmitted, feedback, taps)
         if problem == NONLINEAR:
-            state["coverage"] = magnitude_coverage(feedback, taps)
+            state["coverage"] = magnitude_coverage(problem, config, transmitted)
             if state["coverage"] < COVERAGE_BINS_MIN:
                 raise Refused(FLAG_COVERAGE)
         scale, gain = equilibrate(matrix, size, config)

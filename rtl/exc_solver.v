@@ -573,7 +573,12 @@ module exc_solver #(
     assign building = ((state >= S_BUILD_SAMPLE) && (state <= S_BUILD_NEXT)) || (state == S_BUILD_EXTRACT);
 
     always @(*) begin
-        if (building) begin
+        // the basis needs the feedback level only before its row streams into the matrix, so the stages take the
+        // target then, for the coverage count
+        if (state == S_BUILD_STREAM) begin
+            magnitude_source_i = {{2{target_word[31]}}, target_word[31:16]};
+            magnitude_source_q = {{2{target_word[15]}}, target_word[15:0]};
+        end else if (building) begin
             magnitude_source_i = {sample_word[29:16], 4'd0};
             magnitude_source_q = {sample_word[13:0], 4'd0};
         end else if (problem) begin
@@ -822,15 +827,17 @@ module exc_solver #(
     end
 
     // magnitude coverage of a nonlinear build
-    // each resampled feedback sample marks the table bin of its level, and a build that reaches fewer than
-    // COVERAGE_BINS_MIN bins is refused, since its polynomials would still be evaluated in every bin
-    localparam [5:0] COVERAGE_BINS_MIN = 6'd38;
+    // each row marks the table bin of its target once the target's level is ready, at the row's last matrix
+    // entry, and a build that reaches fewer than COVERAGE_BINS_MIN bins is refused, since its polynomials would
+    // still be evaluated in every bin
+    localparam [5:0] COVERAGE_BINS_MIN = 6'd48;
 
     reg  [63:0] bins_hit;
     reg  [5:0]  bins_counted;
     wire [63:0] level_bin_mask = 64'd1 << level[14:9];
     wire        bins_clear = sequencer_step && (state == S_CAPTURE);
-    wire        bin_mark = sequencer_step && (state == S_BUILD_ORDER_EXTRACT) && (order == 2'd1);
+    wire        bin_mark = sequencer_step && problem && (state == S_BUILD_STREAM) && (row == unknowns) &&
+                           (column == unknowns);
     wire        bin_new = bin_mark && ((bins_hit & level_bin_mask) == 64'd0);
     wire        coverage_low = (bins_counted != COVERAGE_BINS_MIN);
 
