@@ -643,8 +643,12 @@ nothing and answers 0x00.
        end of the second
    * - 8
      - ``refused_coverage``
-     - a nonlinear solve ended because the resampled feedback of its build
-       reached fewer than 38 of the 64 magnitude bins
+     - a nonlinear solve ended because the targets of its build, the
+       captured predistorter output, reached fewer than 48 of the
+       predistorter's 64 magnitude bins, as in the interleaver's first pass
+       after a core reset, or on a loop well above unity gain once a linear
+       solve has lowered the FIR's gain (the Corncrake-EXC specification,
+       Magnitude coverage)
 
 Under ``adapt_run`` the solver starts its next solve in the cycle its last one
 ends, so ``solver_busy`` stays 1. Clearing ``adapt_run`` lets the running solve

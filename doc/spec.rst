@@ -501,7 +501,7 @@ A solve runs in this order:
    nonlinear build by 1. Because g exists only for capture samples 2 to 509,
    a build takes one row for every such sample that has a full history, which
    is 509 less the filter depth (4 memory taps, or ``FIR_TAPS``).
-7. A nonlinear build whose feedback reaches fewer than 38 of the 64 magnitude
+7. A nonlinear build whose targets reach fewer than 48 of the 64 magnitude
    bins ends the solve with ``refused_coverage``, as described under Magnitude
    coverage.
 8. The columns are scaled to a unit diagonal, diagonal loading from its
@@ -581,19 +581,25 @@ Magnitude coverage
 ------------------
 
 The nonlinear build also records which of the predistorter's 64 magnitude bins
-its feedback reaches. For every resampled feedback sample g(n), n = 2 to 509,
-it takes the bin min(63, r >> 9) of the magnitude level r of the nonlinear
-basis and sets that bin's bit in ``bins_hit``, which the start of each capture
-clears. ``bins_counted`` counts the bits newly set, up to 38. After the build, a
-nonlinear solve that has reached fewer than 38 bins is refused with
+the targets of its rows reach. The target of a row is the transmitted sample
+that the row fits, the predistorter output x(n - 1) of row n, and its bin is
+the one by which the predistorter indexes its tables: bits 14:9 of the
+magnitude estimate max(\|I\|, \|Q\|) + min(\|I\|, \|Q\|) / 4 +
+min(\|I\|, \|Q\|) / 8 of the 16-bit word, or 63 above 32767. The rows n = 5 to
+509 take the targets of capture samples 4 to 508. The solver's three magnitude
+stages, which give the level of g(n) to the basis before a row is streamed
+into the matrix, take the row's target word while it streams, which lasts at
+least 459 cycles. The row's last matrix entry then sets the bit of the
+target's bin in ``bins_hit``, which the start of each capture clears, and
+``bins_counted`` counts the bits newly set, up to 48. After the build, a
+nonlinear solve whose targets have reached fewer than 48 bins is refused with
 ``refused_coverage`` before equilibration, so it writes nothing and leaves the
-active coefficients unchanged. The linear problem is not checked. The marking
-happens in the extraction step of a row's first order product, so an accepted
+active coefficients unchanged. The linear problem is not checked. An accepted
 solve takes no extra cycle. The check adds 70 flip-flops (64 bin flags on the
 free-running clock, which share one enable, and the 6-bit counter behind the
-phase gate), a one-hot decode and a 64-to-1 selection of the bin, and no
-multiplier. The solver's refusal flags, its flag output and ``FLAGS`` each
-gain one bit.
+phase gate), a one-hot decode and a 64-to-1 selection of the bin, one more
+source for the magnitude stages, and no multiplier. The solver's refusal
+flags, its flag output and ``FLAGS`` each gain one bit.
 
 The check guards the first pass of the interleaver after a core reset. Branch
 b first delivers data 4 b rows after reset, so for about 51 data segments
@@ -605,101 +611,137 @@ nonlinear solve falls in this period.
 
 The threshold was set from runs of the reference model's closed loop
 (``model/chain.py`` with ``solver.solve``, by a script that is not kept in the
-tree). The stream was the null-packet stream from reset, as
-``model/make_vectors.py`` builds it. The loop was the memoryless compression
-y = x (1 - 4e-8 \|x\|^2) in ADC codes at unity gain, followed by a complex
-gain g at phases of 0, 45, 100, 160, 230 and 300 degrees, with no echo and the
+tree), with the reference level and headroom scale of Feedback scaling. The
+stream was the null-packet stream from reset, as ``model/make_vectors.py``
+builds it. The loop applied a complex gain g, then the memoryless compression
+y = x (1 - 4e-8 \|x\|^2) in ADC codes and the ADC's clip, with no echo and the
 adaptation settings of the bench (``LOOP_DELAY`` 20, ``REFERENCE_MIN``
-0x1000). One nonlinear solve, with the coverage check turned off, was run with
-both captures at the start of data segments 1 to 6, 8, 10, 15, 20, 30, 40 and
-50 after reset and of every eighth segment from 53 to 149, with the FIR at its
-impulse. Every solve passed its other checks. The residual was measured as the
-bench measures it, over 2,048 samples at the point of the swap (83,576 samples
-after the captures), without and with the solved table. It was -32.3 to
--30.5 dB without.
+0x1000). One nonlinear solve, with the coverage check turned off, was run from
+the reset coefficients and, on a second copy of the loop, after one linear
+solve at the same point, as ``adapt_run`` orders them. Its captures were taken
+at the start of data segments 1 to 10, 20, 30, 40 and 50 and of segments 53,
+55, 60, 70, 90, 120 and 150, at g = 0.67, 0.75, 0.85, 0.9, 1.0, 1.03, 1.2 and
+1.5, six loop phases (0, 45, 100, 160, 230 and 300 degrees) and amplifier
+delays of 168 and 183 ns. For g = 0.85 and above they were also taken every
+eighth of a segment in segments 1 to 19 and every half segment in 20 to 50, at
+phases of 0, 100 and 230 degrees and a delay of 168 ns. Where the reference
+check refused a table (at g = 0.67), the table as solved was measured. The
+residual was measured as the bench measures it, over 2,048 samples at the
+point of the swap (83,576 samples after the captures), with the coefficients
+before the solve and with the solved table. It was -39.5 to -22.8 dB before.
 
-.. list-table:: Distinct bins reached by the build, lowest to highest over windows and phases
+The targets are transmitted samples, so their bins do not depend on the loop
+gain while the FIR is at its impulse. A linear solve on a loop of gain g sets
+the FIR's gain to about 1 / g (0.86 to 0.90 at g = 1.2, 0.70 to 0.76 at 1.5),
+or to 0.94 to 1.03 at g = 1.03 and below, where the headroom scale holds it,
+and the targets shrink with it. The counts below were taken at every window
+start 26 samples apart, from the reset coefficients and after a linear solve
+on loops of gain 1.03, 1.2 and 1.5.
+
+.. list-table:: Distinct bins reached by the targets of a nonlinear build, least to greatest (median)
    :header-rows: 1
-   :widths: 19 9 9 9 9 9 9 9 9 9
+   :widths: 20 16 16 16 16 16
 
-   * - data segments
-     - g 0.67
-     - 0.75
-     - 0.8
-     - 0.85
-     - 0.9
-     - 1.0
-     - 1.03
-     - 1.2
-     - 1.5
-   * - 1 to 6
-     - 22-29
-     - 24-32
-     - 25-34
-     - 27-36
-     - 29-38
-     - 31-41
-     - 33-43
-     - 36-48
-     - 40-54
-   * - 8 to 50
-     - 27-33
-     - 29-37
-     - 31-39
-     - 32-42
-     - 34-43
-     - 38-48
-     - 38-49
-     - 44-57
-     - 50-61
-   * - 53 to 149
-     - 30-37
-     - 34-41
-     - 36-43
-     - 39-46
-     - 40-47
-     - 44-53
-     - 45-54
-     - 53-62
-     - 60-63
+   * - FIR gain
+     - data segments 1 to 4
+     - 5 to 10
+     - 11 to 19
+     - 20 to 50
+     - 53 to 159
+   * - 1.00 (impulse)
+     - 23-43 (34)
+     - 32-50 (41)
+     - 39-55 (46)
+     - 42-57 (51)
+     - 45-60 (53)
+   * - 0.95 (g 1.03)
+     - 24-41 (34)
+     - 33-48 (40)
+     - 37-53 (44)
+     - 40-55 (49)
+     - 45-59 (52)
+   * - 0.89 (g 1.2)
+     - 23-38 (32)
+     - 31-47 (38)
+     - 35-51 (42)
+     - 37-52 (46)
+     - 42-56 (49)
+   * - 0.74 (g 1.5)
+     - 20-32 (27)
+     - 26-39 (32)
+     - 30-44 (36)
+     - 31-44 (39)
+     - 35-47 (41)
 
-.. list-table:: Residual change by the solved table, in dB, and the windows in which it rose
+.. list-table:: Residual change by the solved table: first-pass windows (segments 1 to 50) in which it rose, the most bins among them and the largest rise, and the change on data (segments 53 to 150)
    :header-rows: 1
-   :widths: 19 20 20 20 21
+   :widths: 10 27 18 27 18
 
-   * - data segments
-     - g 0.85
-     - 0.9
-     - 1.0
-     - 1.03
-   * - 1 to 6
-     - +1.6 to +6.6, 36 of 36
-     - -0.3 to +4.7, 34 of 36
-     - -2.7 to +1.6, 14 of 36
-     - -3.2 to +1.5, 7 of 36
-   * - 8 to 50
-     - -1.3 to +2.6, 30 of 42
-     - -3.3 to +0.1, 2 of 42
-     - -6.3 to -2.9, none
-     - -7.1 to -3.8, none
-   * - 53 to 149
-     - -2.6 to +3.5, 54 of 78
-     - -5.0 to +1.1, 11 of 78
-     - -7.2 to -3.0, none
-     - -7.5 to -4.0, none
+   * - g
+     - from reset, first pass
+     - from reset, data
+     - after a linear solve, first pass
+     - after a linear solve, data
+   * - 0.67
+     - 168 of 168, 51 bins, +21.0 dB
+     - +0.4 to +14.3 dB
+     - 168 of 168, 55 bins, +21.0 dB
+     - +0.4 to +14.3 dB
+   * - 0.75
+     - 162 of 168, 51 bins, +15.2 dB
+     - -2.0 to +2.7 dB
+     - 168 of 168, 55 bins, +14.1 dB
+     - -1.0 to +3.5 dB
+   * - 0.85
+     - 332 of 807, 48 bins, +15.2 dB
+     - -4.9 to +0.2 dB
+     - 439 of 807, 54 bins, +14.5 dB
+     - -3.1 to +0.7 dB
+   * - 0.9
+     - 245 of 807, 47 bins, +12.1 dB
+     - -6.1 to +0.0 dB
+     - 286 of 807, 47 bins, +11.7 dB
+     - -4.1 to -0.6 dB
+   * - 1.0
+     - 87 of 807, 40 bins, +7.5 dB
+     - -7.3 to -3.9 dB
+     - 125 of 807, 43 bins, +6.8 dB
+     - -5.4 to -2.2 dB
+   * - 1.03
+     - 47 of 807, 40 bins, +5.8 dB
+     - -7.9 to -5.1 dB
+     - 72 of 807, 41 bins, +6.1 dB
+     - -6.0 to -2.7 dB
+   * - 1.2
+     - 7 of 807, 32 bins, +2.9 dB
+     - -11.0 to -8.7 dB
+     - 24 of 807, 37 bins, +3.0 dB
+     - -6.7 to -3.9 dB
+   * - 1.5
+     - 2 of 807, 26 bins, +0.4 dB
+     - -15.2 to -12.3 dB
+     - 37 of 807, 34 bins, +3.6 dB
+     - -5.8 to -3.4 dB
 
-The count grows with the loop gain as well as with the stream, so no
-threshold separates the first pass from data at every gain. At 38, every
-first-pass window whose table raised the residual at g = 1.03 is refused, and
-at g = 1.0 all but two windows of segment 6 (+0.4 and +0.1 dB, at 39 and 38
-bins). At g = 0.9, four windows of segments 3 and 10 pass with up to +1.1 dB.
-At g = 0.85, 19 windows of segments 10 to 50 pass with up to +2.6 dB, which
-is no worse than data at that gain, where the table raised the residual in 54
-of 78 windows by up to 3.5 dB. The check does not address that. Every data
-window at g = 0.85 or more reaches 39 bins or more and is accepted. Below that
-the check refuses data as well, 11 of 78 windows at 0.8, 48 of 78 at 0.75 and
-all of them at 0.67, so the nonlinear problem needs a loop gain of at least
-0.85.
+At 48 bins every first-pass table that raised the residual at g = 0.9 to 1.5
+is refused, from either start. At g = 0.85 one such table from reset
+(+0.8 dB) and 24 after a linear solve (up to +1.1 dB) reach 48 bins, about
+what data gives at that gain. At 0.67 and 0.75 the table raises the residual
+on data as well, which the check does not address. With the FIR at its
+impulse, 24 of the 6,848 window starts of segments 53 to 159 (0.4%, at 45 to
+47 bins) are refused.
+
+No threshold on this count separates the first pass from data at every loop
+gain, because after a linear solve the count follows the FIR's gain. Of the
+same data windows, 2.3% are refused at an FIR gain of 0.95, 30% at 0.89 (a
+loop at 1.2) and every one at 0.74 (a loop at 1.5), where the table
+would have lowered the residual by 3.4 to 5.8 dB. A loop well above unity
+gain must therefore be corrected in the feedback path (Feedback scaling)
+before the predistorter can adapt under ``adapt_run``. The threshold leans
+toward refusal because a refusal sets a flag and keeps the active table, while
+a table that raises the distortion stays in use until the next nonlinear swap.
+Under ``adapt_run`` a refused nonlinear solve is followed by the next pair of
+solves, so refusing a few percent of data windows only delays the next table.
 
 Normal matrix
 -------------
