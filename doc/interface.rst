@@ -641,14 +641,6 @@ nothing and answers 0x00.
        underflow, or went four cycles without a sample, or the ADC stream
        stopped between the first feedback sample of the first capture and the
        end of the second
-   * - 8
-     - ``refused_coverage``
-     - a nonlinear solve ended because the targets of its build, the
-       captured predistorter output, reached fewer than 48 of the
-       predistorter's 64 magnitude bins, as in the interleaver's first pass
-       after a core reset, or on a loop well above unity gain once a linear
-       solve has lowered the FIR's gain (the Corncrake-EXC specification,
-       Magnitude coverage)
 
 Under ``adapt_run`` the solver starts its next solve in the cycle its last one
 ends, so ``solver_busy`` stays 1. Clearing ``adapt_run`` lets the running solve

@@ -501,27 +501,24 @@ A solve runs in this order:
    nonlinear build by 1. Because g exists only for capture samples 2 to 509,
    a build takes one row for every such sample that has a full history, which
    is 509 less the filter depth (4 memory taps, or ``FIR_TAPS``).
-7. A nonlinear build whose targets reach fewer than 48 of the 64 magnitude
-   bins ends the solve with ``refused_coverage``, as described under Magnitude
-   coverage.
-8. The columns are scaled to a unit diagonal, diagonal loading from its
+7. The columns are scaled to a unit diagonal, diagonal loading from its
    register is added, and the matrix is factored in place as LDL^H, with
    reciprocals by Newton iteration on the same MAC. A pivot below its
    problem's relative threshold ends the solve.
-9. Back substitution leaves the solution in the target column, and the
+8. Back substitution leaves the solution in the target column, and the
    coefficients are brought to their output scale.
-10. A check pass computes every output word (the FIR taps, or the 256 table
-    words by Horner's rule at the centres of the 64 magnitude bins) and checks
-    the result. It is discarded when the magnitude of its reference tap lies
-    outside ``REFERENCE_MIN`` and ``REFERENCE_MAX``, or its total tap energy
-    exceeds ``ENERGY_MAX``. Both flags can be set by one result.
-11. A write pass computes the words again and writes them to the FIR shadow
+9. A check pass computes every output word (the FIR taps, or the 256 table
+   words by Horner's rule at the centres of the 64 magnitude bins) and checks
+   the result. It is discarded when the magnitude of its reference tap lies
+   outside ``REFERENCE_MIN`` and ``REFERENCE_MAX``, or its total tap energy
+   exceeds ``ENERGY_MAX``. Both flags can be set by one result.
+10. A write pass computes the words again and writes them to the FIR shadow
     bank or the predistorter's inactive page. If the problem's swap enable is
     set at that point, a swap is requested after the last write, and
     ``SOLVE_COUNT`` counts it when the unit reports the swap done.
 
 A bad capture, a refusal or a discarded result sets its flag, writes nothing
-and leaves the active coefficients unchanged. The checks in steps 3, 4, 8 and 10
+and leaves the active coefficients unchanged. The checks in steps 3, 4, 7 and 9
 together refuse a dead or unplugged feedback path, whose captures hold only
 noise. Two refusal floors hold whatever the registers say: a diagonal entry of
 the built matrix below 2^14, or a pivot below 2^15 in the equilibrated scale,
@@ -576,172 +573,6 @@ full scale equals transmit full scale. It divides out no measured gain. The feed
 therefore be set for unity small-signal loop gain at that scale, so that a
 small transmitted signal returns at the same level. Any residual complex gain
 is learned into the solved coefficients, and the reference-tap check bounds it.
-
-Magnitude coverage
-------------------
-
-The nonlinear build also records which of the predistorter's 64 magnitude bins
-the targets of its rows reach. The target of a row is the transmitted sample
-that the row fits, the predistorter output x(n - 1) of row n, and its bin is
-the one by which the predistorter indexes its tables: bits 14:9 of the
-magnitude estimate max(\|I\|, \|Q\|) + min(\|I\|, \|Q\|) / 4 +
-min(\|I\|, \|Q\|) / 8 of the 16-bit word, or 63 above 32767. The rows n = 5 to
-509 take the targets of capture samples 4 to 508. The solver's three magnitude
-stages, which give the level of g(n) to the basis before a row is streamed
-into the matrix, take the row's target word while it streams, which lasts at
-least 459 cycles. The row's last matrix entry then sets the bit of the
-target's bin in ``bins_hit``, which the start of each capture clears, and
-``bins_counted`` counts the bits newly set, up to 48. After the build, a
-nonlinear solve whose targets have reached fewer than 48 bins is refused with
-``refused_coverage`` before equilibration, so it writes nothing and leaves the
-active coefficients unchanged. The linear problem is not checked. An accepted
-solve takes no extra cycle. The check adds 70 flip-flops (64 bin flags on the
-free-running clock, which share one enable, and the 6-bit counter behind the
-phase gate), a one-hot decode and a 64-to-1 selection of the bin, one more
-source for the magnitude stages, and no multiplier. The solver's refusal
-flags, its flag output and ``FLAGS`` each gain one bit.
-
-The check guards the first pass of the interleaver after a core reset. Branch
-b first delivers data 4 b rows after reset, so for about 51 data segments
-(0.34 million cycles) most bytes that reach the trellis are cells that were
-never written, and the transmitted stream is largely a repeating pattern. A
-table fitted to it is still evaluated in every bin, and it can raise the
-distortion that it was solved for. With ``adapt_run`` set at reset, the first
-nonlinear solve falls in this period.
-
-The threshold was set from runs of the reference model's closed loop
-(``model/chain.py`` with ``solver.solve``, by a script that is not kept in the
-tree), with the reference level and headroom scale of Feedback scaling. The
-stream was the null-packet stream from reset, as ``model/make_vectors.py``
-builds it. The loop applied a complex gain g, then the memoryless compression
-y = x (1 - 4e-8 \|x\|^2) in ADC codes and the ADC's clip, with no echo and the
-adaptation settings of the bench (``LOOP_DELAY`` 20, ``REFERENCE_MIN``
-0x1000). One nonlinear solve, with the coverage check turned off, was run from
-the reset coefficients and, on a second copy of the loop, after one linear
-solve at the same point, as ``adapt_run`` orders them. Its captures were taken
-at the start of data segments 1 to 10, 20, 30, 40 and 50 and of segments 53,
-55, 60, 70, 90, 120 and 150, at g = 0.67, 0.75, 0.85, 0.9, 1.0, 1.03, 1.2 and
-1.5, six loop phases (0, 45, 100, 160, 230 and 300 degrees) and amplifier
-delays of 168 and 183 ns. For g = 0.85 and above they were also taken every
-eighth of a segment in segments 1 to 19 and every half segment in 20 to 50, at
-phases of 0, 100 and 230 degrees and a delay of 168 ns. Where the reference
-check refused a table (at g = 0.67), the table as solved was measured. The
-residual was measured as the bench measures it, over 2,048 samples at the
-point of the swap (83,576 samples after the captures), with the coefficients
-before the solve and with the solved table. It was -39.5 to -22.8 dB before.
-
-The targets are transmitted samples, so their bins do not depend on the loop
-gain while the FIR is at its impulse. A linear solve on a loop of gain g sets
-the FIR's gain to about 1 / g (0.86 to 0.90 at g = 1.2, 0.70 to 0.76 at 1.5),
-or to 0.94 to 1.03 at g = 1.03 and below, where the headroom scale holds it,
-and the targets shrink with it. The counts below were taken at every window
-start 26 samples apart, from the reset coefficients and after a linear solve
-on loops of gain 1.03, 1.2 and 1.5.
-
-.. list-table:: Distinct bins reached by the targets of a nonlinear build, least to greatest (median)
-   :header-rows: 1
-   :widths: 20 16 16 16 16 16
-
-   * - FIR gain
-     - data segments 1 to 4
-     - 5 to 10
-     - 11 to 19
-     - 20 to 50
-     - 53 to 159
-   * - 1.00 (impulse)
-     - 23-43 (34)
-     - 32-50 (41)
-     - 39-55 (46)
-     - 42-57 (51)
-     - 45-60 (53)
-   * - 0.95 (g 1.03)
-     - 24-41 (34)
-     - 33-48 (40)
-     - 37-53 (44)
-     - 40-55 (49)
-     - 45-59 (52)
-   * - 0.89 (g 1.2)
-     - 23-38 (32)
-     - 31-47 (38)
-     - 35-51 (42)
-     - 37-52 (46)
-     - 42-56 (49)
-   * - 0.74 (g 1.5)
-     - 20-32 (27)
-     - 26-39 (32)
-     - 30-44 (36)
-     - 31-44 (39)
-     - 35-47 (41)
-
-.. list-table:: Residual change by the solved table: first-pass windows (segments 1 to 50) in which it rose, the most bins among them and the largest rise, and the change on data (segments 53 to 150)
-   :header-rows: 1
-   :widths: 10 27 18 27 18
-
-   * - g
-     - from reset, first pass
-     - from reset, data
-     - after a linear solve, first pass
-     - after a linear solve, data
-   * - 0.67
-     - 168 of 168, 51 bins, +21.0 dB
-     - +0.4 to +14.3 dB
-     - 168 of 168, 55 bins, +21.0 dB
-     - +0.4 to +14.3 dB
-   * - 0.75
-     - 162 of 168, 51 bins, +15.2 dB
-     - -2.0 to +2.7 dB
-     - 168 of 168, 55 bins, +14.1 dB
-     - -1.0 to +3.5 dB
-   * - 0.85
-     - 332 of 807, 48 bins, +15.2 dB
-     - -4.9 to +0.2 dB
-     - 439 of 807, 54 bins, +14.5 dB
-     - -3.1 to +0.7 dB
-   * - 0.9
-     - 245 of 807, 47 bins, +12.1 dB
-     - -6.1 to +0.0 dB
-     - 286 of 807, 47 bins, +11.7 dB
-     - -4.1 to -0.6 dB
-   * - 1.0
-     - 87 of 807, 40 bins, +7.5 dB
-     - -7.3 to -3.9 dB
-     - 125 of 807, 43 bins, +6.8 dB
-     - -5.4 to -2.2 dB
-   * - 1.03
-     - 47 of 807, 40 bins, +5.8 dB
-     - -7.9 to -5.1 dB
-     - 72 of 807, 41 bins, +6.1 dB
-     - -6.0 to -2.7 dB
-   * - 1.2
-     - 7 of 807, 32 bins, +2.9 dB
-     - -11.0 to -8.7 dB
-     - 24 of 807, 37 bins, +3.0 dB
-     - -6.7 to -3.9 dB
-   * - 1.5
-     - 2 of 807, 26 bins, +0.4 dB
-     - -15.2 to -12.3 dB
-     - 37 of 807, 34 bins, +3.6 dB
-     - -5.8 to -3.4 dB
-
-At 48 bins every first-pass table that raised the residual at g = 0.9 to 1.5
-is refused, from either start. At g = 0.85 one such table from reset
-(+0.8 dB) and 24 after a linear solve (up to +1.1 dB) reach 48 bins, about
-what data gives at that gain. At 0.67 and 0.75 the table raises the residual
-on data as well, which the check does not address. With the FIR at its
-impulse, 24 of the 6,848 window starts of segments 53 to 159 (0.4%, at 45 to
-47 bins) are refused.
-
-No threshold on this count separates the first pass from data at every loop
-gain, because after a linear solve the count follows the FIR's gain. Of the
-same data windows, 2.3% are refused at an FIR gain of 0.95, 30% at 0.89 (a
-loop at 1.2) and every one at 0.74 (a loop at 1.5), where the table
-would have lowered the residual by 3.4 to 5.8 dB. A loop well above unity
-gain must therefore be corrected in the feedback path (Feedback scaling)
-before the predistorter can adapt under ``adapt_run``. The threshold leans
-toward refusal because a refusal sets a flag and keeps the active table, while
-a table that raises the distortion stays in use until the next nonlinear swap.
-Under ``adapt_run`` a refused nonlinear solve is followed by the next pair of
-solves, so refusing a few percent of data windows only delays the next table.
 
 Normal matrix
 -------------
@@ -1501,8 +1332,6 @@ clocked in every cycle.
    * - ``sample``, ``resample_tap``, ``solver_fraction``, ``reference_level``
        and ``column_word``
      - the step that computes them
-   * - ``bins_hit``
-     - a nonlinear build reaches a new magnitude bin, or a capture starts
    * - ``capture_read_addr``, ``fir_coef_write_index``,
        ``fir_coef_write_data``, ``pd_table_write_address`` and
        ``pd_table_write_data``
@@ -3102,7 +2931,7 @@ The ungated copy is made at run time. The unit's files are copied, their
 modules are renamed with the prefix ``ungated_``, and ``exc_clock_gate`` becomes
 a module whose gated clock is its input clock. The registers compared are the
 flip-flops of the unit as Yosys elaborates it (``proc`` and ``flatten``), with
-arrays split into words, 237 in the solver and 25 in the capture unit. A bit
+arrays split into words, 235 in the solver and 25 in the capture unit. A bit
 that is unknown in the ungated copy is not compared, because an SRAM port
 whose clock does not pulse keeps its last word where the ungated model turns
 its output unknown. A solver run stops at its first difference or its tenth

@@ -20,9 +20,6 @@ FRACTION_DENOMINATOR_MIN = 1 << 15
 # the predistorter output, which the nonlinear problem captures, follows the FIR output by 12 cycles
 NONLINEAR_CAPTURE_ADVANCE = 3
 
-# a nonlinear build whose targets reach fewer table bins than this is refused
-COVERAGE_BINS_MIN = 48
-
 # quartic lagrange interpolator, nodes -2..2, as farrow polynomials in the fraction, Q2.15, powers 0..4
 RESAMPLE_POLYNOMIALS = (
     (0, 2731, -1365, -2731, 1365),
@@ -38,7 +35,6 @@ FLAG_PIVOT = 1 << 2
 FLAG_REFERENCE = 1 << 3
 FLAG_ENERGY = 1 << 4
 FLAG_CAPTURE = 1 << 5
-FLAG_COVERAGE = 1 << 6
 
 
 class Config:
@@ -248,13 +244,6 @@ def nonlinear_basis(sample):
     return basis
 
 
-def magnitude_coverage(problem, config, transmitted):
-    """Distinct table bins of the targets of the build's rows, by the predistorter's magnitude estimate."""
-    _, depth, lookahead = problem_shape(problem, config)
-    rows = range(RESAMPLE_REACH + depth - 1, CAPTURE_LENGTH - RESAMPLE_REACH)
-    return len({magnitude(*transmitted[row - lookahead]) >> 9 for row in rows})
-
-
 def build_rows(problem, config, transmitted, feedback, taps):
     _, depth, lookahead = problem_shape(problem, config)
     rows = []
@@ -446,10 +435,6 @@ def solve(problem, config, capture, events, state=None):
         state["fraction"] = fraction
         taps = resampler_taps(fraction)
         matrix, size = build_matrix(problem, config, transmitted, feedback, taps)
-        if problem == NONLINEAR:
-            state["coverage"] = magnitude_coverage(problem, config, transmitted)
-            if state["coverage"] < COVERAGE_BINS_MIN:
-                raise Refused(FLAG_COVERAGE)
         scale, gain = equilibrate(matrix, size, config)
         pivot_min = config.pivot_min_linear if problem == LINEAR else config.pivot_min_nonlinear
         inverse = factor(matrix, size, pivot_min)

@@ -396,7 +396,7 @@ class RegAccess:
         flag_set = ((status["solver_flag_set"] << 2) | (status["adc_underflow"] << 1)
                     | status["adc_overflow"])
         if write_accept and command_register == 0x0004:
-            self.flags = (self.flags & ~command_data & 0x1FF) | flag_set
+            self.flags = (self.flags & ~command_data & 0xFF) | flag_set
         else:
             self.flags |= flag_set
 

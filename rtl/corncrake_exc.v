@@ -156,7 +156,7 @@ module corncrake_exc #(
     wire        count_dropped_responses_increment;
     wire        solver_busy;
     wire        solver_problem;
-    wire [6:0]  solver_flag_set;
+    wire [5:0]  solver_flag_set;
     wire [7:0]  solver_lag;
     wire [15:0] solver_fraction;
     wire        solver_count_increment;

@@ -19,7 +19,7 @@ module exc_reg_access #(
 
     input  wire        solver_busy,
     input  wire        solver_problem,
-    input  wire [6:0]  solver_flag_set,
+    input  wire [5:0]  solver_flag_set,
     input  wire [7:0]  solver_lag,
     input  wire [15:0] solver_fraction,
     input  wire        solver_count_increment,
@@ -97,7 +97,7 @@ module exc_reg_access #(
     localparam SELECT_FIR_TAP = 5'd21;
 
     reg  [4:0]  control;
-    reg  [8:0]  flags;
+    reg  [7:0]  flags;
 
     wire [31:0] solve_count;
     wire [31:0] count_null_slots;
@@ -140,7 +140,7 @@ module exc_reg_access #(
     wire write_reference_min;
     wire write_reference_max;
     wire write_energy_max;
-    wire [8:0] flag_set;
+    wire [7:0] flag_set;
 
     assign is_write = (command_opcode == OPCODE_WRITE);
     assign is_read = (command_opcode == OPCODE_READ);
@@ -304,9 +304,9 @@ module exc_reg_access #(
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
-            flags <= 9'd0;
+            flags <= 8'd0;
         else if (write_flags)
-            flags <= (flags & ~command_data[8:0]) | flag_set;
+            flags <= (flags & ~command_data[7:0]) | flag_set;
         else
             flags <= flags | flag_set;
     end
@@ -393,7 +393,7 @@ module exc_reg_access #(
             SELECT_ID:                  selected_value = ID_VALUE;
             SELECT_CONTROL:             selected_value = {27'd0, control};
             SELECT_STATUS:              selected_value = {solver_fraction, solver_lag, 3'd0, pd_bypass, pd_active_page, fir_active_bank, solver_problem, solver_busy};
-            SELECT_FLAGS:               selected_value = {23'd0, flags};
+            SELECT_FLAGS:               selected_value = {24'd0, flags};
             SELECT_LOOP_DELAY:          selected_value = {23'd0, loop_delay};
             SELECT_FEEDBACK_POWER_MIN:  selected_value = feedback_power_min;
             SELECT_CORRELATION_MIN:     selected_value = correlation_min;

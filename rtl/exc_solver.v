@@ -22,7 +22,7 @@ module exc_solver #(
     input  wire [31:0] energy_max,
     output wire        solver_busy,
     output reg         solver_problem,
-    output reg  [6:0]  solver_flag_set,
+    output reg  [5:0]  solver_flag_set,
     output reg  [7:0]  solver_lag,
     output reg  [15:0] solver_fraction,
     output reg         solver_count_increment,
@@ -58,13 +58,12 @@ module exc_solver #(
     // the predistorter output follows the FIR output by 12 cycles, so the nonlinear windows open three samples earlier
     localparam [8:0] NONLINEAR_CAPTURE_ADVANCE = 9'd3;
 
-    localparam FLAG_POWER = 7'd1;
-    localparam FLAG_CORRELATION = 7'd2;
-    localparam FLAG_PIVOT = 7'd4;
-    localparam FLAG_REFERENCE = 7'd8;
-    localparam FLAG_ENERGY = 7'd16;
-    localparam FLAG_CAPTURE = 7'd32;
-    localparam FLAG_COVERAGE = 7'd64;
+    localparam FLAG_POWER = 6'd1;
+    localparam FLAG_CORRELATION = 6'd2;
+    localparam FLAG_PIVOT = 6'd4;
+    localparam FLAG_REFERENCE = 6'd8;
+    localparam FLAG_ENERGY = 6'd16;
+    localparam FLAG_CAPTURE = 6'd32;
 
     // operand codes
     localparam OPERAND_ZERO = 4'd0;
@@ -234,7 +233,7 @@ module exc_solver #(
     reg        problem;
     reg        second_capture;
     reg        fraction_pass;
-    reg [6:0]  refuse_flags;
+    reg [5:0]  refuse_flags;
 
     // configuration copied at the start of a solve
     reg [8:0]  held_loop_delay;
@@ -573,12 +572,7 @@ module exc_solver #(
     assign building = ((state >= S_BUILD_SAMPLE) && (state <= S_BUILD_NEXT)) || (state == S_BUILD_EXTRACT);
 
     always @(*) begin
-        // the basis needs the feedback level only before its row streams into the matrix, so the stages take the
-        // target then, for the coverage count
-        if (state == S_BUILD_STREAM) begin
-            magnitude_source_i = {{2{target_word[31]}}, target_word[31:16]};
-            magnitude_source_q = {{2{target_word[15]}}, target_word[15:0]};
-        end else if (building) begin
+        if (building) begin
             magnitude_source_i = {sample_word[29:16], 4'd0};
             magnitude_source_q = {sample_word[13:0], 4'd0};
         end else if (problem) begin
@@ -826,42 +820,6 @@ module exc_solver #(
         end
     end
 
-    // magnitude coverage of a nonlinear build
-    // each row marks the table bin of its target once the target's level is ready, at the row's last matrix
-    // entry, and a build that reaches fewer than COVERAGE_BINS_MIN bins is refused, since its polynomials would
-    // still be evaluated in every bin
-    localparam [5:0] COVERAGE_BINS_MIN = 6'd48;
-
-    reg  [63:0] bins_hit;
-    reg  [5:0]  bins_counted;
-    wire [63:0] level_bin_mask = 64'd1 << level[14:9];
-    wire        bins_clear = sequencer_step && (state == S_CAPTURE);
-    wire        bin_mark = sequencer_step && problem && (state == S_BUILD_STREAM) && (row == unknowns) &&
-                           (column == unknowns);
-    wire        bin_new = bin_mark && ((bins_hit & level_bin_mask) == 64'd0);
-    wire        coverage_low = (bins_counted != COVERAGE_BINS_MIN);
-
-    // the 64 bin flags share one enable, so they stay on the free-running clock, where synthesis gates them by it
-    always @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            bins_hit <= 64'd0;
-        end else if (bins_clear) begin
-            bins_hit <= 64'd0;
-        end else if (bin_new) begin
-            bins_hit <= bins_hit | level_bin_mask;
-        end
-    end
-
-    always @(posedge solve_clock or negedge reset_n) begin
-        if (!reset_n) begin
-            bins_counted <= 6'd0;
-        end else if (bins_clear) begin
-            bins_counted <= 6'd0;
-        end else if (bin_new && coverage_low) begin
-            bins_counted <= bins_counted + 6'd1;
-        end
-    end
-
     // sequencer, counters and pipelines
     always @(posedge solve_clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -869,7 +827,7 @@ module exc_solver #(
             wait_count <= 4'd0;
             second_capture <= 1'b0;
             fraction_pass <= 1'b0;
-            refuse_flags <= 7'd0;
+            refuse_flags <= 6'd0;
             unknowns <= 5'd0;
             depth <= 5'd0;
             lookahead <= 2'd0;
@@ -940,7 +898,7 @@ module exc_solver #(
                 capture_first[index] <= 1'b0;
                 capture_tap[index] <= 3'd0;
             end
-            solver_flag_set <= 7'd0;
+            solver_flag_set <= 6'd0;
             solver_lag <= 8'd0;
             solver_count_increment <= 1'b0;
             capture_start <= 1'b0;
@@ -955,7 +913,7 @@ module exc_solver #(
             extract_issue <= 1'b0;
             capture_read <= 1'b0;
             capture_start <= 1'b0;
-            solver_flag_set <= 7'd0;
+            solver_flag_set <= 6'd0;
             solver_count_increment <= 1'b0;
             fir_coef_write <= 1'b0;
             fir_swap_request <= 1'b0;
@@ -1458,13 +1416,8 @@ module exc_solver #(
                     S_BUILD_NEXT: begin
                         if (sample == 10'd509) begin
                             row <= 5'd0;
-                            if (problem && coverage_low) begin
-                                refuse_flags <= FLAG_COVERAGE;
-                                state <= S_REFUSE;
-                            end else begin
-                                wait_count <= 4'd8;
-                                state <= S_DIAGONAL_LOAD;
-                            end
+                            wait_count <= 4'd8;
+                            state <= S_DIAGONAL_LOAD;
                         end else begin
                             state <= S_BUILD_SAMPLE;
                         end

@@ -12,8 +12,7 @@ STREAM_LENGTH = 24 * 1024
 FULL_SCALE_LEVEL = 24000.0
 
 
-# the default level keeps the cases' nonlinear builds above the solver's coverage floor (52 to 55 bins against 48)
-def transmitted_stream(seed, level=12000.0):
+def transmitted_stream(seed, level=6000.0):
     generator = np.random.default_rng(seed)
     noise = generator.standard_normal(STREAM_LENGTH + 256) + 1j * generator.standard_normal(STREAM_LENGTH + 256)
     taps = np.sinc(0.6 * (np.arange(-40, 41))) * np.hamming(81)
