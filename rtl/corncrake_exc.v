@@ -256,6 +256,7 @@ module corncrake_exc #(
     wire [7:0] interleave_data;
     wire [7:0] interleave_index;
     wire       interleave_field_start;
+    wire       first_pass_done;
 
     exc_randomizer u_randomizer (
         .clock           (core_clk),
@@ -296,6 +297,7 @@ module corncrake_exc #(
         .out_data          (interleave_data),
         .out_index         (interleave_index),
         .out_field_start   (interleave_field_start),
+        .first_pass_done   (first_pass_done),
         .pktbuf_write      (pktbuf_write),
         .pktbuf_write_addr (pktbuf_write_addr),
         .pktbuf_write_data (pktbuf_write_data),
@@ -540,6 +542,7 @@ module corncrake_exc #(
         .reference_min          (reference_min),
         .reference_max          (reference_max),
         .energy_max             (energy_max),
+        .first_pass_done        (first_pass_done),
         .solver_busy            (solver_busy),
         .solver_problem         (solver_problem),
         .solver_flag_set        (solver_flag_set),

@@ -11,6 +11,7 @@ module exc_interleaver (
     output reg  [7:0] out_data,
     output reg  [7:0] out_index,
     output reg        out_field_start,
+    output reg        first_pass_done,
     input  wire       pktbuf_write,
     input  wire [8:0] pktbuf_write_addr,
     input  wire [7:0] pktbuf_write_data,
@@ -109,6 +110,15 @@ module exc_interleaver (
                 branch <= branch + 6'd1;
                 base <= plan_base_next;
             end
+        end
+    end
+
+    // every branch is past its first pass once row reaches LAST_ROW, where it stays
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            first_pass_done <= 1'b0;
+        end else begin
+            first_pass_done <= (row == LAST_ROW);
         end
     end
 

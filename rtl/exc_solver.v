@@ -20,6 +20,7 @@ module exc_solver #(
     input  wire [31:0] reference_min,
     input  wire [31:0] reference_max,
     input  wire [31:0] energy_max,
+    input  wire        first_pass_done,
     output wire        solver_busy,
     output reg         solver_problem,
     output reg  [5:0]  solver_flag_set,
@@ -213,6 +214,7 @@ module exc_solver #(
     localparam S_SWAP_WAIT = 7'd89;
     localparam S_REFUSE = 7'd90;
     localparam S_FINISH = 7'd91;
+    localparam S_SETTLE_WAIT = 7'd92;
     localparam S_LAG_SUM = 7'd93;
     localparam S_LAG_ORDER = 7'd94;
     localparam S_FRACTION_DENOMINATOR = 7'd95;
@@ -353,6 +355,26 @@ module exc_solver #(
 
     assign solver_busy = (state != S_IDLE);
 
+    // stream settle point
+    // first_pass_done comes from the west end of the band, so it is registered here before use. The last predistorter
+    // output that depends on an unwritten interleaver cell leaves 728 cycles after the copy rises at FIR_TAPS 12, so a
+    // nonlinear solve takes its first capture no sooner than 1,024 cycles after it.
+    reg        first_pass_copy;
+    reg [10:0] stream_wait_count;
+    wire       stream_settled = stream_wait_count[10];
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            first_pass_copy <= 1'b0;
+            stream_wait_count <= 11'd0;
+        end else begin
+            first_pass_copy <= first_pass_done;
+            if (first_pass_copy && !stream_settled) begin
+                stream_wait_count <= stream_wait_count + 11'd1;
+            end
+        end
+    end
+
     // solve clock
     // open in every cycle in which a register behind it can change: while the sequencer works and SETTLE_CYCLES
     // cycles after, because a restore in the cycle after a build step leaves a matrix write-back that ends at the
@@ -361,10 +383,11 @@ module exc_solver #(
     localparam [3:0] SETTLE_CYCLES = 4'd8;
 
     reg  [3:0] settle_count;
-    wire       working = (state != S_IDLE) && (state != S_CAPTURE_WAIT);
+    wire       working = (state != S_IDLE) && (state != S_CAPTURE_WAIT) && (state != S_SETTLE_WAIT);
     wire       solve_enable = !reset_n || working || (settle_count != 4'd0) || restore_request ||
                               ((state == S_IDLE) && (adapt_run || solve_request)) ||
-                              ((state == S_CAPTURE_WAIT) && capture_done);
+                              ((state == S_CAPTURE_WAIT) && capture_done) ||
+                              ((state == S_SETTLE_WAIT) && stream_settled);
     wire       solve_clock;
 
     always @(posedge clock or negedge reset_n) begin
@@ -1023,9 +1046,19 @@ module exc_solver #(
                             depth <= LINEAR_UNKNOWNS;
                             lookahead <= 2'd2;
                         end
-                        capture_start <= 1'b1;
-                        capture_continue <= second_capture;
-                        state <= S_CAPTURE_WAIT;
+                        if (problem && !stream_settled) begin
+                            state <= S_SETTLE_WAIT;
+                        end else begin
+                            capture_start <= 1'b1;
+                            capture_continue <= second_capture;
+                            state <= S_CAPTURE_WAIT;
+                        end
+                    end
+
+                    S_SETTLE_WAIT: begin
+                        if (stream_settled) begin
+                            state <= S_CAPTURE;
+                        end
                     end
 
                     S_CAPTURE_WAIT: begin

@@ -1,5 +1,6 @@
     // phase gate, open in cycle t when reset_n is 0, the sequencer works in any of the cycles t - 8 to t,
-    // restore_request is 1, a start is requested in S_IDLE, or a capture ends in S_CAPTURE_WAIT
+    // restore_request is 1, a start is requested in S_IDLE, a capture ends in S_CAPTURE_WAIT, or the stream settles in
+    // S_SETTLE_WAIT
     integer schedule_failures = 0;
     integer phase_edges = 0;
     integer phase_open_cycles = 0;
@@ -13,10 +14,12 @@
 
     // sampled at the rising edge that ends the cycle, before any register takes its new value
     always @(posedge clock) begin
-        working = (gated.state != gated.S_IDLE) && (gated.state != gated.S_CAPTURE_WAIT);
+        working = (gated.state != gated.S_IDLE) && (gated.state != gated.S_CAPTURE_WAIT) &&
+                  (gated.state != gated.S_SETTLE_WAIT);
         phase_open <= test_enable || !reset_n || working || (worked != 8'd0) || restore_request ||
                       ((gated.state == gated.S_IDLE) && (adapt_run || solve_request)) ||
-                      ((gated.state == gated.S_CAPTURE_WAIT) && capture_done);
+                      ((gated.state == gated.S_CAPTURE_WAIT) && capture_done) ||
+                      ((gated.state == gated.S_SETTLE_WAIT) && gated.stream_settled);
         worked <= {worked[6:0], working};
     end
 

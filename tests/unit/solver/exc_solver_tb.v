@@ -81,6 +81,7 @@ module exc_solver_tb #(
         .reference_min          (reference_min),
         .reference_max          (reference_max),
         .energy_max             (energy_max),
+        .first_pass_done        (1'b1),
         .solver_busy            (solver_busy),
         .solver_problem         (solver_problem),
         .solver_flag_set        (solver_flag_set),
