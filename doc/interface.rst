@@ -514,10 +514,11 @@ earlier. The second capture of either opens at that offset plus the lag
 found. Both problems therefore find the same lag. Each offset is taken modulo
 512, and the range given in the table keeps every window of both problems
 within 0 to 511 for lags of -4 to +4. Outside that range a window can wrap
-round, and it then does not follow the loop delay. ``LOOP_DELAY`` is set to the whole-sample loop delay from the FIR
-output with the ADC FIFO at half full, which is ``LOOP_DELAY`` plus the lag of
-a solve taken soon after a restart of the FIFO, so that the drift of the FIFO
-fill keeps the lag within -4 to +4.
+round, and it then does not follow the loop delay. ``LOOP_DELAY`` is set to
+the whole-sample loop delay from the FIR output with the ADC FIFO at half
+full, which is ``LOOP_DELAY`` plus the lag of a solve taken soon after a
+restart of the FIFO, so that the drift of the FIFO fill keeps the lag within
+-4 to +4.
 
 .. list-table:: ``CONTROL``
    :header-rows: 1
@@ -582,7 +583,8 @@ nothing and answers 0x00.
      - meaning
    * - 0
      - ``solver_busy``
-     - a solve is running, and always while ``adapt_run`` keeps solving
+     - a solve is running, also while it waits for the settle point, and
+       always while ``adapt_run`` keeps solving
    * - 1
      - ``solver_problem``
      - problem of the running solve, or of the last one when idle
@@ -641,6 +643,16 @@ nothing and answers 0x00.
        underflow, or went four cycles without a sample, or the ADC stream
        stopped between the first feedback sample of the first capture and the
        end of the second
+
+After a core reset, a nonlinear solve, single or under ``adapt_run``, takes no
+capture before the settle point, cycle 348,396, in data segment 52. By then the
+cells that the interleaver gives before they are first written have left the
+predistorter output (the Corncrake-EXC specification, Settle point). A
+nonlinear solve that is due earlier waits for it with ``solver_busy`` and
+``solver_problem`` at 1, and then runs as usual. A linear solve never waits.
+A waiting solve is a running solve for every rule of this specification, so a
+restore ends it, a start is answered 0x03, and clearing ``adapt_run`` lets it
+finish, captures included.
 
 Under ``adapt_run`` the solver starts its next solve in the cycle its last one
 ends, so ``solver_busy`` stays 1. Clearing ``adapt_run`` lets the running solve

@@ -469,7 +469,9 @@ two, because neither capture point serves both problems.
 
 A solve runs in this order:
 
-1. The solver copies its configuration registers and the problem select.
+1. The solver copies its configuration registers and the problem select. A
+   nonlinear solve that gets here before the settle point after a core reset
+   waits for it before step 2, as described under Settle point.
 2. ``exc_capture`` writes 512 transmitted samples to ``u_tx`` and 512 feedback
    samples to ``u_feedback``. The transmitted window starts with the first
    sample of the selected stream after the request, and the feedback window
@@ -564,6 +566,208 @@ the active coefficients unchanged. The next solve repeats the lag search, as
 every solve does. A stop before the first feedback sample of a first capture
 does not count, because that capture's lag search already sees the restarted
 stream.
+
+Settle point
+------------
+
+After a core reset, branch ``b`` of the interleaver gives 0x00 for its first
+4 b rows (Coding). Until the last branch is past its first pass, in data
+segment 52, most bytes that reach the trellis come from such cells, so the
+transmitted stream covers few magnitudes, and a table fitted to it can raise
+the distortion that it was solved for. A nonlinear solve therefore takes no
+capture before the settle point. A linear solve never waits, so linear solves
+can run from reset on.
+
+``u_interleaver.first_pass_done`` is 1 from the cycle after ``row`` reaches
+``LAST_ROW`` (204), and stays 1 until a core reset. The interleaver sits at
+the west end of the band and the solver at the east end (Floorplan), so the
+solver takes the signal into a register of its own, ``first_pass_copy``, and
+counts 1,024 cycles from it in ``stream_wait_count``. The settle point is the
+first cycle in which bit 10 of the count, ``stream_settled``, is 1. A
+nonlinear solve whose sequencer reaches ``S_CAPTURE`` for its first capture
+before then goes to ``S_SETTLE_WAIT`` instead, and returns to ``S_CAPTURE``
+at the end of the settle point. While it waits, ``solver_busy`` and
+``solver_problem`` are 1 and the phase gate is closed. A restore ends a
+waiting solve as it ends any other, and clearing ``adapt_run`` while a solve
+waits lets it capture and finish. The settle point adds 13 flip-flops
+(``first_pass_done``, ``first_pass_copy`` and the 11-bit count) and an 11-bit
+incrementer.
+
+The count was set from the cycles below, counted from cycle 0 (Frame timing).
+The trellis cycle comes from two simulations of ``corncrake_exc`` from reset
+on the null stream, with the unwritten cells giving 0x00 in one and 0xFF in
+the other. Every dibit from such a cell then differs, and the last dibit that
+differs is fed to its encoder in cycle 347,762. The rest follows from the
+units' timing (Latency). Symbol k, with ``trellis_valid`` in cycle 8 k, enters
+RRC samples 2 k to 2 k + 64. FIR output n leaves in cycle 12 + 4 n and depends
+on RRC samples n - ``FIR_TAPS`` + 1 to n, and predistorter output y(n) leaves
+in cycle 20 + 4 n and depends on FIR outputs n - 3 to n. The last output that
+depends on symbol k is therefore y(2 k + 66 + ``FIR_TAPS``), in cycle
+8 k + 284 + 4 ``FIR_TAPS``.
+
+.. list-table:: First pass after a core reset
+   :header-rows: 1
+   :widths: 75 25
+
+   * - event
+     - cycle
+   * - the interleaver takes the last byte of its first pass (byte 50 of data
+       segment 52, on branch 51 in row 203), and ``row`` becomes 204
+     - 347,369
+   * - ``first_pass_done`` is 1
+     - 347,371
+   * - ``first_pass_copy`` is 1
+     - 347,372
+   * - ``trellis_valid`` of the last symbol with a dibit from an unwritten
+       cell (symbol 207 of segment 52)
+     - 347,768
+   * - last predistorter output that depends on it, at ``FIR_TAPS`` 6 and 12
+     - 348,076 and 348,100
+   * - settle point
+     - 348,396
+   * - ``capture_start`` of a waiting nonlinear solve
+     - 348,398
+   * - first transmitted sample that it stores (FIR output 87,097)
+     - 348,400
+
+The settle point falls 296 cycles, or 74 samples, after the last
+predistorter output of the first pass at ``FIR_TAPS`` 12. The feedback that a
+build uses can reflect predistorter outputs from up to about 14 samples before
+its transmitted window (4 of lag, 2 of resampler reach and about 8 of
+interpolator response), which leaves about 60 samples of margin. The
+reference model holds a nonlinear capture of its closed loop to the same
+point (``chain.settle_cycle`` and ``chain.settle_sample``).
+
+The figures below come from that closed loop, with the reference level and
+headroom scale of the check and write passes, by a script that is not kept in
+the tree. The loop is the memoryless compression y = x (1 - 4e-8 \|x\|^2) in
+ADC codes, then a complex gain g at phases of 0, 45, 100, 160, 230 and 300
+degrees, with no echo and the adaptation settings of the bench. Each residual
+is measured as the bench measures it, over 2,048 samples at the swap, which
+comes 25,000 samples after the captures of a linear solve and 82,000 after
+those of a nonlinear solve. Without correction it is -31.4 dB at the swap of a
+nonlinear solve held to the settle point, and -31.8 dB at that of one captured
+in segment 2.
+
+.. list-table:: Residual change by a nonlinear solve requested in data segment 2, over the six phases
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - g
+     - held to the settle point
+     - captured in segment 2, as without the wait
+   * - 0.9
+     - -5.9 to -3.1 dB
+     - +1.4 to +4.4 dB
+   * - 1.0
+     - -6.7 to -4.9 dB
+     - -1.9 to +1.5 dB
+
+Linear solves do not wait, so their taps can come from the first pass. The
+next table gives a linear solve requested at the start of data segment 2, 10
+or 30, or of segment 53 for comparison, followed by a nonlinear solve, which
+waits for the settle point when it is due earlier. It gives the residual
+change at the linear swap, the change that the same taps give on data at the
+settle point against the reset impulse, and the change from the uncorrected
+stream after the nonlinear swap. The last line for each gain is the nonlinear
+solve alone, with the FIR at its impulse.
+
+.. list-table:: Linear solve, then a nonlinear solve, residual change in dB over the six phases
+   :header-rows: 1
+   :widths: 10 18 24 24 24
+
+   * - g
+     - linear solve
+     - at the linear swap
+     - linear taps on data
+     - after the nonlinear swap
+   * - 0.85
+     - segment 2
+     - +0.9 to +2.1
+     - +0.0 to +1.4
+     - -2.1 to -1.0
+   * -
+     - segment 10
+     - +0.2 to +1.5
+     - +0.2 to +1.5
+     - -1.0 to +0.0
+   * -
+     - segment 30
+     - -0.4 to +1.2
+     - -0.3 to +1.2
+     - -2.1 to -1.0
+   * -
+     - segment 53
+     - -0.4 to +1.1
+     - -0.5 to +1.1
+     - -2.4 to -1.0
+   * -
+     - none
+     -
+     -
+     - -4.4 to -2.1
+   * - 1.0
+     - segment 2
+     - +0.9 to +2.2
+     - +0.0 to +1.4
+     - -3.1 to -2.6
+   * -
+     - segment 10
+     - +0.1 to +1.5
+     - +0.1 to +1.5
+     - -2.1 to -1.7
+   * -
+     - segment 30
+     - -0.4 to +1.3
+     - -0.3 to +1.2
+     - -3.3 to -2.7
+   * -
+     - segment 53
+     - -0.5 to +1.1
+     - -0.5 to +1.1
+     - -3.6 to -2.7
+   * -
+     - none
+     -
+     -
+     - -6.7 to -4.9
+   * - 1.2
+     - segment 2
+     - -0.2 to +0.2
+     - -1.2 to -1.0
+     - -3.2 to -2.8
+   * -
+     - segment 10
+     - -0.9 to -0.8
+     - -0.9 to -0.9
+     - -2.4 to -2.1
+   * -
+     - segment 30
+     - -1.7 to -1.6
+     - -1.6 to -1.6
+     - -3.7 to -3.5
+   * -
+     - segment 53
+     - -1.5 to -1.5
+     - -1.6 to -1.5
+     - -4.0 to -3.9
+   * -
+     - none
+     -
+     -
+     - -7.7 to -6.4
+
+Every solve in both tables was accepted. Held to the settle point, the
+nonlinear solve lowers the residual at every phase, where captured in segment
+2 it raised it by up to 4.4 dB. A linear solve in the first pass does about
+what one on data does. On data its taps move the residual by -1.6 to +1.5 dB,
+against -1.6 to +1.1 dB for taps solved in segment 53, and after the nonlinear
+solve the residual ends 0 to 3.7 dB below the uncorrected stream, against 1.0
+to 4.0 dB. Phase by phase, first-pass taps leave a fall up to 1.8 dB smaller
+than taps from segment 53 (segment 10), and at most 1.1 dB smaller from
+segments 2 and 30. Under ``adapt_run`` the linear solve after that nonlinear
+solve runs on data and replaces them. After a linear solve on either stream,
+the nonlinear solve lowers the residual less than it does from the impulse.
 
 Feedback scaling
 ----------------
@@ -702,10 +906,11 @@ that range to the estimate.
 ``LOOP_DELAY`` must be set to the whole-sample loop delay from the FIR output
 with the FIFO at half full, that is to ``LOOP_DELAY`` plus the lag of a solve
 taken soon after a restart of the FIFO read side. Both problems find that lag,
-since the nonlinear windows open three samples earlier (Capture points). The fill of the FIFO then moves the delay by
-at most four samples before the next overflow or underflow restarts it at half
-full, one way with a slow ``adc_dco`` and the other with a fast one, so the
-lag stays within the search range of -4 to +4.
+since the nonlinear windows open three samples earlier (Capture points). The
+fill of the FIFO then moves the delay by at most four samples before the next
+overflow or underflow restarts it at half full, one way with a slow
+``adc_dco`` and the other with a fast one, so the lag stays within the search
+range of -4 to +4.
 
 The fraction is cleared to 0 whenever a lag search writes a new lag, and set
 once it has been measured on the second capture. ``STATUS`` therefore never
@@ -1242,10 +1447,11 @@ the strobe falls while ``running`` is still 1.
 Solver phase gate
 -----------------
 
-The sequencer works in a cycle whose ``state`` is neither ``S_IDLE`` nor
-``S_CAPTURE_WAIT``. ``settle_count``, on the free-running clock, is loaded with
-8 at the end of every working cycle and otherwise counts down to 0. The gate is
-open in cycle t when any of the following holds.
+The sequencer works in a cycle whose ``state`` is none of ``S_IDLE``,
+``S_CAPTURE_WAIT`` and ``S_SETTLE_WAIT``. ``settle_count``, on the
+free-running clock, is loaded with 8 at the end of every working cycle and
+otherwise counts down to 0. The gate is open in cycle t when any of the
+following holds.
 
 .. list-table::
    :header-rows: 1
@@ -1264,8 +1470,10 @@ open in cycle t when any of the following holds.
      - ``state`` and ``second_capture`` (a solve starts)
    * - ``state`` is ``S_CAPTURE_WAIT`` and ``capture_done`` is 1
      - ``state`` and the registers that the end of a capture loads
+   * - ``state`` is ``S_SETTLE_WAIT`` and ``stream_settled`` is 1
+     - ``state`` (a waiting nonlinear solve goes on to its capture)
 
-``wait_count`` is 0 in both waiting states, so nothing else moves the
+``wait_count`` is 0 in the three waiting states, so nothing else moves the
 sequencer there. Every other change of a register behind the gate comes from a
 pipeline that a working cycle started. The longest is a build step
 (``S_BUILD_STREAM``) in cycle s, whose matrix write-back ends at the edge that
@@ -1376,10 +1584,13 @@ top-level nets they drive.
      - 47
 
 The 36 registers without a gate are ``settle_count`` and the 32 that capture
-the matrix's read data (What is never gated). In the nonlinear case of the gate
-test the phase gate is open in 333,707 of 334,310 cycles, so in continuous
-adaptation the working registers are now clocked only in the cycles in which
-they load. On the workload, which holds no solve, they stand still behind
+the matrix's read data (What is never gated). The table was counted before the
+settle point was added. It adds ``first_pass_copy``, which loads in every
+cycle, to the registers without a gate, and the 11 bits of
+``stream_wait_count``, which share one enable, to those that synthesis can
+gate. In the nonlinear case of the gate test the phase gate is open in 333,717
+of 335,330 cycles, so in continuous adaptation the working registers are now
+clocked only in the cycles in which they load. On the workload, which holds no solve, they stand still behind
 their own gates as they did behind the phase gate, and the 45 further gates
 each cost about 3.5 uW (Budget of revision B), about 0.16 mW in all, an
 estimate.
@@ -1401,6 +1612,9 @@ What is never gated
      - a write made while a unit's gate is closed must be seen when the unit
        starts, and a copy behind the gate would keep the old value (review row
        P5)
+   * - the solver's ``first_pass_copy`` and ``stream_wait_count``
+     - they count from a core reset on, while the sequencer may wait with the
+       phase gate closed (Settle point)
    * - synchronizers (``exc_sync``, ``exc_reset_sync``)
      - every stage must sample every edge of its clock
    * - the ADC FIFO's read side
@@ -2844,7 +3058,8 @@ specification.
        each refused with a refusal flag, ``SOLVE_COUNT`` stays 0,
        the taps stay the reset impulse, and bank, page and bypass are
        unchanged.
-     - pass
+     - pass, the nonlinear solve waiting for the settle point (354,539
+       cycles in all)
    * - test=adc_fifo +adc_ppm=800
      - ``adc_dco`` 800 ppm slow, then fast until an overflow, then slow again.
        The FIFO starts to read at half full after reset and after each
@@ -2927,11 +3142,16 @@ and runs its longest case beside the others, on two threads.
        stays closed for 300 cycles either side of the write, and each
        feedback window opens at the delay in force at its start.
 
+The testbench ties the solver's ``first_pass_done`` to 1, so its settle
+point falls about 1,025 cycles after the reset. The nonlinear solves of the
+noise and nonlinear cases, which start sooner, wait for it in
+``S_SETTLE_WAIT`` with the phase gate closed.
+
 The ungated copy is made at run time. The unit's files are copied, their
 modules are renamed with the prefix ``ungated_``, and ``exc_clock_gate`` becomes
 a module whose gated clock is its input clock. The registers compared are the
 flip-flops of the unit as Yosys elaborates it (``proc`` and ``flatten``), with
-arrays split into words, 235 in the solver and 25 in the capture unit. A bit
+arrays split into words, 238 in the solver and 25 in the capture unit. A bit
 that is unknown in the ungated copy is not compared, because an SRAM port
 whose clock does not pulse keeps its last word where the ungated model turns
 its output unknown. A solver run stops at its first difference or its tenth
