@@ -384,8 +384,8 @@ input FIFO, in order, at phase 1 or 5 of a symbol.
      - ``LOOP_DELAY``
      - RW
      - 0x0000_0010
-     - bits 8:0, start of the feedback window in samples after the
-       transmitted window, 4 to 507
+     - bits 8:0, whole-sample loop delay from the FIR output, which places
+       the feedback windows, 7 to 507
    * - 0x0006
      - ``FEEDBACK_POWER_MIN``
      - RW
@@ -514,13 +514,19 @@ zero-extended.
        bins
      - 4.0
 
-``LOOP_DELAY`` must stay within the range given in the table. The second
-capture of a solve opens its feedback window at ``LOOP_DELAY`` plus the lag
-found, taken modulo 512, so a value outside that range gives a second window
-that does not follow the first.
-It is set to the whole-sample loop delay with the ADC FIFO at half full,
-which is ``LOOP_DELAY`` plus the lag of a solve taken soon after a restart of
-the FIFO, so that the drift of the FIFO fill keeps the lag within -4 to +4.
+The first capture of a linear solve opens its feedback window at
+``LOOP_DELAY`` samples after the start of its transmitted window, and the
+first capture of a nonlinear solve at ``LOOP_DELAY`` - 3, because the
+predistorter output that it captures carries the FIR output of three samples
+earlier. The second capture of either opens at that offset plus the lag
+found. Both problems therefore find the same lag. Each offset is taken modulo
+512, and the range given in the table keeps every window of both problems
+within 0 to 511 for lags of -4 to +4. Outside that range a window can wrap
+round, and it then does not follow the loop delay. ``LOOP_DELAY`` is set to
+the whole-sample loop delay from the FIR output with the ADC FIFO at half
+full, which is ``LOOP_DELAY`` plus the lag of a solve taken soon after a
+restart of the FIFO, so that the drift of the FIFO fill keeps the lag within
+-4 to +4.
 
 .. list-table:: ``CONTROL``
    :header-rows: 1
@@ -585,7 +591,8 @@ nothing and answers 0x00.
      - meaning
    * - 0
      - ``solver_busy``
-     - a solve is running, and always while ``adapt_run`` keeps solving
+     - a solve is running, also while it waits for the settle point, and
+       always while ``adapt_run`` keeps solving
    * - 1
      - ``solver_problem``
      - problem of the running solve, or of the last one when idle
@@ -645,13 +652,24 @@ nothing and answers 0x00.
        stopped between the first feedback sample of the first capture and the
        end of the second
 
+After a core reset, a nonlinear solve, single or under ``adapt_run``, takes no
+capture before the settle point, cycle 348,396, in data segment 52. By then the
+cells that the interleaver gives before they are first written have left the
+predistorter output (the Corncrake-EXC specification, Settle point). A
+nonlinear solve that is due earlier waits for it with ``solver_busy`` and
+``solver_problem`` at 1, and then runs as usual. A linear solve never waits.
+A waiting solve is a running solve for every rule of this specification, so a
+restore ends it, a start is answered 0x03, and clearing ``adapt_run`` lets it
+finish, captures included.
+
 Under ``adapt_run`` the solver starts its next solve in the cycle its last one
 ends, so ``solver_busy`` stays 1. Clearing ``adapt_run`` lets the running solve
 finish, swap included, and starts no other. The solver copies ``CONTROL`` bit 3
 and registers 0x0005 to 0x000D when a solve starts, and reads the swap enable of
 its problem when its result is ready to be swapped. Every solve takes two
-captures. The first, at ``LOOP_DELAY``, feeds the power check and the lag
-search, and the second, at ``LOOP_DELAY`` plus the lag found, feeds the build.
+captures. The first, at ``LOOP_DELAY`` or ``LOOP_DELAY`` - 3 as given above,
+feeds the power check and the lag search, and the second, at that offset plus
+the lag found, feeds the build.
 The two must see one unbroken ADC stream. The stream stops whenever the FIFO
 read side leaves its running state, which happens at a reset of either domain,
 an overflow or an underflow. A stop after the first feedback sample of the

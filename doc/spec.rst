@@ -475,19 +475,23 @@ two, because neither capture point serves both problems.
 
 A solve runs in this order:
 
-1. The solver copies its configuration registers and the problem select.
+1. The solver copies its configuration registers and the problem select. A
+   nonlinear solve that gets here before the settle point after a core reset
+   waits for it before step 2, as described under Settle point.
 2. ``exc_capture`` writes 512 transmitted samples to ``u_tx`` and 512 feedback
    samples to ``u_feedback``. The transmitted window starts with the first
    sample of the selected stream after the request, and the feedback window
-   opens at the transmitted sample whose index is ``LOOP_DELAY``. A capture
-   whose feedback window meets a FIFO overflow or underflow, or goes four
-   cycles without a feedback sample, is bad and ends the solve.
+   opens at the transmitted sample whose index is the problem's window base,
+   ``LOOP_DELAY`` for the linear problem and ``LOOP_DELAY`` - 3 for the
+   nonlinear problem, as described under Capture points. A capture whose
+   feedback window meets a FIFO overflow or underflow, or goes four cycles
+   without a feedback sample, is bad and ends the solve.
 3. The feedback power is checked against ``FEEDBACK_POWER_MIN``.
 4. A lag search on the MAC sums conj(t(i)) f(i + L) over transmitted samples
    4 to 507 for every lag L from -4 to +4. Its metric is the magnitude
    estimate of each sum, and the lag with the largest metric is taken, the
    first one on a tie. A peak below ``CORRELATION_MIN`` ends the solve.
-5. A second capture is taken with the feedback window at ``LOOP_DELAY`` plus
+5. A second capture is taken with the feedback window at the window base plus
    the lag found, so that its feedback is aligned to the whole sample, and it
    is checked as in step 2. It is also bad if the ADC stream stopped at any
    time after the first feedback sample of the first capture, as described
@@ -539,6 +543,24 @@ problem and the bin-0 words G_0(0) to G_3(0) for the nonlinear problem. The
 check pass forms the sum as it computes the words. The registers, their reset
 values and their scaling are given in the interface specification.
 
+Capture points
+--------------
+
+``LOOP_DELAY`` is the whole-sample loop delay from the FIR output, the linear
+capture point. The predistorter output, which the nonlinear problem captures,
+carries the FIR output of 12 cycles, or exactly three samples, earlier
+(Latency), and ``exc_capture`` takes either stream in the same cycle of every
+sample. The first sample that a nonlinear window stores therefore carries the
+FIR sample three samples before the one that a linear window started in the
+same cycle would store, and a feedback window opened at the same index would
+see a loop three samples shorter. The solver therefore opens both feedback
+windows of a nonlinear solve three samples earlier
+(``NONLINEAR_CAPTURE_ADVANCE`` in ``exc_solver``), at ``LOOP_DELAY`` - 3 and at
+``LOOP_DELAY`` - 3 plus the lag found, so both problems find the same lag and
+one ``LOOP_DELAY`` centres both lag searches. The range of ``LOOP_DELAY`` in
+the interface specification keeps every window of both problems within 0 to
+511 for lags of -4 to +4.
+
 Capture pairs
 -------------
 
@@ -557,6 +579,208 @@ the active coefficients unchanged. The next solve repeats the lag search, as
 every solve does. A stop before the first feedback sample of a first capture
 does not count, because that capture's lag search already sees the restarted
 stream.
+
+Settle point
+------------
+
+After a core reset, branch ``b`` of the interleaver gives 0x00 for its first
+4 b rows (Coding). Until the last branch is past its first pass, in data
+segment 52, most bytes that reach the trellis come from such cells, so the
+transmitted stream covers few magnitudes, and a table fitted to it can raise
+the distortion that it was solved for. A nonlinear solve therefore takes no
+capture before the settle point. A linear solve never waits, so linear solves
+can run from reset on.
+
+``u_interleaver.first_pass_done`` is 1 from the cycle after ``row`` reaches
+``LAST_ROW`` (204), and stays 1 until a core reset. The interleaver sits at
+the west end of the band and the solver at the east end (Floorplan), so the
+solver takes the signal into a register of its own, ``first_pass_copy``, and
+counts 1,024 cycles from it in ``stream_wait_count``. The settle point is the
+first cycle in which bit 10 of the count, ``stream_settled``, is 1. A
+nonlinear solve whose sequencer reaches ``S_CAPTURE`` for its first capture
+before then goes to ``S_SETTLE_WAIT`` instead, and returns to ``S_CAPTURE``
+at the end of the settle point. While it waits, ``solver_busy`` and
+``solver_problem`` are 1 and the phase gate is closed. A restore ends a
+waiting solve as it ends any other, and clearing ``adapt_run`` while a solve
+waits lets it capture and finish. The settle point adds 13 flip-flops
+(``first_pass_done``, ``first_pass_copy`` and the 11-bit count) and an 11-bit
+incrementer.
+
+The count was set from the cycles below, counted from cycle 0 (Frame timing).
+The trellis cycle comes from two simulations of ``corncrake_exc`` from reset
+on the null stream, with the unwritten cells giving 0x00 in one and 0xFF in
+the other. Every dibit from such a cell then differs, and the last dibit that
+differs is fed to its encoder in cycle 347,762. The rest follows from the
+units' timing (Latency). Symbol k, with ``trellis_valid`` in cycle 8 k, enters
+RRC samples 2 k to 2 k + 64. FIR output n leaves in cycle 12 + 4 n and depends
+on RRC samples n - ``FIR_TAPS`` + 1 to n, and predistorter output y(n) leaves
+in cycle 20 + 4 n and depends on FIR outputs n - 3 to n. The last output that
+depends on symbol k is therefore y(2 k + 66 + ``FIR_TAPS``), in cycle
+8 k + 284 + 4 ``FIR_TAPS``.
+
+.. list-table:: First pass after a core reset
+   :header-rows: 1
+   :widths: 75 25
+
+   * - event
+     - cycle
+   * - the interleaver takes the last byte of its first pass (byte 50 of data
+       segment 52, on branch 51 in row 203), and ``row`` becomes 204
+     - 347,369
+   * - ``first_pass_done`` is 1
+     - 347,371
+   * - ``first_pass_copy`` is 1
+     - 347,372
+   * - ``trellis_valid`` of the last symbol with a dibit from an unwritten
+       cell (symbol 207 of segment 52)
+     - 347,768
+   * - last predistorter output that depends on it, at ``FIR_TAPS`` 6 and 12
+     - 348,076 and 348,100
+   * - settle point
+     - 348,396
+   * - ``capture_start`` of a waiting nonlinear solve
+     - 348,398
+   * - first transmitted sample that it stores (FIR output 87,097)
+     - 348,400
+
+The settle point falls 296 cycles, or 74 samples, after the last
+predistorter output of the first pass at ``FIR_TAPS`` 12. The feedback that a
+build uses can reflect predistorter outputs from up to about 14 samples before
+its transmitted window (4 of lag, 2 of resampler reach and about 8 of
+interpolator response), which leaves about 60 samples of margin. The
+reference model holds a nonlinear capture of its closed loop to the same
+point (``chain.settle_cycle`` and ``chain.settle_sample``).
+
+The figures below come from that closed loop, with the reference level and
+headroom scale of the check and write passes, by a script that is not kept in
+the tree. The loop is the memoryless compression y = x (1 - 4e-8 \|x\|^2) in
+ADC codes, then a complex gain g at phases of 0, 45, 100, 160, 230 and 300
+degrees, with no echo and the adaptation settings of the bench. Each residual
+is measured as the bench measures it, over 2,048 samples at the swap, which
+comes 25,000 samples after the captures of a linear solve and 82,000 after
+those of a nonlinear solve. Without correction it is -31.4 dB at the swap of a
+nonlinear solve held to the settle point, and -31.8 dB at that of one captured
+in segment 2.
+
+.. list-table:: Residual change by a nonlinear solve requested in data segment 2, over the six phases
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - g
+     - held to the settle point
+     - captured in segment 2, as without the wait
+   * - 0.9
+     - -5.9 to -3.1 dB
+     - +1.4 to +4.4 dB
+   * - 1.0
+     - -6.7 to -4.9 dB
+     - -1.9 to +1.5 dB
+
+Linear solves do not wait, so their taps can come from the first pass. The
+next table gives a linear solve requested at the start of data segment 2, 10
+or 30, or of segment 53 for comparison, followed by a nonlinear solve, which
+waits for the settle point when it is due earlier. It gives the residual
+change at the linear swap, the change that the same taps give on data at the
+settle point against the reset impulse, and the change from the uncorrected
+stream after the nonlinear swap. The last line for each gain is the nonlinear
+solve alone, with the FIR at its impulse.
+
+.. list-table:: Linear solve, then a nonlinear solve, residual change in dB over the six phases
+   :header-rows: 1
+   :widths: 10 18 24 24 24
+
+   * - g
+     - linear solve
+     - at the linear swap
+     - linear taps on data
+     - after the nonlinear swap
+   * - 0.85
+     - segment 2
+     - +0.9 to +2.1
+     - +0.0 to +1.4
+     - -2.1 to -1.0
+   * -
+     - segment 10
+     - +0.2 to +1.5
+     - +0.2 to +1.5
+     - -1.0 to +0.0
+   * -
+     - segment 30
+     - -0.4 to +1.2
+     - -0.3 to +1.2
+     - -2.1 to -1.0
+   * -
+     - segment 53
+     - -0.4 to +1.1
+     - -0.5 to +1.1
+     - -2.4 to -1.0
+   * -
+     - none
+     -
+     -
+     - -4.4 to -2.1
+   * - 1.0
+     - segment 2
+     - +0.9 to +2.2
+     - +0.0 to +1.4
+     - -3.1 to -2.6
+   * -
+     - segment 10
+     - +0.1 to +1.5
+     - +0.1 to +1.5
+     - -2.1 to -1.7
+   * -
+     - segment 30
+     - -0.4 to +1.3
+     - -0.3 to +1.2
+     - -3.3 to -2.7
+   * -
+     - segment 53
+     - -0.5 to +1.1
+     - -0.5 to +1.1
+     - -3.6 to -2.7
+   * -
+     - none
+     -
+     -
+     - -6.7 to -4.9
+   * - 1.2
+     - segment 2
+     - -0.2 to +0.2
+     - -1.2 to -1.0
+     - -3.2 to -2.8
+   * -
+     - segment 10
+     - -0.9 to -0.8
+     - -0.9 to -0.9
+     - -2.4 to -2.1
+   * -
+     - segment 30
+     - -1.7 to -1.6
+     - -1.6 to -1.6
+     - -3.7 to -3.5
+   * -
+     - segment 53
+     - -1.5 to -1.5
+     - -1.6 to -1.5
+     - -4.0 to -3.9
+   * -
+     - none
+     -
+     -
+     - -7.7 to -6.4
+
+Every solve in both tables was accepted. Held to the settle point, the
+nonlinear solve lowers the residual at every phase, where captured in segment
+2 it raised it by up to 4.4 dB. A linear solve in the first pass does about
+what one on data does. On data its taps move the residual by -1.6 to +1.5 dB,
+against -1.6 to +1.1 dB for taps solved in segment 53, and after the nonlinear
+solve the residual ends 0 to 3.7 dB below the uncorrected stream, against 1.0
+to 4.0 dB. Phase by phase, first-pass taps leave a fall up to 1.8 dB smaller
+than taps from segment 53 (segment 10), and at most 1.1 dB smaller from
+segments 2 and 30. Under ``adapt_run`` the linear solve after that nonlinear
+solve runs on data and replaces them. After a linear solve on either stream,
+the nonlinear solve lowers the residual less than it does from the impulse.
 
 Feedback scaling
 ----------------
@@ -773,12 +997,14 @@ L + d from 0.07 (echo in antiphase) to 0.49 over the phase of the echo, and a
 floating-point solve of the build on such feedback leaves -41 to -46 dB
 against the best-shifted stream.
 
-``LOOP_DELAY`` must be set to the whole-sample loop delay with the FIFO at
-half full, that is to ``LOOP_DELAY`` plus the lag of a solve taken soon after
-a restart of the FIFO read side. The fill of the FIFO then moves the delay by
-at most four samples before the next overflow or underflow restarts it at half
-full, one way with a slow ``adc_dco`` and the other with a fast one, so the
-lag stays within the search range of -4 to +4.
+``LOOP_DELAY`` must be set to the whole-sample loop delay from the FIR output
+with the FIFO at half full, that is to ``LOOP_DELAY`` plus the lag of a solve
+taken soon after a restart of the FIFO read side. Both problems find that lag,
+since the nonlinear windows open three samples earlier (Capture points). The
+fill of the FIFO then moves the delay by at most four samples before the next
+overflow or underflow restarts it at half full, one way with a slow
+``adc_dco`` and the other with a fast one, so the lag stays within the search
+range of -4 to +4.
 
 The fraction is cleared to 0 whenever a lag search writes a new lag, and set
 once it has been measured on the second capture. ``STATUS`` therefore never
@@ -914,11 +1140,11 @@ before the first swap to the worst residual from the third swap on.
      - fall without the resampler
      - fall with the resampler
    * - ``adc_dco`` at four core periods
-     - 6.8 dB
-     - 5.5 dB
+     - 6.9 dB
+     - 5.3 dB
    * - ``adc_dco`` 43 ppm slow
-     - 5.6 dB
-     - 6.5 dB
+     - 5.2 dB
+     - 6.2 dB
    * - 100 ppm slow, 9 linear solves, L from 2 to 1: move of the solved FIR
        delay between swaps
      - 0.917 samples
@@ -930,7 +1156,7 @@ before the first swap to the worst residual from the third swap on.
 The model's closed loop does not reproduce the bench's fall of 3.7 dB without
 the resampler, so the bench run test=adaptation +adc_ppm=43 is the test of
 the 4 dB requirement. With the resampler in the RTL the residual falls there
-by 4.9 dB (-33.4 dB before the first swap, -38.3 dB in the worst window from
+by 5.7 dB (-33.4 dB before the first swap, -39.1 dB in the worst window from
 the third swap on).
 
 Latency
@@ -1358,10 +1584,11 @@ gate enable (Mutants).
 Solver phase gate
 -----------------
 
-The sequencer works in a cycle whose ``state`` is neither ``S_IDLE`` nor
-``S_CAPTURE_WAIT``. ``settle_count``, on the free-running clock, is loaded with
-8 at the end of every working cycle and otherwise counts down to 0. The gate is
-open in cycle t when any of the following holds.
+The sequencer works in a cycle whose ``state`` is none of ``S_IDLE``,
+``S_CAPTURE_WAIT`` and ``S_SETTLE_WAIT``. ``settle_count``, on the
+free-running clock, is loaded with 8 at the end of every working cycle and
+otherwise counts down to 0. The gate is open in cycle t when any of the
+following holds.
 
 .. list-table::
    :header-rows: 1
@@ -1380,8 +1607,10 @@ open in cycle t when any of the following holds.
      - ``state`` and ``second_capture`` (a solve starts)
    * - ``state`` is ``S_CAPTURE_WAIT`` and ``capture_done`` is 1
      - ``state`` and the registers that the end of a capture loads
+   * - ``state`` is ``S_SETTLE_WAIT`` and ``stream_settled`` is 1
+     - ``state`` (a waiting nonlinear solve goes on to its capture)
 
-``wait_count`` is 0 in both waiting states, so nothing else moves the
+``wait_count`` is 0 in the three waiting states, so nothing else moves the
 sequencer there. Every other change of a register behind the gate comes from a
 pipeline that a working cycle started. The longest is a build step
 (``S_BUILD_STREAM``) in cycle s, whose matrix write-back ends at the edge that
@@ -1492,10 +1721,13 @@ top-level nets they drive.
      - 47
 
 The 36 registers without a gate are ``settle_count`` and the 32 that capture
-the matrix's read data (What is never gated). In the nonlinear case of the gate
-test the phase gate is open in 333,707 of 334,310 cycles, so in continuous
-adaptation the working registers are now clocked only in the cycles in which
-they load. On the workload, which holds no solve, they stand still behind
+the matrix's read data (What is never gated). The table was counted before the
+settle point was added. It adds ``first_pass_copy``, which loads in every
+cycle, to the registers without a gate, and the 11 bits of
+``stream_wait_count``, which share one enable, to those that synthesis can
+gate. In the nonlinear case of the gate test the phase gate is open in 333,717
+of 335,330 cycles, so in continuous adaptation the working registers are now
+clocked only in the cycles in which they load. On the workload, which holds no solve, they stand still behind
 their own gates as they did behind the phase gate, and the 45 further gates
 each cost about 3.5 uW (Budget of revision B), about 0.16 mW in all, an
 estimate.
@@ -1517,6 +1749,9 @@ What is never gated
      - a write made while a unit's gate is closed must be seen when the unit
        starts, and a copy behind the gate would keep the old value (review row
        P5)
+   * - the solver's ``first_pass_copy`` and ``stream_wait_count``
+     - they count from a core reset on, while the sequencer may wait with the
+       phase gate closed (Settle point)
    * - synchronizers (``exc_sync``, ``exc_reset_sync``)
      - every stage must sample every edge of its clock
    * - the ADC FIFO's read side
@@ -3004,7 +3239,8 @@ specification.
        each refused with a refusal flag, ``SOLVE_COUNT`` stays 0,
        the taps stay the reset impulse, and bank, page and bypass are
        unchanged.
-     - pass
+     - pass, the nonlinear solve waiting for the settle point (354,539
+       cycles in all)
    * - test=adc_fifo +adc_ppm=800
      - ``adc_dco`` 800 ppm slow, then fast until an overflow, then slow again.
        The FIFO starts to read at half full after reset and after each
@@ -3015,7 +3251,7 @@ specification.
        ``core_clk``, so that the whole-sample lag moves between solves, and
        every swap leaving the lanes within one cycle of their delay after
        reset
-     - pass, the residual falls by 4.9 dB against 4 dB (see Fractional loop
+     - pass, the residual falls by 5.7 dB against 4 dB (see Fractional loop
        delay)
 
 ``tests/run_bench.sh`` names the last run ``drift``. No run restores while
@@ -3087,11 +3323,16 @@ and runs its longest case beside the others, on two threads.
        stays closed for 300 cycles either side of the write, and each
        feedback window opens at the delay in force at its start.
 
+The testbench ties the solver's ``first_pass_done`` to 1, so its settle
+point falls about 1,025 cycles after the reset. The nonlinear solves of the
+noise and nonlinear cases, which start sooner, wait for it in
+``S_SETTLE_WAIT`` with the phase gate closed.
+
 The ungated copy is made at run time. The unit's files are copied, their
 modules are renamed with the prefix ``ungated_``, and ``exc_clock_gate`` becomes
 a module whose gated clock is its input clock. The registers compared are the
 flip-flops of the unit as Yosys elaborates it (``proc`` and ``flatten``), with
-arrays split into words, 235 in the solver and 25 in the capture unit. A bit
+arrays split into words, 238 in the solver and 25 in the capture unit. A bit
 that is unknown in the ungated copy is not compared, because an SRAM port
 whose clock does not pulse keeps its last word where the ungated model turns
 its output unknown. A solver run stops at its first difference or its tenth
