@@ -20,7 +20,6 @@ HALFBAND_CENTRE_INPUTS = 7
 FIR_TAPS = 6
 
 # CONTROL bit 4 of engineering change 1, which reaches the negation through one copy register beside the filter
-SPECTRAL_INVERSION = False
 INVERT_COPY_CYCLES = 1
 
 # the solver idle and the converters quiet, as in every run that compares ports cycle by cycle
@@ -66,7 +65,7 @@ def run_transport(epoch):
     ports, spectral_invert holds the register bit and ts_taken the number of
     the ts entry transferred in each cycle, or -1.
     """
-    model = transport.Transport(FIR_TAPS, SPECTRAL_INVERSION)
+    model = transport.Transport(FIR_TAPS)
     fir = correction.LinearFir(FIR_TAPS)
     ready = epoch.status_ready()
     names = ("ts_in_ready", "status_valid", "status_start", "status_data", "spectral_invert")

@@ -380,7 +380,6 @@ def main():
     write("solver_settings.hex", [f"{value:08x}" for _, value in chain.ADAPTATION_SETTINGS])
 
     # engineering change 1, on the RTL with CONTROL bit 4
-    chain.SPECTRAL_INVERSION = True
     toggle = spectral_toggle_epochs(random.Random(6))
     check_first_access("spectral_toggle", toggle, [TOGGLE_ADC_RESET + 41, -2])
     write_run("spectral_toggle", toggle)
