@@ -50,8 +50,8 @@ class CompressedAmplifier:
 class LoopCapture:
     """Captures of a model closed loop at its position, both capture points in their true timing.
 
-    The model gives the predistorter output at its reference tap alone, so the
-    nonlinear stream is taken from samples earlier by the pipeline it leaves out.
+    Where the model gives the predistorter stream with less than its pipeline
+    delay, the nonlinear stream is taken from samples earlier by what it leaves out.
     """
 
     def __init__(self, loop, pipeline):
@@ -69,9 +69,9 @@ class LoopCapture:
 
 
 def bypass_samples(shaped):
-    """Samples by which the model's predistorter output in bypass follows its FIR output."""
+    """Samples by which the model loop's predistorter stream in bypass follows its FIR stream."""
     loop = chain.ClosedLoop(shaped, CompressedAmplifier(1.0, 0.0, 0.0), solver.Config())
-    fir, predistorted = loop.transmit(100000, 64)
+    fir, predistorted, _, _ = loop.run(100000, 64)
     return next(lead for lead in range(8) if predistorted[lead:] == fir[:len(fir) - lead])
 
 
