@@ -291,7 +291,8 @@ Responses and the status stream
 
 Every command except a no-op produces one response of 8 bytes. The response
 enters the status buffer a fixed number of cycles, at most 16, after the byte
-slot of its command's last byte. Responses leave in command order, with
+slot of its command's last byte. On an idle status stream the first byte of the
+response is offered 12 cycles after that byte slot. Responses leave in command order, with
 ``status_start`` set on the first byte, and the bytes of one response are never
 mixed with another's. Within a response ``status_valid`` stays 1 until its last
 byte has transferred. The status stream carries nothing but responses.
@@ -341,6 +342,9 @@ Register map
 
 Registers are 32 bits wide. Bits that belong to no field read 0 and ignore
 writes. Counters saturate at all ones and are cleared only by a core reset.
+A counter shows its event two cycles after it. The event of a slot is its
+opening, and that of a discarded or truncating byte is the byte leaving the
+input FIFO, in order, at phase 1 or 5 of a symbol.
 
 .. list-table::
    :header-rows: 1
@@ -380,8 +384,8 @@ writes. Counters saturate at all ones and are cleared only by a core reset.
      - ``LOOP_DELAY``
      - RW
      - 0x0000_0010
-     - bits 8:0, start of the feedback window in samples after the
-       transmitted window, 4 to 507
+     - bits 8:0, whole-sample loop delay from the FIR output, which places
+       the feedback windows, 7 to 507
    * - 0x0006
      - ``FEEDBACK_POWER_MIN``
      - RW
@@ -411,12 +415,12 @@ writes. Counters saturate at all ones and are cleared only by a core reset.
      - ``REFERENCE_MIN``
      - RW
      - 0x0000_2000
-     - lowest magnitude of a result's reference tap
+     - lowest reference level of a result
    * - 0x000C
      - ``REFERENCE_MAX``
      - RW
      - 0x0000_6000
-     - highest magnitude of a result's reference tap
+     - highest reference level of a result
    * - 0x000D
      - ``ENERGY_MAX``
      - RW
@@ -451,7 +455,8 @@ writes. Counters saturate at all ones and are cleared only by a core reset.
      - ``COUNT_REGISTER_PACKETS``
      - RO
      - 0x0000_0000
-     - register packets executed
+     - register packets executed, counted when the packet's slot opens, so
+       the packet's own reads include it
    * - 0x0020 + t
      - ``FIR_TAP[t]``
      - RO
@@ -463,7 +468,8 @@ Every other number answers 0x02, and so does ``FIR_TAP[t]`` for t of
 ``FIR_TAPS`` or more. A write to a read-only register and a read of
 ``COMMAND`` answer 0x02 and change nothing.
 
-Registers 0x0006 to 0x000D are compared with the solver's own quantities,
+Registers 0x0006 to 0x000D hold all 32 bits and read back as written. They are
+compared with the solver's own quantities,
 whose formats the Corncrake-EXC specification gives under Number formats. Here
 f is a feedback sample as the 12-bit ADC code and t a transmitted sample as the
 16-bit baseband value. A register compared with a 40-bit quantity is
@@ -496,23 +502,31 @@ zero-extended.
        the unit diagonal
      - 2^-10, about 1e-3
    * - ``REFERENCE_MIN``, ``REFERENCE_MAX``
-     - magnitude of the result's reference tap in Q2.14, by the predistorter's
-       magnitude estimate. The reference tap is FIR tap 2 for the linear
-       problem and G_1 in bin 0 for the nonlinear problem.
-     - 0.5 and 1.5
+     - reference level of the result as solved, in Q2.14. It is the
+       predistorter's magnitude estimate of the sum of the output words that
+       set the small-signal gain, which are all ``FIR_TAPS`` taps for the
+       linear problem and the bin-0 words G_0(0) to G_3(0) for the nonlinear
+       problem.
+     - 0.5 and 1.5, a loop gain of about 2 and 0.67
    * - ``ENERGY_MAX``
      - sum of I^2 + Q^2 over the result's output words, with 2^28 as 1.0, and
        divided by 64 for the nonlinear problem, so that it is the mean over the
        bins
      - 4.0
 
-``LOOP_DELAY`` must stay within the range given in the table. The second
-capture of a solve opens its feedback window at ``LOOP_DELAY`` plus the lag
-found, taken modulo 512, so a value outside that range gives a second window
-that does not follow the first.
-It is set to the whole-sample loop delay with the ADC FIFO at half full,
-which is ``LOOP_DELAY`` plus the lag of a solve taken soon after a restart of
-the FIFO, so that the drift of the FIFO fill keeps the lag within -4 to +4.
+The first capture of a linear solve opens its feedback window at
+``LOOP_DELAY`` samples after the start of its transmitted window, and the
+first capture of a nonlinear solve at ``LOOP_DELAY`` - 3, because the
+predistorter output that it captures carries the FIR output of three samples
+earlier. The second capture of either opens at that offset plus the lag
+found. Both problems therefore find the same lag. Each offset is taken modulo
+512, and the range given in the table keeps every window of both problems
+within 0 to 511 for lags of -4 to +4. Outside that range a window can wrap
+round, and it then does not follow the loop delay. ``LOOP_DELAY`` is set to
+the whole-sample loop delay from the FIR output with the ADC FIFO at half
+full, which is ``LOOP_DELAY`` plus the lag of a solve taken soon after a
+restart of the FIFO, so that the drift of the FIFO fill keeps the lag within
+-4 to +4.
 
 .. list-table:: ``CONTROL``
    :header-rows: 1
@@ -577,7 +591,8 @@ nothing and answers 0x00.
      - meaning
    * - 0
      - ``solver_busy``
-     - a solve is running, and always while ``adapt_run`` keeps solving
+     - a solve is running, also while it waits for the settle point, and
+       always while ``adapt_run`` keeps solving
    * - 1
      - ``solver_problem``
      - problem of the running solve, or of the last one when idle
@@ -626,7 +641,7 @@ nothing and answers 0x00.
        its floor
    * - 5
      - ``rejected_reference_tap``
-     - a result's reference tap lay outside its registers
+     - a result's reference level lay outside its registers
    * - 6
      - ``rejected_energy``
      - a result's total tap energy exceeded its register
@@ -637,13 +652,24 @@ nothing and answers 0x00.
        stopped between the first feedback sample of the first capture and the
        end of the second
 
+After a core reset, a nonlinear solve, single or under ``adapt_run``, takes no
+capture before the settle point, cycle 348,396, in data segment 52. By then the
+cells that the interleaver gives before they are first written have left the
+predistorter output (the Corncrake-EXC specification, Settle point). A
+nonlinear solve that is due earlier waits for it with ``solver_busy`` and
+``solver_problem`` at 1, and then runs as usual. A linear solve never waits.
+A waiting solve is a running solve for every rule of this specification, so a
+restore ends it, a start is answered 0x03, and clearing ``adapt_run`` lets it
+finish, captures included.
+
 Under ``adapt_run`` the solver starts its next solve in the cycle its last one
 ends, so ``solver_busy`` stays 1. Clearing ``adapt_run`` lets the running solve
 finish, swap included, and starts no other. The solver copies ``CONTROL`` bit 3
 and registers 0x0005 to 0x000D when a solve starts, and reads the swap enable of
 its problem when its result is ready to be swapped. Every solve takes two
-captures. The first, at ``LOOP_DELAY``, feeds the power check and the lag
-search, and the second, at ``LOOP_DELAY`` plus the lag found, feeds the build.
+captures. The first, at ``LOOP_DELAY`` or ``LOOP_DELAY`` - 3 as given above,
+feeds the power check and the lag search, and the second, at that offset plus
+the lag found, feeds the build.
 The two must see one unbroken ADC stream. The stream stops whenever the FIFO
 read side leaves its running state, which happens at a reset of either domain,
 an overflow or an underflow. A stop after the first feedback sample of the
@@ -653,8 +679,13 @@ sample. The solve is then refused with ``capture_bad``, the active
 coefficients stay unchanged, and the next solve repeats the lag search.
 
 A result is checked in full before any of it is written, so a result that fails
-its checks is not written anywhere. ``SOLVE_COUNT`` counts a swap of a solved
-result when the unit reports it done, and never counts a restore.
+its checks is not written anywhere. A result that passes with a reference level
+above 1.0 (0x4000) is written with every coefficient scaled by 2^14 divided by
+that level, so that the taps that ``FIR_TAP[t]`` then reads, or the table,
+have a reference level of 1.0 within rounding. The rule and its rounding are
+given in the Corncrake-EXC specification under Feedback scaling.
+``SOLVE_COUNT`` counts a swap of a solved result when the unit reports it done,
+and never counts a restore.
 
 
 Coefficient swaps
@@ -665,7 +696,9 @@ of their own, which is a fixed cycle of every input sample. A request that
 arrives after the boundary of sample x(n - 1), up to and including the boundary
 of x(n), takes effect at the end of the boundary cycle of x(n). Output y(n) is
 then the last one from the old coefficients, and y(n + 1) the first from the
-new.
+new. A restore, whose command executes in a boundary cycle of the FIR, takes
+effect at the FIR's next boundary, 4 cycles later, and at the predistorter's
+first boundary after the command.
 
 .. list-table::
    :header-rows: 1

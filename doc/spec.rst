@@ -205,7 +205,8 @@ The start is deterministic. The interleaver counts rows since reset, and while
 fewer than 4 b rows have passed, branch ``b`` is on its first pass and gives
 0x00 in place of its cell, which has not been written yet. The 12 symbols at the end
 of the first field sync segment, which repeat the end of a data segment that
-does not exist yet, are sent as code 0 (level -7). The whole output is therefore
+does not exist yet, are sent as code 0 (level -7). Before cycle 0 the RRC
+holds code 0 (value -23) in every symbol slot. The whole output is therefore
 a function of the inputs from cycle 0 on.
 
 
@@ -285,7 +286,7 @@ interleaver of 52 branches with M = 4, in which branch ``b`` delays its bytes by
 is a multiple of 52, the branch counter runs on across fields without a jump.
 
 ``exc_trellis`` holds the twelve interleaved precoders and rate 2/3 trellis
-encoders. It gives a 3-bit code Z2Z1Z0 for every data symbol slot, with
+encoders, which start from state 0 after reset. It gives a 3-bit code Z2Z1Z0 for every data symbol slot, with
 ``trellis_valid`` in the ``symbol_strobe`` cycle (phase 0) of symbols 4 to 831
 of segments 1 to 312.
 
@@ -377,7 +378,11 @@ only even symbols and Q only odd symbols, with signs that alternate with ``k``
 mod 4. The input alphabet is small (data, sync and pilot levels), so every
 product is a selection among constant multiples and ``exc_rrc_filter`` needs no
 multiplier. Its coefficients are scaled integers written into the RTL and the
-reference model by a generator script, which is committed with them.
+reference model by a generator script, which is committed with them. The taps
+are H[k] = round(s h((k - 32) / 4)) for k = 0 to 64, where h is the unwindowed
+root-raised-cosine impulse response of roll-off 0.1152 at a symbol period of
+four taps (5.38 MHz), normalized to h(0) = 1, and s is the largest scale for
+which the output stays within -32767 and +32767.
 
 ``exc_spectral_invert`` (``u_spectral_invert``) stands between the filter's Q
 output and the FIR's Q input. While ``CONTROL`` bit 4 (``spectral_invert``) is
@@ -446,7 +451,8 @@ on the falling edge, and the generated clock is taken on the buffer after it,
        the rotated symbol values b. A lone symbol of value a peaks at 539 a,
        and the output lies within -32767 and +32767 (above), so no saturation
        is needed. Random data has an RMS of about 9,850 (-10.4 dBFS). The
-       attenuation is about 40 dB at 4 MHz and 45.6 dB at 6 MHz.
+       integer taps attenuate by 73.2 dB at 4 MHz and 54.8 dB at 6 MHz
+       against DC, at 21.52 MS/s.
    * - half-band interpolator
      - Side coefficients -1, 25, -130, 430, -1122, 2570, -5856 and 20471 in
        units of 2^-15, from the outermost pair to the innermost, while the
@@ -469,19 +475,23 @@ two, because neither capture point serves both problems.
 
 A solve runs in this order:
 
-1. The solver copies its configuration registers and the problem select.
+1. The solver copies its configuration registers and the problem select. A
+   nonlinear solve that gets here before the settle point after a core reset
+   waits for it before step 2, as described under Settle point.
 2. ``exc_capture`` writes 512 transmitted samples to ``u_tx`` and 512 feedback
    samples to ``u_feedback``. The transmitted window starts with the first
    sample of the selected stream after the request, and the feedback window
-   opens at the transmitted sample whose index is ``LOOP_DELAY``. A capture
-   whose feedback window meets a FIFO overflow or underflow, or goes four
-   cycles without a feedback sample, is bad and ends the solve.
+   opens at the transmitted sample whose index is the problem's window base,
+   ``LOOP_DELAY`` for the linear problem and ``LOOP_DELAY`` - 3 for the
+   nonlinear problem, as described under Capture points. A capture whose
+   feedback window meets a FIFO overflow or underflow, or goes four cycles
+   without a feedback sample, is bad and ends the solve.
 3. The feedback power is checked against ``FEEDBACK_POWER_MIN``.
 4. A lag search on the MAC sums conj(t(i)) f(i + L) over transmitted samples
    4 to 507 for every lag L from -4 to +4. Its metric is the magnitude
    estimate of each sum, and the lag with the largest metric is taken, the
    first one on a tie. A peak below ``CORRELATION_MIN`` ends the solve.
-5. A second capture is taken with the feedback window at ``LOOP_DELAY`` plus
+5. A second capture is taken with the feedback window at the window base plus
    the lag found, so that its feedback is aligned to the whole sample, and it
    is checked as in step 2. It is also bad if the ADC stream stopped at any
    time after the first feedback sample of the first capture, as described
@@ -507,13 +517,17 @@ A solve runs in this order:
    coefficients are brought to their output scale.
 9. A check pass computes every output word (the FIR taps, or the 256 table
    words by Horner's rule at the centres of the 64 magnitude bins) and checks
-   the result. It is discarded when the magnitude of its reference tap lies
-   outside ``REFERENCE_MIN`` and ``REFERENCE_MAX``, or its total tap energy
-   exceeds ``ENERGY_MAX``. Both flags can be set by one result.
-10. A write pass computes the words again and writes them to the FIR shadow
-    bank or the predistorter's inactive page. If the problem's swap enable is
-    set at that point, a swap is requested after the last write, and
-    ``SOLVE_COUNT`` counts it when the unit reports the swap done.
+   the result. It is discarded when its reference level lies outside
+   ``REFERENCE_MIN`` and ``REFERENCE_MAX``, or its total tap energy exceeds
+   ``ENERGY_MAX``. Both flags can be set by one result.
+10. A result that passes and whose reference level exceeds 1.0 has every
+    coefficient scaled by 2^14 divided by that level, as described under
+    Feedback scaling. The checks of step 9 apply to the result as solved.
+11. A write pass computes the words again, from the scaled coefficients where
+    step 10 scaled them, and writes them to the FIR shadow bank or the
+    predistorter's inactive page. If the problem's swap enable is set at that
+    point, a swap is requested after the last write, and ``SOLVE_COUNT``
+    counts it when the unit reports the swap done.
 
 A bad capture, a refusal or a discarded result sets its flag, writes nothing
 and leaves the active coefficients unchanged. The checks in steps 3, 4, 7 and 9
@@ -522,9 +536,30 @@ noise. Two refusal floors hold whatever the registers say: a diagonal entry of
 the built matrix below 2^14, or a pivot below 2^15 in the equilibrated scale,
 sets ``refused_pivot``.
 
-The reference tap of a result is FIR tap 2 for the linear problem and G_1 in
-bin 0 for the nonlinear problem. The registers, their reset values and their
-scaling are given in the interface specification.
+The reference level of a result is its small-signal gain at band centre. It
+is the predistorter's magnitude estimate of the complex sum of the output
+words that set that gain, which are all ``FIR_TAPS`` taps for the linear
+problem and the bin-0 words G_0(0) to G_3(0) for the nonlinear problem. The
+check pass forms the sum as it computes the words. The registers, their reset
+values and their scaling are given in the interface specification.
+
+Capture points
+--------------
+
+``LOOP_DELAY`` is the whole-sample loop delay from the FIR output, the linear
+capture point. The predistorter output, which the nonlinear problem captures,
+carries the FIR output of 12 cycles, or exactly three samples, earlier
+(Latency), and ``exc_capture`` takes either stream in the same cycle of every
+sample. The first sample that a nonlinear window stores therefore carries the
+FIR sample three samples before the one that a linear window started in the
+same cycle would store, and a feedback window opened at the same index would
+see a loop three samples shorter. The solver therefore opens both feedback
+windows of a nonlinear solve three samples earlier
+(``NONLINEAR_CAPTURE_ADVANCE`` in ``exc_solver``), at ``LOOP_DELAY`` - 3 and at
+``LOOP_DELAY`` - 3 plus the lag found, so both problems find the same lag and
+one ``LOOP_DELAY`` centres both lag searches. The range of ``LOOP_DELAY`` in
+the interface specification keeps every window of both problems within 0 to
+511 for lags of -4 to +4.
 
 Capture pairs
 -------------
@@ -545,14 +580,286 @@ every solve does. A stop before the first feedback sample of a first capture
 does not count, because that capture's lag search already sees the restarted
 stream.
 
+Settle point
+------------
+
+After a core reset, branch ``b`` of the interleaver gives 0x00 for its first
+4 b rows (Coding). Until the last branch is past its first pass, in data
+segment 52, most bytes that reach the trellis come from such cells, so the
+transmitted stream covers few magnitudes, and a table fitted to it can raise
+the distortion that it was solved for. A nonlinear solve therefore takes no
+capture before the settle point. A linear solve never waits, so linear solves
+can run from reset on.
+
+``u_interleaver.first_pass_done`` is 1 from the cycle after ``row`` reaches
+``LAST_ROW`` (204), and stays 1 until a core reset. The interleaver sits at
+the west end of the band and the solver at the east end (Floorplan), so the
+solver takes the signal into a register of its own, ``first_pass_copy``, and
+counts 1,024 cycles from it in ``stream_wait_count``. The settle point is the
+first cycle in which bit 10 of the count, ``stream_settled``, is 1. A
+nonlinear solve whose sequencer reaches ``S_CAPTURE`` for its first capture
+before then goes to ``S_SETTLE_WAIT`` instead, and returns to ``S_CAPTURE``
+at the end of the settle point. While it waits, ``solver_busy`` and
+``solver_problem`` are 1 and the phase gate is closed. A restore ends a
+waiting solve as it ends any other, and clearing ``adapt_run`` while a solve
+waits lets it capture and finish. The settle point adds 13 flip-flops
+(``first_pass_done``, ``first_pass_copy`` and the 11-bit count) and an 11-bit
+incrementer.
+
+The count was set from the cycles below, counted from cycle 0 (Frame timing).
+The trellis cycle comes from two simulations of ``corncrake_exc`` from reset
+on the null stream, with the unwritten cells giving 0x00 in one and 0xFF in
+the other. Every dibit from such a cell then differs, and the last dibit that
+differs is fed to its encoder in cycle 347,762. The rest follows from the
+units' timing (Latency). Symbol k, with ``trellis_valid`` in cycle 8 k, enters
+RRC samples 2 k to 2 k + 64. FIR output n leaves in cycle 12 + 4 n and depends
+on RRC samples n - ``FIR_TAPS`` + 1 to n, and predistorter output y(n) leaves
+in cycle 20 + 4 n and depends on FIR outputs n - 3 to n. The last output that
+depends on symbol k is therefore y(2 k + 66 + ``FIR_TAPS``), in cycle
+8 k + 284 + 4 ``FIR_TAPS``.
+
+.. list-table:: First pass after a core reset
+   :header-rows: 1
+   :widths: 75 25
+
+   * - event
+     - cycle
+   * - the interleaver takes the last byte of its first pass (byte 50 of data
+       segment 52, on branch 51 in row 203), and ``row`` becomes 204
+     - 347,369
+   * - ``first_pass_done`` is 1
+     - 347,371
+   * - ``first_pass_copy`` is 1
+     - 347,372
+   * - ``trellis_valid`` of the last symbol with a dibit from an unwritten
+       cell (symbol 207 of segment 52)
+     - 347,768
+   * - last predistorter output that depends on it, at ``FIR_TAPS`` 6 and 12
+     - 348,076 and 348,100
+   * - settle point
+     - 348,396
+   * - ``capture_start`` of a waiting nonlinear solve
+     - 348,398
+   * - first transmitted sample that it stores (FIR output 87,097)
+     - 348,400
+
+The settle point falls 296 cycles, or 74 samples, after the last
+predistorter output of the first pass at ``FIR_TAPS`` 12. The feedback that a
+build uses can reflect predistorter outputs from up to about 14 samples before
+its transmitted window (4 of lag, 2 of resampler reach and about 8 of
+interpolator response), which leaves about 60 samples of margin. The
+reference model holds a nonlinear capture of its closed loop to the same
+point (``chain.settle_cycle`` and ``chain.settle_sample``).
+
+The figures below come from that closed loop, with the reference level and
+headroom scale of the check and write passes, by a script that is not kept in
+the tree. The loop is the memoryless compression y = x (1 - 4e-8 \|x\|^2) in
+ADC codes, then a complex gain g at phases of 0, 45, 100, 160, 230 and 300
+degrees, with no echo and the adaptation settings of the bench. Each residual
+is measured as the bench measures it, over 2,048 samples at the swap, which
+comes 25,000 samples after the captures of a linear solve and 82,000 after
+those of a nonlinear solve. Without correction it is -31.4 dB at the swap of a
+nonlinear solve held to the settle point, and -31.8 dB at that of one captured
+in segment 2.
+
+.. list-table:: Residual change by a nonlinear solve requested in data segment 2, over the six phases
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - g
+     - held to the settle point
+     - captured in segment 2, as without the wait
+   * - 0.9
+     - -5.9 to -3.1 dB
+     - +1.4 to +4.4 dB
+   * - 1.0
+     - -6.7 to -4.9 dB
+     - -1.9 to +1.5 dB
+
+Linear solves do not wait, so their taps can come from the first pass. The
+next table gives a linear solve requested at the start of data segment 2, 10
+or 30, or of segment 53 for comparison, followed by a nonlinear solve, which
+waits for the settle point when it is due earlier. It gives the residual
+change at the linear swap, the change that the same taps give on data at the
+settle point against the reset impulse, and the change from the uncorrected
+stream after the nonlinear swap. The last line for each gain is the nonlinear
+solve alone, with the FIR at its impulse.
+
+.. list-table:: Linear solve, then a nonlinear solve, residual change in dB over the six phases
+   :header-rows: 1
+   :widths: 10 18 24 24 24
+
+   * - g
+     - linear solve
+     - at the linear swap
+     - linear taps on data
+     - after the nonlinear swap
+   * - 0.85
+     - segment 2
+     - +0.9 to +2.1
+     - +0.0 to +1.4
+     - -2.1 to -1.0
+   * -
+     - segment 10
+     - +0.2 to +1.5
+     - +0.2 to +1.5
+     - -1.0 to +0.0
+   * -
+     - segment 30
+     - -0.4 to +1.2
+     - -0.3 to +1.2
+     - -2.1 to -1.0
+   * -
+     - segment 53
+     - -0.4 to +1.1
+     - -0.5 to +1.1
+     - -2.4 to -1.0
+   * -
+     - none
+     -
+     -
+     - -4.4 to -2.1
+   * - 1.0
+     - segment 2
+     - +0.9 to +2.2
+     - +0.0 to +1.4
+     - -3.1 to -2.6
+   * -
+     - segment 10
+     - +0.1 to +1.5
+     - +0.1 to +1.5
+     - -2.1 to -1.7
+   * -
+     - segment 30
+     - -0.4 to +1.3
+     - -0.3 to +1.2
+     - -3.3 to -2.7
+   * -
+     - segment 53
+     - -0.5 to +1.1
+     - -0.5 to +1.1
+     - -3.6 to -2.7
+   * -
+     - none
+     -
+     -
+     - -6.7 to -4.9
+   * - 1.2
+     - segment 2
+     - -0.2 to +0.2
+     - -1.2 to -1.0
+     - -3.2 to -2.8
+   * -
+     - segment 10
+     - -0.9 to -0.8
+     - -0.9 to -0.9
+     - -2.4 to -2.1
+   * -
+     - segment 30
+     - -1.7 to -1.6
+     - -1.6 to -1.6
+     - -3.7 to -3.5
+   * -
+     - segment 53
+     - -1.5 to -1.5
+     - -1.6 to -1.5
+     - -4.0 to -3.9
+   * -
+     - none
+     -
+     -
+     - -7.7 to -6.4
+
+Every solve in both tables was accepted. Held to the settle point, the
+nonlinear solve lowers the residual at every phase, where captured in segment
+2 it raised it by up to 4.4 dB. A linear solve in the first pass does about
+what one on data does. On data its taps move the residual by -1.6 to +1.5 dB,
+against -1.6 to +1.1 dB for taps solved in segment 53, and after the nonlinear
+solve the residual ends 0 to 3.7 dB below the uncorrected stream, against 1.0
+to 4.0 dB. Phase by phase, first-pass taps leave a fall up to 1.8 dB smaller
+than taps from segment 53 (segment 10), and at most 1.1 dB smaller from
+segments 2 and 30. Under ``adapt_run`` the linear solve after that nonlinear
+solve runs on data and replaces them. After a linear solve on either stream,
+the nonlinear solve lowers the residual less than it does from the impulse.
+
 Feedback scaling
 ----------------
 
 The solver takes every feedback sample at 16 times its ADC code f, so that ADC
 full scale equals transmit full scale. It divides out no measured gain. The feedback path must
 therefore be set for unity small-signal loop gain at that scale, so that a
-small transmitted signal returns at the same level. Any residual complex gain
-is learned into the solved coefficients, and the reference-tap check bounds it.
+small transmitted signal returns at the same level. A residual loop gain g is
+learned into the solved coefficients, whose reference level is then about
+1 / g, and the reference-level check bounds it. At the reset values of
+``REFERENCE_MIN`` and ``REFERENCE_MAX`` (0.5 and 1.5) a loop gain from about
+0.67 to 2 is accepted. The magnitude estimate reads from 2.8% below to 6.8%
+above the true magnitude, depending on the phase of the sum, so these limits
+move with the loop phase by that much.
+
+No single tap measures the gain. The excitation covers about +-3 MHz of the
++-10.76 MHz band, so with ``DIAGONAL_LOAD`` at its reset value a linear
+solution is a band-limited impulse spread over taps 0 to 3 (about -0.10,
+0.33, 0.5 and 0.28 at unity loop gain and 6 taps, on the clean loop below),
+and G_1(0) of a nonlinear solution is about 0.66 / g. The sum of the words
+gives the gain of the whole filter instead.
+
+The transmit path has no headroom above the RRC's full scale. The RRC output
+peaks at +-32767, and the FIR, the predistorter and the interpolator saturate,
+so a result whose small-signal gain exceeds 1.0 clips the largest samples,
+where the amplifier compresses most. A result whose reference level L exceeds
+1.0 (16384) is therefore scaled by 2^14 / L before its write pass, so that
+what is written has a small-signal gain of 1.0 to within the estimate's
+error. The reciprocal R of 2 L is taken as for a pivot (seed 98304 - 2 L, 3
+Newton iterations), which gives about 2^30 / L. Each solved coefficient (the
+``FIR_TAPS`` taps, or the 16 polynomial coefficients) is multiplied by R on
+the MAC and extracted with a shift of 16, rounded and saturated to 18 bits as
+every extraction is. The written words then have a reference level within 2
+of 16384 in the runs below. A level of 1.0 or below is written unchanged, so
+the gain of a loop above unity is still learned. A loop below unity keeps its
+own gain, which the feedback then shows, and the correction removes only the
+shape of its response. The scale acts on solved results alone, so the reset
+coefficients, and the lanes while they are in use, do not change.
+
+The reference model gives these figures on a clean loop, in which the feedback
+is the predistorter output times g e^(j phi), delayed by 20 whole samples and
+rounded to ADC codes, for one solve from the reset coefficients at 6 taps and
+eight loop phases phi spread over the circle.
+
+.. list-table:: Reference level on a clean loop, reference model, least and greatest over eight phases
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - loop gain g
+     - linear level
+     - nonlinear level
+     - outcome at the reset bounds
+   * - 0.70
+     - 1.42 to 1.52
+     - 1.36 to 1.45
+     - linear refused in 3 of 8 phases
+   * - 0.85
+     - 1.17 to 1.25
+     - 1.12 to 1.21
+     - accepted, written at 1.0
+   * - 1.00
+     - 1.00 to 1.06
+     - 0.95 to 1.03
+     - accepted, written at 1.0 or below
+   * - 1.10
+     - 0.91 to 0.97
+     - 0.87 to 0.93
+     - accepted unchanged
+   * - 1.40
+     - 0.71 to 0.76
+     - 0.68 to 0.74
+     - accepted unchanged
+
+On the same loop at g = 0.85 with an amplifier y = x (1 - 6e-8 \|x\|^2) in ADC
+codes, one nonlinear solve takes the residual at the ADC from -30.8 dB to
+-34.9 to -36.4 dB over the eight phases. Without the scale the same table
+clips at the predistorter, and the residual ends at -29.2 to -31.2 dB. The
+residual is measured against the best complex gain and fractional shift of
+the RRC output over 1,500 samples.
 
 Normal matrix
 -------------
@@ -604,9 +911,12 @@ taps (case loop), at 86.1 MHz.
    * - build
      - 79,319 cycles (0.92 ms)
      - 260,776 cycles (3.03 ms)
+   * - headroom scale, when the level exceeds 1.0
+     - 186 cycles
+     - 290 cycles
    * - whole solve, swap included
-     - 102,107 cycles (1.19 ms)
-     - 334,304 cycles (3.88 ms)
+     - 102,296 cycles (1.19 ms)
+     - 334,597 cycles (3.89 ms)
 
 Swaps and restore
 -----------------
@@ -647,7 +957,8 @@ samples between solves). The second capture removes L, and the build
 resamples the feedback by d, so that the feedback seen by the build is
 aligned to the transmitted samples to a small part of a sample. A solved
 filter therefore holds no share of the loop delay, its delay stays at the
-reference tap, and a swap does not move the transmitted signal.
+reference tap, and a swap moves the transmitted signal by no more than the
+error of the estimate (accuracy table below).
 
 The fraction is measured on the second capture, the one that the build
 resamples, so that the drift of the delay between the two captures (0.079
@@ -674,17 +985,26 @@ such a D can only come from a flat or missing peak.
 
 Because capture 2 is aligned by L, its sums at -1, 0 and +1 always exist, and
 a peak at the edge of the search (L = -4 or +4) gets its fraction like any
-other. A delay of +3.6 samples gives L = +4 and d = -0.39 (error 0.010
-sample). The true delay of the second capture can lie up to about 0.7 sample
+other. A delay of +3.6 samples gives L = +4 with d near -0.4, or L = +3 with
+d near +0.6, as the loop phase decides. The true delay of the second capture can lie up to about 0.7 sample
 from L, because it has moved since the first capture, and the clamp leaves
 that range to the estimate.
 
-``LOOP_DELAY`` must be set to the whole-sample loop delay with the FIFO at
-half full, that is to ``LOOP_DELAY`` plus the lag of a solve taken soon after
-a restart of the FIFO read side. The fill of the FIFO then moves the delay by
-at most four samples before the next overflow or underflow restarts it at half
-full, one way with a slow ``adc_dco`` and the other with a fast one, so the
-lag stays within the search range of -4 to +4.
+With an echo in the loop, d follows the centre of the correlation peak, not
+the main path, so the solved filter's delay moves with the echo. For a main
+path at 0.30 sample and a one-sample echo of 0.2, the model's estimator gives
+L + d from 0.07 (echo in antiphase) to 0.49 over the phase of the echo, and a
+floating-point solve of the build on such feedback leaves -41 to -46 dB
+against the best-shifted stream.
+
+``LOOP_DELAY`` must be set to the whole-sample loop delay from the FIR output
+with the FIFO at half full, that is to ``LOOP_DELAY`` plus the lag of a solve
+taken soon after a restart of the FIFO read side. Both problems find that lag,
+since the nonlinear windows open three samples earlier (Capture points). The
+fill of the FIFO then moves the delay by at most four samples before the next
+overflow or underflow restarts it at half full, one way with a slow
+``adc_dco`` and the other with a fast one, so the lag stays within the search
+range of -4 to +4.
 
 The fraction is cleared to 0 whenever a lag search writes a new lag, and set
 once it has been measured on the second capture. ``STATUS`` therefore never
@@ -735,37 +1055,49 @@ The five reads, the MAC and the extraction add 15 cycles to every row. The build
 uses g wherever it used f (the linear basis, and the magnitude level and b_0
 of the nonlinear basis). The power check and the lag search still use f.
 
-.. list-table:: Resampler accuracy, from ``tests/unit/solver/drift.py`` on the model
+.. list-table:: Resampler and estimate accuracy on the model
    :header-rows: 1
    :widths: 60 40
 
    * - quantity
      - value
-   * - error against an ideal fractional delay, worst d, at 3.0 MHz
+   * - resampler error against an ideal fractional delay, worst d, at 3.0
+       MHz (``tests/unit/solver/drift.py``)
      - -45.1 dB
    * - the same, averaged over -3.0 to +3.0 MHz
      - -55.2 dB
-   * - error of L + d against the delay of the second capture, worst over
-       delays of -1 to +1 sample, moves of -0.18 to +0.18 sample between the
-       captures and loop phases of 0, 22.5, 43.25 and 67.5 degrees
-     - 0.025 samples (at 43.25 degrees)
+   * - error of L + d against the delay, worst over delays of -0.5 to +0.5
+       sample, on 40 windows of data (below)
+     - 0.044 samples (at -0.40)
    * - the same, RMS
-     - 0.0074 samples
-   * - the same at the search edge, delays of -3.6 and +3.6 samples
-     - 0.010 samples
+     - 0.014 samples
+   * - the same at delays of 0, +-0.30 and +-0.40 sample
+     - 0.009, 0.037 and 0.044 samples
+   * - mean error at delays of +-0.30 and +-0.40 sample
+     - about 0.012 samples, toward 0
+   * - the same at the search edge, a delay of +3.6 samples
+     - 0.044 samples
    * - tap quantization, each tap
      - 2^-16
    * - rounding of g
      - 1/12 LSB^2, as much again as the ADC's own quantization
+
+The errors of L + d are those of the model's estimator (``fraction_sums`` and
+``fractional_lag`` in ``model/solver.py``) on 40 windows of 512 samples of data,
+taken at random between samples 100,000 and 500,000 after reset, with the
+feedback at ADC scale, delayed by a 49-tap windowed sinc and turned by a random
+loop phase. A window inside a field sync segment gives smaller errors, 0.025
+sample at worst.
 
 A fixed error of the resampler is learned into the solution like any other
 linear response of the loop, and it appears in the transmitted signal at its
 own level. The band-average error of -55.2 dB therefore lies 15 dB below the
 residual of about -40 dB that the closed loop reaches. An error of the
 estimate is also learned into the solved filter, as a delay, so it sets how
-far the solved filter's delay moves between two swaps. The worst error of
-0.025 samples is a phase step of 0.022 rad (-33 dB) at 3.0 MHz, and the RMS
-error of 0.0074 samples one of 0.0065 rad (-44 dB).
+far the solved filter's delay moves between two swaps, up to twice the worst
+error, about 0.09 sample, when the errors of two solves have opposite signs.
+The worst error of 0.044 samples is a phase step of 0.039 rad (-28 dB) at
+3.0 MHz, and the RMS error of 0.014 samples one of 0.012 rad (-38 dB).
 
 The resampler adds five 18-bit tap registers, a 16-bit fraction register, the
 25 polynomial constants, a flag for the fraction passes, a tap index for the
@@ -808,11 +1140,11 @@ before the first swap to the worst residual from the third swap on.
      - fall without the resampler
      - fall with the resampler
    * - ``adc_dco`` at four core periods
-     - 6.8 dB
-     - 5.5 dB
+     - 6.9 dB
+     - 5.3 dB
    * - ``adc_dco`` 43 ppm slow
-     - 5.6 dB
-     - 6.5 dB
+     - 5.2 dB
+     - 6.2 dB
    * - 100 ppm slow, 9 linear solves, L from 2 to 1: move of the solved FIR
        delay between swaps
      - 0.917 samples
@@ -824,7 +1156,7 @@ before the first swap to the worst residual from the third swap on.
 The model's closed loop does not reproduce the bench's fall of 3.7 dB without
 the resampler, so the bench run test=adaptation +adc_ppm=43 is the test of
 the 4 dB requirement. With the resampler in the RTL the residual falls there
-by 4.9 dB (-33.4 dB before the first swap, -38.3 dB in the worst window from
+by 5.7 dB (-33.4 dB before the first swap, -39.1 dB in the worst window from
 the third swap on).
 
 Latency
@@ -885,6 +1217,9 @@ that word. It must be constant and at most 256 cycles.
      - 28
      - 198
      - 194
+
+The 198 cycles are the latency of an even symbol, whose main response is an
+I word. An odd symbol's Q word leaves one cycle later, at 199.
 
 Each figure up to the interpolator is measured on the unit's RTL from its input
 valid to the output that carries the centre of its response. The lane stage
@@ -1012,6 +1347,14 @@ The reference model uses the same solver formats as the RTL.
    * - energy
      - sum of I^2 + Q^2 over the output words (2^28 is 1.0), divided
        by 64 for the nonlinear problem
+   * - gain sum
+     - exact sum of the 16-bit output words that set the small-signal gain,
+       20 bits, saturated to 16 bits, I and Q separately
+   * - reference level L
+     - the predistorter's magnitude estimate of the gain sum, Q2.14,
+       saturated at 32767
+   * - headroom scale R
+     - 2^14 / L in Q0.16, taken as the pivot reciprocal of 2 L
 
 
 Memories
@@ -1218,13 +1561,34 @@ is 1 only together with it. A write strobe is 1 in the cycle after a sample was
 taken. The last sample of either window is taken before the capture can end, so
 the strobe falls while ``running`` is still 1.
 
+The address and data that a strobe writes are not behind the gate.
+``transmit_address`` and ``transmit_data`` load only in a cycle in which
+``transmit_take`` is 1 and ``capture_start`` is 0, the condition that sets
+``transmit_write`` at the same edge, and hold otherwise. ``feedback_address``
+and ``feedback_data`` load in the same way with ``feedback_take``. Every write
+therefore carries the word and address that the take presented, and between
+windows these registers and the write-data pins of both memories stand still.
+They stay on the free-running clock, where synthesis gives each group a gate
+of its own enabled by its load condition. A synthesis of the unit alone by the
+steps of ``make synth`` puts 41 and 33 registers behind those gates, since the
+four sign bits above each 12-bit ADC half are copies of one register. Behind the
+window gate the load condition would remain a multiplexer, and the groups would
+be clocked in every cycle of a window. The load condition comes from
+registers through a few gates and drives only its write strobe and its gate's
+enable, so it has no registered copy. A load condition narrowed to fewer cycles
+writes stale words, which ``tests/unit/correction`` reports as read mismatches
+(1,306 on a copy that loaded the feedback words only at even counts).
+One widened to every cycle changes no write, so no test sees it, like a widened
+gate enable (Mutants).
+
 Solver phase gate
 -----------------
 
-The sequencer works in a cycle whose ``state`` is neither ``S_IDLE`` nor
-``S_CAPTURE_WAIT``. ``settle_count``, on the free-running clock, is loaded with
-8 at the end of every working cycle and otherwise counts down to 0. The gate is
-open in cycle t when any of the following holds.
+The sequencer works in a cycle whose ``state`` is none of ``S_IDLE``,
+``S_CAPTURE_WAIT`` and ``S_SETTLE_WAIT``. ``settle_count``, on the
+free-running clock, is loaded with 8 at the end of every working cycle and
+otherwise counts down to 0. The gate is open in cycle t when any of the
+following holds.
 
 .. list-table::
    :header-rows: 1
@@ -1243,8 +1607,10 @@ open in cycle t when any of the following holds.
      - ``state`` and ``second_capture`` (a solve starts)
    * - ``state`` is ``S_CAPTURE_WAIT`` and ``capture_done`` is 1
      - ``state`` and the registers that the end of a capture loads
+   * - ``state`` is ``S_SETTLE_WAIT`` and ``stream_settled`` is 1
+     - ``state`` (a waiting nonlinear solve goes on to its capture)
 
-``wait_count`` is 0 in both waiting states, so nothing else moves the
+``wait_count`` is 0 in the three waiting states, so nothing else moves the
 sequencer there. Every other change of a register behind the gate comes from a
 pipeline that a working cycle started. The longest is a build step
 (``S_BUILD_STREAM``) in cycle s, whose matrix write-back ends at the edge that
@@ -1308,8 +1674,8 @@ clocked in every cycle.
    * - ``metric``, ``metric_larger``, ``metric_smaller``, ``best_metric`` and
        ``best_lag``
      - the lag search forms or compares a metric
-   * - ``sample``, ``resample_tap``, ``solver_fraction``, ``reference_level``
-       and ``column_word``
+   * - ``sample``, ``resample_tap``, ``solver_fraction``, ``reference_sum_i``,
+       ``reference_sum_q`` and ``column_word``
      - the step that computes them
    * - ``capture_read_addr``, ``fir_coef_write_index``,
        ``fir_coef_write_data``, ``pd_table_write_address`` and
@@ -1355,10 +1721,13 @@ top-level nets they drive.
      - 47
 
 The 36 registers without a gate are ``settle_count`` and the 32 that capture
-the matrix's read data (What is never gated). In the nonlinear case of the gate
-test the phase gate is open in 333,707 of 334,310 cycles, so in continuous
-adaptation the working registers are now clocked only in the cycles in which
-they load. On the workload, which holds no solve, they stand still behind
+the matrix's read data (What is never gated). The table was counted before the
+settle point was added. It adds ``first_pass_copy``, which loads in every
+cycle, to the registers without a gate, and the 11 bits of
+``stream_wait_count``, which share one enable, to those that synthesis can
+gate. In the nonlinear case of the gate test the phase gate is open in 333,717
+of 335,330 cycles, so in continuous adaptation the working registers are now
+clocked only in the cycles in which they load. On the workload, which holds no solve, they stand still behind
 their own gates as they did behind the phase gate, and the 45 further gates
 each cost about 3.5 uW (Budget of revision B), about 0.16 mW in all, an
 estimate.
@@ -1380,6 +1749,9 @@ What is never gated
      - a write made while a unit's gate is closed must be seen when the unit
        starts, and a copy behind the gate would keep the old value (review row
        P5)
+   * - the solver's ``first_pass_copy`` and ``stream_wait_count``
+     - they count from a core reset on, while the sequencer may wait with the
+       phase gate closed (Settle point)
    * - synchronizers (``exc_sync``, ``exc_reset_sync``)
      - every stage must sample every edge of its clock
    * - the ADC FIFO's read side
@@ -1393,8 +1765,8 @@ What is never gated
      - it watches the ADC stream between the two captures of a pair, while the
        window gate is closed
 
-Registers that load in every cycle, such as the capture write data, stay on the
-free-running clock as well, since no enable holds them.
+Registers that load in every cycle, such as the pipelines of the filters, stay
+on the free-running clock as well, since no enable holds them.
 
 In ``shift``, ``scan_en`` holds every gate open through its test enable. The
 RTL's gates take ``scan_en`` through the ``test_enable`` inputs of their units
@@ -2728,6 +3100,50 @@ whose clock inputs and the leaves that feed them toggle in every cycle. At
 about 3.5 uW a gate, the gates alone take about 0.16 mW of the 0.5 mW margin,
 and their leaves are not in the budget.
 
+The budget takes 86 capture registers behind the window gate, which covers 30.
+The write registers are held by their load condition instead and sit under two
+gates of their own from synthesis, 74 registers that stand still through the
+workload (Capture window gate). Their 64 data outputs, which are also the
+write-data pins of both memories, were counted at every ``core_clk`` edge by
+``tests/run_bench.sh`` on copies of the tree without the hold (87c7df4) and
+with it (4bba711), in which a counter added to ``exc_capture`` for these runs
+alone summed the bits that changed.
+
+.. list-table:: Changes of the capture write data, before and after the hold
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - changes before
+     - per cycle
+     - changes after
+     - per cycle
+   * - test=workload
+     - 130,023
+     - 844,696
+     - 6.50
+     - 0
+     - 0.00
+   * - test=registers
+     - 319,691
+     - 1,987,135
+     - 6.22
+     - 120,447
+     - 0.38
+   * - test=adaptation
+     - 1,319,659
+     - 8,648,970
+     - 6.55
+     - 161,661
+     - 0.12
+
+At the budget's rate for a covered capture register (0.79 mW of registers,
+leaves, pads and regions for 86, or 9.2 uW each) the 74 save about 0.68 mW, of
+which their clock pins alone take 0.25 mW (0.0398 pJ a cycle for sdfxtp_1 at
+tt, 3.43 uW). Less about 7 uW for the two gates, the capture unit should now
+save about 0.87 mW against the 0.815 mW budgeted. That figure is an estimate
+until a routed build measures it.
+
 
 Verification
 ============
@@ -2823,7 +3239,8 @@ specification.
        each refused with a refusal flag, ``SOLVE_COUNT`` stays 0,
        the taps stay the reset impulse, and bank, page and bypass are
        unchanged.
-     - pass
+     - pass, the nonlinear solve waiting for the settle point (354,539
+       cycles in all)
    * - test=adc_fifo +adc_ppm=800
      - ``adc_dco`` 800 ppm slow, then fast until an overflow, then slow again.
        The FIFO starts to read at half full after reset and after each
@@ -2834,7 +3251,7 @@ specification.
        ``core_clk``, so that the whole-sample lag moves between solves, and
        every swap leaving the lanes within one cycle of their delay after
        reset
-     - pass, the residual falls by 4.9 dB against 4 dB (see Fractional loop
+     - pass, the residual falls by 5.7 dB against 4 dB (see Fractional loop
        delay)
 
 ``tests/run_bench.sh`` names the last run ``drift``. No run restores while
@@ -2906,11 +3323,16 @@ and runs its longest case beside the others, on two threads.
        stays closed for 300 cycles either side of the write, and each
        feedback window opens at the delay in force at its start.
 
+The testbench ties the solver's ``first_pass_done`` to 1, so its settle
+point falls about 1,025 cycles after the reset. The nonlinear solves of the
+noise and nonlinear cases, which start sooner, wait for it in
+``S_SETTLE_WAIT`` with the phase gate closed.
+
 The ungated copy is made at run time. The unit's files are copied, their
 modules are renamed with the prefix ``ungated_``, and ``exc_clock_gate`` becomes
 a module whose gated clock is its input clock. The registers compared are the
 flip-flops of the unit as Yosys elaborates it (``proc`` and ``flatten``), with
-arrays split into words, 235 in the solver and 25 in the capture unit. A bit
+arrays split into words, 238 in the solver and 25 in the capture unit. A bit
 that is unknown in the ungated copy is not compared, because an SRAM port
 whose clock does not pulse keeps its last word where the ungated model turns
 its output unknown. A solver run stops at its first difference or its tenth

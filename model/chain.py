@@ -312,6 +312,33 @@ def adaptation_config():
     return solver.Config(fir_taps=FIR_TAPS, **dict(ADAPTATION_SETTINGS))
 
 
+# A nonlinear solve due before the settle point waits there for its first capture. exc_solver's copy of
+# first_pass_done rises three cycles after the interleaver takes the last byte of its first pass (row,
+# first_pass_done and the copy each add one), and the settle point follows it by SETTLE_WAIT_CYCLES.
+FIRST_PASS_BYTES = coding.BRANCH_CELLS * (coding.BRANCHES - 1) * coding.BRANCHES
+TS_INPUT_LATENCY = 7
+SETTLE_WAIT_CYCLES = 1024
+
+
+def settle_cycle():
+    """First cycle after a core reset in which a waiting nonlinear solve goes on to its capture."""
+    segment, index = divmod(FIRST_PASS_BYTES - 1, coding.SEGMENT_BYTES)
+    strobe = frame.byte_strobe_cycle(0, segment + 1, index)
+    last_byte = strobe + TS_INPUT_LATENCY + coding.RANDOMIZER_LATENCY + coding.RS_ENCODER_LATENCY
+    return last_byte + 3 + SETTLE_WAIT_CYCLES
+
+
+def settle_sample():
+    """ClosedLoop position of the first capture of a nonlinear solve that waited for the settle point.
+
+    The sequencer leaves its wait at the end of the settle cycle, raises capture_start one cycle later, and the
+    capture unit runs from the cycle after that. FIR output sample n, and with it the predistorter output that
+    the nonlinear window stores first, is taken in cycle RRC_OUTPUT_CYCLE + FIR_LATENCY + 4 n.
+    """
+    first_take = settle_cycle() + 3
+    return -(-(first_take - RRC_OUTPUT_CYCLE - correction.FIR_LATENCY) // 4)
+
+
 # adc samples between a feedback word's edge and its read, set so that the first linear solve of the
 # model finds the lag and tap shape that the RTL bench run finds
 FEEDBACK_SAMPLES = 9.55
@@ -348,7 +375,10 @@ class ClosedLoop:
         return fir_out[len(self.fir_taps):], pd_out
 
     def run(self, first, count):
-        """(fir, pd, feedback, wanted): the feedback sample s is read with transmitted sample s."""
+        """(fir, pd, feedback, wanted), each sample s as the capture unit sees it in one cycle.
+
+        The predistorter gives y(n) 8 cycles after x(n) enters it, so pd sample s is y(first + s - 2).
+        """
         fir_out, pd_out = self.transmit(first - 64, count + 128)
         delay = correction.FIR_REFERENCE_TAP + correction.PREDISTORTER_REFERENCE_TAP
         ideal = self.shaped[first - 64 - delay:first - 64 - delay + count + 128]
@@ -362,9 +392,12 @@ class ClosedLoop:
         drift = (1.0e-6 * self.drift_ppm * (first + np.arange(count))) % 1.0
         adc_times -= (self.fifo_samples - drift) * ADC_PERIOD_NS
         words, wanted = self.amplifier.feedback(times, samples, adc_times, ideal_samples, SHIFTS_NS)
-        return fir_out[64:64 + count], pd_out[64:64 + count], words, wanted
+        pd_first = 64 - correction.PREDISTORTER_LATENCY // 4
+        return fir_out[64:64 + count], pd_out[pd_first:pd_first + count], words, wanted
 
     def capture(self, problem, offset):
+        if problem == solver.NONLINEAR:
+            self.position = max(self.position, settle_sample())
         fir_out, pd_out, words, _ = self.run(self.position, 512 + offset + 16)
         sent = pd_out if problem == solver.NONLINEAR else fir_out
         transmitted = [tuple(int(v) for v in sample) for sample in sent[:512]]

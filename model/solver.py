@@ -16,6 +16,10 @@ TABLE_BINS = 64
 RESAMPLE_REACH = 2
 FRACTION_ONE = 1 << 15
 FRACTION_DENOMINATOR_MIN = 1 << 15
+REFERENCE_UNITY = 1 << 14
+
+# the predistorter output, which the nonlinear problem captures, follows the FIR output by 12 cycles
+NONLINEAR_CAPTURE_ADVANCE = 3
 
 # quartic lagrange interpolator, nodes -2..2, as farrow polynomials in the fraction, Q2.15, powers 0..4
 RESAMPLE_POLYNOMIALS = (
@@ -135,6 +139,12 @@ def problem_shape(problem, config):
     if problem == LINEAR:
         return config.fir_taps, config.fir_taps, 2
     return NONLINEAR_TAPS * NONLINEAR_ORDERS, NONLINEAR_TAPS, 1
+
+
+def window_offset(problem, loop_delay):
+    if problem == NONLINEAR:
+        return (loop_delay - NONLINEAR_CAPTURE_ADVANCE) & 0x1ff
+    return loop_delay & 0x1ff
 
 
 # solve steps
@@ -380,22 +390,34 @@ def output_words(problem, coefficients):
     return table_words(coefficients)
 
 
-def result_flags(problem, words, config):
+def reference_level(problem, words):
+    """Small-signal gain of a result at band centre, as the magnitude estimate of the sum of the words that set it."""
+    if problem == LINEAR:
+        gain_words = words
+    else:
+        gain_words = words[::TABLE_BINS]
+    total_i = sum(word[0] for word in gain_words)
+    total_q = sum(word[1] for word in gain_words)
+    return magnitude(saturate16(total_i), saturate16(total_q))
+
+
+def result_flags(problem, words, level, config):
     energy = (0, 0)
     for word in words:
         energy = mac(word, word, base=energy, conjugate=True)
-    if problem == LINEAR:
-        reference = magnitude(*words[2])
-        total = energy[0]
-    else:
-        reference = magnitude(*words[TABLE_BINS])
-        total = energy[0] >> 6
+    total = energy[0] if problem == LINEAR else energy[0] >> 6
     flags = 0
-    if reference < config.reference_min or reference > config.reference_max:
+    if level < config.reference_min or level > config.reference_max:
         flags |= FLAG_REFERENCE
     if total > config.energy_max:
         flags |= FLAG_ENERGY
     return flags
+
+
+def headroom_scale(coefficients, level):
+    """Every coefficient times 2^14 / level, so that a result above 1.0 is written at a level of 1.0."""
+    inverse = reciprocal(level << 1)
+    return [extract_fixed(mac(value, (inverse, 0)), 16) for value in coefficients]
 
 
 # whole solve
@@ -404,8 +426,9 @@ def solve(problem, config, capture, events, state=None):
     if state is None:
         state = {}
     try:
-        events.append(("capture", problem, config.loop_delay & 0x1ff))
-        transmitted, feedback, bad = capture(problem, config.loop_delay & 0x1ff)
+        base = window_offset(problem, config.loop_delay)
+        events.append(("capture", problem, base))
+        transmitted, feedback, bad = capture(problem, base)
         if bad:
             raise Refused(FLAG_CAPTURE)
         if feedback_power(feedback) < config.feedback_power_min:
@@ -416,7 +439,7 @@ def solve(problem, config, capture, events, state=None):
         state["fraction"] = 0
         if metric < (config.correlation_min << 8):
             raise Refused(FLAG_CORRELATION)
-        offset = (config.loop_delay + lag) & 0x1ff
+        offset = (base + lag) & 0x1ff
         events.append(("capture", problem, offset))
         transmitted, feedback, bad = capture(problem, offset)
         if bad:
@@ -433,9 +456,16 @@ def solve(problem, config, capture, events, state=None):
         state["coefficients"] = coefficients
         words = output_words(problem, coefficients)
         state["words"] = words
-        flags = result_flags(problem, words, config)
+        level = reference_level(problem, words)
+        state["level"] = level
+        flags = result_flags(problem, words, level, config)
         if flags:
             raise Refused(flags)
+        if level > REFERENCE_UNITY:
+            coefficients = headroom_scale(coefficients, level)
+            state["coefficients"] = coefficients
+            words = output_words(problem, coefficients)
+            state["words"] = words
     except Refused as refusal:
         events.append(("flags", refusal.flags))
         return False

@@ -20,6 +20,7 @@ module exc_solver #(
     input  wire [31:0] reference_min,
     input  wire [31:0] reference_max,
     input  wire [31:0] energy_max,
+    input  wire        first_pass_done,
     output wire        solver_busy,
     output reg         solver_problem,
     output reg  [5:0]  solver_flag_set,
@@ -54,6 +55,9 @@ module exc_solver #(
     localparam NONLINEAR_UNKNOWNS = 16;
     localparam [8:0] EQUILIBRATION_BASE = 9'd478;
     localparam [8:0] RECIPROCAL_BASE = 9'd495;
+
+    // the predistorter output follows the FIR output by 12 cycles, so the nonlinear windows open three samples earlier
+    localparam [8:0] NONLINEAR_CAPTURE_ADVANCE = 9'd3;
 
     localparam FLAG_POWER = 6'd1;
     localparam FLAG_CORRELATION = 6'd2;
@@ -210,6 +214,7 @@ module exc_solver #(
     localparam S_SWAP_WAIT = 7'd89;
     localparam S_REFUSE = 7'd90;
     localparam S_FINISH = 7'd91;
+    localparam S_SETTLE_WAIT = 7'd92;
     localparam S_LAG_SUM = 7'd93;
     localparam S_LAG_ORDER = 7'd94;
     localparam S_FRACTION_DENOMINATOR = 7'd95;
@@ -224,12 +229,15 @@ module exc_solver #(
     localparam S_TAP_EXTRACT = 7'd104;
     localparam S_TAP_STORE = 7'd105;
     localparam S_BUILD_EXTRACT = 7'd106;
+    localparam S_HEADROOM_PRODUCT = 7'd107;
+    localparam S_HEADROOM_EXTRACT = 7'd108;
 
     reg [6:0]  state;
     reg [3:0]  wait_count;
     reg        problem;
     reg        second_capture;
     reg        fraction_pass;
+    reg        headroom_pass;
     reg [5:0]  refuse_flags;
 
     // configuration copied at the start of a solve
@@ -284,7 +292,8 @@ module exc_solver #(
     reg [5:0]  target_exponent;
     reg [6:0]  shift_sum;
     reg [5:0]  derived_shift;
-    reg [14:0] reference_level;
+    reg [19:0] reference_sum_i;
+    reg [19:0] reference_sum_q;
     reg [14:0] level;
     reg [17:0] resample_tap [0:4];
 
@@ -350,6 +359,26 @@ module exc_solver #(
 
     assign solver_busy = (state != S_IDLE);
 
+    // stream settle point
+    // first_pass_done comes from the west end of the band, so it is registered here before use. The last predistorter
+    // output that depends on an unwritten interleaver cell leaves 728 cycles after the copy rises at FIR_TAPS 12, so a
+    // nonlinear solve takes its first capture no sooner than 1,024 cycles after it.
+    reg        first_pass_copy;
+    reg [10:0] stream_wait_count;
+    wire       stream_settled = stream_wait_count[10];
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            first_pass_copy <= 1'b0;
+            stream_wait_count <= 11'd0;
+        end else begin
+            first_pass_copy <= first_pass_done;
+            if (first_pass_copy && !stream_settled) begin
+                stream_wait_count <= stream_wait_count + 11'd1;
+            end
+        end
+    end
+
     // solve clock
     // open in every cycle in which a register behind it can change: while the sequencer works and SETTLE_CYCLES
     // cycles after, because a restore in the cycle after a build step leaves a matrix write-back that ends at the
@@ -358,10 +387,11 @@ module exc_solver #(
     localparam [3:0] SETTLE_CYCLES = 4'd8;
 
     reg  [3:0] settle_count;
-    wire       working = (state != S_IDLE) && (state != S_CAPTURE_WAIT);
+    wire       working = (state != S_IDLE) && (state != S_CAPTURE_WAIT) && (state != S_SETTLE_WAIT);
     wire       solve_enable = !reset_n || working || (settle_count != 4'd0) || restore_request ||
                               ((state == S_IDLE) && (adapt_run || solve_request)) ||
-                              ((state == S_CAPTURE_WAIT) && capture_done);
+                              ((state == S_CAPTURE_WAIT) && capture_done) ||
+                              ((state == S_SETTLE_WAIT) && stream_settled);
     wire       solve_clock;
 
     always @(posedge clock or negedge reset_n) begin
@@ -405,6 +435,20 @@ module exc_solver #(
                 saturate_sample = 16'hf000;
             end else begin
                 saturate_sample = 16'h0fff;
+            end
+        end
+    endfunction
+
+    // gain sum to the 16-bit word range, sign-extended to 18 bits
+    function automatic [17:0] saturate_sum;
+        input [19:0] value;
+        begin
+            if (value[19:15] == 5'b00000 || value[19:15] == 5'b11111) begin
+                saturate_sum = value[17:0];
+            end else if (value[19]) begin
+                saturate_sum = 18'h38000;
+            end else begin
+                saturate_sum = 18'h07fff;
             end
         end
     endfunction
@@ -554,7 +598,7 @@ module exc_solver #(
     assign table_i = saturate_word(scratch[0][35:18]);
     assign table_q = saturate_word(scratch[0][17:0]);
 
-    // magnitude of the new feedback sample or of an output word, three stages
+    // magnitude of the new feedback sample, of an output word or of the gain sum, three stages
     wire        building;
     reg  [17:0] magnitude_source_i;
     reg  [17:0] magnitude_source_q;
@@ -572,6 +616,9 @@ module exc_solver #(
         if (building) begin
             magnitude_source_i = {sample_word[29:16], 4'd0};
             magnitude_source_q = {sample_word[13:0], 4'd0};
+        end else if (state == S_PASS_CHECK) begin
+            magnitude_source_i = saturate_sum(reference_sum_i);
+            magnitude_source_q = saturate_sum(reference_sum_q);
         end else if (problem) begin
             magnitude_source_i = table_i;
             magnitude_source_q = table_q;
@@ -613,10 +660,12 @@ module exc_solver #(
     wire [39:0] energy;
     wire        reference_bad;
     wire        energy_bad;
+    wire        above_unity;
 
     assign power_low = accumulator[79] || (accumulator[79:40] < {8'd0, held_power_min});
     assign energy = problem ? {{6{hold[79]}}, hold[79:46]} : hold[79:40];
-    assign reference_bad = ({17'd0, reference_level} < held_reference_min) || ({17'd0, reference_level} > held_reference_max);
+    assign reference_bad = ({17'd0, level} < held_reference_min) || ({17'd0, level} > held_reference_max);
+    assign above_unity = (level > 15'd16384);
     assign energy_bad = $signed(energy) > $signed({8'd0, held_energy_max});
 
     reg [4:0] mac_shift_value;
@@ -781,6 +830,7 @@ module exc_solver #(
     wire solve_start = sequencer_step && (state == S_IDLE) && (adapt_run || solve_request);
     wire solve_next = sequencer_step && (state == S_FINISH) && adapt_run;
     wire next_problem = solve_next ? ~problem : (adapt_run ? 1'b0 : single_select);
+    wire [8:0] window_base = problem ? (held_loop_delay - NONLINEAR_CAPTURE_ADVANCE) : held_loop_delay;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -811,7 +861,7 @@ module exc_solver #(
             end
             if (sequencer_step && (state == S_CAPTURE)) begin
                 capture_select <= problem;
-                capture_offset <= second_capture ? (held_loop_delay + {{5{best_lag[3]}}, best_lag}) : held_loop_delay;
+                capture_offset <= second_capture ? (window_base + {{5{best_lag[3]}}, best_lag}) : window_base;
             end
         end
     end
@@ -823,6 +873,7 @@ module exc_solver #(
             wait_count <= 4'd0;
             second_capture <= 1'b0;
             fraction_pass <= 1'b0;
+            headroom_pass <= 1'b0;
             refuse_flags <= 6'd0;
             unknowns <= 5'd0;
             depth <= 5'd0;
@@ -997,6 +1048,7 @@ module exc_solver #(
                 state <= S_IDLE;
                 wait_count <= 4'd0;
                 fraction_pass <= 1'b0;
+                headroom_pass <= 1'b0;
             end else if (wait_count != 4'd0) begin
                 wait_count <= wait_count - 4'd1;
             end else begin
@@ -1019,9 +1071,19 @@ module exc_solver #(
                             depth <= LINEAR_UNKNOWNS;
                             lookahead <= 2'd2;
                         end
-                        capture_start <= 1'b1;
-                        capture_continue <= second_capture;
-                        state <= S_CAPTURE_WAIT;
+                        if (problem && !stream_settled) begin
+                            state <= S_SETTLE_WAIT;
+                        end else begin
+                            capture_start <= 1'b1;
+                            capture_continue <= second_capture;
+                            state <= S_CAPTURE_WAIT;
+                        end
+                    end
+
+                    S_SETTLE_WAIT: begin
+                        if (stream_settled) begin
+                            state <= S_CAPTURE;
+                        end
                     end
 
                     S_CAPTURE_WAIT: begin
@@ -1936,6 +1998,8 @@ module exc_solver #(
                             state <= S_INVERSE_CONSTANT;
                         end else if (fraction_pass) begin
                             state <= S_FRACTION_NUMERATOR;
+                        end else if (headroom_pass) begin
+                            state <= S_HEADROOM_PRODUCT;
                         end else begin
                             state <= S_INVERSE_STORE;
                         end
@@ -2207,6 +2271,8 @@ module exc_solver #(
                         state <= S_ENERGY_HOLD;
                     end
 
+                    // the magnitude stages take the gain sum once S_PASS_CHECK is entered, so its level is ready
+                    // three cycles later
                     S_ENERGY_HOLD: begin
                         if (problem) begin
                             bin <= bin + 6'd1;
@@ -2214,10 +2280,20 @@ module exc_solver #(
                             if (bin == 6'd63) begin
                                 tap <= tap + 2'd1;
                             end
-                            state <= (bin == 6'd63 && tap == 2'd3) ? S_PASS_CHECK : S_TABLE_CONSTANT;
+                            if (bin == 6'd63 && tap == 2'd3) begin
+                                wait_count <= 4'd3;
+                                state <= S_PASS_CHECK;
+                            end else begin
+                                state <= S_TABLE_CONSTANT;
+                            end
                         end else begin
                             row <= row + 5'd1;
-                            state <= (row + 5'd1 == unknowns) ? S_PASS_CHECK : S_LINEAR_ENERGY;
+                            if (row + 5'd1 == unknowns) begin
+                                wait_count <= 4'd3;
+                                state <= S_PASS_CHECK;
+                            end else begin
+                                state <= S_LINEAR_ENERGY;
+                            end
                         end
                     end
 
@@ -2309,9 +2385,49 @@ module exc_solver #(
                         refuse_flags <= (energy_bad ? FLAG_ENERGY : 6'd0) | (reference_bad ? FLAG_REFERENCE : 6'd0);
                         if (reference_bad || energy_bad) begin
                             state <= S_REFUSE;
+                        end else if (above_unity) begin
+                            headroom_pass <= 1'b1;
+                            row <= 5'd0;
+                            state <= S_INVERSE_SEED;
                         end else begin
                             pass <= 1'b1;
                             state <= S_PASS_START;
+                        end
+                    end
+
+                    // headroom scale, every coefficient times 2^14 / level
+                    S_HEADROOM_PRODUCT: begin
+                        mac_issue <= 1'b1;
+                        mac_a_code <= OPERAND_BASIS;
+                        mac_a_index <= row;
+                        mac_b_code <= OPERAND_SCRATCH;
+                        mac_b_index <= 5'd1;
+                        mac_conjugate <= 1'b0;
+                        mac_subtract <= 1'b0;
+                        mac_base <= BASE_ZERO;
+                        mac_shift_select <= SHIFT_IMMEDIATE;
+                        mac_shift <= 5'd0;
+                        wait_count <= 4'd6;
+                        state <= S_HEADROOM_EXTRACT;
+                    end
+
+                    S_HEADROOM_EXTRACT: begin
+                        extract_issue <= 1'b1;
+                        extract_from_hold <= 1'b0;
+                        extract_normalize <= 1'b0;
+                        extract_real <= 1'b0;
+                        extract_fixed_shift <= 6'd16;
+                        extract_dest <= DEST_BASIS;
+                        extract_index <= row[3:0];
+                        extract_record <= RECORD_NONE;
+                        wait_count <= 4'd5;
+                        if (row + 5'd1 == unknowns) begin
+                            headroom_pass <= 1'b0;
+                            pass <= 1'b1;
+                            state <= S_PASS_START;
+                        end else begin
+                            row <= row + 5'd1;
+                            state <= S_HEADROOM_PRODUCT;
                         end
                     end
 
@@ -2412,7 +2528,8 @@ module exc_solver #(
             exponent_a <= 6'd0;
             root_b <= 18'd0;
             exponent_b <= 6'd0;
-            reference_level <= 15'd0;
+            reference_sum_i <= 20'd0;
+            reference_sum_q <= 20'd0;
             column_word <= 32'd0;
             solver_fraction <= 16'd0;
             capture_read_addr <= 10'd0;
@@ -2548,9 +2665,16 @@ module exc_solver #(
                         column_word <= {column_exponent, 8'd0, scratch[1][35:18]};
                     end
 
+                    // gain sum over every tap, or over bin 0 of every memory tap
+                    S_PASS_START: begin
+                        reference_sum_i <= 20'd0;
+                        reference_sum_q <= 20'd0;
+                    end
+
                     S_ENERGY_HOLD: begin
-                        if (problem ? (tap == 2'd1 && bin == 6'd0) : (row == 5'd2)) begin
-                            reference_level <= level;
+                        if (!problem || bin == 6'd0) begin
+                            reference_sum_i <= reference_sum_i + {{2{magnitude_i[17]}}, magnitude_i};
+                            reference_sum_q <= reference_sum_q + {{2{magnitude_q[17]}}, magnitude_q};
                         end
                     end
 
@@ -2610,6 +2734,8 @@ module exc_solver #(
         end else begin
             if (sequencer_step && (state == S_BUILD_BASIS) && problem) begin
                 scratch[0] <= {sample_word[30:16], 3'd0, sample_word[14:0], 3'd0};
+            end else if (sequencer_step && (state == S_PASS_CHECK)) begin
+                scratch[0] <= {2'b00, level, 1'b0, 18'd0};
             end else if (scratch_result && (result_index[1:0] == 2'd0)) begin
                 scratch[0] <= extract_result;
             end
