@@ -46,7 +46,7 @@ module solver_tb #(
     // outputs of the gated copy, which the stand-ins answer
     wire        solver_busy;
     wire        solver_problem;
-    wire [6:0]  solver_flag_set;
+    wire [5:0]  solver_flag_set;
     wire [7:0]  solver_lag;
     wire [15:0] solver_fraction;
     wire        solver_count_increment;
@@ -68,7 +68,7 @@ module solver_tb #(
     // the same outputs of the ungated copy, compared with them
     wire        ungated_busy;
     wire        ungated_problem;
-    wire [6:0]  ungated_flag_set;
+    wire [5:0]  ungated_flag_set;
     wire [7:0]  ungated_lag;
     wire [15:0] ungated_fraction;
     wire        ungated_count_increment;
@@ -212,7 +212,7 @@ module solver_tb #(
              ungated_capture_read, ungated_capture_read_addr, ungated_fir_coef_write, ungated_fir_coef_write_index,
              ungated_fir_coef_write_data, ungated_fir_swap_request, ungated_pd_table_write,
              ungated_pd_table_write_address, ungated_pd_table_write_data, ungated_pd_swap_request}) begin
-            compare_register("outputs", 137,
+            compare_register("outputs", 136,
                 {solver_busy, solver_problem, solver_flag_set, solver_lag, solver_fraction, solver_count_increment,
                  capture_start, capture_continue, capture_select, capture_offset, capture_read, capture_read_addr,
                  fir_coef_write, fir_coef_write_index, fir_coef_write_data, fir_swap_request, pd_table_write,
@@ -295,7 +295,7 @@ module solver_tb #(
         if (pd_table_write) begin
             $fdisplay(log_file, "pd %0d %08x", pd_table_write_address, pd_table_write_data);
         end
-        if (solver_flag_set != 7'd0) begin
+        if (solver_flag_set != 6'd0) begin
             $fdisplay(log_file, "flags %02x", solver_flag_set);
         end
         if (fir_swap_request) begin

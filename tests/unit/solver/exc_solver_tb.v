@@ -32,7 +32,7 @@ module exc_solver_tb #(
 
     wire       solver_busy;
     wire       solver_problem;
-    wire [6:0] solver_flag_set;
+    wire [5:0] solver_flag_set;
     wire [7:0] solver_lag;
     wire [15:0] solver_fraction;
     wire       solver_count_increment;
@@ -138,7 +138,7 @@ module exc_solver_tb #(
 
     // a good first capture is followed by its second unless the solve ends first
     always @(posedge clock) begin
-        if (!reset_n || restore_request || solver_flag_set != 7'd0) begin
+        if (!reset_n || restore_request || solver_flag_set != 6'd0) begin
             second_expected <= 1'b0;
             capture_continued <= 1'b0;
         end else if (capture_start) begin
@@ -194,7 +194,7 @@ module exc_solver_tb #(
         if (pd_table_write) begin
             $fdisplay(log_file, "pd %0d %08x", pd_table_write_address, pd_table_write_data);
         end
-        if (solver_flag_set != 7'd0) begin
+        if (solver_flag_set != 6'd0) begin
             $fdisplay(log_file, "flags %02x", solver_flag_set);
         end
         if (fir_swap_request) begin

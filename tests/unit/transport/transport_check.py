@@ -23,7 +23,7 @@ DEPOSIT_CYCLE = 10
 INPUT_FIELDS = [
     ("reset_n", 1), ("ts_in_data", 8), ("ts_in_start", 1), ("ts_in_valid", 1), ("phase", 3),
     ("byte_strobe", 1), ("byte_index", 8), ("field_start", 1), ("status_ready", 1),
-    ("solver_busy", 1), ("solver_problem", 1), ("solver_flag_set", 7), ("solver_lag", 8),
+    ("solver_busy", 1), ("solver_problem", 1), ("solver_flag_set", 6), ("solver_lag", 8),
     ("solver_count_increment", 1), ("fir_active_bank", 1), ("pd_active_page", 1), ("pd_bypass", 1),
     ("adc_overflow", 1), ("adc_underflow", 1), ("fir_tap_read_data", 32),
 ]
@@ -128,10 +128,10 @@ class Source:
 def pack_control(word):
     return (word["reset_n"] | (word["status_ready"] << 1) | (word["solver_busy"] << 2)
             | (word["solver_problem"] << 3) | (word["solver_flag_set"] << 4)
-            | (word["solver_lag"] << 11) | (word["solver_count_increment"] << 19)
-            | (word["fir_active_bank"] << 20) | (word["pd_active_page"] << 21)
-            | (word["pd_bypass"] << 22) | (word["adc_overflow"] << 23) | (word["adc_underflow"] << 24)
-            | (word["deposit"] << 25))
+            | (word["solver_lag"] << 10) | (word["solver_count_increment"] << 18)
+            | (word["fir_active_bank"] << 19) | (word["pd_active_page"] << 20)
+            | (word["pd_bypass"] << 21) | (word["adc_overflow"] << 22) | (word["adc_underflow"] << 23)
+            | (word["deposit"] << 24))
 
 
 def build_controls(rng):
@@ -151,7 +151,7 @@ def build_controls(rng):
             "status_ready": int(rng.random() < 0.7),
             "solver_busy": busy,
             "solver_problem": problem,
-            "solver_flag_set": (1 << rng.randrange(7)) if rng.random() < 0.0002 else 0,
+            "solver_flag_set": (1 << rng.randrange(6)) if rng.random() < 0.0002 else 0,
             "solver_lag": lag,
             "solver_fraction": 0,
             "solver_count_increment": int(rng.random() < 0.01),
@@ -207,7 +207,7 @@ def build_source(rng):
     send("d5", data_packet(rng), 35, 35)
     send("d6", data_packet(rng), 35, 35)
     send("d7", data_packet(rng), 3 * SEGMENT_CYCLES // 2, 35)
-    tei_packet = transport.register_packet(READ_ALL + [(WRITE, 0x0004, 0x103), (READ, 0x0004, 0)])
+    tei_packet = transport.register_packet(READ_ALL + [(WRITE, 0x0004, 0x3), (READ, 0x0004, 0)])
     tei_packet[1] = 0x5F
     send("r6", tei_packet, 35, 35)
     send("d8", data_packet(rng), 0, 0)
@@ -234,10 +234,8 @@ def generate(directory):
         if not control["reset_n"]:
             frame.reset()
         pending = model.outputs(control["reset_n"])
-        # a write that clears FLAGS bit 8 gets no solver flag 6 with it, so that the next read shows the clear
         if pending["command_valid"] and pending["command_opcode"] == WRITE and pending["command_register"] == 0x0004:
-            flag_set = 0x20 if pending["command_data"] & 0x100 else 0x60
-            control.update({"adc_overflow": 1, "adc_underflow": 1, "solver_flag_set": flag_set})
+            control.update({"adc_overflow": 1, "adc_underflow": 1, "solver_flag_set": 0x20})
         inputs = dict(control)
         inputs.update(frame.signals())
         inputs.update({"ts_in_data": source.data, "ts_in_start": source.start,
@@ -412,8 +410,6 @@ def compare(directory):
     flag_reads = [value for result, value in responses.get((READ, 0x0004), [])]
     check("a FLAGS set pulse wins over a clear in the same cycle",
           flag_reads and (flag_reads[-1] & 0x83) == 0x83)
-    check("solver flag 6 sets FLAGS bit 8 and a write of 1 clears it",
-          len(flag_reads) > 1 and flag_reads[-2] & 0x100 and not flag_reads[-1] & 0x100)
     discard_reads = [value for result, value in responses.get((READ, 0x0011), [])]
     truncate_reads = [value for result, value in responses.get((READ, 0x0012), [])]
     check("counters saturate at all ones", transport.ALL_ONES in discard_reads and

@@ -55,7 +55,7 @@ module transport_tb;
     reg        status_ready;
     reg        solver_busy;
     reg        solver_problem;
-    reg [6:0]  solver_flag_set;
+    reg [5:0]  solver_flag_set;
     reg [7:0]  solver_lag;
     reg [15:0] solver_fraction;
     reg        solver_count_increment;
@@ -232,17 +232,17 @@ module transport_tb;
             status_ready <= word[1];
             solver_busy <= word[2];
             solver_problem <= word[3];
-            solver_flag_set <= word[10:4];
-            solver_lag <= word[18:11];
+            solver_flag_set <= word[9:4];
+            solver_lag <= word[17:10];
             // the control word has no room for the fraction, so it follows the lag
-            solver_fraction <= {word[18:11], ~word[18:11]};
-            solver_count_increment <= word[19];
-            fir_active_bank <= word[20];
-            pd_active_page <= word[21];
-            pd_bypass <= word[22];
-            adc_overflow <= word[23];
-            adc_underflow <= word[24];
-            deposit <= word[25];
+            solver_fraction <= {word[17:10], ~word[17:10]};
+            solver_count_increment <= word[18];
+            fir_active_bank <= word[19];
+            pd_active_page <= word[20];
+            pd_bypass <= word[21];
+            adc_overflow <= word[22];
+            adc_underflow <= word[23];
+            deposit <= word[24];
         end
     endtask
 
