@@ -29,6 +29,7 @@ module exc_solver_tb #(
     reg [31:0] reference_min;
     reg [31:0] reference_max;
     reg [31:0] energy_max;
+    reg        first_pass_done;
 
     wire       solver_busy;
     wire       solver_problem;
@@ -81,7 +82,7 @@ module exc_solver_tb #(
         .reference_min          (reference_min),
         .reference_max          (reference_max),
         .energy_max             (energy_max),
-        .first_pass_done        (1'b1),
+        .first_pass_done        (first_pass_done),
         .solver_busy            (solver_busy),
         .solver_problem         (solver_problem),
         .solver_flag_set        (solver_flag_set),
@@ -303,6 +304,65 @@ module exc_solver_tb #(
         end
     end
 
+    // interleaver's first pass
+    // first_pass_done is 1 from the start unless the case gives the edge from which it is 1 in first_pass.txt. Edge
+    // k of the clock falls at time 20 k + 10, so a signal sampled at the falling edge at time 20 k is the value that
+    // edge k takes.
+    reg [1023:0] first_pass_directory;
+    integer      first_pass_file;
+    integer      first_pass_edge;
+    integer      first_pass_fields;
+
+    initial begin
+        first_pass_done = 1'b1;
+        first_pass_edge = 0;
+        first_pass_file = 0;
+        if ($value$plusargs("case=%s", first_pass_directory)) begin
+            first_pass_file = $fopen({first_pass_directory, "/first_pass.txt"}, "r");
+        end
+        if (first_pass_file != 0) begin
+            first_pass_fields = $fscanf(first_pass_file, "%d", first_pass_edge);
+            $fclose(first_pass_file);
+            first_pass_done = 1'b0;
+            #(20 * first_pass_edge - 5) first_pass_done = 1'b1;
+        end
+    end
+
+    // edges of the wait, and what each solve wrote
+    reg     first_pass_seen;
+    reg     problem_seen;
+    reg     problem_before_edge;
+    integer solve_captures;
+    integer solve_fir_writes;
+    integer solve_pd_writes;
+    integer solve_flag_pulses;
+    integer solve_swaps;
+
+    initial begin
+        first_pass_seen = 1'b0;
+        problem_seen = 1'b0;
+    end
+
+    always @(negedge clock) begin
+        problem_before_edge <= solver_problem;
+        if (first_pass_done && !first_pass_seen) begin
+            $display("timing first_pass_done from edge %0d", $time / 20);
+        end
+        first_pass_seen <= first_pass_done;
+        if (solver_busy && solver_problem && !problem_seen) begin
+            $display("timing solver_problem 1 from edge %0d", $time / 20);
+        end
+        problem_seen <= solver_busy && solver_problem;
+        if (capture_start) begin
+            $display("timing capture_start select %0d at edge %0d", capture_select, $time / 20);
+            solve_captures = solve_captures + 1;
+        end
+        solve_fir_writes = solve_fir_writes + fir_coef_write;
+        solve_pd_writes = solve_pd_writes + pd_table_write;
+        solve_flag_pulses = solve_flag_pulses + (solver_flag_set != 6'd0);
+        solve_swaps = solve_swaps + fir_swap_request + pd_swap_request;
+    end
+
     // build and fraction durations
     integer build_cycles;
     integer fraction_cycles;
@@ -381,6 +441,11 @@ module exc_solver_tb #(
         solve_index = 0;
         while (solves[solve_index] != 8'hff) begin
             busy_cycles = 0;
+            solve_captures = 0;
+            solve_fir_writes = 0;
+            solve_pd_writes = 0;
+            solve_flag_pulses = 0;
+            solve_swaps = 0;
             single_select <= #1 solves[solve_index][0];
             if (solves[solve_index][6]) begin
                 adapt_run <= #1 1'b1;
@@ -388,6 +453,8 @@ module exc_solver_tb #(
                 solve_request <= #1 1'b1;
             end
             @(posedge clock);
+            $display("timing solve %0d mode %02x requested at edge %0d", solve_index, solves[solve_index],
+                     ($time - 10) / 20);
             solve_request <= #1 1'b0;
             @(posedge clock);
             build_cycles = 0;
@@ -400,11 +467,14 @@ module exc_solver_tb #(
                 // adaptation stops once the nonlinear solve has begun
                 if (adapt_run && solver_problem) begin
                     adapt_run <= #1 1'b0;
+                    $display("timing adapt_run 0 from edge %0d", ($time + 10) / 20);
                 end
 
                 if (solves[solve_index][7] && wait_cycles == (solves[solve_index][5] ? EARLY_ABORT_CYCLES : ABORT_CYCLES)) begin
                     restore_request <= #1 1'b1;
                     @(posedge clock);
+                    $display("timing restore at edge %0d, solver_busy %b solver_problem %b before it",
+                             ($time - 10) / 20, busy_before_edge, problem_before_edge);
                     restore_request <= #1 1'b0;
                 end
             end
@@ -413,6 +483,9 @@ module exc_solver_tb #(
                 $fclose(log_file);
                 $finish;
             end
+            $display("timing solve %0d idle at edge %0d: captures %0d, FIR writes %0d, table writes %0d, flags %0d, swaps %0d",
+                     solve_index, ($time - 10) / 20, solve_captures, solve_fir_writes, solve_pd_writes,
+                     solve_flag_pulses, solve_swaps);
             $display("solve %0d mode %02x took %0d cycles, %0d of them in the build, %0d in the fraction and taps, lag %0d fraction %0d", solve_index, solves[solve_index], busy_cycles, build_cycles, fraction_cycles, $signed(solver_lag), $signed(solver_fraction));
             repeat (20) @(posedge clock);
             solve_index = solve_index + 1;

@@ -13,6 +13,7 @@ sed -e '/\$display.*mem\[/s/\$display(.*);/;/' -e 's/parameter VERBOSE = 1\b/par
     "${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v" > "$macro"
 
 python3 "$here/make_case.py" "$work"
+python3 "$here/settle.py" write "$work"
 
 # the clock gates simulate from the kit's own model
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -49,7 +50,7 @@ python3 "$here/loop_cases.py" "$work" || status=1
 python3 "$here/closed_loop.py" "$work" || status=1
 
 for name in loop noise bad restore adapt correlation pivot checks full_scale crossing floor \
-        reference_1 reference_2 reference_3 reference_4 capture_offset startup headroom; do
+        reference_1 reference_2 reference_3 reference_4 capture_offset startup headroom settle; do
     rm -f "$work/$name/observed.txt" "$work/$name/observed_matrix.txt" "$work/$name/simulation.log"
     $command +case="$work/$name" > "$work/$name/simulation.log" 2>&1 || true
     grep -E "^solve|^captures|^closest|^hazards|^HAZARD|^FAIL" "$work/$name/simulation.log" || true
@@ -78,4 +79,7 @@ for name in loop noise bad restore adapt correlation pivot checks full_scale cro
         fi
     fi
 done
+
+# start-up wait, on the edges that the settle case logged
+python3 "$here/settle.py" "$work/settle" || status=1
 exit $status
