@@ -68,6 +68,15 @@ class LoopCapture:
         return sent, np.asarray(words[self.pipeline:])
 
 
+class SettledCapture(LoopCapture):
+    """Captures as LoopCapture, with a nonlinear capture held to the settle point as the model's loop holds it."""
+
+    def __call__(self, select, start, length):
+        if select == solver.NONLINEAR:
+            self.loop.position = max(self.loop.position, chain.settle_sample())
+        return super().__call__(select, start, length)
+
+
 def bypass_samples(shaped):
     """Samples by which the model loop's predistorter stream in bypass follows its FIR stream."""
     loop = chain.ClosedLoop(shaped, CompressedAmplifier(1.0, 0.0, 0.0), solver.Config())
@@ -142,6 +151,28 @@ def startup(root, shaped, pipeline, delay_ns):
     return int(failures > 0)
 
 
+def startup_settled(root, shaped, pipeline, delay_ns):
+    """A nonlinear solve requested in segment 2 that waits for the settle point must lower the distortion."""
+    if not hasattr(chain, "settle_sample"):
+        print("FAIL startup_settled: the model's closed loop has no settle point")
+        return 1
+    trials = [Trial(shaped, pipeline, delay_ns, gain, phase, 4e-8, EARLY_CYCLE)
+              for gain, phase in ((0.9, 30.0), (1.0, 100.0))]
+    for trial in trials:
+        trial.capture = SettledCapture(trial.loop, pipeline)
+    failures = 0
+    for trial, state, swapped, flags, before, after in run_trials(os.path.join(root, "startup_settled"), trials):
+        print(f"startup_settled: loop gain {trial.gain:.2f}, requested at sample {trial.cycle // frame.PHASES * 2}, "
+              f"captured from sample {trial.loop.position}, settle point at sample {chain.settle_sample()}")
+        if trial.loop.position != chain.settle_sample():
+            failures += 1
+        if not swapped or after >= before:
+            print(f"startup_settled: the solve at loop gain {trial.gain:.2f} did not lower the residual")
+            failures += 1
+    print("PASS startup_settled" if failures == 0 else "FAIL startup_settled: %d checks missed" % failures)
+    return int(failures > 0)
+
+
 def headroom(root, shaped, pipeline, delay_ns):
     """Below unity loop gain the solved table must still lower the distortion."""
     # the predistorter saturates I and Q apart, so a table turned 45 degrees off the axes clips the most
@@ -189,6 +220,7 @@ def main():
     status = startup(root, shaped, pipeline, delay_ns)
     status |= headroom(root, shaped, pipeline, delay_ns)
     status |= reset_lanes()
+    status |= startup_settled(root, shaped, pipeline, delay_ns)
     return status
 
 
