@@ -124,11 +124,17 @@ def check_interleaver():
     inputs = []
     outputs = []
     ring = None
+    first_pass = None
+    after_reset = None
     for fields in read_lines("interleaver.out"):
         if fields[0] == "I":
             inputs.append((int(fields[1]), int(fields[2])))
         elif fields[0] == "O":
             outputs.append(numbers(fields[1:]))
+        elif fields[0] == "F":
+            first_pass = numbers(fields[1:])
+        elif fields[0] == "R":
+            after_reset = fields[1]
         else:
             ring = (int(fields[1]), int(fields[2]))
     errors = 0
@@ -143,10 +149,25 @@ def check_interleaver():
             if errors < 5:
                 print("interleaver mismatch at byte", n, cycle, values, arrival, want[n])
     ok = report("interleaver", errors, len(outputs))
+    ok = check_first_pass(inputs, first_pass, after_reset) and ok
     if ring is None:
         print("packet ring: no result")
         return False
     return report("packet ring reads", ring[0], ring[1]) and ok
+
+
+def check_first_pass(inputs, first_pass, after_reset):
+    """first_pass_done is 0 until two cycles after the last byte of the first pass arrives, then 1 until a reset."""
+    last = coding.BRANCH_CELLS * (coding.BRANCHES - 1) * coding.BRANCHES - 1
+    if first_pass is None or after_reset is None or len(inputs) <= last:
+        print("first_pass_done: no result")
+        return False
+    rise, drops, unknown = first_pass
+    wanted = inputs[last][0] + 2
+    print(f"first_pass_done: byte {last} arrives in cycle {inputs[last][0]}, 1 from cycle {rise} (wanted {wanted}), "
+          f"{unknown} cycles not 0 before it, {drops} cycles not 1 after it over {len(inputs) - 1 - last} more bytes, "
+          f"{after_reset} in a reset")
+    return rise == wanted and drops == 0 and unknown == 0 and after_reset == "0"
 
 
 def check_trellis(limit=None):

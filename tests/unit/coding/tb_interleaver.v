@@ -21,6 +21,7 @@ module tb_interleaver;
     wire [7:0] out_data;
     wire [7:0] out_index;
     wire       out_field_start;
+    wire       first_pass_done;
     wire [7:0] pktbuf_read_data;
 
     exc_interleaver dut (
@@ -36,6 +37,7 @@ module tb_interleaver;
         .out_data          (out_data),
         .out_index         (out_index),
         .out_field_start   (out_field_start),
+        .first_pass_done   (first_pass_done),
         .pktbuf_write      (pktbuf_write),
         .pktbuf_write_addr (pktbuf_write_addr),
         .pktbuf_write_data (pktbuf_write_data),
@@ -66,6 +68,9 @@ module tb_interleaver;
     integer    ring_errors;
     integer    seed;
     integer    address;
+    integer    first_pass_cycle;
+    integer    first_pass_drops;
+    integer    first_pass_unknown;
 
     initial begin
         $readmemh("interleaver.in", stimulus);
@@ -77,12 +82,18 @@ module tb_interleaver;
         ring_reads = 0;
         ring_errors = 0;
         expect_valid = 1'b0;
+        first_pass_cycle = -1;
+        first_pass_drops = 0;
+        first_pass_unknown = 0;
         repeat (3) @(posedge clock);
         #1 reset_n = 1'b1;
         count = 0;
         for (cycle = 0; count < BYTES || cycle < 32 * BYTES + 64; cycle = cycle + 1) begin
             @(negedge clock);
             if (out_valid) $fwrite(dump, "O %0d %0d %0d %0d\n", cycle, out_data, out_index, out_field_start);
+            if (first_pass_done === 1'b1 && first_pass_cycle < 0) first_pass_cycle = cycle;
+            if (first_pass_done !== 1'b1 && first_pass_cycle >= 0) first_pass_drops = first_pass_drops + 1;
+            if (first_pass_done !== 1'b0 && first_pass_cycle < 0) first_pass_unknown = first_pass_unknown + 1;
 
             // packet ring checks: data at phase 6, held at phase 7 and phase 1
             if (expect_valid && (phase == 3'd6 || phase == 3'd7 || phase == 3'd1)) begin
@@ -120,6 +131,12 @@ module tb_interleaver;
                 end
             end
         end
+        $fwrite(dump, "F %0d %0d %0d\n", first_pass_cycle, first_pass_drops, first_pass_unknown);
+
+        // a core reset starts the first pass again
+        #1 reset_n = 1'b0;
+        @(negedge clock);
+        $fwrite(dump, "R %b\n", first_pass_done);
         $fwrite(dump, "P %0d %0d\n", ring_errors, ring_reads);
         $fclose(dump);
         $finish;
