@@ -305,9 +305,7 @@ module exc_solver_tb #(
     end
 
     // interleaver's first pass
-    // first_pass_done is 1 from the start unless the case gives the edge from which it is 1 in first_pass.txt. Edge
-    // k of the clock falls at time 20 k + 10, so a signal sampled at the falling edge at time 20 k is the value that
-    // edge k takes.
+    // first_pass_done is 1 from the start unless the case gives the edge from which it is 1 in first_pass.txt
     reg [1023:0] first_pass_directory;
     integer      first_pass_file;
     integer      first_pass_edge;
@@ -324,11 +322,13 @@ module exc_solver_tb #(
             first_pass_fields = $fscanf(first_pass_file, "%d", first_pass_edge);
             $fclose(first_pass_file);
             first_pass_done = 1'b0;
-            #(20 * first_pass_edge - 5) first_pass_done = 1'b1;
         end
     end
 
     // edges of the wait, and what each solve wrote
+    // The falling edge before rising edge k counts as edge k, so what it samples is what edge k takes. Edges are
+    // counted because edges worked out from $time came out wrong in some of these displays under icarus.
+    integer edge_number;
     reg     first_pass_seen;
     reg     problem_seen;
     reg     problem_before_edge;
@@ -339,22 +339,27 @@ module exc_solver_tb #(
     integer solve_swaps;
 
     initial begin
+        edge_number = 0;
         first_pass_seen = 1'b0;
         problem_seen = 1'b0;
     end
 
     always @(negedge clock) begin
+        edge_number = edge_number + 1;
+        if (first_pass_edge != 0 && edge_number == first_pass_edge) begin
+            first_pass_done = 1'b1;
+        end
         problem_before_edge <= solver_problem;
         if (first_pass_done && !first_pass_seen) begin
-            $display("timing first_pass_done from edge %0d", $time / 20);
+            $display("timing first_pass_done from edge %0d", edge_number);
         end
         first_pass_seen <= first_pass_done;
         if (solver_busy && solver_problem && !problem_seen) begin
-            $display("timing solver_problem 1 from edge %0d", $time / 20);
+            $display("timing solver_problem 1 from edge %0d", edge_number);
         end
         problem_seen <= solver_busy && solver_problem;
         if (capture_start) begin
-            $display("timing capture_start select %0d at edge %0d", capture_select, $time / 20);
+            $display("timing capture_start select %0d at edge %0d", capture_select, edge_number);
             solve_captures = solve_captures + 1;
         end
         solve_fir_writes = solve_fir_writes + fir_coef_write;
@@ -453,8 +458,7 @@ module exc_solver_tb #(
                 solve_request <= #1 1'b1;
             end
             @(posedge clock);
-            $display("timing solve %0d mode %02x requested at edge %0d", solve_index, solves[solve_index],
-                     ($time - 10) / 20);
+            $display("timing solve %0d mode %02x requested at edge %0d", solve_index, solves[solve_index], edge_number);
             solve_request <= #1 1'b0;
             @(posedge clock);
             build_cycles = 0;
@@ -467,14 +471,14 @@ module exc_solver_tb #(
                 // adaptation stops once the nonlinear solve has begun
                 if (adapt_run && solver_problem) begin
                     adapt_run <= #1 1'b0;
-                    $display("timing adapt_run 0 from edge %0d", ($time + 10) / 20);
+                    $display("timing adapt_run 0 from edge %0d", edge_number + 1);
                 end
 
                 if (solves[solve_index][7] && wait_cycles == (solves[solve_index][5] ? EARLY_ABORT_CYCLES : ABORT_CYCLES)) begin
                     restore_request <= #1 1'b1;
                     @(posedge clock);
-                    $display("timing restore at edge %0d, solver_busy %b solver_problem %b before it",
-                             ($time - 10) / 20, busy_before_edge, problem_before_edge);
+                    $display("timing restore at edge %0d, solver_busy %b solver_problem %b before it", edge_number,
+                             busy_before_edge, problem_before_edge);
                     restore_request <= #1 1'b0;
                 end
             end
@@ -484,7 +488,7 @@ module exc_solver_tb #(
                 $finish;
             end
             $display("timing solve %0d idle at edge %0d: captures %0d, FIR writes %0d, table writes %0d, flags %0d, swaps %0d",
-                     solve_index, ($time - 10) / 20, solve_captures, solve_fir_writes, solve_pd_writes,
+                     solve_index, edge_number, solve_captures, solve_fir_writes, solve_pd_writes,
                      solve_flag_pulses, solve_swaps);
             $display("solve %0d mode %02x took %0d cycles, %0d of them in the build, %0d in the fraction and taps, lag %0d fraction %0d", solve_index, solves[solve_index], busy_cycles, build_cycles, fraction_cycles, $signed(solver_lag), $signed(solver_fraction));
             repeat (20) @(posedge clock);
