@@ -104,7 +104,10 @@ class Trial:
     def __init__(self, shaped, pipeline, delay_ns, gain, phase, compression, cycle):
         amplifier = CompressedAmplifier(gain, phase, compression, delay_ns)
         self.loop = chain.ClosedLoop(shaped, amplifier, solver.Config())
-        self.loop.position = cycle // frame.PHASES * 2
+        # the design takes a nonlinear capture at its request, or at the settle point after a core reset if the
+        # request comes before it
+        settle = chain.settle_sample() if hasattr(chain, "settle_sample") else 0
+        self.loop.position = max(cycle // frame.PHASES * 2, settle)
         self.capture = LoopCapture(self.loop, pipeline)
         self.gain = gain
         self.phase = phase
