@@ -10,6 +10,8 @@ CAPTURE_STEP = 2048
 CAPTURE_START = 1024
 STREAM_LENGTH = 24 * 1024
 FULL_SCALE_LEVEL = 24000.0
+TAIL_LEVEL = 9000.0
+TAIL_ENERGY_MAX = 250000000
 
 
 def transmitted_stream(seed, level=6000.0):
@@ -241,6 +243,59 @@ def echo_feedback(transmitted):
     return feedback
 
 
+def postinverse_pair(seed, gain, cubic, delay):
+    """Feedback, and the transmitted stream that a postinverse with a cubic term on memory tap 3 makes of it.
+
+    Tap 1 has the gain 1 / gain and tap 3 the cubic term alone, so the table of tap 3 is near 0 at bin 0 and above
+    unity at bin 63, while the level stays below unity.
+    """
+    feedback = transmitted_stream(seed, TAIL_LEVEL)
+    late = np.concatenate([np.zeros(2, dtype=complex), feedback[:-2]])
+    sent = feedback / gain + cubic * late * (np.abs(late) / 32768.0) ** 2
+    transmitted = np.clip(np.round(sent.real), -32768, 32767) + 1j * np.clip(np.round(sent.imag), -32768, 32767)
+    received = np.concatenate([np.zeros(delay, dtype=complex), feedback[:-delay]]) * np.exp(0.3j) / 16.0
+    generator = np.random.default_rng(seed + 1)
+    received += 1.5 * (generator.standard_normal(len(received)) + 1j * generator.standard_normal(len(received)))
+    real = np.clip(np.round(received.real), -2048, 2047).astype(int)
+    imag = np.clip(np.round(received.imag), -2048, 2047).astype(int)
+    return transmitted, real + 1j * imag
+
+
+def table_energy(words):
+    energy = (0, 0)
+    for word in words:
+        energy = solver.mac(word, word, base=energy, conjugate=True)
+    return energy[0] >> 6
+
+
+# The tail cases hold the result check to the whole table. In tail_level the last word lies above unity and inside
+# the reference range with the level below unity, because the level register still holds that word's magnitude while
+# the check waits three cycles for the gain sum. In tail_energy the 63 words of tap 3 after its bin 0 carry the
+# energy over ENERGY_MAX.
+def check_tail(name, results, config):
+    status = 0
+    for number, state in enumerate(results):
+        words = state.get("words")
+        if words is None:
+            print(f"{name}: solve {number} has no result")
+            status = 1
+            continue
+        last = solver.magnitude(*words[-1])
+        level = state["level"]
+        before = table_energy(words[:3 * solver.TABLE_BINS + 1])
+        total = table_energy(words)
+        flags = solver.result_flags(solver.NONLINEAR, words, level, config)
+        print(f"{name}: solve {number}, last table word {last}, level {level}, energy {before} to tap 3 bin 0 and "
+              f"{total} in all, flags {flags:02x}")
+        if name == "tail_level":
+            good = flags == 0 and level <= solver.REFERENCE_UNITY < last <= config.reference_max
+        else:
+            good = flags == solver.FLAG_ENERGY and before <= config.energy_max < total
+        status |= not good
+    print(f"PASS {name}" if status == 0 else f"FAIL {name}")
+    return status
+
+
 def check_floor(transmitted, feedback, config):
     """The echoes leave a dip at lag 0 of the second capture, so D is below its floor and d is 0."""
     captures = Captures(transmitted, feedback)
@@ -316,7 +371,15 @@ def main():
 
     echoes = echo_feedback(transmitted)
     write_case(os.path.join(root, "floor"), transmitted, echoes, config, [solver.LINEAR])
-    return status | check_floor(transmitted, echoes, config)
+    status |= check_floor(transmitted, echoes, config)
+
+    # a table whose tap 3 rises above unity at its top bins
+    sent, received = postinverse_pair(1, 1.1, 1.2, 12)
+    results = write_case(os.path.join(root, "tail_level"), sent, received, config, [solver.NONLINEAR, solver.NONLINEAR])
+    status |= check_tail("tail_level", results, config)
+    bounded = solver.Config(loop_delay=12, energy_max=TAIL_ENERGY_MAX)
+    results = write_case(os.path.join(root, "tail_energy"), sent, received, bounded, [solver.NONLINEAR])
+    return status | check_tail("tail_energy", results, bounded)
 
 
 if __name__ == "__main__":

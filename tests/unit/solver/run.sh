@@ -49,7 +49,7 @@ python3 "$here/drift.py" || status=1
 python3 "$here/loop_cases.py" "$work" || status=1
 python3 "$here/closed_loop.py" "$work" || status=1
 
-for name in loop noise bad restore adapt correlation pivot checks full_scale crossing floor \
+for name in loop noise bad restore adapt correlation pivot checks full_scale crossing floor tail_level tail_energy \
         reference_1 reference_2 reference_3 reference_4 capture_offset startup startup_settled headroom settle; do
     rm -f "$work/$name/observed.txt" "$work/$name/observed_matrix.txt" "$work/$name/simulation.log"
     $command +case="$work/$name" > "$work/$name/simulation.log" 2>&1 || true
