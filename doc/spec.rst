@@ -3256,8 +3256,7 @@ specification.
 
 ``tests/run_bench.sh`` names the last run ``drift``. No run restores while
 ``adapt_run`` is set, when the next solve starts at once after the restore:
-test=registers clears ``adapt_run`` before its restore. The trial for mutant 91
-under Mutants took that order outside the bench, and is no test.
+test=registers clears ``adapt_run`` before its restore.
 
 Every run prints ``FIGURE latency_cycles 198``, measured as described under
 Latency. After every swap of test=adaptation the bench also correlates the
@@ -3381,16 +3380,23 @@ Mutants
 
 ``make mutants`` judges sign-off's draw of mutants on the bench runs that
 ``tb/pending`` does not list as misses, and the unit tests do not count there.
-On the RTL of revision B, with the solver's working registers on the
-free-running clock, ``make mutants NUM_THREADS=8`` catches 28 of 30 mutants
-over all modules and 17 of 20 in control logic, with one more proved
-equivalent. Release 1.1 gave 28 of 30 and 17 of 20 at 0f31fb5
-(``runs/mutants.rst``). Four of the five survivors change no output under any
-input, which the sign-off proof could not settle within its minute on the
-whole block, and one needs more dropped responses than a bench run can give.
-A mutant that widens the enable of a clock gate also survives, for the reason
-given under Clock gating. Survivor 105 widens the enable from which synthesis
-makes the gate of the MAC's operand registers.
+At 30200f8, with the reference level, the headroom scale, the nonlinear capture
+offset, the start-up wait and the capture write hold, ``make mutants`` in CI
+catches 27 of 30 mutants over all modules and 15 of 20 in control logic, with
+one more in control logic proved equivalent, against limits of 85% and 70%.
+Release 1.1 gave 28 of 30 and 17 of 20 at 0f31fb5 (``runs/mutants.rst``). Three
+of the eight survivors change no output under any input, which the sign-off
+proof could not settle within its minute on the whole block. The other five
+change outputs that no bench run reaches or checks, and each fails the unit
+test named in its row. A mutant that widens the enable of a clock gate also
+survives, for the reason given under Clock gating. Survivor 106 widens the load
+enable of ``operand_shift``, one of the MAC operand registers that synthesis
+gates by ``issue``.
+
+A mutant changes one pin of one cell of the RTL as Yosys reads it. A change at
+a multiplexer's output (survivor 104) therefore acts in every cycle that the
+multiplexer feeds its register, and one at the input of a condition (survivor
+98) reaches every register that the condition steers.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -3411,8 +3417,8 @@ makes the gate of the MAC's operand registers.
        first one after reset. Before that one the bit flips an unknown number
        of times, which can give only the first samples a wrong tap 3 bin, and
        they pass in bypass, where no table word is read. A copy whose reads
-       alone take the bit inverted fails test=adaptation, the fit at 3.72 LSB
-       rms against its 1 LSB limit.
+       alone take the bit inverted fails test=adaptation, the fit at 6.08 and
+       3.86 LSB rms against its 1 LSB limit.
    * - 14
      - ``rtl/exc_reg_access_counter.v`` line 29, ``high == 16'hFFFE`` stuck
        at 1, in ``u_reg_access.u_count_dropped_responses``
@@ -3422,40 +3428,83 @@ makes the gate of the MAC's operand registers.
        250 s of bench at the rate of test=adaptation (about 135,000 cycles a
        second), six times the 40 s that sign-off allows the whole bench.
        ``tests/unit/transport`` counts one counter through 158,086 increments
-       and fails on this mutant (0x0001_FFFF after 131,075 increments).
-   * - 91
-     - ``rtl/exc_capture.v`` line 166, ``!capture_start`` stuck at 1, in
-       ``u_capture.transmit_write``
-     - Equivalent. A start can meet a transmitted capture that is still
-       filling only after a restore has ended its solve and ``adapt_run``
-       starts the next one. The mutant then writes one word of the old
-       capture to ``u_tx``. The new capture writes all 512 words before it
-       reports done, and the solver reads ``u_tx`` only after that, so the
-       word is overwritten before any read.
-   * - 103
-     - ``rtl/exc_solver.v`` line 996, bit 5 of the solver's ``bin``
-       inverted when a restore arrives
-     - Equivalent. ``bin`` is the magnitude bin of the solver's check and
-       write passes, read only within them, and each pass sets it to 0 at
-       its start. A restore sends the solver to idle, so the inverted bit is
-       never read. A multiply already issued with the bin operand when the
-       restore arrives registers that operand at the same edge as the
-       inversion, so it takes the old value, and its result belongs to the
-       abandoned solve.
-   * - 105
-     - ``rtl/exc_solver_mac.v`` line 142, ``issue`` stuck at 1 as the
-       enable of the MAC's operand registers
-     - Equivalent. The operands then load in every cycle. An issued
-       operation's operands are still loaded at the edge that ends its issue
-       cycle and held through the next cycle, in which the partial products
-       take them. What the pipeline carries in other cycles reaches the
-       accumulator with its valid bit clear, so it adds nothing there.
+       and fails on this mutant (0x0001_FFFF after 131,072 increments, 33,768
+       wrong values).
+   * - 15
+     - ``rtl/exc_capture.v`` line 163, ``u_capture.transmit_write`` never
+       reset
+     - Equivalent. A core reset then leaves the write strobe as it was until
+       the first edge of the window clock, which is open in reset, and that
+       edge loads ``transmit_load``, which is 0 because the reset has cleared
+       ``running``. A strobe left at 1 writes one more word of the old capture
+       to ``u_tx`` at that edge. The solver shares the core reset, and after it
+       reads ``u_tx`` only once a new capture has written all 512 words and
+       reported done, so the word is overwritten before any read.
+   * - 98
+     - ``rtl/exc_solver.v`` line 2283, ``bin == 6'd63`` stuck at 1 in the
+       condition that ends the result check pass
+     - Not equivalent. The check pass then ends after bin 0 of memory tap 3,
+       with the usual three cycles for the gain sum, so the level is checked
+       in full but the energy counts 193 of the 256 table words. A solve whose
+       last 63 words carry its energy over ``ENERGY_MAX`` is swapped in
+       instead of refused. Case tail_energy of ``tests/unit/solver``, whose
+       table has an energy of 213,517,912 to tap 3 bin 0 and 275,836,228 in
+       all against an ``ENERGY_MAX`` of 250,000,000, fails on it: the mutant
+       writes the 256 words and swaps where the model sets the energy flag.
+   * - 102
+     - ``rtl/exc_solver.v`` line 1053, ``wait_count != 4'd0`` stuck at 0 in
+       the logic of ``headroom_pass``
+     - Not equivalent. ``headroom_pass`` then follows the result check in its
+       three waiting cycles, while the level register still holds the
+       magnitude of the last word checked (the last table word, or the last
+       FIR tap). A last word above unity and inside the reference range sets
+       ``headroom_pass`` although the level is below unity, and it stays set
+       into the next solve, whose first pivot reciprocal goes to the headroom
+       scale instead of the factorization, so that solve writes a table that
+       was never factored. Case tail_level of ``tests/unit/solver`` (last table
+       words 18,945 and 20,380 with levels of 14,865 and 15,053) fails on it:
+       the second solve writes 256 words other than the model's, after 294,335
+       cycles instead of 334,299.
+   * - 104
+     - ``rtl/exc_solver.v`` line 1047, bit 5 of the multiplexer output that
+       loads ``bin`` inverted
+     - Not equivalent. The multiplexer feeds ``bin`` at every edge of the
+       solve clock, so bit 5 flips at every edge and every assignment lands
+       with it inverted. The table passes then evaluate their words at wrong
+       bins and write every other word to an address with bit 5 inverted.
+       test=adaptation still passes, on the better of its two interpolator
+       phases (0.55 LSB rms, the other at 5.29). Ten cases of
+       ``tests/unit/solver`` (loop, adapt, full_scale, tail_level,
+       reference_3, capture_offset, startup, startup_settled, headroom and
+       settle) fail on it, their table words differing from the model's.
+   * - 106
+     - ``rtl/exc_solver_mac.v`` line 142, ``issue`` stuck at 1 as the load
+       enable of ``operand_shift``
+     - Equivalent. ``operand_shift`` then loads the shift in every cycle. The
+       partial-product stage takes it at the edge after the issue cycle,
+       which the solve clock always passes because ``settle_count`` holds the
+       phase gate open after the sequencer works, and at that edge it still
+       holds the issued shift. What the pipeline carries in other cycles
+       reaches the accumulator with its valid bit clear, so it adds nothing
+       there.
+   * - 110
+     - ``rtl/exc_interleaver.v`` line 121, ``row == LAST_ROW`` stuck at 1
+     - Not equivalent. ``first_pass_done`` then rises in the first cycle after
+       a core reset, so the settle point falls about 1,027 cycles after it
+       instead of at cycle 348,396, and a nonlinear solve requested earlier
+       fits a table to the interleaver's first pass. The only bench run with
+       such a solve, test=dead_feedback, feeds noise, which refuses it either
+       way. ``tests/unit/coding`` fails on it, with ``first_pass_done`` 1 from
+       cycle 1 instead of two cycles after byte 10,607 arrives (cycle 339,426
+       at the first arrival phase), at each of the three arrival phases.
 
-Release 1.1's survivor 104, ``adapt_run`` stuck at 1 where a finished solve
-copies ``REFERENCE_MAX``, is gone, since the copies now load through
-``solve_next``, whose stuck-at-1 mutant the bench catches. At 0f31fb5, with
-each of the four equivalent mutants of that draw switched on in sign-off's
-mutant build, every bench run passed and printed the same log as without it.
+Each survivor that is not equivalent was applied by hand to a copy of the RTL
+outside the repository, and fails the unit test in its row, which passes on
+the RTL. With survivor 106 applied, test=registers, test=adaptation,
+test=dead_feedback, the drift run and test=spectral_toggle pass and print the
+same log as on the RTL. With survivor 15 applied, test=core_reset,
+test=reset_phases and test=spectral_toggle pass, but none of their core resets
+lands while ``transmit_write`` is 1, so they do not exercise it.
 
 The floorplan check ``scripts/check_floorplan.tcl`` runs in CI on the placed
 and stitched database. It holds utilization, the macro rows with their order
