@@ -26,6 +26,10 @@ registers, the FIR's input registers and their leaves are placed, the slack of
 the existing paths from the filter into the FIR, or whether the frozen
 placement check counts the fill taken out under the new cells.
 
+A1 to A4 were found on the RTL of revision B by working closed-loop cases
+through the adaptation at the ports, with loop gains, phases and amplifier
+compression that the specification allows.
+
 P1 to P5 come from a review of the plan for revision B (power recovery and spare
 cells in the outline of release 1.1), in which cases were worked through the
 new clock gates and spare groups with the requirements and the plan. Each was
@@ -238,7 +242,7 @@ npc.2 pair check.
        and resamples the feedback by it with a five-tap Lagrange interpolator
        as the build reads it, so that the solved filter's delay stays at the
        reference tap.
-     - test=adaptation +adc_ppm=43, the residual 4.9 dB down against 4 dB
+     - test=adaptation +adc_ppm=43, the residual 5.7 dB down against 4 dB
        (3.7 dB without the resampler). ``tests/unit/solver`` case crossing,
        the lag moving from 2 to 3 between two solves with the main tap at 2
        and the solved filter's delay moving 0.009 sample (0.80 with the
@@ -426,6 +430,56 @@ npc.2 pair check.
 
        test=spectral_toggle passes on the patched RTL and on the ECO netlist in
        run 14.
+   * - A1
+     - The reference-tap check took FIR tap 2 (G_1 in bin 0 for the nonlinear
+       problem) as the loop gain. The excitation covers about +-3 MHz of the
+       band, so the solution spreads over taps 1 to 3 and tap 2 is about
+       0.52 / g. A linear solve on a clean loop at gain 1.1 was rejected every
+       time, and at unity gain one solve in eight.
+     - high
+     - The check bounds the reference level, the magnitude estimate of the
+       sum of the words that set the small-signal gain (every FIR tap, or
+       G_0(0) to G_3(0)), which is about 1 / g at any phase.
+     - ``tests/unit/solver`` cases reference_1 to reference_4: linear and
+       nonlinear solves at loop gains 1.0 and 1.1 over eight phases swapped
+       in, gains 2.5 and 0.5 rejected, the RTL's events equal to the model's.
+   * - A2
+     - The nonlinear problem opened its feedback windows at ``LOOP_DELAY``,
+       though its capture point, the predistorter output, lies three samples
+       after the FIR output. Its lag search ran from -3 toward -7 as the FIFO
+       fill drifted, and a solve at the edge was swapped in half a sample off.
+     - high
+     - The nonlinear windows open at ``LOOP_DELAY`` - 3 plus the lag, and the
+       range of ``LOOP_DELAY`` is 7 to 507.
+     - ``tests/unit/solver`` case capture_offset: both problems find lag 0 at
+       one ``LOOP_DELAY``, and +2 and -2 with the loop moved two samples,
+       with the fraction unclamped.
+   * - A3
+     - A nonlinear solve early after a core reset, during the interleaver's
+       first pass, fitted its table to a stream of unwritten cells that covers
+       few magnitudes and was swapped in. The residual rose from -35 to
+       -23 dB at loop gain 0.9.
+     - high
+     - A nonlinear solve due before the settle point after the first pass
+       waits there for its first capture. Linear solves do not wait, and the
+       specification gives the figures that show them harmless there.
+     - ``tests/unit/solver`` cases settle (the wait, a linear solve beside it
+       and a restore of a waiting solve on the RTL) and startup and
+       startup_settled (the model's closed loop from reset, residual down by
+       4.6 and 6.5 dB), and ``tests/unit/coding`` for the interleaver's
+       ``first_pass_done``.
+   * - A4
+     - Below unity loop gain the solved gain exceeds 1, and the RRC's full
+       scale leaves no headroom, so the predistorter and the FIR clipped the
+       largest samples. At gain 0.85 the table was 0 to 2.3 dB worse than no
+       correction.
+     - medium
+     - A result whose reference level exceeds 1.0 is scaled to 1.0 before it
+       is written. The reset coefficients and every lane word while they are
+       in use are unchanged.
+     - ``tests/unit/solver`` case headroom: at loop gain 0.85 the table lowers
+       the residual at four phases (by 2.3 to 2.5 dB), and reset_lanes: the
+       model's lanes at reset equal the bench's null stream.
    * - P1
      - Spare groups with plain D flops, tied low and on no chain, leave about
        50 flops outside the eight chains. The chain check and full scan then

@@ -6,10 +6,13 @@ Revision B is a new base-layer build of release 1.1 in the same outline, pins
 and pin order, with SRAM port gates, phase gates for the solver and the capture
 unit, and 48 spare groups (Clock gating, Power and Spare cells in the
 specification). This record covers its first builds: run 16 through the tree
-stage, run 17 through the route with a new tree stage, and run 18, whose
-leaves are sized by load, through the route. No build has yet passed the ECO
-stage, so no final database, view or sign-off of revision B exists, and the
-power figures are those of routed databases.
+stage, run 17 through the route with a new tree stage, run 18, whose leaves
+are sized by load, through the route, run 19, which is run 18 again in an empty
+build folder on another machine, with its ECO stage, and run 20, whose RTL
+carries the capture write hold and the mends A1 to A4 of the adaptation
+(``doc/design_review.rst``), through the route. No build has yet passed the
+ECO stage, so no final database, view or sign-off of revision B exists, and
+the power figures are those of routed databases.
 
 Sources
 =======
@@ -369,6 +372,49 @@ converging, between 123 and 483 violations from the 11th to the 23rd
 optimization iteration, against 13 iterations and 49 minutes in release 1.1.
 It was stopped there, since run 18 supersedes its tree. Run 18's ECO stage was
 started on the same flow.
+
+Run 19 and the ECO route
+========================
+
+Run 19 rebuilt 35421b9 (the flow of run 18) at 8 threads in an empty build
+folder on another machine of the same kind. Every figure came out as in run
+18: the tree balanced at 2.97 ns with 669 pads, the repair on the global route
+left -0.015 ns at ss and +0.100 ns at ff, the detailed route ended with 0
+violations after two antenna rounds, the design area was 3,145,409 um2, and
+power on the routed database was again 89.316 mW.
+
+Its ECO stage found on the extracted wires::
+
+   routed slow: setup WNS -0.070 ns, TNS -0.088 ns, hold WNS 0.283 ns, TNS 0.000 ns
+   routed fast: setup WNS 1.512 ns, TNS 0.000 ns, hold WNS 0.087 ns, TNS 0.000 ns
+   routed: 274 slew and capacitance violations
+   eco clock: 0 pads removed, 87 added, 0 withheld for setup
+   [INFO RSZ-0034] Found 696 slew violations.
+   [INFO RSZ-0039] Resized 491 instances.
+   [INFO RSZ-0038] Inserted 165 buffers in 242 nets.
+   eco: 263 instances added, 768 changed, 1938 nets to route
+
+At the slew limit itself, 47 nets were over it at ss on the extracted wires,
+20 of them loaded with antenna diodes (106 diodes in all, up to 31 on one
+net). The repair works with a margin of 20%, so it took up 696 pins and
+resized 491 cells, and every net of a changed cell loses its wire. The
+incremental detailed route then began with 17,640 violations, 8,560 after its
+first iteration and 7,529 after its second, as in run 18, whose ECO route had
+needed 41 iterations and 1 h 40 min to come down to 11. It was stopped there
+for a trial on the same repaired database: every signal wire cleared (63,430
+nets, the clock nets keeping theirs) and the whole design routed again from
+its guides, as the stage's last fallback does. That route came down from
+19,569 violations after its first iteration to 423 after its tenth and 39
+after its 23rd, where it was stopped after about two hours, 20 minutes of them
+held while a CI run had the machine. The route stage's own first detailed
+route had taken 16 iterations to reach 0 (213 after its sixth). Run 20's route
+ran beside it throughout.
+
+Neither route converges in the time the route stage needs, so the size of the
+ECO's change, not the way it is routed, is what to cut. Of the 696 pins that
+the repair took up at its 20% margin, the 47 nets actually over the limit need
+a change, and the nets loaded with diodes come from the antenna repair after
+the route stage's last slew repair.
 
 Not run
 =======

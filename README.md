@@ -50,7 +50,20 @@ vectors is that of release 1.1. Revision B adds:
   `signoff/corncrake_exc.toml` is 88.9 mW, an estimate on the SRAMs'
   typical-only Liberty;
 - the floorplan check's spare groups and pin list, which holds the die and pins
-  to release 1.1's LEF (`tests/cases/release_pins.txt`).
+  to release 1.1's LEF (`tests/cases/release_pins.txt`);
+- capture write registers that load only for a word that is written, so that
+  they and the capture memories' write-data pins stand still on the workload
+  (Capture window gate);
+- four mends of the adaptation (Adaptation, Feedback scaling, Capture points
+  and Settle point in the specification): the reference-level check bounds
+  the small-signal gain of the whole result, the sum of its gain words, not
+  one tap; a result above unity gain is scaled to 1.0 before it is written,
+  since the transmit path has no headroom above the RRC's full scale; the
+  nonlinear problem opens its windows three samples before `LOOP_DELAY`,
+  where its capture point lies, so that both problems find one lag; and a
+  nonlinear solve waits for its first capture until the interleaver's first
+  pass after a core reset is over. `doc/design_review.rst` lists them as A1
+  to A4 with their tests.
 
 On the RTL of revision B the bench, the unit tests with the clock gate tests,
 mutants (28 of 30, 17 of 20) and coverage (98.4% of lines, 97.4% of branches)
