@@ -525,8 +525,9 @@ npc.2 pair check.
        unit, kind and macro port.
 
        On routed databases before the ECO stage the workload took 90.678 mW
-       (run 17) and 89.316 mW with the tree's leaves sized by load (run 18),
-       both over the goal of 88.9 mW (estimates). The breakdown by unit and
+       (run 17), 89.316 mW with the tree's leaves sized by load (run 18), and
+       88.582 mW with the capture write registers held outside a write (run
+       20), against the goal of 88.9 mW (estimates). The breakdown by unit and
        kind against the budget is in the run record of revision B.
    * - P4
      - A mutant that widens a gate's enable (the matrix port 1 enable held at

@@ -416,10 +416,83 @@ the repair took up at its 20% margin, the 47 nets actually over the limit need
 a change, and the nets loaded with diodes come from the antenna repair after
 the route stage's last slew repair.
 
+Run 20
+======
+
+Run 20 built 63b79ae at 8 threads. Its RTL holds the capture write registers
+unless a word is written, and carries the four mends of the adaptation (A1 to
+A4 in ``doc/design_review.rst``). Before the layout the bench passed its twelve
+runs on that RTL, and ``make ci`` passed at 30200f8 (bench 38.2 s of
+simulation; mutants 27 of 30 and 15 of 20; coverage 97.2% of lines and 96.8%
+of branches).
+
+.. list-table:: Runs 19 and 20 stage by stage, at 8 threads
+   :header-rows: 1
+
+   * - stage
+     - run 19 (35421b9)
+     - run 20 (63b79ae)
+   * - synthesis: cells, gates of synthesis
+     - 54,915, 171
+     - 55,543, 174
+   * - placement: design area, repair buffers
+     - 3,096,962 um2, 2,052
+     - 3,101,037 um2, 1,488
+   * - scan flops on the eight chains
+     - 8,684
+     - 8,723
+   * - tree: gates copied, copies
+     - 32 of 165, 107
+     - 41 of 168, 111
+   * - tree: balance at ss, pads
+     - 2.966 ns, 669
+     - 2.965 ns, 852
+   * - tree: shift spread of the adc registers against core_clk
+     - 0.590 ns
+     - 0.652 ns
+   * - after the tree's repair: setup at ss, hold at ff
+     - +0.109 ns, +0.101 ns
+     - +0.077 ns, +0.101 ns
+   * - global route, before repair: setup at ss
+     - -0.659 ns
+     - -0.907 ns
+   * - after repair on the global route: setup at ss, hold at ff
+     - -0.015 ns, +0.100 ns
+     - +0.040 ns, +0.103 ns
+   * - detailed route
+     - 0 violations, 2 antenna rounds
+     - 0 violations, 3 antenna rounds
+   * - power on the routed database (estimate)
+     - 89.316 mW
+     - 88.582 mW
+
+Of the three more gates of synthesis, two hold the capture write registers and
+one the settle count, and the 39 more scan flops are the solver's new
+registers, 26 for the reference level and the scale and 13 for the start-up
+wait. The shift spread is the tree
+stage's estimate of how far the ``adc_dco`` registers, clocked from
+``core_clk`` through the clock mux in ``shift``, lie behind the earliest
+``core_clk`` register. At 0.652 ns it exceeds the 0.6 ns of skew that the clock
+report judges on the final database, where run 18's 0.590 ns had just passed
+on the estimate. The ECO stage pads the mux only to delay those registers,
+so the earliest ``core_clk`` registers would have to come later instead.
+
+Power on the routed database of run 20, by the same method as for runs 17 and
+18, came to 88.582 mW, below the goal of 88.9 mW, against 89.316 mW for run
+19. ``scripts/power_breakdown.py`` on both runs puts the difference in the
+capture unit, which fell from 1.30 to 0.66 mW (leaves, pads and gates from
+0.63 to 0.31 mW, registers from 0.52 to 0.24 mW, combinational from 0.15 to
+0.10 mW), close to the 0.68 mW that the specification estimates for the hold
+(Budget of revision B). Every other unit moved by 0.09 mW or less. The margin
+of 0.32 mW must cover the ECO stage, which in run 19 added 263 cells and 87
+clock pads, and the figure is an estimate, since the SRAMs' Liberty is typical
+only.
+
 Not run
 =======
 
-No database of revision B has been through the final stage, so the views,
+The ECO stage has not run on run 20's database. No database of revision B has
+been through the final stage, so the views,
 ``make signoff``, the release run and the project's checks on a final
 database (scan shift, four-state, clock report, converter-port report, Liberty
 read-back, floorplan check) have not run on it. ``views/`` still holds release

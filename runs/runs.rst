@@ -19,6 +19,24 @@ is sign-off's cell area plus the SRAMs.
      - DRC
      - area (um2)
      - record
+   * - 63b79ae, revision B with the capture write hold and the mends A1 to A4 of the adaptation
+     - run 20: through the route; tree balanced at 2.965 ns with 852 pads, shift spread 0.652 ns on the tree stage's estimate; detailed route 0 violations, 3 antenna rounds; power on the routed database 88.582 mW (goal 88.9, estimate, before the ECO stage)
+     - +0.040 (global route, after repair)
+     - 0
+     - +0.103 (ff)
+     - 0
+     - 0 (router)
+     - 3,149,712
+     - ``revision_b.rst``
+   * - 35421b9 (flow of b465f7b), revision B, run 18 again on another machine
+     - run 19: through the route with every figure of run 18 (89.316 mW); its ECO stage's incremental route stopped at 7,529 violations after two iterations, and a full reroute of the repaired database stopped at 39 after 23 iterations and about two hours
+     - -0.015 (global route, after repair)
+     - -0.015
+     - +0.100 (ff)
+     - 0
+     - 0 (router, route stage)
+     - 3,145,409
+     - ``revision_b.rst``
    * - b465f7b, revision B, core_clk leaves sized by load
      - run 18: from run 17's stitched database through the route; tree balanced at 2.97 ns with 669 pads; power on the routed database 89.316 mW (goal 88.9, estimate); its ECO stage was started at the end of the session
      - -0.015 (global route, after repair)

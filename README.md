@@ -66,38 +66,40 @@ vectors is that of release 1.1. Revision B adds:
   to A4 with their tests.
 
 On the RTL of revision B the bench, the unit tests with the clock gate tests,
-mutants (28 of 30, 17 of 20) and coverage (98.4% of lines, 97.4% of branches)
-pass. Runs 16 to 18 (`runs/revision_b.rst`) built revision B through the
-route: every signal pin where release 1.1 has it, 48 spare groups on the
-chains, the `core_clk` tree balanced at 2.97 ns at ss (release 1.1: 3.31 ns),
-no router violation. No build of revision B has passed the ECO stage yet, so
-revision B has no final database, views or sign-off, every figure in the table
-below is release 1.1's, and `views/` holds release 1.1's LEF and ss and ff
-Liberty models.
+mutants (27 of 30, 15 of 20) and coverage (97.2% of lines, 96.8% of branches)
+pass (`.ci/run` at 30200f8). Runs 16 to 20 (`runs/revision_b.rst`) built
+revision B through the route: every signal pin where release 1.1 has it, 48
+spare groups on the chains, the `core_clk` tree balanced at 2.97 ns at ss
+(release 1.1: 3.31 ns), no router violation. Run 20 carries the RTL above. No
+build of revision B has passed the ECO stage yet, so revision B has no final
+database, views or sign-off, every figure in the table below is release 1.1's,
+and `views/` holds release 1.1's LEF and ss and ff Liberty models.
 
 Open in revision B:
 
-- Power on the workload misses the goal of 88.9 mW on the routed databases:
-  90.678 mW in run 17 and 89.316 mW in run 18, whose tree leaves are sized by
-  load (estimates, before the ECO stage). Against the budget the capture unit
-  saves 0.61 mW less (its gate covers 30 registers, not 86), the spare flops
-  cost 0.61 mW more (most sit far from other flops and get leaves of their
-  own), and the unchanged data-path units draw 1.41 mW more, most of it in
-  repair buffers on long nets. The run record lists the next candidates.
-- Run 17's ECO stage did not converge in its detailed route within two hours
-  (123 to 483 violations from the 11th to the 23rd iteration) and was
-  stopped. Run 18's ECO stage was started on the current flow.
+- Power on the workload meets the goal of 88.9 mW only on a routed database
+  before the ECO stage: 88.582 mW in run 20, with the capture write registers
+  held (90.678 mW in run 17 and 89.316 mW in run 18; estimates). The ECO
+  stage adds cells and clock pads, and its effect is not yet measured.
+- The ECO stage's detailed route does not converge in reasonable time. In run
+  19 (run 18 rebuilt) its repair, at a slew margin of 20%, changed 768 cells
+  for 47 nets that were over the slew limit, and neither the incremental
+  route (7,529 violations after two iterations; run 18 needed 41 iterations
+  to reach 11) nor a full reroute of the repaired database (39 after 23
+  iterations, about two hours) finished. The change is to be cut to what the
+  extracted wires need.
+- The tree stage puts the `adc_dco` registers, clocked from `core_clk` in
+  `shift`, 0.652 ns after the earliest `core_clk` register on its estimate in
+  run 20, over the 0.6 ns of skew that the clock report judges.
 - Before the ECO stage, sign-off's checks on run 17's routed database found
   setup at ss -0.267 ns on two endpoints and 247 pins over the slew limit;
   `equiv` and `rtl` passed with the tree's copies of the clock gates.
 - OpenROAD's timing-driven global placement aborted in OpenSTA's timing update
   after its second iteration's repair on two of the four netlists tried; the
   flow runs one timing-driven iteration (`runs/revision_b.rst`).
-- The bench took 37.6 s on the first gated RTL on a quiet machine, and 56 s on
-  the current RTL beside other runs (40 s is the bench's guide), against 29.1 s
-  for release 1.1 alone.
-- A new mutant survives, the MAC operand registers' enable held at 1, which is
-  equivalent by reasoning only (specification, Mutants).
+- Three mutants of the draw survive as equivalent by reasoning, one of them
+  exercised by no bench run, and five others are caught only by unit tests
+  (specification, Mutants).
 - The power budget leaves out the leaves that feed the solver's 47 synthesis
   gates (Power).
 
