@@ -3141,8 +3141,10 @@ At the budget's rate for a covered capture register (0.79 mW of registers,
 leaves, pads and regions for 86, or 9.2 uW each) the 74 save about 0.68 mW, of
 which their clock pins alone take 0.25 mW (0.0398 pJ a cycle for sdfxtp_1 at
 tt, 3.43 uW). Less about 7 uW for the two gates, the capture unit should now
-save about 0.87 mW against the 0.815 mW budgeted. That figure is an estimate
-until a routed build measures it.
+save about 0.87 mW against the 0.815 mW budgeted. On the routed databases of
+runs 19 and 20, without and with the hold, the capture unit took 1.30 and
+0.66 mW, so the hold saved 0.64 mW of the 0.68 mW estimated (estimates on the
+SRAMs' typical-only Liberty, ``runs/revision_b.rst``).
 
 
 Verification
