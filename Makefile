@@ -122,30 +122,42 @@ $(BLOCK_BUILD)/route/$(DESIGN).odb: $(BLOCK_BUILD)/route/inputs.sha
 # the routed database's slew, capacitance and timing misses mended on its own extracted parasitics, each corner
 # extracted in a session of its own, then the repair and the detailed route; after a route that stops on a pin
 # without access point, the next attempts, each in a new session, route the nets of the stopped pins again, and
-# the last one every signal net
+# the last one every signal net; the routed result is extracted again, and nets that its new wires left over the
+# slew limit are buffered and routed once more (the touch-up)
 ECO_ROUTE_ATTEMPTS := 6
 ECO_BLOCKED_ATTEMPTS := 4
 eco: $(BLOCK_BUILD)/eco/$(DESIGN).odb
 $(BLOCK_BUILD)/eco/inputs.sha: FORCE | $(BLOCK_BUILD)/route/$(DESIGN).odb
-	$(call fingerprint,$| $(LIBRARY) flow/lib/routing.tcl $(BLOCK_DIR)/eco.tcl constraints/func.sdc constraints/func_scan_held.sdc \
-		constraints/shift.sdc)
+	$(call fingerprint,$| $(LIBRARY) flow/lib/routing.tcl flow/lib/clock_query.tcl flow/lib/port_query.tcl $(BLOCK_DIR)/eco.tcl \
+		$(BLOCK_DIR)/eco_repair.tcl constraints/func.sdc constraints/func_scan_held.sdc constraints/shift.sdc)
 $(BLOCK_BUILD)/eco/$(DESIGN).odb: $(BLOCK_BUILD)/eco/inputs.sha
 	for rc in max min; do \
 		ECO_STEP=extract ECO_RC=$$rc $(OPENROAD) $(BLOCK_DIR)/eco.tcl > $(@D)/extract_$$rc.log 2>&1 || { tail -5 $(@D)/extract_$$rc.log; exit 1; }; \
 	done
 	ECO_STEP=shift $(OPENROAD) $(BLOCK_DIR)/eco.tcl 2>&1 | tee $(@D)/shift.log | { grep -E "FAIL|ERROR|^eco|utilization" || true; }
 	ECO_STEP=repair $(OPENROAD) $(BLOCK_DIR)/eco.tcl 2>&1 | tee $(@D)/eco.log | { grep -E "FAIL|ERROR|^routed|^eco|utilization" || true; }
-	@for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
-		status=0; \
-		ECO_STEP=route $(OPENROAD) $(BLOCK_DIR)/eco.tcl > $(@D)/route_$$attempt.log 2>&1 || status=$$?; \
-		grep -E "FAIL|^eco route|^detailed route|utilization" $(@D)/route_$$attempt.log || true; \
-		if [ $$status -eq 0 ]; then exit 0; fi; \
-		if [ $$status -ne 3 ]; then tail -5 $(@D)/route_$$attempt.log; exit 1; fi; \
-		scope=blocked; [ $$attempt -le $(ECO_BLOCKED_ATTEMPTS) ] || scope=all; \
-		ECO_STEP=clear ECO_CLEAR=$$scope $(OPENROAD) $(BLOCK_DIR)/eco.tcl > $(@D)/clear_$$attempt.log 2>&1 || { tail -5 $(@D)/clear_$$attempt.log; exit 1; }; \
-		grep "^eco clear" $(@D)/clear_$$attempt.log; \
+	@route() { \
+		for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+			status=0; \
+			ECO_STEP=route $(OPENROAD) $(BLOCK_DIR)/eco.tcl > $(@D)/$${1}route_$$attempt.log 2>&1 || status=$$?; \
+			grep -E "FAIL|^eco route|^detailed route|utilization" $(@D)/$${1}route_$$attempt.log || true; \
+			if [ $$status -eq 0 ]; then return 0; fi; \
+			if [ $$status -ne 3 ]; then tail -5 $(@D)/$${1}route_$$attempt.log; return 1; fi; \
+			scope=blocked; [ $$attempt -le $(ECO_BLOCKED_ATTEMPTS) ] || scope=all; \
+			ECO_STEP=clear ECO_CLEAR=$$scope $(OPENROAD) $(BLOCK_DIR)/eco.tcl > $(@D)/$${1}clear_$$attempt.log 2>&1 \
+				|| { tail -5 $(@D)/$${1}clear_$$attempt.log; return 1; }; \
+			grep "^eco clear" $(@D)/$${1}clear_$$attempt.log; \
+		done; \
+		echo "FAIL: the ECO route stopped on a pin without access point in every one of $(ECO_ROUTE_ATTEMPTS) attempts"; return 1; \
+	}; \
+	route "" || exit 1; \
+	for rc in max min; do \
+		ECO_STEP=touchup_extract ECO_RC=$$rc $(OPENROAD) $(BLOCK_DIR)/eco.tcl > $(@D)/touchup_extract_$$rc.log 2>&1 \
+			|| { tail -5 $(@D)/touchup_extract_$$rc.log; exit 1; }; \
 	done; \
-	echo "FAIL: the ECO route stopped on a pin without access point in every one of $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
+	ECO_STEP=touchup $(OPENROAD) $(BLOCK_DIR)/eco.tcl > $(@D)/touchup.log 2>&1 || { tail -5 $(@D)/touchup.log; exit 1; }; \
+	grep -E "^routed|^eco" $(@D)/touchup.log; \
+	if [ "$$(cat $(@D)/changed.txt)" -gt 0 ]; then route touchup_ || exit 1; fi
 
 # clock targets at every corner on the final database, one session a corner and mode, then a copy with the
 # weakest buffer on a dac lane, which must fail on that lane

@@ -78,9 +78,10 @@ proc load_routed_corner {corner rc database spef {edit ""}} {
     apply_edit $edit
 }
 
+# a cell of each loaded corner answers, and they agree, so the first is read
 proc is_buffer {inst} {
-    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
-    return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+    set cells [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    return [expr {[llength $cells] && [get_property [lindex $cells 0] is_buffer]}]
 }
 
 # the register inputs that a net reaches through buffers only; antenna diodes and other cells are left out

@@ -206,7 +206,7 @@ is not drawn in CI.
 | `make check-scan` | a shift through every chain of the stitched netlist, and through a cut and a bypassed chain, which must fail |
 | `make cts` | the clock trees built by query on the stitched database (a buffer at the core_clk pin, roots side by side behind it, SRAM write clock pins and split capture leaves on leaves of their own, a clock gate with more leaves than it can drive copied beside each group of them, each SRAM port gate beside its macro pin and padded after the port's capture registers) and balanced on a global route, each pad chain legalized and put in order before it is measured, SRAM output registers moved beside their macros, design and timing repair at ss and ff with margins, then hold repaired in shift in a session of its own |
 | `make route` | SRAM inputs on long nets buffered beside their macros, global route (failing on overflow), slew, capacitance, setup and hold repaired on its parasitics with an incremental route, antenna repair, detailed route with rounds of antenna repair, and fill |
-| `make eco` | each corner extracted in a session of its own, then core_clk balanced again on the extracted wires (in func and, through the clock mux, in shift), slew, capacitance and timing repaired with margins and an incremental global route, nets still over the slew limit on their extracted wires buffered beside their drivers, the nets of pins cut by an edge of the router's first windows cleared, and the detailed route in a session of its own; where the router still stops on a pin without access point, the stopped pins' nets are routed again for up to four attempts, and then every signal net, the clock nets keeping their wires |
+| `make eco` | each corner extracted in a session of its own, then core_clk balanced again on the extracted wires (in func and, through the clock mux, in shift, the earliest core_clk sinks raised where the adc registers end too far after them), pads in front of an SRAM port's clock pin until its read registers lead it at ss and ff, slew, capacitance and timing repaired with margins and an incremental global route, nets still over the slew limit on their extracted wires buffered beside their drivers, the nets of pins cut by an edge of the router's first windows cleared, and the detailed route in a session of its own; where the router still stops on a pin without access point, the stopped pins' nets are routed again for up to four attempts, and then every signal net, the clock nets keeping their wires; then the routed result extracted again and each net that its new wires left over the slew limit buffered and routed once more (`flow/corncrake_exc/eco_repair.tcl` holds the balance and the repair) |
 | `make npc-pairs` | every abutting pair of the kit's cells checked for the npc.2 gap against the cells the flow pads, and the tie cell alone, which must fail |
 | `make final`, `gds`, `views` | the final database (from the ECO stage) with every supply pin checked, the GDS streamed from it, and the hand-off views (LEF, netlist, SDC by mode and for the Liberty models, Liberty and SPEF at ss and ff, one corner a session) |
 | `make handoff-views` | copies the LEF and the two Liberty models into `views/`, where sign-off's `rebuilt` check compares them with each new build |
