@@ -199,7 +199,7 @@ gds: $(BLOCK_BUILD)/final/$(DESIGN).gds
 $(BLOCK_BUILD)/final/inputs.sha: FORCE | $(BLOCK_BUILD)/eco/$(DESIGN).odb
 	$(call fingerprint,$| $(LIBRARY) $(BLOCK_DIR)/final.tcl)
 $(BLOCK_BUILD)/final/$(DESIGN).odb: $(BLOCK_BUILD)/final/inputs.sha
-	$(OPENROAD) $(BLOCK_DIR)/final.tcl 2>&1 | tee $(@D)/final.log | { grep -E "FAIL|ERROR|filler cells|supply pins|pins, such as|PSM-0040" || true; }
+	$(OPENROAD) $(BLOCK_DIR)/final.tcl 2>&1 | tee $(@D)/final.log | { grep -E "FAIL|ERROR|filler cells|spare cells|supply pins|pins, such as|PSM-0040" || true; }
 # written by the final stage; the empty recipe makes make read their new dates, so that the GDS follows them
 $(BLOCK_BUILD)/final/$(DESIGN).def $(BLOCK_BUILD)/final/$(DESIGN).v: $(BLOCK_BUILD)/final/$(DESIGN).odb
 	@true

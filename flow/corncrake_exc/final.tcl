@@ -15,6 +15,18 @@ proc count_fillers {} {
     return $count
 }
 
+# the spare cells stay fixed where the floorplan put them, for later fixes in metal; the route stage's repair left
+# eight spare flops of run 20 PLACED, in the same places and with the same cells as in the tree stage's
+# database (the floorplan check's spare_cells item failed on them), so every spare cell is made FIRM again
+set refixed 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+        $inst setPlacementStatus FIRM
+        incr refixed
+    }
+}
+puts "spare cells: $refixed made FIRM again"
+
 # filler cells; the routing stage normally leaves none to add, and fill cells carry only their rails, so they
 # can go in after routing
 set filler_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
