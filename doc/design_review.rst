@@ -527,8 +527,10 @@ npc.2 pair check.
        On routed databases before the ECO stage the workload took 90.678 mW
        (run 17), 89.316 mW with the tree's leaves sized by load (run 18), and
        88.582 mW with the capture write registers held outside a write (run
-       20), against the goal of 88.9 mW (estimates). The breakdown by unit and
-       kind against the budget is in the run record of revision B.
+       20), against the goal of 88.9 mW (estimates). Sign-off of run 20's
+       final database, after the ECO stage, gave 88.869 mW, and ``goals``
+       passed. The breakdown by unit and kind against the budget, on the
+       routed databases, is in the run record of revision B.
    * - P4
      - A mutant that widens a gate's enable (the matrix port 1 enable held at
        1, for example) leaves every output bit for bit the same, so the fixed

@@ -18,8 +18,8 @@ byte for byte that of release 1.0.1, and every coordinate below holds for
 both. Every measured figure below comes from run 13, the build of release
 1.0.1, unless the section Release 1.1 gives the changed block's own.
 
-Revision B, the next base-layer build, is in progress and is not handed off
-(section Revision B).
+Revision B, the next base-layer build, is signed off on main but not yet
+released (section Revision B).
 
 Release 1.1
 ===========
@@ -33,7 +33,7 @@ the write executes at the FIR input, and 63 cycles later at the lanes) and what
 the resets do. Nothing else at the ports changes, and the latency from trellis
 output to DAC pins stays 198 core cycles.
 
-Integration uses the views of ``views/`` and those that ``make signoff``
+Integration of release 1.1 uses the views of ``views/`` at the tag and those that ``make signoff``
 writes in a checkout of the tag ``v1.1.0`` under ``build/corncrake_exc_eco/``
 (``make eco-views``, ``make eco-final``), which are written as release 1.0.1's
 are.
@@ -52,8 +52,8 @@ hold, ``func`` and ``shift``, ss / tt / ff           +0.418 / +0.185 / +0.100   
 power on the workload at tt, mW (estimate)           126.7                        126.8
 ===================================================  ===========================  ===========================
 
-The converter-port report (``doc/converter_ports.rst``) and the Liberty
-read-back (``doc/liberty_readback.rst``) are those of the changed block.
+Release 1.1's converter-port report and Liberty read-back are those of the
+changed block, at its tag.
 
 Revision B
 ==========
@@ -65,8 +65,26 @@ idle phases, which change nothing at the ports or registers (interface
 specification), and 48 groups of spare cells for later fixes in metal. Its
 power budget on the workload is 88.4 mW against release 1.1's 126.8 mW
 (specification, Power), an estimate resting on the SRAMs' typical-only
-Liberty. No routed database of revision B exists yet, so its own figures and
-views are not available. Until it is signed off, integrate release 1.1.
+Liberty. Run 20 of the runs built and signed off revision B
+(``runs/revision_b.rst``): its LEF equals release 1.1's byte for byte, and
+``views/`` holds its LEF and ss and ff Liberty models. It has not been
+released or tagged, so release 1.1 stays the release to integrate until it is.
+
+=====================================================  ===========================  ===========================
+figure, ns unless stated                               release 1.1 (run 14)         revision B (run 20)
+=====================================================  ===========================  ===========================
+setup, ``func``, ss / tt / ff                          +0.117 / +1.249 / +1.341     +0.022 / +1.317 / +1.394
+hold, ``func`` and ``shift``, ss / tt / ff             +0.418 / +0.181 / +0.099     +0.443 / +0.200 / +0.096
+``core_clk`` skew, ss / tt / ff                        0.453 / 0.299 / 0.205        0.339 / 0.233 / 0.173
+``core_clk`` insertion delay, ss                       3.363                        2.980
+``core_clk`` skew in ``shift``, ss                     0.462                        0.562
+``dac_clk`` to any DAC lane, ``adc_dco`` to data, ss   0.267, 0.425                 0.201, 0.446
+power on the workload at tt, mW (estimate)             126.8                        88.869
+=====================================================  ===========================  ===========================
+
+The converter-port report (``doc/converter_ports.rst``) and the Liberty
+read-back (``doc/liberty_readback.rst``) are those of run 20; release 1.1's
+are at its tag.
 
 Outline
 =======
@@ -145,8 +163,8 @@ chip in its place. Its die and each pin's name, direction, use, layer and
 shapes, in the order of the LEF, are those of release 1.1's LEF, so the outline
 and coordinates above hold for it. The floorplan check compares the placed and
 the final database with a list written from release 1.1's LEF and fails on a pin
-moved by two tracks. The placed database of revision B passes it, and no routed
-database or LEF of revision B exists yet. Revision B also carries 48 groups of
+moved by two tracks. The final database of revision B (run 20) passes it, and
+its LEF equals release 1.1's byte for byte. Revision B also carries 48 groups of
 spare cells in the band for fixes in metal (Corncrake-EXC specification,
 Floorplan, Spare cells). They lie under the LEF's obstruction and add no pin.
 
@@ -405,8 +423,8 @@ converter-port report  ``make port-report``  ``doc/converter_ports.rst`` in the 
 
 At the tag ``v1.1.0`` the changed block's views are written the same way from
 its own final database (``make eco-final eco-views``) under
-``$(BUILD)/corncrake_exc_eco/``. The committed ``views/`` hold release 1.1's
-LEF and Liberty models until revision B is routed.
+``$(BUILD)/corncrake_exc_eco/``. The committed ``views/`` hold revision B's LEF
+and Liberty models (run 20); release 1.1's are at its tag.
 
 The ss SPEF is extracted with the maximum and the ff SPEF with the minimum
 rules. The ``func`` SDC combines ``constraints/func.sdc`` and

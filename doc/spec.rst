@@ -2479,19 +2479,27 @@ again on the extracted wires, by the clock report's measure: pads come off
 drivers whose latest sink is after 3.40 ns and go in front of those whose
 earliest sink is more than 0.45 ns before that, never off an SRAM clock pin or
 onto the divider's clock inverter, and the pads in front of the clock mux are
-set again so that the ADC registers stay centred in ``shift``. A driver gets no
-more pads than leave the paths that its registers launch 0.1 ns of setup slack,
-because in run 8 one pad on the worst path's launching leaf cost 0.1 ns.
-It then repairs slew and capacitance with a 20% margin, without clkbuf_1 or
-buf_1, then setup, and hold with 0.1 ns, and routes what it changed. Each weak
-buffer that the repair adds becomes a buf_8 where the pins of its net spread
-over more than 250 um, because the repair sizes a new net without parasitics.
-Every net still over the slew limit on its extracted wire gets a buf_8 beside
-its driver, and an SRAM input that carries four or more antenna diodes loses
-them and gets a buffer beside its pin. The margin is that of
-the global route, because the signal nets may all be routed again (below), and
-in run 6 eight pins on nets that a 10% margin had left alone came out at 0.76 to
-0.83 ns.
+set again so that the ADC registers stay centred in ``shift``. Where the ADC
+registers, even with every mux pad off, would still end more than 0.55 ns after
+the earliest ``core_clk`` sinks in ``shift``, the low goal rises to their end
+less 0.55 ns (run 20: 171 pads, against 0.6 ns of skew in the clock report). A
+driver gets no more pads than leave the paths that its registers launch 0.1 ns
+of setup slack, because in run 8 one pad on the worst path's launching leaf
+cost 0.1 ns. Pads then go in front of an SRAM port's clock pin, one at a time
+and timed again after each, until every register that reads the port leads the
+pin by 0.03 ns at ss and at ff, as long as the port's outputs keep 0.1 ns of
+setup slack. It then repairs slew and capacitance with a 10% margin, without
+clkbuf_1 or buf_1, then setup, and hold with 0.1 ns, and routes what it
+changed. Each weak buffer that the repair adds becomes a buf_8 where the pins
+of its net spread over more than 250 um, because the repair sizes a new net
+without parasitics. Every net still over the slew limit on its extracted wire
+gets a buf_8 beside its driver, and an SRAM input that carries four or more
+antenna diodes loses them and gets a buffer beside its pin. At 20% the repair
+of run 20 changed 922 cells and sent 2,242 nets to a route that did not
+converge, at 10% 339 cells and 911 nets. A net that the margin leaves alone
+can come out over the limit once its neighbours are routed again, so the stage
+extracts its routed result once more, buffers each net then over the limit
+beside its driver and routes again (the touch-up).
 
 The router's first pass works in windows of seven gcells (48.3 um) from the
 origin. A window takes in every pin that a kept wire of its net ends on, but only

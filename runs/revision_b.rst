@@ -5,14 +5,13 @@ Revision B
 Revision B is a new base-layer build of release 1.1 in the same outline, pins
 and pin order, with SRAM port gates, phase gates for the solver and the capture
 unit, and 48 spare groups (Clock gating, Power and Spare cells in the
-specification). This record covers its first builds: run 16 through the tree
+specification). This record covers its builds: run 16 through the tree
 stage, run 17 through the route with a new tree stage, run 18, whose leaves
 are sized by load, through the route, run 19, which is run 18 again in an empty
 build folder on another machine, with its ECO stage, and run 20, whose RTL
 carries the capture write hold and the mends A1 to A4 of the adaptation
-(``doc/design_review.rst``), through the route. No build has yet passed the
-ECO stage, so no final database, view or sign-off of revision B exists, and
-the power figures are those of routed databases.
+(``doc/design_review.rst``), through the ECO stage and sign-off: ``make
+signoff`` gave SIGNOFF PASS on run 20's final database.
 
 Sources
 =======
@@ -488,14 +487,262 @@ of 0.32 mW must cover the ECO stage, which in run 19 added 263 cells and 87
 clock pads, and the figure is an estimate, since the SRAMs' Liberty is typical
 only.
 
+The ECO stage of run 20 and the sign-off
+========================================
+
+The ECO stage ran on run 20's route database at 8 threads, with the changes
+of d05aa25 below. ``signoff run --only slack,electrical,clocks`` on that database, before
+the stage, had found setup at ss -0.200 ns on one endpoint
+(``solver_problem`` to ``capture_offset[8]``, the new offset of the nonlinear
+windows), 349 pins over the slew limit at ss (the worst 1.113 ns, on a net
+loaded with antenna diodes) and hold +0.063 ns. The clock report, run by hand
+on the same database, failed twice:
+
+- shift skew at ss 0.728 ns against 0.6. In ``shift`` the adc registers take
+  ``core_clk`` through the clock mux and end at 3.204 ns, behind the feed's two
+  inverters, the mux, the adc tree's root and region buffers and, on the
+  latest leaves, an adc clock gate, while the earliest ``core_clk`` register
+  is at 2.476 ns. The tree stage had left no pad on the mux that the ECO could
+  take off.
+- SRAM read registers at tt and ff: the 32 registers of the solver matrix's
+  port 1 come 0.010 ns (tt) and 0.014 ns (ff) after their macro pin, while
+  0.021 ns before it at ss. They hang on another branch than the port gate.
+
+Three changes to the stage came from this (d05aa25):
+
+- The balance raises the earliest ``core_clk`` sinks to the adc registers'
+  end, less 0.55 ns, where that lies above its own low goal. With the end at
+  3.204 ns the goal became 2.654 to 2.981 ns at ss, for 171 pads (one
+  withheld for setup), against 19 for the skew goal alone.
+- Pads go in front of an SRAM port's clock pin, one at a time and timed again
+  after each, until every register that reads the port leads its pin by
+  0.03 ns at ss and at ff: 4 pads.
+- The repair's slew and capacitance margin goes from 20% to 10%. At 20% the
+  repair took up 753 pins, resized 539 cells and added 187 buffers, so that
+  922 cells changed and 2,242 nets went to the router, whose incremental
+  route, beside the other, still had 1,098 violations after its eighth
+  iteration and was stopped. At 10% it took up 153 pins, resized 92 cells
+  and added 51 buffers: 241 cells added, 339 changed, 911 nets to route. The
+  route stopped once on a pin without access point
+  (``u_reg_access.count_discarded[21]``'s reset pin), as in every ECO of
+  revision B, and then ended with 0 violations after 31 iterations and one
+  antenna round, in 72 minutes beside the 20% trial.
+
+``signoff run --only slack,electrical,clocks,power`` on the final database
+of that route passed ``slack`` (setup +0.020 ns at ss, hold +0.096 ns) and
+``clocks``, gave 88.867 mW, and failed ``electrical`` on one net: an
+a222oi_1 (``_85821_``) driving a route stage buffer at 0.836 ns, which the
+10% margin had left alone on the route database and whose wire came out
+longer once its neighbours were routed again. The stage therefore extracts
+its routed result again and buffers every net then over the limit beside its
+driver, and routes once more (the touch-up): one buf_8, two nets, two reset
+pins without access point in the first attempt, and 0 violations after six
+iterations in the second. The first round ran before the stage's scripts
+took their committed form (the balance and the repair moved into
+``eco_repair.tcl``), and the touch-up ran by hand on its database with the
+recipe's commands; ``make`` then took the stage's fingerprint. A second run of
+the whole stage by ``make`` at d05aa25, stopped during its route, repeated
+the first round figure for figure up to there: the same pads, repairs and 911
+nets, the same blocked pin and the same violations over its first eight
+iterations.
+
+.. list-table:: Run 20 from the route database to the final database
+   :header-rows: 1
+
+   * - figure
+     - route database
+     - final database
+   * - setup at ss, ``func``
+     - -0.200 ns (one endpoint)
+     - +0.022 ns
+   * - hold at ff
+     - +0.063 ns
+     - +0.096 ns
+   * - pins over the slew limit at ss
+     - 349
+     - 0
+   * - clock report: shift skew at ss
+     - 0.728 ns
+     - 0.562 ns
+   * - clock report: SRAM read register after its pin, tt / ff
+     - +0.010 / +0.014 ns
+     - -0.047 / -0.026 ns
+   * - power on the workload (estimate)
+     - 88.582 mW
+     - 88.869 mW
+   * - design area
+     - 3,149,712 um2
+     - 3,151,612 um2
+
+Power rose by 0.287 mW in the ECO stage, which added 175 clock pads, 241
+cells in all with its repair, and resized 92. The goal of 88.9 mW holds by
+0.031 mW.
+
+The worst setup path at ss after the ECO, +0.022 ns in sign-off's ss session,
+runs in the solver from ``row[0]`` through the row multiplexers (mux4_2, then
+mux4_4 into 0.10 pF) to ``magnitude_q[2]``. Its launch clock comes through
+a copy of the solver's phase gate and a pad at 3.006 ns, its capture clock
+through the phase gate itself and a pad at 2.553 ns, so the tree takes
+0.45 ns from the path. Release 1.1 had +0.117 ns on a path of the linear FIR.
+Hold at ff is +0.096 ns in both modes, on ``u_interpolator.line[75]`` to
+``line[91]``, a direct flop-to-flop connection (release 1.1: +0.099 ns).
+
+Sign-off
+--------
+
+``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` ran twice, each time in a
+clean clone whose build folder held copies of run 20's stages through the
+final database.
+
+- At defd674 it rebuilt the GDS and the views (the LEF and both Liberty models
+  equal to the committed ones) and gave ``SIGNOFF PASS corncrake_exc-all: 30
+  passed; not applicable: frozen, levels, faults, record``. The scan shift,
+  the four-state simulation, the clock report, the converter-port report, the
+  Liberty read-back and the npc.2 pair check passed, each failing copy failing.
+  The floorplan check failed on one item::
+
+     FAIL spare_cells: 8 faults
+         spare_1_3_flop0 is PLACED, not FIRM
+         ...
+
+  Eight spare flops had lost their FIRM status in the route stage: the tree
+  stage's database has them FIRM and the route stage's PLACED, at the same
+  places and with the same cells. Which step of the route stage changes the
+  status was not traced. From 9757c54 the final stage makes every spare cell
+  FIRM again.
+- At 9757c54 the final stage, the GDS and the views were built again (``spare
+  cells: 8 made FIRM again``; the GDS and the netlist byte for byte those of
+  the first run), and the run gave ``SIGNOFF PASS corncrake_exc-all: 30
+  passed`` with every figure of the first run but the bench's time, and every
+  project check passed, each failing copy failing.
+
+The figures below are those of the run at 9757c54.
+
+The bench took 43 s and 48 s of simulation for its twelve runs in the two
+runs, with a note that over 40 s makes gatesim and mutants slow; mutants came to 27 of 30 and 15 of 20
+with the survivors of the specification's Mutants table, coverage to 97.2% of
+lines and 96.8% of branches.
+
+.. list-table:: Timing of run 20 by mode and corner, ns (sign-off, one session a corner)
+   :header-rows: 1
+
+   * - mode
+     - setup ss / tt / ff
+     - hold ss / tt / ff
+   * - ``func``
+     - +0.022 / +1.317 / +1.394
+     - +0.443 / +0.200 / +0.096
+   * - ``shift``
+     - +9.621 / +11.829 / +12.946
+     - +0.303 / +0.166 / +0.096
+
+.. list-table:: Clock report of run 20 (``make signoff``, one session a corner and mode), ns
+   :header-rows: 1
+
+   * - figure
+     - ss
+     - tt
+     - ff
+     - target
+   * - ``core_clk`` skew
+     - 0.339
+     - 0.233
+     - 0.173
+     - 0.6
+   * - ``core_clk`` insertion
+     - 2.980
+     - 1.719
+     - 1.169
+     - 3.5
+   * - ``adc_dco`` insertion
+     - 2.464
+     - 1.345
+     - 0.870
+     - 3.0
+   * - ``dac_clk`` to lane
+     - 0.201
+     - -0.085
+     - -0.071
+     - 0.5
+   * - ``adc_dco`` to data
+     - 0.446
+     - 0.261
+     - 0.158
+     - 0.5
+   * - SRAM read register after its pin
+     - -0.136
+     - -0.047
+     - -0.026
+     - 0.0
+   * - shift skew
+     - 0.562
+     - 0.313
+     - 0.208
+     - 0.6
+
+Against release 1.1 (run 14: skew 0.453, insertion 3.363, shift skew 0.462,
+``dac_clk`` to lane 0.267 and ``adc_dco`` to data 0.425 at ss), the skew and
+insertion fell with the ECO's balance and the tree of revision B, shift skew
+rose to 0.562 ns under its new goal, and ``adc_dco`` to data rose by 0.021 ns;
+it was 0.446 ns on the route database already, before the ECO stage, and its
+cause in the tree of revision B was not traced. Clock-pin slew at tt is
+140.6 ps at worst (``u_trellis.bank0[3][5]``), against 115.6 ps.
+
+The project's checks in the same run:
+
+- scan shift through the eight chains of the final netlist (1,089 to 1,091
+  cycles from ``scan_in`` to ``scan_out``, 1,155 to 1,157 bits compared on
+  each), the spare flops on them; the cut and bypassed copies failed;
+- four-state simulation of the final netlist: no control output unknown from
+  cycle 4 of reset through 400 cycles after it;
+- clock report (above), and its copy with a DAC lane on another leaf failed at
+  ss (0.536 ns against 0.5);
+- converter-port report (``doc/converter_ports.rst``), and its copy with a DAC
+  lane disconnected failed;
+- Liberty read-back (``doc/liberty_readback.rst``): the models agree with the
+  routed block within 0.056 ns at ss and ff and ``dac_clk`` within 0.024 ns
+  (tolerance 0.15 ns); the copies with a slower lane and a later ``dac_clk``
+  failed;
+- floorplan check, every item passing: 45.5% utilization, the ten macros,
+  keep-outs, pins, release 1.1's 73 pins in 695 shapes and its die, layers,
+  352 SRAM output nets of at most 29 um, eight chains of 1,090 to 1,092
+  elements, and 48 spare groups, all FIRM, the widest gap 275 by 298 um;
+  the copies with a far SRAM output register and a moved pin failed;
+- npc.2 pairs, and the tie cell alone failed.
+
+.. list-table:: Cells and area against run 14 (release 1.1)
+   :header-rows: 1
+
+   * - figure
+     - run 14
+     - run 20
+   * - cells of the synthesized netlist (sign-off's size check)
+     - 58,342
+     - 55,533
+   * - cell area (sign-off)
+     - 714,149 um2
+     - 720,903 um2
+   * - wire length
+     - 3,010,300 um
+     - 3,128,435 um
+   * - clock-pin slew at tt, worst
+     - 115.6 ps
+     - 140.6 ps
+   * - power on the workload (estimate)
+     - 126.8 mW
+     - 88.869 mW
+
+The layout picture of run 20 is ``runs/final.png`` (``make signoff``'s
+picture of the final database, reduced to 800 pixels); the spare groups,
+which its script highlights, are a few cells each and do not show at that
+scale.
+
 Not run
 =======
 
-The ECO stage has not run on run 20's database. No database of revision B has
-been through the final stage, so the views,
-``make signoff``, the release run and the project's checks on a final
-database (scan shift, four-state, clock report, converter-port report, Liberty
-read-back, floorplan check) have not run on it. ``views/`` still holds release
-1.1's LEF and Liberty models. Every power figure above comes from a routed
-database before the ECO stage and is an estimate, since the SRAMs' Liberty is
-typical only.
+The release run (``signoff run signoff/corncrake_exc.toml --release``) and the
+tag of revision B have not been made. The ECO stage has not run end to end
+under ``make``: its touch-up ran by hand, and the second run of the whole stage
+was stopped during its route (above). The power breakdown by unit of the final
+database (``make power-breakdown``) was not made; the breakdowns in Power are
+those of routed databases before the ECO stage.

@@ -19,14 +19,14 @@ is sign-off's cell area plus the SRAMs.
      - DRC
      - area (um2)
      - record
-   * - 63b79ae, revision B with the capture write hold and the mends A1 to A4 of the adaptation
-     - run 20: through the route; tree balanced at 2.965 ns with 852 pads, shift spread 0.652 ns on the tree stage's estimate; detailed route 0 violations, 3 antenna rounds; power on the routed database 88.582 mW (goal 88.9, estimate, before the ECO stage)
-     - +0.040 (global route, after repair)
+   * - 63b79ae (route), d05aa25 (ECO stage), defd674 (views), 9757c54 (final stage and sign-off), revision B with the capture write hold and the mends A1 to A4 of the adaptation
+     - run 20: ECO stage with the shift goal (171 pads), 4 SRAM pin pads and a 10% repair margin (241 cells added, 339 changed, 911 nets), 0 router violations, then a touch-up of one net; ``make signoff SIGNOFF_ARGS=--record`` gave SIGNOFF PASS, 30 passed; clock report at ss: skew 0.339, insertion 2.980, shift skew 0.562, dac_clk to lane 0.201, adc_dco to data 0.446, SRAM read registers 0.136 before their pins; power 88.869 mW (goal 88.9, estimate); before the ECO: through the route, tree balanced at 2.965 ns with 852 pads, detailed route 0 violations, 3 antenna rounds, 88.582 mW
+     - +0.022 (sign-off; +0.040 on the global route after repair)
      - 0
-     - +0.103 (ff)
+     - +0.096 (ff)
      - 0
-     - 0 (router)
-     - 3,149,712
+     - 0
+     - 3,151,612 (ECO stage); cell area 720,903
      - ``revision_b.rst``
    * - 35421b9 (flow of b465f7b), revision B, run 18 again on another machine
      - run 19: through the route with every figure of run 18 (89.316 mW); its ECO stage's incremental route stopped at 7,529 violations after two iterations, and a full reroute of the repaired database stopped at 39 after 23 iterations and about two hours

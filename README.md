@@ -12,33 +12,39 @@ is one flat level, `corncrake_exc`, in sky130hd with ten kit SRAMs, and runs on
 
 ![routed design](runs/final.png)
 
-The routed block of release 1.1: interleaver banks 0 to 5 in the west halves of
-the north and south macro rows, the predistorter table and solver matrix in the
-north-east, the two capture memories in the south-east, and the logic in the
-band between them. The placed design is in `runs/place.png`.
+The routed block of revision B (run 20): interleaver banks 0 to 5 in the west
+halves of the north and south macro rows, the predistorter table and solver
+matrix in the north-east, the two capture memories in the south-east, and the
+logic in the band between them; the 48 spare groups, a few cells each, do not
+show at this scale. The placed design is in `runs/place.png`.
 
 ## Status
 
-**Release 1.1 (tag `v1.1.0`) is the block handed off.** It is release 1.0.1
-with spectral inversion made as an engineering change on its frozen final
-database, and it was signed off by plain `make signoff` in a clean clone of the
-tag (run 15, `runs/spectral_inversion.rst`: **SIGNOFF PASS**, 31 checks for
-the frozen design and 32 for the changed block, every project check passing)
-and by `signoff run signoff/corncrake_exc_eco.toml --release` at the tag
-(**SIGNOFF PASS**, record 18 of 18).
+**Revision B is signed off on main.** Plain `make signoff` in a clean clone of
+9757c54 gave **SIGNOFF PASS** (30 checks passed; `frozen`, `levels`,
+`faults` and `record` not applicable, the last because the run wrote
+`runs/signoff.csv`), and every project check passed (run 20,
+`runs/revision_b.rst`). Revision B is not yet released: the release run
+(`signoff run signoff/corncrake_exc.toml --release`) and its tag have not been
+made, so release 1.1 (tag `v1.1.0`) is still the last release. `views/` now
+holds revision B's LEF and ss and ff Liberty models; release 1.1's are at its
+tag.
 
-Release 1.1 is rebuilt from its tag, where the patch, the change's script and
-its configuration still stand:
+Release 1.1 is release 1.0.1 with spectral inversion made as an engineering
+change on its frozen final database, signed off by plain `make signoff` in a
+clean clone of the tag (run 15, `runs/spectral_inversion.rst`). It is rebuilt
+from its tag, where the patch, the change's script and its configuration still
+stand:
 
     git checkout v1.1.0    # commit dc623ba
     make signoff NUM_THREADS=8
 
-Main now holds revision B, the next base-layer build of the same block, to be
-released as 2.0 in release 1.1's outline, pins and pin order. It is in
-progress and not signed off. Engineering change 1 is part of its sources
-(`rtl/exc_spectral_invert.v`, the `CONTROL` bit in `rtl/exc_reg_access.v`, the
-bench run `test=spectral_toggle`), and the bench with its twelve runs and
-vectors is that of release 1.1. Revision B adds:
+Revision B is the next base-layer build of the same block, in release 1.1's
+outline, pins and pin order (the LEF of run 20 equals release 1.1's byte for
+byte). Engineering change 1 is part of its sources (`rtl/exc_spectral_invert.v`,
+the `CONTROL` bit in `rtl/exc_reg_access.v`, the bench run
+`test=spectral_toggle`), and the bench with its twelve runs and vectors is that
+of release 1.1. Revision B adds:
 
 - a clock gate for each connected SRAM port inside its wrapper, and phase gates
   for the solver and the capture unit (Clock gating in the specification);
@@ -48,7 +54,7 @@ vectors is that of release 1.1. Revision B adds:
   workload against 126.8 mW, most of the saving from the captures, the matrix
   and the solver, which the workload never uses (Power); the goal in
   `signoff/corncrake_exc.toml` is 88.9 mW, an estimate on the SRAMs'
-  typical-only Liberty;
+  typical-only Liberty, and run 20 takes 88.869 mW;
 - the floorplan check's spare groups and pin list, which holds the die and pins
   to release 1.1's LEF (`tests/cases/release_pins.txt`);
 - capture write registers that load only for a word that is written, so that
@@ -65,35 +71,34 @@ vectors is that of release 1.1. Revision B adds:
   pass after a core reset is over. `doc/design_review.rst` lists them as A1
   to A4 with their tests.
 
-On the RTL of revision B the bench, the unit tests with the clock gate tests,
-mutants (27 of 30, 15 of 20) and coverage (97.2% of lines, 96.8% of branches)
-pass (`.ci/run` at 30200f8). Runs 16 to 20 (`runs/revision_b.rst`) built
-revision B through the route: every signal pin where release 1.1 has it, 48
-spare groups on the chains, the `core_clk` tree balanced at 2.97 ns at ss
-(release 1.1: 3.31 ns), no router violation. Run 20 carries the RTL above. No
-build of revision B has passed the ECO stage yet, so revision B has no final
-database, views or sign-off, every figure in the table below is release 1.1's,
-and `views/` holds release 1.1's LEF and ss and ff Liberty models.
-
 Open in revision B:
 
-- Power on the workload meets the goal of 88.9 mW only on a routed database
-  before the ECO stage: 88.582 mW in run 20, with the capture write registers
-  held (90.678 mW in run 17 and 89.316 mW in run 18; estimates). The ECO
-  stage adds cells and clock pads, and its effect is not yet measured.
-- The ECO stage's detailed route does not converge in reasonable time. In run
-  19 (run 18 rebuilt) its repair, at a slew margin of 20%, changed 768 cells
-  for 47 nets that were over the slew limit, and neither the incremental
-  route (7,529 violations after two iterations; run 18 needed 41 iterations
-  to reach 11) nor a full reroute of the repaired database (39 after 23
-  iterations, about two hours) finished. The change is to be cut to what the
-  extracted wires need.
-- The tree stage puts the `adc_dco` registers, clocked from `core_clk` in
-  `shift`, 0.652 ns after the earliest `core_clk` register on its estimate in
-  run 20, over the 0.6 ns of skew that the clock report judges.
-- Before the ECO stage, sign-off's checks on run 17's routed database found
-  setup at ss -0.267 ns on two endpoints and 247 pins over the slew limit;
-  `equiv` and `rtl` passed with the tree's copies of the clock gates.
+- Power on the workload is 88.869 mW against the goal of 88.9 mW, 0.031 mW
+  inside it (estimate). The ECO stage added 0.287 mW to the routed database's
+  88.582 mW with its 175 clock pads, 241 cells in all and 92 resized
+  (`runs/revision_b.rst`).
+- Setup at ss is +0.022 ns, against +0.117 ns in release 1.1. The worst path
+  runs in the solver from `row[0]` through its row multiplexers to
+  `magnitude_q[2]`, and its capture clock, behind the solver's phase gate,
+  arrives 0.45 ns before its launch clock, behind a copy of that gate.
+- Hold at ff is +0.096 ns in both modes (release 1.1: +0.099 ns), on
+  `u_interpolator.line[75]` to `line[91]`, a direct flop-to-flop connection;
+  the flow's hold margin is 0.1 ns.
+- `adc_dco` to data at ss is 0.446 ns against 0.5 (release 1.1: 0.425 ns), as
+  on the route database before the ECO stage, and the worst clock-pin slew at
+  tt is 140.6 ps against 150 (release 1.1: 115.6 ps); their causes in
+  revision B's tree were not traced.
+- The bench's twelve runs took 43 s and 48 s of simulation in run 20's two
+  sign-off runs, over the 40 s that `design.json` states, which sign-off notes
+  as making gatesim and mutants slow.
+- The ECO stage's touch-up, which buffers a net that the ECO's own route left
+  over the slew limit, ran by hand on run 20's ECO database with the recipe's
+  commands; a second run of the whole stage by `make` repeated the first round
+  figure for figure through the first eight iterations of its route and was
+  then stopped, so the stage has not run end to end under `make`.
+- The route stage leaves eight spare flops PLACED instead of FIRM, in their
+  places and with their cells; the final stage makes every spare cell FIRM
+  again, and which step of the route stage changes the status was not traced.
 - OpenROAD's timing-driven global placement aborted in OpenSTA's timing update
   after its second iteration's repair on two of the four netlists tried; the
   flow runs one timing-driven iteration (`runs/revision_b.rst`).
@@ -102,6 +107,8 @@ Open in revision B:
   (specification, Mutants).
 - The power budget leaves out the leaves that feed the solver's 47 synthesis
   gates (Power).
+- Figures of the SRAMs' timing and power rest on their typical-only Liberty
+  and are estimates.
 
 Open in release 1.1:
 
@@ -139,45 +146,42 @@ Open in release 1.1:
 - Figures of the SRAMs' timing and power rest on their typical-only Liberty
   and are estimates.
 
-Every figure below is from run 14 (`runs/spectral_inversion.rst`): the sign-off
-of the changed block in `make signoff` at 53c7550 on the build of run 14, and
-the record at 657d44e. Run 15's `make signoff` at `v1.1.0` gave the same
-figures, all but the bench's time.
+Every figure below is from run 20 (`runs/revision_b.rst`): `make signoff
+NUM_THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of 9757c54, on the
+build whose ECO stage ran at d05aa25. Release 1.1's figures (run 14) are in
+`runs/spectral_inversion.rst` and `doc/integration.rst`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| throughput, at most 8 core cycles a symbol | 8.0000 | run 14 (bench) |
-| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run, the change's included | run 14 (bench, gatesim) |
-| cells added by the change, at most twice its cone of 187 cells | 198 added, 47 removed | run 14 (frozen, goals) |
-| no cell of the frozen block moved; ports, pins, pin order and outline kept | 0 moved, 0 resized; all kept | run 14 (frozen) |
-| setup after routing, func, ss / tt / ff | +0.117 / +1.249 / +1.341 ns | run 14 (OpenRCX, one session a corner) |
-| hold and removal after routing, func, ss / tt / ff | +0.418 / +0.181 / +0.099 ns | run 14 |
-| setup and hold after routing, shift, ss / tt / ff | setup +9.947 / +12.012 / +12.993 ns; hold +0.418 / +0.181 / +0.099 ns | run 14 |
-| core_clk skew at most 0.6 ns, ss / tt / ff | 0.453 / 0.299 / 0.205 ns | clock report, run 14 |
-| the same in shift, the ADC domain included | 0.462 / 0.299 / 0.205 ns | clock report, run 14 |
-| core_clk insertion at most 3.5 ns, ss / tt / ff | 3.363 / 1.938 / 1.314 ns | clock report, run 14 |
-| adc_dco insertion at most 3.0 ns, ss | 2.473 ns | clock report, run 14 |
-| dac_clk to any DAC lane at the pins at most 0.5 ns, ss / tt / ff | 0.267 / 0.132 / 0.067 ns | clock and converter-port reports, run 14 |
-| adc_dco to data at the capture flops at most 0.5 ns, ss / tt / ff | 0.425 / 0.264 / 0.175 ns | clock and converter-port reports, run 14 |
-| each SRAM output register clocked no later than its macro | 0.133 ns before it at worst (ss) | clock report, run 14 |
-| new registers on free-running core_clk leaves | both, and a copy on a gated leaf fails | ECO leaf check, run 14 |
-| clock-pin slew at most 150 ps at tt | 115.6 ps at worst on 8,633 pins | run 14 (clocks) |
-| slew at most 0.75 ns, capacitance within Liberty | 0 pins over at every corner in both modes | run 14 (electrical) |
-| static IR drop at most 3%, fed at the met5 strap ends, 5 mW per SRAM | 0.33% (5.99 mV, estimate) | run 14 (ir) |
-| power on the workload, tt | 126.8 mW (estimate: typical-only SRAM Liberty) | run 14 (power) |
-| DRC, LVS, antennas, routing | 0 DRC faults, LVS passes, no antenna violation, 0 router violations | run 14 |
-| final netlist equal to the patched synthesis and to the patched RTL | proved (equiv, rtl) | run 14 |
-| full scan, eight chains, shift on the final netlist | eight chains, the two new registers on them, shift passes | `scripts/scan_shift.sh`, run 14 |
-| no control output unknown after reset, four-state, final netlist | passes | `make four-state`, run 14 |
-| outline 1.5 to 1 at 45% utilization (frozen: die 6.95 to 7.09 mm2, aspect 1.49 to 1.51) | die 7.022 mm2 at 1.494 to 1; cells 714,149 um2 | floorplan check and `goals`, run 14 |
-| coverage, 90% of lines and of branches | 98.4% of lines, 97.3% of branches | run 14 (coverage) |
-| mutants, 85% of 30 and 70% of 20 in control logic | 28 of 30, 17 of 20 | run 14 (mutants) |
-| Liberty models agree with the routed block within 0.15 ns | within 0.036 ns at ss and ff, `dac_clk` within 0.024 ns | `make liberty-readback` in run 14 (`doc/liberty_readback.rst`) |
+| throughput, at most 8 core cycles a symbol | 8.0000 | run 20 (bench) |
+| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run | run 20 (bench, gatesim) |
+| setup after routing, func, ss / tt / ff | +0.022 / +1.317 / +1.394 ns | run 20 (OpenRCX, one session a corner) |
+| hold and removal after routing, func, ss / tt / ff | +0.443 / +0.200 / +0.096 ns | run 20 |
+| setup and hold after routing, shift, ss / tt / ff | setup +9.621 / +11.829 / +12.946 ns; hold +0.303 / +0.166 / +0.096 ns | run 20 |
+| core_clk skew at most 0.6 ns, ss / tt / ff | 0.339 / 0.233 / 0.173 ns | clock report, run 20 |
+| the same in shift, the ADC domain included | 0.562 / 0.313 / 0.208 ns | clock report, run 20 |
+| core_clk insertion at most 3.5 ns, ss / tt / ff | 2.980 / 1.719 / 1.169 ns | clock report, run 20 |
+| adc_dco insertion at most 3.0 ns, ss | 2.464 ns | clock report, run 20 |
+| dac_clk to any DAC lane at the pins at most 0.5 ns, ss / tt / ff | 0.201 / -0.085 / -0.071 ns | clock and converter-port reports, run 20 |
+| adc_dco to data at the capture flops at most 0.5 ns, ss / tt / ff | 0.446 / 0.261 / 0.158 ns | clock and converter-port reports, run 20 |
+| each SRAM output register clocked no later than its macro | -0.136 / -0.047 / -0.026 ns after it at worst, ss / tt / ff (negative: before) | clock report, run 20 |
+| clock-pin slew at most 150 ps at tt | 140.6 ps at worst on 8,725 pins | run 20 (clocks) |
+| slew at most 0.75 ns, capacitance within Liberty | 0 pins over at every corner in both modes | run 20 (electrical) |
+| static IR drop at most 3%, fed at the met5 strap ends, 5 mW per SRAM | 0.26% (4.73 mV, estimate) | run 20 (ir) |
+| power on the workload, tt, goal 88.9 mW (bound 105 mW) | 88.869 mW (estimate: typical-only SRAM Liberty; release 1.1: 126.8 mW) | run 20 (power, goals) |
+| DRC, LVS, antennas, routing | 0 DRC faults, LVS passes, no antenna violation, 0 router violations | run 20 |
+| final netlist equal to the synthesized one and to the RTL | proved (equiv, rtl) | run 20 |
+| full scan, eight chains with the spare flops, shift on the final netlist | eight chains, shift passes | `scripts/scan_shift.sh`, run 20 |
+| no control output unknown after reset, four-state, final netlist | passes | `make four-state`, run 20 |
+| outline 1.5 to 1 at 45% utilization, release 1.1's die and pins | die 7.022 mm2 at 1.494 to 1; cells 720,903 um2 (45.6%); LEF equal to release 1.1's | floorplan check, `goals` and the views, run 20 |
+| coverage, 90% of lines and of branches | 97.2% of lines, 96.8% of branches | run 20 (coverage) |
+| mutants, 85% of 30 and 70% of 20 in control logic | 27 of 30, 15 of 20 | run 20 (mutants) |
+| Liberty models agree with the routed block within 0.15 ns | within 0.056 ns at ss and ff, `dac_clk` within 0.024 ns | `make liberty-readback` in run 20 (`doc/liberty_readback.rst`) |
 
-Logic cells after synthesis of the patched RTL: 53,899 at `FIR_TAPS` 6 (the
-frozen RTL: 52,978; `runs/synthesis.rst`). `doc/integration.rst` gives the
-outline, pins, power, clocks, resets, port budgets and scan for chip
-integration.
+Logic cells after synthesis of revision B: 51,409 at `FIR_TAPS` 6, 55,533
+cells in all (release 1.1's patched RTL: 53,899 logic cells;
+`runs/synthesis.rst`). `doc/integration.rst` gives the outline, pins, power,
+clocks, resets, port budgets and scan for chip integration.
 
 ## Building and testing
 
