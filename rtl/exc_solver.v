@@ -362,7 +362,9 @@ module exc_solver #(
     // stream settle point
     // first_pass_done comes from the west end of the band, so it is registered here before use. The last predistorter
     // output that depends on an unwritten interleaver cell leaves 728 cycles after the copy rises at FIR_TAPS 12, so a
-    // nonlinear solve takes its first capture no sooner than 1,024 cycles after it.
+    // solve of either problem takes its first capture no sooner than 1,024 cycles after it: in the first pass the
+    // stream is nearly periodic, its correlation sums at lags -1, 0 and +1 trace no parabola about the loop delay,
+    // and a linear solve there would carry the fraction estimate's error into its filter as a delay.
     reg        first_pass_copy;
     reg [10:0] stream_wait_count;
     wire       stream_settled = stream_wait_count[10];
@@ -1071,7 +1073,7 @@ module exc_solver #(
                             depth <= LINEAR_UNKNOWNS;
                             lookahead <= 2'd2;
                         end
-                        if (problem && !stream_settled) begin
+                        if (!stream_settled) begin
                             state <= S_SETTLE_WAIT;
                         end else begin
                             capture_start <= 1'b1;
