@@ -311,8 +311,8 @@ def adaptation_config():
     return solver.Config(fir_taps=FIR_TAPS, **dict(ADAPTATION_SETTINGS))
 
 
-# A nonlinear solve due before the settle point waits there for its first capture. exc_solver's copy of
-# first_pass_done rises three cycles after the interleaver takes the last byte of its first pass (row,
+# A solve of either problem that is due before the settle point waits there for its first capture. exc_solver's
+# copy of first_pass_done rises three cycles after the interleaver takes the last byte of its first pass (row,
 # first_pass_done and the copy each add one), and the settle point follows it by SETTLE_WAIT_CYCLES.
 FIRST_PASS_BYTES = coding.BRANCH_CELLS * (coding.BRANCHES - 1) * coding.BRANCHES
 TS_INPUT_LATENCY = 7
@@ -320,7 +320,7 @@ SETTLE_WAIT_CYCLES = 1024
 
 
 def settle_cycle():
-    """First cycle after a core reset in which a waiting nonlinear solve goes on to its capture."""
+    """First cycle after a core reset in which a waiting solve goes on to its capture."""
     segment, index = divmod(FIRST_PASS_BYTES - 1, coding.SEGMENT_BYTES)
     strobe = frame.byte_strobe_cycle(0, segment + 1, index)
     last_byte = strobe + TS_INPUT_LATENCY + coding.RANDOMIZER_LATENCY + coding.RS_ENCODER_LATENCY
@@ -328,11 +328,13 @@ def settle_cycle():
 
 
 def settle_sample():
-    """ClosedLoop position of the first capture of a nonlinear solve that waited for the settle point.
+    """ClosedLoop position of the first capture of a solve that waited for the settle point.
 
     The sequencer leaves its wait at the end of the settle cycle, raises capture_start one cycle later, and the
-    capture unit runs from the cycle after that. FIR output sample n, and with it the predistorter output that
-    the nonlinear window stores first, is taken in cycle RRC_OUTPUT_CYCLE + FIR_LATENCY + 4 n.
+    capture unit runs from the cycle after that. It takes either stream in the cycle in which FIR output sample
+    n leaves, RRC_OUTPUT_CYCLE + FIR_LATENCY + 4 n. A linear window stores FIR output n first, and a nonlinear
+    window the predistorter output of the same cycle, which carries FIR output n - 3, as ClosedLoop.run gives
+    both for position n.
     """
     first_take = settle_cycle() + 3
     return -(-(first_take - RRC_OUTPUT_CYCLE - correction.FIR_LATENCY) // 4)
@@ -395,8 +397,8 @@ class ClosedLoop:
         return fir_out[64:64 + count], pd_out[pd_first:pd_first + count], words, wanted
 
     def capture(self, problem, offset):
-        if problem == solver.NONLINEAR:
-            self.position = max(self.position, settle_sample())
+        # held to the settle point, as every solve is
+        self.position = max(self.position, settle_sample())
         fir_out, pd_out, words, _ = self.run(self.position, 512 + offset + 16)
         sent = pd_out if problem == solver.NONLINEAR else fir_out
         transmitted = [tuple(int(v) for v in sample) for sample in sent[:512]]

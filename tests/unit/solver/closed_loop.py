@@ -5,11 +5,13 @@ import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
 import chain
+import correction
 import frame
 import make_vectors
 import solver
 
 import loop_cases
+import make_case
 
 LOOP_DELAY = 18
 
@@ -26,6 +28,27 @@ NEAR_SHIFTS = [index for index, shift in enumerate(chain.SHIFTS_NS) if abs(shift
 
 # first lane windows of the reference model's null stream, which cover the interleaver's first pass
 LANE_WINDOWS = 12
+
+# linear solves requested in the interleaver's first pass: request cycle, loop delay in samples from the FIR output
+# at half-full FIFO, loop gain and loop phase in rad
+FIRST_PASS_LOOP_DELAY = 21
+FIRST_PASS_SOLVES = (
+    (7047, 20.55, 1.0, 0.0),
+    (113543, 20.45, 1.0, 0.0),
+    (40327, 19.551, 1.04, -0.42),
+)
+
+# worst error of L + d in the specification's accuracy table (Fractional loop delay), which also bounds how far a swap
+# moves the transmitted signal
+ESTIMATE_ERROR_MAX = 0.044
+
+# The RTL starts the second capture of a pair 9,724 cycles after the first one ends, and takes its fraction and its
+# build from it. The model's loop takes both at one position, so the delayed loop below moves on by this much.
+PAIR_SAMPLES = FIRST_PASS_LOOP_DELAY + solver.CAPTURE_LENGTH + 9724 // 4
+
+# delayed feedback, with the stream around a window long enough for the loop delay and the sinc's reach
+SINC_REACH = 24
+SINC_MARGIN = 64
 
 
 class CompressedAmplifier:
@@ -69,11 +92,10 @@ class LoopCapture:
 
 
 class SettledCapture(LoopCapture):
-    """Captures as LoopCapture, with a nonlinear capture held to the settle point as the model's loop holds it."""
+    """Captures as LoopCapture, held to the settle point as the model's loop holds every capture."""
 
     def __call__(self, select, start, length):
-        if select == solver.NONLINEAR:
-            self.loop.position = max(self.loop.position, chain.settle_sample())
+        self.loop.position = max(self.loop.position, chain.settle_sample())
         return super().__call__(select, start, length)
 
 
@@ -104,8 +126,8 @@ class Trial:
     def __init__(self, shaped, pipeline, delay_ns, gain, phase, compression, cycle):
         amplifier = CompressedAmplifier(gain, phase, compression, delay_ns)
         self.loop = chain.ClosedLoop(shaped, amplifier, solver.Config())
-        # the design takes a nonlinear capture at its request, or at the settle point after a core reset if the
-        # request comes before it
+        # the design takes a capture at its request, or at the settle point after a core reset if the request comes
+        # before it
         settle = chain.settle_sample() if hasattr(chain, "settle_sample") else 0
         self.loop.position = max(cycle // frame.PHASES * 2, settle)
         self.capture = LoopCapture(self.loop, pipeline)
@@ -190,6 +212,112 @@ def headroom(root, shaped, pipeline, delay_ns):
     return int(failures > 0)
 
 
+def fractional_delay(stream, positions):
+    """stream at fractional sample positions, by a 49-tap windowed sinc."""
+    whole = np.floor(positions).astype(int)
+    part = positions - whole
+    values = np.zeros(len(positions), dtype=complex)
+    for offset in range(-SINC_REACH, SINC_REACH + 1):
+        window = 0.54 + 0.46 * np.cos(np.pi * (part - offset) / (SINC_REACH + 1))
+        values += np.sinc(part - offset) * window * stream[whole + offset]
+    return values
+
+
+class DelayedLoop(chain.ClosedLoop):
+    """The model's closed loop for linear solves, with feedback that is the FIR output after a known delay.
+
+    The feedback is the FIR output delayed by delay samples, turned by the loop gain and rounded to ADC codes, so
+    the true L + d of a solve is delay less LOOP_DELAY. Captures go through the model's ClosedLoop.capture, and the
+    second capture of each pair comes PAIR_SAMPLES after the first, as in the RTL.
+    """
+
+    def __init__(self, shaped, config, delay, gain, phase):
+        chain.ClosedLoop.__init__(self, shaped, None, config)
+        self.delay = delay
+        self.gain = gain * np.exp(1j * phase)
+        self.positions = []
+
+    def run(self, first, count):
+        fir, _ = self.transmit(first - SINC_MARGIN, count + 2 * SINC_MARGIN)
+        stream = np.array([complex(*sample) for sample in fir])
+        feedback = fractional_delay(stream, SINC_MARGIN + np.arange(count) - self.delay) * self.gain / 16.0
+        return fir[SINC_MARGIN:SINC_MARGIN + count], None, loop_cases.adc_codes(feedback), None
+
+    def capture(self, problem, offset):
+        if len(self.positions) % 2:
+            self.position += PAIR_SAMPLES
+        captured = chain.ClosedLoop.capture(self, problem, offset)
+        self.positions.append(self.position)
+        return captured
+
+
+class CaptureSlots:
+    """Captures of the running solve's loop, each also written to its slot of the case streams for the bench."""
+
+    def __init__(self):
+        self.transmitted = np.zeros(make_case.STREAM_LENGTH, dtype=complex)
+        self.feedback = np.zeros(make_case.STREAM_LENGTH, dtype=complex)
+        self.count = 0
+        self.loop = None
+
+    def __call__(self, select, offset):
+        transmitted, feedback, bad = self.loop.capture(select, offset)
+        start = make_case.CAPTURE_START + make_case.CAPTURE_STEP * self.count
+        self.count += 1
+        window = slice(start, start + solver.CAPTURE_LENGTH)
+        self.transmitted[window] = [complex(*sample) for sample in transmitted]
+        self.feedback[start + offset:start + offset + solver.CAPTURE_LENGTH] = [complex(*value) for value in feedback]
+        return transmitted, feedback, bad
+
+
+def request_sample(cycle):
+    """First FIR output that leaves in or after a cycle, the first that a capture started then could store."""
+    return -(-(cycle - chain.RRC_OUTPUT_CYCLE - correction.FIR_LATENCY) // 4)
+
+
+def first_pass_linear(root, shaped):
+    """Linear solves requested in the interleaver's first pass must estimate L + d and solve their taps as on data.
+
+    The bench is built at 8 taps, so the top level's FIR_TAPS runs on the model alone.
+    """
+    failures = 0
+    for taps in (8, make_vectors.fir_taps()):
+        config = solver.Config(loop_delay=FIRST_PASS_LOOP_DELAY, fir_taps=taps)
+        slots = CaptureSlots()
+        events = []
+        reported = [0]
+        results = []
+        for cycle, delay, gain, phase in FIRST_PASS_SOLVES:
+            loop = DelayedLoop(shaped, config, delay, gain, phase)
+            loop.position = request_sample(cycle)
+            slots.loop = loop
+            first = len(events)
+            make_case.traced_solve(lambda state: solver.solve(solver.LINEAR, config, slots, events, state), events,
+                                   reported, results)
+            state = results[-1]
+            swapped, flags = loop_cases.outcome(events[first:])
+            lag = state.get("lag", 0)
+            fraction = state.get("fraction", 0) / 32768.0
+            true_total = delay - FIRST_PASS_LOOP_DELAY
+            error = lag + fraction - true_total
+            shift = make_case.filter_delay(state["words"]) if "words" in state else float("nan")
+            good = (loop.positions[:1] == [chain.settle_sample()] and swapped and not flags
+                    and abs(error) <= ESTIMATE_ERROR_MAX and abs(shift) <= ESTIMATE_ERROR_MAX)
+            failures += not good
+            print(f"first_pass_linear: {taps} taps, requested in cycle {cycle} (sample {request_sample(cycle)}), loop "
+                  f"{delay:.3f} samples, gain {gain:.2f}, phase {phase:+.2f} rad: captures from samples "
+                  f"{loop.positions}, lag {lag:+d}, fraction {fraction:+.4f}, L + d {lag + fraction:+.4f} against "
+                  f"{true_total:+.4f}, error {error:+.4f}, filter delay {shift:+.4f} "
+                  f"sample, flags {flags:02x}, swapped {'yes' if swapped else 'no'}, {'as' if good else 'NOT as'} "
+                  f"wanted (first capture at the settle point, sample {chain.settle_sample()}, both errors within "
+                  f"{ESTIMATE_ERROR_MAX} sample)")
+        if taps == 8:
+            loop_cases.write_case_files(os.path.join(root, "first_pass_linear"), config,
+                                        [solver.LINEAR] * len(FIRST_PASS_SOLVES), slots, events)
+    print("PASS first_pass_linear" if failures == 0 else "FAIL first_pass_linear: %d solves not as wanted" % failures)
+    return int(failures > 0)
+
+
 def reset_lanes():
     """Lane words with the coefficients at reset must stay those of the top-level bench's null stream."""
     path = os.path.join(make_vectors.CASES, "null_lanes.hex")
@@ -224,6 +352,7 @@ def main():
     status |= headroom(root, shaped, pipeline, delay_ns)
     status |= reset_lanes()
     status |= startup_settled(root, shaped, pipeline, delay_ns)
+    status |= first_pass_linear(root, shaped)
     return status
 
 

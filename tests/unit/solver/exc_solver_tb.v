@@ -468,8 +468,8 @@ module exc_solver_tb #(
                 @(posedge clock);
                 wait_cycles = wait_cycles + 1;
 
-                // adaptation stops once the nonlinear solve has begun
-                if (adapt_run && solver_problem) begin
+                // adaptation stops once the nonlinear solve has begun, or with EARLY set after EARLY_ABORT_CYCLES
+                if (adapt_run && (solves[solve_index][5] ? (wait_cycles == EARLY_ABORT_CYCLES) : solver_problem)) begin
                     adapt_run <= #1 1'b0;
                     $display("timing adapt_run 0 from edge %0d", edge_number + 1);
                 end

@@ -103,8 +103,8 @@ def run_solves(config, solves):
     return case, events, outcomes
 
 
-def write_loop_case(directory, config, solves):
-    case, events, outcomes = run_solves(config, solves)
+def write_case_files(directory, config, problems, case, events):
+    """Bench files of a case whose streams hold every capture in its slot, and the events that the model gave."""
     os.makedirs(directory, exist_ok=True)
     make_case.write_stream(os.path.join(directory, "transmitted.hex"), case.transmitted)
     make_case.write_stream(os.path.join(directory, "feedback.hex"), case.feedback)
@@ -112,7 +112,7 @@ def write_loop_case(directory, config, solves):
         for name in make_case.CONFIG_FIELDS:
             handle.write("%08x\n" % getattr(config, name))
     with open(os.path.join(directory, "solves.hex"), "w") as handle:
-        for problem, _ in solves:
+        for problem in problems:
             handle.write("%02x\n" % problem)
         handle.write("ff\n")
     with open(os.path.join(directory, "bad.hex"), "w") as handle:
@@ -120,6 +120,11 @@ def write_loop_case(directory, config, solves):
     with open(os.path.join(directory, "expected.txt"), "w") as handle:
         for event in events:
             handle.write(make_case.format_event(event) + "\n")
+
+
+def write_loop_case(directory, config, solves):
+    case, events, outcomes = run_solves(config, solves)
+    write_case_files(directory, config, [problem for problem, _ in solves], case, events)
     return outcomes
 
 

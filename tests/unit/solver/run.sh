@@ -50,7 +50,8 @@ python3 "$here/loop_cases.py" "$work" || status=1
 python3 "$here/closed_loop.py" "$work" || status=1
 
 for name in loop noise bad restore adapt correlation pivot checks full_scale crossing floor tail_level tail_energy \
-        reference_1 reference_2 reference_3 reference_4 capture_offset startup startup_settled headroom settle; do
+        reference_1 reference_2 reference_3 reference_4 capture_offset startup startup_settled headroom first_pass_linear \
+        settle settle_single settle_cleared; do
     rm -f "$work/$name/observed.txt" "$work/$name/observed_matrix.txt" "$work/$name/simulation.log"
     $command +case="$work/$name" > "$work/$name/simulation.log" 2>&1 || true
     grep -E "^solve|^captures|^closest|^hazards|^HAZARD|^FAIL" "$work/$name/simulation.log" || true
@@ -80,6 +81,6 @@ for name in loop noise bad restore adapt correlation pivot checks full_scale cro
     fi
 done
 
-# start-up wait, on the edges that the settle case logged
-python3 "$here/settle.py" "$work/settle" || status=1
+# start-up wait, on the edges that the settle cases logged
+python3 "$here/settle.py" "$work" || status=1
 exit $status
