@@ -11,7 +11,8 @@ reference model before the RTL was written. Every fix is in the
 specification. A run named test=NAME is a run of the top-level bench, listed
 with what it checks under Verification in the specification. All eleven of its
 runs passed on the RTL and on both netlists in the sign-off of run 13 of
-Closure, the drift run among them.
+Closure, the drift run among them. On the current RTL test=registers fails,
+for the reason given in row C6, and is listed as a miss.
 The unit tests under ``tests/unit`` are each started by their ``run.sh``, the
 floorplan check runs in CI on the placed database, and ``make signoff`` runs
 the project's scripts on the routed design. A row names a test only where that
@@ -28,7 +29,9 @@ placement check counts the fill taken out under the new cells.
 
 A1 to A4 were found on the RTL of revision B by working closed-loop cases
 through the adaptation at the ports, with loop gains, phases and amplifier
-compression that the specification allows.
+compression that the specification allows. A5 was found on the same RTL by
+working linear solves requested in the interleaver's first pass through the
+fraction estimate.
 
 P1 to P5 come from a review of the plan for revision B (power recovery and spare
 cells in the outline of release 1.1), in which cases were worked through the
@@ -270,7 +273,8 @@ npc.2 pair check.
        gap only after each. test=adc_fifo +adc_ppm=800, reading resumed from
        about half full after an overflow. test=registers, ``adc_dco`` 2% fast
        for 4,000 cycles until an overflow, then at the sample rate the next
-       solve ends with no flag and is swapped in.
+       solve ends with no flag and is swapped in. That part of the run still
+       holds, although the run fails on the part given in row C6.
    * - C6
      - An ADC reset, overflow or underflow between the two captures of a solve
        restarts the FIFO from half full, which can move the loop delay by a
@@ -286,12 +290,13 @@ npc.2 pair check.
        stream stopped, overflow and underflow between the captures, stream
        stopped before the second window and before a new first capture), four
        of which failed on the RTL before the fix. ``tests/unit/transport``,
-       ``stream_running`` as the model's. test=registers, an ``adc_rst_n``
-       pulse 5,000 cycles after a solve starts, after its first capture and
-       before its second. The solve is refused with ``capture_bad`` alone,
-       taps, page, bypass and ``SOLVE_COUNT`` are unchanged, and the next solve
-       is swapped in. Without the stream watch in ``exc_capture`` the solve
-       is swapped in and the run fails.
+       ``stream_running`` as the model's. test=registers pulses ``adc_rst_n``
+       5,000 cycles after a solve starts, to fall between its captures and
+       have the solve refused with ``capture_bad`` alone. That solve starts
+       about 25,000 cycles after reset and waits for the settle point (A5), so
+       the pulse comes before its first capture, the solve ends with no flag
+       and is swapped in, and the run fails. It is listed as a miss, and no
+       passing bench run covers this case at the top level.
    * - D1
      - The fraction was measured on the first capture and applied to the
        second, about 1,800 samples later. At 43 ppm the delay moves 0.079
@@ -460,14 +465,14 @@ npc.2 pair check.
        few magnitudes and was swapped in. The residual rose from -35 to
        -23 dB at loop gain 0.9.
      - high
-     - A nonlinear solve due before the settle point after the first pass
-       waits there for its first capture. Linear solves do not wait, and the
-       specification gives the figures that show them harmless there.
-     - ``tests/unit/solver`` cases settle (the wait, a linear solve beside it
-       and a restore of a waiting solve on the RTL) and startup and
-       startup_settled (the model's closed loop from reset, residual down by
-       4.6 and 6.5 dB), and ``tests/unit/coding`` for the interleaver's
-       ``first_pass_done``.
+     - A nonlinear solve due before the settle point, which follows the first
+       pass, waits there for its first capture. A linear solve waits there as
+       well (A5).
+     - ``tests/unit/solver`` cases settle and settle_single (a nonlinear solve
+       waiting, a restore of a waiting solve, and a solve after the settle
+       point starting at once, on the RTL) and startup and startup_settled
+       (the model's closed loop from reset, residual down by 4.6 and 6.5 dB),
+       and ``tests/unit/coding`` for the interleaver's ``first_pass_done``.
    * - A4
      - Below unity loop gain the solved gain exceeds 1, and the RRC's full
        scale leaves no headroom, so the predistorter and the FIR clipped the
@@ -480,6 +485,33 @@ npc.2 pair check.
      - ``tests/unit/solver`` case headroom: at loop gain 0.85 the table lowers
        the residual at four phases (by 2.3 to 2.5 dB), and reset_lanes: the
        model's lanes at reset equal the bench's null stream.
+   * - A5
+     - A linear solve requested in the interleaver's first pass after a core
+       reset took its fraction estimate from a nearly periodic stream, since
+       branch ``b`` gives 0x00 for its first 4 b rows. Its correlation sums at
+       lags -1, 0 and +1 trace no parabola whose vertex is the loop delay. With
+       the feedback equal to the transmitted signal and ``adc_dco`` at four
+       core periods, the worst of 48 starts before cycle 80,000 (cycle 40,327,
+       L + d of -1.449 at loop gain 1.04 and phase -0.42 rad) found lag -2 and
+       fraction +0.341, 0.210 sample off against 0.044 at worst on data. The
+       build resampled by that estimate, so the solved FIR carried a delay of
+       -0.221 sample against tap 2, and its swap moved the transmitted signal
+       by about 10 ns, against the constant latency from trellis output to
+       the DAC pins.
+     - high
+     - Every solve, linear or nonlinear, waits for the settle point before
+       its first capture (``S_CAPTURE`` in ``rtl/exc_solver.v``). The settle
+       point itself is unchanged. The fix is made as engineering change 2 on
+       the routed database of revision B.
+     - ``tests/unit/solver`` case settle, in which the linear solve of an
+       adaptation started before the settle point takes its first capture at
+       the settle point edge, and settle_cleared, in which that solve still
+       captures and finishes after ``adapt_run`` is cleared. Case
+       first_pass_linear, the closed-loop linear first-pass case: linear
+       solves requested in cycles 7,047, 40,327 and 113,543 take their first
+       capture at the settle point, and both the error of L + d and the
+       solved filter's delay stay within 0.044 sample, on the model's closed
+       loop and with the RTL's events equal to the model's.
    * - P1
      - Spare groups with plain D flops, tied low and on no chain, leave about
        50 flops outside the eight chains. The chain check and full scan then

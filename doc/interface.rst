@@ -137,7 +137,7 @@ cycle.
 
 Revision B gates ``core_clk`` inside the block (Clock gating in the
 Corncrake-EXC specification). Gating changes nothing at the ports or in the
-registers, which behave in every cycle as in release 1.1.
+registers, which behave in every cycle as they would with every gate open.
 
 .. list-table::
    :header-rows: 1
@@ -652,15 +652,25 @@ nothing and answers 0x00.
        stopped between the first feedback sample of the first capture and the
        end of the second
 
-After a core reset, a nonlinear solve, single or under ``adapt_run``, takes no
-capture before the settle point, cycle 348,396, in data segment 52. By then the
-cells that the interleaver gives before they are first written have left the
-predistorter output (the Corncrake-EXC specification, Settle point). A
-nonlinear solve that is due earlier waits for it with ``solver_busy`` and
-``solver_problem`` at 1, and then runs as usual. A linear solve never waits.
-A waiting solve is a running solve for every rule of this specification, so a
-restore ends it, a start is answered 0x03, and clearing ``adapt_run`` lets it
-finish, captures included.
+After a core reset, no solve of either problem, single or under
+``adapt_run``, takes a capture before the settle point, cycle 348,396, in data
+segment 52. By then the cells that the interleaver gives before they are first
+written have left the FIR and predistorter outputs, and the lag search and the
+fraction estimate work on data (the Corncrake-EXC specification, Settle
+point). A solve that is due earlier waits for it with ``solver_busy`` at 1 and
+``solver_problem`` showing its problem, and then runs as usual. A waiting
+solve is a running solve for every rule of this specification, so a restore
+ends it, a start is answered 0x03, and clearing ``adapt_run`` lets it finish,
+captures included.
+
+The time from a start to its first capture therefore depends on when the
+start executes. A ``COMMAND`` start executed at or after the settle point
+begins the first capture at once, with the next sample of the selected
+stream. One executed before the settle point begins it at the settle point,
+with the sample of cycle 348,400, and ``solver_busy`` is 1 from the second
+cycle after the command, through the wait, until the solve ends. The
+steps after the first capture take as long in both cases, so the swap of a
+solve started before the settle point comes later by the length of its wait.
 
 Under ``adapt_run`` the solver starts its next solve in the cycle its last one
 ends, so ``solver_busy`` stays 1. Clearing ``adapt_run`` lets the running solve
@@ -906,4 +916,7 @@ Where requests meet
        the second, makes a capture bad. The solve then ends with
        ``capture_bad`` and the active coefficients unchanged. A reset that
        ends, with the FIFO refilled, before the first feedback window opens
-       leaves the solve unaffected.
+       leaves the solve unaffected. This includes a reset while the solve
+       waits for the settle point. After a core reset the captures of a
+       solve, and with them every ADC reset that can make one bad, come after
+       the settle point.

@@ -476,8 +476,8 @@ two, because neither capture point serves both problems.
 A solve runs in this order:
 
 1. The solver copies its configuration registers and the problem select. A
-   nonlinear solve that gets here before the settle point after a core reset
-   waits for it before step 2, as described under Settle point.
+   solve of either problem that gets here before the settle point after a
+   core reset waits for it before step 2, as described under Settle point.
 2. ``exc_capture`` writes 512 transmitted samples to ``u_tx`` and 512 feedback
    samples to ``u_feedback``. The transmitted window starts with the first
    sample of the selected stream after the request, and the feedback window
@@ -585,26 +585,34 @@ Settle point
 
 After a core reset, branch ``b`` of the interleaver gives 0x00 for its first
 4 b rows (Coding). Until the last branch is past its first pass, in data
-segment 52, most bytes that reach the trellis come from such cells, so the
-transmitted stream covers few magnitudes, and a table fitted to it can raise
-the distortion that it was solved for. A nonlinear solve therefore takes no
-capture before the settle point. A linear solve never waits, so linear solves
-can run from reset on.
+segment 52, most bytes that reach the trellis come from such cells. The
+transmitted stream then covers few magnitudes, and a table fitted to it can
+raise the distortion that it was solved for. The stream is also nearly
+periodic, so the correlation sums at lags -1, 0 and +1 trace no parabola whose
+vertex is the loop delay, and the fraction estimate can miss L + d by about
+0.2 sample, several times its worst error on data. The build resamples the
+feedback by that estimate, so a linear solve there would leave the error in
+its filter as a delay, and its swap would move the transmitted signal
+(Fractional loop delay). No solve of either problem therefore takes a capture
+before the settle point.
 
 ``u_interleaver.first_pass_done`` is 1 from the cycle after ``row`` reaches
 ``LAST_ROW`` (204), and stays 1 until a core reset. The interleaver sits at
 the west end of the band and the solver at the east end (Floorplan), so the
 solver takes the signal into a register of its own, ``first_pass_copy``, and
 counts 1,024 cycles from it in ``stream_wait_count``. The settle point is the
-first cycle in which bit 10 of the count, ``stream_settled``, is 1. A
-nonlinear solve whose sequencer reaches ``S_CAPTURE`` for its first capture
-before then goes to ``S_SETTLE_WAIT`` instead, and returns to ``S_CAPTURE``
-at the end of the settle point. While it waits, ``solver_busy`` and
-``solver_problem`` are 1 and the phase gate is closed. A restore ends a
-waiting solve as it ends any other, and clearing ``adapt_run`` while a solve
-waits lets it capture and finish. The settle point adds 13 flip-flops
-(``first_pass_done``, ``first_pass_copy`` and the 11-bit count) and an 11-bit
-incrementer.
+first cycle in which bit 10 of the count, ``stream_settled``, is 1. A solve
+whose sequencer reaches ``S_CAPTURE`` for its first capture before then goes
+to ``S_SETTLE_WAIT`` instead, and returns to ``S_CAPTURE`` at the end of the
+settle point. While it waits, ``solver_busy`` is 1, ``solver_problem`` shows
+the problem of the waiting solve, and the phase gate is closed. A restore ends
+a waiting solve as it ends any other, and clearing ``adapt_run`` while a solve
+waits lets it capture and finish. When ``adapt_run`` is set before the settle
+point, its first solve, a linear one, waits, and every later solve starts past
+the settle point. A solve that starts after the settle point raises
+``capture_start`` two cycles after its request. The settle point adds 13
+flip-flops (``first_pass_done``, ``first_pass_copy`` and the 11-bit count) and
+an 11-bit incrementer.
 
 The count was set from the cycles below, counted from cycle 0 (Frame timing).
 The trellis cycle comes from two simulations of ``corncrake_exc`` from reset
@@ -614,9 +622,10 @@ differs is fed to its encoder in cycle 347,762. The rest follows from the
 units' timing (Latency). Symbol k, with ``trellis_valid`` in cycle 8 k, enters
 RRC samples 2 k to 2 k + 64. FIR output n leaves in cycle 12 + 4 n and depends
 on RRC samples n - ``FIR_TAPS`` + 1 to n, and predistorter output y(n) leaves
-in cycle 20 + 4 n and depends on FIR outputs n - 3 to n. The last output that
-depends on symbol k is therefore y(2 k + 66 + ``FIR_TAPS``), in cycle
-8 k + 284 + 4 ``FIR_TAPS``.
+in cycle 20 + 4 n and depends on FIR outputs n - 3 to n. The last FIR output
+that depends on symbol k is therefore FIR output 2 k + 63 + ``FIR_TAPS``, in
+cycle 8 k + 264 + 4 ``FIR_TAPS``, and the last predistorter output is
+y(2 k + 66 + ``FIR_TAPS``), in cycle 8 k + 284 + 4 ``FIR_TAPS``.
 
 .. list-table:: First pass after a core reset
    :header-rows: 1
@@ -634,22 +643,26 @@ depends on symbol k is therefore y(2 k + 66 + ``FIR_TAPS``), in cycle
    * - ``trellis_valid`` of the last symbol with a dibit from an unwritten
        cell (symbol 207 of segment 52)
      - 347,768
+   * - last FIR output that depends on it, at ``FIR_TAPS`` 6 and 12
+     - 348,056 and 348,080
    * - last predistorter output that depends on it, at ``FIR_TAPS`` 6 and 12
      - 348,076 and 348,100
    * - settle point
      - 348,396
-   * - ``capture_start`` of a waiting nonlinear solve
+   * - ``capture_start`` of a waiting solve
      - 348,398
-   * - first transmitted sample that it stores (FIR output 87,097)
+   * - first transmitted sample that it stores (FIR output 87,097, or the
+       predistorter output taken in the same cycle)
      - 348,400
 
 The settle point falls 296 cycles, or 74 samples, after the last
-predistorter output of the first pass at ``FIR_TAPS`` 12. The feedback that a
-build uses can reflect predistorter outputs from up to about 14 samples before
-its transmitted window (4 of lag, 2 of resampler reach and about 8 of
-interpolator response), which leaves about 60 samples of margin. The
-reference model holds a nonlinear capture of its closed loop to the same
-point (``chain.settle_cycle`` and ``chain.settle_sample``).
+predistorter output of the first pass at ``FIR_TAPS`` 12, and 316 cycles after
+the last FIR output, which a linear solve captures. The feedback that a build
+of either problem uses can reflect predistorter outputs from up to about 14
+samples before its transmitted window (4 of lag, 2 of resampler reach and
+about 8 of interpolator response), which leaves about 60 samples of margin.
+The reference model's closed loop uses the same point (``chain.settle_cycle``
+and ``chain.settle_sample``).
 
 The figures below come from that closed loop, with the reference level and
 headroom scale of the check and write passes, by a script that is not kept in
@@ -676,111 +689,38 @@ in segment 2.
      - -6.7 to -4.9 dB
      - -1.9 to +1.5 dB
 
-Linear solves do not wait, so their taps can come from the first pass. The
-next table gives a linear solve requested at the start of data segment 2, 10
-or 30, or of segment 53 for comparison, followed by a nonlinear solve, which
-waits for the settle point when it is due earlier. It gives the residual
-change at the linear swap, the change that the same taps give on data at the
-settle point against the reset impulse, and the change from the uncorrected
-stream after the nonlinear swap. The last line for each gain is the nonlinear
-solve alone, with the FIR at its impulse.
+The next table gives a linear solve requested at the start of data segment
+53, which captures on data, then a nonlinear solve after it, and for
+comparison a nonlinear solve alone, with the FIR at its impulse. A linear
+solve requested before the settle point captures at the settle point, about
+4,400 cycles before segment 53 begins, and is not measured here.
 
-.. list-table:: Linear solve, then a nonlinear solve, residual change in dB over the six phases
+.. list-table:: Residual change from the uncorrected stream, in dB over the six phases
    :header-rows: 1
-   :widths: 10 18 24 24 24
+   :widths: 10 30 30 30
 
    * - g
-     - linear solve
-     - at the linear swap
-     - linear taps on data
-     - after the nonlinear swap
+     - at the swap of the linear solve
+     - at the swap of the nonlinear solve after it
+     - at the swap of a nonlinear solve alone
    * - 0.85
-     - segment 2
-     - +0.9 to +2.1
-     - +0.0 to +1.4
-     - -2.1 to -1.0
-   * -
-     - segment 10
-     - +0.2 to +1.5
-     - +0.2 to +1.5
-     - -1.0 to +0.0
-   * -
-     - segment 30
-     - -0.4 to +1.2
-     - -0.3 to +1.2
-     - -2.1 to -1.0
-   * -
-     - segment 53
      - -0.4 to +1.1
-     - -0.5 to +1.1
      - -2.4 to -1.0
-   * -
-     - none
-     -
-     -
      - -4.4 to -2.1
    * - 1.0
-     - segment 2
-     - +0.9 to +2.2
-     - +0.0 to +1.4
-     - -3.1 to -2.6
-   * -
-     - segment 10
-     - +0.1 to +1.5
-     - +0.1 to +1.5
-     - -2.1 to -1.7
-   * -
-     - segment 30
-     - -0.4 to +1.3
-     - -0.3 to +1.2
-     - -3.3 to -2.7
-   * -
-     - segment 53
-     - -0.5 to +1.1
      - -0.5 to +1.1
      - -3.6 to -2.7
-   * -
-     - none
-     -
-     -
      - -6.7 to -4.9
    * - 1.2
-     - segment 2
-     - -0.2 to +0.2
-     - -1.2 to -1.0
-     - -3.2 to -2.8
-   * -
-     - segment 10
-     - -0.9 to -0.8
-     - -0.9 to -0.9
-     - -2.4 to -2.1
-   * -
-     - segment 30
-     - -1.7 to -1.6
-     - -1.6 to -1.6
-     - -3.7 to -3.5
-   * -
-     - segment 53
-     - -1.5 to -1.5
-     - -1.6 to -1.5
+     - -1.5
      - -4.0 to -3.9
-   * -
-     - none
-     -
-     -
      - -7.7 to -6.4
 
 Every solve in both tables was accepted. Held to the settle point, the
 nonlinear solve lowers the residual at every phase, where captured in segment
-2 it raised it by up to 4.4 dB. A linear solve in the first pass does about
-what one on data does. On data its taps move the residual by -1.6 to +1.5 dB,
-against -1.6 to +1.1 dB for taps solved in segment 53, and after the nonlinear
-solve the residual ends 0 to 3.7 dB below the uncorrected stream, against 1.0
-to 4.0 dB. Phase by phase, first-pass taps leave a fall up to 1.8 dB smaller
-than taps from segment 53 (segment 10), and at most 1.1 dB smaller from
-segments 2 and 30. Under ``adapt_run`` the linear solve after that nonlinear
-solve runs on data and replaces them. After a linear solve on either stream,
-the nonlinear solve lowers the residual less than it does from the impulse.
+2 it raised it by up to 4.4 dB. After a linear solve on data the nonlinear
+solve ends 1.0 to 4.0 dB below the uncorrected stream, less than the 2.1 to
+7.7 dB that it reaches from the impulse.
 
 Feedback scaling
 ----------------
@@ -890,7 +830,11 @@ Solve cadence
 -------------
 
 The figures are measured by ``tests/unit/solver``, which runs the solver at 8
-taps (case loop), at 86.1 MHz.
+taps (case loop), at 86.1 MHz. They leave out the wait of a solve that starts
+before the settle point (Settle point). That testbench ties
+``first_pass_done`` to 1, so its settle point falls about 1,025 cycles after
+reset, and the linear solve of the case, requested sooner, takes 103,315
+cycles with its wait of 1,019.
 
 .. list-table::
    :header-rows: 1
@@ -1084,7 +1028,8 @@ of the nonlinear basis). The power check and the lag search still use f.
 
 The errors of L + d are those of the model's estimator (``fraction_sums`` and
 ``fractional_lag`` in ``model/solver.py``) on 40 windows of 512 samples of data,
-taken at random between samples 100,000 and 500,000 after reset, with the
+taken at random between samples 100,000 and 500,000 after reset, past the
+settle point like every capture of the design (Settle point), with the
 feedback at ADC scale, delayed by a 49-tap windowed sinc and turned by a random
 loop phase. A window inside a field sync segment gives smaller errors, 0.025
 sample at worst.
@@ -1130,7 +1075,10 @@ held at 0).
 The model's closed loop (``tests/unit/solver/drift.py``) gives these
 figures. The residual is measured as the bench measures it, against the
 best-shifted copy of the uncorrected stream, and the fall is from the residual
-before the first swap to the worst residual from the third swap on.
+before the first swap to the worst residual from the third swap on. That
+shift takes up any delay that a solved filter carries, so a residual does not
+show a move of the transmitted signal. The bench measures that move
+separately after every swap (Verification).
 
 .. list-table:: Model closed loop, 7 alternating solves from sample 90,000
    :header-rows: 1
@@ -1608,7 +1556,7 @@ following holds.
    * - ``state`` is ``S_CAPTURE_WAIT`` and ``capture_done`` is 1
      - ``state`` and the registers that the end of a capture loads
    * - ``state`` is ``S_SETTLE_WAIT`` and ``stream_settled`` is 1
-     - ``state`` (a waiting nonlinear solve goes on to its capture)
+     - ``state`` (a waiting solve goes on to its capture)
 
 ``wait_count`` is 0 in the three waiting states, so nothing else moves the
 sequencer there. Every other change of a register behind the gate comes from a
@@ -1725,8 +1673,8 @@ the matrix's read data (What is never gated). The table was counted before the
 settle point was added. It adds ``first_pass_copy``, which loads in every
 cycle, to the registers without a gate, and the 11 bits of
 ``stream_wait_count``, which share one enable, to those that synthesis can
-gate. In the nonlinear case of the gate test the phase gate is open in 333,717
-of 335,330 cycles, so in continuous adaptation the working registers are now
+gate. In the nonlinear case of the gate test the phase gate is open in 334,010
+of 335,624 cycles, so in continuous adaptation the working registers are now
 clocked only in the cycles in which they load. On the workload, which holds no solve, they stand still behind
 their own gates as they did behind the phase gate, and the 45 further gates
 each cost about 3.5 uW (Budget of revision B), about 0.16 mW in all, an
@@ -3219,7 +3167,12 @@ specification.
        Q -1366), a solve whose ``FEEDBACK_POWER_MIN`` equals the exact
        capture power 1,909,340,672 passes the power test, and one a unit
        higher is refused for power.
-     - pass
+     - fail, listed as a miss. The solve of the pair check starts about
+       25,000 cycles after reset and waits for the settle point, so its
+       ``adc_rst_n`` pulse, 5,000 cycles after the start, falls before the
+       first capture. The solve then ends with ``FLAGS`` 0 and is swapped in,
+       and the run reports 10 errors, all from that result (the flag, the
+       taps and ``SOLVE_COUNT``).
    * - test=adaptation
      - closed loop through the amplifier model (168 ns of delay, a 10% echo
        and compression) under ``adapt_run`` with both swaps enabled, an
@@ -3249,8 +3202,8 @@ specification.
        each refused with a refusal flag, ``SOLVE_COUNT`` stays 0,
        the taps stay the reset impulse, and bank, page and bypass are
        unchanged.
-     - pass, the nonlinear solve waiting for the settle point (354,539
-       cycles in all)
+     - pass, the linear solve waiting for the settle point (367,851 cycles
+       in all)
    * - test=adc_fifo +adc_ppm=800
      - ``adc_dco`` 800 ppm slow, then fast until an overflow, then slow again.
        The FIFO starts to read at half full after reset and after each
@@ -3272,11 +3225,13 @@ Every run prints ``FIGURE latency_cycles 198``, measured as described under
 Latency. After every swap of test=adaptation the bench also correlates the
 lanes with the uncorrected stream at even shifts of up to 8 cycles, and a
 parabola through the best shift and its neighbours gives the delay of the
-lanes to a fraction of a cycle. The capture-pair rule is exercised at the top
-level by test=registers, and in ``tests/unit/correction`` by six directed capture
-pairs: no restart, the stream stopped between the captures, an overflow between
-them, an underflow between them, the stream stopped before the second window
-opens, and the stream stopped before a new first capture. Four of them failed
+lanes to a fraction of a cycle. test=registers is meant to exercise the
+capture-pair rule at the top level, but its pulse falls in the wait for the
+settle point (see its row). The rule is exercised in ``tests/unit/correction``
+by six directed capture pairs: no restart, the stream stopped between the
+captures, an overflow between them, an underflow between them, the stream
+stopped before the second window opens, and the stream stopped before a new
+first capture. Four of them failed
 on the RTL before the rule was added. Each directory under ``tests/unit``
 (coding, shaping, correction, transport, solver and spectral) holds a
 ``run.sh`` that checks its units against the reference model, and
@@ -3333,9 +3288,9 @@ and runs its longest case beside the others, on two threads.
        feedback window opens at the delay in force at its start.
 
 The testbench ties the solver's ``first_pass_done`` to 1, so its settle
-point falls about 1,025 cycles after the reset. The nonlinear solves of the
-noise and nonlinear cases, which start sooner, wait for it in
-``S_SETTLE_WAIT`` with the phase gate closed.
+point falls about 1,025 cycles after the reset. The first solve of every case
+starts sooner and waits for it in ``S_SETTLE_WAIT`` with the phase gate
+closed.
 
 The ungated copy is made at run time. The unit's files are copied, their
 modules are renamed with the prefix ``ungated_``, and ``exc_clock_gate`` becomes
@@ -3378,8 +3333,8 @@ with the window of the capture at 52 samples opening at 40.
 The SRAM wrappers, the capture unit and the solver pass, and every widened and
 narrowed copy fails as the table requires. The solver's four cases and the one
 with ``test_enable`` high show no register difference and no schedule fault,
-and the narrowed solver copy fails on ``capture_start`` in cycle 13 of the
-restore case. On the RTL of 1333e2f the solver failed its four cases on
+and the narrowed solver copy fails on ``capture_start`` in cycle 1,033 of
+the restore case. On the RTL of 1333e2f the solver failed its four cases on
 ``u_mac.partial_ii``, ``partial_iq``, ``partial_qi`` and ``partial_qq`` in
 cycles 6 to 10, before the first start, since they then reset to zero
 (Solver phase gate). The nonlinear case takes about 220 s, so a whole run takes
@@ -3501,10 +3456,11 @@ multiplexer feeds its register, and one at the input of a condition (survivor
      - ``rtl/exc_interleaver.v`` line 121, ``row == LAST_ROW`` stuck at 1
      - Not equivalent. ``first_pass_done`` then rises in the first cycle after
        a core reset, so the settle point falls about 1,027 cycles after it
-       instead of at cycle 348,396, and a nonlinear solve requested earlier
-       fits a table to the interleaver's first pass. The only bench run with
-       such a solve, test=dead_feedback, feeds noise, which refuses it either
-       way. ``tests/unit/coding`` fails on it, with ``first_pass_done`` 1 from
+       instead of at cycle 348,396, and a solve requested earlier captures
+       the interleaver's first pass. Of the bench runs with such a solve,
+       test=dead_feedback feeds noise, which refuses it either way, and
+       test=registers is listed as a miss, which ``make mutants`` does not
+       judge. ``tests/unit/coding`` fails on it, with ``first_pass_done`` 1 from
        cycle 1 instead of two cycles after byte 10,607 arrives (cycle 339,426
        at the first arrival phase), at each of the three arrival phases.
 
