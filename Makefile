@@ -38,7 +38,7 @@ define fingerprint
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all kit synth floorplan pdn global place scan cts route final gds views reports bench mutants coverage unit early \
+.PHONY: all kit synth change-synth change floorplan pdn global place scan cts route final gds views reports bench mutants coverage unit early \
 	check-floorplan check-scan four-state eco clock-report port-report liberty-readback power-breakdown handoff-views npc-pairs \
 	signoff ci clean FORCE
 all: reports
@@ -59,11 +59,35 @@ $(KIT_DIR)/kit.sha: $(KIT_DIR)/inputs.sha
 	tclsh flow/lib/kit.tcl $(KIT_DIR)
 	sha256sum $(KIT_DIR)/*.lef $(KIT_DIR)/*.lib > $@
 
-# synthesis
-$(BLOCK_BUILD)/synth/inputs.sha: FORCE | $(KIT_DIR)/kit.sha
-	$(call fingerprint,$(RTL) $(KIT_DIR)/kit.sha $(SESSION) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/synth.tcl flow/lib/abc_delay.script,FIR_TAPS=$(FIR_TAPS))
+# engineering change 2: the layout of revision B is built from the source as it was laid out, which the change's
+# patch applied in reverse gives back, and the change is made on its routed database (the change stage below);
+# sign-off's equivalence holds the result to the synthesis of the changed source
+CHANGE_PATCH := eco/linear_settle.patch
+CHANGED_RTL := rtl/exc_solver.v
+BASE_SOURCE := $(BUILD)/base_source
+LAYOUT_RTL := $(foreach file,$(RTL),$(if $(filter $(CHANGED_RTL),$(file)),$(BASE_SOURCE)/$(file),$(file)))
+$(BASE_SOURCE)/%: % $(CHANGE_PATCH)
+	@mkdir -p $(@D)
+	cp $< $@.new
+	patch --quiet --reverse --no-backup-if-mismatch $@.new $(CHANGE_PATCH)
+	mv $@.new $@
+
+# synthesis of the layout's source
+$(BLOCK_BUILD)/synth/inputs.sha: FORCE $(addprefix $(BASE_SOURCE)/,$(CHANGED_RTL)) | $(KIT_DIR)/kit.sha
+	$(call fingerprint,$(LAYOUT_RTL) $(KIT_DIR)/kit.sha $(SESSION) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/synth.tcl flow/lib/abc_delay.script,FIR_TAPS=$(FIR_TAPS))
 $(BLOCK_BUILD)/synth/$(DESIGN).v: $(BLOCK_BUILD)/synth/inputs.sha
-	$(SESSION) yosys -c $(BLOCK_DIR)/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	RTL_FILES="$(LAYOUT_RTL)" $(SESSION) yosys -c $(BLOCK_DIR)/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	tail -6 $(@D)/synth_stat.txt
+
+# synthesis of the changed source by the same script, in the change stage's folder: the netlist that sign-off
+# holds the final one to
+CHANGE_BUILD := $(BLOCK_BUILD)/change
+change-synth: $(CHANGE_BUILD)/synth/$(DESIGN).v
+$(CHANGE_BUILD)/synth/inputs.sha: FORCE | $(KIT_DIR)/kit.sha
+	$(call fingerprint,$(RTL) $(KIT_DIR)/kit.sha $(SESSION) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/synth.tcl flow/lib/abc_delay.script,FIR_TAPS=$(FIR_TAPS))
+$(CHANGE_BUILD)/synth/$(DESIGN).v: $(CHANGE_BUILD)/synth/inputs.sha
+	BUILD_DIR=$(CHANGE_BUILD) RTL_FILES="$(RTL)" $(SESSION) yosys -c $(BLOCK_DIR)/synth.tcl > $(@D)/synth.log 2>&1 \
+		|| { tail -20 $(@D)/synth.log; exit 1; }
 	tail -6 $(@D)/synth_stat.txt
 
 # floorplan: outline, macros, pins, taps and scan flops
@@ -159,6 +183,30 @@ $(BLOCK_BUILD)/eco/$(DESIGN).odb: $(BLOCK_BUILD)/eco/inputs.sha
 	grep -E "^routed|^eco" $(@D)/touchup.log; \
 	if [ "$$(cat $(@D)/changed.txt)" -gt 0 ]; then route touchup_ || exit 1; fi
 
+# engineering change 2 on the ECO stage's database: the change's gates placed and joined, the detailed route, which
+# after a stop on a pin without access point clears that pin's net and runs again in a new session, each corner
+# extracted in a session of its own, then timing and slew checked at both corners
+change: $(CHANGE_BUILD)/$(DESIGN).odb
+$(CHANGE_BUILD)/inputs.sha: FORCE | $(BLOCK_BUILD)/eco/$(DESIGN).odb
+	$(call fingerprint,$| $(LIBRARY) flow/lib/routing.tcl $(BLOCK_DIR)/change.tcl constraints/func.sdc constraints/func_scan_held.sdc)
+$(CHANGE_BUILD)/$(DESIGN).odb: $(CHANGE_BUILD)/inputs.sha
+	rm -f $@
+	ECO_STEP=change_patch $(OPENROAD) $(BLOCK_DIR)/change.tcl 2>&1 | tee $(@D)/patch.log | { grep -E "FAIL|ERROR|^change" || true; }
+	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+		status=0; \
+		ECO_STEP=change_route $(OPENROAD) $(BLOCK_DIR)/change.tcl > $(@D)/route_$$attempt.log 2>&1 || status=$$?; \
+		grep -E "FAIL|^change|^detailed route|utilization" $(@D)/route_$$attempt.log || true; \
+		if [ $$status -eq 0 ]; then break; fi; \
+		if [ $$status -ne 3 ] || [ $$attempt -eq $(ECO_ROUTE_ATTEMPTS) ]; then tail -5 $(@D)/route_$$attempt.log; exit 1; fi; \
+		ECO_STEP=change_clear $(OPENROAD) $(BLOCK_DIR)/change.tcl > $(@D)/clear_$$attempt.log 2>&1 || { tail -5 $(@D)/clear_$$attempt.log; exit 1; }; \
+		grep "^change clear" $(@D)/clear_$$attempt.log; \
+	done
+	for rc in max min; do \
+		ECO_STEP=change_extract ECO_RC=$$rc $(OPENROAD) $(BLOCK_DIR)/change.tcl > $(@D)/extract_$$rc.log 2>&1 || { tail -5 $(@D)/extract_$$rc.log; exit 1; }; \
+	done
+	ECO_STEP=change_check $(OPENROAD) $(BLOCK_DIR)/change.tcl 2>&1 | tee $(@D)/check.log | { grep -E "FAIL|ERROR|^change" || true; }
+	test -f $@
+
 # clock targets at every corner on the final database, one session a corner and mode, then a copy with the
 # weakest buffer on a dac lane, which must fail on that lane
 # $(1) the build folder of the block; one shell command, as the four-state check
@@ -196,7 +244,7 @@ port-report: scripts/port_report.tcl flow/lib/port_query.tcl flow/lib/clock_quer
 # final database, def and netlist, with every supply pin checked
 final: $(BLOCK_BUILD)/final/$(DESIGN).odb
 gds: $(BLOCK_BUILD)/final/$(DESIGN).gds
-$(BLOCK_BUILD)/final/inputs.sha: FORCE | $(BLOCK_BUILD)/eco/$(DESIGN).odb
+$(BLOCK_BUILD)/final/inputs.sha: FORCE | $(CHANGE_BUILD)/$(DESIGN).odb
 	$(call fingerprint,$| $(LIBRARY) $(BLOCK_DIR)/final.tcl)
 $(BLOCK_BUILD)/final/$(DESIGN).odb: $(BLOCK_BUILD)/final/inputs.sha
 	$(OPENROAD) $(BLOCK_DIR)/final.tcl 2>&1 | tee $(@D)/final.log | { grep -E "FAIL|ERROR|filler cells|spare cells|supply pins|pins, such as|PSM-0040" || true; }
@@ -383,7 +431,7 @@ define project_checks
 endef
 
 signoff: kit
-	$(MAKE) gds views $(BLOCK_BUILD)/final/$(DESIGN).chains $(BLOCK_BUILD)/final/reports/final.png
+	$(MAKE) gds views $(BLOCK_BUILD)/final/$(DESIGN).chains $(BLOCK_BUILD)/final/reports/final.png $(CHANGE_BUILD)/synth/$(DESIGN).v
 	@status=0; \
 	$(MAKE) npc-pairs || status=1; \
 	$(call project_checks,$(BLOCK_BUILD),$(CONFIG),$(SIGNOFF_OUT),doc); \
@@ -402,7 +450,7 @@ ci: kit
 	done & \
 	{ $(MAKE) unit > $(BUILD)/ci/unit.log 2>&1; echo $$? > $(BUILD)/ci/unit.status; } & \
 	$(MAKE) scan || status=1; \
-	$(MAKE) -k -j 4 -Otarget FOUR_STATE_NETLIST=$(BLOCK_BUILD)/synth/$(DESIGN).v $(CI_CHECKS) || status=1; \
+	$(MAKE) -k -j 4 -Otarget FOUR_STATE_NETLIST=$(CHANGE_BUILD)/synth/$(DESIGN).v $(CI_CHECKS) || status=1; \
 	wait; \
 	for step in bench mutants coverage unit; do \
 		cat $(BUILD)/ci/$$step.log; \

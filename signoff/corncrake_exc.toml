@@ -8,10 +8,27 @@ design = "$design"
 runs = "all"
 design = "design.json"
 
+# the layout is revision B's, built from the source with eco/linear_settle.patch taken back, and engineering
+# change 2 is made on its ECO-stage database; the final netlist is held to the synthesis of the changed source
 [files]
-synth = "build/corncrake_exc/synth/corncrake_exc.v"
+synth = "build/corncrake_exc/change/synth/corncrake_exc.v"
 odb = "build/corncrake_exc/final/corncrake_exc.odb"
 gds = "build/corncrake_exc/final/corncrake_exc.gds"
+
+# the change keeps revision B's ports, pins, outline and clock tree, and moves no cell; its 14 gates are new,
+# and the fill that the final stage puts back around them is not counted
+[frozen]
+start = "build/corncrake_exc/eco/corncrake_exc.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "engineering change 2 adds gates in front of nine registers of the solver and the capture start and changes nothing else of the routed block"
+
+[[goal]]
+figure = "cells_added"
+max = 14
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # hand-off views as committed under views/ (make handoff-views), against the ones that make views has just built
 [[rebuilt]]

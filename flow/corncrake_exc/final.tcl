@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] ../lib/common.tcl]
 
-set previous_stage eco
+set previous_stage change
 load_stage $previous_stage
 set block [ord::get_db_block]
 
