@@ -15,8 +15,8 @@ synth = "build/corncrake_exc/change/synth/corncrake_exc.v"
 odb = "build/corncrake_exc/final/corncrake_exc.odb"
 gds = "build/corncrake_exc/final/corncrake_exc.gds"
 
-# the change keeps revision B's ports, pins, outline and clock tree, and moves no cell; its 14 gates are new,
-# and the fill that the final stage puts back around them is not counted
+# the change keeps revision B's ports, pins, outline and clock tree, and moves no cell; its 14 gates are the cells
+# that it adds, since the frozen check counts neither the antenna diodes of their routes nor fill
 [frozen]
 start = "build/corncrake_exc/eco/corncrake_exc.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
