@@ -45,13 +45,15 @@ set registers {
 # or another gate), the register whose data input it drives, if any, and the registers that it is placed among;
 # each gate drives a net of its name with _net appended, since a netlist cannot give a cell and a net one name. Every gate in front of a data input sits beside its register, so that
 # the data net keeps its length, and the decode sits among the registers that it reads, so that only the strong
-# output of change_hold runs between the state registers and the capture registers 200 um to the south
+# output of change_hold runs between the state registers and the capture registers 200 um to the south. The
+# wait count is 140 um east of the state registers, so its test reaches change_hold from an or4, whose output
+# stage drives that wire (a nor4_2 there reached 1.73 ns at ss on one route)
 set gates {
-    change_wait_zero   nor4_2  {A Q:wait0 B Q:wait1 C Q:wait2 D Q:wait3}     {}       {wait0 wait1 wait2 wait3}
+    change_wait_any    or4_2   {A Q:wait0 B Q:wait1 C Q:wait2 D Q:wait3}     {}       {wait0 wait1 wait2 wait3}
     change_state_low   nor4_1  {A Q:state1 B Q:state2 C Q:state3 D Q:state4} {}       {state1 state2 state3 state4}
     change_state_high  nor4_1  {A Q:state5 B Q:state6 C Q:restore D Q:problem} {}     {state5 state6}
     change_unsettled   and2b_2 {A_N Q:settled B Q:state0}                    {}       {settled state0}
-    change_hold        and4_4  {A change_wait_zero B change_state_low C change_state_high D change_unsettled} {}
+    change_hold        and4b_4 {A_N change_wait_any B change_state_low C change_state_high D change_unsettled} {}
                                                                                       {state0 state1 state2 state3 state4 state5 state6}
     change_state0      and2b_1 {A_N change_hold B D:state0}                  state0   state0
     change_state1      and2b_1 {A_N change_hold B D:state1}                  state1   state1
