@@ -502,7 +502,9 @@ npc.2 pair check.
      - Every solve, linear or nonlinear, waits for the settle point before
        its first capture (``S_CAPTURE`` in ``rtl/exc_solver.v``). The settle
        point itself is unchanged. The fix is made as engineering change 2 on
-       the routed database of revision B.
+       the routed database of revision B (run 21,
+       ``runs/engineering_change_2.rst``), whose final netlist sign-off proves
+       equal to the changed sources.
      - ``tests/unit/solver`` case settle, in which the linear solve of an
        adaptation started before the settle point takes its first capture at
        the settle point edge, and settle_cleared, in which that solve still

@@ -18,8 +18,9 @@ byte for byte that of release 1.0.1, and every coordinate below holds for
 both. Every measured figure below comes from run 13, the build of release
 1.0.1, unless the section Release 1.1 gives the changed block's own.
 
-Revision B, the next base-layer build, is signed off on main but not yet
-released (section Revision B).
+Revision B, the next base-layer build, is not yet released, and with
+engineering change 2 its sign-off is open on one bench run (section
+Revision B).
 
 Release 1.1
 ===========
@@ -67,13 +68,18 @@ power budget on the workload is 88.4 mW against release 1.1's 126.8 mW
 (specification, Power), an estimate resting on the SRAMs' typical-only
 Liberty. Run 20 of the runs built and signed off revision B
 (``runs/revision_b.rst``): its LEF equals release 1.1's byte for byte, and
-``views/`` holds its LEF and ss and ff Liberty models. It has not been
-released or tagged, so release 1.1 stays the release to integrate until it is.
+``views/`` holds its LEF and ss and ff Liberty models. Engineering change 2
+(run 21, ``runs/engineering_change_2.rst``) adds 14 gates to that layout, so
+that a linear solve waits for the settle point after a core reset, and changes
+no pin, port timing or view; its sign-off is open on the bench run
+test=registers, which expects the solve not to wait. Revision B has not been
+released or tagged, so release 1.1 stays the release to integrate until it
+is.
 
 =====================================================  ===========================  ===========================
-figure, ns unless stated                               release 1.1 (run 14)         revision B (run 20)
+figure, ns unless stated                               release 1.1 (run 14)         revision B (run 21)
 =====================================================  ===========================  ===========================
-setup, ``func``, ss / tt / ff                          +0.117 / +1.249 / +1.341     +0.022 / +1.317 / +1.394
+setup, ``func``, ss / tt / ff                          +0.117 / +1.249 / +1.341     +0.018 / +1.317 / +1.394
 hold, ``func`` and ``shift``, ss / tt / ff             +0.418 / +0.181 / +0.099     +0.443 / +0.200 / +0.096
 ``core_clk`` skew, ss / tt / ff                        0.453 / 0.299 / 0.205        0.339 / 0.233 / 0.173
 ``core_clk`` insertion delay, ss                       3.363                        2.980
@@ -82,9 +88,10 @@ hold, ``func`` and ``shift``, ss / tt / ff             +0.418 / +0.181 / +0.099 
 power on the workload at tt, mW (estimate)             126.8                        88.869
 =====================================================  ===========================  ===========================
 
-The converter-port report (``doc/converter_ports.rst``) and the Liberty
-read-back (``doc/liberty_readback.rst``) are those of run 20; release 1.1's
-are at its tag.
+The other figures of run 21 equal run 20's. The converter-port report
+(``doc/converter_ports.rst``) and the Liberty read-back
+(``doc/liberty_readback.rst``) are those of run 21; release 1.1's are at its
+tag.
 
 Outline
 =======
@@ -163,8 +170,8 @@ chip in its place. Its die and each pin's name, direction, use, layer and
 shapes, in the order of the LEF, are those of release 1.1's LEF, so the outline
 and coordinates above hold for it. The floorplan check compares the placed and
 the final database with a list written from release 1.1's LEF and fails on a pin
-moved by two tracks. The final database of revision B (run 20) passes it, and
-its LEF equals release 1.1's byte for byte. Revision B also carries 48 groups of
+moved by two tracks. The final databases of revision B (runs 20 and 21) pass it, and
+their LEF equals release 1.1's byte for byte. Revision B also carries 48 groups of
 spare cells in the band for fixes in metal (Corncrake-EXC specification,
 Floorplan, Spare cells). They lie under the LEF's obstruction and add no pin.
 
@@ -424,7 +431,8 @@ converter-port report  ``make port-report``  ``doc/converter_ports.rst`` in the 
 At the tag ``v1.1.0`` the changed block's views are written the same way from
 its own final database (``make eco-final eco-views``) under
 ``$(BUILD)/corncrake_exc_eco/``. The committed ``views/`` hold revision B's LEF
-and Liberty models (run 20); release 1.1's are at its tag.
+(run 20, unchanged by engineering change 2) and the Liberty models of run 21;
+release 1.1's are at its tag.
 
 The ss SPEF is extracted with the maximum and the ff SPEF with the minimum
 rules. The ``func`` SDC combines ``constraints/func.sdc`` and

@@ -17,7 +17,9 @@ Release 1.1 adds the spectral inversion to release 1.0.1, as an engineering
 change on the frozen database (Engineering change 1). Revision B, the next
 base-layer build, keeps the function, ports and registers of release 1.1 and
 gates the clocks of the SRAM ports, the solver and the capture unit (Clock
-gating).
+gating). Engineering change 2, made on revision B's routed database, holds a
+linear solve to the settle point after a core reset, as a nonlinear one is
+(Settle point).
 
 The ports, the registers and the formats of commands and responses are
 specified in the Corncrake-EXC interface specification.
@@ -3345,15 +3347,16 @@ Mutants
 
 ``make mutants`` judges sign-off's draw of mutants on the bench runs that
 ``tb/pending`` does not list as misses, and the unit tests do not count there.
-At 30200f8, with the reference level, the headroom scale, the nonlinear capture
-offset, the start-up wait and the capture write hold, ``make mutants`` in CI
-catches 27 of 30 mutants over all modules and 15 of 20 in control logic, with
-one more in control logic proved equivalent, against limits of 85% and 70%.
-Release 1.1 gave 28 of 30 and 17 of 20 at 0f31fb5 (``runs/mutants.rst``). Three
-of the eight survivors change no output under any input, which the sign-off
-proof could not settle within its minute on the whole block. The other five
-change outputs that no bench run reaches or checks, and each fails the unit
-test named in its row. A mutant that widens the enable of a clock gate also
+With every solve held to the settle point, test=registers is such a miss
+(Engineering change 2), and at b2229fd ``make mutants`` catches 26 of 30
+mutants over all modules and 14 of 20 in control logic, with one more in
+control logic proved equivalent, against limits of 85% and 70%. At 30200f8,
+where every run passed, it caught 27 of 30 and 15 of 20, and survivors 5 and
+91 below were caught by test=registers alone. Release 1.1 gave 28 of 30 and
+17 of 20 at 0f31fb5 (``runs/mutants.rst``). Three of the ten survivors change
+no output under any input, which the sign-off proof could not settle within
+its minute on the whole block. The other seven change outputs that no passing
+bench run reaches or checks, and each fails the unit test named in its row. A mutant that widens the enable of a clock gate also
 survives, for the reason given under Clock gating. Survivor 106 widens the load
 enable of ``operand_shift``, one of the MAC operand registers that synthesis
 gates by ``issue``.
@@ -3384,6 +3387,15 @@ multiplexer feeds its register, and one at the input of a condition (survivor
        they pass in bypass, where no table word is read. A copy whose reads
        alone take the bit inverted fails test=adaptation, the fit at 6.08 and
        3.86 LSB rms against its 1 LSB limit.
+   * - 5
+     - ``rtl/exc_reg_access.v`` line 278, bit 1 of the command data stuck at 0
+       where it loads ``feedback_power_min``
+     - Not equivalent. A ``FEEDBACK_POWER_MIN`` write then stores bit 1 as 0,
+       which the port and the read-back show. No passing bench run writes that
+       bit and reads it back. ``tests/unit/registers`` walks ones and zeros
+       through every read-write register and fails on it (66 errors in the
+       walk of ``FEEDBACK_POWER_MIN``, every one at bit 1); its ``run.sh``
+       also builds this copy and requires it to fail.
    * - 14
      - ``rtl/exc_reg_access_counter.v`` line 29, ``high == 16'hFFFE`` stuck
        at 1, in ``u_reg_access.u_count_dropped_responses``
@@ -3405,8 +3417,17 @@ multiplexer feeds its register, and one at the input of a condition (survivor
        to ``u_tx`` at that edge. The solver shares the core reset, and after it
        reads ``u_tx`` only once a new capture has written all 512 words and
        reported done, so the word is overwritten before any read.
+   * - 91
+     - ``rtl/exc_solver.v`` line 1917, the condition that refuses a solve for
+       a negative or small pivot stuck at 0
+     - Not equivalent. A solve whose pivot lies below ``PIVOT_MIN_LINEAR`` or
+       ``PIVOT_MIN_NONLINEAR`` is then swapped in instead of refused with the
+       pivot flag. No passing bench run meets such a pivot. Case pivot of
+       ``tests/unit/solver``, whose minimum is 0xFFFF_FFFF, fails on it: the
+       mutant writes the eight FIR taps and swaps where the model sets flag
+       0x04.
    * - 98
-     - ``rtl/exc_solver.v`` line 2283, ``bin == 6'd63`` stuck at 1 in the
+     - ``rtl/exc_solver.v`` line 2285, ``bin == 6'd63`` stuck at 1 in the
        condition that ends the result check pass
      - Not equivalent. The check pass then ends after bin 0 of memory tap 3,
        with the usual three cycles for the gain sum, so the level is checked
@@ -3417,7 +3438,7 @@ multiplexer feeds its register, and one at the input of a condition (survivor
        all against an ``ENERGY_MAX`` of 250,000,000, fails on it: the mutant
        writes the 256 words and swaps where the model sets the energy flag.
    * - 102
-     - ``rtl/exc_solver.v`` line 1053, ``wait_count != 4'd0`` stuck at 0 in
+     - ``rtl/exc_solver.v`` line 1055, ``wait_count != 4'd0`` stuck at 0 in
        the logic of ``headroom_pass``
      - Not equivalent. ``headroom_pass`` then follows the result check in its
        three waiting cycles, while the level register still holds the
@@ -3431,7 +3452,7 @@ multiplexer feeds its register, and one at the input of a condition (survivor
        the second solve writes 256 words other than the model's, after 294,335
        cycles instead of 334,299.
    * - 104
-     - ``rtl/exc_solver.v`` line 1047, bit 5 of the multiplexer output that
+     - ``rtl/exc_solver.v`` line 1049, bit 5 of the multiplexer output that
        loads ``bin`` inverted
      - Not equivalent. The multiplexer feeds ``bin`` at every edge of the
        solve clock, so bit 5 flips at every edge and every assignment lands
@@ -3638,3 +3659,143 @@ side by side with their project checks. The ECO's adds a check that each new
 register hangs on a free-running ``core_clk`` leaf, which fails on a copy with
 the copy register moved onto a gated leaf of the FIR's delay line
 (``tests/cases/eco_gated_leaf.tcl``).
+
+
+Engineering change 2: linear solves wait for the settle point
+==============================================================
+
+The sources hold the changed solver, in which every solve waits for the settle
+point (Settle point). The layout is revision B's, routed and through its ECO
+stage as run 20 left it, and the change is made on that database, so that no
+stage before it runs again.
+
+``eco/linear_settle.patch`` is the difference of ``rtl/exc_solver.v`` between
+the source that revision B was laid out from and the changed one. ``make``
+applies it in reverse to a copy under ``build/base_source``, and the synthesis
+stage builds the layout's netlist from the sources with that copy in place of
+the changed file. This netlist equals run 20's byte for byte, so every stage
+through the ECO stage keeps its database. The changed sources are synthesized
+by the same script into ``build/corncrake_exc/change/synth`` (``make
+change-synth``), and that netlist is the one that sign-off's equivalence holds
+the final netlist to. Its rtl check holds the final netlist to the sources.
+
+The gates
+---------
+
+In the changed sequencer only one case takes another next state:
+
+    X = !restore_request & (wait_count == 0) & (state == S_CAPTURE) & !problem & !stream_settled
+
+Here the old source went to ``S_CAPTURE_WAIT`` (2), raised ``capture_start``
+and loaded ``capture_continue``, and the changed one goes to ``S_SETTLE_WAIT``
+(92) and leaves both as they are. The next state of the nine registers
+concerned is therefore their present data input d with X folded in, and every
+other register keeps its logic.
+
+.. list-table:: Next state after the change
+   :header-rows: 1
+   :widths: 40 60
+
+   * - register
+     - next state
+   * - ``state`` bits 2, 3, 4 and 6 (1 in 92)
+     - d | X
+   * - ``state`` bits 0, 1 and 5 (0 in 92)
+     - d & !X
+   * - ``capture_start``
+     - d & !X
+   * - ``capture_continue``
+     - X ? ``capture_continue`` : d
+
+The change stage (``make change``, ``flow/corncrake_exc/change.tcl``) adds 14
+gates to the ECO stage's database. Synthesis keeps ``problem`` in the flop of
+its copy ``solver_problem``, and ``stream_settled`` is the flop of bit 10 of
+``stream_wait_count``.
+
+.. list-table:: Gates of the change
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - gate
+     - cell
+     - function and place
+   * - ``change_wait_any``
+     - or4_2
+     - ``wait_count`` is not 0, among the ``wait_count`` flops
+   * - ``change_state_low``
+     - nor4_1
+     - ``state`` bits 1 to 4 are 0, among their flops
+   * - ``change_state_high``
+     - nor4_1
+     - ``state`` bits 5 and 6, ``restore_request`` and ``problem`` are 0,
+       beside ``state`` bits 5 and 6
+   * - ``change_unsettled``
+     - and2b_2
+     - ``state`` bit 0 is 1 and ``stream_settled`` is 0, midway between the
+       two flops
+   * - ``change_hold``
+     - and4b_4
+     - X, among the ``state`` flops
+   * - ``change_state0`` to ``change_state6``
+     - and2b_1, or2_1
+     - the next state of each ``state`` bit, beside its flop
+   * - ``change_start``, ``change_continue``
+     - and2b_1, mux2_1
+     - the next state of ``capture_start`` and ``capture_continue``, beside
+       their flops
+
+Each gate in front of a data input stands beside its flop, so that the data
+net keeps its length, and only the and4b_4 output of ``change_hold`` runs the
+200 um between the ``state`` flops and the capture flops. The ``wait_count``
+flops lie 140 um east of the ``state`` flops, and the or4_2 output stage of
+``change_wait_any`` drives that wire. The gates are
+legalized with every other cell locked, on sites freed by taking the fill out,
+and no cell of the base moves. The nets of the gates are routed again by an
+incremental global route and the detailed router, which after a stop on a pin
+without access point clears that pin's net and runs again in a new session, as
+the ECO stage does. Fill then goes back in. Both corners of the result are
+extracted, each in a session of its own, and the stage fails on any setup or
+hold miss at either corner or any slew or capacitance violation.
+
+Sign-off of the change
+----------------------
+
+``signoff/corncrake_exc.toml`` names the synthesis of the changed sources as
+its netlist and has a ``[frozen]`` table that compares the final database with
+the ECO stage's: ports, pins, pin order and outline kept, no start cell moved
+or removed, and the clock tree unchanged. The goals of the change are its 14
+gates as the only cells added, since that check counts neither fill nor the
+antenna diodes of the new routes, and none moved.
+
+.. list-table:: Targets of the change
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - target
+     - limit
+     - result
+   * - cells added
+     - the 14 gates
+     - 14 (run 21)
+   * - cells moved, removed or resized
+     - none
+     - none (run 21)
+   * - ports, pins, pin order, outline, clock tree
+     - unchanged
+     - unchanged (run 21)
+   * - final netlist against the changed sources
+     - equal
+     - proved by equivalence with their synthesis and by the rtl check
+       (run 21)
+
+The locked top-level bench is that of revision B. Its run test=registers
+starts a linear solve about 25,000 cycles after a core reset and pulses
+``adc_rst_n`` 5,000 cycles later, where the unchanged solver had its first
+capture behind it. The changed solver is then still waiting, so the solve is
+swapped in with no flag and the run fails. ``tb/pending`` lists it, with its
+runs on both netlists, as a miss, and coverage and mutants, which need every
+run to pass, are judged by ``make coverage`` and ``make mutants`` on the runs
+that pass (Mutants). The rule that refuses a solve whose stream stops between
+its captures keeps the directed capture pairs of ``tests/unit/correction`` and
+the ``stream_running`` check of ``tests/unit/transport``, and no passing bench
+run covers it at the top level.

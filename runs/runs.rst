@@ -19,6 +19,15 @@ is sign-off's cell area plus the SRAMs.
      - DRC
      - area (um2)
      - record
+   * - b2229fd (RTL), f38ee30 (change stage and sign-off), engineering change 2 on run 20's ECO-stage database
+     - run 21: 14 gates in front of the data inputs of ``state``, ``capture_start`` and ``capture_continue`` (four change runs: gates at the middle of their nets' pins left 15 pins over the slew limit, a cell and a net of one name stopped sign-off's netlist reader, a nor4_2 over 143 um reached 1.73 ns; the fourth, with the gates beside their registers, an or4_2 and an and4b_4, routed with 0 violations and checked clean); ``make signoff SIGNOFF_ARGS=--record`` gave SIGNOFF OPEN, 27 passed, open bench, gatesim, coverage and mutants on test=registers, frozen 14 cells added and none moved, equiv and rtl proved; power 88.869 mW (estimate)
+     - +0.018 (sign-off)
+     - 0
+     - +0.096 (ff)
+     - 0
+     - 0
+     - 3,151,722 (change stage); cell area 721,013
+     - ``engineering_change_2.rst``
    * - 63b79ae (route), d05aa25 (ECO stage), defd674 (views), 9757c54 (final stage and sign-off), revision B with the capture write hold and the mends A1 to A4 of the adaptation
      - run 20: ECO stage with the shift goal (171 pads), 4 SRAM pin pads and a 10% repair margin (241 cells added, 339 changed, 911 nets), 0 router violations, then a touch-up of one net; ``make signoff SIGNOFF_ARGS=--record`` gave SIGNOFF PASS, 30 passed; clock report at ss: skew 0.339, insertion 2.980, shift skew 0.562, dac_clk to lane 0.201, adc_dco to data 0.446, SRAM read registers 0.136 before their pins; power 88.869 mW (goal 88.9, estimate); before the ECO: through the route, tree balanced at 2.965 ns with 852 pads, detailed route 0 violations, 3 antenna rounds, 88.582 mW
      - +0.022 (sign-off; +0.040 on the global route after repair)

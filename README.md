@@ -12,23 +12,38 @@ is one flat level, `corncrake_exc`, in sky130hd with ten kit SRAMs, and runs on
 
 ![routed design](runs/final.png)
 
-The routed block of revision B (run 20): interleaver banks 0 to 5 in the west
-halves of the north and south macro rows, the predistorter table and solver
-matrix in the north-east, the two capture memories in the south-east, and the
-logic in the band between them; the 48 spare groups, a few cells each, do not
-show at this scale. The placed design is in `runs/place.png`.
+The routed block of revision B with engineering change 2 (run 21):
+interleaver banks 0 to 5 in the west halves of the north and south macro rows,
+the predistorter table and solver matrix in the north-east, the two capture
+memories in the south-east, and the logic in the band between them; the 48
+spare groups, a few cells each, and the change's 14 gates do not show at this
+scale. The placed design is in `runs/place.png`.
 
 ## Status
 
-**Revision B is signed off on main.** Plain `make signoff` in a clean clone of
-9757c54 gave **SIGNOFF PASS** (30 checks passed; `frozen`, `levels`,
-`faults` and `record` not applicable, the last because the run wrote
-`runs/signoff.csv`), and every project check passed (run 20,
-`runs/revision_b.rst`). Revision B is not yet released: the release run
-(`signoff run signoff/corncrake_exc.toml --release`) and its tag have not been
-made, so release 1.1 (tag `v1.1.0`) is still the last release. `views/` now
-holds revision B's LEF and ss and ff Liberty models; release 1.1's are at its
-tag.
+**Revision B with engineering change 2 is not signed off: `make signoff`
+gives SIGNOFF OPEN.** Plain `make signoff` in a clean clone of f38ee30 gave
+SIGNOFF OPEN (27 checks passed; open: `bench`, `gatesim`, `coverage` and
+`mutants`, all on the pending list; `levels`, `faults` and `record` not
+applicable, the last because the run wrote `runs/signoff.csv`), and every
+project check passed (run 21, `runs/engineering_change_2.rst`). The one miss
+is the locked bench's run test=registers, which expects a linear solve started
+in the interleaver's first pass to capture at once; engineering change 2 holds
+it to the settle point (Open in revision B, below). Every other check passed,
+among them `frozen` (no cell of run 20 moved, ports, pins, outline and clock
+tree unchanged) and the equivalence of the final netlist with the changed
+sources.
+
+Revision B as laid out, before the change (run 20), gave SIGNOFF PASS in a
+clean clone of 9757c54. Engineering change 2 adds 14 gates to its ECO-stage
+database, so that a linear solve waits for the settle point after a core
+reset as a nonlinear one does (Engineering change 2 in the specification).
+Revision B is not yet released: the release run (`signoff run
+signoff/corncrake_exc.toml --release`) and its tag have not been made, so
+release 1.1 (tag `v1.1.0`) is still the last release. `views/` holds revision
+B's LEF, which the change leaves byte for byte as it was, and the ss and ff
+Liberty models of run 21, whose arcs lie within 2.3 ps of run 20's; release
+1.1's are at its tag.
 
 Release 1.1 is release 1.0.1 with spectral inversion made as an engineering
 change on its frozen final database, signed off by plain `make signoff` in a
@@ -67,19 +82,49 @@ of release 1.1. Revision B adds:
   since the transmit path has no headroom above the RRC's full scale; the
   nonlinear problem opens its windows three samples before `LOOP_DELAY`,
   where its capture point lies, so that both problems find one lag; and a
-  nonlinear solve waits for its first capture until the interleaver's first
-  pass after a core reset is over. `doc/design_review.rst` lists them as A1
-  to A4 with their tests.
+  solve waits for its first capture until the interleaver's first pass after
+  a core reset is over. `doc/design_review.rst` lists them as A1 to A5 with
+  their tests. A5, which holds linear solves to that point too, is made as
+  engineering change 2 on the routed database of run 20 (below).
 
 Open in revision B:
 
+- The locked bench's run test=registers fails on the RTL and on both
+  netlists. It starts a linear solve about 25,000 cycles after a core reset
+  and pulses `adc_rst_n` 5,000 cycles later, expecting the solve to be refused
+  for its capture pair, but the solve now waits for the settle point, so the
+  pulse comes before its first capture and the solve is swapped in with
+  `FLAGS` 0. `tb/pending` lists the run, with coverage and mutants, which need
+  every run to pass; on the runs that pass, `make coverage` gives 96.8% of
+  lines and 96.1% of branches and `make mutants` 26 of 30 and 14 of 20, the
+  last at its limit of 70% (at b2229fd). Survivors 5 and 91, which only
+  test=registers caught, fail `tests/unit/registers` and case pivot of
+  `tests/unit/solver` (Mutants in the specification). No passing bench run
+  covers the refusal of a solve whose stream stops between its captures.
+- The gates of engineering change 2 take 0.3 to 0.8 ns of setup slack at ss
+  from the data inputs of the nine registers that they feed, and `state[2]`
+  keeps +0.045 ns and `state[6]` +0.047 ns in the change stage's own check
+  (`runs/engineering_change_2.rst`).
+- The closed-loop case first_pass_linear takes the second capture of each
+  pair 2,964 samples after the first, as the solver's unit bench does; the
+  model's own closed loop takes both at one position, and on the window at the
+  settle point it then misses L + d by up to 0.048 sample, above the 0.044 of
+  the specification's accuracy table, which is a worst case over 40 windows of
+  data rather than a bound. The specification (Fractional loop delay) puts the
+  second capture about 1,800 samples after the first, which the unit bench's
+  spacing at `LOOP_DELAY` 21 does not bear out; the top-level bench was not
+  measured. The case feeds the FIR output to the solver through a fractional
+  delay, not through the model's DAC, interpolator and amplifier, and its RTL
+  half replays the model's windows, so the RTL's wait is covered only by the
+  settle cases, whose `first_pass_done` the unit bench drives. No unit case
+  restores a waiting linear solve or has a start refused while a solve waits.
 - Power on the workload is 88.869 mW against the goal of 88.9 mW, 0.031 mW
-  inside it (estimate). The ECO stage added 0.287 mW to the routed database's
-  88.582 mW with its 175 clock pads, 241 cells in all and 92 resized
-  (`runs/revision_b.rst`).
-- Setup at ss is +0.022 ns, against +0.117 ns in release 1.1. The worst path
-  runs in the solver from `row[0]` through its row multiplexers to
-  `magnitude_q[2]`, and its capture clock, behind the solver's phase gate,
+  inside it (estimate), as in run 20, whose ECO stage added 0.287 mW to the
+  routed database's 88.582 mW with its 175 clock pads, 241 cells in all and
+  92 resized (`runs/revision_b.rst`).
+- Setup at ss is +0.018 ns (run 20: +0.022 ns), against +0.117 ns in release
+  1.1. The worst path runs in the solver from `row[0]` through its row
+  multiplexers to `magnitude_q[2]`, and its capture clock, behind the solver's phase gate,
   arrives 0.45 ns before its launch clock, behind a copy of that gate.
 - Hold at ff is +0.096 ns in both modes (release 1.1: +0.099 ns), on
   `u_interpolator.line[75]` to `line[91]`, a direct flop-to-flop connection;
@@ -88,9 +133,10 @@ Open in revision B:
   on the route database before the ECO stage, and the worst clock-pin slew at
   tt is 140.6 ps against 150 (release 1.1: 115.6 ps); their causes in
   revision B's tree were not traced.
-- The bench's twelve runs took 43 s and 48 s of simulation in run 20's two
-  sign-off runs, over the 40 s that `design.json` states, which sign-off notes
-  as making gatesim and mutants slow.
+- The bench's twelve runs took 59 s of simulation in run 21's sign-off and
+  57 s in `.ci/run` beside it (43 s and 48 s in run 20), over the 40 s that
+  `design.json` states, which sign-off notes as making gatesim and mutants
+  slow. `.ci/run` and the sign-off ran side by side on the 15 cores.
 - The ECO stage's touch-up, which buffers a net that the ECO's own route left
   over the slew limit, ran by hand on run 20's ECO database with the recipe's
   commands; a second run of the whole stage by `make` repeated the first round
@@ -103,7 +149,7 @@ Open in revision B:
   after its second iteration's repair on two of the four netlists tried; the
   flow runs one timing-driven iteration (`runs/revision_b.rst`).
 - Three mutants of the draw survive as equivalent by reasoning, one of them
-  exercised by no bench run, and five others are caught only by unit tests
+  exercised by no bench run, and seven others are caught only by unit tests
   (specification, Mutants).
 - The power budget leaves out the leaves that feed the solver's 47 synthesis
   gates (Power).
@@ -146,41 +192,44 @@ Open in release 1.1:
 - Figures of the SRAMs' timing and power rest on their typical-only Liberty
   and are estimates.
 
-Every figure below is from run 20 (`runs/revision_b.rst`): `make signoff
-NUM_THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of 9757c54, on the
-build whose ECO stage ran at d05aa25. Release 1.1's figures (run 14) are in
-`runs/spectral_inversion.rst` and `doc/integration.rst`.
+Every figure below is from run 21 (`runs/engineering_change_2.rst`): `make
+signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of f38ee30, on
+the build whose change stage ran at f38ee30 on run 20's ECO-stage database.
+The clock and converter-port figures equal run 20's. Release 1.1's figures
+(run 14) are in `runs/spectral_inversion.rst` and `doc/integration.rst`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| throughput, at most 8 core cycles a symbol | 8.0000 | run 20 (bench) |
-| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run | run 20 (bench, gatesim) |
-| setup after routing, func, ss / tt / ff | +0.022 / +1.317 / +1.394 ns | run 20 (OpenRCX, one session a corner) |
-| hold and removal after routing, func, ss / tt / ff | +0.443 / +0.200 / +0.096 ns | run 20 |
-| setup and hold after routing, shift, ss / tt / ff | setup +9.621 / +11.829 / +12.946 ns; hold +0.303 / +0.166 / +0.096 ns | run 20 |
-| core_clk skew at most 0.6 ns, ss / tt / ff | 0.339 / 0.233 / 0.173 ns | clock report, run 20 |
-| the same in shift, the ADC domain included | 0.562 / 0.313 / 0.208 ns | clock report, run 20 |
-| core_clk insertion at most 3.5 ns, ss / tt / ff | 2.980 / 1.719 / 1.169 ns | clock report, run 20 |
-| adc_dco insertion at most 3.0 ns, ss | 2.464 ns | clock report, run 20 |
-| dac_clk to any DAC lane at the pins at most 0.5 ns, ss / tt / ff | 0.201 / -0.085 / -0.071 ns | clock and converter-port reports, run 20 |
-| adc_dco to data at the capture flops at most 0.5 ns, ss / tt / ff | 0.446 / 0.261 / 0.158 ns | clock and converter-port reports, run 20 |
-| each SRAM output register clocked no later than its macro | -0.136 / -0.047 / -0.026 ns after it at worst, ss / tt / ff (negative: before) | clock report, run 20 |
-| clock-pin slew at most 150 ps at tt | 140.6 ps at worst on 8,725 pins | run 20 (clocks) |
-| slew at most 0.75 ns, capacitance within Liberty | 0 pins over at every corner in both modes | run 20 (electrical) |
-| static IR drop at most 3%, fed at the met5 strap ends, 5 mW per SRAM | 0.26% (4.73 mV, estimate) | run 20 (ir) |
-| power on the workload, tt, goal 88.9 mW (bound 105 mW) | 88.869 mW (estimate: typical-only SRAM Liberty; release 1.1: 126.8 mW) | run 20 (power, goals) |
-| DRC, LVS, antennas, routing | 0 DRC faults, LVS passes, no antenna violation, 0 router violations | run 20 |
-| final netlist equal to the synthesized one and to the RTL | proved (equiv, rtl) | run 20 |
-| full scan, eight chains with the spare flops, shift on the final netlist | eight chains, shift passes | `scripts/scan_shift.sh`, run 20 |
-| no control output unknown after reset, four-state, final netlist | passes | `make four-state`, run 20 |
-| outline 1.5 to 1 at 45% utilization, release 1.1's die and pins | die 7.022 mm2 at 1.494 to 1; cells 720,903 um2 (45.6%); LEF equal to release 1.1's | floorplan check, `goals` and the views, run 20 |
-| coverage, 90% of lines and of branches | 97.2% of lines, 96.8% of branches | run 20 (coverage) |
-| mutants, 85% of 30 and 70% of 20 in control logic | 27 of 30, 15 of 20 | run 20 (mutants) |
-| Liberty models agree with the routed block within 0.15 ns | within 0.056 ns at ss and ff, `dac_clk` within 0.024 ns | `make liberty-readback` in run 20 (`doc/liberty_readback.rst`) |
+| throughput, at most 8 core cycles a symbol | 8.0000 | run 21 (bench) |
+| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run | run 21 (bench, gatesim) |
+| setup after routing, func, ss / tt / ff | +0.018 / +1.317 / +1.394 ns | run 21 (OpenRCX, one session a corner) |
+| hold and removal after routing, func, ss / tt / ff | +0.443 / +0.200 / +0.096 ns | run 21 |
+| setup and hold after routing, shift, ss / tt / ff | setup +9.620 / +11.829 / +12.946 ns; hold +0.303 / +0.166 / +0.096 ns | run 21 |
+| core_clk skew at most 0.6 ns, ss / tt / ff | 0.339 / 0.233 / 0.173 ns | clock report, run 21 |
+| the same in shift, the ADC domain included | 0.562 / 0.313 / 0.208 ns | clock report, run 21 |
+| core_clk insertion at most 3.5 ns, ss / tt / ff | 2.980 / 1.719 / 1.169 ns | clock report, run 21 |
+| adc_dco insertion at most 3.0 ns, ss | 2.464 ns | clock report, run 21 |
+| dac_clk to any DAC lane at the pins at most 0.5 ns, ss / tt / ff | 0.201 / -0.085 / -0.071 ns | clock and converter-port reports, run 21 |
+| adc_dco to data at the capture flops at most 0.5 ns, ss / tt / ff | 0.446 / 0.261 / 0.158 ns | clock and converter-port reports, run 21 |
+| each SRAM output register clocked no later than its macro | -0.136 / -0.047 / -0.026 ns after it at worst, ss / tt / ff (negative: before) | clock report, run 21 |
+| clock-pin slew at most 150 ps at tt | 140.6 ps at worst on 8,725 pins | run 21 (clocks) |
+| slew at most 0.75 ns, capacitance within Liberty | 0 pins over at every corner in both modes | run 21 (electrical) |
+| static IR drop at most 3%, fed at the met5 strap ends, 5 mW per SRAM | 0.26% (4.73 mV, estimate) | run 21 (ir) |
+| power on the workload, tt, goal 88.9 mW (bound 105 mW) | 88.869 mW (estimate: typical-only SRAM Liberty; release 1.1: 126.8 mW) | run 21 (power, goals) |
+| DRC, LVS, antennas, routing | 0 DRC faults, LVS passes, no antenna violation, 0 router violations | run 21 |
+| final netlist equal to the synthesized one and to the RTL | proved against the synthesis of the changed sources and against the sources (equiv, rtl) | run 21 |
+| engineering change 2: 14 cells added, none moved; ports, pins, outline and clock tree kept | 14 added, none removed, resized or moved, 103 nets routed again, every kept item unchanged | run 21 (frozen, goals) |
+| full scan, eight chains with the spare flops, shift on the final netlist | eight chains, shift passes | `scripts/scan_shift.sh`, run 21 |
+| no control output unknown after reset, four-state, final netlist | passes | `make four-state`, run 21 |
+| outline 1.5 to 1 at 45% utilization, release 1.1's die and pins | die 7.022 mm2 at 1.494 to 1; cells 721,013 um2 (45.6%); LEF equal to release 1.1's | floorplan check, `goals` and the views, run 21 |
+| every bench run passes | 11 of 12; test=registers fails on the RTL and both netlists (open) | run 21 (bench, gatesim) |
+| coverage, 90% of lines and of branches | open in sign-off, which needs every run to pass; 96.8% of lines, 96.1% of branches on the runs that pass | `make coverage` at b2229fd |
+| mutants, 85% of 30 and 70% of 20 in control logic | open in sign-off, which needs every run to pass; 26 of 30, 14 of 20 on the runs that pass | `make mutants` at b2229fd |
+| Liberty models agree with the routed block within 0.15 ns | within 0.056 ns at ss and ff, `dac_clk` within 0.024 ns | `make liberty-readback` in run 21 (`doc/liberty_readback.rst`) |
 
 Logic cells after synthesis of revision B: 51,409 at `FIR_TAPS` 6, 55,533
-cells in all (release 1.1's patched RTL: 53,899 logic cells;
-`runs/synthesis.rst`). `doc/integration.rst` gives the outline, pins, power,
+cells in all, and of the changed sources 51,435 and 55,557 (release 1.1's
+patched RTL: 53,899 logic cells; `runs/synthesis.rst`). `doc/integration.rst` gives the outline, pins, power,
 clocks, resets, port budgets and scan for chip integration.
 
 ## Building and testing
@@ -195,12 +244,12 @@ and the unit tests, beside the flow through placement and scan stitching
 illegal macro or an unconnected supply). `signoff run --early` on the placed
 and stitched database, the floorplan check, which is also shown failing on a
 damaged copy, the placed timing in both modes and the four-state simulation of
-the synthesized netlist then run side by side. The layout picture of `make reports`
+the changed sources' synthesis then run side by side. The layout picture of `make reports`
 is not drawn in CI.
 
 | command | what it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `place`, `scan` | one stage and those before it; a stage reruns only when the content of its inputs changes |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan` | one stage and those before it; a stage reruns only when the content of its inputs changes. Synthesis reads the sources with `eco/linear_settle.patch` applied in reverse to a copy of `rtl/exc_solver.v` under `build/base_source`, the source that revision B was laid out from |
 | `make reports` | placed timing at ss_100C_1v60 in both modes, and the layout picture |
 | `make bench` | `signoff run signoff/corncrake_exc.toml --only lock,design,bench` |
 | `make mutants` | mutants on the runs that `tb/pending` does not list as misses |
@@ -211,8 +260,10 @@ is not drawn in CI.
 | `make cts` | the clock trees built by query on the stitched database (a buffer at the core_clk pin, roots side by side behind it, SRAM write clock pins and split capture leaves on leaves of their own, a clock gate with more leaves than it can drive copied beside each group of them, each SRAM port gate beside its macro pin and padded after the port's capture registers) and balanced on a global route, each pad chain legalized and put in order before it is measured, SRAM output registers moved beside their macros, design and timing repair at ss and ff with margins, then hold repaired in shift in a session of its own |
 | `make route` | SRAM inputs on long nets buffered beside their macros, global route (failing on overflow), slew, capacitance, setup and hold repaired on its parasitics with an incremental route, antenna repair, detailed route with rounds of antenna repair, and fill |
 | `make eco` | each corner extracted in a session of its own, then core_clk balanced again on the extracted wires (in func and, through the clock mux, in shift, the earliest core_clk sinks raised where the adc registers end too far after them), pads in front of an SRAM port's clock pin until its read registers lead it at ss and ff, slew, capacitance and timing repaired with margins and an incremental global route, nets still over the slew limit on their extracted wires buffered beside their drivers, the nets of pins cut by an edge of the router's first windows cleared, and the detailed route in a session of its own; where the router still stops on a pin without access point, the stopped pins' nets are routed again for up to four attempts, and then every signal net, the clock nets keeping their wires; then the routed result extracted again and each net that its new wires left over the slew limit buffered and routed once more (`flow/corncrake_exc/eco_repair.tcl` holds the balance and the repair) |
+| `make change-synth` | the changed sources synthesized by the synthesis script into `build/corncrake_exc/change/synth`, the netlist that sign-off's equivalence holds the final one to |
+| `make change` | engineering change 2 on the ECO stage's database: its 14 gates in front of the data inputs of nine solver and capture registers, each legalized with every other cell locked, the incremental global route and the detailed route (after a stop on a pin without access point that pin's net is cleared and the route runs again in a new session), each corner extracted in a session of its own, and a check that fails on any setup or hold miss or slew or capacitance violation at ss or ff |
 | `make npc-pairs` | every abutting pair of the kit's cells checked for the npc.2 gap against the cells the flow pads, and the tie cell alone, which must fail |
-| `make final`, `gds`, `views` | the final database (from the ECO stage) with every supply pin checked, the GDS streamed from it, and the hand-off views (LEF, netlist, SDC by mode and for the Liberty models, Liberty and SPEF at ss and ff, one corner a session) |
+| `make final`, `gds`, `views` | the final database (from the change stage) with every supply pin checked, the GDS streamed from it, and the hand-off views (LEF, netlist, SDC by mode and for the Liberty models, Liberty and SPEF at ss and ff, one corner a session) |
 | `make handoff-views` | copies the LEF and the two Liberty models into `views/`, where sign-off's `rebuilt` check compares them with each new build |
 | `make clock-report` | clock skew, insertion, dac_clk to lane and adc_dco to data at each corner on the final database, one session a corner and mode, and a copy with the weakest buffer on a DAC lane, which must fail on that lane |
 | `make port-report` | lane skew and window margins of both converter ports at each corner and edge, written to `doc/converter_ports.rst`, and a copy with a lane disconnected, which must fail |
@@ -231,8 +282,8 @@ count) and `BUILD` (default `build/`) can be set on the command line.
 `signoff` (the project's sign-off command), OpenROAD, Yosys with read_slang,
 Verilator, Icarus Verilog, Python 3, a Python with the klayout module
 (`PYTHON_EXE`) for the GDS and `make npc-pairs`, ImageMagick for the small
-picture, xvfb for the layout pictures, and setarch and unshare (util-linux),
-which `.ci/run` installs. The PDK is sky130A with sky130_fd_sc_hd and
+picture, xvfb for the layout pictures, setarch and unshare (util-linux), and
+patch, which `.ci/run` installs. The PDK is sky130A with sky130_fd_sc_hd and
 sky130_sram_macros under `$PDK_ROOT`, and the sky130hd platform of
 OpenROAD-flow-scripts under `$FLOW_HOME` supplies the technology LEF and track
 and RC settings, read in place.
@@ -263,6 +314,7 @@ that no path set and that the models no longer hold.
 | `tests/` | unit tests and test inputs |
 | `constraints/` | SDC by mode: `func.sdc` (with `func_scan_held.sdc` at sign-off, which holds `scan_en` low) and `shift.sdc`, and `model.sdc`, the clocks at the pins of the Liberty models |
 | `flow/` | flow library (`lib/`) and the block's stage scripts |
+| `eco/` | `linear_settle.patch`, the source change of engineering change 2 |
 | `scripts/` | the project's own checks |
 | `signoff/` | the block's sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface specification, design review, integration notes, converter-port report, Liberty read-back |
