@@ -36,6 +36,7 @@ module corncrake_exc_tb;
     localparam [7:0] FLAG_REFUSED_PIVOT = 8'h10;
     localparam [7:0] FLAG_CAPTURE_BAD = 8'h80;
     localparam integer PAIR_RESET_CYCLES = 5000;
+    localparam integer SETTLE_CYCLE = 348396;
     localparam integer CAPTURE_LENGTH = 512;
     localparam real FIT_LIMIT = 1.0;
 
@@ -1768,6 +1769,7 @@ module corncrake_exc_tb;
         integer underflow_second;
         integer underflow_third;
         integer overflow_cycle;
+        integer pair_cycle;
         begin
             if (test == "workload") begin
                 cycle_limit = 400000;
@@ -1871,8 +1873,10 @@ module corncrake_exc_tb;
                 expect_response(first + 1, OPCODE_READ, REGISTER_LOOP_DELAY, 8'h00, settings_file[0] - 1, 1'b1);
 
                 // An adc reset between the two captures of a solve refuses it for its capture pair. The first capture
-                // ends LOOP_DELAY + 512 samples after the start, about 2,200 cycles, and the lag search that follows
-                // takes at least 9 x 504 cycles, so a pulse 5,000 cycles after the start falls between them.
+                // ends LOOP_DELAY + 512 samples after it begins, about 2,200 cycles, and the lag search that follows
+                // takes at least 9 x 504 cycles, so a pulse 5,000 cycles after that begins falls between them. A solve
+                // started before the settle point begins its first capture there, so the pulse is timed from the later
+                // of the start and the settle point.
                 add_command(OPCODE_WRITE, REGISTER_FLAGS, 32'h0000_00FF);
                 add_command(OPCODE_WRITE, REGISTER_CONTROL, 32'h0000_0006);
                 add_command(OPCODE_READ, REGISTER_STATUS, 32'd0);
@@ -1880,7 +1884,11 @@ module corncrake_exc_tb;
                 transact(4, first);
                 status_before = response_data_of(first + 2);
                 expect_response(first + 3, OPCODE_WRITE, REGISTER_COMMAND, 8'h00, 32'd1, 1'b1);
-                wait_epoch_cycle(response_cycle[first + 3] + PAIR_RESET_CYCLES);
+                pair_cycle = response_cycle[first + 3];
+                if (pair_cycle < SETTLE_CYCLE) begin
+                    pair_cycle = SETTLE_CYCLE;
+                end
+                wait_epoch_cycle(pair_cycle + PAIR_RESET_CYCLES);
                 #(3.3);
                 adc_rst_n = 1'b0;
                 wait_cycles(40);
