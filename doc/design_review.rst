@@ -9,10 +9,9 @@ were found by working cases through the first specification of the fractional
 loop delay, the fix of C3, and were fixed in the specification and the
 reference model before the RTL was written. Every fix is in the
 specification. A run named test=NAME is a run of the top-level bench, listed
-with what it checks under Verification in the specification. All eleven of its
-runs passed on the RTL and on both netlists in the sign-off of run 13 of
-Closure, the drift run among them. On the current RTL test=registers fails,
-for the reason given in row C6, and is listed as a miss.
+with what it checks under Verification in the specification. All twelve of its
+runs passed on the RTL and on both netlists in the sign-off of run 22 of the
+run table (``runs/runs.rst``), the drift run among them.
 The unit tests under ``tests/unit`` are each started by their ``run.sh``, the
 floorplan check runs in CI on the placed database, and ``make signoff`` runs
 the project's scripts on the routed design. A row names a test only where that
@@ -273,8 +272,7 @@ npc.2 pair check.
        gap only after each. test=adc_fifo +adc_ppm=800, reading resumed from
        about half full after an overflow. test=registers, ``adc_dco`` 2% fast
        for 4,000 cycles until an overflow, then at the sample rate the next
-       solve ends with no flag and is swapped in. That part of the run still
-       holds, although the run fails on the part given in row C6.
+       solve ends with no flag and is swapped in.
    * - C6
      - An ADC reset, overflow or underflow between the two captures of a solve
        restarts the FIFO from half full, which can move the loop delay by a
@@ -291,12 +289,10 @@ npc.2 pair check.
        stopped before the second window and before a new first capture), four
        of which failed on the RTL before the fix. ``tests/unit/transport``,
        ``stream_running`` as the model's. test=registers pulses ``adc_rst_n``
-       5,000 cycles after a solve starts, to fall between its captures and
-       have the solve refused with ``capture_bad`` alone. That solve starts
-       about 25,000 cycles after reset and waits for the settle point (A5), so
-       the pulse comes before its first capture, the solve ends with no flag
-       and is swapped in, and the run fails. It is listed as a miss, and no
-       passing bench run covers this case at the top level.
+       5,000 cycles after the later of a solve's start response and the
+       settle point (A5), between its captures, and the solve is refused with
+       ``capture_bad`` alone, ``STATUS``, the taps and ``SOLVE_COUNT``
+       unchanged.
    * - D1
      - The fraction was measured on the first capture and applied to the
        second, about 1,800 samples later. At 43 ppm the delay moves 0.079
@@ -504,7 +500,8 @@ npc.2 pair check.
        point itself is unchanged. The fix is made as engineering change 2 on
        the routed database of revision B (run 21,
        ``runs/engineering_change_2.rst``), whose final netlist sign-off proves
-       equal to the changed sources.
+       equal to the changed sources; run 22 signed it off with every bench
+       run passing.
      - ``tests/unit/solver`` case settle, in which the linear solve of an
        adaptation started before the settle point takes its first capture at
        the settle point edge, and settle_cleared, in which that solve still

@@ -18,9 +18,8 @@ byte for byte that of release 1.0.1, and every coordinate below holds for
 both. Every measured figure below comes from run 13, the build of release
 1.0.1, unless the section Release 1.1 gives the changed block's own.
 
-Revision B, the next base-layer build, is not yet released, and with
-engineering change 2 its sign-off is open on one bench run (section
-Revision B).
+Revision B, the next base-layer build, is signed off with engineering change
+2 but not yet released (section Revision B).
 
 Release 1.1
 ===========
@@ -71,13 +70,12 @@ Liberty. Run 20 of the runs built and signed off revision B
 ``views/`` holds its LEF and ss and ff Liberty models. Engineering change 2
 (run 21, ``runs/engineering_change_2.rst``) adds 14 gates to that layout, so
 that a linear solve waits for the settle point after a core reset, and changes
-no pin, port timing or view; its sign-off is open on the bench run
-test=registers, which expects the solve not to wait. Revision B has not been
-released or tagged, so release 1.1 stays the release to integrate until it
-is.
+no pin, port timing or view; run 22 signed it off with SIGNOFF PASS. Revision
+B has not been released or tagged, so release 1.1 stays the release to
+integrate until it is.
 
 =====================================================  ===========================  ===========================
-figure, ns unless stated                               release 1.1 (run 14)         revision B (run 21)
+figure, ns unless stated                               release 1.1 (run 14)         revision B (run 22)
 =====================================================  ===========================  ===========================
 setup, ``func``, ss / tt / ff                          +0.117 / +1.249 / +1.341     +0.018 / +1.317 / +1.394
 hold, ``func`` and ``shift``, ss / tt / ff             +0.418 / +0.181 / +0.099     +0.443 / +0.200 / +0.096
@@ -88,10 +86,10 @@ hold, ``func`` and ``shift``, ss / tt / ff             +0.418 / +0.181 / +0.099 
 power on the workload at tt, mW (estimate)             126.8                        88.869
 =====================================================  ===========================  ===========================
 
-The other figures of run 21 equal run 20's. The converter-port report
-(``doc/converter_ports.rst``) and the Liberty read-back
-(``doc/liberty_readback.rst``) are those of run 21; release 1.1's are at its
-tag.
+Run 22's figures equal run 21's, and the other figures of run 21 equal run
+20's. The converter-port report (``doc/converter_ports.rst``) and the Liberty
+read-back (``doc/liberty_readback.rst``) are those of run 22; release 1.1's
+are at its tag.
 
 Outline
 =======

@@ -3169,12 +3169,12 @@ specification.
        Q -1366), a solve whose ``FEEDBACK_POWER_MIN`` equals the exact
        capture power 1,909,340,672 passes the power test, and one a unit
        higher is refused for power.
-     - fail, listed as a miss. The solve of the pair check starts about
-       25,000 cycles after reset and waits for the settle point, so its
-       ``adc_rst_n`` pulse, 5,000 cycles after the start, falls before the
-       first capture. The solve then ends with ``FLAGS`` 0 and is swapped in,
-       and the run reports 10 errors, all from that result (the flag, the
-       taps and ``SOLVE_COUNT``).
+     - pass. The solve of the pair check starts about 25,000 cycles after
+       reset and waits for the settle point, so its ``adc_rst_n`` pulse comes
+       5,000 cycles after the later of the start's response and the settle
+       point (cycle 348,396), between the two captures. The solve ends with
+       ``FLAGS`` 0x80, and ``STATUS``, the taps and ``SOLVE_COUNT`` are
+       unchanged (612,555 cycles in all).
    * - test=adaptation
      - closed loop through the amplifier model (168 ns of delay, a 10% echo
        and compression) under ``adapt_run`` with both swaps enabled, an
@@ -3227,14 +3227,13 @@ Every run prints ``FIGURE latency_cycles 198``, measured as described under
 Latency. After every swap of test=adaptation the bench also correlates the
 lanes with the uncorrected stream at even shifts of up to 8 cycles, and a
 parabola through the best shift and its neighbours gives the delay of the
-lanes to a fraction of a cycle. test=registers is meant to exercise the
-capture-pair rule at the top level, but its pulse falls in the wait for the
-settle point (see its row). The rule is exercised in ``tests/unit/correction``
-by six directed capture pairs: no restart, the stream stopped between the
-captures, an overflow between them, an underflow between them, the stream
-stopped before the second window opens, and the stream stopped before a new
-first capture. Four of them failed
-on the RTL before the rule was added. Each directory under ``tests/unit``
+lanes to a fraction of a cycle. test=registers exercises the capture-pair
+rule at the top level with one ADC reset between the captures of a solve.
+``tests/unit/correction`` exercises it in six directed capture pairs: no
+restart, the stream stopped between the captures, an overflow between them,
+an underflow between them, the stream stopped before the second window opens,
+and the stream stopped before a new first capture. Four of them failed on the
+RTL before the rule was added. Each directory under ``tests/unit``
 (coding, shaping, correction, transport, solver and spectral) holds a
 ``run.sh`` that checks its units against the reference model, and
 ``tests/unit/gating`` checks the clock gates. ``make unit`` runs them all, and
@@ -3347,16 +3346,19 @@ Mutants
 
 ``make mutants`` judges sign-off's draw of mutants on the bench runs that
 ``tb/pending`` does not list as misses, and the unit tests do not count there.
-With every solve held to the settle point, test=registers is such a miss
-(Engineering change 2), and at b2229fd ``make mutants`` catches 26 of 30
-mutants over all modules and 14 of 20 in control logic, with one more in
-control logic proved equivalent, against limits of 85% and 70%. At 30200f8,
-where every run passed, it caught 27 of 30 and 15 of 20, and survivors 5 and
-91 below were caught by test=registers alone. Release 1.1 gave 28 of 30 and
-17 of 20 at 0f31fb5 (``runs/mutants.rst``). Three of the ten survivors change
+It lists none, and in the sign-off of run 22 the draw caught 27 of 30 mutants
+over all modules and 16 of 20 in control logic, with one more in control logic
+proved equivalent, against limits of 85% and 70%. Release 1.1 gave 28 of 30
+and 17 of 20 at 0f31fb5 (``runs/mutants.rst``). Mutants 5, 91 and 110 of the
+draw are caught by test=registers alone. Each also fails a unit test:
+mutant 5 (bit 1 of a ``FEEDBACK_POWER_MIN`` write stuck at 0)
+``tests/unit/registers``, whose ``run.sh`` builds that copy and requires it
+to fail; mutant 91 (the pivot refusal stuck at 0) case pivot of
+``tests/unit/solver``; and mutant 110 (``first_pass_done`` from the first
+cycle after reset) ``tests/unit/coding``. Three of the seven survivors change
 no output under any input, which the sign-off proof could not settle within
-its minute on the whole block. The other seven change outputs that no passing
-bench run reaches or checks, and each fails the unit test named in its row. A mutant that widens the enable of a clock gate also
+its minute on the whole block. The other four change outputs that no bench
+run reaches or checks, and each fails the unit test named in its row. A mutant that widens the enable of a clock gate also
 survives, for the reason given under Clock gating. Survivor 106 widens the load
 enable of ``operand_shift``, one of the MAC operand registers that synthesis
 gates by ``issue``.
@@ -3387,15 +3389,6 @@ multiplexer feeds its register, and one at the input of a condition (survivor
        they pass in bypass, where no table word is read. A copy whose reads
        alone take the bit inverted fails test=adaptation, the fit at 6.08 and
        3.86 LSB rms against its 1 LSB limit.
-   * - 5
-     - ``rtl/exc_reg_access.v`` line 278, bit 1 of the command data stuck at 0
-       where it loads ``feedback_power_min``
-     - Not equivalent. A ``FEEDBACK_POWER_MIN`` write then stores bit 1 as 0,
-       which the port and the read-back show. No passing bench run writes that
-       bit and reads it back. ``tests/unit/registers`` walks ones and zeros
-       through every read-write register and fails on it (66 errors in the
-       walk of ``FEEDBACK_POWER_MIN``, every one at bit 1); its ``run.sh``
-       also builds this copy and requires it to fail.
    * - 14
      - ``rtl/exc_reg_access_counter.v`` line 29, ``high == 16'hFFFE`` stuck
        at 1, in ``u_reg_access.u_count_dropped_responses``
@@ -3417,15 +3410,6 @@ multiplexer feeds its register, and one at the input of a condition (survivor
        to ``u_tx`` at that edge. The solver shares the core reset, and after it
        reads ``u_tx`` only once a new capture has written all 512 words and
        reported done, so the word is overwritten before any read.
-   * - 91
-     - ``rtl/exc_solver.v`` line 1917, the condition that refuses a solve for
-       a negative or small pivot stuck at 0
-     - Not equivalent. A solve whose pivot lies below ``PIVOT_MIN_LINEAR`` or
-       ``PIVOT_MIN_NONLINEAR`` is then swapped in instead of refused with the
-       pivot flag. No passing bench run meets such a pivot. Case pivot of
-       ``tests/unit/solver``, whose minimum is 0xFFFF_FFFF, fails on it: the
-       mutant writes the eight FIR taps and swaps where the model sets flag
-       0x04.
    * - 98
      - ``rtl/exc_solver.v`` line 2285, ``bin == 6'd63`` stuck at 1 in the
        condition that ends the result check pass
@@ -3473,17 +3457,6 @@ multiplexer feeds its register, and one at the input of a condition (survivor
        holds the issued shift. What the pipeline carries in other cycles
        reaches the accumulator with its valid bit clear, so it adds nothing
        there.
-   * - 110
-     - ``rtl/exc_interleaver.v`` line 121, ``row == LAST_ROW`` stuck at 1
-     - Not equivalent. ``first_pass_done`` then rises in the first cycle after
-       a core reset, so the settle point falls about 1,027 cycles after it
-       instead of at cycle 348,396, and a solve requested earlier captures
-       the interleaver's first pass. Of the bench runs with such a solve,
-       test=dead_feedback feeds noise, which refuses it either way, and
-       test=registers is listed as a miss, which ``make mutants`` does not
-       judge. ``tests/unit/coding`` fails on it, with ``first_pass_done`` 1 from
-       cycle 1 instead of two cycles after byte 10,607 arrives (cycle 339,426
-       at the first arrival phase), at each of the three arrival phases.
 
 Each survivor that is not equivalent was applied by hand to a copy of the RTL
 outside the repository, and fails the unit test in its row, which passes on
@@ -3788,14 +3761,8 @@ antenna diodes of the new routes, and none moved.
      - proved by equivalence with their synthesis and by the rtl check
        (run 21)
 
-The locked top-level bench is that of revision B. Its run test=registers
-starts a linear solve about 25,000 cycles after a core reset and pulses
-``adc_rst_n`` 5,000 cycles later, where the unchanged solver had its first
-capture behind it. The changed solver is then still waiting, so the solve is
-swapped in with no flag and the run fails. ``tb/pending`` lists it, with its
-runs on both netlists, as a miss, and coverage and mutants, which need every
-run to pass, are judged by ``make coverage`` and ``make mutants`` on the runs
-that pass (Mutants). The rule that refuses a solve whose stream stops between
-its captures keeps the directed capture pairs of ``tests/unit/correction`` and
-the ``stream_running`` check of ``tests/unit/transport``, and no passing bench
-run covers it at the top level.
+The locked top-level bench is that of revision B, with test=registers timing
+its ``adc_rst_n`` pulse for the capture-pair refusal from the later of the
+solve's start response and the settle point, so that the pulse falls between
+the two captures of a solve that waits there. Every bench run passes on the
+changed sources and on both netlists.

@@ -9,6 +9,8 @@ before the settle point to ``S_SETTLE_WAIT`` (b2229fd, A5 in the design
 review). Revision B had been laid out and signed off (run 20), so the change
 was made on run 20's ECO-stage database as engineering change 2
 (Engineering change 2 in the specification). This is run 21 of the run table.
+Run 22 signed the same layout off with the locked bench's corrected
+test=registers.
 
 Base and synthesis
 ==================
@@ -153,3 +155,46 @@ solver, 3.5 ps tighter than in run 20.
 
 ``.ci/run`` passed on a clean clone of f38ee30 in 22 min 39 s, beside the
 sign-off (bench 57 s of simulation, with test=registers open).
+
+Sign-off with the corrected bench (run 22)
+==========================================
+
+Run 21's one miss was test=registers. It started a linear solve about 25,000
+cycles after a core reset and pulsed ``adc_rst_n`` 5,000 cycles after the
+start's response, to fall between the solve's two captures, but the changed
+solver was then still waiting for the settle point, so the pulse came before
+the first capture and the solve was swapped in with ``FLAGS`` 0. The locked
+bench now times that pulse from the later of the start's response and the
+settle point (cycle 348,396), and nothing else in it changed. With that bench
+(efe1829) the five pending rows of the miss were removed, leaving
+``tb/pending`` empty.
+
+``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` ran in a clean clone of
+efe1829 whose build folder was a copy of run 21's. Make wrote the base source
+again and, going by file dates, streamed the GDS and wrote the views again;
+every stage through the final one kept its database, and the views equalled
+the committed ones (``rebuilt``). Nothing else ran on the machine until the
+bench check had passed; ``.ci/run`` on a clean clone of efe1829 then ran beside
+the later checks::
+
+   PASS  frozen       6 of 6 items passed, 525 s
+   PASS  equiv        6 of 6 items passed, 236 s
+   PASS  rtl          6 of 6 items passed, 2384 s
+   PASS  bench        16 of 16 items passed, 252 s
+   PASS  gatesim      24 of 24 items passed, 1729 s
+   PASS  coverage     3 of 3 items passed, 412 s
+   PASS  mutants      2 of 2 items passed, 2110 s
+   PASS  drc          3 of 3 items passed, 3452 s
+   SIGNOFF PASS corncrake_exc-all: 31 passed; not applicable: levels, faults, record
+
+test=registers printed ``FLAGS`` 00000080 for the solve with the pulse and
+ended with 0 errors after 612,555 core cycles, on the RTL and on both netlists
+from four initial states each. The twelve runs took 62 s of simulation. The
+draw of mutants caught 27 of 30 over all modules and 16 of 20 in control
+logic, one more in control logic proved equivalent; mutants 5, 91 and 110,
+which survived the runs that passed in run 21, were caught by test=registers.
+Coverage was 97.2% of lines (3,142 of 3,232) and 96.8% of branches (1,197 of
+1,236). Every figure of timing, power, IR drop, area, wire length and the
+change's counts equalled run 21's, as did every project check's figures.
+``.ci/run`` passed in 29 min 7 s, its bench taking 58 s.
+

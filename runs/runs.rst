@@ -19,6 +19,15 @@ is sign-off's cell area plus the SRAMs.
      - DRC
      - area (um2)
      - record
+   * - efe1829 (sign-off), run 21's layout with the locked bench's corrected test=registers
+     - run 22: ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` on a copy of run 21's build gave SIGNOFF PASS, 31 passed, every project check passing; every bench run passed on the RTL and both netlists (62 s of simulation), mutants 27 of 30 and 16 of 20, coverage 97.2% of lines and 96.8% of branches; every other figure equal to run 21's
+     - +0.018 (sign-off)
+     - 0
+     - +0.096 (ff)
+     - 0
+     - 0
+     - 3,151,722 (change stage); cell area 721,013
+     - ``engineering_change_2.rst``
    * - b2229fd (RTL), f38ee30 (change stage and sign-off), engineering change 2 on run 20's ECO-stage database
      - run 21: 14 gates in front of the data inputs of ``state``, ``capture_start`` and ``capture_continue`` (four change runs: gates at the middle of their nets' pins left 15 pins over the slew limit, a cell and a net of one name stopped sign-off's netlist reader, a nor4_2 over 143 um reached 1.73 ns; the fourth, with the gates beside their registers, an or4_2 and an and4b_4, routed with 0 violations and checked clean); ``make signoff SIGNOFF_ARGS=--record`` gave SIGNOFF OPEN, 27 passed, open bench, gatesim, coverage and mutants on test=registers, frozen 14 cells added and none moved, equiv and rtl proved; power 88.869 mW (estimate)
      - +0.018 (sign-off)

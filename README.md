@@ -21,18 +21,15 @@ scale. The placed design is in `runs/place.png`.
 
 ## Status
 
-**Revision B with engineering change 2 is not signed off: `make signoff`
-gives SIGNOFF OPEN.** Plain `make signoff` in a clean clone of f38ee30 gave
-SIGNOFF OPEN (27 checks passed; open: `bench`, `gatesim`, `coverage` and
-`mutants`, all on the pending list; `levels`, `faults` and `record` not
-applicable, the last because the run wrote `runs/signoff.csv`), and every
-project check passed (run 21, `runs/engineering_change_2.rst`). The one miss
-is the locked bench's run test=registers, which expects a linear solve started
-in the interleaver's first pass to capture at once; engineering change 2 holds
-it to the settle point (Open in revision B, below). Every other check passed,
-among them `frozen` (no cell of run 20 moved, ports, pins, outline and clock
-tree unchanged) and the equivalence of the final netlist with the changed
-sources.
+**Revision B with engineering change 2 is signed off: `make signoff` gives
+SIGNOFF PASS.** `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` in a clean
+clone of efe1829, on a copy of run 21's build folder, gave SIGNOFF PASS (31
+checks passed; `levels`, `faults` and `record` not applicable, the last
+because the run wrote `runs/signoff.csv`), and every project check passed
+(run 22, `runs/engineering_change_2.rst`). Among the checks are
+`frozen` (no cell of run 20 moved; ports, pins, outline and clock tree
+unchanged), the equivalence of the final netlist with the changed sources,
+and every run of the locked bench on the RTL and on both netlists.
 
 Revision B as laid out, before the change (run 20), gave SIGNOFF PASS in a
 clean clone of 9757c54. Engineering change 2 adds 14 gates to its ECO-stage
@@ -89,18 +86,6 @@ of release 1.1. Revision B adds:
 
 Open in revision B:
 
-- The locked bench's run test=registers fails on the RTL and on both
-  netlists. It starts a linear solve about 25,000 cycles after a core reset
-  and pulses `adc_rst_n` 5,000 cycles later, expecting the solve to be refused
-  for its capture pair, but the solve now waits for the settle point, so the
-  pulse comes before its first capture and the solve is swapped in with
-  `FLAGS` 0. `tb/pending` lists the run, with coverage and mutants, which need
-  every run to pass; on the runs that pass, `make coverage` gives 96.8% of
-  lines and 96.1% of branches and `make mutants` 26 of 30 and 14 of 20, the
-  last at its limit of 70% (at b2229fd). Survivors 5 and 91, which only
-  test=registers caught, fail `tests/unit/registers` and case pivot of
-  `tests/unit/solver` (Mutants in the specification). No passing bench run
-  covers the refusal of a solve whose stream stops between its captures.
 - The gates of engineering change 2 take 0.3 to 0.8 ns of setup slack at ss
   from the data inputs of the nine registers that they feed, and `state[2]`
   keeps +0.045 ns and `state[6]` +0.047 ns in the change stage's own check
@@ -133,10 +118,11 @@ Open in revision B:
   on the route database before the ECO stage, and the worst clock-pin slew at
   tt is 140.6 ps against 150 (release 1.1: 115.6 ps); their causes in
   revision B's tree were not traced.
-- The bench's twelve runs took 59 s of simulation in run 21's sign-off and
-  57 s in `.ci/run` beside it (43 s and 48 s in run 20), over the 40 s that
-  `design.json` states, which sign-off notes as making gatesim and mutants
-  slow. `.ci/run` and the sign-off ran side by side on the 15 cores.
+- The bench's twelve runs took 62 s of simulation in run 22's sign-off, with
+  no other job on the machine (59 s in run 21's, beside `.ci/run`; 43 s in
+  run 20's), and 58 s in `.ci/run` on efe1829 beside that sign-off's later
+  checks, over the 40 s that `design.json` states; sign-off notes that this
+  makes gatesim and mutants slow.
 - The ECO stage's touch-up, which buffers a net that the ECO's own route left
   over the slew limit, ran by hand on run 20's ECO database with the recipe's
   commands; a second run of the whole stage by `make` repeated the first round
@@ -149,7 +135,7 @@ Open in revision B:
   after its second iteration's repair on two of the four netlists tried; the
   flow runs one timing-driven iteration (`runs/revision_b.rst`).
 - Three mutants of the draw survive as equivalent by reasoning, one of them
-  exercised by no bench run, and seven others are caught only by unit tests
+  exercised by no bench run, and four others are caught only by unit tests
   (specification, Mutants).
 - The power budget leaves out the leaves that feed the solver's 47 synthesis
   gates (Power).
@@ -192,40 +178,41 @@ Open in release 1.1:
 - Figures of the SRAMs' timing and power rest on their typical-only Liberty
   and are estimates.
 
-Every figure below is from run 21 (`runs/engineering_change_2.rst`): `make
-signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of f38ee30, on
-the build whose change stage ran at f38ee30 on run 20's ECO-stage database.
-The clock and converter-port figures equal run 20's. Release 1.1's figures
+Every figure below is from run 22 (`runs/engineering_change_2.rst`): `make
+signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of efe1829, on a
+copy of run 21's build, whose change stage ran at f38ee30 on run 20's
+ECO-stage database. Every figure but those of the bench, coverage and mutants
+equals run 21's, and the clock and converter-port figures equal run 20's. Release 1.1's figures
 (run 14) are in `runs/spectral_inversion.rst` and `doc/integration.rst`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| throughput, at most 8 core cycles a symbol | 8.0000 | run 21 (bench) |
-| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run | run 21 (bench, gatesim) |
-| setup after routing, func, ss / tt / ff | +0.018 / +1.317 / +1.394 ns | run 21 (OpenRCX, one session a corner) |
-| hold and removal after routing, func, ss / tt / ff | +0.443 / +0.200 / +0.096 ns | run 21 |
-| setup and hold after routing, shift, ss / tt / ff | setup +9.620 / +11.829 / +12.946 ns; hold +0.303 / +0.166 / +0.096 ns | run 21 |
-| core_clk skew at most 0.6 ns, ss / tt / ff | 0.339 / 0.233 / 0.173 ns | clock report, run 21 |
-| the same in shift, the ADC domain included | 0.562 / 0.313 / 0.208 ns | clock report, run 21 |
-| core_clk insertion at most 3.5 ns, ss / tt / ff | 2.980 / 1.719 / 1.169 ns | clock report, run 21 |
-| adc_dco insertion at most 3.0 ns, ss | 2.464 ns | clock report, run 21 |
-| dac_clk to any DAC lane at the pins at most 0.5 ns, ss / tt / ff | 0.201 / -0.085 / -0.071 ns | clock and converter-port reports, run 21 |
-| adc_dco to data at the capture flops at most 0.5 ns, ss / tt / ff | 0.446 / 0.261 / 0.158 ns | clock and converter-port reports, run 21 |
-| each SRAM output register clocked no later than its macro | -0.136 / -0.047 / -0.026 ns after it at worst, ss / tt / ff (negative: before) | clock report, run 21 |
-| clock-pin slew at most 150 ps at tt | 140.6 ps at worst on 8,725 pins | run 21 (clocks) |
-| slew at most 0.75 ns, capacitance within Liberty | 0 pins over at every corner in both modes | run 21 (electrical) |
-| static IR drop at most 3%, fed at the met5 strap ends, 5 mW per SRAM | 0.26% (4.73 mV, estimate) | run 21 (ir) |
-| power on the workload, tt, goal 88.9 mW (bound 105 mW) | 88.869 mW (estimate: typical-only SRAM Liberty; release 1.1: 126.8 mW) | run 21 (power, goals) |
-| DRC, LVS, antennas, routing | 0 DRC faults, LVS passes, no antenna violation, 0 router violations | run 21 |
-| final netlist equal to the synthesized one and to the RTL | proved against the synthesis of the changed sources and against the sources (equiv, rtl) | run 21 |
-| engineering change 2: 14 cells added, none moved; ports, pins, outline and clock tree kept | 14 added, none removed, resized or moved, 103 nets routed again, every kept item unchanged | run 21 (frozen, goals) |
-| full scan, eight chains with the spare flops, shift on the final netlist | eight chains, shift passes | `scripts/scan_shift.sh`, run 21 |
-| no control output unknown after reset, four-state, final netlist | passes | `make four-state`, run 21 |
-| outline 1.5 to 1 at 45% utilization, release 1.1's die and pins | die 7.022 mm2 at 1.494 to 1; cells 721,013 um2 (45.6%); LEF equal to release 1.1's | floorplan check, `goals` and the views, run 21 |
-| every bench run passes | 11 of 12; test=registers fails on the RTL and both netlists (open) | run 21 (bench, gatesim) |
-| coverage, 90% of lines and of branches | open in sign-off, which needs every run to pass; 96.8% of lines, 96.1% of branches on the runs that pass | `make coverage` at b2229fd |
-| mutants, 85% of 30 and 70% of 20 in control logic | open in sign-off, which needs every run to pass; 26 of 30, 14 of 20 on the runs that pass | `make mutants` at b2229fd |
-| Liberty models agree with the routed block within 0.15 ns | within 0.056 ns at ss and ff, `dac_clk` within 0.024 ns | `make liberty-readback` in run 21 (`doc/liberty_readback.rst`) |
+| throughput, at most 8 core cycles a symbol | 8.0000 | run 22 (bench) |
+| latency, trellis output to DAC pins, at most 256 cycles and constant | 198 in every run | run 22 (bench, gatesim) |
+| setup after routing, func, ss / tt / ff | +0.018 / +1.317 / +1.394 ns | run 22 (OpenRCX, one session a corner) |
+| hold and removal after routing, func, ss / tt / ff | +0.443 / +0.200 / +0.096 ns | run 22 |
+| setup and hold after routing, shift, ss / tt / ff | setup +9.620 / +11.829 / +12.946 ns; hold +0.303 / +0.166 / +0.096 ns | run 22 |
+| core_clk skew at most 0.6 ns, ss / tt / ff | 0.339 / 0.233 / 0.173 ns | clock report, run 22 |
+| the same in shift, the ADC domain included | 0.562 / 0.313 / 0.208 ns | clock report, run 22 |
+| core_clk insertion at most 3.5 ns, ss / tt / ff | 2.980 / 1.719 / 1.169 ns | clock report, run 22 |
+| adc_dco insertion at most 3.0 ns, ss | 2.464 ns | clock report, run 22 |
+| dac_clk to any DAC lane at the pins at most 0.5 ns, ss / tt / ff | 0.201 / -0.085 / -0.071 ns | clock and converter-port reports, run 22 |
+| adc_dco to data at the capture flops at most 0.5 ns, ss / tt / ff | 0.446 / 0.261 / 0.158 ns | clock and converter-port reports, run 22 |
+| each SRAM output register clocked no later than its macro | -0.136 / -0.047 / -0.026 ns after it at worst, ss / tt / ff (negative: before) | clock report, run 22 |
+| clock-pin slew at most 150 ps at tt | 140.6 ps at worst on 8,725 pins | run 22 (clocks) |
+| slew at most 0.75 ns, capacitance within Liberty | 0 pins over at every corner in both modes | run 22 (electrical) |
+| static IR drop at most 3%, fed at the met5 strap ends, 5 mW per SRAM | 0.26% (4.73 mV, estimate) | run 22 (ir) |
+| power on the workload, tt, goal 88.9 mW (bound 105 mW) | 88.869 mW (estimate: typical-only SRAM Liberty; release 1.1: 126.8 mW) | run 22 (power, goals) |
+| DRC, LVS, antennas, routing | 0 DRC faults, LVS passes, no antenna violation, 0 router violations | run 22 |
+| final netlist equal to the synthesized one and to the RTL | proved against the synthesis of the changed sources and against the sources (equiv, rtl) | run 22 |
+| engineering change 2: 14 cells added, none moved; ports, pins, outline and clock tree kept | 14 added, none removed, resized or moved, 103 nets routed again, every kept item unchanged | run 22 (frozen, goals) |
+| full scan, eight chains with the spare flops, shift on the final netlist | eight chains, shift passes | `scripts/scan_shift.sh`, run 22 |
+| no control output unknown after reset, four-state, final netlist | passes | `make four-state`, run 22 |
+| outline 1.5 to 1 at 45% utilization, release 1.1's die and pins | die 7.022 mm2 at 1.494 to 1; cells 721,013 um2 (45.6%); LEF equal to release 1.1's | floorplan check, `goals` and the views, run 22 |
+| every bench run passes | 12 of 12 on the RTL and on both netlists, from four initial states each | run 22 (bench, gatesim) |
+| coverage, 90% of lines and of branches | 97.2% of lines, 96.8% of branches | run 22 (coverage) |
+| mutants, 85% of 30 and 70% of 20 in control logic | 27 of 30 (90%), 16 of 20 (80%), one more proved equivalent | run 22 (mutants) |
+| Liberty models agree with the routed block within 0.15 ns | within 0.056 ns at ss and ff, `dac_clk` within 0.024 ns | `make liberty-readback` in run 22 (`doc/liberty_readback.rst`) |
 
 Logic cells after synthesis of revision B: 51,409 at `FIR_TAPS` 6, 55,533
 cells in all, and of the changed sources 51,435 and 55,557 (release 1.1's
